@@ -1,0 +1,684 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst : ports, registers and protocols of tdf
+.. ----------------------------------------------------------------------------
+
+=====================================
+Assabet-TDF Interface Specification
+=====================================
+
+1 Design
+========
+
+The transmit descriptor fetch engine ``tdf`` serves 1,024 transmit queues
+shared by two ports. It reads transmit descriptors from host rings over an
+AXI4 read master, keeps them in an on-chip pool of 4,096 descriptors and sends
+whole packets on two descriptor lanes, one per port, as the transmit scheduler
+picks queues. Queues are configured through a 16-bit register ring. The block
+runs on ``clk`` at 892.86 MHz (1.12 ns) except for the register ring node,
+which runs on ``ring_clk``.
+
+This document specifies everything that can be seen at the ports and the
+registers. The internal organisation is described in the plan (``plan.rst``).
+
+2 Clocks and modes
+==================
+
+The block has two clocks, which are asynchronous to each other.
+
+======== ========== ======== =========================================
+Clock    Functional Shift    Logic clocked
+======== ========== ======== =========================================
+clk      1.12 ns    10 ns    everything except the register ring node
+ring_clk 4.0 ns     10 ns    register ring node
+======== ========== ======== =========================================
+
+Two modes are defined. In ``func`` both ``scan_en`` and ``test_mode`` are
+held at 0. In ``shift`` both are held at 1, the SRAMs are disabled and both
+resets are held inactive. Everything below applies to ``func``.
+
+3 Ports
+=======
+
+Every port is listed below. Inputs are sampled and outputs launched at the
+rising edge of the clock given. The budget is the external input or output
+delay in ``func``, measured from the clock at the port registers, so the block
+has the rest of the period for its own part of the path.
+
+================ === ===== ======== ===== ===============================================
+Port             Dir Width Clock    Edge  Budget
+================ === ===== ======== ===== ===============================================
+clk              in  1     none     south clock
+ring_clk         in  1     none     south clock
+rst_n            in  1     async    south synchronized inside
+ring_rst_n       in  1     async    south synchronized inside
+test_mode        in  1     static   south static
+scan_en          in  1     static   south 2.0 ns in ``shift``
+scan_in          in  16    see 3.1  south 2.0 ns in ``shift``
+scan_out         out 16    see 3.1  south 2.0 ns in ``shift``
+m_axi_arvalid    out 1     clk      south 615 ps
+m_axi_arready    in  1     clk      south 615 ps
+m_axi_araddr     out 64    clk      south 615 ps
+m_axi_arid       out 6     clk      south 615 ps
+m_axi_arlen      out 8     clk      south 615 ps
+m_axi_arsize     out 3     clk      south 615 ps
+m_axi_arburst    out 2     clk      south 615 ps
+m_axi_rvalid     in  1     clk      south 615 ps
+m_axi_rready     out 1     clk      south 615 ps
+m_axi_rdata      in  512   clk      south 615 ps
+m_axi_rid        in  6     clk      south 615 ps
+m_axi_rresp      in  2     clk      south 615 ps
+m_axi_rlast      in  1     clk      south 615 ps
+db_valid         in  1     clk      south 615 ps
+db_ready         out 1     clk      south 615 ps
+db_queue         in  10    clk      south 615 ps
+db_producer      in  16    clk      south 615 ps
+ring_in_valid    in  1     ring_clk south 1.6 ns
+ring_in_data     in  16    ring_clk south 1.6 ns
+ring_out_valid   out 1     ring_clk south 1.6 ns
+ring_out_data    out 16    ring_clk south 1.6 ns
+lane0_valid      out 1     clk      west  500 ps
+lane0_ready      in  1     clk      west  500 ps
+lane0_desc       out 128   clk      west  500 ps
+lane0_queue      out 10    clk      west  500 ps
+lane0_sop        out 1     clk      west  500 ps
+lane0_eop        out 1     clk      west  500 ps
+lane1_valid      out 1     clk      west  500 ps
+lane1_ready      in  1     clk      west  500 ps
+lane1_desc       out 128   clk      west  500 ps
+lane1_queue      out 10    clk      west  500 ps
+lane1_sop        out 1     clk      west  500 ps
+lane1_eop        out 1     clk      west  500 ps
+pick_valid       in  1     clk      notch 450 ps
+pick_ready       out 1     clk      notch 450 ps
+pick_queue       in  10    clk      notch 450 ps
+pick_port        in  1     clk      notch 450 ps
+pick_packets     in  2     clk      notch 450 ps
+qstat_valid      out 1     clk      notch 450 ps
+qstat_ready      in  1     clk      notch 450 ps
+qstat_queue      out 10    clk      notch 450 ps
+qstat_ready_pkt  out 1     clk      notch 450 ps
+qstat_work       out 1     clk      notch 450 ps
+================ === ===== ======== ===== ===============================================
+
+The block has 1,021 signal pins: 708 on the south edge, 284 on the west edge
+and 29 on the notch edges. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and
+every output drives 4 fF.
+
+3.1 Scan ports
+--------------
+
+Chains 0 to 14 run on ``clk`` and chain 15 on ``ring_clk``, each from
+``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is defined only in ``shift``.
+
+4 Handshake
+===========
+
+Every stream port uses valid and ready. A transfer takes place at a rising
+edge of ``clk`` at which both are high. Once valid is asserted, it and the
+payload stay unchanged until the transfer, and valid never waits for ready.
+The block keeps these rules on its outputs and expects them on its inputs.
+The AXI channels follow the AXI4 rules as well.
+
+Every port is registered at the edge. Each output is driven by a flop, each
+input is captured by a flop, and each ready output comes from a flop. The only
+logic between a ready input and the flops behind it is the load enable of the
+output register that it controls. A ready output may be low in a cycle in
+which the block could still take a transfer. Because ``pick_ready`` is
+registered before the port of the next pick is known, it is low whenever
+either port's pick queue is full.
+
+5 Host rings and descriptors
+============================
+
+Host rings follow *FPGA NIC 25G UDP protocol stack*, section "Pipelined queue
+management". A ring holds 2^k descriptors of 16 bytes (k = 4 to 15) and
+starts at a 4 KB-aligned base address. The producer, fetch and consumed
+indices are free-running 16-bit counts, and descriptor i lies at
+base + 16 x (i mod 2^k).
+
+The descriptor fields are shown below. The engine reads only the
+end-of-packet flag and passes the whole descriptor to its lane.
+
+===== ========== ==================================
+Bytes Lane bits  Field
+===== ========== ==================================
+0-7   [63:0]     buffer address
+8-11  [95:64]    length
+12-15 [127:96]   flags, bit 96 is the end of packet
+===== ========== ==================================
+
+A packet is a run of 1 to 16 descriptors of one queue that ends with a
+descriptor whose end-of-packet flag is set. The host must leave every ring
+slot between the consumed index and the producer index unchanged, because the
+engine can read a slot more than once (section 12.3).
+
+Each queue has the indices below. Their values can be read back through the
+register ring (section 11.2).
+
+============= ================================================================
+Index         Meaning
+============= ================================================================
+producer      one past the last descriptor posted by the host
+fetch         one past the last descriptor requested from the host
+consumed      one past the last descriptor released to a lane (fetch - count)
+visible       first descriptor not yet usable by a lane
+============= ================================================================
+
+The count is the number of descriptors the queue owns in the pool and in
+flight, at most 512. The visible index is the start of the oldest read of the
+queue still in flight, or the fetch index when none is.
+
+6 Doorbells
+===========
+
+A doorbell transfer carries a queue number and a new producer index. It is
+accepted when the new producer index p lies between the fetch index and the
+consumed index plus the ring size, that is when
+
+   (p - fetch) mod 2^16 <= (consumed + 2^k - fetch) mod 2^16.
+
+An accepted doorbell replaces the producer index. A doorbell outside that
+range leaves the producer index unchanged and sets the queue's error bit with
+cause 3 (section 13). A doorbell for a disabled queue is taken from the port
+and dropped without an error. The doorbell port holds up to eight doorbells
+before ``db_ready`` falls.
+
+7 Host reads
+============
+
+7.1 Read sizing
+---------------
+
+A queue is fetched when it is enabled, its error bit is clear, it has
+unfetched descriptors (producer differs from fetch), and either a pick has
+found it with unfetched descriptors or its count is below 4 x lowwater
+(section 11.2). A fetch that only the low-water mark asks for also waits while
+256 or fewer blocks are free. The order in which waiting queues are served
+and the cycle of issue are free. Each read requests n descriptors starting at
+the fetch index, where n is the smallest of the limits below.
+
+============================== ===============================================
+Limit                          Value
+============================== ===============================================
+block window                   16 - fetch mod 4
+producer                       producer - fetch
+ring end                       2^k - fetch mod 2^k
+4 KB boundary                  256 - fetch mod 256
+owned count                    512 - count
+============================== ===============================================
+
+A read issues only when n is at least 1 and equals the smallest of the first
+four limits. A read held back by the owned count waits until releases lower
+the count. Every read therefore ends on a 64-byte boundary unless the
+producer index stops it, and it covers at most four 64-byte windows. Successive reads of a queue are contiguous in the ring. The only
+exceptions follow a rewind of the fetch index by a disable or a reclaim
+(section 12.3).
+
+7.2 Read address channel
+------------------------
+
+Each read is one AR transfer with the fields below.
+
+============== ===============================================================
+Field          Value
+============== ===============================================================
+m_axi_araddr   base + 64 x floor((fetch mod 2^k) / 4)
+m_axi_arlen    floor((fetch mod 4 + n - 1) / 4), so 0 to 3
+m_axi_arsize   3'b110 (64 bytes)
+m_axi_arburst  2'b01 (INCR)
+m_axi_arid     number of the in-flight table entry, 0 to READS_IN_FLIGHT - 1
+============== ===============================================================
+
+A burst never crosses a 4 KB boundary. No AR is issued with an ID whose
+previous read has not yet received all of its beats. At most
+``READS_IN_FLIGHT`` reads are in flight, a value given in the ``PARAMS``
+register (32 to 64).
+
+7.3 Read data channel
+---------------------
+
+Beat j of a read (j = 0 to ARLEN) carries the 64-byte window at
+ARADDR + 64j, with ring slot s of that window in ``m_axi_rdata`` bits
+[128s+127:128s] and byte 0 of each descriptor in the lowest bits. Only the
+slots of the window whose index lies in [fetch, fetch + n) are taken. The
+others are ignored.
+
+Responses may return in any order across IDs, and beats of different IDs may
+interleave. The engine counts the beats of each read against its ARLEN and
+does not use ``m_axi_rlast``. A beat whose ID has no read in flight is
+accepted and dropped. ``m_axi_rready`` is high except during reset and
+initialization and while the fill buffer is full.
+
+An RRESP of SLVERR or DECERR on any beat sets the queue's error bit with
+cause 1 before the read leaves flight. No descriptor of that read is ever
+released. The remaining beats of the burst are still accepted, and the ID is
+not reused until its last beat has arrived. OKAY and EXOKAY are both good
+responses.
+
+8 Picks and lanes
+=================
+
+8.1 Picks
+---------
+
+A pick names a queue, a port and a packet limit (``pick_packets`` + 1, so 1
+to 4). Picks for one port are served in the order in which they were accepted,
+and each port queues at least four of them. When the service of a pick
+starts, the lane takes the queue's visible index. It then releases up to the
+packet limit of whole packets from the consumed index onward. A packet is
+released only when its last descriptor lies below that visible index, and
+only while the queue is enabled and its error bit is clear, which is checked
+before each packet. A pick never waits for a host read.
+
+A pick that releases nothing is normal. A pick that finds unfetched
+descriptors in its queue requests a fetch of that queue. A pick for a queue
+that is in service on the other port waits until that service has ended, and
+the picks behind it on its own port wait too. If 16 visible descriptors from
+the start of a packet carry no end-of-packet flag, the queue's error bit is
+set with cause 2 and none of those descriptors is released.
+
+8.2 Lanes
+---------
+
+Lane 0 serves port 0 and lane 1 serves port 1. Each lane transfer carries one
+descriptor with the fields below.
+
+============ =================================================================
+Field        Value
+============ =================================================================
+laneN_desc   the whole descriptor as read from the ring
+laneN_queue  queue number
+laneN_sop    first descriptor of a packet
+laneN_eop    last descriptor of a packet, equal to ``laneN_desc[96]``
+============ =================================================================
+
+A one-descriptor packet has both flags set. The descriptors of a packet leave
+one lane contiguously and in ring order. No descriptor is sent twice. A
+descriptor posted to an enabled queue is sent once its queue is picked after
+its packet has become visible, unless the queue is disabled or gets its error
+bit first. Packets of one queue can go to both lanes when that queue is
+picked for both ports, and each lane then carries its share in ring order.
+A lane that holds ``laneN_ready`` low stalls only its own port.
+
+9 Queue status
+==============
+
+Queue status events tell the scheduler which queues have work. Each event
+carries a queue number and two bits. ``qstat_work`` is 1 when the queue is
+enabled, its error bit is clear and the producer index differs from the
+consumed index. ``qstat_ready_pkt`` is a hint that a complete packet can be
+released. The events and their bits are given below.
+
+============================================== ============ ==================
+Cause of the event                             work         ready_pkt
+============================================== ============ ==================
+accepted doorbell on an empty queue            1            0
+read completed without an error                1            end-of-packet flag
+                                                            among its slots
+end of a pick's service                        as defined   1 if a further
+                                                            complete packet
+                                                            was seen
+error bit set                                  0            0
+start of DISABLE, CONFIG, reclaim              as defined   0
+============================================== ============ ==================
+
+An empty queue is one whose producer index equals its consumed index before
+the doorbell. ``qstat_ready_pkt`` can be 1 before the packet becomes visible
+while an older read of the queue is still in flight, and it can be 0 while a
+packet is visible after reads of one queue completed out of order. A
+scheduler must therefore pick queues on ``qstat_work`` and may use
+``qstat_ready_pkt`` only to choose among them. The block holds up to eight
+events. While all eight wait, read completions and context operations that
+emit an event stall.
+
+10 Register ring
+================
+
+10.1 Packets
+------------
+
+The register ring carries packets of three 16-bit words on three consecutive
+``ring_clk`` cycles with ``ring_in_valid`` high. The words are listed below.
+
+==== =================== =====================================================
+Word Bits                Content
+==== =================== =====================================================
+W0   [15:12]             command
+W0   [11:8]              hop count
+W0   [7:0]               tag
+W1   [15:0]              register address
+W2   [15:0]              write data, read data or status
+==== =================== =====================================================
+
+The commands are listed below.
+
+======= ===============================
+Command Meaning
+======= ===============================
+0x1     read request
+0x2     write request
+0x9     read response
+0xA     write response
+0xE     error response
+======= ===============================
+
+10.2 Forwarding and execution
+-----------------------------
+
+A request with hop count 0 is executed by this node. A request with any other
+hop count is forwarded with the hop count lowered by 1. Every other packet is
+forwarded unchanged. A forwarded word sampled at one rising edge of
+``ring_clk`` is driven on ``ring_out_data`` after the second edge that
+follows.
+
+The response has the request's tag and address and a hop count of 0. Its W2
+is the read data for a read, 0 for a write, or a status code for an error.
+The response starts in the first cycle in which the node has nothing to
+forward and takes three consecutive cycles. A packet that arrives while a
+response is being sent is held and forwarded with up to 3 cycles of extra
+delay, which is removed during the next idle input cycles. Packets always leave with their three words on consecutive cycles.
+
+The node executes one request at a time. A second request addressed to it
+while one is executing receives an error response with status BUSY. A request
+that arrives while that BUSY response is still waiting is discarded without a
+response, so a ring master must not have more than one request outstanding to
+this node.
+
+The status codes in an error response are given below.
+
+====== ========= =============================================================
+Status Name      Cause
+====== ========= =============================================================
+0x0001 BUSY      another request is executing
+0x0002 RESET     the core is in reset or initializing
+0x0003 ADDRESS   no register at the address
+0x0004 ACCESS    write to a read-only register
+0x0005 REFUSED   queue command refused or unknown (section 12)
+====== ========= =============================================================
+
+11 Register map
+===============
+
+11.1 Global registers
+---------------------
+
+The global registers are listed below. Registers in the ring domain are held
+in the ring node and are reset by ``ring_rst_n`` alone. Registers in the core
+domain are reached through a clock-domain bridge, are reset by ``rst_n`` and
+answer RESET while the core is in reset or initializing.
+
+======= ============ ====== ======= ======== ===================================
+Address Name         Access Reset   Domain   Content
+======= ============ ====== ======= ======== ===================================
+0x0000  ID           RO     0x7DF1  ring     design identification
+0x0001  VERSION      RO     0x0100  ring     [15:8] major, [7:0] minor
+0x0002  PARAMS       RO     fixed   ring     [6:0] READS_IN_FLIGHT
+0x0003  DRAIN_TIME   RW     0x0800  ring     AR hold after a core reset, cycles
+0x0010  STATUS       RO     0x0000  core     see below
+0x0011  FREE_BLOCKS  RO     0x0400  core     [10:0] free pool blocks, 0 to 1,024
+0x0012  READS_ACTIVE RO     0x0000  core     [6:0] reads in flight
+0x0013  LAST_ERROR   RW1C   0x0000  core     see below
+======= ============ ====== ======= ======== ===================================
+
+``STATUS`` has ``INIT_DONE`` in bit 0 (initialization finished) and
+``DRAINING`` in bit 1 (AR is held by the drain time). ``FREE_BLOCKS`` counts
+64-byte pool blocks that no queue owns. It reads 1,024 whenever every queue
+has a count of 0, and the reset values of core-domain registers are those
+read after the initialization.
+
+``LAST_ERROR`` records the most recent error. Bits [9:0] hold its queue, bits
+[13:12] its cause (section 13) and bit 15 is set by every error. Writing 1 to
+bit 15 clears the whole register. Other bits read as 0.
+
+``DRAIN_TIME`` sets the hold of AR after a core reset (section 14.1). A
+value written to it is kept through a core reset and takes effect at the end
+of the next one.
+
+11.2 Queue access registers
+---------------------------
+
+One queue at a time is reached through ``QSEL``. A command written to
+``COMMAND`` acts on the queue in ``QSEL`` with the staged configuration, and a
+READ command fills the read-back registers. All of them are held in the ring
+node, so they survive a core reset.
+
+======= ============ ====== ======= ======================================
+Address Name         Access Reset   Content
+======= ============ ====== ======= ======================================
+0x0020  QSEL         RW     0x0000  [9:0] queue number
+0x0021  COMMAND      WO     none    [2:0] command code, reads as 0
+0x0028  CFG_BASE0    RW     0x0000  ring base address [27:12]
+0x0029  CFG_BASE1    RW     0x0000  ring base address [43:28]
+0x002A  CFG_BASE2    RW     0x0000  ring base address [59:44]
+0x002B  CFG_BASE3    RW     0x0000  [3:0] ring base address [63:60]
+0x002C  CFG_RING     RW     0x0000  see below
+0x002D  CFG_START    RW     0x0000  start index
+0x0030  RB_BASE0     RO     0x0000  ring base address [27:12]
+0x0031  RB_BASE1     RO     0x0000  ring base address [43:28]
+0x0032  RB_BASE2     RO     0x0000  ring base address [59:44]
+0x0033  RB_BASE3     RO     0x0000  [3:0] ring base address [63:60]
+0x0034  RB_RING      RO     0x0000  see below
+0x0035  RB_PRODUCER  RO     0x0000  producer index
+0x0036  RB_FETCH     RO     0x0000  fetch index
+0x0037  RB_VISIBLE   RO     0x0000  visible index
+0x0038  RB_COUNT     RO     0x0000  [9:0] count, 0 to 512
+0x0039  RB_HEAD      RO     0x0000  [9:0] head block
+0x003A  RB_TAIL      RO     0x0000  [9:0] tail block
+======= ============ ====== ======= ======================================
+
+``CFG_RING`` and ``RB_RING`` share one layout. Bits [3:0] hold ``LOG2SIZE``
+(k), bits [7:4] ``LOWWATER`` in blocks of four descriptors, bit 8
+``ENABLE``, and in ``RB_RING`` only bit 9 ``ERROR``. A low-water mark of 0
+leaves the queue to be fetched on picks alone. ``RB_HEAD`` and ``RB_TAIL``
+have a meaning only while the count is above 0. Every other address returns
+an error response with status ADDRESS.
+
+12 Queue commands
+=================
+
+12.1 Commands
+-------------
+
+The command codes are listed below. The write response to ``COMMAND`` is sent
+when the command has completed, or as an error response with status REFUSED.
+
+==== =========== =============================================================
+Code Command     Action
+==== =========== =============================================================
+1    CONFIG      load base, ring size, low-water mark and enable from staging,
+                 set producer and fetch to ``CFG_START``, count to 0 and clear
+                 the error bit
+2    READ        copy the queue's context and visible index into the
+                 read-back registers
+3    DISABLE     clear the enable bit, wait, then free the queue's blocks
+4    CLEAR_ERROR clear the error bit
+==== =========== =============================================================
+
+CONFIG is refused unless the queue is disabled with a count of 0, and it is
+refused for a ``LOG2SIZE`` below 4. CLEAR_ERROR is refused unless the queue
+is disabled. READ is never refused and gives the state of the queue at one
+point in the order of its operations. Codes 0 and 5 to 7 are refused.
+
+12.2 Disable
+------------
+
+From the moment DISABLE is executed, doorbells for the queue are dropped and
+its picks release nothing. The engine then waits until no read of the queue is
+in flight and no port has it in service or in its pick queue. It then frees
+every block of the queue, sets the count to 0 and sets the fetch index to
+the consumed index. The producer index and the error bit are kept. A DISABLE
+can therefore take as long as the longest host read, and the node stays busy
+until it completes.
+
+A queue with its error bit set is recovered with DISABLE, CLEAR_ERROR and
+CONFIG with ``CFG_START`` set to the fetch index read back after the disable,
+followed by a new doorbell.
+
+12.3 Rewinds
+------------
+
+DISABLE sets the fetch index back to the consumed index. The engine does the
+same by itself in a reclaim, which frees the pool blocks of a queue that is
+enabled, has a count above 0, has no read in flight and is neither in service
+nor in a pick queue. A reclaim is done for two kinds of queue:
+
+- the last holder of the escape reserve, a pool share kept for one picked
+  queue that could not complete a packet, once it has returned the reserve,
+- while fewer than 72 blocks are free, every queue that owns blocks and has
+  not been picked since the current reclaim sweep started.
+
+The rewound descriptors are fetched again later, which is why the host must
+leave them in place.
+
+13 Errors
+=========
+
+Each queue has an error bit. The causes are listed below.
+
+===== ===================================================================
+Cause Event
+===== ===================================================================
+1     SLVERR or DECERR on a read of the queue (section 7.3)
+2     packet longer than 16 descriptors (section 8.1)
+3     doorbell outside the accepted range (section 6)
+===== ===================================================================
+
+While the error bit is set, the queue is not fetched and its picks release
+nothing. Reads already in flight finish, and their descriptors stay in the
+pool until a DISABLE frees them. Every error updates ``LAST_ERROR`` and emits
+a status event.
+
+14 Resets and initialization
+============================
+
+Each clock domain has its own reset, and either can be asserted alone. No
+port accepts a transfer while the logic behind it is in reset or
+initializing.
+
+14.1 Core reset
+---------------
+
+``rst_n`` must be held low for at least four ``clk`` cycles with ``clk``
+running. A core reset alone clears every register of the ``clk`` domain and
+then initializes the memories in 256 cycles: all queue contexts become zero
+(disabled, count 0) and all 1,024 blocks become free. Reads in flight are
+forgotten, picks and doorbells not yet executed are lost, and a lane can stop
+in the middle of a packet.
+
+``db_ready``, ``pick_ready``, ``m_axi_rready`` and every valid output are low
+during the reset and the initialization. They stay low for at least 256 cycles
+after the first rising edge of ``clk`` at which ``rst_n`` is high, and the
+ready outputs rise no later than 264 cycles after it. ``m_axi_arvalid``
+stays low for ``DRAIN_TIME`` cycles after that edge, and at least until the
+initialization has finished, so a value of 0 removes the hold. An AR that had
+not been accepted when the reset began is withdrawn.
+
+The first transfer on each port after a core reset sees the initialized
+state. A doorbell is dropped because every queue is disabled, a pick releases
+nothing, and an R beat is dropped because no read is in flight. A register
+access that arrives during a core reset or its initialization, or that was
+executing when the reset began, is answered with status RESET unless it
+reaches a ring-domain register. The first access after the initialization
+reads ``INIT_DONE`` as 1, ``FREE_BLOCKS`` as 1,024 and ``READS_ACTIVE`` as 0.
+
+The engine cannot tell a late response to a read issued before the reset from
+a response to a new read with the same ID. ``DRAIN_TIME`` must therefore be
+longer than the longest read latency of the fabric, or the fabric must be
+reset with ``rst_n``.
+
+14.2 Ring reset
+---------------
+
+``ring_rst_n`` must be held low for at least four ``ring_clk`` cycles with
+``ring_clk`` running. A ring reset alone returns the ring node and its side of
+the bridge to idle and sets the ring-domain and queue access registers to
+their reset values, ``DRAIN_TIME`` included. Packets in the node are lost,
+and ``ring_out_valid`` stays low. A queue command that the core had already
+started completes in the core, and its response is discarded. The core and
+its ports are not affected.
+
+A packet whose first word arrives four or more ``ring_clk`` cycles after the
+first rising edge at which ``ring_rst_n`` is high is handled normally. The
+first access then sees the reset values of the ring-domain registers and the
+unchanged state of the core.
+
+15 Request collisions
+=====================
+
+Requests that can meet on one queue, memory or channel are listed below with
+their outcome. Every per-queue operation (doorbell, fetch, start and end of a
+pick's service, read error, queue command, reclaim) is applied to the queue's
+context in one order, so each operation sees every earlier one in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Doorbell and fetch of one queue
+     - The order is free. A fetch placed first stops at the old producer
+       index, and the queue is fetched again after the doorbell. A doorbell
+       that does not move the producer index backward is accepted in either
+       order.
+   * - Doorbell and the end of a pick's service on one queue
+     - The order is free. The release only raises the consumed index, so a
+       doorbell within the range before the release is accepted in either
+       order.
+   * - Doorbell and DISABLE of one queue
+     - The order is free. A doorbell placed after the DISABLE is dropped.
+   * - Picks of one queue for both ports
+     - The port whose service starts first serves the queue. The other
+       waits for that service to end and then starts from the new consumed
+       index. No packet is sent twice or split between lanes. Which packets go
+       to which lane is free.
+   * - A pick and DISABLE or a read error of one queue
+     - Packets released before the operation are sent in full. No packet is
+       released after it.
+   * - A pick and a reclaim of one queue
+     - A reclaim never acts on a queue in service or in a pick queue. A pick
+       accepted after the reclaim finds the queue rewound and
+       requests a fetch.
+   * - Fill write and lane read on one pool bank
+     - The lane read goes first, and the fill write waits in the fill buffer.
+       No lane cycle is lost, and ``m_axi_rready`` falls only if the buffer
+       fills. A lane never reads a slot with a write still pending, because
+       the slot is not visible before its read completes.
+   * - Both lanes on one pool bank
+     - Priority alternates every cycle. The other lane reads its next
+       descriptor first. Lane order and rate are kept.
+   * - A completing read and a new read appended behind it on one link word
+     - The completion writes end-of-packet flags and the new read writes the
+       next pointer. Each write keeps the other's field, so the order is free
+       and both take effect.
+   * - Register access and traffic on one queue
+     - The command takes its place in the queue's order of operations. READ
+       returns one consistent state. CONFIG and CLEAR_ERROR are refused while
+       the queue is enabled.
+   * - Responses reordered and interleaved across IDs
+     - Accepted in any order. A queue's descriptors become visible in ring
+       order, whatever the order of completion.
+   * - Register access and a core reset
+     - Answered with status RESET (section 14.1).
+
+16 Throughput
+=============
+
+The engine sustains two descriptors per cycle, one on each lane, over all
+queues with fills running. The figure holds when every condition below is
+met.
+
+- ``lane0_ready``, ``lane1_ready`` and ``qstat_ready`` are high.
+- Each port has a pick waiting whenever its previous pick's service ends, and
+  picks average at least two descriptors each, since one pick is accepted per
+  cycle at most.
+- No queue is picked for both ports at the same time.
+- The picked packets are visible when their picks are served. With reads of
+  16 descriptors this holds while the host read latency, from AR transfer to
+  the last beat, stays within 8 x ``READS_IN_FLIGHT`` cycles (512 cycles at
+  64), and the fabric returns at least one beat every two cycles.
+- Doorbells arrive at no more than one every four cycles.
+
+The sustained workload of the testbench measures the figure as the
+descriptors delivered on both lanes per 1,000 cycles over its steady-state
+window, which must reach 2,000.
