@@ -1,0 +1,2222 @@
+// ============================================================================
+// tdf_tb.sv : self-checking top-level testbench of tdf
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tdf_tb;
+
+  import tdf_tb_pkg::*;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  real   clk_period  = 1.12;
+  real   ring_period = 4.0;
+  logic  clk         = 1'b0;
+  logic  ring_clk    = 1'b0;
+  logic  rst_n       = 1'b0;
+  logic  ring_rst_n  = 1'b0;
+  string test        = "workload";
+  int    seed        = 1;
+  longint watchdog   = 200000;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 1.12;
+    end
+    forever begin
+      #(clk_period / 2.0) clk = ~clk;
+    end
+  end
+
+  // The ring clock starts off phase so that its edges drift across clk
+  initial begin
+    #(1.37);
+    forever begin
+      #(ring_period / 2.0) ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      if (!core_in_reset) begin
+        core_fall <= cycle;
+      end
+      core_in_reset <= 1'b1;
+    end else if (core_in_reset) begin
+      core_in_reset <= 1'b0;
+      core_rise     <= cycle;
+    end
+  end
+
+  // ===========================================================================
+  // Design
+  // ===========================================================================
+
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [63:0]  m_axi_araddr;
+  logic [5:0]   m_axi_arid;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [511:0] m_axi_rdata;
+  logic [5:0]   m_axi_rid;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         db_valid;
+  logic         db_ready;
+  logic [9:0]   db_queue;
+  logic [15:0]  db_producer;
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic         lane0_valid;
+  logic         lane0_ready;
+  logic [127:0] lane0_desc;
+  logic [9:0]   lane0_queue;
+  logic         lane0_sop;
+  logic         lane0_eop;
+  logic         lane1_valid;
+  logic         lane1_ready;
+  logic [127:0] lane1_desc;
+  logic [9:0]   lane1_queue;
+  logic         lane1_sop;
+  logic         lane1_eop;
+  logic         pick_valid;
+  logic         pick_ready;
+  logic [9:0]   pick_queue;
+  logic         pick_port;
+  logic [1:0]   pick_packets;
+  logic         qstat_valid;
+  logic         qstat_ready;
+  logic [9:0]   qstat_queue;
+  logic         qstat_ready_pkt;
+  logic         qstat_work;
+  logic [15:0]  scan_out;
+
+  tdf dut (
+    .clk             (clk),
+    .ring_clk        (ring_clk),
+    .rst_n           (rst_n),
+    .ring_rst_n      (ring_rst_n),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (16'h0000),
+    .scan_out        (scan_out),
+    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arready   (m_axi_arready),
+    .m_axi_araddr    (m_axi_araddr),
+    .m_axi_arid      (m_axi_arid),
+    .m_axi_arlen     (m_axi_arlen),
+    .m_axi_arsize    (m_axi_arsize),
+    .m_axi_arburst   (m_axi_arburst),
+    .m_axi_rvalid    (m_axi_rvalid),
+    .m_axi_rready    (m_axi_rready),
+    .m_axi_rdata     (m_axi_rdata),
+    .m_axi_rid       (m_axi_rid),
+    .m_axi_rresp     (m_axi_rresp),
+    .m_axi_rlast     (m_axi_rlast),
+    .db_valid        (db_valid),
+    .db_ready        (db_ready),
+    .db_queue        (db_queue),
+    .db_producer     (db_producer),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .lane0_valid     (lane0_valid),
+    .lane0_ready     (lane0_ready),
+    .lane0_desc      (lane0_desc),
+    .lane0_queue     (lane0_queue),
+    .lane0_sop       (lane0_sop),
+    .lane0_eop       (lane0_eop),
+    .lane1_valid     (lane1_valid),
+    .lane1_ready     (lane1_ready),
+    .lane1_desc      (lane1_desc),
+    .lane1_queue     (lane1_queue),
+    .lane1_sop       (lane1_sop),
+    .lane1_eop       (lane1_eop),
+    .pick_valid      (pick_valid),
+    .pick_ready      (pick_ready),
+    .pick_queue      (pick_queue),
+    .pick_port       (pick_port),
+    .pick_packets    (pick_packets),
+    .qstat_valid     (qstat_valid),
+    .qstat_ready     (qstat_ready),
+    .qstat_queue     (qstat_queue),
+    .qstat_ready_pkt (qstat_ready_pkt),
+    .qstat_work      (qstat_work)
+  );
+
+  // ===========================================================================
+  // Agents
+  // ===========================================================================
+
+  axi_read_slave u_memory (
+    .clk     (clk),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arid    (m_axi_arid),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rid     (m_axi_rid),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast)
+  );
+
+  doorbell_driver u_doorbells (
+    .clk         (clk),
+    .db_valid    (db_valid),
+    .db_ready    (db_ready),
+    .db_queue    (db_queue),
+    .db_producer (db_producer)
+  );
+
+  pick_driver u_scheduler (
+    .clk             (clk),
+    .pick_valid      (pick_valid),
+    .pick_ready      (pick_ready),
+    .pick_queue      (pick_queue),
+    .pick_port       (pick_port),
+    .pick_packets    (pick_packets),
+    .qstat_valid     (qstat_valid),
+    .qstat_ready     (qstat_ready),
+    .qstat_queue     (qstat_queue),
+    .qstat_ready_pkt (qstat_ready_pkt),
+    .qstat_work      (qstat_work)
+  );
+
+  lane_sink #(.LANE(0)) u_lane0 (
+    .clk   (clk),
+    .valid (lane0_valid),
+    .ready (lane0_ready),
+    .desc  (lane0_desc),
+    .queue (lane0_queue),
+    .sop   (lane0_sop),
+    .eop   (lane0_eop)
+  );
+
+  lane_sink #(.LANE(1)) u_lane1 (
+    .clk   (clk),
+    .valid (lane1_valid),
+    .ready (lane1_ready),
+    .desc  (lane1_desc),
+    .queue (lane1_queue),
+    .sop   (lane1_sop),
+    .eop   (lane1_eop)
+  );
+
+  ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // ===========================================================================
+  // Reset behaviour of the ports
+  // ===========================================================================
+
+  bit seen_db_ready;
+  bit seen_pick_ready;
+  bit seen_rready;
+
+  initial begin
+    seen_db_ready   = 1'b0;
+    seen_pick_ready = 1'b0;
+    seen_rready     = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    bit quiet;
+    quiet = (core_in_reset && cycle > core_fall + 4) || (!core_in_reset && cycle > core_rise && cycle <= core_rise + INIT_CYCLES);
+    if (quiet) begin
+      if (db_ready || pick_ready || m_axi_rready) begin
+        fail($sformatf("ready high in reset or initialization (db %0d pick %0d rready %0d), reset ended at cycle %0d",
+                       db_ready, pick_ready, m_axi_rready, core_rise));
+      end
+      if (m_axi_arvalid || lane0_valid || lane1_valid || qstat_valid) begin
+        fail($sformatf("valid high in reset or initialization (ar %0d lane0 %0d lane1 %0d qstat %0d), reset ended at cycle %0d",
+                       m_axi_arvalid, lane0_valid, lane1_valid, qstat_valid, core_rise));
+      end
+    end
+    if (core_in_reset) begin
+      seen_db_ready   <= 1'b0;
+      seen_pick_ready <= 1'b0;
+      seen_rready     <= 1'b0;
+    end else begin
+      if (db_ready) begin
+        seen_db_ready <= 1'b1;
+      end
+      if (pick_ready) begin
+        seen_pick_ready <= 1'b1;
+      end
+      if (m_axi_rready) begin
+        seen_rready <= 1'b1;
+      end
+      if (cycle == core_rise + INIT_CYCLES + 10 && !(seen_db_ready && seen_pick_ready && seen_rready)) begin
+        fail($sformatf("ready outputs not up 265 cycles after reset (db %0d pick %0d rready %0d)",
+                       seen_db_ready, seen_pick_ready, seen_rready));
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Watchdog
+  // ===========================================================================
+
+  always @(posedge clk) begin
+    if (cycle == watchdog) begin
+      abort($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog));
+    end
+  end
+
+  // ===========================================================================
+  // Host traffic
+  // ===========================================================================
+
+  localparam int TRAFFIC = 256;
+
+  int  traffic_list  [TRAFFIC];
+  int  traffic_count = 0;
+  int  traffic_place = 0;
+  bit  traffic_on    = 1'b0;
+  int  length_low    [QUEUES];
+  int  length_high   [QUEUES];
+  int  outstanding   [QUEUES];
+  int  batch         [QUEUES];
+  int  budget        [QUEUES];
+
+  initial begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      length_low[queue]  = 1;
+      length_high[queue] = 4;
+      outstanding[queue] = 256;
+      batch[queue]       = 16;
+      budget[queue]      = 0;
+    end
+    for (int place = 0; place < TRAFFIC; place++) begin
+      traffic_list[place] = 0;
+    end
+  end
+
+  function automatic int pick_length(input int queue, input int room);
+    int length;
+    length = length_low[queue] + int'($urandom % (length_high[queue] - length_low[queue] + 1));
+    return (length > room) ? room : length;
+  endfunction
+
+  // Writes whole packets and rings the doorbell, within ring room and budget.
+  // The last packet of a budget may be shorter than the range allows.
+  task automatic top_up(input int queue);
+    int room;
+    int total;
+    int length;
+    room = host_room(queue);
+    if (outstanding[queue] - int'(16'(written[queue] - delivered[queue])) < room) begin
+      room = outstanding[queue] - int'(16'(written[queue] - delivered[queue]));
+    end
+    if (room > batch[queue]) begin
+      room = batch[queue];
+    end
+    if (room < length_high[queue]) begin
+      return;
+    end
+    total = 0;
+    while (total + length_high[queue] <= room && (budget[queue] < 0 || total < budget[queue])) begin
+      length = pick_length(queue, room - total);
+      if (budget[queue] >= 0 && length > budget[queue] - total) begin
+        length = budget[queue] - total;
+      end
+      host_write_packet(queue, length);
+      total += length;
+    end
+    if (budget[queue] > 0) begin
+      budget[queue] -= total;
+    end
+    u_doorbells.push(queue, written[queue], 1'b0);
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (traffic_on && traffic_count > 0 && u_doorbells.filled < 4 && !core_in_reset) begin
+        int queue;
+        queue = traffic_list[traffic_place];
+        traffic_place = (traffic_place + 1) % traffic_count;
+        if (ring_live[queue] && !expect_error[queue] && budget[queue] != 0) begin
+          top_up(queue);
+        end
+      end
+    end
+  end
+
+  function automatic void traffic(input int queue, input int low, input int high, input int most, input int amount);
+    length_low[queue]  = low;
+    length_high[queue] = high;
+    outstanding[queue] = most;
+    budget[queue]      = amount;
+    traffic_list[traffic_count] = queue;
+    traffic_count++;
+  endfunction
+
+  function automatic void traffic_none();
+    traffic_count = 0;
+    traffic_place = 0;
+  endfunction
+
+  // ===========================================================================
+  // Register ring access
+  // ===========================================================================
+
+  logic [15:0] staged       [16];
+  bit          staged_known [16];
+
+  initial begin
+    for (int place = 0; place < 16; place++) begin
+      staged[place]       = '0;
+      staged_known[place] = 1'b0;
+    end
+  end
+
+  function automatic string answer_name(input logic [3:0] answer, input logic [15:0] value);
+    if (answer == 4'h0) begin
+      return "no response";
+    end
+    if (answer == RING_ERROR_RSP) begin
+      return $sformatf("error response, status %0d", value);
+    end
+    return $sformatf("command %h, data %h", answer, value);
+  endfunction
+
+  task automatic reg_read(input logic [15:0] address, output logic [15:0] value);
+    logic [3:0] answer;
+    u_ring.access(RING_READ, address, 16'h0000, answer, value);
+    if (answer != RING_READ_RSP) begin
+      fail($sformatf("ring read of %h: %s", address, answer_name(answer, value)));
+    end
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [15:0] value);
+    logic [3:0]  answer;
+    logic [15:0] data;
+    u_ring.access(RING_WRITE, address, value, answer, data);
+    if (answer != RING_WRITE_RSP) begin
+      fail($sformatf("ring write of %h to %h: %s", value, address, answer_name(answer, data)));
+    end else if (data != 16'h0000) begin
+      fail($sformatf("ring write of %h: response data %h, expected 0", address, data));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [3:0] command, input logic [15:0] address, input logic [15:0] data,
+                            input logic [3:0] expected, input logic [15:0] value, input string what);
+    logic [3:0]  answer;
+    logic [15:0] seen_value;
+    u_ring.access(command, address, data, answer, seen_value);
+    if (answer != expected || seen_value != value) begin
+      fail($sformatf("%s: %s, expected %s", what, answer_name(answer, seen_value), answer_name(expected, value)));
+    end
+  endtask
+
+  task automatic reg_check(input logic [15:0] address, input logic [15:0] mask, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value & mask, expected & mask));
+    end
+  endtask
+
+  task automatic stage(input logic [15:0] address, input logic [15:0] value);
+    int place;
+    place = int'(address - REG_QSEL);
+    if (!staged_known[place] || staged[place] != value) begin
+      reg_write(address, value);
+      staged[place]       = value;
+      staged_known[place] = 1'b1;
+    end
+  endtask
+
+  function automatic void forget_staging();
+    for (int place = 0; place < 16; place++) begin
+      staged_known[place] = 1'b0;
+    end
+  endfunction
+
+  // Polls STATUS through initialization, which answers RESET until it ends
+  task automatic wait_init(input bit first_access_checks);
+    logic [3:0]  answer;
+    logic [15:0] value;
+    int          tries;
+    tries = 0;
+    forever begin
+      u_ring.access(RING_READ, REG_STATUS, 16'h0000, answer, value);
+      tries++;
+      if (answer == RING_READ_RSP && value[0]) begin
+        break;
+      end
+      if (answer == RING_ERROR_RSP && value == STATUS_RESET) begin
+        if (!core_in_reset && cycle > core_rise + INIT_CYCLES + 64) begin
+          fail("STATUS still answers RESET long after initialization");
+        end
+      end else if (!(answer == RING_READ_RSP && !value[0])) begin
+        fail($sformatf("STATUS during initialization: %s", answer_name(answer, value)));
+        if (answer == 4'h0) begin
+          break;
+        end
+      end
+      if (tries > 200) begin
+        fail("initialization never finished");
+        break;
+      end
+    end
+    if (first_access_checks) begin
+      reg_check(REG_FREE_BLOCKS, 16'hFFFF, 16'd1024, "free blocks after initialization");
+      reg_check(REG_READS_ACTIVE, 16'hFFFF, 16'd0, "reads in flight after initialization");
+    end
+  endtask
+
+  // ===========================================================================
+  // Queue commands
+  // ===========================================================================
+
+  task automatic command(input int queue, input logic [2:0] code, output logic [3:0] answer, output logic [15:0] value);
+    stage(REG_QSEL, 16'(queue));
+    u_ring.access(RING_WRITE, REG_COMMAND, {13'h0, code}, answer, value);
+  endtask
+
+  // The host takes the queue as live only once CONFIG has completed, since
+  // doorbells for a disabled queue are dropped.
+  task automatic queue_config(input int queue, input int log2size, input int lowwater, input logic [15:0] start);
+    logic [3:0]  answer;
+    logic [15:0] value;
+    logic [63:0] base;
+    base = base_of(queue);
+    stage(REG_CFG_BASE0, base[27:12]);
+    stage(REG_CFG_BASE1, base[43:28]);
+    stage(REG_CFG_BASE2, base[59:44]);
+    stage(REG_CFG_BASE3, {12'h000, base[63:60]});
+    stage(REG_CFG_RING, {7'h00, 1'b1, 4'(lowwater), 4'(log2size)});
+    stage(REG_CFG_START, start);
+    command(queue, CMD_CONFIG, answer, value);
+    if (answer != RING_WRITE_RSP) begin
+      fail($sformatf("CONFIG of queue %0d: %s", queue, answer_name(answer, value)));
+    end
+    host_configure(queue, log2size, lowwater, start);
+  endtask
+
+  task automatic queue_disable(input int queue);
+    logic [3:0]  answer;
+    logic [15:0] value;
+    command(queue, CMD_DISABLE, answer, value);
+    if (answer != RING_WRITE_RSP) begin
+      fail($sformatf("DISABLE of queue %0d: %s", queue, answer_name(answer, value)));
+    end
+    ring_live[queue]  = 1'b0;
+    stopped_at[queue] = cycle;
+    mark_stop(queue);
+  endtask
+
+  task automatic queue_clear_error(input int queue);
+    logic [3:0]  answer;
+    logic [15:0] value;
+    command(queue, CMD_CLEAR_ERROR, answer, value);
+    if (answer != RING_WRITE_RSP) begin
+      fail($sformatf("CLEAR_ERROR of queue %0d: %s", queue, answer_name(answer, value)));
+    end
+  endtask
+
+  // Reads back the ring word and the indices of a queue
+  task automatic queue_state(input int queue, output logic [15:0] ring, output logic [15:0] producer,
+                             output logic [15:0] fetch, output logic [15:0] visible, output logic [15:0] count);
+    logic [3:0]  answer;
+    logic [15:0] value;
+    command(queue, CMD_READ, answer, value);
+    if (answer != RING_WRITE_RSP) begin
+      fail($sformatf("READ of queue %0d: %s", queue, answer_name(answer, value)));
+    end
+    reg_read(REG_RB_RING, ring);
+    reg_read(REG_RB_PRODUCER, producer);
+    reg_read(REG_RB_FETCH, fetch);
+    reg_read(REG_RB_VISIBLE, visible);
+    reg_read(REG_RB_COUNT, count);
+  endtask
+
+  // Takes a failed or stopped queue out and brings it back at its consumed index
+  task automatic queue_recover(input int queue);
+    logic [15:0] ring;
+    logic [15:0] producer;
+    logic [15:0] fetch;
+    logic [15:0] visible;
+    logic [15:0] count;
+    int          log2size;
+    int          lowwater;
+    log2size = int'(ring_log2[queue]);
+    lowwater = int'(ring_lowwater[queue]);
+    trace(queue, "recovery");
+    queue_disable(queue);
+    trace(queue, "disabled");
+    wait_lanes_quiet(queue, 4000);
+    queue_state(queue, ring, producer, fetch, visible, count);
+    if (ring[8] || count != 16'd0) begin
+      fail($sformatf("queue %0d after DISABLE: ring word %h count %0d, expected disabled and empty", queue, ring, count));
+    end
+    if (fetch != delivered[queue]) begin
+      fail($sformatf("queue %0d after DISABLE: fetch index %0d, but descriptors up to %0d were sent",
+                     queue, fetch, delivered[queue]));
+    end
+    if (ring[9]) begin
+      queue_clear_error(queue);
+    end
+    queue_config(queue, log2size, lowwater, fetch);
+  endtask
+
+  // Waits until no descriptor of a queue has been seen on a lane for a while
+  task automatic wait_lanes_quiet(input int queue, input int limit);
+    int quiet;
+    int waited;
+    logic [15:0] last;
+    last   = delivered[queue];
+    quiet  = 0;
+    waited = 0;
+    while (quiet < 64 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      quiet = (delivered[queue] == last && !lane_open[0] && !lane_open[1]) ? quiet + 1 : 0;
+      last = delivered[queue];
+    end
+  endtask
+
+  // ===========================================================================
+  // Posting and picking
+  // ===========================================================================
+
+  task automatic post(input int queue, input int length);
+    host_write_packet(queue, length);
+    u_doorbells.push(queue, written[queue], 1'b0);
+  endtask
+
+  // Writes descriptors without ending the packet
+  task automatic post_open(input int queue, input int length);
+    for (int slot = 0; slot < length; slot++) begin
+      eop_table[queue][written[queue] % WINDOW] = 1'b0;
+      written[queue] = written[queue] + 16'd1;
+    end
+    u_doorbells.push(queue, written[queue], 1'b0);
+  endtask
+
+  // Ends an open packet with length more descriptors
+  task automatic post_close(input int queue, input int length);
+    host_write_packet(queue, length);
+    u_doorbells.push(queue, written[queue], 1'b0);
+  endtask
+
+  task automatic pick(input int queue, input int port, input int packets);
+    u_scheduler.push(queue, port, packets);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit all_sent();
+    for (int place = 0; place < traffic_count; place++) begin
+      int queue;
+      queue = traffic_list[place];
+      if (ring_live[queue] && !expect_error[queue] && packets_done[queue] != packets_posted[queue]) begin
+        return 1'b0;
+      end
+    end
+    return u_doorbells.idle();
+  endfunction
+
+  // Stops new traffic and waits for every posted packet of the traffic queues
+  task automatic settle(input int limit);
+    int waited;
+    traffic_on = 1'b0;
+    waited = 0;
+    while (!all_sent() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!all_sent()) begin
+      for (int place = 0; place < traffic_count; place++) begin
+        int queue;
+        queue = traffic_list[place];
+        if (ring_live[queue] && !expect_error[queue] && packets_done[queue] != packets_posted[queue]) begin
+          fail($sformatf("queue %0d: %0d of %0d packets sent after %0d cycles (sent to index %0d, producer %0d, status work %0d, last lane transfers at cycles %0d and %0d)",
+                         queue, packets_done[queue], packets_posted[queue], waited, delivered[queue], posted[queue],
+                         status_work[queue], u_lane0.last_taken, u_lane1.last_taken));
+        end
+      end
+    end
+  endtask
+
+  // Waits until a queue has sent count more packets
+  task automatic wait_packets(input int queue, input int count, input int limit, input string what);
+    int target;
+    int waited;
+    target = packets_done[queue] + count;
+    waited = 0;
+    while (packets_done[queue] < target && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (packets_done[queue] < target) begin
+      fail($sformatf("%s: queue %0d sent %0d of %0d packets in %0d cycles", what, queue,
+                     count - (target - packets_done[queue]), count, limit));
+    end
+  endtask
+
+  // ===========================================================================
+  // Start and end of a run
+  // ===========================================================================
+
+  task automatic start_up();
+    logic [15:0] value;
+    host_clear();
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(24);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    reg_check(REG_ID, 16'hFFFF, ID_VALUE, "identification");
+    reg_read(REG_PARAMS, value);
+    reads_limit = int'(value[6:0]);
+    if (reads_limit < 32 || reads_limit > 64) begin
+      fail($sformatf("PARAMS gives %0d reads in flight, outside 32 to 64", reads_limit));
+      reads_limit = 64;
+    end
+    drain_cycles = int'(DRAIN_DEFAULT);
+    wait_init(1'b1);
+  endtask
+
+  // Core reset of length clk cycles in the middle of whatever runs
+  task automatic core_reset(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(length);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(input int length);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (length) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    forget_staging();
+  endtask
+
+  // Final checks: ordering gaps, status and the pool
+  task automatic finish_run();
+    traffic_on = 1'b0;
+    u_scheduler.automatic_picks = 1'b1;
+    u_lane0.stopped = 1'b0;
+    u_lane1.stopped = 1'b0;
+    u_lane0.ready_percent = 100;
+    u_lane1.ready_percent = 100;
+    u_scheduler.port_stopped[0] = 1'b0;
+    u_scheduler.port_stopped[1] = 1'b0;
+    wait_cycles(400);
+    u_scheduler.automatic_picks = 1'b0;
+    wait_cycles(200);
+    if (u_memory.pending_reads() != 0) begin
+      fail($sformatf("%0d host reads still waiting for data at the end", u_memory.pending_reads()));
+    end
+
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane_open[lane]) begin
+        fail($sformatf("lane%0d stopped inside a packet of queue %0d, next index %0d", lane, lane_queue[lane], lane_next[lane]));
+      end
+    end
+
+    // The pool count needs every queue to answer DISABLE, so it is left out
+    // once a run has failed
+    for (int queue = 0; queue < QUEUES && errors == 0; queue++) begin
+      if (!ring_used[queue]) begin
+        continue;
+      end
+      if (seen[queue] != '0) begin
+        fail($sformatf("queue %0d: descriptors after index %0d were sent but index %0d never was",
+                       queue, delivered[queue], delivered[queue]));
+      end
+      if (status_seen[queue]) begin
+        bit work;
+        work = ring_live[queue] && !expect_error[queue] && posted[queue] != delivered[queue];
+        if (status_work[queue] != work) begin
+          fail($sformatf("queue %0d: last status event gives work %0d, expected %0d (producer %0d, sent to %0d)",
+                         queue, status_work[queue], work, posted[queue], delivered[queue]));
+        end
+      end
+      // Queues that may still own blocks are taken out before the pool count
+      if (ring_live[queue] && (expect_error[queue] || posted[queue] != delivered[queue] || written[queue] != posted[queue])) begin
+        queue_disable(queue);
+      end
+    end
+    if (errors == 0) begin
+      reg_check(REG_FREE_BLOCKS, 16'hFFFF, 16'd1024, "free blocks once every queue is empty");
+      reg_check(REG_READS_ACTIVE, 16'hFFFF, 16'd0, "reads in flight at the end");
+    end
+
+    $display("SUMMARY test %s: lane0 %0d lane1 %0d descriptors, %0d reads (most %0d in flight, worst latency %0d), %0d stale beats, %0d error reads, %0d picks, %0d status events, %0d ring accesses, %0d cycles",
+             test, lane_count[0], lane_count[1], u_memory.reads, u_memory.most_in_flight, u_memory.worst_latency,
+             u_memory.stale_beats, u_memory.error_reads, u_scheduler.taken, status_events, u_ring.accesses, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Helpers shared by the tests
+  // ---------------------------------------------------------------------------
+
+  // Picks a queue until every posted packet has left, for queues fetched on picks
+  task automatic drain_queue(input int queue, input int port, input int gap, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!u_doorbells.idle()) begin
+      @(posedge clk);
+    end
+    while (packets_done[queue] < packets_posted[queue] && waited < limit) begin
+      pick(queue, port, 4);
+      wait_cycles(gap);
+      waited += gap;
+    end
+    if (packets_done[queue] < packets_posted[queue]) begin
+      fail($sformatf("%s: queue %0d sent %0d of %0d packets in %0d cycles", what, queue,
+                     packets_done[queue], packets_posted[queue], limit));
+    end
+  endtask
+
+  task automatic wait_until_idle(input int queue, input int limit);
+    int waited;
+    waited = 0;
+    while ((packets_done[queue] != packets_posted[queue] || !u_doorbells.idle()) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (packets_done[queue] != packets_posted[queue]) begin
+      fail($sformatf("queue %0d: %0d of %0d packets sent after %0d cycles", queue, packets_done[queue],
+                     packets_posted[queue], limit));
+    end
+  endtask
+
+  // Error bit, LAST_ERROR and the status event after an error of a queue
+  task automatic check_error(input int queue, input int cause, input longint since, input string what);
+    logic [15:0] value;
+    logic [15:0] ring;
+    logic [15:0] producer;
+    logic [15:0] fetch;
+    logic [15:0] visible;
+    logic [15:0] count;
+    reg_read(REG_LAST_ERROR, value);
+    if (!value[15] || int'(value[13:12]) != cause || int'(value[9:0]) != queue) begin
+      fail($sformatf("%s: LAST_ERROR %h, expected cause %0d on queue %0d", what, value, cause, queue));
+    end
+    reg_write(REG_LAST_ERROR, 16'h0000);
+    reg_check(REG_LAST_ERROR, 16'hFFFF, value, "LAST_ERROR after writing 0");
+    reg_write(REG_LAST_ERROR, 16'h8000);
+    reg_check(REG_LAST_ERROR, 16'hFFFF, 16'h0000, "LAST_ERROR after clearing");
+    queue_state(queue, ring, producer, fetch, visible, count);
+    if (!ring[9]) begin
+      fail($sformatf("%s: error bit of queue %0d is clear (ring word %h)", what, queue, ring));
+    end
+    if (!status_seen[queue] || status_work[queue] || status_packet[queue] || status_time[queue] < since) begin
+      fail($sformatf("%s: no status event with work 0 for queue %0d since cycle %0d", what, queue, since));
+    end
+  endtask
+
+  // Rate of both lanes over a window, in descriptors per 1,000 cycles
+  task automatic measure(input int window, output int total, output int lane0, output int lane1);
+    longint first0;
+    longint first1;
+    first0 = lane_count[0];
+    first1 = lane_count[1];
+    wait_cycles(window);
+    lane0 = int'(((lane_count[0] - first0) * 1000 + longint'(window / 2)) / longint'(window));
+    lane1 = int'(((lane_count[1] - first1) * 1000 + longint'(window / 2)) / longint'(window));
+    total = int'(((lane_count[0] + lane_count[1] - first0 - first1) * 1000 + longint'(window / 2)) / longint'(window));
+  endtask
+
+  task automatic wait_delivered(input longint amount, input int limit);
+    longint target;
+    int     waited;
+    target = lane_count[0] + lane_count[1] + amount;
+    waited = 0;
+    while (lane_count[0] + lane_count[1] < target && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload: sustained traffic over many queues at the covered round trip
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int queue;
+    int total;
+    int lane0;
+    int lane1;
+    longint busy_sent;
+    watchdog = 50000;
+    u_memory.round_trip     = 8 * reads_limit;
+    u_memory.jitter         = 8;
+    u_memory.switch_percent = 30;
+    u_doorbells.spacing     = 4;
+
+    // Queues 0 and 4 share context bank 0 and carry the longest packets
+    for (int place = 0; place < 40; place++) begin
+      queue = (place < 2) ? 4 * place : 9 * place + 5;
+      queue_config(queue, 10, 12, 16'(place * 1040));
+      if (place < 2) begin
+        traffic(queue, 2, 8, 512, -1);
+      end else begin
+        traffic(queue, 1, 4, 384, -1);
+      end
+      batch[queue] = 32;
+      u_scheduler.serve(queue, place % 2);
+    end
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+
+    wait_delivered(6000, 20000);
+    u_memory.worst_latency = 0;
+    busy_sent = longint'(16'(delivered[0] - start_index[0])) + longint'(16'(delivered[4] - start_index[4]));
+    measure(5000, total, lane0, lane1);
+    busy_sent = longint'(16'(delivered[0] - start_index[0])) + longint'(16'(delivered[4] - start_index[4])) - busy_sent;
+    $display("FIGURE desc_per_kcycle %0d", total);
+    note($sformatf("workload window of 5000 cycles: lane0 %0d, lane1 %0d per 1000 cycles; queues 0 and 4 sent %0d descriptors",
+                   lane0, lane1, busy_sent));
+    note($sformatf("worst read latency %0d cycles in the window, against a covered round trip of %0d",
+                   u_memory.worst_latency, 8 * reads_limit));
+    if (busy_sent * 40 < longint'(total) * 5) begin
+      fail($sformatf("queues 0 and 4 sent %0d descriptors in the window, under half of their fair share of the %0d sent",
+                     busy_sent, total * 5));
+    end
+    u_memory.round_trip = 40;
+    settle(20000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // lanes: one busy queue per port, one queue on both ports, pick limits
+  // ---------------------------------------------------------------------------
+
+  task automatic test_lanes();
+    int total;
+    int lane0;
+    int lane1;
+    int earlier;
+    watchdog = 40000;
+
+    // One busy queue per port at the covered round trip
+    u_memory.round_trip = 8 * reads_limit;
+    u_memory.jitter     = 4;
+    queue_config(1, 10, 15, 16'h0000);
+    queue_config(6, 10, 15, 16'h8000);
+    traffic(1, 4, 4, 960, -1);
+    traffic(6, 4, 4, 960, -1);
+    batch[1] = 64;
+    batch[6] = 64;
+    u_scheduler.serve(1, 0);
+    u_scheduler.serve(6, 1);
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    wait_delivered(3000, 20000);
+    measure(3000, total, lane0, lane1);
+    note($sformatf("one busy queue per port: lane0 %0d, lane1 %0d descriptors per 1000 cycles", lane0, lane1));
+
+    // The 512 descriptors a queue may own cover the round trip itself, so
+    // only the engine's own loop from release to refetch is allowed as loss.
+    if (lane0 < 900 || lane1 < 900) begin
+      fail($sformatf("one busy queue per port at a %0d-cycle round trip: lane0 %0d, lane1 %0d per 1000 cycles, expected 900 or more each",
+                     8 * reads_limit, lane0, lane1));
+    end
+    u_memory.round_trip = 60;
+    settle(10000);
+    traffic_none();
+    u_scheduler.serve_none();
+
+    // One queue picked for both ports
+    queue_config(7, 9, 6, 16'h0123);
+    traffic(7, 1, 16, 400, 1500);
+    u_scheduler.serve(7, 0);
+    u_scheduler.serve(7, 1);
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    while (budget[7] != 0 && cycle < watchdog - 20000) begin
+      wait_cycles(100);
+    end
+    settle(10000);
+    note($sformatf("queue 7 on both ports: %0d packets on lane0, %0d on lane1", started[7][0], started[7][1]));
+    if (started[7][0] == 0 || started[7][1] == 0) begin
+      fail("queue 7 was picked for both ports but used only one lane");
+    end
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+
+    // At most the picked number of packets per pick
+    queue_config(9, 6, 15, 16'h0040);
+    for (int packet = 0; packet < 12; packet++) begin
+      host_write_packet(9, 2);
+    end
+    u_doorbells.push(9, written[9], 1'b0);
+    wait_cycles(300);
+    for (int round = 0; round < 5; round++) begin
+      int limit;
+      int expected;
+      limit    = (round == 4) ? 4 : round + 1;
+      expected = (packets_waiting(9) < limit) ? packets_waiting(9) : limit;
+      earlier  = packets_done[9];
+      pick(9, round % 2, limit);
+      wait_cycles(300);
+      if (packets_done[9] - earlier != expected) begin
+        fail($sformatf("pick of %0d packets on port %0d sent %0d packets, expected %0d",
+                       limit, round % 2, packets_done[9] - earlier, expected));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ordering: read sizing, partial blocks, block boundaries, head re-read,
+  // reused blocks and out-of-order completion
+  // ---------------------------------------------------------------------------
+
+  task automatic test_ordering();
+    watchdog = 60000;
+    u_memory.round_trip     = 40;
+    u_memory.jitter         = 6;
+    u_memory.switch_percent = 50;
+
+    // Odd-length doorbells, prefetched and picked
+    queue_config(10, 6, 15, 16'h0000);
+    queue_config(11, 7, 0, 16'h0001);
+    for (int round = 0; round < 2; round++) begin
+      for (int length = 1; length <= 15; length += 2) begin
+        post(10, length);
+        post(11, length);
+        wait_cycles(3 * length);
+      end
+      drain_queue(10, 0, 40, 4000, "odd doorbells, prefetched");
+      drain_queue(11, 1, 40, 4000, "odd doorbells, picked");
+    end
+
+    // A 3-descriptor then a 2-descriptor doorbell, one packet and two
+    queue_config(12, 5, 0, 16'h0000);
+    queue_config(13, 5, 15, 16'h0002);
+    for (int delay = 0; delay < 60; delay += 12) begin
+      post_open(12, 3);
+      post_open(13, 3);
+      wait_cycles(delay + 60);
+      pick(12, 0, 1);
+      pick(13, 1, 1);
+      wait_cycles(delay);
+      post_close(12, 2);
+      post_close(13, 2);
+      drain_queue(12, 0, 50, 3000, "3 then 2 descriptors, one packet");
+      drain_queue(13, 1, 50, 3000, "3 then 2 descriptors, one packet, prefetched");
+      post(12, 3);
+      wait_cycles(delay);
+      post(12, 2);
+      post(13, 3);
+      pick(13, 1, 1);
+      wait_cycles(delay);
+      post(13, 2);
+      drain_queue(12, 0, 50, 3000, "3 then 2 descriptors, two packets");
+      drain_queue(13, 1, 50, 3000, "3 then 2 descriptors, two packets, prefetched");
+    end
+
+    // Queue drained exactly at a block boundary, then posted again
+    queue_config(14, 6, 0, 16'h0000);
+    for (int round = 0; round < 6; round++) begin
+      post(14, 4);
+      post(14, (round % 2 == 0) ? 4 : 8);
+      drain_queue(14, round % 2, 50, 3000, "drain at a block boundary");
+      wait_cycles(20);
+    end
+
+    // Fetch arriving during a pick, so the head block's next pointer is re-read
+    queue_config(15, 6, 1, 16'h0000);
+    for (int offset = 0; offset < 32; offset++) begin
+      post(15, 4);
+      wait_cycles(120);
+      if (offset % 2 == 0) begin
+        post(15, 4);
+        wait_cycles(offset / 2);
+        pick(15, 0, 1);
+      end else begin
+        pick(15, 0, 1);
+        wait_cycles(offset / 2);
+        post(15, 4);
+      end
+      wait_cycles(150);
+      drain_queue(15, 1, 40, 2000, "fetch during a pick");
+    end
+
+    // Cycle the pool so that the next reads land in reused blocks
+    queue_config(16, 10, 15, 16'h1000);
+    traffic(16, 4, 4, 900, 5200);
+    batch[16] = 64;
+    u_scheduler.serve(16, 1);
+    u_scheduler.automatic_picks = 1'b1;
+    traffic_on = 1'b1;
+    while (budget[16] != 0 && cycle < watchdog - 30000) begin
+      wait_cycles(100);
+    end
+    settle(8000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+
+    // Pick during a read into a reused block, with the queue's first read
+    // held back so that its later reads complete first
+    queue_config(17, 8, 15, 16'h0000);
+    u_memory.hold_queue = 17;
+    u_memory.hold_count = 1;
+    u_memory.hold_until = cycle + 600;
+    post(17, 4);
+    wait_cycles(30);
+    post(17, 3);
+    post(17, 1);
+    post(17, 4);
+    for (int round = 0; round < 20; round++) begin
+      pick(17, round % 2, 4);
+      wait_cycles(25);
+    end
+    if (packets_done[17] != 0 || lane_has_last[0][17] || lane_has_last[1][17]) begin
+      fail("queue 17 sent descriptors while its first read was still in flight");
+    end
+    wait_cycles(200);
+    drain_queue(17, 0, 40, 3000, "reads completed out of order");
+    u_memory.hold_queue = -1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // errors: error responses, backward and out-of-range doorbells, long packets
+  // ---------------------------------------------------------------------------
+
+  task automatic error_on_read(input int queue, input int beat, input string what);
+    longint since;
+    int     waited;
+    since = cycle;
+    u_memory.error_beat  = beat;
+    u_memory.error_queue = queue;
+    u_memory.error_count = 1;
+    waited = 0;
+    while (error_at[queue] == 0 && waited < 8000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (error_at[queue] == 0) begin
+      fail($sformatf("%s: no read of queue %0d was hit", what, queue));
+      u_memory.error_count = 0;
+      return;
+    end
+    wait_cycles(200);
+    check_error(queue, CAUSE_RESPONSE, since, what);
+    queue_recover(queue);
+  endtask
+
+  task automatic test_errors();
+    logic [15:0] ring;
+    logic [15:0] producer;
+    logic [15:0] fetch;
+    logic [15:0] visible;
+    logic [15:0] count;
+    logic [15:0] value;
+    longint      since;
+    int          start;
+    watchdog = 120000;
+    u_memory.round_trip = 80;
+    u_memory.jitter     = 20;
+    for (int queue = 40; queue < 48; queue++) begin
+      queue_config(queue, 8, 4, 16'(queue * 300));
+      traffic(queue, 1, 6, 200, -1);
+      u_scheduler.serve(queue, queue % 2);
+    end
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    wait_cycles(1500);
+
+    // Error responses on chosen beats
+    error_on_read(40, 0, "SLVERR on the first beat");
+    error_on_read(41, -2, "DECERR on the last beat");
+    error_on_read(42, 1, "error on a middle beat");
+
+    // Several reads of one queue in flight when the error comes back
+    u_memory.hold_queue = 43;
+    u_memory.hold_count = 3;
+    u_memory.hold_until = cycle + 400;
+    error_on_read(43, -1, "error with more reads in flight");
+    u_memory.hold_queue = -1;
+
+    // Errors at random over all queues
+    u_memory.error_beat      = -1;
+    u_memory.error_per_mille = 15;
+    wait_cycles(3000);
+    u_memory.error_per_mille = 0;
+    wait_cycles(1000);
+    reg_write(REG_LAST_ERROR, 16'h8000);
+    for (int queue = 40; queue < 48; queue++) begin
+      if (expect_error[queue]) begin
+        queue_recover(queue);
+      end
+    end
+    wait_cycles(1000);
+
+    // Backward doorbell: the producer moves behind the fetch index
+    budget[44] = 0;
+    wait_until_idle(44, 5000);
+    wait_cycles(200);
+    since = cycle;
+    expect_error[44] = 1'b1;
+    u_doorbells.push(44, posted[44] - 16'd3, 1'b1);
+    wait_cycles(300);
+    error_at[44] = cycle;
+    mark_stop(44);
+    check_error(44, CAUSE_DOORBELL, since, "backward doorbell");
+    queue_state(44, ring, producer, fetch, visible, count);
+    if (producer != posted[44]) begin
+      fail($sformatf("backward doorbell moved the producer index of queue 44 to %0d from %0d", producer, posted[44]));
+    end
+    queue_recover(44);
+    budget[44] = -1;
+
+    // Doorbell past the consumed index plus the ring size
+    budget[45] = 0;
+    wait_until_idle(45, 5000);
+    wait_cycles(200);
+    since = cycle;
+    expect_error[45] = 1'b1;
+    u_doorbells.push(45, delivered[45] + 16'd261, 1'b1);
+    wait_cycles(300);
+    error_at[45] = cycle;
+    mark_stop(45);
+    check_error(45, CAUSE_DOORBELL, since, "doorbell beyond the ring");
+    queue_recover(45);
+    budget[45] = -1;
+
+    // Packet of 17 descriptors
+    budget[46] = 0;
+    wait_until_idle(46, 5000);
+    wait_cycles(200);
+    since = cycle;
+    expect_error[46] = 1'b1;
+    start = int'(written[46]);
+    host_write_packet(46, 17);
+    for (int slot = 0; slot < 17; slot++) begin
+      poisoned[46][(start + slot) % WINDOW] = 1'b1;
+    end
+    u_doorbells.push(46, written[46], 1'b0);
+    wait_cycles(200);
+    pick(46, 0, 1);
+    wait_cycles(200);
+    pick(46, 0, 1);
+    wait_cycles(300);
+    error_at[46] = cycle;
+    mark_stop(46);
+    check_error(46, CAUSE_PACKET, since, "packet of 17 descriptors");
+    queue_recover(46);
+    budget[46] = -1;
+
+    // Doorbell to a disabled queue is dropped without an error
+    budget[47] = 0;
+    wait_until_idle(47, 5000);
+    queue_disable(47);
+    queue_state(47, ring, producer, fetch, visible, count);
+    u_doorbells.push(47, producer + 16'd4, 1'b1);
+    wait_cycles(200);
+    reg_check(REG_LAST_ERROR, 16'hFFFF, 16'h0000, "doorbell to a disabled queue");
+    queue_state(47, ring, value, fetch, visible, count);
+    if (value != producer || ring[9]) begin
+      fail($sformatf("doorbell to disabled queue 47 changed it: producer %0d to %0d, ring word %h", producer, value, ring));
+    end
+    queue_config(47, 8, 4, fetch);
+    budget[47] = -1;
+
+    wait_cycles(1000);
+    settle(20000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // pool: one port stopped, rate-shaped queues, a pool short of blocks
+  // ---------------------------------------------------------------------------
+
+  task automatic sample_free(inout int lowest);
+    logic [15:0] value;
+    reg_read(REG_FREE_BLOCKS, value);
+    if (int'(value) < lowest) begin
+      lowest = int'(value);
+    end
+    if (value > 16'd1024) begin
+      fail($sformatf("FREE_BLOCKS reads %0d", value));
+    end
+  endtask
+
+  task automatic test_pool();
+    int     lowest;
+    longint earlier;
+    watchdog = 140000;
+    lowest   = 1024;
+    u_memory.round_trip = 300;
+    u_memory.jitter     = 40;
+
+    // Port 1 queues prefetch on their low-water marks while port 1 stands still
+    u_lane1.stopped = 1'b1;
+    u_scheduler.port_stopped[1] = 1'b1;
+    for (int queue = 100; queue < 160; queue++) begin
+      queue_config(queue, 8, 12, 16'(queue * 64));
+      traffic(queue, 4, 4, 64, 64);
+      batch[queue] = 64;
+      u_scheduler.serve(queue, 1);
+    end
+    for (int queue = 60; queue < 68; queue++) begin
+      queue_config(queue, 8, 0, 16'(queue * 16));
+      traffic(queue, 1, 4, 120, -1);
+      u_scheduler.serve(queue, 0);
+    end
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    wait_cycles(1500);
+    for (int queue = 100; queue < 104; queue++) begin
+      pick(queue, 1, 4);
+    end
+
+    // Port 0 must keep going
+    for (int round = 0; round < 6; round++) begin
+      earlier = lane_count[0];
+      wait_cycles(1000);
+      sample_free(lowest);
+      if (lane_count[0] - earlier < 100) begin
+        fail($sformatf("port 0 sent %0d descriptors in 1000 cycles with port 1 stopped (free blocks down to %0d)",
+                       lane_count[0] - earlier, lowest));
+      end
+    end
+    note($sformatf("port 1 stopped: free blocks fell to %0d", lowest));
+
+    // Port 1 runs again, its queues rate-shaped so that they hold blocks
+    for (int queue = 100; queue < 160; queue++) begin
+      u_scheduler.shaped_gap[queue] = 2500;
+    end
+    u_lane1.stopped = 1'b0;
+    u_scheduler.port_stopped[1] = 1'b0;
+    for (int round = 0; round < 4; round++) begin
+      earlier = lane_count[0];
+      wait_cycles(1000);
+      sample_free(lowest);
+      if (lane_count[0] - earlier < 100) begin
+        fail($sformatf("port 0 sent %0d descriptors in 1000 cycles beside rate-shaped queues", lane_count[0] - earlier));
+      end
+    end
+    for (int queue = 100; queue < 160; queue++) begin
+      u_scheduler.shaped_gap[queue] = 0;
+    end
+    settle(20000);
+    traffic_none();
+
+    // Two hundred queues on port 0 each hold an unfinished packet of 15
+    // descriptors from slot 2, five blocks apiece, which together is more
+    // than the pool has. The scheduler picks them in the slots that the
+    // queues with packets leave free.
+    for (int queue = 500; queue < 700; queue++) begin
+      queue_config(queue, 6, 0, 16'h0002);
+      post_open(queue, 15);
+      u_scheduler.serve(queue, 0);
+    end
+    for (int queue = 60; queue < 68; queue++) begin
+      traffic(queue, 1, 4, 120, -1);
+    end
+    traffic_on = 1'b1;
+    lowest = 1024;
+    for (int round = 0; round < 6; round++) begin
+      earlier = lane_count[0];
+      wait_cycles(1000);
+      sample_free(lowest);
+      if (lane_count[0] - earlier < 100) begin
+        fail($sformatf("port 0 sent %0d descriptors in 1000 cycles with the pool short (free blocks down to %0d)",
+                       lane_count[0] - earlier, lowest));
+      end
+
+      // Errors on reads of a sending queue while the pool is short
+      if (round == 2) begin
+        u_memory.error_beat  = -1;
+        u_memory.error_queue = 60;
+        u_memory.error_count = 2;
+      end
+    end
+    u_memory.error_count = 0;
+    note($sformatf("unfinished packets on port 0: free blocks fell to %0d, queue 60 %0s", lowest,
+                   expect_error[60] ? "got its read error" : "had no read hit"));
+
+    // The unfinished packets end and leave
+    for (int queue = 500; queue < 700; queue++) begin
+      post_close(queue, 1);
+    end
+    for (int queue = 500; queue < 700; queue++) begin
+      drain_queue(queue, 0, 20, 3000, "unfinished packet completed");
+    end
+    if (expect_error[60]) begin
+      queue_recover(60);
+    end
+    settle(30000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tracker: full tracker, AR back-pressure, ring wrap and 4 KB boundaries
+  // ---------------------------------------------------------------------------
+
+  task automatic test_tracker();
+    logic [15:0] value;
+    int          most;
+    watchdog = 60000;
+    most = 0;
+    u_memory.round_trip     = 1500;
+    u_memory.jitter         = 200;
+    u_memory.ready_percent  = 40;
+    u_memory.switch_percent = 70;
+
+    // Rings of 1,024 and 32,768 slots starting off a multiple of 16, the
+    // smallest ring, and a 4 KB ring that ends on the boundary
+    queue_config(20, 10, 15, 16'hFFF5);
+    traffic(20, 1, 16, 900, 2600);
+    u_scheduler.serve(20, 0);
+    queue_config(21, 4, 2, 16'h0007);
+    traffic(21, 1, 3, 8, 300);
+    u_scheduler.serve(21, 1);
+    queue_config(22, 15, 15, 16'h7FF0);
+    traffic(22, 1, 16, 900, 1500);
+    u_scheduler.serve(22, 1);
+    queue_config(23, 8, 15, 16'h00FA);
+    traffic(23, 1, 8, 180, 800);
+    u_scheduler.serve(23, 0);
+
+    // Enough queues to keep every tracker entry busy
+    for (int queue = 200; queue < 232; queue++) begin
+      queue_config(queue, 9, 15, 16'(queue * 48));
+      traffic(queue, 1, 8, 300, -1);
+      u_scheduler.serve(queue, queue % 2);
+    end
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    for (int round = 0; round < 10; round++) begin
+      wait_cycles(600);
+      reg_read(REG_READS_ACTIVE, value);
+      if (int'(value) > reads_limit) begin
+        fail($sformatf("READS_ACTIVE reads %0d, over the %0d entries", value, reads_limit));
+      end
+      if (int'(value) > most) begin
+        most = int'(value);
+      end
+    end
+    note($sformatf("tracker: %0d reads in flight at most at the port, READS_ACTIVE up to %0d", u_memory.most_in_flight, most));
+    if (u_memory.most_in_flight < reads_limit) begin
+      fail($sformatf("the tracker never filled: at most %0d of %0d reads in flight", u_memory.most_in_flight, reads_limit));
+    end
+
+    // Short round trip to finish the wrapping queues
+    for (int queue = 200; queue < 232; queue++) begin
+      budget[queue] = 0;
+    end
+    u_memory.round_trip    = 60;
+    u_memory.jitter        = 20;
+    u_memory.ready_percent = 80;
+    while ((budget[20] != 0 || budget[21] != 0 || budget[22] != 0 || budget[23] != 0) && cycle < watchdog - 20000) begin
+      wait_cycles(100);
+    end
+    settle(20000);
+    if (16'(delivered[20] - start_index[20]) < 16'd2048) begin
+      fail($sformatf("queue 20 sent only %0d descriptors, short of two ring wraps", 16'(delivered[20] - start_index[20])));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // queues: many one-descriptor queues, disable in flight
+  // ---------------------------------------------------------------------------
+
+  localparam int MANY = 160;
+
+  task automatic test_queues();
+    logic [15:0] ring;
+    logic [15:0] producer;
+    logic [15:0] fetch;
+    logic [15:0] visible;
+    logic [15:0] count;
+    logic [15:0] value;
+    longint      returned;
+    int          waiting;
+    watchdog = 70000;
+    u_memory.round_trip = 30;
+    u_memory.jitter     = 4;
+
+    // Many queues post and send one descriptor each
+    for (int queue = 300; queue < 300 + MANY; queue++) begin
+      queue_config(queue, 4, 1, 16'h0000);
+      post(queue, 1);
+      pick(queue, queue % 2, 1);
+    end
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(200);
+      waiting = 0;
+      for (int queue = 300; queue < 300 + MANY; queue++) begin
+        if (packets_done[queue] == 0) begin
+          pick(queue, queue % 2, 1);
+          waiting++;
+        end
+      end
+    end
+    wait_cycles(300);
+    for (int queue = 300; queue < 300 + MANY; queue++) begin
+      if (packets_done[queue] != 1) begin
+        fail($sformatf("one-descriptor queue %0d sent %0d packets", queue, packets_done[queue]));
+      end
+    end
+    reg_check(REG_FREE_BLOCKS, 16'hFFFF, 16'd1024, "free blocks after many one-descriptor queues");
+
+    // Then a new queue
+    queue_config(1000, 8, 0, 16'h0100);
+    for (int packet = 0; packet < 4; packet++) begin
+      post(1000, 4);
+    end
+    drain_queue(1000, 0, 60, 3000, "new queue after many one-descriptor queues");
+
+    // Disable while a pick is in service on a slow lane
+    queue_config(30, 9, 8, 16'h0200);
+    for (int packet = 0; packet < 24; packet++) begin
+      host_write_packet(30, 12);
+    end
+    u_doorbells.push(30, written[30], 1'b0);
+    u_lane0.ready_percent = 10;
+    wait_cycles(300);
+    for (int round = 0; round < 4; round++) begin
+      pick(30, 0, 4);
+    end
+    returned = cycle;
+    while (!lane_has_last[0][30] && cycle < returned + 3000) begin
+      @(posedge clk);
+    end
+    if (!lane_has_last[0][30]) begin
+      fail("queue 30 never started on lane 0");
+    end
+    queue_disable(30);
+    u_lane0.ready_percent = 100;
+    wait_lanes_quiet(30, 3000);
+    queue_state(30, ring, producer, fetch, visible, count);
+    if (ring[8] || count != 16'd0 || fetch != delivered[30] || producer != posted[30]) begin
+      fail($sformatf("queue 30 after DISABLE in a pick: ring word %h count %0d fetch %0d producer %0d, expected sent to %0d, producer %0d",
+                     ring, count, fetch, producer, delivered[30], posted[30]));
+    end
+    note($sformatf("queue 30 was disabled after %0d of %0d descriptors", 16'(delivered[30] - start_index[30]), 24 * 12));
+
+    // Doorbell and pick after the disable do nothing
+    u_doorbells.push(30, producer + 16'd4, 1'b1);
+    pick(30, 0, 4);
+    wait_cycles(300);
+    queue_state(30, ring, value, fetch, visible, count);
+    if (value != producer) begin
+      fail($sformatf("doorbell after DISABLE moved the producer of queue 30 from %0d to %0d", producer, value));
+    end
+
+    // Disable waits for a read in flight
+    queue_config(31, 8, 15, 16'h0000);
+    u_memory.hold_queue = 31;
+    u_memory.hold_count = -1;
+    u_memory.hold_until = cycle + 900;
+    post(31, 4);
+    post(31, 4);
+    wait_cycles(80);
+    returned = u_memory.hold_until;
+    queue_disable(31);
+    if (cycle < returned) begin
+      fail($sformatf("DISABLE of queue 31 completed at cycle %0d, earlier its read returned at cycle %0d", cycle, returned));
+    end
+    u_memory.hold_queue = -1;
+
+    // Both queues back in service
+    queue_state(30, ring, producer, fetch, visible, count);
+    queue_config(30, 9, 8, fetch);
+    queue_state(31, ring, producer, fetch, visible, count);
+    queue_config(31, 8, 15, fetch);
+    traffic(30, 8, 16, 300, 400);
+    traffic(31, 1, 4, 200, 400);
+    u_scheduler.serve(30, 0);
+    u_scheduler.serve(31, 1);
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    while ((budget[30] != 0 || budget[31] != 0) && cycle < watchdog - 20000) begin
+      wait_cycles(100);
+    end
+    settle(10000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // core_reset: reset in mid-traffic, stale responses, first cycle after reset
+  // ---------------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    longint      fall;
+    longint      rise;
+    watchdog = 40000;
+    reg_write(REG_DRAIN_TIME, 16'd1500);
+    reg_check(REG_DRAIN_TIME, 16'hFFFF, 16'd1500, "DRAIN_TIME");
+    stage(REG_QSEL, 16'd77);
+    u_memory.round_trip = 300;
+    u_memory.jitter     = 100;
+    u_lane0.ready_percent = 70;
+    u_lane1.ready_percent = 85;
+    for (int queue = 70; queue < 78; queue++) begin
+      queue_config(queue, 8, 6, 16'(queue * 100));
+      traffic(queue, 1, 6, 200, -1);
+      u_scheduler.serve(queue, queue % 2);
+    end
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    wait_cycles(3000);
+    if (u_memory.pending_reads() == 0) begin
+      fail("no host read in flight when the core reset starts");
+    end
+
+    // Reset with reads, picks and doorbells in flight
+    @(negedge clk);
+    rst_n = 1'b0;
+    fall = cycle;
+    traffic_on = 1'b0;
+    u_scheduler.automatic_picks = 1'b0;
+    wait_cycles(6);
+    drain_cycles = 1500;
+    u_memory.retime_pending(fall + 160, 900);
+    host_forget_all();
+    u_doorbells.flush();
+    u_scheduler.flush();
+
+    // Waiting at the ports when the reset ends
+    u_doorbells.push(70, 16'd5, 1'b1);
+    pick(70, 0, 1);
+
+    // Register accesses during the reset run beside it, so that a missing
+    // answer cannot stretch the reset
+    fork
+      begin
+        reg_expect(RING_READ, REG_STATUS, 16'h0000, RING_ERROR_RSP, STATUS_RESET, "STATUS during a core reset");
+        reg_check(REG_ID, 16'hFFFF, ID_VALUE, "ID during a core reset");
+      end
+    join_none
+    while (cycle < fall + 160) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    rise = cycle + 1;
+    note($sformatf("core reset held from cycle %0d to %0d", fall, rise));
+
+    wait_init(1'b0);
+    reg_check(REG_STATUS, 16'h0003, 16'h0003, "STATUS early in the drain time");
+    reg_check(REG_FREE_BLOCKS, 16'hFFFF, 16'd1024, "free blocks after the reset");
+    reg_check(REG_READS_ACTIVE, 16'hFFFF, 16'd0, "reads in flight after the reset");
+    reg_check(REG_DRAIN_TIME, 16'hFFFF, 16'd1500, "DRAIN_TIME through a core reset");
+    reg_check(REG_QSEL, 16'hFFFF, 16'd77, "QSEL through a core reset");
+    while (cycle < rise + 1450) begin
+      @(posedge clk);
+    end
+    if (u_memory.pending_reads() != 0) begin
+      fail($sformatf("%0d stale reads still waiting near the end of the drain time", u_memory.pending_reads()));
+    end
+    note($sformatf("%0d stale beats were returned after the reset", u_memory.stale_beats));
+    if (u_memory.stale_beats == 0) begin
+      fail("no stale beat was returned after the reset");
+    end
+    while (cycle < rise + 1600) begin
+      @(posedge clk);
+    end
+    reg_check(REG_STATUS, 16'h0003, 16'h0001, "STATUS after the drain time");
+
+    // Traffic again from new start indices
+    forget_staging();
+    for (int queue = 70; queue < 78; queue++) begin
+      queue_config(queue, 8, 6, 16'(queue * 100 + 7));
+      budget[queue] = 600;
+    end
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    while (cycle < watchdog - 20000) begin
+      bit busy;
+      busy = 1'b0;
+      for (int queue = 70; queue < 78; queue++) begin
+        if (budget[queue] != 0) begin
+          busy = 1'b1;
+        end
+      end
+      if (!busy) begin
+        break;
+      end
+      wait_cycles(100);
+    end
+    settle(20000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ring_reset: ring reset alone while the core keeps running
+  // ---------------------------------------------------------------------------
+
+  task automatic test_ring_reset();
+    logic [15:0] ring;
+    logic [15:0] producer;
+    logic [15:0] fetch;
+    logic [15:0] visible;
+    logic [15:0] count;
+    longint      first;
+    longint      earlier;
+    int          place;
+    int          found;
+    watchdog = 30000;
+    u_memory.round_trip = 100;
+    u_memory.jitter     = 30;
+    for (int queue = 80; queue < 88; queue++) begin
+      queue_config(queue, 8, 6, 16'(queue * 50));
+      traffic(queue, 1, 6, 200, -1);
+      u_scheduler.serve(queue, queue % 2);
+    end
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    wait_cycles(2000);
+
+    // A DISABLE that waits for a held read is executing when the ring resets
+    reg_write(REG_DRAIN_TIME, 16'h1234);
+    queue_config(50, 8, 15, 16'h0000);
+    u_memory.hold_queue = 50;
+    u_memory.hold_count = -1;
+    u_memory.hold_until = cycle + 1500;
+    post(50, 4);
+    post(50, 4);
+    wait_cycles(100);
+    stage(REG_QSEL, 16'd50);
+    u_ring.send({RING_WRITE, 4'h0, 8'hA0}, REG_COMMAND, {13'h0, CMD_DISABLE}, first);
+    repeat (30) @(posedge ring_clk);
+    earlier = lane_count[0] + lane_count[1];
+    ring_reset(8);
+
+    // A packet in the first cycle after the reset may be lost, never mangled
+    place = u_ring.seen_count;
+    u_ring.send_now({RING_READ, 4'h0, 8'hA1}, REG_ID, 16'h0000);
+    u_ring.wait_packet(place, 16'h80A1, 16'h80FF, 200, found);
+    if (found >= 0) begin
+      if (u_ring.seen_word[found % 256][0][15:12] != RING_READ_RSP || u_ring.seen_word[found % 256][2] != ID_VALUE) begin
+        fail($sformatf("ring access in the first cycle after the reset answered %h %h %h", u_ring.seen_word[found % 256][0],
+                       u_ring.seen_word[found % 256][1], u_ring.seen_word[found % 256][2]));
+      end
+      note("ring access in the first cycle after the ring reset was handled");
+    end else begin
+      note("ring access in the first cycle after the ring reset was dropped");
+    end
+
+    // Ring-domain registers are back at their reset values
+    reg_check(REG_DRAIN_TIME, 16'hFFFF, DRAIN_DEFAULT, "DRAIN_TIME after a ring reset");
+    reg_check(REG_QSEL, 16'hFFFF, 16'h0000, "QSEL after a ring reset");
+    reg_check(REG_CFG_BASE0, 16'hFFFF, 16'h0000, "CFG_BASE0 after a ring reset");
+    reg_check(REG_CFG_RING, 16'hFFFF, 16'h0000, "CFG_RING after a ring reset");
+    reg_check(REG_CFG_START, 16'hFFFF, 16'h0000, "CFG_START after a ring reset");
+    if (lane_count[0] + lane_count[1] - earlier < 100) begin
+      fail("the lanes stopped during the ring reset");
+    end
+
+    // The core finished the DISABLE whose response was lost
+    for (int round = 0; round < 20; round++) begin
+      queue_state(50, ring, producer, fetch, visible, count);
+      if (!ring[8]) begin
+        break;
+      end
+      wait_cycles(300);
+    end
+    if (ring[8] || count != 16'd0) begin
+      fail($sformatf("queue 50 after a DISABLE cut by a ring reset: ring word %h count %0d", ring, count));
+    end
+    ring_live[50]  = 1'b0;
+    stopped_at[50] = cycle;
+    mark_stop(50);
+    u_memory.hold_queue = -1;
+    wait_cycles(1000);
+    settle(20000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // registers: every register, queue commands, forwarding, BUSY
+  // ---------------------------------------------------------------------------
+
+  task automatic check_forward(input int place, input logic [15:0] word0, input logic [15:0] word1, input logic [15:0] word2,
+                               input longint sent, input int slack, input string what);
+    int found;
+    int latency;
+    u_ring.wait_packet(place, word0, 16'hFFFF, 100, found);
+    if (found < 0) begin
+      fail($sformatf("%s: packet %h %h %h was not forwarded", what, word0, word1, word2));
+      return;
+    end
+    latency = int'(u_ring.seen_cycle[found % 256] - sent);
+    if (u_ring.seen_word[found % 256][1] != word1 || u_ring.seen_word[found % 256][2] != word2) begin
+      fail($sformatf("%s: forwarded as %h %h %h, expected %h %h %h", what, u_ring.seen_word[found % 256][0],
+                     u_ring.seen_word[found % 256][1], u_ring.seen_word[found % 256][2], word0, word1, word2));
+    end
+    if (latency < 2 || latency > 2 + slack) begin
+      fail($sformatf("%s: forwarded after %0d ring cycles, expected %0d", what, latency, 2));
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [15:0] ring;
+    logic [15:0] producer;
+    logic [15:0] fetch;
+    logic [15:0] visible;
+    logic [15:0] count;
+    logic [15:0] value;
+    logic [15:0] word0 [8];
+    logic [15:0] word1 [8];
+    logic [15:0] word2 [8];
+    logic [15:0] missing [10];
+    logic [15:0] read_only [17];
+    longint      first;
+    int          place;
+    int          found;
+    watchdog = 40000;
+    u_memory.round_trip = 40;
+    while (cycle < core_rise + 2200) begin
+      @(posedge clk);
+    end
+
+    // Global registers
+    reg_check(REG_ID, 16'hFFFF, ID_VALUE, "ID");
+    reg_check(REG_VERSION, 16'hFFFF, VERSION_VALUE, "VERSION");
+    reg_check(REG_PARAMS, 16'h007F, 16'(reads_limit), "PARAMS");
+    reg_check(REG_DRAIN_TIME, 16'hFFFF, DRAIN_DEFAULT, "DRAIN_TIME at reset");
+    reg_check(REG_STATUS, 16'h0003, 16'h0001, "STATUS after the drain time");
+    reg_check(REG_FREE_BLOCKS, 16'hFFFF, 16'd1024, "FREE_BLOCKS");
+    reg_check(REG_READS_ACTIVE, 16'hFFFF, 16'd0, "READS_ACTIVE");
+    reg_check(REG_LAST_ERROR, 16'hFFFF, 16'h0000, "LAST_ERROR at reset");
+    reg_write(REG_DRAIN_TIME, 16'hA5A5);
+    reg_check(REG_DRAIN_TIME, 16'hFFFF, 16'hA5A5, "DRAIN_TIME written");
+    reg_write(REG_DRAIN_TIME, 16'h5A5A);
+    reg_check(REG_DRAIN_TIME, 16'hFFFF, 16'h5A5A, "DRAIN_TIME written");
+    reg_write(REG_DRAIN_TIME, DRAIN_DEFAULT);
+    reg_write(REG_LAST_ERROR, 16'h8000);
+    reg_check(REG_LAST_ERROR, 16'hFFFF, 16'h0000, "LAST_ERROR cleared with no error");
+
+    // Read-only registers refuse writes and keep their value
+    read_only = '{REG_ID, REG_VERSION, REG_PARAMS, REG_STATUS, REG_FREE_BLOCKS, REG_READS_ACTIVE,
+                  REG_RB_BASE0, REG_RB_BASE1, REG_RB_BASE2, REG_RB_BASE3, REG_RB_RING, REG_RB_PRODUCER,
+                  REG_RB_FETCH, REG_RB_VISIBLE, REG_RB_COUNT, REG_RB_HEAD, REG_RB_TAIL};
+    for (int index = 0; index < 17; index++) begin
+      reg_expect(RING_WRITE, read_only[index], 16'h1234, RING_ERROR_RSP, STATUS_ACCESS,
+                 $sformatf("write to read-only register %h", read_only[index]));
+    end
+    reg_check(REG_ID, 16'hFFFF, ID_VALUE, "ID after a write");
+    reg_check(REG_FREE_BLOCKS, 16'hFFFF, 16'd1024, "FREE_BLOCKS after a write");
+
+    // Addresses without a register
+    missing = '{16'h0004, 16'h000F, 16'h0014, 16'h001F, 16'h0022, 16'h0027, 16'h002E, 16'h003B, 16'h0100, 16'hFFFF};
+    for (int index = 0; index < 10; index++) begin
+      reg_expect(RING_READ, missing[index], 16'h0000, RING_ERROR_RSP, STATUS_ADDRESS, $sformatf("read of %h", missing[index]));
+      reg_expect(RING_WRITE, missing[index], 16'h0001, RING_ERROR_RSP, STATUS_ADDRESS, $sformatf("write of %h", missing[index]));
+    end
+
+    // Queue selection and staging registers
+    forget_staging();
+    reg_write(REG_QSEL, 16'h03FF);
+    reg_check(REG_QSEL, 16'h03FF, 16'h03FF, "QSEL");
+    reg_write(REG_QSEL, 16'h0155);
+    reg_check(REG_QSEL, 16'h03FF, 16'h0155, "QSEL");
+    reg_check(REG_COMMAND, 16'hFFFF, 16'h0000, "COMMAND reads as 0");
+    for (int index = 0; index < 3; index++) begin
+      reg_write(REG_CFG_BASE0 + 16'(index), 16'hFFFF);
+      reg_check(REG_CFG_BASE0 + 16'(index), 16'hFFFF, 16'hFFFF, "CFG_BASE");
+      reg_write(REG_CFG_BASE0 + 16'(index), 16'h5AC3 ^ 16'(index));
+      reg_check(REG_CFG_BASE0 + 16'(index), 16'hFFFF, 16'h5AC3 ^ 16'(index), "CFG_BASE");
+    end
+    reg_write(REG_CFG_BASE3, 16'h000F);
+    reg_check(REG_CFG_BASE3, 16'h000F, 16'h000F, "CFG_BASE3");
+    reg_write(REG_CFG_RING, 16'h01FF);
+    reg_check(REG_CFG_RING, 16'h01FF, 16'h01FF, "CFG_RING");
+    reg_write(REG_CFG_RING, 16'h00A5);
+    reg_check(REG_CFG_RING, 16'h01FF, 16'h00A5, "CFG_RING");
+    reg_write(REG_CFG_START, 16'hC3A5);
+    reg_check(REG_CFG_START, 16'hFFFF, 16'hC3A5, "CFG_START");
+    forget_staging();
+
+    // CONFIG and READ
+    queue_config(5, 6, 2, 16'h1230);
+    queue_state(5, ring, producer, fetch, visible, count);
+    if (ring[9:0] != 10'h126 || producer != 16'h1230 || fetch != 16'h1230 || visible != 16'h1230 || count != 16'd0) begin
+      fail($sformatf("queue 5 after CONFIG: ring %h producer %h fetch %h visible %h count %0d", ring, producer, fetch, visible, count));
+    end
+    reg_check(REG_RB_BASE0, 16'hFFFF, ring_base[5][27:12], "RB_BASE0");
+    reg_check(REG_RB_BASE1, 16'hFFFF, ring_base[5][43:28], "RB_BASE1");
+    reg_check(REG_RB_BASE2, 16'hFFFF, ring_base[5][59:44], "RB_BASE2");
+    reg_check(REG_RB_BASE3, 16'h000F, {12'h000, ring_base[5][63:60]}, "RB_BASE3");
+    post(5, 3);
+    post(5, 3);
+    wait_cycles(300);
+    queue_state(5, ring, producer, fetch, visible, count);
+    if (producer != 16'h1236 || fetch != 16'h1236 || visible != 16'h1236 || count != 16'd6) begin
+      fail($sformatf("queue 5 with 6 descriptors fetched: producer %h fetch %h visible %h count %0d", producer, fetch, visible, count));
+    end
+    reg_read(REG_RB_HEAD, value);
+    if (value > 16'd1023) begin
+      fail($sformatf("RB_HEAD reads %h", value));
+    end
+    reg_read(REG_RB_TAIL, value);
+    if (value > 16'd1023) begin
+      fail($sformatf("RB_TAIL reads %h", value));
+    end
+    reg_check(REG_FREE_BLOCKS, 16'hFFFF, 16'd1022, "FREE_BLOCKS with two blocks held");
+    pick(5, 1, 4);
+    wait_packets(5, 2, 300, "queue 5");
+    wait_cycles(50);
+    queue_state(5, ring, producer, fetch, visible, count);
+    if (count != 16'd0 || fetch != 16'h1236) begin
+      fail($sformatf("queue 5 after its pick: fetch %h count %0d", fetch, count));
+    end
+    reg_check(REG_FREE_BLOCKS, 16'hFFFF, 16'd1024, "FREE_BLOCKS after the pick");
+
+    // Refused commands
+    stage(REG_QSEL, 16'd5);
+    reg_expect(RING_WRITE, REG_COMMAND, {13'h0, CMD_CONFIG}, RING_ERROR_RSP, STATUS_REFUSED, "CONFIG of an enabled queue");
+    reg_expect(RING_WRITE, REG_COMMAND, {13'h0, CMD_CLEAR_ERROR}, RING_ERROR_RSP, STATUS_REFUSED, "CLEAR_ERROR of an enabled queue");
+    for (int code = 0; code < 8; code++) begin
+      if (code == 0 || code > 4) begin
+        reg_expect(RING_WRITE, REG_COMMAND, 16'(code), RING_ERROR_RSP, STATUS_REFUSED, $sformatf("command code %0d", code));
+      end
+    end
+    queue_disable(5);
+    stage(REG_CFG_RING, 16'h0123);
+    reg_expect(RING_WRITE, REG_COMMAND, {13'h0, CMD_CONFIG}, RING_ERROR_RSP, STATUS_REFUSED, "CONFIG with a ring of 8");
+    queue_clear_error(5);
+    queue_state(5, ring, producer, fetch, visible, count);
+    if (ring[8] || ring[9]) begin
+      fail($sformatf("queue 5 after DISABLE: ring word %h", ring));
+    end
+    queue_config(5, 6, 2, fetch);
+
+    // LAST_ERROR keeps the latest error until bit 15 is written
+    post(5, 2);
+    wait_cycles(200);
+    pick(5, 0, 1);
+    wait_packets(5, 1, 300, "queue 5");
+    wait_cycles(100);
+    expect_error[5] = 1'b1;
+    u_doorbells.push(5, posted[5] - 16'd2, 1'b1);
+    wait_cycles(200);
+    error_at[5] = cycle;
+    mark_stop(5);
+    reg_check(REG_LAST_ERROR, 16'hFFFF, 16'h8000 | 16'(CAUSE_DOORBELL << 12) | 16'd5, "LAST_ERROR after a backward doorbell");
+    reg_write(REG_LAST_ERROR, 16'h7FFF);
+    reg_check(REG_LAST_ERROR, 16'hFFFF, 16'h8000 | 16'(CAUSE_DOORBELL << 12) | 16'd5, "LAST_ERROR after writing 0x7FFF");
+    reg_write(REG_LAST_ERROR, 16'h8000);
+    reg_check(REG_LAST_ERROR, 16'hFFFF, 16'h0000, "LAST_ERROR after clearing");
+    queue_recover(5);
+
+    // Packets for other nodes pass with the hop count lowered, others unchanged
+    word0 = '{16'h13A0, 16'h90A1, 16'hA5A2, 16'hE0A3, 16'h50A4, 16'h21A5, 16'h0000, 16'h0000};
+    word1 = '{16'h1111, 16'h0010, 16'h0021, 16'h0010, 16'h7777, 16'h0003, 16'h0000, 16'h0000};
+    word2 = '{16'h2222, 16'hBEEF, 16'h0000, 16'h0003, 16'h8888, 16'h4444, 16'h0000, 16'h0000};
+    for (int index = 0; index < 6; index++) begin
+      place = u_ring.seen_count;
+      u_ring.send(word0[index], word1[index], word2[index], first);
+      check_forward(place, (word0[index][15:12] == RING_READ || word0[index][15:12] == RING_WRITE) ?
+                    word0[index] - 16'h0100 : word0[index], word1[index], word2[index], first, 0,
+                    $sformatf("packet %h", word0[index]));
+      repeat (8) @(posedge ring_clk);
+    end
+
+    // A second request while the first executes gets BUSY
+    queue_config(6, 8, 15, 16'h0000);
+    u_memory.hold_queue = 6;
+    u_memory.hold_count = -1;
+    u_memory.hold_until = cycle + 600;
+    post(6, 4);
+    wait_cycles(80);
+    stage(REG_QSEL, 16'd6);
+    place = u_ring.seen_count;
+    u_ring.send({RING_WRITE, 4'h0, 8'hB0}, REG_COMMAND, {13'h0, CMD_DISABLE}, first);
+    repeat (4) @(posedge ring_clk);
+    u_ring.send({RING_READ, 4'h0, 8'hB1}, REG_ID, 16'h0000, first);
+    u_ring.wait_packet(place, 16'h80B1, 16'h80FF, 300, found);
+    if (found < 0 || u_ring.seen_word[found % 256][0][15:12] != RING_ERROR_RSP || u_ring.seen_word[found % 256][2] != STATUS_BUSY) begin
+      fail("request to a busy node did not get a BUSY response");
+    end
+    u_ring.wait_packet(place, 16'h80B0, 16'h80FF, 2000, found);
+    if (found < 0 || u_ring.seen_word[found % 256][0][15:12] != RING_WRITE_RSP) begin
+      fail("DISABLE held by a read in flight never completed");
+    end
+    if (cycle < u_memory.hold_until) begin
+      fail("DISABLE completed earlier the read of its queue returned");
+    end
+    ring_live[6]  = 1'b0;
+    stopped_at[6] = cycle;
+    mark_stop(6);
+    u_memory.hold_queue = -1;
+
+    // A response waits for a gap in a train of packets passing through
+    place = u_ring.seen_count;
+    u_ring.send({RING_READ, 4'h0, 8'hB2}, REG_FREE_BLOCKS, 16'h0000, first);
+    for (int index = 0; index < 6; index++) begin
+      word0[index] = {RING_READ_RSP, 4'h0, 8'hC0 + 8'(index)};
+      word1[index] = 16'h0100 + 16'(index);
+      word2[index] = 16'h0200 + 16'(index);
+      u_ring.train_word0[index] = word0[index];
+      u_ring.train_word1[index] = word1[index];
+      u_ring.train_word2[index] = word2[index];
+    end
+    u_ring.send_train(6, first);
+    for (int index = 0; index < 6; index++) begin
+      check_forward(place, word0[index], word1[index], word2[index], first + longint'(3 * index), 3,
+                    $sformatf("packet %0d of a train", index));
+    end
+    u_ring.wait_packet(place, 16'h80B2, 16'h80FF, 300, found);
+    if (found < 0 || u_ring.seen_word[found % 256][0][15:12] != RING_READ_RSP || u_ring.seen_word[found % 256][2] != 16'd1024) begin
+      fail("read response during a train of packets was lost or wrong");
+    end
+
+    // A drain time of 0 removes the hold after the next core reset
+    reg_write(REG_DRAIN_TIME, 16'h0000);
+    stage(REG_QSEL, 16'd9);
+    core_reset(12);
+    host_forget_all();
+    drain_cycles = 0;
+    wait_init(1'b1);
+    reg_check(REG_STATUS, 16'h0003, 16'h0001, "STATUS with a drain time of 0");
+    reg_check(REG_QSEL, 16'hFFFF, 16'd9, "QSEL through a core reset");
+    forget_staging();
+    queue_config(8, 6, 2, 16'h0000);
+    post(8, 2);
+    post(8, 2);
+    drain_queue(8, 0, 60, 2000, "queue 8 after a reset without drain time");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // random: mixed traffic with back-pressure, errors, disables and stops
+  // ---------------------------------------------------------------------------
+
+  task automatic test_random();
+    int queues [24];
+    int queue;
+    int log2size;
+    int high;
+    int action;
+    watchdog = 80000;
+    u_memory.round_trip     = 40 + int'($urandom % 500);
+    u_memory.jitter         = int'($urandom % 60);
+    u_memory.ready_percent  = 60 + int'($urandom % 41);
+    u_memory.switch_percent = int'($urandom % 80);
+    u_lane0.ready_percent   = 50 + int'($urandom % 51);
+    u_lane1.ready_percent   = 50 + int'($urandom % 51);
+    u_doorbells.spacing     = 1 + int'($urandom % 6);
+    u_scheduler.status_ready_percent = 85 + int'($urandom % 16);
+    note($sformatf("round trip %0d, AR ready %0d%%, lanes ready %0d%% and %0d%%, doorbell spacing %0d",
+                   u_memory.round_trip, u_memory.ready_percent, u_lane0.ready_percent, u_lane1.ready_percent,
+                   u_doorbells.spacing));
+
+    for (int place = 0; place < 24; place++) begin
+      queue    = (place * 37 + int'($urandom % 37)) % QUEUES;
+      while (ring_used[queue]) begin
+        queue = (queue + 1) % QUEUES;
+      end
+      queues[place] = queue;
+      log2size = 4 + int'($urandom % 7);
+      queue_config(queue, log2size, int'($urandom % 16), 16'($urandom));
+      high = 1 + int'($urandom % 16);
+      if (high > host_room(queue)) begin
+        high = host_room(queue);
+      end
+      traffic(queue, 1 + int'($urandom % high), high, 64 + int'($urandom % 400), 200 + int'($urandom % 500));
+      batch[queue] = 16 + int'($urandom % 48);
+      case ($urandom % 3)
+        0: u_scheduler.serve(queue, 0);
+        1: u_scheduler.serve(queue, 1);
+        default: begin
+          u_scheduler.serve(queue, 0);
+          u_scheduler.serve(queue, 1);
+        end
+      endcase
+    end
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+
+    for (int round = 0; round < 10; round++) begin
+      wait_cycles(1200);
+      queue  = queues[$urandom % 24];
+      action = int'($urandom % 5);
+      case (action)
+        0: begin
+          if (ring_live[queue] && !expect_error[queue]) begin
+            queue_recover(queue);
+          end
+        end
+        1: begin
+          u_memory.error_beat  = -1;
+          u_memory.error_queue = queue;
+          u_memory.error_count = 1;
+        end
+        2: begin
+          u_lane0.stopped = 1'b1;
+          wait_cycles(400);
+          u_lane0.stopped = 1'b0;
+        end
+        3: begin
+          u_scheduler.port_stopped[1] = 1'b1;
+          wait_cycles(400);
+          u_scheduler.port_stopped[1] = 1'b0;
+        end
+        default: begin
+          u_memory.ready_percent = 20 + int'($urandom % 81);
+        end
+      endcase
+    end
+    u_memory.error_count = 0;
+    wait_cycles(1000);
+    for (int place = 0; place < 24; place++) begin
+      if (ring_live[queues[place]] && expect_error[queues[place]]) begin
+        queue_recover(queues[place]);
+      end
+    end
+    while (cycle < watchdog - 25000) begin
+      bit busy;
+      busy = 1'b0;
+      for (int place = 0; place < 24; place++) begin
+        if (budget[queues[place]] != 0 && ring_live[queues[place]] && !expect_error[queues[place]]) begin
+          busy = 1'b1;
+        end
+      end
+      if (!busy) begin
+        break;
+      end
+      wait_cycles(100);
+    end
+    settle(20000);
+  endtask
+
+  // Each test runs in its own process, so that Verilator compiles them apart
+  int    test_number   = 0;
+  bit    test_finished = 1'b0;
+  string names [11];
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("trace=%d", trace_queue)) begin
+      trace_queue = -1;
+    end
+    void'($urandom(seed));
+    start_up();
+    names = '{"workload", "lanes", "ordering", "errors", "pool", "tracker", "queues", "core_reset", "ring_reset",
+              "registers", "random"};
+    for (int index = 0; index < 11; index++) begin
+      if (test == names[index]) begin
+        test_number = index + 1;
+      end
+    end
+    if (test_number == 0) begin
+      fail($sformatf("unknown test %s", test));
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_number == 1);
+    test_workload();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 2);
+    test_lanes();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 3);
+    test_ordering();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 4);
+    test_errors();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 5);
+    test_pool();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 6);
+    test_tracker();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 7);
+    test_queues();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 8);
+    test_core_reset();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 9);
+    test_ring_reset();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 10);
+    test_registers();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 11);
+    test_random();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_finished);
+    finish_run();
+  end
+
+endmodule
