@@ -1,0 +1,25 @@
+// ============================================================================
+// sram_256x128.sv : 256 x 128 single-port SRAM wrapper
+// ============================================================================
+
+module sram_256x128 (
+  input  logic         clk,
+  input  logic         test_mode,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  // The macro is disabled in scan shift
+  fakeram7_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable & ~test_mode),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
