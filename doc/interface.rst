@@ -193,7 +193,15 @@ A queue is fetched when it is enabled, its error bit is clear, it has
 unfetched descriptors (producer differs from fetch), and either a pick has
 found it with unfetched descriptors or its count is below 4 x lowwater
 (section 11.2). A fetch that only the low-water mark asks for also waits while
-256 or fewer blocks are free. The order in which waiting queues are served
+256 or fewer blocks are free. A fetch that a pick asks for waits while fewer
+than 13 blocks are free, plus four for each fetch already chosen and not yet
+issued, unless its queue holds the escape reserve. The 13 blocks are the
+escape reserve of 8, four for one read, and the free-list tail, which
+``FREE_BLOCKS`` counts but which is never allocated. A picked queue with
+unfetched descriptors whose pick released nothing takes the reserve when no
+other queue holds it, and may then fetch down to the last allocatable block.
+The reserve returns when its holder releases a packet, gets its error bit or
+is disabled. The order in which waiting queues are served
 and the cycle of issue are free. Each read requests n descriptors starting at
 the fetch index, where n is the smallest of the limits below.
 
@@ -524,8 +532,10 @@ nor in a pick queue. A reclaim is done for two kinds of queue:
 
 - the last holder of the escape reserve, a pool share kept for one picked
   queue that could not complete a packet, once it has returned the reserve,
-- while fewer than 72 blocks are free, every queue that owns blocks and has
-  not been picked since the current reclaim sweep started.
+- while fewer than 72 blocks are free, every queue that owns blocks, has no
+  fetch asked for by a pick, and has not been picked since the reclaim sweep
+  last passed its group of 32 queues (the sweep visits one group every 16
+  cycles).
 
 The rewound descriptors are fetched again later, which is why the host must
 leave them in place.

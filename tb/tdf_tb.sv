@@ -1266,24 +1266,73 @@ module tdf_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // pool: one port stopped, rate-shaped queues, a pool short of blocks
+  // pool: one port stopped, rate-shaped queues, the escape reserve
   // ---------------------------------------------------------------------------
+
+  int free_seen = 1024;
 
   task automatic sample_free(inout int lowest);
     logic [15:0] value;
     reg_read(REG_FREE_BLOCKS, value);
-    if (int'(value) < lowest) begin
-      lowest = int'(value);
+    free_seen = int'(value);
+    if (free_seen < lowest) begin
+      lowest = free_seen;
     end
     if (value > 16'd1024) begin
       fail($sformatf("FREE_BLOCKS reads %0d", value));
     end
   endtask
 
+  // Polls FREE_BLOCKS until it reads most or less, or until limit cycles pass
+  task automatic wait_free(input int most, input int limit, inout int lowest);
+    longint deadline;
+    deadline = cycle + longint'(limit);
+    sample_free(lowest);
+    while (free_seen > most && cycle < deadline) begin
+      sample_free(lowest);
+    end
+  endtask
+
+  // No pick fetch of a queue without the reserve takes the pool below the
+  // reserve of 8 blocks
+  task automatic check_reserve_kept(input int lowest, input string what);
+    if (lowest < 8) begin
+      fail($sformatf("%s: free blocks fell to %0d, inside the reserve of 8", what, lowest));
+    end
+  endtask
+
+  // One packet of 16 descriptors from slot start, posted and picked with the
+  // pool exhausted, can only be fetched through the reserve
+  task automatic reserve_packet(input int queue, input int start, input string what);
+    int lowest;
+    lowest = 1024;
+    queue_config(queue, 6, 0, 16'(start));
+    post(queue, 16);
+    sample_free(lowest);
+    note($sformatf("queue %0d, 16 descriptors from slot %0d %s: picked with %0d free blocks", queue, start, what, free_seen));
+    // FREE_BLOCKS counts the free-list tail, which is never allocated, so a
+    // pick fetch without the reserve needs 13 on the register
+    if (free_seen > 12) begin
+      fail($sformatf("queue %0d %s: %0d free blocks, so the packet does not need the reserve", queue, what, free_seen));
+    end
+    wait_cycles(40);
+    drain_queue(queue, queue % 2, 40, 2500, $sformatf("16 descriptors from slot %0d through the reserve %s", start, what));
+    if (packets_done[queue] == packets_posted[queue]) begin
+      wait_cycles(200);
+      lowest = 1024;
+      sample_free(lowest);
+      check_reserve_kept(lowest, $sformatf("owners taking the blocks of queue %0d", queue));
+    end
+  endtask
+
+  localparam int FIRST_OWNER = 800;
+  localparam int LAST_OWNER  = 808;
+
   task automatic test_pool();
     int     lowest;
     longint earlier;
-    watchdog = 140000;
+    longint since;
+    watchdog = 80000;
     lowest   = 1024;
     u_memory.round_trip = 300;
     u_memory.jitter     = 40;
@@ -1291,26 +1340,41 @@ module tdf_tb;
     // Port 1 queues prefetch on their low-water marks while port 1 stands still
     u_lane1.stopped = 1'b1;
     u_scheduler.port_stopped[1] = 1'b1;
-    for (int queue = 100; queue < 160; queue++) begin
+    for (int queue = 100; queue < 172; queue++) begin
       queue_config(queue, 8, 12, 16'(queue * 64));
       traffic(queue, 4, 4, 64, 64);
       batch[queue] = 64;
       u_scheduler.serve(queue, 1);
     end
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+    for (int round = 0; round < 4; round++) begin
+      sample_free(lowest);
+      wait_cycles(100);
+    end
+
+    // The 72 queues want 864 blocks. Low-water fetches stop at 256 free
+    // blocks, and two fetches decided just above that can take 8 more.
+    note($sformatf("port 1 stopped: low-water prefetch left %0d free blocks", free_seen));
+    if (lowest < 248 || free_seen > 256) begin
+      fail($sformatf("low-water prefetch with port 1 stopped: free blocks down to %0d and now %0d, expected 248 to 256",
+                     lowest, free_seen));
+    end
+    for (int queue = 100; queue < 104; queue++) begin
+      pick(queue, 1, 4);
+    end
+
+    // Port 0 must keep going, and a queue that owns nothing gets its blocks
     for (int queue = 60; queue < 68; queue++) begin
       queue_config(queue, 8, 0, 16'(queue * 16));
       traffic(queue, 1, 4, 120, -1);
       u_scheduler.serve(queue, 0);
     end
-    traffic_on = 1'b1;
     u_scheduler.automatic_picks = 1'b1;
-    wait_cycles(1500);
-    for (int queue = 100; queue < 104; queue++) begin
-      pick(queue, 1, 4);
-    end
-
-    // Port 0 must keep going
-    for (int round = 0; round < 6; round++) begin
+    queue_config(90, 6, 0, 16'h0003);
+    post(90, 16);
+    drain_queue(90, 0, 40, 3000, "queue owning nothing picked with port 1 stopped");
+    for (int round = 0; round < 3; round++) begin
       earlier = lane_count[0];
       wait_cycles(1000);
       sample_free(lowest);
@@ -1319,10 +1383,9 @@ module tdf_tb;
                        lane_count[0] - earlier, lowest));
       end
     end
-    note($sformatf("port 1 stopped: free blocks fell to %0d", lowest));
 
     // Port 1 runs again, its queues rate-shaped so that they hold blocks
-    for (int queue = 100; queue < 160; queue++) begin
+    for (int queue = 100; queue < 172; queue++) begin
       u_scheduler.shaped_gap[queue] = 2500;
     end
     u_lane1.stopped = 1'b0;
@@ -1335,57 +1398,99 @@ module tdf_tb;
         fail($sformatf("port 0 sent %0d descriptors in 1000 cycles beside rate-shaped queues", lane_count[0] - earlier));
       end
     end
-    for (int queue = 100; queue < 160; queue++) begin
+    for (int queue = 100; queue < 172; queue++) begin
       u_scheduler.shaped_gap[queue] = 0;
     end
     settle(20000);
     traffic_none();
+    u_scheduler.serve_none();
+    u_scheduler.automatic_picks = 1'b0;
+    wait_cycles(300);
+    reg_check(REG_FREE_BLOCKS, 16'hFFFF, 16'd1024, "free blocks once the port 1 queues have drained");
+    u_memory.round_trip = 120;
+    u_memory.jitter     = 20;
 
-    // Two hundred queues on port 0 each hold an unfinished packet of 15
-    // descriptors from slot 2, five blocks apiece, which together is more
-    // than the pool has. The scheduler picks them in the slots that the
-    // queues with packets leave free.
-    for (int queue = 500; queue < 700; queue++) begin
-      queue_config(queue, 6, 0, 16'h0002);
-      post_open(queue, 15);
-      u_scheduler.serve(queue, 0);
+    // Nine owners post 600 descriptors each. A low-water mark of 1 fetches
+    // the first 16, and one pick sends them and asks for the rest, which
+    // would be 1,152 blocks. No owner is picked again, so each keeps a fetch
+    // wanted by a pick while the pool is exhausted, and no owner is reclaimed.
+    for (int queue = FIRST_OWNER; queue <= LAST_OWNER; queue++) begin
+      queue_config(queue, 10, 1, 16'(queue * 1000));
+      for (int packet = 0; packet < 150; packet++) begin
+        host_write_packet(queue, 4);
+      end
+      u_doorbells.push(queue, written[queue], 1'b0);
     end
-    for (int queue = 60; queue < 68; queue++) begin
-      traffic(queue, 1, 4, 120, -1);
-    end
-    traffic_on = 1'b1;
+    wait_cycles(400);
     lowest = 1024;
-    for (int round = 0; round < 6; round++) begin
-      earlier = lane_count[0];
-      wait_cycles(1000);
-      sample_free(lowest);
-      if (lane_count[0] - earlier < 100) begin
-        fail($sformatf("port 0 sent %0d descriptors in 1000 cycles with the pool short (free blocks down to %0d)",
-                       lane_count[0] - earlier, lowest));
-      end
+    for (int queue = FIRST_OWNER; queue <= LAST_OWNER; queue++) begin
+      pick(queue, queue % 2, 4);
+    end
+    wait_free(12, 6000, lowest);
+    wait_cycles(500);
+    sample_free(lowest);
+    note($sformatf("nine owners with fetches waiting: %0d free blocks", free_seen));
+    if (free_seen > 12) begin
+      fail($sformatf("nine owners left %0d free blocks, so the reserve cases cannot run", free_seen));
+    end
+    check_reserve_kept(lowest, "owners filling the pool");
 
-      // Errors on reads of a sending queue while the pool is short
-      if (round == 2) begin
-        u_memory.error_beat  = -1;
-        u_memory.error_queue = 60;
-        u_memory.error_count = 2;
-      end
+    // R11: a read error of the holder returns the reserve. The holder
+    // claims it because its fetch cannot issue with the pool exhausted.
+    since = cycle;
+    queue_config(740, 6, 0, 16'h0003);
+    post(740, 16);
+    u_memory.error_queue = 740;
+    u_memory.error_beat  = 0;
+    u_memory.error_count = 1;
+    wait_cycles(40);
+    pick(740, 0, 1);
+    while (error_at[740] == 0 && cycle < since + 3000) begin
+      @(posedge clk);
     end
     u_memory.error_count = 0;
-    note($sformatf("unfinished packets on port 0: free blocks fell to %0d, queue 60 %0s", lowest,
-                   expect_error[60] ? "got its read error" : "had no read hit"));
+    if (error_at[740] == 0) begin
+      fail("reserve holder 740 was never fetched with the pool exhausted");
+    end else begin
+      wait_cycles(100);
+      check_error(740, CAUSE_RESPONSE, since, "read error of the reserve holder");
+    end
+    lowest = 1024;
+    wait_cycles(200);
+    sample_free(lowest);
+    check_reserve_kept(lowest, "owners taking the blocks of the failed holder");
+    reserve_packet(730, 0, "after a read error of the holder");
 
-    // The unfinished packets end and leave
-    for (int queue = 500; queue < 700; queue++) begin
-      post_close(queue, 1);
+    // M2: picks of queues with nothing posted leave the reserve free
+    for (int queue = 710; queue < 718; queue++) begin
+      queue_config(queue, 6, 0, 16'h0000);
+      pick(queue, queue % 2, 1);
     end
-    for (int queue = 500; queue < 700; queue++) begin
-      drain_queue(queue, 0, 20, 3000, "unfinished packet completed");
+    wait_cycles(200);
+    reserve_packet(731, 0, "after picks of queues with nothing posted");
+
+    // S3: a 16-descriptor packet from slot 3 needs two reads of four
+    // blocks through the reserve
+    reserve_packet(720, 3, "beside the owners");
+    reserve_packet(721, 3, "after the previous holder");
+
+    // The owners drain
+    for (int queue = FIRST_OWNER; queue <= LAST_OWNER; queue++) begin
+      u_scheduler.serve(queue, queue % 2);
     end
-    if (expect_error[60]) begin
-      queue_recover(60);
+    u_scheduler.automatic_picks = 1'b1;
+    since = cycle;
+    for (int queue = FIRST_OWNER; queue <= LAST_OWNER; queue++) begin
+      while (packets_done[queue] < packets_posted[queue] && cycle < since + 12000) begin
+        @(posedge clk);
+      end
+      if (packets_done[queue] < packets_posted[queue]) begin
+        fail($sformatf("owner %0d sent %0d of %0d packets in %0d cycles",
+                       queue, packets_done[queue], packets_posted[queue], cycle - since));
+        break;
+      end
     end
-    settle(30000);
+    queue_recover(740);
   endtask
 
   // ---------------------------------------------------------------------------
