@@ -29,8 +29,9 @@ that cover them.
        but an entry holds four blocks, so the fifth beat has nowhere to go.
      - A read covers at most 16 - fetch mod 4 descriptors. It ends on a block
        boundary and touches at most four blocks.
-     - bench case: odd_length_doorbells, and an assertion that no entry
-       receives more beats than it has blocks
+     - bench case ``ordering.odd_doorbells``, ``test_model.py`` R1, and
+       the tracker assertion that no entry receives a beat beyond its block
+       count
    * - R2
      - serious
      - Two busy queues in one context bank (queues 0 and 4) need about two
@@ -40,7 +41,8 @@ that cover them.
      - An eight-entry write-back context cache in flops. A pick loads the
        context once, and every other operation on a cached queue changes only
        flops.
-     - bench case: same_context_bank, pipeline model
+     - bench case ``workload.bank0_pair``, ``test_model.py`` R2,
+       ``context_pipe.m``
    * - R3
      - serious
      - With 64 descriptors per queue and a 512-cycle round trip, one queue
@@ -48,7 +50,8 @@ that cover them.
        the required 2.
      - A queue owns up to 512 descriptors (10-bit count), one lane's round
        trip.
-     - bench case: one_busy_queue_per_port
+     - bench case ``lanes.one_queue_per_port`` (open, section 4),
+       ``test_model.py`` R3
    * - R4
      - serious
      - A queue picked while its read is in flight walks into a reused block
@@ -56,7 +59,8 @@ that cover them.
        and sends stale descriptors.
      - Each queue has a visible index, the start of its oldest read in
        flight, and chainers stay below it.
-     - bench case: pick_during_read, message model
+     - bench case ``ordering.reused_block``, ``test_model.py`` R4,
+       ``messages.m``
    * - R5
      - serious
      - One link write per allocation is not enough. A partial tail block needs
@@ -66,7 +70,8 @@ that cover them.
      - The next pointer of the old tail is written at allocation and the flags
        at completion. A block is freed only when all four slots are consumed
        or the count reaches zero.
-     - message model, bench cases: shared_tail_block and drain_at_block_end
+     - bench cases ``ordering.three_then_two`` and
+       ``ordering.block_boundary``, ``test_model.py`` R5, ``messages.m``
    * - R6
      - serious
      - 1,019 queues each post and send one descriptor. Each keeps its partial
@@ -74,7 +79,8 @@ that cover them.
        queue can fetch.
      - When the count reaches zero the tail block is freed, partly used or
        not.
-     - bench case: many_single_descriptor_queues
+     - bench cases ``queues.one_descriptor`` and ``queues.new_queue``,
+       ``test_model.py`` R6
    * - R7
      - serious
      - Port 1 stops while its 85 queues prefetch to 48 descriptors each on the
@@ -82,14 +88,14 @@ that cover them.
        nothing and never gets a block.
      - Low-water fetches stop at 256 free blocks or fewer, and a reserve
        serves a picked queue that owns nothing.
-     - bench case: one_port_stopped
+     - bench case ``pool.port_stopped``, ``test_model.py`` R7
    * - R8
      - serious
      - A queue disabled while a chainer serves it has its blocks freed by the
        disable and again by the release, and the free list loops.
      - A disable refuses new picks and waits until no read is in flight and
        no chainer holds the queue before it frees the blocks.
-     - bench case: disable_mid_pick
+     - bench case ``queues.disable_mid_pick``, ``test_model.py`` R8
    * - R9
      - serious
      - After a core reset, a late response to an old read with ARID 0 arrives
@@ -98,7 +104,7 @@ that cover them.
        read in flight are dropped. The drain time must exceed the fabric's
        longest read latency, or the fabric is reset with ``rst_n``. This rule
        stands in the integration notes because the block cannot check it.
-     - bench case: core_reset_mid_traffic
+     - bench case ``core_reset.mid_traffic``, ``test_model.py`` R9
    * - R10
      - serious
      - A doorbell that moves the producer index behind the fetch index passes
@@ -106,7 +112,7 @@ that cover them.
        slots.
      - A producer index is accepted only between the fetch index and
        consumed + ring size. Otherwise the error bit is set.
-     - bench case: backward_doorbell
+     - bench case ``errors.backward_doorbell``, ``test_model.py`` R10
    * - R11
      - serious
      - The reserve holder gets an RRESP error with the pool exhausted. It
@@ -114,7 +120,7 @@ that cover them.
        deadlocks.
      - The reserve is returned when its holder releases, gets its error bit or
        is disabled.
-     - bench case: error_on_reserve_holder
+     - bench case ``pool.holder_error``, ``test_model.py`` R11
    * - R12
      - moderate
      - The 2,048-flop fill buffer was in no unit's estimate. At 180 cells an
@@ -122,7 +128,8 @@ that cover them.
        round trip would fall to about 376 cycles.
      - The two-beat buffer is in the fill unit's estimate, and synthesized
        cells are counted apart from layout buffers.
-     - first synthesis, counted per unit in ``plan.rst`` section 3
+     - flow run ``base``, counted per unit in the Assabet-TDF
+       Specification, section 3
 
 2 Second review
 ===============
@@ -147,8 +154,7 @@ method. Its six cases were all upheld and fixed as listed below.
        stops for good.
      - The 4 KB boundary is a permitted limit for a short read, like the
        producer index and the ring end.
-     - bench case: ring_1024_unaligned_fetch, a ring of 1,024 entries whose
-       fetch index is not a multiple of 16 when it reaches a 4 KB boundary
+     - bench case ``tracker.ring_wrap``, ``test_model.py`` S1
    * - S2
      - serious
      - A pick consumes block X to its last slot while X is the queue's tail. A
@@ -158,7 +164,8 @@ method. Its six cases were all upheld and fixed as listed below.
      - When X was the tail at the load, the release asks for a head re-read,
        and the context pipe reads X's link word after the append before it
        writes the head and frees X.
-     - bench case: fetch_during_pick_at_block_end, message model
+     - bench case ``ordering.fetch_during_pick``, ``test_model.py`` S2,
+       ``messages.m`` and its variant without the head re-read
    * - S3
      - serious
      - A 16-descriptor packet starting at slot 3 needs a read of 13 descriptors
@@ -167,7 +174,8 @@ method. Its six cases were all upheld and fixed as listed below.
        blocks and the holder deadlocks.
      - The reserve is 8 blocks. A former holder is reclaimed once it has
        released, before the reserve is granted again.
-     - bench case: reserve_two_reads, message model
+     - bench case ``pool.two_reads``, ``test_model.py`` S3. The pool of
+       ``messages.m`` is too small to need the reserve.
    * - S4
      - serious
      - A read of a queue returns SLVERR and frees its entry. A younger read of
@@ -175,7 +183,8 @@ method. Its six cases were all upheld and fixed as listed below.
        read, and a chainer sends the descriptors of the failed read.
      - The error bit is set before the failed read leaves flight, and the
        chainers release nothing from a queue with its error bit set.
-     - bench case: error_before_younger_read, message model
+     - bench case ``errors.response_beat``, ``test_model.py`` S4,
+       ``messages.m`` and its variant with a late error bit
    * - S5
      - serious
      - Rate-shaped queues are prefetched on their low-water marks and then not
@@ -183,7 +192,7 @@ method. Its six cases were all upheld and fixed as listed below.
        empty, and picked queues fetch through the reserve one at a time.
      - A reclaim sweep rewinds queues that own blocks and have not been
        picked since the sweep started, and frees their blocks.
-     - bench case: idle_rate_shaped_queues
+     - bench case ``pool.rate_shaped``, ``test_model.py`` S5
    * - S6
      - serious
      - A fill beat waits until no lane reads any bank of its group. With both
@@ -191,4 +200,139 @@ method. Its six cases were all upheld and fixed as listed below.
        backs up and the lanes fall below one descriptor per cycle each.
      - Per-slot pending bits in the fill buffer. Each slot is written as soon
        as its own bank is free, and either buffered beat may write first.
-     - bench case: sustained_workload, pipeline model
+     - bench case ``workload.sustained``, whose shortfall has another
+       cause (section 4), and the fill unit's simulation at 0.565 beats per
+       cycle
+
+3 Model and testbench findings
+==============================
+
+The reference model, the two Murphi models and the testbench found the cases
+below after the second review. Each fix is in the design, and each case is a
+test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - With 21 blocks free, queue 7 (a 16-descriptor packet from slot 3)
+       claims the reserve before it fetches. Four other picked queues each
+       fetch while more than 8 blocks are free, which leaves 5. The holder's
+       first read takes 4 blocks, its second read never gets 4, and no queue
+       can finish a packet.
+     - A pick fetch of a queue that does not hold the reserve is offered only
+       while 13 blocks plus 4 for each outstanding fetch are free, so no
+       block take cuts into the reserve.
+     - bench case ``pool.reserve_kept``, ``test_model.py`` M1
+   * - M2
+     - serious
+     - A pick of a queue with nothing posted, made on stale status, releases
+       nothing while the queue owns nothing, so it claims the reserve. The
+       queue never releases, fails or is disabled, and the reserve stays
+       held while open packets of other queues deadlock the pool.
+     - The reserve is claimed only by a queue with unfetched descriptors
+       (producer differs from fetch).
+     - bench case ``pool.idle_picks``, ``test_model.py`` M2
+   * - M3
+     - model only
+     - An entry freed at its error beat would be reused by the next fetch,
+       and the remaining beats of the failed burst would fill the new read.
+     - None needed. The interface already reuses an ID only after the last
+       beat of its burst, and the model was brought into line.
+     - bench case ``errors.response_beat``, ``test_model.py`` M3
+   * - M4
+     - serious
+     - The free list runs empty while the ready FIFO holds blocks 4 and 5. A
+       reclaim frees blocks 0 and 1, and the append sets the head to 0
+       without writing the next pointer of block 5. A later fetch takes
+       blocks 5 and 0, so its list runs from 5 into a link never written.
+     - The allocator never pops the free-list tail, so every freed chain is
+       appended behind it with a link write. At most 1,023 blocks are
+       allocatable.
+     - ``messages.m`` and its variant with the FIFO tail unlinked,
+       ``test_model.py`` M4 and SOAK
+   * - C1 to C3
+     - serious
+     - In the context cache, a second operation on a missing queue misses
+       too and allocates a second entry (C1). A miss evicts the entry that
+       the operation ahead of it updates, and the update is lost (C2). The
+       write-back and the fill read meet on one single-port bank (C3).
+     - The tag is written when the miss allocates the entry. An entry being
+       filled or updated is never a victim. The bank read follows the
+       write-back a cycle later.
+     - ``context_pipe.m`` and its variants without these rules, assertions
+       in ``context_pipe``
+   * - B1
+     - serious
+     - Lane 0 holds queue 473 in service for a pick behind its head, and its
+       head pick of queue 353 waits for lane 1. Lane 1 holds queue 353 for a
+       pick behind its head, and its head pick of queue 473 waits for lane 0.
+       Neither service ends, and ``pick_ready`` stays low.
+     - The loaded queues of a lane form an unbroken run from the front of its
+       pick order. A queue loaded behind a retried or unloaded pick is handed
+       back with an empty release and loaded again later.
+     - bench case ``random`` (both seeds)
+   * - B2
+     - serious
+     - With a pick fetch limit of 12, a queue sending a 16-descriptor packet
+       from slot 3 through the reserve gets only 7 allocatable blocks,
+       because ``FREE_BLOCKS`` counts the free-list tail. Its second read
+       never issues, and ``FREE_BLOCKS`` stays at 4 (S3 fails).
+     - The pick fetch limit is 13 free blocks, the reserve and one read plus
+       the tail.
+     - bench case ``pool.two_reads``
+   * - B3
+     - moderate
+     - A register access to a core register during a core reset is passed to
+       the bridge, whose core side is in reset. The node holds the request
+       and answers it only after the core is back, not with status RESET at
+       once.
+     - The ring node follows ``core_ready`` through a ``sync_cell`` and
+       answers RESET itself while the core is down. After a core reset the
+       bridge serves only a request that it has seen low first.
+     - bench case ``core_reset.register_access``
+
+4 Open findings
+===============
+
+The findings below have no fix yet. They stay listed with their cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - moderate
+     - A read held back by the host keeps every later read of its queue from
+       retiring, because entries leave only from the head of their queue's
+       chain, and their entries stay allocated. Eight such queues can fill
+       the tracker and stop every fetch until the held reads return.
+     - None yet.
+     - not tested
+   * - O2
+     - serious
+     - The sustained workload reaches 902 descriptors per 1,000 cycles at
+       ``READS_IN_FLIGHT`` = 32, against the specification's two descriptors
+       per cycle. The eight-entry context cache is pinned by the queues in
+       service, and misc operations miss.
+     - None yet.
+     - bench case ``workload.sustained``
+   * - O3
+     - serious
+     - One busy queue per port reaches 728 descriptors per 1,000 cycles on
+       each lane, below one descriptor per cycle per lane, for the same
+       cause as O2.
+     - None yet.
+     - bench case ``lanes.one_queue_per_port``

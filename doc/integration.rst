@@ -12,8 +12,8 @@ Assabet-TDF Integration Notes
 ``tdf`` is a flat, hardened block with an L-shaped outline. The transmit
 scheduler sits in the notch, the DMA fabric reaches the south edge, and the
 two per-port transmit DMA engines take descriptors from the west edge. The
-ports and registers are specified in ``interface.rst`` and the organisation
-of the block in ``plan.rst``.
+ports and registers are specified in the Assabet-TDF Interface Specification
+and the organisation of the block in the Assabet-TDF Specification.
 
 2 Clocks and resets
 ===================
@@ -50,8 +50,8 @@ A core reset alone affects the neighbours as follows.
 A ring reset alone does not touch the core, the lanes or the AXI port. It
 resets the drain time to its default.
 
-3 Drain time
-============
+3 Read latency and drain time
+=============================
 
 After a core reset, the block cannot tell a late response to a read issued
 before the reset from a response to a new read with the same ID. It holds AR
@@ -67,6 +67,12 @@ The default of 2,048 cycles is 2.29 us. A fabric with a longer completion
 timeout needs a larger value, written through the register ring before the
 core reset is asserted, and the ring must not be reset between that write
 and the core reset.
+
+The fabric's read latency also bounds the throughput. With 32 reads in flight
+the block covers a round trip of 256 cycles (Interface Specification,
+section 16). A read that the fabric holds back far longer keeps every later
+read of its queue in the tracker, and a few such queues stop all fetches until
+the held reads return (Assabet-TDF Specification, section 11).
 
 4 Pins and abutment
 ===================
@@ -100,10 +106,10 @@ repeater at the boundary.
 ========================
 
 Every port is registered at the edge inside the block. The budget column of
-the port table in ``interface.rst`` gives the external delay that a
-neighbour may use on each port, and the block is signed off against it. A
-neighbour that uses more than its share breaks the block's timing, so the
-split is part of the chip's timing budget.
+the port table in the Interface Specification, section 3, gives the external
+delay that a neighbour may use on each port, and the block is signed off
+against it. A neighbour that uses more than its share breaks the block's
+timing, so the split is part of the chip's timing budget.
 
 The static IR-drop limit of 3% per rail is the block's own share. The chip
 grid must keep its own drop within what remains of the chip-level limit,

@@ -18,7 +18,8 @@ runs on ``clk`` at 892.86 MHz (1.12 ns) except for the register ring node,
 which runs on ``ring_clk``.
 
 This document specifies everything that can be seen at the ports and the
-registers. The internal organisation is described in the plan (``plan.rst``).
+registers. The internal organisation is described in the Assabet-TDF
+Specification.
 
 2 Clocks and modes
 ==================
@@ -194,16 +195,18 @@ unfetched descriptors (producer differs from fetch), and either a pick has
 found it with unfetched descriptors or its count is below 4 x lowwater
 (section 11.2). A fetch that only the low-water mark asks for also waits while
 256 or fewer blocks are free. A fetch that a pick asks for waits while fewer
-than 13 blocks are free, plus four for each fetch already chosen and not yet
-issued, unless its queue holds the escape reserve. The 13 blocks are the
+than 13 blocks are free, plus four for each fetch already chosen whose blocks
+have not yet been taken, unless its queue holds the escape reserve. At most
+two fetches are chosen and not yet taken at a time. The 13 blocks are the
 escape reserve of 8, four for one read, and the free-list tail, which
-``FREE_BLOCKS`` counts but which is never allocated. A picked queue with
-unfetched descriptors whose pick released nothing takes the reserve when no
-other queue holds it, and may then fetch down to the last allocatable block.
-The reserve returns when its holder releases a packet, gets its error bit or
-is disabled. The order in which waiting queues are served
-and the cycle of issue are free. Each read requests n descriptors starting at
-the fetch index, where n is the smallest of the limits below.
+``FREE_BLOCKS`` counts but which is never allocated.
+
+A picked queue with unfetched descriptors whose pick released nothing takes
+the reserve when no other queue holds it, and may then fetch down to the last
+allocatable block. The reserve returns when its holder releases a packet,
+gets its error bit or is disabled. The order in which waiting queues are
+served and the cycle of issue are free. Each read requests n descriptors
+starting at the fetch index, where n is the smallest of the limits below.
 
 ============================== ===============================================
 Limit                          Value
@@ -218,8 +221,9 @@ owned count                    512 - count
 A read issues only when n is at least 1 and equals the smallest of the first
 four limits. A read held back by the owned count waits until releases lower
 the count. Every read therefore ends on a 64-byte boundary unless the
-producer index stops it, and it covers at most four 64-byte windows. Successive reads of a queue are contiguous in the ring. The only
-exceptions follow a rewind of the fetch index by a disable or a reclaim
+producer index stops it, and it covers at most four 64-byte windows.
+Successive reads of a queue are contiguous in the ring. The only exceptions
+follow a rewind of the fetch index by a disable or a reclaim
 (section 12.3).
 
 7.2 Read address channel
@@ -254,8 +258,9 @@ others are ignored.
 Responses may return in any order across IDs, and beats of different IDs may
 interleave. The engine counts the beats of each read against its ARLEN and
 does not use ``m_axi_rlast``. A beat whose ID has no read in flight is
-accepted and dropped. ``m_axi_rready`` is high except during reset and
-initialization and while the fill buffer is full.
+accepted and dropped. ``m_axi_rready`` is low during reset and
+initialization, and otherwise falls while earlier beats wait to be written.
+The engine takes at most two beats in any three consecutive cycles.
 
 An RRESP of SLVERR or DECERR on any beat sets the queue's error bit with
 cause 1 before the read leaves flight. No descriptor of that read is ever
@@ -271,8 +276,9 @@ responses.
 
 A pick names a queue, a port and a packet limit (``pick_packets`` + 1, so 1
 to 4). Picks for one port are served in the order in which they were accepted,
-and each port queues at least four of them. When the service of a pick
-starts, the lane takes the queue's visible index. It then releases up to the
+and each port queues at least four of them. The lane takes the queue's
+visible index when it loads the queue for the pick, which can happen while
+earlier picks of the port are still being sent. It then releases up to the
 packet limit of whole packets from the consumed index onward. A packet is
 released only when its last descriptor lies below that visible index, and
 only while the queue is enabled and its error bit is clear, which is checked
@@ -321,7 +327,7 @@ released. The events and their bits are given below.
 Cause of the event                             work         ready_pkt
 ============================================== ============ ==================
 accepted doorbell on an empty queue            1            0
-read completed without an error                1            end-of-packet flag
+read completed without an error                as defined   end-of-packet flag
                                                             among its slots
 end of a pick's service                        as defined   1 if a further
                                                             complete packet
@@ -384,7 +390,8 @@ is the read data for a read, 0 for a write, or a status code for an error.
 The response starts in the first cycle in which the node has nothing to
 forward and takes three consecutive cycles. A packet that arrives while a
 response is being sent is held and forwarded with up to 3 cycles of extra
-delay, which is removed during the next idle input cycles. Packets always leave with their three words on consecutive cycles.
+delay, which is removed during the next idle input cycles. Packets always
+leave with their three words on consecutive cycles.
 
 The node executes one request at a time. A second request addressed to it
 while one is executing receives an error response with status BUSY. A request
@@ -423,7 +430,7 @@ Address Name         Access Reset   Domain   Content
 0x0002  PARAMS       RO     fixed   ring     [6:0] READS_IN_FLIGHT
 0x0003  DRAIN_TIME   RW     0x0800  ring     AR hold after a core reset, cycles
 0x0010  STATUS       RO     0x0000  core     see below
-0x0011  FREE_BLOCKS  RO     0x0400  core     [10:0] free pool blocks, 0 to 1,024
+0x0011  FREE_BLOCKS  RO     0x0400  core     [10:0] free pool blocks, 1 to 1,024
 0x0012  READS_ACTIVE RO     0x0000  core     [6:0] reads in flight
 0x0013  LAST_ERROR   RW1C   0x0000  core     see below
 ======= ============ ====== ======= ======== ===================================
@@ -534,8 +541,8 @@ nor in a pick queue. A reclaim is done for two kinds of queue:
   queue that could not complete a packet, once it has returned the reserve,
 - while fewer than 72 blocks are free, every queue that owns blocks, has no
   fetch asked for by a pick, and has not been picked since the reclaim sweep
-  last passed its group of 32 queues (the sweep visits one group every 16
-  cycles).
+  last passed its group of 32 queues (the sweep visits at most one group
+  every 16 cycles).
 
 The rewound descriptors are fetched again later, which is why the host must
 leave them in place.
@@ -651,16 +658,18 @@ context in one order, so each operation sees every earlier one in full.
        requests a fetch.
    * - Fill write and lane read on one pool bank
      - The lane read goes first, and the fill write waits in the fill buffer.
-       No lane cycle is lost, and ``m_axi_rready`` falls only if the buffer
-       fills. A lane never reads a slot with a write still pending, because
-       the slot is not visible before its read completes.
+       No lane cycle is lost, and ``m_axi_rready`` falls only when beats back
+       up behind the buffer. A lane never reads a slot with a write still
+       pending, because the slot is not visible before its read completes.
    * - Both lanes on one pool bank
      - Priority alternates every cycle. The other lane reads its next
-       descriptor first. Lane order and rate are kept.
-   * - A completing read and a new read appended behind it on one link word
-     - The completion writes end-of-packet flags and the new read writes the
-       next pointer. Each write keeps the other's field, so the order is free
-       and both take effect.
+       descriptor first when that lies in another bank. Lane order is kept,
+       and the lane can fall one cycle behind until it next idles.
+   * - A beat of a read and a new read appended behind its block on one link
+       word
+     - The beat writes end-of-packet flags and the new read writes the next
+       pointer. Each write keeps the other's field, so the order is free and
+       both take effect.
    * - Register access and traffic on one queue
      - The command takes its place in the queue's order of operations. READ
        returns one consistent state. CONFIG and CLEAR_ERROR are refused while
@@ -674,9 +683,8 @@ context in one order, so each operation sees every earlier one in full.
 16 Throughput
 =============
 
-The engine sustains two descriptors per cycle, one on each lane, over all
-queues with fills running. The figure holds when every condition below is
-met.
+The engine is specified to sustain two descriptors per cycle, one on each
+lane, over all queues with fills running, when every condition below is met.
 
 - ``lane0_ready``, ``lane1_ready`` and ``qstat_ready`` are high.
 - Each port has a pick waiting whenever its previous pick's service ends, and
@@ -685,10 +693,11 @@ met.
 - No queue is picked for both ports at the same time.
 - The picked packets are visible when their picks are served. With reads of
   16 descriptors this holds while the host read latency, from AR transfer to
-  the last beat, stays within 8 x ``READS_IN_FLIGHT`` cycles (512 cycles at
-  64), and the fabric returns at least one beat every two cycles.
+  the last beat, stays within 8 x ``READS_IN_FLIGHT`` cycles (256 cycles at
+  32), and the fabric returns at least one beat every two cycles.
 - Doorbells arrive at no more than one every four cycles.
 
 The sustained workload of the testbench measures the figure as the
 descriptors delivered on both lanes per 1,000 cycles over its steady-state
-window, which must reach 2,000.
+window, which must reach 2,000. The figure measured so far is given in the
+Assabet-TDF Specification, section 11.

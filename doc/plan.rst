@@ -21,8 +21,8 @@ per port per cycle with headroom for chained packets.
 Host rings follow *FPGA NIC 25G UDP protocol stack*, section "Pipelined queue
 management", and the reads in flight are tracked in flops in an operation
 table as described there. Everything seen at the ports and registers is
-specified in ``interface.rst``. This document covers the organisation behind
-it.
+specified in the Assabet-TDF Interface Specification. This document covers
+the organisation behind it.
 
 The main figures of the block are listed below.
 
@@ -31,12 +31,13 @@ Item                           Value
 ============================== ===========================================
 Queues                         1,024, shared by both ports
 Pool                           4,096 descriptors in 1,024 blocks of four
-Reads in flight                ``READS_IN_FLIGHT``, 32 to 64
+Reads in flight                ``READS_IN_FLIGHT`` = 32 (32 to 64 accepted)
 Descriptors per queue          at most 512 owned, in the pool or in flight
-Throughput                     2 descriptors per cycle, one per lane
+Throughput target              2 descriptors per cycle, one per lane
 Pool read latency              5 cycles for every bank
 Macros                         20 x ``fakeram7_256x128``, 4 x ``fakeram7_256x32``
-Standard cells                 about 48,000 after synthesis (estimate)
+Standard cells                 about 48,000 estimated, about 119,000 after
+                               synthesis at 32 reads in flight (section 3)
 ============================== ===========================================
 
 2 Clocks, resets and modes
@@ -73,8 +74,17 @@ multiplexer after each synchronizer holds the reset inactive while
 The ring node and the core talk through a bridge with a four-phase request and
 acknowledge. Each control signal that crosses passes a ``sync_cell``, and the
 data is held stable from request to acknowledge, so it is sampled without a
-synchronizer. The drain time is held in the ring node, so it survives a core
-reset, and the core reads it as it leaves reset.
+synchronizer. The ring node also follows ``core_ready`` through a
+``sync_cell`` and answers an access to a core register with RESET by itself
+while the core is in reset or initializing. After a core reset the core side
+of the bridge serves a request only once it has seen the request line low, so
+a request left from before the reset is never executed.
+
+``DRAIN_TIME`` is held in the ring node, so it survives a core reset. The
+tracker uses a copy in the ``clk`` domain, which a core reset sets to 0x0800
+and the bridge handshake replaces with the ring node's value within about 60
+cycles. The tracker compares its drain count with the copy every cycle, so the
+update may arrive while the hold runs.
 
 SRAMs, clock gates and synchronizers are reached only through the wrappers
 ``sram_256x128``, ``sram_256x32``, ``clock_gate`` and ``sync_cell``. The SRAM
@@ -86,44 +96,53 @@ fill buffer beats and the beat register).
 3 Units
 =======
 
-The RTL has one module per file. The units and their cell estimates are listed
-below. The estimates are pre-synthesis figures, and the last column receives
-the measured counts at first synthesis.
+The RTL has one module per file. The units, their pre-synthesis estimates and
+their counts at first synthesis are listed below.
 
-=================== ================================================ ========= ======================
-Unit                Function                                         Estimate  Measured at first
-                                                                               synthesis
-=================== ================================================ ========= ======================
-``doorbell_intake`` doorbell FIFO (8 entries), range check           600       not yet measured
-``context_pipe``    eight-entry write-back context cache in flops    5,500     not yet measured
-                    in front of the four context banks
-``fetch_scheduler`` fetch vectors, round-robin choice, read sizing,  11,000    not yet measured
+=================== ================================================ ========= ========================
+Unit                Function                                         Estimate  First synthesis
+=================== ================================================ ========= ========================
+``doorbell_intake`` doorbell FIFO (8 entries), range check           600       1,245
+``context_pipe``    three-slot pipe, eight-entry write-back context  5,500     27,425
+                    cache in flops in front of the four context
+                    banks
+``fetch_scheduler`` fetch vectors, round-robin choice, read sizing,  11,000    26,395
                     reserve, reclaim sweep
-``block_allocator`` free list, pop loop, ready FIFO of 8 blocks      1,500     not yet measured
-``link_store``      four link banks, per-bank arbitration, masked    1,200     not yet measured
+``block_allocator`` free list, pop loop, ready FIFO of 8 blocks      1,500     1,393
+``link_store``      four link banks, per-bank arbitration, masked    1,200     2,728
                     read-modify-write
-``read_tracker``    in-flight table, AR issue, R steering, per-queue 12,000    not yet measured
-                    order, visible-index search
-``fill_unit``       beat register, two-beat fill buffer, leg         5,000     not yet measured
+``read_tracker``    in-flight table, AR issue, R steering, per-queue 12,000    22,729
+                    order, visibility
+``fill_unit``       beat register, two-beat fill buffers, leg        5,000     8,194
                     registers, per-slot pending bits
-``pool_store``      sixteen pool banks, lane read pipelines, gather  6,500     not yet measured
+``pool_store``      sixteen pool banks, lane read pipelines, gather  6,500     13,765
                     tree
-``chainer`` (two)   pick queue, list walk, packet release, lane      7,000     not yet measured
-                    output FIFO with credits
-``queue_status``    status event FIFO (8 entries)                    700       not yet measured
-``register_ring``   ring node, staging registers, bridge to ``clk``  1,500     not yet measured
-Total                                                                52,500    not yet measured
-``READS_IN_FLIGHT`` setting                                          64        not yet measured
-=================== ================================================ ========= ======================
+``chainer`` (two)   pick queue, list walk, packet release, lane      7,000     22,328 (11,221 and
+                    output FIFO with credits                                   11,107)
+``queue_status``    status event FIFO (8 entries)                    700       1,192
+``register_ring``   ring node, staging registers, bridge to ``clk``  1,500     2,201 (827 in
+                                                                               ``ring_bridge``)
+Total                                                                52,500    130,732 (with the 24
+                                                                               macros and top level)
+``READS_IN_FLIGHT`` setting                                          64        64, then set to 32
+=================== ================================================ ========= ========================
 
-The fetch scheduler holds four vectors of 1,024 bits (fetch wanted by a pick,
-fetch wanted by the low-water mark, picked since the last sweep, and owns
-blocks). Each costs about 2,100 cells, a flop and a gate a bit and the decode.
-The tracker costs about 180 cells an entry. ``READS_IN_FLIGHT`` is set after
-the first synthesis to bring the synthesized count nearest 48,000. At the
-estimate above that is about 39 entries (52,500 less 25 entries of 180 cells),
-so the covered round trip would be about 312 cycles (section 9). Layout adds
-about 7,000 cells of clock tree, hold and repair buffers.
+The counts come from flow run ``base`` at the slow corner with
+``READS_IN_FLIGHT`` = 64. The ``fakeram7_256x128`` timing in that run comes
+from the generated views of section 4.1, so the counts are estimates where
+sizing and buffering follow macro timing.
+
+The total is far above the estimate of 48,000. The fetch scheduler's four
+1,024-bit vectors (fetch wanted by a pick, fetch wanted by the low-water mark,
+picked since the sweep, and owns blocks), the tracker at about 285 cells an
+entry (91 flops) and the gather tree of the pool store each cost two to four
+times their estimates, and the context pipe with its three slots costs five
+times its own.
+
+``READS_IN_FLIGHT`` is therefore set to 32, the value within the accepted 32
+to 64 that lies nearest 48,000. At 32 the total is about 119,000 cells, so no
+setting reaches the estimate, and the covered round trip is 256 cycles
+(section 9.1). Layout adds clock tree, hold and repair buffers to this.
 
 4 Memories
 ==========
@@ -176,12 +195,17 @@ lowwater   [65:62]    low-water mark in blocks
 log2size   [69:66]    ring of 2^k slots, k = 4 to 15
 enable     [70]       queue enabled
 error      [71]       queue stopped by an error
-reserved   [75:72]    zero
+scheduler  [74:72]    flags last sent to the fetch scheduler: fetch wanted
+                      by a pick [72], by the low-water mark [73], owns
+                      blocks [74]
+reserved   [75]       zero
 base       [127:76]   ring base address [63:12]
 ========== ========== =====================================================
 
-The context word carries no end-of-packet flags for the tail block. Flags are
-written into the link word by masked read-modify-write instead (section 5.3).
+The scheduler bits let the context pipe send the fetch scheduler only changes
+of its vectors. A READ command returns them as zeros. The context word carries
+no end-of-packet flags for the tail block. Flags are written into the link
+word by masked read-modify-write instead (section 5.3).
 
 4.4 Link word
 -------------
@@ -215,9 +239,13 @@ has unfetched descriptors.
 ---------------
 
 The fetch scheduler takes a flagged queue, pick flags first and round robin
-within each kind, when a tracker entry is free, at least four blocks wait in
-the ready FIFO and the pool rule of section 5.6 allows it. A read covers n
-descriptors from the fetch index, the smallest of:
+within each kind. It keeps at most two fetches outstanding, never two of one
+queue. A fetch stays outstanding until the context pipe's event for it has
+been applied, so the scheduler's vectors and its outstanding count change in
+the same cycle. A further fetch is offered only when a tracker entry and four
+ready blocks are there for it beyond those of the outstanding fetches, and
+when the pool rule of section 5.6 allows it. A read covers n descriptors from
+the fetch index, the smallest of:
 
 - 16 - fetch mod 4, so that the read ends on a block boundary,
 - producer - fetch,
@@ -239,15 +267,17 @@ block. Otherwise it starts a new block at slot fetch mod 4. The context
 operation advances fetch and count, moves the tail to the read's last block,
 and sets the head to the first block used when the count was 0.
 
-Link words are written at two moments, both in order for the queue. At
-allocation, when a new block is taken and the count was above 0, the old
-tail's next pointer is set to the first new block. The blocks taken together
-are already linked in order, because they came off the free list. At
-completion, each filled block gets the end-of-packet flags of the slots the
-read wrote. Both writes are masked read-modify-writes in the link store. The
-next-pointer write keeps the flags, and the flag write keeps the next pointer
-and the flags of the other slots, so a shared partial tail block collects
-flags from two reads without any copy in the context.
+Link words are written at two moments. At allocation, when a new block is
+taken and the count was above 0, the old tail's next pointer is set to the
+first new block. The blocks taken together are already linked in order,
+because they came off the free list. As each beat of a read arrives, the
+end-of-packet flags of its slots are written into its block's link word. Both
+writes are masked read-modify-writes in the link store. The next-pointer write
+keeps the flags, and the flag write keeps the next pointer and the flags of
+the other slots, so a shared partial tail block collects flags from two reads
+without any copy in the context. The flags of a failed read are never used,
+because its descriptors never become visible, and the next read of those
+slots writes them again before they do.
 
 A block is freed only when all four of its slots are consumed, or when the
 count reaches zero. In the second case the tail block is freed even when
@@ -257,13 +287,20 @@ a freed block.
 5.4 Completion and visibility
 -----------------------------
 
-A read completes when its last beat is written into the pool and its flag
-writes have been acknowledged by the link store. Its descriptors become
-visible to the chainers when every older read of the same queue has completed
-as well. The visible index of a queue is the start of its oldest read still
-in flight, found by a search of the tracker, or the fetch index when none is.
-A chainer never follows a next pointer at or beyond the visible index and
-releases a packet only when its end-of-packet slot lies below it.
+A read is complete when the fill unit has reported every beat written into
+the pool (``fill_done``) and the link store has acknowledged every flag write
+(``flags_done``). The tracker keeps the reads of each queue in issue order as
+a chain of entries in flops (head, tail and next pointers), and an entry
+leaves the table only from the head of its queue's chain. Its descriptors
+therefore become visible when every older read of the queue has completed as
+well. Retirement takes two stages and retires one entry per cycle.
+
+The visible index of a queue is the start of the read at the head of its
+chain, or the fetch index when the chain is empty. A visibility query is
+answered two cycles after it is made and includes an allocation accepted in
+the query's cycle. A chainer never follows a next pointer at or beyond the
+visible index and releases a packet only when its end-of-packet slot lies
+below it.
 
 5.5 Release and the head re-read
 --------------------------------
@@ -285,6 +322,10 @@ ordered after the next-pointer write of that fetch, before it writes the new
 head and frees X. When the count reaches 0, the whole list up to the tail is
 freed, and head and tail have no meaning.
 
+A release of 0 descriptors keeps the head and frees nothing. The chainer's
+head comes from its load, and a fetch can have set a new head since then
+when the count was 0.
+
 5.6 Escape reserve
 ------------------
 
@@ -295,24 +336,35 @@ go down to a reserve of 8 blocks. Reads do not know packet boundaries, so a
 16-descriptor packet that starts at slot 3 can take two reads of four blocks
 each, and the reserve is sized for that.
 
-The reserve serves one queue at a time. A pick that releases nothing because
-its packet is unfinished or its queue owns nothing claims the reserve for its
-queue, if the reserve is free. The holder may then fetch below the reserve.
-The reserve is returned when the holder releases a packet, gets its error bit
-or is disabled. Before it is granted again, the old holder is reclaimed
-(section 5.7) as soon as it has no read in flight and is not in service, which
-brings the free count back above the reserve.
+A pick fetch of a queue that does not hold the reserve is offered only while
+at least 13 + 4k blocks are free, where k is the number of outstanding
+fetches (section 5.2). The 13 blocks are the reserve, four blocks for one
+read, and the free-list tail, which ``FREE_BLOCKS`` counts but the allocator
+never pops (section 6.2). Counting the outstanding fetches keeps a block take
+from cutting into the reserve.
+
+The reserve serves one queue at a time. A pick that releases nothing, because
+its packet is unfinished or its queue owns nothing, claims the reserve for its
+queue if the reserve is free and the queue has unfetched descriptors
+(producer differs from fetch). A queue with nothing posted would otherwise
+keep the reserve for good. The holder may then fetch below the reserve. The
+reserve is returned when the holder releases a packet, gets its error bit or
+is disabled. Before it is granted again, the old holder is reclaimed
+(section 5.7) as soon as it has no read in flight and is not in service,
+which brings the free count back above the reserve.
 
 5.7 Reclaim
 -----------
 
 A rate-shaped queue can own blocks for a long time without being picked. The
-fetch scheduler keeps a picked-since-sweep vector, set by every load and
-cleared whole when a sweep starts, and an owns-blocks vector that mirrors
-count > 0. While fewer than 72 blocks are free (64 plus the reserve), a sweep
-walks the queues round robin and asks for a reclaim of every queue that owns
-blocks, has not been picked since the sweep started and has no fetch wanted
-by a pick.
+fetch scheduler keeps a picked-since-sweep vector, set by every load, and an
+owns-blocks vector that mirrors count > 0. While fewer than 72 blocks are free
+(64 plus the reserve), a sweep walks the queues round robin, at most one
+word of 32 queues every 16 cycles, so a pass takes about 512 cycles. It reads
+a word, clears the word's picked-since-sweep bits and asks for a reclaim of
+every queue of the word that owns blocks, was not picked since the sweep last
+visited the word and has no fetch wanted by a pick. The owns-blocks vector is kept because without it every word would send about
+30 reclaim requests that miss in the context cache.
 
 The context pipe performs a reclaim only when the queue is enabled, not in
 service, in no pick queue, has no read in flight and a count above 0.
@@ -328,8 +380,8 @@ An RRESP error, a packet longer than 16 descriptors, or a doorbell outside the
 accepted range sets the queue's error bit and stops its fetches. For an RRESP
 error the tracker sends the error to the context pipe and waits for its
 acknowledge, so the bit is set before the read stops being in flight. The
-failed read writes no flags, and its entry is reused only after its last beat
-has arrived. A chainer checks the error bit at the load and before each
+flags of the failed read are never used, and its entry is reused only after
+its last beat has arrived. A chainer checks the error bit at the load and before each
 packet, and releases nothing from a queue that has it set. A fetch of a queue
 with the error bit set is dropped. Errors are reported in ``LAST_ERROR`` and
 in the queue status.
@@ -339,7 +391,7 @@ in the queue status.
 
 A DISABLE clears the enable bit at once, so doorbells are dropped and new
 picks release nothing. The context pipe then retries the command internally
-until no read of the queue is in flight, no chainer has it in service and no
+every 16 cycles until no read of the queue is in flight, no chainer has it in service and no
 pick queue holds it. Only then does it free the queue's blocks, set the count
 to 0 and the fetch index to the consumed index, and answer the command. This
 order keeps a chainer's release and the disable from freeing the same blocks
@@ -352,20 +404,60 @@ twice.
 ----------------
 
 Every change to a queue's state passes through the context pipe, and all
-operations of one queue take effect in one order: doorbells, fetches, pick
-loads, releases, read errors, register commands and reclaims. The pipe holds
-an eight-entry, fully associative, write-back cache of context words in flops.
-A pick loads its queue's context once, the chainer works on it, and the
-release updates it in place. Doorbells, fetches and register commands on a
-cached queue change only flops. A miss costs one bank read, an eviction one
-bank write, and a queue in service is never evicted.
+operations of one queue take effect in one order. The pipe holds an
+eight-entry, fully associative, write-back cache of context words in flops in
+front of the four context banks. A pick loads its queue's context once, the
+chainer works on it, and the release updates it in place. A queue in service
+is never evicted. At the worst mix of section 10 the pipe must apply about 2.5
+operations per cycle, so it has three slots that work on different queues in
+the same cycle. The slots are listed below.
 
-Each operation sees the full result of every earlier operation of its queue,
-so back-to-back operations on one queue are forwarded rather than stalled. An
-operation that queries the tracker (load, disable, reclaim) sees every
-allocation accepted before it. At the worst mix of section 10 the pipe must
-apply about 2.5 operations per cycle, so operations on different cached
-queues proceed in the same cycle.
+========== ============ ========================================================
+Slot       Input FIFO   Stages
+========== ============ ========================================================
+lane 0     4 entries    L lookup, W one-cycle read-modify-write of the entry,
+                        P1, P2
+lane 1     4 entries    as lane 0
+misc       2 entries    L lookup, X1, X2, X3 (X3 may take several cycles and
+                        writes the entry as it leaves)
+========== ============ ========================================================
+
+The misc slot takes, in priority order, read errors, tracker completions,
+disable retries, register commands, reclaims, fetches and doorbells. Tracker
+completions pass through the pipe like any other operation, so the status
+event of a completed read carries the work bit of its definition (enabled, no
+error, producer differs from consumed).
+
+The slots do not forward to each other. Instead a lookup waits in the cases
+below, which keep two slots from holding one queue's context in different
+states.
+
+========== ====================================================================
+Lookup     Waits while
+========== ====================================================================
+lane       a misc operation of the same queue is in X1 to X3 and not leaving
+lane       a stalled lane W holds the same queue
+lane 1     lane 0's head is the same queue
+lane       a head re-read that it needs is outstanding
+lane       the tracker's visibility port is taken
+misc       a lane head or a stalled lane W is on the same queue
+misc       a head re-read is outstanding for the queue
+misc       its own X1 to X3 still hold the queue
+========== ====================================================================
+
+The victim of the next miss is chosen a cycle ahead into a register and is
+granted only if it is still unlocked and matches no queue in the pipe. The
+tag is written when the miss allocates the entry, so a later operation on the
+queue hits it and waits for the fill. An entry that is being filled or
+updated is never a victim. When the write-back and the fill read fall on one
+bank, the read follows a cycle later. The entry is usable three cycles after
+the grant, or four when the write-back shares the bank.
+
+A load is answered LOAD_RETRY when its queue is in service on the other lane,
+or when it misses while all eight entries are in service or being filled. The
+retry lets the releases queued behind the load go ahead. An operation that
+queries the tracker (load, disable, reclaim) sees every allocation accepted up
+to its query.
 
 6.2 Free-list pop loop
 ----------------------
@@ -374,12 +466,92 @@ The allocator pops one block per cycle while its ready FIFO (8 entries) has
 room. Each pop reads the link word at the free-list head, and the loop runs
 through the SRAM output, a 4:1 bank multiplexer and the SRAM address of the
 next read. The four link banks and the loop logic sit within 40 um of each
-other. The pop read has the highest priority in the link store. Because the
-free list and the queue lists share next pointers, a run of popped blocks is
-already linked in order. Freed chains are appended with one write of the old
-free-list tail.
+other. Because the free list and the queue lists share next pointers, a run of
+popped blocks is already linked in order.
 
-6.3 Pool read
+The allocator never pops the free-list tail, so every freed chain is appended
+with one link write behind a block that is still on the free list. Appending
+behind a block already popped into the ready FIFO would leave that block's
+next pointer unwritten. ``FREE_BLOCKS`` counts the tail, so at most 1,023 blocks
+are allocatable.
+
+6.3 Link store
+--------------
+
+Each link bank has its own arbiter. Its requesters are listed below in
+priority order.
+
+======== ====================================================================
+Priority Requester
+======== ====================================================================
+1        free-list pop
+2        pending write-backs of read-modify-writes
+3        free-chain append
+4        read-modify-write engines for next pointers and for flags, which
+         alternate when both want one bank
+5        head re-read
+6        chainer walks, alternating between the lanes
+======== ====================================================================
+
+The link store does not forward. A bank with a write-back pending accepts no
+new read-modify-write, so no engine reads a word whose last update is still
+on its way. Pops never touch allocated blocks, so they need no ordering
+against the other requesters.
+
+6.4 Read tracker
+----------------
+
+AR leaves through an output register with one skid register behind it. While
+the drain time runs, the tracker accepts no allocation and reports no free
+entry.
+
+An R beat is captured in an arrival register beside F0, its ID is looked up in
+the next cycle, and the result goes to a steer register beside F1. A beat
+whose ID has no read allocated, or that lies beyond its read's block count, is
+dropped. ``m_axi_rready`` is computed from the arrival and steer registers and
+the room for flag writes, without the fill buffer, whose state arrives too
+late. The R port therefore takes at most two beats every three cycles (0.67
+beat per cycle, against 0.5 needed at two descriptors per cycle).
+``m_axi_rlast`` and ``m_axi_rresp[0]`` are not used.
+
+6.5 Fill path
+-------------
+
+The R beat is registered in F0 at the south pins. One F1 register per leg
+(groups 0 and 1 in the west leg, groups 2 and 3 in the south leg) takes every
+beat and drives the banks of that leg. Behind each F1 a fill buffer holds two
+beats with per-slot pending bits. Each slot is written as soon as its own
+bank is free of lane reads in that cycle, buffer slot 0 wins when both beats
+want one bank, and each buffer slot retires on its own. One ``fill_done`` goes
+to the tracker per cycle. Waiting for a whole idle group would lose fill
+bandwidth whenever a lane reads any bank of the group.
+
+In simulation of the fill unit with 0.5 pops and 0.8 walks per cycle in the
+link store, fills reach 0.565 beats per cycle, limited by the bandwidth of the
+flag writes.
+
+6.6 Chainer
+-----------
+
+Each chainer serves the picks of its port in order. It holds three contexts
+ahead of its lane, each with its first two link words walked, and keeps at
+most four queues loaded and not yet released. With more, the two lanes can
+fill the eight cache entries with queues in service and deadlock.
+
+The loaded queues always form an unbroken run from the front of the lane's
+pick order. A load answered LOAD_RETRY holds back the loads behind it, and a
+queue answered OK behind a retried or unloaded pick is handed back with an
+empty release and loaded again later. Otherwise each lane can hold, for a
+later pick, the queue that the other lane's head pick waits for.
+
+An end-of-packet flag is trusted only for slots below the visible index at the
+walk, and a next pointer only when its block was not the queue's tail at the
+walk. A release is sent only after the pool store has taken every pool read of
+its pick, so no freed block is read. Each lane has an output FIFO of 9
+entries, and the chainer issues a pool read only against one of 9 credits.
+``laneN_ready`` drives only the load enable of the output register.
+
+6.7 Pool read
 -------------
 
 Each lane has its own read pipeline with equal depth for every bank, shown
@@ -399,21 +571,10 @@ P5    lane output              west edge
 A descriptor leaves at P5 exactly five cycles after P0, for every bank,
 without contention. Lane reads win over fill writes. When both lanes want one
 bank, the lane holding the priority, which alternates every cycle, reads it.
-The other lane reads its next descriptor first and the displaced one a cycle
-later. Each chainer therefore presents its current and next request at P0,
-and P5 holds one cycle of reorder slack, so lane order and latency are kept.
-
-6.4 Fill path
--------------
-
-The R beat is registered in F0 at the south pins. One F1 register per leg
-(groups 0 and 1 in the west leg, groups 2 and 3 in the south leg) drives the
-banks of that leg. Behind F1 a two-beat fill buffer holds per-slot pending
-bits. Each slot is written as soon as its own bank is free of lane reads in
-that cycle, and either buffered beat may write first. A beat is done when all
-its valid slots are written. ``m_axi_rready`` falls when the buffer cannot
-take another beat. Waiting for a whole idle group would lose fill bandwidth
-whenever a lane reads any bank of the group.
+The displaced lane reads its second candidate instead when that lies in
+another bank, and P5 has two slots to put the pair back in order. After such
+a step-around the lane runs one cycle behind until it has an idle cycle. Lane
+order is kept in every case.
 
 7 Scan
 ======
@@ -451,7 +612,8 @@ L-shaped core at 48%               38,295 / 0.48                 79,780
 The L is three quarters of the square, so S = sqrt(79,780 / 0.75), about
 326 um, and each leg is about 163 um wide. Every 1,000 um2 of cell area moves
 S by about 4.3 um. The macro figures rest on the generated views and are
-estimates too.
+estimates too. The first synthesis counts more than twice the estimated cells
+(section 3), so S grows when the measured area replaces the estimate.
 
 8.2 Placement
 -------------
@@ -488,7 +650,7 @@ from it, because narrower rows get no tap cells.
 Pins are placed on M4 to M6. The south edge and the notch's south side take
 pins on M5, the only vertical layer of the three. The west edge and the
 notch's west side take pins on M4 and M6. The pin count per edge, taken from
-the port table of ``interface.rst``, is given below.
+the port table of the Interface Specification, is given below.
 
 ============ ===== ============================================ ===========
 Edge         Pins  Interfaces                                   Layers
@@ -524,19 +686,20 @@ macros, estimates).
 
 A tracker entry covers at most 16 descriptors, and the lanes take two per
 cycle, so ``READS_IN_FLIGHT`` entries cover a host read round trip of
-16 x ``READS_IN_FLIGHT`` / 2 cycles, 8 cycles an entry. That is 512 cycles at
-64 and 256 at 32. A queue owns at most 512 descriptors, one lane's round trip
+16 x ``READS_IN_FLIGHT`` / 2 cycles, 8 cycles an entry. With
+``READS_IN_FLIGHT`` = 32 that is 256 cycles, against 512 at 64. A queue owns at most 512 descriptors, one lane's round trip
 at one descriptor per cycle. A 10-bit count holds it.
 
 9.2 Pool
 --------
 
-The pool holds 1,024 blocks. At most 4 x ``READS_IN_FLIGHT`` blocks are
-allocated to reads in flight (256 at 64), 8 form the reserve, and the rest
-hold fetched descriptors that wait for release. Low-water fetches stop at 256
-free blocks, so they can never take the blocks that picked queues need for a
-full set of reads in flight. The reclaim sweep starts below 72 free blocks.
-Idle queues hold no blocks.
+The pool holds 1,024 blocks, of which 1,023 are allocatable. At most
+4 x ``READS_IN_FLIGHT`` blocks are allocated to reads in flight (128 at 32),
+8 form the reserve, and the rest hold fetched descriptors that wait for
+release. Low-water fetches stop at 256 free blocks, which covers a full set of
+reads in flight at 64 as well as at 32, so they can never take the blocks that
+picked queues need. The reclaim sweep starts below 72 free blocks. Idle queues
+hold no blocks.
 
 10 Budgets
 ==========
@@ -550,7 +713,8 @@ Cells               about 48,000 after synthesis, about 55,000 after layout
 Throughput          2 descriptors per cycle sustained on the two lanes with
                     fills running
 Pool read           5 cycles, P0 to P5, for every bank, without contention
-Fill bandwidth      1 beat (4 descriptors) per cycle at the R port, 0.5 needed
+Fill bandwidth      0.67 beat (4 descriptors each) per cycle at the R port,
+                    0.5 needed
 Free-list pop       1 block per cycle, 0.5 needed at full rate
 Pool bank load      2 lane reads and 2 fill writes per cycle over 16 banks
 Context bank load   about 2.5 accesses per cycle over 4 banks at the worst mix
@@ -584,3 +748,25 @@ register ring  4.0 ns    1.6 ns         35 ps           2.365 ns
 The AXI and doorbell pins are the tightest. Their port registers sit at the
 pins and the only logic between a ready input and a flop is the load enable
 of the output register it controls.
+
+11 Status
+=========
+
+The testbench measures the figures below at ``READS_IN_FLIGHT`` = 32.
+
+============================== ====================== ==========================
+Case                           Measured               Required
+============================== ====================== ==========================
+``workload.sustained``         902 descriptors per    2,000 (the specification's)
+                               1,000 cycles
+``lanes.one_queue_per_port``   728 per lane per       900 per lane (the
+                               1,000 cycles           testbench's)
+============================== ====================== ==========================
+
+Both figures are held down by the eight-entry context cache. The queues in
+service pin its entries, and the misc operations that miss wait for a victim.
+
+A read held back by the host keeps every later read of its queue from
+retiring, and their entries stay allocated. Eight such queues can fill the
+tracker and stop every fetch until the held reads return. This head-of-line
+hazard across queues has no fix yet.
