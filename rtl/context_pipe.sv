@@ -877,6 +877,7 @@ module context_pipe
   block_t [LANES-1:0]           w_head_after;
   logic [LANES-1:0]             w_error_after;
   logic [LANES-1:0]             w_service_after;
+  logic [LANES-1:0]             w_service_kept;
   logic [LANES-1:0]             w_load_ok;
   logic [LANES-1:0]             p2_mirror_write;
   mirror_t [LANES-1:0]          p2_mirror;
@@ -944,6 +945,7 @@ module context_pipe
     assign w_head_after[l]    = (w_op[l].request.released == 7'd0) ? w_context.head
                               : (w_op[l].request.head_reread ? w_reread[l] : w_op[l].request.new_head);
     assign w_service_after[l] = w_op[l].request.keep_service & w_context.enable & ~w_error_after[l] & w_mine;
+    assign w_service_kept[l]  = w_op[l].request.keep_service & w_mine;
     assign w_load_ok[l]       = ~w_op[l].is_release & (w_status == LOAD_OK);
     assign w_writes[l]        = w_advance[l] & w_op[l].is_release;
 
@@ -2198,7 +2200,11 @@ module context_pipe
               entry_service[e] <= 1'b1;
               entry_lane[e]    <= 1'(l);
             end else if (w_op[l].is_release && entry_service[e] && entry_lane[e] == 1'(l)) begin
-              entry_service[e] <= w_service_after[l];
+              // Keep the mark after an error or DISABLE until a release
+              // without keep_service. The chainer may already have sent
+              // packets of the merged pick, and their release must still
+              // find the queue in service.
+              entry_service[e] <= w_service_kept[l];
             end
           end
         end

@@ -5,7 +5,7 @@
 module tdf
   import tdf_pkg::*;
 #(
-  parameter int READS_IN_FLIGHT = 64
+  parameter int READS_IN_FLIGHT = 32
 ) (
   input  logic         clk,
   input  logic         ring_clk,
