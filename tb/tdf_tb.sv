@@ -1236,9 +1236,16 @@ module tdf_tb;
     end
     u_doorbells.push(46, written[46], 1'b0);
     wait_cycles(200);
-    pick(46, 0, 1);
-    wait_cycles(200);
-    pick(46, 0, 1);
+
+    // The engine may fetch the two reads of this packet late, since the
+    // order of waiting fetches is free, so pick until the error shows
+    for (int tries = 0; tries < 20; tries++) begin
+      if (status_seen[46] && !status_work[46] && status_time[46] >= since) begin
+        break;
+      end
+      pick(46, 0, 1);
+      wait_cycles(200);
+    end
     wait_cycles(300);
     error_at[46] = cycle;
     mark_stop(46);
