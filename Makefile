@@ -1,0 +1,158 @@
+# ============================================================================
+# Makefile : builds, checks and lays out tdf
+# ============================================================================
+
+SHELL     := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 4
+BUILD     := $(CURDIR)/build/flow
+VARIANT   ?= base
+RESULTS   := $(BUILD)/results/asap7/tdf/$(VARIANT)
+LOGS      := $(BUILD)/logs/asap7/tdf/$(VARIANT)
+REPORTS   := $(BUILD)/reports/asap7/tdf/$(VARIANT)
+
+RTL_FILES ?= rtl/tdf_pkg.sv $(filter-out rtl/tdf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# The platform sets its own list, so the flow gets the whole list here.
+# DFFHQx4 has no scan twin, and ICGx1 stays usable for the clock_gate wrapper.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(BUILD) \
+	FLOW_VARIANT=$(VARIANT) \
+	NUM_CORES=$(THREADS) \
+	TDF_ROOT=$(CURDIR) \
+	TDF_RTL="$(addprefix $(CURDIR)/,$(RTL_FILES))" \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+OPENROAD = openroad -no_init -threads $(THREADS) -exit
+
+.PHONY: all views synth floorplan global-place place cts route finish ci-flow check-placed \
+	check-floorplan check-floorplan-bad cells timing image clean-flow
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+views:
+	python3 tools/gen_fakeram.py --out views
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global-place:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+PLACED ?= $(RESULTS)/3_place.odb
+
+# Constraints, supplies and macros, in the flow's mode and in func
+check-placed:
+	@mkdir -p $(REPORTS)
+	for mode in flow func; do \
+		TDF_DATABASE=$(PLACED) TDF_MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
+			$(OPENROAD) scripts/check_placed.tcl > $(REPORTS)/check_placed_$$mode.log 2>&1; \
+		status=$$?; grep -h "^FAIL\|^check_placed" $(REPORTS)/check_placed_$$mode.log; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+
+# Floorplan and scan rules, before placement and after it
+check-floorplan:
+	@mkdir -p $(REPORTS)
+	for database in $(RESULTS)/2_floorplan.odb $(PLACED); do \
+		TDF_DATABASE=$$database TDF_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+			$(OPENROAD) scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_$$(basename $$database .odb).log 2>&1; \
+		status=$$?; grep -h "^FAIL\|^check_floorplan" $(REPORTS)/check_floorplan_$$(basename $$database .odb).log; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+
+# The committed bad floorplan must fail on each of its planted faults
+BAD_FAULTS := macro_orientation macro_in_core notch_empty pin_sides pin_layers lane_centre
+
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@if TDF_DATABASE=tests/cases/floorplan_bad.def TDF_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed the bad floorplan"; exit 1; \
+	fi
+	@for fault in $(BAD_FAULTS); do \
+		grep -q "^FAIL $$fault" $(BUILD)/check_floorplan_bad.log || \
+			{ echo "check_floorplan missed $$fault"; exit 1; }; \
+		grep -m1 "^FAIL $$fault" $(BUILD)/check_floorplan_bad.log; \
+	done
+	@echo "bad floorplan rejected on every planted fault"
+
+ci-flow: global-place
+	$(MAKE) check-placed check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Cells of each unit as synthesized, its wrappers and clock gates included
+cells:
+	@awk '/design hierarchy/ {table = 1; next} table && /^ +[0-9]+ +[0-9.E+]+ +tdf$$/ {print "total", $$1} \
+		table && /^ {3,5}[0-9]+ +[0-9.E+]+ +[a-z_0-9]+[$$]tdf[.]u_[a-z_0-9]+$$/ {sub(/.*[$$]tdf[.]/, "", $$3); print $$3, $$1} \
+		table && /^ *[0-9]+ +[0-9.E+]+ +cells$$/ {exit}' $(REPORTS)/synth_stat.txt | column -t
+
+# Setup and hold at SS, with wires estimated from placement
+timing:
+	@mkdir -p $(REPORTS)
+	TDF_DATABASE=$(PLACED) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/report_timing.tcl \
+		> $(REPORTS)/timing_$$(basename $(PLACED) .odb).rpt 2>&1
+	@grep "^worst slack\|^tns" $(REPORTS)/timing_$$(basename $(PLACED) .odb).rpt
+
+image:
+	$(ORFS) 3_place.odb.def
+	TDF_DEF=$(RESULTS)/3_place.odb.def TDF_IMAGE=$(BUILD)/tdf_placed.png FLOW_HOME=$(FLOW_HOME) \
+		klayout -zz -r scripts/layout_image.py
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci views-check sources early model
+
+# The committed RAM views must be what the generator writes
+views-check:
+	python3 tools/gen_fakeram.py --out build/ci/views
+	diff -r build/ci/views views
+
+sources:
+	signoff run signoff/tdf.toml --only lock,design,bench -j $(THREADS) --out build/ci/signoff-sources
+
+early:
+	signoff run signoff/tdf.toml --early $(RESULTS)/3_3_place_gp.odb -j $(THREADS) --out build/ci/signoff-early
+
+ci: views-check sources ci-flow early check-floorplan-bad
+
+model:
+	$(MAKE) -C model model

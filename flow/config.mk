@@ -1,0 +1,108 @@
+# ============================================================================
+# config.mk : OpenROAD flow settings for block tdf
+# ============================================================================
+
+export DESIGN_NAME     = tdf
+export DESIGN_NICKNAME = tdf
+export PLATFORM        = asap7
+
+TDF_FLOW = $(TDF_ROOT)/flow
+RAM_WIDE = $(TDF_ROOT)/views/fakeram7_256x128
+RAM_LINK = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+# ----------------------------------------------------------------------------
+# Sources and views
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES   = $(TDF_RTL)
+export SDC_FILE        = $(TDF_FLOW)/tdf.sdc
+export TDF_SDC         = $(TDF_FLOW)/tdf.sdc
+export ADDITIONAL_LEFS = $(RAM_WIDE).lef $(RAM_LINK)
+export ADDITIONAL_LIBS = $(RAM_WIDE)_ss.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# LVT comes first, so flops and clock buffers are LVT
+export ASAP7_USE_VT            = LVT RVT SLVT
+export CORNER                  = WC
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 1120
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# The kit's 256x32 RAM has one typical view, which serves both corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_WIDE)_ss.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_WIDE)_ff.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export TDF_UTILIZATION     = 48
+export PRE_FLOORPLAN_TCL   = $(TDF_FLOW)/outline.tcl
+export FOOTPRINT_TCL       = $(TDF_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(TDF_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TDF_FLOW)/macros.tcl
+export TAPCELL_TCL         = $(TDF_FLOW)/tapcell.tcl
+export PDN_TCL             = $(TDF_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(TDF_FLOW)/grid_check.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Routability-driven placement ran eight rounds at 21% of tiles overflowed,
+# a minute and a half each, without improving. Congestion is judged at
+# global route instead.
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(TDF_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(TDF_FLOW)/supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TDF_FLOW)/clock_tree.tcl
+export POST_CTS_TCL           = $(TDF_FLOW)/clock.tcl
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Routing and reports
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_FINAL_REPORT_TCL = $(TDF_FLOW)/layer_rc.tcl
+
+# The flow's metric reports take about two minutes a stage at this size. The
+# figures that are needed come from scripts/report_timing.tcl.
+export SKIP_REPORT_METRICS  = 1
+
+# ----------------------------------------------------------------------------
+# Hook dependencies
+# ----------------------------------------------------------------------------
+
+# The flow tracks some hooks itself. These rebuild a stage when another of
+# its hooks changes.
+TDF_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(TDF_RESULTS)/2_1_floorplan.odb: $(TDF_FLOW)/lib.tcl $(TDF_FLOW)/outline.tcl $(TDF_FLOW)/scan_swap.tcl
+$(TDF_RESULTS)/2_4_floorplan_pdn.odb: $(TDF_FLOW)/grid_check.tcl
+$(TDF_RESULTS)/3_3_place_gp.odb: $(TDF_FLOW)/scan_stitch.tcl
+$(TDF_RESULTS)/3_5_place_dp.odb: $(TDF_FLOW)/supplies.tcl
+$(TDF_RESULTS)/4_1_cts.odb: $(TDF_FLOW)/clock_tree.tcl $(TDF_FLOW)/clock.tcl

@@ -1,0 +1,151 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains stitched by location
+# ============================================================================
+
+source $::env(TDF_ROOT)/flow/lib.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock domains
+# ----------------------------------------------------------------------------
+
+set flops {core {} ring {}}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set root [tdf_clock_root [[$inst findITerm CLK] getNet]]
+    switch $root {
+        clk      { dict lappend flops core $inst }
+        ring_clk { dict lappend flops ring $inst }
+        default  { error "scan_stitch.tcl: [$inst getName] is clocked by no clock port" }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Order
+# ----------------------------------------------------------------------------
+
+# Each chain takes a vertical strip of the die and runs north through its
+# west half and back south through its east half, so both of its ends lie
+# near the south edge where the scan pins are.
+proc tdf_chain_order {insts count} {
+    set located {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend located [list $inst $x $y]
+    }
+    set located [lsort -integer -index 1 $located]
+    set total [llength $located]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last  [expr {($chain + 1) * $total / $count - 1}]
+        set strip [lrange $located $first $last]
+        set middle [expr {[llength $strip] / 2}]
+        set north [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$middle - 1}]]]
+        set south [lsort -integer -decreasing -index 2 [lrange $strip $middle end]]
+        set order {}
+        foreach entry [concat $north $south] {
+            lappend order [lindex $entry 0]
+        }
+
+        # A chain must not end on a synchronizer's first stage
+        set tail [llength $order]
+        while {$tail > 0 && [string match *stage1* [[lindex $order [expr {$tail - 1}]] getName]]} {
+            incr tail -1
+        }
+        if {$tail == 0} {
+            error "scan_stitch.tcl: chain $chain holds only synchronizer first stages"
+        }
+        set order [concat [lrange $order 0 [expr {$tail - 2}]] [lrange $order $tail end] \
+                       [list [lindex $order [expr {$tail - 1}]]]]
+        lappend chains $order
+    }
+    return $chains
+}
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# The net that a chain starts from: past the input buffer of the port if the
+# flow has put one there
+proc tdf_scan_input {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# Hands an output port from its tie cell to the last flop of a chain. An
+# output buffer stays, and the tie cell left without a load is removed.
+proc tdf_scan_output {name net} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set port_net [$bterm getNet]
+    set sink $bterm
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set sink [$inst findITerm A]
+        }
+    }
+    set old [$sink getNet]
+    $sink disconnect
+    $sink connect $net
+    if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+        set loads 0
+        foreach iterm [$old getITerms] {
+            if {![$iterm isOutputSignal]} { incr loads }
+        }
+        if {$loads == 0} {
+            foreach iterm [$old getITerms] {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+            odb::dbNet_destroy $old
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+set chains [concat [tdf_chain_order [dict get $flops core] 15] [tdf_chain_order [dict get $flops ring] 1]]
+set chain 0
+foreach order $chains {
+    set previous [tdf_scan_input scan_in\[$chain\]]
+    set index 0
+    foreach flop $order {
+        [$flop findITerm SI] connect $previous
+        set output [$flop findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain${chain}_$index"]
+            $output connect $previous
+        }
+        incr index
+    }
+    tdf_scan_output scan_out\[$chain\] $previous
+    puts "scan_stitch.tcl: chain $chain has [llength $order] flops"
+    incr chain
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+# Buffers from timing-driven placement join the supplies only here, since the
+# flow connects them by itself no earlier than the final report
+global_connect
