@@ -22,7 +22,7 @@ set cluster_height [expr {2 * [tdf_um [$wide getHeight]]}]
 # ----------------------------------------------------------------------------
 
 # Groups 0 and 1 stand along the notch's west side, group 1 flush with the
-# north edge and group 0 below it at the inner corner. Groups 2 and 3 stand
+# north edge and group 0 below it, nearer the inner corner. Groups 2 and 3 stand
 # along the notch's south side, group 3 flush with the east edge. Both legs
 # keep a channel to the notch for the pick and status logic.
 set west_x   [tdf_site_floor [expr {$half - $m - $::tdf_notch_gap - $cluster_width}]]
@@ -51,8 +51,8 @@ set lower_y [expr {$m + $::tdf_south_strip}]
 tdf_place_cluster $context $m $lower_y
 
 # A 256x32 RAM is narrower than the spacing of one net's M9 straps, so the
-# link cluster moves west from its channel to group 2 until each of its
-# columns is crossed by a strap of each net
+# link cluster starts one channel west of group 2 and moves further west
+# until each of its columns is crossed by a strap of each net
 set narrow [tdf_um [[[lindex $link 0] getMaster] getWidth]]
 set step   [tdf_column_step $narrow]
 set link_x [tdf_site_floor [expr {$group2_x - $::tdf_channel - $step - $narrow}]]

@@ -17,10 +17,9 @@ proc tdf_ports {args} {
         foreach bterm [[ord::get_db_block] getBTerms] {
             set name [$bterm getName]
             if {[string match $pattern $name]} {
+                set bit 0
                 regexp {\[([0-9]+)\]$} $name -> bit
-                if {![info exists bit]} { set bit 0 }
                 lappend matched [list $name $bit]
-                unset bit
             }
         }
         if {![llength $matched]} {
@@ -33,11 +32,10 @@ proc tdf_ports {args} {
     return $names
 }
 
-# One run of pins along an edge, from start (um along the edge) at pitch,
-# each on the first track at or after its place.
-# South and notch-south pins run east on a vertical layer, west and
-# notch-west pins run north on a horizontal layer. Notch pins lie inside the
-# block against the notch edge.
+# One run of pins along an edge, from start (um along the edge) at pitch, each
+# on the first track at or after its place. South and notch-south pins run
+# east on a vertical layer, west and notch-west pins run north on a
+# horizontal layer. Notch pins lie inside the block against the notch edge.
 proc tdf_pin_run {names edge start pitch layer} {
     set tech  [ord::get_db_tech]
     set width [tdf_um [[$tech findLayer $layer] getWidth]]

@@ -429,16 +429,31 @@ foreach inst [$block getInsts] {
 report full_scan [expr {![llength $plain] && [llength $scan_flops]}] \
     "[llength $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
 
-# A chain runs from scan_in[k] through SI and QN to scan_out[k]
-proc chain_net_load {net} {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
-        if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-            return $inst
+# A chain runs from scan_in[k] through SI and QN to scan_out[k]. Repair may
+# have put buffers on any of its nets, so each step searches through them.
+proc chain_reach {net} {
+    set found {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI"} {
+                    lappend found [list flop $inst]
+                } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
         }
+        set nets $next
     }
-    return ""
+    return $found
 }
 
 set stitched 0
@@ -450,44 +465,31 @@ if {$stitched == 0} {
 } else {
     set seen 0
     for {set chain 0} {$chain < 16} {incr chain} {
-        set port [$block findBTerm scan_in\[$chain\]]
-        set net [$port getNet]
+        set net [[$block findBTerm scan_in\[$chain\]] getNet]
         set length 0
         set last ""
         set roots {}
-        set steps 0
-        while {$net ne "NULL" && $steps < 100000} {
-            incr steps
-            set inst [chain_net_load $net]
-            if {$inst eq ""} break
-            if {[string match SDF* [[$inst getMaster] getName]]} {
-                incr length
-                set last $inst
-                set root [tdf_clock_root [[$inst findITerm CLK] getNet]]
-                if {$root ni $roots} { lappend roots $root }
-                set net [[$inst findITerm QN] getNet]
-            } else {
-                set net [[$inst findITerm Y] getNet]
-            }
-        }
         set reaches_out 0
-        if {$net ne "NULL"} {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} { set reaches_out 1 }
+        set forks 0
+        while {$net ne "NULL" && $length <= [llength $scan_flops]} {
+            set reached [chain_reach $net]
+            if {[llength $reached] > 1} { incr forks }
+            lassign [lindex $reached 0] kind target
+            if {$kind eq "port"} {
+                set reaches_out [expr {$target eq "scan_out\[$chain\]"}]
+                break
             }
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-                    foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
-                        if {[$bterm getName] eq "scan_out\[$chain\]"} { set reaches_out 1 }
-                    }
-                }
-            }
+            if {$kind ne "flop"} break
+            incr length
+            set last $target
+            set root [tdf_clock_root [[$target findITerm CLK] getNet]]
+            if {$root ni $roots} { lappend roots $root }
+            set net [[$target findITerm QN] getNet]
         }
         set ends_on_sync [expr {$last ne "" && [string match *stage1* [$last getName]]}]
         set domain [expr {$chain == 15 ? "ring_clk" : "clk"}]
-        report scan_chain/$chain [expr {$length > 0 && $reaches_out && !$ends_on_sync && $roots eq $domain}] \
-            "$length flops on $roots, reaches scan_out\[$chain\]: $reaches_out, ends on a synchronizer first stage: $ends_on_sync"
+        report scan_chain/$chain [expr {$length > 0 && $reaches_out && !$forks && !$ends_on_sync && $roots eq $domain}] \
+            "$length flops on $roots, reaches scan_out\[$chain\]: $reaches_out, forks: $forks, ends on a synchronizer first stage: $ends_on_sync"
         incr seen $length
     }
     report scan_coverage [expr {$seen == [llength $scan_flops]}] \

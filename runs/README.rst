@@ -1,0 +1,27 @@
+.. ----------------------------------------------------------------------------
+.. README.rst : table of flow and bench runs
+.. ----------------------------------------------------------------------------
+
+=========
+tdf Runs
+=========
+
+Each run that decided something has a record beside this table. Timing is
+setup and hold at SS (0.63 V, 100 C) with ideal clocks unless a tree was
+built. A dash means the figure does not exist at the stage reached.
+
+======= ======================== ================= ========= =========== ========== ======== ===== ========================
+Run     RTL                      Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow DRC   Area
+======= ======================== ================= ========= =========== ========== ======== ===== ========================
+snap    snapshot before 112248a  synthesis         -358      -80,965     -          -        -     130,732 cells, 64 reads
+base    112248a + 9e4b88b fix    detailed place    -83.8     -14,542     -12.1      -        -     S = 373.68 um, 48.0%
+bench   6be3afa                  RTL simulation    -         -           -          -        -     902 descriptors/kcycle
+======= ======================== ================= ========= =========== ========== ======== ===== ========================
+
+Records:
+
+- ``01_first_synthesis.rst``: the first cell count per unit and the choice of
+  ``READS_IN_FLIGHT`` = 32.
+- ``02_bench.rst``: the testbench's results, the two throughput misses and
+  the bugs the bench found.
+- ``03_trial_placement.rst``: the first placement at SS and its worst paths.
