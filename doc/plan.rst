@@ -36,7 +36,7 @@ Descriptors per queue          at most 512 owned, in the pool or in flight
 Throughput target              2 descriptors per cycle, one per lane
 Pool read latency              5 cycles for every bank
 Macros                         20 x ``fakeram7_256x128``, 4 x ``fakeram7_256x32``
-Standard cells                 about 48,000 estimated, about 119,000 after
+Standard cells                 about 48,000 estimated, 122,779 after
                                synthesis at 32 reads in flight (section 3)
 ============================== ===========================================
 
@@ -140,8 +140,8 @@ times their estimates, and the context pipe with its three slots costs five
 times its own.
 
 ``READS_IN_FLIGHT`` is therefore set to 32, the value within the accepted 32
-to 64 that lies nearest 48,000. At 32 the total is about 119,000 cells, so no
-setting reaches the estimate, and the covered round trip is 256 cycles
+to 64 that lies nearest 48,000. At 32 the synthesized total is 122,779 cells
+(flow run ``ci``, commit ``cd87b18``), so no setting reaches the estimate, and the covered round trip is 256 cycles
 (section 9.1). Layout adds clock tree, hold and repair buffers to this.
 
 4 Memories

@@ -26,13 +26,13 @@ recorded in `runs/`, on the commits named there.
 | Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 902 | bench `test=workload`, runs/02_bench.rst | `6be3afa` | open, in `signoff/pending` |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 728 per lane | bench `test=lanes`, runs/02_bench.rst | `6be3afa` | open, in `signoff/pending` |
 | Every other bench run passes | 11 of 12 runs pass | `signoff run --only lock,design,bench` | `6be3afa` | the 11 pass |
-| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | -83.8 ps | flow run `base`, runs/03_trial_placement.rst | `112248a` + `9e4b88b` | open |
+| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | -83.8 ps after detailed placement (64 reads in flight); -107.6 ps at global placement (32) | flow runs `base` (runs/03_trial_placement.rst) and `ci` | `112248a` + `9e4b88b`; `cd87b18` | open |
 | Setup met at SS with OCV, hold at SS and FF | not run (no clock tree, no routing) | | | open |
 | Pool read five cycles, equal for every bank | 5 cycles for all 16 banks in the pool unit's own bench | unit bench, not committed | | no project script yet |
 | SLVT at most 28% of cells | 15.4% after synthesis, 9.0% after placement | flow run `base` | `112248a` + `9e4b88b` | met at placement, not yet after the tree |
 | Static IR drop at most 3% per rail | not run | | | open |
-| Outline from 48% utilization over the L | S = 373.68 um, 48.0% | flow run `base` | `112248a` + `9e4b88b` | fixed at RTL freeze (not declared yet) |
-| Synthesized cells (estimate about 48,000) | 130,732 at 64 reads in flight | flow run `snap`, runs/01_first_synthesis.rst | before `112248a` | `READS_IN_FLIGHT` set to 32 |
+| Outline from 48% utilization over the L | S = 367.20 um, 47.9% at 32 reads in flight (373.68 um at 64) | flow runs `ci` and `base` | `cd87b18`; `112248a` + `9e4b88b` | fixed at RTL freeze, which is not declared yet |
+| Synthesized cells (estimate about 48,000) | 130,732 at 64 reads in flight; 122,779 at 32 | flow runs `snap` (runs/01_first_synthesis.rst) and `ci` (runs/README.rst) | before `112248a`; `cd87b18` | `READS_IN_FLIGHT` set to 32 |
 
 The locked limits give a planned size of 96,000 cells, twice the requirements' estimate of
 about 48,000. Nothing fails under it (the synthesized count is within 1.5 times 96,000), so
