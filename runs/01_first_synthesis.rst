@@ -2,9 +2,9 @@
 .. 01_first_synthesis.rst : first synthesis count and READS_IN_FLIGHT
 .. ----------------------------------------------------------------------------
 
-=========================================
+==========================================
 Run 01: first synthesis and tracker sizing
-=========================================
+==========================================
 
 1 Run
 =====
