@@ -201,8 +201,9 @@ method. Its six cases were all upheld and fixed as listed below.
      - Per-slot pending bits in the fill buffer. Each slot is written as soon
        as its own bank is free, and either buffered beat may write first.
      - bench case ``workload.sustained``, whose shortfall has another
-       cause (section 4), and the fill unit's simulation at 0.565 beats per
-       cycle
+       cause (section 4). A unit-level simulation of the fill path, which is
+       not part of the repository, gave 0.565 beats per cycle; no committed
+       test shows the full rate yet, so this row stays open.
 
 3 Model and testbench findings
 ==============================
