@@ -526,9 +526,10 @@ want one bank, and each buffer slot retires on its own. One ``fill_done`` goes
 to the tracker per cycle. Waiting for a whole idle group would lose fill
 bandwidth whenever a lane reads any bank of the group.
 
-In simulation of the fill unit with 0.5 pops and 0.8 walks per cycle in the
-link store, fills reach 0.565 beats per cycle, limited by the bandwidth of the
-flag writes.
+A unit-level simulation of the fill path with 0.5 pops and 0.8 walks per
+cycle in the link store reached 0.565 beats per cycle, limited by the
+bandwidth of the flag writes. That simulation is not part of the repository,
+so the figure is an estimate until a committed test measures it.
 
 6.6 Chainer
 -----------
