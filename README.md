@@ -34,7 +34,7 @@ recorded in `runs/`, on the commits named there.
 | Outline from 48% utilization over the L | S = 367.20 um, 47.9% at 32 reads in flight (373.68 um at 64) | flow runs `ci` and `base` | `cd87b18`; `112248a` + `9e4b88b` | fixed at RTL freeze, which is not declared yet |
 | Synthesized cells (estimate about 48,000) | 130,732 at 64 reads in flight; 122,779 at 32 | flow runs `snap` (runs/01_first_synthesis.rst) and `ci` (runs/README.rst) | before `112248a`; `cd87b18` | `READS_IN_FLIGHT` set to 32 |
 
-The locked limits give a planned size of 96,000 cells, twice the requirements' estimate of
+The specification's limits give a planned size of 96,000 cells, twice the requirements' estimate of
 about 48,000. Nothing fails under it (the synthesized count is within 1.5 times 96,000), so
 it cannot stand in `signoff/pending`; it is noted here until the limit is corrected.
 
