@@ -31,5 +31,5 @@ Run ``ci`` is ``.ci/run`` on a clean clone of commit ``cd87b18``
 (``READS_IN_FLIGHT`` = 32) at six threads, read by ``make timing`` on its
 global placement, before the resizer and detailed placement that run
 ``base`` had. Its early sign-off gave SIGNOFF PARTIAL with lock not
-applicable (no locked copy beside a clean clone) and placement, exceptions,
+applicable (a clean clone has no copy of the specification's limits to compare with) and placement, exceptions,
 constrained and sdc passing.
