@@ -55,9 +55,10 @@ It checks that the committed RAM views equal the generator's output, runs
 `signoff run signoff/tdf.toml --only lock,design,bench`, the flow through global placement
 with the project's placement and floorplan checks, `signoff run --early` on the placed
 database, and shows the floorplan check failing on `tests/cases/floorplan_bad.def`.
-Mutants are not yet in CI, because the bench does not pass whole (the `lanes` run). A CI run
-takes about 50 minutes at eight threads, most of it synthesis (about 9 minutes) and
-timing-driven global placement (about 17 minutes), against an aim of 20.
+Mutants are not yet in CI, because the bench does not pass whole (the `lanes` run). `.ci/run`
+on a clean clone of commit `c3d1a1f`, with an empty environment and HOME, passed in 32 minutes
+at eight threads, most of it synthesis and timing-driven global placement, against an aim of
+20 minutes.
 
 | Command | Result |
 |---|---|
