@@ -55,7 +55,11 @@ if {$mode eq "shift"} {
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without input drivers, since a
+# driving cell would count into every arc of the views
+if {![info exists ::env(TDF_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay
@@ -152,12 +156,14 @@ set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay 1120 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# test_mode and scan_en are static while the clocks run. The flow leaves them
-# free and bounds their trees to one core period, with no hold check, and the
-# sign-off modes hold them by case analysis.
+# test_mode and scan_en change only while the clocks run at the 10 ns shift
+# period, and both sign-off modes hold them by case analysis. The flow leaves
+# them free and bounds their trees to one shift period, with no hold check.
+# A bound of one core period had the placer and the resizer chase a 40,000
+# load enable tree instead of the functional paths.
 set_input_delay {*}$core_outside 0 [get_ports test_mode]
 if {$mode eq "flow"} {
-    set_max_delay 1120 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
     set_false_path -hold -from [get_ports {test_mode scan_en}]
 }
 
