@@ -565,10 +565,20 @@ module context_pipe
   logic [LANES-1:0]         p2_done;
   logic [LANES-1:0]         p2_free;
 
-  // Bank read data arriving for a fill
+  // Bank read data arriving for a fill or a bypass op
   logic                     capture;
+  logic                     capture_fill;
+  logic                     capture_bypass;
   logic [1:0]               capture_bank;
   entry_index_t             capture_entry;
+
+  // Bank write-back of a bypass op, held until its bank is free
+  logic                     bank_put_valid;
+  logic [1:0]               bank_put_bank;
+  logic [7:0]               bank_put_row;
+  context_t                 bank_put_word;
+  logic                     bank_put_issue;
+  logic                     bank_put_active;
 
   // Misc X1, X2 and X3
   logic                     x1_valid;
@@ -611,17 +621,24 @@ module context_pipe
   // ---------------------------------------------------------------------------
 
   logic [SLOTS-1:0] misc_holds;
-  logic [LANES-1:0] misc_holds_strict;
+  logic [SLOTS-1:0] misc_holds_strict;
+  logic [LANES-1:0] misc_holds_next;
   logic [SLOTS-1:0] w_holds;
   logic [SLOTS-1:0] lane_head_holds;
   logic [SLOTS-1:0] reread_holds;
   logic             reread_active;
   queue_t           reread_queue;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_strict
-    assign misc_holds_strict[l] = (x1_valid & (x1_op.queue == head_queue[l]))
-                                | (x2_valid & (x2_op.queue == head_queue[l]))
-                                | (x3_valid & (x3_op.queue == head_queue[l]));
+  for (genvar s = 0; s < SLOTS; s++) begin : g_strict
+    assign misc_holds_strict[s] = (x1_valid & (x1_op.queue == head_queue[s]))
+                                | (x2_valid & (x2_op.queue == head_queue[s]))
+                                | (x3_valid & (x3_op.queue == head_queue[s]));
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_next_holds
+    assign misc_holds_next[l] = (x1_valid & (x1_op.queue == lane_next_queue[l]))
+                              | (x2_valid & (x2_op.queue == lane_next_queue[l]))
+                              | (x3_valid & (x3_op.queue == lane_next_queue[l]));
   end
 
   // Misc X3 that exits this cycle hands its result to the next op through
@@ -660,11 +677,12 @@ module context_pipe
     assign reread_ready_for[l] = ~reread_need[l] | ((reread_state == REREAD_DONE) & (reread_lane == 1'(l)));
   end
 
-  // The re-read waits for any misc op of the queue, so the next-pointer write
-  // of an earlier fetch has been accepted by the link store before it.
-  assign reread_start[0] = reread_need[0] & head_hit[0] & (reread_state == REREAD_IDLE) & ~misc_holds_strict[0];
+  // The re-read waits for any misc op of the queue and for a next-pointer
+  // write still held, so that the link store takes that write first.
+  assign reread_start[0] = reread_need[0] & head_hit[0] & (reread_state == REREAD_IDLE) & ~misc_holds_strict[0]
+                         & ~next_write_valid;
   assign reread_start[1] = reread_need[1] & head_hit[1] & (reread_state == REREAD_IDLE) & ~misc_holds_strict[1]
-                         & ~reread_start[0];
+                         & ~next_write_valid & ~reread_start[0];
 
   assign reread_active = reread_state != REREAD_IDLE;
   assign reread_queue  = head_queue[reread_lane];
@@ -960,8 +978,10 @@ module context_pipe
       end
     end
 
+    // Loaded whenever W can take an op, so that the lookup drives only
+    // w_valid
     always_ff @(posedge clk) begin
-      if (lane_pass[l]) begin
+      if (w_free[l]) begin
         w_op[l]       <= lane_head[l];
         w_entry[l]    <= head_entry[l];
         w_reread[l]   <= reread_value;
@@ -1257,30 +1277,55 @@ module context_pipe
 
   logic misc_need_vis;
   logic misc_can_pass;
+  logic misc_bypass_request;
+  logic misc_bypass_pass;
+  logic x1_open;
+  logic x1_space;
+  logic x1_bypass;
+  logic x1_wait;
+  logic x1_word_ready;
 
   assign misc_need_vis = ((misc_head.kind == MISC_REGISTER) & (misc_head.command != REG_CONFIG)
                           & (misc_head.command != REG_CLEAR_ERROR))
                        | (misc_head.kind == MISC_RECLAIM);
 
+  assign x1_open = ~x1_valid | x1_advance;
+
   assign misc_can_pass = head_hit[MISC] & ~misc_holds[MISC] & ~w_holds[MISC] & ~lane_head_holds[MISC]
-                       & ~reread_holds[MISC] & (~x1_valid | x1_advance);
+                       & ~reread_holds[MISC] & x1_open;
+
+  // An op without a visibility query that misses reads the bank word into X1
+  // and writes it back as it leaves, so it takes no cache entry. Its grant
+  // comes from the miss arbiter, which sees only registered X1 to X3 state:
+  // X1 is known to empty when its op has its word and X2 or X3 is free.
+  assign x1_space = ~x1_valid | (x1_word_ready & (~x2_valid | ~x3_valid));
+
+  assign misc_bypass_request = head_valid[MISC] & head_miss[MISC] & ~misc_need_vis & ~misc_holds_strict[MISC]
+                             & ~w_holds[MISC] & ~lane_head_holds[MISC] & ~reread_holds[MISC] & x1_space;
 
   assign vis_request[MISC] = misc_can_pass & misc_need_vis;
-  assign misc_pass         = misc_can_pass & (~misc_need_vis | vis_grant[MISC]);
+  assign misc_pass         = (misc_can_pass & (~misc_need_vis | vis_grant[MISC])) | misc_bypass_pass;
 
+  // Only the valid bit depends on the lookup. The op register loads whenever
+  // X1 can take an op, which keeps the lookup off its load enable.
   always_ff @(posedge clk) begin
     if (reset) begin
       x1_valid <= 1'b0;
-    end else if (~x1_valid | x1_advance) begin
+      x1_wait  <= 1'b0;
+    end else if (x1_open) begin
       x1_valid <= misc_pass;
+      x1_wait  <= misc_bypass_pass;
+    end else if (capture_bypass) begin
+      x1_wait  <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (misc_pass) begin
+    if (x1_open) begin
       x1_op       <= misc_head;
       x1_entry    <= head_entry[MISC];
       x1_need_vis <= misc_need_vis;
+      x1_bypass   <= misc_bypass_pass;
     end
   end
 
@@ -1298,7 +1343,26 @@ module context_pipe
   logic [13:0] x1_ring_mask;
   logic [13:0] x1_ring_slot;
 
-  assign x1_word       = entry_context[x1_entry];
+  context_t    x1_saved;
+
+  // Bank word of a bypass op, live in its capture cycle and held after it
+  always_ff @(posedge clk) begin
+    if (capture_bypass) begin
+      x1_saved <= bank_read_data[capture_bank];
+    end
+  end
+
+  always_comb begin
+    if (!x1_bypass) begin
+      x1_word = entry_context[x1_entry];
+    end else if (x1_wait) begin
+      x1_word = bank_read_data[capture_bank];
+    end else begin
+      x1_word = x1_saved;
+    end
+  end
+
+  assign x1_word_ready = ~x1_wait | capture_bypass;
   assign x1_available  = x1_word.producer - x1_word.fetch;
   assign x1_difference = x1_op.index - x1_word.fetch;
   assign x1_consumed   = x1_word.fetch - 16'(x1_word.count);
@@ -1316,12 +1380,13 @@ module context_pipe
     end
   end
 
-  assign x1_advance = x1_valid & x2_free;
+  assign x1_advance = x1_valid & x2_free & x1_word_ready;
 
   // The entry stays locked from X1 to the exit, so X2 and X3 work on a copy
   // taken in X1. Only the mirror bits can change meanwhile, through lane ops
   // that finish ahead of them.
   context_t    x2_snapshot;
+  logic        x2_bypass;
   index_t      x2_available;
   index_t      x2_difference;
   index_t      x2_consumed;
@@ -1331,6 +1396,7 @@ module context_pipe
   always_ff @(posedge clk) begin
     if (x1_advance) begin
       x2_snapshot   <= x1_word;
+      x2_bypass     <= x1_bypass;
       x2_op         <= x1_op;
       x2_entry      <= x1_entry;
       x2_available  <= x1_available;
@@ -1374,10 +1440,12 @@ module context_pipe
   index_t      x3_consumed;
   logic [10:0] x3_owned_blocks;
   context_t    x3_snapshot;
+  logic        x3_bypass;
 
   always_ff @(posedge clk) begin
     if (x2_advance) begin
       x3_snapshot     <= x2_snapshot;
+      x3_bypass       <= x2_bypass;
       x3_op           <= x2_op;
       x3_entry        <= x2_entry;
       x3_available    <= x2_available;
@@ -1401,10 +1469,9 @@ module context_pipe
   // Misc pipeline: X3
   // ---------------------------------------------------------------------------
 
-  typedef enum logic [1:0] {
-    FETCH_ISSUE  = 2'd0,
-    FETCH_FLAGS  = 2'd1,
-    FETCH_FINISH = 2'd2
+  typedef enum logic {
+    FETCH_ISSUE  = 1'b0,
+    FETCH_FINISH = 1'b1
   } fetch_phase_t;
 
   fetch_phase_t x3_phase;
@@ -1418,11 +1485,15 @@ module context_pipe
   logic         x3_lane_busy;
   logic         x3_reserve_is_mine;
 
+  // A cached op takes the mirror bits from the entry, since lane ops may
+  // have changed them after X1. A bypass op has the bank's own.
   always_comb begin
-    x3_context          = x3_snapshot;
-    x3_context.reserved = entry_mirror[x3_entry];
+    x3_context = x3_snapshot;
+    if (!x3_bypass) begin
+      x3_context.reserved = entry_mirror[x3_entry];
+    end
   end
-  assign x3_service         = entry_service[x3_entry];
+  assign x3_service         = entry_service[x3_entry] & ~x3_bypass;
   assign x3_mirror          = mirror_t'(x3_context.reserved);
   assign x3_vis_ready       = ~x3_need_vis | x3_have_vis | vis_arrive[MISC];
   assign x3_vis_now         = x3_have_vis ? x3_vis : visibility;
@@ -1433,29 +1504,37 @@ module context_pipe
   assign x3_lane_busy = (p1_valid[0] & (p1_queue[0] == x3_op.queue)) | (p2_valid[0] & (p2_queue[0] == x3_op.queue))
                       | (p1_valid[1] & (p1_queue[1] == x3_op.queue)) | (p2_valid[1] & (p2_queue[1] == x3_op.queue));
 
-  // Fetch issue: blocks taken and read allocated in the first X3 cycle
-  assign x3_issue   = x3_valid & (x3_op.kind == MISC_FETCH) & (x3_phase == FETCH_ISSUE) & x3_readable;
+  // Fetch issue: blocks taken and read allocated in the first X3 cycle, once
+  // the previous fetch's allocation and next-pointer write have been taken
+  logic x3_channels_free;
+
+  assign x3_channels_free = ~allocation_valid & ~next_write_valid;
+  assign x3_issue   = x3_valid & (x3_op.kind == MISC_FETCH) & (x3_phase == FETCH_ISSUE) & x3_readable
+                    & x3_channels_free;
   assign take_valid = x3_issue & (x3_new_blocks != 3'd0);
   assign take_count = x3_new_blocks;
 
   index_t     after_fetch;
   logic [9:0] after_count;
-  index_t     after_available;
   block_t     after_head;
   block_t     after_tail;
   logic       after_readable;
+  index_t     issue_fetch;
+  logic [9:0] issue_count;
+  index_t     issue_available;
+
+  assign issue_fetch     = x3_context.fetch + 16'(x3_length);
+  assign issue_count     = x3_context.count + 10'(x3_length);
+  assign issue_available = x3_available - 16'(x3_length);
 
   always_ff @(posedge clk) begin
     if (x3_issue) begin
-      after_fetch     <= x3_context.fetch + 16'(x3_length);
-      after_count     <= x3_context.count + 10'(x3_length);
-      after_available <= x3_available - 16'(x3_length);
-      after_head      <= (x3_context.count == 10'd0) ? ready_blocks[0] : x3_context.head;
-      after_tail      <= (x3_new_blocks == 3'd0) ? x3_context.tail : ready_blocks[x3_new_blocks[1:0] - 2'd1];
-    end
-    if (x3_valid && x3_phase == FETCH_FLAGS) begin
-      after_readable <= readable(x3_context.enable, x3_context.error, after_available, after_fetch[7:0],
-                                 x3_context.log2size, after_count);
+      after_fetch    <= issue_fetch;
+      after_count    <= issue_count;
+      after_head     <= (x3_context.count == 10'd0) ? ready_blocks[0] : x3_context.head;
+      after_tail     <= (x3_new_blocks == 3'd0) ? x3_context.tail : ready_blocks[x3_new_blocks[1:0] - 2'd1];
+      after_readable <= readable(x3_context.enable, x3_context.error, issue_available, issue_fetch[7:0],
+                                 x3_context.log2size, issue_count);
     end
   end
 
@@ -1467,12 +1546,9 @@ module context_pipe
     end else if (x3_valid && x3_op.kind == MISC_FETCH) begin
       case (x3_phase)
         FETCH_ISSUE: begin
-          if (x3_readable) begin
-            x3_phase <= FETCH_FLAGS;
+          if (x3_issue) begin
+            x3_phase <= FETCH_FINISH;
           end
-        end
-        FETCH_FLAGS: begin
-          x3_phase <= FETCH_FINISH;
         end
         default: begin
           x3_phase <= FETCH_FINISH;
@@ -1590,7 +1666,7 @@ module context_pipe
 
       MISC_FETCH: begin
         if (x3_readable) begin
-          x3_ready           = (x3_phase == FETCH_FINISH) & ~allocation_valid & ~next_write_valid;
+          x3_ready           = (x3_phase == FETCH_FINISH) & (~allocation_valid | allocation_ready);
           x3_writes          = 1'b1;
           x3_after.fetch     = after_fetch;
           x3_after.count     = after_count;
@@ -1694,6 +1770,13 @@ module context_pipe
 
   assign x3_event_needed = (x3_values != x3_mirror) | x3_claim | x3_return | (x3_op.kind == MISC_FETCH);
 
+  context_t x3_word;
+
+  always_comb begin
+    x3_word          = x3_after;
+    x3_word.reserved = x3_values;
+  end
+
   assign event_item[MISC].queue          = x3_op.queue;
   assign event_item[MISC].pick_write     = 1'b1;
   assign event_item[MISC].pick_value     = x3_values.pick;
@@ -1706,7 +1789,8 @@ module context_pipe
   assign event_item[MISC].reserve_claim  = x3_claim;
   assign event_item[MISC].reserve_return = x3_return;
 
-  assign misc_exit = x3_valid & x3_ready & ~x3_lane_busy & ~(capture & x3_writes)
+  assign misc_exit = x3_valid & x3_ready & ~x3_lane_busy & ~(capture_fill & x3_writes & ~x3_bypass)
+                   & ~(bank_put_valid & x3_writes & x3_bypass)
                    & (~x3_event_needed | event_room[MISC]) & (~x3_status_needed | status_room[MISC])
                    & (~x3_free_needed | free_room[MISC]) & (~x3_error_needed | error_room[MISC]);
   assign x3_free   = ~x3_valid | misc_exit;
@@ -1842,9 +1926,9 @@ module context_pipe
       entry_locked[p1_entry[l]] = entry_locked[p1_entry[l]] | p1_valid[l];
       entry_locked[p2_entry[l]] = entry_locked[p2_entry[l]] | p2_valid[l];
     end
-    entry_locked[x1_entry] = entry_locked[x1_entry] | x1_valid;
-    entry_locked[x2_entry] = entry_locked[x2_entry] | x2_valid;
-    entry_locked[x3_entry] = entry_locked[x3_entry] | x3_valid;
+    entry_locked[x1_entry] = entry_locked[x1_entry] | (x1_valid & ~x1_bypass);
+    entry_locked[x2_entry] = entry_locked[x2_entry] | (x2_valid & ~x2_bypass);
+    entry_locked[x3_entry] = entry_locked[x3_entry] | (x3_valid & ~x3_bypass);
     for (int s = 0; s < SLOTS; s++) begin
       entry_matched = entry_matched | (head_match[s] & {ENTRIES{head_valid[s]}});
     end
@@ -1889,7 +1973,7 @@ module context_pipe
     if (reset) begin
       victim        <= '0;
       victim_onehot <= '0;
-    end else if (miss_fire) begin
+    end else if (miss_allocate) begin
       victim        <= victim_move;
       victim_onehot <= victim_move_found ? ENTRIES'(1) << victim_move : '0;
     end else begin
@@ -1898,20 +1982,58 @@ module context_pipe
     end
   end
 
+  // A bank held by a bypass write-back takes no read this cycle, and a dirty
+  // victim waits, because the write-back and the eviction share the write
+  // data bus.
+  logic [SLOTS-1:0] miss_request;
+  logic [LANES-1:0] look_ahead_request;
+  logic [SLOTS-1:0] head_bank_free;
+  logic [LANES-1:0] next_bank_free;
+  logic             victim_ready;
+  logic             victim_dirty;
+  logic             miss_open;
+  logic             miss_bypass;
+  logic             miss_allocate;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_head_bank
+    assign head_bank_free[s] = ~bank_put_valid | (head_queue[s][1:0] != bank_put_bank);
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_next_bank
+    assign next_bank_free[l] = ~bank_put_valid | (lane_next_queue[l][1:0] != bank_put_bank);
+  end
+
+  assign victim_dirty = entry_valid[victim] & entry_dirty[victim];
+  assign victim_ready = victim_found & ~(bank_put_valid & victim_dirty);
+  assign miss_open    = ~deferred_read & init_done;
+
+  // A lane miss waits while a misc op of its queue is in X1 to X3, since
+  // a bypass op there has not yet written the bank.
   always_comb begin
-    miss_grant      = rotate_grant(head_miss, miss_turn);
-    look_ahead_grant = '0;
-    if (miss_grant == '0) begin
-      look_ahead_grant[0] = next_miss[0];
-      look_ahead_grant[1] = next_miss[1] & ~next_miss[0];
+    for (int l = 0; l < LANES; l++) begin
+      miss_request[l]       = head_miss[l] & victim_ready & head_bank_free[l] & ~misc_holds_strict[l] & miss_open;
+      look_ahead_request[l] = next_miss[l] & victim_ready & next_bank_free[l] & ~misc_holds_next[l] & miss_open;
     end
-    if (!victim_found || deferred_read || !init_done) begin
-      miss_grant       = '0;
-      look_ahead_grant = '0;
+    if (misc_need_vis) begin
+      miss_request[MISC] = head_miss[MISC] & victim_ready & head_bank_free[MISC] & miss_open;
+    end else begin
+      miss_request[MISC] = misc_bypass_request & head_bank_free[MISC] & miss_open;
     end
   end
 
-  assign miss_fire = |miss_grant | |look_ahead_grant;
+  always_comb begin
+    miss_grant       = rotate_grant(miss_request, miss_turn);
+    look_ahead_grant = '0;
+    if (miss_grant == '0) begin
+      look_ahead_grant[0] = look_ahead_request[0];
+      look_ahead_grant[1] = look_ahead_request[1] & ~look_ahead_request[0];
+    end
+  end
+
+  assign miss_fire        = |miss_grant | |look_ahead_grant;
+  assign miss_bypass      = miss_grant[MISC] & ~misc_need_vis;
+  assign miss_allocate    = miss_fire & ~miss_bypass;
+  assign misc_bypass_pass = miss_bypass;
 
   // Grants are one-hot, so the queue is an AND-OR of the candidates
   always_comb begin
@@ -1941,8 +2063,10 @@ module context_pipe
   logic [7:0]        read_row;
   entry_index_t      read_entry;
   logic              read_now;
+  logic              read_bypass;
+  logic              capture_is_bypass;
 
-  assign writeback = miss_fire & entry_valid[victim] & entry_dirty[victim];
+  assign writeback = miss_allocate & victim_dirty;
   assign writeback_bank = entry_queue[victim][1:0];
 
   // Zeroes every context row, all four banks at once
@@ -1967,10 +2091,12 @@ module context_pipe
     end else begin
       for (int b = 0; b < 4; b++) begin
         bank_enable[b] <= (~init_row[8] & ~init_done)
+                        | (bank_put_issue & (bank_put_bank == 2'(b)))
                         | (writeback & (writeback_bank == 2'(b)))
                         | (miss_fire & ~(writeback & (writeback_bank == miss_queue[1:0])) & (miss_queue[1:0] == 2'(b)))
                         | (deferred_read & (read_bank == 2'(b)));
-        bank_write[b]  <= (~init_row[8] & ~init_done) | (writeback & (writeback_bank == 2'(b)));
+        bank_write[b]  <= (~init_row[8] & ~init_done) | (writeback & (writeback_bank == 2'(b)))
+                        | (bank_put_issue & (bank_put_bank == 2'(b)));
       end
       deferred_read <= writeback & (writeback_bank == miss_queue[1:0]);
       read_now      <= (miss_fire & ~(writeback & (writeback_bank == miss_queue[1:0]))) | deferred_read;
@@ -1979,13 +2105,16 @@ module context_pipe
 
   always_ff @(posedge clk) begin
     if (miss_fire) begin
-      read_bank  <= miss_queue[1:0];
-      read_row   <= miss_queue[9:2];
-      read_entry <= victim;
+      read_bank   <= miss_queue[1:0];
+      read_row    <= miss_queue[9:2];
+      read_entry  <= victim;
+      read_bypass <= miss_bypass;
     end
     for (int b = 0; b < 4; b++) begin
       if (!init_done) begin
         bank_address[b] <= init_row[7:0];
+      end else if (bank_put_issue && bank_put_bank == 2'(b)) begin
+        bank_address[b] <= bank_put_row;
       end else if (writeback && writeback_bank == 2'(b)) begin
         bank_address[b] <= entry_queue[victim][9:2];
       end else if (miss_fire) begin
@@ -2004,7 +2133,42 @@ module context_pipe
     end
   end
 
-  assign bank_write_data = init_done ? entry_context[writeback_entry] : '0;
+  always_comb begin
+    if (!init_done) begin
+      bank_write_data = '0;
+    end else if (bank_put_active) begin
+      bank_write_data = bank_put_word;
+    end else begin
+      bank_write_data = entry_context[writeback_entry];
+    end
+  end
+
+  // A deferred fill read keeps its bank, and the write-back waits behind it
+  assign bank_put_issue = bank_put_valid & ~(deferred_read & (read_bank == bank_put_bank));
+
+  // The held word stays until the bank has written it, so the next exit
+  // loads the register only once it is empty.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_put_valid  <= 1'b0;
+      bank_put_active <= 1'b0;
+    end else begin
+      bank_put_active <= bank_put_issue;
+      if (misc_exit && x3_writes && x3_bypass) begin
+        bank_put_valid <= 1'b1;
+      end else if (bank_put_issue) begin
+        bank_put_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (misc_exit && x3_writes && x3_bypass) begin
+      bank_put_bank <= x3_op.queue[1:0];
+      bank_put_row  <= x3_op.queue[9:2];
+      bank_put_word <= x3_word;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -2016,10 +2180,14 @@ module context_pipe
 
   always_ff @(posedge clk) begin
     if (read_now) begin
-      capture_bank  <= read_bank;
-      capture_entry <= read_entry;
+      capture_bank   <= read_bank;
+      capture_entry  <= read_entry;
+      capture_is_bypass <= read_bypass;
     end
   end
+
+  assign capture_fill   = capture & ~capture_is_bypass;
+  assign capture_bypass = capture & capture_is_bypass;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     sram_256x128 u_bank (
@@ -2042,8 +2210,10 @@ module context_pipe
       miss_turn      <= '0;
       victim_pointer <= '0;
     end else if (miss_fire) begin
-      miss_turn      <= (miss_turn == 2'd2) ? 2'd0 : miss_turn + 2'd1;
-      victim_pointer <= victim + 1'b1;
+      miss_turn <= (miss_turn == 2'd2) ? 2'd0 : miss_turn + 2'd1;
+      if (miss_allocate) begin
+        victim_pointer <= victim + 1'b1;
+      end
     end
   end
 
@@ -2052,16 +2222,15 @@ module context_pipe
   context_t full_word;
 
   always_comb begin
-    if (capture) begin
+    if (capture_fill) begin
       full_word = bank_read_data[capture_bank];
     end else begin
-      full_word          = x3_after;
-      full_word.reserved = x3_values;
+      full_word = x3_word;
     end
   end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_usable
-    assign entry_capturing[e] = capture & (capture_entry == entry_index_t'(e));
+    assign entry_capturing[e] = capture_fill & (capture_entry == entry_index_t'(e));
   end
 
   assign entry_usable = entry_valid | entry_capturing;
@@ -2085,9 +2254,9 @@ module context_pipe
     logic       next_error;
     mirror_t    next_mirror;
 
-    assign fill_here  = capture & (capture_entry == entry_index_t'(e));
-    assign grant_here = miss_fire & victim_onehot[e];
-    assign misc_here  = misc_exit & x3_writes & (x3_entry == entry_index_t'(e));
+    assign fill_here  = capture_fill & (capture_entry == entry_index_t'(e));
+    assign grant_here = miss_allocate & victim_onehot[e];
+    assign misc_here  = misc_exit & x3_writes & ~x3_bypass & (x3_entry == entry_index_t'(e));
 
     // Fields that only whole-word writes change
     assign word_enable = fill_here | misc_here;
@@ -2240,7 +2409,7 @@ module context_pipe
             else $error("context_pipe: queue %0d cached twice", entry_queue[e]);
         end
       end
-      if (miss_fire) begin
+      if (miss_allocate) begin
         assert (!entry_locked[victim] && !entry_matched[victim] && $onehot(victim_onehot))
           else $error("context_pipe: queue %0d evicted while locked or looked up", entry_queue[victim]);
       end
