@@ -419,7 +419,7 @@ lane 0     4 entries    L lookup, W one-cycle read-modify-write of the entry,
                         P1, P2
 lane 1     4 entries    as lane 0
 misc       2 entries    L lookup, X1, X2, X3 (X3 may take several cycles and
-                        writes the entry as it leaves)
+                        writes the entry or the bank as it leaves)
 ========== ============ ========================================================
 
 The misc slot takes, in priority order, read errors, tracker completions,
@@ -427,6 +427,23 @@ disable retries, register commands, reclaims, fetches and doorbells. Tracker
 completions pass through the pipe like any other operation, so the status
 event of a completed read carries the work bit of its definition (enabled, no
 error, producer differs from consumed).
+
+A misc operation whose queue is not cached takes no cache entry, unless it
+queries the tracker (READ, DISABLE, reclaim). Its read of the bank is granted
+by the miss arbiter like a fill, and the word arrives in X1 two cycles later.
+The operation then runs as on a cached queue, and as it leaves X3 a changed
+word is placed in a one-word write-back register, which writes the bank in
+the next cycle. That register holds its bank, so no read of that bank is
+granted before the write. Because the fill reads and this write-back share
+the bank's write data, a dirty victim also waits while the register is full.
+A grant to the misc slot needs X1 to be empty in the next cycle, which is
+judged from registers alone (X1 empty, or its operation has its word and X2
+or X3 is free), so that the grant does not depend on the X3 exit.
+
+A fetch issues in its first X3 cycle, once the allocation and next-pointer
+write of the previous fetch have been taken, and leaves X3 in the cycle its
+allocation is taken by the tracker. Its next-pointer write may still be held
+then, and a head re-read waits until it has been taken.
 
 The slots do not forward to each other. Instead a lookup waits in the cases
 below, which keep two slots from holding one queue's context in different
@@ -444,6 +461,11 @@ misc       a lane head or a stalled lane W is on the same queue
 misc       a head re-read is outstanding for the queue
 misc       its own X1 to X3 still hold the queue
 ========== ====================================================================
+
+A miss, of a lane or of the misc slot, is also held back while a misc
+operation of its queue is in X1 to X3, or while the bypass write-back
+register holds the bank of its queue. A queue that is not cached therefore
+never has its bank word read while a newer copy is on its way to the bank.
 
 The victim of the next miss is chosen a cycle ahead into a register and is
 granted only if it is still unlocked and matches no queue in the pipe. The
@@ -758,14 +780,18 @@ The testbench measures the figures below at ``READS_IN_FLIGHT`` = 32.
 ============================== ====================== ==========================
 Case                           Measured               Required
 ============================== ====================== ==========================
-``workload.sustained``         902 descriptors per    2,000 (the specification's)
+``workload.sustained``         1,559 descriptors per  2,000 (the specification's)
                                1,000 cycles
-``lanes.one_queue_per_port``   728 per lane per       900 per lane (the
+``lanes.one_queue_per_port``   840 per lane per       900 per lane (the
                                1,000 cycles           testbench's)
 ============================== ====================== ==========================
 
-Both figures are held down by the eight-entry context cache. The queues in
-service pin its entries, and the misc operations that miss wait for a victim.
+Counters added to a simulation of the sustained workload, and not kept in
+the repository, show each chainer busy in about 90% of the cycles and sending
+a descriptor in about 88% of its busy cycles. Nearly every service ends after
+its last picked packet rather than at the visible index, so the fetches keep
+up. A trial build with sixteen cache entries reached 1,606 in the same
+workload, so the cache size no longer limits it.
 
 A read held back by the host keeps every later read of its queue from
 retiring, and their entries stay allocated. Eight such queues can fill the
