@@ -8,6 +8,8 @@
 -- to the newest one of their queue, and a bank word is undefined while a
 -- dirty entry holds the queue, so any read of a stale copy is reported.
 -- DB, FETCH and REG change a cached context alike and are one kind here.
+-- An UPDATE whose queue is not cached runs on the bank word instead of an
+-- entry, and its result is written back through a one-word register.
 --
 -- Not modelled: the fields of the context and what each operation computes,
 -- the responses (LOAD_RSP, REG), DISABLE retries and RECLAIM, the link and
@@ -26,6 +28,8 @@ const
   TAG_AT_MISS : true;
   GUARD_S2    : true;
   PORT_STALL  : true;
+  BYPASS      : true;
+  BYPASS_WAIT : true;
 
 type
   Queue   : 0..QUEUES-1;
@@ -52,6 +56,13 @@ type
     fill    : boolean;
     data    : Version;
     waiting : boolean;
+    bypass  : boolean;
+  end;
+
+  WriteBack : record
+    valid   : boolean;
+    queue   : Queue;
+    version : Version;
   end;
 
 var
@@ -61,6 +72,7 @@ var
   s0         : Op;
   s1         : Op;
   s2         : Op;
+  pending    : WriteBack;
   lane       : Lane;
   lane_queue : Queue;
 
@@ -105,6 +117,14 @@ begin
   return ENTRIES;
 end;
 
+-- A miss waits while an update of its queue that bypasses the cache is in S2,
+-- and while the write-back register holds its bank.
+function miss_held(q : Queue; held : WriteBack) : boolean;
+begin
+  return (BYPASS_WAIT & s2.valid & s2.bypass & s2.queue = q)
+       | (held.valid & bank_of(held.queue) = bank_of(q));
+end;
+
 procedure empty(var op : Op);
 begin
   undefine op;
@@ -124,14 +144,24 @@ var install : boolean;
 var slot : 0..ENTRIES;
 var value : Version;
 var e : Entry;
+var held : WriteBack;
 begin
   before := cache;
+  held := pending;
   for b : Bank do
     reading[b] := false;
     writing[b] := false;
   endfor;
   empty(moved);
   install := false;
+
+  -- write-back of a bypass update, behind a fill read that was deferred
+  if pending.valid & !(s1.valid & s1.waiting & bank_of(s1.queue) = bank_of(pending.queue)) then
+    writing[bank_of(pending.queue)] := true;
+    bank[pending.queue] := pending.version;
+    undefine pending;
+    pending.valid := false;
+  endif;
 
   -- S1 tag lookup, eviction write and bank read
   if s1.valid then
@@ -141,15 +171,31 @@ begin
       moved := s1;
       moved.waiting := false;
       moved.fill := true;
+      moved.bypass := false;
       moved.data := bank[s1.queue];
     elsif slot != ENTRIES & !(before[slot].filling & !TAG_AT_MISS) then
       assert s1.kind != LOAD | !before[slot].service "queue loaded twice";
       moved := s1;
       moved.entry := slot;
       moved.fill := false;
+      moved.bypass := false;
+    elsif miss_held(s1.queue, held) then
+      -- wait for the bank to be current
+    elsif BYPASS & s1.kind = UPDATE then
+      assert !writing[bank_of(s1.queue)] "bank read and write in one cycle";
+      reading[bank_of(s1.queue)] := true;
+      moved := s1;
+      undefine moved.entry;
+      moved.fill := true;
+      moved.bypass := true;
+      moved.data := bank[s1.queue];
     else
       assert s1.kind != RELEASE "queue in service was evicted";
       slot := victim(before);
+      if slot != ENTRIES & before[slot].valid & before[slot].dirty & held.valid then
+        -- the write data bus is taken by the write-back register
+        slot := ENTRIES;
+      endif;
       if slot != ENTRIES then
         install := true;
         if before[slot].valid & before[slot].dirty then
@@ -166,14 +212,28 @@ begin
           moved := s1;
           moved.entry := slot;
           moved.fill := true;
+          moved.bypass := false;
           moved.data := bank[s1.queue];
         endif;
       endif;
     endif;
   endif;
 
+  -- S2 execute on the bank word, result to the write-back register
+  if s2.valid & s2.bypass then
+    value := s2.data;
+    assert value = applied[s2.queue] "operation misses the effect of an earlier one";
+    assert lookup(cache, s2.queue) = ENTRIES "bypass update of a cached queue";
+    assert !pending.valid "write-back register overwritten";
+    applied[s2.queue] := bump(value);
+    undefine bank[s2.queue];
+    pending.valid := true;
+    pending.queue := s2.queue;
+    pending.version := bump(value);
+  endif;
+
   -- S2 execute in the cache entry
-  if s2.valid then
+  if s2.valid & !s2.bypass then
     e := s2.entry;
     assert cache[e].valid & cache[e].queue = s2.queue "operation executes in another queue's entry";
     if s2.fill then
@@ -221,6 +281,9 @@ begin
       if moved.valid & moved.queue = r & moved.fill then
         moved.data := (moved.data + VERSIONS - applied[r]) % VERSIONS;
       endif;
+      if pending.valid & pending.queue = r then
+        pending.version := (pending.version + VERSIONS - applied[r]) % VERSIONS;
+      endif;
       applied[r] := 0;
     endif;
   endfor;
@@ -265,6 +328,8 @@ begin
   empty(s0);
   empty(s1);
   empty(s2);
+  undefine pending;
+  pending.valid := false;
   lane := IDLE;
   undefine lane_queue;
 end;
@@ -315,9 +380,11 @@ invariant "a context is never lost between the cache and its bank"
     endforall
   endforall;
 
-invariant "an uncached context is current in its bank"
+invariant "an uncached context is current in its bank or its write-back"
   forall q : Queue do
-    !(exists e : Entry do cache[e].valid & cache[e].queue = q endexists) -> bank[q] = applied[q]
+    !(exists e : Entry do cache[e].valid & cache[e].queue = q endexists) ->
+      ((pending.valid & pending.queue = q) -> pending.version = applied[q])
+      & (!(pending.valid & pending.queue = q) -> bank[q] = applied[q])
   endforall;
 
 invariant "an entry in service holds the lane's queue"
