@@ -132,8 +132,45 @@ image:
 	TDF_DEF=$(RESULTS)/3_place.odb.def TDF_IMAGE=$(BUILD)/tdf_placed.png FLOW_HOME=$(FLOW_HOME) \
 		klayout -zz -r scripts/layout_image.py
 
+# Any step of the flow alone, for example make orfs-do-4_1_cts
+orfs-%:
+	$(ORFS) $*
+
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+.PHONY: gds handoff views-slow views-typical views-fast signoff
+
+HANDOFF := $(BUILD)/handoff/$(VARIANT)
+FINAL   ?= $(RESULTS)/6_final.odb
+
+gds:
+	$(ORFS) gds
+
+# Timing views, each corner in a session of its own, then the LEF, netlist,
+# SPEF and SDC from the slow session
+views-%:
+	@mkdir -p $(HANDOFF)
+	TDF_DATABASE=$(FINAL) TDF_CORNER=$* TDF_OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) scripts/write_views.tcl > $(HANDOFF)/views_$*.log 2>&1 || \
+		{ tail -20 $(HANDOFF)/views_$*.log; exit 1; }
+	@grep "^worst slack" $(HANDOFF)/views_$*.log
+
+handoff: finish
+	$(MAKE) views-slow views-typical views-fast
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/tdf.gds
+	cp $(RESULTS)/6_final.def $(HANDOFF)/tdf.def
+	cp flow/tdf.sdc $(HANDOFF)/tdf_modes.sdc
+	ls -l $(HANDOFF)
+
+# Everything from the sources, then the sign-off and the project's checks
+signoff: handoff
+	signoff run signoff/tdf.toml -D variant=$(VARIANT) -j $(THREADS) --out build/signoff/tdf
+	$(MAKE) check-placed check-floorplan PLACED=$(FINAL)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

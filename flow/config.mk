@@ -76,6 +76,8 @@ export POST_DETAIL_PLACE_TCL  = $(TDF_FLOW)/supplies.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# One strong buffer throughout keeps the insertion delay near 300 ps
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TDF_FLOW)/clock_tree.tcl
 export POST_CTS_TCL           = $(TDF_FLOW)/clock.tcl

@@ -5,10 +5,13 @@
 include = "signoff/tdf.limits.toml"
 design  = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/tdf/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/tdf/base/6_final.odb"
-gds   = "build/flow/results/asap7/tdf/base/6_final.gds"
+synth = "build/flow/results/asap7/tdf/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/tdf/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/tdf/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Memories
