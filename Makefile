@@ -110,6 +110,8 @@ check-floorplan-bad:
 ci-flow: global-place
 	$(MAKE) check-placed check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb
 
+include checks.mk
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -1,0 +1,63 @@
+# ============================================================================
+# checks.mk : checks of tdf beyond sign-off
+# ============================================================================
+
+CHECKS := $(CURDIR)/build/checks
+
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad \
+	check-pool-latency check-pool-latency-bad check-vt check-vt-bad
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+NETLIST ?= $(CHECKS)/scan/tdf.v
+
+$(CHECKS)/scan/tdf.v: $(PLACED)
+	@mkdir -p $(@D)
+	TDF_DATABASE=$(PLACED) TDF_NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+# Random data through all 16 chains in shift mode, about 6 minutes
+check-scan: $(NETLIST)
+	FLOW_HOME=$(FLOW_HOME) scripts/check_scan.sh $(NETLIST) $(CHECKS)/scan/good
+
+# A scan input tied low must break the trace, a scan enable tied low the shift
+check-scan-bad: $(NETLIST)
+	@for pin in SI SE; do \
+		case $$pin in SI) expected="^FAIL scan_trace/" ;; SE) expected="^FAIL scan_chain/" ;; esac; \
+		TDF_NETLIST=$(NETLIST) TDF_BAD_NETLIST=$(CHECKS)/scan/bad_$$pin.v TDF_PIN=$$pin FLOW_HOME=$(FLOW_HOME) \
+			$(OPENROAD) tests/cases/scan_break.tcl > $(CHECKS)/scan/break_$$pin.log 2>&1 || \
+			{ echo "scan_break.tcl failed on $$pin"; exit 1; }; \
+		grep -h "^scan_break" $(CHECKS)/scan/break_$$pin.log; \
+		if FLOW_HOME=$(FLOW_HOME) scripts/check_scan.sh $(CHECKS)/scan/bad_$$pin.v $(CHECKS)/scan/bad_$$pin \
+			> $(CHECKS)/scan/check_scan_bad_$$pin.log 2>&1; then \
+			echo "check_scan passed a netlist with $$pin tied low"; exit 1; \
+		fi; \
+		grep -q "$$expected" $(CHECKS)/scan/check_scan_bad_$$pin.log || \
+			{ echo "check_scan failed without $$expected on $$pin"; exit 1; }; \
+		grep -h "^FAIL" $(CHECKS)/scan/check_scan_bad_$$pin.log; \
+	done
+	@echo "bad scan netlists rejected"
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+# Every valid and ready output known from the eighth clock edge of reset on
+check-reset-x:
+	scripts/check_reset_x.sh $(CHECKS)/reset_x/good $(RTL_FILES)
+
+# queue_status without the reset of qstat_valid must fail on that output
+check-reset-x-bad:
+	@mkdir -p $(CHECKS)/reset_x/bad
+	sed '/qstat_valid *<= *1.b0;/d' rtl/queue_status.sv > $(CHECKS)/reset_x/bad/queue_status.sv
+	@! cmp -s rtl/queue_status.sv $(CHECKS)/reset_x/bad/queue_status.sv || \
+		{ echo "FAIL reset_x: the sed edit no longer matches rtl/queue_status.sv"; exit 1; }
+	@if scripts/check_reset_x.sh $(CHECKS)/reset_x/bad $(filter-out rtl/queue_status.sv,$(RTL_FILES)) \
+		$(CHECKS)/reset_x/bad/queue_status.sv > $(CHECKS)/reset_x/bad.log 2>&1; then \
+		echo "check_reset_x passed queue_status without its qstat_valid reset"; exit 1; \
+	fi
+	@grep -q "^FAIL reset_x/qstat_valid" $(CHECKS)/reset_x/bad.log || \
+		{ echo "check_reset_x failed without naming qstat_valid"; cat $(CHECKS)/reset_x/bad.log; exit 1; }
+	@grep -h "^FAIL" $(CHECKS)/reset_x/bad.log
+	@echo "missing qstat_valid reset rejected"
