@@ -61,3 +61,26 @@ check-reset-x-bad:
 		{ echo "check_reset_x failed without naming qstat_valid"; cat $(CHECKS)/reset_x/bad.log; exit 1; }
 	@grep -h "^FAIL" $(CHECKS)/reset_x/bad.log
 	@echo "missing qstat_valid reset rejected"
+
+# ----------------------------------------------------------------------------
+# Pool read latency
+# ----------------------------------------------------------------------------
+
+check-pool-latency:
+	scripts/check_pool_latency.sh $(CHECKS)/pool_latency/good rtl/pool_store.sv
+
+# Group 3 with its P2 gather register bypassed must fail
+check-pool-latency-bad:
+	@mkdir -p $(CHECKS)/pool_latency/bad
+	sed 's/assign p2_data\[GROUP\] = gathered;/assign p2_data[GROUP] = GROUP == 3 ? bank_data[source] : gathered;/' \
+		rtl/pool_store.sv > $(CHECKS)/pool_latency/bad/pool_store.sv
+	@! cmp -s rtl/pool_store.sv $(CHECKS)/pool_latency/bad/pool_store.sv || \
+		{ echo "FAIL pool_latency: the sed edit no longer matches rtl/pool_store.sv"; exit 1; }
+	@if scripts/check_pool_latency.sh $(CHECKS)/pool_latency/bad $(CHECKS)/pool_latency/bad/pool_store.sv \
+		> $(CHECKS)/pool_latency/bad.log 2>&1; then \
+		echo "check_pool_latency passed a bypassed P2 register"; exit 1; \
+	fi
+	@grep -q "^FAIL pool_latency/.*bank 1[2-5]" $(CHECKS)/pool_latency/bad.log || \
+		{ echo "check_pool_latency failed without naming a group 3 bank"; cat $(CHECKS)/pool_latency/bad.log; exit 1; }
+	@grep -h "^FAIL" $(CHECKS)/pool_latency/bad.log | head -6
+	@echo "bypassed P2 register rejected"

@@ -25,7 +25,7 @@ mkdir -p "$work"
 # Icarus cannot elaborate the RTL itself (member selects on arrays of packed
 # structs), so the synthesis front end flattens it into plain Verilog first.
 # Its flops start unknown as in the RTL, and its muxes are more pessimistic.
-models="$root/tests/models/icgx1.v $root/tests/models/fakeram7_256x32.v $root/views/fakeram7_256x128.v"
+models="$root/tests/models/icgx1.v $root/tests/models/fakeram7_256x32.v $root/tests/models/fakeram7_256x128.v"
 cat > "$work/elaborate.ys" <<SCRIPT
 read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top tdf \
     --blackboxed-module ICGx1_ASAP7_75t_R --blackboxed-module fakeram7_256x128 \
