@@ -84,3 +84,27 @@ check-pool-latency-bad:
 		{ echo "check_pool_latency failed without naming a group 3 bank"; cat $(CHECKS)/pool_latency/bad.log; exit 1; }
 	@grep -h "^FAIL" $(CHECKS)/pool_latency/bad.log | head -6
 	@echo "bypassed P2 register rejected"
+
+# ----------------------------------------------------------------------------
+# Threshold voltage mix
+# ----------------------------------------------------------------------------
+
+DATABASE ?= $(RESULTS)/6_final.odb
+
+check-vt:
+	@mkdir -p $(CHECKS)/vt
+	@TDF_DATABASE=$(DATABASE) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/check_vt.tcl > $(CHECKS)/vt/check_vt.log 2>&1; \
+		status=$$?; sed -n '/^flavor/,$$p' $(CHECKS)/vt/check_vt.log; \
+		grep -q "^check_vt: 0 failures" $(CHECKS)/vt/check_vt.log || { grep -h "ERROR" $(CHECKS)/vt/check_vt.log; echo "FAIL vt: check_vt.tcl gave no pass"; exit 1; }; \
+		[ $$status -eq 0 ]
+
+# Three SLVT cells in ten must fail, with the taps and fillers left out
+check-vt-bad:
+	@mkdir -p $(CHECKS)/vt
+	@if TDF_DATABASE=tests/cases/vt_bad.def FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/check_vt.tcl \
+		> $(CHECKS)/vt/check_vt_bad.log 2>&1; then \
+		echo "check_vt passed the bad cell mix"; exit 1; \
+	fi
+	@grep "^FAIL slvt_share: 30.0% of 10 " $(CHECKS)/vt/check_vt_bad.log || \
+		{ echo "check_vt failed for another reason"; cat $(CHECKS)/vt/check_vt_bad.log; exit 1; }
+	@echo "bad cell mix rejected"
