@@ -11,9 +11,9 @@ CHECKS := $(CURDIR)/build/checks
 # Scan shift
 # ----------------------------------------------------------------------------
 
-NETLIST ?= $(CHECKS)/scan/tdf.v
+NETLIST ?= $(CHECKS)/scan/$(basename $(notdir $(PLACED))).v
 
-$(CHECKS)/scan/tdf.v: $(PLACED)
+$(CHECKS)/scan/$(basename $(notdir $(PLACED))).v: $(PLACED)
 	@mkdir -p $(@D)
 	TDF_DATABASE=$(PLACED) TDF_NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 
