@@ -86,8 +86,8 @@ must fail the shift. The lines seen are below.
 =======
 
 ``scripts/check_reset_x.sh`` runs ``tests/reset_x_tb.sv`` in Icarus, which
-starts every flop and RAM word unknown. Icarus cannot elaborate the RTL
-directly because of member selects on arrays of packed structs in
+starts every flop and RAM word unknown. Icarus 13 cannot elaborate the RTL
+directly, because it stops on selects into arrays of packed structs in
 ``context_pipe`` and ``link_store``. The synthesis front end (``read_slang``
 in Yosys) therefore flattens the RTL into plain Verilog, which Icarus then
 simulates. Its multiplexers turn an unknown select into an unknown output,

@@ -22,8 +22,8 @@ for file in "$@"; do
 done
 mkdir -p "$work"
 
-# Icarus cannot elaborate the RTL itself (member selects on arrays of packed
-# structs), so the synthesis front end flattens it into plain Verilog first.
+# Icarus 13 stops on selects into arrays of packed structs in the RTL,
+# so the synthesis front end flattens it into plain Verilog first.
 # Its flops start unknown as in the RTL, and its muxes are more pessimistic.
 models="$root/tests/models/icgx1.v $root/tests/models/fakeram7_256x32.v $root/tests/models/fakeram7_256x128.v"
 cat > "$work/elaborate.ys" <<SCRIPT
