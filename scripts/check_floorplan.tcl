@@ -251,6 +251,31 @@ foreach a $macros {
         if {$dx < 0 && $dy > $slack && $dy < $::tdf_channel_min - 1e-3} { lappend narrow [format %.3f $dy] }
     }
 }
+# Rows and cells keep out of the halo that the flow cuts around each RAM
+set halo_x [dict get $settings MACRO_ROWS_HALO_X]
+set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
+set zones {}
+foreach inst $macros {
+    lassign [box_of [$inst getBBox]] left bottom right top
+    lappend zones [list [expr {$left - $halo_x}] [expr {$bottom - $halo_y}] [expr {$right + $halo_x}] [expr {$top + $halo_y}]]
+}
+set in_halo {}
+set objects [$block getRows]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} { lappend objects $inst }
+}
+foreach object $objects {
+    set box [box_of [$object getBBox]]
+    foreach zone $zones {
+        if {[overlap $box $zone]} {
+            lappend in_halo [$object getName]
+            break
+        }
+    }
+}
+report macro_halo [expr {![llength $in_halo]}] \
+    "rows and cells at least $halo_x um (x) and $halo_y um (y) from every RAM, inside: [expr {[llength $in_halo] ? [lrange $in_halo 0 4] : {none}}]"
+
 report macro_gaps [expr {![llength $narrow]}] \
     "facing macros abut or stand >= $::tdf_channel_min um apart, narrow gaps: [expr {[llength $narrow] ? $narrow : {none}}]"
 
@@ -391,6 +416,28 @@ set highest [dict get $settings MAX_ROUTING_LAYER]
 report routing_layers [expr {$highest eq "M7" && $lowest in {M1 M2}}] \
     "signals routed on $lowest to $highest, M1 to M7 allowed"
 
+# Once routed, the wires themselves must stay on M1 to M7
+set high_nets {}
+set routed 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed
+    $decoder begin $wire
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            if {[[$decoder getLayer] getName] ni {M1 M2 M3 M4 M5 M6 M7}} {
+                lappend high_nets [$net getName]
+                break
+            }
+        }
+    }
+}
+report signal_wires [expr {![llength $high_nets]}] \
+    "$routed routed nets, [llength $high_nets] with wires above M7 [lrange $high_nets 0 4]"
+
 # Straps: anything longer than a via pad off the rail layers must be on M8 or M9
 set stray_straps {}
 set strap_layers {}
@@ -438,7 +485,7 @@ proc chain_reach {net} {
         set next {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
+                if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
             }
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} continue
