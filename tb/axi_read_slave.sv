@@ -393,4 +393,15 @@ module axi_read_slave
     return in_flight;
   endfunction
 
+  function automatic int held_reads(input int queue);
+    int total;
+    total = 0;
+    for (int id = 0; id < IDS; id++) begin
+      if (busy[id] && held[id] && owner[id] == queue) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
 endmodule

@@ -1806,6 +1806,8 @@ module tdf_tb;
     longint      earlier;
     int          place;
     int          found;
+    int          waited;
+    logic [15:0] value;
     watchdog = 30000;
     u_memory.round_trip = 100;
     u_memory.jitter     = 30;
@@ -1826,7 +1828,19 @@ module tdf_tb;
     u_memory.hold_until = cycle + 1500;
     post(50, 4);
     post(50, 4);
-    wait_cycles(100);
+
+    // Fetches for picks go ahead of those for low-water marks, so the
+    // busy queues would keep queue 50 waiting without a pick
+    pick(50, 0, 1);
+    waited = 0;
+    while (u_memory.held_reads(50) == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_memory.held_reads(50) == 0) begin
+      reg_read(REG_FREE_BLOCKS, value);
+      fail($sformatf("no read of queue 50 was in flight when its DISABLE was sent, %0d blocks free", value));
+    end
     stage(REG_QSEL, 16'd50);
     u_ring.send({RING_WRITE, 4'h0, 8'hA0}, REG_COMMAND, {13'h0, CMD_DISABLE}, first);
     repeat (30) @(posedge ring_clk);
@@ -1872,6 +1886,31 @@ module tdf_tb;
     stopped_at[50] = cycle;
     mark_stop(50);
     u_memory.hold_queue = -1;
+
+    // Ring resets at each step of a core-register read and of a READ
+    // command, whose answers must then never appear
+    for (int round = 0; round < 24; round++) begin
+      logic [7:0]  tag;
+      tag   = 8'hC0 + 8'(round);
+      place = u_ring.seen_count;
+      if (round % 2 == 0) begin
+        u_ring.send({RING_READ, 4'h0, tag}, REG_FREE_BLOCKS, 16'h0000, first);
+      end else begin
+        stage(REG_QSEL, 16'd80);
+        place = u_ring.seen_count;
+        u_ring.send({RING_WRITE, 4'h0, tag}, REG_COMMAND, {13'h0, CMD_READ}, first);
+      end
+      repeat (round / 4) @(posedge ring_clk);
+      ring_reset(4);
+      repeat (4) @(posedge ring_clk);
+      reg_check(REG_ID, 16'hFFFF, ID_VALUE, "ID after a ring reset that cut a request");
+      u_ring.wait_packet(place, {8'h80, tag}, 16'h80FF, 0, found);
+      if (found >= 0 && u_ring.seen_cycle[found % 256] >= u_ring.reset_rise) begin
+        fail($sformatf("response %h %h %h to a request cut by a ring reset came after the reset",
+                       u_ring.seen_word[found % 256][0], u_ring.seen_word[found % 256][1], u_ring.seen_word[found % 256][2]));
+      end
+    end
+    reg_check(REG_DRAIN_TIME, 16'hFFFF, DRAIN_DEFAULT, "DRAIN_TIME after repeated ring resets");
     wait_cycles(1000);
     settle(20000);
   endtask
