@@ -1694,6 +1694,10 @@ module tdf_tb;
   task automatic test_core_reset();
     longint      fall;
     longint      rise;
+    int          waited;
+    bit          disable_done;
+    logic [3:0]  disable_answer;
+    logic [15:0] disable_value;
     watchdog = 40000;
     reg_write(REG_DRAIN_TIME, 16'd1500);
     reg_check(REG_DRAIN_TIME, 16'hFFFF, 16'd1500, "DRAIN_TIME");
@@ -1714,6 +1718,31 @@ module tdf_tb;
       fail("no host read in flight when the core reset starts");
     end
 
+    // A DISABLE of queue 77 waits for a held read when the reset starts
+    u_memory.hold_queue = 77;
+    u_memory.hold_count = -1;
+    u_memory.hold_until = cycle + 100000;
+    waited = 0;
+    while (u_memory.held_reads(77) == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_memory.held_reads(77) == 0) begin
+      fail("no read of queue 77 was held before the core reset");
+    end
+    disable_done = 1'b0;
+    fork
+      begin
+        u_ring.access(RING_WRITE, REG_COMMAND, {13'h0, CMD_DISABLE}, disable_answer, disable_value);
+        disable_done = 1'b1;
+      end
+    join_none
+    wait_cycles(200);
+    if (disable_done) begin
+      fail($sformatf("DISABLE of queue 77 answered %s while a read of the queue was held",
+                     answer_name(disable_answer, disable_value)));
+    end
+
     // Reset with reads, picks and doorbells in flight
     @(negedge clk);
     rst_n = 1'b0;
@@ -1722,6 +1751,7 @@ module tdf_tb;
     u_scheduler.automatic_picks = 1'b0;
     wait_cycles(6);
     drain_cycles = 1500;
+    u_memory.hold_queue = -1;
     u_memory.retime_pending(fall + 160, 900);
     host_forget_all();
     u_doorbells.flush();
@@ -1735,6 +1765,11 @@ module tdf_tb;
     // answer cannot stretch the reset
     fork
       begin
+        wait (disable_done);
+        if (disable_answer != RING_ERROR_RSP || disable_value != STATUS_RESET) begin
+          fail($sformatf("DISABLE executing when the core reset started: %s, expected status RESET",
+                         answer_name(disable_answer, disable_value)));
+        end
         reg_expect(RING_READ, REG_STATUS, 16'h0000, RING_ERROR_RSP, STATUS_RESET, "STATUS during a core reset");
         reg_check(REG_ID, 16'hFFFF, ID_VALUE, "ID during a core reset");
       end
