@@ -2200,6 +2200,62 @@ module tdf_tb;
     post(8, 2);
     post(8, 2);
     drain_queue(8, 0, 60, 2000, "queue 8 after a reset without drain time");
+
+    // Packets of 17 descriptors picked on idle ports, from slots 3 and 0
+    for (int port = 0; port < 2; port++) begin
+      longint since;
+      int     start;
+      queue_config(20 + port, 6, 0, 16'h0010 + 16'(port));
+      post(20 + port, 3);
+      drain_queue(20 + port, port, 60, 1000, "packet before the long one");
+      since = cycle;
+      expect_error[20 + port] = 1'b1;
+      start = int'(written[20 + port]);
+      host_write_packet(20 + port, 17);
+      for (int slot = 0; slot < 17; slot++) begin
+        poisoned[20 + port][(start + slot) % WINDOW] = 1'b1;
+      end
+      u_doorbells.push(20 + port, written[20 + port], 1'b0);
+      for (int tries = 0; tries < 8; tries++) begin
+        if (status_seen[20 + port] && !status_work[20 + port] && status_time[20 + port] >= since) begin
+          break;
+        end
+        pick(20 + port, port, 1);
+        wait_cycles(150);
+      end
+      error_at[20 + port] = cycle;
+      mark_stop(20 + port);
+      check_error(20 + port, CAUSE_PACKET, since, $sformatf("packet of 17 descriptors on idle port %0d", port));
+      queue_disable(20 + port);
+    end
+
+    // Reads of a core register meeting the start of a short core reset.
+    // Each is answered either before the reset or with status RESET.
+    for (int step = 0; step < 30; step++) begin
+      bit          done;
+      logic [3:0]  answer;
+      logic [15:0] value;
+      int          offset;
+      offset = (step < 24) ? step : 24 + 4 * (step - 24);
+      done   = 1'b0;
+      fork
+        begin
+          u_ring.access(RING_READ, REG_STATUS, 16'h0000, answer, value);
+          done = 1'b1;
+        end
+      join_none
+      wait_cycles(offset);
+      core_reset(4);
+      host_forget_all();
+      u_doorbells.flush();
+      u_scheduler.flush();
+      wait (done);
+      if (!(answer == RING_READ_RSP && value[1:0] == 2'b01) && !(answer == RING_ERROR_RSP && value == STATUS_RESET)) begin
+        fail($sformatf("STATUS read %0d cycles before a core reset: %s, expected INIT_DONE or status RESET",
+                       offset, answer_name(answer, value)));
+      end
+      wait_init(1'b1);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
