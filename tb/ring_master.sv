@@ -59,7 +59,7 @@ module ring_master
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
     if (!ring_rst_n) begin
-      if (!in_reset) begin
+      if (!in_reset || scan_shift) begin
         reset_fall = ring_cycle;
       end
       in_reset = 1'b1;

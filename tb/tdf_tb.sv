@@ -42,7 +42,7 @@ module tdf_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
-      if (!core_in_reset) begin
+      if (!core_in_reset || scan_shift) begin
         core_fall <= cycle;
       end
       core_in_reset <= 1'b1;
@@ -106,8 +106,8 @@ module tdf_tb;
     .ring_clk        (ring_clk),
     .rst_n           (rst_n),
     .ring_rst_n      (ring_rst_n),
-    .test_mode       (1'b0),
-    .scan_en         (1'b0),
+    .test_mode       (scan_shift),
+    .scan_en         (scan_shift),
     .scan_in         (16'h0000),
     .scan_out        (scan_out),
     .m_axi_arvalid   (m_axi_arvalid),
@@ -723,6 +723,32 @@ module tdf_tb;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     forget_staging();
+  endtask
+
+  // Scan shift with both resets held low, then back to func. The resets
+  // act only once test_mode has fallen, so each is held for its own
+  // minimum after that.
+  task automatic shift_then_reset(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    wait_cycles(8);
+    @(negedge clk);
+    scan_shift = 1'b1;
+    wait_cycles(length);
+    @(negedge clk);
+    scan_shift = 1'b0;
+    shift_end  = cycle;
+    repeat (6) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    forget_staging();
+    host_forget_all();
+    repeat (6) @(posedge ring_clk);
+    wait_init(1'b1);
   endtask
 
   // Final checks: ordering gaps, status and the pool
@@ -1990,6 +2016,22 @@ module tdf_tb;
     int          found;
     watchdog = 40000;
     u_memory.round_trip = 40;
+
+    // State left before a scan shift is cleared by the resets after it
+    while (cycle < core_rise + 2200) begin
+      @(posedge clk);
+    end
+    reg_write(REG_DRAIN_TIME, 16'h1234);
+    queue_config(2, 6, 4, 16'h0000);
+    post(2, 4);
+    wait_cycles(200);
+    reg_check(REG_FREE_BLOCKS, 16'hFFFF, 16'd1023, "FREE_BLOCKS before the scan shift");
+    shift_then_reset(64);
+    queue_state(2, ring, producer, fetch, visible, count);
+    if (ring != 16'h0000 || producer != 16'h0000 || count != 16'h0000) begin
+      fail($sformatf("queue 2 after a scan shift and reset: ring word %h producer %0d count %0d, expected zeros",
+                     ring, producer, count));
+    end
     while (cycle < core_rise + 2200) begin
       @(posedge clk);
     end

@@ -89,6 +89,8 @@ package tdf_tb_pkg;
   longint       core_fall      = 0;
   longint       core_rise      = 0;
   int           drain_cycles   = 2048;
+  bit           scan_shift     = 1'b0;
+  longint       shift_end      = -100;
   int           trace_queue    = -1;
   int           reads_limit    = 64;
 
@@ -144,6 +146,12 @@ package tdf_tb_pkg;
   // ---------------------------------------------------------------------------
   // Reporting
   // ---------------------------------------------------------------------------
+
+  // Outputs are undefined in scan shift and until the reset that follows
+  // it has acted
+  function automatic bit near_shift();
+    return scan_shift || cycle < shift_end + 8;
+  endfunction
 
   function automatic void fail(input string text);
     errors++;
