@@ -1106,6 +1106,36 @@ module tdf_tb;
       drain_queue(15, 1, 40, 2000, "fetch during a pick");
     end
 
+    // Second pick of an empty queue placed around the fetch that the first
+    // one asked for, on the same port and on the other
+    queue_config(18, 6, 0, 16'h0000);
+    for (int gap = 0; gap < 48; gap++) begin
+      post(18, 4);
+      wait_cycles(20);
+      pick(18, 0, 1);
+      wait_cycles(gap % 24);
+      pick(18, gap / 24, 1);
+      drain_queue(18, 1, 40, 2000, "second pick around a fetch");
+    end
+
+    // Merged picks on a slow lane, where the first ends on its tail block
+    // and a read completes behind it
+    queue_config(19, 8, 15, 16'h0000);
+    for (int delay = 0; delay < 8; delay++) begin
+      for (int packet = 0; packet < 4; packet++) begin
+        post(19, 4);
+      end
+      wait_cycles(200);
+      u_lane0.ready_percent = 10;
+      pick(19, 0, 4);
+      wait_cycles(4 * delay);
+      post(19, 4);
+      pick(19, 0, 1);
+      wait_packets(19, 4, 3000, "merged picks on a slow lane");
+      u_lane0.ready_percent = 100;
+      drain_queue(19, 0, 40, 2000, "merged picks on a slow lane");
+    end
+
     // Cycle the pool so that the next reads land in reused blocks
     queue_config(16, 10, 15, 16'h1000);
     traffic(16, 4, 4, 900, 5200);
@@ -1532,6 +1562,11 @@ module tdf_tb;
 
   task automatic test_tracker();
     logic [15:0] value;
+    logic [15:0] ring;
+    logic [15:0] producer;
+    logic [15:0] fetch;
+    logic [15:0] visible;
+    logic [15:0] count;
     int          most;
     watchdog = 60000;
     most = 0;
@@ -1592,6 +1627,28 @@ module tdf_tb;
     if (16'(delivered[20] - start_index[20]) < 16'd2048) begin
       fail($sformatf("queue 20 sent only %0d descriptors, short of two ring wraps", 16'(delivered[20] - start_index[20])));
     end
+
+    // Picks on a stopped lane fetch a queue up to 512 owned descriptors,
+    // and fetching resumes as releases lower the count
+    u_scheduler.automatic_picks = 1'b0;
+    queue_config(24, 10, 0, 16'h0000);
+    for (int packet = 0; packet < 40; packet++) begin
+      host_write_packet(24, 16);
+    end
+    u_doorbells.push(24, written[24], 1'b0);
+    wait_cycles(50);
+    u_lane1.stopped = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      pick(24, 1, 1);
+      wait_cycles(300);
+    end
+    queue_state(24, ring, producer, fetch, visible, count);
+    note($sformatf("queue 24 behind a stopped lane: count %0d, fetch %0d, visible %0d", count, fetch, visible));
+    if (count > 16'd512 || 16'(fetch - delivered[24]) > 16'd512) begin
+      fail($sformatf("queue 24 owns %0d descriptors with fetch %0d and %0d sent, over 512", count, fetch, delivered[24]));
+    end
+    u_lane1.stopped = 1'b0;
+    drain_queue(24, 1, 40, 8000, "queue 24 after the owned limit");
   endtask
 
   // ---------------------------------------------------------------------------
