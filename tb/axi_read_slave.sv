@@ -353,7 +353,7 @@ module axi_read_slave
       check_address(araddr, arid, arlen, arsize, arburst);
       accept(araddr, arid, arlen);
     end
-    arready <= (chance(ready_percent) != 0);
+    arready <= !near_shift() && (chance(ready_percent) != 0);
 
     // Next beat
     if (!rvalid || rready) begin
@@ -391,6 +391,17 @@ module axi_read_slave
 
   function automatic int pending_reads();
     return in_flight;
+  endfunction
+
+  function automatic int held_reads(input int queue);
+    int total;
+    total = 0;
+    for (int id = 0; id < IDS; id++) begin
+      if (busy[id] && held[id] && owner[id] == queue) begin
+        total++;
+      end
+    end
+    return total;
   endfunction
 
 endmodule

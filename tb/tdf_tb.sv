@@ -42,7 +42,7 @@ module tdf_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
-      if (!core_in_reset) begin
+      if (!core_in_reset || scan_shift) begin
         core_fall <= cycle;
       end
       core_in_reset <= 1'b1;
@@ -106,8 +106,8 @@ module tdf_tb;
     .ring_clk        (ring_clk),
     .rst_n           (rst_n),
     .ring_rst_n      (ring_rst_n),
-    .test_mode       (1'b0),
-    .scan_en         (1'b0),
+    .test_mode       (scan_shift),
+    .scan_en         (scan_shift),
     .scan_in         (16'h0000),
     .scan_out        (scan_out),
     .m_axi_arvalid   (m_axi_arvalid),
@@ -725,6 +725,32 @@ module tdf_tb;
     forget_staging();
   endtask
 
+  // Scan shift with both resets held low, then back to func. The resets
+  // act only once test_mode has fallen, so each is held for its own
+  // minimum after that.
+  task automatic shift_then_reset(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    wait_cycles(8);
+    @(negedge clk);
+    scan_shift = 1'b1;
+    wait_cycles(length);
+    @(negedge clk);
+    scan_shift = 1'b0;
+    shift_end  = cycle;
+    repeat (6) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    forget_staging();
+    host_forget_all();
+    repeat (6) @(posedge ring_clk);
+    wait_init(1'b1);
+  endtask
+
   // Final checks: ordering gaps, status and the pool
   task automatic finish_run();
     traffic_on = 1'b0;
@@ -1078,6 +1104,36 @@ module tdf_tb;
       end
       wait_cycles(150);
       drain_queue(15, 1, 40, 2000, "fetch during a pick");
+    end
+
+    // Second pick of an empty queue placed around the fetch that the first
+    // one asked for, on the same port and on the other
+    queue_config(18, 6, 0, 16'h0000);
+    for (int gap = 0; gap < 48; gap++) begin
+      post(18, 4);
+      wait_cycles(20);
+      pick(18, 0, 1);
+      wait_cycles(gap % 24);
+      pick(18, gap / 24, 1);
+      drain_queue(18, 1, 40, 2000, "second pick around a fetch");
+    end
+
+    // Merged picks on a slow lane, where the first ends on its tail block
+    // and a read completes behind it
+    queue_config(19, 8, 15, 16'h0000);
+    for (int delay = 0; delay < 8; delay++) begin
+      for (int packet = 0; packet < 4; packet++) begin
+        post(19, 4);
+      end
+      wait_cycles(200);
+      u_lane0.ready_percent = 10;
+      pick(19, 0, 4);
+      wait_cycles(4 * delay);
+      post(19, 4);
+      pick(19, 0, 1);
+      wait_packets(19, 4, 3000, "merged picks on a slow lane");
+      u_lane0.ready_percent = 100;
+      drain_queue(19, 0, 40, 2000, "merged picks on a slow lane");
     end
 
     // Cycle the pool so that the next reads land in reused blocks
@@ -1506,6 +1562,11 @@ module tdf_tb;
 
   task automatic test_tracker();
     logic [15:0] value;
+    logic [15:0] ring;
+    logic [15:0] producer;
+    logic [15:0] fetch;
+    logic [15:0] visible;
+    logic [15:0] count;
     int          most;
     watchdog = 60000;
     most = 0;
@@ -1566,6 +1627,28 @@ module tdf_tb;
     if (16'(delivered[20] - start_index[20]) < 16'd2048) begin
       fail($sformatf("queue 20 sent only %0d descriptors, short of two ring wraps", 16'(delivered[20] - start_index[20])));
     end
+
+    // Picks on a stopped lane fetch a queue up to 512 owned descriptors,
+    // and fetching resumes as releases lower the count
+    u_scheduler.automatic_picks = 1'b0;
+    queue_config(24, 10, 0, 16'h0000);
+    for (int packet = 0; packet < 40; packet++) begin
+      host_write_packet(24, 16);
+    end
+    u_doorbells.push(24, written[24], 1'b0);
+    wait_cycles(50);
+    u_lane1.stopped = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      pick(24, 1, 1);
+      wait_cycles(300);
+    end
+    queue_state(24, ring, producer, fetch, visible, count);
+    note($sformatf("queue 24 behind a stopped lane: count %0d, fetch %0d, visible %0d", count, fetch, visible));
+    if (count > 16'd512 || 16'(fetch - delivered[24]) > 16'd512) begin
+      fail($sformatf("queue 24 owns %0d descriptors with fetch %0d and %0d sent, over 512", count, fetch, delivered[24]));
+    end
+    u_lane1.stopped = 1'b0;
+    drain_queue(24, 1, 40, 8000, "queue 24 after the owned limit");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1694,6 +1777,10 @@ module tdf_tb;
   task automatic test_core_reset();
     longint      fall;
     longint      rise;
+    int          waited;
+    bit          disable_done;
+    logic [3:0]  disable_answer;
+    logic [15:0] disable_value;
     watchdog = 40000;
     reg_write(REG_DRAIN_TIME, 16'd1500);
     reg_check(REG_DRAIN_TIME, 16'hFFFF, 16'd1500, "DRAIN_TIME");
@@ -1714,6 +1801,31 @@ module tdf_tb;
       fail("no host read in flight when the core reset starts");
     end
 
+    // A DISABLE of queue 77 waits for a held read when the reset starts
+    u_memory.hold_queue = 77;
+    u_memory.hold_count = -1;
+    u_memory.hold_until = cycle + 100000;
+    waited = 0;
+    while (u_memory.held_reads(77) == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_memory.held_reads(77) == 0) begin
+      fail("no read of queue 77 was held before the core reset");
+    end
+    disable_done = 1'b0;
+    fork
+      begin
+        u_ring.access(RING_WRITE, REG_COMMAND, {13'h0, CMD_DISABLE}, disable_answer, disable_value);
+        disable_done = 1'b1;
+      end
+    join_none
+    wait_cycles(200);
+    if (disable_done) begin
+      fail($sformatf("DISABLE of queue 77 answered %s while a read of the queue was held",
+                     answer_name(disable_answer, disable_value)));
+    end
+
     // Reset with reads, picks and doorbells in flight
     @(negedge clk);
     rst_n = 1'b0;
@@ -1722,6 +1834,7 @@ module tdf_tb;
     u_scheduler.automatic_picks = 1'b0;
     wait_cycles(6);
     drain_cycles = 1500;
+    u_memory.hold_queue = -1;
     u_memory.retime_pending(fall + 160, 900);
     host_forget_all();
     u_doorbells.flush();
@@ -1735,6 +1848,11 @@ module tdf_tb;
     // answer cannot stretch the reset
     fork
       begin
+        wait (disable_done);
+        if (disable_answer != RING_ERROR_RSP || disable_value != STATUS_RESET) begin
+          fail($sformatf("DISABLE executing when the core reset started: %s, expected status RESET",
+                         answer_name(disable_answer, disable_value)));
+        end
         reg_expect(RING_READ, REG_STATUS, 16'h0000, RING_ERROR_RSP, STATUS_RESET, "STATUS during a core reset");
         reg_check(REG_ID, 16'hFFFF, ID_VALUE, "ID during a core reset");
       end
@@ -1806,6 +1924,8 @@ module tdf_tb;
     longint      earlier;
     int          place;
     int          found;
+    int          waited;
+    logic [15:0] value;
     watchdog = 30000;
     u_memory.round_trip = 100;
     u_memory.jitter     = 30;
@@ -1826,7 +1946,19 @@ module tdf_tb;
     u_memory.hold_until = cycle + 1500;
     post(50, 4);
     post(50, 4);
-    wait_cycles(100);
+
+    // Fetches for picks go ahead of those for low-water marks, so the
+    // busy queues would keep queue 50 waiting without a pick
+    pick(50, 0, 1);
+    waited = 0;
+    while (u_memory.held_reads(50) == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_memory.held_reads(50) == 0) begin
+      reg_read(REG_FREE_BLOCKS, value);
+      fail($sformatf("no read of queue 50 was in flight when its DISABLE was sent, %0d blocks free", value));
+    end
     stage(REG_QSEL, 16'd50);
     u_ring.send({RING_WRITE, 4'h0, 8'hA0}, REG_COMMAND, {13'h0, CMD_DISABLE}, first);
     repeat (30) @(posedge ring_clk);
@@ -1872,6 +2004,31 @@ module tdf_tb;
     stopped_at[50] = cycle;
     mark_stop(50);
     u_memory.hold_queue = -1;
+
+    // Ring resets at each step of a core-register read and of a READ
+    // command, whose answers must then never appear
+    for (int round = 0; round < 24; round++) begin
+      logic [7:0]  tag;
+      tag   = 8'hC0 + 8'(round);
+      place = u_ring.seen_count;
+      if (round % 2 == 0) begin
+        u_ring.send({RING_READ, 4'h0, tag}, REG_FREE_BLOCKS, 16'h0000, first);
+      end else begin
+        stage(REG_QSEL, 16'd80);
+        place = u_ring.seen_count;
+        u_ring.send({RING_WRITE, 4'h0, tag}, REG_COMMAND, {13'h0, CMD_READ}, first);
+      end
+      repeat (round / 4) @(posedge ring_clk);
+      ring_reset(4);
+      repeat (4) @(posedge ring_clk);
+      reg_check(REG_ID, 16'hFFFF, ID_VALUE, "ID after a ring reset that cut a request");
+      u_ring.wait_packet(place, {8'h80, tag}, 16'h80FF, 0, found);
+      if (found >= 0 && u_ring.seen_cycle[found % 256] >= u_ring.reset_rise) begin
+        fail($sformatf("response %h %h %h to a request cut by a ring reset came after the reset",
+                       u_ring.seen_word[found % 256][0], u_ring.seen_word[found % 256][1], u_ring.seen_word[found % 256][2]));
+      end
+    end
+    reg_check(REG_DRAIN_TIME, 16'hFFFF, DRAIN_DEFAULT, "DRAIN_TIME after repeated ring resets");
     wait_cycles(1000);
     settle(20000);
   endtask
@@ -1916,6 +2073,22 @@ module tdf_tb;
     int          found;
     watchdog = 40000;
     u_memory.round_trip = 40;
+
+    // State left before a scan shift is cleared by the resets after it
+    while (cycle < core_rise + 2200) begin
+      @(posedge clk);
+    end
+    reg_write(REG_DRAIN_TIME, 16'h1234);
+    queue_config(2, 6, 4, 16'h0000);
+    post(2, 4);
+    wait_cycles(200);
+    reg_check(REG_FREE_BLOCKS, 16'hFFFF, 16'd1023, "FREE_BLOCKS before the scan shift");
+    shift_then_reset(64);
+    queue_state(2, ring, producer, fetch, visible, count);
+    if (ring != 16'h0000 || producer != 16'h0000 || count != 16'h0000) begin
+      fail($sformatf("queue 2 after a scan shift and reset: ring word %h producer %0d count %0d, expected zeros",
+                     ring, producer, count));
+    end
     while (cycle < core_rise + 2200) begin
       @(posedge clk);
     end
@@ -2126,6 +2299,62 @@ module tdf_tb;
     post(8, 2);
     post(8, 2);
     drain_queue(8, 0, 60, 2000, "queue 8 after a reset without drain time");
+
+    // Packets of 17 descriptors picked on idle ports, from slots 3 and 0
+    for (int port = 0; port < 2; port++) begin
+      longint since;
+      int     start;
+      queue_config(20 + port, 6, 0, 16'h0010 + 16'(port));
+      post(20 + port, 3);
+      drain_queue(20 + port, port, 60, 1000, "packet before the long one");
+      since = cycle;
+      expect_error[20 + port] = 1'b1;
+      start = int'(written[20 + port]);
+      host_write_packet(20 + port, 17);
+      for (int slot = 0; slot < 17; slot++) begin
+        poisoned[20 + port][(start + slot) % WINDOW] = 1'b1;
+      end
+      u_doorbells.push(20 + port, written[20 + port], 1'b0);
+      for (int tries = 0; tries < 8; tries++) begin
+        if (status_seen[20 + port] && !status_work[20 + port] && status_time[20 + port] >= since) begin
+          break;
+        end
+        pick(20 + port, port, 1);
+        wait_cycles(150);
+      end
+      error_at[20 + port] = cycle;
+      mark_stop(20 + port);
+      check_error(20 + port, CAUSE_PACKET, since, $sformatf("packet of 17 descriptors on idle port %0d", port));
+      queue_disable(20 + port);
+    end
+
+    // Reads of a core register meeting the start of a short core reset.
+    // Each is answered either before the reset or with status RESET.
+    for (int step = 0; step < 30; step++) begin
+      bit          done;
+      logic [3:0]  answer;
+      logic [15:0] value;
+      int          offset;
+      offset = (step < 24) ? step : 24 + 4 * (step - 24);
+      done   = 1'b0;
+      fork
+        begin
+          u_ring.access(RING_READ, REG_STATUS, 16'h0000, answer, value);
+          done = 1'b1;
+        end
+      join_none
+      wait_cycles(offset);
+      core_reset(4);
+      host_forget_all();
+      u_doorbells.flush();
+      u_scheduler.flush();
+      wait (done);
+      if (!(answer == RING_READ_RSP && value[1:0] == 2'b01) && !(answer == RING_ERROR_RSP && value == STATUS_RESET)) begin
+        fail($sformatf("STATUS read %0d cycles before a core reset: %s, expected INIT_DONE or status RESET",
+                       offset, answer_name(answer, value)));
+      end
+      wait_init(1'b1);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
