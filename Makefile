@@ -178,7 +178,7 @@ signoff: handoff
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci views-check sources early model
+.PHONY: ci ci-checks views-check sources early model
 
 # The committed RAM views must be what the generator writes
 views-check:
@@ -191,7 +191,13 @@ sources:
 early:
 	signoff run signoff/tdf.toml --early $(RESULTS)/3_3_place_gp.odb -j $(THREADS) --out build/ci/signoff-early
 
-ci: views-check sources ci-flow early check-floorplan-bad
+ci: views-check sources ci-flow early check-floorplan-bad ci-checks
+
+# The project's own checks that need no routed layout
+ci-checks:
+	$(MAKE) check-reset-x check-reset-x-bad check-pool-latency check-pool-latency-bad
+	$(MAKE) check-vt DATABASE=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-vt-bad
 
 model:
 	$(MAKE) -C model model
