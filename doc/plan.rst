@@ -108,7 +108,7 @@ Unit                Function                                         Estimate  F
                     banks
 ``fetch_scheduler`` fetch vectors, round-robin choice, read sizing,  11,000    26,395
                     reserve, reclaim sweep
-``block_allocator`` free list, pop loop, ready FIFO of 8 blocks      1,500     1,393
+``block_allocator`` free list, pop loop, ready FIFO of 16 blocks     1,500     1,393
 ``link_store``      four link banks, per-bank arbitration, masked    1,200     2,728
                     read-modify-write
 ``read_tracker``    in-flight table, AR issue, R steering, per-queue 12,000    22,729
@@ -462,12 +462,23 @@ to its query.
 6.2 Free-list pop loop
 ----------------------
 
-The allocator pops one block per cycle while its ready FIFO (8 entries) has
+The allocator pops one block per cycle while its ready FIFO (16 entries) has
 room. Each pop reads the link word at the free-list head, and the loop runs
 through the SRAM output, a 4:1 bank multiplexer and the SRAM address of the
 next read. The four link banks and the loop logic sit within 40 um of each
 other. Because the free list and the queue lists share next pointers, a run of
 popped blocks is already linked in order.
+
+The fetch scheduler starts a second fetch only when eight blocks are ready,
+four for each fetch not yet taken. With eight entries the FIFO was full only
+when nothing had been taken for eight cycles, so a second busy queue waited
+for the refill after every take. Sixteen entries remove that wait, which
+raised each lane of the lanes run from 728 to 823 descriptors per 1,000
+cycles. The ready count at the scheduler saturates at 15.
+
+The append grant depends on the pop, and so on a link bank's output. The
+allocator therefore adds an appended chain to its count and tail one cycle
+after the append write, and takes no new freed chain in that cycle.
 
 The allocator never pops the free-list tail, so every freed chain is appended
 with one link write behind a block that is still on the free list. Appending
@@ -497,6 +508,13 @@ The link store does not forward. A bank with a write-back pending accepts no
 new read-modify-write, so no engine reads a word whose last update is still
 on its way. Pops never touch allocated blocks, so they need no ordering
 against the other requesters.
+
+The pop is known only from a link bank's output. Priorities 2 to 6 are
+therefore settled as if no pop took place, and the pop then cancels the
+requests on its own bank and the new read of an engine whose write-back it
+holds up. A cancelled request is repeated in a later cycle. The macro output
+thus reaches the other banks' addresses only through the final pop select,
+and each ready output only through its last gate.
 
 6.4 Read tracker
 ----------------
@@ -551,6 +569,11 @@ walk. A release is sent only after the pool store has taken every pool read of
 its pick, so no freed block is read. Each lane has an output FIFO of 9
 entries, and the chainer issues a pool read only against one of 9 credits.
 ``laneN_ready`` drives only the load enable of the output register.
+
+Walk requests are queued with their tags, and up to two wait for the link
+store. A walk is decided from the registered count of waiting requests, so
+the walk grant, which follows the pop, only advances the send pointer. The
+request still leaves one cycle after its decision.
 
 6.7 Pool read
 -------------

@@ -17,6 +17,7 @@ MAX_COUNT = 512
 PAGE_SLOTS = 256
 MAX_PACKET = 16
 MAX_READ_BLOCKS = 4
+READY_DEPTH = 16
 
 Desc = collections.namedtuple("Desc", "queue seq eop")
 
@@ -242,7 +243,7 @@ class Model:
         return self.list_count + len(self.ready)
 
     def _pop_loop(self):
-        while len(self.ready) < 8 and self.list_count > 0:
+        while len(self.ready) < READY_DEPTH and self.list_count > 0:
             block = self.list_head
             self.ready.append(block)
             self.list_count -= 1

@@ -33,7 +33,7 @@ module block_allocator
   output next_write_t   append
 );
 
-  localparam int READY_DEPTH = 8;
+  localparam int READY_DEPTH = 16;
 
   // ---------------------------------------------------------------------------
   // Free list
@@ -48,7 +48,8 @@ module block_allocator
   logic        append_fire;
   block_t      append_last;
   logic [10:0] append_count;
-  logic [3:0]  ready_fill;
+  logic [4:0]  ready_fill;
+  logic        append_done;
 
   // The head follows the macro output straight after a pop. This is the
   // single-cycle loop through the link bank.
@@ -57,11 +58,13 @@ module block_allocator
   // The tail is never popped, so that its next pointer can take the next
   // freed chain and every run of popped blocks stays linked in order. One
   // free block therefore always stays in the list.
-  assign ready_room = ~ready_fill[3];
+  assign ready_room = ~ready_fill[4];
   assign pop_valid  = link_init_done & ready_room & (list_count > 11'd1);
   assign pop_block  = head_now;
 
-  assign free_ready  = ~append_valid;
+  // The append grant follows a link bank's output through the pop, so the
+  // count and the tail take the chain one cycle after the write
+  assign free_ready  = ~append_valid & ~append_done;
   assign free_fire   = free_valid & free_ready;
   assign append_fire = append_valid & append_ready;
 
@@ -71,11 +74,13 @@ module block_allocator
       list_tail    <= BLOCK_WIDTH'(BLOCKS - 1);
       list_count   <= 11'(BLOCKS);
       append_valid <= 1'b0;
+      append_done  <= 1'b0;
     end else begin
       list_head    <= head_now;
-      list_count   <= list_count - 11'(pop_valid) + (append_fire ? append_count : 11'd0);
+      list_count   <= list_count - 11'(pop_valid) + (append_done ? append_count : 11'd0);
       append_valid <= (append_valid & ~append_ready) | free_fire;
-      if (append_fire) begin
+      append_done  <= append_fire;
+      if (append_done) begin
         list_tail <= append_last;
       end
     end
@@ -96,8 +101,8 @@ module block_allocator
   // ---------------------------------------------------------------------------
 
   block_t     ready_entry [READY_DEPTH];
-  logic [2:0] ready_read;
-  logic [2:0] ready_write;
+  logic [3:0] ready_read;
+  logic [3:0] ready_write;
   logic [2:0] take_amount;
 
   assign take_amount = take_valid ? take_count : 3'd0;
@@ -108,9 +113,9 @@ module block_allocator
       ready_write <= '0;
       ready_fill  <= '0;
     end else begin
-      ready_read  <= ready_read + take_amount;
-      ready_write <= ready_write + 3'(pop_valid);
-      ready_fill  <= ready_fill + 4'(pop_valid) - 4'(take_amount);
+      ready_read  <= ready_read + 4'(take_amount);
+      ready_write <= ready_write + 4'(pop_valid);
+      ready_fill  <= ready_fill + 5'(pop_valid) - 5'(take_amount);
     end
   end
 
@@ -120,11 +125,12 @@ module block_allocator
     end
   end
 
-  assign ready_count = ready_fill;
+  // The scheduler needs no more than 15, and the narrow count keeps its port
+  assign ready_count = ready_fill[4] ? 4'd15 : ready_fill[3:0];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      ready_blocks[i] = ready_entry[ready_read + 3'(i)];
+      ready_blocks[i] = ready_entry[ready_read + 4'(i)];
     end
   end
 
@@ -148,10 +154,10 @@ module block_allocator
     if (!reset) begin
       if (take_valid) begin
         assert (take_count != 3'd0 && take_count <= 3'd4);
-        assert (4'(take_count) <= ready_fill)
+        assert (5'(take_count) <= ready_fill)
           else $error("block_allocator: take of %0d with %0d ready", take_count, ready_fill);
       end
-      assert (ready_fill <= 4'(READY_DEPTH));
+      assert (ready_fill <= 5'(READY_DEPTH));
       assert (12'(list_count) + 12'(ready_fill) <= 12'(BLOCKS))
         else $error("block_allocator: %0d free blocks", list_count + 11'(ready_fill));
       if (free_valid) begin
