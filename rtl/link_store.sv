@@ -172,16 +172,18 @@ module link_store
   end
 
   // Each engine takes a new word when its register is free or writing back.
-  // When both want one bank, the turn alternates.
+  // When both want one bank, the turn alternates. The bank choice assumes
+  // that every write-back goes ahead and the pop only cancels at the end, to
+  // keep the macro output out of the other banks' arbitration.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      rmw_can[k] = rmw_valid[k] & ~upper_busy[rmw_bank[k]] & (~writeback_valid[k] | writeback_grant[k]);
+      rmw_can[k] = rmw_valid[k] & ~upper_busy[rmw_bank[k]];
     end
     if (rmw_can[NEXT] && rmw_can[FLAGS] && (rmw_bank[NEXT] == rmw_bank[FLAGS])) begin
       rmw_can[rmw_turn ? NEXT : FLAGS] = 1'b0;
     end
     for (int k = 0; k < 2; k++) begin
-      rmw_go[k] = init_done & rmw_can[k] & ~pop_hit[rmw_bank[k]];
+      rmw_go[k] = init_done & rmw_can[k] & ~pop_hit[rmw_bank[k]] & (~writeback_valid[k] | writeback_grant[k]);
     end
     for (int g = 0; g < BANKS; g++) begin
       middle_busy[g] = upper_busy[g] | (rmw_can[NEXT] & (rmw_bank[NEXT] == 2'(g))) | (rmw_can[FLAGS] & (rmw_bank[FLAGS] == 2'(g)));
@@ -300,15 +302,17 @@ module link_store
     end
   end
 
+  // The held copy is loaded in every write-back cycle, to keep the pop off
+  // its load enable
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
+      writeback_fresh[k] <= rmw_go[k];
+      if (writeback_valid[k]) begin
+        writeback_held[k] <= writeback_base[k];
+      end
       if (rmw_go[k]) begin
-        writeback_bank[k]  <= rmw_bank[k];
-        writeback_row[k]   <= rmw_row[k];
-        writeback_fresh[k] <= 1'b1;
-      end else if (writeback_valid[k] && !writeback_grant[k]) begin
-        writeback_held[k]  <= writeback_base[k];
-        writeback_fresh[k] <= 1'b0;
+        writeback_bank[k] <= rmw_bank[k];
+        writeback_row[k]  <= rmw_row[k];
       end
     end
     if (rmw_go[NEXT]) begin
