@@ -909,6 +909,8 @@ module chainer
   logic [1:0]          walk_tag_read;
   logic [1:0]          walk_tag_count;
   logic [1:0]          walk_tag_write;
+  logic [1:0]          walk_waiting;
+  logic [1:0]          walk_send;
   logic                walk_wanted;
   logic                walk_free;
   logic                chain_busy;
@@ -1000,11 +1002,11 @@ module chainer
     end
   end
 
-  // The walk request leaves from a register, one cycle after its decision.
-  // Its tag is queued at the decision, so a flush or a start also covers a
-  // request still waiting in the register.
+  // Requests wait in the tag queue, so a flush or a start also covers one
+  // not yet sent. The decision sees only the registered count of waiting
+  // requests, because walk_ready follows a link bank's output.
   assign walk_wanted   = chain_restart | chain_append | chain_replace | prefetch_found | direct_found;
-  assign walk_free     = ~walk_valid | walk_ready;
+  assign walk_free     = walk_waiting != 2'd2;
   assign walk_push     = walk_wanted & walk_free;
   assign prefetch_push = walk_push & ~walk_tag_next.chain & prefetch_found;
   assign direct_push   = walk_push & ~walk_tag_next.chain & ~prefetch_found;
@@ -1018,17 +1020,16 @@ module chainer
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      walk_valid <= 1'b0;
-    end else if (walk_free) begin
-      walk_valid <= walk_wanted;
+      walk_waiting <= '0;
+      walk_send    <= '0;
+    end else begin
+      walk_waiting <= walk_waiting + 2'(walk_push) - 2'(walk_valid & walk_ready);
+      walk_send    <= walk_send + 2'(walk_valid & walk_ready);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_push) begin
-      walk_block <= walk_tag_next.block;
-    end
-  end
+  assign walk_valid = walk_waiting != 2'd0;
+  assign walk_block = walk_tags[walk_send].block;
 
   logic record_push;
   logic record_replace;
@@ -1530,6 +1531,8 @@ module chainer
         assert (front.base == position[15:2] || front.base + 14'd1 == position[15:2])
           else $error("chainer %0d: front link word is not the block of the scan position", LANE);
       end
+      assert (walk_send + walk_waiting == walk_tag_write)
+        else $error("chainer %0d: walk send pointer lost its tag", LANE);
       if (walk_response_valid) begin
         assert (walk_response.unused == '0)
           else $error("chainer %0d: link word with stray upper bits", LANE);
