@@ -538,7 +538,7 @@ module chainer
   logic [4:0]     open_length;
   logic           open_written;
   logic [1:0]     segment_start;
-  logic [1:0]     refresh_pending;
+  logic [2:0]     refresh_pending;
   block_t         previous_block;
   logic [6:0]     release_low;
   block_t         release_head;
@@ -676,13 +676,16 @@ module chainer
         finish_wanted = 1'b1;
       end else if (error_now || (scan_ready && eop_found && last_packet && segment_space)) begin
         finish_wanted = 1'b1;
-      end else if (ahead_zero && refresh_pending == 2'd0) begin
+      end else if (ahead_zero && refresh_pending == 3'd0) begin
         finish_wanted = 1'b1;
       end
     end
   end
 
-  assign finish = finish_wanted & release_space & (merge | (refresh_pending == 2'd0));
+  // Short picks can merge faster than their refreshes return, so a merge
+  // waits while the refresh count is at its limit
+  assign finish = finish_wanted & release_space
+                & ((merge & (refresh_pending != 3'd7)) | (refresh_pending == 3'd0));
 
   always_comb begin
     step = 1'b0;
@@ -800,7 +803,7 @@ module chainer
   assign start_has_second          = (entry_state[entry_read] == ENTRY_READY)
                                    & starting.head_next_trusted & (starting.distance > 6'd4);
 
-  assign refresh = load_response_valid & ~|entry_match & (refresh_pending != 2'd0);
+  assign refresh = load_response_valid & ~|entry_match & (refresh_pending != 3'd0);
   assign resync  = refresh & ahead_zero & (load_response.count != '0)
                  & (position == response_consumed);
 
@@ -814,7 +817,7 @@ module chainer
     if (reset) begin
       service_busy    <= 1'b0;
       active_pointer  <= '0;
-      refresh_pending <= 2'd0;
+      refresh_pending <= 3'd0;
       commit_total    <= '0;
     end else begin
       if (activate) begin
@@ -825,7 +828,7 @@ module chainer
       if (finish) begin
         active_pointer <= next_pointer;
       end
-      refresh_pending <= refresh_pending + 2'(finish & merge) - 2'(refresh);
+      refresh_pending <= refresh_pending + 3'(finish & merge) - 3'(refresh);
       if (step_commit) begin
         commit_total <= commit_total + 8'(packet_total);
       end
@@ -1538,7 +1541,7 @@ module chainer
           else $error("chainer %0d: link word with stray upper bits", LANE);
       end
       if (load_response_valid) begin
-        assert (|entry_match || refresh_pending != 2'd0)
+        assert (|entry_match || refresh_pending != 3'd0)
           else $error("chainer %0d: load response nobody waits for", LANE);
       end
       if (refresh) begin
