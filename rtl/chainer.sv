@@ -924,6 +924,8 @@ module chainer
   logic                chain_restart;
   logic                chain_append;
   logic                chain_replace;
+  logic                chain_follow;
+  logic [5:0]          arriving_distance;
   logic                last_next_visible;
   logic                prefetch_found;
   ring_t               prefetch_entry;
@@ -949,6 +951,15 @@ module chainer
                        & last_next_visible & last_next_trusted;
   assign chain_replace = chain_allowed & ~restart_pending & front_valid
                        & last_next_visible & ~last_next_trusted;
+
+  // The next chain walk leaves in the cycle the second record arrives, with
+  // its block taken straight from the answer. The decision itself uses only
+  // registers, so the link word feeds nothing but the tag data.
+  assign arriving_distance = front_distance - 6'd4;
+  assign chain_follow      = service_busy & ~flush & ~(finish & ~merge) & ~restart_pending
+                           & walk_response_valid & walk_tag_head.live & walk_tag_head.chain
+                           & ~walk_tag_head.replace & (record_count == 2'd1)
+                           & (arriving_distance > 6'd4) & walk_tag_head.next_trusted;
 
   always_comb begin
     prefetch_found  = 1'b0;
@@ -987,6 +998,10 @@ module chainer
       walk_tag_next.base    = last_base;
       walk_tag_next.trusted = trusted_slots(last_distance);
       walk_tag_next.replace = 1'b1;
+    end else if (chain_follow) begin
+      walk_tag_next.block   = walk_response.next;
+      walk_tag_next.base    = walk_tag_head.base + 14'd1;
+      walk_tag_next.trusted = trusted_slots(arriving_distance - 6'd4);
     end else if (prefetch_found) begin
       walk_tag_next.chain   = 1'b0;
       walk_tag_next.second  = prefetch_second;
@@ -1008,7 +1023,7 @@ module chainer
   // Requests wait in the tag queue, so a flush or a start also covers one
   // not yet sent. The decision sees only the registered count of waiting
   // requests, because walk_ready follows a link bank's output.
-  assign walk_wanted   = chain_restart | chain_append | chain_replace | prefetch_found | direct_found;
+  assign walk_wanted   = chain_restart | chain_append | chain_replace | chain_follow | prefetch_found | direct_found;
   assign walk_free     = walk_waiting != 2'd2;
   assign walk_push     = walk_wanted & walk_free;
   assign prefetch_push = walk_push & ~walk_tag_next.chain & prefetch_found;
