@@ -498,10 +498,10 @@ Priority Requester
 1        free-list pop
 2        pending write-backs of read-modify-writes
 3        free-chain append
-4        read-modify-write engines for next pointers and for flags, which
-         alternate when both want one bank
-5        head re-read
-6        chainer walks, alternating between the lanes
+4        read-modify-write engine for next pointers
+5        read-modify-write engine for flags
+6        head re-read
+7        chainer walks, alternating between the lanes
 ======== ====================================================================
 
 The link store does not forward. A bank with a write-back pending accepts no
@@ -509,7 +509,9 @@ new read-modify-write, so no engine reads a word whose last update is still
 on its way. Pops never touch allocated blocks, so they need no ordering
 against the other requesters.
 
-The pop is known only from a link bank's output. Priorities 2 to 6 are
+The next-pointer engine goes ahead of the flags engine because a fetch waits
+for it in the context pipe, and it comes at most once per fetch. The pop is
+known only from a link bank's output. Priorities 2 to 7 are
 therefore settled as if no pop took place, and the pop then cancels the
 requests on its own bank and the new read of an engine whose write-back it
 holds up. A cancelled request is repeated in a later cycle. The macro output
@@ -573,7 +575,13 @@ entries, and the chainer issues a pool read only against one of 9 credits.
 Walk requests are queued with their tags, and up to two wait for the link
 store. A walk is decided from the registered count of waiting requests, so
 the walk grant, which follows the pop, only advances the send pointer. The
-request still leaves one cycle after its decision.
+request still leaves one cycle after its decision. When the answer of a list
+walk arrives while only the front link word is held, the walk of the block
+after it is decided in that cycle, with its block number taken from the
+answer, so the list is walked at one block every two cycles instead of three.
+
+Each merged pick waits for one refreshed context. At most seven refreshes
+are outstanding, and a merge waits at that limit.
 
 6.7 Pool read
 -------------

@@ -114,7 +114,6 @@ module link_store
   logic [1:0][7:0]  rmw_row;
   logic [1:0]       rmw_can;
   logic [1:0]       rmw_go;
-  logic             rmw_turn;
   logic [1:0]       writeback_valid;
   logic [1:0][1:0]  writeback_bank;
   logic [1:0][7:0]  writeback_row;
@@ -126,6 +125,7 @@ module link_store
   logic [3:0]       writeback_slots;
   logic [3:0]       writeback_eop;
   block_t           writeback_next;
+  logic [BANKS-1:0] writeback_busy;
   logic [BANKS-1:0] upper_busy;
   logic [BANKS-1:0] middle_busy;
   logic [BANKS-1:0] lower_busy;
@@ -156,9 +156,10 @@ module link_store
   // Arbitration
   // ---------------------------------------------------------------------------
 
-  // Pop first, then pending write-backs, the append, the read-modify-write
-  // reads, the re-read and the walks. A bank with a write-back pending takes
-  // no new read-modify-write, so every read of a word follows its last write.
+  // Pop first, then pending write-backs, the append, the next-pointer read,
+  // the flags read, the re-read and the walks. A bank with a write-back
+  // pending takes no new read-modify-write, so every read of a word follows
+  // its last write.
   logic       reread_can;
   logic [1:0] walk_can;
   logic       walk_turn;
@@ -167,21 +168,20 @@ module link_store
 
   always_comb begin
     for (int g = 0; g < BANKS; g++) begin
-      upper_busy[g] = (writeback_valid[NEXT] & (writeback_bank[NEXT] == 2'(g))) | (writeback_valid[FLAGS] & (writeback_bank[FLAGS] == 2'(g))) | (append_valid & (append_bank == 2'(g)));
+      writeback_busy[g] = (writeback_valid[NEXT] & (writeback_bank[NEXT] == 2'(g))) | (writeback_valid[FLAGS] & (writeback_bank[FLAGS] == 2'(g)));
+      upper_busy[g]     = writeback_busy[g] | (append_valid & (append_bank == 2'(g)));
     end
   end
 
   // Each engine takes a new word when its register is free or writing back.
-  // When both want one bank, the turn alternates. The bank choice assumes
-  // that every write-back goes ahead and the pop only cancels at the end, to
-  // keep the macro output out of the other banks' arbitration.
+  // The next pointer goes ahead of the flags, because a fetch waits for it in
+  // the context pipe, and it comes at most once per fetch. The bank choice
+  // assumes that every write-back goes ahead and the pop only cancels at the
+  // end, to keep the macro output out of the other banks' arbitration.
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      rmw_can[k] = rmw_valid[k] & ~upper_busy[rmw_bank[k]];
-    end
-    if (rmw_can[NEXT] && rmw_can[FLAGS] && (rmw_bank[NEXT] == rmw_bank[FLAGS])) begin
-      rmw_can[rmw_turn ? NEXT : FLAGS] = 1'b0;
-    end
+    rmw_can[NEXT]  = rmw_valid[NEXT] & ~upper_busy[rmw_bank[NEXT]];
+    rmw_can[FLAGS] = rmw_valid[FLAGS] & ~upper_busy[rmw_bank[FLAGS]]
+                   & ~(rmw_can[NEXT] & (rmw_bank[NEXT] == rmw_bank[FLAGS]));
     for (int k = 0; k < 2; k++) begin
       rmw_go[k] = init_done & rmw_can[k] & ~pop_hit[rmw_bank[k]] & (~writeback_valid[k] | writeback_grant[k]);
     end
@@ -204,7 +204,7 @@ module link_store
   assign walk_can[0] = walk_turn ? walk_second : walk_first;
   assign walk_can[1] = walk_turn ? walk_first : walk_second;
 
-  assign append_ready     = init_done & append_valid & ~(writeback_valid[NEXT] & (writeback_bank[NEXT] == append_bank)) & ~(writeback_valid[FLAGS] & (writeback_bank[FLAGS] == append_bank)) & ~pop_hit[append_bank];
+  assign append_ready     = init_done & append_valid & ~writeback_busy[append_bank] & ~pop_hit[append_bank];
   assign next_write_ready = rmw_go[NEXT];
   assign flags_ready      = rmw_go[FLAGS];
   assign reread_ready     = init_done & reread_can & ~pop_hit[reread_bank];
@@ -213,10 +213,8 @@ module link_store
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      rmw_turn  <= 1'b0;
       walk_turn <= 1'b0;
     end else begin
-      rmw_turn  <= rmw_turn ^ (rmw_valid[NEXT] & rmw_valid[FLAGS] & (rmw_bank[NEXT] == rmw_bank[FLAGS]));
       walk_turn <= ~walk_turn;
     end
   end
