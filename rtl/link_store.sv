@@ -114,6 +114,7 @@ module link_store
   logic [1:0][7:0]  rmw_row;
   logic [1:0]       rmw_can;
   logic [1:0]       rmw_go;
+  logic [1:0]       rmw_load;
   logic [1:0]       writeback_valid;
   logic [1:0][1:0]  writeback_bank;
   logic [1:0][7:0]  writeback_row;
@@ -125,6 +126,10 @@ module link_store
   logic [3:0]       writeback_slots;
   logic [3:0]       writeback_eop;
   block_t           writeback_next;
+  next_write_t      next_taken;
+  flags_write_t     flags_taken;
+  flags_write_t     flags_kept;
+  flags_write_t     flags_now;
   logic [BANKS-1:0] writeback_busy;
   logic [BANKS-1:0] upper_busy;
   logic [BANKS-1:0] middle_busy;
@@ -136,6 +141,18 @@ module link_store
   assign rmw_bank[FLAGS]  = flags_bank;
   assign rmw_row[NEXT]    = next_write.block[7:0];
   assign rmw_row[FLAGS]   = flags.block[7:0];
+
+  // Write-back targets. A flags request is taken on every free cycle and
+  // kept while a pop holds its write-back, so no pop reaches a load enable.
+  assign flags_now = writeback_fresh[FLAGS] ? flags_taken : flags_kept;
+
+  assign writeback_bank[NEXT]  = next_taken.block[9:8];
+  assign writeback_row[NEXT]   = next_taken.block[7:0];
+  assign writeback_next        = next_taken.next;
+  assign writeback_bank[FLAGS] = flags_now.block[9:8];
+  assign writeback_row[FLAGS]  = flags_now.block[7:0];
+  assign writeback_slots       = flags_now.slots;
+  assign writeback_eop         = flags_now.eop;
 
   // The word read for the merge is on the macro output only in the cycle
   // after the read, so it is held while a pop keeps the bank
@@ -179,12 +196,16 @@ module link_store
   // assumes that every write-back goes ahead and the pop only cancels at the
   // end, to keep the macro output out of the other banks' arbitration.
   always_comb begin
-    rmw_can[NEXT]  = rmw_valid[NEXT] & ~upper_busy[rmw_bank[NEXT]];
+    rmw_can[NEXT]  = rmw_valid[NEXT] & ~upper_busy[rmw_bank[NEXT]] & ~writeback_valid[NEXT];
     rmw_can[FLAGS] = rmw_valid[FLAGS] & ~upper_busy[rmw_bank[FLAGS]]
                    & ~(rmw_can[NEXT] & (rmw_bank[NEXT] == rmw_bank[FLAGS]));
     for (int k = 0; k < 2; k++) begin
       rmw_go[k] = init_done & rmw_can[k] & ~pop_hit[rmw_bank[k]] & (~writeback_valid[k] | writeback_grant[k]);
     end
+    // The next-pointer engine starts only with its register empty, so its
+    // payload can load without the pop. It runs at most once per fetch.
+    rmw_load[NEXT]  = init_done & rmw_can[NEXT];
+    rmw_load[FLAGS] = init_done & rmw_can[FLAGS];
     for (int g = 0; g < BANKS; g++) begin
       middle_busy[g] = upper_busy[g] | (rmw_can[NEXT] & (rmw_bank[NEXT] == 2'(g))) | (rmw_can[FLAGS] & (rmw_bank[FLAGS] == 2'(g)));
     end
@@ -300,25 +321,23 @@ module link_store
     end
   end
 
-  // The held copy is loaded in every write-back cycle, to keep the pop off
-  // its load enable
+  // The held copies are loaded in every write-back cycle, to keep the pop
+  // off their load enables
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       writeback_fresh[k] <= rmw_go[k];
       if (writeback_valid[k]) begin
         writeback_held[k] <= writeback_base[k];
       end
-      if (rmw_go[k]) begin
-        writeback_bank[k] <= rmw_bank[k];
-        writeback_row[k]  <= rmw_row[k];
-      end
     end
-    if (rmw_go[NEXT]) begin
-      writeback_next <= next_write.next;
+    if (rmw_load[NEXT]) begin
+      next_taken <= next_write;
     end
-    if (rmw_go[FLAGS]) begin
-      writeback_slots <= flags.slots;
-      writeback_eop   <= flags.eop;
+    if (rmw_load[FLAGS]) begin
+      flags_taken <= flags;
+    end
+    if (writeback_valid[FLAGS]) begin
+      flags_kept <= flags_now;
     end
   end
 
