@@ -516,7 +516,11 @@ therefore settled as if no pop took place, and the pop then cancels the
 requests on its own bank and the new read of an engine whose write-back it
 holds up. A cancelled request is repeated in a later cycle. The macro output
 thus reaches the other banks' addresses only through the final pop select,
-and each ready output only through its last gate.
+and each ready output only through its last gate. For the same reason no
+write-back target is loaded on the pop decision. The next-pointer engine
+starts only with its write-back register empty, and the flags engine takes
+each request into one register and keeps a second copy while a pop holds its
+write-back.
 
 6.4 Read tracker
 ----------------
