@@ -538,7 +538,7 @@ module chainer
   logic [4:0]     open_length;
   logic           open_written;
   logic [1:0]     segment_start;
-  logic [1:0]     refresh_pending;
+  logic [2:0]     refresh_pending;
   block_t         previous_block;
   logic [6:0]     release_low;
   block_t         release_head;
@@ -676,13 +676,16 @@ module chainer
         finish_wanted = 1'b1;
       end else if (error_now || (scan_ready && eop_found && last_packet && segment_space)) begin
         finish_wanted = 1'b1;
-      end else if (ahead_zero && refresh_pending == 2'd0) begin
+      end else if (ahead_zero && refresh_pending == 3'd0) begin
         finish_wanted = 1'b1;
       end
     end
   end
 
-  assign finish = finish_wanted & release_space & (merge | (refresh_pending == 2'd0));
+  // Short picks can merge faster than their refreshes return, so a merge
+  // waits while the refresh count is at its limit
+  assign finish = finish_wanted & release_space
+                & ((merge & (refresh_pending != 3'd7)) | (refresh_pending == 3'd0));
 
   always_comb begin
     step = 1'b0;
@@ -800,7 +803,7 @@ module chainer
   assign start_has_second          = (entry_state[entry_read] == ENTRY_READY)
                                    & starting.head_next_trusted & (starting.distance > 6'd4);
 
-  assign refresh = load_response_valid & ~|entry_match & (refresh_pending != 2'd0);
+  assign refresh = load_response_valid & ~|entry_match & (refresh_pending != 3'd0);
   assign resync  = refresh & ahead_zero & (load_response.count != '0)
                  & (position == response_consumed);
 
@@ -814,7 +817,7 @@ module chainer
     if (reset) begin
       service_busy    <= 1'b0;
       active_pointer  <= '0;
-      refresh_pending <= 2'd0;
+      refresh_pending <= 3'd0;
       commit_total    <= '0;
     end else begin
       if (activate) begin
@@ -825,7 +828,7 @@ module chainer
       if (finish) begin
         active_pointer <= next_pointer;
       end
-      refresh_pending <= refresh_pending + 2'(finish & merge) - 2'(refresh);
+      refresh_pending <= refresh_pending + 3'(finish & merge) - 3'(refresh);
       if (step_commit) begin
         commit_total <= commit_total + 8'(packet_total);
       end
@@ -909,6 +912,8 @@ module chainer
   logic [1:0]          walk_tag_read;
   logic [1:0]          walk_tag_count;
   logic [1:0]          walk_tag_write;
+  logic [1:0]          walk_waiting;
+  logic [1:0]          walk_send;
   logic                walk_wanted;
   logic                walk_free;
   logic                chain_busy;
@@ -919,6 +924,8 @@ module chainer
   logic                chain_restart;
   logic                chain_append;
   logic                chain_replace;
+  logic                chain_follow;
+  logic [5:0]          arriving_distance;
   logic                last_next_visible;
   logic                prefetch_found;
   ring_t               prefetch_entry;
@@ -944,6 +951,15 @@ module chainer
                        & last_next_visible & last_next_trusted;
   assign chain_replace = chain_allowed & ~restart_pending & front_valid
                        & last_next_visible & ~last_next_trusted;
+
+  // The next chain walk leaves in the cycle the second record arrives, with
+  // its block taken straight from the answer. The decision itself uses only
+  // registers, so the link word feeds nothing but the tag data.
+  assign arriving_distance = front_distance - 6'd4;
+  assign chain_follow      = service_busy & ~flush & ~(finish & ~merge) & ~restart_pending
+                           & walk_response_valid & walk_tag_head.live & walk_tag_head.chain
+                           & ~walk_tag_head.replace & (record_count == 2'd1)
+                           & (arriving_distance > 6'd4) & walk_tag_head.next_trusted;
 
   always_comb begin
     prefetch_found  = 1'b0;
@@ -982,6 +998,10 @@ module chainer
       walk_tag_next.base    = last_base;
       walk_tag_next.trusted = trusted_slots(last_distance);
       walk_tag_next.replace = 1'b1;
+    end else if (chain_follow) begin
+      walk_tag_next.block   = walk_response.next;
+      walk_tag_next.base    = walk_tag_head.base + 14'd1;
+      walk_tag_next.trusted = trusted_slots(arriving_distance - 6'd4);
     end else if (prefetch_found) begin
       walk_tag_next.chain   = 1'b0;
       walk_tag_next.second  = prefetch_second;
@@ -1000,11 +1020,11 @@ module chainer
     end
   end
 
-  // The walk request leaves from a register, one cycle after its decision.
-  // Its tag is queued at the decision, so a flush or a start also covers a
-  // request still waiting in the register.
-  assign walk_wanted   = chain_restart | chain_append | chain_replace | prefetch_found | direct_found;
-  assign walk_free     = ~walk_valid | walk_ready;
+  // Requests wait in the tag queue, so a flush or a start also covers one
+  // not yet sent. The decision sees only the registered count of waiting
+  // requests, because walk_ready follows a link bank's output.
+  assign walk_wanted   = chain_restart | chain_append | chain_replace | chain_follow | prefetch_found | direct_found;
+  assign walk_free     = walk_waiting != 2'd2;
   assign walk_push     = walk_wanted & walk_free;
   assign prefetch_push = walk_push & ~walk_tag_next.chain & prefetch_found;
   assign direct_push   = walk_push & ~walk_tag_next.chain & ~prefetch_found;
@@ -1018,17 +1038,16 @@ module chainer
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      walk_valid <= 1'b0;
-    end else if (walk_free) begin
-      walk_valid <= walk_wanted;
+      walk_waiting <= '0;
+      walk_send    <= '0;
+    end else begin
+      walk_waiting <= walk_waiting + 2'(walk_push) - 2'(walk_valid & walk_ready);
+      walk_send    <= walk_send + 2'(walk_valid & walk_ready);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_push) begin
-      walk_block <= walk_tag_next.block;
-    end
-  end
+  assign walk_valid = walk_waiting != 2'd0;
+  assign walk_block = walk_tags[walk_send].block;
 
   logic record_push;
   logic record_replace;
@@ -1530,12 +1549,14 @@ module chainer
         assert (front.base == position[15:2] || front.base + 14'd1 == position[15:2])
           else $error("chainer %0d: front link word is not the block of the scan position", LANE);
       end
+      assert (walk_send + walk_waiting == walk_tag_write)
+        else $error("chainer %0d: walk send pointer lost its tag", LANE);
       if (walk_response_valid) begin
         assert (walk_response.unused == '0)
           else $error("chainer %0d: link word with stray upper bits", LANE);
       end
       if (load_response_valid) begin
-        assert (|entry_match || refresh_pending != 2'd0)
+        assert (|entry_match || refresh_pending != 3'd0)
           else $error("chainer %0d: load response nobody waits for", LANE);
       end
       if (refresh) begin
