@@ -12,6 +12,7 @@ module fill_unit
   // Beat at the pins and its steering from the tracker
   input  logic [511:0]       m_axi_rdata,
   input  logic               beat_capture,
+  input  logic               beat_ready,
   input  logic               steer_valid,
   output logic               steer_ready,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -39,9 +40,13 @@ module fill_unit
   logic         beat_valid;
   logic         leg_load;
 
+  // The beat register is clocked whenever RREADY is high, not only when a
+  // beat arrives. RVALID comes from the pins late in the cycle, and the clock
+  // gate's enable must settle earlier than a register's input. A beat held in
+  // F0 never meets RREADY high, so a capture without RVALID loses nothing.
   clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (beat_capture),
+    .enable    (beat_ready),
     .scan_en   (scan_en),
     .gated_clk (beat_clock)
   );
@@ -58,6 +63,13 @@ module fill_unit
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= beat_capture | (beat_valid & ~leg_load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && beat_ready && beat_valid) begin
+      assert (leg_load)
+        else $error("fill_unit: RREADY high while F0 holds a beat that does not move");
     end
   end
 

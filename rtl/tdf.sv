@@ -497,6 +497,7 @@ module tdf
     .scan_en         (scan_en),
     .m_axi_rdata     (m_axi_rdata),
     .beat_capture    (beat_capture),
+    .beat_ready      (m_axi_rready),
     .steer_valid     (steer_valid),
     .steer_ready     (steer_ready),
     .steer           (steer),
