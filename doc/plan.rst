@@ -815,18 +815,26 @@ The testbench measures the figures below at ``READS_IN_FLIGHT`` = 32.
 ============================== ====================== ==========================
 Case                           Measured               Required
 ============================== ====================== ==========================
-``workload.sustained``         1,559 descriptors per  2,000 (the specification's)
+``workload.sustained``         1,496 descriptors per  2,000 (the specification's)
                                1,000 cycles
-``lanes.one_queue_per_port``   840 per lane per       900 per lane (the
-                               1,000 cycles           testbench's)
+``lanes.one_queue_per_port``   926 and 929 per lane   900 per lane (the
+                               per 1,000 cycles       testbench's)
 ============================== ====================== ==========================
 
-Counters added to a simulation of the sustained workload, and not kept in
-the repository, show each chainer busy in about 90% of the cycles and sending
+The figures come from the bench on the RTL that holds both the
+context-bank bypass and the chainer's walk queue. With the bypass alone the
+workload reached 1,559 and each lane 840, and with the chainer changes alone
+934 and 841. The workload figure moves by about 20 with the seed.
+
+Counters added to a simulation of the sustained workload with the bypass
+alone, and not kept in the repository, showed each chainer busy in about 90%
+of the cycles and sending
 a descriptor in about 88% of its busy cycles. Nearly every service ends after
 its last picked packet rather than at the visible index, so the fetches keep
 up. A trial build with sixteen cache entries reached 1,606 in the same
-workload, so the cache size no longer limits it.
+workload, so the cache size no longer limits it. The fetch scheduler offers a
+queue again only after its fetch has left the pipe, which bounds one queue to
+about one fetch every 20 cycles.
 
 A read held back by the host keeps every later read of its queue from
 retiring, and their entries stay allocated. Eight such queues can fill the
