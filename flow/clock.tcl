@@ -90,7 +90,14 @@ source $::env(TDF_SDC)
 
 estimate_parasitics -placement
 report_clock_skew
-repair_timing_helper
+
+# TDF_HOLD_REPAIR = 0 leaves hold to an ECO after routing, for a first pass
+# whose hold repair does not converge
+if {[info exists ::env(TDF_HOLD_REPAIR)] && $::env(TDF_HOLD_REPAIR) == 0} {
+    repair_timing_helper -setup
+} else {
+    repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 

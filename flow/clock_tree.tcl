@@ -21,3 +21,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
 }
 puts "clock_tree.tcl: [llength $::tdf_ram_clocks] RAM clock pins held off the tree"
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The RTL's ICGx1 is slow at SS against the tree's LVT buffers, so the tree
+# builder balanced the gated branches with a chain of delay buffers that is
+# too long at FF, and gated registers ran about 110 ps ahead of the others
+# there. The LVT ICGx4 scales like the buffers.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "clock_tree.tcl: $gates clock gates upsized to ICGx4_ASAP7_75t_L"
