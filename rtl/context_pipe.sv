@@ -2007,15 +2007,17 @@ module context_pipe
   assign victim_ready = victim_found & ~(bank_put_valid & victim_dirty);
   assign miss_open    = ~deferred_read & init_done;
 
-  // A lane miss waits while a misc op of its queue is in X1 to X3, since
-  // a bypass op there has not yet written the bank.
+  // Every miss waits while a misc op of its queue is in X1 to X3, since
+  // a bypass op there has not yet written the bank. A READ, DISABLE or
+  // reclaim takes an entry when it misses, and an early fill would hide
+  // that write behind a stale copy.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       miss_request[l]       = head_miss[l] & victim_ready & head_bank_free[l] & ~misc_holds_strict[l] & miss_open;
       look_ahead_request[l] = next_miss[l] & victim_ready & next_bank_free[l] & ~misc_holds_next[l] & miss_open;
     end
     if (misc_need_vis) begin
-      miss_request[MISC] = head_miss[MISC] & victim_ready & head_bank_free[MISC] & miss_open;
+      miss_request[MISC] = head_miss[MISC] & victim_ready & head_bank_free[MISC] & ~misc_holds_strict[MISC] & miss_open;
     end else begin
       miss_request[MISC] = misc_bypass_request & head_bank_free[MISC] & miss_open;
     end
@@ -2412,6 +2414,18 @@ module context_pipe
       if (miss_allocate) begin
         assert (!entry_locked[victim] && !entry_matched[victim] && $onehot(victim_onehot))
           else $error("context_pipe: queue %0d evicted while locked or looked up", entry_queue[victim]);
+      end
+      if (miss_fire) begin
+        assert (!(x1_valid && x1_bypass && x1_op.queue == miss_queue) && !(x2_valid && x2_bypass && x2_op.queue == miss_queue)
+                && !(x3_valid && x3_bypass && x3_op.queue == miss_queue)
+                && !(bank_put_valid && {bank_put_row, bank_put_bank} == miss_queue))
+          else $error("context_pipe: bank read of queue %0d before its bypass update is written", miss_queue);
+      end
+      if (misc_exit && x3_bypass && x3_writes) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          assert (!(entry_present[e] && entry_queue[e] == x3_op.queue))
+            else $error("context_pipe: bypass update of queue %0d, which is cached", x3_op.queue);
+        end
       end
       if (bank_write != 4'd0 && init_done) begin
         assert (!(read_now && bank_write[read_bank]))
