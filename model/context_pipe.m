@@ -10,11 +10,13 @@
 -- DB, FETCH and REG change a cached context alike and are one kind here.
 -- An UPDATE whose queue is not cached runs on the bank word instead of an
 -- entry, and its result is written back through a one-word register.
+-- A QUERY (READ, DISABLE or RECLAIM, which ask the tracker) takes an entry
+-- when it misses, like a LOAD, but leaves the service state alone.
 --
 -- Not modelled: the fields of the context and what each operation computes,
--- the responses (LOAD_RSP, REG), DISABLE retries and RECLAIM, the link and
--- tracker side effects of an operation, initialisation and reset, and the
--- arbitration between sources (any source may offer any queue in any cycle).
+-- the responses (LOAD_RSP, REG), DISABLE retries, the link and tracker side
+-- effects of an operation, initialisation and reset, and the arbitration
+-- between sources (any source may offer any queue in any cycle).
 
 -- -----------------------------------------------------------------------------
 --  Sizes and rule choices
@@ -30,13 +32,14 @@ const
   PORT_STALL  : true;
   BYPASS      : true;
   BYPASS_WAIT : true;
+  QUERY_WAIT  : true;
 
 type
   Queue   : 0..QUEUES-1;
   Bank    : 0..BANKS-1;
   Entry   : 0..ENTRIES-1;
   Version : 0..VERSIONS-1;
-  Kind    : enum { UPDATE, LOAD, RELEASE };
+  Kind    : enum { UPDATE, QUERY, LOAD, RELEASE };
   Lane    : enum { IDLE, LOADING, SERVING, RELEASING };
 
   Line : record
@@ -119,9 +122,9 @@ end;
 
 -- A miss waits while an update of its queue that bypasses the cache is in S2,
 -- and while the write-back register holds its bank.
-function miss_held(q : Queue; held : WriteBack) : boolean;
+function miss_held(k : Kind; q : Queue; held : WriteBack) : boolean;
 begin
-  return (BYPASS_WAIT & s2.valid & s2.bypass & s2.queue = q)
+  return (BYPASS_WAIT & (QUERY_WAIT | k != QUERY) & s2.valid & s2.bypass & s2.queue = q)
        | (held.valid & bank_of(held.queue) = bank_of(q));
 end;
 
@@ -179,7 +182,7 @@ begin
       moved.entry := slot;
       moved.fill := false;
       moved.bypass := false;
-    elsif miss_held(s1.queue, held) then
+    elsif miss_held(s1.kind, s1.queue, held) then
       -- wait for the bank to be current
     elsif BYPASS & s1.kind = UPDATE then
       assert !writing[bank_of(s1.queue)] "bank read and write in one cycle";
