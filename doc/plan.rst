@@ -239,13 +239,35 @@ has unfetched descriptors.
 ---------------
 
 The fetch scheduler takes a flagged queue, pick flags first and round robin
-within each kind. It keeps at most two fetches outstanding, never two of one
-queue. A fetch stays outstanding until the context pipe's event for it has
-been applied, so the scheduler's vectors and its outstanding count change in
-the same cycle. A further fetch is offered only when a tracker entry and four
-ready blocks are there for it beyond those of the outstanding fetches, and
-when the pool rule of section 5.6 allows it. A read covers n descriptors from
-the fetch index, the smallest of:
+within each kind. It keeps at most two fetches outstanding
+(``FETCHES_OUTSTANDING``), and both may belong to one queue
+(``FETCHES_PER_QUEUE``). A fetch stays outstanding until the context pipe's
+event for it has been applied, so the scheduler's vectors and its outstanding
+count change in the same cycle. A further fetch is offered only when a tracker
+entry and four ready blocks are there for it beyond those of the outstanding
+fetches, and when the pool rule of section 5.6 allows it.
+
+A second fetch of a queue is safe because the context pipe runs the misc
+operations of one queue one after the other. The second fetch reads the fetch
+index and count that the first one wrote, so it sizes its read behind the
+first and cannot take the count past 512. Its flag may be stale when the first
+fetch took every posted descriptor. The second fetch then finds nothing to
+read and only clears the flags. When ``FETCHES_PER_QUEUE`` is set below
+``FETCHES_OUTSTANDING``, a queue at its limit is masked out of the scan word,
+so the scan moves on to the next flagged queue.
+
+The round-robin pointer of each kind moves to the queue after the one taken.
+When no other candidate is left in that 32-queue word, it moves straight to
+the next word, which saves a scan that would only find the word empty. A scan
+that finds no candidate in its word also moves the pointer to the next word.
+
+Pick fetches go ahead of low-water fetches, but after each pick fetch
+(``LOWWATER_SHARE`` = 1) a waiting low-water fetch takes the next turn when
+the pool rule allows it. Without that turn a steady flow of pick flags keeps
+every low-water fetch waiting, so queues that are not being picked never
+prefetch.
+
+A read covers n descriptors from the fetch index, the smallest of:
 
 - 16 - fetch mod 4, so that the read ends on a block boundary,
 - producer - fetch,
@@ -492,11 +514,12 @@ other. Because the free list and the queue lists share next pointers, a run of
 popped blocks is already linked in order.
 
 The fetch scheduler starts a second fetch only when eight blocks are ready,
-four for each fetch not yet taken. With eight entries the FIFO was full only
+four for each outstanding fetch. With eight entries the FIFO was full only
 when nothing had been taken for eight cycles, so a second busy queue waited
 for the refill after every take. Sixteen entries remove that wait, which
 raised each lane of the lanes run from 728 to 823 descriptors per 1,000
-cycles. The ready count at the scheduler saturates at 15.
+cycles. The ready count at the scheduler saturates at 15, so this rule allows
+at most three outstanding fetches.
 
 The append grant depends on the pop, and so on a link bank's output. The
 allocator therefore adds an appended chain to its count and tail one cycle
@@ -815,10 +838,10 @@ The testbench measures the figures below at ``READS_IN_FLIGHT`` = 32.
 ============================== ====================== ==========================
 Case                           Measured               Required
 ============================== ====================== ==========================
-``workload.sustained``         1,559 descriptors per  2,000 (the specification's)
+``workload.sustained``         1,521 descriptors per  2,000 (the specification's)
                                1,000 cycles
-``lanes.one_queue_per_port``   840 per lane per       900 per lane (the
-                               1,000 cycles           testbench's)
+``lanes.one_queue_per_port``   943 and 939 per 1,000  900 per lane (the
+                               cycles                 testbench's)
 ============================== ====================== ==========================
 
 Counters added to a simulation of the sustained workload, and not kept in

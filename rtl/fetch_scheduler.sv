@@ -4,6 +4,11 @@
 
 module fetch_scheduler
   import tdf_pkg::*;
+#(
+  parameter int FETCHES_OUTSTANDING = 2,
+  parameter int FETCHES_PER_QUEUE   = 2,
+  parameter int LOWWATER_SHARE      = 1
+)
 (
   input  logic            clk,
   input  logic            reset,
@@ -217,37 +222,40 @@ module fetch_scheduler
     KIND_HOLDER   = 2'd2
   } fetch_kind_t;
 
-  fetch_state_t fetch_state;
-  fetch_kind_t  fetch_kind;
-  logic [4:0]   fetch_word;
-  queue_t       pick_pointer;
-  queue_t       lowwater_pointer;
-  logic [1:0]   outstanding;
-  queue_t       outstanding_queue [2];
-  logic         capacity;
-  logic         reserve_only;
-  logic         lowwater_allowed;
-  logic [31:0]  scan_word;
-  queue_t       scan_pointer;
-  logic         scan_same_word;
-  logic [31:0]  scan_candidates;
-  logic [4:0]   scan_bit;
-  logic         scan_found;
-  logic         scan_passed;
-  queue_t       scan_queue;
-  logic         scan_repeat;
+  localparam int OUTSTANDING = FETCHES_OUTSTANDING;
+  localparam int COUNT_WIDTH = $clog2(OUTSTANDING + 1);
 
-  // Two fetches may be in the context pipe at once, each with its own
-  // tracker entry and four ready blocks.
-  assign capacity = (outstanding != 2'd2) & (free_entries > 7'(outstanding))
-                  & (ready_count >= {outstanding + 2'd1, 2'd0});
+  fetch_state_t           fetch_state;
+  fetch_kind_t            fetch_kind;
+  logic [4:0]             fetch_word;
+  logic                   fetch_rest;
+  queue_t                 pick_pointer;
+  queue_t                 lowwater_pointer;
+  logic [COUNT_WIDTH-1:0] outstanding;
+  logic                   capacity;
+  logic                   reserve_only;
+  logic                   lowwater_allowed;
+  logic                   lowwater_turn;
+  logic [31:0]            scan_word;
+  logic [31:0]            scan_blocked;
+  queue_t                 scan_pointer;
+  logic                   scan_same_word;
+  logic [31:0]            scan_candidates;
+  logic [4:0]             scan_bit;
+  logic                   scan_found;
+  logic                   scan_passed;
+  queue_t                 scan_queue;
+
+  // Every outstanding fetch has its own tracker entry and four ready blocks
+  assign capacity = (outstanding != COUNT_WIDTH'(OUTSTANDING)) & (free_entries > 7'(outstanding))
+                  & (ready_count >= {outstanding + COUNT_WIDTH'(1), 2'd0});
 
   // A pick fetch of a queue without the reserve leaves the reserve and one
   // more read's blocks free, counting four blocks for every fetch still in
   // the context pipe, so that no take cuts into the reserve. One more block
   // is added because the allocator never pops the free-list tail, so one
   // counted free block can never reach the ready FIFO.
-  assign reserve_only     = free_blocks < 11'(RESERVE_BLOCKS + 5) + {7'd0, outstanding, 2'd0};
+  assign reserve_only     = free_blocks < 11'(RESERVE_BLOCKS + 5) + {9'(outstanding), 2'd0};
   assign lowwater_allowed = free_blocks > 11'(LOWWATER_FLOOR);
 
   assign scan_pointer = (fetch_kind == KIND_LOWWATER) ? lowwater_pointer : pick_pointer;
@@ -260,17 +268,103 @@ module fetch_scheduler
     endcase
   end
 
+  // ---------------------------------------------------------------------------
+  // Outstanding fetches
+  // ---------------------------------------------------------------------------
+
+  // Fetches finish in the order they were issued. A fetch counts until its
+  // event has updated the vectors, so that a stale flag of a queue at its
+  // limit cannot fetch again.
+  logic                   fetch_done;
+  logic                   fetch_accept;
+
+  assign fetch_done   = event_valid & event_held.fetched;
+  assign fetch_accept = fetch_valid & fetch_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + COUNT_WIDTH'(fetch_accept) - COUNT_WIDTH'(fetch_done);
+    end
+  end
+
+  // A queue with FETCHES_PER_QUEUE fetches outstanding is masked out of the
+  // scan, so that the scan goes on to the next queue instead of stopping.
+  // The list of outstanding queues is needed only when that limit is below
+  // the overall one.
+  if (FETCHES_PER_QUEUE < OUTSTANDING) begin : g_queue_limit
+    logic [OUTSTANDING-1:0] slot_valid;
+    queue_t                 slot_queue [OUTSTANDING];
+    logic [OUTSTANDING-1:0] slot_full;
+    logic [COUNT_WIDTH-1:0] slot_write;
+
+    // Oldest fetch in slot 0
+    assign slot_write = outstanding - COUNT_WIDTH'(fetch_done);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_valid <= '0;
+      end else begin
+        for (int i = 0; i < OUTSTANDING; i++) begin
+          if (fetch_accept && COUNT_WIDTH'(i) == slot_write) begin
+            slot_valid[i] <= 1'b1;
+          end else if (fetch_done) begin
+            slot_valid[i] <= (i < OUTSTANDING - 1) ? slot_valid[(i + 1) % OUTSTANDING] : 1'b0;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < OUTSTANDING; i++) begin
+        if (fetch_accept && COUNT_WIDTH'(i) == slot_write) begin
+          slot_queue[i] <= fetch_queue;
+        end else if (fetch_done && i < OUTSTANDING - 1) begin
+          slot_queue[i] <= slot_queue[(i + 1) % OUTSTANDING];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int i = 0; i < OUTSTANDING; i++) begin
+        int same_queue;
+        same_queue = 0;
+        for (int j = 0; j < OUTSTANDING; j++) begin
+          if (slot_valid[j] && slot_queue[j] == slot_queue[i]) begin
+            same_queue++;
+          end
+        end
+        slot_full[i] = slot_valid[i] & (same_queue >= FETCHES_PER_QUEUE);
+      end
+    end
+
+    always_comb begin
+      scan_blocked = '0;
+      for (int i = 0; i < OUTSTANDING; i++) begin
+        if (slot_full[i] && slot_queue[i][9:5] == fetch_word) begin
+          scan_blocked[slot_queue[i][4:0]] = 1'b1;
+        end
+      end
+    end
+  end else begin : g_no_queue_limit
+    assign scan_blocked = '0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scan and offer
+  // ---------------------------------------------------------------------------
+
   // In the pointer's own word only the bits at or after the pointer are
   // taken. When none is left the pointer moves on to the next word, so the
   // bits below it wait for their turn.
   assign scan_same_word  = (fetch_kind != KIND_HOLDER) & (fetch_word == scan_pointer[9:5]);
-  assign scan_candidates = scan_same_word ? scan_word & ({32{1'b1}} << scan_pointer[4:0]) : scan_word;
+  assign scan_candidates = (scan_same_word ? scan_word & ({32{1'b1}} << scan_pointer[4:0]) : scan_word)
+                         & ~scan_blocked;
   assign scan_bit        = lowest(scan_candidates);
   assign scan_found      = scan_candidates != '0;
-  assign scan_passed     = scan_same_word & ~scan_found & (scan_word != '0);
+  assign scan_passed     = (fetch_kind != KIND_HOLDER) & ~scan_found;
   assign scan_queue      = {fetch_word, scan_bit};
-  assign scan_repeat = ((outstanding != 2'd0) & (outstanding_queue[0] == scan_queue))
-                     | ((outstanding == 2'd2) & (outstanding_queue[1] == scan_queue));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -286,7 +380,7 @@ module fetch_scheduler
           end
         end
         FETCH_SCAN: begin
-          if (scan_found && !scan_repeat) begin
+          if (scan_found) begin
             fetch_state <= FETCH_OFFER;
             fetch_valid <= 1'b1;
           end else begin
@@ -308,29 +402,40 @@ module fetch_scheduler
       if (reserve_only) begin
         fetch_kind <= KIND_HOLDER;
         fetch_word <= holder[9:5];
-      end else if (pick_any != '0) begin
+      end else if (pick_any != '0 && !lowwater_turn) begin
         fetch_kind <= KIND_PICK;
         fetch_word <= round_robin(pick_any, pick_pointer[9:5]);
-      end else begin
+      end else if (lowwater_allowed && lowwater_any != '0) begin
         fetch_kind <= KIND_LOWWATER;
         fetch_word <= round_robin(lowwater_any, lowwater_pointer[9:5]);
+      end else begin
+        fetch_kind <= KIND_PICK;
+        fetch_word <= round_robin(pick_any, pick_pointer[9:5]);
       end
     end
     if (fetch_state == FETCH_SCAN) begin
       fetch_queue <= scan_queue;
+      fetch_rest  <= (scan_candidates & (scan_candidates - 32'd1)) != '0;
     end
   end
+
+  // Round-robin pointers. After the last candidate of a word the pointer
+  // goes straight to the next word, which saves the scan that would only
+  // find the word empty.
+  queue_t accept_next;
+
+  assign accept_next = fetch_rest ? fetch_queue + 10'd1 : {fetch_queue[9:5] + 5'd1, 5'd0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pick_pointer     <= '0;
       lowwater_pointer <= '0;
-    end else if (fetch_valid && fetch_ready) begin
-      if (fetch_kind == KIND_LOWWATER) begin
-        lowwater_pointer <= fetch_queue + 10'd1;
-      end else begin
-        pick_pointer <= fetch_queue + 10'd1;
-      end
+    end else if (fetch_accept) begin
+      case (fetch_kind)
+        KIND_PICK:     pick_pointer     <= accept_next;
+        KIND_LOWWATER: lowwater_pointer <= accept_next;
+        default:       pick_pointer     <= fetch_queue + 10'd1;
+      endcase
     end else if (fetch_state == FETCH_SCAN && scan_passed) begin
       if (fetch_kind == KIND_LOWWATER) begin
         lowwater_pointer <= {fetch_word + 5'd1, 5'd0};
@@ -340,33 +445,24 @@ module fetch_scheduler
     end
   end
 
-  // Fetches finish in the order they were issued. A fetch counts until its
-  // event has updated the vectors, so that a stale flag cannot fetch twice.
-  logic fetch_done;
+  // Pick fetches go first, but after LOWWATER_SHARE of them in a row a
+  // waiting low-water fetch takes the next turn. Without the turn a steady
+  // flow of pick flags keeps queues that nobody picks from ever prefetching.
+  localparam int STREAK_WIDTH = $clog2(LOWWATER_SHARE + 2);
 
-  assign fetch_done = event_valid & event_held.fetched;
+  logic [STREAK_WIDTH-1:0] pick_streak;
+
+  assign lowwater_turn = (LOWWATER_SHARE != 0) & (pick_streak == STREAK_WIDTH'(LOWWATER_SHARE));
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      outstanding <= '0;
-    end else begin
-      outstanding <= outstanding + 2'(fetch_valid & fetch_ready) - 2'(fetch_done);
-    end
-  end
-
-  logic issue_second;
-
-  assign issue_second = (outstanding == 2'd1) & ~fetch_done;
-
-  always_ff @(posedge clk) begin
-    if (fetch_done) begin
-      outstanding_queue[0] <= outstanding_queue[1];
-    end
-    if (fetch_valid && fetch_ready && !issue_second) begin
-      outstanding_queue[0] <= fetch_queue;
-    end
-    if (fetch_valid && fetch_ready && issue_second) begin
-      outstanding_queue[1] <= fetch_queue;
+      pick_streak <= '0;
+    end else if (fetch_accept) begin
+      if (fetch_kind == KIND_PICK && !lowwater_turn) begin
+        pick_streak <= pick_streak + STREAK_WIDTH'(1);
+      end else if (fetch_kind == KIND_LOWWATER) begin
+        pick_streak <= '0;
+      end
     end
   end
 
@@ -459,7 +555,7 @@ module fetch_scheduler
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(fetch_done && outstanding == 2'd0))
+      assert (!(fetch_done && outstanding == '0))
         else $error("fetch_scheduler: fetch finished with none outstanding");
       if (fetch_valid) begin
         assert (ready_count >= 4'd4)
