@@ -330,7 +330,7 @@ The findings below have no fix yet. They stay listed with their cause.
        service, and misc operations missed.
      - Partly fixed. Misc operations that miss update the context bank
        without taking a cache entry, and a fetch leaves X3 a cycle earlier.
-       The workload now reaches 1,496, and the rest of the gap stays open in
+       The workload now reaches 1,521, and the rest of the gap stays open in
        ``signoff/pending``.
      - bench case ``workload.sustained``
    * - O3
@@ -338,6 +338,19 @@ The findings below have no fix yet. They stay listed with their cause.
      - One busy queue per port reached 728 descriptors per 1,000 cycles on
        each lane, below one descriptor per cycle per lane.
      - Fixed by the context-bank bypass of O2, a 16-block ready FIFO, a walk
-       request queue in the chainer and earlier list walks. Each lane now
-       reaches 926 and 929.
+       request queue in the chainer, earlier list walks and two fetches of one
+       queue in flight. Each lane now reaches 943 and 939.
      - bench case ``lanes.one_queue_per_port``
+   * - O4
+     - serious
+     - With the context-bank bypass of O2, a READ, DISABLE or reclaim that
+       missed could fill a cache entry while a bypass fetch of its queue was
+       still in X1 to X3. The entry kept the word from before the fetch, so
+       the next fetch took the same ring slots again and four blocks left
+       every list. Random runs with seeds 4, 6, 7 and 20 ended with 1,020
+       free blocks.
+     - Fixed. A querying misc miss waits like every other miss, and two
+       assertions catch a bank read or a write-back that meets a bypass op
+       of its queue.
+     - bench runs ``random`` (seeds 1 to 20), ``context_pipe.m`` and its
+       variant without the wait, which fails
