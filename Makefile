@@ -186,7 +186,7 @@ views-check:
 	diff -r build/ci/views views
 
 sources:
-	signoff run signoff/tdf.toml --only lock,design,bench -j $(THREADS) --out build/ci/signoff-sources
+	signoff run signoff/tdf.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/signoff-sources
 
 early:
 	signoff run signoff/tdf.toml --early $(RESULTS)/3_3_place_gp.odb -j $(THREADS) --out build/ci/signoff-early
