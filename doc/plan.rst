@@ -696,6 +696,23 @@ S by about 4.3 um. The macro figures rest on the generated views and are
 estimates too. The first synthesis counts more than twice the estimated cells
 (section 3), so S grows when the measured area replaces the estimate.
 
+The RTL is frozen at commit ``82904db``. Its synthesis (flow run ``p5``, at
+scan size) measures the areas below, and the outline that they give at 48% is
+fixed in ``flow/config.mk`` (``TDF_SIDE``). Later RTL changes need a reason
+from a report, a review or a failing test, and the outline stays.
+
+================================== ============================= ============
+Item                               Basis                         Value
+================================== ============================= ============
+Standard cells                     127,385 cells at scan size    18,846 um2
+Macros                             20 + 4 RAMs                   29,334 um2
+Side S                             smallest multiple of 1.08 um  369.36 um
+                                   that keeps 48% or less
+L-shaped core                      (S - 2.16)^2 - (S / 2)^2      100,729 um2
+Die                                0.75 x S^2                    102,320 um2
+Utilization over the core          48,180 / 100,729              47.8%
+================================== ============================= ============
+
 8.2 Placement
 -------------
 

@@ -48,6 +48,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_WIDE)_ff.lib $(PLATFORM_DIR)/
 # ----------------------------------------------------------------------------
 
 export TDF_UTILIZATION     = 48
+# Fixed at RTL freeze from the measured area (doc/plan.rst, section 8.1)
+export TDF_SIDE            = 369.36
 export PRE_FLOORPLAN_TCL   = $(TDF_FLOW)/outline.tcl
 export FOOTPRINT_TCL       = $(TDF_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(TDF_FLOW)/scan_swap.tcl
