@@ -16,23 +16,32 @@ and link banks in the southwest.
 
 ## Status
 
-The design is not signed off. The full-size RTL, its testbench, the reference and Murphi
-models, the constraints and the flow through placement exist. The clock tree, routing, GDS
-and the whole `signoff run` have not been run yet. The results below come from the runs
-recorded in `runs/`, on the commits named there.
+The design is not signed off. The RTL is frozen at commit `82904db` with its outline fixed
+(S = 369.36 um). The first full pass through the flow runs on the older RTL of commit
+`3190896` (flow run `p1`): placement, the clock tree and global routing are done, detailed
+routing was still running when these figures were taken, and the GDS and the whole
+`signoff run` in both modes have not run yet. The results below come from the runs recorded
+in `runs/`, on the commits named there. The figures of this README were taken at commit
+`82904db` and the commits after it, which change only the flow, documents and the testbench.
 
 | Target | Measured | Run | Commit | State |
 |---|---|---|---|---|
-| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 902 | bench `test=workload`, runs/02_bench.rst | `6be3afa` | open, in `signoff/pending` |
-| One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 728 per lane | bench `test=lanes`, runs/02_bench.rst | `6be3afa` | open, in `signoff/pending` |
-| Every other bench run passes | 11 of 12 runs pass | `signoff run --only lock,design,bench` | `6be3afa` | the 11 pass |
-| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | -83.8 ps after detailed placement (64 reads in flight); -107.6 ps at global placement (32) | flow runs `base` (runs/03_trial_placement.rst) and `ci` | `112248a` + `9e4b88b`; `cd87b18` | open |
-| Setup met at SS with OCV, hold at SS and FF | not run (no clock tree, no routing) | | | open |
-| Pool read five cycles, equal for every bank | 5 cycles for all 16 banks in the pool unit's own bench | unit bench, not committed | | no project script yet |
-| SLVT at most 28% of cells | 15.4% after synthesis, 9.0% after placement | flow run `base` | `112248a` + `9e4b88b` | met at placement, not yet after the tree |
+| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,521 | bench `test=workload` (signoff `--only coverage` run `so-cov2`) | `82904db` | open, in `signoff/pending` |
+| One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 943 and 939 | bench `test=lanes` | `82904db` | met |
+| Every bench run passes | 12 of 12 | `signoff run --only lock,design,bench,coverage` | `82904db` | met |
+| Coverage of lines and branches, 90% | passes | same run | `82904db` | met, in CI |
+| Mutants caught, 26 of 30 and 14 of 20 | passes with four survivors | `signoff run --only mutants` | `9f66747` | met, in CI; the survivors get tests |
+| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | -133.7 ps after detailed placement, all worst paths in `context_pipe` | flow run `p3` | `1fe17d2` | open |
+| Setup at SS after the tree (placement parasitics) | -60.0 ps, TNS -2.37 ns | flow run `p1` (runs/04_clock_tree.rst) | `3190896` RTL, `37bfe1d` flow | open |
+| Hold at FF | not repaired in `p1`; -67.9 ps worst before repair on a trial tree | runs/04_clock_tree.rst | `3190896` RTL | open |
+| Global routing | 0 overflow, 18.9% of the tracks, 1,573,393 um | flow run `p1` | `3190896` RTL | met |
+| Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
+| SLVT at most 28% of cells | 9.1% after global placement | `make check-vt` on flow run `p2` | `5035cc5` | met at placement |
+| Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
+| Scan shift through every chain | 16 chains shift, netlist after the tree | `make check-scan` on flow run `p1` | `3190896` RTL | met after the tree; the final netlist is not checked yet |
 | Static IR drop at most 3% per rail | not run | | | open |
-| Outline from 48% utilization over the L | S = 367.20 um, 47.9% at 32 reads in flight (373.68 um at 64) | flow runs `ci` and `base` | `cd87b18`; `112248a` + `9e4b88b` | fixed at RTL freeze, which is not declared yet |
-| Synthesized cells (estimate about 48,000) | 130,732 at 64 reads in flight; 122,779 at 32 | flow runs `snap` (runs/01_first_synthesis.rst) and `ci` (runs/README.rst) | before `112248a`; `cd87b18` | `READS_IN_FLIGHT` set to 32 |
+| Outline from 48% utilization over the L | S = 369.36 um, 47.8% | flow run `p5` (doc/plan.rst, section 8.1) | `82904db` | fixed at RTL freeze |
+| Synthesized cells (estimate about 48,000) | 127,385 | flow run `p5` | `82904db` | `READS_IN_FLIGHT` = 32 |
 
 The specification's limits give a planned size of 96,000 cells, twice the requirements' estimate of
 about 48,000. Nothing fails under it (the synthesized count is within 1.5 times 96,000), so
@@ -52,17 +61,21 @@ The test command, which `.ci/run` calls after installing its packages:
     make ci
 
 It checks that the committed RAM views equal the generator's output, runs
-`signoff run signoff/tdf.toml --only lock,design,bench`, the flow through global placement
-with the project's placement and floorplan checks, `signoff run --early` on the placed
-database, and shows the floorplan check failing on `tests/cases/floorplan_bad.def`.
-Mutants are not yet in CI, because the bench does not pass whole (the `lanes` run). `.ci/run`
-on a clean clone of commit `c3d1a1f`, with an empty environment and HOME, passed in 32 minutes
-at eight threads, most of it synthesis and timing-driven global placement, against an aim of
-20 minutes.
+`signoff run signoff/tdf.toml --only lock,design,bench,coverage,mutants`, the flow through
+global placement with the project's placement and floorplan checks, `signoff run --early` on
+the placed database, the project's reset, pool latency and Vt checks, and shows the floorplan,
+reset, pool latency and Vt checks failing on their committed bad inputs. `.ci/run` on a clean
+clone passed in 36 minutes at eight threads before coverage and mutants joined it, against
+an aim of 20 minutes. The scan shift check (`make check-scan`, six minutes) needs a placed
+netlist and runs outside CI.
 
 | Command | Result |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | flow stages, databases in `build/flow/results/asap7/tdf/base/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages, databases in `build/flow/results/asap7/tdf/$(VARIANT)/` |
+| `make orfs-do-STEP` | one step of the flow alone, from the saved database of the step before |
+| `make gds`, `make handoff` | the GDS, and the views for integration: timing views at SS, TT and FF each from a session of its own, LEF, netlist, SPEF and SDC |
+| `make signoff` | everything from the sources, then `signoff run` and the project's checks |
+| `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
 | `make cells` | synthesized cells per unit |
 | `make timing` | setup and hold at SS on the placed database |
 | `make model` | the reference model's self-test and both Murphi models (outside CI, about 4 minutes) |
@@ -76,11 +89,12 @@ at eight threads, most of it synthesis and timing-driven global placement, again
 | `doc/interface.rst` | ports, registers, protocols and request collisions |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/integration.rst` | notes for chip integration |
+| `doc/checks.rst` | the project's own checks beyond sign-off |
 | `rtl/` | the SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench (runs listed in `tb/README.rst`) |
 | `model/` | the Python reference model and the two Murphi models |
 | `flow/` | the flow's settings, hooks and the SDC of both modes |
-| `scripts/` | the project's own checks and report scripts |
+| `scripts/`, `checks.mk`, `tests/` | the project's own checks, report scripts, check benches and bad inputs |
 | `tools/gen_fakeram.py`, `views/` | the RAM view generator and its generated views |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
