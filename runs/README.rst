@@ -17,6 +17,12 @@ snap    snapshot before 112248a  synthesis         -358      -80,965     -      
 base    112248a + 9e4b88b fix    detailed place    -83.8     -14,542     -12.1      -        -     S = 373.68 um, 48.0%
 bench   6be3afa                  RTL simulation    -         -           -          -        -     902 descriptors/kcycle
 ci      cd87b18                  global place      -107.6    -31,973     -9.4       -        -     122,779 cells, S = 367.20 um
+p1      3190896                  global route      -60.0     -2,372      not fixed  0        -     122,779 cells, S = 367.20 um
+p2      5035cc5                  detailed place    -155.4    -12,922     -10.0      -        -     125,898 cells, S = 368.28 um
+p3      1fe17d2                  detailed place    -133.7    -10,516     -8.6       -        -     127,252 cells, S = 369.36 um
+p4      82904db, ABC_AREA=1      detailed place    -646.7    -260,125    -8.5       -        -     135,324 cells, S = 369.36 um
+p5      82904db                  floorplan         -         -           -          -        -     127,385 cells, S = 369.36 um
+bench2  82904db                  RTL simulation    -         -           -          -        -     1,521 descriptors/kcycle
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:
@@ -26,6 +32,14 @@ Records:
 - ``02_bench.rst``: the testbench's results, the two throughput misses and
   the bugs the bench found.
 - ``03_trial_placement.rst``: the first placement at SS and its worst paths.
+- ``04_clock_tree.rst``: the scan-enable bound, the RAM clock leaves, the
+  clock-gate skew at FF, and the tree and global route of ``p1``.
+- ``05_throughput_and_placement.rst``: the throughput fixes, the block leak,
+  and placements ``p2`` to ``p5``.
+
+Run ``p1``'s WNS and TNS are those of the tree's setup repair with placement
+parasitics and propagated clocks, and its hold was left unrepaired
+(``TDF_HOLD_REPAIR=0``). The other placed runs have ideal clocks.
 
 Run ``ci`` is ``.ci/run`` on a clean clone of commit ``cd87b18``
 (``READS_IN_FLIGHT`` = 32) at six threads, read by ``make timing`` on its
