@@ -50,7 +50,7 @@ module lane_sink
     if (!core_in_reset && cycle > core_fall + 4) begin
       if (held_valid && (!valid || desc != held_desc || queue != held_queue || sop != held_sop || eop != held_eop)) begin
         fail($sformatf("lane%0d: valid or payload changed before the transfer (queue %0d index %0d)",
-                       LANE, held_queue, held_desc[39:24]));
+                       LANE, held_queue, index_of(held_desc)));
       end
       if (valid && ready) begin
         taken++;

@@ -901,6 +901,20 @@ module tdf_tb;
     end
   endtask
 
+  // Every descriptor bit must have been sent at 0 and at 1 on each lane and
+  // ring slot, or a pool bit stuck at one value could pass unseen
+  task automatic check_descriptor_bits(input string what);
+    logic [127:0] missing;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        missing = ~(bits_high[lane][slot] & bits_low[lane][slot]);
+        if (missing != '0) begin
+          fail($sformatf("%s: lane%0d slot %0d never sent bits %h at both values", what, lane, slot, missing));
+        end
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // workload: sustained traffic over many queues at the covered round trip
   // ---------------------------------------------------------------------------
@@ -946,6 +960,7 @@ module tdf_tb;
       fail($sformatf("queues 0 and 4 sent %0d descriptors in the window, under half of their fair share of the %0d sent",
                      busy_sent, total * 5));
     end
+    check_descriptor_bits("workload");
     u_memory.round_trip = 40;
     settle(20000);
   endtask

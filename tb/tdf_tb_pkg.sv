@@ -133,6 +133,10 @@ package tdf_tb_pkg;
   longint       lane_ready_total [2];
   longint       stop_mark      [QUEUES][2];
 
+  // Values that each descriptor bit has taken, per lane and ring slot
+  logic [127:0] bits_high      [2][4];
+  logic [127:0] bits_low       [2][4];
+
   // ---------------------------------------------------------------------------
   // Queue status
   // ---------------------------------------------------------------------------
@@ -191,24 +195,45 @@ package tdf_tb_pkg;
     return value;
   endfunction
 
-  // Bytes 0-7 carry a marker, the generation, the queue and the index so
-  // that a descriptor can be traced back to its slot.
+  // Pad over the identity bytes, drawn from the hash bits in bytes 0-2
+  function automatic logic [39:0] identity_pad(input logic [23:0] low);
+    logic [31:0] first;
+    logic [31:0] second;
+    first  = scramble(int'(low), 16'hC3A5, 4'h7);
+    second = scramble(int'(low), 16'h3C5A, 4'hB);
+    return {second[7:0], first};
+  endfunction
+
+  // Bytes 3-7 carry a marker, the generation, the queue and the index so
+  // that a descriptor can be traced back to its slot. They are masked with a
+  // pad drawn from bytes 0-2, because a fixed marker would never show a pool
+  // bit that sticks at its value.
   function automatic logic [127:0] descriptor(input int queue, input logic [15:0] index);
     logic [31:0]  hash;
+    logic [39:0]  identity;
     logic [127:0] value;
     logic [9:0]   queue_bits;
     queue_bits = queue[9:0];
     hash = scramble(queue, index, epoch[queue]);
-    value[63:56]  = 8'hB5;
-    value[55:52]  = epoch[queue];
-    value[51:50]  = 2'b00;
-    value[49:40]  = queue_bits;
-    value[39:24]  = index;
+    identity      = {8'hB5, epoch[queue], 2'b00, queue_bits, index};
     value[23:0]   = hash[23:0];
+    value[63:24]  = identity ^ identity_pad(hash[23:0]);
     value[95:64]  = {hash[7:0], hash[31:8]} ^ 32'h0F1E_2D3C;
     value[127:97] = hash[30:0] ^ {index, 15'h1357};
     value[96]     = eop_table[queue][index % WINDOW];
     return value;
+  endfunction
+
+  // Marker [39:32], generation [31:28], zero [27:26], queue [25:16] and
+  // index [15:0] of a descriptor as sent
+  function automatic logic [39:0] identity_of(input logic [127:0] desc);
+    return desc[63:24] ^ identity_pad(desc[23:0]);
+  endfunction
+
+  function automatic logic [15:0] index_of(input logic [127:0] desc);
+    logic [39:0] identity;
+    identity = identity_of(desc);
+    return identity[15:0];
   endfunction
 
   // Lane-ready cycles since a queue was stopped
@@ -335,6 +360,10 @@ package tdf_tb_pkg;
       end
     end
     for (int lane = 0; lane < 2; lane++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        bits_high[lane][slot] = '0;
+        bits_low[lane][slot]  = '0;
+      end
       lane_open[lane]  = 1'b0;
       lane_queue[lane] = '0;
       lane_next[lane]  = '0;
@@ -396,16 +425,20 @@ package tdf_tb_pkg;
     int          queue;
     int          owner;
     logic [15:0] index;
+    logic [39:0] identity;
     logic [127:0] expected;
     bit          fresh;
 
-    queue = int'(queue_port);
-    owner = int'(desc[49:40]);
-    index = desc[39:24];
+    queue    = int'(queue_port);
+    identity = identity_of(desc);
+    owner    = int'(identity[25:16]);
+    index    = identity[15:0];
     lane_count[lane]++;
+    bits_high[lane][index % 4] |= desc;
+    bits_low[lane][index % 4]  |= ~desc;
 
     // Identity
-    if (desc[63:56] != 8'hB5) begin
+    if (identity[39:32] != 8'hB5 || identity[27:26] != 2'b00) begin
       fail($sformatf("lane%0d queue %0d: descriptor %h was never written by the host", lane, queue, desc));
       lane_open[lane] = !eop;
       return;
@@ -421,9 +454,9 @@ package tdf_tb_pkg;
       return;
     end
     expected = descriptor(queue, index);
-    if (desc[55:52] != epoch[queue]) begin
+    if (identity[31:28] != epoch[queue]) begin
       fail($sformatf("lane%0d queue %0d index %0d: stale descriptor of generation %0d, queue is at %0d",
-                     lane, queue, index, desc[55:52], epoch[queue]));
+                     lane, queue, index, identity[31:28], epoch[queue]));
     end else if (desc != expected) begin
       fail($sformatf("lane%0d queue %0d index %0d: descriptor %h, host wrote %h", lane, queue, index, desc, expected));
     end
