@@ -1379,22 +1379,23 @@ module tdf_tb;
     end
   endtask
 
-  // One packet of 16 descriptors from slot start, posted and picked with the
-  // pool exhausted, can only be fetched through the reserve
-  task automatic reserve_packet(input int queue, input int start, input string what);
+  // One packet from slot start, posted and picked with the pool exhausted,
+  // can only be fetched through the reserve
+  task automatic reserve_packet(input int queue, input int start, input int length, input string what);
     int lowest;
     lowest = 1024;
     queue_config(queue, 6, 0, 16'(start));
-    post(queue, 16);
+    post(queue, length);
     sample_free(lowest);
-    note($sformatf("queue %0d, 16 descriptors from slot %0d %s: picked with %0d free blocks", queue, start, what, free_seen));
+    note($sformatf("queue %0d, %0d descriptors from slot %0d %s: picked with %0d free blocks", queue, length, start, what,
+                   free_seen));
     // FREE_BLOCKS counts the free-list tail, which is never allocated, so a
     // pick fetch without the reserve needs 13 on the register
     if (free_seen > 12) begin
       fail($sformatf("queue %0d %s: %0d free blocks, so the packet does not need the reserve", queue, what, free_seen));
     end
     wait_cycles(40);
-    drain_queue(queue, queue % 2, 40, 2500, $sformatf("16 descriptors from slot %0d through the reserve %s", start, what));
+    drain_queue(queue, queue % 2, 40, 2500, $sformatf("%0d descriptors from slot %0d through the reserve %s", length, start, what));
     if (packets_done[queue] == packets_posted[queue]) begin
       wait_cycles(200);
       lowest = 1024;
@@ -1537,7 +1538,7 @@ module tdf_tb;
     wait_cycles(200);
     sample_free(lowest);
     check_reserve_kept(lowest, "owners taking the blocks of the failed holder");
-    reserve_packet(730, 0, "after a read error of the holder");
+    reserve_packet(730, 0, 16, "after a read error of the holder");
 
     // M2: picks of queues with nothing posted leave the reserve free
     for (int queue = 710; queue < 718; queue++) begin
@@ -1545,12 +1546,15 @@ module tdf_tb;
       pick(queue, queue % 2, 1);
     end
     wait_cycles(200);
-    reserve_packet(731, 0, "after picks of queues with nothing posted");
+    reserve_packet(731, 0, 16, "after picks of queues with nothing posted");
+
+    // A release of exactly four descriptors on port 1 returns the reserve
+    reserve_packet(733, 0, 4, "on port 1");
 
     // S3: a 16-descriptor packet from slot 3 needs two reads of four
     // blocks through the reserve
-    reserve_packet(720, 3, "beside the owners");
-    reserve_packet(721, 3, "after the previous holder");
+    reserve_packet(720, 3, 16, "after a holder of 4 descriptors");
+    reserve_packet(721, 3, 16, "after the previous holder");
 
     // The owners drain
     for (int queue = FIRST_OWNER; queue <= LAST_OWNER; queue++) begin
