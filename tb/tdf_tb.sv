@@ -970,10 +970,11 @@ module tdf_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_lanes();
-    int total;
-    int lane0;
-    int lane1;
-    int earlier;
+    int     total;
+    int     lane0;
+    int     lane1;
+    int     earlier;
+    longint since;
     watchdog = 40000;
 
     // One busy queue per port at the covered round trip
@@ -1042,6 +1043,51 @@ module tdf_tb;
         fail($sformatf("pick of %0d packets on port %0d sent %0d packets, expected %0d",
                        limit, round % 2, packets_done[9] - earlier, expected));
       end
+    end
+
+    // Status port stopped. Doorbells on twelve empty queues and two picks on
+    // port 0 fill the status FIFO, so the release of queue 20 on port 1
+    // waits for room while the loads of four more picks queue behind it.
+    u_memory.round_trip = 60;
+    for (int queue = 20; queue < 25; queue++) begin
+      queue_config(queue, 6, 15, 16'(queue * 300));
+      post(queue, 2);
+      post(queue, 3);
+    end
+    for (int queue = 50; queue < 62; queue++) begin
+      queue_config(queue, 4, 0, 16'(queue * 5));
+    end
+    wait_cycles(400);
+    u_scheduler.status_ready_percent = 0;
+    for (int queue = 50; queue < 62; queue++) begin
+      post(queue, 1);
+    end
+    wait_cycles(100);
+    pick(50, 0, 1);
+    pick(51, 0, 1);
+    wait_cycles(100);
+    pick(20, 1, 1);
+    wait_cycles(100);
+    for (int queue = 21; queue < 25; queue++) begin
+      pick(queue, 1, 1);
+    end
+    wait_cycles(800);
+    u_scheduler.status_ready_percent = 100;
+    since = cycle;
+    for (int queue = 20; queue < 25; queue++) begin
+      while (packets_done[queue] == 0 && cycle < since + 2000) begin
+        @(posedge clk);
+      end
+      if (packets_done[queue] == 0) begin
+        fail($sformatf("status port stopped: queue %0d sent nothing on port 1 in %0d cycles after it ran again",
+                       queue, cycle - since));
+      end
+    end
+    for (int queue = 50; queue < 62; queue++) begin
+      drain_queue(queue, 0, 40, 2000, "status port stopped");
+    end
+    for (int queue = 20; queue < 25; queue++) begin
+      drain_queue(queue, 1, 40, 2000, "status port stopped");
     end
   endtask
 
