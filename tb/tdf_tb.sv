@@ -901,6 +901,20 @@ module tdf_tb;
     end
   endtask
 
+  // Every descriptor bit must have been sent at 0 and at 1 on each lane and
+  // ring slot, or a pool bit stuck at one value could pass unseen
+  task automatic check_descriptor_bits(input string what);
+    logic [127:0] missing;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        missing = ~(bits_high[lane][slot] & bits_low[lane][slot]);
+        if (missing != '0) begin
+          fail($sformatf("%s: lane%0d slot %0d never sent bits %h at both values", what, lane, slot, missing));
+        end
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // workload: sustained traffic over many queues at the covered round trip
   // ---------------------------------------------------------------------------
@@ -946,6 +960,7 @@ module tdf_tb;
       fail($sformatf("queues 0 and 4 sent %0d descriptors in the window, under half of their fair share of the %0d sent",
                      busy_sent, total * 5));
     end
+    check_descriptor_bits("workload");
     u_memory.round_trip = 40;
     settle(20000);
   endtask
@@ -955,10 +970,11 @@ module tdf_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_lanes();
-    int total;
-    int lane0;
-    int lane1;
-    int earlier;
+    int     total;
+    int     lane0;
+    int     lane1;
+    int     earlier;
+    longint since;
     watchdog = 40000;
 
     // One busy queue per port at the covered round trip
@@ -1027,6 +1043,51 @@ module tdf_tb;
         fail($sformatf("pick of %0d packets on port %0d sent %0d packets, expected %0d",
                        limit, round % 2, packets_done[9] - earlier, expected));
       end
+    end
+
+    // Status port stopped. Doorbells on twelve empty queues and two picks on
+    // port 0 fill the status FIFO, so the release of queue 20 on port 1
+    // waits for room while the loads of four more picks queue behind it.
+    u_memory.round_trip = 60;
+    for (int queue = 20; queue < 25; queue++) begin
+      queue_config(queue, 6, 15, 16'(queue * 300));
+      post(queue, 2);
+      post(queue, 3);
+    end
+    for (int queue = 50; queue < 62; queue++) begin
+      queue_config(queue, 4, 0, 16'(queue * 5));
+    end
+    wait_cycles(400);
+    u_scheduler.status_ready_percent = 0;
+    for (int queue = 50; queue < 62; queue++) begin
+      post(queue, 1);
+    end
+    wait_cycles(100);
+    pick(50, 0, 1);
+    pick(51, 0, 1);
+    wait_cycles(100);
+    pick(20, 1, 1);
+    wait_cycles(100);
+    for (int queue = 21; queue < 25; queue++) begin
+      pick(queue, 1, 1);
+    end
+    wait_cycles(800);
+    u_scheduler.status_ready_percent = 100;
+    since = cycle;
+    for (int queue = 20; queue < 25; queue++) begin
+      while (packets_done[queue] == 0 && cycle < since + 2000) begin
+        @(posedge clk);
+      end
+      if (packets_done[queue] == 0) begin
+        fail($sformatf("status port stopped: queue %0d sent nothing on port 1 in %0d cycles after it ran again",
+                       queue, cycle - since));
+      end
+    end
+    for (int queue = 50; queue < 62; queue++) begin
+      drain_queue(queue, 0, 40, 2000, "status port stopped");
+    end
+    for (int queue = 20; queue < 25; queue++) begin
+      drain_queue(queue, 1, 40, 2000, "status port stopped");
     end
   endtask
 
@@ -1364,22 +1425,23 @@ module tdf_tb;
     end
   endtask
 
-  // One packet of 16 descriptors from slot start, posted and picked with the
-  // pool exhausted, can only be fetched through the reserve
-  task automatic reserve_packet(input int queue, input int start, input string what);
+  // One packet from slot start, posted and picked with the pool exhausted,
+  // can only be fetched through the reserve
+  task automatic reserve_packet(input int queue, input int start, input int length, input string what);
     int lowest;
     lowest = 1024;
     queue_config(queue, 6, 0, 16'(start));
-    post(queue, 16);
+    post(queue, length);
     sample_free(lowest);
-    note($sformatf("queue %0d, 16 descriptors from slot %0d %s: picked with %0d free blocks", queue, start, what, free_seen));
+    note($sformatf("queue %0d, %0d descriptors from slot %0d %s: picked with %0d free blocks", queue, length, start, what,
+                   free_seen));
     // FREE_BLOCKS counts the free-list tail, which is never allocated, so a
     // pick fetch without the reserve needs 13 on the register
     if (free_seen > 12) begin
       fail($sformatf("queue %0d %s: %0d free blocks, so the packet does not need the reserve", queue, what, free_seen));
     end
     wait_cycles(40);
-    drain_queue(queue, queue % 2, 40, 2500, $sformatf("16 descriptors from slot %0d through the reserve %s", start, what));
+    drain_queue(queue, queue % 2, 40, 2500, $sformatf("%0d descriptors from slot %0d through the reserve %s", length, start, what));
     if (packets_done[queue] == packets_posted[queue]) begin
       wait_cycles(200);
       lowest = 1024;
@@ -1522,7 +1584,7 @@ module tdf_tb;
     wait_cycles(200);
     sample_free(lowest);
     check_reserve_kept(lowest, "owners taking the blocks of the failed holder");
-    reserve_packet(730, 0, "after a read error of the holder");
+    reserve_packet(730, 0, 16, "after a read error of the holder");
 
     // M2: picks of queues with nothing posted leave the reserve free
     for (int queue = 710; queue < 718; queue++) begin
@@ -1530,12 +1592,15 @@ module tdf_tb;
       pick(queue, queue % 2, 1);
     end
     wait_cycles(200);
-    reserve_packet(731, 0, "after picks of queues with nothing posted");
+    reserve_packet(731, 0, 16, "after picks of queues with nothing posted");
+
+    // A release of exactly four descriptors on port 1 returns the reserve
+    reserve_packet(733, 0, 4, "on port 1");
 
     // S3: a 16-descriptor packet from slot 3 needs two reads of four
     // blocks through the reserve
-    reserve_packet(720, 3, "beside the owners");
-    reserve_packet(721, 3, "after the previous holder");
+    reserve_packet(720, 3, 16, "after a holder of 4 descriptors");
+    reserve_packet(721, 3, 16, "after the previous holder");
 
     // The owners drain
     for (int queue = FIRST_OWNER; queue <= LAST_OWNER; queue++) begin
