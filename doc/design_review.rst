@@ -354,3 +354,27 @@ The findings below have no fix yet. They stay listed with their cause.
        of its queue.
      - bench runs ``random`` (seeds 1 to 20), ``context_pipe.m`` and its
        variant without the wait, which fails
+   * - O5
+     - serious
+     - Short picks over several queues fall well below one descriptor per
+       cycle per lane, although the interface promises that rate for picks
+       that average two descriptors or more. Picks of one 3-descriptor
+       packet over eight queues gave 523 descriptors per 1,000 cycles, and
+       4-descriptor picks 224 descriptors in 273 cycles.
+     - None yet. It is the same limit as O2.
+     - measured in trial bench cases, not kept
+   * - O6
+     - minor
+     - The status FIFO stalls each source before it is full (the misc path
+       at six entries, lane 1 at seven, lane 0 at eight), where the
+       interface says the sources stall while all eight wait.
+     - None. The interface text is to be corrected.
+     - bench case ``lanes.status_stopped`` relies on the RTL's behaviour
+   * - O7
+     - minor
+     - A mutant that delays the start of a lane-1 pick while its second
+       link walk is outstanding survives. It changes only a few cycles of
+       timing, which the output FIFO absorbs.
+     - None. No port-level check separates it while the engine is below
+       one descriptor per cycle.
+     - mutant 92 of the sign-off's draw, listed as a survivor
