@@ -71,6 +71,12 @@ ps). ``ABC_AREA=1`` made the victim choice far worse and was dropped. A
 restructured ``context_pipe`` was tried on a branch and not merged, because
 it leaked blocks and its own synthesis showed the victim path worse.
 
+A run with ``SYNTH_WRAPPED_OPERATORS=1`` and Kogge-Stone adders stopped in
+synthesis, because the flow needs ``OPENROAD_HIERARCHICAL`` for wrapped
+operators::
+
+    Error: synth_odb.tcl, 4 SYNTH_WRAPPED_OPERATORS or SWAP_ARITH_OPERATORS require OPENROAD_HIERARCHICAL to be set.
+
 4 Not checked
 =============
 
