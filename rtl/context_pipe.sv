@@ -1333,12 +1333,11 @@ module context_pipe
   // Misc pipeline: X1
   // ---------------------------------------------------------------------------
 
-  // X1 reads the entry and takes the differences of its indices. X2 sizes
-  // the read and checks the ranges from those registers.
+  // X1 reads the entry. X2 takes the differences of its indices, sizes the
+  // read and checks the ranges. The subtracts follow the copy in X2 rather
+  // than the RAM output in X1, where the bank's clock-to-output left them no
+  // room (-134 ps after placement).
   context_t    x1_word;
-  index_t      x1_available;
-  index_t      x1_difference;
-  index_t      x1_consumed;
   logic        x1_held;
   logic [13:0] x1_ring_mask;
   logic [13:0] x1_ring_slot;
@@ -1363,9 +1362,6 @@ module context_pipe
   end
 
   assign x1_word_ready = ~x1_wait | capture_bypass;
-  assign x1_available  = x1_word.producer - x1_word.fetch;
-  assign x1_difference = x1_op.index - x1_word.fetch;
-  assign x1_consumed   = x1_word.fetch - 16'(x1_word.count);
   assign x1_ring_mask  = 14'(((17'd1 << x1_word.log2size) - 17'd1) >> 2);
   assign x1_ring_slot  = x1_word.fetch[15:2] & x1_ring_mask;
 
@@ -1399,9 +1395,6 @@ module context_pipe
       x2_bypass     <= x1_bypass;
       x2_op         <= x1_op;
       x2_entry      <= x1_entry;
-      x2_available  <= x1_available;
-      x2_difference <= x1_difference;
-      x2_consumed   <= x1_consumed;
       x2_held       <= x1_held;
       x2_ring_slot  <= x1_ring_slot;
     end
@@ -1422,8 +1415,11 @@ module context_pipe
   logic [4:0]  x2_length;
   logic [1:0]  x2_beats_low;
 
-  assign x2_length    = read_length(x2_available, x2_snapshot.fetch[7:0], x2_snapshot.log2size);
-  assign x2_beats_low = x2_snapshot.fetch[1:0];
+  assign x2_available  = x2_snapshot.producer - x2_snapshot.fetch;
+  assign x2_difference = x2_op.index - x2_snapshot.fetch;
+  assign x2_consumed   = x2_snapshot.fetch - 16'(x2_snapshot.count);
+  assign x2_length     = read_length(x2_available, x2_snapshot.fetch[7:0], x2_snapshot.log2size);
+  assign x2_beats_low  = x2_snapshot.fetch[1:0];
   assign x2_free      = ~x2_valid | x2_advance;
   assign x2_advance   = x2_valid & x3_free;
 
