@@ -81,7 +81,29 @@ endpoints were RAM write data and scan inputs behind the gated-versus-free
 skew at FF. That run was stopped, and ``TDF_HOLD_REPAIR=0`` leaves hold open
 in ``p1``.
 
-6 Open
+6 Routing
+=========
+
+Global routing of ``p1`` (``make orfs-do-5_1_grt VARIANT=p1 THREADS=8
+SKIP_INCREMENTAL_REPAIR=1``, so without the flow's repair at this stage) took
+27 minutes, of which 14 were pin access, and left no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1840875        487787           26.50%             0 /  0 /  0
+    M3             2519799        715440           28.39%             0 /  0 /  0
+    M7             1797396        110451            6.15%             0 /  0 /  0
+    Total         12161109       2296621           18.88%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1573393 um
+
+Detailed routing at eight threads spent another 15 minutes on pin access and
+ran its first pass for 62 minutes. It reached 80% of that pass with 28,760
+violations and 34.5 GB of memory, with the machine's 47 GB shared by other
+runs, and was stopped so that the results could be recorded. The saved
+``5_1_grt.odb`` is where the next routing run starts. At this rate the first
+pass alone takes about 80 minutes, so detailed routing needs the machine to
+itself for two to three hours.
+
+7 Open
 ======
 
 Hold at FF is not repaired in ``p1``. The cause is skew between gated and

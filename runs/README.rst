@@ -17,7 +17,7 @@ snap    snapshot before 112248a  synthesis         -358      -80,965     -      
 base    112248a + 9e4b88b fix    detailed place    -83.8     -14,542     -12.1      -        -     S = 373.68 um, 48.0%
 bench   6be3afa                  RTL simulation    -         -           -          -        -     902 descriptors/kcycle
 ci      cd87b18                  global place      -107.6    -31,973     -9.4       -        -     122,779 cells, S = 367.20 um
-p1      3190896                  global route      -60.0     -2,372      not fixed  0        -     122,779 cells, S = 367.20 um
+p1      3190896                  global route      -60.0     -2,372      not fixed  0        28,760 122,779 cells, S = 367.20 um
 p2      5035cc5                  detailed place    -155.4    -12,922     -10.0      -        -     125,898 cells, S = 368.28 um
 p3      1fe17d2                  detailed place    -133.7    -10,516     -8.6       -        -     127,252 cells, S = 369.36 um
 p4      82904db, ABC_AREA=1      detailed place    -646.7    -260,125    -8.5       -        -     135,324 cells, S = 369.36 um
@@ -39,7 +39,9 @@ Records:
 
 Run ``p1``'s WNS and TNS are those of the tree's setup repair with placement
 parasitics and propagated clocks, and its hold was left unrepaired
-(``TDF_HOLD_REPAIR=0``). The other placed runs have ideal clocks.
+(``TDF_HOLD_REPAIR=0``). Its DRC figure is the detailed router's count at 80%
+of its first pass, where that run was stopped. The other placed runs have
+ideal clocks.
 
 Run ``ci`` is ``.ci/run`` on a clean clone of commit ``cd87b18``
 (``READS_IN_FLIGHT`` = 32) at six threads, read by ``make timing`` on its
