@@ -18,11 +18,14 @@ and link banks in the southwest.
 
 The design is not signed off. The RTL is frozen at commit `82904db` with its outline fixed
 (S = 369.36 um). The first full pass through the flow runs on the older RTL of commit
-`3190896` (flow run `p1`): placement, the clock tree and global routing are done, detailed
-routing was still running when these figures were taken, and the GDS and the whole
-`signoff run` in both modes have not run yet. The results below come from the runs recorded
+`3190896` (flow run `p1`): placement, the clock tree and global routing are done. Detailed
+routing reached 80% of its first pass (28,760 violations, 62 minutes, 34.5 GB) and was stopped
+to record the results, so the GDS and the whole `signoff run` in both modes have not run yet
+(runs/04_clock_tree.rst). The results below come from the runs recorded
 in `runs/`, on the commits named there. The figures of this README were taken at commit
-`82904db` and the commits after it, which change only the flow, documents and the testbench.
+`82904db` and the commits after it, which change the flow, documents and the testbench, and
+one RTL change after the freeze: the misc pipe's index differences moved from X1 to X2,
+for the worst placed path, with a cycle-identical bench.
 
 | Target | Measured | Run | Commit | State |
 |---|---|---|---|---|
