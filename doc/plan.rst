@@ -699,7 +699,9 @@ estimates too. The first synthesis counts more than twice the estimated cells
 The RTL is frozen at commit ``82904db``. Its synthesis (flow run ``p5``, at
 scan size) measures the areas below, and the outline that they give at 48% is
 fixed in ``flow/config.mk`` (``TDF_SIDE``). Later RTL changes need a reason
-from a report, a review or a failing test, and the outline stays.
+from a report, a review or a failing test, and the outline stays. One has
+been made since: the misc pipe's index differences moved from X1 to X2,
+because the placed timing of flow run ``p3`` put them on the worst path.
 
 ================================== ============================= ============
 Item                               Basis                         Value
