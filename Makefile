@@ -85,9 +85,10 @@ check-placed:
 check-floorplan:
 	@mkdir -p $(REPORTS)
 	for database in $(RESULTS)/2_floorplan.odb $(PLACED); do \
-		TDF_DATABASE=$$database TDF_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+		legalized=1; [ "$$(basename $$database)" = 3_3_place_gp.odb ] && legalized=0; \
+		TDF_DATABASE=$$database TDF_CONFIG=flow/config.mk TDF_LEGALIZED=$$legalized FLOW_HOME=$(FLOW_HOME) \
 			$(OPENROAD) scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_$$(basename $$database .odb).log 2>&1; \
-		status=$$?; grep -h "^FAIL\|^check_floorplan" $(REPORTS)/check_floorplan_$$(basename $$database .odb).log; \
+		status=$$?; grep -h "^FAIL\|^NOTE\|^check_floorplan" $(REPORTS)/check_floorplan_$$(basename $$database .odb).log; \
 		[ $$status -eq 0 ] || exit 1; \
 	done
 

@@ -259,10 +259,17 @@ foreach inst $macros {
     lassign [box_of [$inst getBBox]] left bottom right top
     lappend zones [list [expr {$left - $halo_x}] [expr {$bottom - $halo_y}] [expr {$right + $halo_x}] [expr {$top + $halo_y}]]
 }
+# Global placement leaves cells unlegalized and over the halos, so a
+# database from before detailed placement has only its rows judged
+set legalized [expr {![info exists ::env(TDF_LEGALIZED)] || $::env(TDF_LEGALIZED)}]
 set in_halo {}
 set objects [$block getRows]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} { lappend objects $inst }
+if {$legalized} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [$inst isPlaced]} { lappend objects $inst }
+    }
+} else {
+    puts "NOTE macro_halo: cells not judged, the database is not legalized"
 }
 foreach object $objects {
     set box [box_of [$object getBBox]]
