@@ -60,6 +60,7 @@ p2     5035cc5      stock                          -155.4     -12,922     125,89
 p3     1fe17d2      stock                          -133.7     -10,516     127,252
 p4     82904db      ``ABC_AREA=1``                 -646.7     -260,125    135,324
 p5     82904db      synthesis and floorplan only   -          -           127,385
+p7     a16c3c8      stock (eight threads)          -95.1      -11,797     127,569
 ====== ============ ============================== ========== =========== ===========
 
 The chainer's walk path (-99.4 ps in ``p1``) left the worst list once the
@@ -67,7 +68,12 @@ walk queue was in. Every worst path of ``p3`` is now in ``context_pipe``: the
 SRAM word through the X1 word mux into a 16-bit subtract (``x2_available``,
 -133.7 ps), where the subtract maps to a ripple of MAJ cells, the victim
 choice (``victim_onehot``, -110.9 ps) and the bank address and enable (-82.6
-ps). ``ABC_AREA=1`` made the victim choice far worse and was dropped. A
+ps). ``ABC_AREA=1`` made the victim choice far worse and was dropped.
+Commit ``a16c3c8`` moves the three 16-bit subtracts from X1 to X2, where they
+start at a register instead of the RAM output, and ``p7`` then reads -95.1
+ps. Its worst paths are ``x2_held`` (-95.1 ps), the victim choice (-73.3 ps)
+and ``x1_entry`` (-65.9 ps), all control paths of 20 to 30 levels through
+the pipe's stall and grant logic. A
 restructured ``context_pipe`` was tried on a branch and not merged, because
 it leaked blocks and its own synthesis showed the victim path worse.
 
@@ -80,5 +86,5 @@ operators::
 4 Not checked
 =============
 
-Placements ``p2`` to ``p5`` have no clock tree. The 5% target at placement is
+Placements ``p2`` to ``p7`` have no clock tree. The 5% target at placement is
 not met on the frozen RTL.

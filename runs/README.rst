@@ -22,6 +22,7 @@ p2      5035cc5                  detailed place    -155.4    -12,922     -10.0  
 p3      1fe17d2                  detailed place    -133.7    -10,516     -8.6       -        -     127,252 cells, S = 369.36 um
 p4      82904db, ABC_AREA=1      detailed place    -646.7    -260,125    -8.5       -        -     135,324 cells, S = 369.36 um
 p5      82904db                  floorplan         -         -           -          -        -     127,385 cells, S = 369.36 um
+p7      a16c3c8                  detailed place    -95.1     -11,797     -6.9       -        -     127,569 cells, S = 369.36 um
 bench2  82904db                  RTL simulation    -         -           -          -        -     1,521 descriptors/kcycle
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
@@ -35,7 +36,7 @@ Records:
 - ``04_clock_tree.rst``: the scan-enable bound, the RAM clock leaves, the
   clock-gate skew at FF, and the tree and global route of ``p1``.
 - ``05_throughput_and_placement.rst``: the throughput fixes, the block leak,
-  and placements ``p2`` to ``p5``.
+  and placements ``p2`` to ``p7``.
 
 Run ``p1``'s WNS and TNS are those of the tree's setup repair with placement
 parasitics and propagated clocks, and its hold was left unrepaired

@@ -34,7 +34,7 @@ for the worst placed path, with a cycle-identical bench.
 | Every bench run passes | 12 of 12 | `signoff run --only lock,design,bench,coverage` | `82904db` | met |
 | Coverage of lines and branches, 90% | passes | same run | `82904db` | met, in CI |
 | Mutants caught, 26 of 30 and 14 of 20 | passes with four survivors | `signoff run --only mutants` | `9f66747` | met, in CI; the survivors get tests |
-| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | -133.7 ps after detailed placement, all worst paths in `context_pipe` | flow run `p3` | `1fe17d2` | open |
+| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | -95.1 ps after detailed placement, TNS -11.8 ns, all worst paths in `context_pipe` | flow run `p7` (runs/05_throughput_and_placement.rst) | `a16c3c8` | open |
 | Setup at SS after the tree (placement parasitics) | -60.0 ps, TNS -2.37 ns | flow run `p1` (runs/04_clock_tree.rst) | `3190896` RTL, `37bfe1d` flow | open |
 | Hold at FF | not repaired in `p1`; -67.9 ps worst before repair on a trial tree | runs/04_clock_tree.rst | `3190896` RTL | open |
 | Global routing | 0 overflow, 18.9% of the tracks, 1,573,393 um | flow run `p1` | `3190896` RTL | met |
