@@ -103,6 +103,14 @@ runs, and was stopped so that the results could be recorded. The saved
 pass alone takes about 80 minutes, so detailed routing needs the machine to
 itself for two to three hours.
 
+``signoff run signoff/tdf.toml --early`` on the saved ``5_1_grt.odb`` gave
+SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc
+passing, with the tree and the upsized gates in place::
+
+    PASS  exceptions   3 of 3 items passed, 592 s
+    PASS  constrained  19 of 19 items passed, 593 s
+    PASS  sdc          23 of 23 items passed, 596 s
+
 7 Open
 ======
 
