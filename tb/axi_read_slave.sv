@@ -196,6 +196,7 @@ module axi_read_slave
     queue = queue_of(address);
     if (queue >= 0) begin
       trace(queue, $sformatf("read id %0d of %0d beats at %h", id, count, address));
+      reads_of[queue]++;
     end
     reads++;
     in_flight++;

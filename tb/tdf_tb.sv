@@ -1453,7 +1453,99 @@ module tdf_tb;
   localparam int FIRST_OWNER = 800;
   localparam int LAST_OWNER  = 808;
 
+  // Owners of one open packet each while the pool is exhausted. The idle
+  // ones lie in groups 6, 11 and 18, and KEPT_OWNER is picked throughout.
+  localparam int IDLE_OWNERS = 3;
+  localparam int IDLE_OWNER [IDLE_OWNERS] = '{196, 356, 580};
+  localparam int KEPT_OWNER  = 650;
+  localparam int KEPT_GAP    = 150;
+
+  bit     sweep_watch = 1'b0;
+  longint reclaim_at [IDLE_OWNERS];
+
+  // The first status event of each idle owner after the mark is its reclaim
+  task automatic watch_sweep();
+    longint mark [IDLE_OWNERS];
+    for (int place = 0; place < IDLE_OWNERS; place++) begin
+      mark[place]       = status_time[IDLE_OWNER[place]];
+      reclaim_at[place] = 0;
+    end
+    while (sweep_watch) begin
+      @(negedge clk);
+      for (int place = 0; place < IDLE_OWNERS; place++) begin
+        if (reclaim_at[place] == 0 && status_time[IDLE_OWNER[place]] != mark[place]) begin
+          reclaim_at[place] = status_time[IDLE_OWNER[place]];
+          note($sformatf("sweep: idle owner %0d reclaimed at cycle %0d", IDLE_OWNER[place], reclaim_at[place]));
+        end
+      end
+    end
+  endtask
+
+  task automatic pick_kept_owner();
+    while (sweep_watch) begin
+      pick(KEPT_OWNER, 0, 1);
+      wait_cycles(KEPT_GAP);
+    end
+  endtask
+
+  // The owner picked every KEPT_GAP cycles is never reclaimed, and idle
+  // owners are reclaimed in ascending group order from wherever the sweep
+  // stood
+  task automatic check_sweep(input int kept_reads);
+    logic [15:0] ring;
+    logic [15:0] producer;
+    logic [15:0] fetch;
+    logic [15:0] visible;
+    logic [15:0] count;
+    int          order [IDLE_OWNERS];
+    int          descents;
+
+    queue_state(KEPT_OWNER, ring, producer, fetch, visible, count);
+    note($sformatf("sweep: owner %0d picked every %0d cycles: count %0d, fetch %0d, %0d reads", KEPT_OWNER, KEPT_GAP,
+                   count, fetch, reads_of[KEPT_OWNER]));
+    if (count != 16'd6 || fetch != 16'(start_index[KEPT_OWNER] + 16'd6) || reads_of[KEPT_OWNER] != kept_reads) begin
+      fail($sformatf("sweep: owner %0d, picked every %0d cycles, was reclaimed (count %0d, fetch %0d, %0d reads after %0d)",
+                     KEPT_OWNER, KEPT_GAP, count, fetch, reads_of[KEPT_OWNER], kept_reads));
+    end
+
+    for (int place = 0; place < IDLE_OWNERS; place++) begin
+      if (reclaim_at[place] == 0) begin
+        fail($sformatf("sweep: idle owner %0d was not reclaimed while the pool was exhausted", IDLE_OWNER[place]));
+        return;
+      end
+      queue_state(IDLE_OWNER[place], ring, producer, fetch, visible, count);
+      if (count != 16'd0) begin
+        fail($sformatf("sweep: idle owner %0d still owns %0d descriptors after its reclaim", IDLE_OWNER[place], count));
+      end
+    end
+
+    for (int place = 0; place < IDLE_OWNERS; place++) begin
+      order[place] = place;
+    end
+    for (int pass = 0; pass < IDLE_OWNERS; pass++) begin
+      for (int place = 0; place + 1 < IDLE_OWNERS; place++) begin
+        if (reclaim_at[order[place]] > reclaim_at[order[place + 1]]) begin
+          int swap;
+          swap             = order[place];
+          order[place]     = order[place + 1];
+          order[place + 1] = swap;
+        end
+      end
+    end
+    descents = 0;
+    for (int place = 0; place < IDLE_OWNERS; place++) begin
+      if (IDLE_OWNER[order[place]] > IDLE_OWNER[order[(place + 1) % IDLE_OWNERS]]) begin
+        descents++;
+      end
+    end
+    if (descents != 1) begin
+      fail($sformatf("sweep: idle owners reclaimed in the order %0d, %0d, %0d, which does not follow the groups round robin",
+                     IDLE_OWNER[order[0]], IDLE_OWNER[order[1]], IDLE_OWNER[order[2]]));
+    end
+  endtask
+
   task automatic test_pool();
+    int     kept_reads;
     int     lowest;
     longint earlier;
     longint since;
@@ -1535,6 +1627,21 @@ module tdf_tb;
     u_memory.round_trip = 120;
     u_memory.jitter     = 20;
 
+    // Open packets of 6 descriptors, fetched on their low-water marks
+    for (int place = 0; place < IDLE_OWNERS; place++) begin
+      queue_config(IDLE_OWNER[place], 8, 2, 16'(IDLE_OWNER[place] * 16));
+      post_open(IDLE_OWNER[place], 6);
+    end
+    queue_config(KEPT_OWNER, 8, 2, 16'(KEPT_OWNER * 16));
+    post_open(KEPT_OWNER, 6);
+    wait_cycles(400);
+    kept_reads  = reads_of[KEPT_OWNER];
+    sweep_watch = 1'b1;
+    fork
+      watch_sweep();
+      pick_kept_owner();
+    join_none
+
     // Nine owners post 600 descriptors each. A low-water mark of 1 fetches
     // the first 16, and one pick sends them and asks for the rest, which
     // would be 1,152 blocks. No owner is picked again, so each keeps a fetch
@@ -1601,6 +1708,11 @@ module tdf_tb;
     // blocks through the reserve
     reserve_packet(720, 3, 16, "after a holder of 4 descriptors");
     reserve_packet(721, 3, 16, "after the previous holder");
+
+    // The kept owner is read back while its picks go on
+    check_sweep(kept_reads);
+    sweep_watch = 1'b0;
+    wait_cycles(KEPT_GAP);
 
     // The owners drain
     for (int queue = FIRST_OWNER; queue <= LAST_OWNER; queue++) begin
@@ -1714,6 +1826,91 @@ module tdf_tb;
     end
     u_lane1.stopped = 1'b0;
     drain_queue(24, 1, 40, 8000, "queue 24 after the owned limit");
+
+    scan_order(33, 39);
+  endtask
+
+  // Two queues of one 32-queue word, the second at bit 7 of the word, each
+  // picked once with 20 aligned reads of 16 descriptors posted. Both keep a
+  // pick fetch wanted until their last read, and the round robin must then
+  // serve them in turn.
+  task automatic scan_order(input int first, input int second);
+    int     reads_first;
+    int     reads_second;
+    int     last;
+    int     checked;
+    longint since;
+    longint mark_first;
+    longint mark_second;
+
+    queue_config(first, 10, 0, 16'h0000);
+    queue_config(second, 10, 0, 16'h0100);
+    for (int packet = 0; packet < 20; packet++) begin
+      host_write_packet(first, 16);
+      host_write_packet(second, 16);
+    end
+    u_doorbells.push(first, written[first], 1'b0);
+    u_doorbells.push(second, written[second], 1'b0);
+    wait_cycles(100);
+    reads_first  = reads_of[first];
+    reads_second = reads_of[second];
+    mark_first   = status_time[first];
+    mark_second  = status_time[second];
+
+    // Both flags are set once both services have ended
+    pick(first, 0, 1);
+    pick(second, 1, 1);
+    since = cycle;
+    while ((status_time[first] == mark_first || status_time[second] == mark_second) && cycle < since + 1000) begin
+      @(posedge clk);
+    end
+    if (status_time[first] == mark_first || status_time[second] == mark_second) begin
+      fail($sformatf("scan order: no status event ended the picks of queues %0d and %0d", first, second));
+      return;
+    end
+    if (reads_of[first] - reads_first >= 20 || reads_of[second] - reads_second >= 20) begin
+      fail($sformatf("scan order: queue %0d had %0d reads and queue %0d %0d before both were flagged",
+                     first, reads_of[first] - reads_first, second, reads_of[second] - reads_second));
+      return;
+    end
+
+    // Reads while both still want one, sampled between edges so that each
+    // AR is seen alone
+    last    = -1;
+    checked = 0;
+    since   = cycle;
+    while (reads_of[first] - reads_first < 20 && reads_of[second] - reads_second < 20 && cycle < since + 3000) begin
+      int total_first;
+      int total_second;
+      total_first  = reads_of[first];
+      total_second = reads_of[second];
+      @(negedge clk);
+      if (reads_of[first] != total_first) begin
+        if (last == first) begin
+          fail($sformatf("scan order: queue %0d read twice in a row with queue %0d of its word waiting (%0d and %0d reads)",
+                         first, second, reads_of[first] - reads_first, reads_of[second] - reads_second));
+          break;
+        end
+        last = first;
+        checked++;
+      end
+      if (reads_of[second] != total_second) begin
+        if (last == second) begin
+          fail($sformatf("scan order: queue %0d read twice in a row with queue %0d of its word waiting (%0d and %0d reads)",
+                         second, first, reads_of[second] - reads_second, reads_of[first] - reads_first));
+          break;
+        end
+        last = second;
+        checked++;
+      end
+    end
+    note($sformatf("scan order: %0d reads of queues %0d and %0d checked in turn", checked, first, second));
+    if (checked < 8 && errors == 0) begin
+      fail($sformatf("scan order: only %0d reads of queues %0d and %0d seen while both were flagged", checked, first, second));
+    end
+
+    drain_queue(first, 0, 40, 4000, "scan order, first queue");
+    drain_queue(second, 1, 40, 4000, "scan order, second queue");
   endtask
 
   // ---------------------------------------------------------------------------

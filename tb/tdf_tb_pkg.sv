@@ -148,6 +148,12 @@ package tdf_tb_pkg;
   longint       status_events  = 0;
 
   // ---------------------------------------------------------------------------
+  // Host reads
+  // ---------------------------------------------------------------------------
+
+  int           reads_of       [QUEUES];
+
+  // ---------------------------------------------------------------------------
   // Reporting
   // ---------------------------------------------------------------------------
 
@@ -352,6 +358,7 @@ package tdf_tb_pkg;
       status_work[queue]    = 1'b0;
       status_packet[queue]  = 1'b0;
       status_time[queue]    = 0;
+      reads_of[queue]       = 0;
       for (int lane = 0; lane < 2; lane++) begin
         picked[queue][lane]        = 0;
         started[queue][lane]       = 0;
