@@ -1454,14 +1454,20 @@ module tdf_tb;
   localparam int LAST_OWNER  = 808;
 
   // Owners of one open packet each while the pool is exhausted. The idle
-  // ones lie in groups 6, 11 and 18, and KEPT_OWNER is picked throughout.
+  // ones lie in groups 6, 11 and 18 and are never picked. One kept owner in
+  // each group is picked every KEPT_GAP cycles, well inside a sweep pass.
   localparam int IDLE_OWNERS = 3;
   localparam int IDLE_OWNER [IDLE_OWNERS] = '{196, 356, 580};
-  localparam int KEPT_OWNER  = 650;
-  localparam int KEPT_GAP    = 150;
+  localparam int GROUPS      = 32;
+  localparam int KEPT_GAP    = 300;
 
   bit     sweep_watch = 1'b0;
   longint reclaim_at [IDLE_OWNERS];
+  int     kept_reads [GROUPS];
+
+  function automatic int kept_owner(input int group);
+    return group * 32 + 24;
+  endfunction
 
   // The first status event of each idle owner after the mark is its reclaim
   task automatic watch_sweep();
@@ -1481,17 +1487,33 @@ module tdf_tb;
     end
   endtask
 
-  task automatic pick_kept_owner();
+  task automatic pick_kept_owners();
     while (sweep_watch) begin
-      pick(KEPT_OWNER, 0, 1);
-      wait_cycles(KEPT_GAP);
+      for (int group = 0; group < GROUPS && sweep_watch; group++) begin
+        pick(kept_owner(group), group % 2, 1);
+        wait_cycles(KEPT_GAP / GROUPS);
+      end
     end
   endtask
 
-  // The owner picked every KEPT_GAP cycles is never reclaimed, and idle
-  // owners are reclaimed in ascending group order from wherever the sweep
-  // stood
-  task automatic check_sweep(input int kept_reads);
+  // A reclaim rewinds the fetch index, so a kept owner that was reclaimed
+  // is read again once the pool has recovered
+  task automatic check_kept_owners();
+    int reclaimed;
+    reclaimed = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (reads_of[kept_owner(group)] != kept_reads[group]) begin
+        fail($sformatf("sweep: owner %0d, picked every %0d cycles, was reclaimed and read %0d times after its first read",
+                       kept_owner(group), KEPT_GAP, reads_of[kept_owner(group)] - kept_reads[group]));
+        reclaimed++;
+      end
+    end
+    note($sformatf("sweep: %0d of %0d owners picked every %0d cycles were reclaimed", reclaimed, GROUPS, KEPT_GAP));
+  endtask
+
+  // Idle owners are reclaimed in ascending group order from wherever the
+  // sweep stood
+  task automatic check_sweep();
     logic [15:0] ring;
     logic [15:0] producer;
     logic [15:0] fetch;
@@ -1499,14 +1521,6 @@ module tdf_tb;
     logic [15:0] count;
     int          order [IDLE_OWNERS];
     int          descents;
-
-    queue_state(KEPT_OWNER, ring, producer, fetch, visible, count);
-    note($sformatf("sweep: owner %0d picked every %0d cycles: count %0d, fetch %0d, %0d reads", KEPT_OWNER, KEPT_GAP,
-                   count, fetch, reads_of[KEPT_OWNER]));
-    if (count != 16'd6 || fetch != 16'(start_index[KEPT_OWNER] + 16'd6) || reads_of[KEPT_OWNER] != kept_reads) begin
-      fail($sformatf("sweep: owner %0d, picked every %0d cycles, was reclaimed (count %0d, fetch %0d, %0d reads after %0d)",
-                     KEPT_OWNER, KEPT_GAP, count, fetch, reads_of[KEPT_OWNER], kept_reads));
-    end
 
     for (int place = 0; place < IDLE_OWNERS; place++) begin
       if (reclaim_at[place] == 0) begin
@@ -1545,7 +1559,6 @@ module tdf_tb;
   endtask
 
   task automatic test_pool();
-    int     kept_reads;
     int     lowest;
     longint earlier;
     longint since;
@@ -1632,14 +1645,21 @@ module tdf_tb;
       queue_config(IDLE_OWNER[place], 8, 2, 16'(IDLE_OWNER[place] * 16));
       post_open(IDLE_OWNER[place], 6);
     end
-    queue_config(KEPT_OWNER, 8, 2, 16'(KEPT_OWNER * 16));
-    post_open(KEPT_OWNER, 6);
+    for (int group = 0; group < GROUPS; group++) begin
+      if (ring_live[kept_owner(group)]) begin
+        queue_disable(kept_owner(group));
+      end
+      queue_config(kept_owner(group), 8, 2, 16'(kept_owner(group) * 16));
+      post_open(kept_owner(group), 6);
+    end
     wait_cycles(400);
-    kept_reads  = reads_of[KEPT_OWNER];
+    for (int group = 0; group < GROUPS; group++) begin
+      kept_reads[group] = reads_of[kept_owner(group)];
+    end
     sweep_watch = 1'b1;
     fork
       watch_sweep();
-      pick_kept_owner();
+      pick_kept_owners();
     join_none
 
     // Nine owners post 600 descriptors each. A low-water mark of 1 fetches
@@ -1709,10 +1729,7 @@ module tdf_tb;
     reserve_packet(720, 3, 16, "after a holder of 4 descriptors");
     reserve_packet(721, 3, 16, "after the previous holder");
 
-    // The kept owner is read back while its picks go on
-    check_sweep(kept_reads);
-    sweep_watch = 1'b0;
-    wait_cycles(KEPT_GAP);
+    check_sweep();
 
     // The owners drain
     for (int queue = FIRST_OWNER; queue <= LAST_OWNER; queue++) begin
@@ -1730,6 +1747,12 @@ module tdf_tb;
         break;
       end
     end
+
+    // The kept owners are still picked while the pool recovers
+    wait_cycles(1000);
+    check_kept_owners();
+    sweep_watch = 1'b0;
+    wait_cycles(KEPT_GAP / GROUPS);
     queue_recover(740);
   endtask
 
