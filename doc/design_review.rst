@@ -378,3 +378,19 @@ The findings below have no fix yet. They stay listed with their cause.
      - None. No port-level check separates it while the engine is below
        one descriptor per cycle.
      - mutant 92 of the sign-off's draw, listed as a survivor
+   * - O8
+     - minor
+     - A mutant that holds a misc op behind lane 0's W stage for one more
+       cycle survives. It lowers the rate of short picks (one queue per port,
+       2-descriptor picks gave 494 descriptors per 1,000 cycles on lane 0
+       against 652), and the interface gives no bound between the two.
+     - None until O5 is fixed and the rate can be checked.
+     - mutant 19 of the sign-off's draw, listed as a survivor
+   * - O9
+     - minor
+     - With the pool exhausted, a queue that held only an open packet and no
+       read in flight sometimes reported ``qstat_ready_pkt`` at the end of a
+       pick. The interface does not explain that case. The hint is not used
+       for scheduling, so no descriptor is lost.
+     - Not analysed yet.
+     - seen in the bench case ``pool.sweep_order``, not checked
