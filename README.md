@@ -68,8 +68,11 @@ It checks that the committed RAM views equal the generator's output, runs
 global placement with the project's placement and floorplan checks, `signoff run --early` on
 the placed database, the project's reset, pool latency and Vt checks, and shows the floorplan,
 reset, pool latency and Vt checks failing on their committed bad inputs. `.ci/run` on a clean
-clone passed in 36 minutes at eight threads before coverage and mutants joined it, against
-an aim of 20 minutes. The scan shift check (`make check-scan`, six minutes) needs a placed
+clone passed in 36 minutes at eight threads before coverage and mutants joined it. A clean
+clone of commit `1065869` at four threads ran 48 minutes, 17 of them coverage and mutants,
+and failed on the RAM keep-out rule at global placement. That rule now judges only
+legalized databases (commit `c4ef188`), and the remaining CI targets then passed on the same
+clone. The aim is 20 minutes. The scan shift check (`make check-scan`, six minutes) needs a placed
 netlist and runs outside CI.
 
 | Command | Result |
