@@ -7,12 +7,13 @@ two per-port transmit DMA engines on two descriptor lanes. It is one flat block,
 ASAP7 at 892.86 MHz (1.12 ns), with 24 SRAM macros and an L-shaped outline whose notch holds
 the transmit scheduler.
 
-![Placed tdf (flow run base)](doc/images/tdf_placed.png)
+![Placed tdf (flow run p7)](doc/images/tdf_placed.png)
 
-The picture is the detailed placement of flow run `base` (runs/03_trial_placement.rst): the
-L-shaped core with the scheduler's notch at the northeast. The sixteen pool banks stand in two
-columns of clusters along the notch's west side and two rows along its south side, the context
-and link banks in the southwest.
+The picture is the detailed placement of flow run `p7` on the frozen RTL
+(runs/05_throughput_and_placement.rst): the L-shaped core with the scheduler's notch at the
+northeast. The sixteen pool banks stand in two columns along the notch's west side and a
+row along its south side, with the context and link banks in the southwest. The logic
+gathers around the inner corner, between the pool banks and the AXI pins on the south edge.
 
 ## Status
 
