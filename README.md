@@ -32,9 +32,9 @@ for the worst placed path, with a cycle-identical bench.
 |---|---|---|---|---|
 | Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,521 | bench `test=workload` (signoff `--only coverage` run `so-cov2`) | `82904db` | open, in `signoff/pending` |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 943 and 939 | bench `test=lanes` | `82904db` | met |
-| Every bench run passes | 12 of 12 | `signoff run --only lock,design,bench,coverage` | `82904db` | met |
+| Every bench run passes | 12 of 12 | `signoff run --only lock,design,bench,coverage`; `tdf_tb` rebuilt on `cf7ab67` | `82904db`, `cf7ab67` | met |
 | Coverage of lines and branches, 90% | passes | same run | `82904db` | met, in CI |
-| Mutants caught, 26 of 30 and 14 of 20 | passes with four survivors | `signoff run --only mutants` | `9f66747` | met, in CI; the survivors get tests |
+| Mutants caught, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; survivors 19 and 92 change only timing (review rows O7, O8) | `signoff run --only mutants` | `cf7ab67` | met, in CI |
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | -95.1 ps after detailed placement, TNS -11.8 ns, all worst paths in `context_pipe` | flow run `p7` (runs/05_throughput_and_placement.rst) | `a16c3c8` | open |
 | Setup at SS after the tree (placement parasitics) | -60.0 ps, TNS -2.37 ns | flow run `p1` (runs/04_clock_tree.rst) | `3190896` RTL, `37bfe1d` flow | open |
 | Hold at FF | not repaired in `p1`; -67.9 ps worst before repair on a trial tree | runs/04_clock_tree.rst | `3190896` RTL | open |
