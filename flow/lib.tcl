@@ -103,6 +103,26 @@ proc tdf_clock_root {net} {
     return ""
 }
 
+# The clock gate that drives a register's clock, through buffers, or "free"
+# for a register on the ungated tree
+proc tdf_clock_group {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} { return free }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return free }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { return free }
+        set net [$input getNet]
+        if {$net eq "NULL"} { return free }
+    }
+    return free
+}
+
 # ----------------------------------------------------------------------------
 # Banks
 # ----------------------------------------------------------------------------

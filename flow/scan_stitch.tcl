@@ -49,6 +49,17 @@ proc tdf_chain_order {insts count} {
             lappend order [lindex $entry 0]
         }
 
+        # The tree balances each clock gate's registers among themselves far
+        # better than against other gates, and 4,412 of 4,624 hold misses on
+        # scan inputs after the first tree joined two gates. The strip's
+        # registers are therefore taken gate by gate, each gate's in path order,
+        # the gates in the order that the path first reaches them.
+        set groups [dict create]
+        foreach inst $order {
+            dict lappend groups [tdf_clock_group [[$inst findITerm CLK] getNet]] $inst
+        }
+        set order [concat {*}[dict values $groups]]
+
         # A chain must not end on a synchronizer's first stage
         set tail [llength $order]
         while {$tail > 0 && [string match *stage1* [[lindex $order [expr {$tail - 1}]] getName]]} {
@@ -138,7 +149,14 @@ foreach order $chains {
         incr index
     }
     tdf_scan_output scan_out\[$chain\] $previous
-    puts "scan_stitch.tcl: chain $chain has [llength $order] flops"
+    set joins 0
+    set last ""
+    foreach flop $order {
+        set group [tdf_clock_group [[$flop findITerm CLK] getNet]]
+        if {$last ne "" && $group ne $last} { incr joins }
+        set last $group
+    }
+    puts "scan_stitch.tcl: chain $chain has [llength $order] flops and crosses between clock gates $joins times"
     incr chain
 }
 
