@@ -311,6 +311,7 @@ module context_pipe
 
   lane_op_t [LANES-1:0]   lane_head;
   logic [LANES-1:0]       lane_head_valid;
+  queue_t [LANES-1:0]     lane_head_queue;
   queue_t [LANES-1:0]     lane_next_queue;
   logic [LANES-1:0]       lane_next_valid;
   logic [LANES-1:0]       lane_pass;
@@ -364,12 +365,58 @@ module context_pipe
       end
     end
 
+    // The queues of the first two ops are kept in flops of their own, so
+    // that the lookup and the miss grant start without the slot multiplexer.
+    // They are the first two of the ops held and pushed, after the pass.
+    queue_t first_queue;
+    queue_t second_queue;
+    queue_t first_pushed;
+    queue_t third_held;
+    queue_t [2:0] order;
+
+    assign first_pushed = push_release ? release_request[l].queue : load_queue[l];
+    assign third_held   = slots[read_pointer + 2'd2].request.queue;
+
+    always_comb begin
+      order[0] = (occupancy != 3'd0) ? first_queue : first_pushed;
+      case (occupancy)
+        3'd0:    order[1] = load_queue[l];
+        3'd1:    order[1] = first_pushed;
+        default: order[1] = second_queue;
+      endcase
+      case (occupancy)
+        3'd0, 3'd1: order[2] = load_queue[l];
+        3'd2:       order[2] = first_pushed;
+        default:    order[2] = third_held;
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (lane_pass[l]) begin
+        first_queue  <= order[1];
+        second_queue <= order[2];
+      end else begin
+        first_queue  <= order[0];
+        second_queue <= order[1];
+      end
+    end
+
     assign release_ready[l]   = room & core_ready;
     assign load_ready[l]      = room & core_ready;
     assign lane_head[l]       = slots[read_pointer];
     assign lane_head_valid[l] = occupancy != 3'd0;
-    assign lane_next_queue[l] = slots[read_pointer + 2'd1].request.queue;
+    assign lane_head_queue[l] = first_queue;
+    assign lane_next_queue[l] = second_queue;
     assign lane_next_valid[l] = occupancy >= 3'd2;
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (occupancy == 3'd0 || first_queue == slots[read_pointer].request.queue)
+          else $error("context_pipe: lane %0d head queue copy differs from its slot", l);
+        assert (occupancy < 3'd2 || second_queue == slots[read_pointer + 2'd1].request.queue)
+          else $error("context_pipe: lane %0d second queue copy differs from its slot", l);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -516,8 +563,8 @@ module context_pipe
   logic [LANES-1:0]               next_miss;
   entry_index_t [SLOTS-1:0]       head_entry;
 
-  assign head_queue[0] = lane_head[0].request.queue;
-  assign head_queue[1] = lane_head[1].request.queue;
+  assign head_queue[0] = lane_head_queue[0];
+  assign head_queue[1] = lane_head_queue[1];
   assign head_queue[2] = misc_head.queue;
   assign head_valid    = {misc_head_valid, lane_head_valid};
 
@@ -1389,8 +1436,10 @@ module context_pipe
   logic        x2_held;
   logic [13:0] x2_ring_slot;
 
+  // The copy loads whenever X2 is free, whether or not X1 advances, so that
+  // its load enable is one gate behind the exit of X3. X2 is then empty.
   always_ff @(posedge clk) begin
-    if (x1_advance) begin
+    if (x2_free) begin
       x2_snapshot   <= x1_word;
       x2_bypass     <= x1_bypass;
       x2_op         <= x1_op;
@@ -1439,7 +1488,7 @@ module context_pipe
   logic        x3_bypass;
 
   always_ff @(posedge clk) begin
-    if (x2_advance) begin
+    if (x3_free) begin
       x3_snapshot     <= x2_snapshot;
       x3_bypass       <= x2_bypass;
       x3_op           <= x2_op;

@@ -161,7 +161,6 @@ module read_tracker
   logic [ENTRIES-1:0] free_vector;
   logic               skid_valid;
 
-  assign allocation_ready = allocate_available & ~skid_valid & drained;
   assign allocation_fire  = allocation_valid & allocation_ready;
   assign allocation_last  = 4'(5'(allocation.start[1:0]) + allocation.length - 5'd1);
 
@@ -258,9 +257,12 @@ module read_tracker
   entry_t      skid_id;
   logic [1:0]  skid_length;
   logic        ar_open;
+  logic        skid_next;
 
-  // The only logic behind m_axi_arready is the load enable of the AR register
-  assign ar_open = ~m_axi_arvalid | m_axi_arready;
+  // Behind m_axi_arready are only the load enable of the AR register and the
+  // next skid and ready flags
+  assign ar_open   = ~m_axi_arvalid | m_axi_arready;
+  assign skid_next = (skid_valid | allocation_fire) & ~ar_open;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -270,7 +272,17 @@ module read_tracker
       if (ar_open) begin
         m_axi_arvalid <= skid_valid | allocation_fire;
       end
-      skid_valid <= (skid_valid | allocation_fire) & ~ar_open;
+      skid_valid <= skid_next;
+    end
+  end
+
+  // The ready is a flop of its own rather than an AND of three, because the
+  // context pipe, which takes it deep in its exit logic, is placed far away.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      allocation_ready <= 1'b0;
+    end else begin
+      allocation_ready <= (|free_vector) & ~skid_next & (drained | (core_ready & (drain_count >= drain_time)));
     end
   end
 
@@ -689,6 +701,8 @@ module read_tracker
         assert (6'(allocation.first_slot) + 6'(allocation.length) <= 6'd16);
         assert (allocation.block_count == 3'(allocation_last[3:2]) + 3'd1);
       end
+      assert (allocation_ready == (allocate_available & ~skid_valid & drained))
+        else $error("read_tracker: allocation ready flop differs from the table state");
       assert (next_flags_held <= (FLAGS_WIDTH + 2)'(FLAGS_DEPTH));
       if (fill_done_valid) begin
         assert (|(fill_select & entry_valid & ~complete));
