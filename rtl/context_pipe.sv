@@ -550,6 +550,36 @@ module context_pipe
   assign misc_head       = misc_slots[misc_read_pointer];
   assign misc_head_valid = misc_occupancy != 2'd0;
 
+  // The head's queue and its need of a visibility query are kept in flops of
+  // their own, like the lane heads, and follow the pass.
+  function automatic logic needs_visibility (input misc_op_t op);
+    return ((op.kind == MISC_REGISTER) & (op.command != REG_CONFIG) & (op.command != REG_CLEAR_ERROR))
+         | (op.kind == MISC_RECLAIM);
+  endfunction
+
+  queue_t   misc_head_queue;
+  logic     misc_head_need_vis;
+  misc_op_t misc_following;
+
+  assign misc_following = (misc_occupancy == 2'd2) ? misc_slots[~misc_read_pointer] : misc_arriving;
+
+  always_ff @(posedge clk) begin
+    if (misc_pass) begin
+      misc_head_queue    <= misc_following.queue;
+      misc_head_need_vis <= needs_visibility(misc_following);
+    end else if (misc_occupancy == 2'd0) begin
+      misc_head_queue    <= misc_arriving.queue;
+      misc_head_need_vis <= needs_visibility(misc_arriving);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && misc_head_valid) begin
+      assert (misc_head_queue == misc_head.queue && misc_head_need_vis == needs_visibility(misc_head))
+        else $error("context_pipe: misc head copy differs from its slot");
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Lookup
   // ---------------------------------------------------------------------------
@@ -562,10 +592,11 @@ module context_pipe
   logic [LANES-1:0][ENTRIES-1:0]  next_match;
   logic [LANES-1:0]               next_miss;
   entry_index_t [SLOTS-1:0]       head_entry;
+  logic [SLOTS-1:0][ENTRIES-1:0]  head_lock;
 
   assign head_queue[0] = lane_head_queue[0];
   assign head_queue[1] = lane_head_queue[1];
-  assign head_queue[2] = misc_head.queue;
+  assign head_queue[2] = misc_head_queue;
   assign head_valid    = {misc_head_valid, lane_head_valid};
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_lookup
@@ -575,6 +606,7 @@ module context_pipe
     assign head_hit[s]   = head_valid[s] & |(head_match[s] & entry_usable);
     assign head_miss[s]  = head_valid[s] & ~|head_match[s];
     assign head_entry[s] = first_index(head_match[s]);
+    assign head_lock[s]  = ENTRIES'(1) << head_entry[s];
   end
 
   // The op behind each lane head starts its miss early, so that the fills
@@ -599,6 +631,15 @@ module context_pipe
   block_t [LANES-1:0]       w_reread;
   logic [LANES-1:0]         w_advance;
   logic [LANES-1:0]         w_free;
+
+  // Each stage also keeps its entry decoded, for the lock vector of the
+  // victim choice
+  logic [LANES-1:0][ENTRIES-1:0] w_lock;
+  logic [LANES-1:0][ENTRIES-1:0] p1_lock;
+  logic [LANES-1:0][ENTRIES-1:0] p2_lock;
+  logic [ENTRIES-1:0]            x1_lock;
+  logic [ENTRIES-1:0]            x2_lock;
+  logic [ENTRIES-1:0]            x3_lock;
 
   // Lane P1 and P2
   logic [LANES-1:0]         p1_valid;
@@ -1031,6 +1072,7 @@ module context_pipe
       if (w_free[l]) begin
         w_op[l]       <= lane_head[l];
         w_entry[l]    <= head_entry[l];
+        w_lock[l]     <= head_lock[l];
         w_reread[l]   <= reread_value;
         w_need_vis[l] <= need_vis;
         w_no_entry[l] <= no_entry;
@@ -1049,6 +1091,7 @@ module context_pipe
     load_status_t  p1_status;
     logic          p1_completion;
     logic          p1_no_entry;
+    index_t        p1_producer;
     index_t        p1_available;
 
     assign w_request_kept.released      = w_op[l].request.released;
@@ -1064,11 +1107,12 @@ module context_pipe
     always_ff @(posedge clk) begin
       if (w_advance[l]) begin
         p1_entry[l]      <= w_entry[l];
+        p1_lock[l]       <= w_lock[l];
         p1_queue[l]      <= w_op[l].request.queue;
         p1_release       <= w_op[l].is_release;
         p1_request       <= w_request_kept;
         p1_context       <= w_context;
-        p1_available     <= entry_producer[w_entry[l]] - w_context.fetch;
+        p1_producer      <= entry_producer[w_entry[l]];
         p1_count_after   <= w_count_after[l];
         p1_error_after   <= w_error_after[l];
         p1_head_after    <= w_head_after[l];
@@ -1097,6 +1141,8 @@ module context_pipe
     logic       p1_free_needed;
     logic       p1_work;
 
+    // Taken in P1, since W's entry multiplexer leaves no room for a subtract
+    assign p1_available = p1_producer - p1_context.fetch;
     assign p1_readable  = readable(p1_context.enable, p1_error_after, p1_available, p1_context.fetch[7:0],
                                    p1_context.log2size, p1_count_after);
     assign p1_lowwater  = p1_readable & (p1_count_after < {4'd0, p1_context.lowwater, 2'd0});
@@ -1138,6 +1184,7 @@ module context_pipe
     always_ff @(posedge clk) begin
       if (p1_advance[l]) begin
         p2_entry[l]            <= p1_entry[l];
+        p2_lock[l]             <= p1_lock[l];
         p2_queue[l]            <= p1_queue[l];
         p2_picked[l]           <= ~p1_release & ~p1_no_entry;
         p2_no_entry            <= p1_no_entry;
@@ -1332,9 +1379,7 @@ module context_pipe
   logic x1_wait;
   logic x1_word_ready;
 
-  assign misc_need_vis = ((misc_head.kind == MISC_REGISTER) & (misc_head.command != REG_CONFIG)
-                          & (misc_head.command != REG_CLEAR_ERROR))
-                       | (misc_head.kind == MISC_RECLAIM);
+  assign misc_need_vis = misc_head_need_vis;
 
   assign x1_open = ~x1_valid | x1_advance;
 
@@ -1371,6 +1416,7 @@ module context_pipe
     if (x1_open) begin
       x1_op       <= misc_head;
       x1_entry    <= head_entry[MISC];
+      x1_lock     <= head_lock[MISC];
       x1_need_vis <= misc_need_vis;
       x1_bypass   <= misc_bypass_pass;
     end
@@ -1444,6 +1490,7 @@ module context_pipe
       x2_bypass     <= x1_bypass;
       x2_op         <= x1_op;
       x2_entry      <= x1_entry;
+      x2_lock       <= x1_lock;
       x2_held       <= x1_held;
       x2_ring_slot  <= x1_ring_slot;
     end
@@ -1481,6 +1528,7 @@ module context_pipe
   logic        x3_held;
   logic        x3_shared;
   logic [2:0]  x3_beats;
+  logic [14:0] x3_address_low;
   logic [57:0] x3_address;
   index_t      x3_consumed;
   logic [10:0] x3_owned_blocks;
@@ -1493,6 +1541,7 @@ module context_pipe
       x3_bypass       <= x2_bypass;
       x3_op           <= x2_op;
       x3_entry        <= x2_entry;
+      x3_lock         <= x2_lock;
       x3_available    <= x2_available;
       x3_length       <= x2_length;
       x3_readable     <= readable(x2_snapshot.enable, x2_snapshot.error, x2_available, x2_snapshot.fetch[7:0],
@@ -1504,7 +1553,7 @@ module context_pipe
       x3_held         <= x2_held;
       x3_shared       <= (x2_beats_low != 2'd0) & (x2_snapshot.count != 10'd0);
       x3_beats        <= 3'((6'(x2_beats_low) + 6'(x2_length) + 6'd3) >> 2);
-      x3_address      <= {x2_snapshot.base, 6'd0} + 58'(x2_ring_slot);
+      x3_address_low  <= {1'b0, x2_snapshot.base[7:0], 6'd0} + 15'(x2_ring_slot);
       x3_consumed     <= x2_consumed;
       x3_owned_blocks <= owned_blocks(x2_beats_low, x2_snapshot.count);
     end
@@ -1513,6 +1562,11 @@ module context_pipe
   // ---------------------------------------------------------------------------
   // Misc pipeline: X3
   // ---------------------------------------------------------------------------
+
+  // The ring slot is added to the base in X2 up to bit 13, and the carry is
+  // taken through the upper bits in X3, because the whole 58-bit sum missed
+  // the cycle after placement.
+  assign x3_address = {x3_snapshot.base[51:8] + 44'(x3_address_low[14]), x3_address_low[13:0]};
 
   typedef enum logic {
     FETCH_ISSUE  = 1'b0,
@@ -1964,16 +2018,15 @@ module context_pipe
   logic               deferred_read;
 
   always_comb begin
-    entry_locked  = entry_service | entry_filling;
+    entry_locked = entry_service | entry_filling
+                 | (x1_lock & {ENTRIES{x1_valid & ~x1_bypass}})
+                 | (x2_lock & {ENTRIES{x2_valid & ~x2_bypass}})
+                 | (x3_lock & {ENTRIES{x3_valid & ~x3_bypass}});
     entry_matched = '0;
     for (int l = 0; l < LANES; l++) begin
-      entry_locked[w_entry[l]]  = entry_locked[w_entry[l]] | w_valid[l];
-      entry_locked[p1_entry[l]] = entry_locked[p1_entry[l]] | p1_valid[l];
-      entry_locked[p2_entry[l]] = entry_locked[p2_entry[l]] | p2_valid[l];
+      entry_locked = entry_locked | (w_lock[l] & {ENTRIES{w_valid[l]}}) | (p1_lock[l] & {ENTRIES{p1_valid[l]}})
+                   | (p2_lock[l] & {ENTRIES{p2_valid[l]}});
     end
-    entry_locked[x1_entry] = entry_locked[x1_entry] | (x1_valid & ~x1_bypass);
-    entry_locked[x2_entry] = entry_locked[x2_entry] | (x2_valid & ~x2_bypass);
-    entry_locked[x3_entry] = entry_locked[x3_entry] | (x3_valid & ~x3_bypass);
     for (int s = 0; s < SLOTS; s++) begin
       entry_matched = entry_matched | (head_match[s] & {ENTRIES{head_valid[s]}});
     end
@@ -2303,7 +2356,7 @@ module context_pipe
 
     assign fill_here  = capture_fill & (capture_entry == entry_index_t'(e));
     assign grant_here = miss_allocate & victim_onehot[e];
-    assign misc_here  = misc_exit & x3_writes & ~x3_bypass & (x3_entry == entry_index_t'(e));
+    assign misc_here  = misc_exit & x3_writes & ~x3_bypass & x3_lock[e];
 
     // Fields that only whole-word writes change
     assign word_enable = fill_here | misc_here;
@@ -2326,12 +2379,12 @@ module context_pipe
       next_error  = error;
       next_mirror = mirror;
       for (int l = 0; l < LANES; l++) begin
-        if (w_writes[l] && w_entry[l] == entry_index_t'(e)) begin
+        if (w_writes[l] && w_lock[l][e]) begin
           next_count = w_count_after[l];
           next_head  = w_head_after[l];
           next_error = w_error_after[l];
         end
-        if (p2_mirror_write[l] && p2_entry[l] == entry_index_t'(e)) begin
+        if (p2_mirror_write[l] && p2_lock[l][e]) begin
           next_mirror = p2_mirror[l];
         end
       end
@@ -2344,10 +2397,10 @@ module context_pipe
     end
 
     assign state_enable = word_enable
-                        | (w_writes[0] & (w_entry[0] == entry_index_t'(e)))
-                        | (w_writes[1] & (w_entry[1] == entry_index_t'(e)))
-                        | (p2_mirror_write[0] & (p2_entry[0] == entry_index_t'(e)))
-                        | (p2_mirror_write[1] & (p2_entry[1] == entry_index_t'(e)));
+                        | (w_writes[0] & w_lock[0][e])
+                        | (w_writes[1] & w_lock[1][e])
+                        | (p2_mirror_write[0] & p2_lock[0][e])
+                        | (p2_mirror_write[1] & p2_lock[1][e]);
 
     clock_gate u_state_gate (
       .clk       (clk),
@@ -2411,7 +2464,7 @@ module context_pipe
           entry_dirty[e] <= 1'b1;
         end
         for (int l = 0; l < LANES; l++) begin
-          if (w_advance[l] && w_entry[l] == entry_index_t'(e)) begin
+          if (w_advance[l] && w_lock[l][e]) begin
             if (w_load_ok[l]) begin
               entry_service[e] <= 1'b1;
               entry_lane[e]    <= 1'(l);
@@ -2424,14 +2477,14 @@ module context_pipe
             end
           end
         end
-        if (misc_exit && x3_op.kind == MISC_COMPLETE && x3_op.packet && x3_entry == entry_index_t'(e)) begin
+        if (misc_exit && x3_op.kind == MISC_COMPLETE && x3_op.packet && x3_lock[e]) begin
           entry_completion[e] <= 1'b1;
-        end else if ((w_advance[0] & (w_load_ok[0] | w_service_after[0]) & (w_entry[0] == entry_index_t'(e)))
-                     || (w_advance[1] & (w_load_ok[1] | w_service_after[1]) & (w_entry[1] == entry_index_t'(e)))) begin
+        end else if ((w_advance[0] & (w_load_ok[0] | w_service_after[0]) & w_lock[0][e])
+                     || (w_advance[1] & (w_load_ok[1] | w_service_after[1]) & w_lock[1][e])) begin
           entry_completion[e] <= 1'b0;
         end
-        if ((p2_done[0] & p2_picked[0] & (p2_entry[0] == entry_index_t'(e)))
-            || (p2_done[1] & p2_picked[1] & (p2_entry[1] == entry_index_t'(e)))) begin
+        if ((p2_done[0] & p2_picked[0] & p2_lock[0][e])
+            || (p2_done[1] & p2_picked[1] & p2_lock[1][e])) begin
           entry_picked[e] <= 1'b1;
         end else if (sweep_clear && entry_queue[e][9:5] == sweep_clear_word) begin
           entry_picked[e] <= 1'b0;
@@ -2456,6 +2509,15 @@ module context_pipe
             else $error("context_pipe: queue %0d cached twice", entry_queue[e]);
         end
       end
+      for (int l = 0; l < LANES; l++) begin
+        assert ((!w_valid[l] || w_lock[l] == ENTRIES'(1) << w_entry[l])
+                && (!p1_valid[l] || p1_lock[l] == ENTRIES'(1) << p1_entry[l])
+                && (!p2_valid[l] || p2_lock[l] == ENTRIES'(1) << p2_entry[l]))
+          else $error("context_pipe: lane %0d entry lock differs from its entry", l);
+      end
+      assert ((!x1_valid || x1_lock == ENTRIES'(1) << x1_entry) && (!x2_valid || x2_lock == ENTRIES'(1) << x2_entry)
+              && (!x3_valid || x3_lock == ENTRIES'(1) << x3_entry))
+        else $error("context_pipe: misc entry lock differs from its entry");
       if (miss_allocate) begin
         assert (!entry_locked[victim] && !entry_matched[victim] && $onehot(victim_onehot))
           else $error("context_pipe: queue %0d evicted while locked or looked up", entry_queue[victim]);
