@@ -1225,6 +1225,7 @@ module context_pipe
 
     // P2: send everything at once
     mirror_t       mirror;
+    logic [3:0]    mirror_bits;
     logic          pick_value;
     logic          event_needed;
     logic          reserve_is_mine;
@@ -1232,7 +1233,16 @@ module context_pipe
     visibility_t   vis_now;
     logic          outputs_room;
 
-    assign mirror          = mirror_t'(entry_mirror[p2_entry[l]]);
+    // The entry's fields are selected by the decoded entry, an AND-OR one
+    // level deep, because the mirror compare feeds the P2 exit.
+    always_comb begin
+      mirror_bits = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        mirror_bits = mirror_bits | (entry_mirror[e] & {4{p2_lock[l][e]}});
+      end
+    end
+
+    assign mirror          = mirror_t'(mirror_bits);
     assign reserve_is_mine = reserve_holder_valid & (reserve_holder == p2_queue[l]);
 
     always_comb begin
@@ -1250,7 +1260,7 @@ module context_pipe
     assign p2_mirror[l].holds    = p2_holds;
     assign p2_mirror[l].spare    = 1'b0;
 
-    assign event_needed = ((p2_mirror[l] != mirror) & ~p2_no_entry) | (p2_picked[l] & ~entry_picked[p2_entry[l]])
+    assign event_needed = ((p2_mirror[l] != mirror) & ~p2_no_entry) | (p2_picked[l] & ~|(entry_picked & p2_lock[l]))
                         | (p2_claim & ~reserve_holder_valid) | (p2_return & reserve_is_mine);
 
     assign event_item[l].queue          = p2_queue[l];
@@ -1294,7 +1304,7 @@ module context_pipe
     assign status_event[l].queue        = p2_status.queue;
     assign status_event[l].work         = p2_status.work;
     assign status_event[l].ready_packet = p2_status.ready_packet | p2_completion
-                                        | (entry_completion[p2_entry[l]] & p2_status.work);
+                                        | (|(entry_completion & p2_lock[l]) & p2_status.work);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -1586,13 +1596,22 @@ module context_pipe
 
   // A cached op takes the mirror bits from the entry, since lane ops may
   // have changed them after X1. A bypass op has the bank's own.
+  logic [3:0] x3_entry_mirror;
+
+  always_comb begin
+    x3_entry_mirror = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      x3_entry_mirror = x3_entry_mirror | (entry_mirror[e] & {4{x3_lock[e]}});
+    end
+  end
+
   always_comb begin
     x3_context = x3_snapshot;
     if (!x3_bypass) begin
-      x3_context.reserved = entry_mirror[x3_entry];
+      x3_context.reserved = x3_entry_mirror;
     end
   end
-  assign x3_service         = entry_service[x3_entry] & ~x3_bypass;
+  assign x3_service         = |(entry_service & x3_lock) & ~x3_bypass;
   assign x3_mirror          = mirror_t'(x3_context.reserved);
   assign x3_vis_ready       = ~x3_need_vis | x3_have_vis | vis_arrive[MISC];
   assign x3_vis_now         = x3_have_vis ? x3_vis : visibility;
