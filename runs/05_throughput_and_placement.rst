@@ -83,8 +83,82 @@ operators::
 
     Error: synth_odb.tcl, 4 SYNTH_WRAPPED_OPERATORS or SWAP_ARITH_OPERATORS require OPENROAD_HIERARCHICAL to be set.
 
-4 Not checked
+4 Context pipe control paths
+============================
+
+The worst paths of ``p7`` ran through the stall and grant logic of
+``context_pipe``. The read tracker's ``allocation_ready`` was an AND of three
+flops placed far from the pipe. It arrived at 356 ps and then passed the misc
+exit, the X2 and X1 stalls and a 52-load enable before ``x2_held``. The
+victim choice began at a lane FIFO's read pointer, which selected the head
+op's queue through the slot multiplexer ahead of the cache lookup::
+
+    u_context_pipe/x2_held$_SDFFCE_PP1P_/D (SDFHx1_ASAP7_75t_L) 1061.5 1156.6  -95.1 (VIOLATED)
+    u_context_pipe/victim_onehot[6]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1056.3 1129.6  -73.3 (VIOLATED)
+
+Three commits shortened these paths without a change of cycle behaviour.
+Every copy they add is compared with the logic it stands for by an
+assertion in the RTL, and each of those assertions was seen to fail on a
+build with the copy broken on purpose.
+
+- ``77bc71a`` keeps the queues of the first two ops of each lane FIFO in
+  flops of their own, registers ``allocation_ready`` in the tracker, and
+  loads the X2 and X3 copies whenever those stages are free.
+- ``f54d39b`` keeps the cache entry of every lane and misc stage decoded
+  beside its number, so the lock vector of the victim choice and the entry
+  write enables are AND-OR terms of flops. The misc FIFO keeps its head's
+  queue and query need in flops. X2 adds the ring slot to the base up to
+  bit 13 and X3 carries into the upper 44 bits. P1 subtracts the producer
+  index from a registered copy.
+- ``d056cc4`` selects the mirror bits and the picked, completion and service
+  marks for P2 and X3 by the decoded entry.
+
+The table below gives each placement. A run is
+``make place VARIANT=<run> THREADS=2`` followed by
+``make timing VARIANT=<run> THREADS=2``, read as in section 3. Cells are the
+synthesized count.
+
+====== ========= ========== =========== ================= ===========
+Run    RTL       WNS (ps)   TNS (ps)    Failing endpoints Cells
+====== ========= ========== =========== ================= ===========
+p7     a16c3c8   -95.1      -11,797     612               127,569
+c1     77bc71a   -58.8      -1,146      57                127,420
+c2     f54d39b   -20.6      -453        39                127,623
+c3     d056cc4   -11.4      -423        48                127,376
+====== ========= ========== =========== ================= ===========
+
+In ``c1`` the stall paths left the failing list, and the 58-bit address add
+from X2 to X3 (-58.8 ps) and the victim choice (-37.1 ps) led it. The victim
+path then began at ``w_entry``, whose 76-load select fed the decoders of the
+lock vector. In ``c2`` only the event FIFO slots failed, behind the 8:1
+multiplexer of an entry's mirror bits and the P2 mirror compare::
+
+    u_context_pipe/event_slots[3][13]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1050.2 1070.7  -20.6 (VIOLATED)
+
+In ``c3`` those slots pass. The worst endpoints are the lane FIFO slots,
+written behind a chainer's ``release_valid``, which leaves the chainer after
+about 690 ps of its own logic::
+
+    u_context_pipe/g_lane_fifo[1].slots[1][13]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 1060.9 1072.3  -11.4 (VIOLATED)
+
+From ``c2`` on, the placed WNS is inside the 5% of the period (56 ps) that
+placement is held to.
+
+Every step passed the twelve bench runs with a workload figure of 1,521,
+and random seeds 1 to 20. ``signoff run signoff/tdf.toml --only
+lock,design,bench,coverage`` passed design, bench and coverage on
+``77bc71a``, ``f54d39b`` and ``d056cc4``. Lock was not applicable, since a
+working tree has no copy of the specification's limits to compare with.
+
+A stricter form of the misc bypass hold was tried before ``f54d39b``. It held
+the bypass for a load without an entry until the load had left W, which
+took the lane stalls off the miss grant, but the workload fell to 1,513 and
+it was dropped.
+
+5 Not checked
 =============
 
-Placements ``p2`` to ``p7`` have no clock tree. The 5% target at placement is
-not met on the frozen RTL.
+Placements ``p2`` to ``p7`` and ``c1`` to ``c3`` have no clock tree, and hold
+at placement (-5.7 to -11.7 ps) is left to the tree's repair. The 5% target
+at placement is not met on the frozen RTL. ``make model`` was not run for
+``c1`` to ``c3``, since their cycle behaviour is that of ``a16c3c8``.
