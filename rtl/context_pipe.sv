@@ -341,13 +341,13 @@ module context_pipe
 
     assign occupancy_next = occupancy + 3'(push_release) + 3'(push_load) - 3'(lane_pass[l]);
 
-    // A release and a load of one cycle enter in that order
+    // A release and a load of one cycle enter in that order. With room, the
+    // two free slots at the write pointer are written whether or not a push
+    // is taken, so that the chainer's late valids only select the data.
     always_ff @(posedge clk) begin
-      if (push_release) begin
-        slots[write_pointer] <= release_op;
-      end
-      if (push_load) begin
-        slots[write_pointer + 2'(push_release)] <= load_op;
+      if (room) begin
+        slots[write_pointer]        <= release_valid[l] ? release_op : load_op;
+        slots[write_pointer + 2'd1] <= load_op;
       end
     end
 
