@@ -96,7 +96,7 @@ op's queue through the slot multiplexer ahead of the cache lookup::
     u_context_pipe/x2_held$_SDFFCE_PP1P_/D (SDFHx1_ASAP7_75t_L) 1061.5 1156.6  -95.1 (VIOLATED)
     u_context_pipe/victim_onehot[6]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1056.3 1129.6  -73.3 (VIOLATED)
 
-Three commits shortened these paths without a change of cycle behaviour.
+Four commits shortened these paths without a change of cycle behaviour.
 Every copy they add is compared with the logic it stands for by an
 assertion in the RTL, and each of those assertions was seen to fail on a
 build with the copy broken on purpose.
@@ -112,6 +112,9 @@ build with the copy broken on purpose.
   index from a registered copy.
 - ``d056cc4`` selects the mirror bits and the picked, completion and service
   marks for P2 and X3 by the decoded entry.
+- ``281560e`` writes the two free slots at a lane FIFO's write pointer in
+  every cycle with room, so a chainer's ``release_valid`` only selects the
+  data of the first one.
 
 The table below gives each placement. A run is
 ``make place VARIANT=<run> THREADS=2`` followed by
@@ -125,6 +128,7 @@ p7     a16c3c8   -95.1      -11,797     612               127,569
 c1     77bc71a   -58.8      -1,146      57                127,420
 c2     f54d39b   -20.6      -453        39                127,623
 c3     d056cc4   -11.4      -423        48                127,376
+c4     281560e   +19.0      0           0                 126,908
 ====== ========= ========== =========== ================= ===========
 
 In ``c1`` the stall paths left the failing list, and the 58-bit address add
@@ -141,13 +145,18 @@ about 690 ps of its own logic::
 
     u_context_pipe/g_lane_fifo[1].slots[1][13]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 1060.9 1072.3  -11.4 (VIOLATED)
 
+In ``c4`` every setup endpoint passes, and the context bank address leads::
+
+    u_context_pipe/bank_address[0][0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1055.4 1036.5   19.0 (MET)
+
 From ``c2`` on, the placed WNS is inside the 5% of the period (56 ps) that
 placement is held to.
 
 Every step passed the twelve bench runs with a workload figure of 1,521,
 and random seeds 1 to 20. ``signoff run signoff/tdf.toml --only
 lock,design,bench,coverage`` passed design, bench and coverage on
-``77bc71a``, ``f54d39b`` and ``d056cc4``. Lock was not applicable, since a
+``77bc71a``, ``f54d39b``, ``d056cc4`` and ``281560e`` (line coverage 99.5%,
+branch coverage 99.0% on ``281560e``). Lock was not applicable, since a
 working tree has no copy of the specification's limits to compare with.
 
 A stricter form of the misc bypass hold was tried before ``f54d39b``. It held
@@ -158,7 +167,7 @@ it was dropped.
 5 Not checked
 =============
 
-Placements ``p2`` to ``p7`` and ``c1`` to ``c3`` have no clock tree, and hold
-at placement (-5.7 to -11.7 ps) is left to the tree's repair. The 5% target
+Placements ``p2`` to ``p7`` and ``c1`` to ``c4`` have no clock tree, and hold
+at placement (-4.4 to -11.7 ps) is left to the tree's repair. The 5% target
 at placement is not met on the frozen RTL. ``make model`` was not run for
-``c1`` to ``c3``, since their cycle behaviour is that of ``a16c3c8``.
+``c1`` to ``c4``, since their cycle behaviour is that of ``a16c3c8``.
