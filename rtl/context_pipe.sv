@@ -311,6 +311,7 @@ module context_pipe
 
   lane_op_t [LANES-1:0]   lane_head;
   logic [LANES-1:0]       lane_head_valid;
+  queue_t [LANES-1:0]     lane_head_queue;
   queue_t [LANES-1:0]     lane_next_queue;
   logic [LANES-1:0]       lane_next_valid;
   logic [LANES-1:0]       lane_pass;
@@ -340,13 +341,13 @@ module context_pipe
 
     assign occupancy_next = occupancy + 3'(push_release) + 3'(push_load) - 3'(lane_pass[l]);
 
-    // A release and a load of one cycle enter in that order
+    // A release and a load of one cycle enter in that order. With room, the
+    // two free slots at the write pointer are written whether or not a push
+    // is taken, so that the chainer's late valids only select the data.
     always_ff @(posedge clk) begin
-      if (push_release) begin
-        slots[write_pointer] <= release_op;
-      end
-      if (push_load) begin
-        slots[write_pointer + 2'(push_release)] <= load_op;
+      if (room) begin
+        slots[write_pointer]        <= release_valid[l] ? release_op : load_op;
+        slots[write_pointer + 2'd1] <= load_op;
       end
     end
 
@@ -364,12 +365,58 @@ module context_pipe
       end
     end
 
+    // The queues of the first two ops are kept in flops of their own, so
+    // that the lookup and the miss grant start without the slot multiplexer.
+    // They are the first two of the ops held and pushed, after the pass.
+    queue_t first_queue;
+    queue_t second_queue;
+    queue_t first_pushed;
+    queue_t third_held;
+    queue_t [2:0] order;
+
+    assign first_pushed = push_release ? release_request[l].queue : load_queue[l];
+    assign third_held   = slots[read_pointer + 2'd2].request.queue;
+
+    always_comb begin
+      order[0] = (occupancy != 3'd0) ? first_queue : first_pushed;
+      case (occupancy)
+        3'd0:    order[1] = load_queue[l];
+        3'd1:    order[1] = first_pushed;
+        default: order[1] = second_queue;
+      endcase
+      case (occupancy)
+        3'd0, 3'd1: order[2] = load_queue[l];
+        3'd2:       order[2] = first_pushed;
+        default:    order[2] = third_held;
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (lane_pass[l]) begin
+        first_queue  <= order[1];
+        second_queue <= order[2];
+      end else begin
+        first_queue  <= order[0];
+        second_queue <= order[1];
+      end
+    end
+
     assign release_ready[l]   = room & core_ready;
     assign load_ready[l]      = room & core_ready;
     assign lane_head[l]       = slots[read_pointer];
     assign lane_head_valid[l] = occupancy != 3'd0;
-    assign lane_next_queue[l] = slots[read_pointer + 2'd1].request.queue;
+    assign lane_head_queue[l] = first_queue;
+    assign lane_next_queue[l] = second_queue;
     assign lane_next_valid[l] = occupancy >= 3'd2;
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (occupancy == 3'd0 || first_queue == slots[read_pointer].request.queue)
+          else $error("context_pipe: lane %0d head queue copy differs from its slot", l);
+        assert (occupancy < 3'd2 || second_queue == slots[read_pointer + 2'd1].request.queue)
+          else $error("context_pipe: lane %0d second queue copy differs from its slot", l);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -503,6 +550,36 @@ module context_pipe
   assign misc_head       = misc_slots[misc_read_pointer];
   assign misc_head_valid = misc_occupancy != 2'd0;
 
+  // The head's queue and its need of a visibility query are kept in flops of
+  // their own, like the lane heads, and follow the pass.
+  function automatic logic needs_visibility (input misc_op_t op);
+    return ((op.kind == MISC_REGISTER) & (op.command != REG_CONFIG) & (op.command != REG_CLEAR_ERROR))
+         | (op.kind == MISC_RECLAIM);
+  endfunction
+
+  queue_t   misc_head_queue;
+  logic     misc_head_need_vis;
+  misc_op_t misc_following;
+
+  assign misc_following = (misc_occupancy == 2'd2) ? misc_slots[~misc_read_pointer] : misc_arriving;
+
+  always_ff @(posedge clk) begin
+    if (misc_pass) begin
+      misc_head_queue    <= misc_following.queue;
+      misc_head_need_vis <= needs_visibility(misc_following);
+    end else if (misc_occupancy == 2'd0) begin
+      misc_head_queue    <= misc_arriving.queue;
+      misc_head_need_vis <= needs_visibility(misc_arriving);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && misc_head_valid) begin
+      assert (misc_head_queue == misc_head.queue && misc_head_need_vis == needs_visibility(misc_head))
+        else $error("context_pipe: misc head copy differs from its slot");
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Lookup
   // ---------------------------------------------------------------------------
@@ -515,10 +592,11 @@ module context_pipe
   logic [LANES-1:0][ENTRIES-1:0]  next_match;
   logic [LANES-1:0]               next_miss;
   entry_index_t [SLOTS-1:0]       head_entry;
+  logic [SLOTS-1:0][ENTRIES-1:0]  head_lock;
 
-  assign head_queue[0] = lane_head[0].request.queue;
-  assign head_queue[1] = lane_head[1].request.queue;
-  assign head_queue[2] = misc_head.queue;
+  assign head_queue[0] = lane_head_queue[0];
+  assign head_queue[1] = lane_head_queue[1];
+  assign head_queue[2] = misc_head_queue;
   assign head_valid    = {misc_head_valid, lane_head_valid};
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_lookup
@@ -528,6 +606,7 @@ module context_pipe
     assign head_hit[s]   = head_valid[s] & |(head_match[s] & entry_usable);
     assign head_miss[s]  = head_valid[s] & ~|head_match[s];
     assign head_entry[s] = first_index(head_match[s]);
+    assign head_lock[s]  = ENTRIES'(1) << head_entry[s];
   end
 
   // The op behind each lane head starts its miss early, so that the fills
@@ -552,6 +631,15 @@ module context_pipe
   block_t [LANES-1:0]       w_reread;
   logic [LANES-1:0]         w_advance;
   logic [LANES-1:0]         w_free;
+
+  // Each stage also keeps its entry decoded, for the lock vector of the
+  // victim choice
+  logic [LANES-1:0][ENTRIES-1:0] w_lock;
+  logic [LANES-1:0][ENTRIES-1:0] p1_lock;
+  logic [LANES-1:0][ENTRIES-1:0] p2_lock;
+  logic [ENTRIES-1:0]            x1_lock;
+  logic [ENTRIES-1:0]            x2_lock;
+  logic [ENTRIES-1:0]            x3_lock;
 
   // Lane P1 and P2
   logic [LANES-1:0]         p1_valid;
@@ -984,6 +1072,7 @@ module context_pipe
       if (w_free[l]) begin
         w_op[l]       <= lane_head[l];
         w_entry[l]    <= head_entry[l];
+        w_lock[l]     <= head_lock[l];
         w_reread[l]   <= reread_value;
         w_need_vis[l] <= need_vis;
         w_no_entry[l] <= no_entry;
@@ -1002,6 +1091,7 @@ module context_pipe
     load_status_t  p1_status;
     logic          p1_completion;
     logic          p1_no_entry;
+    index_t        p1_producer;
     index_t        p1_available;
 
     assign w_request_kept.released      = w_op[l].request.released;
@@ -1017,11 +1107,12 @@ module context_pipe
     always_ff @(posedge clk) begin
       if (w_advance[l]) begin
         p1_entry[l]      <= w_entry[l];
+        p1_lock[l]       <= w_lock[l];
         p1_queue[l]      <= w_op[l].request.queue;
         p1_release       <= w_op[l].is_release;
         p1_request       <= w_request_kept;
         p1_context       <= w_context;
-        p1_available     <= entry_producer[w_entry[l]] - w_context.fetch;
+        p1_producer      <= entry_producer[w_entry[l]];
         p1_count_after   <= w_count_after[l];
         p1_error_after   <= w_error_after[l];
         p1_head_after    <= w_head_after[l];
@@ -1050,6 +1141,8 @@ module context_pipe
     logic       p1_free_needed;
     logic       p1_work;
 
+    // Taken in P1, since W's entry multiplexer leaves no room for a subtract
+    assign p1_available = p1_producer - p1_context.fetch;
     assign p1_readable  = readable(p1_context.enable, p1_error_after, p1_available, p1_context.fetch[7:0],
                                    p1_context.log2size, p1_count_after);
     assign p1_lowwater  = p1_readable & (p1_count_after < {4'd0, p1_context.lowwater, 2'd0});
@@ -1091,6 +1184,7 @@ module context_pipe
     always_ff @(posedge clk) begin
       if (p1_advance[l]) begin
         p2_entry[l]            <= p1_entry[l];
+        p2_lock[l]             <= p1_lock[l];
         p2_queue[l]            <= p1_queue[l];
         p2_picked[l]           <= ~p1_release & ~p1_no_entry;
         p2_no_entry            <= p1_no_entry;
@@ -1131,6 +1225,7 @@ module context_pipe
 
     // P2: send everything at once
     mirror_t       mirror;
+    logic [3:0]    mirror_bits;
     logic          pick_value;
     logic          event_needed;
     logic          reserve_is_mine;
@@ -1138,7 +1233,16 @@ module context_pipe
     visibility_t   vis_now;
     logic          outputs_room;
 
-    assign mirror          = mirror_t'(entry_mirror[p2_entry[l]]);
+    // The entry's fields are selected by the decoded entry, an AND-OR one
+    // level deep, because the mirror compare feeds the P2 exit.
+    always_comb begin
+      mirror_bits = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        mirror_bits = mirror_bits | (entry_mirror[e] & {4{p2_lock[l][e]}});
+      end
+    end
+
+    assign mirror          = mirror_t'(mirror_bits);
     assign reserve_is_mine = reserve_holder_valid & (reserve_holder == p2_queue[l]);
 
     always_comb begin
@@ -1156,7 +1260,7 @@ module context_pipe
     assign p2_mirror[l].holds    = p2_holds;
     assign p2_mirror[l].spare    = 1'b0;
 
-    assign event_needed = ((p2_mirror[l] != mirror) & ~p2_no_entry) | (p2_picked[l] & ~entry_picked[p2_entry[l]])
+    assign event_needed = ((p2_mirror[l] != mirror) & ~p2_no_entry) | (p2_picked[l] & ~|(entry_picked & p2_lock[l]))
                         | (p2_claim & ~reserve_holder_valid) | (p2_return & reserve_is_mine);
 
     assign event_item[l].queue          = p2_queue[l];
@@ -1200,7 +1304,7 @@ module context_pipe
     assign status_event[l].queue        = p2_status.queue;
     assign status_event[l].work         = p2_status.work;
     assign status_event[l].ready_packet = p2_status.ready_packet | p2_completion
-                                        | (entry_completion[p2_entry[l]] & p2_status.work);
+                                        | (|(entry_completion & p2_lock[l]) & p2_status.work);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -1285,9 +1389,7 @@ module context_pipe
   logic x1_wait;
   logic x1_word_ready;
 
-  assign misc_need_vis = ((misc_head.kind == MISC_REGISTER) & (misc_head.command != REG_CONFIG)
-                          & (misc_head.command != REG_CLEAR_ERROR))
-                       | (misc_head.kind == MISC_RECLAIM);
+  assign misc_need_vis = misc_head_need_vis;
 
   assign x1_open = ~x1_valid | x1_advance;
 
@@ -1324,6 +1426,7 @@ module context_pipe
     if (x1_open) begin
       x1_op       <= misc_head;
       x1_entry    <= head_entry[MISC];
+      x1_lock     <= head_lock[MISC];
       x1_need_vis <= misc_need_vis;
       x1_bypass   <= misc_bypass_pass;
     end
@@ -1389,12 +1492,15 @@ module context_pipe
   logic        x2_held;
   logic [13:0] x2_ring_slot;
 
+  // The copy loads whenever X2 is free, whether or not X1 advances, so that
+  // its load enable is one gate behind the exit of X3. X2 is then empty.
   always_ff @(posedge clk) begin
-    if (x1_advance) begin
+    if (x2_free) begin
       x2_snapshot   <= x1_word;
       x2_bypass     <= x1_bypass;
       x2_op         <= x1_op;
       x2_entry      <= x1_entry;
+      x2_lock       <= x1_lock;
       x2_held       <= x1_held;
       x2_ring_slot  <= x1_ring_slot;
     end
@@ -1432,6 +1538,7 @@ module context_pipe
   logic        x3_held;
   logic        x3_shared;
   logic [2:0]  x3_beats;
+  logic [14:0] x3_address_low;
   logic [57:0] x3_address;
   index_t      x3_consumed;
   logic [10:0] x3_owned_blocks;
@@ -1439,11 +1546,12 @@ module context_pipe
   logic        x3_bypass;
 
   always_ff @(posedge clk) begin
-    if (x2_advance) begin
+    if (x3_free) begin
       x3_snapshot     <= x2_snapshot;
       x3_bypass       <= x2_bypass;
       x3_op           <= x2_op;
       x3_entry        <= x2_entry;
+      x3_lock         <= x2_lock;
       x3_available    <= x2_available;
       x3_length       <= x2_length;
       x3_readable     <= readable(x2_snapshot.enable, x2_snapshot.error, x2_available, x2_snapshot.fetch[7:0],
@@ -1455,7 +1563,7 @@ module context_pipe
       x3_held         <= x2_held;
       x3_shared       <= (x2_beats_low != 2'd0) & (x2_snapshot.count != 10'd0);
       x3_beats        <= 3'((6'(x2_beats_low) + 6'(x2_length) + 6'd3) >> 2);
-      x3_address      <= {x2_snapshot.base, 6'd0} + 58'(x2_ring_slot);
+      x3_address_low  <= {1'b0, x2_snapshot.base[7:0], 6'd0} + 15'(x2_ring_slot);
       x3_consumed     <= x2_consumed;
       x3_owned_blocks <= owned_blocks(x2_beats_low, x2_snapshot.count);
     end
@@ -1464,6 +1572,11 @@ module context_pipe
   // ---------------------------------------------------------------------------
   // Misc pipeline: X3
   // ---------------------------------------------------------------------------
+
+  // The ring slot is added to the base in X2 up to bit 13, and the carry is
+  // taken through the upper bits in X3, because the whole 58-bit sum missed
+  // the cycle after placement.
+  assign x3_address = {x3_snapshot.base[51:8] + 44'(x3_address_low[14]), x3_address_low[13:0]};
 
   typedef enum logic {
     FETCH_ISSUE  = 1'b0,
@@ -1483,13 +1596,22 @@ module context_pipe
 
   // A cached op takes the mirror bits from the entry, since lane ops may
   // have changed them after X1. A bypass op has the bank's own.
+  logic [3:0] x3_entry_mirror;
+
+  always_comb begin
+    x3_entry_mirror = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      x3_entry_mirror = x3_entry_mirror | (entry_mirror[e] & {4{x3_lock[e]}});
+    end
+  end
+
   always_comb begin
     x3_context = x3_snapshot;
     if (!x3_bypass) begin
-      x3_context.reserved = entry_mirror[x3_entry];
+      x3_context.reserved = x3_entry_mirror;
     end
   end
-  assign x3_service         = entry_service[x3_entry] & ~x3_bypass;
+  assign x3_service         = |(entry_service & x3_lock) & ~x3_bypass;
   assign x3_mirror          = mirror_t'(x3_context.reserved);
   assign x3_vis_ready       = ~x3_need_vis | x3_have_vis | vis_arrive[MISC];
   assign x3_vis_now         = x3_have_vis ? x3_vis : visibility;
@@ -1915,16 +2037,15 @@ module context_pipe
   logic               deferred_read;
 
   always_comb begin
-    entry_locked  = entry_service | entry_filling;
+    entry_locked = entry_service | entry_filling
+                 | (x1_lock & {ENTRIES{x1_valid & ~x1_bypass}})
+                 | (x2_lock & {ENTRIES{x2_valid & ~x2_bypass}})
+                 | (x3_lock & {ENTRIES{x3_valid & ~x3_bypass}});
     entry_matched = '0;
     for (int l = 0; l < LANES; l++) begin
-      entry_locked[w_entry[l]]  = entry_locked[w_entry[l]] | w_valid[l];
-      entry_locked[p1_entry[l]] = entry_locked[p1_entry[l]] | p1_valid[l];
-      entry_locked[p2_entry[l]] = entry_locked[p2_entry[l]] | p2_valid[l];
+      entry_locked = entry_locked | (w_lock[l] & {ENTRIES{w_valid[l]}}) | (p1_lock[l] & {ENTRIES{p1_valid[l]}})
+                   | (p2_lock[l] & {ENTRIES{p2_valid[l]}});
     end
-    entry_locked[x1_entry] = entry_locked[x1_entry] | (x1_valid & ~x1_bypass);
-    entry_locked[x2_entry] = entry_locked[x2_entry] | (x2_valid & ~x2_bypass);
-    entry_locked[x3_entry] = entry_locked[x3_entry] | (x3_valid & ~x3_bypass);
     for (int s = 0; s < SLOTS; s++) begin
       entry_matched = entry_matched | (head_match[s] & {ENTRIES{head_valid[s]}});
     end
@@ -2254,7 +2375,7 @@ module context_pipe
 
     assign fill_here  = capture_fill & (capture_entry == entry_index_t'(e));
     assign grant_here = miss_allocate & victim_onehot[e];
-    assign misc_here  = misc_exit & x3_writes & ~x3_bypass & (x3_entry == entry_index_t'(e));
+    assign misc_here  = misc_exit & x3_writes & ~x3_bypass & x3_lock[e];
 
     // Fields that only whole-word writes change
     assign word_enable = fill_here | misc_here;
@@ -2277,12 +2398,12 @@ module context_pipe
       next_error  = error;
       next_mirror = mirror;
       for (int l = 0; l < LANES; l++) begin
-        if (w_writes[l] && w_entry[l] == entry_index_t'(e)) begin
+        if (w_writes[l] && w_lock[l][e]) begin
           next_count = w_count_after[l];
           next_head  = w_head_after[l];
           next_error = w_error_after[l];
         end
-        if (p2_mirror_write[l] && p2_entry[l] == entry_index_t'(e)) begin
+        if (p2_mirror_write[l] && p2_lock[l][e]) begin
           next_mirror = p2_mirror[l];
         end
       end
@@ -2295,10 +2416,10 @@ module context_pipe
     end
 
     assign state_enable = word_enable
-                        | (w_writes[0] & (w_entry[0] == entry_index_t'(e)))
-                        | (w_writes[1] & (w_entry[1] == entry_index_t'(e)))
-                        | (p2_mirror_write[0] & (p2_entry[0] == entry_index_t'(e)))
-                        | (p2_mirror_write[1] & (p2_entry[1] == entry_index_t'(e)));
+                        | (w_writes[0] & w_lock[0][e])
+                        | (w_writes[1] & w_lock[1][e])
+                        | (p2_mirror_write[0] & p2_lock[0][e])
+                        | (p2_mirror_write[1] & p2_lock[1][e]);
 
     clock_gate u_state_gate (
       .clk       (clk),
@@ -2362,7 +2483,7 @@ module context_pipe
           entry_dirty[e] <= 1'b1;
         end
         for (int l = 0; l < LANES; l++) begin
-          if (w_advance[l] && w_entry[l] == entry_index_t'(e)) begin
+          if (w_advance[l] && w_lock[l][e]) begin
             if (w_load_ok[l]) begin
               entry_service[e] <= 1'b1;
               entry_lane[e]    <= 1'(l);
@@ -2375,14 +2496,14 @@ module context_pipe
             end
           end
         end
-        if (misc_exit && x3_op.kind == MISC_COMPLETE && x3_op.packet && x3_entry == entry_index_t'(e)) begin
+        if (misc_exit && x3_op.kind == MISC_COMPLETE && x3_op.packet && x3_lock[e]) begin
           entry_completion[e] <= 1'b1;
-        end else if ((w_advance[0] & (w_load_ok[0] | w_service_after[0]) & (w_entry[0] == entry_index_t'(e)))
-                     || (w_advance[1] & (w_load_ok[1] | w_service_after[1]) & (w_entry[1] == entry_index_t'(e)))) begin
+        end else if ((w_advance[0] & (w_load_ok[0] | w_service_after[0]) & w_lock[0][e])
+                     || (w_advance[1] & (w_load_ok[1] | w_service_after[1]) & w_lock[1][e])) begin
           entry_completion[e] <= 1'b0;
         end
-        if ((p2_done[0] & p2_picked[0] & (p2_entry[0] == entry_index_t'(e)))
-            || (p2_done[1] & p2_picked[1] & (p2_entry[1] == entry_index_t'(e)))) begin
+        if ((p2_done[0] & p2_picked[0] & p2_lock[0][e])
+            || (p2_done[1] & p2_picked[1] & p2_lock[1][e])) begin
           entry_picked[e] <= 1'b1;
         end else if (sweep_clear && entry_queue[e][9:5] == sweep_clear_word) begin
           entry_picked[e] <= 1'b0;
@@ -2407,6 +2528,15 @@ module context_pipe
             else $error("context_pipe: queue %0d cached twice", entry_queue[e]);
         end
       end
+      for (int l = 0; l < LANES; l++) begin
+        assert ((!w_valid[l] || w_lock[l] == ENTRIES'(1) << w_entry[l])
+                && (!p1_valid[l] || p1_lock[l] == ENTRIES'(1) << p1_entry[l])
+                && (!p2_valid[l] || p2_lock[l] == ENTRIES'(1) << p2_entry[l]))
+          else $error("context_pipe: lane %0d entry lock differs from its entry", l);
+      end
+      assert ((!x1_valid || x1_lock == ENTRIES'(1) << x1_entry) && (!x2_valid || x2_lock == ENTRIES'(1) << x2_entry)
+              && (!x3_valid || x3_lock == ENTRIES'(1) << x3_entry))
+        else $error("context_pipe: misc entry lock differs from its entry");
       if (miss_allocate) begin
         assert (!entry_locked[victim] && !entry_matched[victim] && $onehot(victim_onehot))
           else $error("context_pipe: queue %0d evicted while locked or looked up", entry_queue[victim]);
