@@ -699,9 +699,15 @@ estimates too. The first synthesis counts more than twice the estimated cells
 The RTL is frozen at commit ``82904db``. Its synthesis (flow run ``p5``, at
 scan size) measures the areas below, and the outline that they give at 48% is
 fixed in ``flow/config.mk`` (``TDF_SIDE``). Later RTL changes need a reason
-from a report, a review or a failing test, and the outline stays. One has
-been made since: the misc pipe's index differences moved from X1 to X2,
-because the placed timing of flow run ``p3`` put them on the worst path.
+from a report, a review or a failing test, and the outline stays. Five have
+been made since, each for the worst paths of a placed timing report, each
+with the same cycle behaviour and bench figures. The misc pipe's index
+differences moved from X1 to X2 (flow run ``p3``, commit ``a16c3c8``). The
+context pipe's stall, grant and victim paths then start at flops of their
+own: lane FIFO heads, decoded cache entries, a registered allocation ready
+in the tracker, a split address add, and lane FIFO writes that a chainer's
+late release only selects (flow runs ``p7`` and ``c1`` to ``c3``, commits
+``77bc71a`` to ``281560e``). The cell count moved by less than 1%.
 
 ================================== ============================= ============
 Item                               Basis                         Value

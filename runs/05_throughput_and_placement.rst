@@ -169,5 +169,6 @@ it was dropped.
 
 Placements ``p2`` to ``p7`` and ``c1`` to ``c4`` have no clock tree, and hold
 at placement (-4.4 to -11.7 ps) is left to the tree's repair. The 5% target
-at placement is not met on the frozen RTL. ``make model`` was not run for
+at placement is met from ``c2`` on, by RTL changes after the freeze whose
+reason is the placed report of ``p7``. ``make model`` was not run for
 ``c1`` to ``c4``, since their cycle behaviour is that of ``a16c3c8``.

@@ -23,6 +23,12 @@ p3      1fe17d2                  detailed place    -133.7    -10,516     -8.6   
 p4      82904db, ABC_AREA=1      detailed place    -646.7    -260,125    -8.5       -        -     135,324 cells, S = 369.36 um
 p5      82904db                  floorplan         -         -           -          -        -     127,385 cells, S = 369.36 um
 p7      a16c3c8                  detailed place    -95.1     -11,797     -6.9       -        -     127,569 cells, S = 369.36 um
+p7      a16c3c8, tree            route, 1st pass   -1.5      -3          -126.3 FF  0        52,130 131,540 cells after the tree
+p8      a16c3c8, 66d0ac4 scan    detailed place    -90.0     -11,833     -6.8       -        -     S = 369.36 um
+c1      77bc71a                  detailed place    -58.8     -1,146      -10.8      -        -     127,420 cells
+c2      f54d39b                  detailed place    -20.6     -453        -11.7      -        -     127,623 cells
+c3      d056cc4                  detailed place    -11.4     -423        -5.7       -        -     127,376 cells
+c4      281560e                  detailed place    +19.0     0           -4.4       -        -     126,908 cells
 bench2  82904db                  RTL simulation    -         -           -          -        -     1,521 descriptors/kcycle
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
@@ -36,9 +42,16 @@ Records:
 - ``04_clock_tree.rst``: the scan-enable bound, the RAM clock leaves, the
   clock-gate skew at FF, and the tree and global route of ``p1``.
 - ``05_throughput_and_placement.rst``: the throughput fixes, the block leak,
-  and placements ``p2`` to ``p7``.
+  placements ``p2`` to ``p7``, and the context pipe's control paths
+  (``c1`` to ``c4``).
+- ``06_first_route.rst``: the tree, global route and first routing pass of
+  ``p7``, the hold misses at FF and their causes, the gate-by-gate scan
+  stitching (``p8``), and the logic sign-off checks before routing.
 
-Run ``p1``'s WNS and TNS are those of the tree's setup repair with placement
+The second ``p7`` row is the database after the tree, read with placement
+parasitics and both corners (setup at SS, hold at FF, 8,010 hold misses);
+its DRC figure is the detailed router's count after its first pass, where the
+run was stopped. Run ``p1``'s WNS and TNS are those of the tree's setup repair with placement
 parasitics and propagated clocks, and its hold was left unrepaired
 (``TDF_HOLD_REPAIR=0``). Its DRC figure is the detailed router's count at 80%
 of its first pass, where that run was stopped. The other placed runs have
