@@ -354,7 +354,7 @@ module axi_read_slave
       check_address(araddr, arid, arlen, arsize, arburst);
       accept(araddr, arid, arlen);
     end
-    arready <= !near_shift() && (chance(ready_percent) != 0);
+    arready <= !near_shift() && (chance(ready_percent) != 0) && outputs_defined();
 
     // Next beat
     if (!rvalid || rready) begin

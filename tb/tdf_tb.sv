@@ -46,6 +46,9 @@ module tdf_tb;
         core_fall <= cycle;
       end
       core_in_reset <= 1'b1;
+      if (core_in_reset && cycle > core_fall + 4) begin
+        reset_acted <= 1'b1;
+      end
     end else if (core_in_reset) begin
       core_in_reset <= 1'b0;
       core_rise     <= cycle;

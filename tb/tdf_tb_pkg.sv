@@ -86,6 +86,7 @@ package tdf_tb_pkg;
   longint       cycle          = 0;
   int           errors         = 0;
   bit           core_in_reset  = 1'b1;
+  bit           reset_acted    = 1'b0;
   longint       core_fall      = 0;
   longint       core_rise      = 0;
   int           drain_cycles   = 2048;
@@ -161,6 +162,12 @@ package tdf_tb_pkg;
   // it has acted
   function automatic bit near_shift();
     return scan_shift || cycle < shift_end + 8;
+  endfunction
+
+  // Outputs are also undefined from power-up until the first core reset has
+  // acted, which a netlist started from random flop values shows
+  function automatic bit outputs_defined();
+    return reset_acted && !near_shift();
   endfunction
 
   function automatic void fail(input string text);
