@@ -385,7 +385,8 @@ The findings below have no fix yet. They stay listed with their cause.
        2-descriptor picks gave 494 descriptors per 1,000 cycles on lane 0
        against 652), and the interface gives no bound between the two.
      - None until O5 is fixed and the rate can be checked.
-     - mutant 19 of the sign-off's draw, listed as a survivor
+     - mutant 19 of the sign-off's draw on ``cf7ab67``, mutant 20 on
+       ``5012229`` (the same fault in ``w_holds``), listed as a survivor
    * - O9
      - minor
      - With the pool exhausted, a queue that held only an open packet and no
@@ -394,3 +395,45 @@ The findings below have no fix yet. They stay listed with their cause.
        for scheduling, so no descriptor is lost.
      - Not analysed yet.
      - seen in the bench case ``pool.sweep_order``, not checked
+   * - O10
+     - major
+     - Hold at FF after the clock tree: 8,010 endpoints miss in flow run
+       ``p7`` (-126.3 ps worst). Scan links joined registers of different
+       clock gates, the RAM clocks were tapped for distance and came late,
+       and the gated branches are balanced to the free tree only to within
+       about 90 ps. Hold repair at the tree stalled at -32.2 ns after 9,800
+       buffers.
+     - Chains stitched gate by gate (``66d0ac4``, scan-input misses 4,611 to
+       324 on a trial tree). RAM clocks tapped for an arrival 60 ps ahead of
+       the registers (``flow/clock.tcl``, hold TNS -367.7 to -85.6 ns on a
+       trial tree). The gated branches are not balanced yet.
+     - runs/06_first_route.rst; no routed run yet
+   * - O11
+     - major
+     - The bench fails on the netlist after the tree in sign-off's gate
+       simulation (every run, from the first ring access on), while the
+       synthesized netlist passes, sign-off's ``equiv`` proves the two equal,
+       and the project's own Verilator simulation of the same netlist with
+       the kit's cell models passes all twelve runs.
+     - Cause not found. The bench no longer judges a port before the first
+       core reset has acted (``45d955d``), which removed the first-cycle
+       ARVALID failures of random starts.
+     - ``signoff --only gatesim`` on ``p7``'s tree, listed in
+       ``signoff/pending``
+   * - O12
+     - minor
+     - Sign-off's ``rtl`` check fails 333 of 25,353 registers of the netlist
+       after the tree, 242 of which have no partner because synthesis renamed
+       or merged them (241 in the read tracker's tables).
+     - Keeping the flop names through synthesis would let the proof pair
+       them; not done yet.
+     - ``signoff --only rtl`` on ``p7``'s tree, listed in
+       ``signoff/pending``
+   * - O13
+     - major
+     - Detailed routing of the full design takes longer than a session: the
+       first pass left 52,130 violations after 84 minutes at fourteen
+       threads, most of them end-of-line keep-outs and shorts on M2.
+     - The next pass raises the global router's M2 adjustment and starts
+       detailed routing early enough to finish.
+     - runs/06_first_route.rst

@@ -17,35 +17,46 @@ gathers around the inner corner, between the pool banks and the AXI pins on the 
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `82904db` with its outline fixed
-(S = 369.36 um). The first full pass through the flow runs on the older RTL of commit
-`3190896` (flow run `p1`): placement, the clock tree and global routing are done. Detailed
-routing reached 80% of its first pass (28,760 violations, 62 minutes, 34.5 GB) and was stopped
-to record the results, so the GDS and the whole `signoff run` in both modes have not run yet
-(runs/04_clock_tree.rst). The results below come from the runs recorded
-in `runs/`, on the commits named there. The figures of this README were taken at commit
-`82904db` and the commits after it, which change the flow, documents and the testbench, and
-one RTL change after the freeze: the misc pipe's index differences moved from X1 to X2,
-for the worst placed path, with a cycle-identical bench.
+The design is not signed off. The RTL was frozen at commit `82904db` with its outline fixed
+(S = 369.36 um). Six changes followed, each for the worst paths of a placed timing report and
+each with the same cycle behaviour and bench figures (doc/plan.rst, section 8.1); the RTL of
+this README is that of commit `281560e`, whose placement meets setup at SS. The first full
+pass ran on the RTL of commit `a16c3c8` (flow run `p7`): the clock tree, global routing, and one
+pass of detailed routing, which ended with 52,130 violations after 84 minutes and was stopped
+in its second pass because it could not finish within the session (runs/06_first_route.rst).
+No GDS exists yet, so the routed checks of `signoff run` (routing, DRC, LVS, timing on
+extracted parasitics, power and IR drop) and the hand-off views have not run. The logic checks
+ran on the netlist after the tree. Hold at FF is the main open item: 8,010 endpoints miss
+after the tree, and hold repair at the tree stalls, because the RAM clocks are tapped for
+distance rather than arrival and the gated branches are not balanced to the free tree.
+
+The figures below name the run and commit that made them. The documents and flow are those
+of the commit that carries this README.
 
 | Target | Measured | Run | Commit | State |
 |---|---|---|---|---|
-| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,521 | bench `test=workload` (signoff `--only coverage` run `so-cov2`) | `82904db` | open, in `signoff/pending` |
+| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,521 | bench `test=workload` | `281560e` | open, in `signoff/pending` |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 943 and 939 | bench `test=lanes` | `82904db` | met |
-| Every bench run passes | 12 of 12 | `signoff run --only lock,design,bench,coverage`; `tdf_tb` rebuilt on `cf7ab67` | `82904db`, `cf7ab67` | met |
-| Coverage of lines and branches, 90% | passes | same run | `82904db` | met, in CI |
-| Mutants caught, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20; survivors 19 and 92 change only timing (review rows O7, O8) | `signoff run --only mutants` | `cf7ab67` | met, in CI |
-| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | -95.1 ps after detailed placement, TNS -11.8 ns, all worst paths in `context_pipe` | flow run `p7` (runs/05_throughput_and_placement.rst) | `a16c3c8` | open |
-| Setup at SS after the tree (placement parasitics) | -60.0 ps, TNS -2.37 ns | flow run `p1` (runs/04_clock_tree.rst) | `3190896` RTL, `37bfe1d` flow | open |
-| Hold at FF | not repaired in `p1`; -67.9 ps worst before repair on a trial tree | runs/04_clock_tree.rst | `3190896` RTL | open |
-| Global routing | 0 overflow, 18.9% of the tracks, 1,573,393 um | flow run `p1` | `3190896` RTL | met |
+| Every bench run passes | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants` (`merge-src`) | `5012229` | met |
+| Coverage of lines and branches, 90% | 99.5% and 99.0% | `signoff run --only coverage` | `281560e` | met, in CI |
+| Mutants caught, 26 of 30 and 14 of 20 | passes; survivors 20 and 92 change only timing (review rows O7, O8) | `signoff run --only mutants` (`merge-src`) | `5012229` | met, in CI |
+| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | +19.0 ps, TNS 0 | flow run `c4` (runs/05_throughput_and_placement.rst) | `281560e` | met |
+| Setup at SS after the tree (placement parasitics) | -1.5 ps on 3 endpoints | flow run `p7` (runs/06_first_route.rst) | `a16c3c8` RTL, `69de445` flow | nearly met |
+| Hold at FF after the tree | 8,010 endpoints miss, -126.3 ps worst, -166.6 ns in all; repair stalls | flow runs `p7`, `p8h` | `a16c3c8` RTL | open |
+| Global routing | 0 overflow, 19.1% of the tracks, 1,616,563 um | flow run `p7` | `a16c3c8` RTL | met |
+| Detailed routing, GDS | first pass 52,130 violations (mostly M2), stopped | flow run `p7` | `a16c3c8` RTL | open |
+| Netlist after the tree equals the synthesized one (`equiv`) | passes | `signoff --only equiv` on `p7`'s tree | `a16c3c8` RTL | met before routing |
+| Structure and crossings | pass | `signoff --only structure,crossings` on `p7`'s tree | `2d1fbb3` | met before routing |
+| Netlist matches the RTL (`rtl`) | 333 of 25,353 registers fail, 242 of them renamed or merged by synthesis (review O12) | `signoff --only rtl` on `p7`'s tree | `a16c3c8` RTL | open, in `signoff/pending` |
+| Bench on the netlists (`gatesim`) | netlist after the tree fails every run from its first ring access, though proved equal to the synthesized netlist; the project's own gate simulation of it passes 12 of 12 (review O11) | `signoff --only gatesim` on `p7`'s tree | `a16c3c8` RTL | open, in `signoff/pending` |
+| Early sign-off on the routed-to-be database | lock, placement, exceptions, constrained, sdc pass | `signoff run --early` on `p7`'s `5_1_grt.odb` | `a16c3c8` RTL | met |
 | Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
 | SLVT at most 28% of cells | 9.1% after global placement | `make check-vt` on flow run `p2` | `5035cc5` | met at placement |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
-| Scan shift through every chain | 16 chains shift, netlist after the tree | `make check-scan` on flow run `p1` | `3190896` RTL | met after the tree; the final netlist is not checked yet |
+| Scan shift through every chain | 16 chains shift, chains stitched gate by gate | `make check-scan` on flow run `p8`'s placement | `66d0ac4` | met at placement; no final netlist yet |
 | Static IR drop at most 3% per rail | not run | | | open |
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8% | flow run `p5` (doc/plan.rst, section 8.1) | `82904db` | fixed at RTL freeze |
-| Synthesized cells (estimate about 48,000) | 127,385 | flow run `p5` | `82904db` | `READS_IN_FLIGHT` = 32 |
+| Synthesized cells (estimate about 48,000) | 126,908 | flow run `c4` | `281560e` | `READS_IN_FLIGHT` = 32 |
 
 The specification's limits give a planned size of 96,000 cells, twice the requirements' estimate of
 about 48,000. Nothing fails under it (the synthesized count is within 1.5 times 96,000), so
