@@ -29,6 +29,7 @@ c1      77bc71a                  detailed place    -58.8     -1,146      -10.8  
 c2      f54d39b                  detailed place    -20.6     -453        -11.7      -        -     127,623 cells
 c3      d056cc4                  detailed place    -11.4     -423        -5.7       -        -     127,376 cells
 c4      281560e                  detailed place    +19.0     0           -4.4       -        -     126,908 cells
+p9      30c9ba0                  detailed place    +21.0     0           -4.4       -        -     126,908 cells, chains by gate
 bench2  82904db                  RTL simulation    -         -           -          -        -     1,521 descriptors/kcycle
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 

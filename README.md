@@ -7,13 +7,14 @@ two per-port transmit DMA engines on two descriptor lanes. It is one flat block,
 ASAP7 at 892.86 MHz (1.12 ns), with 24 SRAM macros and an L-shaped outline whose notch holds
 the transmit scheduler.
 
-![Placed tdf (flow run p7)](doc/images/tdf_placed.png)
+![Placed tdf (flow run p9)](doc/images/tdf_placed.png)
 
-The picture is the detailed placement of flow run `p7` on the frozen RTL
-(runs/05_throughput_and_placement.rst): the L-shaped core with the scheduler's notch at the
-northeast. The sixteen pool banks stand in two columns along the notch's west side and a
-row along its south side, with the context and link banks in the southwest. The logic
-gathers around the inner corner, between the pool banks and the AXI pins on the south edge.
+The picture is the detailed placement of flow run `p9`, the RTL of commit `281560e` with the
+scan chains stitched gate by gate (runs/06_first_route.rst): the L-shaped core with the
+scheduler's notch at the northeast. The sixteen pool banks stand in two columns along the
+notch's west side and a row along its south side, with the context and link banks in the
+southwest. The logic gathers around the inner corner, between the pool banks and the AXI pins
+on the south edge, and leaves the far ends of both legs nearly empty.
 
 ## Status
 
@@ -40,7 +41,7 @@ of the commit that carries this README.
 | Every bench run passes | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants` (`merge-src`) | `5012229` | met |
 | Coverage of lines and branches, 90% | 99.5% and 99.0% | `signoff run --only coverage` | `281560e` | met, in CI |
 | Mutants caught, 26 of 30 and 14 of 20 | passes; survivors 20 and 92 change only timing (review rows O7, O8) | `signoff run --only mutants` (`merge-src`) | `5012229` | met, in CI |
-| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | +19.0 ps, TNS 0 | flow run `c4` (runs/05_throughput_and_placement.rst) | `281560e` | met |
+| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | +19.0 ps, TNS 0; +21.0 ps, TNS 0 with the chains stitched gate by gate | flow runs `c4` (runs/05_throughput_and_placement.rst) and `p9` | `281560e`, `30c9ba0` | met |
 | Setup at SS after the tree (placement parasitics) | -1.5 ps on 3 endpoints | flow run `p7` (runs/06_first_route.rst) | `a16c3c8` RTL, `69de445` flow | nearly met |
 | Hold at FF after the tree | 8,010 endpoints miss, -126.3 ps worst, -166.6 ns in all; repair stalls | flow runs `p7`, `p8h` | `a16c3c8` RTL | open |
 | Global routing | 0 overflow, 19.1% of the tracks, 1,616,563 um | flow run `p7` | `a16c3c8` RTL | met |
