@@ -403,10 +403,10 @@ The findings below have no fix yet. They stay listed with their cause.
        and the gated branches are balanced to the free tree only to within
        about 90 ps. Hold repair at the tree stalled at -32.2 ns after 9,800
        buffers.
-     - Chains stitched gate by gate (``66d0ac4``, scan-input misses 4,611 to
-       324 on a trial tree). RAM clocks tapped for an arrival 60 ps ahead of
-       the registers (``flow/clock.tcl``, hold TNS -367.7 to -85.6 ns on a
-       trial tree). The gated branches are not balanced yet.
+     - Chains stitched gate by gate (``66d0ac4``, scan-input misses 4,624
+       in ``p7`` to 388 in ``p9``). RAM clock taps chosen for arrival helped
+       on a trial tree but not in the flow, and were not kept. The RAM taps
+       and the balance of the gated branches are open.
      - runs/06_first_route.rst; no routed run yet
    * - O11
      - major

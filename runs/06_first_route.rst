@@ -27,7 +27,7 @@ Read again with the SDC of the flow's mode, placement parasitics and both
 corners loaded, the tree database gives -1.5 ps of setup at SS on three
 endpoints of the victim choice, and 8,010 hold misses at FF (-126.3 ps worst,
 -166.6 ns in all). Of these, 4,624 are scan inputs, 1,884 functional data
-inputs and 1,499 RAM inputs.
+inputs and 1,502 RAM inputs.
 
 Global routing took 26 minutes and left no overflow::
 
@@ -110,6 +110,26 @@ that to -32.2 ns, then made no progress on the write data of pool bank 10
 (-77.5 ps) and was stopped. The change that freed the delay cells was not
 kept. Hold at FF therefore needs the RAM clocks tapped for their arrival,
 and the gated branches balanced to the free tree, before any repair.
+
+A first form of arrival taps was tried. Each RAM's buffer was fed from the
+ungated-tree net whose arrival, plus 0.25 ps/um of wire and 30 ps for the
+buffer, came nearest to 60 ps ahead of the mean register clock at SS. On a
+trial tree over ``p8`` (``t9``) the hold TNS at FF fell from -367.7 to
+-85.6 ns. In the flow, on flow run ``p9`` (the RTL of ``281560e`` with the
+gate-by-gate chains, tree with setup repair only), the taps lay up to 200 um
+from their RAMs and the write-data misses rose from 1,462 to 2,019 against
+``p7`` (worst -88.9 ps against -94), so the wire estimate is too low for long
+taps and the change was not kept. ``p9`` after its tree, read as above:
+
+=================================== ============ ============
+Figure                              ``p7``       ``p9``
+=================================== ============ ============
+Setup at SS, worst                  -1.5 ps      -61.3 ps (``m_axi_rready``)
+Hold misses at FF                   8,010        4,439
+Hold TNS at FF                      -166.6 ns    -124.5 ns
+Scan-input hold misses              4,624        388
+RAM input hold misses               1,502        2,051
+=================================== ============ ============
 
 3 Sign-off before routing
 =========================

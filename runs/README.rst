@@ -30,6 +30,7 @@ c2      f54d39b                  detailed place    -20.6     -453        -11.7  
 c3      d056cc4                  detailed place    -11.4     -423        -5.7       -        -     127,376 cells
 c4      281560e                  detailed place    +19.0     0           -4.4       -        -     126,908 cells
 p9      30c9ba0                  detailed place    +21.0     0           -4.4       -        -     126,908 cells, chains by gate
+p9      30c9ba0, tree, RAM taps  clock tree        -61.3     -90         -88.9 FF   -        -     4,439 hold misses at FF
 bench2  82904db                  RTL simulation    -         -           -          -        -     1,521 descriptors/kcycle
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
