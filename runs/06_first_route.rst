@@ -53,9 +53,29 @@ The second pass reached 10% in 12 minutes, which put the end of routing
 beyond this session, so the run was stopped. No GDS exists for ``p7``, and
 the sign-off checks that need the routed layout (routing, antenna, power,
 IR drop, DRC, LVS and timing on extracted parasitics) have not run. M2 holds
-the rails, the cells' pin access and 27% of the global routes; the next pass
-raises the global router's M2 adjustment, so that routes leave M2 for M3 and
-M4, and gives detailed routing the machine for five hours.
+the rails, the cells' pin access and 27% of the global routes. The placer
+also packs the logic around the inner corner at its target density of 0.60
+and leaves the ends of both legs nearly empty (the README's picture), so the
+M2 demand is local. The next pass raises the global router's M2 adjustment,
+so that routes leave M2 for M3 and M4, weighs a lower placement density, and
+gives detailed routing the machine for five hours.
+
+Global routing of ``p7``'s tree again, with M2's adjustment raised from the
+platform's 0.25 to 0.6 in a ``PRE_GLOBAL_ROUTE_TCL`` of the run alone
+(variant ``p7g``, four threads), also left no overflow and moved 40% of the
+M2 demand to M4:
+
+====== ================== ==================
+Layer  Demand, 0.25       Demand, 0.6
+====== ================== ==================
+M2     510,269 (27.3%)    309,233 (33.6%)
+M3     734,245 (28.7%)    735,324 (28.7%)
+M4     391,458 (20.0%)    530,550 (27.0%)
+Total  2,355,951 (19.1%)  2,387,645 (21.0%)
+====== ================== ==================
+
+The wire length grew from 1,616,563 to 1,639,318 um, and the run took 44
+minutes. Its detailed routing was not run.
 
 2 Hold at FF after the tree
 ===========================
