@@ -92,6 +92,7 @@ export SETUP_SLACK_MARGIN     = 0
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TDF_FLOW)/global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(TDF_FLOW)/layer_rc.tcl
 
 # The flow's metric reports take about two minutes a stage at this size. The
@@ -110,3 +111,4 @@ $(TDF_RESULTS)/2_4_floorplan_pdn.odb: $(TDF_FLOW)/grid_check.tcl
 $(TDF_RESULTS)/3_3_place_gp.odb: $(TDF_FLOW)/scan_stitch.tcl
 $(TDF_RESULTS)/3_5_place_dp.odb: $(TDF_FLOW)/supplies.tcl
 $(TDF_RESULTS)/4_1_cts.odb: $(TDF_FLOW)/clock_tree.tcl $(TDF_FLOW)/clock.tcl
+$(TDF_RESULTS)/5_1_grt.odb: $(TDF_FLOW)/global_route.tcl
