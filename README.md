@@ -54,7 +54,7 @@ of the commit that carries this README.
 | Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
 | SLVT at most 28% of cells | 9.1% after global placement | `make check-vt` on flow run `p2` | `5035cc5` | met at placement |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
-| Scan shift through every chain | 16 chains shift, chains stitched gate by gate | `make check-scan` on flow run `p8`'s placement | `66d0ac4` | met at placement; no final netlist yet |
+| Scan shift through every chain | 16 chains shift, chains stitched gate by gate | `make check-scan` on flow run `p9` after the tree | `30c9ba0` | met after the tree; no routed netlist yet |
 | Static IR drop at most 3% per rail | not run | | | open |
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8% | flow run `p5` (doc/plan.rst, section 8.1) | `82904db` | fixed at RTL freeze |
 | Synthesized cells (estimate about 48,000) | 126,908 | flow run `c4` | `281560e` | `READS_IN_FLIGHT` = 32 |
@@ -80,13 +80,10 @@ It checks that the committed RAM views equal the generator's output, runs
 `signoff run signoff/tdf.toml --only lock,design,bench,coverage,mutants`, the flow through
 global placement with the project's placement and floorplan checks, `signoff run --early` on
 the placed database, the project's reset, pool latency and Vt checks, and shows the floorplan,
-reset, pool latency and Vt checks failing on their committed bad inputs. `.ci/run` on a clean
-clone passed in 36 minutes at eight threads before coverage and mutants joined it. A clean
-clone of commit `1065869` at four threads ran 48 minutes, 17 of them coverage and mutants,
-and failed on the RAM keep-out rule at global placement. That rule now judges only
-legalized databases (commit `c4ef188`), and the remaining CI targets then passed on the same
-clone. The aim is 20 minutes. The scan shift check (`make check-scan`, six minutes) needs a placed
-netlist and runs outside CI.
+reset, pool latency and Vt checks failing on their committed bad inputs. `.ci/run` on clean
+clones passed on commit `66d0ac4` at six threads and on commit `30c9ba0` at eight, in about
+53 minutes each while other runs shared the machine; the aim is 20 minutes. The scan shift
+check (`make check-scan`, five to nine minutes) needs a placed netlist and runs outside CI.
 
 | Command | Result |
 |---|---|
