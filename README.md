@@ -19,16 +19,17 @@ on the south edge, and leaves the far ends of both legs nearly empty.
 ## Status
 
 The design is not signed off. The RTL was frozen at commit `82904db` with its outline fixed
-(S = 369.36 um). Six changes followed, each for the worst paths of a placed timing report and
+(S = 369.36 um). Five changes followed, each for the worst paths of a placed timing report and
 each with the same cycle behaviour and bench figures (doc/plan.rst, section 8.1); the RTL of
 this README is that of commit `281560e`, whose placement meets setup at SS. The first full
 pass ran on the RTL of commit `a16c3c8` (flow run `p7`): the clock tree, global routing, and one
-pass of detailed routing, which ended with 52,130 violations after 84 minutes and was stopped
-in its second pass because it could not finish within the session (runs/06_first_route.rst).
+pass of detailed routing, which ended with 52,130 violations after 84 minutes. The run was
+stopped in its second pass, which was on course to take about two hours
+(runs/06_first_route.rst).
 No GDS exists yet, so the routed checks of `signoff run` (routing, DRC, LVS, timing on
 extracted parasitics, power and IR drop) and the hand-off views have not run. The logic checks
 ran on the netlist after the tree. Hold at FF is the main open item: 8,010 endpoints miss
-after the tree, and hold repair at the tree stalls, because the RAM clocks are tapped for
+after the tree of `p7` and 4,439 after that of `p9`, and hold repair at the tree stalls, because the RAM clocks are tapped for
 distance rather than arrival and the gated branches are not balanced to the free tree.
 
 The figures below name the run and commit that made them. The documents and flow are those
@@ -43,7 +44,7 @@ of the commit that carries this README.
 | Mutants caught, 26 of 30 and 14 of 20 | passes; survivors 20 and 92 change only timing (review rows O7, O8) | `signoff run --only mutants` (`merge-src`) | `5012229` | met, in CI |
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | +19.0 ps, TNS 0; +21.0 ps, TNS 0 with the chains stitched gate by gate | flow runs `c4` (runs/05_throughput_and_placement.rst) and `p9` | `281560e`, `30c9ba0` | met |
 | Setup at SS after the tree (placement parasitics) | -1.5 ps on 3 endpoints | flow run `p7` (runs/06_first_route.rst) | `a16c3c8` RTL, `69de445` flow | nearly met |
-| Hold at FF after the tree | 8,010 endpoints miss, -126.3 ps worst, -166.6 ns in all; repair stalls | flow runs `p7`, `p8h` | `a16c3c8` RTL | open |
+| Hold at FF after the tree | `p7`: 8,010 endpoints miss, -126.3 ps worst, -166.6 ns in all; `p9`: 4,439, -88.9 ps, -124.5 ns; repair stalls (`p8h`) | flow runs `p7`, `p9`, `p8h` | `a16c3c8`, `30c9ba0` | open |
 | Global routing | 0 overflow, 19.1% of the tracks, 1,616,563 um | flow run `p7` | `a16c3c8` RTL | met |
 | Detailed routing, GDS | first pass 52,130 violations (mostly M2), stopped | flow run `p7` | `a16c3c8` RTL | open |
 | Netlist after the tree equals the synthesized one (`equiv`) | passes | `signoff --only equiv` on `p7`'s tree | `a16c3c8` RTL | met before routing |
