@@ -431,7 +431,7 @@ The findings below have no fix yet. They stay listed with their cause.
        ``signoff/pending``
    * - O13
      - major
-     - Detailed routing of the full design takes longer than a session: the
+     - Detailed routing of the full design takes more than three hours: the
        first pass left 52,130 violations after 84 minutes at fourteen
        threads, most of them end-of-line keep-outs and shorts on M2.
      - The next pass raises the global router's M2 adjustment and starts

@@ -50,7 +50,7 @@ on M2 (peak memory 39.8 GB)::
     eolKeepOut           0  16263      0   1931      0    962
 
 The second pass reached 10% in 12 minutes, which put the end of routing
-beyond this session, so the run was stopped. No GDS exists for ``p7``, and
+more than three hours away, so the run was stopped. No GDS exists for ``p7``, and
 the sign-off checks that need the routed layout (routing, antenna, power,
 IR drop, DRC, LVS and timing on extracted parasitics) have not run. M2 holds
 the rails, the cells' pin access and 27% of the global routes. The placer
