@@ -82,8 +82,8 @@ It checks that the committed RAM views equal the generator's output, runs
 global placement with the project's placement and floorplan checks, `signoff run --early` on
 the placed database, the project's reset, pool latency and Vt checks, and shows the floorplan,
 reset, pool latency and Vt checks failing on their committed bad inputs. `.ci/run` on clean
-clones passed on commit `66d0ac4` at six threads and on commit `30c9ba0` at eight, in about
-53 minutes each while other runs shared the machine; the aim is 20 minutes. The scan shift
+clones passed on commit `66d0ac4` at six threads and on commits `30c9ba0` and `e827e8c` at
+eight, in 45 to 53 minutes each while other runs shared the machine; the aim is 20 minutes. The scan shift
 check (`make check-scan`, five to nine minutes) needs a placed netlist and runs outside CI.
 
 | Command | Result |
