@@ -86,6 +86,10 @@ export POST_CTS_TCL           = $(TDF_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 
+# Hold repair after the tree stalls at about -32 ns on the RAM write data and
+# the clock-gate branches, so hold waits for the tree to be balanced first
+export TDF_HOLD_REPAIR        = 0
+
 # ----------------------------------------------------------------------------
 # Routing and reports
 # ----------------------------------------------------------------------------
@@ -93,6 +97,12 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TDF_FLOW)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# One pass of the detailed router takes about an hour and a half at fourteen
+# threads, and each further pass longer, so the first full pass stops there
+export DETAILED_ROUTE_END_ITERATION = 0
+export GDS_ALLOW_EMPTY      = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(TDF_FLOW)/layer_rc.tcl
 
 # The flow's metric reports take about two minutes a stage at this size. The
