@@ -94,19 +94,23 @@ module ring_master
   // Sending
   // ---------------------------------------------------------------------------
 
-  // Words go out on three consecutive cycles, and first is the cycle of W0
+  // Words go out on three consecutive cycles, and first is the cycle of W0.
+  // They change on the falling edge. Verilator runs a nonblocking assignment
+  // in a task called from an initial block as a blocking one, so a change on
+  // the rising edge would race the node's input flops.
   task automatic send(input logic [15:0] word0, input logic [15:0] word1, input logic [15:0] word2, output longint first);
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b1;
-    ring_in_data  <= word0;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data  = word0;
     first = ring_cycle + 1;
+    @(negedge ring_clk);
+    ring_in_data  = word1;
+    @(negedge ring_clk);
+    ring_in_data  = word2;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
     @(posedge ring_clk);
-    ring_in_data  <= word1;
-    @(posedge ring_clk);
-    ring_in_data  <= word2;
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data  <= '0;
   endtask
 
   // Same, with W0 driven at once, so it is called between edges
@@ -124,19 +128,20 @@ module ring_master
 
   // Packets sent back to back, taken from the train arrays
   task automatic send_train(input int count, output longint first);
-    @(posedge ring_clk);
+    @(negedge ring_clk);
     first = ring_cycle + 1;
     for (int packet = 0; packet < count; packet++) begin
-      ring_in_valid <= 1'b1;
-      ring_in_data  <= train_word0[packet];
-      @(posedge ring_clk);
-      ring_in_data  <= train_word1[packet];
-      @(posedge ring_clk);
-      ring_in_data  <= train_word2[packet];
-      @(posedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = train_word0[packet];
+      @(negedge ring_clk);
+      ring_in_data  = train_word1[packet];
+      @(negedge ring_clk);
+      ring_in_data  = train_word2[packet];
+      @(negedge ring_clk);
     end
-    ring_in_valid <= 1'b0;
-    ring_in_data  <= '0;
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+    @(posedge ring_clk);
   endtask
 
   // Index of the first packet from place on whose W0 matches, or -1
