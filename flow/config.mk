@@ -103,7 +103,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # threads, and each further pass longer, so the first full pass stops there
 export DETAILED_ROUTE_END_ITERATION = 0
 export GDS_ALLOW_EMPTY      = fakeram.*
-export PRE_FINAL_REPORT_TCL = $(TDF_FLOW)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(TDF_FLOW)/final_report.tcl
 
 # The flow's metric reports take about two minutes a stage at this size. The
 # figures that are needed come from scripts/report_timing.tcl.
