@@ -48,7 +48,9 @@ A core reset alone affects the neighbours as follows.
 - A register ring request that meets the reset is answered with status RESET.
 
 A ring reset alone does not touch the core, the lanes or the AXI port. It
-resets the drain time to its default.
+resets the drain time to its default. The ring master upstream should keep
+``ring_in_valid`` low for four ``ring_clk`` cycles after the reset, because
+packets that are already arriving when it ends may be dropped.
 
 3 Read latency and drain time
 =============================

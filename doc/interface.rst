@@ -615,9 +615,15 @@ started completes in the core, and its response is discarded. The core and
 its ports are not affected.
 
 A packet whose first word arrives four or more ``ring_clk`` cycles after the
-first rising edge at which ``ring_rst_n`` is high is handled normally. The
-first access then sees the reset values of the ring-domain registers and the
-unchanged state of the core.
+first rising edge at which ``ring_rst_n`` is high is handled normally if
+``ring_in_valid`` was low at a rising edge three or more cycles after that edge
+and before the packet. The first access then sees the reset values of the
+ring-domain registers and the unchanged state of the core.
+
+An earlier packet, and every packet that follows it without an idle cycle, is
+dropped whole or handled normally and never forwarded in part. A ring master
+should therefore keep ``ring_in_valid`` low for the first four cycles after
+the reset.
 
 15 Request collisions
 =====================

@@ -108,6 +108,7 @@ module register_ring
   // Input and packet framing
   // ===========================================================================
 
+  logic        idle_seen;
   logic        in_valid;
   logic [15:0] in_data;
   logic [1:0]  word;
@@ -117,13 +118,18 @@ module register_ring
   logic        forward;
   logic [15:0] forward_word;
 
+  // Words are taken only after an idle input cycle, so a packet that was
+  // already arriving when the reset ended is dropped whole and never framed
+  // from its middle
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      in_valid <= 1'b0;
-      word     <= '0;
-      for_node <= 1'b0;
+      idle_seen <= 1'b0;
+      in_valid  <= 1'b0;
+      word      <= '0;
+      for_node  <= 1'b0;
     end else begin
-      in_valid <= ring_in_valid;
+      idle_seen <= idle_seen | ~ring_in_valid;
+      in_valid  <= ring_in_valid & idle_seen;
       if (in_valid && word != 2'd2) begin
         word <= word + 1'b1;
       end else begin

@@ -118,12 +118,14 @@ module ring_master
     ring_in_valid = 1'b1;
     ring_in_data  = word0;
     @(posedge ring_clk);
-    ring_in_data  <= word1;
+    @(negedge ring_clk);
+    ring_in_data  = word1;
+    @(negedge ring_clk);
+    ring_in_data  = word2;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
     @(posedge ring_clk);
-    ring_in_data  <= word2;
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data  <= '0;
   endtask
 
   // Packets sent back to back, taken from the train arrays

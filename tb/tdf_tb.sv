@@ -2202,6 +2202,79 @@ module tdf_tb;
   // ring_reset: ring reset alone while the core keeps running
   // ---------------------------------------------------------------------------
 
+  // Packets that leave the node in answer to the ones sent around a ring
+  // reset, and which of them whole_packets found
+  logic [15:0] reply_word [8][3];
+  bit          reply_seen [8];
+
+  // Every packet seen from place on must be one whole reply from the list,
+  // each at most once. A packet lost whole leaves no reply.
+  function automatic void whole_packets(input int place, input int count, input string what);
+    int hit;
+    for (int packet = 0; packet < 8; packet++) begin
+      reply_seen[packet] = 1'b0;
+    end
+    for (int look = place; look < u_ring.seen_count; look++) begin
+      hit = -1;
+      for (int packet = 0; packet < count; packet++) begin
+        if (!reply_seen[packet] && u_ring.seen_word[look % 256][0] == reply_word[packet][0]
+            && u_ring.seen_word[look % 256][1] == reply_word[packet][1]
+            && u_ring.seen_word[look % 256][2] == reply_word[packet][2]) begin
+          hit = packet;
+          break;
+        end
+      end
+      if (hit < 0) begin
+        fail($sformatf("%s: packet %h %h %h is no whole reply to a packet sent", what, u_ring.seen_word[look % 256][0],
+                       u_ring.seen_word[look % 256][1], u_ring.seen_word[look % 256][2]));
+      end else begin
+        reply_seen[hit] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Ring reset of four cycles with a train of count packets whose first W0
+  // the node samples offset cycles after the first rising edge with
+  // ring_rst_n high. The train holds up to three packets: a read of ID for
+  // this node, a write request passing with hop count 2 and a read response
+  // passing. A read request passing with hop count 3 follows after one idle
+  // cycle.
+  task automatic reset_with_train(input int offset, input int count, input logic [7:0] tag);
+    longint first;
+    longint after;
+    int     place;
+    u_ring.train_word0[0] = {RING_READ, 4'h0, tag};
+    u_ring.train_word1[0] = REG_ID;
+    u_ring.train_word2[0] = 16'h0000;
+    u_ring.train_word0[1] = {RING_WRITE, 4'h2, tag};
+    u_ring.train_word1[1] = 16'h0100 + 16'(tag);
+    u_ring.train_word2[1] = 16'h5A00 + 16'(tag);
+    u_ring.train_word0[2] = {RING_READ_RSP, 4'h0, tag};
+    u_ring.train_word1[2] = 16'h0200 + 16'(tag);
+    u_ring.train_word2[2] = 16'hA500 + 16'(tag);
+    for (int packet = 0; packet < 3; packet++) begin
+      reply_word[packet] = '{u_ring.train_word0[packet], u_ring.train_word1[packet], u_ring.train_word2[packet]};
+    end
+    reply_word[0] = '{{RING_READ_RSP, 4'h0, tag}, REG_ID, ID_VALUE};
+    reply_word[1][0] = {RING_WRITE, 4'h1, tag};
+    reply_word[count] = '{{RING_READ, 4'h2, tag}, 16'h0300 + 16'(tag), 16'hC300 + 16'(tag)};
+    place = u_ring.seen_count;
+    fork
+      ring_reset(4);
+      begin
+        repeat (4 + offset) @(negedge ring_clk);
+        u_ring.send_train(count, first);
+        u_ring.send({RING_READ, 4'h3, tag}, 16'h0300 + 16'(tag), 16'hC300 + 16'(tag), after);
+      end
+    join
+    repeat (40) @(posedge ring_clk);
+    if (first != u_ring.reset_rise + 1 + longint'(offset) || after != first + longint'(3 * count + 1)) begin
+      abort($sformatf("ring packets meant for offset %0d sent at offsets %0d and %0d", offset,
+                      first - u_ring.reset_rise - 1, after - u_ring.reset_rise - 1));
+    end
+    whole_packets(place, count + 1, $sformatf("train of %0d at offset %0d from the ring reset", count, offset));
+  endtask
+
   task automatic test_ring_reset();
     logic [15:0] ring;
     logic [15:0] producer;
@@ -2214,6 +2287,7 @@ module tdf_tb;
     int          found;
     int          waited;
     logic [15:0] value;
+    string       handled;
     watchdog = 30000;
     u_memory.round_trip = 100;
     u_memory.jitter     = 30;
@@ -2257,6 +2331,8 @@ module tdf_tb;
     place = u_ring.seen_count;
     u_ring.send_now({RING_READ, 4'h0, 8'hA1}, REG_ID, 16'h0000);
     u_ring.wait_packet(place, 16'h80A1, 16'h80FF, 200, found);
+    reply_word[0] = '{{RING_READ_RSP, 4'h0, 8'hA1}, REG_ID, ID_VALUE};
+    whole_packets(place, 1, "ring access in the first cycle after the reset");
     if (found >= 0) begin
       if (u_ring.seen_word[found % 256][0][15:12] != RING_READ_RSP || u_ring.seen_word[found % 256][2] != ID_VALUE) begin
         fail($sformatf("ring access in the first cycle after the reset answered %h %h %h", u_ring.seen_word[found % 256][0],
@@ -2317,6 +2393,35 @@ module tdf_tb;
       end
     end
     reg_check(REG_DRAIN_TIME, 16'hFFFF, DRAIN_DEFAULT, "DRAIN_TIME after repeated ring resets");
+
+    // A packet starting less than four cycles after the reset's end is lost
+    // whole or handled, and so is every packet behind it without a gap. A
+    // packet after an idle cycle three or more cycles after the end is
+    // handled.
+    handled = "";
+    for (int offset = -3; offset <= 5; offset++) begin
+      for (int count = 1; count <= 3; count += 2) begin
+        int          seen;
+        logic [7:0]  tag;
+        tag = 8'hE0 + 8'(2 * (offset + 3)) + 8'(count / 3);
+        reset_with_train(offset, count, tag);
+        seen = 0;
+        for (int packet = 0; packet < count; packet++) begin
+          seen += int'(reply_seen[packet]);
+        end
+        if (offset >= 4 && seen != count) begin
+          fail($sformatf("train of %0d at offset %0d from the ring reset: %0d of %0d packets handled", count, offset,
+                         seen, count));
+        end
+        if (offset + 3 * count >= 3 && !reply_seen[count]) begin
+          fail($sformatf("packet after the train of %0d at offset %0d from the ring reset and one idle cycle was lost",
+                         count, offset));
+        end
+        handled = {handled, $sformatf(" %0d+%0d", seen, reply_seen[count])};
+        reg_check(REG_ID, 16'hFFFF, ID_VALUE, "ID after packets at the end of a ring reset");
+      end
+    end
+    note({"packets handled of 1+1 and 3+1 sent at offsets -3 to 5 from the ring reset:", handled});
     wait_cycles(1000);
     settle(20000);
   endtask
