@@ -437,3 +437,20 @@ The findings below have no fix yet. They stay listed with their cause.
      - The next pass raises the global router's M2 adjustment and starts
        detailed routing early enough to finish.
      - runs/06_first_route.rst
+   * - O14
+     - moderate
+     - The bench's ring master changed its words at the rising edge that
+       samples them, because Verilator runs a nonblocking assignment in a
+       task as a blocking one. On the netlist after the tree ``in_valid`` of
+       the node took the old value and ``in_data`` the new one, so packets
+       were framed one word late. With that race removed, a packet whose W0
+       and W1 arrived while the synchronized ring reset was still asserted
+       had its W2 framed as a new packet and forwarded alone, against the
+       rule that packets leave with three consecutive words.
+     - Fixed. The ring master drives its words on the falling edge
+       (``da488df``). The node takes words only after an idle input cycle
+       that follows the ring reset, so such a packet and the train behind it
+       are dropped whole (``89008c9``). The interface asks a ring master for
+       four idle cycles after the reset.
+     - bench case ``ring_reset.end_window``, which fails on the node
+       without the idle cycle

@@ -721,6 +721,15 @@ Die                                0.75 x S^2                    102,320 um2
 Utilization over the core          48,180 / 100,729              47.8%
 ================================== ============================= ============
 
+A sixth RTL change since the freeze follows a failing test. Once the bench's
+ring master stopped changing its words at the edge that samples them (commit
+``da488df``), the ``ring_reset`` run failed on the netlist after the tree and
+on the RTL. A packet whose first two words arrived while the synchronized ring
+reset was still asserted had its third word framed as a new packet and
+forwarded alone. The node now takes words only after an idle input cycle that
+follows the ring reset (commit ``89008c9``). This adds one flop, and the
+latency and cycle behaviour of every other case stay as they were.
+
 8.2 Placement
 -------------
 
