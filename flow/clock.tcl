@@ -85,17 +85,29 @@ set ::clock_tree_built 1
 source $::env(TDF_SDC)
 
 # ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+source $::env(TDF_ROOT)/flow/clock_balance.tcl
+
+# Port budgets again, from the balanced tree
+source $::env(TDF_SDC)
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
 report_clock_skew
 
-# TDF_HOLD_REPAIR = 0 leaves hold to an ECO after routing, for a first pass
-# whose hold repair does not converge
+# TDF_HOLD_REPAIR = 0 repairs setup alone, for a trial tree
 if {[info exists ::env(TDF_HOLD_REPAIR)] && $::env(TDF_HOLD_REPAIR) == 0} {
     repair_timing_helper -setup
 } else {
+    # The platform's *xp* pattern bars the HB delay cells, which hold repair
+    # needs on the input ports
+    foreach cell [get_lib_cells */HB*] { unset_dont_use $cell }
     repair_timing_helper
 }
 detailed_placement

@@ -67,8 +67,11 @@ export MACRO_ROWS_HALO_Y   = 2
 
 # Routability-driven placement ran eight rounds at 21% of tiles overflowed,
 # a minute and a half each, without improving. Congestion is judged at
-# global route instead.
-export PLACE_DENSITY          = 0.60
+# global route instead. At a density of 0.60 the placer packed the logic
+# around the inner corner and left the outer corners empty, and the router's
+# first pass left 43,000 violations in the packed region (run r1), so the
+# logic is spread over the whole core.
+export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TDF_FLOW)/scan_stitch.tcl
@@ -83,12 +86,8 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TDF_FLOW)/clock_tree.tcl
 export POST_CTS_TCL           = $(TDF_FLOW)/clock.tcl
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
-
-# Hold repair after the tree stalls at about -32 ns on the RAM write data and
-# the clock-gate branches, so hold waits for the tree to be balanced first
-export TDF_HOLD_REPAIR        = 0
 
 # ----------------------------------------------------------------------------
 # Routing and reports
@@ -120,5 +119,5 @@ $(TDF_RESULTS)/2_1_floorplan.odb: $(TDF_FLOW)/lib.tcl $(TDF_FLOW)/outline.tcl $(
 $(TDF_RESULTS)/2_4_floorplan_pdn.odb: $(TDF_FLOW)/grid_check.tcl
 $(TDF_RESULTS)/3_3_place_gp.odb: $(TDF_FLOW)/scan_stitch.tcl
 $(TDF_RESULTS)/3_5_place_dp.odb: $(TDF_FLOW)/supplies.tcl
-$(TDF_RESULTS)/4_1_cts.odb: $(TDF_FLOW)/clock_tree.tcl $(TDF_FLOW)/clock.tcl
+$(TDF_RESULTS)/4_1_cts.odb: $(TDF_FLOW)/clock_tree.tcl $(TDF_FLOW)/clock.tcl $(TDF_FLOW)/clock_balance.tcl
 $(TDF_RESULTS)/5_1_grt.odb: $(TDF_FLOW)/global_route.tcl
