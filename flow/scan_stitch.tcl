@@ -79,8 +79,9 @@ proc tdf_chain_order {insts count} {
 # Ports
 # ----------------------------------------------------------------------------
 
-# The net that a chain starts from: past the input buffer of the port if the
-# flow has put one there
+# The net that a chain starts from, past the input buffer of the port. The
+# RTL leaves scan_in unread, so the flow has put no buffer there, and one is
+# added beside the pin.
 proc tdf_scan_input {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -93,10 +94,18 @@ proc tdf_scan_input {name} {
     if {[llength $loads] == 1} {
         set inst [[lindex $loads 0] getInst]
         if {[string match BUF* [[$inst getMaster] getName]]} {
-            set net [[$inst findITerm Y] getNet]
+            return [[$inst findITerm Y] getNet]
         }
     }
-    return $net
+    set tag [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] input_$tag]
+    set output [odb::dbNet_create $block ${tag}_buffered]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMax] + [tdf_dbu 1.0]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    return $output
 }
 
 # Hands an output port from its tie cell to the last flop of a chain. An
