@@ -156,7 +156,7 @@ gds:
 
 # Timing views, each corner in a session of its own, then the LEF, netlist,
 # SPEF and SDC from the slow session
-views-%:
+views-slow views-typical views-fast: views-%:
 	@mkdir -p $(HANDOFF)
 	TDF_DATABASE=$(FINAL) TDF_CORNER=$* TDF_OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
 		$(OPENROAD) scripts/write_views.tcl > $(HANDOFF)/views_$*.log 2>&1 || \
