@@ -31,6 +31,9 @@ c3      d056cc4                  detailed place    -11.4     -423        -5.7   
 c4      281560e                  detailed place    +19.0     0           -4.4       -        -     126,908 cells
 p9      30c9ba0                  detailed place    +21.0     0           -4.4       -        -     126,908 cells, chains by gate
 p9      30c9ba0, tree, RAM taps  clock tree        -61.3     -90         -88.9 FF   -        -     4,439 hold misses at FF
+r1      281560e, b751090 flow    GDS, 1st pass     -124.6    -13,450     -108.5 FF  0        43,066 130,263 cells, 36.7%
+r2      281560e, d276ad3 flow    clock tree        -3.4      -3          none FF    -        -     balanced tree, hold repaired
+r3      fa03a1a, 3e8195a flow    detailed place    +17.8     0           +9.4       -        -     density 0.50
 bench2  82904db                  RTL simulation    -         -           -          -        -     1,521 descriptors/kcycle
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
@@ -49,6 +52,14 @@ Records:
 - ``06_first_route.rst``: the tree, global route and first routing pass of
   ``p7``, the hold misses at FF and their causes, the gate-by-gate scan
   stitching (``p8``), and the logic sign-off checks before routing.
+- ``07_routed_pass.rst``: run ``r1`` to GDS and its full sign-off, the bench
+  race behind the gate-level failures and the ring reset fault it hid, and
+  the balanced tree (``r2``).
+
+Run ``r1``'s timing and DRC figures are sign-off's, on the routed and
+extracted layout: setup at SS, hold at FF, and the detailed router's count
+after its single pass. The ``r2`` tree row is read with both
+corners and placement parasitics after hold repair at a 10 ps margin.
 
 The second ``p7`` row is the database after the tree, read with placement
 parasitics and both corners (setup at SS, hold at FF, 8,010 hold misses);

@@ -7,58 +7,67 @@ two per-port transmit DMA engines on two descriptor lanes. It is one flat block,
 ASAP7 at 892.86 MHz (1.12 ns), with 24 SRAM macros and an L-shaped outline whose notch holds
 the transmit scheduler.
 
-![Placed tdf (flow run p9)](doc/images/tdf_placed.png)
+![Routed tdf (flow run r1), routing congestion with the router's violation markers](doc/images/tdf_routed.png)
 
-The picture is the detailed placement of flow run `p9`, the RTL of commit `281560e` with the
-scan chains stitched gate by gate (runs/06_first_route.rst): the L-shaped core with the
-scheduler's notch at the northeast. The sixteen pool banks stand in two columns along the
-notch's west side and a row along its south side, with the context and link banks in the
-southwest. The logic gathers around the inner corner, between the pool banks and the AXI pins
-on the south edge, and leaves the far ends of both legs nearly empty.
+The picture is the final report's view of flow run `r1` after one pass of detailed routing
+(runs/07_routed_pass.rst): routing congestion, with the router's 43,066 violation markers in
+white. The L-shaped core has the scheduler's notch at the northeast (dark). The sixteen pool
+banks stand in two columns along the notch's west side and a row along its south side, with
+the context and link banks in the southwest. The markers cover the logic, which the placer
+packed around the inner corner at a density of 0.60, while the far ends of both legs stayed
+nearly empty. `doc/images/tdf_placed.png` is the placement of flow run `r3` at a density of
+0.50.
 
 ## Status
 
 The design is not signed off. The RTL was frozen at commit `82904db` with its outline fixed
-(S = 369.36 um). Five changes followed, each for the worst paths of a placed timing report and
-each with the same cycle behaviour and bench figures (doc/plan.rst, section 8.1); the RTL of
-this README is that of commit `281560e`, whose placement meets setup at SS. The first full
-pass ran on the RTL of commit `a16c3c8` (flow run `p7`): the clock tree, global routing, and one
-pass of detailed routing, which ended with 52,130 violations after 84 minutes. The run was
-stopped in its second pass, which was on course to take about two hours
-(runs/06_first_route.rst).
-No GDS exists yet, so the routed checks of `signoff run` (routing, DRC, LVS, timing on
-extracted parasitics, power and IR drop) and the hand-off views have not run. The logic checks
-ran on the netlist after the tree. Hold at FF is the main open item: 8,010 endpoints miss
-after the tree of `p7` and 4,439 after that of `p9`, and hold repair at the tree stalls, because the RAM clocks are tapped for
-distance rather than arrival and the gated branches are not balanced to the free tree.
+(S = 369.36 um), and six changes followed, each with its reason (doc/plan.rst, section 8.1).
+The first full pass has run: flow run `r1`, the RTL of commit `281560e`, went through the tree,
+global routing, one pass of detailed routing, the final report and the GDS, and every check
+of `signoff run` ran on it (runs/07_routed_pass.rst, figures from commit `b751090`). Routing
+stopped after one pass, so LVS finds shorts and timing fails after extraction. Hold at FF was
+left unrepaired on that tree.
+
+Since `r1`, the tree balances the clock-gate branches and RAM clocks before hold repair
+(trial `r2`: no hold miss left before routing), the placer runs at a density of 0.50, the
+scan inputs get buffers, and the RTL drops a ring packet that starts inside the ring reset
+window (review O14, found by the gate-level bench once its ring master no longer raced the
+clock). Flow run `r3` takes this RTL and flow (commit `3e8195a`) through placement; its tree,
+routing and sign-off follow.
 
 The figures below name the run and commit that made them. The documents and flow are those
 of the commit that carries this README.
 
 | Target | Measured | Run | Commit | State |
 |---|---|---|---|---|
-| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,521 | bench `test=workload` | `281560e` | open, in `signoff/pending` |
+| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,521 | bench `test=workload` | `fa03a1a` | open, in `signoff/pending` |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 943 and 939 | bench `test=lanes` | `82904db` | met |
-| Every bench run passes | 12 of 12 | `signoff run --only lock,design,bench,coverage,mutants` (`merge-src`) | `5012229` | met |
-| Coverage of lines and branches, 90% | 99.5% and 99.0% | `signoff run --only coverage` | `281560e` | met, in CI |
-| Mutants caught, 26 of 30 and 14 of 20 | passes; survivors 20 and 92 change only timing (review rows O7, O8) | `signoff run --only mutants` (`merge-src`) | `5012229` | met, in CI |
-| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | +19.0 ps, TNS 0; +21.0 ps, TNS 0 with the chains stitched gate by gate | flow runs `c4` (runs/05_throughput_and_placement.rst) and `p9` | `281560e`, `30c9ba0` | met |
-| Setup at SS after the tree (placement parasitics) | -1.5 ps on 3 endpoints | flow run `p7` (runs/06_first_route.rst) | `a16c3c8` RTL, `69de445` flow | nearly met |
-| Hold at FF after the tree | `p7`: 8,010 endpoints miss, -126.3 ps worst, -166.6 ns in all; `p9`: 4,439, -88.9 ps, -124.5 ns; repair stalls (`p8h`) | flow runs `p7`, `p9`, `p8h` | `a16c3c8`, `30c9ba0` | open |
-| Global routing | 0 overflow, 19.1% of the tracks, 1,616,563 um | flow run `p7` | `a16c3c8` RTL | met |
-| Detailed routing, GDS | first pass 52,130 violations (mostly M2), stopped | flow run `p7` | `a16c3c8` RTL | open |
-| Netlist after the tree equals the synthesized one (`equiv`) | passes | `signoff --only equiv` on `p7`'s tree | `a16c3c8` RTL | met before routing |
-| Structure and crossings | pass | `signoff --only structure,crossings` on `p7`'s tree | `2d1fbb3` | met before routing |
-| Netlist matches the RTL (`rtl`) | 333 of 25,353 registers fail, 242 of them renamed or merged by synthesis (review O12) | `signoff --only rtl` on `p7`'s tree | `a16c3c8` RTL | open, in `signoff/pending` |
-| Bench on the netlists (`gatesim`) | netlist after the tree fails every run from its first ring access, though proved equal to the synthesized netlist; the project's own gate simulation of it passes 12 of 12 (review O11) | `signoff --only gatesim` on `p7`'s tree | `a16c3c8` RTL | open, in `signoff/pending` |
-| Early sign-off on the routed-to-be database | lock, placement, exceptions, constrained, sdc pass | `signoff run --early` on `p7`'s `5_1_grt.odb` | `a16c3c8` RTL | met |
+| Every bench run passes | 16 of 16 items | `signoff run` group of `r1` | `b751090`; `89008c9` for the ring reset fix | met |
+| Coverage of lines and branches, 90% | 99.5% and 99.0% | `signoff run` of `r1`, and of the ring reset fix | `b751090`, `89008c9` | met, in CI |
+| Mutants caught, 26 of 30 and 14 of 20 | 29 of 30, 19 of 20; survivors 20 and 92 change only timing (review rows O7, O8) | as above | `b751090`, `89008c9` | met, in CI |
+| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | +17.8 ps, TNS 0 (density 0.50) | flow run `r3` | `3e8195a` | met |
+| Setup and hold after the tree (placement parasitics) | `r1`: setup met, 3,023 hold misses at FF; `r2`: -3.4 ps setup on one endpoint, no hold miss | flow runs `r1`, `r2`, `r3` | `b751090`, `d276ad3`, `3e8195a` | hold met before routing on `r2` and `r3` |
+| Global routing | `r1`: no overflow, 20.8%, 1,628,289 um | flow runs `r1`, `r3` | `b751090`, `3e8195a` | met |
+| Detailed routing | one pass, 43,066 violations (`r1`) | flow run `r1` | `b751090` | open |
+| Timing after routing, every mode and corner (`slack`) | setup at SS -124.6 ps (541 endpoints); hold at FF -108.5 ps (3,262 endpoints) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
+| Slew, capacitance, port buffers (`electrical`) | 153 pins over 0.32 ns at SS; 16 scan inputs without a buffer (fixed since) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
+| LVS | 1,834 shorts, VDD to VSS among them | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
+| DRC | not finished: the run was cut off before it wrote a report | `signoff run` of `r1` | `b751090` | open |
+| Routing rules (`routing`) | 25,784 violations; 4 of 41 rule items pass | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
+| Static IR drop at most 3% per rail | 1.43% (10.0 mV) with ideal supplies on the 37 M9 pins of each rail, at 149.2 mW (105.6 mW in the RAMs) on the workload | `signoff run` of `r1` | `b751090` | met on `r1` |
+| Placement, grid, macros, power, corners, parasitics | pass | `signoff run` of `r1` | `b751090` | met on `r1` |
+| Clocks, SDC, constraints, exceptions | not finished on `r1` (cut off); SDC, constraints and exceptions pass on `r3`'s placement | `signoff run` of `r1`; `signoff run --early` of `r3` | `b751090`, `3e8195a` | open for `clocks` |
+| Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass | `signoff run` of `r1` | `b751090` | met |
+| Netlist matches the RTL (`rtl`) | 335 of 25,406 registers fail, 244 of them renamed or merged by synthesis (review O12) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
+| Bench on the netlists (`gatesim`) | synthesized netlist passes every run; final netlist fails `test=ring_reset` from every start (the fault of review O14, fixed in the RTL since) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
-| SLVT at most 28% of cells | 9.1% after global placement | `make check-vt` on flow run `p2` | `5035cc5` | met at placement |
+| SLVT at most 28% of cells | 10.2% of 130,263 cells | `make check-vt` on `r1`'s final database | `b751090` | met |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
-| Scan shift through every chain | 16 chains shift, chains stitched gate by gate | `make check-scan` on flow run `p9` after the tree | `30c9ba0` | met after the tree; no routed netlist yet |
-| Static IR drop at most 3% per rail | not run | | | open |
-| Outline from 48% utilization over the L | S = 369.36 um, 47.8% | flow run `p5` (doc/plan.rst, section 8.1) | `82904db` | fixed at RTL freeze |
-| Synthesized cells (estimate about 48,000) | 126,908 | flow run `c4` | `281560e` | `READS_IN_FLIGHT` = 32 |
+| Scan shift through every chain | 16 chains shift (1,784 shift cycles) on the routed netlist | `make check-scan` on `r1`'s final database | `b751090` | met |
+| Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r1`'s final database | `b751090` | met |
+| Hand-off views | Liberty, SPEF at SS, TT and FF, LEF, netlist and SDC written; their own sessions read setup +69.7 ps at SS, against sign-off's -124.6 ps, which is not explained yet | `make views-slow views-typical views-fast` on `r1` | `3e8195a` Makefile | written, not trusted |
+| Outline from 48% utilization over the L | S = 369.36 um, 47.8%; 37% of the core after routing | flow runs `p5`, `r1` | `82904db`, `b751090` | fixed at RTL freeze |
+| Synthesized cells (estimate about 48,000) | 126,884 | `signoff run` of `r1` | `b751090` | `READS_IN_FLIGHT` = 32 |
 
 The specification's limits give a planned size of 96,000 cells, twice the requirements' estimate of
 about 48,000. Nothing fails under it (the synthesized count is within 1.5 times 96,000), so
