@@ -75,6 +75,12 @@ export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TDF_FLOW)/scan_stitch.tcl
+
+# The router's first pass on run r1 left 43,066 violations, 26,000 of them on
+# M2 (end-of-line keep-outs, shorts, spacing), where the cells' pins are
+# reached. A free site each side of every cell gives each pin room for its
+# M2 access; the core has the room (37% used after routing).
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_DETAIL_PLACE_TCL  = $(TDF_FLOW)/supplies.tcl
 
 # ----------------------------------------------------------------------------
@@ -96,11 +102,13 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TDF_FLOW)/global_route.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup fell from no miss at the tree to -124.6 ps after routing on run r1,
+# which had no repair after global routing. Repair now runs there, on the
+# global routes' parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0
 
-# One pass of the detailed router takes about an hour and a half at fourteen
-# threads, and each further pass longer, so the first full pass stops there
-export DETAILED_ROUTE_END_ITERATION = 0
+# The router runs to its own end (up to 64 passes). One pass on run r1 took
+# 67 minutes at thirteen threads and left 43,066 violations.
 export GDS_ALLOW_EMPTY      = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(TDF_FLOW)/final_report.tcl
 
