@@ -33,7 +33,9 @@ p9      30c9ba0                  detailed place    +21.0     0           -4.4   
 p9      30c9ba0, tree, RAM taps  clock tree        -61.3     -90         -88.9 FF   -        -     4,439 hold misses at FF
 r1      281560e, b751090 flow    GDS, 1st pass     -124.6    -13,450     -108.5 FF  0        43,066 130,263 cells, 36.7%
 r2      281560e, d276ad3 flow    clock tree        -3.4      -3          none FF    -        -     balanced tree, hold repaired
-r3      fa03a1a, 3e8195a flow    detailed place    +17.8     0           +9.4       -        -     density 0.50
+r3      fa03a1a, bab551b flow    detailed place    +15.3     0           +9.2       -        -     127,126 cells, pad 1 site
+r3      fa03a1a, bab551b flow    clock tree        -3.1      -3          +1.8 FF    -        -     balanced tree, hold repaired
+r3      fa03a1a, bab551b flow    global route      +0.1      0           +10.0      0        -     repaired at the global routes
 bench2  82904db                  RTL simulation    -         -           -          -        -     1,521 descriptors/kcycle
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
@@ -55,11 +57,16 @@ Records:
 - ``07_routed_pass.rst``: run ``r1`` to GDS and its full sign-off, the bench
   race behind the gate-level failures and the ring reset fault it hid, and
   the balanced tree (``r2``).
+- ``08_routed_r3.rst``: run ``r3``, the frozen RTL with the ring reset fix,
+  from the sources through the balanced tree, repair at global routing and
+  detailed routing run to its end.
 
 Run ``r1``'s timing and DRC figures are sign-off's, on the routed and
 extracted layout: setup at SS, hold at FF, and the detailed router's count
-after its single pass. The ``r2`` tree row is read with both
-corners and placement parasitics after hold repair at a 10 ps margin.
+after its single pass. The ``r2`` and ``r3`` tree rows are read with both
+corners and placement parasitics after hold repair at a 10 ps margin. The
+``r3`` global-route row is the flow's own repair log on the global routes'
+parasitics, both corners loaded.
 
 The second ``p7`` row is the database after the tree, read with placement
 parasitics and both corners (setup at SS, hold at FF, 8,010 hold misses);

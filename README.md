@@ -15,8 +15,8 @@ white. The L-shaped core has the scheduler's notch at the northeast (dark). The 
 banks stand in two columns along the notch's west side and a row along its south side, with
 the context and link banks in the southwest. The markers cover the logic, which the placer
 packed around the inner corner at a density of 0.60, while the far ends of both legs stayed
-nearly empty. `doc/images/tdf_placed.png` is the placement of flow run `r3` at a density of
-0.50.
+nearly empty. `doc/images/tdf_placed.png` is the placement of flow run `r3` (commit `bab551b`)
+at a density of 0.50, with a free site beside each cell.
 
 ## Status
 
@@ -32,8 +32,12 @@ Since `r1`, the tree balances the clock-gate branches and RAM clocks before hold
 (trial `r2`: no hold miss left before routing), the placer runs at a density of 0.50, the
 scan inputs get buffers, and the RTL drops a ring packet that starts inside the ring reset
 window (review O14, found by the gate-level bench once its ring master no longer raced the
-clock). Flow run `r3` takes this RTL and flow (commit `3e8195a`) through placement; its tree,
-routing and sign-off follow.
+clock). Global routing now repairs timing on its own parasitics, and detailed placement
+leaves a free site beside each cell. Flow run `r3` took this RTL and flow (commit `bab551b`)
+from the sources through placement, the tree and global routing with its repair
+(runs/08_routed_r3.rst): setup and hold are met on the global routes' parasitics, with no
+overflow. Its detailed routing left 39,600 violations after the first of its passes, as
+many as `r1`'s, so the free sites did not cure them; it has not been signed off.
 
 The figures below name the run and commit that made them. The documents and flow are those
 of the commit that carries this README.
@@ -45,10 +49,10 @@ of the commit that carries this README.
 | Every bench run passes | 16 of 16 items | `signoff run` group of `r1` | `b751090`; `89008c9` for the ring reset fix | met |
 | Coverage of lines and branches, 90% | 99.5% and 99.0% | `signoff run` of `r1`, and of the ring reset fix | `b751090`, `89008c9` | met, in CI |
 | Mutants caught, 26 of 30 and 14 of 20 | 29 of 30, 19 of 20; survivors 20 and 92 change only timing (review rows O7, O8) | as above | `b751090`, `89008c9` | met, in CI |
-| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | +17.8 ps, TNS 0 (density 0.50) | flow run `r3` | `3e8195a` | met |
-| Setup and hold after the tree (placement parasitics) | `r1`: setup met, 3,023 hold misses at FF; `r2`: -3.4 ps setup on one endpoint, no hold miss | flow runs `r1`, `r2`, `r3` | `b751090`, `d276ad3`, `3e8195a` | hold met before routing on `r2` and `r3` |
-| Global routing | `r1`: no overflow, 20.8%, 1,628,289 um | flow runs `r1`, `r3` | `b751090`, `3e8195a` | met |
-| Detailed routing | one pass, 43,066 violations (`r1`) | flow run `r1` | `b751090` | open |
+| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | +15.3 ps, TNS 0 (density 0.50) | flow run `r3` | `bab551b` | met |
+| Setup and hold after the tree (placement parasitics) | `r1`: setup met, 3,023 hold misses at FF; `r2`: -3.4 ps setup on one endpoint, no hold miss; `r3`: -3.1 ps on one endpoint, no hold miss (+1.8 ps) | flow runs `r1`, `r2`, `r3` | `b751090`, `d276ad3`, `bab551b` | hold met before routing on `r2` and `r3` |
+| Global routing | `r1`: no overflow, 20.8%, 1,628,289 um; `r3`: no overflow, 22.6%, 1,763,202 um, setup repaired from -43.0 ps to +0.1 ps on its parasitics, hold +10.0 ps | flow runs `r1`, `r3` | `b751090`, `bab551b` | met |
+| Detailed routing | `r1`: one pass, 43,066 violations; `r3`: 39,600 after its first pass (56 min at 13 threads) | flow runs `r1`, `r3` | `b751090`, `bab551b` | open |
 | Timing after routing, every mode and corner (`slack`) | setup at SS -124.6 ps (541 endpoints); hold at FF -108.5 ps (3,262 endpoints) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | Slew, capacitance, port buffers (`electrical`) | 153 pins over 0.32 ns at SS; 16 scan inputs without a buffer (fixed since) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | LVS | 1,834 shorts, VDD to VSS among them | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
@@ -91,8 +95,8 @@ It checks that the committed RAM views equal the generator's output, runs
 global placement with the project's placement and floorplan checks, `signoff run --early` on
 the placed database, the project's reset, pool latency and Vt checks, and shows the floorplan,
 reset, pool latency and Vt checks failing on their committed bad inputs. `.ci/run` on clean
-clones passed on commit `66d0ac4` at six threads and on commits `30c9ba0` and `e827e8c` at
-eight, in 45 to 53 minutes each while other runs shared the machine; the aim is 20 minutes. The scan shift
+clones passed on commit `66d0ac4` at six threads, on commits `30c9ba0` and `e827e8c` at
+eight, in 45 to 53 minutes each, and on `bab551b` at six in 39 minutes, while other runs shared the machine; the aim is 20 minutes. The scan shift
 check (`make check-scan`, five to nine minutes) needs a placed netlist and runs outside CI.
 
 | Command | Result |
