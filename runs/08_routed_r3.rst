@@ -91,5 +91,23 @@ The stock ASAP7 grid has as many stacks, to M5, so their count alone does not
 explain the violations; where the markers lie has not been read yet, since
 the router writes its report only at its end.
 
-The second pass reached 10% after 10 minutes, on course for about 100
-minutes.
+The later passes brought the count down as below (thirteen threads; the
+router's peak memory was 42.1 GB, in the second pass):
+
+====== ============ ==========
+Pass   Time (min)   Violations
+====== ============ ==========
+1      56           39,600
+2      81           4,962
+3      46           2,928
+4      24           110
+5      7            29
+6      0.5          26
+7      0.6          26
+8      5.7          26
+9      0.4          26
+====== ============ ==========
+
+From the sixth pass on, 26 violations stayed. The router was still running
+its remaining passes (it stops at 64) when this table was written, and the
+26 violations have not been located yet.

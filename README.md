@@ -37,7 +37,8 @@ leaves a free site beside each cell. Flow run `r3` took this RTL and flow (commi
 from the sources through placement, the tree and global routing with its repair
 (runs/08_routed_r3.rst): setup and hold are met on the global routes' parasitics, with no
 overflow. Its detailed routing left 39,600 violations after the first of its passes, as
-many as `r1`'s, so the free sites did not cure them; it has not been signed off.
+many as `r1`'s, so the free sites did not cure them, but the later passes brought them to 26
+by the sixth pass, in 3 h 35 min at thirteen threads. `r3` has not yet been signed off.
 
 The figures below name the run and commit that made them. The documents and flow are those
 of the commit that carries this README.
@@ -52,7 +53,7 @@ of the commit that carries this README.
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | +15.3 ps, TNS 0 (density 0.50) | flow run `r3` | `bab551b` | met |
 | Setup and hold after the tree (placement parasitics) | `r1`: setup met, 3,023 hold misses at FF; `r2`: -3.4 ps setup on one endpoint, no hold miss; `r3`: -3.1 ps on one endpoint, no hold miss (+1.8 ps) | flow runs `r1`, `r2`, `r3` | `b751090`, `d276ad3`, `bab551b` | hold met before routing on `r2` and `r3` |
 | Global routing | `r1`: no overflow, 20.8%, 1,628,289 um; `r3`: no overflow, 22.6%, 1,763,202 um, setup repaired from -43.0 ps to +0.1 ps on its parasitics, hold +10.0 ps | flow runs `r1`, `r3` | `b751090`, `bab551b` | met |
-| Detailed routing | `r1`: one pass, 43,066 violations; `r3`: 39,600 after its first pass (56 min at 13 threads) | flow runs `r1`, `r3` | `b751090`, `bab551b` | open |
+| Detailed routing | `r1`: one pass, 43,066 violations; `r3`: 39,600 after its first pass, 26 from its sixth on (3 h 35 min at 13 threads) | flow runs `r1`, `r3` | `b751090`, `bab551b` | open |
 | Timing after routing, every mode and corner (`slack`) | setup at SS -124.6 ps (541 endpoints); hold at FF -108.5 ps (3,262 endpoints) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | Slew, capacitance, port buffers (`electrical`) | 153 pins over 0.32 ns at SS; 16 scan inputs without a buffer (fixed since) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | LVS | 1,834 shorts, VDD to VSS among them | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
