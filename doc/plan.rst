@@ -741,7 +741,10 @@ NW (top of the west leg), SW (the elbow) and SE (the south leg).
   cluster is two columns of two macros with their pin edges facing a 14 um
   channel, 80.5 um wide and 84 um tall. The channel holds the group's gather
   register and write-data fanout. No macro pin faces the die edge or the
-  notch.
+  notch. The two macros of a column, and stacked clusters, stand 0.48 um
+  apart: abutted, the clock pin at the top of one and the first read pin at
+  the bottom of the next left 26 M4 spacing violations that the router could
+  not remove (run r3). The spacer lies inside both macros' row halos.
 - Groups 0 and 1 stand along the west side of the notch, group 0 next to the
   inner corner. Stacked, they are 168 um tall against a 163 um leg, so the
   band reaches about 5 um into SW at the inner corner.

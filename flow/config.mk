@@ -102,13 +102,19 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TDF_FLOW)/global_route.tcl
+# The repair after global routing adds buffers without supply connections
+# (1,266 supply pins on run r3's global-route database)
+export POST_GLOBAL_ROUTE_TCL = $(TDF_FLOW)/supplies.tcl
 # Setup fell from no miss at the tree to -124.6 ps after routing on run r1,
 # which had no repair after global routing. Repair now runs there, on the
 # global routes' parasitics.
 export SKIP_INCREMENTAL_REPAIR = 0
 
-# The router runs to its own end (up to 64 passes). One pass on run r1 took
-# 67 minutes at thirteen threads and left 43,066 violations.
+# On run r3 the router's passes took 56, 81, 46, 24 and 7 minutes at
+# thirteen threads and brought 39,600 violations down to 26 by the sixth
+# pass; the next nine passes removed none. Twelve passes leave room for
+# that, and what stays is left to an ECO stage rather than 50 more passes.
+export DETAILED_ROUTE_END_ITERATION = 11
 export GDS_ALLOW_EMPTY      = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(TDF_FLOW)/final_report.tcl
 

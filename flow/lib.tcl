@@ -17,6 +17,11 @@ set ::tdf_channel_min 14.0
 set ::tdf_channel     16.0
 set ::tdf_notch_gap   14.0
 set ::tdf_south_strip 20.0
+# RAMs stacked in a column stand this far apart. Abutted, the clock pin at the
+# top of one (24 nm from its edge) and the first read pin at the bottom of the
+# next (48 nm) left the router 26 M4 spacing violations that no pass could
+# remove (run r3). A multiple of the M4 pitch keeps the pins on tracks.
+set ::tdf_ram_gap     0.48
 
 # M9 straps: one of each net every pitch, ground first at the offset from the
 # core's west edge, power half a pitch later
@@ -178,8 +183,9 @@ proc tdf_place_cluster {banks x y} {
     set x      [tdf_site_floor $x]
     set y      [expr {0.048 * floor($y / 0.048 + 1e-6)}]
     set east   [expr {$x + [tdf_column_step $width]}]
+    set upper  [expr {$y + $height + $::tdf_ram_gap}]
     set spots  [list [list $x $y MY] [list $east $y R0] \
-                    [list $x [expr {$y + $height}] MY] [list $east [expr {$y + $height}] R0]]
+                    [list $x $upper MY] [list $east $upper R0]]
     foreach inst $banks spot $spots {
         lassign $spot left bottom orient
         tdf_place_macro $inst $left $bottom $orient

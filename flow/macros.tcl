@@ -15,7 +15,7 @@ set link    [tdf_banks u_link_store   fakeram7_256x32  4]
 set wide [[lindex $pool 0] getMaster]
 set wide_width     [tdf_um [$wide getWidth]]
 set cluster_width  [expr {[tdf_column_step $wide_width] + $wide_width}]
-set cluster_height [expr {2 * [tdf_um [$wide getHeight]]}]
+set cluster_height [expr {2 * [tdf_um [$wide getHeight]] + $::tdf_ram_gap}]
 
 # ----------------------------------------------------------------------------
 # Pool band
@@ -27,7 +27,7 @@ set cluster_height [expr {2 * [tdf_um [$wide getHeight]]}]
 # keep a channel to the notch for the pick and status logic.
 set west_x   [tdf_site_floor [expr {$half - $m - $::tdf_notch_gap - $cluster_width}]]
 set group1_y [expr {$side - $m - $cluster_height}]
-set group0_y [expr {$group1_y - $cluster_height}]
+set group0_y [expr {$group1_y - $cluster_height - $::tdf_ram_gap}]
 set south_y  [expr {$half - $m - $::tdf_notch_gap - $cluster_height}]
 set group3_x [tdf_site_floor [expr {$side - $m - $cluster_width}]]
 set group2_x [tdf_site_floor [expr {$group3_x - $cluster_width}]]

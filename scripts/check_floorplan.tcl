@@ -238,7 +238,9 @@ foreach inst $macros {
         "pin edge faces a $::tdf_channel_min um channel in the core [expr {[llength $blocked_by] ? "blocked by $blocked_by" : ""}]"
 }
 
-# Gaps between macros are closed or a full channel wide
+# Gaps between macros are a full channel wide, or no wider than the spacer
+# between stacked RAMs, which lies inside both RAMs' row halos and holds no row
+set spacer [expr {$::tdf_ram_gap + $slack}]
 set narrow {}
 foreach a $macros {
     foreach b $macros {
@@ -247,8 +249,8 @@ foreach a $macros {
         lassign [box_of [$b getBBox]] bl bb br bt
         set dx [expr {max($bl - $ar, $al - $br)}]
         set dy [expr {max($bb - $at, $ab - $bt)}]
-        if {$dy < 0 && $dx > $slack && $dx < $::tdf_channel_min - 1e-3} { lappend narrow [format %.3f $dx] }
-        if {$dx < 0 && $dy > $slack && $dy < $::tdf_channel_min - 1e-3} { lappend narrow [format %.3f $dy] }
+        if {$dy < 0 && $dx > $spacer && $dx < $::tdf_channel_min - 1e-3} { lappend narrow [format %.3f $dx] }
+        if {$dx < 0 && $dy > $spacer && $dy < $::tdf_channel_min - 1e-3} { lappend narrow [format %.3f $dy] }
     }
 }
 # Rows and cells keep out of the halo that the flow cuts around each RAM
@@ -284,7 +286,7 @@ report macro_halo [expr {![llength $in_halo]}] \
     "rows and cells at least $halo_x um (x) and $halo_y um (y) from every RAM, inside: [expr {[llength $in_halo] ? [lrange $in_halo 0 4] : {none}}]"
 
 report macro_gaps [expr {![llength $narrow]}] \
-    "facing macros abut or stand >= $::tdf_channel_min um apart, narrow gaps: [expr {[llength $narrow] ? $narrow : {none}}]"
+    "facing macros stand at most $::tdf_ram_gap um or at least $::tdf_channel_min um apart, narrow gaps: [expr {[llength $narrow] ? $narrow : {none}}]"
 
 # ----------------------------------------------------------------------------
 # Bank arrangement
