@@ -108,6 +108,85 @@ Pass   Time (min)   Violations
 9      0.4          26
 ====== ============ ==========
 
-From the sixth pass on, 26 violations stayed. The router was still running
-its remaining passes (it stops at 64) when this table was written, and the
-26 violations have not been located yet.
+From the sixth pass on, 26 violations stayed: the router's report at its
+fifteenth pass lists 26 M4 spacing violations, every one between two RAMs
+stacked in a column. Each pair is the clock pin at the top of the lower RAM
+(24 nm below its edge) and the first read pin at the bottom of the upper one
+(48 nm above it), for example::
+
+    violation type: Metal Spacing
+        srcs: inst:u_pool_store/g_bank\[0\].u_bank/u_macro net:u_pool_store/bank_data\[256\]
+        bbox = (120.2740, 242.2560) - (120.2980, 242.3040) on Layer M4
+    violation type: Metal Spacing
+        srcs: inst:u_pool_store/g_bank\[2\].u_bank/u_macro net:clknet_balance_64
+        bbox = (120.2740, 242.2320) - (120.2980, 242.2560) on Layer M4
+
+The floorplan abutted the two RAMs of each column, and stacked pool groups 0
+and 1, so no pass of the router could separate the two access shapes. The
+passes after the sixth took half a minute and six minutes by turns, which put
+the 64th more than two hours away, beyond the end of the session; the run was
+stopped in its fifteenth pass, and no routed database exists.
+
+3 Changes that follow
+=====================
+
+- ``flow/lib.tcl`` and ``flow/macros.tcl``: the two RAMs of a column, and
+  stacked clusters, stand 0.48 um apart (ten M4 pitches, inside both RAMs'
+  2 um row halos). The floorplan of run ``r4`` (``r3``'s synthesis) places
+  them so, and ``check_floorplan`` passes on it.
+- ``scripts/check_floorplan.tcl``: its ``macro_gaps`` rule allowed only
+  abutted macros or channels of 14 um; it now allows the 0.48 um spacer too.
+  With one RAM moved up by 0.96 um in a copy of ``r4``'s floorplan it fails
+  (``narrow gaps: 1.44``).
+- ``flow/config.mk``: the router stops after twelve passes
+  (``DETAILED_ROUTE_END_ITERATION = 11``), since ``r3`` reached its floor in
+  six; what stays goes to an ECO stage.
+- ``flow/config.mk``: the repair after global routing added buffers with no
+  supply connection, and ``make check-placed`` on ``r3``'s global-route
+  database failed ``supply_pins`` (1,266 pins). ``flow/supplies.tcl`` now
+  runs after global routing too. The flow's final report connects them
+  anyway, so a final database would have passed.
+
+None of these has been through placement and routing yet.
+
+4 Checks on the global-route database
+=====================================
+
+With no final database, ``r3``'s global-route database was copied as the
+final database of a scratch variant ``r3g``, with ``r3``'s synthesized
+netlist, and the logic checks of ``signoff run`` ran on it::
+
+    signoff run signoff/tdf.toml -D variant=r3g --only gatesim,equiv,rtl,structure,crossings -j 12
+
+This is not a sign-off of ``r3``: the netlist lacks only fill and taps'
+changes of the later stages, but routing can still add repair cells.
+
+.. list-table:: Logic checks on r3's global-route netlist
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - structure
+     - pass
+     - 17 listed constant outputs, 2 listed unread inputs
+   * - equiv
+     - pass
+     - compared with ``scan_en`` = 0
+   * - crossings
+     - pass
+     - 8 of 8 items
+   * - gatesim
+     - every run passes on both netlists
+     - the item that fails is the pending row ``tdf:gatesim``, which names
+       ``r1``'s final netlist and which the check asks to remove; it stays
+       until a final netlist of this RTL exists
+   * - rtl
+     - open
+     - 336 of 25,407 registers fail: 245 without a partner (244 of them in
+       the read tracker, review O12) and 91 whose next state differs; 35
+       more rest on random runs
+
+The project's scan check on the same database (``make check-scan``) shifts
+all 16 chains (1,784 shift cycles, no failure), and ``make check-vt`` counts
+9.6% SLVT of 137,012 cells.

@@ -36,6 +36,7 @@ r2      281560e, d276ad3 flow    clock tree        -3.4      -3          none FF
 r3      fa03a1a, bab551b flow    detailed place    +15.3     0           +9.2       -        -     127,126 cells, pad 1 site
 r3      fa03a1a, bab551b flow    clock tree        -3.1      -3          +1.8 FF    -        -     balanced tree, hold repaired
 r3      fa03a1a, bab551b flow    global route      +0.1      0           +10.0      0        -     repaired at the global routes
+r3      fa03a1a, bab551b flow    route, 15 passes  -         -           -          0        26     stopped; RAM pins abutted
 bench2  82904db                  RTL simulation    -         -           -          -        -     1,521 descriptors/kcycle
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 

@@ -38,7 +38,14 @@ from the sources through placement, the tree and global routing with its repair
 (runs/08_routed_r3.rst): setup and hold are met on the global routes' parasitics, with no
 overflow. Its detailed routing left 39,600 violations after the first of its passes, as
 many as `r1`'s, so the free sites did not cure them, but the later passes brought them to 26
-by the sixth pass, in 3 h 35 min at thirteen threads. `r3` has not yet been signed off.
+by the sixth pass, in 3 h 35 min at thirteen threads. All 26 lie between RAMs stacked with no
+gap, where the clock pin at the top of one meets the first read pin at the bottom of the
+next; no pass removed them, and the run was stopped in its fifteenth pass with no routed
+database. The floorplan now leaves 0.48 um between stacked RAMs, the router stops after
+twelve passes, and the cells added at global routing get their supplies; these changes of
+commit `b234368` have not been routed. The logic checks on `r3`'s global-route netlist
+pass `structure`, `equiv` and `crossings`, and every gate-level run passes, the ring reset
+case included.
 
 The figures below name the run and commit that made them. The documents and flow are those
 of the commit that carries this README.
@@ -53,18 +60,18 @@ of the commit that carries this README.
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | +15.3 ps, TNS 0 (density 0.50) | flow run `r3` | `bab551b` | met |
 | Setup and hold after the tree (placement parasitics) | `r1`: setup met, 3,023 hold misses at FF; `r2`: -3.4 ps setup on one endpoint, no hold miss; `r3`: -3.1 ps on one endpoint, no hold miss (+1.8 ps) | flow runs `r1`, `r2`, `r3` | `b751090`, `d276ad3`, `bab551b` | hold met before routing on `r2` and `r3` |
 | Global routing | `r1`: no overflow, 20.8%, 1,628,289 um; `r3`: no overflow, 22.6%, 1,763,202 um, setup repaired from -43.0 ps to +0.1 ps on its parasitics, hold +10.0 ps | flow runs `r1`, `r3` | `b751090`, `bab551b` | met |
-| Detailed routing | `r1`: one pass, 43,066 violations; `r3`: 39,600 after its first pass, 26 from its sixth on (3 h 35 min at 13 threads) | flow runs `r1`, `r3` | `b751090`, `bab551b` | open |
+| Detailed routing | `r1`: one pass, 43,066 violations; `r3`: 39,600 after its first pass, 26 from its sixth on (3 h 35 min at 13 threads), all between abutted RAMs; stopped in its fifteenth pass | flow runs `r1`, `r3` | `b751090`, `bab551b` | open; RAM spacer added since |
 | Timing after routing, every mode and corner (`slack`) | setup at SS -124.6 ps (541 endpoints); hold at FF -108.5 ps (3,262 endpoints) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | Slew, capacitance, port buffers (`electrical`) | 153 pins over 0.32 ns at SS; 16 scan inputs without a buffer (fixed since) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | LVS | 1,834 shorts, VDD to VSS among them | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
-| DRC | not finished: the run was cut off before it wrote a report | `signoff run` of `r1` | `b751090` | open |
+| DRC | not finished: the run was cut off before it wrote a report | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | Routing rules (`routing`) | 25,784 violations; 4 of 41 rule items pass | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | Static IR drop at most 3% per rail | 1.43% (10.0 mV) with ideal supplies on the 37 M9 pins of each rail, at 149.2 mW (105.6 mW in the RAMs) on the workload | `signoff run` of `r1` | `b751090` | met on `r1` |
 | Placement, grid, macros, power, corners, parasitics | pass | `signoff run` of `r1` | `b751090` | met on `r1` |
-| Clocks, SDC, constraints, exceptions | not finished on `r1` (cut off); SDC, constraints and exceptions pass on `r3`'s placement | `signoff run` of `r1`; `signoff run --early` of `r3` | `b751090`, `3e8195a` | open for `clocks` |
+| Clocks, SDC, constraints, exceptions | not finished on `r1` (cut off); SDC, constraints and exceptions pass on `r3`'s placement | `signoff run` of `r1`; `signoff run --early` of `r3` | `b751090`, `3e8195a` | open for `clocks`, in `signoff/pending` |
 | Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass | `signoff run` of `r1` | `b751090` | met |
-| Netlist matches the RTL (`rtl`) | 335 of 25,406 registers fail, 244 of them renamed or merged by synthesis (review O12) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
-| Bench on the netlists (`gatesim`) | synthesized netlist passes every run; final netlist fails `test=ring_reset` from every start (the fault of review O14, fixed in the RTL since) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
+| Netlist matches the RTL (`rtl`) | `r1`: 335 of 25,406 registers fail; `r3` at global routing: 336 of 25,407, 245 of them without a partner, 244 in the read tracker (review O12) | `signoff run` of `r1`; `signoff run --only rtl` on `r3`'s global-route database | `b751090`, `bab551b` | open, in `signoff/pending` |
+| Bench on the netlists (`gatesim`) | `r1`: synthesized netlist passes every run; final netlist fails `test=ring_reset` from every start (the fault of review O14, fixed in the RTL since); `r3`: every run passes on the synthesized and the global-route netlist | `signoff run` of `r1`; `signoff run --only gatesim,...` on `r3`'s global-route database | `b751090`, `bab551b` | open until a final netlist of the fixed RTL, in `signoff/pending` |
 | Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
 | SLVT at most 28% of cells | 10.2% of 130,263 cells | `make check-vt` on `r1`'s final database | `b751090` | met |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
