@@ -147,7 +147,14 @@ stopped in its fifteenth pass, and no routed database exists.
   runs after global routing too. The flow's final report connects them
   anyway, so a final database would have passed.
 
-None of these has been through placement and routing yet.
+Run ``r4`` placed the new floorplan with ``r3``'s synthesis (``make place
+VARIANT=r4 THREADS=4``): ``check_placed`` and ``check_floorplan`` find no
+failure, and setup at SS reads -26.1 ps (TNS -477 ps, ideal clocks, placement
+parasitics) against ``r3``'s +15.3 ps, on the context pipe's
+``error_slots`` registers; the RAMs moved by less than 1.5 um, so the
+difference is the placer's. This is within the placed target (-56 ps), and
+the repair at global routing took ``r3`` through 43 ps. ``r4`` has not been
+through the tree or routing.
 
 4 Checks on the global-route database
 =====================================

@@ -37,6 +37,7 @@ r3      fa03a1a, bab551b flow    detailed place    +15.3     0           +9.2   
 r3      fa03a1a, bab551b flow    clock tree        -3.1      -3          +1.8 FF    -        -     balanced tree, hold repaired
 r3      fa03a1a, bab551b flow    global route      +0.1      0           +10.0      0        -     repaired at the global routes
 r3      fa03a1a, bab551b flow    route, 15 passes  -         -           -          0        26     stopped; RAM pins abutted
+r4      fa03a1a, b234368 flow    detailed place    -26.1     -477        +9.3       -        -     0.48 um between stacked RAMs
 bench2  82904db                  RTL simulation    -         -           -          -        -     1,521 descriptors/kcycle
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 

@@ -43,9 +43,12 @@ gap, where the clock pin at the top of one meets the first read pin at the botto
 next; no pass removed them, and the run was stopped in its fifteenth pass with no routed
 database. The floorplan now leaves 0.48 um between stacked RAMs, the router stops after
 twelve passes, and the cells added at global routing get their supplies; these changes of
-commit `b234368` have not been routed. The logic checks on `r3`'s global-route netlist
+commit `b234368` have not been routed; placed (run `r4`), the new floorplan passes the floorplan and placement
+checks and reads -26.1 ps of setup at SS, within the placed target. The logic checks on `r3`'s global-route netlist
 pass `structure`, `equiv` and `crossings`, and every gate-level run passes, the ring reset
-case included.
+case included. From the sources to global routing `r3` took 1 h 45 min at eight threads,
+and its routing to the sixth pass 3 h 35 min at thirteen, so the next run to GDS and its
+sign-off need about six hours together.
 
 The figures below name the run and commit that made them. The documents and flow are those
 of the commit that carries this README.
@@ -104,7 +107,7 @@ global placement with the project's placement and floorplan checks, `signoff run
 the placed database, the project's reset, pool latency and Vt checks, and shows the floorplan,
 reset, pool latency and Vt checks failing on their committed bad inputs. `.ci/run` on clean
 clones passed on commit `66d0ac4` at six threads, on commits `30c9ba0` and `e827e8c` at
-eight, in 45 to 53 minutes each, and on `bab551b` at six in 39 minutes, while other runs shared the machine; the aim is 20 minutes. The scan shift
+eight, in 45 to 53 minutes each, on `bab551b` at six in 39 minutes, and on `bc0e1e2` at eight in 38 minutes, while other runs shared the machine; the aim is 20 minutes. The scan shift
 check (`make check-scan`, five to nine minutes) needs a placed netlist and runs outside CI.
 
 | Command | Result |
