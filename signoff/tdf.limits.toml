@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 96000
+cells = 128000
 
 [limits]
 ir_drop_pct = 3.0
@@ -149,3 +149,7 @@ load_ff   = 4.0
 [[goal]]
 figure = "bench_desc_per_kcycle"
 min    = 2000
+
+[[goal]]
+figure = "die_area_um2"
+max    = 136427
