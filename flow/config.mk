@@ -115,6 +115,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # pass; the next nine passes removed none. Twelve passes leave room for
 # that, and what stays is left to an ECO stage rather than 50 more passes.
 export DETAILED_ROUTE_END_ITERATION = 11
+# A report after every pass, so that the first pass's violations can be
+# mapped. These arguments replace the flow's own, which add nothing else here.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 11 -drc_report_iter_step 1
 export GDS_ALLOW_EMPTY      = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(TDF_FLOW)/final_report.tcl
 
