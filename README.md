@@ -84,9 +84,9 @@ of the commit that carries this README.
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8%; 37% of the core after routing | flow runs `p5`, `r1` | `82904db`, `b751090` | fixed at RTL freeze |
 | Synthesized cells (estimate about 48,000) | 126,884 | `signoff run` of `r1` | `b751090` | `READS_IN_FLIGHT` = 32 |
 
-The specification's limits give a planned size of 96,000 cells, twice the requirements' estimate of
-about 48,000. Nothing fails under it (the synthesized count is within 1.5 times 96,000), so
-it cannot stand in `signoff/pending`; it is noted here until the limit is corrected.
+The specification's planned size is 128,000 cells, the count at RTL freeze: no setting of
+`READS_IN_FLIGHT` reaches the requirements' estimate of about 48,000. The outline fixed at
+RTL freeze is a goal of its own (die area at most 136,427 um2).
 
 ## Tools
 
