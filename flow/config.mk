@@ -33,6 +33,7 @@ export ADDER_MAP_FILE          =
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS  = 1120
+export SYNTH_CANONICALIZE_TCL  = $(TDF_FLOW)/synth_names.tcl
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -129,6 +130,7 @@ export SKIP_REPORT_METRICS  = 1
 # The flow tracks some hooks itself. These rebuild a stage when another of
 # its hooks changes.
 TDF_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(TDF_RESULTS)/1_1_yosys_canonicalize.rtlil: $(TDF_FLOW)/synth_names.tcl
 $(TDF_RESULTS)/2_1_floorplan.odb: $(TDF_FLOW)/lib.tcl $(TDF_FLOW)/outline.tcl $(TDF_FLOW)/scan_swap.tcl
 $(TDF_RESULTS)/2_4_floorplan_pdn.odb: $(TDF_FLOW)/grid_check.tcl
 $(TDF_RESULTS)/3_3_place_gp.odb: $(TDF_FLOW)/scan_stitch.tcl
