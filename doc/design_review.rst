@@ -424,11 +424,17 @@ The findings below have no fix yet. They stay listed with their cause.
      - minor
      - Sign-off's ``rtl`` check fails 333 of 25,353 registers of the netlist
        after the tree, 242 of which have no partner because synthesis renamed
-       or merged them (241 in the read tracker's tables).
-     - Keeping the flop names through synthesis would let the proof pair
-       them; not done yet.
-     - ``signoff --only rtl`` on ``p7``'s tree, listed in
-       ``signoff/pending``
+       or merged them (241 in the read tracker's tables). Run ``r3``'s
+       global-route netlist fails 336 of 25,407.
+     - Register arrays are mapped to flops before the memory passes of
+       synthesis, which widened the tables' words and renumbered the event
+       FIFO's bits, and state machines keep their RTL encoding
+       (``flow/synth_names.tcl``). The synthesized netlist then fails 4 of
+       25,409 registers, all behind 13 flops that are only ever loaded with
+       1 and that synthesis removes (the event FIFO's write flags and
+       ``main_command[3]``). Those need an RTL change and are open.
+     - runs/11_register_names.rst (runs ``n0`` and ``n1``); listed in
+       ``signoff/pending`` until a final netlist of this synthesis exists
    * - O13
      - major
      - Detailed routing of the full design takes more than three hours: the

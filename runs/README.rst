@@ -39,6 +39,8 @@ r3      fa03a1a, bab551b flow    global route      +0.1      0           +10.0  
 r3      fa03a1a, bab551b flow    route, 15 passes  -         -           -          0        26     stopped; RAM pins abutted
 r4      fa03a1a, b234368 flow    detailed place    -26.1     -477        +9.3       -        -     0.48 um between stacked RAMs
 bench2  82904db                  RTL simulation    -         -           -          -        -     1,521 descriptors/kcycle
+n0      8e7f372                  synthesis         -         -           -          -        -     127,126 cells
+n1      8e7f372, 65eaf33 flow    floorplan         -         -           -          -        -     127,790 cells, 47.8%
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:
@@ -62,6 +64,9 @@ Records:
 - ``08_routed_r3.rst``: run ``r3``, the frozen RTL with the ring reset fix,
   from the sources through the balanced tree, repair at global routing and
   detailed routing run to its end.
+- ``11_register_names.rst``: the register names that synthesis changed, the
+  hook that keeps them (``n0`` and ``n1``), and the ``rtl`` check before and
+  after (335 to 4 failing registers).
 
 Run ``r1``'s timing and DRC figures are sign-off's, on the routed and
 extracted layout: setup at SS, hold at FF, and the detailed router's count
@@ -78,6 +83,9 @@ parasitics and propagated clocks, and its hold was left unrepaired
 (``TDF_HOLD_REPAIR=0``). Its DRC figure is the detailed router's count at 80%
 of its first pass, where that run was stopped. The other placed runs have
 ideal clocks.
+
+The ``rtl`` figures of runs ``n0`` and ``n1`` are on the synthesized
+netlist, copied as the final database.
 
 Run ``ci`` is ``.ci/run`` on a clean clone of commit ``cd87b18``
 (``READS_IN_FLIGHT`` = 32) at six threads, read by ``make timing`` on its
