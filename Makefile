@@ -179,7 +179,7 @@ signoff: handoff
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci-checks views-check sources early model
+.PHONY: ci ci-layout ci-checks views-check sources early model
 
 # The committed RAM views must be what the generator writes
 views-check:
@@ -192,7 +192,15 @@ sources:
 early:
 	signoff run signoff/tdf.toml --early $(RESULTS)/3_3_place_gp.odb -j $(THREADS) --out build/ci/signoff-early
 
-ci: views-check sources ci-flow early check-floorplan-bad ci-checks
+# The bench and the layout share no file, so they run side by side. The flow
+# uses about two cores on average, so each side keeps the full thread count.
+ci: views-check check-floorplan-bad
+	$(MAKE) -j2 --output-sync=target sources ci-layout
+
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) early
+	$(MAKE) ci-checks
 
 # The project's own checks that need no routed layout
 ci-checks:
