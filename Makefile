@@ -198,9 +198,9 @@ ci: views-check check-floorplan-bad
 	$(MAKE) -j2 --output-sync=target sources ci-layout
 
 ci-layout:
-	$(MAKE) ci-flow
-	$(MAKE) early
-	$(MAKE) ci-checks
+	$(MAKE) -j1 ci-flow
+	$(MAKE) -j1 early
+	$(MAKE) -j1 ci-checks
 
 # The project's own checks that need no routed layout
 ci-checks:
