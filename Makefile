@@ -108,7 +108,10 @@ check-floorplan-bad:
 	done
 	@echo "bad floorplan rejected on every planted fault"
 
-ci-flow: global-place
+# The checks after global placement judge constraints, supplies, macros and
+# pins, not slack, so CI places without the timing-driven passes.
+ci-flow:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb GPL_TIMING_DRIVEN=0
 	$(MAKE) check-placed check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb
 
 include checks.mk
