@@ -146,29 +146,47 @@ clean-flow:
 # Hand-off
 # ----------------------------------------------------------------------------
 
-.PHONY: gds handoff views-slow views-typical views-fast signoff
+.PHONY: gds handoff handoff-views views-slow views-typical views-fast views-shift-slow views-shift-fast signoff
 
-HANDOFF := $(BUILD)/handoff/$(VARIANT)
-FINAL   ?= $(RESULTS)/6_final.odb
+HANDOFF   := $(BUILD)/handoff/$(VARIANT)
+FINAL     ?= $(RESULTS)/6_final.odb
+FINAL_GDS ?= $(dir $(FINAL))6_final.gds
 
 gds:
 	$(ORFS) gds
 
-# Timing views, each corner in a session of its own, then the LEF, netlist,
-# SPEF and SDC from the slow session
+# Each corner and mode in a session of its own. A functional session
+# extracts its corner's SPEF, which the shift session of that corner reads;
+# the slow one also writes the LEF, pin placement and netlist. Each view is
+# then timed alone against the SDC in sta.
+VIEW_SESSION = TDF_DATABASE=$(FINAL) TDF_OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME)
+
 views-slow views-typical views-fast: views-%:
 	@mkdir -p $(HANDOFF)
-	TDF_DATABASE=$(FINAL) TDF_CORNER=$* TDF_OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
-		$(OPENROAD) scripts/write_views.tcl > $(HANDOFF)/views_$*.log 2>&1 || \
-		{ tail -20 $(HANDOFF)/views_$*.log; exit 1; }
-	@grep "^worst slack" $(HANDOFF)/views_$*.log
+	$(VIEW_SESSION) TDF_CORNER=$* TDF_MODE=func $(OPENROAD) scripts/write_views.tcl \
+		> $(HANDOFF)/views_func_$*.log 2>&1 || { tail -20 $(HANDOFF)/views_func_$*.log; exit 1; }
+	$(VIEW_SESSION) TDF_CORNER=$* TDF_MODE=func sta -no_init -no_splash -threads $(THREADS) -exit \
+		scripts/report_views.tcl > $(HANDOFF)/report_func_$*.log 2>&1 || \
+		{ tail -20 $(HANDOFF)/report_func_$*.log; exit 1; }
+	@grep -h "^session\|^view" $(HANDOFF)/views_func_$*.log $(HANDOFF)/report_func_$*.log
+
+views-shift-slow views-shift-fast: views-shift-%: views-%
+	$(VIEW_SESSION) TDF_CORNER=$* TDF_MODE=shift $(OPENROAD) scripts/write_views.tcl \
+		> $(HANDOFF)/views_shift_$*.log 2>&1 || { tail -20 $(HANDOFF)/views_shift_$*.log; exit 1; }
+	$(VIEW_SESSION) TDF_CORNER=$* TDF_MODE=shift sta -no_init -no_splash -threads $(THREADS) -exit \
+		scripts/report_views.tcl > $(HANDOFF)/report_shift_$*.log 2>&1 || \
+		{ tail -20 $(HANDOFF)/report_shift_$*.log; exit 1; }
+	@grep -h "^session\|^view" $(HANDOFF)/views_shift_$*.log $(HANDOFF)/report_shift_$*.log
+
+# Every view from an existing final database, for example
+# make handoff-views FINAL=/path/to/6_final.odb VARIANT=r4
+handoff-views: views-slow views-typical views-fast views-shift-slow views-shift-fast
+	cp $(FINAL_GDS) $(HANDOFF)/tdf.gds
+	cp views/fakeram7_256x128.lef views/fakeram7_256x128_*.lib $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 handoff: finish
-	$(MAKE) views-slow views-typical views-fast
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/tdf.gds
-	cp $(RESULTS)/6_final.def $(HANDOFF)/tdf.def
-	cp flow/tdf.sdc $(HANDOFF)/tdf_modes.sdc
-	ls -l $(HANDOFF)
+	$(MAKE) handoff-views
 
 # Everything from the sources, then the sign-off and the project's checks
 signoff: handoff

@@ -8,7 +8,9 @@ set root [file normalize [file dirname [info script]]/..]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set kit $platform/lib/NLDM
 set corner $::env(TDF_CORNER)
+set mode $::env(TDF_MODE)
 set out $::env(TDF_OUT)
+set database [file normalize $::env(TDF_DATABASE)]
 file mkdir $out
 
 # ----------------------------------------------------------------------------
@@ -30,31 +32,263 @@ foreach flavor {LVT RVT SLVT} {
 read_liberty $root/views/fakeram7_256x128_$ram.lib
 read_liberty $kit/fakeram7_256x32.lib
 
+read_db $database
+
 # ----------------------------------------------------------------------------
-# Design and constraints
+# Parasitics
 # ----------------------------------------------------------------------------
 
-read_db $::env(TDF_DATABASE)
-set ::env(SIGNOFF_MODE) func
+# Extracted once a corner with the kit's rules, which hold one RC set for all
+# three corners. OpenRCX keeps its result to itself, so the timer sees it only
+# once the SPEF is read back; without that every net is timed as a bare pin
+# load, which is how an earlier version read +69.7 ps where sign-off read
+# -124.6 ps on the same database.
+set spef $out/tdf_$corner.spef
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    file delete tdf.totCap
+}
+read_spef $spef
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The views are taken with an ideal edge at every input, because
+# write_timing_model counts the clock port's driver into every arc and a data
+# input's driver into its own, and a top adds its own drivers to the view's
+# pins. The sign-off drivers are set afterwards, for the figures.
+set ::env(SIGNOFF_MODE) $mode
 set ::env(TDF_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $root/flow/tdf.sdc
 
-# M8 and M9 carry only the grid, and the platform gives them no resistance
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.0
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.0
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-
-write_spef $out/tdf_$corner.spef
-write_timing_model -library_name tdf_$corner $out/tdf_$corner.lib
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/tdf.lef
-    write_verilog $out/tdf.v
-    write_sdc -no_timestamp $out/tdf_func.sdc
+# Worst arrival at a pin of each clock's paths, {clock ps}
+proc arrivals {pin rf side} {
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    set paths [$vertex path_iterator $rf $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) } [$path tag] -> clock]} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {![dict exists $found $clock] || ($side eq "max") == ($time > [dict get $found $clock])} {
+            dict set found $clock $time
+        }
+    }
+    $paths finish
+    return $found
 }
+
+proc arrival {pin rf side clock} {
+    set found [arrivals $pin $rf $side]
+    if {![dict exists $found $clock]} {
+        error "write_views.tcl: no $clock arrival at [get_full_name $pin]"
+    }
+    return [dict get $found $clock]
+}
+
+# ----------------------------------------------------------------------------
+# Reference clock arrival
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the clock at the register that the SDC picks as
+# nearest the mean, late for setup and early for hold. A top that times the
+# view adds these arrivals to its input delays and takes them from its output
+# delays. They are given with an ideal edge at the pin, as the view's arcs
+# are, and with the BUFx2 that sign-off drives each clock port with, whose
+# slew lengthens the tree.
+find_timing_paths -path_delay min_max -group_path_count 1
+foreach clock {clk ring_clk} {
+    set reference($clock) [lindex [at_mean_arrival $clock] end]
+    foreach side {min max} arrival {early late} {
+        set ideal($clock,$arrival) [arrival $reference($clock) rise $side $clock]
+    }
+}
+
+# Capture edge less uncertainty for setup, and uncertainty for hold, from the
+# worst path of each clock's own group
+set inputs [all_inputs -no_clocks]
+foreach clock {clk ring_clk} {
+    foreach side {max min} {
+        set ends [find_timing_paths -path_delay $side -from $inputs -path_group $clock \
+                      -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} { error "write_views.tcl: no $side path from an input to $clock" }
+        set end [lindex $ends 0]
+        set required [sta::time_sta_ui [$end data_required_time]]
+        set latency  [sta::time_sta_ui [$end target_clk_delay]]
+        set check    [sta::time_sta_ui [$end margin]]
+        if {$side eq "max"} {
+            set capture($clock) [expr {$required - $latency + $check}]
+        } else {
+            set uncertainty($clock) [expr {$required - $latency - $check}]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Timing views with OCV
+# ----------------------------------------------------------------------------
+
+set name tdf_${mode}_$corner
+write_timing_model -library_name $name -cell_name tdf $out/$name.nominal.lib
+set channel [open $out/$name.nominal.lib]
+set nominal [split [read $channel] \n]
+close $channel
+file delete $out/$name.nominal.lib
+find_timing_paths -path_delay min_max -group_path_count 1
+
+# write_timing_model leaves the derates out, so its arcs are nominal (on run
+# r3's global-route database, m_axi_rvalid's setup came out at -220.1 ps
+# against -177.5 ps with late data and an early clock). Its values are
+# replaced from this session, which has the sign-off derates and parasitics.
+# A setup arc is D - C + s with late data and an early clock and a hold arc
+# C + h - D with early data and a late clock, taken from the port's arrival A
+# and slack S as (E - u) - A - S and A - u - S. The top's own 5% derates apply
+# to the clock-to-output arcs as to any cell, so each table is moved to give
+# this session's arrival at the SDC's load, on top of the pin's own, through
+# that derate: late in the view for setup, early in the _min view for hold.
+set ocv(max) 1.05
+set ocv(min) 0.95
+
+# The resets are bounded by set_max_delay, not by a clock edge, and keep the
+# model's nominal arcs
+set asynchronous {rst_n ring_rst_n}
+
+proc interpolate {loads values load} {
+    set last [expr {[llength $loads] - 2}]
+    for {set index 0} {$index < $last && $load > [lindex $loads [expr {$index + 1}]]} {incr index} {}
+    lassign [lrange $loads $index [expr {$index + 1}]] x0 x1
+    lassign [lrange $values $index [expr {$index + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+foreach side {max min} suffix {"" _min} {
+    set view {}
+    set pin ""
+    set checks 0
+    set tables 0
+    foreach line $nominal {
+        if {[regexp {^library \(} $line]} {
+            set line "library (${name}$suffix) \{"
+        } elseif {[regexp {^    pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set kind ""
+            set rf ""
+            set loads {}
+        } elseif {[regexp {^      capacitance : ([0-9.]+);} $line -> pin_load]} {
+        } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+        } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> kind]} {
+        } elseif {[regexp {timing_type : rising_edge;} $line]} {
+            set kind output
+        } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> rf]} {
+        } elseif {[regexp {cell_(rise|fall)\(} $line -> rf]} {
+        } elseif {[regexp {(rise|fall)_transition\(} $line]} {
+            set rf ""
+        } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> list]} {
+            set loads [split [string map {" " ""} $list] ,]
+        } elseif {[regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head list tail] && $rf ne ""} {
+            if {$kind in {setup hold} && $pin ni $asynchronous} {
+                set port [get_ports $pin]
+                set check [expr {$kind eq "setup" ? "max" : "min"}]
+                set at [arrival [sta::get_port_pin $port] $rf $check $related]
+                set slack [get_property $port slack_${check}_$rf]
+                if {$kind eq "setup"} {
+                    set margin [expr {$capture($related) - $at - $slack}]
+                } else {
+                    set margin [expr {$at - $uncertainty($related) - $slack}]
+                }
+
+                # OCV makes every check harder by a few percent of its paths
+                set shift [expr {$margin - $list}]
+                if {$shift < -0.5 || $shift > 100.0} {
+                    error "write_views.tcl: $pin $kind $rf moves from $list to $margin ps with OCV"
+                }
+                set line [format "%s%.5f%s" $head $margin $tail]
+                incr checks
+            } elseif {$kind eq "output"} {
+                set port [get_ports $pin]
+                set values [split $list ,]
+                set outside [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+                set load [expr {$pin_load + $outside}]
+                set at [arrival [sta::get_port_pin $port] $rf $side $related]
+                set target [expr {$at / $ocv($side)}]
+                set shift [expr {$target - [interpolate $loads $values $load]}]
+                if {abs($shift) > 60.0} {
+                    error "write_views.tcl: $pin $rf table moves by $shift ps"
+                }
+                set line "$head[join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]$tail"
+                incr tables
+            }
+            set rf ""
+        }
+        lappend view $line
+    }
+    set channel [open $out/${name}$suffix.lib w]
+    puts -nonewline $channel [join $view \n]
+    close $channel
+    puts "${name}$suffix: $checks setup and hold values and $tables clock-to-output tables from this session"
+}
+
+# ----------------------------------------------------------------------------
+# Session as sign-off times it
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+if {$corner eq "slow"} {
+    write_sdc -no_timestamp -digits 4 $out/tdf_$mode.sdc
+}
+
+set channel [open $out/$name.clocks.tcl w]
+puts $channel "# $name.clocks.tcl : tdf reference clock arrival, $mode at $corner"
+puts $channel "# Written by scripts/write_views.tcl from $database."
+puts $channel "# Arrival in ps behind the clock pin at the register that the port budgets count"
+puts $channel "# from, with an ideal edge at the pin and with a BUFx2_ASAP7_75t_R driving it."
+foreach clock {clk ring_clk} {
+    puts $channel [format "set tdf_clock_arrival(%s,pin)   {%s}" $clock [get_full_name $reference($clock)]]
+    foreach arrival {early late} {
+        puts $channel [format "set tdf_clock_arrival(%s,%s) %.1f" $clock $arrival $ideal($clock,$arrival)]
+    }
+    foreach side {min max} arrival {early late} {
+        puts $channel [format "set tdf_clock_arrival(%s,driven_%s) %.1f" $clock $arrival \
+                           [arrival $reference($clock) rise $side $clock]]
+    }
+}
+close $channel
+
+# ----------------------------------------------------------------------------
+# Layout views, once
+# ----------------------------------------------------------------------------
+
+if {$mode eq "func" && $corner eq "slow"} {
+    source $root/scripts/write_abstract.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+set channel [open $out/$name.slack w]
+puts $channel "# [file tail $out/$name.slack] : tdf port slack in this session"
+puts $channel "# Written by scripts/write_views.tcl from $database, with the sign-off drivers."
+puts $channel "# Port, worst setup and worst hold slack in ps."
+foreach port [lsort -dictionary [lmap object [concat [all_inputs -no_clocks] [all_outputs]] {get_full_name $object}]] {
+    set object [get_ports $port]
+    puts $channel [format "%-24s %10s %10s" $port [get_property $object slack_max] [get_property $object slack_min]]
+}
+close $channel
+
+proc worst {delay args} {
+    set ends [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -endpoint_path_count 1 \
+                  -sort_by_slack]
+    if {![llength $ends]} { return "none" }
+    return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+
+foreach delay {max min} check {setup hold} {
+    puts [format "session %s %s %s: all %s, inputs %s, outputs %s" $mode $corner $check \
+              [worst $delay] [worst $delay -from $inputs] [worst $delay -to [all_outputs]]]
+}
