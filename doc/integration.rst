@@ -9,32 +9,76 @@ Assabet-TDF Integration Notes
 1 Design
 ========
 
-``tdf`` is a flat, hardened block with an L-shaped outline. The transmit
-scheduler sits in the notch, the DMA fabric reaches the south edge, and the
-two per-port transmit DMA engines take descriptors from the west edge. The
-ports and registers are specified in the Assabet-TDF Interface Specification
-and the organisation of the block in the Assabet-TDF Specification.
+``tdf`` is a flat, hardened block with an L-shaped outline: a square of side
+S = 369.36 um without its northeast quarter. The transmit scheduler sits in
+that quarter, the notch, because picks cross between the two every cycle. The
+DMA fabric reaches the south edge, and the two per-port transmit DMA engines
+take descriptors from the west edge. The ports and registers are specified in
+the Assabet-TDF Interface Specification and the organisation of the block in
+the Assabet-TDF Specification. This document gives what the chip must provide
+and what it may rely on. Figures name the run that made them.
 
-2 Clocks and resets
-===================
+2 Clocks
+========
 
-The block needs the clocks below.
+The block has two clocks, asynchronous to each other, listed below. Both pins
+are on the south edge.
 
-========== ============ ============ ==========================================
-Clock      Functional   Scan shift   Source
-========== ============ ============ ==========================================
-clk        1.12 ns      10 ns        core clock shared with the scheduler and
-                                     the DMA engines
-ring_clk   4.0 ns       10 ns        register ring clock, asynchronous to clk
-========== ============ ============ ==========================================
+========== ============ ========== ================================ ===========
+Clock      Functional   Shift      Source                           Pin
+========== ============ ========== ================================ ===========
+clk        1.12 ns      10 ns      chip core clock, shared with the M5, x =
+                                   scheduler and the DMA engines    103.84 um
+ring_clk   4.0 ns       10 ns      register ring clock, from the    M5, x =
+                                   ring master's domain             103.98 um
+========== ============ ========== ================================ ===========
 
-The port budgets count from the mean clock arrival at the port registers, so
-the top-level tree must deliver ``clk`` to the block pin with the same
-insertion as at the neighbours' port registers. Both resets may be asserted
-asynchronously and are synchronized inside. Each must be held low for at
-least four cycles of its own clock while that clock runs.
+The block is timed with 35 ps of setup and 10 ps of hold uncertainty and,
+as sign-off times it, with a ``BUFx2_ASAP7_75t_R`` driving each clock pin. Its tree is built
+and balanced inside, so the chip delivers one edge to each clock pin.
 
-A core reset alone affects the neighbours as follows.
+Port budgets count from the clock at the block's reference register, the
+register that the SDC picks as nearest the mean arrival. The chip must clock
+the neighbours' port registers at that time, which is the arrival at the
+block's clock pin plus the block's own latency behind it. That latency is in
+``tdf_func_CORNER.clocks.tcl`` of the hand-off, late for setup and early for
+hold, with an ideal edge at the pin and with the sign-off driver. The figures
+of run ``r3``'s global-route database at SS are given below. They come from a
+development session with wires estimated from placement, since a database
+without detailed routes cannot be extracted, and stand only until a routed
+run replaces them.
+
+=========== =========== =========== ============== ==============
+Clock       Ideal early Ideal late  BUFx2 early    BUFx2 late
+=========== =========== =========== ============== ==============
+clk         529.4 ps    603.2 ps    543.9 ps       620.4 ps
+ring_clk    158.3 ps    183.9 ps    211.0 ps       243.9 ps
+=========== =========== =========== ============== ==============
+
+The slew of a ``BUFx2`` at ``ring_clk`` lengthens that tree by about 55 ps,
+so a chip that drives the pin harder sees a shorter latency than the view's
+BUFx2 figures. The view's clock tree arcs (``min_clock_tree_path`` and
+``max_clock_tree_path``) are nominal, with an ideal edge at the pin.
+
+3 Resets
+========
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+synchronized inside by two flops (``u_core_reset_sync`` and
+``u_ring_reset_sync``). Each is then used as a synchronous reset, and both are
+held inactive while ``test_mode`` is 1. The timing of the reset pins is a
+bound of 1.12 ns from the pin to the first synchronizer stage, with no hold
+check, and the chip needs no more than that.
+
+3.1 Core reset
+--------------
+
+``rst_n`` must be held low for at least four ``clk`` cycles with ``clk``
+running. It clears the ``clk`` domain and then initializes the memories for
+256 cycles. Every ready and valid output is low through the reset and the
+initialization, and the ready outputs rise no later than 264 cycles after the
+first rising edge of ``clk`` with ``rst_n`` high. A core reset alone affects
+the neighbours as follows.
 
 - The lanes can stop in the middle of a packet. The transmit DMA engines
   must be reset with ``rst_n`` or must discard a packet that ends without an
@@ -44,84 +88,100 @@ A core reset alone affects the neighbours as follows.
   it.
 - Every queue comes back disabled with no work. The scheduler must drop its
   own queue state when ``rst_n`` is asserted, since the block sends no status
-  events for the reset itself.
+  event for the reset itself.
 - A register ring request that meets the reset is answered with status RESET.
 
-A ring reset alone does not touch the core, the lanes or the AXI port. It
-resets the drain time to its default. The ring master upstream should keep
-``ring_in_valid`` low for four ``ring_clk`` cycles after the reset, because
-packets that are already arriving when it ends may be dropped.
-
-3 Read latency and drain time
-=============================
-
-After a core reset, the block cannot tell a late response to a read issued
-before the reset from a response to a new read with the same ID. It holds AR
-idle for ``DRAIN_TIME`` cycles and drops beats whose ID has no read in flight,
-but that protects it only if every old response has arrived within the drain
-time. The chip must therefore meet one of two rules:
+After the reset ``m_axi_arvalid`` stays low for ``DRAIN_TIME`` cycles, held in
+ring register 0x0003, because the block cannot tell a late response to a read
+issued before the reset from a response to a new read with the same ID. It
+drops beats whose ID has no read in flight, but that protects it only if every
+old response has arrived within the drain time. The chip must therefore meet
+one of two rules:
 
 - ``DRAIN_TIME`` is longer than the fabric's longest read latency, which is
   its completion timeout, or
 - the fabric is reset together with the block by ``rst_n``.
 
-The default of 2,048 cycles is 2.29 us. A fabric with a longer completion
-timeout needs a larger value, written through the register ring before the
-core reset is asserted, and the ring must not be reset between that write
-and the core reset.
+The reset value 0x0800 is 2,048 cycles, 2.29 us at 1.12 ns. The register is in
+the ring domain and keeps its value through a core reset. A fabric with a
+longer completion timeout needs a larger value, written through the register
+ring before the core reset is asserted, and the ring must not be reset between
+that write and the core reset.
 
-The fabric's read latency also bounds the throughput. With 32 reads in flight
-the block covers a round trip of 256 cycles (Interface Specification,
-section 16). A read that the fabric holds back far longer keeps every later
-read of its queue in the tracker, and a few such queues stop all fetches until
-the held reads return (Assabet-TDF Specification, section 11).
+3.2 Ring reset
+--------------
 
-4 Pins and abutment
+``ring_rst_n`` must be held low for at least four ``ring_clk`` cycles with
+``ring_clk`` running. It resets the ring node and its side of the bridge, and
+``DRAIN_TIME`` returns to 0x0800. It does not touch the core, the lanes or the
+AXI port. The ring master upstream should keep ``ring_in_valid`` low for four
+``ring_clk`` cycles after the reset, because a packet that is already arriving
+when it ends may be dropped.
+
+4 Read latency
+==============
+
+The fabric's read latency bounds the throughput. With 32 reads in flight the
+block covers a round trip of 256 cycles (Interface Specification, section
+16). A read that the fabric holds back far longer keeps every later read of
+its queue in the tracker, and a few such queues stop all fetches until the
+held reads return (Assabet-TDF Specification, section 11).
+
+5 Pins and abutment
 ===================
 
-The pin placement that the top level abuts is listed below. S is the side of
-the bounding square, about 326 um before synthesis and fixed from the
-measured area at RTL freeze.
+The pins are placed by ``flow/pins.tcl`` as listed below. Coordinates are in
+um from the block's lower-left corner and give the range of the pin centres
+along the edge. They are taken from run ``r3``'s database, and the pin and
+grid scripts have not changed since. Every signal pin is 0.4 um deep.
 
-============= =============================== ============================ ======
-Edge          Signals                         Position                     Layers
-============= =============================== ============================ ======
-south         ``m_axi_*``                     x = 0.35S to 0.6S            M5
-south         ``db_*``, ``ring_*``, clocks,   west of the AXI pins         M5
-              resets, ``test_mode``,
-              ``scan_*``
-west          ``lane0_*``, ``lane1_*``        centered on y = S/2,         M4, M6
-                                              lane 0 below lane 1
-notch, west   ``pick_*``                      within 20 um of the inner    M4, M6
-                                              corner
-notch, south  ``qstat_*``                     within 20 um of the inner    M5
-                                              corner
-============= =============================== ============================ ======
+============ =============================================== ====== ==================
+Edge         Signals                                         Layer  Position (um)
+============ =============================================== ====== ==================
+south        ``scan_*``, ``test_mode``, resets, clocks,      M5     x = 98.65 to 112.91
+             ``ring_*``, ``db_*`` (100 pins)
+south        AXI read requests (85 pins)                     M5     x = 115.07 to 127.16
+south        AXI read data and response (523 pins)           M5     x = 129.32 to 204.49
+west         ``lane0_*`` below ``lane1_*``, centred on S/2   M4     y = 157.45 to 211.79
+             (284 pins)
+notch south  ``pick_*`` (15 pins)                            M5     x = 186.78 to 188.80
+notch west   ``qstat_*`` (14 pins)                           M4     y = 186.78 to 188.65
+============ =============================================== ====== ==================
 
-Signals route on M1 to M7 inside the block. M8 and M9 carry the power grid,
-and the block supply pins are on M9. The top-level grid must connect on M9.
-Inputs are characterized with a ``BUFx2_ASAP7_75t_R`` driver and outputs with
-a 4 fF load, so a neighbour whose port register is farther away needs a
-repeater at the boundary.
+The south and west pins lie on the die edge. The notch pins lie inside the
+block against the notch edge, at y = 184.28 to 184.68 um on the south side of
+the notch and at x = 184.28 to 184.68 um on its west side. Pins are on M4 and
+M5 only, within the specification's M4 to M6. The hand-off file
+``tdf_pins.tcl`` holds every signal pin and the outline, and a floorplan
+script sources it:
 
-5 Timing at the boundary
-========================
+.. code-block:: tcl
 
-Every port is registered at the edge inside the block. The budget column of
-the port table in the Interface Specification, section 3, gives the external
-delay that a neighbour may use on each port, and the block is signed off
-against it. A neighbour that uses more than its share breaks the block's
-timing, so the split is part of the chip's timing budget.
+   source tdf_pins.tcl
+   foreach pin $tdf_pins {
+       lassign $pin name direction layer edge x0 y0 x1 y1
+       # for example, a scheduler pin facing a notch pin of tdf
+   }
 
-The static IR-drop limit of 3% per rail is the block's own share. The chip
-grid must keep its own drop within what remains of the chip-level limit,
-because the two add.
+The edges are named ``south``, ``west``, ``notch_south`` (the notch's south
+side, which faces north) and ``notch_west`` (its west side, which faces east).
+``tdf_outline`` lists the outline's corners clockwise from the origin.
 
-6 Scheduler duties
-==================
+The LEF's ``SIZE`` is the bounding square, since the kit's technology LEF has
+no overlap layer. Its obstructions cover the L on M1 to M8 and leave the
+notch free on every layer. A placer that reads only ``SIZE`` takes the notch
+as occupied, so the chip's floorplan script must restore the rows in the
+notch or place the scheduler there as a block of its own. Inputs are timed
+with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load, so a
+neighbour whose port register is farther away needs a repeater at the
+boundary.
 
-The scheduler in the notch is the block's closest partner. It must do the
-following.
+6 The notch neighbour
+=====================
+
+The scheduler in the notch is the block's closest partner. Its pick and
+status pins face the block's within 4.2 um of the inner corner, where the
+chainers sit. It must do the following.
 
 - Accept status events on ``qstat_*`` and keep ``qstat_ready`` high. While it
   is low and the eight-event buffer is full, read completions and context
@@ -137,32 +197,172 @@ following.
 - Keep picks coming at an average of at least two descriptors each, which
   the stated throughput of two descriptors per cycle requires.
 
-7 Hand-off views
+7 Power
+=======
+
+The block has one supply pair, ``VDD`` and ``VSS``, whose pins are the M9
+straps of its grid. Signals route on M1 to M7 and the grid uses M8 and M9.
+The straps are listed below, from run ``r3``'s LEF abstract.
+
+====== ======= ============ ========================== =========================
+Net    Straps  Width        Centres (um)               Extent (um)
+====== ======= ============ ========================== =========================
+VSS    38      0.8 um       x = 3.08 + 10 k            y = 1.04 to 368.32 over the
+                                                       west leg, to 184.18 east
+                                                       of it
+VDD    38      0.8 um       x = 8.08 + 10 k            y = 1.07 to 368.29 over the
+                                                       west leg, to 184.18 east
+                                                       of it
+====== ======= ============ ========================== =========================
+
+The chip's grid must join these straps on M9. The block has nothing else on
+M9, so the chip may also run its own M9 between them. The specification's limit of 3% static IR
+drop per rail is the block's own share, measured with ideal supplies on its
+M9 pins. Run ``r1`` read 1.43% (10.0 mV) at 149.2 mW on the sustained workload,
+105.6 mW of it in the RAMs at their estimated figures. The chip's own drop up
+to those pins adds to the block's, so the chip grid must keep it within what
+remains of the chip-level budget after the block's 3%.
+
+8 Modes and scan
 ================
 
-The Makefile builds the views below from a clean checkout.
+The modes and their case values are listed below. ``scan_en`` and
+``test_mode`` are static in ``func`` and must be tied to 0 there.
 
-============== =============================================================
-View           Content
-============== =============================================================
-GDS            routed block, with the SRAM macros as abstract cells
-LEF            outline, pins and blockages for abutment
-Liberty        timing model of the block at the sign-off corners
-Netlist        scan-inserted, post-route Verilog
-SPEF           extracted parasitics of the routed block
-SDC            constraints for ``func`` and ``shift``
-============== =============================================================
+====== ====================== ========== ============ ===============================
+Mode   Clocks                 scan_en    test_mode    Effect
+====== ====================== ========== ============ ===============================
+func   1.12 ns and 4.0 ns     0          0            normal operation
+shift  both 10 ns (100 MHz)   1          1            chains shift, SRAMs disabled,
+                                                      both resets held inactive
+====== ====================== ========== ============ ===============================
 
-The SRAM macros are abstracts. ``fakeram7_256x128`` is generated by the
-project and ``fakeram7_256x32`` comes from the kit, so every figure that
-rests on their timing or power is an estimate. The chip needs both macros'
-LEF and Liberty views alongside the block's own.
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, with the
+ports on the south edge. Every chain ends on an ordinary flop, never on a
+synchronizer's first stage. The chains of run ``r3``'s global-route netlist,
+as ``make check-scan`` traced and shifted them, are listed below. Each SDFH
+flop inverts from SI to QN, so a chain with an odd count of flops and
+inverters returns its data inverted.
 
-8 Scan
-======
+=========== ========== ============== =========
+Chains      Clock      Flops          Polarity
+=========== ========== ============== =========
+0           clk        1,655          inverted
+1 to 14     clk        1,656 each     true
+15          ring_clk   503            inverted
+=========== ========== ============== =========
 
-The block has 16 scan chains. Chains 0 to 14 are clocked by ``clk`` and chain
-15 by ``ring_clk``. Scan shift runs at 100 MHz on both clocks with
-``scan_en`` and ``test_mode`` at 1, which disables the SRAMs and holds both
-resets inactive. ``scan_en`` and ``test_mode`` are static in ``func`` and
-must be tied to 0 there.
+A full load takes 1,656 shift cycles, 16.6 us at 100 MHz. In ``shift`` the
+scan ports have a budget of 2.0 ns and every other port its functional one.
+In ``func`` the scan ports carry no data and keep the south-edge budget of
+615 ps.
+
+9 Timing at the boundary
+========================
+
+Every port is registered at the edge inside the block. The budget column of
+the port table in the Interface Specification, section 3, gives the external
+delay that a neighbour may use on each port, and sign-off holds the block
+to it. A neighbour that uses more than its share breaks the block's
+timing, so the split is part of the chip's timing budget.
+
+The timing views serve the chip as follows.
+
+- Each corner has two views: ``tdf_MODE_CORNER.lib`` for setup, read with
+  ``read_liberty -max``, and ``tdf_MODE_CORNER_min.lib`` for hold, read with
+  ``-min``. They differ only in their clock-to-output tables.
+- The setup and hold arcs of the inputs hold the block's 5% OCV already, and
+  no derate touches them. The clock-to-output arcs are nominal, and the chip's
+  own 5% cell derates must apply to the block instance as to any cell.
+- The chip times a port against its budget by adding the late reference
+  arrival of section 2 to its input delays and taking it from its output
+  delays for setup, and the early one for hold.
+- The reset pins keep the model's nominal arcs and must be bounded by the
+  chip's own ``set_max_delay``.
+
+``scripts/report_views.tcl`` times each view so, alone in a top with the
+block's SDC, and compares every port's worst slack with the session that
+wrote the view. On run ``r3``'s global-route database, with wires estimated
+from placement, the functional views agree with their sessions as below.
+
+====== =================== ================== ================== ===================
+Corner Check, ports        Through the view   Writing session    View minus session
+====== =================== ================== ================== ===================
+SS     setup, inputs       +6.9 ps            -0.3 ps            +4.5 to +20.6 ps
+SS     setup, outputs      +53.8 ps           +53.9 ps           -1.1 to 0.0 ps
+SS     hold, inputs        +25.8 ps           +27.1 ps           -12.4 to 0.0 ps
+SS     hold, outputs       +81.9 ps           +81.9 ps           0.0 to +0.8 ps
+FF     setup, inputs       +192.5 ps          +190.8 ps          -1.1 to +5.2 ps
+FF     setup, outputs      +133.7 ps          +133.7 ps          0.0 to +0.8 ps
+FF     hold, inputs        -39.2 ps           -38.9 ps           -3.4 to +1.9 ps
+FF     hold, outputs       +37.7 ps           +37.7 ps           -0.4 to 0.0 ps
+====== =================== ================== ================== ===================
+
+The outputs agree within about a picosecond. At the inputs the view takes
+the chip's driver into a lumped pin load, while the block's port nets have
+resistance behind it, and its arcs are taken with an ideal edge at the pin.
+At SS its input setup is therefore optimistic by up to 20.6 ps
+(``pick_queue[6]``, whose net runs to the notch) and its input hold
+pessimistic by up to 12.4 ps. At FF input hold can be optimistic by up to
+1.9 ps. A chip that closes the input ports on the view needs these margins.
+The hold misses at FF in this table belong to the unrouted database and its
+estimated wires.
+
+10 Agreement with sign-off
+==========================
+
+An earlier version of the view script read +69.7 ps of setup at SS on run
+``r1``, where sign-off read -124.6 ps on the same database. The script
+extracted the parasitics but never read them back: OpenRCX keeps its result
+to itself, so the session timed every net as a bare pin load, and
+``write_timing_model`` characterized the block so. It also took its
+figures with no driver on any input, and the model left out the 5% derates.
+Run ``r3``'s global-route database shows the size of the first fault: at SS
+it reads -0.3 ps with wires estimated from placement and the sign-off
+drivers, and +105.3 ps with no parasitics and no drivers. The script now
+reads its SPEF back, writes its figures with the sign-off drivers, and puts
+OCV into the views (section 9).
+
+Each view session prints its own worst setup and hold, as sign-off times
+them, for comparison with sign-off's timing of the same database. That
+comparison is open: run ``r4``, the next routed run, had not reached
+its final database when these notes were written, so no view of a routed
+block has been compared with sign-off yet.
+
+11 Hand-off views
+=================
+
+``make handoff`` builds the views below from a clean checkout, after the flow
+has finished. ``make handoff-views FINAL=PATH/6_final.odb`` writes them from an
+existing final database and the ``6_final.gds`` beside it without rebuilding.
+Each corner and mode is a session of its own, which reads only that corner's
+libraries, so no view takes another corner's clock-to-output.
+
+=============================== ==============================================
+File                            Content
+=============================== ==============================================
+``tdf.gds``                     the flow's GDS, RAMs as empty cells
+``tdf.lef``                     outline, pins, obstructions by layer, M9
+                                supply pins
+``tdf_func_CORNER.lib``,        setup and hold views at SS, TT and FF
+``tdf_func_CORNER_min.lib``     (``slow``, ``typical``, ``fast``)
+``tdf_shift_CORNER.lib``,       the same in ``shift``, at SS and FF
+``tdf_shift_CORNER_min.lib``
+``tdf_MODE_CORNER.clocks.tcl``  reference clock arrival behind each pin
+``tdf_CORNER.spef``             extracted parasitics at each corner
+``tdf.v``                       scan-inserted netlist, without fill and taps
+``tdf_func.sdc``,               constraints of both modes as the SS sessions
+``tdf_shift.sdc``               read them, with the sign-off drivers
+``tdf_pins.tcl``                pin placement and outline for abutment
+``fakeram7_256x128*``           the generated RAM's LEF and Liberty
+=============================== ==============================================
+
+The RAMs exist only as abstracts. ``fakeram7_256x128`` is generated by the
+project from the kit's fakeram figures and ``fakeram7_256x32`` is the kit's,
+with a typical view only that is derated by 10% at every corner. Every figure
+that rests on their timing or power is therefore an estimate: all the timing
+in the views, the RAM share of the power and the IR drop of section 7. The
+GDS holds both RAMs as empty cells, so the chip's stream-out must merge their
+layouts before DRC and LVS can cover them. The chip needs the kit's
+``fakeram7_256x32`` LEF and Liberty beside the files above for flat timing
+with ``tdf.v`` and the SPEF.

@@ -62,6 +62,9 @@ Records:
 - ``08_routed_r3.rst``: run ``r3``, the frozen RTL with the ring reset fix,
   from the sources through the balanced tree, repair at global routing and
   detailed routing run to its end.
+- ``09_views.rst``: why the hand-off views read +69.7 ps where sign-off read
+  -124.6 ps, the views rewritten with the session's parasitics, drivers and
+  OCV, and their agreement on ``r3``'s global-route database.
 
 Run ``r1``'s timing and DRC figures are sign-off's, on the routed and
 extracted layout: setup at SS, hold at FF, and the detailed router's count

@@ -80,7 +80,7 @@ of the commit that carries this README.
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
 | Scan shift through every chain | 16 chains shift (1,784 shift cycles) on the routed netlist | `make check-scan` on `r1`'s final database | `b751090` | met |
 | Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r1`'s final database | `b751090` | met |
-| Hand-off views | Liberty, SPEF at SS, TT and FF, LEF, netlist and SDC written; their own sessions read setup +69.7 ps at SS, against sign-off's -124.6 ps, which is not explained yet | `make views-slow views-typical views-fast` on `r1` | `3e8195a` Makefile | written, not trusted |
+| Hand-off views | `r1`'s views read +69.7 ps of setup at SS against sign-off's -124.6 ps: the script never read its SPEF back, and the model leaves out OCV (runs/09_views.rst). Rewritten: on `r3`'s global-route database (wires estimated from placement) each view's outputs agree with its session within 1.1 ps, its inputs within +20.6 ps for setup and -12.4 ps for hold; no routed database has been compared with sign-off yet | `scripts/write_views.tcl` and `report_views.tcl` (development copy estimating wires) on `r3` | `8edf4a7` | open until a routed run |
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8%; 37% of the core after routing | flow runs `p5`, `r1` | `82904db`, `b751090` | fixed at RTL freeze |
 | Synthesized cells (estimate about 48,000) | 126,884 | `signoff run` of `r1` | `b751090` | `READS_IN_FLIGHT` = 32 |
 
@@ -114,7 +114,8 @@ check (`make check-scan`, five to nine minutes) needs a placed netlist and runs 
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages, databases in `build/flow/results/asap7/tdf/$(VARIANT)/` |
 | `make orfs-do-STEP` | one step of the flow alone, from the saved database of the step before |
-| `make gds`, `make handoff` | the GDS, and the views for integration: timing views at SS, TT and FF each from a session of its own, LEF, netlist, SPEF and SDC |
+| `make gds`, `make handoff` | the GDS, and the views for integration (doc/integration.rst, section 11): timing views at SS, TT and FF each from a session of its own, LEF, pin placement, netlist, SPEF and SDC |
+| `make handoff-views FINAL=PATH/6_final.odb` | the same views from an existing final database and its GDS, without rebuilding |
 | `make signoff` | everything from the sources, then `signoff run` and the project's checks |
 | `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
 | `make cells` | synthesized cells per unit |
