@@ -146,7 +146,7 @@ clean-flow:
 # Hand-off
 # ----------------------------------------------------------------------------
 
-.PHONY: gds handoff handoff-views views-slow views-typical views-fast views-shift-slow views-shift-fast signoff
+.PHONY: gds handoff handoff-inputs handoff-views views-slow views-typical views-fast views-shift-slow views-shift-fast signoff
 
 HANDOFF   := $(BUILD)/handoff/$(VARIANT)
 FINAL     ?= $(RESULTS)/6_final.odb
@@ -178,9 +178,13 @@ views-shift-slow views-shift-fast: views-shift-%: views-%
 		{ tail -20 $(HANDOFF)/report_shift_$*.log; exit 1; }
 	@grep -h "^session\|^view" $(HANDOFF)/views_shift_$*.log $(HANDOFF)/report_shift_$*.log
 
+handoff-inputs:
+	@test -f $(FINAL) || { echo "no final database $(FINAL)"; exit 1; }
+	@test -f $(FINAL_GDS) || { echo "no GDS $(FINAL_GDS)"; exit 1; }
+
 # Every view from an existing final database, for example
 # make handoff-views FINAL=/path/to/6_final.odb VARIANT=r4
-handoff-views: views-slow views-typical views-fast views-shift-slow views-shift-fast
+handoff-views: handoff-inputs views-slow views-typical views-fast views-shift-slow views-shift-fast
 	cp $(FINAL_GDS) $(HANDOFF)/tdf.gds
 	cp views/fakeram7_256x128.lef views/fakeram7_256x128_*.lib $(HANDOFF)/
 	ls -l $(HANDOFF)

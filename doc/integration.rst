@@ -270,7 +270,8 @@ The timing views serve the chip as follows.
 
 - Each corner has two views: ``tdf_MODE_CORNER.lib`` for setup, read with
   ``read_liberty -max``, and ``tdf_MODE_CORNER_min.lib`` for hold, read with
-  ``-min``. They differ only in their clock-to-output tables.
+  ``-min``. They differ only in their clock-to-output tables. The modes'
+  views have different arcs and are read in sessions of their own.
 - The setup and hold arcs of the inputs hold the block's 5% OCV already, and
   no derate touches them. The clock-to-output arcs are nominal, and the chip's
   own 5% cell derates must apply to the block instance as to any cell.
