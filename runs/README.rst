@@ -64,6 +64,9 @@ Records:
 - ``08_routed_r3.rst``: run ``r3``, the frozen RTL with the ring reset fix,
   from the sources through the balanced tree, repair at global routing and
   detailed routing run to its end.
+- ``09_views.rst``: why the hand-off views read +69.7 ps where sign-off read
+  -124.6 ps, the views rewritten with the session's parasitics, drivers and
+  OCV, and their agreement on ``r3``'s global-route database.
 - ``11_register_names.rst``: the register names that synthesis changed, the
   hook that keeps them (``n0`` and ``n1``), and the ``rtl`` check before and
   after (335 to 4 failing registers).
