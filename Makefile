@@ -195,6 +195,22 @@ handoff-views: handoff-inputs views-slow views-typical views-fast views-shift-sl
 handoff: finish
 	$(MAKE) handoff-views
 
+# Repair of a routed run, written as run VARIANT from run ECO_FROM
+ECO_FROM   ?= $(VARIANT)
+ECO_SOURCE := $(BUILD)/results/asap7/tdf/$(ECO_FROM)
+
+.PHONY: eco
+eco:
+	@test "$(ECO_FROM)" != "$(VARIANT)" || { echo "eco: VARIANT must differ from ECO_FROM"; exit 1; }
+	@test -f $(ECO_SOURCE)/6_final.odb || { echo "eco: $(ECO_SOURCE)/6_final.odb is missing"; exit 1; }
+	@mkdir -p $(RESULTS)
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_synth.sdc $(RESULTS)/
+	cp $(ECO_SOURCE)/6_final.odb $(RESULTS)/6_eco_source.odb
+	cp $(ECO_SOURCE)/6_final.sdc $(RESULTS)/6_eco_source.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		TDF_ECO_SETUP_MARGIN=5 TDF_ECO_HOLD_MARGIN=10
+	$(ORFS) do-6_report do-gds
+
 # Everything from the sources, then the sign-off and the project's checks
 signoff: handoff
 	signoff run signoff/tdf.toml -D variant=$(VARIANT) -j $(THREADS) --out build/signoff/tdf

@@ -1,0 +1,130 @@
+# ============================================================================
+# eco.tcl : slew, setup and hold repair on a routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_source.odb 6_eco_source.sdc
+source $::env(TDF_ROOT)/flow/layer_rc.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+proc tdf_extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $::env(RESULTS_DIR)/$name.spef
+    }
+}
+
+proc tdf_report {stage} {
+    puts "eco: $stage"
+    report_worst_slack -max -corner slow -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -corner fast -digits 1
+    report_worst_slack -min -corner slow -digits 1
+    report_tns -min -digits 1
+    puts "eco: $stage, [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints"
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+tdf_extract 6_eco_before
+tdf_report before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cells and connections as routed, so that only new and resized cells are
+# legalized and only the nets whose pins changed are rerouted
+proc tdf_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+remove_fillers
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set connected [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set connected [$net getName] [tdf_pins $net]
+    }
+}
+
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(TDF_ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(TDF_ECO_HOLD_MARGIN) -verbose
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] &&
+        [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# The router keeps a net's old wire unless it is destroyed
+set moved [dict create]
+foreach inst $changed {
+    dict set moved [$inst getName] 1
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set name [$net getName]
+    set stale [expr {![dict exists $connected $name] || [dict get $connected $name] ne [tdf_pins $net]}]
+    foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} { set stale 1 }
+    }
+    if {$stale} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: $rerouted wires destroyed"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing, fill and supplies
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+tdf_extract 6_eco_after
+tdf_report after
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
