@@ -75,6 +75,11 @@ foreach entry $::tdf_ram_clocks {
     puts [format "clock.tcl: %s from %s beside %s, %.1f um away" $name [$parent getName] [$leaf getName] [tdf_um $distance]]
 }
 
+# Clock wires over 50 um get repeaters. On run r4 the pool banks' feed, one
+# 343 um net, came out 150 ps slower at global routing than its placement
+# estimate, and hold at the RAMs' inputs then missed by up to 136 ps.
+repair_clock_nets -max_wire_length 50
+
 # ----------------------------------------------------------------------------
 # Constraints against the tree
 # ----------------------------------------------------------------------------

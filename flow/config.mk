@@ -68,11 +68,12 @@ export MACRO_ROWS_HALO_Y   = 2
 
 # Routability-driven placement ran eight rounds at 21% of tiles overflowed,
 # a minute and a half each, without improving. Congestion is judged at
-# global route instead. At a density of 0.60 the placer packed the logic
-# around the inner corner and left the outer corners empty, and the router's
-# first pass left 43,000 violations in the packed region (run r1), so the
-# logic is spread over the whole core.
-export PLACE_DENSITY          = 0.50
+# global route instead. The cells take 19,800 um2 of the 66,200 um2 that the
+# RAMs and the notch leave free (run r4), so a density of 0.50 filled only
+# 60% of that room and left the north of the west leg and the east of the
+# south leg empty, and the router's first pass left about 40,000 violations
+# in the packed region (runs r1 and r3). At 0.35 the logic covers about 85%.
+export PLACE_DENSITY          = 0.35
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TDF_FLOW)/scan_stitch.tcl
