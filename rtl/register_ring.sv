@@ -193,7 +193,8 @@ module register_ring
   logic             forward_pop;
 
   logic             main_pending;
-  logic [3:0]       main_command;
+  // Every response command has bit 3 set, so only the low bits are held
+  logic [2:0]       main_command;
   logic [7:0]       main_tag;
   logic [15:0]      main_address;
   logic [15:0]      main_data;
@@ -268,7 +269,7 @@ module register_ring
     end else if (start_busy) begin
       ring_out_data <= {ERROR_RESPONSE, 4'd0, busy_tag};
     end else begin
-      ring_out_data <= {main_command, 4'd0, main_tag};
+      ring_out_data <= {1'b1, main_command, 4'd0, main_tag};
     end
   end
 
@@ -536,24 +537,24 @@ module register_ring
     if (node_state == NODE_IDLE && arrived) begin
       main_tag     <= incoming_tag;
       main_address <= incoming_address;
-      main_command <= immediate_command;
+      main_command <= immediate_command[2:0];
       main_data    <= immediate_data;
     end else if (answer_taken) begin
       if (answer_status == REG_RESET) begin
-        main_command <= ERROR_RESPONSE;
+        main_command <= ERROR_RESPONSE[2:0];
         main_data    <= STATUS_RESET;
       end else if (answer_status == REG_REFUSED) begin
-        main_command <= ERROR_RESPONSE;
+        main_command <= ERROR_RESPONSE[2:0];
         main_data    <= STATUS_REFUSED;
       end else if (request_write) begin
-        main_command <= WRITE_RESPONSE;
+        main_command <= WRITE_RESPONSE[2:0];
         main_data    <= '0;
       end else begin
-        main_command <= READ_RESPONSE;
+        main_command <= READ_RESPONSE[2:0];
         main_data    <= answer_data;
       end
     end else if (node_state == NODE_BRIDGE && !core_up) begin
-      main_command <= ERROR_RESPONSE;
+      main_command <= ERROR_RESPONSE[2:0];
       main_data    <= STATUS_RESET;
     end
   end
