@@ -5,7 +5,7 @@
 CHECKS := $(CURDIR)/build/checks
 
 .PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad \
-	check-pool-latency check-pool-latency-bad check-vt check-vt-bad
+	check-pool-latency check-pool-latency-bad check-vt check-vt-bad throughput-waits
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -108,3 +108,12 @@ check-vt-bad:
 	@grep "^FAIL slvt_share: 30.0% of 10 " $(CHECKS)/vt/check_vt_bad.log || \
 		{ echo "check_vt failed for another reason"; cat $(CHECKS)/vt/check_vt_bad.log; exit 1; }
 	@echo "bad cell mix rejected"
+
+# ----------------------------------------------------------------------------
+# Throughput waits
+# ----------------------------------------------------------------------------
+
+# Wait table of the context pipe and the chainers on the workload run and on
+# bursts of short picks, about 15 minutes at two threads
+throughput-waits:
+	scripts/throughput_waits.sh $(CHECKS)/throughput
