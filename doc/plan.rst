@@ -440,8 +440,9 @@ Slot       Input FIFO   Stages
 lane 0     4 entries    L lookup, W one-cycle read-modify-write of the entry,
                         P1, P2
 lane 1     4 entries    as lane 0
-misc       2 entries    L lookup, X1, X2, X3 (X3 may take several cycles and
-                        writes the entry or the bank as it leaves)
+misc       2 entries    L lookup, X0 bank read (uncached queues only), X1,
+                        X2, X3 (X3 may take several cycles and writes the
+                        entry or the bank as it leaves)
 ========== ============ ========================================================
 
 The misc slot takes, in priority order, read errors, tracker completions,
@@ -452,15 +453,22 @@ error, producer differs from consumed).
 
 A misc operation whose queue is not cached takes no cache entry, unless it
 queries the tracker (READ, DISABLE, reclaim). Its read of the bank is granted
-by the miss arbiter like a fill, and the word arrives in X1 two cycles later.
-The operation then runs as on a cached queue, and as it leaves X3 a changed
-word is placed in a one-word write-back register, which writes the bank in
-the next cycle. That register holds its bank, so no read of that bank is
+by the miss arbiter like a fill, and the operation moves on to X0 at once, so
+the lookup can take the next operation in the next cycle. The word arrives
+two cycles after the grant, in X1 when the operation has moved on, or else in
+X0, which keeps it. X0 and X1 each hold a word of their own, because two
+bypass reads can be under way. An operation on a cached queue goes from the
+lookup straight to X1, and only while X0 is empty, so it never passes an
+older operation and its latency stays as without X0. From X1 on, a bypass
+operation runs as on a cached queue, and as it leaves X3 a changed word is
+placed in a one-word write-back register, which writes the bank in the next
+cycle. That register holds its bank, so no read of that bank is
 granted before the write. Because the fill reads and this write-back share
 the bank's write data, a dirty victim also waits while the register is full.
-A grant to the misc slot needs X1 to be empty in the next cycle, which is
-judged from registers alone (X1 empty, or its operation has its word and X2
-or X3 is free), so that the grant does not depend on the X3 exit.
+A grant to the misc slot needs X0 to be empty in the next cycle, which is
+judged from registers alone (X0 empty, X1 empty, or X1's operation has its
+word and X2 or X3 is free), so that the grant does not depend on the X3
+exit.
 
 A fetch issues in its first X3 cycle, once the allocation and next-pointer
 write of the previous fetch have been taken, and leaves X3 in the cycle its
@@ -474,18 +482,18 @@ states.
 ========== ====================================================================
 Lookup     Waits while
 ========== ====================================================================
-lane       a misc operation of the same queue is in X1 to X3 and not leaving
+lane       a misc operation of the same queue is in X0 to X3 and not leaving
 lane       a stalled lane W holds the same queue
 lane 1     lane 0's head is the same queue
 lane       a head re-read that it needs is outstanding
 lane       the tracker's visibility port is taken
 misc       a lane head or a stalled lane W is on the same queue
 misc       a head re-read is outstanding for the queue
-misc       its own X1 to X3 still hold the queue
+misc       its own X0 to X3 still hold the queue
 ========== ====================================================================
 
 A miss, of a lane or of the misc slot, is also held back while a misc
-operation of its queue is in X1 to X3, or while the bypass write-back
+operation of its queue is in X0 to X3, or while the bypass write-back
 register holds the bank of its queue. A queue that is not cached therefore
 never has its bank word read while a newer copy is on its way to the bank.
 
@@ -544,10 +552,16 @@ Priority Requester
 2        pending write-backs of read-modify-writes
 3        free-chain append
 4        read-modify-write engine for next pointers
-5        read-modify-write engine for flags
+5        read-modify-write engine for flags, on a bank that no chainer walk
+         waits for
 6        head re-read
 7        chainer walks, alternating between the lanes
 ======== ====================================================================
+
+A chainer's lane stalls while its walk waits, but a flags write only delays
+the completion of its read. The flags engine therefore leaves a bank that a
+registered walk request names, even when the walk then loses that bank to a
+requester above it.
 
 The link store does not forward. A bank with a write-back pending accepts no
 new read-modify-write, so no engine reads a word whose last update is still

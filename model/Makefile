@@ -68,3 +68,4 @@ model-variants: | $(BUILD)
 	$(call expect_counterexample,context_pipe,port_stall,s/PORT_STALL  : true/PORT_STALL  : false/,stuttering)
 	$(call expect_counterexample,context_pipe,bypass_wait,s/BYPASS_WAIT : true/BYPASS_WAIT : false/,stuttering)
 	$(call expect_counterexample,context_pipe,query_wait,s/QUERY_WAIT  : true/QUERY_WAIT  : false/,stuttering)
+	$(call expect_counterexample,context_pipe,sx_wait,s/SX_WAIT     : true/SX_WAIT     : false/,stuttering)

@@ -3,7 +3,9 @@
 -- =============================================================================
 --
 -- Scaled: two cache entries, three queues in two banks (bank = queue mod 2),
--- one lane, one operation accepted per cycle.  A context is reduced to a
+-- one lane, one operation accepted per cycle.  An operation that has passed
+-- the lookup in S1 waits in SX, any number of cycles, before it executes in
+-- S2, as a misc op does in X0 to X2 while the stages ahead of it are held.  A context is reduced to a
 -- version number that every operation increments.  Versions are kept relative
 -- to the newest one of their queue, and a bank word is undefined while a
 -- dirty entry holds the queue, so any read of a stale copy is reported.
@@ -33,6 +35,7 @@ const
   BYPASS      : true;
   BYPASS_WAIT : true;
   QUERY_WAIT  : true;
+  SX_WAIT     : true;
 
 type
   Queue   : 0..QUEUES-1;
@@ -74,6 +77,7 @@ var
   applied    : array [Queue] of Version;
   s0         : Op;
   s1         : Op;
+  sx         : Op;
   s2         : Op;
   pending    : WriteBack;
   lane       : Lane;
@@ -103,8 +107,8 @@ begin
   return ENTRIES;
 end;
 
--- An entry in service, being filled, or written by the operation now in S2
--- is never chosen.
+-- An entry in service, being filled, or written by an operation now in SX
+-- or S2 is never chosen.
 function victim(lines : array [Entry] of Line) : 0..ENTRIES;
 begin
   for e : Entry do
@@ -113,18 +117,20 @@ begin
     endif;
   endfor;
   for e : Entry do
-    if !lines[e].service & !lines[e].filling & !(GUARD_S2 & s2.valid & s2.entry = e) then
+    if !lines[e].service & !lines[e].filling & !(GUARD_S2 & s2.valid & !s2.bypass & s2.entry = e)
+       & !(GUARD_S2 & sx.valid & !sx.bypass & sx.entry = e) then
       return e;
     endif;
   endfor;
   return ENTRIES;
 end;
 
--- A miss waits while an update of its queue that bypasses the cache is in S2,
--- and while the write-back register holds its bank.
+-- A miss waits while an update of its queue that bypasses the cache is in SX
+-- or S2, and while the write-back register holds its bank.
 function miss_held(k : Kind; q : Queue; held : WriteBack) : boolean;
 begin
   return (BYPASS_WAIT & (QUERY_WAIT | k != QUERY) & s2.valid & s2.bypass & s2.queue = q)
+       | (SX_WAIT & sx.valid & sx.bypass & sx.queue = q)
        | (held.valid & bank_of(held.queue) = bank_of(q));
 end;
 
@@ -138,7 +144,7 @@ end;
 --  One clock cycle
 -- -----------------------------------------------------------------------------
 
-procedure clock(offer : boolean; kind : Kind; q : Queue);
+procedure clock(offer : boolean; kind : Kind; q : Queue; stall : boolean);
 var before : array [Entry] of Line;
 var reading : array [Bank] of boolean;
 var writing : array [Bank] of boolean;
@@ -148,8 +154,10 @@ var slot : 0..ENTRIES;
 var value : Version;
 var e : Entry;
 var held : WriteBack;
+var sx_free : boolean;
 begin
   before := cache;
+  sx_free := !sx.valid | !stall;
   held := pending;
   for b : Bank do
     reading[b] := false;
@@ -166,8 +174,8 @@ begin
     pending.valid := false;
   endif;
 
-  -- S1 tag lookup, eviction write and bank read
-  if s1.valid then
+  -- S1 tag lookup, eviction write and bank read, once SX can take the op
+  if s1.valid & sx_free then
     slot := lookup(before, s1.queue);
     if s1.waiting then
       reading[bank_of(s1.queue)] := true;
@@ -284,6 +292,9 @@ begin
       if moved.valid & moved.queue = r & moved.fill then
         moved.data := (moved.data + VERSIONS - applied[r]) % VERSIONS;
       endif;
+      if sx.valid & sx.queue = r & sx.fill then
+        sx.data := (sx.data + VERSIONS - applied[r]) % VERSIONS;
+      endif;
       if pending.valid & pending.queue = r then
         pending.version := (pending.version + VERSIONS - applied[r]) % VERSIONS;
       endif;
@@ -292,7 +303,12 @@ begin
   endfor;
 
   -- advance
-  s2 := moved;
+  if sx_free then
+    s2 := sx;
+    sx := moved;
+  else
+    empty(s2);
+  endif;
   if moved.valid then
     empty(s1);
   endif;
@@ -330,6 +346,7 @@ begin
   endfor;
   empty(s0);
   empty(s1);
+  empty(sx);
   empty(s2);
   undefine pending;
   pending.valid := false;
@@ -341,20 +358,23 @@ end;
 --  Cycles
 -- -----------------------------------------------------------------------------
 
-rule "cycle without an operation"
-  true
-==>
-begin
-  clock(false, UPDATE, 0);
+-- A stall holds the operation in SX for the cycle
+ruleset stall : boolean do
+  rule "cycle without an operation"
+    true
+  ==>
+  begin
+    clock(false, UPDATE, 0, stall);
+  end;
 end;
 
-ruleset kind : Kind; q : Queue do
+ruleset kind : Kind; q : Queue; stall : boolean do
   rule "cycle with an operation"
     (kind = LOAD -> lane = IDLE) &
     (kind = RELEASE -> (lane = SERVING & lane_queue = q))
   ==>
   begin
-    clock(true, kind, q);
+    clock(true, kind, q, stall);
   end;
 end;
 
@@ -376,7 +396,8 @@ invariant "a context is never lost between the cache and its bank"
     forall e : Entry do
       (cache[e].valid & cache[e].queue = q) ->
         (cache[e].filling
-           -> ((s2.valid & s2.entry = e & s2.fill & s2.data = applied[q]) |
+           -> ((s2.valid & !s2.bypass & s2.entry = e & s2.fill & s2.data = applied[q]) |
+               (sx.valid & !sx.bypass & sx.fill & sx.entry = e & sx.data = applied[q]) |
                (s1.valid & s1.waiting & s1.entry = e & bank[q] = applied[q])))
         & (!cache[e].filling -> cache[e].version = applied[q])
         & ((!cache[e].filling & !cache[e].dirty) -> bank[q] = applied[q])

@@ -668,7 +668,10 @@ module context_pipe
   logic                     bank_put_issue;
   logic                     bank_put_active;
 
-  // Misc X1, X2 and X3
+  // Misc X0, X1, X2 and X3
+  logic                     x0_valid;
+  misc_op_t                 x0_op;
+  logic                     x0_advance;
   logic                     x1_valid;
   misc_op_t                 x1_op;
   entry_index_t             x1_entry;
@@ -718,13 +721,15 @@ module context_pipe
   queue_t           reread_queue;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_strict
-    assign misc_holds_strict[s] = (x1_valid & (x1_op.queue == head_queue[s]))
+    assign misc_holds_strict[s] = (x0_valid & (x0_op.queue == head_queue[s]))
+                                | (x1_valid & (x1_op.queue == head_queue[s]))
                                 | (x2_valid & (x2_op.queue == head_queue[s]))
                                 | (x3_valid & (x3_op.queue == head_queue[s]));
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_next_holds
-    assign misc_holds_next[l] = (x1_valid & (x1_op.queue == lane_next_queue[l]))
+    assign misc_holds_next[l] = (x0_valid & (x0_op.queue == lane_next_queue[l]))
+                              | (x1_valid & (x1_op.queue == lane_next_queue[l]))
                               | (x2_valid & (x2_op.queue == lane_next_queue[l]))
                               | (x3_valid & (x3_op.queue == lane_next_queue[l]));
   end
@@ -732,7 +737,8 @@ module context_pipe
   // Misc X3 that exits this cycle hands its result to the next op through
   // the entry, so a lane op behind it need not wait.
   for (genvar s = 0; s < SLOTS; s++) begin : g_hazard
-    assign misc_holds[s]        = (x1_valid & (x1_op.queue == head_queue[s]))
+    assign misc_holds[s]        = (x0_valid & (x0_op.queue == head_queue[s]))
+                                | (x1_valid & (x1_op.queue == head_queue[s]))
                                 | (x2_valid & (x2_op.queue == head_queue[s]))
                                 | (x3_valid & (x3_op.queue == head_queue[s]) & ~misc_exit);
     assign w_holds[s]           = (w_valid[0] & ~w_advance[0] & (w_op[0].request.queue == head_queue[s]))
@@ -1381,42 +1387,86 @@ module context_pipe
 
   logic misc_need_vis;
   logic misc_can_pass;
+  logic misc_hit_pass;
   logic misc_bypass_request;
   logic misc_bypass_pass;
+  logic x0_open;
+  logic x0_space;
+  logic x0_wait;
   logic x1_open;
-  logic x1_space;
+  logic x1_sure;
   logic x1_bypass;
   logic x1_wait;
   logic x1_word_ready;
+  logic capture_to_x0;
 
   assign misc_need_vis = misc_head_need_vis;
 
-  assign x1_open = ~x1_valid | x1_advance;
+  assign x1_open    = ~x1_valid | x1_advance;
+  assign x0_advance = x0_valid & x1_open;
+  assign x0_open    = ~x0_valid | x0_advance;
 
+  // An op on a cached queue goes from the lookup straight to X1, and only
+  // once X0 is empty, so that it never passes an older op.
   assign misc_can_pass = head_hit[MISC] & ~misc_holds[MISC] & ~w_holds[MISC] & ~lane_head_holds[MISC]
-                       & ~reread_holds[MISC] & x1_open;
+                       & ~reread_holds[MISC] & ~x0_valid & x1_open;
 
-  // An op without a visibility query that misses reads the bank word into X1
-  // and writes it back as it leaves, so it takes no cache entry. Its grant
-  // comes from the miss arbiter, which sees only registered X1 to X3 state:
-  // X1 is known to empty when its op has its word and X2 or X3 is free.
-  assign x1_space = ~x1_valid | (x1_word_ready & (~x2_valid | ~x3_valid));
+  // An op without a visibility query that misses reads the bank word and
+  // writes it back as it leaves X3, so it takes no cache entry. Its grant
+  // comes from the miss arbiter and sends it to X0, which holds it while the
+  // read is under way, so that the lookup can go on to the next op. The
+  // grant sees only registered X0 to X3 state: X0 is known to empty when X1
+  // is empty, or X1 has its word and X2 or X3 is free. The word arrives two
+  // cycles after the grant, in X1 when the op has moved on, or else in X0,
+  // which keeps it.
+  assign x1_sure  = ~x1_valid | (x1_word_ready & (~x2_valid | ~x3_valid));
+  assign x0_space = ~x0_valid | x1_sure;
 
   assign misc_bypass_request = head_valid[MISC] & head_miss[MISC] & ~misc_need_vis & ~misc_holds_strict[MISC]
-                             & ~w_holds[MISC] & ~lane_head_holds[MISC] & ~reread_holds[MISC] & x1_space;
+                             & ~w_holds[MISC] & ~lane_head_holds[MISC] & ~reread_holds[MISC] & x0_space;
 
   assign vis_request[MISC] = misc_can_pass & misc_need_vis;
-  assign misc_pass         = (misc_can_pass & (~misc_need_vis | vis_grant[MISC])) | misc_bypass_pass;
+  assign misc_hit_pass     = misc_can_pass & (~misc_need_vis | vis_grant[MISC]);
+  assign misc_pass         = misc_hit_pass | misc_bypass_pass;
 
-  // Only the valid bit depends on the lookup. The op register loads whenever
-  // X1 can take an op, which keeps the lookup off its load enable.
+  // Words return in grant order, so X1 takes a word before X0 does
+  assign capture_to_x0 = capture_bypass & ~x1_wait;
+
+  // Only the valid bits depend on the lookup. The op registers load whenever
+  // their stage can take an op, which keeps the lookup off their load enables.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      x0_valid <= 1'b0;
+      x0_wait  <= 1'b0;
+    end else if (x0_open) begin
+      x0_valid <= misc_bypass_pass;
+      x0_wait  <= 1'b1;
+    end else if (capture_to_x0) begin
+      x0_wait  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x0_open) begin
+      x0_op <= misc_head;
+    end
+  end
+
+  context_t x0_saved;
+
+  always_ff @(posedge clk) begin
+    if (capture_to_x0) begin
+      x0_saved <= bank_read_data[capture_bank];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       x1_valid <= 1'b0;
       x1_wait  <= 1'b0;
     end else if (x1_open) begin
-      x1_valid <= misc_pass;
-      x1_wait  <= misc_bypass_pass;
+      x1_valid <= x0_valid | misc_hit_pass;
+      x1_wait  <= x0_valid & x0_wait & ~capture_to_x0;
     end else if (capture_bypass) begin
       x1_wait  <= 1'b0;
     end
@@ -1424,11 +1474,11 @@ module context_pipe
 
   always_ff @(posedge clk) begin
     if (x1_open) begin
-      x1_op       <= misc_head;
-      x1_entry    <= head_entry[MISC];
-      x1_lock     <= head_lock[MISC];
-      x1_need_vis <= misc_need_vis;
-      x1_bypass   <= misc_bypass_pass;
+      x1_op       <= x0_valid ? x0_op : misc_head;
+      x1_entry    <= x0_valid ? '0 : head_entry[MISC];
+      x1_lock     <= x0_valid ? ENTRIES'(1) : head_lock[MISC];
+      x1_need_vis <= misc_need_vis & ~x0_valid;
+      x1_bypass   <= x0_valid;
     end
   end
 
@@ -1449,7 +1499,9 @@ module context_pipe
 
   // Bank word of a bypass op, live in its capture cycle and held after it
   always_ff @(posedge clk) begin
-    if (capture_bypass) begin
+    if (x1_open) begin
+      x1_saved <= capture_to_x0 ? bank_read_data[capture_bank] : x0_saved;
+    end else if (capture_bypass && x1_wait) begin
       x1_saved <= bank_read_data[capture_bank];
     end
   end
@@ -2124,7 +2176,7 @@ module context_pipe
   assign victim_ready = victim_found & ~(bank_put_valid & victim_dirty);
   assign miss_open    = ~deferred_read & init_done;
 
-  // Every miss waits while a misc op of its queue is in X1 to X3, since
+  // Every miss waits while a misc op of its queue is in X0 to X3, since
   // a bypass op there has not yet written the bank. A READ, DISABLE or
   // reclaim takes an entry when it misses, and an early fill would hide
   // that write behind a stale copy.
@@ -2542,7 +2594,7 @@ module context_pipe
           else $error("context_pipe: queue %0d evicted while locked or looked up", entry_queue[victim]);
       end
       if (miss_fire) begin
-        assert (!(x1_valid && x1_bypass && x1_op.queue == miss_queue) && !(x2_valid && x2_bypass && x2_op.queue == miss_queue)
+        assert (!(x0_valid && x0_op.queue == miss_queue) && !(x1_valid && x1_bypass && x1_op.queue == miss_queue) && !(x2_valid && x2_bypass && x2_op.queue == miss_queue)
                 && !(x3_valid && x3_bypass && x3_op.queue == miss_queue)
                 && !(bank_put_valid && {bank_put_row, bank_put_bank} == miss_queue))
           else $error("context_pipe: bank read of queue %0d before its bypass update is written", miss_queue);
@@ -2552,6 +2604,10 @@ module context_pipe
           assert (!(entry_present[e] && entry_queue[e] == x3_op.queue))
             else $error("context_pipe: bypass update of queue %0d, which is cached", x3_op.queue);
         end
+      end
+      if (capture_bypass) begin
+        assert ((x1_valid && x1_wait) || (x0_valid && x0_wait))
+          else $error("context_pipe: bank word of a bypass op with no op waiting for it");
       end
       if (bank_write != 4'd0 && init_done) begin
         assert (!(read_now && bank_write[read_bank]))

@@ -177,11 +177,23 @@ module link_store
   // the flags read, the re-read and the walks. A bank with a write-back
   // pending takes no new read-modify-write, so every read of a word follows
   // its last write.
-  logic       reread_can;
-  logic [1:0] walk_can;
-  logic       walk_turn;
-  logic       walk_first;
-  logic       walk_second;
+  logic             reread_can;
+  logic [1:0]       walk_can;
+  logic             walk_turn;
+  logic             walk_first;
+  logic             walk_second;
+  logic [BANKS-1:0] walk_wanted;
+
+  // The flags read leaves a bank that a chainer's walk waits for, because
+  // the lane stalls without the link word while a flags write only delays a
+  // read's completion. The walk requests are registers, so the flags engine
+  // sees them early, and it leaves the bank even when the walk then loses it
+  // to another requester.
+  always_comb begin
+    for (int g = 0; g < BANKS; g++) begin
+      walk_wanted[g] = (walk_valid[0] & (walk_bank[0] == 2'(g))) | (walk_valid[1] & (walk_bank[1] == 2'(g)));
+    end
+  end
 
   always_comb begin
     for (int g = 0; g < BANKS; g++) begin
@@ -197,7 +209,7 @@ module link_store
   // end, to keep the macro output out of the other banks' arbitration.
   always_comb begin
     rmw_can[NEXT]  = rmw_valid[NEXT] & ~upper_busy[rmw_bank[NEXT]] & ~writeback_valid[NEXT];
-    rmw_can[FLAGS] = rmw_valid[FLAGS] & ~upper_busy[rmw_bank[FLAGS]]
+    rmw_can[FLAGS] = rmw_valid[FLAGS] & ~upper_busy[rmw_bank[FLAGS]] & ~walk_wanted[rmw_bank[FLAGS]]
                    & ~(rmw_can[NEXT] & (rmw_bank[NEXT] == rmw_bank[FLAGS]));
     for (int k = 0; k < 2; k++) begin
       rmw_go[k] = init_done & rmw_can[k] & ~pop_hit[rmw_bank[k]] & (~writeback_valid[k] | writeback_grant[k]);
