@@ -34,12 +34,16 @@ module chainer_probe #(
   input logic       need_rewalk,
   input logic       walk_valid,
   input logic       walk_ready,
-  input logic       chain_busy
+  input logic       chain_busy,
+  input logic       restart_pending,
+  input logic       last_next_visible,
+  input logic       last_next_trusted,
+  input logic [1:0] walk_waiting
 );
 
   import tdf_tb_pkg::*;
 
-  localparam int STATES = 20;
+  localparam int STATES = 24;
 
   string names [STATES] = '{
     "service, step taken",
@@ -58,10 +62,14 @@ module chainer_probe #(
     "idle, front entry yielding",
     "idle, picks not yet in an entry",
     "idle, other",
-    "service, front block done, next not walked",
+    "service, next block walk out",
     "service, at the visible index",
     "service, block walked before its flags",
-    "service, queue stopped"
+    "service, queue stopped",
+    "service, next block walk waiting to be sent",
+    "service, next block walk restarting",
+    "service, next block not yet visible",
+    "service, next block walk not asked"
   };
 
   longint counts [STATES];
@@ -120,7 +128,19 @@ module chainer_probe #(
           return 2;
         end
         if (at_end) begin
-          return 16;
+          if (walk_waiting != 2'd0 && chain_busy) begin
+            return 20;
+          end
+          if (chain_busy) begin
+            return 16;
+          end
+          if (restart_pending) begin
+            return 21;
+          end
+          if (!last_next_visible) begin
+            return 22;
+          end
+          return 23;
         end
         if (ahead_zero) begin
           return 17;

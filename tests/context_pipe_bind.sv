@@ -36,7 +36,7 @@ bind context_pipe context_pipe_probe u_probe (
   .misc_need_vis     (misc_need_vis),
   .misc_head_kind    (misc_head.kind),
   .x1_open           (x1_open),
-  .bypass_space      (x1_space),
+  .bypass_space      (x0_space),
   .x1_valid          (x1_valid),
   .x1_word_ready     (x1_word_ready),
   .x2_valid          (x2_valid),
@@ -92,5 +92,46 @@ bind chainer chainer_probe #(.LANE(LANE)) u_probe (
   .need_rewalk    (need_rewalk),
   .walk_valid     (walk_valid),
   .walk_ready     (walk_ready),
-  .chain_busy     (chain_busy)
+  .chain_busy     (chain_busy),
+  .restart_pending   (restart_pending),
+  .last_next_visible (last_next_visible),
+  .last_next_trusted (last_next_trusted),
+  .walk_waiting      (walk_waiting)
+);
+
+bind link_store link_store_probe u_probe (
+  .clk            (clk),
+  .reset          (reset),
+  .walk_valid     (walk_valid),
+  .walk_ready     (walk_ready),
+  .walk_pop       ({pop_hit[walk_bank[1]], pop_hit[walk_bank[0]]}),
+  .walk_writeback ({writeback_busy[walk_bank[1]], writeback_busy[walk_bank[0]]}),
+  .walk_append    ({upper_busy[walk_bank[1]], upper_busy[walk_bank[0]]}),
+  .walk_next      ({rmw_can[0] & (rmw_bank[0] == walk_bank[1]), rmw_can[0] & (rmw_bank[0] == walk_bank[0])}),
+  .walk_reread    ({reread_can & (reread_bank == walk_bank[1]), reread_can & (reread_bank == walk_bank[0])}),
+  .walk_flags     ({rmw_can[1] & (rmw_bank[1] == walk_bank[1]), rmw_can[1] & (rmw_bank[1] == walk_bank[0])}),
+  .bank_busy      ({g_bank[3].bank_enable, g_bank[2].bank_enable, g_bank[1].bank_enable, g_bank[0].bank_enable}),
+  .pop_valid      (pop_valid),
+  .flags_valid    (flags_valid),
+  .flags_ready    (flags_ready)
+);
+
+bind read_tracker read_tracker_probe u_probe (
+  .clk               (clk),
+  .reset             (reset),
+  .allocation_valid  (allocation_valid),
+  .allocation_ready  (allocation_ready),
+  .allocation_length (allocation.length),
+  .free_entries      (free_entries),
+  .reads_in_flight   (reads_in_flight),
+  .arvalid           (m_axi_arvalid),
+  .arready           (m_axi_arready),
+  .arid              (m_axi_arid),
+  .arlen             (m_axi_arlen),
+  .allocate_index    (6'(allocate_index)),
+  .rvalid            (m_axi_rvalid),
+  .rready            (m_axi_rready),
+  .rid               (m_axi_rid),
+  .complete          (64'(complete & entry_valid)),
+  .released          (64'(release_select))
 );
