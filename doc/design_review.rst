@@ -329,10 +329,18 @@ The findings below have no fix yet. They stay listed with their cause.
        per cycle. The eight-entry context cache was pinned by the queues in
        service, and misc operations missed.
      - Partly fixed. Misc operations that miss update the context bank
-       without taking a cache entry, and a fetch leaves X3 a cycle earlier.
-       The workload now reaches 1,521, and the rest of the gap stays open in
-       ``signoff/pending``.
-     - bench case ``workload.sustained``
+       without taking a cache entry, and a fetch leaves X3 a cycle earlier
+       (1,521). Wait counts then showed the lanes held by list walks that
+       the link banks refused in 53% of the cycles, and the misc slot busy
+       waiting for bank words. Walks now go ahead of the flags engine's reads,
+       and a misc op that misses waits for its word in a stage X0 of its own,
+       so the lookup goes on (1,634). The rest of the gap is the read
+       tracker's, whose 32 entries of 15.8 descriptors live 288 cycles
+       against a 256-cycle host round trip, which bounds the workload at
+       1,754. It stays open in ``signoff/pending``.
+     - bench case ``workload.sustained``; ``make throughput-waits``
+       (runs/10_throughput.rst); ``context_pipe.m`` and its variant without
+       the SX wait
    * - O3
      - serious
      - One busy queue per port reached 728 descriptors per 1,000 cycles on
@@ -361,8 +369,14 @@ The findings below have no fix yet. They stay listed with their cause.
        that average two descriptors or more. Picks of one 3-descriptor
        packet over eight queues gave 523 descriptors per 1,000 cycles, and
        4-descriptor picks 224 descriptors in 273 cycles.
-     - None yet. It is the same limit as O2.
-     - measured in trial bench cases, not kept
+     - Open. A case rebuilt from this description, with every packet
+       visible before the burst, gave 1,145 per 1,000 cycles and 224
+       descriptors in 188 cycles before the changes of O2, and 1,148 and 188
+       cycles after them. Its limit is not the context pipe but each
+       chainer's three entries ahead, whose front entry is still loading or
+       walking its first blocks in 43% to 76% of the burst.
+     - ``tests/short_picks_tb.sv`` through ``make throughput-waits``; the
+       original trial cases were not kept
    * - O6
      - minor
      - The status FIFO stalls each source before it is full (the misc path

@@ -744,6 +744,13 @@ forwarded alone. The node now takes words only after an idle input cycle that
 follows the ring reset (commit ``89008c9``). This adds one flop, and the
 latency and cycle behaviour of every other case stay as they were.
 
+A seventh change follows the wait counts of section 11 (commit ``c4babbe``).
+The flags engine of the link store leaves a bank that a chainer walk waits
+for, and a misc op that misses waits for its bank word in a stage X0 of its
+own. The ports see the same transfers, only in other cycles.
+Synthesis of flow run ``t1`` counts 127,963 cells against 127,126 in run
+``r3`` (0.7% more), and the outline stays.
+
 8.2 Placement
 -------------
 
@@ -889,26 +896,28 @@ The testbench measures the figures below at ``READS_IN_FLIGHT`` = 32.
 ============================== ====================== ==========================
 Case                           Measured               Required
 ============================== ====================== ==========================
-``workload.sustained``         1,521 descriptors per  2,000 (the specification's)
+``workload.sustained``         1,634 descriptors per  2,000 (the specification's)
                                1,000 cycles
-``lanes.one_queue_per_port``   943 and 939 per 1,000  900 per lane (the
+``lanes.one_queue_per_port``   931 and 926 per 1,000  900 per lane (the
                                cycles                 testbench's)
 ============================== ====================== ==========================
 
-The figures come from the bench on the RTL that holds the context-bank
-bypass, the chainer's walk queue and two fetches per queue in flight. With
-the bypass alone the
-workload reached 1,559 and each lane 840, and with the chainer changes alone
-934 and 841. The workload figure moves by about 20 with the seed.
+The figures come from the bench on commit ``c4babbe``, which lets chainer
+walks go ahead of the flags reads at the link banks (6.3) and holds a misc op
+that misses in X0 (6.1). The workload figure moves by about 20 with the seed.
 
-Counters added to a simulation of the sustained workload with the bypass
-alone, and not kept in the repository, showed each chainer busy in about 90%
-of the cycles and sending
-a descriptor in about 88% of its busy cycles. Nearly every service ends after
-its last picked packet rather than at the visible index, so the fetches keep
-up. A trial build with sixteen cache entries reached 1,606 in the same
-workload, so the cache size no longer limits it. More fetches in flight did
-not raise the workload either.
+``make throughput-waits`` counts, on the workload and on bursts of short
+picks, the waits of every context-pipe slot, the state of each chainer, the
+reasons a link bank refuses a walk and the lifetime of each tracker entry.
+Before these two changes the misc slot passed an op in 41% of the cycles and
+waited for bank words in 32%, and each chainer waited for its next walked
+block in 47% of its cycles. The tracker now bounds the workload. Its entries
+average 15.8 descriptors and live 288 cycles, 266 of them from AR to the last
+beat and 18 from the last beat to completion, so 32 entries carry at most
+about 1,750 descriptors per 1,000 cycles against a host round trip of
+256 cycles. Two descriptors per cycle need every read to carry 16
+descriptors and to live no longer than 8 cycles per entry in flight, host
+latency included.
 
 A read held back by the host keeps every later read of its queue from
 retiring, and their entries stay allocated. Eight such queues can fill the

@@ -39,6 +39,8 @@ r3      fa03a1a, bab551b flow    global route      +0.1      0           +10.0  
 r3      fa03a1a, bab551b flow    route, 15 passes  -         -           -          0        26     stopped; RAM pins abutted
 r4      fa03a1a, b234368 flow    detailed place    -26.1     -477        +9.3       -        -     0.48 um between stacked RAMs
 bench2  82904db                  RTL simulation    -         -           -          -        -     1,521 descriptors/kcycle
+bench3  c4babbe                  RTL simulation    -         -           -          -        -     1,634 descriptors/kcycle
+t1      c4babbe, b234368 flow    detailed place    -19.6     -238        +9.3       -        -     127,963 cells
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:
@@ -62,6 +64,9 @@ Records:
 - ``08_routed_r3.rst``: run ``r3``, the frozen RTL with the ring reset fix,
   from the sources through the balanced tree, repair at global routing and
   detailed routing run to its end.
+- ``10_throughput.rst``: the wait counts of ``make throughput-waits``, the
+  walk priority at the link banks and misc stage X0 (``bench3``), the trials
+  not kept, the tracker bound on the workload, and placement ``t1``.
 
 Run ``r1``'s timing and DRC figures are sign-off's, on the routed and
 extracted layout: setup at SS, hold at FF, and the detailed router's count

@@ -21,7 +21,7 @@ mkdir -p "$work"
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))" | sed "s#rtl/#$rtl_dir/#g")
 models="$root/tests/models/icgx1.v $root/tests/models/fakeram7_256x128.v $root/tests/models/fakeram7_256x32.v"
 agents="tb/tdf_tb_pkg.sv tb/axi_read_slave.sv tb/doorbell_driver.sv tb/lane_sink.sv tb/pick_driver.sv tb/ring_master.sv"
-probe="tests/context_pipe_probe.sv tests/chainer_probe.sv tests/link_store_probe.sv tests/read_tracker_probe.sv tests/context_pipe_bind.sv"
+probe="tests/context_pipe_probe.sv tests/chainer_probe.sv tests/link_store_probe.sv tests/read_tracker_probe.sv tests/throughput_bind.sv"
 flags="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-MODDUP
        --timescale 1ns/1ps --x-assign unique --x-initial unique -O1"
 

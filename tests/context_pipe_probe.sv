@@ -4,7 +4,7 @@
 
 `timescale 1ns/1ps
 
-// Bound into context_pipe by tests/context_pipe_bind.sv. It only reads the
+// Bound into context_pipe by tests/throughput_bind.sv. It only reads the
 // pipe's nets, so the design behaves as without it. The counting window
 // opens in the first cycle in which both lanes together have sent
 // +probe_after descriptors and stays open for +probe_cycles cycles, or

@@ -4,7 +4,7 @@
 
 `timescale 1ns/1ps
 
-// Bound into read_tracker by tests/context_pipe_bind.sv. Its counting window
+// Bound into read_tracker by tests/throughput_bind.sv. Its counting window
 // follows the same plusargs as that of context_pipe_probe.
 module read_tracker_probe (
   input logic       clk,

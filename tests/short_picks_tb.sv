@@ -4,11 +4,7 @@
 
 `timescale 1ns/1ps
 
-// Eight queues (four per port) hold +rounds packets of +length descriptors
-// each, prefetched up to the low-water mark of 60 descriptors and visible.
-// Each round then picks every queue once for one packet, and the rate is taken from the first pick of the burst to the
-// last descriptor on the lanes. The agents and the scoreboard are those of
-// the top-level testbench.
+// The agents and the scoreboard are those of the top-level testbench
 module short_picks_tb;
 
   import tdf_tb_pkg::*;

@@ -1,5 +1,5 @@
 // ============================================================================
-// context_pipe_bind.sv : binds the wait probe into context_pipe
+// throughput_bind.sv : binds the throughput probes into the design
 // ============================================================================
 
 bind context_pipe context_pipe_probe u_probe (

@@ -1,0 +1,209 @@
+.. ----------------------------------------------------------------------------
+.. 10_throughput.rst : wait counts, the walk priority and misc stage X0
+.. ----------------------------------------------------------------------------
+
+======================================
+Run 10: where the workload loses time
+======================================
+
+1 Measurement
+=============
+
+``make throughput-waits`` builds the testbench with probes bound into
+``context_pipe``, both chainers, ``link_store`` and ``read_tracker``
+(``tests/*_probe.sv``, bound by ``tests/throughput_bind.sv``). The probes
+only read nets, and the signoff bench is built without them. Each cycle they
+classify the op at the head of every context-pipe slot and the state of each
+chainer, and they count the reasons a link bank refuses a walk and the
+lifetime of every tracker entry. The workload is counted over the bench's own
+window (5,000 cycles from 6,000 descriptors). ``tests/short_picks_tb.sv``
+adds the short-pick case of review O5 with the bench's agents: eight queues,
+four per port, each picked for one packet of 3 descriptors (40 rounds) or 4
+descriptors (7 rounds), with every packet visible before the burst.
+
+The baseline is commit ``12c6151`` (RTL of ``8e7f372``). Its workload table
+gave the lines below::
+
+    PROBE state of the head op                   lane 0         lane 1           misc
+    PROBE passed lookup                          883  17.7%     858  17.2%      2047  40.9%
+    PROBE X1 full, waiting for its bank word     0     0.0%     0     0.0%      1609  32.2%
+    PROBE misc sources waiting at the misc FIFO: fetch 1138, doorbell 4089, completion 580, reclaim 63 cycles
+    PROBE chainer 0: 1750 walks sent, 2655 cycles with a walk refused by the link store
+    PROBE   chainer 0 service, step taken                      2084  41.7%
+    PROBE   chainer 0 service, front block done, next not walked 2365  47.3%
+
+2 Cause
+=======
+
+The misc slot was saturated. A misc op on an uncached queue waited in X1
+for two cycles until its bank word came back, so the slot passed an op in
+only 41% of the cycles and the doorbell port was held off in 82% of them.
+A fetch held X3 for 2.05 cycles, which cost the slot little.
+
+The lanes were held up elsewhere, however. Each chainer spent 47% of its
+cycles in a pick's service with its front block used up and the next link
+word not yet walked. Its walk requests were refused by the link banks in 53%
+of the cycles, because walks had the lowest priority there and the flags
+engine takes two accesses for every R beat.
+
+Behind both stands the read tracker, whose probe was added after the first
+fix was found. On ``c4babbe`` reads average 15.79 descriptors and an entry
+lives 288 cycles, 1.0 from allocation to AR, 266.0 from AR to the last beat,
+18.0 from the last beat to completion and 1.7 to retirement. With 32 entries
+this bounds the workload at 32 x 15.79 / 288 = 1,754 descriptors per 1,000
+cycles. The bench sets the host latency to 8 x ``READS_IN_FLIGHT`` = 256
+cycles, and 2,000 needs every read to carry 16 descriptors and to live no
+longer than those 256 cycles from its allocation, so the bench's workload
+can come close to the target but not reach it while the engine adds any
+latency to a read.
+
+3 Fix
+=====
+
+Two changes were kept (commit ``c4babbe``).
+
+- The flags engine of the link store leaves a bank that a chainer walk waits
+  for (``walk_wanted``, from the chainers' registered requests). This was
+  the largest cause: the workload rose from 1,521 to 1,637 with it alone.
+- A misc op that misses goes to a new stage X0 when its bank read is
+  granted, and waits there or in X1 for its word, so the lookup passes the
+  next op in the next cycle. Ops on cached queues still go from the lookup
+  to X1, and only while X0 is empty. The doorbell port is now held off in
+  37% of the window instead of 82%. The workload figure does not move with
+  it (1,637 with the walk priority alone, 1,634 with both), because the
+  tracker bound stands behind the misc slot.
+
+X0 first held every misc op for a cycle. That cost each lane of the ``lanes``
+run 80 descriptors per 1,000 cycles (849 and 850 against a bar of 900), and
+a fetch of a queue issued 68 cycles after its read error, beyond the 64 the
+``errors`` run allows, because every op of one queue then took a cycle
+longer through the pipe. A bug of that first form, an X1 word overwritten by
+the word of the op behind it in X0, was found by the chainer's end-of-packet
+assertion in the workload run. ``model/context_pipe.m`` gained a stage SX
+between lookup and execution that holds an op for any number of cycles, and
+its variant without the SX wait fails (bypass update of a cached queue).
+
+4 Trials not kept
+=================
+
+Each trial below was one workload run with the probes, on top of the walk
+priority, which alone gave 1,637 (and 1,656 with the first form of X0). None
+raised the figure beyond the run-to-run spread of about 20, so none was
+kept.
+
+==================================================== ========== ===============================
+Trial                                                Workload   Seen in the probes
+==================================================== ========== ===============================
+four walked records and a chained walk on every      1,634      walk waits unchanged
+arrival (chainer)
+pop yields to a waiting walk above 12 ready blocks   1,620      pop refusals 700 to 468
+ten cache entries and five pinned queues per lane    1,629      lane misses without a victim
+                                                                11% to 7%
+flags ahead of walks while 4 of 8 flag writes wait   1,569      entry lifetime 259, walks
+                                                                refused in 46% of cycles
+whole-block flags written without a read             1,639      link banks 2.49 to 2.13
+                                                                accesses per cycle
+==================================================== ========== ===============================
+
+5 Results
+=========
+
+The figures before and after are listed below. The workload and lanes
+figures are the signoff bench's (``signoff run signoff/tdf.toml --only bench``,
+16 of 16 items passing on ``c4babbe``), and the short picks come from
+``make throughput-waits``.
+
+=================================== ================= ================= ======
+Case                                Before (8e7f372)  After (c4babbe)   Bar
+=================================== ================= ================= ======
+``workload.sustained``              1,521             1,634             2,000
+``lanes.one_queue_per_port``        943 and 939       931 and 926       900
+3-descriptor picks, 8 queues        1,145             1,148             -
+4-descriptor picks, 8 queues        224 in 188 cycles 224 in 188 cycles -
+misc slot idle                      0.2%              21.5%             -
+doorbell port held off              82%               37%               -
+walk refused by the link banks      53%, 51%          23%, 22%          -
+chainer front block waiting         47%               27%               -
+tracker entry lifetime              not counted       288 cycles        -
+=================================== ================= ================= ======
+
+The short-pick case is held by each chainer's three entries ahead. The
+chainer is idle with its front entry still loading or walking its first two
+blocks in 43% to 76% of the burst, so a lane starts a one-packet pick about
+every five cycles, before and after the change.
+
+The workload's wait table after the change is below (``make
+throughput-waits`` on ``c4babbe``, lines with no count left out)::
+
+    PROBE state of the head op                               lane 0         lane 1           misc
+    PROBE idle (no op at the head)                   2059     41.2% 1804     36.1% 1077     21.5%
+    PROBE passed lookup                              1026     20.5% 1057     21.1% 2027     40.5%
+    PROBE hit on an entry still filling              521      10.4% 556      11.1% 53        1.1%
+    PROBE misc op of the queue in the misc stages    22        0.4% 36        0.7% 58        1.2%
+    PROBE head re-read outstanding                   44        0.9% 30        0.6% 0         0.0%
+    PROBE miss, no victim (entries pinned)           474       9.5% 603      12.1% 31        0.6%
+    PROBE miss, dirty victim behind write-back       176       3.5% 196       3.9% 2         0.0%
+    PROBE miss, bank held by bypass write-back       0         0.0% 0         0.0% 262       5.2%
+    PROBE miss, misc op of the queue in the misc stages 50     1.0% 77        1.5% 595      11.9%
+    PROBE miss, deferred fill read                   12        0.2% 13        0.3% 102       2.0%
+    PROBE miss, arbiter gave another slot            196       3.9% 192       3.8% 285       5.7%
+    PROBE miss granted (fill under way)              419       8.4% 431       8.6% 9         0.2%
+    PROBE lane head or W on the queue                0         0.0% 0         0.0% 136       2.7%
+    PROBE X1 full, fetch in X3 before issue          0         0.0% 0         0.0% 28        0.6%
+    PROBE X1 full, X2 held by X3                     0         0.0% 0         0.0% 140       2.8%
+    PROBE other                                      0         0.0% 0         0.0% 177       3.5%
+    PROBE fetches through X3 525, 2.06 X3 cycles each
+    PROBE misc sources waiting at the misc FIFO: fetch 558, doorbell 1874, completion 340, reclaim 24 cycles
+    PROBE link store over 5000 cycles: 2078 pops, 2083 flags writes, 2864 cycles with a flags write waiting, 2.42 banks busy per cycle
+    PROBE tracker, 525 reads retired: allocation to AR 1.0, AR to last beat 266.0, last beat to complete 18.0, complete to retired 1.7 cycles
+    PROBE   chainer 0 service, step taken                      2272     45.4%
+    PROBE   chainer 0 service, next block walk waiting to be sent 1069     21.4%
+    PROBE   chainer 0 idle, front entry head walk out          428       8.6%
+
+The misc row "other" is a hit that waits for X0 to empty. A misc op now
+waits most often for an op of its own queue ahead of it (11.9%), and the
+walks that wait are refused by pops (640 cycles), flags write-backs (702),
+appends (281), next-pointer reads (196) and the other lane's walk (400).
+
+6 Timing
+========
+
+Flow run ``t1`` placed commit ``c4babbe`` with the flow of ``b234368``, the
+flow of run ``r4``, and ``make timing`` read it at SS with placement
+parasitics and ideal clocks::
+
+    make synth floorplan place VARIANT=t1 THREADS=3    # 27.6 min
+    make timing VARIANT=t1 THREADS=2
+    worst slack max -19.6
+    tns max -238.3
+    worst slack min 9.3
+
+    u_read_tracker/m_axi_rready$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1055.9 1075.5  -19.6 (VIOLATED)
+    u_context_pipe/error_slots[1][11]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1048.8 1061.0  -12.2 (VIOLATED)
+    u_chainer1/release_head[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1058.6 1070.3  -11.7 (VIOLATED)
+
+The worst slack lies within the 56 ps (5% of the period) that placement is
+held to, and run ``r4`` of the previous RTL read -26.1 ps with the same
+flow. Twenty-one endpoints fail. None of their paths passes X0 or the
+link store: the first starts at the ``m_axi_rvalid`` port, the second at
+the reserve holder into a lane's P2 exit, the third in the chainer, and none
+of that logic changed. Synthesis counts 127,963 cells against 127,126 in
+run ``r3``, 837 more (0.7%).
+
+7 Not checked
+=============
+
+The short-pick bench is a measurement of the project's own and not one of
+the signoff bench's runs. The trial cases behind review O5 were not kept, so
+its figures (523 per 1,000 cycles, and 273 cycles for 224 descriptors) were
+not reproduced. The case here gives 1,145 and 188 cycles on the RTL before
+the change.
+
+On ``c4babbe`` the bench (16 of 16 items), the ``random`` run with seeds 3
+to 20 (in the probe build), ``make model`` (22 scenarios, ``messages.m``
+and ``context_pipe.m`` without error), ``make -C model model-variants``
+(every variant fails), ``make check-pool-latency`` and ``make
+check-reset-x`` were run and passed. Coverage, mutants, gate-level
+simulation, the clock tree and routing were not run. The workload figure moves
+by about 20 with the seed, which is as large as the effect of X0 and of
+every trial above. Placement ``t1`` has ideal clocks and no tree.

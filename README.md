@@ -55,8 +55,8 @@ of the commit that carries this README.
 
 | Target | Measured | Run | Commit | State |
 |---|---|---|---|---|
-| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,521 | bench `test=workload` | `fa03a1a` | open, in `signoff/pending` |
-| One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 943 and 939 | bench `test=lanes` | `82904db` | met |
+| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,634 | bench `test=workload` | `c4babbe` | open, in `signoff/pending`; the read tracker bounds it at 1,754 (runs/10_throughput.rst) |
+| One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 931 and 926 | bench `test=lanes` | `c4babbe` | met |
 | Every bench run passes | 16 of 16 items | `signoff run` group of `r1` | `b751090`; `89008c9` for the ring reset fix | met |
 | Coverage of lines and branches, 90% | 99.5% and 99.0% | `signoff run` of `r1`, and of the ring reset fix | `b751090`, `89008c9` | met, in CI |
 | Mutants caught, 26 of 30 and 14 of 20 | 29 of 30, 19 of 20; survivors 20 and 92 change only timing (review rows O7, O8) | as above | `b751090`, `89008c9` | met, in CI |
