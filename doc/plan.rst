@@ -440,8 +440,9 @@ Slot       Input FIFO   Stages
 lane 0     4 entries    L lookup, W one-cycle read-modify-write of the entry,
                         P1, P2
 lane 1     4 entries    as lane 0
-misc       2 entries    L lookup, X1, X2, X3 (X3 may take several cycles and
-                        writes the entry or the bank as it leaves)
+misc       2 entries    L lookup, X0 bank read (uncached queues only), X1,
+                        X2, X3 (X3 may take several cycles and writes the
+                        entry or the bank as it leaves)
 ========== ============ ========================================================
 
 The misc slot takes, in priority order, read errors, tracker completions,
@@ -452,15 +453,22 @@ error, producer differs from consumed).
 
 A misc operation whose queue is not cached takes no cache entry, unless it
 queries the tracker (READ, DISABLE, reclaim). Its read of the bank is granted
-by the miss arbiter like a fill, and the word arrives in X1 two cycles later.
-The operation then runs as on a cached queue, and as it leaves X3 a changed
-word is placed in a one-word write-back register, which writes the bank in
-the next cycle. That register holds its bank, so no read of that bank is
+by the miss arbiter like a fill, and the operation moves on to X0 at once, so
+the lookup can take the next operation in the next cycle. The word arrives
+two cycles after the grant, in X1 when the operation has moved on, or else in
+X0, which keeps it. X0 and X1 each hold a word of their own, because two
+bypass reads can be under way. An operation on a cached queue goes from the
+lookup straight to X1, and only while X0 is empty, so it never passes an
+older operation and its latency stays as without X0. From X1 on, a bypass
+operation runs as on a cached queue, and as it leaves X3 a changed word is
+placed in a one-word write-back register, which writes the bank in the next
+cycle. That register holds its bank, so no read of that bank is
 granted before the write. Because the fill reads and this write-back share
 the bank's write data, a dirty victim also waits while the register is full.
-A grant to the misc slot needs X1 to be empty in the next cycle, which is
-judged from registers alone (X1 empty, or its operation has its word and X2
-or X3 is free), so that the grant does not depend on the X3 exit.
+A grant to the misc slot needs X0 to be empty in the next cycle, which is
+judged from registers alone (X0 empty, X1 empty, or X1's operation has its
+word and X2 or X3 is free), so that the grant does not depend on the X3
+exit.
 
 A fetch issues in its first X3 cycle, once the allocation and next-pointer
 write of the previous fetch have been taken, and leaves X3 in the cycle its
@@ -474,18 +482,18 @@ states.
 ========== ====================================================================
 Lookup     Waits while
 ========== ====================================================================
-lane       a misc operation of the same queue is in X1 to X3 and not leaving
+lane       a misc operation of the same queue is in X0 to X3 and not leaving
 lane       a stalled lane W holds the same queue
 lane 1     lane 0's head is the same queue
 lane       a head re-read that it needs is outstanding
 lane       the tracker's visibility port is taken
 misc       a lane head or a stalled lane W is on the same queue
 misc       a head re-read is outstanding for the queue
-misc       its own X1 to X3 still hold the queue
+misc       its own X0 to X3 still hold the queue
 ========== ====================================================================
 
 A miss, of a lane or of the misc slot, is also held back while a misc
-operation of its queue is in X1 to X3, or while the bypass write-back
+operation of its queue is in X0 to X3, or while the bypass write-back
 register holds the bank of its queue. A queue that is not cached therefore
 never has its bank word read while a newer copy is on its way to the bank.
 
@@ -544,10 +552,16 @@ Priority Requester
 2        pending write-backs of read-modify-writes
 3        free-chain append
 4        read-modify-write engine for next pointers
-5        read-modify-write engine for flags
+5        read-modify-write engine for flags, on a bank that no chainer walk
+         waits for
 6        head re-read
 7        chainer walks, alternating between the lanes
 ======== ====================================================================
+
+A chainer's lane stalls while its walk waits, but a flags write only delays
+the completion of its read. The flags engine therefore leaves a bank that a
+registered walk request names, even when the walk then loses that bank to a
+requester above it.
 
 The link store does not forward. A bank with a write-back pending accepts no
 new read-modify-write, so no engine reads a word whose last update is still
@@ -730,6 +744,13 @@ forwarded alone. The node now takes words only after an idle input cycle that
 follows the ring reset (commit ``89008c9``). This adds one flop, and the
 latency and cycle behaviour of every other case stay as they were.
 
+A seventh change follows the wait counts of section 11 (commit ``c4babbe``).
+The flags engine of the link store leaves a bank that a chainer walk waits
+for, and a misc op that misses waits for its bank word in a stage X0 of its
+own. The ports see the same transfers, only in other cycles.
+Synthesis of flow run ``t1`` counts 127,963 cells against 127,126 in run
+``r3`` (0.7% more), and the outline stays.
+
 8.2 Placement
 -------------
 
@@ -875,26 +896,28 @@ The testbench measures the figures below at ``READS_IN_FLIGHT`` = 32.
 ============================== ====================== ==========================
 Case                           Measured               Required
 ============================== ====================== ==========================
-``workload.sustained``         1,521 descriptors per  2,000 (the specification's)
+``workload.sustained``         1,634 descriptors per  2,000 (the specification's)
                                1,000 cycles
-``lanes.one_queue_per_port``   943 and 939 per 1,000  900 per lane (the
+``lanes.one_queue_per_port``   931 and 926 per 1,000  900 per lane (the
                                cycles                 testbench's)
 ============================== ====================== ==========================
 
-The figures come from the bench on the RTL that holds the context-bank
-bypass, the chainer's walk queue and two fetches per queue in flight. With
-the bypass alone the
-workload reached 1,559 and each lane 840, and with the chainer changes alone
-934 and 841. The workload figure moves by about 20 with the seed.
+The figures come from the bench on commit ``c4babbe``, which lets chainer
+walks go ahead of the flags reads at the link banks (6.3) and holds a misc op
+that misses in X0 (6.1). The workload figure moves by about 20 with the seed.
 
-Counters added to a simulation of the sustained workload with the bypass
-alone, and not kept in the repository, showed each chainer busy in about 90%
-of the cycles and sending
-a descriptor in about 88% of its busy cycles. Nearly every service ends after
-its last picked packet rather than at the visible index, so the fetches keep
-up. A trial build with sixteen cache entries reached 1,606 in the same
-workload, so the cache size no longer limits it. More fetches in flight did
-not raise the workload either.
+``make throughput-waits`` counts, on the workload and on bursts of short
+picks, the waits of every context-pipe slot, the state of each chainer, the
+reasons a link bank refuses a walk and the lifetime of each tracker entry.
+Before these two changes the misc slot passed an op in 41% of the cycles and
+waited for bank words in 32%, and each chainer waited for its next walked
+block in 47% of its cycles. The tracker now bounds the workload. Its entries
+average 15.8 descriptors and live 288 cycles, 266 of them from AR to the last
+beat and 18 from the last beat to completion, so 32 entries carry at most
+about 1,750 descriptors per 1,000 cycles against a host round trip of
+256 cycles. Two descriptors per cycle need every read to carry 16
+descriptors and to live no longer than 8 cycles per entry in flight, host
+latency included.
 
 A read held back by the host keeps every later read of its queue from
 retiring, and their entries stay allocated. Eight such queues can fill the

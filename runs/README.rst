@@ -41,6 +41,8 @@ r4      fa03a1a, b234368 flow    detailed place    -26.1     -477        +9.3   
 bench2  82904db                  RTL simulation    -         -           -          -        -     1,521 descriptors/kcycle
 n0      8e7f372                  synthesis         -         -           -          -        -     127,126 cells
 n1      8e7f372, 65eaf33 flow    floorplan         -         -           -          -        -     127,790 cells, 47.8%
+bench3  c4babbe                  RTL simulation    -         -           -          -        -     1,634 descriptors/kcycle
+t1      c4babbe, b234368 flow    detailed place    -19.6     -238        +9.3       -        -     127,963 cells
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:
@@ -67,6 +69,9 @@ Records:
 - ``09_views.rst``: why the hand-off views read +69.7 ps where sign-off read
   -124.6 ps, the views rewritten with the session's parasitics, drivers and
   OCV, and their agreement on ``r3``'s global-route database.
+- ``10_throughput.rst``: the wait counts of ``make throughput-waits``, the
+  walk priority at the link banks and misc stage X0 (``bench3``), the trials
+  not kept, the tracker bound on the workload, and placement ``t1``.
 - ``11_register_names.rst``: the register names that synthesis changed, the
   hook that keeps them (``n0`` and ``n1``), and the ``rtl`` check before and
   after (335 to 4 failing registers).
