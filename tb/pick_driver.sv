@@ -46,6 +46,7 @@ module pick_driver
   logic [9:0]  fifo_queue   [DEPTH];
   logic        fifo_port    [DEPTH];
   logic [1:0]  fifo_packets [DEPTH];
+  realtime     fifo_time    [DEPTH];
   int          head   = 0;
   int          tail   = 0;
   int          filled = 0;
@@ -90,6 +91,7 @@ module pick_driver
       fifo_queue[place]   = '0;
       fifo_port[place]    = 1'b0;
       fifo_packets[place] = '0;
+      fifo_time[place]    = 0.0;
     end
   end
 
@@ -145,13 +147,34 @@ module pick_driver
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Pick port
+  // Port sampling
   // ---------------------------------------------------------------------------
 
+  // Both handshakes are sampled in one process, the status event first,
+  // since an event taken at the edge of a pick transfer belongs to an older
+  // pick. The next pick is chosen on the falling edge, after every agent has
+  // updated the scoreboard for this edge, so that the choice does not depend
+  // on the order in which the rising-edge processes run.
+  bit          pick_free = 1'b1;
+
   always @(posedge clk) begin
-    int queue;
-    int port;
-    bit found;
+    if (!core_in_reset && cycle > core_fall + 4) begin
+      if (held_valid && (!qstat_valid || qstat_queue != held_queue || qstat_ready_pkt != held_ready_pkt
+                         || qstat_work != held_work)) begin
+        fail($sformatf("qstat: valid or payload changed before the transfer (queue %0d)", held_queue));
+      end
+      if (qstat_valid && qstat_ready) begin
+        status_take(qstat_queue, qstat_ready_pkt, qstat_work);
+        if (outstanding[qstat_queue] > 0) begin
+          outstanding[qstat_queue]--;
+        end
+      end
+    end
+    held_valid     <= qstat_valid && !qstat_ready && !core_in_reset;
+    held_queue     <= qstat_queue;
+    held_ready_pkt <= qstat_ready_pkt;
+    held_work      <= qstat_work;
+    qstat_ready    <= (status_ready_percent >= 100) || (int'($urandom % 100) < status_ready_percent);
 
     if (pick_valid && pick_ready && !core_in_reset) begin
       trace(int'(pick_queue), $sformatf("pick of %0d packets on port %0d", int'(pick_packets) + 1, pick_port));
@@ -172,56 +195,46 @@ module pick_driver
       stall_told = 1'b1;
     end
 
-    if (!pick_valid || pick_ready) begin
+    pick_free = !pick_valid || pick_ready;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pick port
+  // ---------------------------------------------------------------------------
+
+  // Requests of the test made at this falling edge wait for the next one
+  always @(negedge clk) begin
+    int queue;
+    int port;
+    bit found;
+
+    if (pick_free) begin
       found = 1'b0;
-      if (filled > 0) begin
-        pick_queue   <= fifo_queue[head];
-        pick_port    <= fifo_port[head];
-        pick_packets <= fifo_packets[head];
+      if (filled > 0 && fifo_time[head] < $realtime) begin
+        pick_queue   = fifo_queue[head];
+        pick_port    = fifo_port[head];
+        pick_packets = fifo_packets[head];
         head   = (head + 1) % DEPTH;
         filled = filled - 1;
         found  = 1'b1;
-      end else if (automatic_picks) begin
+      end else if (automatic_picks && filled == 0) begin
         for (int attempt = 0; attempt < 2 && !found; attempt++) begin
           port = (turn + attempt) % 2;
           if (!port_stopped[port] && list_length[port] > 0) begin
             queue = choose(port);
             if (queue >= 0) begin
-              pick_queue   <= 10'(queue);
-              pick_port    <= port[0];
-              pick_packets <= 2'd3;
+              pick_queue   = 10'(queue);
+              pick_port    = port[0];
+              pick_packets = 2'd3;
               found = 1'b1;
             end
           end
         end
         turn = (turn + 1) % 2;
       end
-      pick_valid <= found;
+      pick_valid = found;
+      pick_free  = 1'b0;
     end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Status port
-  // ---------------------------------------------------------------------------
-
-  always @(posedge clk) begin
-    if (!core_in_reset && cycle > core_fall + 4) begin
-      if (held_valid && (!qstat_valid || qstat_queue != held_queue || qstat_ready_pkt != held_ready_pkt
-                         || qstat_work != held_work)) begin
-        fail($sformatf("qstat: valid or payload changed before the transfer (queue %0d)", held_queue));
-      end
-      if (qstat_valid && qstat_ready) begin
-        status_take(qstat_queue, qstat_ready_pkt, qstat_work);
-        if (outstanding[qstat_queue] > 0) begin
-          outstanding[qstat_queue]--;
-        end
-      end
-    end
-    held_valid     <= qstat_valid && !qstat_ready && !core_in_reset;
-    held_queue     <= qstat_queue;
-    held_ready_pkt <= qstat_ready_pkt;
-    held_work      <= qstat_work;
-    qstat_ready    <= (status_ready_percent >= 100) || (int'($urandom % 100) < status_ready_percent);
   end
 
   // ---------------------------------------------------------------------------
@@ -235,6 +248,7 @@ module pick_driver
     fifo_queue[tail]   = queue[9:0];
     fifo_port[tail]    = port[0];
     fifo_packets[tail] = 2'(packets - 1);
+    fifo_time[tail]    = $realtime;
     tail   = (tail + 1) % DEPTH;
     filled = filled + 1;
   endtask
