@@ -928,7 +928,8 @@ module tdf_tb;
     int lane0;
     int lane1;
     longint busy_sent;
-    watchdog = 50000;
+    longint picks;
+    watchdog = 90000;
     u_memory.round_trip     = 8 * reads_limit;
     u_memory.jitter         = 8;
     u_memory.switch_percent = 30;
@@ -952,11 +953,13 @@ module tdf_tb;
     wait_delivered(6000, 20000);
     u_memory.worst_latency = 0;
     busy_sent = longint'(16'(delivered[0] - start_index[0])) + longint'(16'(delivered[4] - start_index[4]));
+    picks = u_scheduler.taken;
     measure(5000, total, lane0, lane1);
+    picks = u_scheduler.taken - picks;
     busy_sent = longint'(16'(delivered[0] - start_index[0])) + longint'(16'(delivered[4] - start_index[4])) - busy_sent;
     $display("FIGURE desc_per_kcycle %0d", total);
-    note($sformatf("workload window of 5000 cycles: lane0 %0d, lane1 %0d per 1000 cycles; queues 0 and 4 sent %0d descriptors",
-                   lane0, lane1, busy_sent));
+    note($sformatf("workload window of 5000 cycles: lane0 %0d, lane1 %0d per 1000 cycles, %0d picks; queues 0 and 4 sent %0d descriptors",
+                   lane0, lane1, picks, busy_sent));
     note($sformatf("worst read latency %0d cycles in the window, against a covered round trip of %0d",
                    u_memory.worst_latency, 8 * reads_limit));
     if (busy_sent * 40 < longint'(total) * 5) begin
@@ -964,6 +967,51 @@ module tdf_tb;
                      busy_sent, total * 5));
     end
     check_descriptor_bits("workload");
+    u_memory.round_trip = 40;
+    settle(20000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+    wide_workload();
+  endtask
+
+  // The largest set of queues that low-water fetches keep supplied at the
+  // covered round trip (tb/README.rst, section 5), the host keeping at most
+  // one read beyond the low-water mark posted per queue
+  task automatic wide_workload();
+    int     queue;
+    int     count;
+    int     lowwater;
+    int     total;
+    int     lane0;
+    int     lane1;
+    longint picks;
+    count    = 0;
+    lowwater = 0;
+    for (int mark = 1; mark <= 15; mark++) begin
+      int most;
+      most = 768 / (mark + 5);
+      if ((4 * mark - 1) * most >= 16 * reads_limit && most > count) begin
+        count    = most;
+        lowwater = mark;
+      end
+    end
+    u_memory.round_trip = 8 * reads_limit;
+    for (int place = 0; place < count; place++) begin
+      queue = 400 + 5 * place;
+      queue_config(queue, 8, lowwater, 16'(place * 300));
+      traffic(queue, 1, 4, 4 * lowwater + 16, -1);
+      u_scheduler.serve(queue, place % 2);
+    end
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    wait_delivered(6000, 20000);
+    picks = u_scheduler.taken;
+    measure(5000, total, lane0, lane1);
+    picks = u_scheduler.taken - picks;
+    $display("FIGURE wide_desc_per_kcycle %0d", total);
+    note($sformatf("wide workload of %0d queues, low-water mark %0d: lane0 %0d, lane1 %0d per 1000 cycles, %0d picks in the window",
+                   count, lowwater, lane0, lane1, picks));
     u_memory.round_trip = 40;
     settle(20000);
   endtask
