@@ -367,9 +367,11 @@ The findings below have no fix yet. They stay listed with their cause.
      - minor
      - The status FIFO stalls each source before it is full (the misc path
        at six entries, lane 1 at seven, lane 0 at eight), where the
-       interface says the sources stall while all eight wait.
-     - None. The interface text is to be corrected.
-     - bench case ``lanes.status_stopped`` relies on the RTL's behaviour
+       interface said that the sources stall while all eight wait.
+     - The interface text now gives the three levels (section 9). The
+       design is unchanged.
+     - bench case ``lanes.status_levels``, which fails with lane 1's level
+       raised to 8 in a copy of the design
    * - O7
      - minor
      - A mutant that delays the start of a lane-1 pick while its second

@@ -339,11 +339,29 @@ start of DISABLE, CONFIG, reclaim              as defined   0
 An empty queue is one whose producer index equals its consumed index before
 the doorbell. ``qstat_ready_pkt`` can be 1 before the packet becomes visible
 while an older read of the queue is still in flight, and it can be 0 while a
-packet is visible after reads of one queue completed out of order. A
-scheduler must therefore pick queues on ``qstat_work`` and may use
-``qstat_ready_pkt`` only to choose among them. The block holds up to eight
-events. While all eight wait, read completions and context operations that
-emit an event stall.
+packet is visible after reads of one queue completed out of order. A scheduler
+must therefore pick queues on ``qstat_work`` and may use ``qstat_ready_pkt``
+only to choose among them.
+
+While ``qstat_ready`` is low, the block holds one event at the port and up to
+eight behind it. The events come from three sources, and each source stalls
+when the number of events waiting behind the one at the port reaches its
+level, given below.
+
+============================================================== ==============
+Source                                                         Stalls at
+============================================================== ==============
+read completions, doorbells, read and doorbell errors, queue   6 waiting
+commands and reclaims
+end of a port 1 service                                        7 waiting
+end of a port 0 service                                        8 waiting
+============================================================== ==============
+
+A stalled event holds every later operation of its source, also one that emits
+no event. Behind a stalled completion or doorbell event, later doorbells,
+fetches and completions wait, and behind a stalled end of service the next
+pick of that port sends nothing. Events leave the port in the order in which
+the block took them.
 
 10 Register ring
 ================

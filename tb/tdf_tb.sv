@@ -1026,7 +1026,7 @@ module tdf_tb;
     int     lane1;
     int     earlier;
     longint since;
-    watchdog = 40000;
+    watchdog = 80000;
 
     // One busy queue per port at the covered round trip
     u_memory.round_trip = 8 * reads_limit;
@@ -1139,6 +1139,120 @@ module tdf_tb;
     end
     for (int queue = 20; queue < 25; queue++) begin
       drain_queue(queue, 1, 40, 2000, "status port stopped");
+    end
+
+    status_levels();
+  endtask
+
+  // Status FIFO levels. With qstat_ready low, one event waits at the port
+  // and each source stalls at its own number of events behind it: misc at
+  // 6, lane 1 at 7 and lane 0 at 8. A stalled misc event holds the misc ops
+  // behind it, so a later fetch does not issue, and a stalled release holds
+  // the load of the next pick of its lane, so that pick sends nothing.
+  localparam int LEVEL_EMPTY = 32;
+  localparam int LEVEL_PROBE = 40;
+  localparam int LEVEL_PICK  = 43;
+
+  task automatic expect_read(input int queue, input bit wanted, input int limit, input string what);
+    int earlier;
+    earlier = reads_of[queue];
+    wait_cycles(limit);
+    if ((reads_of[queue] != earlier) != wanted) begin
+      fail($sformatf("status levels, %s: queue %0d %s", what, queue,
+                     wanted ? "was not read" : "was read while the misc path should stall"));
+    end
+  endtask
+
+  task automatic expect_sent(input int queue, input int port, input bit wanted, input int limit, input string what);
+    int earlier;
+    earlier = packets_done[queue];
+    pick(queue, port, 1);
+    wait_cycles(limit);
+    if ((packets_done[queue] != earlier) != wanted) begin
+      fail($sformatf("status levels, %s: pick of queue %0d on port %0d %s", what, queue, port,
+                     wanted ? "sent nothing" : "was sent while its lane should stall"));
+    end
+  endtask
+
+  task automatic status_levels();
+    int     order [9];
+    int     expected [9];
+    int     taken;
+    longint seen;
+    longint since;
+
+    // Each probe queue owns one unsent packet, so its next doorbell emits no
+    // event and only fetches. Each pick queue holds one visible packet.
+    for (int place = 0; place < 6; place++) begin
+      queue_config(LEVEL_EMPTY + place, 4, 0, 16'(place * 16));
+    end
+    for (int place = 0; place < 3; place++) begin
+      queue_config(LEVEL_PROBE + place, 6, 15, 16'(place * 64));
+      post(LEVEL_PROBE + place, 4);
+    end
+    for (int place = 0; place < 6; place++) begin
+      queue_config(LEVEL_PICK + place, 6, 15, 16'(place * 64));
+      post(LEVEL_PICK + place, 2);
+    end
+    wait_cycles(400);
+    u_scheduler.status_ready_percent = 0;
+    wait_cycles(20);
+
+    // Misc: five events behind the first, a completion as the sixth, then
+    // the next completion stalls
+    for (int place = 0; place < 6; place++) begin
+      post(LEVEL_EMPTY + place, 1);
+    end
+    wait_cycles(100);
+    post(LEVEL_PROBE, 4);
+    expect_read(LEVEL_PROBE, 1'b1, 200, "five misc events waiting");
+    post(LEVEL_PROBE + 1, 4);
+    expect_read(LEVEL_PROBE + 1, 1'b1, 200, "six misc events waiting");
+    post(LEVEL_PROBE + 2, 4);
+    expect_read(LEVEL_PROBE + 2, 1'b0, 300, "a completion stalled at six events");
+
+    // Lane 1 takes a seventh event, lane 0 an eighth
+    expect_sent(LEVEL_PICK, 1, 1'b1, 200, "six events waiting");
+    expect_sent(LEVEL_PICK + 1, 1, 1'b1, 200, "seven events waiting");
+    expect_sent(LEVEL_PICK + 2, 1, 1'b0, 300, "a lane 1 release stalled at seven events");
+    expect_sent(LEVEL_PICK + 3, 0, 1'b1, 200, "seven events waiting");
+    expect_sent(LEVEL_PICK + 4, 0, 1'b1, 200, "eight events waiting");
+    expect_sent(LEVEL_PICK + 5, 0, 1'b0, 300, "a lane 0 release stalled at eight events");
+
+    // The nine events held leave first, in the order they were taken
+    expected = '{LEVEL_EMPTY, LEVEL_EMPTY + 1, LEVEL_EMPTY + 2, LEVEL_EMPTY + 3, LEVEL_EMPTY + 4, LEVEL_EMPTY + 5,
+                 LEVEL_PROBE, LEVEL_PICK, LEVEL_PICK + 3};
+    taken = 0;
+    seen  = status_events;
+    since = cycle;
+    u_scheduler.status_ready_percent = 100;
+    while (taken < 9 && cycle < since + 200) begin
+      @(negedge clk);
+      if (status_events != seen) begin
+        order[taken] = status_last;
+        taken++;
+        seen = status_events;
+      end
+    end
+    for (int place = 0; place < 9; place++) begin
+      if (place >= taken || order[place] != expected[place]) begin
+        fail($sformatf("status levels: event %0d after the stall was %s, expected queue %0d", place + 1,
+                       (place < taken) ? $sformatf("queue %0d", order[place]) : "missing", expected[place]));
+        break;
+      end
+    end
+    while ((packets_done[LEVEL_PICK + 2] == 0 || packets_done[LEVEL_PICK + 5] == 0) && cycle < since + 500) begin
+      @(posedge clk);
+    end
+    if (packets_done[LEVEL_PICK + 2] == 0 || packets_done[LEVEL_PICK + 5] == 0) begin
+      fail($sformatf("status levels: the stalled picks of queues %0d and %0d sent %0d and %0d packets in 500 cycles after the stall",
+                     LEVEL_PICK + 2, LEVEL_PICK + 5, packets_done[LEVEL_PICK + 2], packets_done[LEVEL_PICK + 5]));
+    end
+    for (int place = 0; place < 6; place++) begin
+      drain_queue(LEVEL_EMPTY + place, place % 2, 40, 2000, "status levels");
+    end
+    for (int place = 0; place < 3; place++) begin
+      drain_queue(LEVEL_PROBE + place, place % 2, 40, 2000, "status levels");
     end
   endtask
 

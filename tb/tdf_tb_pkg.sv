@@ -147,6 +147,7 @@ package tdf_tb_pkg;
   bit           status_packet  [QUEUES];
   longint       status_time    [QUEUES];
   longint       status_events  = 0;
+  int           status_last    = 0;
 
   // ---------------------------------------------------------------------------
   // Host reads
@@ -565,6 +566,7 @@ package tdf_tb_pkg;
     queue = int'(queue_port);
     trace(queue, $sformatf("status ready_pkt %0d work %0d", ready_packet, work));
     status_events++;
+    status_last          = queue;
     status_seen[queue]   = 1'b1;
     status_work[queue]   = work;
     status_packet[queue] = ready_packet;
