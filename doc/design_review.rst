@@ -393,10 +393,20 @@ The findings below have no fix yet. They stay listed with their cause.
      - minor
      - With the pool exhausted, a queue that held only an open packet and no
        read in flight sometimes reported ``qstat_ready_pkt`` at the end of a
-       pick. The interface does not explain that case. The hint is not used
-       for scheduling, so no descriptor is lost.
-     - Not analysed yet.
-     - seen in the bench case ``pool.sweep_order``, not checked
+       pick. The hint is not used for scheduling, so no descriptor is lost,
+       but a scheduler that prefers hinted queues wastes picks on it.
+     - Analysed, not fixed. A completion of a queue that is not cached
+       passes the misc slot without a cache entry, but its X3 lock bits
+       still name an entry, and the update of ``entry_completion`` in
+       ``context_pipe`` has no bypass term. A completion whose read carried
+       an end-of-packet flag therefore marks an entry of another queue, and
+       the next end of service of that queue reports the hint. With the pool
+       exhausted most completions bypass the cache, which is why it showed
+       there. The interface now says that the hint is 1 only for a queue
+       that holds a complete packet (section 9). With ``!x3_bypass`` added
+       to that update in a copy of the design, the case passes.
+     - bench case ``lanes.ready_hint``, which fails on the design and is a
+       listed miss
    * - O10
      - major
      - Hold at FF after the clock tree: 8,010 endpoints miss in flow run

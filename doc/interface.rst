@@ -339,9 +339,13 @@ start of DISABLE, CONFIG, reclaim              as defined   0
 An empty queue is one whose producer index equals its consumed index before
 the doorbell. ``qstat_ready_pkt`` can be 1 before the packet becomes visible
 while an older read of the queue is still in flight, and it can be 0 while a
-packet is visible after reads of one queue completed out of order. A scheduler
-must therefore pick queues on ``qstat_work`` and may use ``qstat_ready_pkt``
-only to choose among them.
+packet is visible after reads of one queue completed out of order. It is 1
+only for a queue that held a complete packet when the event was made, a packet
+whose last descriptor lies below the producer index and had not been sent. A
+queue that holds only an open packet therefore reports 0 at the end of every
+service, whatever the state of the pool and of other queues. A scheduler must
+pick queues on ``qstat_work`` and may use ``qstat_ready_pkt`` only to choose
+among them.
 
 While ``qstat_ready`` is low, the block holds one event at the port and up to
 eight behind it. The events come from three sources, and each source stalls

@@ -1142,6 +1142,47 @@ module tdf_tb;
     end
 
     status_levels();
+    ready_hint();
+  endtask
+
+  // qstat_ready_pkt of queues that hold only an open packet, picked every
+  // 40 cycles while sixteen other queues are read and sent
+  localparam int HINT_OPEN  = 100;
+  localparam int HINT_OTHER = 110;
+
+  task automatic ready_hint();
+    longint since;
+    u_memory.round_trip = 120;
+    u_memory.jitter     = 20;
+    for (int place = 0; place < 8; place++) begin
+      queue_config(HINT_OPEN + place, 8, 2, 16'(place * 64));
+      post_open(HINT_OPEN + place, 6);
+    end
+    for (int place = 0; place < 16; place++) begin
+      queue_config(HINT_OTHER + place, 9, 15, 16'(place * 512));
+      traffic(HINT_OTHER + place, 1, 4, 200, -1);
+      u_scheduler.serve(HINT_OTHER + place, place % 2);
+    end
+    wait_cycles(400);
+    traffic_on   = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    hint_checked = 1'b1;
+    since = cycle;
+    while (cycle < since + 4000) begin
+      for (int place = 0; place < 8 && cycle < since + 4000; place++) begin
+        pick(HINT_OPEN + place, place % 2, 1);
+        wait_cycles(40);
+      end
+    end
+    hint_checked = 1'b0;
+    settle(20000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+    for (int place = 0; place < 8; place++) begin
+      post_close(HINT_OPEN + place, 1);
+      drain_queue(HINT_OPEN + place, place % 2, 40, 2000, "ready hint");
+    end
   endtask
 
   // Status FIFO levels. With qstat_ready low, one event waits at the port

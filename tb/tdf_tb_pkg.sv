@@ -148,6 +148,7 @@ package tdf_tb_pkg;
   longint       status_time    [QUEUES];
   longint       status_events  = 0;
   int           status_last    = 0;
+  bit           hint_checked   = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Host reads
@@ -571,6 +572,9 @@ package tdf_tb_pkg;
     status_work[queue]   = work;
     status_packet[queue] = ready_packet;
     status_time[queue]   = cycle;
+    if (ready_packet && hint_checked && ring_used[queue] && packets_posted[queue] == 0) begin
+      fail($sformatf("qstat: ready_pkt for queue %0d, which holds no complete packet", queue));
+    end
     if (!work) begin
       return;
     end
