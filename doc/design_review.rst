@@ -320,8 +320,15 @@ The findings below have no fix yet. They stay listed with their cause.
        retiring, because entries leave only from the head of their queue's
        chain, and their entries stay allocated. Eight such queues can fill
        the tracker and stop every fetch until the held reads return.
-     - None yet.
-     - not tested
+     - None in the design. The interface now states what a held read stops
+       and what keeps flowing (section 7.4). With the first read of a queue
+       that posted 600 descriptors held for sixteen round trips, the queue
+       took 24 of the 32 IDs, and the eight other queues kept sending, but
+       their rate on both lanes fell from 810 to 890 descriptors per 512
+       cycles to 280 as the IDs filled (bench run ``test=lanes``). None
+       stopped, so the case passes. Several held queues at once are not
+       tested.
+     - bench case ``lanes.held_read``
    * - O2
      - serious
      - The sustained workload reached 902 descriptors per 1,000 cycles at

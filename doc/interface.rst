@@ -268,6 +268,26 @@ released. The remaining beats of the burst are still accepted, and the ID is
 not reused until its last beat has arrived. OKAY and EXOKAY are both good
 responses.
 
+7.4 Held reads
+--------------
+
+The host may hold back the data of any read for as long as it needs. A
+queue's descriptors become visible in ring order, so a held read keeps every
+later read of its queue from completing, and those reads keep their IDs until
+it has completed. While a read is held, the host can rely on the following.
+
+- Its queue sends every packet that ends before the first descriptor of the
+  held read, and nothing after that until the last beat of the held read has
+  arrived. Later reads of the queue may still be issued.
+- Every other queue goes on being fetched and sending its packets. A held
+  read stops its own queue only.
+- Once the last beat of the held read has arrived, the later reads of its
+  queue complete in issue order, and the queue sends its packets again.
+
+The later reads of the held read's queue keep their IDs while they wait, so
+the other queues share the remaining IDs, and the host read latency that
+they cover at full rate (section 16) falls by 8 cycles for every ID held.
+
 8 Picks and lanes
 =================
 

@@ -1143,6 +1143,99 @@ module tdf_tb;
 
     status_levels();
     ready_hint();
+    held_read();
+  endtask
+
+  // The first read of queue 3, empty until it posts 600 descriptors at once,
+  // is held for sixteen round trips while eight other queues run. The held
+  // queue may stop, every other queue must keep sending.
+  localparam int HELD_QUEUE = 3;
+  localparam int HELD_FIRST = 90;
+
+  task automatic held_read();
+    int     hold;
+    int     window;
+    int     fewest;
+    int     slowest;
+    int     earlier [8];
+    int     reads_before;
+    longint lanes_before;
+    longint since;
+    window = 16 * reads_limit;
+    hold   = 128 * reads_limit;
+    u_memory.round_trip     = 8 * reads_limit;
+    u_memory.jitter         = 8;
+    u_memory.switch_percent = 30;
+    queue_config(HELD_QUEUE, 10, 12, 16'h0000);
+    u_scheduler.serve(HELD_QUEUE, 1);
+    for (int place = 0; place < 8; place++) begin
+      queue_config(HELD_FIRST + place, 10, 12, 16'(place * 1040));
+      traffic(HELD_FIRST + place, 1, 4, 384, -1);
+      batch[HELD_FIRST + place] = 32;
+      u_scheduler.serve(HELD_FIRST + place, place % 2);
+    end
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    wait_cycles(3000);
+
+    // The hold starts with the first read of the queue, so the windows start
+    // when that read is seen
+    u_memory.hold_queue = HELD_QUEUE;
+    u_memory.hold_count = 1;
+    u_memory.hold_until = cycle + longint'(hold + 500);
+    for (int packet = 0; packet < 150; packet++) begin
+      host_write_packet(HELD_QUEUE, 4);
+    end
+    u_doorbells.push(HELD_QUEUE, written[HELD_QUEUE], 1'b0);
+    while (u_memory.held_reads(HELD_QUEUE) == 0 && cycle < u_memory.hold_until - longint'(hold)) begin
+      @(posedge clk);
+    end
+    if (u_memory.held_reads(HELD_QUEUE) == 0) begin
+      fail($sformatf("held read: no read of queue %0d was held", HELD_QUEUE));
+    end
+    reads_before = reads_of[HELD_QUEUE];
+    while (cycle + longint'(window) <= u_memory.hold_until) begin
+      for (int place = 0; place < 8; place++) begin
+        earlier[place] = packets_done[HELD_FIRST + place];
+      end
+      lanes_before = lane_count[0] + lane_count[1];
+      wait_cycles(window);
+      fewest  = 1 << 30;
+      slowest = 0;
+      for (int place = 0; place < 8; place++) begin
+        if (packets_done[HELD_FIRST + place] - earlier[place] < fewest) begin
+          fewest  = packets_done[HELD_FIRST + place] - earlier[place];
+          slowest = HELD_FIRST + place;
+        end
+      end
+      note($sformatf("held read: %0d descriptors on both lanes in %0d cycles, queue %0d sent the fewest packets, %0d; queue %0d read %0d more times",
+                     lane_count[0] + lane_count[1] - lanes_before, window, slowest, fewest, HELD_QUEUE,
+                     reads_of[HELD_QUEUE] - reads_before));
+      if (fewest == 0) begin
+        fail($sformatf("held read: queue %0d sent no packet in %0d cycles while a read of queue %0d was held",
+                       slowest, window, HELD_QUEUE));
+      end
+    end
+    if (packets_done[HELD_QUEUE] != 0) begin
+      fail($sformatf("held read: queue %0d sent %0d packets before its first read completed", HELD_QUEUE,
+                     packets_done[HELD_QUEUE]));
+    end
+
+    wait_cycles(2 * window);
+    u_memory.hold_queue = -1;
+    u_memory.round_trip = 60;
+    since = cycle;
+    while (packets_done[HELD_QUEUE] < packets_posted[HELD_QUEUE] && cycle < since + 12000) begin
+      @(posedge clk);
+    end
+    if (packets_done[HELD_QUEUE] < packets_posted[HELD_QUEUE]) begin
+      fail($sformatf("held read: queue %0d sent %0d of %0d packets after its read returned", HELD_QUEUE,
+                     packets_done[HELD_QUEUE], packets_posted[HELD_QUEUE]));
+    end
+    settle(20000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
   endtask
 
   // qstat_ready_pkt of queues that hold only an open packet, picked every
