@@ -366,10 +366,14 @@ The findings below have no fix yet. They stay listed with their cause.
      - Short picks over several queues fall well below one descriptor per
        cycle per lane, although the interface promises that rate for picks
        that average two descriptors or more. Picks of one 3-descriptor
-       packet over eight queues gave 523 descriptors per 1,000 cycles, and
-       4-descriptor picks 224 descriptors in 273 cycles.
-     - None yet. It is the same limit as O2.
-     - measured in trial bench cases, not kept
+       packet over four queues per port give 440 and 443 descriptors per
+       1,000 cycles on the two lanes (bench run ``test=lanes``), and
+       4-descriptor picks gave 224 descriptors in 273 cycles in a trial.
+     - None yet. It is the same limit as O2: a pick of another queue than
+       the one just served costs a lane about 6.5 cycles (155 picks per
+       1,000 cycles in ``queues.rotating_picks``).
+     - bench case ``lanes.short_picks``, which fails on the design and is a
+       listed miss
    * - O6
      - minor
      - The status FIFO stalls each source before it is full (the misc path

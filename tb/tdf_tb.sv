@@ -635,6 +635,33 @@ module tdf_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Fixed picks in turn over a list, kept ahead of the pick port
+  localparam int FEED = 16;
+
+  int  feed_queue   [FEED];
+  int  feed_port    [FEED];
+  int  feed_count   = 0;
+  int  feed_packets = 1;
+  bit  feed_on      = 1'b0;
+
+  initial begin
+    int place;
+    place = 0;
+    forever begin
+      @(posedge clk);
+      while (feed_on && feed_count > 0 && u_scheduler.filled < 8) begin
+        pick(feed_queue[place % feed_count], feed_port[place % feed_count], feed_packets);
+        place++;
+      end
+    end
+  end
+
+  function automatic void feed(input int queue, input int port);
+    feed_queue[feed_count] = queue;
+    feed_port[feed_count]  = port;
+    feed_count++;
+  endfunction
+
   function automatic bit all_sent();
     for (int place = 0; place < traffic_count; place++) begin
       int queue;
@@ -1144,6 +1171,48 @@ module tdf_tb;
     status_levels();
     ready_hint();
     held_read();
+    short_picks();
+  endtask
+
+  // Short picks, one 3-descriptor packet each over four queues per port,
+  // against the one descriptor per cycle per lane of the specification
+  localparam int SHORT_FIRST = 64;
+
+  task automatic short_picks();
+    int total;
+    int lane0;
+    int lane1;
+    u_memory.round_trip = 60;
+    u_memory.jitter     = 4;
+    for (int place = 0; place < 8; place++) begin
+      queue_config(SHORT_FIRST + place, 10, 15, 16'(place * 3000));
+      traffic(SHORT_FIRST + place, 3, 3, 240, -1);
+      batch[SHORT_FIRST + place] = 48;
+      feed(SHORT_FIRST + place, place % 2);
+    end
+    feed_packets = 1;
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+    feed_on = 1'b1;
+    wait_cycles(1000);
+    measure(2000, total, lane0, lane1);
+    $display("FIGURE short_pick_desc_per_kcycle %0d", total);
+    note($sformatf("picks of one 3-descriptor packet over eight queues: lane0 %0d, lane1 %0d per 1000 cycles", lane0, lane1));
+    if (lane0 < 1000 || lane1 < 1000) begin
+      fail($sformatf("picks of one 3-descriptor packet over eight queues: lane0 %0d, lane1 %0d per 1000 cycles, expected 1000 each",
+                     lane0, lane1));
+    end
+    feed_on    = 1'b0;
+    feed_count = 0;
+    wait_cycles(100);
+    for (int place = 0; place < 8; place++) begin
+      u_scheduler.serve(SHORT_FIRST + place, place % 2);
+    end
+    u_scheduler.automatic_picks = 1'b1;
+    settle(10000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
   endtask
 
   // The first read of queue 3, empty until it posts 600 descriptors at once,
