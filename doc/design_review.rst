@@ -386,20 +386,26 @@ The findings below have no fix yet. They stay listed with their cause.
    * - O7
      - minor
      - A mutant that delays the start of a lane-1 pick while its second
-       link walk is outstanding survives. It changes only a few cycles of
-       timing, which the output FIFO absorbs.
-     - None. No port-level check separates it while the engine is below
-       one descriptor per cycle.
-     - mutant 92 of the sign-off's draw, listed as a survivor
+       link walk is outstanding survived. It changes only a few cycles of
+       timing, which the output FIFO absorbs while picks are long.
+     - The interface now bounds the turnaround between queues (section
+       16.1): with four queues per port picked in turn for one 3-descriptor
+       packet each, a packet starts on each lane at least every 27 cycles.
+       The design starts them at most 23 and 26 cycles apart, the mutant 28
+       and 31.
+     - bench case ``queues.rotating_picks``, which fails on a copy of the
+       design with mutant 92 applied
    * - O8
      - minor
      - A mutant that holds a misc op behind lane 0's W stage for one more
-       cycle survives. It lowers the rate of short picks (one queue per port,
-       2-descriptor picks gave 494 descriptors per 1,000 cycles on lane 0
-       against 652), and the interface gives no bound between the two.
-     - None until O5 is fixed and the rate can be checked.
-     - mutant 19 of the sign-off's draw on ``cf7ab67``, mutant 20 on
-       ``5012229`` (the same fault in ``w_holds``), listed as a survivor
+       cycle survived. It lowers the rate of short picks, and the interface
+       gave no bound below the full rate.
+     - The interface now gives a least rate for merged picks (section
+       16.1): with one queue per port and one 1-descriptor packet per pick,
+       340 packets per 1,000 cycles on each lane. The design gives 352 and
+       351, the mutant 319 and 318.
+     - bench case ``queues.merged_picks``, which fails on a copy of the
+       design with mutant 20 applied
    * - O9
      - minor
      - With the pool exhausted, a queue that held only an open packet and no

@@ -749,3 +749,24 @@ The sustained workload of the testbench measures the figure as the
 descriptors delivered on both lanes per 1,000 cycles over its steady-state
 window, which must reach 2,000. The figure measured so far is given in the
 Assabet-TDF Specification, section 11.
+
+16.1 Short picks
+----------------
+
+One pick is accepted per cycle at most, so picks that average fewer than two
+descriptors cannot keep both lanes busy. Whatever the length of the picks,
+each lane sustains at least the rates below while ``laneN_ready`` and
+``qstat_ready`` are high, every picked packet is visible when its pick is
+served, and each port has its next picks accepted before its service ends.
+
+================================================ ==============================
+Picks on each port                               Least rate on each lane
+================================================ ==============================
+one queue, one packet of 1 descriptor per pick   340 packets per 1,000 cycles
+four queues in turn, one packet of 3             a packet started at least
+descriptors per pick                             every 27 cycles
+================================================ ==============================
+
+A pick of the queue whose service has just ended continues that service, so
+the first row bounds the turnaround between merged picks and the second the
+turnaround between queues.

@@ -635,6 +635,40 @@ module tdf_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Cycles between packet starts on each lane, while interval_on is set
+  bit     interval_on = 1'b0;
+  longint start_last  [2];
+  int     start_gaps  [2];
+  int     start_widest [2];
+  longint start_sum   [2];
+
+  always @(posedge clk) begin
+    bit taken [2];
+    taken[0] = lane0_valid && lane0_ready && lane0_sop;
+    taken[1] = lane1_valid && lane1_ready && lane1_sop;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (taken[lane] && interval_on) begin
+        if (start_last[lane] != 0) begin
+          start_gaps[lane]++;
+          start_sum[lane] += cycle - start_last[lane];
+          if (int'(cycle - start_last[lane]) > start_widest[lane]) begin
+            start_widest[lane] = int'(cycle - start_last[lane]);
+          end
+        end
+        start_last[lane] = cycle;
+      end
+    end
+  end
+
+  function automatic void intervals_clear();
+    for (int lane = 0; lane < 2; lane++) begin
+      start_last[lane]   = 0;
+      start_gaps[lane]   = 0;
+      start_widest[lane] = 0;
+      start_sum[lane]    = 0;
+    end
+  endfunction
+
   // Fixed picks in turn over a list, kept ahead of the pick port
   localparam int FEED = 16;
 
@@ -2421,6 +2455,76 @@ module tdf_tb;
       wait_cycles(100);
     end
     settle(10000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+
+    pick_rates();
+  endtask
+
+  // Back-to-back picks of one packet each, fed ahead of the pick port, with
+  // every packet visible. Gives the packet starts per 1,000 cycles and the
+  // widest gap between packet starts on each lane.
+  task automatic pick_timing(input string what, input int first, input int count, input int length,
+                             output int rate0, output int rate1, output int widest0, output int widest1);
+    int total;
+    int lane0;
+    int lane1;
+    u_memory.round_trip = 60;
+    u_memory.jitter     = 4;
+    for (int place = 0; place < count; place++) begin
+      queue_config(first + place, 10, 15, 16'(place * 3000));
+      traffic(first + place, length, length, 240, -1);
+      batch[first + place] = 16 * length;
+      feed(first + place, place % 2);
+    end
+    feed_packets = 1;
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+    feed_on = 1'b1;
+    wait_cycles(1000);
+    intervals_clear();
+    interval_on = 1'b1;
+    measure(2000, total, lane0, lane1);
+    interval_on = 1'b0;
+    rate0   = int'((longint'(start_gaps[0]) * 1000 + 1000) / 2000);
+    rate1   = int'((longint'(start_gaps[1]) * 1000 + 1000) / 2000);
+    widest0 = start_widest[0];
+    widest1 = start_widest[1];
+    note($sformatf("%s: %0d and %0d picks per 1000 cycles, widest gap %0d and %0d cycles, lanes %0d and %0d descriptors per 1000 cycles",
+                   what, rate0, rate1, widest0, widest1, lane0, lane1));
+    feed_on    = 1'b0;
+    feed_count = 0;
+    wait_cycles(100);
+    for (int place = 0; place < count; place++) begin
+      u_scheduler.serve(first + place, place % 2);
+    end
+    u_scheduler.automatic_picks = 1'b1;
+    settle(10000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+  endtask
+
+  // Least rates of short picks, interface specification section 16.2
+  localparam int MERGED_STARTS  = 340;
+  localparam int ROTATING_GAP   = 27;
+
+  task automatic pick_rates();
+    int rate0;
+    int rate1;
+    int widest0;
+    int widest1;
+    pick_timing("merged picks, one queue per port, 1 descriptor", 600, 2, 1, rate0, rate1, widest0, widest1);
+    if (rate0 < MERGED_STARTS || rate1 < MERGED_STARTS) begin
+      fail($sformatf("merged 1-descriptor picks: %0d and %0d packets per 1000 cycles, expected %0d or more on each lane",
+                     rate0, rate1, MERGED_STARTS));
+    end
+    pick_timing("rotating picks, four queues per port, 3 descriptors", 610, 8, 3, rate0, rate1, widest0, widest1);
+    if (widest0 > ROTATING_GAP || widest1 > ROTATING_GAP) begin
+      fail($sformatf("rotating 3-descriptor picks: packet starts up to %0d and %0d cycles apart, expected %0d or less on each lane",
+                     widest0, widest1, ROTATING_GAP));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
