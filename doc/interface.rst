@@ -273,8 +273,8 @@ responses.
 
 The host may hold back the data of any read for as long as it needs. A
 queue's descriptors become visible in ring order, so a held read keeps every
-later read of its queue from completing, and those reads keep their IDs until
-it has completed. While a read is held, the host can rely on the following.
+later read of its queue from completing. While a read is held, the host can
+rely on the following.
 
 - Its queue sends every packet that ends before the first descriptor of the
   held read, and nothing after that until the last beat of the held read has
@@ -754,10 +754,10 @@ Assabet-TDF Specification, section 11.
 ----------------
 
 One pick is accepted per cycle at most, so picks that average fewer than two
-descriptors cannot keep both lanes busy. Whatever the length of the picks,
-each lane sustains at least the rates below while ``laneN_ready`` and
-``qstat_ready`` are high, every picked packet is visible when its pick is
-served, and each port has its next picks accepted before its service ends.
+descriptors cannot keep both lanes busy. For the short picks below, each lane
+sustains at least the rate given while ``laneN_ready`` and ``qstat_ready`` are
+high, every picked packet is visible when its pick is served, and each port
+has its next picks accepted before its service ends.
 
 ================================================ ==============================
 Picks on each port                               Least rate on each lane
