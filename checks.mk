@@ -5,7 +5,7 @@
 CHECKS := $(CURDIR)/build/checks
 
 .PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad \
-	check-pool-latency check-pool-latency-bad check-vt check-vt-bad
+	check-pool-latency check-pool-latency-bad check-vt check-vt-bad check-misses
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -108,3 +108,13 @@ check-vt-bad:
 	@grep "^FAIL slvt_share: 30.0% of 10 " $(CHECKS)/vt/check_vt_bad.log || \
 		{ echo "check_vt failed for another reason"; cat $(CHECKS)/vt/check_vt_bad.log; exit 1; }
 	@echo "bad cell mix rejected"
+
+# ----------------------------------------------------------------------------
+# Listed misses
+# ----------------------------------------------------------------------------
+
+# Bench cases that fail on the design (tb/README.rst, section 10). They run
+# outside the sign-off's runs, which must pass for its mutant and netlist
+# checks, and this check fails until every one of them passes.
+check-misses:
+	scripts/check_misses.sh $(CHECKS)/misses

@@ -366,14 +366,14 @@ The findings below have no fix yet. They stay listed with their cause.
      - Short picks over several queues fall well below one descriptor per
        cycle per lane, although the interface promises that rate for picks
        that average two descriptors or more. Picks of one 3-descriptor
-       packet over four queues per port give 440 and 443 descriptors per
-       1,000 cycles on the two lanes (bench run ``test=lanes``), and
+       packet over four queues per port give 454 and 453 descriptors per
+       1,000 cycles on the two lanes (bench run ``test=misses``), and
        4-descriptor picks gave 224 descriptors in 273 cycles in a trial.
      - None yet. It is the same limit as O2: a pick of another queue than
        the one just served costs a lane about 6.5 cycles (155 picks per
        1,000 cycles in ``queues.rotating_picks``).
-     - bench case ``lanes.short_picks``, which fails on the design and is a
-       listed miss
+     - bench case ``misses.short_picks``, which fails on the design and is
+       a listed miss (``make check-misses``)
    * - O6
      - minor
      - The status FIFO stalls each source before it is full (the misc path
@@ -422,8 +422,8 @@ The findings below have no fix yet. They stay listed with their cause.
        there. The interface now says that the hint is 1 only for a queue
        that holds a complete packet (section 9). With ``!x3_bypass`` added
        to that update in a copy of the design, the case passes.
-     - bench case ``lanes.ready_hint``, which fails on the design and is a
-       listed miss
+     - bench case ``misses.ready_hint``, which fails on the design and is
+       a listed miss (``make check-misses``)
    * - O10
      - major
      - Hold at FF after the clock tree: 8,010 endpoints miss in flow run
