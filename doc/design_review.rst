@@ -323,11 +323,11 @@ The findings below have no fix yet. They stay listed with their cause.
      - None in the design. The interface now states what a held read stops
        and what keeps flowing (section 7.4). With the first read of a queue
        that posted 600 descriptors held for sixteen round trips, the queue
-       took 24 of the 32 IDs, and the eight other queues kept sending, but
-       their rate on both lanes fell from 810 to 890 descriptors per 512
-       cycles to 280 as the IDs filled (bench run ``test=lanes``). None
-       stopped, so the case passes. Several held queues at once are not
-       tested.
+       took 23 of the 32 IDs, and the eight other queues kept sending, but
+       their rate on both lanes fell from 820 to 875 descriptors per 512
+       cycles to about 306 as the IDs filled (bench run ``test=lanes``).
+       None stopped, so the case passes. Several held queues at once are
+       not tested.
      - bench case ``lanes.held_read``
    * - O2
      - serious
