@@ -392,9 +392,12 @@ The findings below have no fix yet. They stay listed with their cause.
        16.1): with four queues per port picked in turn for one 3-descriptor
        packet each, a packet starts on each lane at least every 27 cycles.
        The design starts them at most 23 and 26 cycles apart, the mutant 28
-       and 31.
+       and 31 in the bench's own build. In the sign-off's mutant build the
+       design gives 21 and 23 and the mutant 22 and 23, so mutant 92 still
+       survives there; no check that separates it in both builds was found.
      - bench case ``queues.rotating_picks``, which fails on a copy of the
-       design with mutant 92 applied
+       design with mutant 92 applied; mutant 92 of the sign-off's draw,
+       still listed as a survivor
    * - O8
      - minor
      - A mutant that holds a misc op behind lane 0's W stage for one more
@@ -405,7 +408,8 @@ The findings below have no fix yet. They stay listed with their cause.
        340 packets per 1,000 cycles on each lane. The design gives 352 and
        351, the mutant 319 and 318.
      - bench case ``queues.merged_picks``, which fails on a copy of the
-       design with mutant 20 applied
+       design with mutant 20 applied; the sign-off's mutant check now
+       catches mutant 20 in ``test=queues``
    * - O9
      - minor
      - With the pool exhausted, a queue that held only an open packet and no
