@@ -5,7 +5,7 @@
 CHECKS := $(CURDIR)/build/checks
 
 .PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad \
-	check-pool-latency check-pool-latency-bad check-vt check-vt-bad throughput-waits
+	check-pool-latency check-pool-latency-bad check-vt check-vt-bad throughput-waits check-misses
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -117,3 +117,12 @@ check-vt-bad:
 # bursts of short picks, about 15 minutes at two threads
 throughput-waits:
 	scripts/throughput_waits.sh $(CHECKS)/throughput
+# ----------------------------------------------------------------------------
+# Listed misses
+# ----------------------------------------------------------------------------
+
+# Bench cases that fail on the design (tb/README.rst, section 10). They run
+# outside the sign-off's runs, which must pass for its mutant and netlist
+# checks, and this check fails until every one of them passes.
+check-misses:
+	scripts/check_misses.sh $(CHECKS)/misses

@@ -320,8 +320,15 @@ The findings below have no fix yet. They stay listed with their cause.
        retiring, because entries leave only from the head of their queue's
        chain, and their entries stay allocated. Eight such queues can fill
        the tracker and stop every fetch until the held reads return.
-     - None yet.
-     - not tested
+     - None in the design. The interface now states what a held read stops
+       and what keeps flowing (section 7.4). With the first read of a queue
+       that posted 600 descriptors held for sixteen round trips, the queue
+       took 23 of the 32 IDs, and the eight other queues kept sending, but
+       their rate on both lanes fell from 820 to 875 descriptors per 512
+       cycles to about 306 as the IDs filled (bench run ``test=lanes``).
+       None stopped, so the case passes. Several held queues at once are
+       not tested.
+     - bench case ``lanes.held_read``
    * - O2
      - serious
      - The sustained workload reached 902 descriptors per 1,000 cycles at
@@ -367,48 +374,72 @@ The findings below have no fix yet. They stay listed with their cause.
      - Short picks over several queues fall well below one descriptor per
        cycle per lane, although the interface promises that rate for picks
        that average two descriptors or more. Picks of one 3-descriptor
-       packet over eight queues gave 523 descriptors per 1,000 cycles, and
-       4-descriptor picks 224 descriptors in 273 cycles.
-     - Open. A case rebuilt from this description, with every packet
-       visible before the burst, gave 1,145 per 1,000 cycles and 224
-       descriptors in 188 cycles before the changes of O2, and 1,148 and 188
-       cycles after them. Its limit is not the context pipe but each
+       packet over four queues per port give 454 and 453 descriptors per
+       1,000 cycles on the two lanes (bench run ``test=misses``), and
+       4-descriptor picks gave 224 descriptors in 273 cycles in a trial.
+     - Open. A pick of another queue than the one just served costs a lane
+       about 6.5 cycles (155 picks per 1,000 cycles in
+       ``queues.rotating_picks``). A burst with every packet visible before
+       it starts (``tests/short_picks_tb.sv``) gave 1,145 per 1,000 cycles
+       before the changes of O2 and 1,148 after them; its limit is each
        chainer's three entries ahead, whose front entry is still loading or
        walking its first blocks in 43% to 76% of the burst.
-     - ``tests/short_picks_tb.sv`` through ``make throughput-waits``; the
-       original trial cases were not kept
+     - bench case ``misses.short_picks``, which fails on the design and is
+       a listed miss (``make check-misses``); ``make throughput-waits``
    * - O6
      - minor
      - The status FIFO stalls each source before it is full (the misc path
        at six entries, lane 1 at seven, lane 0 at eight), where the
-       interface says the sources stall while all eight wait.
-     - None. The interface text is to be corrected.
-     - bench case ``lanes.status_stopped`` relies on the RTL's behaviour
+       interface said that the sources stall while all eight wait.
+     - The interface text now gives the three levels (section 9). The
+       design is unchanged.
+     - bench case ``lanes.status_levels``, which fails with lane 1's level
+       raised to 8 in a copy of the design
    * - O7
      - minor
      - A mutant that delays the start of a lane-1 pick while its second
-       link walk is outstanding survives. It changes only a few cycles of
-       timing, which the output FIFO absorbs.
-     - None. No port-level check separates it while the engine is below
-       one descriptor per cycle.
-     - mutant 92 of the sign-off's draw, listed as a survivor
+       link walk is outstanding survived. It changes only a few cycles of
+       timing, which the output FIFO absorbs while picks are long.
+     - The interface now bounds the turnaround between queues (section
+       16.1): with four queues per port picked in turn for one 3-descriptor
+       packet each, a packet starts on each lane at least every 27 cycles.
+       The design starts them at most 23 and 26 cycles apart, the mutant 28
+       and 31 in the bench's own build. In the sign-off's mutant build the
+       design gives 21 and 23 and the mutant 22 and 23, so mutant 92 still
+       survives there; no check that separates it in both builds was found.
+     - bench case ``queues.rotating_picks``, which fails on a copy of the
+       design with mutant 92 applied; mutant 92 of the sign-off's draw,
+       still listed as a survivor
    * - O8
      - minor
      - A mutant that holds a misc op behind lane 0's W stage for one more
-       cycle survives. It lowers the rate of short picks (one queue per port,
-       2-descriptor picks gave 494 descriptors per 1,000 cycles on lane 0
-       against 652), and the interface gives no bound between the two.
-     - None until O5 is fixed and the rate can be checked.
-     - mutant 19 of the sign-off's draw on ``cf7ab67``, mutant 20 on
-       ``5012229`` (the same fault in ``w_holds``), listed as a survivor
+       cycle survived. It lowers the rate of short picks, and the interface
+       gave no bound below the full rate.
+     - The interface now gives a least rate for merged picks (section
+       16.1): with one queue per port and one 1-descriptor packet per pick,
+       340 packets per 1,000 cycles on each lane. The design gives 352 and
+       351, the mutant 319 and 318.
+     - bench case ``queues.merged_picks``, which fails on a copy of the
+       design with mutant 20 applied; the sign-off's mutant check now
+       catches mutant 20 in ``test=queues``
    * - O9
      - minor
      - With the pool exhausted, a queue that held only an open packet and no
        read in flight sometimes reported ``qstat_ready_pkt`` at the end of a
-       pick. The interface does not explain that case. The hint is not used
-       for scheduling, so no descriptor is lost.
-     - Not analysed yet.
-     - seen in the bench case ``pool.sweep_order``, not checked
+       pick. The hint is not used for scheduling, so no descriptor is lost,
+       but a scheduler that prefers hinted queues wastes picks on it.
+     - Analysed, not fixed. A completion of a queue that is not cached
+       passes the misc slot without a cache entry, but its X3 lock bits
+       still name an entry, and the update of ``entry_completion`` in
+       ``context_pipe`` has no bypass term. A completion whose read carried
+       an end-of-packet flag therefore marks an entry of another queue, and
+       the next end of service of that queue reports the hint. With the pool
+       exhausted most completions bypass the cache, which is why it showed
+       there. The interface now says that the hint is 1 only for a queue
+       that holds a complete packet (section 9). With ``!x3_bypass`` added
+       to that update in a copy of the design, the case passes.
+     - bench case ``misses.ready_hint``, which fails on the design and is
+       a listed miss (``make check-misses``)
    * - O10
      - major
      - Hold at FF after the clock tree: 8,010 endpoints miss in flow run

@@ -268,6 +268,26 @@ released. The remaining beats of the burst are still accepted, and the ID is
 not reused until its last beat has arrived. OKAY and EXOKAY are both good
 responses.
 
+7.4 Held reads
+--------------
+
+The host may hold back the data of any read for as long as it needs. A
+queue's descriptors become visible in ring order, so a held read keeps every
+later read of its queue from completing. While a read is held, the host can
+rely on the following.
+
+- Its queue sends every packet that ends before the first descriptor of the
+  held read, and nothing after that until the last beat of the held read has
+  arrived. Later reads of the queue may still be issued.
+- Every other queue goes on being fetched and sending its packets. A held
+  read stops its own queue only.
+- Once the last beat of the held read has arrived, the later reads of its
+  queue complete in issue order, and the queue sends its packets again.
+
+The later reads of the held read's queue keep their IDs while they wait, so
+the other queues share the remaining IDs, and the host read latency that
+they cover at full rate (section 16) falls by 8 cycles for every ID held.
+
 8 Picks and lanes
 =================
 
@@ -339,11 +359,33 @@ start of DISABLE, CONFIG, reclaim              as defined   0
 An empty queue is one whose producer index equals its consumed index before
 the doorbell. ``qstat_ready_pkt`` can be 1 before the packet becomes visible
 while an older read of the queue is still in flight, and it can be 0 while a
-packet is visible after reads of one queue completed out of order. A
-scheduler must therefore pick queues on ``qstat_work`` and may use
-``qstat_ready_pkt`` only to choose among them. The block holds up to eight
-events. While all eight wait, read completions and context operations that
-emit an event stall.
+packet is visible after reads of one queue completed out of order. It is 1
+only for a queue that held a complete packet when the event was made, a packet
+whose last descriptor lies below the producer index and had not been sent. A
+queue that holds only an open packet therefore reports 0 at the end of every
+service, whatever the state of the pool and of other queues. A scheduler must
+pick queues on ``qstat_work`` and may use ``qstat_ready_pkt`` only to choose
+among them.
+
+While ``qstat_ready`` is low, the block holds one event at the port and up to
+eight behind it. The events come from three sources, and each source stalls
+when the number of events waiting behind the one at the port reaches its
+level, given below.
+
+============================================================== ==============
+Source                                                         Stalls at
+============================================================== ==============
+read completions, doorbells, read and doorbell errors, queue   6 waiting
+commands and reclaims
+end of a port 1 service                                        7 waiting
+end of a port 0 service                                        8 waiting
+============================================================== ==============
+
+A stalled event holds every later operation of its source, also one that emits
+no event. Behind a stalled completion or doorbell event, later doorbells,
+fetches and completions wait, and behind a stalled end of service the next
+pick of that port sends nothing. Events leave the port in the order in which
+the block took them.
 
 10 Register ring
 ================
@@ -707,3 +749,24 @@ The sustained workload of the testbench measures the figure as the
 descriptors delivered on both lanes per 1,000 cycles over its steady-state
 window, which must reach 2,000. The figure measured so far is given in the
 Assabet-TDF Specification, section 11.
+
+16.1 Short picks
+----------------
+
+One pick is accepted per cycle at most, so picks that average fewer than two
+descriptors cannot keep both lanes busy. For the short picks below, each lane
+sustains at least the rate given while ``laneN_ready`` and ``qstat_ready`` are
+high, every picked packet is visible when its pick is served, and each port
+has its next picks accepted before its service ends.
+
+================================================ ==============================
+Picks on each port                               Least rate on each lane
+================================================ ==============================
+one queue, one packet of 1 descriptor per pick   340 packets per 1,000 cycles
+four queues in turn, one packet of 3             a packet started at least
+descriptors per pick                             every 27 cycles
+================================================ ==============================
+
+A pick of the queue whose service has just ended continues that service, so
+the first row bounds the turnaround between merged picks and the second the
+turnaround between queues.

@@ -635,6 +635,64 @@ module tdf_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Cycles between packet starts on each lane, while interval_on is set
+  bit     interval_on = 1'b0;
+  longint start_last  [2];
+  int     start_gaps  [2];
+  int     start_widest [2];
+
+  always @(posedge clk) begin
+    bit taken [2];
+    taken[0] = lane0_valid && lane0_ready && lane0_sop;
+    taken[1] = lane1_valid && lane1_ready && lane1_sop;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (taken[lane] && interval_on) begin
+        if (start_last[lane] != 0) begin
+          start_gaps[lane]++;
+          if (int'(cycle - start_last[lane]) > start_widest[lane]) begin
+            start_widest[lane] = int'(cycle - start_last[lane]);
+          end
+        end
+        start_last[lane] = cycle;
+      end
+    end
+  end
+
+  function automatic void intervals_clear();
+    for (int lane = 0; lane < 2; lane++) begin
+      start_last[lane]   = 0;
+      start_gaps[lane]   = 0;
+      start_widest[lane] = 0;
+    end
+  endfunction
+
+  // Fixed picks in turn over a list, kept ahead of the pick port
+  localparam int FEED = 16;
+
+  int  feed_queue   [FEED];
+  int  feed_port    [FEED];
+  int  feed_count   = 0;
+  int  feed_packets = 1;
+  bit  feed_on      = 1'b0;
+
+  initial begin
+    int place;
+    place = 0;
+    forever begin
+      @(posedge clk);
+      while (feed_on && feed_count > 0 && u_scheduler.filled < 8) begin
+        pick(feed_queue[place % feed_count], feed_port[place % feed_count], feed_packets);
+        place++;
+      end
+    end
+  end
+
+  function automatic void feed(input int queue, input int port);
+    feed_queue[feed_count] = queue;
+    feed_port[feed_count]  = port;
+    feed_count++;
+  endfunction
+
   function automatic bit all_sent();
     for (int place = 0; place < traffic_count; place++) begin
       int queue;
@@ -928,7 +986,8 @@ module tdf_tb;
     int lane0;
     int lane1;
     longint busy_sent;
-    watchdog = 50000;
+    longint picks;
+    watchdog = 90000;
     u_memory.round_trip     = 8 * reads_limit;
     u_memory.jitter         = 8;
     u_memory.switch_percent = 30;
@@ -952,11 +1011,13 @@ module tdf_tb;
     wait_delivered(6000, 20000);
     u_memory.worst_latency = 0;
     busy_sent = longint'(16'(delivered[0] - start_index[0])) + longint'(16'(delivered[4] - start_index[4]));
+    picks = u_scheduler.taken;
     measure(5000, total, lane0, lane1);
+    picks = u_scheduler.taken - picks;
     busy_sent = longint'(16'(delivered[0] - start_index[0])) + longint'(16'(delivered[4] - start_index[4])) - busy_sent;
     $display("FIGURE desc_per_kcycle %0d", total);
-    note($sformatf("workload window of 5000 cycles: lane0 %0d, lane1 %0d per 1000 cycles; queues 0 and 4 sent %0d descriptors",
-                   lane0, lane1, busy_sent));
+    note($sformatf("workload window of 5000 cycles: lane0 %0d, lane1 %0d per 1000 cycles, %0d picks; queues 0 and 4 sent %0d descriptors",
+                   lane0, lane1, picks, busy_sent));
     note($sformatf("worst read latency %0d cycles in the window, against a covered round trip of %0d",
                    u_memory.worst_latency, 8 * reads_limit));
     if (busy_sent * 40 < longint'(total) * 5) begin
@@ -964,6 +1025,51 @@ module tdf_tb;
                      busy_sent, total * 5));
     end
     check_descriptor_bits("workload");
+    u_memory.round_trip = 40;
+    settle(20000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+    wide_workload();
+  endtask
+
+  // The largest set of queues that low-water fetches keep supplied at the
+  // covered round trip (tb/README.rst, section 5), the host keeping at most
+  // one read beyond the low-water mark posted per queue
+  task automatic wide_workload();
+    int     queue;
+    int     count;
+    int     lowwater;
+    int     total;
+    int     lane0;
+    int     lane1;
+    longint picks;
+    count    = 0;
+    lowwater = 0;
+    for (int mark = 1; mark <= 15; mark++) begin
+      int most;
+      most = 768 / (mark + 5);
+      if ((4 * mark - 1) * most >= 16 * reads_limit && most > count) begin
+        count    = most;
+        lowwater = mark;
+      end
+    end
+    u_memory.round_trip = 8 * reads_limit;
+    for (int place = 0; place < count; place++) begin
+      queue = 400 + 5 * place;
+      queue_config(queue, 8, lowwater, 16'(place * 300));
+      traffic(queue, 1, 4, 4 * lowwater + 16, -1);
+      u_scheduler.serve(queue, place % 2);
+    end
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    wait_delivered(6000, 20000);
+    picks = u_scheduler.taken;
+    measure(5000, total, lane0, lane1);
+    picks = u_scheduler.taken - picks;
+    $display("FIGURE wide_desc_per_kcycle %0d", total);
+    note($sformatf("wide workload of %0d queues, low-water mark %0d: lane0 %0d, lane1 %0d per 1000 cycles, %0d picks in the window",
+                   count, lowwater, lane0, lane1, picks));
     u_memory.round_trip = 40;
     settle(20000);
   endtask
@@ -978,7 +1084,7 @@ module tdf_tb;
     int     lane1;
     int     earlier;
     longint since;
-    watchdog = 40000;
+    watchdog = 80000;
 
     // One busy queue per port at the covered round trip
     u_memory.round_trip = 8 * reads_limit;
@@ -1091,6 +1197,304 @@ module tdf_tb;
     end
     for (int queue = 20; queue < 25; queue++) begin
       drain_queue(queue, 1, 40, 2000, "status port stopped");
+    end
+
+    status_levels();
+    held_read();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // misses: cases that fail on the design, run outside the sign-off's runs
+  // ---------------------------------------------------------------------------
+
+  task automatic test_misses();
+    watchdog = 40000;
+    ready_hint();
+    short_picks();
+  endtask
+
+  // Short picks, one 3-descriptor packet each over four queues per port,
+  // against the one descriptor per cycle per lane of the specification
+  localparam int SHORT_FIRST = 64;
+
+  task automatic short_picks();
+    int total;
+    int lane0;
+    int lane1;
+    u_memory.round_trip = 60;
+    u_memory.jitter     = 4;
+    for (int place = 0; place < 8; place++) begin
+      queue_config(SHORT_FIRST + place, 10, 15, 16'(place * 3000));
+      traffic(SHORT_FIRST + place, 3, 3, 240, -1);
+      batch[SHORT_FIRST + place] = 48;
+      feed(SHORT_FIRST + place, place % 2);
+    end
+    feed_packets = 1;
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+    feed_on = 1'b1;
+    wait_cycles(1000);
+    measure(2000, total, lane0, lane1);
+    $display("FIGURE short_pick_desc_per_kcycle %0d", total);
+    note($sformatf("picks of one 3-descriptor packet over eight queues: lane0 %0d, lane1 %0d per 1000 cycles", lane0, lane1));
+    if (lane0 < 1000 || lane1 < 1000) begin
+      fail($sformatf("picks of one 3-descriptor packet over eight queues: lane0 %0d, lane1 %0d per 1000 cycles, expected 1000 each",
+                     lane0, lane1));
+    end
+    feed_on    = 1'b0;
+    feed_count = 0;
+    wait_cycles(100);
+    for (int place = 0; place < 8; place++) begin
+      u_scheduler.serve(SHORT_FIRST + place, place % 2);
+    end
+    u_scheduler.automatic_picks = 1'b1;
+    settle(10000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+  endtask
+
+  // The first read of queue 3, empty until it posts 600 descriptors at once,
+  // is held for sixteen round trips while eight other queues run. The held
+  // queue may stop, every other queue must keep sending.
+  localparam int HELD_QUEUE = 3;
+  localparam int HELD_FIRST = 90;
+
+  task automatic held_read();
+    int     hold;
+    int     window;
+    int     fewest;
+    int     slowest;
+    int     earlier [8];
+    int     reads_before;
+    longint lanes_before;
+    longint since;
+    window = 16 * reads_limit;
+    hold   = 128 * reads_limit;
+    u_memory.round_trip     = 8 * reads_limit;
+    u_memory.jitter         = 8;
+    u_memory.switch_percent = 30;
+    queue_config(HELD_QUEUE, 10, 12, 16'h0000);
+    u_scheduler.serve(HELD_QUEUE, 1);
+    for (int place = 0; place < 8; place++) begin
+      queue_config(HELD_FIRST + place, 10, 12, 16'(place * 1040));
+      traffic(HELD_FIRST + place, 1, 4, 384, -1);
+      batch[HELD_FIRST + place] = 32;
+      u_scheduler.serve(HELD_FIRST + place, place % 2);
+    end
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    wait_cycles(3000);
+
+    // The hold starts with the first read of the queue, so the windows start
+    // when that read is seen
+    u_memory.hold_queue = HELD_QUEUE;
+    u_memory.hold_count = 1;
+    u_memory.hold_until = cycle + longint'(hold + 500);
+    for (int packet = 0; packet < 150; packet++) begin
+      host_write_packet(HELD_QUEUE, 4);
+    end
+    u_doorbells.push(HELD_QUEUE, written[HELD_QUEUE], 1'b0);
+    while (u_memory.held_reads(HELD_QUEUE) == 0 && cycle < u_memory.hold_until - longint'(hold)) begin
+      @(posedge clk);
+    end
+    if (u_memory.held_reads(HELD_QUEUE) == 0) begin
+      fail($sformatf("held read: no read of queue %0d was held", HELD_QUEUE));
+    end
+    reads_before = reads_of[HELD_QUEUE];
+    while (cycle + longint'(window) <= u_memory.hold_until) begin
+      for (int place = 0; place < 8; place++) begin
+        earlier[place] = packets_done[HELD_FIRST + place];
+      end
+      lanes_before = lane_count[0] + lane_count[1];
+      wait_cycles(window);
+      fewest  = 1 << 30;
+      slowest = 0;
+      for (int place = 0; place < 8; place++) begin
+        if (packets_done[HELD_FIRST + place] - earlier[place] < fewest) begin
+          fewest  = packets_done[HELD_FIRST + place] - earlier[place];
+          slowest = HELD_FIRST + place;
+        end
+      end
+      note($sformatf("held read: %0d descriptors on both lanes in %0d cycles, queue %0d sent the fewest packets, %0d; queue %0d read %0d more times",
+                     lane_count[0] + lane_count[1] - lanes_before, window, slowest, fewest, HELD_QUEUE,
+                     reads_of[HELD_QUEUE] - reads_before));
+      if (fewest == 0) begin
+        fail($sformatf("held read: queue %0d sent no packet in %0d cycles while a read of queue %0d was held",
+                       slowest, window, HELD_QUEUE));
+      end
+    end
+    if (packets_done[HELD_QUEUE] != 0) begin
+      fail($sformatf("held read: queue %0d sent %0d packets before its first read completed", HELD_QUEUE,
+                     packets_done[HELD_QUEUE]));
+    end
+
+    wait_cycles(2 * window);
+    u_memory.hold_queue = -1;
+    u_memory.round_trip = 60;
+    since = cycle;
+    while (packets_done[HELD_QUEUE] < packets_posted[HELD_QUEUE] && cycle < since + 12000) begin
+      @(posedge clk);
+    end
+    if (packets_done[HELD_QUEUE] < packets_posted[HELD_QUEUE]) begin
+      fail($sformatf("held read: queue %0d sent %0d of %0d packets after its read returned", HELD_QUEUE,
+                     packets_done[HELD_QUEUE], packets_posted[HELD_QUEUE]));
+    end
+    settle(20000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+  endtask
+
+  // qstat_ready_pkt of queues that hold only an open packet, picked every
+  // 40 cycles while sixteen other queues are read and sent
+  localparam int HINT_OPEN  = 100;
+  localparam int HINT_OTHER = 110;
+
+  task automatic ready_hint();
+    longint since;
+    u_memory.round_trip = 120;
+    u_memory.jitter     = 20;
+    for (int place = 0; place < 8; place++) begin
+      queue_config(HINT_OPEN + place, 8, 2, 16'(place * 64));
+      post_open(HINT_OPEN + place, 6);
+    end
+    for (int place = 0; place < 16; place++) begin
+      queue_config(HINT_OTHER + place, 9, 15, 16'(place * 512));
+      traffic(HINT_OTHER + place, 1, 4, 200, -1);
+      u_scheduler.serve(HINT_OTHER + place, place % 2);
+    end
+    wait_cycles(400);
+    traffic_on   = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    hint_checked = 1'b1;
+    since = cycle;
+    while (cycle < since + 4000) begin
+      for (int place = 0; place < 8 && cycle < since + 4000; place++) begin
+        pick(HINT_OPEN + place, place % 2, 1);
+        wait_cycles(40);
+      end
+    end
+    hint_checked = 1'b0;
+    settle(20000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+    for (int place = 0; place < 8; place++) begin
+      post_close(HINT_OPEN + place, 1);
+      drain_queue(HINT_OPEN + place, place % 2, 40, 2000, "ready hint");
+    end
+  endtask
+
+  // Status FIFO levels. With qstat_ready low, one event waits at the port
+  // and each source stalls at its own number of events behind it: misc at
+  // 6, lane 1 at 7 and lane 0 at 8. A stalled misc event holds the misc ops
+  // behind it, so a later fetch does not issue, and a stalled release holds
+  // the load of the next pick of its lane, so that pick sends nothing.
+  localparam int LEVEL_EMPTY = 32;
+  localparam int LEVEL_PROBE = 40;
+  localparam int LEVEL_PICK  = 43;
+
+  task automatic expect_read(input int queue, input bit wanted, input int limit, input string what);
+    int earlier;
+    earlier = reads_of[queue];
+    wait_cycles(limit);
+    if ((reads_of[queue] != earlier) != wanted) begin
+      fail($sformatf("status levels, %s: queue %0d %s", what, queue,
+                     wanted ? "was not read" : "was read while the misc path should stall"));
+    end
+  endtask
+
+  task automatic expect_sent(input int queue, input int port, input bit wanted, input int limit, input string what);
+    int earlier;
+    earlier = packets_done[queue];
+    pick(queue, port, 1);
+    wait_cycles(limit);
+    if ((packets_done[queue] != earlier) != wanted) begin
+      fail($sformatf("status levels, %s: pick of queue %0d on port %0d %s", what, queue, port,
+                     wanted ? "sent nothing" : "was sent while its lane should stall"));
+    end
+  endtask
+
+  task automatic status_levels();
+    int     order [9];
+    int     expected [9];
+    int     taken;
+    longint seen;
+    longint since;
+
+    // Each probe queue owns one unsent packet, so its next doorbell emits no
+    // event and only fetches. Each pick queue holds one visible packet.
+    for (int place = 0; place < 6; place++) begin
+      queue_config(LEVEL_EMPTY + place, 4, 0, 16'(place * 16));
+    end
+    for (int place = 0; place < 3; place++) begin
+      queue_config(LEVEL_PROBE + place, 6, 15, 16'(place * 64));
+      post(LEVEL_PROBE + place, 4);
+    end
+    for (int place = 0; place < 6; place++) begin
+      queue_config(LEVEL_PICK + place, 6, 15, 16'(place * 64));
+      post(LEVEL_PICK + place, 2);
+    end
+    wait_cycles(400);
+    u_scheduler.status_ready_percent = 0;
+    wait_cycles(20);
+
+    // Misc: five events behind the first, a completion as the sixth, then
+    // the next completion stalls
+    for (int place = 0; place < 6; place++) begin
+      post(LEVEL_EMPTY + place, 1);
+    end
+    wait_cycles(100);
+    post(LEVEL_PROBE, 4);
+    expect_read(LEVEL_PROBE, 1'b1, 200, "five misc events waiting");
+    post(LEVEL_PROBE + 1, 4);
+    expect_read(LEVEL_PROBE + 1, 1'b1, 200, "six misc events waiting");
+    post(LEVEL_PROBE + 2, 4);
+    expect_read(LEVEL_PROBE + 2, 1'b0, 300, "a completion stalled at six events");
+
+    // Lane 1 takes a seventh event, lane 0 an eighth
+    expect_sent(LEVEL_PICK, 1, 1'b1, 200, "six events waiting");
+    expect_sent(LEVEL_PICK + 1, 1, 1'b1, 200, "seven events waiting");
+    expect_sent(LEVEL_PICK + 2, 1, 1'b0, 300, "a lane 1 release stalled at seven events");
+    expect_sent(LEVEL_PICK + 3, 0, 1'b1, 200, "seven events waiting");
+    expect_sent(LEVEL_PICK + 4, 0, 1'b1, 200, "eight events waiting");
+    expect_sent(LEVEL_PICK + 5, 0, 1'b0, 300, "a lane 0 release stalled at eight events");
+
+    // The nine events held leave first, in the order they were taken
+    expected = '{LEVEL_EMPTY, LEVEL_EMPTY + 1, LEVEL_EMPTY + 2, LEVEL_EMPTY + 3, LEVEL_EMPTY + 4, LEVEL_EMPTY + 5,
+                 LEVEL_PROBE, LEVEL_PICK, LEVEL_PICK + 3};
+    taken = 0;
+    seen  = status_events;
+    since = cycle;
+    u_scheduler.status_ready_percent = 100;
+    while (taken < 9 && cycle < since + 200) begin
+      @(negedge clk);
+      if (status_events != seen) begin
+        order[taken] = status_last;
+        taken++;
+        seen = status_events;
+      end
+    end
+    for (int place = 0; place < 9; place++) begin
+      if (place >= taken || order[place] != expected[place]) begin
+        fail($sformatf("status levels: event %0d after the stall was %s, expected queue %0d", place + 1,
+                       (place < taken) ? $sformatf("queue %0d", order[place]) : "missing", expected[place]));
+        break;
+      end
+    end
+    while ((packets_done[LEVEL_PICK + 2] == 0 || packets_done[LEVEL_PICK + 5] == 0) && cycle < since + 500) begin
+      @(posedge clk);
+    end
+    if (packets_done[LEVEL_PICK + 2] == 0 || packets_done[LEVEL_PICK + 5] == 0) begin
+      fail($sformatf("status levels: the stalled picks of queues %0d and %0d sent %0d and %0d packets in 500 cycles after the stall",
+                     LEVEL_PICK + 2, LEVEL_PICK + 5, packets_done[LEVEL_PICK + 2], packets_done[LEVEL_PICK + 5]));
+    end
+    for (int place = 0; place < 6; place++) begin
+      drain_queue(LEVEL_EMPTY + place, place % 2, 40, 2000, "status levels");
+    end
+    for (int place = 0; place < 3; place++) begin
+      drain_queue(LEVEL_PROBE + place, place % 2, 40, 2000, "status levels");
     end
   endtask
 
@@ -2056,6 +2460,76 @@ module tdf_tb;
       wait_cycles(100);
     end
     settle(10000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+
+    pick_rates();
+  endtask
+
+  // Back-to-back picks of one packet each, fed ahead of the pick port, with
+  // every packet visible. Gives the packet starts per 1,000 cycles and the
+  // widest gap between packet starts on each lane.
+  task automatic pick_timing(input string what, input int first, input int count, input int length,
+                             output int rate0, output int rate1, output int widest0, output int widest1);
+    int total;
+    int lane0;
+    int lane1;
+    u_memory.round_trip = 60;
+    u_memory.jitter     = 4;
+    for (int place = 0; place < count; place++) begin
+      queue_config(first + place, 10, 15, 16'(place * 3000));
+      traffic(first + place, length, length, 240, -1);
+      batch[first + place] = 16 * length;
+      feed(first + place, place % 2);
+    end
+    feed_packets = 1;
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+    feed_on = 1'b1;
+    wait_cycles(1000);
+    intervals_clear();
+    interval_on = 1'b1;
+    measure(2000, total, lane0, lane1);
+    interval_on = 1'b0;
+    rate0   = int'((longint'(start_gaps[0]) * 1000 + 1000) / 2000);
+    rate1   = int'((longint'(start_gaps[1]) * 1000 + 1000) / 2000);
+    widest0 = start_widest[0];
+    widest1 = start_widest[1];
+    note($sformatf("%s: %0d and %0d picks per 1000 cycles, widest gap %0d and %0d cycles, lanes %0d and %0d descriptors per 1000 cycles",
+                   what, rate0, rate1, widest0, widest1, lane0, lane1));
+    feed_on    = 1'b0;
+    feed_count = 0;
+    wait_cycles(100);
+    for (int place = 0; place < count; place++) begin
+      u_scheduler.serve(first + place, place % 2);
+    end
+    u_scheduler.automatic_picks = 1'b1;
+    settle(10000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+  endtask
+
+  // Least rates of short picks, interface specification section 16.2
+  localparam int MERGED_STARTS  = 340;
+  localparam int ROTATING_GAP   = 27;
+
+  task automatic pick_rates();
+    int rate0;
+    int rate1;
+    int widest0;
+    int widest1;
+    pick_timing("merged picks, one queue per port, 1 descriptor", 600, 2, 1, rate0, rate1, widest0, widest1);
+    if (rate0 < MERGED_STARTS || rate1 < MERGED_STARTS) begin
+      fail($sformatf("merged 1-descriptor picks: %0d and %0d packets per 1000 cycles, expected %0d or more on each lane",
+                     rate0, rate1, MERGED_STARTS));
+    end
+    pick_timing("rotating picks, four queues per port, 3 descriptors", 610, 8, 3, rate0, rate1, widest0, widest1);
+    if (widest0 > ROTATING_GAP || widest1 > ROTATING_GAP) begin
+      fail($sformatf("rotating 3-descriptor picks: packet starts up to %0d and %0d cycles apart, expected %0d or less on each lane",
+                     widest0, widest1, ROTATING_GAP));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2855,7 +3329,7 @@ module tdf_tb;
   // Each test runs in its own process, so that Verilator compiles them apart
   int    test_number   = 0;
   bit    test_finished = 1'b0;
-  string names [11];
+  string names [12];
 
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
@@ -2870,8 +3344,8 @@ module tdf_tb;
     void'($urandom(seed));
     start_up();
     names = '{"workload", "lanes", "ordering", "errors", "pool", "tracker", "queues", "core_reset", "ring_reset",
-              "registers", "random"};
-    for (int index = 0; index < 11; index++) begin
+              "registers", "random", "misses"};
+    for (int index = 0; index < 12; index++) begin
       if (test == names[index]) begin
         test_number = index + 1;
       end
@@ -2945,6 +3419,12 @@ module tdf_tb;
   initial begin
     wait (test_number == 11);
     test_random();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 12);
+    test_misses();
     test_finished = 1'b1;
   end
 

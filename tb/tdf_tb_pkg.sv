@@ -147,6 +147,8 @@ package tdf_tb_pkg;
   bit           status_packet  [QUEUES];
   longint       status_time    [QUEUES];
   longint       status_events  = 0;
+  int           status_last    = 0;
+  bit           hint_checked   = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Host reads
@@ -565,10 +567,14 @@ package tdf_tb_pkg;
     queue = int'(queue_port);
     trace(queue, $sformatf("status ready_pkt %0d work %0d", ready_packet, work));
     status_events++;
+    status_last          = queue;
     status_seen[queue]   = 1'b1;
     status_work[queue]   = work;
     status_packet[queue] = ready_packet;
     status_time[queue]   = cycle;
+    if (ready_packet && hint_checked && ring_used[queue] && packets_posted[queue] == 0) begin
+      fail($sformatf("qstat: ready_pkt for queue %0d, which holds no complete packet", queue));
+    end
     if (!work) begin
       return;
     end
