@@ -1270,11 +1270,8 @@ module context_pipe
                         | (p2_claim & ~reserve_holder_valid) | (p2_return & reserve_is_mine);
 
     assign event_item[l].queue          = p2_queue[l];
-    assign event_item[l].pick_write     = 1'b1;
     assign event_item[l].pick_value     = pick_value;
-    assign event_item[l].lowwater_write = 1'b1;
     assign event_item[l].lowwater_value = p2_lowwater;
-    assign event_item[l].holds_write    = 1'b1;
     assign event_item[l].holds_value    = p2_holds;
     assign event_item[l].fetched        = 1'b0;
     assign event_item[l].picked         = p2_picked[l];
@@ -1948,11 +1945,8 @@ module context_pipe
   end
 
   assign event_item[MISC].queue          = x3_op.queue;
-  assign event_item[MISC].pick_write     = 1'b1;
   assign event_item[MISC].pick_value     = x3_values.pick;
-  assign event_item[MISC].lowwater_write = 1'b1;
   assign event_item[MISC].lowwater_value = x3_values.lowwater;
-  assign event_item[MISC].holds_write    = 1'b1;
   assign event_item[MISC].holds_value    = x3_values.holds;
   assign event_item[MISC].fetched        = x3_op.kind == MISC_FETCH;
   assign event_item[MISC].picked         = 1'b0;
@@ -2548,7 +2542,7 @@ module context_pipe
             end
           end
         end
-        if (misc_exit && x3_op.kind == MISC_COMPLETE && x3_op.packet && x3_lock[e]) begin
+        if (misc_exit && !x3_bypass && x3_op.kind == MISC_COMPLETE && x3_op.packet && x3_lock[e]) begin
           entry_completion[e] <= 1'b1;
         end else if ((w_advance[0] & (w_load_ok[0] | w_service_after[0]) & w_lock[0][e])
                      || (w_advance[1] & (w_load_ok[1] | w_service_after[1]) & w_lock[1][e])) begin

@@ -101,15 +101,9 @@ module fetch_scheduler
         want_lowwater[w] <= '0;
         holds[w]         <= '0;
       end else if (hit) begin
-        if (event_held.pick_write) begin
-          want_pick[w][position] <= event_held.pick_value;
-        end
-        if (event_held.lowwater_write) begin
-          want_lowwater[w][position] <= event_held.lowwater_value;
-        end
-        if (event_held.holds_write) begin
-          holds[w][position] <= event_held.holds_value;
-        end
+        want_pick[w][position]     <= event_held.pick_value;
+        want_lowwater[w][position] <= event_held.lowwater_value;
+        holds[w][position]         <= event_held.holds_value;
       end
     end
 

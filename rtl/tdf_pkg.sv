@@ -112,14 +112,11 @@ package tdf_pkg;
   // Fetch scheduler and context pipe
   // ---------------------------------------------------------------------------
 
-  // Scheduler bits of one queue; a field is written only with its write bit
+  // Scheduler bits of one queue
   typedef struct packed {
     queue_t queue;
-    logic   pick_write;
     logic   pick_value;
-    logic   lowwater_write;
     logic   lowwater_value;
-    logic   holds_write;
     logic   holds_value;
     logic   picked;
     logic   fetched;
