@@ -428,7 +428,7 @@ The findings below have no fix yet. They stay listed with their cause.
        read in flight sometimes reported ``qstat_ready_pkt`` at the end of a
        pick. The hint is not used for scheduling, so no descriptor is lost,
        but a scheduler that prefers hinted queues wastes picks on it.
-     - Analysed, not fixed. A completion of a queue that is not cached
+     - Fixed in ``62c30b7``. A completion of a queue that is not cached
        passes the misc slot without a cache entry, but its X3 lock bits
        still name an entry, and the update of ``entry_completion`` in
        ``context_pipe`` has no bypass term. A completion whose read carried
@@ -436,10 +436,9 @@ The findings below have no fix yet. They stay listed with their cause.
        the next end of service of that queue reports the hint. With the pool
        exhausted most completions bypass the cache, which is why it showed
        there. The interface now says that the hint is 1 only for a queue
-       that holds a complete packet (section 9). With ``!x3_bypass`` added
-       to that update in a copy of the design, the case passes.
-     - bench case ``misses.ready_hint``, which fails on the design and is
-       a listed miss (``make check-misses``)
+       that holds a complete packet (section 9). The update now requires
+       ``!x3_bypass``, and the case passes.
+     - bench case ``misses.ready_hint``
    * - O10
      - major
      - Hold at FF after the clock tree: 8,010 endpoints miss in flow run
@@ -477,7 +476,10 @@ The findings below have no fix yet. They stay listed with their cause.
        (``flow/synth_names.tcl``). The synthesized netlist then fails 4 of
        25,409 registers, all behind 13 flops that are only ever loaded with
        1 and that synthesis removes (the event FIFO's write flags and
-       ``main_command[3]``). Those need an RTL change and are open.
+       ``main_command[3]``). The RTL no longer holds them (``0acb159``,
+       ``62c30b7``): the write flags are gone and the ring holds the three
+       low bits of its response command. No netlist of that RTL has been
+       checked yet.
      - runs/11_register_names.rst (runs ``n0`` and ``n1``); listed in
        ``signoff/pending`` until a final netlist of this synthesis exists
    * - O13
