@@ -263,10 +263,14 @@ initialization, and otherwise falls while earlier beats wait to be written.
 The engine takes at most two beats in any three consecutive cycles.
 
 An RRESP of SLVERR or DECERR on any beat sets the queue's error bit with
-cause 1 before the read leaves flight. No descriptor of that read is ever
-released. The remaining beats of the burst are still accepted, and the ID is
-not reused until its last beat has arrived. OKAY and EXOKAY are both good
-responses.
+cause 1. The bit is set in the queue's read order, after the last beats of
+the failed read and of every earlier read of the queue have arrived, and
+before the failed read leaves flight. Until then the queue is fetched and its
+packets are released as before, so a host that holds back an earlier read of
+the queue holds back the error as well. No descriptor of the failed read is
+ever released. The remaining beats of the burst are still accepted, and the
+ID is not reused until its last beat has arrived. OKAY and EXOKAY are both
+good responses.
 
 7.4 Held reads
 --------------
@@ -605,7 +609,18 @@ Cause Event
 While the error bit is set, the queue is not fetched and its picks release
 nothing. Reads already in flight finish, and their descriptors stay in the
 pool until a DISABLE frees them. Every error updates ``LAST_ERROR`` and emits
-a status event.
+a status event with work 0.
+
+The time from a read error to its error bit has no fixed bound in cycles,
+because the bit waits for the earlier reads of the queue (section 7.3) and
+for the fills, flag writes and queue operations ahead of it. The bound is
+given by the order of events instead. The status event of an error leaves
+the port after its error bit has been set, and no read of the queue is
+issued once the bit is set. Every AR of the queue has therefore been
+transferred before the event appears at ``qstat_valid``, except for at most
+two that were already waiting at the AR port for ``m_axi_arready``. A packet
+released before the bit was set is sent in full (section 15), and none is
+released after it.
 
 14 Resets and initialization
 ============================

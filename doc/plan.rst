@@ -400,8 +400,11 @@ are fetched again when the queue is picked.
 
 An RRESP error, a packet longer than 16 descriptors, or a doorbell outside the
 accepted range sets the queue's error bit and stops its fetches. For an RRESP
-error the tracker sends the error to the context pipe and waits for its
-acknowledge, so the bit is set before the read stops being in flight. The
+error the tracker sends the error to the context pipe when the failed read
+retires, that is when it is complete at the head of its queue's chain, and
+waits for the acknowledge, so the bit is set before the read stops being in
+flight. An earlier read of the queue that is still in flight therefore
+delays the error bit, and fetches of the queue go on until it is set. The
 flags of the failed read are never used, and its entry is reused only after
 its last beat has arrived. A chainer checks the error bit at the load and before each
 packet, and releases nothing from a queue that has it set. A fetch of a queue
