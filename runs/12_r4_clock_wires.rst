@@ -110,5 +110,8 @@ instead and taken to global routing again (runs ``r5`` and ``r6``):
   they filled only about 60% of that room, which is the packing seen in
   ``r3``'s picture. At 0.35 they cover about 85%.
 
-Not run on ``r4``: detailed routing, the final report, GDS and sign-off. Its
-tree and global-route databases stay in the build folder.
+The global-route step itself was stopped as well: after the two hours of
+hold repair, its incremental reroute of the repaired nets ran for 50 minutes
+without ending, and its database was never written. Not run on ``r4``:
+detailed routing, the final report, GDS and sign-off. Its tree database
+stays in the build folder.
