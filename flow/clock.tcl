@@ -78,6 +78,7 @@ foreach entry $::tdf_ram_clocks {
 # Clock wires over 50 um get repeaters. On run r4 the pool banks' feed, one
 # 343 um net, came out 150 ps slower at global routing than its placement
 # estimate, and hold at the RAMs' inputs then missed by up to 136 ps.
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length 50
 
 # ----------------------------------------------------------------------------
