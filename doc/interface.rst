@@ -181,8 +181,16 @@ consumed index plus the ring size, that is when
 An accepted doorbell replaces the producer index. A doorbell outside that
 range leaves the producer index unchanged and sets the queue's error bit with
 cause 3 (section 13). A doorbell for a disabled queue is taken from the port
-and dropped without an error. The doorbell port holds up to eight doorbells
-before ``db_ready`` falls.
+and dropped without an error, also while a DISABLE of the queue waits
+(section 12.2). The doorbell port holds up to eight doorbells before
+``db_ready`` falls.
+
+Doorbells are applied in the order in which they were accepted, and each is
+checked against the indices that the doorbells and other operations before
+it left. A doorbell for an enabled queue whose error bit is set is checked in
+the same way. Inside the range it replaces the producer index but starts no
+fetch. Outside the range it sets the error bit again, so ``LAST_ERROR`` and
+the status port report it like a first error.
 
 7 Host reads
 ============
@@ -304,9 +312,21 @@ and each port queues at least four of them. The lane takes the queue's
 visible index when it loads the queue for the pick, which can happen while
 earlier picks of the port are still being sent. It then releases up to the
 packet limit of whole packets from the consumed index onward. A packet is
-released only when its last descriptor lies below that visible index, and
-only while the queue is enabled and its error bit is clear, which is checked
-before each packet. A pick never waits for a host read.
+released only when its last descriptor lies below that visible index. A pick
+never waits for a host read.
+
+A pick that immediately follows a pick of the same queue on its port, while
+that pick's service has not ended, continues the service (a merged pick). The
+queue is loaded again for it, which raises the service's visible index, but
+it can release the packets that the service already sees before that load
+is answered.
+
+The enable and error bits are checked when a pick loads its queue, and a
+merged pick checks them again with its load. A pick that loads a disabled or
+erroring queue releases nothing, and a merged pick that finds the queue so
+ends the service at the next packet boundary. A pick loaded earlier is not
+stopped by a later DISABLE or error and releases its packets up to its
+packet limit (section 15).
 
 A pick that releases nothing is normal. A pick that finds unfetched
 descriptors in its queue requests a fetch of that queue. A pick for a queue
@@ -350,24 +370,26 @@ released. The events and their bits are given below.
 ============================================== ============ ==================
 Cause of the event                             work         ready_pkt
 ============================================== ============ ==================
-accepted doorbell on an empty queue            1            0
+accepted doorbell on an empty queue            as defined   0
 read completed without an error                as defined   end-of-packet flag
                                                             among its slots
 end of a pick's service                        as defined   1 if a further
                                                             complete packet
                                                             was seen
 error bit set                                  0            0
-start of DISABLE, CONFIG, reclaim              as defined   0
+DISABLE executed, CONFIG done, reclaim done    as defined   0
 ============================================== ============ ==================
 
 An empty queue is one whose producer index equals its consumed index before
-the doorbell. ``qstat_ready_pkt`` can be 1 before the packet becomes visible
-while an older read of the queue is still in flight, and it can be 0 while a
-packet is visible after reads of one queue completed out of order. It is 1
-only for a queue that held a complete packet when the event was made, a packet
-whose last descriptor lies below the producer index and had not been sent. A
-queue that holds only an open packet therefore reports 0 at the end of every
-service, whatever the state of the pool and of other queues. A scheduler must
+the doorbell. Its event has work 0 when the doorbell leaves the producer
+index where it was or when the error bit is set. ``qstat_ready_pkt`` can be 1
+before the packet becomes visible while an older read of the queue is still
+in flight, and it can be 0 while a packet is visible after reads of one queue
+completed out of order. It is 1 only for a queue that held a complete packet
+when the event was made, a packet whose last descriptor lies below the
+producer index and had not been sent. A queue that holds only an open packet
+therefore reports 0 at the end of every service, whatever the state of the
+pool and of other queues. A scheduler must
 pick queues on ``qstat_work`` and may use ``qstat_ready_pkt`` only to choose
 among them.
 
@@ -389,7 +411,10 @@ A stalled event holds every later operation of its source, also one that emits
 no event. Behind a stalled completion or doorbell event, later doorbells,
 fetches and completions wait, and behind a stalled end of service the next
 pick of that port sends nothing. Events leave the port in the order in which
-the block took them.
+the block took them. Of events taken in one cycle, the end of a port 0
+service goes first, the end of a port 1 service second and an event of the
+first row's source last. The events of one queue leave in the order of its
+operations.
 
 10 Register ring
 ================
@@ -563,13 +588,21 @@ point in the order of its operations. Codes 0 and 5 to 7 are refused.
 12.2 Disable
 ------------
 
-From the moment DISABLE is executed, doorbells for the queue are dropped and
-its picks release nothing. The engine then waits until no read of the queue is
-in flight and no port has it in service or in its pick queue. It then frees
-every block of the queue, sets the count to 0 and sets the fetch index to
-the consumed index. The producer index and the error bit are kept. A DISABLE
-can therefore take as long as the longest host read, and the node stays busy
-until it completes.
+From the moment DISABLE is executed, doorbells for the queue are dropped,
+no read of the queue is issued and every pick that loads the queue releases
+nothing. Picks loaded before that moment are still served (section 8.1). The
+execution emits a status event with work 0. The engine then waits until no
+read of the queue is in flight and no port has it in service or in its pick
+queue. It then frees every block of the queue, sets the count to 0 and sets
+the fetch index to the consumed index. The producer index and the error bit
+are kept. A DISABLE can therefore take as long as the longest host read, or
+as long as a lane that serves the queue holds ``laneN_ready`` low, and the
+node stays busy until it completes. A read error of the queue that arrives
+while the DISABLE waits sets the error bit as usual.
+
+After the write response of a DISABLE, each lane sends at most nine more
+descriptors of the queue. These are descriptors of released packets that are
+still in the lane's read pipeline and output FIFO.
 
 A queue with its error bit set is recovered with DISABLE, CLEAR_ERROR and
 CONFIG with ``CFG_START`` set to the fetch index read back after the disable,
@@ -606,9 +639,9 @@ Cause Event
 3     doorbell outside the accepted range (section 6)
 ===== ===================================================================
 
-While the error bit is set, the queue is not fetched and its picks release
-nothing. Reads already in flight finish, and their descriptors stay in the
-pool until a DISABLE frees them. Every error updates ``LAST_ERROR`` and emits
+While the error bit is set, the queue is not fetched and picks that load it
+release nothing (section 8.1). Reads already in flight finish, and their
+descriptors stay in the pool until a DISABLE frees them. Every error updates ``LAST_ERROR`` and emits
 a status event with work 0.
 
 The time from a read error to its error bit has no fixed bound in cycles,
@@ -618,9 +651,10 @@ given by the order of events instead. The status event of an error leaves
 the port after its error bit has been set, and no read of the queue is
 issued once the bit is set. Every AR of the queue has therefore been
 transferred before the event appears at ``qstat_valid``, except for at most
-two that were already waiting at the AR port for ``m_axi_arready``. A packet
-released before the bit was set is sent in full (section 15), and none is
-released after it.
+two that were already waiting at the AR port for ``m_axi_arready``. No
+descriptor of the failed read, or of any later read of the queue, is
+released. Packets of earlier reads can still be released by picks loaded
+before the bit was set, within the bounds of section 15.
 
 14 Resets and initialization
 ============================
@@ -667,9 +701,16 @@ reset with ``rst_n``.
 ``ring_clk`` running. A ring reset alone returns the ring node and its side of
 the bridge to idle and sets the ring-domain and queue access registers to
 their reset values, ``DRAIN_TIME`` included. Packets in the node are lost,
-and ``ring_out_valid`` stays low. A queue command that the core had already
-started completes in the core, and its response is discarded. The core and
-its ports are not affected.
+and ``ring_out_valid`` stays low. A queue command or core-domain access that
+the node had passed to the core before the reset may still be executed, and
+its response is discarded. The core and its ports are not affected.
+
+Until that discarded command has completed, the next access that crosses to
+the core waits, and the node answers other requests with BUSY meanwhile.
+After a ring reset during a DISABLE that waits for a read (section 12.2), the
+first access to a core-domain register or ``COMMAND`` is therefore answered
+only once that DISABLE has completed. Accesses to ring-domain registers are
+answered at once.
 
 A packet whose first word arrives four or more ``ring_clk`` cycles after the
 first rising edge at which ``ring_rst_n`` is high is handled normally if
@@ -685,10 +726,19 @@ the reset.
 15 Request collisions
 =====================
 
-Requests that can meet on one queue, memory or channel are listed below with
-their outcome. Every per-queue operation (doorbell, fetch, start and end of a
-pick's service, read error, queue command, reclaim) is applied to the queue's
-context in one order, so each operation sees every earlier one in full.
+Every per-queue operation (doorbell, fetch, start and end of a pick's
+service, read completion, read error, queue command, reclaim) is applied to
+the queue's context in one order, so each operation sees every earlier one
+in full. Requests that reach one queue in the same cycle, or while another
+operation of the queue is under way, are put into that order freely unless
+a rule below gives it. Operations on different queues never change each
+other's outcome, whether or not they share a context bank, a context cache
+entry, a link bank or a pool bank. Only their timing changes.
+
+15.1 One queue
+--------------
+
+The outcomes of requests that meet on one queue are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -696,6 +746,19 @@ context in one order, so each operation sees every earlier one in full.
 
    * - Requests
      - Outcome
+   * - Doorbell and pick of one queue, in one cycle or while the pick is in
+       service
+     - The order is free. A pick that loads the queue after the doorbell
+       sees the new producer index and requests a fetch. A doorbell applied
+       while the queue is in service on a port requests the fetch itself, as
+       the pick would have. A doorbell applied after the service has ended
+       leaves the fetch to the next pick or to the low-water mark, and the
+       last status event of the queue then has work 1 (the end of service,
+       or the doorbell's own event when the queue was empty). The new
+       descriptors are released only by a pick that loads or reloads the
+       queue after they have become visible.
+   * - Two doorbells of one queue
+     - Applied in the order in which they were accepted (section 6).
    * - Doorbell and fetch of one queue
      - The order is free. A fetch placed first stops at the old producer
        index, and the queue is fetched again after the doorbell. A doorbell
@@ -706,19 +769,94 @@ context in one order, so each operation sees every earlier one in full.
        doorbell within the range before the release is accepted in either
        order.
    * - Doorbell and DISABLE of one queue
-     - The order is free. A doorbell placed after the DISABLE is dropped.
+     - The order is free. A doorbell placed before the DISABLE is accepted or
+       refused as usual, and the DISABLE keeps its producer index. A
+       doorbell placed after it is dropped.
+   * - Doorbell and CONFIG of one queue
+     - CONFIG needs a disabled queue, so a doorbell placed before it is
+       dropped. A doorbell placed after it is checked against the indices
+       that CONFIG set.
+   * - Doorbell to a queue whose error bit is set
+     - Checked and applied as usual without a fetch, and a doorbell outside
+       the range reports cause 3 again (section 6).
+   * - Low-water fetch and pick fetch of one queue
+     - One fetch serves both requests. It is chosen under the pool rule of
+       the kind that chose it (section 7.1), reads from the fetch index at
+       its turn and drops each request that nothing is left for. A second
+       fetch of the queue can be chosen before the first read issues. It
+       reads behind the first, so the queue's reads stay contiguous, never
+       overlap and keep the count within 512, and a fetch that finds nothing
+       left issues no read.
+   * - Fetch and a pick's service of one queue
+     - The order is free. A read issued during the service is released by
+       that service only when it has completed before a merged pick reloads
+       the queue, and otherwise by a later pick.
    * - Picks of one queue for both ports
      - The port whose service starts first serves the queue. The other
        waits for that service to end and then starts from the new consumed
        index. No packet is sent twice or split between lanes. Which packets go
        to which lane is free.
-   * - A pick and DISABLE or a read error of one queue
-     - Packets released before the operation are sent in full. No packet is
-       released after it.
+   * - A pick and DISABLE of one queue
+     - A pick that loads the queue after the DISABLE has executed releases
+       nothing. A pick loaded before, and the picks merged into its service
+       until one of them reloads the queue, release whole packets that were
+       visible at that load, up to their packet limits. How many of the
+       picks accepted before the DISABLE's status event are loaded before it
+       is free. No pick accepted after that event has left the port starts a
+       packet, unless it is merged into a service of the queue that was
+       running on its port then. After the DISABLE's write response each
+       lane sends at most nine more descriptors of the queue (section 12.2).
+   * - A pick and a read error of one queue
+     - A pick that loads the queue after its error bit is set releases
+       nothing. A pick loaded before, and the picks merged into its service
+       until one of them reloads the queue, release whole packets that were
+       visible at that load, all of them before the failed read. No pick
+       accepted after the error's status event has left the port starts a
+       packet, unless it is merged into a service of the queue that was
+       running on its port then. No descriptor of the failed read or of any
+       later read of the queue is released (section 13).
    * - A pick and a reclaim of one queue
      - A reclaim never acts on a queue in service or in a pick queue. A pick
        accepted after the reclaim finds the queue rewound and
        requests a fetch.
+   * - Read error and DISABLE of one queue
+     - The DISABLE waits for the failed read. The error bit is set in the
+       queue's read order whether the DISABLE has executed or not, and the
+       DISABLE keeps it, so recovery needs CLEAR_ERROR (section 12.2).
+   * - Queue command while a read of the queue is in flight
+     - A queue with a read in flight is enabled, or has a DISABLE waiting,
+       behind which every later command waits. CONFIG and CLEAR_ERROR are
+       therefore refused, and DISABLE waits for the read. READ returns a
+       count that includes the read and a visible index no later than its
+       start.
+   * - Queue command while a pick of the queue is in service or queued
+     - READ returns the state before or after the end of the service, never
+       a mix. DISABLE waits for the service to end and the pick queues to
+       drop the queue. On an enabled queue CONFIG and CLEAR_ERROR are
+       refused. On a disabled queue they are executed as usual, the picks
+       loaded before them release nothing and the picks loaded after them
+       see the new state.
+   * - Queue command and a reclaim of one queue
+     - The order is free. READ returns the state before or after the rewind.
+       A DISABLE after the reclaim has no blocks left to free.
+   * - Two picked queues that both need the escape reserve
+     - The first claim in the engine's order of operations takes the
+       reserve. The other queue can claim it with a later pick once it has
+       returned and its last holder has been reclaimed (section 12.3). Which
+       claim is first is free.
+
+15.2 Memories and read data
+---------------------------
+
+The outcomes of requests that meet on one pool bank, link word or read ID
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
    * - Fill write and lane read on one pool bank
      - The lane read goes first, and the fill write waits in the fill buffer.
        No lane cycle is lost, and ``m_axi_rready`` falls only when beats back
@@ -733,15 +871,60 @@ context in one order, so each operation sees every earlier one in full.
      - The beat writes end-of-packet flags and the new read writes the next
        pointer. Each write keeps the other's field, so the order is free and
        both take effect.
-   * - Register access and traffic on one queue
-     - The command takes its place in the queue's order of operations. READ
-       returns one consistent state. CONFIG and CLEAR_ERROR are refused while
-       the queue is enabled.
    * - Responses reordered and interleaved across IDs
      - Accepted in any order. A queue's descriptors become visible in ring
        order, whatever the order of completion.
+   * - Picks of more queues than the context cache holds
+     - A pick can wait for a cache entry, and the picks behind it on its
+       port wait too. Picks of one port are still served in order, and each
+       releases what is visible when it loads its queue.
+
+15.3 Shared ports and registers
+-------------------------------
+
+The outcomes of requests that meet on a port or a register are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Status events from several sources
+     - Queued in the order taken, with the same-cycle order and the stall
+       levels of section 9. No event is dropped.
+   * - Fetches of several queues at the AR port
+     - The order of issue is free within the rules of section 7.1.
+   * - Doorbells and other queue operations
+     - Read errors, completions, DISABLE retries, queue commands, reclaims
+       and fetches go ahead of doorbells. ``db_ready`` falls while the
+       doorbell buffer is full, and how long it stays low is free.
+   * - Two register requests on the ring
+     - The node executes one at a time and answers the second with BUSY
+       (section 10.2).
    * - Register access and a core reset
-     - Answered with status RESET (section 14.1).
+     - Accesses to ring-domain registers, the staging and read-back
+       registers included, are answered as usual. An access to a core-domain
+       register or ``COMMAND`` that arrives during the reset or the
+       initialization, or that is executing when the reset begins, is
+       answered with status RESET, and a command cut so has no effect that
+       outlasts the reset (section 14.1).
+   * - ``DRAIN_TIME`` write and a core reset
+     - A write answered before ``rst_n`` rises sets the hold after that
+       reset. A write answered after the initialization sets the hold only
+       after the next core reset. For a write answered in between, either
+       is allowed.
+   * - Ring reset and a command that the core executes
+     - The command completes and its response is lost. The next access that
+       crosses to the core waits for it (section 14.2).
+   * - Write of 1 to bit 15 of ``LAST_ERROR`` and a new error
+     - An error recorded in the cycle in which the write takes effect is
+       kept, and one recorded earlier is cleared. An error that occurs
+       between a read of ``LAST_ERROR`` and its clear is therefore lost from
+       the register, while its error bit and status event remain.
+   * - Several errors, also on a queue whose error bit is already set
+     - Each emits a status event with work 0 and overwrites ``LAST_ERROR``,
+       which keeps the last one.
 
 16 Throughput
 =============

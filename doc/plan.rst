@@ -36,8 +36,10 @@ Descriptors per queue          at most 512 owned, in the pool or in flight
 Throughput target              2 descriptors per cycle, one per lane
 Pool read latency              5 cycles for every bank
 Macros                         20 x ``fakeram7_256x128``, 4 x ``fakeram7_256x32``
-Standard cells                 about 48,000 estimated, 122,779 after
-                               synthesis at 32 reads in flight (section 3)
+Standard cells                 about 48,000 estimated; 127,963 after
+                               synthesis at 32 reads in flight (flow run
+                               ``t1``), against the specification's planned
+                               size of 128,000 (section 3)
 ============================== ===========================================
 
 2 Clocks, resets and modes
@@ -91,7 +93,8 @@ SRAMs, clock gates and synchronizers are reached only through the wrappers
 wrappers gate the macro enable with ``test_mode``. The clock gate is
 ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable. It is used on wide
 registers that are seldom written (context cache entries, tracker entries,
-fill buffer beats and the beat register).
+fill buffer beats and the beat register). The flow upsizes every gate to
+``ICGx4_ASAP7_75t_L`` before the clock tree is built (section 8.5).
 
 3 Units
 =======
@@ -140,9 +143,24 @@ times their estimates, and the context pipe with its three slots costs five
 times its own.
 
 ``READS_IN_FLIGHT`` is therefore set to 32, the value within the accepted 32
-to 64 that lies nearest 48,000. At 32 the synthesized total is 122,779 cells
-(flow run ``ci``, commit ``cd87b18``), so no setting reaches the estimate, and the covered round trip is 256 cycles
-(section 9.1). Layout adds clock tree, hold and repair buffers to this.
+to 64 that lies nearest 48,000. At 32 the synthesized total was 122,779 cells
+(flow run ``ci``, commit ``cd87b18``), so no setting reaches the estimate, and
+the covered round trip is 256 cycles (section 9.1). The specification's
+planned size is now 128,000 cells, the count at RTL freeze. The timing
+changes of section 8.1 and the names hook below brought synthesis to 127,963
+cells (flow run ``t1``, commit ``c4babbe``). Layout adds clock tree, hold and
+repair buffers to this: run ``r1`` had 130,263 cells after routing.
+
+Synthesis keeps the RTL's register names, so that sign-off can pair every
+flop of the netlist with its RTL register. ``flow/synth_names.tcl``, run as
+the flow's canonicalize hook, maps register arrays to flops before the
+memory passes, which would otherwise widen the tracker's table words and
+renumber their bits, and keeps every state machine in its RTL encoding. It
+took the registers that fail sign-off's ``rtl`` check from 335 of 25,407 to
+4 of 25,409 and the cells from 127,126 to 127,790 (runs ``n0`` and ``n1``,
+runs/11_register_names.rst). The 4 sit behind flops that were only ever
+loaded with 1, which the RTL no longer holds (commits ``0acb159`` and
+``62c30b7``). No netlist of that RTL has been checked yet.
 
 4 Memories
 ==========
@@ -230,10 +248,13 @@ unused     [31:14]    zero
 A doorbell writes the producer index of its queue when the new value lies
 between the fetch index and consumed + ring size, modulo 2^16. A doorbell
 outside that range sets the error bit and leaves the producer unchanged. A
-doorbell for a disabled queue is dropped. After a doorbell the queue is
+doorbell for a disabled queue is dropped. A doorbell for an enabled queue
+whose error bit is set is checked in the same way and flags no fetch, and one
+outside the range reports the error again. After a doorbell the queue is
 flagged for a low-water fetch when its count is below 4 x lowwater and it has
 unfetched descriptors. A pick flags its queue for a fetch whenever the queue
-has unfetched descriptors.
+has unfetched descriptors, and so does a doorbell applied while the queue is
+in service, because the pick has already loaded it.
 
 5.2 Read sizing
 ---------------
@@ -406,10 +427,12 @@ waits for the acknowledge, so the bit is set before the read stops being in
 flight. An earlier read of the queue that is still in flight therefore
 delays the error bit, and fetches of the queue go on until it is set. The
 flags of the failed read are never used, and its entry is reused only after
-its last beat has arrived. A chainer checks the error bit at the load and before each
-packet, and releases nothing from a queue that has it set. A fetch of a queue
-with the error bit set is dropped. Errors are reported in ``LAST_ERROR`` and
-in the queue status.
+its last beat has arrived. A chainer checks the enable and error bits in the
+load answer of each pick, including the reload of a merged pick, and a pick
+whose answer is LOAD_NOTHING releases nothing. A pick loaded before the bit
+was set is not stopped and releases what it saw as visible, which lies
+before the failed read. A fetch of a queue with the error bit set is
+dropped. Errors are reported in ``LAST_ERROR`` and in the queue status.
 
 5.9 Disable
 -----------
@@ -681,8 +704,11 @@ Full scan covers every flop. A project script swaps the flops for SDFH cells
 and stitches 16 chains by location: chains 0 to 14 on ``clk`` and chain 15 on
 ``ring_clk``. No chain ends on the first stage of a synchronizer. Clock gates
 take ``scan_en`` on their test enable. In ``shift`` the SRAMs are disabled and
-both resets are held inactive. With about 18,000 flops (estimate) a ``clk``
-chain holds about 1,200 flops and loads in about 12 us at 100 MHz.
+both resets are held inactive. The estimate of 18,000 flops gave about 1,200
+flops a ``clk`` chain. Run ``r3``'s global-route netlist has 24,839 flops on
+``clk`` and 503 on ``ring_clk``, so each ``clk`` chain holds 1,655 or 1,656
+flops and a full load takes 1,656 shift cycles, 16.6 us at 100 MHz (``make
+check-scan``).
 
 8 Floorplan
 ===========
@@ -735,8 +761,13 @@ Side S                             smallest multiple of 1.08 um  369.36 um
                                    that keeps 48% or less
 L-shaped core                      (S - 2.16)^2 - (S / 2)^2      100,729 um2
 Die                                0.75 x S^2                    102,320 um2
+Bounding square                    S^2                           136,427 um2
 Utilization over the core          48,180 / 100,729              47.8%
 ================================== ============================= ============
+
+The limits hold the die area to the bounding square, because the block's LEF
+gives its size as that square (the kit's technology LEF has no overlap
+layer).
 
 A sixth RTL change since the freeze follows a failing test. Once the bench's
 ring master stopped changing its words at the edge that samples them (commit
@@ -747,12 +778,25 @@ forwarded alone. The node now takes words only after an idle input cycle that
 follows the ring reset (commit ``89008c9``). This adds one flop, and the
 latency and cycle behaviour of every other case stay as they were.
 
-A seventh change follows the wait counts of section 11 (commit ``c4babbe``).
+A seventh change removes a flop that sign-off's ``rtl`` check could not
+pair. Bit 3 of the ring node's response command was set in every response,
+and its flop was only ever loaded with 1, so synthesis dropped it. The node
+now holds the three low bits alone (commit ``0acb159``).
+
+An eighth change follows the wait counts of section 11 (commit ``c4babbe``).
 The flags engine of the link store leaves a bank that a chainer walk waits
 for, and a misc op that misses waits for its bank word in a stage X0 of its
-own. The ports see the same transfers, only in other cycles.
-Synthesis of flow run ``t1`` counts 127,963 cells against 127,126 in run
-``r3`` (0.7% more), and the outline stays.
+own (sections 6.1 and 6.3). The ports see the same transfers, only in other
+cycles. Synthesis of flow run ``t1`` counts 127,963 cells against 127,126 in
+run ``r3`` (0.7% more), and the outline stays.
+
+A ninth change follows a failing bench case (commit ``62c30b7``). The
+completion of a read whose queue bypassed the context cache still marked
+the cache entry named by its lock bits, so another queue reported
+``qstat_ready_pkt`` at its next end of service. The mark now needs a cached
+queue. The same commit drops the write flags of the scheduler events, which
+were always set and which synthesis removed. No cell count of this RTL is
+recorded yet.
 
 8.2 Placement
 -------------
@@ -762,21 +806,27 @@ west edge, and the placement follows that flow. The L holds three quadrants:
 NW (top of the west leg), SW (the elbow) and SE (the south leg).
 
 - The 16 pool banks form a band around the notch as four clusters of four. A
-  cluster is two columns of two macros with their pin edges facing a 14 um
-  channel, 80.5 um wide and 84 um tall. The channel holds the group's gather
-  register and write-data fanout. No macro pin faces the die edge or the
-  notch. The two macros of a column, and stacked clusters, stand 0.48 um
-  apart: abutted, the clock pin at the top of one and the first read pin at
-  the bottom of the next left 26 M4 spacing violations that the router could
-  not remove (run r3). The spacer lies inside both macros' row halos.
-- Groups 0 and 1 stand along the west side of the notch, group 0 next to the
-  inner corner. Stacked, they are 168 um tall against a 163 um leg, so the
-  band reaches about 5 um into SW at the inner corner.
-- Groups 2 and 3 stand along the south side of the notch, group 3 at the east
-  end. Side by side they are 161 um wide and fit the leg with 2 um to spare.
+  cluster is two columns of two macros with their pin edges facing a channel
+  of 16 um (14 um at least, widened so that every row in it crosses an M9
+  strap of each net), 82.55 um wide and 84.48 um tall. The channel holds the
+  group's gather register and write-data fanout. No macro pin faces the die
+  edge or the notch. The two macros of a column, and stacked clusters, stand
+  0.48 um apart: abutted, the clock pin at the top of one and the first read
+  pin at the bottom of the next left 26 M4 spacing violations that the
+  router could not remove (run ``r3``). The spacer is a multiple of the M4
+  pitch and lies inside both macros' row halos.
+- Groups 0 and 1 stand along the west side of the notch, 14 um from it, group
+  1 flush with the north edge and group 0 below it, nearer the inner corner.
+  Stacked, they are 169.4 um tall and fit the 184.7 um of the NW quadrant,
+  so the band stays about 14 um above the inner corner.
+- Groups 2 and 3 stand along the south side of the notch, 14 um from it,
+  group 3 flush with the east edge. Side by side they are 165.1 um wide and
+  fit the leg with about 18.5 um to spare.
 - The chainers, pick queues, P0 and P3 sit in SW at the inner corner, next to
-  the pick and status pins. The farthest bank, at the east end of SE, is about
-  330 um of wire from the west edge, spread over the P2 to P5 stages.
+  the pick and status pins. The farthest bank, at the east end of SE, is
+  about 385 um of wire from the west edge (200 um from its group's channel to
+  the inner corner and 185 um on to the lane pins), spread over the P2 to P5
+  stages.
 - Context banks, the link cluster, the tracker and the fetch scheduler fill
   the rest of SW.
 - F0 sits at the AXI pins and each F1 at the entry of its leg.
@@ -786,30 +836,51 @@ cluster shape changes, never the utilization. Macros are unrotated (R0, or MY
 to face a channel), and they are flush with the core edge or at least 14 um
 from it, because narrower rows get no tap cells.
 
+Global placement is timing-driven at a target density of 0.35. The cells
+take 19,822 um2 of the 66,172 um2 that the RAMs and the notch leave free in
+the core (run ``r4``). At the former 0.50 they filled only about 60% of that
+room, the north of the west leg and the east of the south leg stayed empty,
+and the first routing pass left about 40,000 violations in the packed region
+(runs ``r1`` and ``r3``). At 0.35 the logic covers about 85% of it.
+Routability-driven placement is off, because it ran eight rounds at 21% of
+the tiles overflowed without improving, and congestion is judged at global
+routing instead. Detailed placement keeps one free site on each side of
+every cell, which gives each pin room for its M2 access (run ``r1`` left
+26,000 of its 43,066 first-pass violations on M2). No run at 0.35 has been
+recorded yet.
+
 8.3 Pins
 --------
 
-Pins are placed on M4 to M6. The south edge and the notch's south side take
-pins on M5, the only vertical layer of the three. The west edge and the
-notch's west side take pins on M4 and M6. The pin count per edge, taken from
-the port table of the Interface Specification, is given below.
+``flow/pins.tcl`` places the pins by interface and edge, as below. The
+specification allows M4 to M6. Edges that run east and west (the south edge
+and the notch's south side) take pins on M5, the vertical layer, and edges
+that run north and south (the west edge and the notch's west side) take pins
+on M4. M4 alone holds the 284 lane pins in about 54 um of the west edge, so M6
+carries no pin. The pin count per edge, taken from the port table of the
+Interface Specification, is given below.
 
-============ ===== ============================================ ===========
-Edge         Pins  Interfaces                                   Layers
-============ ===== ============================================ ===========
-south        708   AXI 608, doorbell 28, ring 34, scan 33,      M5
+============ ===== ============================================ ======= ===========
+Edge         Pins  Interfaces                                   Layer   Pitch (um)
+============ ===== ============================================ ======= ===========
+south        708   AXI 608, doorbell 28, ring 34, scan 33,      M5      0.144
                    clocks, resets and test mode 5
-west         284   lane 0 and lane 1, 142 each                  M4, M6
-notch, west  15    picks                                        M4, M6
-notch, south 14    queue status                                 M5
-============ ===== ============================================ ===========
+west         284   lane 0 and lane 1, 142 each                  M4      0.192
+notch, south 15    picks                                        M5      0.144
+notch, west  14    queue status                                 M4      0.144
+============ ===== ============================================ ======= ===========
 
-The AXI pins lie between x = 0.35S and 0.6S, about 82 um, which puts one pin
-every 0.135 um, or 2.8 M5 tracks at the 48 nm pitch. The doorbell, ring,
-clock, reset and scan pins lie west of them. The lane pins are centered on the
-west edge at y = S/2, lane 0 below lane 1, so both ends of the pool band are
-about equally far away. The pick and status pins lie within 20 um of the
-inner corner.
+The R channel's 523 pins start at x = 0.35S and run east every 0.144 um
+(three M5 tracks) to x = 204.5 um, inside the 0.6S that the beat register's
+place allows, and the script stops if they would pass it. The 85 AR pins lie
+just west of them, 2 um apart, and the doorbell, ring, clock, reset and scan
+pins further west. The lane pins are centered on the west edge at y = S/2,
+lane 0 below lane 1, so both ends of the pool band are about equally far
+away. The pick pins start 2 um east of the inner corner on the notch's south
+side and the status pins 2 um north of it on its west side, so both lie
+within 4.2 um of the corner. Notch pins lie inside the block against the
+notch edge. The coordinates of every group are given in the Integration
+Notes, section 5.
 
 8.4 Layers and power
 --------------------
@@ -820,6 +891,50 @@ vias. The grid must hold the static IR drop to 3% per rail with 4.0 mW per
 ``fakeram7_256x128`` and 1.2 mW per ``fakeram7_256x32`` (84.8 mW for the
 macros, estimates).
 
+8.5 Clock tree
+--------------
+
+The ``clk`` tree is built by the flow's tree builder from ``BUFx12_ASAP7_75t_L``
+alone, which keeps the insertion delay near 300 ps, and is sized with the M5
+wire figures (about 19 ohm/um instead of the platform's 51), because clock
+wires route on M5 and above. Three steps of the project's own frame it, in
+the order below.
+
+======================== ==================================================
+Step                     Action
+======================== ==================================================
+before the tree          The 24 RAM clock pins are taken off the clock, so
+(``clock_tree.tcl``)     that the builder does not give the macros a tree
+                         of their own well ahead of the registers. The
+                         clock gates are upsized from ``ICGx1`` to the LVT
+                         ``ICGx4``, which scales with the tree's buffers
+                         across corners.
+RAM leaves and           Each RAM gets a leaf buffer beside its clock pin,
+repeaters                fed from the net of the nearest ungated register
+(``clock.tcl``)          leaf. Placement parasitics are then estimated and
+                         every clock wire over 50 um gets repeaters
+                         (``repair_clock_nets -max_wire_length 50``).
+balance and repair       The SDC is read again so that every port budget
+(``clock.tcl``,          counts from the mean clock arrival at the
+``clock_balance.tcl``)   registers. Each clock gate's branch is moved
+                         toward the free registers' mean at the fast
+                         corner, within its enable's setup slack, and each
+                         RAM is fed from the tree net that clocks it 40 ps
+                         ahead of the registers, which covers its 50 ps of
+                         hold on the write data. Setup and hold are then
+                         repaired with a 10 ps hold margin.
+======================== ==================================================
+
+The repeaters follow run ``r4``. The pool banks' feed there was one 343 um
+net, which came out 150 ps slower at global routing than its placement
+estimate, so hold at the RAMs' write data missed by up to 136.3 ps at FF.
+With repeaters added to ``r4``'s tree in a trial (118 buffers on 81 nets),
+that miss fell to 46.2 ps, and the rest is left to the repair after global
+routing (runs/12_r4_clock_wires.rst). Run ``r5``'s tree stopped because the
+repeaters ran before any parasitics had been estimated, and the estimate
+now comes first (commit ``142e625``). No tree with the repeaters has been
+built through the flow yet.
+
 9 Sizing
 ========
 
@@ -829,8 +944,9 @@ macros, estimates).
 A tracker entry covers at most 16 descriptors, and the lanes take two per
 cycle, so ``READS_IN_FLIGHT`` entries cover a host read round trip of
 16 x ``READS_IN_FLIGHT`` / 2 cycles, 8 cycles an entry. With
-``READS_IN_FLIGHT`` = 32 that is 256 cycles, against 512 at 64. A queue owns at most 512 descriptors, one lane's round trip
-at one descriptor per cycle. A 10-bit count holds it.
+``READS_IN_FLIGHT`` = 32 that is 256 cycles, against 512 at 64. A queue owns
+at most 512 descriptors, one lane's round trip at one descriptor per cycle.
+A 10-bit count holds it.
 
 9.2 Pool
 --------
@@ -846,12 +962,14 @@ hold no blocks.
 10 Budgets
 ==========
 
-The budgets below are the first figures the design is held to.
+The budgets below are the figures the design is held to. The cell budget is
+the specification's planned size, which replaced the first estimate of about
+48,000 after synthesis and 55,000 after layout when the RTL was frozen.
 
 =================== ==========================================================
 Item                Figure
 =================== ==========================================================
-Cells               about 48,000 after synthesis, about 55,000 after layout
+Cells               128,000 after synthesis (127,963 in flow run ``t1``)
 Throughput          2 descriptors per cycle sustained on the two lanes with
                     fills running
 Pool read           5 cycles, P0 to P5, for every bank, without contention
@@ -922,7 +1040,38 @@ about 1,750 descriptors per 1,000 cycles against a host round trip of
 descriptors and to live no longer than 8 cycles per entry in flight, host
 latency included.
 
-A read held back by the host keeps every later read of its queue from
-retiring, and their entries stay allocated. Eight such queues can fill the
-tracker and stop every fetch until the held reads return. This head-of-line
-hazard across queues has no fix yet.
+The items that are still open are listed below with their state. The
+review rows named are those of doc/design_review.rst, and the sign-off misses
+stand in ``signoff/pending``.
+
+=========================== ====================================================
+Item                        State
+=========================== ====================================================
+Sustained throughput        Open (review O2). 1,634 against 2,000, bounded by
+                            the tracker at about 1,750 (above). Listed in
+                            ``signoff/pending``.
+Short picks over several    Open (review O5). ``misses.short_picks`` fails on
+queues                      the design and is a listed miss. The short-pick
+                            bounds of the Interface Specification, section
+                            16.1, are met.
+Held reads across queues    Open (review O1), no fix in the design. A read
+                            held by the host keeps every later read of its
+                            queue allocated, so eight held queues can fill the
+                            tracker and stop every fetch until the held reads
+                            return. The Interface Specification, section 7.4,
+                            states what a held read stops. ``lanes.held_read``
+                            passes with one held queue, and several held
+                            queues at once are not tested.
+Fill path rate              Estimate. The 0.565 beats per cycle of section 6.5
+                            come from a simulation outside the repository, and
+                            no committed test measures the fill path alone.
+Routed layout               Open. Run ``r4`` reached global routing. The
+                            density of 0.35 and the clock-wire repeaters
+                            (sections 8.2 and 8.5) have not been taken
+                            through the flow, and the sign-off misses of run
+                            ``r1`` stand until a routed run replaces them.
+Register pairing            RTL fixed (review O12). No netlist of the RTL
+                            since ``62c30b7`` has been checked.
+Hand-off views              Open. No view of a routed database has been
+                            compared with sign-off's timing.
+=========================== ====================================================
