@@ -507,3 +507,31 @@ The findings below have no fix yet. They stay listed with their cause.
        four idle cycles after the reset.
      - bench case ``ring_reset.end_window``, which fails on the node
        without the idle cycle
+   * - O15
+     - moderate
+     - A pick loaded before a DISABLE or a read error of its queue still
+       sends the queue's visible packets, because the chainer checks the
+       enable and error bits only when a pick or reload loads the queue.
+       The interface now states the bounds that follow (section 15.1): no
+       pick accepted after the stop's status event starts a packet, and
+       each lane sends at most nine more descriptors after the DISABLE's
+       write response.
+     - None needed if the bounds stand; they come from reading the RTL.
+     - not tested; the bench checks only that nothing is sent 96 ready
+       cycles after a stop
+   * - O16
+     - moderate
+     - A ring reset while a DISABLE waits for a held read leaves the bridge's
+       command in flight, so the command takes effect without an answer, and
+       every later access to a core register or ``COMMAND`` is answered BUSY
+       until that read returns (interface section 14.2).
+     - None yet. Whether the ring side should abort the command is open.
+     - not tested
+   * - O17
+     - minor
+     - Clearing ``LAST_ERROR`` wipes an error recorded between the master's
+       read and its clear; the queue's error bit and status event remain.
+       Status events made in one cycle leave in a fixed order (port 0's end
+       of service, port 1's, then the other sources).
+     - Stated in the interface (sections 12 and 9).
+     - not tested
