@@ -58,6 +58,7 @@ module axi_read_slave
   int          sent       [IDS];
   int          owner      [IDS];
   bit          failed     [IDS];
+  bit          ordered    [IDS];
   logic [511:0] payload   [IDS][4];
   logic [1:0]  response   [IDS][4];
 
@@ -75,6 +76,18 @@ module axi_read_slave
   logic [5:0]  ar_seen_id;
   logic [7:0]  ar_seen_len;
 
+  // Reads that the error bit of a failed queue waits for, and the AR taken
+  // at the last edge, which is checked against the status port at the
+  // falling edge
+  int          order_left [QUEUES];
+  longint      valid_from   = 0;
+  bit          valid_before = 1'b0;
+  bit          taken_valid  = 1'b0;
+  int          taken_queue  = -1;
+  logic [5:0]  taken_id     = '0;
+  longint      taken_cycle  = 0;
+  longint      taken_from   = 0;
+
   initial begin
     arready = 1'b0;
     rvalid  = 1'b0;
@@ -86,6 +99,9 @@ module axi_read_slave
     ar_seen_addr  = '0;
     ar_seen_id    = '0;
     ar_seen_len   = '0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      order_left[queue] = 0;
+    end
     for (int id = 0; id < IDS; id++) begin
       busy[id]   = 1'b0;
       issued[id] = 0;
@@ -96,6 +112,7 @@ module axi_read_slave
       sent[id]   = 0;
       owner[id]  = -1;
       failed[id] = 1'b0;
+      ordered[id] = 1'b0;
       for (int beat = 0; beat < 4; beat++) begin
         payload[id][beat]  = '0;
         response[id][beat] = 2'b00;
@@ -156,9 +173,6 @@ module axi_read_slave
     end
     if (!ring_live[queue] && cycle > stopped_at[queue] + 16) begin
       fail($sformatf("AR id %0d: read of queue %0d after its disable completed", id, queue));
-    end
-    if (expect_error[queue] && error_at[queue] != 0 && cycle > error_at[queue] + 64) begin
-      fail($sformatf("AR id %0d: read of queue %0d after its read error at cycle %0d", id, queue, error_at[queue]));
     end
 
     // Every beat must hold an index between the delivered and posted ones
@@ -262,6 +276,15 @@ module axi_read_slave
       failed[id] = 1'b1;
       expect_error[queue] = 1'b1;
 
+      // The error bit follows the last beats of this read and of every
+      // earlier read of the queue
+      for (int other = 0; other < IDS; other++) begin
+        if (busy[other] && owner[other] == queue && !ordered[other]) begin
+          ordered[other] = 1'b1;
+          order_left[queue]++;
+        end
+      end
+
       // The first window may start with slots of an older read, which can
       // still be sent until the error bit is set, so only later windows are
       // marked.
@@ -342,16 +365,30 @@ module axi_read_slave
         if (cycle - issued[rid] > worst_latency && !held[rid] && owner[rid] >= 0) begin
           worst_latency = cycle - issued[rid];
         end
-        if (failed[rid] && owner[rid] >= 0 && error_at[owner[rid]] == 0) begin
-          error_at[owner[rid]] = cycle;
-          mark_stop(owner[rid]);
+        if (ordered[rid] && owner[rid] >= 0) begin
+          order_left[owner[rid]]--;
+          if (order_left[owner[rid]] == 0 && error_at[owner[rid]] == 0) begin
+            error_at[owner[rid]] = cycle;
+            trace(owner[rid], "last read before the error bit done");
+          end
         end
+        ordered[rid] = 1'b0;
       end
     end
 
     // AR transfer
+    if (arvalid && !valid_before) begin
+      valid_from = cycle;
+    end
+    valid_before = arvalid;
+    taken_valid  = 1'b0;
     if (arvalid && arready) begin
       check_address(araddr, arid, arlen, arsize, arburst);
+      taken_valid = !core_in_reset;
+      taken_queue = queue_of(araddr);
+      taken_id    = arid;
+      taken_cycle = cycle;
+      taken_from  = valid_from;
       accept(araddr, arid, arlen);
     end
     arready <= !near_shift() && (chance(ready_percent) != 0) && outputs_defined();
@@ -373,6 +410,23 @@ module axi_read_slave
     end
   end
 
+  // Once the error's status event is at the port, only the two ARs that were
+  // waiting at the AR port then may still be transferred
+  always @(negedge clk) begin
+    if (taken_valid && taken_queue >= 0 && expect_error[taken_queue] && error_event_at[taken_queue] != 0
+        && taken_cycle >= error_event_at[taken_queue]) begin
+      reads_after_error[taken_queue]++;
+      if (taken_from > error_event_at[taken_queue]) begin
+        fail($sformatf("AR id %0d at cycle %0d: read of queue %0d issued after its error event at cycle %0d",
+                       taken_id, taken_cycle, taken_queue, error_event_at[taken_queue]));
+      end else if (reads_after_error[taken_queue] > 2) begin
+        fail($sformatf("AR id %0d at cycle %0d: read %0d of queue %0d after its error event at cycle %0d",
+                       taken_id, taken_cycle, reads_after_error[taken_queue], taken_queue, error_event_at[taken_queue]));
+      end
+    end
+    taken_valid = 1'b0;
+  end
+
   // ---------------------------------------------------------------------------
   // Control from the test
   // ---------------------------------------------------------------------------
@@ -384,6 +438,10 @@ module axi_read_slave
       if (busy[id]) begin
         due[id]      = first + longint'($urandom % (spread + 1));
         deadline[id] = due[id];
+        if (ordered[id] && owner[id] >= 0) begin
+          order_left[owner[id]]--;
+        end
+        ordered[id]  = 1'b0;
         owner[id]    = -1;
         failed[id] = 1'b0;
       end

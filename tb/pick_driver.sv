@@ -163,6 +163,9 @@ module pick_driver
                          || qstat_work != held_work)) begin
         fail($sformatf("qstat: valid or payload changed before the transfer (queue %0d)", held_queue));
       end
+      if (qstat_valid && !held_valid) begin
+        status_show(qstat_queue, qstat_work);
+      end
       if (qstat_valid && qstat_ready) begin
         status_take(qstat_queue, qstat_ready_pkt, qstat_work);
         if (outstanding[qstat_queue] > 0) begin

@@ -536,6 +536,7 @@ module tdf_tb;
   task automatic queue_clear_error(input int queue);
     logic [3:0]  answer;
     logic [15:0] value;
+    error_shown[queue] = 1'b0;
     command(queue, CMD_CLEAR_ERROR, answer, value);
     if (answer != RING_WRITE_RSP) begin
       fail($sformatf("CLEAR_ERROR of queue %0d: %s", queue, answer_name(answer, value)));
@@ -1723,8 +1724,7 @@ module tdf_tb;
     expect_error[44] = 1'b1;
     u_doorbells.push(44, posted[44] - 16'd3, 1'b1);
     wait_cycles(300);
-    error_at[44] = cycle;
-    mark_stop(44);
+    error_known(44);
     check_error(44, CAUSE_DOORBELL, since, "backward doorbell");
     queue_state(44, ring, producer, fetch, visible, count);
     if (producer != posted[44]) begin
@@ -1741,8 +1741,7 @@ module tdf_tb;
     expect_error[45] = 1'b1;
     u_doorbells.push(45, delivered[45] + 16'd261, 1'b1);
     wait_cycles(300);
-    error_at[45] = cycle;
-    mark_stop(45);
+    error_known(45);
     check_error(45, CAUSE_DOORBELL, since, "doorbell beyond the ring");
     queue_recover(45);
     budget[45] = -1;
@@ -1771,8 +1770,7 @@ module tdf_tb;
       wait_cycles(200);
     end
     wait_cycles(300);
-    error_at[46] = cycle;
-    mark_stop(46);
+    error_known(46);
     check_error(46, CAUSE_PACKET, since, "packet of 17 descriptors");
     queue_recover(46);
     budget[46] = -1;
@@ -3081,8 +3079,7 @@ module tdf_tb;
     expect_error[5] = 1'b1;
     u_doorbells.push(5, posted[5] - 16'd2, 1'b1);
     wait_cycles(200);
-    error_at[5] = cycle;
-    mark_stop(5);
+    error_known(5);
     reg_check(REG_LAST_ERROR, 16'hFFFF, 16'h8000 | 16'(CAUSE_DOORBELL << 12) | 16'd5, "LAST_ERROR after a backward doorbell");
     reg_write(REG_LAST_ERROR, 16'h7FFF);
     reg_check(REG_LAST_ERROR, 16'hFFFF, 16'h8000 | 16'(CAUSE_DOORBELL << 12) | 16'd5, "LAST_ERROR after writing 0x7FFF");
@@ -3189,8 +3186,7 @@ module tdf_tb;
         pick(20 + port, port, 1);
         wait_cycles(150);
       end
-      error_at[20 + port] = cycle;
-      mark_stop(20 + port);
+      error_known(20 + port);
       check_error(20 + port, CAUSE_PACKET, since, $sformatf("packet of 17 descriptors on idle port %0d", port));
       queue_disable(20 + port);
     end

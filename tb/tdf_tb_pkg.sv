@@ -157,6 +157,17 @@ package tdf_tb_pkg;
   int           reads_of       [QUEUES];
 
   // ---------------------------------------------------------------------------
+  // Error order
+  // ---------------------------------------------------------------------------
+
+  // error_at is the cycle from which the error bit may be set, error_event_at
+  // the first cycle of the error's work-0 event at the status port
+  longint       error_event_at  [QUEUES];
+  bit           error_shown     [QUEUES];
+  int           picked_at_error [QUEUES][2];
+  int           reads_after_error [QUEUES];
+
+  // ---------------------------------------------------------------------------
   // Reporting
   // ---------------------------------------------------------------------------
 
@@ -321,6 +332,9 @@ package tdf_tb_pkg;
     packets_done[queue]  = 0;
     expect_error[queue]  = 1'b0;
     error_at[queue]      = 0;
+    error_event_at[queue] = 0;
+    error_shown[queue]   = 1'b0;
+    reads_after_error[queue] = 0;
     idle_since[queue]    = cycle;
     seen[queue]          = '0;
     poisoned[queue]      = '0;
@@ -359,6 +373,9 @@ package tdf_tb_pkg;
       stopped_at[queue]     = 0;
       expect_error[queue]   = 1'b0;
       error_at[queue]       = 0;
+      error_event_at[queue] = 0;
+      error_shown[queue]    = 1'b0;
+      reads_after_error[queue] = 0;
       idle_since[queue]     = 0;
       eop_table[queue]      = '0;
       seen[queue]           = '0;
@@ -492,9 +509,9 @@ package tdf_tb_pkg;
       fail($sformatf("lane%0d queue %0d: index %0d sent %0d cycles after the disable completed",
                      lane, queue, index, cycle - stopped_at[queue]));
     end
-    if (expect_error[queue] && error_at[queue] != 0 && since_stop(queue, lane) > LANE_GRACE) begin
-      fail($sformatf("lane%0d queue %0d: index %0d sent %0d cycles after the queue's error",
-                     lane, queue, index, cycle - error_at[queue]));
+    if (expect_error[queue] && error_event_at[queue] != 0 && since_stop(queue, lane) > LANE_GRACE) begin
+      fail($sformatf("lane%0d queue %0d: index %0d sent %0d cycles after the queue's error event",
+                     lane, queue, index, cycle - error_event_at[queue]));
     end
     if (eop != expected[96]) begin
       fail($sformatf("lane%0d queue %0d index %0d: eop %0d, host flag %0d", lane, queue, index, eop, expected[96]));
@@ -524,6 +541,10 @@ package tdf_tb_pkg;
       end
       if (index != start_index[queue] && !eop_table[queue][16'(index - 16'd1) % WINDOW]) begin
         fail($sformatf("lane%0d queue %0d: packet starts at index %0d, inside a host packet", lane, queue, index));
+      end
+      if (expect_error[queue] && error_event_at[queue] != 0 && started[queue][lane] >= picked_at_error[queue][lane]) begin
+        fail($sformatf("lane%0d queue %0d: packet at index %0d from a pick taken after the error event at cycle %0d",
+                       lane, queue, index, error_event_at[queue]));
       end
       if (started[queue][lane] >= picked[queue][lane]) begin
         fail($sformatf("lane%0d queue %0d: packet %0d at index %0d exceeds the %0d packets picked for port %0d",
@@ -582,12 +603,37 @@ package tdf_tb_pkg;
       fail($sformatf("qstat: work for queue %0d, which is not configured", queue));
     end else if (!ring_live[queue] && cycle > stopped_at[queue] + LANE_GRACE) begin
       fail($sformatf("qstat: work for queue %0d, disabled at cycle %0d", queue, stopped_at[queue]));
-    end else if (expect_error[queue] && error_at[queue] != 0 && cycle > error_at[queue] + 4 * LANE_GRACE) begin
-      fail($sformatf("qstat: work for queue %0d, which failed at cycle %0d", queue, error_at[queue]));
+    end else if (error_shown[queue]) begin
+      fail($sformatf("qstat: work for queue %0d after its error event at cycle %0d", queue, error_event_at[queue]));
     end else if (ring_live[queue] && posted[queue] == delivered[queue] && written[queue] == posted[queue]
                  && cycle > idle_since[queue] + LANE_GRACE) begin
       fail($sformatf("qstat: work for queue %0d, idle since cycle %0d", queue, idle_since[queue]));
     end
+  endfunction
+
+  // The failed read leaves its descriptors unsent, so from the error's order
+  // point on, a work-0 event of the enabled queue means that its bit is set.
+  function automatic void status_show(input logic [9:0] queue_port, input logic work);
+    int queue;
+    queue = int'(queue_port);
+    if (!work && expect_error[queue] && ring_live[queue] && error_at[queue] != 0 && cycle >= error_at[queue]
+        && error_event_at[queue] == 0) begin
+      error_known(queue);
+    end
+  endfunction
+
+  // Error bit known to be set: reads, packets and work stop from here
+  function automatic void error_known(input int queue);
+    trace(queue, "error event");
+    if (error_at[queue] == 0) begin
+      error_at[queue] = cycle;
+    end
+    error_event_at[queue]    = cycle;
+    error_shown[queue]       = 1'b1;
+    reads_after_error[queue] = 0;
+    picked_at_error[queue][0] = picked[queue][0];
+    picked_at_error[queue][1] = picked[queue][1];
+    mark_stop(queue);
   endfunction
 
 endpackage
