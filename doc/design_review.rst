@@ -535,3 +535,15 @@ The findings below have no fix yet. They stay listed with their cause.
        of service, port 1's, then the other sources).
      - Stated in the interface (sections 12 and 9).
      - not tested
+   * - O18
+     - minor
+     - The read-error rules of the interface (sections 7.3 and 13) leave
+       three gaps for a verifier: only one of the two reads that may wait at
+       the AR port is visible there, no bound is given on how long a packet
+       released before the error bit takes to leave a lane, and an older
+       work-0 event held at the status port could be taken for the error's.
+     - None yet. The bench keeps its 96 lane-ready-cycle allowance from the
+       error event and expects the event within about 200 cycles of the
+       order point, both stricter than the text.
+     - ``errors`` run (bench section 3.1); a copy of the design whose fetch
+       ignores the error bit fails it
