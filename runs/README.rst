@@ -43,6 +43,12 @@ n0      8e7f372                  synthesis         -         -           -      
 n1      8e7f372, 65eaf33 flow    floorplan         -         -           -          -        -     127,790 cells, 47.8%
 bench3  c4babbe                  RTL simulation    -         -           -          -        -     1,634 descriptors/kcycle
 t1      c4babbe, b234368 flow    detailed place    -19.6     -238        +9.3       -        -     127,963 cells
+r4      fa03a1a, b234368 flow    clock tree        +0.05     0           +10.0      -        -     5,176 hold buffers
+r4      fa03a1a, b234368 flow    global route      +0.09     0           -3.4       0        -     stopped in its reroute
+bench4  5f0274f                  RTL simulation    -         -           -          -        -     1,648 descriptors/kcycle
+r5      62c30b7, 142e625 flow    detailed place    -54.4     -6,741      +9.3       -        -     128,903 cells, 0.35
+r5d50   62c30b7, 142e625 flow    detailed place    -58.0     -2,381      +9.3       -        -     r5 netlist at 0.50
+r5      62c30b7, 142e625 flow    clock tree        +0.09     0           +10.0      -        -     1,642 hold buffers
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:
@@ -75,6 +81,11 @@ Records:
 - ``11_register_names.rst``: the register names that synthesis changed, the
   hook that keeps them (``n0`` and ``n1``), and the ``rtl`` check before and
   after (335 to 4 failing registers).
+- ``12_r4_clock_wires.rst``: run ``r4``'s tree and global routing, the two
+  hours of hold repair at the pool RAMs and their slow clock feed, the
+  repeaters and the density that followed.
+- ``13_r5_current_rtl.rst``: run ``r5``, the current RTL on the spread
+  placement, its tree, and the same netlist at two densities.
 
 Run ``r1``'s timing and DRC figures are sign-off's, on the routed and
 extracted layout: setup at SS, hold at FF, and the detailed router's count
