@@ -20,49 +20,54 @@ at a density of 0.50, with a free site beside each cell.
 
 ## Status
 
-The design is not signed off. The RTL was frozen at commit `82904db` with its outline fixed
-(S = 369.36 um), and six changes followed, each with its reason (doc/plan.rst, section 8.1).
-The first full pass has run: flow run `r1`, the RTL of commit `281560e`, went through the tree,
-global routing, one pass of detailed routing, the final report and the GDS, and every check
-of `signoff run` ran on it (runs/07_routed_pass.rst, figures from commit `b751090`). Routing
-stopped after one pass, so LVS finds shorts and timing fails after extraction. Hold at FF was
-left unrepaired on that tree.
+The design is not signed off, and no routed database of the current RTL exists. The RTL was
+frozen at commit `82904db` with its outline fixed (S = 369.36 um); the changes since are
+listed in doc/plan.rst, section 8.1. The only full pass to GDS with every sign-off check is
+still flow run `r1` of commit `b751090`, after one pass of the router (runs/07_routed_pass.rst),
+and the routed figures of the table below are that run's.
 
-Since `r1`, the tree balances the clock-gate branches and RAM clocks before hold repair
-(trial `r2`: no hold miss left before routing), the placer runs at a density of 0.50, the
-scan inputs get buffers, and the RTL drops a ring packet that starts inside the ring reset
-window (review O14, found by the gate-level bench once its ring master no longer raced the
-clock). Global routing now repairs timing on its own parasitics, and detailed placement
-leaves a free site beside each cell. Flow run `r3` took this RTL and flow (commit `bab551b`)
-from the sources through placement, the tree and global routing with its repair
-(runs/08_routed_r3.rst): setup and hold are met on the global routes' parasitics, with no
-overflow. Its detailed routing left 39,600 violations after the first of its passes, as
-many as `r1`'s, so the free sites did not cure them, but the later passes brought them to 26
-by the sixth pass, in 3 h 35 min at thirteen threads. All 26 lie between RAMs stacked with no
-gap, where the clock pin at the top of one meets the first read pin at the bottom of the
-next; no pass removed them, and the run was stopped in its fifteenth pass with no routed
-database. The floorplan now leaves 0.48 um between stacked RAMs, the router stops after
-twelve passes, and the cells added at global routing get their supplies; these changes of
-commit `b234368` have not been routed; placed (run `r4`), the new floorplan passes the floorplan and placement
-checks and reads -26.1 ps of setup at SS, within the placed target. The logic checks on `r3`'s global-route netlist
-pass `structure`, `equiv` and `crossings`, and every gate-level run passes, the ring reset
-case included. From the sources to global routing `r3` took 1 h 45 min at eight threads,
-and its routing to the sixth pass 3 h 35 min at thirteen, so the next run to GDS and its
-sign-off need about six hours together.
+Since then the context pipe lets chainer walks go ahead of flag writes at the link banks and
+holds a missed misc operation in a stage of its own (X0), which took the workload from 1,521
+to 1,648 descriptors per 1,000 cycles (runs/10_throughput.rst). The wait counts put the rest
+of the gap in the read tracker: its 32 entries live about 288 cycles for 15.8 descriptors
+each, which bounds the workload near 1,754 at the bench's round trip. The ready hint of review
+O9 is fixed, and synthesis keeps the registers' names (runs/11_register_names.rst), so that
+`rtl` pairs all but 4 of 25,409 registers on the synthesized netlist; the RTL no longer holds
+the flops behind those 4. The bench has lost its pick-driver race and gained the held-read
+case (O1), the short-pick case with the specification's bar (O5, a listed miss under `make
+check-misses`), bounds that catch mutant 20 (O8; mutant 92 of O7 still survives), the status
+FIFO's stall levels (O6), a workload over 109 queues in every context bank (1,246), and read
+error checks timed from the interface's rule. The interface gives every request collision
+an outcome (doc/interface.rst, section 15), and the hand-off views are written from their own
+extracted parasitics with sign-off's drivers and OCV (runs/09_views.rst), but no view of a
+routed database has been compared with sign-off.
+
+Flow run `r4` (the frozen RTL with 0.48 um between stacked RAMs) went through the tree and
+global routing, where hold repair took two hours at the pool RAMs: their shared clock feed
+came out 150 ps slower on the global routes than its estimate (runs/12_r4_clock_wires.rst).
+Its detailed routing, which took 3 h 35 min on `r3`, could not have ended within the session
+and was not started. The flow now puts repeaters on clock wires over 50 um before the tree is
+balanced and places at a density of 0.35, so that the logic covers the free core instead of
+60% of it. Flow run `r5`, the current RTL (commit `62c30b7`) on that flow, reads -54.4 ps of
+setup at placement (within the 56 ps allowed), and its tree closes setup and hold with a
+third of `r4`'s hold buffers (runs/13_r5_current_rtl.rst). Its global routing and detailed
+routing, the ECO stage (`make eco`, written and not yet run) and the sign-off of a routed
+database are the next work.
 
 The figures below name the run and commit that made them. The documents and flow are those
 of the commit that carries this README.
 
 | Target | Measured | Run | Commit | State |
 |---|---|---|---|---|
-| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,634 | bench `test=workload` | `c4babbe` | open, in `signoff/pending`; the read tracker bounds it at 1,754 (runs/10_throughput.rst) |
+| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,648; 1,246 over 109 queues (`workload.wide`, a figure only) | bench `test=workload` | `5f0274f` | open, in `signoff/pending`; the read tracker bounds it near 1,754 (runs/10_throughput.rst) |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 931 and 926 | bench `test=lanes` | `c4babbe` | met |
-| Every bench run passes | 16 of 16 items | `signoff run` group of `r1` | `b751090`; `89008c9` for the ring reset fix | met |
-| Coverage of lines and branches, 90% | 99.5% and 99.0% | `signoff run` of `r1`, and of the ring reset fix | `b751090`, `89008c9` | met, in CI |
-| Mutants caught, 26 of 30 and 14 of 20 | 29 of 30, 19 of 20; survivors 20 and 92 change only timing (review rows O7, O8) | as above | `b751090`, `89008c9` | met, in CI |
-| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | +15.3 ps, TNS 0 (density 0.50) | flow run `r3` | `bab551b` | met |
-| Setup and hold after the tree (placement parasitics) | `r1`: setup met, 3,023 hold misses at FF; `r2`: -3.4 ps setup on one endpoint, no hold miss; `r3`: -3.1 ps on one endpoint, no hold miss (+1.8 ps) | flow runs `r1`, `r2`, `r3` | `b751090`, `d276ad3`, `bab551b` | hold met before routing on `r2` and `r3` |
-| Global routing | `r1`: no overflow, 20.8%, 1,628,289 um; `r3`: no overflow, 22.6%, 1,763,202 um, setup repaired from -43.0 ps to +0.1 ps on its parasitics, hold +10.0 ps | flow runs `r1`, `r3` | `b751090`, `bab551b` | met |
+| Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 530 and 527 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | `5f0274f` | open, listed miss (review O5) |
+| Every bench run passes | 16 of 16 items | `signoff run --only design,bench` and CI | `5f0274f` | met |
+| Coverage of lines and branches, 90% | 99.49% and 99.38% | `signoff run --only mutants,coverage` | `ea8a9c5` (bench of `5f0274f`) | met, in CI |
+| Mutants caught, 26 of 30 and 14 of 20 | 30 of 30, 19 of 20; mutant 92 (review O7) survives | as above | `ea8a9c5` | met, in CI |
+| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | -54.4 ps, TNS -6.74 ns (density 0.35); -58.0 ps, TNS -2.38 ns for the same netlist at 0.50 | flow runs `r5`, `r5d50` | `142e625` flow, RTL `62c30b7` | met |
+| Setup and hold after the tree (placement parasitics) | `r3`: -3.1 ps on one endpoint, no hold miss; `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642 | flow runs `r3`, `r4`, `r5` (the flow's own logs for `r4`, `r5`) | `bab551b`, `b234368`, `142e625` | met before routing |
+| Global routing | `r3`: no overflow, 22.6%, 1,763,202 um, setup repaired from -43.0 ps to +0.1 ps, hold +10.0 ps; `r4`: no overflow, 22.6%, setup repaired from -101.4 ps to +0.09 ps, hold to -3.4 ps after two hours, stopped in its reroute | flow runs `r3`, `r4` | `bab551b`, `b234368` | `r5` not finished |
 | Detailed routing | `r1`: one pass, 43,066 violations; `r3`: 39,600 after its first pass, 26 from its sixth on (3 h 35 min at 13 threads), all between abutted RAMs; stopped in its fifteenth pass | flow runs `r1`, `r3` | `b751090`, `bab551b` | open; RAM spacer added since |
 | Timing after routing, every mode and corner (`slack`) | setup at SS -124.6 ps (541 endpoints); hold at FF -108.5 ps (3,262 endpoints) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | Slew, capacitance, port buffers (`electrical`) | 153 pins over 0.32 ns at SS; 16 scan inputs without a buffer (fixed since) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
@@ -73,16 +78,16 @@ of the commit that carries this README.
 | Placement, grid, macros, power, corners, parasitics | pass | `signoff run` of `r1` | `b751090` | met on `r1` |
 | Clocks, SDC, constraints, exceptions | not finished on `r1` (cut off); SDC, constraints and exceptions pass on `r3`'s placement | `signoff run` of `r1`; `signoff run --early` of `r3` | `b751090`, `3e8195a` | open for `clocks`, in `signoff/pending` |
 | Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass | `signoff run` of `r1` | `b751090` | met |
-| Netlist matches the RTL (`rtl`) | `r1`: 335 of 25,406 registers fail; `r3` at global routing: 336 of 25,407, 245 of them without a partner, 244 in the read tracker (review O12) | `signoff run` of `r1`; `signoff run --only rtl` on `r3`'s global-route database | `b751090`, `bab551b` | open, in `signoff/pending` |
+| Netlist matches the RTL (`rtl`) | `r1`: 335 of 25,406 registers fail; synthesized netlist with the names hook (`n1`): 4 of 25,409, behind flops that the RTL no longer holds | `signoff run` of `r1`; `signoff run --only rtl` on `n1` | `b751090`, `65eaf33` | open, in `signoff/pending` |
 | Bench on the netlists (`gatesim`) | `r1`: synthesized netlist passes every run; final netlist fails `test=ring_reset` from every start (the fault of review O14, fixed in the RTL since); `r3`: every run passes on the synthesized and the global-route netlist | `signoff run` of `r1`; `signoff run --only gatesim,...` on `r3`'s global-route database | `b751090`, `bab551b` | open until a final netlist of the fixed RTL, in `signoff/pending` |
 | Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
 | SLVT at most 28% of cells | 10.2% of 130,263 cells | `make check-vt` on `r1`'s final database | `b751090` | met |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
 | Scan shift through every chain | 16 chains shift (1,784 shift cycles) on the routed netlist | `make check-scan` on `r1`'s final database | `b751090` | met |
 | Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r1`'s final database | `b751090` | met |
-| Hand-off views | `r1`'s views read +69.7 ps of setup at SS against sign-off's -124.6 ps: the script never read its SPEF back, and the model leaves out OCV (runs/09_views.rst). Rewritten: on `r3`'s global-route database (wires estimated from placement) each view's outputs agree with its session within 1.1 ps, its inputs within +20.6 ps for setup and -12.4 ps for hold; no routed database has been compared with sign-off yet | `scripts/write_views.tcl` and `report_views.tcl` (development copy estimating wires) on `r3` | `8edf4a7` | open until a routed run |
+| Hand-off views | rewritten (runs/09_views.rst): on `r3`'s global-route database with placement estimates, each view's port figures agree with the session that wrote it to within 21 ps at the inputs and 1 ps at the outputs; not compared with sign-off on a routed database | `make handoff-views` on `r3` | `e96413d` | open (`report_views` in `signoff/pending`) |
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8%; 37% of the core after routing | flow runs `p5`, `r1` | `82904db`, `b751090` | fixed at RTL freeze |
-| Synthesized cells (estimate about 48,000) | 126,884 | `signoff run` of `r1` | `b751090` | `READS_IN_FLIGHT` = 32 |
+| Synthesized cells (planned 128,000) | 128,903 | flow run `r5` | RTL `62c30b7` | within the planned size |
 
 The specification's planned size is 128,000 cells, the count at RTL freeze: no setting of
 `READS_IN_FLIGHT` reaches the requirements' estimate of about 48,000. The outline fixed at
@@ -101,14 +106,16 @@ The test command, which `.ci/run` calls after installing its packages:
 
     make ci
 
-It checks that the committed RAM views equal the generator's output, runs
-`signoff run signoff/tdf.toml --only lock,design,bench,coverage,mutants`, the flow through
-global placement with the project's placement and floorplan checks, `signoff run --early` on
-the placed database, the project's reset, pool latency and Vt checks, and shows the floorplan,
-reset, pool latency and Vt checks failing on their committed bad inputs. `.ci/run` on clean
-clones passed on commit `66d0ac4` at six threads, on commits `30c9ba0` and `e827e8c` at
-eight, in 45 to 53 minutes each, on `bab551b` at six in 39 minutes, and on `bc0e1e2` at eight in 38 minutes, while other runs shared the machine; the aim is 20 minutes. The scan shift
-check (`make check-scan`, five to nine minutes) needs a placed netlist and runs outside CI.
+It checks that the committed RAM views equal the generator's output and shows the floorplan
+check failing on its committed bad input. Then two sides run at once: `signoff run
+signoff/tdf.toml --only lock,design,bench,coverage,mutants`, and the flow through global
+placement (without the timing-driven passes, since the checks that follow judge no slack)
+with the project's placement and floorplan checks, `signoff run --early` on the placed
+database, and the project's reset, pool latency and Vt checks with their failing bad inputs.
+`.ci/run` on a clean clone of commit `5f0274f` passed at six threads in 18 minutes, while
+flow runs shared the machine (38 to 53 minutes before the two sides ran at once). The scan
+shift check (`make check-scan`, five to nine minutes) needs a placed netlist and runs outside
+CI, and so does `make check-misses`, which fails on its listed miss.
 
 | Command | Result |
 |---|---|
@@ -118,6 +125,9 @@ check (`make check-scan`, five to nine minutes) needs a placed netlist and runs 
 | `make handoff-views FINAL=PATH/6_final.odb` | the same views from an existing final database and its GDS, without rebuilding |
 | `make signoff` | everything from the sources, then `signoff run` and the project's checks |
 | `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
+| `make eco ECO_FROM=RUN VARIANT=NEW` | slew, setup and hold repair on a routed run's final database, with its reroute, fill, final report and GDS (flow/eco.tcl; not yet run) |
+| `make check-misses` | the bench cases that fail on the design (tb/README.rst, section 10); fails until they pass |
+| `make throughput-waits` | the wait counts of the context pipe, chainers, link banks and read tracker on the workload and on short-pick bursts |
 | `make cells` | synthesized cells per unit |
 | `make timing` | setup and hold at SS on the placed database |
 | `make model` | the reference model's self-test and both Murphi models (outside CI, about 4 minutes) |
