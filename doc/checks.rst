@@ -9,10 +9,10 @@ Assabet-TDF Own Checks
 1 Design
 ========
 
-Four checks cover targets that the sign-off command does not measure. Each
+Five checks cover targets that the sign-off command does not measure. Each
 is a make target from ``checks.mk``, prints one PASS or FAIL line per rule and
 exits with status 1 on any FAIL, or when a tool, input file or verdict line is
-missing. Each has a twin target ending in ``-bad`` that runs it on a committed
+missing. Each of the first four has a twin target ending in ``-bad`` that runs it on a committed
 fault and passes only when the check fails on that fault. Scratch files go
 to ``build/checks``.
 
@@ -26,7 +26,12 @@ Target                   Input                                  Run time
 ``check-reset-x``        RTL files of the Makefile              15 s
 ``check-pool-latency``   ``rtl/pool_store.sv``                  20 s
 ``check-vt``             database or DEF (``DATABASE``)         6 s
+``check-misses``         RTL and bench files of ``design.json`` 4 min
 ======================== ====================================== ===========
+
+``check-misses`` has no ``-bad`` twin: it runs the bench cases that fail on
+the design (``+test=misses``, tb/README.rst section 10) and fails until every
+one of them passes, so its failing state is the one seen today.
 
 ``NETLIST`` defaults to a netlist written from ``PLACED`` by
 ``scripts/write_netlist.tcl``, and ``DATABASE`` to the final database.
