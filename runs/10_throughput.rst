@@ -207,3 +207,66 @@ check-reset-x`` were run and passed. Coverage, mutants, gate-level
 simulation, the clock tree and routing were not run. The workload figure moves
 by about 20 with the seed, which is as large as the effect of X0 and of
 every trial above. Placement ``t1`` has ideal clocks and no tree.
+
+8 Second attempt: read IDs apart from retirement (not kept)
+===========================================================
+
+Section 2 bounded the workload by the life of a tracker entry, 283 cycles on
+``62c30b7``: 1.0 cycle from allocation to the AR, 261.9 from the AR to the
+last beat, 17.8 to completion and 1.8 to retirement. A trial split the
+entry into an ID table of 32 entries, held from allocation to the last
+beat, and an order table of 40 entries held until retirement. It was built
+on a branch from ``62c30b7`` and is not in the RTL.
+
+The ID's life did not shrink (285 cycles), because the AR-to-last-beat time
+rose by the same 20 cycles (282.5). Counters over cycles 12,000 to 17,000 of
+the workload showed the cause: ``m_axi_rvalid`` was high in 4,989 of 4,999
+cycles, and ``m_axi_rready`` was low with seven or eight of the eight flag
+writes outstanding in 2,496 of them (2,097 on ``62c30b7``). The R port takes
+beats only as fast as the link store completes flag writes, 0.42 per cycle,
+which at 3.96 descriptors a beat is 1.66 descriptors per cycle: the
+workload's figure. A trial with 16 outstanding flag writes gave 1,655. The
+limit is therefore the four single-port link banks, which serve pops, flag
+read-modify-writes, appends, next pointers and both lanes' walks at 2.46
+accesses per cycle, and the tracker bound of section 2 follows from it.
+
+.. list-table:: The split tracker against ``62c30b7``
+   :header-rows: 1
+
+   * - Case
+     - ``62c30b7``
+     - Split tracker
+   * - ``workload.sustained``, seed 1 (seeds 1 to 5, mean)
+     - 1,648 (1,656)
+     - 1,652 (1,650); 1,663 with the ID freed a cycle later
+   * - ``workload.wide``
+     - 1,246
+     - 1,303
+   * - ``lanes.one_queue_per_port``
+     - 931 and 926
+     - 958 and 957
+   * - ``misses.short_picks``
+     - 530 and 527
+     - 531 and 529
+   * - Setup at placement, density 0.35
+     - -54.4 ps (run ``r5``)
+     - -295.8 ps; -139.5 ps with the ID freed a cycle later
+   * - Cells after synthesis
+     - 128,903
+     - 130,549
+
+The workload did not move beyond its seed spread, and the change cost 85 ps
+of placed setup on the tracker's steer decision, which reaches the fill
+unit's ready logic and back. It was not kept.
+
+The round trip that the workload must cover follows from the requirements:
+512 cycles at 64 reads in flight, scaled with the count, so 256 cycles from
+AR to last beat at 32. A read carries at most 16 descriptors, so 32 reads
+sustain 2 descriptors per cycle only if a read holds its ID for no cycle
+beyond the round trip. The design holds it about 23 cycles longer, which
+bounds it at 32 x 16 / 279 = 1.84 descriptors per cycle even before the link
+banks; an ID that is chosen before its AR and reused after its last beat
+costs at least a few cycles in any design. Reaching 2,000 at this round trip
+therefore needs either the link banks to keep up and more reads in flight
+than 32 (within the requirements' 32 to 64), or a bench round trip below the
+covered one. Neither was done.
