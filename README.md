@@ -28,9 +28,10 @@ and the routed figures of the table below are that run's.
 
 Since then the context pipe lets chainer walks go ahead of flag writes at the link banks and
 holds a missed misc operation in a stage of its own (X0), which took the workload from 1,521
-to 1,648 descriptors per 1,000 cycles (runs/10_throughput.rst). The wait counts put the rest
-of the gap in the read tracker: its 32 entries live about 288 cycles for 15.8 descriptors
-each, which bounds the workload near 1,754 at the bench's round trip. The ready hint of review
+to 1,648 descriptors per 1,000 cycles (runs/10_throughput.rst). A second attempt, which
+held a read's ID only until its last beat, did not move the figure and cost 85 ps of placed
+setup, so it was not kept; its counters put the limit at the four link banks, whose flag
+writes let the read data port take only 1.66 descriptors per cycle. The ready hint of review
 O9 is fixed, and synthesis keeps the registers' names (runs/11_register_names.rst), so that
 `rtl` pairs all but 4 of 25,409 registers on the synthesized netlist; the RTL no longer holds
 the flops behind those 4. The bench has lost its pick-driver race and gained the held-read
@@ -59,7 +60,7 @@ of the commit that carries this README.
 
 | Target | Measured | Run | Commit | State |
 |---|---|---|---|---|
-| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,648; 1,246 over 109 queues (`workload.wide`, a figure only) | bench `test=workload` | `5f0274f` | open, in `signoff/pending`; the read tracker bounds it near 1,754 (runs/10_throughput.rst) |
+| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,648; 1,246 over 109 queues (`workload.wide`, a figure only) | bench `test=workload` | `5f0274f` | open, in `signoff/pending`; the link banks' flag writes hold the read data port at 1.66 descriptors per cycle (runs/10_throughput.rst, two attempts) |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 931 and 926 | bench `test=lanes` | `c4babbe` | met |
 | Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 530 and 527 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | `5f0274f` | open, listed miss (review O5) |
 | Every bench run passes | 16 of 16 items | `signoff run --only design,bench` and CI | `5f0274f` | met |
