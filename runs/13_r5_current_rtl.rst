@@ -93,6 +93,11 @@ repeaters.
 3 Global routing
 ================
 
-Global routing had not ended when this record was written. Its figures, and detailed routing, are left to the next session,
-which starts from the tree database (``4_cts.odb``) or the global-route
-database if the step has written it.
+Global routing had not ended when this record was written. After an hour
+the router was in the 23rd of its 30 extra iterations to remove overflow,
+against 10 on ``r4``, whose whole step took 11 minutes; the spread placement
+or the 582 repeaters may have raised the demand, and the congestion map was
+not read. The step was stopped with the session, so ``r5`` ends at its tree
+database (``4_cts.odb``). Its global routing, with the congestion map read,
+and detailed routing are the next work.
+
