@@ -113,8 +113,8 @@ signoff/tdf.toml --only lock,design,bench,coverage,mutants`, and the flow throug
 placement (without the timing-driven passes, since the checks that follow judge no slack)
 with the project's placement and floorplan checks, `signoff run --early` on the placed
 database, and the project's reset, pool latency and Vt checks with their failing bad inputs.
-`.ci/run` on a clean clone of commit `5f0274f` passed at six threads in 18 minutes, while
-flow runs shared the machine (38 to 53 minutes before the two sides ran at once). The scan
+`.ci/run` on clean clones of commits `5f0274f` and `de36fea` passed at six threads in 18 and
+17.5 minutes, while flow runs shared the machine (38 to 53 minutes before the two sides ran at once). The scan
 shift check (`make check-scan`, five to nine minutes) needs a placed netlist and runs outside
 CI, and so does `make check-misses`, which fails on its listed miss.
 
