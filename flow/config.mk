@@ -69,11 +69,13 @@ export MACRO_ROWS_HALO_Y   = 2
 # Routability-driven placement ran eight rounds at 21% of tiles overflowed,
 # a minute and a half each, without improving. Congestion is judged at
 # global route instead. The cells take 19,800 um2 of the 66,200 um2 that the
-# RAMs and the notch leave free (run r4), so a density of 0.50 filled only
-# 60% of that room and left the north of the west leg and the east of the
-# south leg empty, and the router's first pass left about 40,000 violations
-# in the packed region (runs r1 and r3). At 0.35 the logic covers about 85%.
-export PLACE_DENSITY          = 0.35
+# RAMs and the notch leave free (run r4), so 0.50 fills about 60% of that
+# room and packs the logic towards the inner corner. At 0.35 (run r5) the
+# pool's read multiplexers spread west of the south leg, 159 nets then
+# crossed the leg at the height of the gap between its stacked RAMs (25 at
+# 0.50), and global routing still had 197 tracks of overflow in that gap
+# after 30 iterations.
+export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TDF_FLOW)/scan_stitch.tcl

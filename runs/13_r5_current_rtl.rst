@@ -93,11 +93,56 @@ repeaters.
 3 Global routing
 ================
 
-Global routing had not ended when this record was written. After an hour
-the router was in the 23rd of its 30 extra iterations to remove overflow,
-against 10 on ``r4``, whose whole step took 11 minutes; the spread placement
-or the 582 repeaters may have raised the demand, and the congestion map was
-not read. The step was stopped with the session, so ``r5`` ends at its tree
-database (``4_cts.odb``). Its global routing, with the congestion map read,
-and detailed routing are the next work.
+Global routing of ``r5`` did not converge. It was stopped in the last of
+the router's 30 extra iterations after 83 minutes, against 10 iterations
+and 8 minutes on ``r4``. The congestion reports of every fifth iteration
+give the overflow below.
 
+.. list-table:: Overflow of r5's global routing by iteration
+   :header-rows: 1
+
+   * - Iteration
+     - Congested tiles
+     - Total overflow
+     - Largest
+   * - 5
+     - 6,892
+     - 104,552
+     - 397
+   * - 15
+     - 2,977
+     - 35,596
+     - 201
+   * - 25
+     - 2,072
+     - 18,171
+     - 201
+
+From the 15th iteration on, 80 tiles keep an overflow of 188 to 201
+horizontal tracks against a capacity of 9. They form one row at y = 127.1
+um, from x = 203 to 240 um, which is the 0.48 um gap between the stacked
+pool banks 8 and 10 of the south leg. The RAMs block M1 to M4, so over them
+only M6 runs east-west, and the gap is the one row of the leg with M2 and M4
+free. A scan of the tree database for nets whose pins lie on both sides of
+banks 8 and 10 within 7 um of that row found 205 (159 on the placement
+database, 29 on ``r4``'s tree database and 25 on ``r5d50``'s placement).
+Most are two-pin nets of the pool store, from an inverter in the channel of
+group 3 (x = 321 to 331 um) to an OA211 of the bank read multiplexer near
+x = 190 um, west of group 2, as in this sample::
+
+    u_pool_store/_19030_  INVx1   Y    325.35  120.42
+    u_pool_store/place31613 BUFx2 A/Y  323.78  120.69
+    u_pool_store/_19032_  OA211x2 A1   189.59  128.52
+    u_pool_store/place30073 BUFx3 A    170.91  157.68
+
+At 0.35 the placer moves the multiplexer stages that join the two legs west
+of the south leg, so group 3's read data crosses group 2 at the height of
+its channel logic. At 0.50 those stages stay by their banks. The density
+goes back to 0.50 (``flow/config.mk``), which is ``r5d50``, and ``r5d50``
+goes on from its placement::
+
+    make orfs-do-cts orfs-do-5_1_grt VARIANT=r5d50 THREADS=8
+
+The price is the one that 0.35 was to remove, the router's first-pass
+violations in the packed region (about 40,000 on ``r1`` and ``r3``, with a
+detailed route of 3 h 35 min on ``r3``).

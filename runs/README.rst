@@ -49,6 +49,7 @@ bench4  5f0274f                  RTL simulation    -         -           -      
 r5      62c30b7, 142e625 flow    detailed place    -54.4     -6,741      +9.3       -        -     128,903 cells, 0.35
 r5d50   62c30b7, 142e625 flow    detailed place    -58.0     -2,381      +9.3       -        -     r5 netlist at 0.50
 r5      62c30b7, 142e625 flow    clock tree        +0.09     0           +10.0      -        -     1,642 hold buffers
+r5      62c30b7, 142e625 flow    global route      -         -           -          18,171   -     stopped; 197 in one RAM gap
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:
