@@ -836,18 +836,21 @@ cluster shape changes, never the utilization. Macros are unrotated (R0, or MY
 to face a channel), and they are flush with the core edge or at least 14 um
 from it, because narrower rows get no tap cells.
 
-Global placement is timing-driven at a target density of 0.35. The cells
+Global placement is timing-driven at a target density of 0.50. The cells
 take 19,822 um2 of the 66,172 um2 that the RAMs and the notch leave free in
-the core (run ``r4``). At the former 0.50 they filled only about 60% of that
-room, the north of the west leg and the east of the south leg stayed empty,
-and the first routing pass left about 40,000 violations in the packed region
-(runs ``r1`` and ``r3``). At 0.35 the logic covers about 85% of it.
-Routability-driven placement is off, because it ran eight rounds at 21% of
-the tiles overflowed without improving, and congestion is judged at global
-routing instead. Detailed placement keeps one free site on each side of
-every cell, which gives each pin room for its M2 access (run ``r1`` left
-26,000 of its 43,066 first-pass violations on M2). No run at 0.35 has been
-recorded yet.
+the core (run ``r4``), so they fill about 60% of that room and are packed
+towards the inner corner, where the first routing pass left about 40,000
+violations (runs ``r1`` and ``r3``). A density of 0.35 covered about 85% of
+the room, but it moved the pool's read multiplexers west of the south leg,
+and 205 nets of group 3 then crossed group 2 through the 0.48 um gap between
+its stacked RAMs, the only row of the leg with M2 and M4 free. Global
+routing of that run (``r5``) still had 197 tracks of overflow in the gap
+after 30 iterations. Routability-driven placement is off, because it ran
+eight rounds at 21% of the tiles overflowed without improving, and
+congestion is judged at global routing instead. Detailed placement keeps
+one free site on each side of every cell, which gives each pin room for its
+M2 access (run ``r1`` left 26,000 of its 43,066 first-pass violations on
+M2).
 
 8.3 Pins
 --------
@@ -1065,11 +1068,12 @@ Held reads across queues    Open (review O1), no fix in the design. A read
 Fill path rate              Estimate. The 0.565 beats per cycle of section 6.5
                             come from a simulation outside the repository, and
                             no committed test measures the fill path alone.
-Routed layout               Open. Run ``r4`` reached global routing. The
-                            density of 0.35 and the clock-wire repeaters
-                            (sections 8.2 and 8.5) have not been taken
-                            through the flow, and the sign-off misses of run
-                            ``r1`` stand until a routed run replaces them.
+Routed layout               Open. Run ``r4`` reached global routing. Run
+                            ``r5`` (density 0.35) did not converge in global
+                            routing, and ``r5d50`` (0.50, with the
+                            clock-wire repeaters of section 8.5) is the run
+                            being routed. The sign-off misses of run ``r1``
+                            stand until a routed run replaces them.
 Register pairing            RTL fixed (review O12). No netlist of the RTL
                             since ``62c30b7`` has been checked.
 Hand-off views              Open. No view of a routed database has been
