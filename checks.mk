@@ -5,7 +5,8 @@
 CHECKS := $(CURDIR)/build/checks
 
 .PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad \
-	check-pool-latency check-pool-latency-bad check-vt check-vt-bad throughput-waits check-misses
+	check-pool-latency check-pool-latency-bad check-vt check-vt-bad throughput-waits check-misses \
+	check-review check-review-bad
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -126,3 +127,16 @@ throughput-waits:
 # checks, and this check fails until every one of them passes.
 check-misses:
 	scripts/check_misses.sh $(CHECKS)/misses
+
+# ----------------------------------------------------------------------------
+# Review cases of the throughput change
+# ----------------------------------------------------------------------------
+
+# Cases V1 to V6 with the review probe bound in, about one minute
+check-review:
+	scripts/check_review.sh $(CHECKS)/review good
+
+# Each probe check against a copy of the design that breaks its rule, about
+# six minutes
+check-review-bad:
+	scripts/check_review.sh $(CHECKS)/review bad

@@ -7,6 +7,7 @@ set -u -o pipefail
 
 work=$1
 mode=${2:-good}
+only=${3:-}
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 fail() {
@@ -53,9 +54,9 @@ cases() {
     run "$dir" v1 +case=v1 +misc_age_limit=64 || failed=1
     run "$dir" v2 +case=v2 +misc_age_limit=64 || failed=1
     run "$dir" v3 +case=v3 +misc_age_limit=64 || failed=1
-    run "$dir" v4 +case=v4 +misc_age_limit=64 +lane_hold_limit=40 || failed=1
-    run "$dir" v5 +case=v5 +flags_age_limit=40 || failed=1
-    run "$dir" v6 +case=v6 +flags_age_limit=40 || failed=1
+    run "$dir" v4 +case=v4 +misc_age_limit=64 +lane_hold_limit=24 || failed=1
+    run "$dir" v5 +case=v5 +flags_age_limit=32 || failed=1
+    run "$dir" v6 +case=v6 +flags_age_limit=32 || failed=1
     return $failed
 }
 
@@ -100,6 +101,11 @@ EOF
     build "$dir" $files
 }
 
+# Bad copies named in the third argument, or all of them
+want() {
+    [ -z "$only" ] || [[ " $only " == *" $1 "* ]]
+}
+
 # Runs a case on a bad copy, which must fail with the expected line
 expect() {
     local label=$1
@@ -113,44 +119,57 @@ expect() {
 }
 
 # Reads of a bank no longer held back by the bypass write-back register
-mutate bank_put rtl/context_pipe.sv \
-    "assign head_bank_free[s] = ~bank_put_valid | (head_queue[s][1:0] != bank_put_bank);" \
-    "assign head_bank_free[s] = 1'b1;"
-expect bank_put "REVIEW ERROR.*context bank" +case=v2
+if want bank_put; then
+    mutate bank_put rtl/context_pipe.sv \
+        "assign head_bank_free[s] = ~bank_put_valid | (head_queue[s][1:0] != bank_put_bank);" \
+        "assign head_bank_free[s] = 1'b1;"
+    expect bank_put "REVIEW ERROR.*context bank" +case=v2
+fi
 
 # The misc bypass request judged on the lookup of the cycle before
-mutate stale_lookup rtl/context_pipe.sv \
-    "assign misc_bypass_request = head_valid[MISC] & head_miss[MISC] & ~misc_need_vis" \
-    "logic misc_miss_before;
-  always_ff @(posedge clk) misc_miss_before <= head_miss[MISC];
-  assign misc_bypass_request = head_valid[MISC] & misc_miss_before & ~misc_need_vis"
-expect stale_lookup "bypass update of queue .* which is cached\|ERROR" +case=v2
+if want stale_lookup; then
+    mutate stale_lookup rtl/context_pipe.sv \
+        "assign misc_bypass_request = head_valid[MISC] & head_miss[MISC] & ~misc_need_vis" \
+        "logic misc_miss_before;
+      always_ff @(posedge clk) misc_miss_before <= head_miss[MISC];
+      assign misc_bypass_request = head_valid[MISC] & misc_miss_before & ~misc_need_vis"
+    expect stale_lookup "bypass update of queue .*, which is cached" +case=v2
+fi
 
 # Fetches offered without a tracker entry of their own
-mutate tracker_full rtl/fetch_scheduler.sv \
-    "(free_entries > 7'(outstanding))" \
-    "(free_entries != 7'd0)"
-expect tracker_full "REVIEW ERROR.*tracker entries in flight" +case=v3
+if want tracker_full; then
+    mutate tracker_full rtl/fetch_scheduler.sv \
+        "(free_entries > 7'(outstanding))" \
+        "(free_entries != 7'd0)"
+    expect tracker_full "REVIEW ERROR.*tracker entries in flight" +case=v3
+fi
 
-# Misc lookup held by any lane head, not only one of its queue
-mutate lane_hold rtl/context_pipe.sv \
-    "assign lane_head_holds[s]   = (lane_head_valid[0] & (head_queue[0] == head_queue[s]))" \
-    "assign lane_head_holds[s]   = (lane_head_valid[0] & ((head_queue[0] == head_queue[s]) | (s == MISC)))"
-expect lane_hold "REVIEW ERROR.*held by lane heads" +case=v4 +lane_hold_limit=40
+# Misc lookup held by any lane op from the heads to P2, not only by a
+# head of its queue
+if want lane_hold; then
+    mutate lane_hold rtl/context_pipe.sv \
+        "assign lane_head_holds[s]   = (lane_head_valid[0] & (head_queue[0] == head_queue[s]))" \
+        "assign lane_head_holds[s]   = ((s == MISC) & (|lane_head_valid | |w_valid | |p1_valid | |p2_valid)) | (lane_head_valid[0] & (head_queue[0] == head_queue[s]))"
+    expect lane_hold "REVIEW ERROR.*held by lane heads" +case=v4 +lane_hold_limit=24
+fi
 
 # Flags engine kept off every bank while any walk waits
-mutate flags_wait rtl/link_store.sv \
-    "& ~walk_wanted[rmw_bank[FLAGS]]" \
-    "& ~|walk_valid"
-expect flags_wait "REVIEW ERROR.*flags write request" +case=v5 +flags_age_limit=40
+if want flags_wait; then
+    mutate flags_wait rtl/link_store.sv \
+        "& ~walk_wanted[rmw_bank[FLAGS]]" \
+        "& ~|walk_valid"
+    expect flags_wait "REVIEW ERROR.*flags write request" +case=v5 +flags_age_limit=32
+fi
 
 # Next-pointer writes held for 24 cycles, so reads complete before them
-mutate next_late rtl/link_store.sv \
-    "  // Each engine takes a new word when its register is free or writing back." \
-    "  logic [4:0] next_age;
-  always_ff @(posedge clk) next_age <= !next_write_valid ? 5'd0 : ((next_age == 5'd31) ? next_age : next_age + 5'd1);" \
-    "rmw_can[NEXT]  = rmw_valid[NEXT] & ~upper_busy[rmw_bank[NEXT]] & ~writeback_valid[NEXT];" \
-    "rmw_can[NEXT]  = rmw_valid[NEXT] & ~upper_busy[rmw_bank[NEXT]] & ~writeback_valid[NEXT] & (next_age >= 5'd24);"
-expect next_late "REVIEW ERROR.*trusts its next pointer" +case=v6
+if want next_late; then
+    mutate next_late rtl/link_store.sv \
+        "  // Each engine takes a new word when its register is free or writing back." \
+        "  logic [4:0] next_age;
+      always_ff @(posedge clk) next_age <= !next_write_valid ? 5'd0 : ((next_age == 5'd31) ? next_age : next_age + 5'd1);" \
+        "rmw_can[NEXT]  = rmw_valid[NEXT] & ~upper_busy[rmw_bank[NEXT]] & ~writeback_valid[NEXT];" \
+        "rmw_can[NEXT]  = rmw_valid[NEXT] & ~upper_busy[rmw_bank[NEXT]] & ~writeback_valid[NEXT] & (next_age >= 5'd24);"
+    expect next_late "REVIEW ERROR.*trusts its next pointer" +case=v6
+fi
 
 echo "check_review: every bad copy rejected"
