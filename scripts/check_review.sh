@@ -57,6 +57,7 @@ cases() {
     run "$dir" v4 +case=v4 +misc_age_limit=64 +lane_hold_limit=24 || failed=1
     run "$dir" v5 +case=v5 +flags_age_limit=32 || failed=1
     run "$dir" v6 +case=v6 +flags_age_limit=32 || failed=1
+    run "$dir" v6_run +case=v6_run || failed=1
     return $failed
 }
 

@@ -773,6 +773,71 @@ module review_tb;
     settle(6000);
   endtask
 
+  // V6 with a run of link-bank-0 blocks at the free-list head: queues whose
+  // lists hold only bank-0 blocks are drained, so their blocks return as one
+  // run, and fast reads of many queues with shared tail blocks pop through it
+  int pop_run;
+  int pop_run_most;
+  logic [1:0] pop_bank_last;
+
+  always @(posedge clk) begin
+    if (dut.u_link_store.pop_valid) begin
+      if (pop_run > 0 && dut.u_link_store.pop_block[9:8] == pop_bank_last) begin
+        pop_run++;
+      end else begin
+        pop_run = 1;
+      end
+      pop_bank_last = dut.u_link_store.pop_block[9:8];
+      if (pop_run > pop_run_most) begin
+        pop_run_most = pop_run;
+      end
+    end
+  end
+
+  task automatic case_v6_run();
+    int queue;
+    u_memory.round_trip = 40;
+    u_memory.jitter     = 4;
+    u_doorbells.spacing = 12;
+    for (int place = 0; place < 16; place++) begin
+      queue_config(500 + place, 10, 15, 16'h0000);
+    end
+    for (int round = 0; round < 24; round++) begin
+      for (int place = 0; place < 16; place++) begin
+        queue = 500 + place;
+        host_write_packet(queue, (round % 2 == 0) ? 3 : 1);
+        u_doorbells.push(queue, written[queue], 1'b0);
+      end
+    end
+    wait_doorbells();
+    wait_cycles(300);
+    u_doorbells.spacing = 1;
+    for (int place = 0; place < 16; place += 4) begin
+      drain(500 + place, (place / 4) % 2, 30, 4000, "v6_run bank-0 queues");
+    end
+    pop_run_most = 0;
+
+    u_memory.round_trip     = 4;
+    u_memory.jitter         = 0;
+    u_memory.switch_percent = 10;
+    for (int place = 0; place < 16; place++) begin
+      queue = 520 + place;
+      queue_config(queue, 10, 1, 16'h0000);
+      traffic(queue, 1, 3, 12, place % 2);
+    end
+    for (int place = 0; place < 8; place++) begin
+      queue = 540 + place;
+      queue_config(queue, 10, 15, 16'h0000);
+      traffic(queue, 8, 16, 384, place % 2);
+    end
+    u_scheduler.probe_gap = 4;
+    traffic_on = 1'b1;
+    u_scheduler.automatic_picks = 1'b1;
+    wait_cycles(6000);
+    $display("FIGURE v6_run_pop_run_most %0d", pop_run_most);
+    settle(8000);
+  endtask
+
   // V7 and V8: sustained traffic at a given host round trip
   task automatic sustained(input int round_trip, input int first, input int step, input int count, input string figure);
     int total;
@@ -794,7 +859,54 @@ module review_tb;
     note($sformatf("%s: lane0 %0d, lane1 %0d per 1000 cycles over 4000 cycles, round trip %0d, %0d queues from %0d by %0d",
                    figure, lane0, lane1, round_trip, count, first, step));
     u_memory.round_trip = 40;
-    settle(8000);
+    settle(24000);
+  endtask
+
+  // V8 with one pick per 2-descriptor packet, fed round robin over the
+  // queues ahead of the pick port
+  task automatic short_picks(input int round_trip, input int step, input string figure);
+    int     total;
+    int     lane0;
+    int     lane1;
+    bit     feeding;
+    u_memory.round_trip = round_trip;
+    u_memory.jitter     = 8;
+    u_doorbells.spacing = 2;
+    for (int place = 0; place < 16; place++) begin
+      queue_config(step * place, 10, 12, 16'(place * 1040));
+      length_low[step * place]  = 2;
+      length_high[step * place] = 2;
+      most_posted[step * place] = 128;
+      traffic_list[place] = step * place;
+    end
+    traffic_count = 16;
+    traffic_on    = 1'b1;
+    wait_cycles(2000);
+    feeding = 1'b1;
+    fork
+      begin
+        int place;
+        place = 0;
+        while (feeding) begin
+          while (u_scheduler.filled < 8) begin
+            pick(step * (place % 16), place % 2, 1);
+            place++;
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+    wait_cycles(1000);
+    measure(4000, total, lane0, lane1);
+    feeding = 1'b0;
+    $display("FIGURE %s %0d", figure, total);
+    note($sformatf("%s: lane0 %0d, lane1 %0d per 1000 cycles over 4000 cycles, one 2-descriptor packet per pick over 16 queues 0 to %0d by %0d, round trip %0d",
+                   figure, lane0, lane1, 15 * step, step, round_trip));
+    traffic_on = 1'b0;
+    wait_doorbells();
+    for (int place = 0; place < 16; place++) begin
+      drain(step * place, place % 2, 40, 8000, figure);
+    end
   endtask
 
   // ===========================================================================
@@ -847,9 +959,12 @@ module review_tb;
       "v4":        case_v4();
       "v5":        case_v5();
       "v6":        case_v6();
+      "v6_run":    case_v6_run();
       "sustained": sustained(round_trip, 5, 9, 40, $sformatf("sustained_rt%0d", round_trip));
       "one_bank":  sustained(round_trip, 0, 4, 16, "one_bank");
       "spread":    sustained(round_trip, 0, 9, 16, "spread");
+      "one_bank_short": short_picks(round_trip, 4, "one_bank_short");
+      "spread_short":   short_picks(round_trip, 9, "spread_short");
       default:     fail($sformatf("unknown case %s", name));
     endcase
 
