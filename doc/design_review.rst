@@ -547,3 +547,195 @@ The findings below have no fix yet. They stay listed with their cause.
        order point, both stricter than the text.
      - ``errors`` run (bench section 3.1); a copy of the design whose fetch
        ignores the error bit fails it
+
+5 Review of the throughput change
+=================================
+
+The change that added the misc stage X0 to the context pipe and put chainer
+walks ahead of the flags engine in the link store was reviewed from the plan
+text alone, with the method of section 1. Each finding was then checked
+against the RTL and given a case in ``tests/review_tb.sv``, which uses the
+testbench's agents and scoreboard and binds ``tests/review_probe.sv`` into
+the design. The probe asserts at most one access per context bank and cycle,
+no fetch allocation while every tracker entry is in flight, no chainer walk
+that trusts the next pointer of a block whose next-pointer write is still
+pending, and a limit on how long a misc op waits in the lookup, on how long
+it is held there by lane heads of its queue (24 cycles) and on how long a
+flags request waits for its link bank (32 cycles). The two limits are the
+bench's, not the plan's. They were set at about twice the largest waits of
+the first runs (12 and 16 cycles), and later cases came close to them (13
+cycles of lane hold in ``v2``, 30 cycles of flags wait in ``v6_run``).
+``make check-review`` runs the seven cases in about a minute, and ``make
+check-review-bad`` builds six copies of the design in the build folder, each
+breaking one rule, and requires each to fail its check. Both were run and
+passed. Runs of the sustained workload were made with ``+case=sustained``,
+``one_bank``, ``spread``, ``one_bank_short`` and ``spread_short`` of the same
+bench and are not part of either check. Synthesis was not run.
+
+A grant in cycle g sets the registered bank command at the end of g, so the
+macro acts at the edge that ends g+1 and a read word is captured in g+2. An
+op that leaves X3 in t loads the write-back register at the end of t, and
+the register writes its bank at the edge that ends t+2 at the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - not upheld
+     - A bypass op leaves X3 in t with a changed word while a read of the
+       same bank is granted in t, so the bank would take a read and a write
+       in one cycle. In the RTL the read granted in t reaches the macro in
+       t+1 and the write-back register in t+2. From t+1 until the register
+       has issued, ``head_bank_free`` and ``next_bank_free`` stop every miss
+       of that bank and ``victim_ready`` stops every dirty victim, because
+       the two writes share the write data. A deferred fill read keeps its
+       bank and the register waits behind it. A dirty victim is never granted
+       while the register is full, so its tag is replaced only in the cycle
+       its write is sure to reach the bank next.
+     - None needed.
+     - ``review_tb`` cases ``v1`` (doorbells of two uncached queues of bank 1
+       at gaps of 0 to 8 cycles, and a doorbell followed by a missing pick,
+       four passes, producers read back) and ``v2``: 376 bypass exits met a
+       grant to their bank and 144 a victim write, with no bank taking two
+       accesses. A copy whose misses ignore the register failed the bank
+       assertion (bank 2, cycle 4,475).
+   * - V2
+     - not upheld
+     - A misc op in L keeps a miss result while a lane miss of its queue
+       fills an entry, or its hit entry is evicted while it waits. In the RTL
+       ``misc_bypass_request`` and ``misc_can_pass`` compare the head's queue
+       with the tags in every cycle, so the lookup is repeated while the op
+       waits. Miss grants are one-hot over the two lanes and the misc slot,
+       a look-ahead fill goes only without a head grant, and once X0 holds a
+       bypass op its queue stops the lane misses. The misc head is part of
+       ``entry_matched``, so the entry it hits is never a victim.
+     - None needed.
+     - ``v2``: queue 2 of bank 2 with its bank kept busy by fills of twelve
+       queues of that bank, a pick of it 0 to 8 cycles after its doorbell in
+       three rounds; producer read back, every descriptor sent, a status
+       event with work after each doorbell. A copy that judged the bypass on
+       the previous cycle's lookup stopped on the assertion "bypass update of
+       queue 102, which is cached".
+   * - V3
+     - not upheld
+     - A fetch waits in X3 for a tracker entry that only completions passing
+       behind it could free. In the RTL the fetch scheduler offers a fetch
+       only while ``free_entries`` exceeds its outstanding fetches, and a
+       fetch stays outstanding until its event has been applied, after it
+       left X3, so the fetch in X3 always has an entry. A good read's entry
+       is freed when its completion enters the tracker's output register,
+       not when it passes the pipe.
+     - None needed.
+     - ``v3``: 32 reads in flight with their data held and 12 more picks for
+       400 cycles; no further AR, the first AR 26 cycles after the data was
+       let go, all 768 descriptors sent. A copy that offered fetches on any
+       free entry failed the tracker assertion at cycle 4,258.
+   * - V4
+     - moderate, open
+     - A misc op can wait for ever behind lane heads of its queue. In the
+       RTL ``lane_head_holds`` has no age limit, so the misc slot has no
+       bound against lane traffic of its queue. The deadlock of the case
+       does not follow, because a chainer at the visible index with no
+       refresh pending ends its pick, its visible index comes from the
+       tracker through lane queries and not from the completion, a retried
+       load comes back only after its answer, and lane 1 waits while lane 0's
+       head is the same queue.
+     - None yet. The finding's age rule or a retry that does not count as a
+       lane head would give a bound.
+     - ``v4``: queue 9 picked on both ports on every cycle the pick port
+       allowed, then held on lane 0 with packets of 8 to 16 while port 1
+       picked it, round trip 20, 7,000 cycles. The misc op waited at most
+       12 cycles, 1,138 status events came at most 44 cycles apart. A copy
+       whose misc op waited for any lane op failed the 24-cycle limit.
+   * - V5
+     - moderate, open
+     - The flags request has no bound. In the RTL no walk waits for a flag:
+       a chainer walks a block again only after a refresh has moved the
+       visible index past the slots it needs, and that index moves only
+       after the read's ``flags_done``, so the livelock of case 1 cannot
+       occur. The flags engine holds one request, in order, and leaves every
+       bank that a registered walk request names, with no age limit, so the
+       starvation of case 2 is not excluded.
+     - None yet.
+     - ``v5``: queues whose blocks all lie in link bank 0 sent as
+       3-descriptor packets on both lanes while twelve other queues fill.
+       The flags request waited at most 16 cycles (14 in ``v2``, 30 in
+       ``v6_run``). A copy whose flags engine left every bank while any walk
+       waited failed the 32-cycle limit at cycle 10,157.
+   * - V6
+     - serious, open
+     - A walk reads a next pointer while its update is pending. The RTL has
+       no rule that orders a walk after the next-pointer write of its block.
+       A chainer trusts the pointer of a block that is not its tail copy once
+       the visible index is past the block, so only the time from the write
+       request to the end of the fetch's read keeps it safe. The next-pointer
+       engine yields to pops on its bank, which can run for as long as the
+       ready FIFO refills.
+     - None yet. The finding's fix (a walk waits while the engine's request
+       or write-back names its block) would close it.
+     - ``v6`` (round trip 4, short reads sharing tail blocks, picks on every
+       status event) and ``v6_run`` (a run of 48 bank-0 blocks popped during
+       such reads): the write took at most 5 cycles from request to bank,
+       and none of 7,533 walks met a pending write. Copies that held the
+       engine longer failed: 9 cycles from request to bank gave a trusted
+       walk of a pending block, and 12 or more gave descriptors never
+       written by the host on lane 1 (queue 605).
+   * - V7
+     - moderate
+     - Fill coverage leaves no margin for the internal part of a read's
+       life. At ``READS_IN_FLIGHT`` = 32 the covered round trip is 256
+       cycles, half the finding's.
+     - Budget only. The table below gives the measured rates.
+     - ``+case=sustained``, 40 queues, 4,000-cycle window after 3,000
+       descriptors: 1,656, 1,643, 1,019 and 973 descriptors per 1,000 cycles
+       at 240, 256, 480 and 512 cycles from the AR transfer to the last beat
+       (the first beat comes 3 cycles per beat and up to 8 cycles of jitter
+       earlier)
+   * - V8
+     - moderate
+     - Picks round robin over more than eight queues of one context bank
+       need a bank read and an eviction for each pick.
+     - Budget only. The bank is not the binding limit in the bench.
+     - 16 queues of bank 0 against 16 spread over the banks, picks of four
+       packets of 1 to 4 descriptors: 1,649 against 1,667 (round trip 256),
+       1,709 against 1,719 (round trip 40). One pick per 2-descriptor
+       packet: 513 against 544 (round trip 40), 504 against 544 (256), both
+       far below the specification for the reason of O5.
+   * - V9
+     - not upheld
+     - Fills ranked above misc bypass reads would starve a misc op. In the
+       RTL the lanes and the misc slot share ``rotate_grant`` with a turn
+       that moves on every grant, and a look-ahead fill is granted only when
+       no head miss is.
+     - None needed.
+     - the ``one_bank`` and ``one_bank_short`` runs, in which every pick
+       misses in bank 0: the misc op waited at most 14 cycles
+   * - V10
+     - moderate
+     - Lane slots run at full load in the worst mix. A missing load waits at
+       the lane head in L and passes only on a usable entry.
+     - Budget only.
+     - the one-packet pick runs of V8; lane waits by cause are in ``make
+       throughput-waits`` (runs/10_throughput.rst), not rerun here
+   * - V11
+     - minor
+     - Cycle points missing from the plan. From the RTL: X1 has its word in
+       the capture cycle (``x1_word_ready``), the write-back register holds
+       its bank from the cycle after the exit until it issues, a READ,
+       DISABLE or reclaim that misses waits in L until its entry is usable,
+       and the flags engine serves the tracker's flags FIFO strictly in
+       order.
+     - The plan should state them.
+     - reading of ``rtl/context_pipe.sv``, ``rtl/link_store.sv`` and
+       ``rtl/read_tracker.sv``
+   * - V12
+     - minor
+     - The cell budget sits 37 cells above run ``t1``.
+     - Not checked.
+     - not run; no synthesis was made for this review
