@@ -248,6 +248,7 @@ ci-checks:
 	$(MAKE) check-reset-x check-reset-x-bad check-pool-latency check-pool-latency-bad
 	$(MAKE) check-vt DATABASE=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-vt-bad
+	$(MAKE) check-review check-review-bad
 
 model:
 	$(MAKE) -C model model
