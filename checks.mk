@@ -132,11 +132,12 @@ check-misses:
 # Review cases of the throughput change
 # ----------------------------------------------------------------------------
 
-# Cases V1 to V6 with the review probe bound in, about one minute
+# Cases V1 to V6 with the review probe bound in, then v6 and v6_run on a copy
+# whose next-pointer writes lag 24 cycles, about two minutes
 check-review:
 	scripts/check_review.sh $(CHECKS)/review good
 
 # Each probe check against a copy of the design that breaks its rule, about
-# six minutes
+# seven minutes
 check-review-bad:
 	scripts/check_review.sh $(CHECKS)/review bad

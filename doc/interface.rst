@@ -871,6 +871,11 @@ are listed below.
      - The beat writes end-of-packet flags and the new read writes the next
        pointer. Each write keeps the other's field, so the order is free and
        both take effect.
+   * - A lane's walk of a block and the next pointer written into it for a
+       read appended behind the block
+     - The write goes first. The walk waits while the write is held in the
+       link store, so the lane may start the appended descriptors a few
+       cycles later, and sends them in ring order once they are visible.
    * - Responses reordered and interleaved across IDs
      - Accepted in any order. A queue's descriptors become visible in ring
        order, whatever the order of completion.

@@ -61,16 +61,9 @@ cases() {
     return $failed
 }
 
-if [ "$mode" = good ]; then
-    mkdir -p "$work/good"
-    build "$work/good" $rtl
-    cases "$work/good" || fail "a review case failed on the design"
-    echo "check_review: every case passes"
-    exit 0
-fi
 
 # ----------------------------------------------------------------------------
-# Bad copies of the design, each of which a check must reject
+# Copies of the design
 # ----------------------------------------------------------------------------
 
 # Copy of one RTL file with texts replaced (pairs of old and new), in its
@@ -102,10 +95,49 @@ EOF
     build "$dir" $files
 }
 
-# Bad copies named in the third argument, or all of them
+# Copies named in the third argument, or all of them
 want() {
     [ -z "$only" ] || [[ " $only " == *" $1 "* ]]
 }
+
+# Edits that hold every next-pointer request in the link store for a number
+# of cycles before the engine may take it
+next_lag() {
+    lag_edits=("  // Each engine takes a new word when its register is free or writing back."
+               "  logic [5:0] next_age;
+      always_ff @(posedge clk) next_age <= !next_write_valid ? 6'd0 : ((next_age == 6'd63) ? next_age : next_age + 6'd1);"
+               "rmw_can[NEXT]  = rmw_valid[NEXT] & ~upper_busy[rmw_bank[NEXT]] & ~writeback_valid[NEXT];"
+               "rmw_can[NEXT]  = rmw_valid[NEXT] & ~upper_busy[rmw_bank[NEXT]] & ~writeback_valid[NEXT] & (next_age >= 6'd$1);")
+}
+
+# Edit that lets walks onto the bank of a next-pointer request not yet taken
+without_walk_hold=("next_waiting[g] = next_write_valid & (next_bank == 2'(g));" "next_waiting[g] = 1'b0;")
+
+# ----------------------------------------------------------------------------
+# The design, and a copy whose next-pointer writes lag
+# ----------------------------------------------------------------------------
+
+if [ "$mode" = good ]; then
+    mkdir -p "$work/good"
+    build "$work/good" $rtl
+    cases "$work/good" || fail "a review case failed on the design"
+
+    # Walks wait for the late writes, so the lag costs time and no descriptor
+    next_lag 24
+    mutate next_lag24 rtl/link_store.sv "${lag_edits[@]}"
+    run "$work/next_lag24" v6 +case=v6 || fail "next_lag24: v6 failed with next-pointer writes 24 cycles late"
+    run "$work/next_lag24" v6_run +case=v6_run || fail "next_lag24: v6_run failed with next-pointer writes 24 cycles late"
+    grep -q "next-pointer write \(2[4-9]\|[3-9][0-9]\) cycles at most" "$work/next_lag24/v6.log" \
+        || fail "next_lag24: the next-pointer writes did not lag 24 cycles"
+    grep -q "walks waited [1-9][0-9]* cycles .*, [1-9][0-9]* of them on its own block" "$work/next_lag24/v6.log" \
+        || fail "next_lag24: no walk waited for the late write of its own block"
+    echo "check_review: every case passes"
+    exit 0
+fi
+
+# ----------------------------------------------------------------------------
+# Bad copies of the design, each of which a check must reject
+# ----------------------------------------------------------------------------
 
 # Runs a case on a bad copy, which must fail with the expected line
 expect() {
@@ -162,15 +194,14 @@ if want flags_wait; then
     expect flags_wait "REVIEW ERROR.*flags write request" +case=v5 +flags_age_limit=32
 fi
 
-# Next-pointer writes held for 24 cycles, so reads complete before them
+# Walks let onto the bank of a waiting next-pointer request, with the writes
+# held 24 cycles, so reads complete before them
 if want next_late; then
-    mutate next_late rtl/link_store.sv \
-        "  // Each engine takes a new word when its register is free or writing back." \
-        "  logic [4:0] next_age;
-      always_ff @(posedge clk) next_age <= !next_write_valid ? 5'd0 : ((next_age == 5'd31) ? next_age : next_age + 5'd1);" \
-        "rmw_can[NEXT]  = rmw_valid[NEXT] & ~upper_busy[rmw_bank[NEXT]] & ~writeback_valid[NEXT];" \
-        "rmw_can[NEXT]  = rmw_valid[NEXT] & ~upper_busy[rmw_bank[NEXT]] & ~writeback_valid[NEXT] & (next_age >= 5'd24);"
+    next_lag 24
+    mutate next_late rtl/link_store.sv "${without_walk_hold[@]}" "${lag_edits[@]}"
     expect next_late "REVIEW ERROR.*trusts its next pointer" +case=v6
+    grep -q "^ERROR.*lane[01] queue [0-9]*: .* was never written by the host" "$work/next_late/case.log" \
+        || fail "next_late: no lane sent a descriptor that the host never wrote"
 fi
 
 echo "check_review: every bad copy rejected"
