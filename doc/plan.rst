@@ -499,8 +499,8 @@ exit.
 A fetch issues in its first X3 cycle, once the allocation and next-pointer
 write of the previous fetch have been taken, and leaves X3 in the cycle its
 allocation is taken by the tracker. Its next-pointer write may still be held
-then. A head re-read waits until it has been taken, and chainer walks of its
-link bank wait as well (section 6.3).
+then. A head re-read waits until it has been taken, and so does a chainer
+walk of its block (section 6.3).
 
 The slots do not forward to each other. Instead a lookup waits in the cases
 below, which keep two slots from holding one queue's context in different
@@ -582,28 +582,28 @@ Priority Requester
 5        read-modify-write engine for flags, on a bank that no chainer walk
          waits for
 6        head re-read
-7        chainer walks, alternating between the lanes, on a bank that no
-         next-pointer request waits for
+7        chainer walks, alternating between the lanes, except the walk of a
+         block whose next-pointer request waits for the engine
 ======== ====================================================================
 
 A chainer's lane stalls while its walk waits, but a flags write only delays
 the completion of its read. The flags engine therefore leaves a bank that a
 registered walk request names, even when the walk then loses that bank to a
-requester above it. A walk that is held by a waiting next-pointer request
-(below) does not count, because it cannot take the bank.
+requester above it.
 
 A walk must never read a next pointer before its update is in the bank. The
 fetch that appends block y behind the tail x hands the update x -> y to the
-next-pointer engine, which ranks below pops, write-backs and appends, and
-with a fast host the read of y can complete and make y visible before the
-engine has taken the update. A walk of x would then return the old pointer,
-which the chainer trusts because x is no longer the tail. The rule is
-therefore kept by bank.
+next-pointer engine, which ranks below pops, write-backs and appends. With a
+fast host the read of y can complete and make y visible before the engine
+has taken the update. A walk of x would then return the old pointer, which
+the chainer trusts because x is no longer the tail. Two rules keep the
+order.
 
-- No walk is granted a bank while a next-pointer request of that bank is
-  held at the link store input and not yet taken by the engine.
-- Once taken, the request is in the write-back register, which holds its
-  bank for every requester until the write issues.
+- No walk of a block is granted while the next-pointer request at the link
+  store input names that block (``walk_held``).
+- Once the engine has taken the request, its write-back register holds the
+  bank for every requester until the write issues, as for any
+  read-modify-write.
 
 The request register is loaded at the same clock edge as the fetch's
 allocation register, so it is in place before the read's AR can issue, and
@@ -611,21 +611,21 @@ every walk that can see the read's descriptors as visible is decided after
 it. A walk granted in the cycle after the write-back reaches the macro after
 the write.
 
-The hold (``next_waiting``) decodes the bank of ``next_write.block`` with
-``next_write_valid``, both registers of the context pipe, and enters the walk
-grant as one more input of the bank's busy term, which settles well before
-the engine and re-read terms that already feed it. It therefore adds no gate
-level there. Masking the walk's bank term of the flags engine adds one input
-to a gate on the path from the walk requests through the flags grant, in
-parallel with the flags engine's own write-back compare. Neither term is on
-the pop path. Matching the walked block would need a 10-bit compare per lane
-against the request and the write-back register, and would hold fewer walks.
-The engine takes a request in its first cycle unless the bank is busy
-anyway, so a walk held only by this rule waits just while the request is
-held up by a pop or by the write-back of the previous update. The other way to order the walk, holding the completion of
-the fetch's read until its next-pointer write is in the bank, was not taken,
-because it needs a done signal from the link store and a bit per tracker
-entry, and it would delay the visibility of every fetch that appends.
+``walk_held`` compares each lane's walk block with ``next_write.block``, ten
+bits of registers on each side, and gates that lane's walk grant beside the
+bank's busy term. The busy term passes through the engine, flags and
+re-read decisions and arrives later than the compare, so the hold adds no
+gate level to the walk grant, and it is not on the pop path. The write-back
+register needs no compare of its own, because its bank is already busy.
+Holding every walk of the request's bank instead, a 2-bit compare, cost the
+short-pick run 16 descriptors per 1,000 cycles (530 and 527 per lane fell
+to 521 and 519 in bench run ``test=misses`` with that rule, commit
+``e7381a8``), while the block compare leaves that run, the workload and the
+wide workload cycle for cycle as they were.
+Holding the completion of the fetch's read until its next-pointer write is
+in the bank was not taken, because it needs a done signal from the link
+store and a bit per tracker entry, and it would delay the visibility of
+every fetch that appends.
 
 The link store does not forward. A bank with a write-back pending accepts no
 new read-modify-write, so no engine reads a word whose last update is still

@@ -183,29 +183,25 @@ module link_store
   logic             walk_first;
   logic             walk_second;
   logic [BANKS-1:0] walk_wanted;
-  logic [BANKS-1:0] next_waiting;
-
-  // A walk stays off the bank of a next-pointer write that the engine has not
-  // taken yet, because the read behind that write can complete first and the
-  // walk would return the old pointer. Once taken, writeback_busy holds the
-  // bank until the write is in it.
-  always_comb begin
-    for (int g = 0; g < BANKS; g++) begin
-      next_waiting[g] = next_write_valid & (next_bank == 2'(g));
-    end
-  end
+  logic [1:0]       walk_held;
 
   // The flags read leaves a bank that a chainer's walk waits for, because
   // the lane stalls without the link word while a flags write only delays a
   // read's completion. The walk requests are registers, so the flags engine
   // sees them early, and it leaves the bank even when the walk then loses it
-  // to another requester. A walk held by a waiting next-pointer write cannot
-  // take the bank, so it does not keep the flags off.
+  // to another requester.
   always_comb begin
     for (int g = 0; g < BANKS; g++) begin
-      walk_wanted[g] = ((walk_valid[0] & (walk_bank[0] == 2'(g))) | (walk_valid[1] & (walk_bank[1] == 2'(g)))) & ~next_waiting[g];
+      walk_wanted[g] = (walk_valid[0] & (walk_bank[0] == 2'(g))) | (walk_valid[1] & (walk_bank[1] == 2'(g)));
     end
   end
+
+  // A walk of a block whose next-pointer write the engine has not taken yet
+  // waits, because the read behind that write can complete first and the
+  // walk would return the old pointer. Once taken, writeback_busy holds the
+  // bank until the write is in it.
+  assign walk_held[0] = next_write_valid & (next_write.block == walk_block[0]);
+  assign walk_held[1] = next_write_valid & (next_write.block == walk_block[1]);
 
   always_comb begin
     for (int g = 0; g < BANKS; g++) begin
@@ -239,13 +235,14 @@ module link_store
 
   always_comb begin
     for (int g = 0; g < BANKS; g++) begin
-      lower_busy[g] = middle_busy[g] | (reread_can & (reread_bank == 2'(g))) | next_waiting[g];
+      lower_busy[g] = middle_busy[g] | (reread_can & (reread_bank == 2'(g)));
     end
   end
 
   // Walk priority alternates every cycle
-  assign walk_first  = walk_valid[walk_turn] & ~lower_busy[walk_bank[walk_turn]];
-  assign walk_second = walk_valid[~walk_turn] & ~lower_busy[walk_bank[~walk_turn]] & ~(walk_first & (walk_bank[0] == walk_bank[1]));
+  assign walk_first  = walk_valid[walk_turn] & ~walk_held[walk_turn] & ~lower_busy[walk_bank[walk_turn]];
+  assign walk_second = walk_valid[~walk_turn] & ~walk_held[~walk_turn] & ~lower_busy[walk_bank[~walk_turn]]
+                     & ~(walk_first & (walk_bank[0] == walk_bank[1]));
   assign walk_can[0] = walk_turn ? walk_second : walk_first;
   assign walk_can[1] = walk_turn ? walk_first : walk_second;
 
