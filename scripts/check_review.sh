@@ -110,8 +110,11 @@ next_lag() {
                "rmw_can[NEXT]  = rmw_valid[NEXT] & ~upper_busy[rmw_bank[NEXT]] & ~writeback_valid[NEXT] & (next_age >= 6'd$1);")
 }
 
-# Edit that lets walks onto the bank of a next-pointer request not yet taken
-without_walk_hold=("next_waiting[g] = next_write_valid & (next_bank == 2'(g));" "next_waiting[g] = 1'b0;")
+# Edits that let walks read a block whose next-pointer request is not yet taken
+without_walk_hold=("assign walk_held[0] = next_write_valid & (next_write.block == walk_block[0]);"
+                   "assign walk_held[0] = 1'b0;"
+                   "assign walk_held[1] = next_write_valid & (next_write.block == walk_block[1]);"
+                   "assign walk_held[1] = 1'b0;")
 
 # ----------------------------------------------------------------------------
 # The design, and a copy whose next-pointer writes lag
@@ -129,7 +132,7 @@ if [ "$mode" = good ]; then
     run "$work/next_lag24" v6_run +case=v6_run || fail "next_lag24: v6_run failed with next-pointer writes 24 cycles late"
     grep -q "next-pointer write \(2[4-9]\|[3-9][0-9]\) cycles at most" "$work/next_lag24/v6.log" \
         || fail "next_lag24: the next-pointer writes did not lag 24 cycles"
-    grep -q "walks waited [1-9][0-9]* cycles .*, [1-9][0-9]* of them on its own block" "$work/next_lag24/v6.log" \
+    grep -q "walks waited [1-9][0-9]* cycles on a block whose next-pointer request" "$work/next_lag24/v6.log" \
         || fail "next_lag24: no walk waited for the late write of its own block"
     echo "check_review: every case passes"
     exit 0
@@ -194,7 +197,7 @@ if want flags_wait; then
     expect flags_wait "REVIEW ERROR.*flags write request" +case=v5 +flags_age_limit=32
 fi
 
-# Walks let onto the bank of a waiting next-pointer request, with the writes
+# Walks let onto a block whose next-pointer request waits, with the writes
 # held 24 cycles, so reads complete before them
 if want next_late; then
     next_lag 24

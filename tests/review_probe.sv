@@ -218,7 +218,6 @@ module review_probe #(
   longint walks_under_update = 0;
   longint walks = 0;
   longint walk_held_cycles = 0;
-  longint walk_held_block_cycles = 0;
 
   always @(posedge clk) begin
     bit pending;
@@ -254,11 +253,8 @@ module review_probe #(
       // A walk that reads a block whose next pointer is still on its way
       // may use that pointer only when the chainer does not trust it
       for (int l = 0; l < 2; l++) begin
-        if (walk_valid[l] && !walk_ready[l] && next_request && next_request_block[9:8] == walk_block[l][9:8]) begin
+        if (walk_valid[l] && !walk_ready[l] && next_request && next_request_block == walk_block[l]) begin
           walk_held_cycles++;
-          if (next_request_block == walk_block[l]) begin
-            walk_held_block_cycles++;
-          end
         end
         if (walk_valid[l] && walk_ready[l]) begin
           walks++;
@@ -289,8 +285,8 @@ module review_probe #(
              allocation_waits, allocation_wait_most, read_life_least, read_life_most);
     $display("REVIEW link store: flags request waited %0d cycles in all, %0d at most; next-pointer write %0d cycles at most from request to bank; %0d walks, %0d of them on a block with its next pointer pending",
              flags_wait_cycles, flags_age_most, next_latency_most, walks, walks_under_update);
-    $display("REVIEW link store: walks waited %0d cycles on the bank of a next-pointer request not yet taken, %0d of them on its own block",
-             walk_held_cycles, walk_held_block_cycles);
+    $display("REVIEW link store: walks waited %0d cycles on a block whose next-pointer request was not yet taken",
+             walk_held_cycles);
   end
 
 endmodule
