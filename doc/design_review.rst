@@ -568,7 +568,9 @@ cycles of lane hold in ``v2``, 30 cycles of flags wait in ``v6_run``).
 ``make check-review`` runs the seven cases in about a minute, and ``make
 check-review-bad`` builds six copies of the design in the build folder, each
 breaking one rule, and requires each to fail its check. Both were run and
-passed. Runs of the sustained workload were made with ``+case=sustained``,
+passed. Since the fix of V6, ``make check-review`` also runs ``v6`` and
+``v6_run`` on a copy whose next-pointer writes lag 24 cycles, which takes it
+to about two minutes. Runs of the sustained workload were made with ``+case=sustained``,
 ``one_bank``, ``spread``, ``one_bank_short`` and ``spread_short`` of the same
 bench and are not part of either check. Synthesis was not run.
 
@@ -669,23 +671,34 @@ the register writes its bank at the edge that ends t+2 at the earliest.
        ``v6_run``). A copy whose flags engine left every bank while any walk
        waited failed the 32-cycle limit at cycle 10,157.
    * - V6
-     - serious, open
-     - A walk reads a next pointer while its update is pending. The RTL has
+     - serious, fixed in ``5a3ee7c``
+     - A walk reads a next pointer while its update is pending. The RTL had
        no rule that orders a walk after the next-pointer write of its block.
        A chainer trusts the pointer of a block that is not its tail copy once
        the visible index is past the block, so only the time from the write
-       request to the end of the fetch's read keeps it safe. The next-pointer
+       request to the end of the fetch's read kept it safe. The next-pointer
        engine yields to pops on its bank, which can run for as long as the
        ready FIFO refills.
-     - None yet. The finding's fix (a walk waits while the engine's request
-       or write-back names its block) would close it.
+     - A walk is not granted while the next-pointer request at the link
+       store input names its block (``walk_held``), and the engine's
+       write-back register holds its bank until the write (plan section
+       6.3). The write-back register needs no compare, and a hold of the
+       whole bank, tried first in ``e7381a8``, cost the short-pick run 16
+       descriptors per 1,000 cycles. Synthesis of ``9f76b15`` (Yosys only)
+       counts 128,576 cells against 128,903 in run ``r5``, with 2,902 in the
+       link store against 2,814.
      - ``v6`` (round trip 4, short reads sharing tail blocks, picks on every
        status event) and ``v6_run`` (a run of 48 bank-0 blocks popped during
-       such reads): the write took at most 5 cycles from request to bank,
-       and none of 7,533 walks met a pending write. Copies that held the
-       engine longer failed: 9 cycles from request to bank gave a trusted
-       walk of a pending block, and 12 or more gave descriptors never
-       written by the host on lane 1 (queue 605).
+       such reads). On the design the write takes at most 5 cycles from
+       request to bank, none of 7,533 walks meets a pending write, and walks
+       wait 32 and 8 cycles on their block. ``make check-review`` also runs
+       both on ``next_lag24``, whose engine takes each request only after 24
+       cycles (26 from request to bank): both pass, with 852 and 492 cycles
+       of walks held. A copy with a 12-cycle lag passed ``v5``, ``v6`` and
+       ``v6_run``. Without the hold the same lags fail: at 12 cycles four
+       trusted walks of pending blocks and descriptors never written on
+       lane 1 (queue 605), at 24 cycles the same on queue 607, which
+       ``make check-review-bad`` requires of its copy ``next_late``.
    * - V7
      - moderate
      - Fill coverage leaves no margin for the internal part of a read's
