@@ -138,6 +138,6 @@ check-review:
 	scripts/check_review.sh $(CHECKS)/review good
 
 # Each probe check against a copy of the design that breaks its rule, about
-# seven minutes
+# six minutes
 check-review-bad:
 	scripts/check_review.sh $(CHECKS)/review bad
