@@ -50,6 +50,8 @@ r5      62c30b7, 142e625 flow    detailed place    -54.4     -6,741      +9.3   
 r5d50   62c30b7, 142e625 flow    detailed place    -58.0     -2,381      +9.3       -        -     r5 netlist at 0.50
 r5      62c30b7, 142e625 flow    clock tree        +0.09     0           +10.0      -        -     1,642 hold buffers
 r5      62c30b7, 142e625 flow    global route      -         -           -          18,171   -     stopped; 197 in one RAM gap
+r5d50   62c30b7, 142e625 flow    clock tree        +0.53     0           +10.0      -        -     689 hold buffers, 86 repeaters
+r5d50   62c30b7, 142e625 flow    global route      +0.17     0           +10.0      0        -     22.2%, repaired in 36 min
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:
@@ -113,3 +115,6 @@ global placement, before the resizer and detailed placement that run
 ``base`` had. Its early sign-off gave SIGNOFF PARTIAL with lock not
 applicable (a clean clone has no copy of the specification's limits to compare with) and placement, exceptions,
 constrained and sdc passing.
+
+- ``14_r5d50_routed.rst``: run ``r5d50``, the current RTL placed at 0.50, through
+  the tree, global routing and detailed routing.

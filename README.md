@@ -20,40 +20,43 @@ at a density of 0.50, with a free site beside each cell.
 
 ## Status
 
-The design is not signed off, and no routed database of the current RTL exists. The RTL was
-frozen at commit `82904db` with its outline fixed (S = 369.36 um); the changes since are
-listed in doc/plan.rst, section 8.1. The only full pass to GDS with every sign-off check is
-still flow run `r1` of commit `b751090`, after one pass of the router (runs/07_routed_pass.rst),
-and the routed figures of the table below are that run's.
+The design is not signed off, and no routed database with a full sign-off of the current RTL
+exists. The RTL was frozen at commit `82904db` with its outline fixed (S = 369.36 um); the
+changes since are listed in doc/plan.rst, section 8.1. The only full pass to GDS with every
+sign-off check is still flow run `r1` of commit `b751090`, after one pass of the router
+(runs/07_routed_pass.rst), and the routed sign-off figures of the table below are that run's.
 
 Since then the context pipe lets chainer walks go ahead of flag writes at the link banks and
 holds a missed misc operation in a stage of its own (X0), which took the workload from 1,521
-to 1,648 descriptors per 1,000 cycles (runs/10_throughput.rst). A second attempt, which
-held a read's ID only until its last beat, did not move the figure and cost 85 ps of placed
-setup, so it was not kept; its counters put the limit at the four link banks, whose flag
-writes let the read data port take only 1.66 descriptors per cycle. The ready hint of review
-O9 is fixed, and synthesis keeps the registers' names (runs/11_register_names.rst), so that
-`rtl` pairs all but 4 of 25,409 registers on the synthesized netlist; the RTL no longer holds
-the flops behind those 4. The bench has lost its pick-driver race and gained the held-read
-case (O1), the short-pick case with the specification's bar (O5, a listed miss under `make
-check-misses`), bounds that catch mutant 20 (O8; mutant 92 of O7 still survives), the status
-FIFO's stall levels (O6), a workload over 109 queues in every context bank (1,246), and read
-error checks timed from the interface's rule. The interface gives every request collision
-an outcome (doc/interface.rst, section 15), and the hand-off views are written from their own
-extracted parasitics with sign-off's drivers and OCV (runs/09_views.rst), but no view of a
-routed database has been compared with sign-off.
+to 1,648 descriptors per 1,000 cycles (runs/10_throughput.rst). A second attempt did not move
+the figure and was not kept; the counters put the limit at the four link banks, whose flag
+writes let the read data port take only 1.66 descriptors per cycle. The change was reviewed
+from the requirements and the changed plan sections alone (doc/design_review.rst, section
+5). Of its twelve findings, V1 to V3 and V9 do not hold in the RTL and have cases that show
+it, V6 was a real fault (a walk could read a next pointer before its write reached the link
+bank, which sends descriptors never written once the write lags 12 cycles) and is fixed in
+commit `5a3ee7c`, and V4, V5 and the budget findings stay open with their measured figures.
+`make check-review` runs the cases with a probe bound into the design, and `make
+check-review-bad` shows each probe check failing on a copy that breaks its rule. The V6 fix
+has not been placed, so its timing is not judged yet.
 
-Flow run `r4` (the frozen RTL with 0.48 um between stacked RAMs) went through the tree and
-global routing, where hold repair took two hours at the pool RAMs: their shared clock feed
-came out 150 ps slower on the global routes than its estimate (runs/12_r4_clock_wires.rst).
-Its detailed routing, which took 3 h 35 min on `r3`, could not have ended within the session
-and was not started. The flow now puts repeaters on clock wires over 50 um before the tree is
-balanced and places at a density of 0.35, so that the logic covers the free core instead of
-60% of it. Flow run `r5`, the current RTL (commit `62c30b7`) on that flow, reads -54.4 ps of
-setup at placement (within the 56 ps allowed), and its tree closes setup and hold with a
-third of `r4`'s hold buffers (runs/13_r5_current_rtl.rst). Its global routing and detailed
-routing, the ECO stage (`make eco`, written and not yet run) and the sign-off of a routed
-database are the next work.
+Synthesis keeps the registers' names (runs/11_register_names.rst), so that `rtl` pairs all but
+4 of 25,409 registers on the synthesized netlist; the RTL no longer holds the flops behind
+those 4. The bench has the held-read case (O1), the short-pick case with the specification's
+bar (O5, a listed miss under `make check-misses`), bounds that catch mutant 20 (O8; mutant 92
+of O7 still survives), the status FIFO's stall levels (O6), and a workload over 109 queues in
+every context bank (1,246). The interface gives every request collision an outcome
+(doc/interface.rst, section 15), and the hand-off views are written from their own extracted
+parasitics with sign-off's drivers and OCV (runs/09_views.rst), but no view of a routed
+database has been compared with sign-off.
+
+Flow run `r5`, the RTL of commit `62c30b7` placed at a density of 0.35, did not converge in
+global routing: the placer had moved the pool's read multiplexers west of the south leg, and
+205 nets of group 3 crossed group 2 through the 0.48 um gap between its stacked RAMs, where
+197 tracks of overflow stayed after 30 iterations (runs/13_r5_current_rtl.rst, section 3).
+The flow places at 0.50 again. Flow run `r5d50`, the same netlist at 0.50, went through the
+tree (689 hold buffers, 86 clock-wire repeaters) and global routing (no overflow, setup
++0.17 ps and hold +10.0 ps after repair) and is in detailed routing (runs/14_r5d50_routed.rst).
 
 The figures below name the run and commit that made them. The documents and flow are those
 of the commit that carries this README.
@@ -66,9 +69,9 @@ of the commit that carries this README.
 | Every bench run passes | 16 of 16 items | `signoff run --only design,bench` and CI | `5f0274f` | met |
 | Coverage of lines and branches, 90% | 99.49% and 99.38% | `signoff run --only mutants,coverage` | `ea8a9c5` (bench of `5f0274f`) | met, in CI |
 | Mutants caught, 26 of 30 and 14 of 20 | 30 of 30, 19 of 20; mutant 92 (review O7) survives | as above | `ea8a9c5` | met, in CI |
-| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | -54.4 ps, TNS -6.74 ns (density 0.35); -58.0 ps, TNS -2.38 ns for the same netlist at 0.50 | flow runs `r5`, `r5d50` | `142e625` flow, RTL `62c30b7` | met |
-| Setup and hold after the tree (placement parasitics) | `r3`: -3.1 ps on one endpoint, no hold miss; `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642 | flow runs `r3`, `r4`, `r5` (the flow's own logs for `r4`, `r5`) | `bab551b`, `b234368`, `142e625` | met before routing |
-| Global routing | `r3`: no overflow, 22.6%, 1,763,202 um, setup repaired from -43.0 ps to +0.1 ps, hold +10.0 ps; `r4`: no overflow, 22.6%, setup repaired from -101.4 ps to +0.09 ps, hold to -3.4 ps after two hours, stopped in its reroute | flow runs `r3`, `r4` | `bab551b`, `b234368` | `r5` not finished |
+| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | missed by 2 ps at 0.50; the tree's repair closes setup (+0.53 ps) |
+| Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
+| Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | Detailed routing | `r1`: one pass, 43,066 violations; `r3`: 39,600 after its first pass, 26 from its sixth on (3 h 35 min at 13 threads), all between abutted RAMs; stopped in its fifteenth pass | flow runs `r1`, `r3` | `b751090`, `bab551b` | open; RAM spacer added since |
 | Timing after routing, every mode and corner (`slack`) | setup at SS -124.6 ps (541 endpoints); hold at FF -108.5 ps (3,262 endpoints) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | Slew, capacitance, port buffers (`electrical`) | 153 pins over 0.32 ns at SS; 16 scan inputs without a buffer (fixed since) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
