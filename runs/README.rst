@@ -88,7 +88,9 @@ Records:
   hours of hold repair at the pool RAMs and their slow clock feed, the
   repeaters and the density that followed.
 - ``13_r5_current_rtl.rst``: run ``r5``, the current RTL on the spread
-  placement, its tree, and the same netlist at two densities.
+  placement, its tree, and the same netlist at two densities, and why its global routing did not converge.
+- ``14_r5d50_routed.rst``: run ``r5d50``, the current RTL placed at 0.50, through
+  the tree, global routing and detailed routing.
 
 Run ``r1``'s timing and DRC figures are sign-off's, on the routed and
 extracted layout: setup at SS, hold at FF, and the detailed router's count
@@ -115,6 +117,3 @@ global placement, before the resizer and detailed placement that run
 ``base`` had. Its early sign-off gave SIGNOFF PARTIAL with lock not
 applicable (a clean clone has no copy of the specification's limits to compare with) and placement, exceptions,
 constrained and sdc passing.
-
-- ``14_r5d50_routed.rst``: run ``r5d50``, the current RTL placed at 0.50, through
-  the tree, global routing and detailed routing.
