@@ -184,6 +184,7 @@ module pick_driver
       taken++;
       taken_port[pick_port]++;
       picked[pick_queue][pick_port] += int'(pick_packets) + 1;
+      stop_pick(int'(pick_queue), int'(pick_port), int'(pick_packets) + 1);
       last_pick[pick_queue]  = cycle;
       outstanding[pick_queue]++;
     end

@@ -24,6 +24,7 @@ module ring_master
 
   logic [15:0] seen_word  [KEPT][3];
   longint      seen_cycle [KEPT];
+  longint      seen_clk   [KEPT];
   int          seen_count = 0;
   int          part       = 0;
   logic [15:0] partial    [3];
@@ -42,6 +43,7 @@ module ring_master
     ring_in_data  = '0;
     for (int place = 0; place < KEPT; place++) begin
       seen_cycle[place] = 0;
+      seen_clk[place]   = 0;
       for (int word = 0; word < 3; word++) begin
         seen_word[place][word] = '0;
       end
@@ -81,6 +83,7 @@ module ring_master
         seen_word[seen_count % KEPT][1] = partial[1];
         seen_word[seen_count % KEPT][2] = partial[2];
         seen_cycle[seen_count % KEPT]   = ring_cycle - 2;
+        seen_clk[seen_count % KEPT]     = cycle;
         seen_count++;
         part = 0;
       end
@@ -179,6 +182,7 @@ module ring_master
   logic [15:0] request_data    = '0;
   logic [3:0]  result_answer   = '0;
   logic [15:0] result_value    = '0;
+  longint      result_clk      = 0;
 
   initial begin
     int     place;
@@ -197,6 +201,7 @@ module ring_master
       end else begin
         result_answer = seen_word[found % KEPT][0][15:12];
         result_value  = seen_word[found % KEPT][2];
+        result_clk    = seen_clk[found % KEPT];
         if (seen_word[found % KEPT][1] != request_address) begin
           fail($sformatf("ring: response to tag %0d carries address %h, request had %h", tag,
                          seen_word[found % KEPT][1], request_address));

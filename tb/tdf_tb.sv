@@ -524,9 +524,13 @@ module tdf_tb;
   task automatic queue_disable(input int queue);
     logic [3:0]  answer;
     logic [15:0] value;
+    stage(REG_QSEL, 16'(queue));
+    disable_sent(queue);
     command(queue, CMD_DISABLE, answer, value);
     if (answer != RING_WRITE_RSP) begin
       fail($sformatf("DISABLE of queue %0d: %s", queue, answer_name(answer, value)));
+    end else begin
+      disable_done(queue, u_ring.result_clk);
     end
     ring_live[queue]  = 1'b0;
     stopped_at[queue] = cycle;
@@ -867,6 +871,8 @@ module tdf_tb;
     $display("SUMMARY test %s: lane0 %0d lane1 %0d descriptors, %0d reads (most %0d in flight, worst latency %0d), %0d stale beats, %0d error reads, %0d picks, %0d status events, %0d ring accesses, %0d cycles",
              test, lane_count[0], lane_count[1], u_memory.reads, u_memory.most_in_flight, u_memory.worst_latency,
              u_memory.stale_beats, u_memory.error_reads, u_scheduler.taken, status_events, u_ring.accesses, cycle);
+    note($sformatf("stops: %0d stop events taken, %0d picks allowed as continued services, %0d DISABLE responses, at most %0d descriptors of a queue on a lane after one",
+                   stops_armed, stop_exempt, disables_answered, most_after_response));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1213,6 +1219,7 @@ module tdf_tb;
     ready_hint();
     short_picks();
   endtask
+
 
   // Short picks, one 3-descriptor packet each over four queues per port,
   // against the one descriptor per cycle per lane of the specification
@@ -2443,6 +2450,14 @@ module tdf_tb;
     end
     u_memory.hold_queue = -1;
 
+    // Stops that land with picks loaded and queued
+    stop_loaded(32, 1'b0, "DISABLE with picks loaded");
+    stop_loaded(35, 1'b1, "read error with picks loaded");
+    disable_tail(38, 0, DISABLE_TAIL);
+    disable_tail(39, 1, DISABLE_TAIL);
+    disable_tail(40, 0, DISABLE_TAIL + 1);
+    disable_tail(41, 1, DISABLE_TAIL + 1);
+
     // Both queues back in service
     queue_state(30, ring, producer, fetch, visible, count);
     queue_config(30, 9, 8, fetch);
@@ -2463,6 +2478,168 @@ module tdf_tb;
     traffic_none();
 
     pick_rates();
+  endtask
+
+  // A queue with many visible packets, picked on both ports in turn with a
+  // queue of its own port between its picks, so that no later pick of it
+  // continues a service. Both lanes run at 20% ready, so their output FIFOs
+  // are full and picks wait loaded and queued when the DISABLE or the error
+  // lands. Picks of the queue go on for 300 cycles after its stop event.
+  task automatic stop_loaded(input int queue, input bit by_error, input string what);
+    int     late [2];
+    longint since;
+    longint event_at;
+    int     waited;
+    string  cause;
+    cause = by_error ? "error was armed" : "DISABLE was sent";
+    for (int place = 0; place < 3; place++) begin
+      queue_config(queue + place, 10, 15, 16'(place * 500 + 7));
+      for (int packet = 0; packet < 40; packet++) begin
+        host_write_packet(queue + place, 4 + (packet * 5) % 13);
+      end
+      u_doorbells.push(queue + place, written[queue + place], 1'b0);
+    end
+    wait_cycles(400);
+    u_lane0.ready_percent = 20;
+    u_lane1.ready_percent = 20;
+    feed(queue, 0);
+    feed(queue + 1, 0);
+    feed(queue, 1);
+    feed(queue + 2, 1);
+    feed_packets = 2;
+    feed_on      = 1'b1;
+    waited = 0;
+    while ((started[queue][0] < 3 || started[queue][1] < 3) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (started[queue][0] < 3 || started[queue][1] < 3) begin
+      fail($sformatf("%s: queue %0d started %0d and %0d packets on the lanes", what, queue, started[queue][0], started[queue][1]));
+    end
+
+    // The first 40 packets are read by now, so the error hits a read of
+    // these, behind many visible packets
+    for (int packet = 0; packet < 10; packet++) begin
+      host_write_packet(queue, 4 + (packet * 7) % 13);
+    end
+    u_doorbells.push(queue, written[queue], 1'b0);
+    since = cycle;
+    if (by_error) begin
+      u_memory.error_beat  = 0;
+      u_memory.error_queue = queue;
+      u_memory.error_count = 1;
+    end
+    fork
+      begin
+        if (!by_error) begin
+          queue_disable(queue);
+        end
+      end
+      begin
+        waited = 0;
+        while (!stop_armed[queue] && waited < 8000) begin
+          @(posedge clk);
+          waited++;
+        end
+        event_at = cycle;
+        wait_cycles(300);
+        late[0] = picked[queue][0] - picked_at_stop[queue][0];
+        late[1] = picked[queue][1] - picked_at_stop[queue][1];
+        feed_queue[0] = queue + 1;
+        feed_queue[2] = queue + 2;
+      end
+    join
+    if (!stop_armed[queue]) begin
+      fail($sformatf("%s: no stop event of queue %0d was seen", what, queue));
+    end
+    note($sformatf("%s: stop event of queue %0d %0d cycles after the %s, %0d and %0d packets picked after it in 300 cycles",
+                   what, queue, event_at - since, cause, late[0], late[1]));
+    if (late[0] == 0 || late[1] == 0) begin
+      fail($sformatf("%s: no pick of queue %0d on both ports after its stop event", what, queue));
+    end
+    if (by_error) begin
+      check_error(queue, CAUSE_RESPONSE, since, what);
+      queue_disable(queue);
+    end
+    feed_on    = 1'b0;
+    feed_count = 0;
+    u_lane0.ready_percent = 100;
+    u_lane1.ready_percent = 100;
+    wait_lanes_quiet(queue, 3000);
+    note($sformatf("%s: %0d and %0d descriptors of queue %0d on the lanes after the DISABLE's write response",
+                   what, after_response[queue][0], after_response[queue][1], queue));
+    for (int place = 1; place < 3; place++) begin
+      drain_queue(queue + place, place - 1, 80, 6000, what);
+    end
+  endtask
+
+  // One pick of four 16-descriptor packets on a lane at 10% ready, and a
+  // DISABLE once its second packet has started. No pick follows, so the
+  // DISABLE completes as the service ends. The lane stops with left
+  // descriptors of the service still to send and runs again once the write
+  // response has come, or after 200 cycles. With nine left they all wait in
+  // the pipeline and FIFO, and with ten the service cannot end before the
+  // lane runs again.
+  task automatic disable_tail(input int queue, input int port, input int left);
+    logic [15:0] last;
+    int          waited;
+    int          held;
+    queue_config(queue, 10, 15, 16'(port * 300 + 5));
+    for (int packet = 0; packet < 8; packet++) begin
+      host_write_packet(queue, 16);
+    end
+    u_doorbells.push(queue, written[queue], 1'b0);
+    wait_cycles(300);
+    lane_ready(port, 10);
+    pick(queue, port, 4);
+    waited = 0;
+    while (started[queue][port] < 2 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    last = start_index[queue] + 16'd63;
+    fork
+      queue_disable(queue);
+      begin
+        waited = 0;
+        while (!(lane_has_last[port][queue] && lane_last[port][queue] == last - 16'(left)) && waited < 3000) begin
+          @(posedge clk);
+          waited++;
+        end
+        lane_stop(port, 1'b1);
+        held = 0;
+        while (!disable_answered[queue] && held < 200) begin
+          @(posedge clk);
+          held++;
+        end
+        wait_cycles(20);
+        lane_stop(port, 1'b0);
+      end
+    join
+    lane_ready(port, 100);
+    wait_lanes_quiet(queue, 3000);
+    note($sformatf("DISABLE at the end of a service on lane %0d, lane stopped with %0d left: %0d descriptors of queue %0d after the write response, lane held %0d cycles",
+                   port, left, after_response[queue][port], queue, held + 20));
+    if (delivered[queue] != last + 16'd1) begin
+      fail($sformatf("DISABLE at the end of a service on lane %0d: queue %0d sent up to index %0d, expected the four picked packets to %0d",
+                     port, queue, delivered[queue], last));
+    end
+  endtask
+
+  task automatic lane_ready(input int port, input int percent);
+    if (port == 0) begin
+      u_lane0.ready_percent = percent;
+    end else begin
+      u_lane1.ready_percent = percent;
+    end
+  endtask
+
+  task automatic lane_stop(input int port, input bit stopped);
+    if (port == 0) begin
+      u_lane0.stopped = stopped;
+    end else begin
+      u_lane1.stopped = stopped;
+    end
   endtask
 
   // Back-to-back picks of one packet each, fed ahead of the pick port, with

@@ -164,8 +164,41 @@ package tdf_tb_pkg;
   // the first cycle of the error's work-0 event at the status port
   longint       error_event_at  [QUEUES];
   bit           error_shown     [QUEUES];
-  int           picked_at_error [QUEUES][2];
   int           reads_after_error [QUEUES];
+
+  // ---------------------------------------------------------------------------
+  // Stops by DISABLE or error
+  // ---------------------------------------------------------------------------
+
+  // From the transfer of a stop's status event on, a pick of the queue may
+  // start no packet unless it continues a service of the queue that ran on
+  // its port then. A DISABLE's event is taken as the first work-0 event from
+  // the request on, and a work-1 event before the write response shows that
+  // an earlier one was an end of service that found the queue empty.
+  longint       disable_sent_at [QUEUES];
+  bit           disable_answered [QUEUES];
+  longint       response_at     [QUEUES];
+  bit           stop_armed      [QUEUES];
+  bit           stop_by_error   [QUEUES];
+  longint       stop_taken_at   [QUEUES];
+  int           picked_at_stop  [QUEUES][2];
+  bit           stop_merge      [QUEUES][2];
+  string        stop_excess     [QUEUES];
+  int           port_last_queue [2] = '{-1, -1};
+  int           stop_exempt     = 0;
+  int           stops_armed     = 0;
+
+  // Descriptors sent per lane after a DISABLE's write response, with the
+  // cycles of the last sixteen sent to count those that came before the
+  // bench saw the response
+  localparam int DISABLE_TAIL = 9;
+  localparam int RECENT       = 16;
+
+  int           after_response  [QUEUES][2];
+  longint       recent_sent     [QUEUES][2][RECENT];
+  int           recent_place    [QUEUES][2];
+  int           most_after_response = 0;
+  int           disables_answered   = 0;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -343,6 +376,7 @@ package tdf_tb_pkg;
       started[queue][lane] = 0;
       lane_has_last[lane][queue] = 1'b0;
     end
+    stop_clear(queue);
   endfunction
 
   function automatic void host_forget_all();
@@ -385,7 +419,9 @@ package tdf_tb_pkg;
       status_packet[queue]  = 1'b0;
       status_time[queue]    = 0;
       reads_of[queue]       = 0;
+      stop_clear(queue);
       for (int lane = 0; lane < 2; lane++) begin
+        recent_place[queue][lane]  = 0;
         picked[queue][lane]        = 0;
         started[queue][lane]       = 0;
         lane_last[lane][queue]     = '0;
@@ -402,6 +438,7 @@ package tdf_tb_pkg;
       lane_next[lane]  = '0;
       lane_count[lane] = 0;
       lane_ready_total[lane] = 0;
+      port_last_queue[lane]  = -1;
       for (int queue = 0; queue < QUEUES; queue++) begin
         stop_mark[queue][lane] = 0;
       end
@@ -513,6 +550,18 @@ package tdf_tb_pkg;
       fail($sformatf("lane%0d queue %0d: index %0d sent %0d cycles after the queue's error event",
                      lane, queue, index, cycle - error_event_at[queue]));
     end
+    recent_sent[queue][lane][recent_place[queue][lane] % RECENT] = cycle;
+    recent_place[queue][lane]++;
+    if (disable_answered[queue]) begin
+      after_response[queue][lane]++;
+      if (after_response[queue][lane] > most_after_response) begin
+        most_after_response = after_response[queue][lane];
+      end
+      if (after_response[queue][lane] == DISABLE_TAIL + 1) begin
+        fail($sformatf("lane%0d queue %0d: index %0d is descriptor %0d after the DISABLE's write response at cycle %0d",
+                       lane, queue, index, after_response[queue][lane], response_at[queue]));
+      end
+    end
     if (eop != expected[96]) begin
       fail($sformatf("lane%0d queue %0d index %0d: eop %0d, host flag %0d", lane, queue, index, eop, expected[96]));
     end
@@ -542,9 +591,11 @@ package tdf_tb_pkg;
       if (index != start_index[queue] && !eop_table[queue][16'(index - 16'd1) % WINDOW]) begin
         fail($sformatf("lane%0d queue %0d: packet starts at index %0d, inside a host packet", lane, queue, index));
       end
-      if (expect_error[queue] && error_event_at[queue] != 0 && started[queue][lane] >= picked_at_error[queue][lane]) begin
-        fail($sformatf("lane%0d queue %0d: packet at index %0d from a pick taken after the error event at cycle %0d",
-                       lane, queue, index, error_event_at[queue]));
+      if (stop_armed[queue] && started[queue][lane] >= picked_at_stop[queue][lane]) begin
+        string kind;
+        kind = stop_by_error[queue] ? "error" : "DISABLE";
+        stop_violation(queue, $sformatf("lane%0d queue %0d: packet at index %0d from a pick taken after the %s event that left the port at cycle %0d (%0d packets picked before it)",
+                                        lane, queue, index, kind, stop_taken_at[queue], picked_at_stop[queue][lane]));
       end
       if (started[queue][lane] >= picked[queue][lane]) begin
         fail($sformatf("lane%0d queue %0d: packet %0d at index %0d exceeds the %0d packets picked for port %0d",
@@ -593,6 +644,7 @@ package tdf_tb_pkg;
     status_work[queue]   = work;
     status_packet[queue] = ready_packet;
     status_time[queue]   = cycle;
+    stop_status(queue, work);
     if (ready_packet && hint_checked && ring_used[queue] && packets_posted[queue] == 0) begin
       fail($sformatf("qstat: ready_pkt for queue %0d, which holds no complete packet", queue));
     end
@@ -618,12 +670,13 @@ package tdf_tb_pkg;
     queue = int'(queue_port);
     if (!work && expect_error[queue] && ring_live[queue] && error_at[queue] != 0 && cycle >= error_at[queue]
         && error_event_at[queue] == 0) begin
-      error_known(queue);
+      error_mark(queue);
     end
   endfunction
 
-  // Error bit known to be set: reads, packets and work stop from here
-  function automatic void error_known(input int queue);
+  // Error event at the port: reads, work and lane grace count from here,
+  // and the pick rule from its transfer
+  function automatic void error_mark(input int queue);
     trace(queue, "error event");
     if (error_at[queue] == 0) begin
       error_at[queue] = cycle;
@@ -631,9 +684,137 @@ package tdf_tb_pkg;
     error_event_at[queue]    = cycle;
     error_shown[queue]       = 1'b1;
     reads_after_error[queue] = 0;
-    picked_at_error[queue][0] = picked[queue][0];
-    picked_at_error[queue][1] = picked[queue][1];
     mark_stop(queue);
+  endfunction
+
+  // Error event seen by the test itself, after it has left the port
+  function automatic void error_known(input int queue);
+    error_mark(queue);
+    if (!stop_armed[queue]) begin
+      stop_arm(queue, 1'b1);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stop scoreboard
+  // ---------------------------------------------------------------------------
+
+  function automatic void stop_clear(input int queue);
+    disable_sent_at[queue]  = 0;
+    disable_answered[queue] = 1'b0;
+    response_at[queue]      = 0;
+    stop_armed[queue]       = 1'b0;
+    stop_by_error[queue]    = 1'b0;
+    stop_taken_at[queue]    = 0;
+    stop_excess[queue]      = "";
+    for (int lane = 0; lane < 2; lane++) begin
+      picked_at_stop[queue][lane] = 0;
+      stop_merge[queue][lane]     = 1'b0;
+      after_response[queue][lane] = 0;
+    end
+  endfunction
+
+  // The picks counted so far were accepted at or before this edge. A pick
+  // at the same edge is added by stop_pick.
+  function automatic void stop_arm(input int queue, input bit by_error);
+    trace(queue, $sformatf("%s stop event taken, %0d and %0d packets picked", by_error ? "error" : "DISABLE",
+                           picked[queue][0], picked[queue][1]));
+    stops_armed++;
+    stop_armed[queue]    = 1'b1;
+    stop_by_error[queue] = by_error;
+    stop_taken_at[queue] = cycle;
+    stop_excess[queue]   = "";
+    for (int port = 0; port < 2; port++) begin
+      picked_at_stop[queue][port] = picked[queue][port];
+      stop_merge[queue][port]     = port_last_queue[port] == queue;
+    end
+  endfunction
+
+  // Status event of a queue at its transfer
+  function automatic void stop_status(input int queue, input bit work);
+    if (stop_armed[queue]) begin
+      if (work && !stop_by_error[queue] && !disable_answered[queue]) begin
+        trace(queue, "work-0 event before the DISABLE was an empty queue");
+        stop_armed[queue]  = 1'b0;
+        stop_excess[queue] = "";
+      end
+    end else if (!work && expect_error[queue] && error_shown[queue]) begin
+      stop_arm(queue, 1'b1);
+    end else if (!work && disable_sent_at[queue] != 0) begin
+      stop_arm(queue, 1'b0);
+    end
+  endfunction
+
+  // Pick accepted at the port, after its packets are counted in picked. It
+  // may continue the service of its queue that ran when the stop's event
+  // left the port only if every pick of its port since then was of its queue.
+  function automatic void stop_pick(input int queue, input int port, input int packets);
+    int previous;
+    previous = port_last_queue[port];
+    if (previous >= 0 && previous != queue) begin
+      stop_merge[previous][port] = 1'b0;
+    end
+    if (stop_armed[queue]) begin
+      if (cycle == stop_taken_at[queue]) begin
+        picked_at_stop[queue][port] += packets;
+      end else if (previous == queue && stop_merge[queue][port]) begin
+        picked_at_stop[queue][port] += packets;
+        stop_exempt++;
+      end
+    end
+    port_last_queue[port] = queue;
+  endfunction
+
+  // A packet beyond the allowance fails at once for an error or an answered
+  // DISABLE, and otherwise when the DISABLE's write response comes
+  function automatic void stop_violation(input int queue, input string text);
+    if (stop_by_error[queue] || disable_answered[queue]) begin
+      fail(text);
+    end else if (stop_excess[queue] == "") begin
+      stop_excess[queue] = text;
+    end
+  endfunction
+
+  // DISABLE request about to go out on the ring
+  // An error stop already taken stays, since it is the earlier one.
+  function automatic void disable_sent(input int queue);
+    disable_sent_at[queue]  = cycle;
+    disable_answered[queue] = 1'b0;
+    after_response[queue][0] = 0;
+    after_response[queue][1] = 0;
+    if (!stop_by_error[queue]) begin
+      stop_armed[queue]  = 1'b0;
+      stop_excess[queue] = "";
+    end
+  endfunction
+
+  // Write response of the DISABLE, whose last word the ring monitor saw at
+  // clk cycle answer_cycle
+  function automatic void disable_done(input int queue, input longint answer_cycle);
+    int kept;
+    disables_answered++;
+    disable_answered[queue] = 1'b1;
+    response_at[queue]      = answer_cycle;
+    if (stop_excess[queue] != "") begin
+      fail(stop_excess[queue]);
+      stop_excess[queue] = "";
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      kept = recent_place[queue][lane] < RECENT ? recent_place[queue][lane] : RECENT;
+      after_response[queue][lane] = 0;
+      for (int back = 1; back <= kept; back++) begin
+        if (recent_sent[queue][lane][(recent_place[queue][lane] - back) % RECENT] >= answer_cycle) begin
+          after_response[queue][lane]++;
+        end
+      end
+      if (after_response[queue][lane] > most_after_response) begin
+        most_after_response = after_response[queue][lane];
+      end
+      if (after_response[queue][lane] > DISABLE_TAIL) begin
+        fail($sformatf("lane%0d queue %0d: %0d descriptors after the DISABLE's write response at cycle %0d",
+                       lane, queue, after_response[queue][lane], answer_cycle));
+      end
+    end
   endfunction
 
 endpackage
