@@ -1207,6 +1207,7 @@ module tdf_tb;
     end
 
     status_levels();
+    status_order();
     held_read();
   endtask
 
@@ -1504,6 +1505,106 @@ module tdf_tb;
     for (int place = 0; place < 3; place++) begin
       drain_queue(LEVEL_PROBE + place, place % 2, 40, 2000, "status levels");
     end
+  endtask
+
+  // Status events of the three sources close together. Each round, with
+  // qstat_ready low, two picks of empty queues per port end their services
+  // and two doorbells that leave the producer index where it was give misc
+  // events, the doorbells moved against the picks from round to round. Every
+  // event must leave once, and each source's events in their own order.
+  localparam int ORDER_FIRST = 70;
+
+  task automatic status_order();
+    int     queue_of_place [6];
+    int     source_of_place [6];
+    int     order [6];
+    int     taken;
+    int     last_place [3];
+    int     first_source [3];
+    int     leads [3];
+    string  rounds;
+    longint seen;
+    longint since;
+    for (int place = 0; place < 6; place++) begin
+      queue_config(ORDER_FIRST + place, 4, 0, 16'(place * 16));
+    end
+    wait_cycles(200);
+    leads = '{0, 0, 0};
+    rounds = "";
+    for (int round = 0; round < 12; round++) begin
+      u_scheduler.status_ready_percent = 0;
+      wait_cycles(4);
+      for (int place = 0; place < 6; place++) begin
+        queue_of_place[place]  = ORDER_FIRST + place;
+        source_of_place[place] = place / 2;
+      end
+      fork
+        begin
+          if (round % 2 == 0) begin
+            pick(ORDER_FIRST, 0, 1);
+            pick(ORDER_FIRST + 2, 1, 1);
+            pick(ORDER_FIRST + 1, 0, 1);
+            pick(ORDER_FIRST + 3, 1, 1);
+          end else begin
+            pick(ORDER_FIRST + 2, 1, 1);
+            pick(ORDER_FIRST, 0, 1);
+            pick(ORDER_FIRST + 3, 1, 1);
+            pick(ORDER_FIRST + 1, 0, 1);
+          end
+        end
+        begin
+          wait_cycles(round);
+          u_doorbells.push(ORDER_FIRST + 4, written[ORDER_FIRST + 4], 1'b0);
+          u_doorbells.push(ORDER_FIRST + 5, written[ORDER_FIRST + 5], 1'b0);
+        end
+      join
+      wait_cycles(80);
+      taken = 0;
+      seen  = status_events;
+      since = cycle;
+      u_scheduler.status_ready_percent = 100;
+      while (cycle < since + 60) begin
+        @(negedge clk);
+        if (status_events != seen) begin
+          if (taken < 6) begin
+            order[taken] = status_last;
+          end
+          taken++;
+          seen = status_events;
+        end
+      end
+      if (taken != 6) begin
+        fail($sformatf("status order, round %0d: %0d events left the port, expected 6", round, taken));
+        continue;
+      end
+
+      // Source 0 is the end of a port 0 service, 1 of port 1, 2 misc
+      last_place   = '{-1, -1, -1};
+      first_source = '{-1, -1, -1};
+      for (int place = 0; place < 6; place++) begin
+        int source;
+        int rank;
+        if (order[place] < ORDER_FIRST || order[place] >= ORDER_FIRST + 6) begin
+          fail($sformatf("status order, round %0d: event %0d is of queue %0d", round, place + 1, order[place]));
+          continue;
+        end
+        source = (order[place] - ORDER_FIRST) / 2;
+        rank = (order[place] - ORDER_FIRST) % 2;
+        if (rank != last_place[source] + 1) begin
+          fail($sformatf("status order, round %0d: event %0d is of queue %0d, out of its source's order",
+                         round, place + 1, order[place]));
+        end
+        last_place[source] = rank;
+        if (place == 0) begin
+          leads[source]++;
+        end
+        rounds = {rounds, $sformatf("%0d", source)};
+      end
+      rounds = {rounds, " "};
+    end
+    note($sformatf("status order: the first event of a round came from port 0's services %0d times, port 1's %0d and misc %0d",
+                   leads[0], leads[1], leads[2]));
+    note({"status order: sources by round (0 port 0, 1 port 1, 2 misc): ", rounds});
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2924,6 +3025,108 @@ module tdf_tb;
     whole_packets(place, count + 1, $sformatf("train of %0d at offset %0d from the ring reset", count, offset));
   endtask
 
+  // Ring reset while a DISABLE waits for a read that the host holds for
+  // 2,500 cycles. After the reset a ring-domain read must be answered at
+  // once, and the first core-domain read only once the DISABLE has
+  // completed, with its data. A request sent while that read waits gets
+  // BUSY, and accesses are normal afterwards.
+  task automatic reset_during_disable(input int queue);
+    logic [15:0] ring;
+    logic [15:0] producer;
+    logic [15:0] fetch;
+    logic [15:0] visible;
+    logic [15:0] count;
+    longint      first;
+    longint      returned;
+    longint      asked;
+    int          place;
+    int          second;
+    int          found;
+    int          waited;
+    queue_config(queue, 8, 15, 16'h0000);
+    u_memory.hold_queue = queue;
+    u_memory.hold_count = -1;
+    u_memory.hold_until = cycle + 2500;
+    post(queue, 4);
+    post(queue, 4);
+    pick(queue, 0, 1);
+    waited = 0;
+    while (u_memory.held_reads(queue) == 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_memory.held_reads(queue) == 0) begin
+      fail($sformatf("ring reset during a DISABLE: no read of queue %0d was held", queue));
+    end
+    stage(REG_QSEL, 16'(queue));
+    u_ring.send({RING_WRITE, 4'h0, 8'hD0}, REG_COMMAND, {13'h0, CMD_DISABLE}, first);
+    repeat (30) @(posedge ring_clk);
+    ring_reset(8);
+    repeat (4) @(posedge ring_clk);
+
+    // The held read returns in the background
+    returned = 0;
+    fork
+      begin
+        while (u_memory.held_reads(queue) != 0) begin
+          @(posedge clk);
+        end
+        returned = cycle;
+      end
+    join_none
+
+    // Ring-domain register at once
+    place = u_ring.seen_count;
+    u_ring.send({RING_READ, 4'h0, 8'hD1}, REG_ID, 16'h0000, first);
+    u_ring.wait_packet(place, 16'h80D1, 16'h80FF, 40, found);
+    if (found < 0 || u_ring.seen_word[found % 256][0][15:12] != RING_READ_RSP || u_ring.seen_word[found % 256][2] != ID_VALUE) begin
+      fail("ring reset during a DISABLE: ID not answered with its value within 40 ring cycles");
+    end
+
+    // First core-domain access waits for the DISABLE, and a second request
+    // meanwhile gets BUSY
+    place = u_ring.seen_count;
+    asked = cycle;
+    u_ring.send({RING_READ, 4'h0, 8'hD2}, REG_STATUS, 16'h0000, first);
+    repeat (100) @(posedge ring_clk);
+    second = u_ring.seen_count;
+    u_ring.send({RING_READ, 4'h0, 8'hD3}, REG_ID, 16'h0000, first);
+    u_ring.wait_packet(second, 16'h80D3, 16'h80FF, 40, found);
+    if (found < 0 || u_ring.seen_word[found % 256][0][15:12] != RING_ERROR_RSP || u_ring.seen_word[found % 256][2] != STATUS_BUSY) begin
+      fail($sformatf("ring reset during a DISABLE: a request while the first STATUS read waits was answered with %s, expected BUSY",
+                     (found < 0) ? "nothing" : answer_name(u_ring.seen_word[found % 256][0][15:12], u_ring.seen_word[found % 256][2])));
+    end
+    u_ring.wait_packet(place, 16'h80D2, 16'h80FF, 1500, found);
+    if (found < 0) begin
+      fail("ring reset during a DISABLE: the first STATUS read after the reset was never answered");
+    end else if (u_ring.seen_word[found % 256][0][15:12] != RING_READ_RSP || !u_ring.seen_word[found % 256][2][0]) begin
+      fail($sformatf("ring reset during a DISABLE: the first STATUS read after the reset, sent at cycle %0d, was answered at cycle %0d with %s, expected its data once the DISABLE completed (held read of queue %0d returned at cycle %0d)",
+                     asked, u_ring.seen_clk[found % 256],
+                     answer_name(u_ring.seen_word[found % 256][0][15:12], u_ring.seen_word[found % 256][2]), queue, returned));
+    end else if (returned == 0 || u_ring.seen_clk[found % 256] < returned) begin
+      fail($sformatf("ring reset during a DISABLE: the first STATUS read after the reset was answered at cycle %0d, before the held read of queue %0d returned",
+                     u_ring.seen_clk[found % 256], queue));
+    end else begin
+      note($sformatf("ring reset during a DISABLE: first STATUS read answered %0d cycles after it was sent, %0d after the held read returned",
+                     u_ring.seen_clk[found % 256] - asked, u_ring.seen_clk[found % 256] - returned));
+    end
+
+    // Then normal
+    while (returned == 0) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge ring_clk);
+    reg_check(REG_STATUS, 16'h0001, 16'h0001, "STATUS after the DISABLE cut by a ring reset completed");
+    queue_state(queue, ring, producer, fetch, visible, count);
+    if (ring[8] || count != 16'd0) begin
+      fail($sformatf("ring reset during a DISABLE: queue %0d reads back ring word %h count %0d", queue, ring, count));
+    end
+    ring_live[queue]  = 1'b0;
+    stopped_at[queue] = cycle;
+    mark_stop(queue);
+    u_memory.hold_queue = -1;
+  endtask
+
   task automatic test_ring_reset();
     logic [15:0] ring;
     logic [15:0] producer;
@@ -3071,6 +3274,7 @@ module tdf_tb;
       end
     end
     note({"packets handled of 1+1 and 3+1 sent at offsets -3 to 5 from the ring reset:", handled});
+    reset_during_disable(51);
     wait_cycles(1000);
     settle(20000);
   endtask
@@ -3096,6 +3300,54 @@ module tdf_tb;
     if (latency < 2 || latency > 2 + slack) begin
       fail($sformatf("%s: forwarded after %0d ring cycles, expected %0d", what, latency, 2));
     end
+  endtask
+
+  // An error recorded between the master's read of LAST_ERROR and its clear
+  // is cleared with the one read, while its queue keeps the error bit and
+  // its status event. An error after the clear is recorded again.
+  task automatic backward_doorbell(input int queue, input string what);
+    longint since;
+    since = cycle;
+    expect_error[queue] = 1'b1;
+    u_doorbells.push(queue, posted[queue] - 16'd1, 1'b1);
+    while (!(status_seen[queue] && !status_work[queue] && status_time[queue] >= since) && cycle < since + 400) begin
+      @(posedge clk);
+    end
+    if (!(status_seen[queue] && !status_work[queue] && status_time[queue] >= since)) begin
+      fail($sformatf("%s: no status event with work 0 for queue %0d", what, queue));
+    end
+    error_known(queue);
+  endtask
+
+  task automatic clear_race(input int first, input int second);
+    logic [15:0] value;
+    logic [15:0] ring;
+    logic [15:0] producer;
+    logic [15:0] fetch;
+    logic [15:0] visible;
+    logic [15:0] count;
+    for (int queue = first; queue <= second; queue++) begin
+      queue_config(queue, 6, 0, 16'h0040);
+      post(queue, 2);
+      drain_queue(queue, 0, 60, 1000, "LAST_ERROR clear race");
+    end
+    backward_doorbell(first, "error read before the clear");
+    reg_check(REG_LAST_ERROR, 16'hFFFF, 16'h8000 | 16'(CAUSE_DOORBELL << 12) | 16'(first), "LAST_ERROR before the clear");
+    backward_doorbell(second, "error between the read and the clear");
+    reg_write(REG_LAST_ERROR, 16'h8000);
+    reg_check(REG_LAST_ERROR, 16'hFFFF, 16'h0000, "LAST_ERROR after a clear that follows a second error");
+    queue_state(second, ring, producer, fetch, visible, count);
+    if (!ring[9]) begin
+      fail($sformatf("LAST_ERROR clear race: error bit of queue %0d cleared with the register (ring word %h)", second, ring));
+    end
+    if (!status_seen[second] || status_work[second]) begin
+      fail($sformatf("LAST_ERROR clear race: last status event of queue %0d gives work %0d", second, status_work[second]));
+    end
+    backward_doorbell(first, "error after the clear");
+    reg_check(REG_LAST_ERROR, 16'hFFFF, 16'h8000 | 16'(CAUSE_DOORBELL << 12) | 16'(first), "LAST_ERROR for an error after the clear");
+    reg_write(REG_LAST_ERROR, 16'h8000);
+    queue_recover(first);
+    queue_recover(second);
   endtask
 
   task automatic test_registers();
@@ -3263,6 +3515,7 @@ module tdf_tb;
     reg_write(REG_LAST_ERROR, 16'h8000);
     reg_check(REG_LAST_ERROR, 16'hFFFF, 16'h0000, "LAST_ERROR after clearing");
     queue_recover(5);
+    clear_race(11, 12);
 
     // Packets for other nodes pass with the hop count lowered, others unchanged
     word0 = '{16'h13A0, 16'h90A1, 16'hA5A2, 16'hE0A3, 16'h50A4, 16'h21A5, 16'h0000, 16'h0000};
