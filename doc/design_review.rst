@@ -516,25 +516,51 @@ The findings below have no fix yet. They stay listed with their cause.
        pick accepted after the stop's status event starts a packet, and
        each lane sends at most nine more descriptors after the DISABLE's
        write response.
-     - None needed if the bounds stand; they come from reading the RTL.
-     - not tested; the bench checks only that nothing is sent 96 ready
-       cycles after a stop
+     - None needed. The bounds hold in every run of the bench.
+     - bench cases ``queues.disable_loaded_picks``,
+       ``queues.error_loaded_picks`` and ``queues.disable_tail``, and the
+       stop checks of every run (tb/README.rst, section 3.2). In
+       ``test=queues`` of ``432c515`` no pick taken after the stop event started a packet
+       (six and six packets of queue 32 picked after the DISABLE's event,
+       two and two of queue 35 after the error's), and the lane stopped with
+       nine descriptors left sent exactly nine after the write response on
+       each lane. Each check fails on a copy of the design: loads that
+       ignore the enable bit, loads that ignore the error bit, and lane
+       FIFOs of ten entries (ten descriptors after the response)
    * - O16
      - moderate
      - A ring reset while a DISABLE waits for a held read leaves the bridge's
        command in flight, so the command takes effect without an answer, and
        every later access to a core register or ``COMMAND`` is answered BUSY
        until that read returns (interface section 14.2).
-     - None yet. Whether the ring side should abort the command is open.
-     - not tested
+     - The design keeps the command, and the interface states the outcome
+       (section 14.2): the first access that crosses to the core waits for
+       the DISABLE and is then answered, and a request meanwhile gets BUSY.
+       The bench sees exactly that, so the first access is not answered
+       BUSY. Whether the ring side should abort the command is still open.
+     - bench case ``ring_reset.disable_held_read`` in ``test=ring_reset``
+       of ``432c515``: the first STATUS read after the reset was answered 2,325 cycles after
+       it was sent and 54 after the held read returned, with its data; ID
+       before it was answered at once and a request sent while it waited got
+       BUSY. It fails on a copy of the design whose bridge drops the cut
+       command
    * - O17
      - minor
      - Clearing ``LAST_ERROR`` wipes an error recorded between the master's
        read and its clear; the queue's error bit and status event remain.
        Status events made in one cycle leave in a fixed order (port 0's end
        of service, port 1's, then the other sources).
-     - Stated in the interface (sections 12 and 9).
-     - not tested
+     - Stated in the interface (sections 15.3 and 9).
+     - bench case ``registers.clear_race``: ``LAST_ERROR`` reads 0 after a
+       clear that follows an unread error of queue 12, whose error bit and
+       work-0 event remain; it fails on a copy of the design that clears
+       only errors that have been read. Bench case ``lanes.status_order``
+       checks at the ports that events of the three sources made close
+       together are neither lost nor reordered within a source (it fails on
+       a copy that loses a misc event taken with a port 1 event). The order
+       of events taken in one cycle is not visible at the ports, because
+       the interface gives no latency from a port transfer to the taking of
+       its event, so it is not tested (tb/README.rst, section 3.3)
    * - O18
      - minor
      - The read-error rules of the interface (sections 7.3 and 13) leave
@@ -542,8 +568,18 @@ The findings below have no fix yet. They stay listed with their cause.
        the AR port is visible there, no bound is given on how long a packet
        released before the error bit takes to leave a lane, and an older
        work-0 event held at the status port could be taken for the error's.
-     - None yet. The bench keeps its 96 lane-ready-cycle allowance from the
-       error event and expects the event within about 200 cycles of the
-       order point, both stricter than the text.
-     - ``errors`` run (bench section 3.1); a copy of the design whose fetch
-       ignores the error bit fails it
+     - The interface bounds the packets after an error, not the cycles:
+       no pick taken after the error's status event has left the port
+       starts a packet, and after the DISABLE that recovery needs each lane
+       sends at most nine more descriptors. The bench now checks both for
+       every error and every DISABLE. No cycle bound from the error exists,
+       since picks loaded before the bit release their packets at the lane's
+       rate. The invisible second AR and an older work-0 event held at the
+       status port cannot be told apart at the ports, and the bench judges
+       both from an earlier point than the design could, so they can fail a
+       correct design but never pass a wrong one. The 96 lane-ready-cycle
+       allowance stays as the bench's own limit, stricter than the text.
+     - ``errors`` run and ``queues.error_loaded_picks`` (bench sections 3.1
+       and 3.2); a copy of the design whose fetch ignores the error bit
+       fails the AR check, and one whose loads ignore the error bit fails
+       the pick check before the 96-cycle allowance runs out
