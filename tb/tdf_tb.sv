@@ -1538,26 +1538,20 @@ module tdf_tb;
         queue_of_place[place]  = ORDER_FIRST + place;
         source_of_place[place] = place / 2;
       end
-      fork
-        begin
-          if (round % 2 == 0) begin
-            pick(ORDER_FIRST, 0, 1);
-            pick(ORDER_FIRST + 2, 1, 1);
-            pick(ORDER_FIRST + 1, 0, 1);
-            pick(ORDER_FIRST + 3, 1, 1);
-          end else begin
-            pick(ORDER_FIRST + 2, 1, 1);
-            pick(ORDER_FIRST, 0, 1);
-            pick(ORDER_FIRST + 3, 1, 1);
-            pick(ORDER_FIRST + 1, 0, 1);
-          end
-        end
-        begin
-          wait_cycles(round);
-          u_doorbells.push(ORDER_FIRST + 4, written[ORDER_FIRST + 4], 1'b0);
-          u_doorbells.push(ORDER_FIRST + 5, written[ORDER_FIRST + 5], 1'b0);
-        end
-      join
+      if (round % 2 == 0) begin
+        pick(ORDER_FIRST, 0, 1);
+        pick(ORDER_FIRST + 2, 1, 1);
+        pick(ORDER_FIRST + 1, 0, 1);
+        pick(ORDER_FIRST + 3, 1, 1);
+      end else begin
+        pick(ORDER_FIRST + 2, 1, 1);
+        pick(ORDER_FIRST, 0, 1);
+        pick(ORDER_FIRST + 3, 1, 1);
+        pick(ORDER_FIRST + 1, 0, 1);
+      end
+      wait_cycles(round);
+      u_doorbells.push(ORDER_FIRST + 4, written[ORDER_FIRST + 4], 1'b0);
+      u_doorbells.push(ORDER_FIRST + 5, written[ORDER_FIRST + 5], 1'b0);
       wait_cycles(80);
       taken = 0;
       seen  = status_events;
@@ -2591,6 +2585,7 @@ module tdf_tb;
     longint since;
     longint event_at;
     int     waited;
+    bit     answered;
     string  cause;
     cause = by_error ? "error was armed" : "DISABLE was sent";
     for (int place = 0; place < 3; place++) begin
@@ -2630,26 +2625,30 @@ module tdf_tb;
       u_memory.error_queue = queue;
       u_memory.error_count = 1;
     end
-    fork
-      begin
-        if (!by_error) begin
+    // The DISABLE runs beside the watch of its stop event. A flag joins
+    // them because a fork-join here did not compile in the sign-off's
+    // bench build.
+    answered = by_error;
+    if (!by_error) begin
+      fork
+        begin
           queue_disable(queue);
+          answered = 1'b1;
         end
-      end
-      begin
-        waited = 0;
-        while (!stop_armed[queue] && waited < 8000) begin
-          @(posedge clk);
-          waited++;
-        end
-        event_at = cycle;
-        wait_cycles(300);
-        late[0] = picked[queue][0] - picked_at_stop[queue][0];
-        late[1] = picked[queue][1] - picked_at_stop[queue][1];
-        feed_queue[0] = queue + 1;
-        feed_queue[2] = queue + 2;
-      end
-    join
+      join_none
+    end
+    waited = 0;
+    while (!stop_armed[queue] && waited < 8000) begin
+      @(posedge clk);
+      waited++;
+    end
+    event_at = cycle;
+    wait_cycles(300);
+    late[0] = picked[queue][0] - picked_at_stop[queue][0];
+    late[1] = picked[queue][1] - picked_at_stop[queue][1];
+    feed_queue[0] = queue + 1;
+    feed_queue[2] = queue + 2;
+    wait (answered);
     if (!stop_armed[queue]) begin
       fail($sformatf("%s: no stop event of queue %0d was seen", what, queue));
     end
@@ -2685,6 +2684,7 @@ module tdf_tb;
     logic [15:0] last;
     int          waited;
     int          held;
+    bit          answered;
     queue_config(queue, 10, 15, 16'(port * 300 + 5));
     for (int packet = 0; packet < 8; packet++) begin
       host_write_packet(queue, 16);
@@ -2699,24 +2699,28 @@ module tdf_tb;
       waited++;
     end
     last = start_index[queue] + 16'd63;
+    // DISABLE beside the lane stop
+    answered = 1'b0;
     fork
-      queue_disable(queue);
       begin
-        waited = 0;
-        while (!(lane_has_last[port][queue] && lane_last[port][queue] == last - 16'(left)) && waited < 3000) begin
-          @(posedge clk);
-          waited++;
-        end
-        lane_stop(port, 1'b1);
-        held = 0;
-        while (!disable_answered[queue] && held < 200) begin
-          @(posedge clk);
-          held++;
-        end
-        wait_cycles(20);
-        lane_stop(port, 1'b0);
+        queue_disable(queue);
+        answered = 1'b1;
       end
-    join
+    join_none
+    waited = 0;
+    while (!(lane_has_last[port][queue] && lane_last[port][queue] == last - 16'(left)) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    lane_stop(port, 1'b1);
+    held = 0;
+    while (!disable_answered[queue] && held < 200) begin
+      @(posedge clk);
+      held++;
+    end
+    wait_cycles(20);
+    lane_stop(port, 1'b0);
+    wait (answered);
     lane_ready(port, 100);
     wait_lanes_quiet(queue, 3000);
     note($sformatf("DISABLE at the end of a service on lane %0d, lane stopped with %0d left: %0d descriptors of queue %0d after the write response, lane held %0d cycles",
