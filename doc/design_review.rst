@@ -403,13 +403,28 @@ The findings below have no fix yet. They stay listed with their cause.
      - The interface now bounds the turnaround between queues (section
        16.1): with four queues per port picked in turn for one 3-descriptor
        packet each, a packet starts on each lane at least every 27 cycles.
-       The design starts them at most 23 and 26 cycles apart, the mutant 28
-       and 31 in the bench's own build. In the sign-off's mutant build the
-       design gives 21 and 23 and the mutant 22 and 23, so mutant 92 still
-       survives there; no check that separates it in both builds was found.
-     - bench case ``queues.rotating_picks``, which fails on a copy of the
-       design with mutant 92 applied; mutant 92 of the sign-off's draw,
-       still listed as a survivor
+       On an earlier design the mutant broke that bound in the bench's own
+       build. On this one it does not: ``test=queues`` gives widest gaps of
+       16 and 15 cycles on the design and 17 and 18 with the mutant in the
+       bench's own build, and 20 and 22 against 18 and 21 in a rebuild of
+       the sign-off's mutant build (its mutated netlist of this RTL) with
+       this bench, at 176 against 175
+       packet starts per 1,000 cycles on each lane. No bound was added,
+       because no port-visible behaviour separates the mutant with margin.
+       The mutant acts only when a lane-1 pick would start while its second
+       link walk is outstanding, and then for the few cycles of that walk.
+       Sixteen rotating patterns (eight queues, packets of 1 to 12
+       descriptors, one or two packets per pick, in a temporary build with
+       an internal count that was not kept) found that state at 0 to 12% of
+       lane-1 pick starts, never for packets of 1, 2 or 4 descriptors, and
+       most often with two 3-descriptor packets per pick (36 of 300). There
+       the mutant moved lane 1 from 249 to 246 packet starts per 1,000
+       cycles and its widest gap from 22 to 24 cycles, and elsewhere less.
+       The two builds of the design itself differ by as much, so a bound
+       between them would not be met with margin.
+     - bench case ``queues.rotating_picks``, which failed on a copy of an
+       earlier design with mutant 92 applied and passes on this one; mutant
+       92 of the sign-off's draw, still listed as a survivor
    * - O8
      - minor
      - A mutant that holds a misc op behind lane 0's W stage for one more
@@ -577,8 +592,9 @@ The findings below have no fix yet. They stay listed with their cause.
        rate. The invisible second AR and an older work-0 event held at the
        status port cannot be told apart at the ports, and the bench judges
        both from an earlier point than the design could, so they can fail a
-       correct design but never pass a wrong one. The 96 lane-ready-cycle
-       allowance stays as the bench's own limit, stricter than the text.
+       correct design but let no late read or packet pass. The 96
+       lane-ready-cycle allowance stays as the bench's own limit, stricter
+       than the text.
      - ``errors`` run and ``queues.error_loaded_picks`` (bench sections 3.1
        and 3.2); a copy of the design whose fetch ignores the error bit
        fails the AR check, and one whose loads ignore the error bit fails
