@@ -9,12 +9,12 @@ Assabet-TDF Own Checks
 1 Design
 ========
 
-Five checks cover targets that the sign-off command does not measure. Each
+Six checks cover targets that the sign-off command does not measure. Each
 is a make target from ``checks.mk``, prints one PASS or FAIL line per rule and
 exits with status 1 on any FAIL, or when a tool, input file or verdict line is
-missing. Each of the first four has a twin target ending in ``-bad`` that runs it on a committed
-fault and passes only when the check fails on that fault. Scratch files go
-to ``build/checks``.
+missing. Each of them but ``check-misses`` has a twin target ending in ``-bad``
+that runs it on a committed fault and passes only when the check fails on
+that fault. Scratch files go to ``build/checks``.
 
 The targets are listed below with their inputs and run times on this
 machine with two threads.
@@ -27,6 +27,7 @@ Target                   Input                                  Run time
 ``check-pool-latency``   ``rtl/pool_store.sv``                  20 s
 ``check-vt``             database or DEF (``DATABASE``)         6 s
 ``check-misses``         RTL and bench files of ``design.json`` 4 min
+``check-review``         ``tests/review_tb.sv`` with the RTL     2 min
 ======================== ====================================== ===========
 
 ``check-misses`` has no ``-bad`` twin: it runs the bench cases that fail on
@@ -209,3 +210,19 @@ only because the taps and fillers are left out, as shown below.
 .. code-block:: text
 
    FAIL slvt_share: 30.0% of 10 standard cells are SLVT, limit 28%
+
+6 Review cases
+==============
+
+``check-review`` runs the cases of the review of the throughput change
+(doc/design_review.rst, section 5) on ``tests/review_tb.sv``, with
+``tests/review_probe.sv`` bound into the design. The probe fails a run on a
+second access to one context bank in a cycle, a fetch allocated while every
+tracker entry is in flight, a chainer walk that reads the next pointer of a
+block whose next-pointer write is still pending, a misc op held in the lookup
+beyond the bench's limits, and a flags request that waits more than 32
+cycles for its link bank. Each case also passes on a copy whose next-pointer
+writes lag 24 cycles (``next_lag24``), where the walk hold must act.
+``check-review-bad`` builds six copies of the design in the build folder,
+each breaking one of those rules, and requires each to fail its check (about
+six minutes at two threads). tb/README.rst, section 11, lists the cases.
