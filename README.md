@@ -66,9 +66,9 @@ of the commit that carries this README.
 | Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,648; 1,246 over 109 queues (`workload.wide`, a figure only) | bench `test=workload` | `5f0274f` | open, in `signoff/pending`; the link banks' flag writes hold the read data port at 1.66 descriptors per cycle (runs/10_throughput.rst, two attempts) |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 931 and 926 | bench `test=lanes` | `c4babbe` | met |
 | Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 530 and 527 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | `5f0274f` | open, listed miss (review O5) |
-| Every bench run passes | 16 of 16 items | `signoff run --only design,bench` and CI | `5f0274f` | met |
-| Coverage of lines and branches, 90% | 99.49% and 99.38% | `signoff run --only mutants,coverage` | `ea8a9c5` (bench of `5f0274f`) | met, in CI |
-| Mutants caught, 26 of 30 and 14 of 20 | 30 of 30, 19 of 20; mutant 92 (review O7) survives | as above | `ea8a9c5` | met, in CI |
+| Every bench run passes | 16 of 16 items, with the stop bounds of review O15, the clear race and status order of O17 and the ring reset during a waiting DISABLE of O16 | `signoff run --only lock,design,bench,coverage,mutants` and CI | `89ca1aa` | met |
+| Coverage of lines and branches, 90% | 99.68% and 99.56% | as above | `89ca1aa` | met, in CI |
+| Mutants caught, 26 of 30 and 14 of 20 | 30 of 30, 19 of 20; mutant 92 (review O7) survives, and no port-visible bound was found that separates it | as above | `89ca1aa` | met, in CI |
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | missed by 2 ps at 0.50; the tree's repair closes setup (+0.53 ps) |
 | Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
 | Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
