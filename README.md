@@ -115,7 +115,8 @@ check failing on its committed bad input. Then two sides run at once: `signoff r
 signoff/tdf.toml --only lock,design,bench,coverage,mutants`, and the flow through global
 placement (without the timing-driven passes, since the checks that follow judge no slack)
 with the project's placement and floorplan checks, `signoff run --early` on the placed
-database, and the project's reset, pool latency and Vt checks with their failing bad inputs.
+database, and the project's reset, pool latency, Vt and review checks with their failing bad
+inputs.
 `.ci/run` on clean clones of commits `5f0274f` and `de36fea` passed at six threads in 18 and
 17.5 minutes, while flow runs shared the machine (38 to 53 minutes before the two sides ran at once). The scan
 shift check (`make check-scan`, five to nine minutes) needs a placed netlist and runs outside
@@ -128,7 +129,7 @@ CI, and so does `make check-misses`, which fails on its listed miss.
 | `make gds`, `make handoff` | the GDS, and the views for integration (doc/integration.rst, section 11): timing views at SS, TT and FF each from a session of its own, LEF, pin placement, netlist, SPEF and SDC |
 | `make handoff-views FINAL=PATH/6_final.odb` | the same views from an existing final database and its GDS, without rebuilding |
 | `make signoff` | everything from the sources, then `signoff run` and the project's checks |
-| `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
+| `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt`, `check-review` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
 | `make eco ECO_FROM=RUN VARIANT=NEW` | slew, setup and hold repair on a routed run's final database, with its reroute, fill, final report and GDS (flow/eco.tcl; not yet run) |
 | `make check-misses` | the bench cases that fail on the design (tb/README.rst, section 10); fails until they pass |
 | `make throughput-waits` | the wait counts of the context pipe, chainers, link banks and read tracker on the workload and on short-pick bursts |
