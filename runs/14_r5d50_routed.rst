@@ -42,3 +42,76 @@ ran in this one, at the thread counts given::
      - no overflow after 10 extra iterations, 22.2% used; 1,061 setup
        endpoints repaired to +0.17 ps, 647 hold endpoints to +10.0 ps (54
        hold buffers, 21 min)
+   * - Detailed route
+     - 3 h 32 min, 12 threads
+     - no violation after the 12th pass; 1,451,216 um, 1,542,489 vias,
+       42.1 GB peak
+
+2 Detailed routing
+==================
+
+The router's count after each pass is given below. The first three passes
+took 2 h 58 min, and the fourth took the count from 3,306 to 86.
+
+.. list-table:: Violations of r5d50's detailed routing by pass
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - Violations
+   * - 1
+     - 54 min
+     - 39,693
+   * - 2
+     - 75 min
+     - 5,132
+   * - 3
+     - 48 min
+     - 3,306
+   * - 4
+     - 25 min
+     - 86
+   * - 5
+     - 2 min
+     - 7
+   * - 6
+     - 1 min
+     - 6
+   * - 12
+     -
+     - 0
+
+The first pass left about as many violations as on ``r3`` (39,600), and of
+the same kinds, most of them on M2::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0   1649      0    296      0    181      0     15
+    Metal Spacing      564    799      0   1336      0    492      0    266
+    Recheck             29   7940      0   4871      0   1164      0    228
+    Short                0   2223     79   1580      8    315     36    152
+    eolKeepOut           0  12315      0   1030      0    831      0     78
+
+After the second pass ``scripts/drc_map.py`` places them in the packed
+logic around the inner corner and in the south-west quadrant, with none in
+the north of the west leg or the east of the south leg::
+
+    by region (46.2 um squares, north at the top):
+      y  323.2       0      0     35      0      0      0      0      0
+      y  277.0       0      0     92      1      0      0      0      0
+      y  230.9      28      0    101     26      0      0      0      0
+      y  184.7     174    172    336     11      0      0      0      0
+      y  138.5     155    188    289    353    162    126     25     12
+      y   92.3     165    179    379    420    125     42     26     28
+      y   46.2      79     26    174    125    183     80      4      0
+      y    0.0      61     65    191    157    221    116      0      0
+      x           0.0   46.2   92.3  138.5  184.7  230.9  277.0  323.2
+
+The six violations left after the fifth and sixth passes were three M3
+shorts to the supply nets beside the west leg's RAM channel and at the
+link banks, two spacing errors of one net against the notch's corner
+obstruction at (184.67, 184.99) um, and one spacing error of a pool clock
+net on M4. The later passes removed them. Unlike ``r3``, no violation sat
+between RAMs, since stacked RAMs now stand 0.48 um apart. The one-site cell
+padding was kept in this run as before, so its effect on the first pass is
+still not measured.
+

@@ -7,16 +7,16 @@ two per-port transmit DMA engines on two descriptor lanes. It is one flat block,
 ASAP7 at 892.86 MHz (1.12 ns), with 24 SRAM macros and an L-shaped outline whose notch holds
 the transmit scheduler.
 
-![Routed tdf (flow run r1), routing congestion with the router's violation markers](doc/images/tdf_routed.png)
+![Routed tdf (flow run r5d50), the final report's routing view](doc/images/tdf_routed.png)
 
-The picture is the final report's view of flow run `r1` after one pass of detailed routing
-(runs/07_routed_pass.rst): routing congestion, with the router's 43,066 violation markers in
-white. The L-shaped core has the scheduler's notch at the northeast (dark). The sixteen pool
-banks stand in two columns along the notch's west side and a row along its south side, with
-the context and link banks in the southwest. The markers cover the logic, which the placer
-packed around the inner corner at a density of 0.60, while the far ends of both legs stayed
-nearly empty. `doc/images/tdf_placed.png` is the placement of flow run `r3` (commit `bab551b`)
-at a density of 0.50, with a free site beside each cell.
+The picture is the final report's routing view of flow run `r5d50` (RTL `62c30b7`, detailed
+routing with no violation left, runs/14_r5d50_routed.rst). The L-shaped core has the
+scheduler's notch at the northeast (black). The sixteen pool banks stand in two columns along
+the notch's west side and in a row along its south side, with the context and link banks in
+the southwest, and the pink and blue wires on M5 to M7 cross over them. The cells (green)
+are packed around the inner corner and in the southwest at a density of 0.50, while the grey
+ends of both legs hold no logic. `doc/images/tdf_placed.png` is the placement of flow run
+`r3` (commit `bab551b`) at the same density.
 
 ## Status
 
@@ -72,7 +72,7 @@ of the commit that carries this README.
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | missed by 2 ps at 0.50; the tree's repair closes setup (+0.53 ps) |
 | Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
 | Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
-| Detailed routing | `r1`: one pass, 43,066 violations; `r3`: 39,600 after its first pass, 26 from its sixth on (3 h 35 min at 13 threads), all between abutted RAMs; stopped in its fifteenth pass | flow runs `r1`, `r3` | `b751090`, `bab551b` | open; RAM spacer added since |
+| Detailed routing | `r5d50`: no violation after 12 passes (39,693 after the first, 86 after the fourth), 1,451,216 um, 3 h 32 min at 12 threads, 42.1 GB | flow run `r5d50` | `142e625` flow, RTL `62c30b7` | met on the router's count |
 | Timing after routing, every mode and corner (`slack`) | setup at SS -124.6 ps (541 endpoints); hold at FF -108.5 ps (3,262 endpoints) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | Slew, capacitance, port buffers (`electrical`) | 153 pins over 0.32 ns at SS; 16 scan inputs without a buffer (fixed since) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | LVS | 1,834 shorts, VDD to VSS among them | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
@@ -85,9 +85,9 @@ of the commit that carries this README.
 | Netlist matches the RTL (`rtl`) | `r1`: 335 of 25,406 registers fail; synthesized netlist with the names hook (`n1`): 4 of 25,409, behind flops that the RTL no longer holds | `signoff run` of `r1`; `signoff run --only rtl` on `n1` | `b751090`, `65eaf33` | open, in `signoff/pending` |
 | Bench on the netlists (`gatesim`) | `r1`: synthesized netlist passes every run; final netlist fails `test=ring_reset` from every start (the fault of review O14, fixed in the RTL since); `r3`: every run passes on the synthesized and the global-route netlist | `signoff run` of `r1`; `signoff run --only gatesim,...` on `r3`'s global-route database | `b751090`, `bab551b` | open until a final netlist of the fixed RTL, in `signoff/pending` |
 | Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
-| SLVT at most 28% of cells | 10.2% of 130,263 cells | `make check-vt` on `r1`'s final database | `b751090` | met |
+| SLVT at most 28% of cells | 8.8% of 136,291 cells | `make check-vt` on `r5d50`'s final database | `142e625` flow, RTL `62c30b7` | met |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
-| Scan shift through every chain | 16 chains shift (1,784 shift cycles) on the routed netlist | `make check-scan` on `r1`'s final database | `b751090` | met |
+| Scan shift through every chain | 16 chains shift (1,799 shift cycles) on the routed netlist | `make check-scan` on `r5d50`'s final database | `142e625` flow, RTL `62c30b7` | met |
 | Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r1`'s final database | `b751090` | met |
 | Hand-off views | rewritten (runs/09_views.rst): on `r3`'s global-route database with placement estimates, each view's port figures agree with the session that wrote it to within 21 ps at the inputs and 1 ps at the outputs; not compared with sign-off on a routed database | `make handoff-views` on `r3` | `e96413d` | open (`report_views` in `signoff/pending`) |
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8%; 37% of the core after routing | flow runs `p5`, `r1` | `82904db`, `b751090` | fixed at RTL freeze |
