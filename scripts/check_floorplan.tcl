@@ -486,7 +486,8 @@ report full_scan [expr {![llength $plain] && [llength $scan_flops]}] \
     "[llength $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
 
 # A chain runs from scan_in[k] through SI and QN to scan_out[k]. Repair may
-# have put buffers on any of its nets, so each step searches through them.
+# have put buffers or hold delay cells (HB) on any of its nets, so each step
+# searches through them.
 proc chain_reach {net} {
     set found {}
     set nets [list $net]
@@ -502,7 +503,7 @@ proc chain_reach {net} {
                 set pin [[$iterm getMTerm] getName]
                 if {$pin eq "SI"} {
                     lappend found [list flop $inst]
-                } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
                     lappend next [[$inst findITerm Y] getNet]
                 }
             }
