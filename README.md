@@ -75,20 +75,20 @@ of the commit that carries this README.
 | Detailed routing | `r5d50`: no violation after 12 passes (39,693 after the first, 86 after the fourth), 1,451,216 um, 3 h 32 min at 12 threads, 42.1 GB | flow run `r5d50` | `142e625` flow, RTL `62c30b7` | met on the router's count |
 | Timing after routing, every mode and corner (`slack`) | setup at SS -124.6 ps (541 endpoints); hold at FF -108.5 ps (3,262 endpoints) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | Slew, capacitance, port buffers (`electrical`) | 153 pins over 0.32 ns at SS; 16 scan inputs without a buffer (fixed since) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
-| LVS | 1,834 shorts, VDD to VSS among them | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
+| LVS | every pin and port on its net (7 of 8 items; the eighth is the stale pending row of `r1`) | `signoff run --only drc,lvs` of `r5d50` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | DRC | not finished: the run was cut off before it wrote a report | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | Routing rules (`routing`) | 25,784 violations; 4 of 41 rule items pass | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | Static IR drop at most 3% per rail | 1.43% (10.0 mV) with ideal supplies on the 37 M9 pins of each rail, at 149.2 mW (105.6 mW in the RAMs) on the workload | `signoff run` of `r1` | `b751090` | met on `r1` |
 | Placement, grid, macros, power, corners, parasitics | pass | `signoff run` of `r1` | `b751090` | met on `r1` |
 | Clocks, SDC, constraints, exceptions | not finished on `r1` (cut off); SDC, constraints and exceptions pass on `r3`'s placement | `signoff run` of `r1`; `signoff run --early` of `r3` | `b751090`, `3e8195a` | open for `clocks`, in `signoff/pending` |
-| Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass | `signoff run` of `r1` | `b751090` | met |
+| Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass | `signoff run` of `r5d50` (size on its synthesized netlist) | `142e625` flow, RTL `62c30b7` | met |
 | Netlist matches the RTL (`rtl`) | `r1`: 335 of 25,406 registers fail; synthesized netlist with the names hook (`n1`): 4 of 25,409, behind flops that the RTL no longer holds | `signoff run` of `r1`; `signoff run --only rtl` on `n1` | `b751090`, `65eaf33` | open, in `signoff/pending` |
 | Bench on the netlists (`gatesim`) | `r1`: synthesized netlist passes every run; final netlist fails `test=ring_reset` from every start (the fault of review O14, fixed in the RTL since); `r3`: every run passes on the synthesized and the global-route netlist | `signoff run` of `r1`; `signoff run --only gatesim,...` on `r3`'s global-route database | `b751090`, `bab551b` | open until a final netlist of the fixed RTL, in `signoff/pending` |
 | Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
 | SLVT at most 28% of cells | 8.8% of 136,291 cells | `make check-vt` on `r5d50`'s final database | `142e625` flow, RTL `62c30b7` | met |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
 | Scan shift through every chain | 16 chains shift (1,799 shift cycles) on the routed netlist | `make check-scan` on `r5d50`'s final database | `142e625` flow, RTL `62c30b7` | met |
-| Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r1`'s final database | `b751090` | met |
+| Floorplan rules (pins, macros, keep-outs, utilization) | no failure (148 rules), once the chain tracer follows hold delay cells | `make check-floorplan check-placed` on `r5d50`'s final database | `f7bd329` scripts | met |
 | Hand-off views | rewritten (runs/09_views.rst): on `r3`'s global-route database with placement estimates, each view's port figures agree with the session that wrote it to within 21 ps at the inputs and 1 ps at the outputs; not compared with sign-off on a routed database | `make handoff-views` on `r3` | `e96413d` | open (`report_views` in `signoff/pending`) |
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8%; 37% of the core after routing | flow runs `p5`, `r1` | `82904db`, `b751090` | fixed at RTL freeze |
 | Synthesized cells (planned 128,000) | 128,903 | flow run `r5` | RTL `62c30b7` | within the planned size |
