@@ -477,8 +477,9 @@ The findings below have no fix yet. They stay listed with their cause.
      - Cause not found. The bench no longer judges a port before the first
        core reset has acted (``45d955d``), which removed the first-cycle
        ARVALID failures of random starts.
-     - ``signoff --only gatesim`` on ``p7``'s tree, listed in
-       ``signoff/pending``
+     - ``signoff --only gatesim`` on ``p7``'s tree. On the final netlist of
+       flow run ``r5d50`` (RTL ``62c30b7``) every run passes from every
+       start, so the row is closed for that netlist
    * - O12
      - minor
      - Sign-off's ``rtl`` check fails 333 of 25,353 registers of the netlist
@@ -495,8 +496,9 @@ The findings below have no fix yet. They stay listed with their cause.
        ``62c30b7``): the write flags are gone and the ring holds the three
        low bits of its response command. No netlist of that RTL has been
        checked yet.
-     - runs/11_register_names.rst (runs ``n0`` and ``n1``); listed in
-       ``signoff/pending`` until a final netlist of this synthesis exists
+     - runs/11_register_names.rst (runs ``n0`` and ``n1``); on the final
+       netlist of flow run ``r5d50`` (RTL ``62c30b7``) sign-off's ``rtl``
+       pairs and proves every register
    * - O13
      - major
      - Detailed routing of the full design takes more than three hours: the

@@ -1106,14 +1106,14 @@ Held reads across queues    Open (review O1), no fix in the design. A read
 Fill path rate              Estimate. The 0.565 beats per cycle of section 6.5
                             come from a simulation outside the repository, and
                             no committed test measures the fill path alone.
-Routed layout               Open. Run ``r4`` reached global routing. Run
-                            ``r5`` (density 0.35) did not converge in global
-                            routing, and ``r5d50`` (0.50, with the
-                            clock-wire repeaters of section 8.5) is the run
-                            being routed. The sign-off misses of run ``r1``
-                            stand until a routed run replaces them.
-Register pairing            RTL fixed (review O12). No netlist of the RTL
-                            since ``62c30b7`` has been checked.
+Routed layout               Open. Run ``r5d50`` (RTL ``62c30b7``, density
+                            0.50, the clock-wire repeaters of section 8.5)
+                            routed with no violation. Its sign-off misses
+                            setup by 18.8 ps and hold by 12.8 ps and has 43
+                            slew misses at SS, with no repair after
+                            detailed routing yet (runs/14_r5d50_routed.rst).
+Register pairing            Closed. Sign-off's ``rtl`` pairs every register
+                            of the final netlist of run ``r5d50``.
 Hand-off views              Open. No view of a routed database has been
                             compared with sign-off's timing.
 =========================== ====================================================

@@ -73,17 +73,17 @@ of the commit that carries this README.
 | Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
 | Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | Detailed routing | `r5d50`: no violation after 12 passes (39,693 after the first, 86 after the fourth), 1,451,216 um, 3 h 32 min at 12 threads, 42.1 GB | flow run `r5d50` | `142e625` flow, RTL `62c30b7` | met on the router's count |
-| Timing after routing, every mode and corner (`slack`) | setup at SS -124.6 ps (541 endpoints); hold at FF -108.5 ps (3,262 endpoints) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
-| Slew, capacitance, port buffers (`electrical`) | 153 pins over 0.32 ns at SS; 16 scan inputs without a buffer (fixed since) | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
+| Timing after routing, every mode and corner (`slack`) | setup at SS -18.8 ps (21 of 54,210 endpoints, -0.27 ns in all); hold at FF -12.8 ps (38 endpoints), at TT -2.3 ps (1); the same in `func` and `shift` | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | open, in `signoff/pending`; no repair after detailed routing yet |
+| Slew, capacitance, port buffers (`electrical`) | 43 pins over 0.32 ns at SS (worst 0.380 ns), 15 at FF (0.323 ns); `scan_out` 4, 5 and 15 without an output buffer; capacitance and fanout pass | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | open, in `signoff/pending` |
 | LVS | every pin and port on its net (7 of 8 items; the eighth is the stale pending row of `r1`) | `signoff run --only drc,lvs` of `r5d50` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | DRC | not finished: the run was cut off before it wrote a report | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | Routing rules (`routing`) | 25,784 violations; 4 of 41 rule items pass | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
 | Static IR drop at most 3% per rail | 1.43% (10.0 mV) with ideal supplies on the 37 M9 pins of each rail, at 149.2 mW (105.6 mW in the RAMs) on the workload | `signoff run` of `r1` | `b751090` | met on `r1` |
-| Placement, grid, macros, power, corners, parasitics | pass | `signoff run` of `r1` | `b751090` | met on `r1` |
+| Placement, grid, macros, power, corners, parasitics | pass | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | Clocks, SDC, constraints, exceptions | not finished on `r1` (cut off); SDC, constraints and exceptions pass on `r3`'s placement | `signoff run` of `r1`; `signoff run --early` of `r3` | `b751090`, `3e8195a` | open for `clocks`, in `signoff/pending` |
 | Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass | `signoff run` of `r5d50` (size on its synthesized netlist) | `142e625` flow, RTL `62c30b7` | met |
-| Netlist matches the RTL (`rtl`) | `r1`: 335 of 25,406 registers fail; synthesized netlist with the names hook (`n1`): 4 of 25,409, behind flops that the RTL no longer holds | `signoff run` of `r1`; `signoff run --only rtl` on `n1` | `b751090`, `65eaf33` | open, in `signoff/pending` |
-| Bench on the netlists (`gatesim`) | `r1`: synthesized netlist passes every run; final netlist fails `test=ring_reset` from every start (the fault of review O14, fixed in the RTL since); `r3`: every run passes on the synthesized and the global-route netlist | `signoff run` of `r1`; `signoff run --only gatesim,...` on `r3`'s global-route database | `b751090`, `bab551b` | open until a final netlist of the fixed RTL, in `signoff/pending` |
+| Netlist matches the RTL (`rtl`) | every register paired and proved (7 of 8 items; the eighth is the stale pending row of `r1`); `r1` had 335 of 25,406 unpaired before synthesis kept the names | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
+| Bench on the netlists (`gatesim`) | every run passes on the synthesized and the final netlist (24 items; the 25th is the stale pending row of `r1`) | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
 | SLVT at most 28% of cells | 8.8% of 136,291 cells | `make check-vt` on `r5d50`'s final database | `142e625` flow, RTL `62c30b7` | met |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
