@@ -115,3 +115,60 @@ between RAMs, since stacked RAMs now stand 0.48 um apart. The one-site cell
 padding was kept in this run as before, so its effect on the first pass is
 still not measured.
 
+
+3 Sign-off
+==========
+
+The final database was signed off in groups at once, each with its own
+output folder, from a checkout of commit ``506c515``, whose RTL is that of
+``62c30b7`` (the later fix of review V6 changes ``rtl/link_store.sv``)::
+
+    signoff run signoff/tdf.toml -D variant=r5d50 --only GROUP -j 3 --out build/signoff/r5d50-NAME
+
+The function group (lock, design, bench, coverage, mutants, size, goals)
+ran on the synthesized netlist while the tree was being built. The results
+are listed below.
+
+.. list-table:: Sign-off of run r5d50
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first failure
+   * - lock, design, bench, coverage, mutants, size
+     - pass
+     - 16 of 16 bench items, 1,648 descriptors per kcycle; 128,879 cells
+   * - equiv, structure, crossings
+     - pass
+     - 309 crossings
+   * - rtl
+     - pass
+     - every register paired and proved (the pending row of ``r1`` is now
+       stale)
+   * - gatesim
+     - pass
+     - every run on the synthesized and the final netlist (the pending row
+       of ``r1`` is now stale)
+   * - lvs
+     - pass
+     - every pin and port on its net (stale pending row of ``r1``)
+   * - placement, grid, power, macros, corners, parasitics
+     - pass
+     -
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
+   * - slack
+     - open
+     - setup at SS -18.8 ps (21 of 54,210 endpoints, -0.27 ns), read
+       tracker ``arrival_id`` to ``entry_packet``; hold at FF -12.8 ps (38
+       endpoints, -0.17 ns) and at TT -2.3 ps (1), the worst a scan input
+       of the fill unit; ``func`` and ``shift`` alike
+   * - electrical
+     - open
+     - slew over 0.32 ns on 43 pins at SS (worst 0.380 ns) and 15 at FF
+       (0.323 ns); ``scan_out`` 4, 5 and 15 without an output buffer;
+       capacitance and fanout pass
+   * - goals
+     - open
+     - 1,648 descriptors per kcycle against 2,000
