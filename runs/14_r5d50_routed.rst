@@ -154,7 +154,11 @@ are listed below.
      - every pin and port on its net (stale pending row of ``r1``)
    * - placement, grid, power, macros, corners, parasitics
      - pass
-     -
+     - 147 mW on the workload, RAM power from the estimated views
+   * - ir
+     - pass
+     - VDD 1.16% (8.1 mV), VSS 1.36% (9.5 mV), ideal supplies on the 37 M9
+       pins of each rail
    * - antenna
      - not applicable
      - the kit has no antenna rules
@@ -172,3 +176,11 @@ are listed below.
    * - goals
      - open
      - 1,648 descriptors per kcycle against 2,000
+
+The project's own checks on the final database passed: ``make check-scan``
+shifts all 16 chains (1,799 shift cycles), ``make check-vt`` counts 8.8% of
+136,291 cells as SLVT, and ``make check-placed check-floorplan`` passes once
+the floorplan check's chain tracer follows the hold delay cells (HB4) that
+repair had put on scan nets (commit ``f7bd329``; before it, all 16 chains
+failed at their first HB cell).
+
