@@ -20,13 +20,17 @@ ends of both legs hold no logic. `doc/images/tdf_placed.png` is the placement of
 
 ## Status
 
-The design is not signed off, and no routed database with a full sign-off of the current RTL
-exists. The RTL was frozen at commit `82904db` with its outline fixed (S = 369.36 um); the
-changes since are listed in doc/plan.rst, section 8.1. The only full pass to GDS with every
-sign-off check is still flow run `r1` of commit `b751090`, after one pass of the router
-(runs/07_routed_pass.rst), and the routed sign-off figures of the table below are that run's.
+The design is not signed off. Flow run `r5d50` (RTL `62c30b7`, flow `142e625`) is the first
+run of the current RTL routed to GDS: detailed routing ended with no violation, and its
+sign-off (runs/14_r5d50_routed.rst) passes every check but `slack`, `electrical` and the
+throughput goal, with `routing`, `drc` and `clocks` as the table gives them. Setup misses by
+18.8 ps at SS on 21 endpoints and hold by 12.8 ps at FF on 38, and 43 pins exceed the slew
+limit at SS; no repair has run after detailed routing, and the ECO stage written for that
+(`make eco`) has not been run yet. The RTL was frozen at commit `82904db` with its outline
+fixed (S = 369.36 um); the changes since are listed in doc/plan.rst, section 8.1. The fix of
+review V6 (below) came after `r5d50` and has been neither placed nor routed.
 
-Since then the context pipe lets chainer walks go ahead of flag writes at the link banks and
+Since the freeze the context pipe lets chainer walks go ahead of flag writes at the link banks and
 holds a missed misc operation in a stage of its own (X0), which took the workload from 1,521
 to 1,648 descriptors per 1,000 cycles (runs/10_throughput.rst). A second attempt did not move
 the figure and was not kept; the counters put the limit at the four link banks, whose flag
@@ -40,9 +44,10 @@ commit `5a3ee7c`, and V4, V5 and the budget findings stay open with their measur
 check-review-bad` shows each probe check failing on a copy that breaks its rule. The V6 fix
 has not been placed, so its timing is not judged yet.
 
-Synthesis keeps the registers' names (runs/11_register_names.rst), so that `rtl` pairs all but
-4 of 25,409 registers on the synthesized netlist; the RTL no longer holds the flops behind
-those 4. The bench has the held-read case (O1), the short-pick case with the specification's
+Synthesis keeps the registers' names (runs/11_register_names.rst), so that `rtl` pairs every
+register of `r5d50`'s final netlist. The bench has the held-read case (O1), the stop bounds
+of DISABLE and read errors (O15), the clear race and status order (O17), a ring reset while
+a DISABLE waits for a held read (O16), the short-pick case with the specification's
 bar (O5, a listed miss under `make check-misses`), bounds that catch mutant 20 (O8; mutant 92
 of O7 still survives), the status FIFO's stall levels (O6), and a workload over 109 queues in
 every context bank (1,246). The interface gives every request collision an outcome
@@ -56,7 +61,8 @@ global routing: the placer had moved the pool's read multiplexers west of the so
 197 tracks of overflow stayed after 30 iterations (runs/13_r5_current_rtl.rst, section 3).
 The flow places at 0.50 again. Flow run `r5d50`, the same netlist at 0.50, went through the
 tree (689 hold buffers, 86 clock-wire repeaters) and global routing (no overflow, setup
-+0.17 ps and hold +10.0 ps after repair) and is in detailed routing (runs/14_r5d50_routed.rst).
++0.17 ps and hold +10.0 ps after repair) and detailed routing (no violation after 12 passes in
+3 h 32 min at 12 threads, 39,693 after the first; runs/14_r5d50_routed.rst).
 
 The figures below name the run and commit that made them. The documents and flow are those
 of the commit that carries this README.
