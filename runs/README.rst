@@ -52,6 +52,8 @@ r5      62c30b7, 142e625 flow    clock tree        +0.09     0           +10.0  
 r5      62c30b7, 142e625 flow    global route      -         -           -          18,171   -     stopped; 197 in one RAM gap
 r5d50   62c30b7, 142e625 flow    clock tree        +0.53     0           +10.0      -        -     689 hold buffers, 86 repeaters
 r5d50   62c30b7, 142e625 flow    global route      +0.17     0           +10.0      0        -     22.2%, repaired in 36 min
+r5d50   62c30b7, 142e625 flow    route, 12 passes  -         -           -          0        0     39,693 after the 1st pass
+r5d50   62c30b7, 142e625 flow    sign-off          -18.8     -275        -12.8 FF   0        -     43 slew pins at SS
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:
@@ -91,6 +93,10 @@ Records:
   placement, its tree, and the same netlist at two densities, and why its global routing did not converge.
 - ``14_r5d50_routed.rst``: run ``r5d50``, the current RTL placed at 0.50, through
   the tree, global routing and detailed routing.
+
+The ``r5d50`` sign-off row is sign-off's, on the routed and extracted
+layout (setup at SS, hold at FF); its route row is the detailed router's
+count.
 
 Run ``r1``'s timing and DRC figures are sign-off's, on the routed and
 extracted layout: setup at SS, hold at FF, and the detailed router's count
