@@ -152,6 +152,10 @@ are listed below.
    * - lvs
      - pass
      - every pin and port on its net (stale pending row of ``r1``)
+   * - routing
+     - pass
+     - the technology rules hold, no open or short (stale pending row of
+       ``r1``)
    * - placement, grid, power, macros, corners, parasitics
      - pass
      - 147 mW on the workload, RAM power from the estimated views

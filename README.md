@@ -83,7 +83,7 @@ of the commit that carries this README.
 | Slew, capacitance, port buffers (`electrical`) | 43 pins over 0.32 ns at SS (worst 0.380 ns), 15 at FF (0.323 ns); `scan_out` 4, 5 and 15 without an output buffer; capacitance and fanout pass | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | open, in `signoff/pending` |
 | LVS | every pin and port on its net (7 of 8 items; the eighth is the stale pending row of `r1`) | `signoff run --only drc,lvs` of `r5d50` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | DRC | not finished: the run was cut off before it wrote a report | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
-| Routing rules (`routing`) | 25,784 violations; 4 of 41 rule items pass | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
+| Routing rules (`routing`) | the technology rules hold and every net is routed with no open or short (6 of 7 items; the seventh is the stale pending row of `r1`) | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | Static IR drop at most 3% per rail | VDD 1.16% (8.1 mV), VSS 1.36% (9.5 mV), with ideal supplies on the 37 M9 pins of each rail, at 147 mW on the workload (RAM power from estimated views) | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | Placement, grid, macros, power, corners, parasitics | pass | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | Clocks, SDC, constraints, exceptions | not finished on `r1` (cut off); SDC, constraints and exceptions pass on `r3`'s placement | `signoff run` of `r1`; `signoff run --early` of `r3` | `b751090`, `3e8195a` | open for `clocks`, in `signoff/pending` |
