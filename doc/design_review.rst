@@ -504,9 +504,11 @@ The findings below have no fix yet. They stay listed with their cause.
      - Detailed routing of the full design takes more than three hours: the
        first pass left 52,130 violations after 84 minutes at fourteen
        threads, most of them end-of-line keep-outs and shorts on M2.
-     - The next pass raises the global router's M2 adjustment and starts
-       detailed routing early enough to finish.
-     - runs/06_first_route.rst
+     - The global router's M2 adjustment was raised, stacked RAMs stand
+       0.48 um apart, and detailed routing starts early in a session. Run
+       ``r5d50`` routed with no violation left in 3 h 32 min at twelve
+       threads (39,693 after the first pass).
+     - runs/06_first_route.rst, runs/14_r5d50_routed.rst
    * - O14
      - moderate
      - The bench's ring master changed its words at the rising edge that
