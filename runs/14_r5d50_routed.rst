@@ -158,7 +158,8 @@ are listed below.
        ``r1``)
    * - placement, grid, power, macros, corners, parasitics
      - pass
-     - 147 mW on the workload, RAM power from the estimated views
+     - 136,291 cells, 20,467 um2, 37.2% of the core; 147.5 mW on the
+       workload, 105.6 mW of it in the RAMs (from the estimated views)
    * - ir
      - pass
      - VDD 1.16% (8.1 mV), VSS 1.36% (9.5 mV), ideal supplies on the 37 M9
@@ -180,6 +181,13 @@ are listed below.
    * - goals
      - open
      - 1,648 descriptors per kcycle against 2,000
+   * - clocks, sdc, constrained, exceptions
+     - not finished
+     - the timing group's audits were still running after an hour when the
+       session ended
+   * - drc
+     - not finished
+     - the deck had checked 128 of 274 windows after 57 minutes
 
 The project's own checks on the final database passed: ``make check-scan``
 shifts all 16 chains (1,799 shift cycles), ``make check-vt`` counts 8.8% of
@@ -187,4 +195,6 @@ shifts all 16 chains (1,799 shift cycles), ``make check-vt`` counts 8.8% of
 the floorplan check's chain tracer follows the hold delay cells (HB4) that
 repair had put on scan nets (commit ``f7bd329``; before it, all 16 chains
 failed at their first HB cell).
+
+``runs/signoff.csv`` now holds this run's main figures.
 

@@ -82,11 +82,11 @@ of the commit that carries this README.
 | Timing after routing, every mode and corner (`slack`) | setup at SS -18.8 ps (21 of 54,210 endpoints, -0.27 ns in all); hold at FF -12.8 ps (38 endpoints), at TT -2.3 ps (1); the same in `func` and `shift` | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | open, in `signoff/pending`; no repair after detailed routing yet |
 | Slew, capacitance, port buffers (`electrical`) | 43 pins over 0.32 ns at SS (worst 0.380 ns), 15 at FF (0.323 ns); `scan_out` 4, 5 and 15 without an output buffer; capacitance and fanout pass | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | open, in `signoff/pending` |
 | LVS | every pin and port on its net (7 of 8 items; the eighth is the stale pending row of `r1`) | `signoff run --only drc,lvs` of `r5d50` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
-| DRC | not finished: the run was cut off before it wrote a report | `signoff run` of `r1` | `b751090` | open, in `signoff/pending` |
+| DRC | not finished: the kit's deck had checked 128 of 274 windows of `r5d50`'s GDS after 57 minutes when the session ended (the router's own count is 0) | `signoff run --only drc,lvs` of `r5d50` | `142e625` flow, RTL `62c30b7` | open, in `signoff/pending` |
 | Routing rules (`routing`) | the technology rules hold and every net is routed with no open or short (6 of 7 items; the seventh is the stale pending row of `r1`) | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | Static IR drop at most 3% per rail | VDD 1.16% (8.1 mV), VSS 1.36% (9.5 mV), with ideal supplies on the 37 M9 pins of each rail, at 147 mW on the workload (RAM power from estimated views) | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | Placement, grid, macros, power, corners, parasitics | pass | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
-| Clocks, SDC, constraints, exceptions | not finished on `r1` (cut off); SDC, constraints and exceptions pass on `r3`'s placement | `signoff run` of `r1`; `signoff run --early` of `r3` | `b751090`, `3e8195a` | open for `clocks`, in `signoff/pending` |
+| Clocks, SDC, constraints, exceptions | not finished on `r5d50` (still running after an hour at the session's end); SDC, constraints and exceptions pass on `r3`'s placement | `signoff run` of `r5d50` in groups; `signoff run --early` of `r3` | `142e625` flow; `3e8195a` | open for `clocks`, in `signoff/pending` |
 | Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass | `signoff run` of `r5d50` (size on its synthesized netlist) | `142e625` flow, RTL `62c30b7` | met |
 | Netlist matches the RTL (`rtl`) | every register paired and proved (7 of 8 items; the eighth is the stale pending row of `r1`); `r1` had 335 of 25,406 unpaired before synthesis kept the names | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | Bench on the netlists (`gatesim`) | every run passes on the synthesized and the final netlist (24 items; the 25th is the stale pending row of `r1`) | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
