@@ -124,7 +124,10 @@ with the project's placement and floorplan checks, `signoff run --early` on the 
 database, and the project's reset, pool latency, Vt and review checks with their failing bad
 inputs.
 `.ci/run` on clean clones of commits `5f0274f` and `de36fea` passed at six threads in 18 and
-17.5 minutes, while flow runs shared the machine (38 to 53 minutes before the two sides ran at once). The scan
+17.5 minutes. The review checks added since take about 9 minutes at two threads. A run at
+four threads on a clean clone of commit `9fac77b` passed the sign-off side (design,
+bench, coverage and mutants) while sign-off runs shared the machine, and its layout side had
+not ended when the session stopped. The scan
 shift check (`make check-scan`, five to nine minutes) needs a placed netlist and runs outside
 CI, and so does `make check-misses`, which fails on its listed miss.
 
