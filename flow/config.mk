@@ -97,6 +97,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TDF_FLOW)/clock_tree.tcl
 export POST_CTS_TCL           = $(TDF_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN      = 10
+# Run r5d50 had 43 pins over the 0.32 ns slew limit at SS after routing (worst
+# 0.380 ns) where every repair before it had judged them within the limit
+# from placement and global-route parasitics. The flow's repairs keep 10% of
+# the slew and capacitance limits free for what routing adds.
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------

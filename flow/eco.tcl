@@ -63,7 +63,41 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_design -verbose
+
+# An output port whose net also feeds logic, or is driven by anything but a
+# buffer, gets a buffer of its own beside its pin (the scan chains' last
+# registers drive their scan_out port and their own inverter)
+proc tdf_buffer_ports {block master} {
+    set core [$block getCoreArea]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 1} {
+            set driver [[lindex $iterms 0] getInst]
+            if {[string match "BUF*" [[$driver getMaster] getName]]} continue
+        }
+        set buffer [odb::dbInst_create $block $master "eco_port_buffer_$count"]
+        set port_net [odb::dbNet_create $block "eco_port_net_$count"]
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "eco: buffer eco_port_buffer_$count for port [$bterm getName] (net [$net getName])"
+        incr count
+    }
+    puts "eco: $count output ports buffered"
+}
+tdf_buffer_ports $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(TDF_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(TDF_ECO_HOLD_MARGIN) -verbose
 

@@ -109,20 +109,43 @@ proc tdf_scan_input {name} {
 }
 
 # Hands an output port from its tie cell to the last flop of a chain. An
-# output buffer stays, and the tie cell left without a load is removed.
+# output buffer stays, and the tie cell left without a load is removed. A
+# port that the flow left without a buffer (the tie cell drove it directly on
+# run r5d50, so scan_out 4, 5 and 15 hung on the last flop's output and its
+# inverter) gets one beside its pin, so that the chain's register drives
+# only a short wire and the port sees a buffer as every other output does.
 proc tdf_scan_output {name net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
     set port_net [$bterm getNet]
-    set sink $bterm
+    set sink ""
     foreach iterm [$port_net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
             set sink [$inst findITerm A]
         }
     }
-    set old [$sink getNet]
-    $sink disconnect
+    if {$sink eq ""} {
+        set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+        set tag [string map {[ _ ] {}} $name]
+        set buffer [odb::dbInst_create $block $master output_$tag]
+        set buffered [odb::dbNet_create $block ${tag}_port]
+        $bterm disconnect
+        $bterm connect $buffered
+        [$buffer findITerm Y] connect $buffered
+        set core [$block getCoreArea]
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "scan_stitch.tcl: output buffer output_$tag for $name"
+        set sink [$buffer findITerm A]
+        set old $port_net
+    } else {
+        set old [$sink getNet]
+        $sink disconnect
+    }
     $sink connect $net
     if {$old ne "NULL" && ![llength [$old getBTerms]]} {
         set loads 0
