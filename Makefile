@@ -220,7 +220,7 @@ signoff: handoff
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci-layout ci-checks views-check sources early model
+.PHONY: ci ci-layout ci-checks ci-rtl-checks views-check sources early model
 
 # The committed RAM views must be what the generator writes
 views-check:
@@ -233,22 +233,26 @@ sources:
 early:
 	signoff run signoff/tdf.toml --early $(RESULTS)/3_3_place_gp.odb -j $(THREADS) --out build/ci/signoff-early
 
-# The bench and the layout share no file, so they run side by side. The flow
-# uses about two cores on average, so each side keeps the full thread count.
+# The bench, the layout and the project's RTL checks share no file, so they
+# run side by side. The flow uses about two cores on average, so each side
+# keeps the full thread count.
 ci: views-check check-floorplan-bad
-	$(MAKE) -j2 --output-sync=target sources ci-layout
+	$(MAKE) -j3 --output-sync=target sources ci-layout ci-rtl-checks
 
 ci-layout:
 	$(MAKE) -j1 ci-flow
 	$(MAKE) -j1 early
 	$(MAKE) -j1 ci-checks
 
-# The project's own checks that need no routed layout
-ci-checks:
+# The project's own checks that read the RTL alone
+ci-rtl-checks:
 	$(MAKE) check-reset-x check-reset-x-bad check-pool-latency check-pool-latency-bad
+	$(MAKE) check-review check-review-bad
+
+# The project's own checks on the placed database
+ci-checks:
 	$(MAKE) check-vt DATABASE=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-vt-bad
-	$(MAKE) check-review check-review-bad
 
 model:
 	$(MAKE) -C model model
