@@ -54,6 +54,9 @@ r5d50   62c30b7, 142e625 flow    clock tree        +0.53     0           +10.0  
 r5d50   62c30b7, 142e625 flow    global route      +0.17     0           +10.0      0        -     22.2%, repaired in 36 min
 r5d50   62c30b7, 142e625 flow    route, 12 passes  -         -           -          0        0     39,693 after the 1st pass
 r5d50   62c30b7, 142e625 flow    sign-off          -18.8     -275        -12.8 FF   0        -     43 slew pins at SS
+r7      5a3ee7c, 4942f1b flow    detailed place    -28.8     -834        +9.4       -        -     128,576 cells, V6 fix
+r7      5a3ee7c, 4942f1b flow    clock tree        +0.07     0           +10.0      -        -     492 hold buffers
+r7      5a3ee7c, 4942f1b flow    global route      +0.03     0           +10.0      0        -     22.1%, 136,911 cells
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:
@@ -93,8 +96,12 @@ Records:
   placement, its tree, and the same netlist at two densities, and why its global routing did not converge.
 - ``14_r5d50_routed.rst``: run ``r5d50``, the current RTL placed at 0.50, through
   the tree, global routing and detailed routing.
+- ``15_r7_placed.rst``: run ``r7``, the RTL with the fix of review V6 and
+  the flow's port buffers and slew margins, through global routing, and
+  CI at 9.4 minutes.
 
-The ``r5d50`` sign-off row is sign-off's, on the routed and extracted
+The ``r7`` rows are the flow's own logs (tree and global route, both
+corners loaded) and ``make timing`` on the placed database. The ``r5d50`` sign-off row is sign-off's, on the routed and extracted
 layout (setup at SS, hold at FF); its route row is the detailed router's
 count.
 

@@ -20,7 +20,18 @@ ends of both legs hold no logic. `doc/images/tdf_placed.png` is the placement of
 
 ## Status
 
-The design is not signed off. Flow run `r5d50` (RTL `62c30b7`, flow `142e625`) is the first
+The design is not signed off, and no routed database of the current RTL exists. The
+databases of `r5d50` were lost with the machine that held them before the ECO stage ran
+on them, so its figures below are that run's record only. Flow run `r7` (RTL `5a3ee7c` with
+the fix of review V6, flow `4942f1b`) reached global routing with no overflow, setup
++0.03 ps and hold +10.0 ps after the flow's repair, and -28.8 ps of setup at placement,
+within the 5% bar (runs/15_r7_placed.rst). Its flow buffers every `scan_out` port when the
+chains are stitched and keeps 10% of the slew and capacitance limits in every repair, both
+aimed at `r5d50`'s `electrical` misses; neither is proved on a routed database yet. Its
+detailed routing (3 h 32 min on `r5d50`) did not fit in the session, so `r7` has no routed
+figure, no ECO and no sign-off.
+
+Flow run `r5d50` (RTL `62c30b7`, flow `142e625`) is the first
 run of the current RTL routed to GDS: detailed routing ended with no violation, and its
 sign-off (runs/14_r5d50_routed.rst) passes every check but `slack`, `electrical` and the
 throughput goal, with `routing`, `drc` and `clocks` as the table gives them. Setup misses by
@@ -28,7 +39,7 @@ throughput goal, with `routing`, `drc` and `clocks` as the table gives them. Set
 limit at SS; no repair has run after detailed routing, and the ECO stage written for that
 (`make eco`) has not been run yet. The RTL was frozen at commit `82904db` with its outline
 fixed (S = 369.36 um); the changes since are listed in doc/plan.rst, section 8.1. The fix of
-review V6 (below) came after `r5d50` and has been neither placed nor routed.
+review V6 (below) came after `r5d50`; run `r7` placed it and routed it globally.
 
 Since the freeze the context pipe lets chainer walks go ahead of flag writes at the link banks and
 holds a missed misc operation in a stage of its own (X0), which took the workload from 1,521
@@ -42,7 +53,7 @@ bank, which sends descriptors never written once the write lags 12 cycles) and i
 commit `5a3ee7c`, and V4, V5 and the budget findings stay open with their measured figures.
 `make check-review` runs the cases with a probe bound into the design, and `make
 check-review-bad` shows each probe check failing on a copy that breaks its rule. The V6 fix
-has not been placed, so its timing is not judged yet.
+was placed in run `r7` at -28.8 ps of setup, inside the 5% bar.
 
 Synthesis keeps the registers' names (runs/11_register_names.rst), so that `rtl` pairs every
 register of `r5d50`'s final netlist. The bench has the held-read case (O1), the stop bounds
@@ -75,7 +86,7 @@ of the commit that carries this README.
 | Every bench run passes | 16 of 16 items, with the stop bounds of review O15, the clear race and status order of O17 and the ring reset during a waiting DISABLE of O16 | `signoff run --only lock,design,bench,coverage,mutants` and CI | `89ca1aa` | met |
 | Coverage of lines and branches, 90% | 99.68% and 99.56% | as above | `89ca1aa` | met, in CI |
 | Mutants caught, 26 of 30 and 14 of 20 | 30 of 30, 19 of 20; mutant 92 (review O7) survives, and no port-visible bound was found that separates it | as above | `89ca1aa` | met, in CI |
-| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | missed by 2 ps at 0.50; the tree's repair closes setup (+0.53 ps) |
+| Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | `r7` (V6 fix): -28.8 ps, TNS -0.83 ns, met; earlier: -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r7`; `r5d50`, `r5` | `4942f1b` flow, RTL `5a3ee7c`; `142e625` flow, RTL `62c30b7` | met on `r7`; `r5d50` missed by 2 ps at 0.50 |
 | Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
 | Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | Detailed routing | `r5d50`: no violation after 12 passes (39,693 after the first, 86 after the fourth), 1,451,216 um, 3 h 32 min at 12 threads, 42.1 GB | flow run `r5d50` | `142e625` flow, RTL `62c30b7` | met on the router's count |
@@ -123,11 +134,10 @@ placement (without the timing-driven passes, since the checks that follow judge 
 with the project's placement and floorplan checks, `signoff run --early` on the placed
 database, and the project's reset, pool latency, Vt and review checks with their failing bad
 inputs.
-`.ci/run` on clean clones of commits `5f0274f` and `de36fea` passed at six threads in 18 and
-17.5 minutes. The review checks added since take about 9 minutes at two threads. A run at
-four threads on a clean clone of commit `9fac77b` passed the sign-off side (design,
-bench, coverage and mutants) while sign-off runs shared the machine, and its layout side had
-not ended when the session stopped. The scan
+The project's RTL checks (reset, pool latency, review probes) run as a third side beside
+the other two. `.ci/run` on a clean clone of commit `049a819` passed at eight threads in
+9.4 minutes (564 s) while flow run `r7` shared the machine (runs/15_r7_placed.rst, section 3);
+before that commit, runs took 34 minutes and more. The scan
 shift check (`make check-scan`, five to nine minutes) needs a placed netlist and runs outside
 CI, and so does `make check-misses`, which fails on its listed miss.
 
