@@ -7,6 +7,9 @@ load_design 6_eco_source.odb 6_eco_source.sdc
 source $::env(TDF_ROOT)/flow/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+# As after the tree (flow/clock.tcl), hold repair may use the HB delay cells
+# that the platform's *xp* pattern bars
+foreach cell [get_lib_cells */HB*] { unset_dont_use $cell }
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -62,6 +65,10 @@ foreach net [$block getNets] {
     }
 }
 
+# The routing layers and capacities of the flow's global routing, stated
+# again rather than taken on trust from the database
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # An output port whose net also feeds logic, or is driven by anything but a
