@@ -159,6 +159,8 @@ global_route -end_incremental
 # Routing, fill and supplies
 # ----------------------------------------------------------------------------
 
+# Saved ahead of the router, so that a stopped routing can be taken up again
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement
