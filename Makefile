@@ -198,15 +198,20 @@ handoff: finish
 # Repair of a routed run, written as run VARIANT from run ECO_FROM
 ECO_FROM   ?= $(VARIANT)
 ECO_SOURCE := $(BUILD)/results/asap7/tdf/$(ECO_FROM)
+# The routed database to repair: the run's final one, or its 5_route.odb
+# (the same wires before the final report) so that the repair need not wait
+# for the source run's own finish
+ECO_DB     ?= $(ECO_SOURCE)/6_final.odb
+ECO_SDC    ?= $(ECO_SOURCE)/6_final.sdc
 
 .PHONY: eco
 eco:
 	@test "$(ECO_FROM)" != "$(VARIANT)" || { echo "eco: VARIANT must differ from ECO_FROM"; exit 1; }
-	@test -f $(ECO_SOURCE)/6_final.odb || { echo "eco: $(ECO_SOURCE)/6_final.odb is missing"; exit 1; }
+	@test -f $(ECO_DB) || { echo "eco: $(ECO_DB) is missing"; exit 1; }
 	@mkdir -p $(RESULTS)
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_synth.sdc $(RESULTS)/
-	cp $(ECO_SOURCE)/6_final.odb $(RESULTS)/6_eco_source.odb
-	cp $(ECO_SOURCE)/6_final.sdc $(RESULTS)/6_eco_source.sdc
+	cp $(ECO_DB) $(RESULTS)/6_eco_source.odb
+	cp $(ECO_SDC) $(RESULTS)/6_eco_source.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		TDF_ECO_SETUP_MARGIN=5 TDF_ECO_HOLD_MARGIN=10
 	$(ORFS) do-6_report do-gds
