@@ -17,27 +17,31 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 proc tdf_extract {name} {
-    define_process_corner -ext_model_index 0 X
+    if {![info exists ::tdf_rcx_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::tdf_rcx_corner X
+    }
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/$name.spef
-    foreach corner [sta::corners] {
-        read_spef -corner [$corner name] $::env(RESULTS_DIR)/$name.spef
+    # Once for each corner, as sign-off reads it
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
     }
 }
 
 proc tdf_report {stage} {
     puts "eco: $stage"
-    report_worst_slack -max -corner slow -digits 1
+    report_worst_slack -max -digits 1
     report_tns -max -digits 1
-    report_worst_slack -min -corner fast -digits 1
-    report_worst_slack -min -corner slow -digits 1
+    report_worst_slack -min -digits 1
     report_tns -min -digits 1
+    foreach corner $::env(CORNERS) {
+        puts "eco: $stage, hold at $corner"
+        report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+    }
     puts "eco: $stage, [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints"
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-
-tdf_extract 6_eco_before
-tdf_report before
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -72,8 +76,8 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # An output port whose net also feeds logic, or is driven by anything but a
-# buffer, gets a buffer of its own beside its pin (the scan chains' last
-# registers drive their scan_out port and their own inverter)
+# buffer or a tie cell, gets a buffer of its own beside its pin (the scan
+# chains' last registers drive their scan_out port and their own inverter)
 proc tdf_buffer_ports {block master} {
     set core [$block getCoreArea]
     set count 0
@@ -84,7 +88,9 @@ proc tdf_buffer_ports {block master} {
         set iterms [$net getITerms]
         if {[llength $iterms] == 1} {
             set driver [[lindex $iterms 0] getInst]
-            if {[string match "BUF*" [[$driver getMaster] getName]]} continue
+            # A tie cell's constant needs no buffer
+            if {[string match "BUF*" [[$driver getMaster] getName]] ||
+                [string match "TIE*" [[$driver getMaster] getName]]} continue
         }
         set buffer [odb::dbInst_create $block $master "eco_port_buffer_$count"]
         set port_net [odb::dbNet_create $block "eco_port_net_$count"]
@@ -103,6 +109,12 @@ proc tdf_buffer_ports {block master} {
     puts "eco: $count output ports buffered"
 }
 tdf_buffer_ports $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+
+# The timer reads the parasitics once the netlist edits above are made: with
+# estimated parasitics loaded first, repair_design stopped (EST-0104) in a
+# trial on a global-route database
+tdf_extract 6_eco_before
+tdf_report before
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(TDF_ECO_SETUP_MARGIN) -verbose
