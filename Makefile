@@ -214,6 +214,13 @@ eco:
 	cp $(ECO_SDC) $(RESULTS)/6_eco_source.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		TDF_ECO_SETUP_MARGIN=5 TDF_ECO_HOLD_MARGIN=10
+	$(MAKE) eco-route
+
+# The ECO's routing, from the repaired database that the step above saved
+.PHONY: eco-route
+eco-route:
+	@test -f $(RESULTS)/6_eco_placed.odb || { echo "eco-route: $(RESULTS)/6_eco_placed.odb is missing"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	$(ORFS) do-6_report do-gds
 
 # Everything from the sources, then the sign-off and the project's checks

@@ -168,18 +168,11 @@ puts "eco: $rerouted wires destroyed"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
-# Routing, fill and supplies
+# Hand-over to the routing session
 # ----------------------------------------------------------------------------
 
-# Saved ahead of the router, so that a stopped routing can be taken up again
+# The router runs in a session of its own (flow/eco_route.tcl): in this one,
+# with the timer's three corners of parasitics loaded beside it, it passed
+# the machine's 47 GB and was stopped by the kernel on run r7e
 orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-tdf_extract 6_eco_after
-tdf_report after
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco_placed.sdc
