@@ -57,6 +57,8 @@ r5d50   62c30b7, 142e625 flow    sign-off          -18.8     -275        -12.8 F
 r7      5a3ee7c, 4942f1b flow    detailed place    -28.8     -834        +9.4       -        -     128,576 cells, V6 fix
 r7      5a3ee7c, 4942f1b flow    clock tree        +0.07     0           +10.0      -        -     492 hold buffers
 r7      5a3ee7c, 4942f1b flow    global route      +0.03     0           +10.0      0        -     22.1%, 136,911 cells
+r7      5a3ee7c, 4942f1b flow    route, 12 passes  -8.6      -24         -8.8       0        2     39,405 after the 1st pass
+r7e     r7 + ECO, 8ea5395 flow   route, 12 passes  -         -           -          0        2     1,079 hold buffers, 1,444,634 um
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:
@@ -99,9 +101,13 @@ Records:
 - ``15_r7_placed.rst``: run ``r7``, the RTL with the fix of review V6 and
   the flow's port buffers and slew margins, through global routing, and
   CI at 9.4 minutes.
+- ``16_r7_routed.rst``: run ``r7`` taken again from the sources and routed,
+  the first run of the ECO stage on it (``r7e``), and its sign-off.
 
 The ``r7`` rows are the flow's own logs (tree and global route, both
-corners loaded) and ``make timing`` on the placed database. The ``r5d50`` sign-off row is sign-off's, on the routed and extracted
+corners loaded) and ``make timing`` on the placed database; its route row's
+timing is the ECO stage's report before repair (extracted, SPEF read for
+each corner, worst over SS and FF). The ``r5d50`` sign-off row is sign-off's, on the routed and extracted
 layout (setup at SS, hold at FF); its route row is the detailed router's
 count.
 

@@ -1,0 +1,169 @@
+.. ----------------------------------------------------------------------------
+.. 16_r7_routed.rst : run r7 routed, and its ECO run r7e
+.. ----------------------------------------------------------------------------
+
+=================================================
+Run 16: r7 routed, and the ECO stage on it (r7e)
+=================================================
+
+1 Why the run exists
+====================
+
+The build folder of run ``r7`` (runs/15_r7_placed.rst) was lost with its
+machine before detailed routing. Run ``r7`` was taken again from the sources
+with the same commands and thread counts, and each stage gave the same
+figures as before: 128,576 cells after synthesis, setup at SS -28.8 ps (TNS
+-834.3 ps) and hold +9.4 ps at placement (``make timing``), 492 hold buffers
+after the tree and 378 after global routing. The flow is deterministic at a
+fixed thread count, as the flow's notes say.
+
+Detailed routing then ran to its end, and the ECO stage (``make eco``) ran
+for the first time, on ``r7``'s routed database, as run ``r7e``.
+
+2 Detailed routing of r7
+========================
+
+``make orfs-do-5_2_route VARIANT=r7 THREADS=12`` took 1 h 25 min (3 h 32 min
+on ``r5d50``), with a peak of 43.0 GB. The passes, from the router's log:
+
+.. list-table:: Detailed routing passes of run r7
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - Violations after it
+   * - 1
+     - 22 min
+     - 39,405
+   * - 2
+     - 29 min
+     - 5,007
+   * - 3
+     - 18 min
+     - 3,211
+   * - 4
+     - 9 min
+     - 131
+   * - 5
+     - 2 min
+     - 26
+   * - 6 to 11
+     - under 1 min each
+     - 8, 8, 4, 4, 4, 4
+   * - 12
+     - under 1 min
+     - 2
+
+The first pass left as many violations as on ``r5d50`` (39,693) and ``r3``
+(39,600), of the same kinds, most of them on M2 where the cells' pins are
+reached::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    458      0    288      0     18      0      5      0
+    EOL                  0      0   1585      0    313      0    166      0     18      0      3      0      0
+    Metal Spacing      547      0    754      0   1337      0    464      0    289      0    380      0      5
+    Recheck             34      0   7690      0   4897      0   1229      0    232      0     26      0      2
+    Short                0      1   2343    107   1624     13    266     48    161      2     30      4      7
+    eolKeepOut           0      0  12075      0   1075      0    751      0     93      0     54      0     11
+
+The placement, density and padding are those of ``r5d50``, so the count
+was expected to stay. Why the passes took less than half of ``r5d50``'s
+time on the same thread count was not looked into. The two
+violations left after the twelfth pass are one, reported twice: an M2 wire
+of ``u_fill_unit/net27622`` at (184.667, 228.762) um, 13 nm from the notch's
+west edge (x = 184.68 um), too close to the routing obstruction that covers
+the notch. On ``r5d50`` a wire at the notch's inner corner had the same
+fault, and the later passes removed it.
+
+3 Timing after routing, before repair
+======================================
+
+The ECO stage extracts the routed database with the kit's rules and reads
+the SPEF once for each corner (``flow/eco.tcl``). Its report before any
+repair:
+
+.. list-table:: Run r7 after detailed routing (flow/eco.tcl, before repair)
+   :header-rows: 1
+
+   * - Figure
+     - r7
+     - r5d50 (sign-off)
+   * - Setup, worst and total
+     - -8.6 ps, -24.2 ps, 4 endpoints
+     - -18.8 ps, -0.27 ns, 21 endpoints
+   * - Hold, worst and total
+     - -8.8 ps, -62.5 ps, 26 endpoints
+     - -12.8 ps at FF, 38 endpoints
+   * - Slew over the limit
+     - 29 nets (repair_design's count, with 10% margin)
+     - 43 pins at SS (sign-off)
+
+The 10% slew and capacitance margin of the flow's repairs, new in ``r7``,
+did not keep every net within the limit after routing, but fewer nets are
+over it.
+
+4 The ECO stage
+===============
+
+The ECO ran as ``make eco ECO_FROM=r7 VARIANT=r7e
+ECO_DB=.../r7/5_route.odb ECO_SDC=.../r7/5_route.sdc THREADS=10``, from
+the routed database before the final report, so that ``r7``'s own final
+report and GDS were written beside it. Its repairs, from its log:
+
+- no output port needed a buffer (every ``scan_out`` port already had one);
+- ``repair_design`` with 10% margins: 32 buffers on 29 nets and one cell
+  resized;
+- ``repair_timing -setup`` with 5 ps margin: 8 endpoints, 7 cells resized
+  (5 of them to a faster Vt) and one pin swap;
+- ``repair_timing -hold`` with 10 ps margin: 984 endpoints below the margin,
+  1,079 hold buffers;
+- 1,202 cells added or resized, legalized with every other cell locked, and
+  the wires of 1,133 nets destroyed for rerouting.
+
+Three faults of the script were found before and during the run, each fixed
+in the commit named:
+
+- ``sta::corners`` and ``report_worst_slack -corner`` no longer exist in
+  this OpenROAD; a dry run of the script on ``r7``'s global-route database
+  with placement estimates found them, and that run also showed
+  ``repair_design`` stopping (EST-0104) when the port buffers were made by
+  odb after the parasitics were loaded (``c8c5078``).
+- Detailed routing in the same session as the timer, with three corners of
+  parasitics loaded, grew past the machine's 47 GB and the kernel stopped
+  it. The routing now runs in a session of its own (``flow/eco_route.tcl``,
+  ``make eco-route``), from the repaired database that ``flow/eco.tcl``
+  saves (``5bc0762``). The run went on from that saved database.
+- In that session the router took every net with a global route as its
+  work and the kept wires as obstacles: its first pass counted 3.2 million
+  violations at 60% and had reached 44.7 GB when it was stopped. The
+  routing session now destroys every signal wire and keeps the global
+  routes, so that the router routes the whole block again from them.
+
+The routing session (``make eco-route VARIANT=r7e THREADS=12``) destroyed
+136,994 signal wires and routed the block again from the updated global
+routes in 1 h 27 min, at a peak of 41.5 GB: 39,369 violations after the
+first pass, then 4,757, 3,017, 160, 32, 3, 3, and 2 after each of the last
+five passes, with 1,444,634 um of wire. The two left are again the one M2
+wire of ``u_fill_unit/net27622`` 13 nm from the notch's obstruction at
+(184.667, 228.762) um: the router runs this net's M2 wire east out of the
+core (which ends at x = 183.60 um, the row-end tap cells) into the 1.08 um
+strip before the notch (x = 184.68 um) and never shortens it. The cause lies
+in the floorplan, not in the repair; a fix needs the strip closed to
+routing, or the guides kept out of it, and a new routing. No antenna
+violation was found (``check_antennas``). The final report and GDS followed
+(``do-6_report do-gds``).
+
+The ECO costs a full detailed routing as long as the flow's own, because
+this router does not route only the changed nets of a routed block. A
+cheaper form would keep the unchanged nets' wires and remove their global
+routes instead, so that the router sees only the changed nets as its work;
+that was not tried.
+
+5 Sign-off
+==========
+
+The sign-off of ``r7e`` was started in groups, each in its own output
+folder, when this record was first committed; its results are added here
+as they come in::
+
+    signoff run signoff/tdf.toml -D variant=r7e --only GROUP -j 3 --out build/signoff/r7e-NAME

@@ -7,39 +7,36 @@ two per-port transmit DMA engines on two descriptor lanes. It is one flat block,
 ASAP7 at 892.86 MHz (1.12 ns), with 24 SRAM macros and an L-shaped outline whose notch holds
 the transmit scheduler.
 
-![Routed tdf (flow run r5d50), the final report's routing view](doc/images/tdf_routed.png)
+![Routed tdf (flow run r7e), the final report's routing view](doc/images/tdf_routed.png)
 
-The picture is the final report's routing view of flow run `r5d50` (RTL `62c30b7`, detailed
-routing with no violation left, runs/14_r5d50_routed.rst). The L-shaped core has the
-scheduler's notch at the northeast (black). The sixteen pool banks stand in two columns along
-the notch's west side and in a row along its south side, with the context and link banks in
-the southwest, and the pink and blue wires on M5 to M7 cross over them. The cells (green)
-are packed around the inner corner and in the southwest at a density of 0.50, while the grey
-ends of both legs hold no logic. `doc/images/tdf_placed.png` is the placement of flow run
-`r3` (commit `bab551b`) at the same density.
+The picture is the final report's routing view of flow run `r7e`, the ECO stage's repair and
+routing of run `r7` (RTL `5a3ee7c`, flow of commit `8ea5395`; runs/16_r7_routed.rst). The
+L-shaped core has the scheduler's notch at the northeast (black). The sixteen pool banks
+stand in two columns along the notch's west side and in a row along its south side, with the
+context and link banks in the southwest, and the pink and blue wires on M5 to M7 cross over
+them. The cells (green) are packed around the inner corner and in the southwest at a
+density of 0.50, while the grey ends of both legs hold no logic. `doc/images/tdf_placed.png`
+is the placement of flow run `r3` (commit `bab551b`) at the same density.
 
 ## Status
 
-The design is not signed off, and no routed database of the current RTL exists. The
-databases of `r5d50` were lost with the machine that held them before the ECO stage ran
-on them, so its figures below are that run's record only. Flow run `r7` (RTL `5a3ee7c` with
-the fix of review V6, flow `4942f1b`) reached global routing with no overflow, setup
-+0.03 ps and hold +10.0 ps after the flow's repair, and -28.8 ps of setup at placement,
-within the 5% bar (runs/15_r7_placed.rst). Its flow buffers every `scan_out` port when the
-chains are stitched and keeps 10% of the slew and capacitance limits in every repair, both
-aimed at `r5d50`'s `electrical` misses; neither is proved on a routed database yet. Its
-detailed routing (3 h 32 min on `r5d50`) did not fit in the session, so `r7` has no routed
-figure, no ECO and no sign-off.
+The design is not signed off. Flow run `r7` (RTL `5a3ee7c`, which carries the fix of review
+V6) was routed in 1 h 25 min with two router violations left, one M2 wire reported twice,
+13 nm from the notch's routing obstruction (runs/16_r7_routed.rst). Extracted, it missed
+setup by 8.6 ps (4 endpoints) and hold by 8.8 ps (26 endpoints), with 29 nets over the slew
+limit; `r5d50` had missed by 18.8 and 12.8 ps. The ECO stage (`make eco`, then `make
+eco-route`) ran on it for the first time as run `r7e`: 32 buffers for slew, 7 cells resized
+for setup and 1,079 hold buffers at a 10 ps margin, then a full detailed routing from the
+updated global routes (1 h 27 min), which left the same wire at the notch and nothing else.
+The sign-off of `r7e` was started at the commit that first carries these lines; its results
+are in the table below where they had come in, and in runs/16_r7_routed.rst, section 5.
 
-Flow run `r5d50` (RTL `62c30b7`, flow `142e625`) is the first
-run of the current RTL routed to GDS: detailed routing ended with no violation, and its
-sign-off (runs/14_r5d50_routed.rst) passes every check but `slack`, `electrical` and the
-throughput goal, with `routing`, `drc` and `clocks` as the table gives them. Setup misses by
-18.8 ps at SS on 21 endpoints and hold by 12.8 ps at FF on 38, and 43 pins exceed the slew
-limit at SS; no repair has run after detailed routing, and the ECO stage written for that
-(`make eco`) has not been run yet. The RTL was frozen at commit `82904db` with its outline
-fixed (S = 369.36 um); the changes since are listed in doc/plan.rst, section 8.1. The fix of
-review V6 (below) came after `r5d50`; run `r7` placed it and routed it globally.
+Flow run `r5d50` (RTL `62c30b7`, flow `142e625`) was the first run of the current RTL
+routed to GDS (runs/14_r5d50_routed.rst). Its sign-off passed every check but `slack`,
+`electrical` and the throughput goal, with `drc` and `clocks` unfinished; its databases were
+lost with their machine before any repair, and its figures below stay as that run's record.
+The RTL was frozen at commit `82904db` with its outline fixed (S = 369.36 um); the changes
+since are listed in doc/plan.rst, section 8.1.
 
 Since the freeze the context pipe lets chainer walks go ahead of flag writes at the link banks and
 holds a missed misc operation in a stage of its own (X0), which took the workload from 1,521
@@ -89,8 +86,8 @@ of the commit that carries this README.
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | `r7` (V6 fix): -28.8 ps, TNS -0.83 ns, met; earlier: -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r7`; `r5d50`, `r5` | `4942f1b` flow, RTL `5a3ee7c`; `142e625` flow, RTL `62c30b7` | met on `r7`; `r5d50` missed by 2 ps at 0.50 |
 | Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
 | Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
-| Detailed routing | `r5d50`: no violation after 12 passes (39,693 after the first, 86 after the fourth), 1,451,216 um, 3 h 32 min at 12 threads, 42.1 GB | flow run `r5d50` | `142e625` flow, RTL `62c30b7` | met on the router's count |
-| Timing after routing, every mode and corner (`slack`) | setup at SS -18.8 ps (21 of 54,210 endpoints, -0.27 ns in all); hold at FF -12.8 ps (38 endpoints), at TT -2.3 ps (1); the same in `func` and `shift` | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | open, in `signoff/pending`; no repair after detailed routing yet |
+| Detailed routing | `r7`: 2 violations after 12 passes (39,405 after the first), one M2 wire 13 nm from the notch's obstruction, 1 h 25 min at 12 threads, 43.0 GB; `r7e` (after the ECO, the whole block routed again): the same 2, 1 h 27 min, 41.5 GB; `r5d50`: none after 12 passes, 3 h 32 min | flow runs `r7`, `r7e`; `r5d50` | `8ea5395` flow, RTL `5a3ee7c`; `142e625`, RTL `62c30b7` | open: the wire at the notch (runs/16_r7_routed.rst, section 4) |
+| Timing after routing, every mode and corner (`slack`) | `r7` before repair (the ECO stage's extraction, SS and FF): setup -8.6 ps (4 endpoints, -24.2 ps), hold -8.8 ps (26 endpoints, -62.5 ps), 29 nets over the slew limit; `r5d50` (sign-off): setup at SS -18.8 ps (21 endpoints), hold at FF -12.8 ps (38), at TT -2.3 ps (1) | `make eco` log of `r7e`; `signoff run` of `r5d50` | `8ea5395` flow, RTL `5a3ee7c`; `142e625`, RTL `62c30b7` | open, in `signoff/pending`; `r7e`'s sign-off below where it had come in |
 | Slew, capacitance, port buffers (`electrical`) | 43 pins over 0.32 ns at SS (worst 0.380 ns), 15 at FF (0.323 ns); `scan_out` 4, 5 and 15 without an output buffer; capacitance and fanout pass | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | open, in `signoff/pending` |
 | LVS | every pin and port on its net (7 of 8 items; the eighth is the stale pending row of `r1`) | `signoff run --only drc,lvs` of `r5d50` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | DRC | not finished: the kit's deck had checked 128 of 274 windows of `r5d50`'s GDS after 57 minutes when the session ended (the router's own count is 0) | `signoff run --only drc,lvs` of `r5d50` | `142e625` flow, RTL `62c30b7` | open, in `signoff/pending` |
@@ -149,7 +146,7 @@ CI, and so does `make check-misses`, which fails on its listed miss.
 | `make handoff-views FINAL=PATH/6_final.odb` | the same views from an existing final database and its GDS, without rebuilding |
 | `make signoff` | everything from the sources, then `signoff run` and the project's checks |
 | `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt`, `check-review` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
-| `make eco ECO_FROM=RUN VARIANT=NEW` | slew, setup and hold repair on a routed run's final database, with its reroute, fill, final report and GDS (flow/eco.tcl; not yet run) |
+| `make eco ECO_FROM=RUN VARIANT=NEW` | slew, setup and hold repair on a routed run's final database (`ECO_DB` may name its `5_route.odb`), then `make eco-route`: a detailed routing of the whole block from the updated global routes, fill, final report and GDS (flow/eco.tcl, flow/eco_route.tcl; run `r7e`) |
 | `make check-misses` | the bench cases that fail on the design (tb/README.rst, section 10); fails until they pass |
 | `make throughput-waits` | the wait counts of the context pipe, chainers, link banks and read tracker on the workload and on short-pick bursts |
 | `make cells` | synthesized cells per unit |
