@@ -216,6 +216,19 @@ eco:
 		TDF_ECO_SETUP_MARGIN=5 TDF_ECO_HOLD_MARGIN=10
 	$(MAKE) eco-route
 
+# Setup repair by Vt swaps alone on a routed run, written as run VARIANT:
+# no cell moves and no wire changes, so only the final report and GDS follow
+.PHONY: eco-vt
+eco-vt:
+	@test "$(ECO_FROM)" != "$(VARIANT)" || { echo "eco-vt: VARIANT must differ from ECO_FROM"; exit 1; }
+	@test -f $(ECO_DB) || { echo "eco-vt: $(ECO_DB) is missing"; exit 1; }
+	@mkdir -p $(RESULTS)
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_synth.sdc $(RESULTS)/
+	cp $(ECO_DB) $(RESULTS)/6_eco_source.odb
+	cp $(ECO_SDC) $(RESULTS)/6_eco_source.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt TDF_ECO_SETUP_MARGIN=3
+	$(ORFS) do-6_report do-gds
+
 # The ECO's routing, from the repaired database that the step above saved
 .PHONY: eco-route
 eco-route:

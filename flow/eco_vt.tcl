@@ -1,0 +1,99 @@
+# ============================================================================
+# eco_vt.tcl : setup repair of a routed database by threshold-voltage swaps
+# ============================================================================
+
+# A cell of another Vt has the same outline and pins in this kit, so a swap
+# changes the masters alone: no cell moves and no wire is rerouted, and only
+# the GDS is written again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_source.odb 6_eco_source.sdc
+source $::env(TDF_ROOT)/flow/layer_rc.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_vt.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_vt.spef
+}
+
+proc tdf_report {stage} {
+    puts "eco_vt: $stage"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    puts "eco_vt: $stage, [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints"
+}
+tdf_report before
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight] {*}[$inst getLocation]]
+}
+
+# The resizer's own Vt swap (repair_timing -sequence vt_swap) stopped with a
+# segmentation fault on run r7v. The swaps are made here instead: every
+# combinational cell on the data path of each endpoint below the margin goes
+# to its SLVT twin, round after round. Registers, clock buffers and the hold
+# delay cells keep their Vt.
+set margin [expr {$::env(TDF_ECO_SETUP_MARGIN) / 1000.0}]
+set db [ord::get_db]
+for {set round 1} {$round <= 8} {incr round} {
+    set report $::env(RESULTS_DIR)/6_eco_vt_paths.rpt
+    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $margin -format full -digits 4 > $report
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set swaps 0
+    set paths 0
+    set launched 0
+    foreach line $lines {
+        if {[string match "Startpoint:*" $line]} {
+            set launched 0
+            incr paths
+        } elseif {!$launched && [regexp {/CLK \(} $line]} {
+            set launched 1
+        } elseif {[string match "*data arrival time*" $line]} {
+            set launched 2
+        } elseif {$launched == 1 && [regexp {[\^v] (\S+)/[A-Z0-9]+ \((\S+)_ASAP7_75t_(R|L)\)$} $line -> name base vt]} {
+            if {[regexp {^(SDF|DFF|ICG|HB|DHL|DLL)} $base]} continue
+            set inst [$block findInst $name]
+            set twin [$db findMaster ${base}_ASAP7_75t_SL]
+            if {$inst eq "NULL" || $twin eq "NULL"} continue
+            if {[[$inst getMaster] getName] ne "${base}_ASAP7_75t_SL"} {
+                $inst swapMaster $twin
+                incr swaps
+            }
+        }
+    }
+    puts "eco_vt: round $round, $paths paths below the margin, $swaps cells swapped"
+    if {$swaps == 0} break
+}
+tdf_report after
+
+# Nothing but masters of the same size may have changed
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {![dict exists $before $name]} { error "eco_vt.tcl: new cell $name" }
+    lassign [dict get $before $name] old width height x y
+    if {$width != [$master getWidth] || $height != [$master getHeight] ||
+        [list $x $y] ne [$inst getLocation]} {
+        error "eco_vt.tcl: $name changed size or place ($old to [$master getName])"
+    }
+    if {$old ne [$master getName]} {
+        puts "eco_vt: $name $old -> [$master getName]"
+        incr swapped
+    }
+}
+if {[llength [$block getInsts]] != [dict size $before]} { error "eco_vt.tcl: cells were removed" }
+puts "eco_vt: $swapped cells swapped"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
