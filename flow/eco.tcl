@@ -7,9 +7,6 @@ load_design 6_eco_source.odb 6_eco_source.sdc
 source $::env(TDF_ROOT)/flow/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-# As after the tree (flow/clock.tcl), hold repair may use the HB delay cells
-# that the platform's *xp* pattern bars
-foreach cell [get_lib_cells */HB*] { unset_dont_use $cell }
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -118,6 +115,11 @@ tdf_report before
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(TDF_ECO_SETUP_MARGIN) -verbose
+# As after the tree (flow/clock.tcl), hold repair may use the HB delay cells
+# that the platform's *xp* pattern bars. They are freed for it alone: freed
+# before repair_design on run r7e, an HB1xp67 became a 107 um wire repeater
+# and broke the slew and capacitance limits after routing.
+foreach cell [get_lib_cells */HB*] { unset_dont_use $cell }
 repair_timing -hold -hold_margin $::env(TDF_ECO_HOLD_MARGIN) -verbose
 
 set changed {}
