@@ -325,10 +325,32 @@ reads its SPEF back, writes its figures with the sign-off drivers, and puts
 OCV into the views (section 9).
 
 Each view session prints its own worst setup and hold, as sign-off times
-them, for comparison with sign-off's timing of the same database. That
-comparison is open: run ``r4``, the next routed run, had not reached
-its final database when these notes were written, so no view of a routed
-block has been compared with sign-off yet.
+them. On flow run ``r7e`` (routed and extracted), ``make handoff-views`` and
+sign-off (``signoff run --only slack``) read the same database as below.
+
+====== ======= ====== ================== ===============
+Mode   Corner  Check  View session (ps)  Sign-off (ps)
+====== ======= ====== ================== ===============
+func   SS      setup  -27.9              -27.899
+func   SS      hold   +27.4              +27.374
+func   TT      setup  +150.3             +150.266
+func   TT      hold   +16.3              +16.270
+func   FF      setup  +218.1             +218.149
+func   FF      hold   +5.5               +5.504
+shift  SS      setup  +505.8             +514.606
+shift  SS      hold   +27.4              +27.374
+shift  FF      setup  +748.2             +750.110
+shift  FF      hold   +7.6               +5.504
+====== ======= ====== ================== ===============
+
+In ``func`` the sessions equal sign-off. In ``shift`` they differ by up to
+9 ps, in both directions; the cause was not looked into. Through the views,
+``report_views.tcl`` gives the outputs within 0.1 ps of their sessions at
+every corner, but the inputs as in section 9: setup up to 31.9 ps
+optimistic at SS (``pick_queue[8]``) and hold up to 12.9 ps pessimistic.
+The output views agree with sign-off; the input views do not yet, and are
+not fit to hand off until the chip's driver is modelled against the port
+nets' resistance. This stays open (``report_views`` in ``signoff/pending``).
 
 11 Hand-off views
 =================

@@ -159,11 +159,104 @@ cheaper form would keep the unchanged nets' wires and remove their global
 routes instead, so that the router sees only the changed nets as its work;
 that was not tried.
 
-5 Sign-off
+5 Vt swaps on r7e (run r7v)
+===========================
+
+Sign-off of ``r7e`` (section 6) found setup at SS 27.9 ps short on 8
+endpoints (-0.11 ns in all), on paths of the read tracker (``query_index``
+to ``visibility``) and the context pipe. The worst path holds two HB4xp67
+delay cells of about 106 ps each that the ECO's hold repair had put on it:
+that repair judged its new nets by wire-load models (EST-0027), and the
+routing that followed changed every wire, so the 5 ps setup margin it kept
+did not survive. Hold, which the ECO was for, passes at every corner.
+
+A second ECO with cells moved would cost another full routing (section 4).
+``make eco-vt`` (``flow/eco_vt.tcl``) instead swaps cells for their SLVT
+twins, which have the same outline and pins in this kit, so that no cell
+moves and no wire changes; the script stops if any cell changed its size or
+place. It extracts the routed database, and on every endpoint below a 3 ps
+margin swaps each combinational cell of the data path (registers, clock
+buffers and the HB delay cells kept), round after round. The resizer's own
+``repair_timing -sequence vt_swap`` stopped with a segmentation fault here.
+On ``r7e`` one round swapped 59 cells, and the session's timing went from
+setup -27.9 ps (TNS -111.7 ps) and hold +5.5 ps to setup +8.4 ps and hold
++4.0 ps, with no endpoint below zero::
+
+    make eco-vt ECO_FROM=r7e VARIANT=r7v ECO_DB=.../r7e/6_final.odb ECO_SDC=.../r7e/6_1_fill.sdc THREADS=4
+
+6 Sign-off
 ==========
 
-The sign-off of ``r7e`` was started in groups, each in its own output
-folder, when this record was first committed; its results are added here
-as they come in::
+The sign-off of ``r7e`` ran in groups, five at a time, each in its own
+output folder, from a checkout of commit ``8ea5395``::
 
     signoff run signoff/tdf.toml -D variant=r7e --only GROUP -j 3 --out build/signoff/r7e-NAME
+
+.. list-table:: Sign-off of run r7e
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first failure
+   * - slack
+     - open
+     - hold met at every corner in both modes (worst +5.5 ps at FF, +16.3
+       ps at TT, +27.4 ps at SS); setup at SS -27.9 ps on 8 of 54,210
+       endpoints, -0.11 ns in all (section 5)
+   * - electrical
+     - open
+     - slew over 0.32 ns on 5 pins at SS (worst 0.496 ns) and 1 at TT;
+       ``u_pool_store/wire36874`` 0.23 fF over its capacitance limit. That
+       cell is an HB1xp67 delay cell, which the ECO's ``repair_design``
+       used as a 107 um wire repeater because the script had freed the HB
+       cells before it (fixed in ``f3e0890``, not yet run); the other pins
+       are the ECO's hold delay cells in pool bank 8. Port buffers and
+       fanout pass.
+   * - corners, parasitics
+     - pass
+     -
+   * - placement, grid, macros, lvs
+     - pass
+     - 138,105 cells, 20,632 um2, 37.3% of the core
+   * - routing
+     - fail
+     - the one M2 wire at the notch (section 4), 1,444,635 um of wire
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
+   * - power, ir
+     - pass
+     - 147.4 mW on the workload (105.6 mW in the RAMs, from estimated
+       views); IR drop 1.43% (10.0 mV)
+   * - drc
+     - open
+     - 274 of 1,369 windows in 46 minutes: rule M7.W.2 (M7 at most 640 nm
+       wide) broken 216 times by 0.716 x 0.054 um shapes on a 5 um pitch in
+       x, where the grid's via stacks from M2 to the M9 straps land on M7;
+       113,540 markers in 21 rules that stock blocks break too are not
+       judged. The first DRC of a routed database of this project to finish.
+   * - size, equiv, rtl, structure, crossings
+     - pass
+     - ``rtl``: 20 of 80,150 compare points rest on 20,000 random cycles
+   * - gatesim
+     - fail
+     - 23 of 24 items; ``test=queues`` fails on the final netlist from all
+       four starts (the stop event of queue 35 came 56 cycles after a read
+       error was armed) and passes on the synthesized netlist; not
+       analysed yet
+
+The project's own checks on ``r7e``'s final database: ``make check-scan``
+shifts all 16 chains (0 failures in 1,799 shift cycles), ``make check-vt``
+counts 9.0% of 138,105 cells as SLVT, ``make check-placed`` and ``make
+check-floorplan`` (the floorplan database of ``r7``) find no failure.
+
+7 Hand-off views of r7e
+=======================
+
+``make handoff-views FINAL=.../r7e/6_final.odb VARIANT=r7e THREADS=2`` wrote
+every view. The sessions' worst setup and hold equal sign-off's in
+``func`` at SS, TT and FF (within 0.05 ps) and differ by up to 9 ps in
+``shift``; the table is in doc/integration.rst, section 10. Through the
+views the outputs agree with their sessions within 0.1 ps, and the inputs
+do not: setup up to 31.9 ps optimistic at SS and hold up to 12.9 ps
+pessimistic, as on ``r3`` (runs/09_views.rst).
