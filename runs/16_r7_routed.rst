@@ -184,6 +184,31 @@ setup -27.9 ps (TNS -111.7 ps) and hold +5.5 ps to setup +8.4 ps and hold
 
     make eco-vt ECO_FROM=r7e VARIANT=r7v ECO_DB=.../r7e/6_final.odb ECO_SDC=.../r7e/6_1_fill.sdc THREADS=4
 
+Sign-off then passed ``slack`` on ``r7v`` in both modes at every corner
+(``signoff run --only slack,electrical,corners,parasitics``):
+
+.. list-table:: Slack of run r7v (sign-off)
+   :header-rows: 1
+
+   * - Corner
+     - Setup, func and shift
+     - Hold, func and shift
+   * - SS
+     - +8.4 ps and +514.6 ps
+     - +27.4 ps
+   * - TT
+     - +150.3 ps and +666.7 ps
+     - +16.3 ps
+   * - FF
+     - +218.1 ps and +750.1 ps
+     - +4.0 ps
+
+``electrical`` on ``r7v`` reads as on ``r7e``, since no cell moved and the
+swapped cells drive no pin over the limits. The groups that read the GDS
+or the netlist (``drc``, ``routing``, ``lvs``, ``gatesim``, ``rtl``) were
+started on ``r7v`` after the figures above; where this record gives only
+``r7e``'s, they had not finished.
+
 6 Sign-off
 ==========
 

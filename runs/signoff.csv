@@ -1,9 +1,10 @@
 name,figure,value
 tdf,bench_cycles,57628
 tdf,bench_desc_per_kcycle,1648
-tdf,cell_area_um2,20466.6
+tdf,bench_wide_desc_per_kcycle,1246
+tdf,cell_area_um2,20632.2
 tdf,core_area_um2,134836
 tdf,die_area_um2,136427
-tdf,power_mw,147.456
-tdf,synth_cells,128879
-tdf,wire_length_um,1.45122e+06
+tdf,power_mw,147.427
+tdf,synth_cells,128552
+tdf,wire_length_um,1.44463e+06

@@ -10,7 +10,8 @@ the transmit scheduler.
 ![Routed tdf (flow run r7e), the final report's routing view](doc/images/tdf_routed.png)
 
 The picture is the final report's routing view of flow run `r7e`, the ECO stage's repair and
-routing of run `r7` (RTL `5a3ee7c`, flow of commit `8ea5395`; runs/16_r7_routed.rst). The
+routing of run `r7` (RTL `5a3ee7c`, flow of commit `8ea5395`; runs/16_r7_routed.rst); run
+`r7v` has the same cells in the same places and the same wires. The
 L-shaped core has the scheduler's notch at the northeast (black). The sixteen pool banks
 stand in two columns along the notch's west side and in a row along its south side, with the
 context and link banks in the southwest, and the pink and blue wires on M5 to M7 cross over
@@ -20,16 +21,31 @@ is the placement of flow run `r3` (commit `bab551b`) at the same density.
 
 ## Status
 
-The design is not signed off. Flow run `r7` (RTL `5a3ee7c`, which carries the fix of review
-V6) was routed in 1 h 25 min with two router violations left, one M2 wire reported twice,
-13 nm from the notch's routing obstruction (runs/16_r7_routed.rst). Extracted, it missed
-setup by 8.6 ps (4 endpoints) and hold by 8.8 ps (26 endpoints), with 29 nets over the slew
-limit; `r5d50` had missed by 18.8 and 12.8 ps. The ECO stage (`make eco`, then `make
-eco-route`) ran on it for the first time as run `r7e`: 32 buffers for slew, 7 cells resized
-for setup and 1,079 hold buffers at a 10 ps margin, then a full detailed routing from the
-updated global routes (1 h 27 min), which left the same wire at the notch and nothing else.
-The sign-off of `r7e` was started at the commit that first carries these lines; its results
-are in the table below where they had come in, and in runs/16_r7_routed.rst, section 5.
+The design is not signed off. The best database is flow run `r7v`: the RTL of commit
+`5a3ee7c` (with the fix of review V6) routed as run `r7`, repaired by the ECO stage and routed
+again as run `r7e`, then given 59 threshold-voltage swaps that move no cell and change no wire
+(runs/16_r7_routed.rst). Its sign-off meets `slack` in `func` and `shift` at SS, TT and FF
+(setup +8.4 ps at SS, hold +4.0 ps at FF), the first time this design has. The open items, each
+in `signoff/pending` with its cause:
+
+- `electrical`: 5 pins over the slew limit at SS (worst 0.496 ns) and one cell 0.23 fF over its
+  capacitance limit, all from the ECO's delay cells; the flow's fix (`f3e0890`) is not yet run.
+- `routing`: one M2 wire 13 nm from the notch's routing obstruction, left by the router on `r7`
+  and again on `r7e`.
+- `drc`: rule M7.W.2 (M7 at most 640 nm wide), 216 markers in the sampled windows, at the grid's
+  via stacks from M2 to the M9 straps; the first DRC of a routed database of this design to
+  finish.
+- `gatesim`: the bench run `test=queues` fails on the final netlist of `r7e` and passes on the
+  synthesized one; not analysed yet.
+- `goals`: 1,648 descriptors per 1,000 cycles against 2,000.
+- `clocks`: not finished on `r7e` when these lines were written.
+- The hand-off views agree with sign-off in `func` and at their outputs, not yet at their
+  inputs (`report_views`).
+
+The ECO stage costs a full detailed routing (1 h 27 min), since the router reroutes every
+net that has a global route; the routed timing then moved by 20 ps from the repair's estimate,
+which the Vt swaps recovered. The figures below name their run and commit; the documents and
+flow are those of the commit that carries this README.
 
 Flow run `r5d50` (RTL `62c30b7`, flow `142e625`) was the first run of the current RTL
 routed to GDS (runs/14_r5d50_routed.rst). Its sign-off passed every check but `slack`,
@@ -87,23 +103,23 @@ of the commit that carries this README.
 | Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
 | Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | Detailed routing | `r7`: 2 violations after 12 passes (39,405 after the first), one M2 wire 13 nm from the notch's obstruction, 1 h 25 min at 12 threads, 43.0 GB; `r7e` (after the ECO, the whole block routed again): the same 2, 1 h 27 min, 41.5 GB; `r5d50`: none after 12 passes, 3 h 32 min | flow runs `r7`, `r7e`; `r5d50` | `8ea5395` flow, RTL `5a3ee7c`; `142e625`, RTL `62c30b7` | open: the wire at the notch (runs/16_r7_routed.rst, section 4) |
-| Timing after routing, every mode and corner (`slack`) | `r7` before repair (the ECO stage's extraction, SS and FF): setup -8.6 ps (4 endpoints, -24.2 ps), hold -8.8 ps (26 endpoints, -62.5 ps), 29 nets over the slew limit; `r5d50` (sign-off): setup at SS -18.8 ps (21 endpoints), hold at FF -12.8 ps (38), at TT -2.3 ps (1) | `make eco` log of `r7e`; `signoff run` of `r5d50` | `8ea5395` flow, RTL `5a3ee7c`; `142e625`, RTL `62c30b7` | open, in `signoff/pending`; `r7e`'s sign-off below where it had come in |
-| Slew, capacitance, port buffers (`electrical`) | 43 pins over 0.32 ns at SS (worst 0.380 ns), 15 at FF (0.323 ns); `scan_out` 4, 5 and 15 without an output buffer; capacitance and fanout pass | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | open, in `signoff/pending` |
-| LVS | every pin and port on its net (7 of 8 items; the eighth is the stale pending row of `r1`) | `signoff run --only drc,lvs` of `r5d50` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
-| DRC | not finished: the kit's deck had checked 128 of 274 windows of `r5d50`'s GDS after 57 minutes when the session ended (the router's own count is 0) | `signoff run --only drc,lvs` of `r5d50` | `142e625` flow, RTL `62c30b7` | open, in `signoff/pending` |
-| Routing rules (`routing`) | the technology rules hold and every net is routed with no open or short (6 of 7 items; the seventh is the stale pending row of `r1`) | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
-| Static IR drop at most 3% per rail | VDD 1.16% (8.1 mV), VSS 1.36% (9.5 mV), with ideal supplies on the 37 M9 pins of each rail, at 147 mW on the workload (RAM power from estimated views) | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
-| Placement, grid, macros, power, corners, parasitics | pass | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
+| Timing after routing, every mode and corner (`slack`) | `r7v`: setup at SS +8.4 ps, hold at FF +4.0 ps, met in `func` and `shift` at SS, TT and FF; `r7e`: setup at SS -27.9 ps (8 endpoints), hold met; `r7` before repair: setup -8.6 ps, hold -8.8 ps | `signoff run` of `r7v`, `r7e`; ECO log of `r7e` | `1d1f96f` flow, RTL `5a3ee7c` | met on `r7v` |
+| Slew, capacitance, port buffers (`electrical`) | `r7e` and `r7v`: 5 pins over 0.32 ns at SS (worst 0.496 ns), 1 at TT; one cell 0.23 fF over its capacitance limit; every port buffered; `r5d50`: 43 slew pins, 3 ports unbuffered | `signoff run` of `r7e`, `r7v` in groups | `1d1f96f` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
+| LVS | every pin and port on its net | `signoff run --only ...,lvs` of `r7e` | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
+| DRC | rule M7.W.2 broken 216 times in 274 of 1,369 windows, at the grid's via stacks to M9; stock-broken rules not judged | `signoff run --only drc` of `r7e` (46 minutes) | `8ea5395` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
+| Routing rules (`routing`) | one M2 spacing violation against the notch's obstruction; 5 of 6 items pass | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
+| Static IR drop at most 3% per rail | 1.43% (10.0 mV) at 147.4 mW on the workload (RAM power from estimated views), ideal supplies on the 37 M9 pins of each rail | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
+| Placement, grid, macros, power, corners, parasitics | pass; 138,105 cells, 20,632 um2, 37.3% of the core | `signoff run` of `r7e` (corners and parasitics also `r7v`) | `8ea5395` flow, RTL `5a3ee7c` | met |
 | Clocks, SDC, constraints, exceptions | not finished on `r5d50` (still running after an hour at the session's end); SDC, constraints and exceptions pass on `r3`'s placement | `signoff run` of `r5d50` in groups; `signoff run --early` of `r3` | `142e625` flow; `3e8195a` | open for `clocks`, in `signoff/pending` |
-| Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass | `signoff run` of `r5d50` (size on its synthesized netlist) | `142e625` flow, RTL `62c30b7` | met |
-| Netlist matches the RTL (`rtl`) | every register paired and proved (7 of 8 items; the eighth is the stale pending row of `r1`); `r1` had 335 of 25,406 unpaired before synthesis kept the names | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
-| Bench on the netlists (`gatesim`) | every run passes on the synthesized and the final netlist (24 items; the 25th is the stale pending row of `r1`) | `signoff run` of `r5d50` in groups | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
+| Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass; 128,552 cells counted | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
+| Netlist matches the RTL (`rtl`) | every register paired; 20 of 80,150 compare points rest on 20,000 random cycles | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
+| Bench on the netlists (`gatesim`) | 23 of 24 items; `test=queues` fails on the final netlist from all four starts | `signoff run --only gatesim` of `r7e` | `8ea5395` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
 | Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
-| SLVT at most 28% of cells | 8.8% of 136,291 cells | `make check-vt` on `r5d50`'s final database | `142e625` flow, RTL `62c30b7` | met |
+| SLVT at most 28% of cells | 9.0% of 138,105 cells | `make check-vt` on `r7e`'s final database | `8ea5395` flow, RTL `5a3ee7c` | met |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
-| Scan shift through every chain | 16 chains shift (1,799 shift cycles) on the routed netlist | `make check-scan` on `r5d50`'s final database | `142e625` flow, RTL `62c30b7` | met |
-| Floorplan rules (pins, macros, keep-outs, utilization) | no failure (148 rules), once the chain tracer follows hold delay cells | `make check-floorplan check-placed` on `r5d50`'s final database | `f7bd329` scripts | met |
-| Hand-off views | rewritten (runs/09_views.rst): on `r3`'s global-route database with placement estimates, each view's port figures agree with the session that wrote it to within 21 ps at the inputs and 1 ps at the outputs; not compared with sign-off on a routed database | `make handoff-views` on `r3` | `e96413d` | open (`report_views` in `signoff/pending`) |
+| Scan shift through every chain | 16 chains shift (1,799 shift cycles) on the routed netlist | `make check-scan` on `r7e`'s final database | `8ea5395` flow, RTL `5a3ee7c` | met |
+| Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r7e`'s final database | `8ea5395` | met |
+| Hand-off views | `r7e`: each session's worst setup and hold equal sign-off's within 0.05 ps in `func` and 9 ps in `shift`; outputs within 0.1 ps through the views, inputs up to 31.9 ps optimistic (setup, SS) | `make handoff-views` on `r7e` | `8ea5395` | open (`report_views` in `signoff/pending`) |
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8%; 37% of the core after routing | flow runs `p5`, `r1` | `82904db`, `b751090` | fixed at RTL freeze |
 | Synthesized cells (planned 128,000) | 128,903 | flow run `r5` | RTL `62c30b7` | within the planned size |
 
