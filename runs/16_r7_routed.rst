@@ -266,9 +266,13 @@ output folder, from a checkout of commit ``8ea5395``::
    * - gatesim
      - fail
      - 23 of 24 items; ``test=queues`` fails on the final netlist from all
-       four starts (the stop event of queue 35 came 56 cycles after a read
-       error was armed) and passes on the synthesized netlist; not
-       analysed yet
+       four starts: 349 and 339 merged 1-descriptor picks per 1,000 cycles
+       against the bench's bar of 340, where the synthesized netlist gives
+       349 and 345 and its run is already 150 cycles apart by then. As
+       ``equiv`` and ``rtl`` prove the final netlist equal to the
+       synthesized one, the difference lies in how the final netlist
+       simulates (its clock tree and the ECO's delay cells are the new
+       parts); not analysed further
 
 The project's own checks on ``r7e``'s final database: ``make check-scan``
 shifts all 16 chains (0 failures in 1,799 shift cycles), ``make check-vt``

@@ -35,8 +35,9 @@ in `signoff/pending` with its cause:
 - `drc`: rule M7.W.2 (M7 at most 640 nm wide), 216 markers in the sampled windows, at the grid's
   via stacks from M2 to the M9 straps; the first DRC of a routed database of this design to
   finish.
-- `gatesim`: the bench run `test=queues` fails on the final netlist of `r7e` and passes on the
-  synthesized one; not analysed yet.
+- `gatesim`: the bench run `test=queues` gives 339 merged picks per 1,000 cycles on lane 1 of
+  `r7e`'s final netlist against a bar of 340 (345 on the synthesized netlist, which `equiv`
+  proves equal to it); not analysed yet.
 - `goals`: 1,648 descriptors per 1,000 cycles against 2,000.
 - `clocks`: not finished on `r7e` when these lines were written.
 - The hand-off views agree with sign-off in `func` and at their outputs, not yet at their
@@ -113,7 +114,7 @@ of the commit that carries this README.
 | Clocks, SDC, constraints, exceptions | not finished on `r5d50` (still running after an hour at the session's end); SDC, constraints and exceptions pass on `r3`'s placement | `signoff run` of `r5d50` in groups; `signoff run --early` of `r3` | `142e625` flow; `3e8195a` | open for `clocks`, in `signoff/pending` |
 | Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass; 128,552 cells counted | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
 | Netlist matches the RTL (`rtl`) | every register paired; 20 of 80,150 compare points rest on 20,000 random cycles | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
-| Bench on the netlists (`gatesim`) | 23 of 24 items; `test=queues` fails on the final netlist from all four starts | `signoff run --only gatesim` of `r7e` | `8ea5395` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
+| Bench on the netlists (`gatesim`) | 23 of 24 items; `test=queues` fails on the final netlist from all four starts (339 merged picks per 1,000 cycles on lane 1 against 340; 345 on the synthesized netlist) | `signoff run --only gatesim` of `r7e` | `8ea5395` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
 | Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
 | SLVT at most 28% of cells | 9.0% of 138,105 cells | `make check-vt` on `r7e`'s final database | `8ea5395` flow, RTL `5a3ee7c` | met |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
