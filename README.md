@@ -149,9 +149,10 @@ with the project's placement and floorplan checks, `signoff run --early` on the 
 database, and the project's reset, pool latency, Vt and review checks with their failing bad
 inputs.
 The project's RTL checks (reset, pool latency, review probes) run as a third side beside
-the other two. `.ci/run` on a clean clone of commit `049a819` passed at eight threads in
-9.4 minutes (564 s) while flow run `r7` shared the machine (runs/15_r7_placed.rst, section 3);
-before that commit, runs took 34 minutes and more. The scan
+the other two. `.ci/run` on a clean clone of commit `4db9422`, with an empty `HOME` and
+six threads, passed in 10.1 minutes (608 s) while sign-off runs of `r7e` and `r7v` shared the
+machine; on commit `049a819` it took 9.4 minutes at eight threads. Before that commit, runs
+took 34 minutes and more. The scan
 shift check (`make check-scan`, five to nine minutes) needs a placed netlist and runs outside
 CI, and so does `make check-misses`, which fails on its listed miss.
 
