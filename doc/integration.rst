@@ -43,20 +43,23 @@ the neighbours' port registers at that time, which is the arrival at the
 block's clock pin plus the block's own latency behind it. That latency is in
 ``tdf_func_CORNER.clocks.tcl`` of the hand-off, late for setup and early for
 hold, with an ideal edge at the pin and with the sign-off driver. The figures
-of run ``r3``'s global-route database at SS are given below. They come from a
-development session with wires estimated from placement, since a database
-without detailed routes cannot be extracted, and stand only until a routed
-run replaces them.
+below are those of flow run ``r7e``'s routed and extracted database at SS
+(``make handoff-views``, ``tdf_func_slow.clocks.tcl``); run ``r7v`` has the
+same clock tree and wires.
 
 =========== =========== =========== ============== ==============
 Clock       Ideal early Ideal late  BUFx2 early    BUFx2 late
 =========== =========== =========== ============== ==============
-clk         529.4 ps    603.2 ps    543.9 ps       620.4 ps
-ring_clk    158.3 ps    183.9 ps    211.0 ps       243.9 ps
+clk         476.1 ps    541.7 ps    488.8 ps       557.0 ps
+ring_clk    152.2 ps    176.4 ps    163.0 ps       189.6 ps
 =========== =========== =========== ============== ==============
 
-The slew of a ``BUFx2`` at ``ring_clk`` lengthens that tree by about 55 ps,
-so a chip that drives the pin harder sees a shorter latency than the view's
+On run ``r3``'s global-route database, with wires estimated from placement,
+they were 529.4, 603.2, 543.9 and 620.4 ps for ``clk`` and 158.3, 183.9,
+211.0 and 243.9 ps for ``ring_clk``.
+
+The slew of a ``BUFx2`` at ``ring_clk`` lengthens that tree by about 13 ps on
+``r7e`` (55 ps on ``r3``'s estimate), so a chip that drives the pin harder sees a shorter latency than the view's
 BUFx2 figures. The view's clock tree arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``) are nominal, with an ideal edge at the pin.
 
@@ -218,8 +221,8 @@ VDD    38      0.8 um       x = 8.08 + 10 k            y = 1.07 to 368.29 over t
 The chip's grid must join these straps on M9. The block has nothing else on
 M9, so the chip may also run its own M9 between them. The specification's limit of 3% static IR
 drop per rail is the block's own share, measured with ideal supplies on its
-M9 pins. Run ``r1`` read 1.43% (10.0 mV) at 149.2 mW on the sustained workload,
-105.6 mW of it in the RAMs at their estimated figures. The chip's own drop up
+M9 pins. Run ``r7e`` read 1.43% (10.0 mV) at 147.4 mW on the sustained workload
+(sign-off, ``power`` and ``ir``), 105.6 mW of it in the RAMs at their estimated figures. The chip's own drop up
 to those pins adds to the block's, so the chip grid must keep it within what
 remains of the chip-level budget after the block's 3%.
 
