@@ -263,6 +263,13 @@ output folder, from a checkout of commit ``8ea5395``::
    * - size, equiv, rtl, structure, crossings
      - pass
      - ``rtl``: 20 of 80,150 compare points rest on 20,000 random cycles
+   * - clocks
+     - open
+     - 13 of 16 items; port skew of ``clk`` at SS 57.7 ps (limit 56 ps),
+       clock slew at TT 73.7 ps (limit 60 ps) on 17 pins
+   * - sdc, constrained, exceptions
+     - pass
+     -
    * - gatesim
      - fail
      - 23 of 24 items; ``test=queues`` fails on the final netlist from all
@@ -273,6 +280,19 @@ output folder, from a checkout of commit ``8ea5395``::
        synthesized one, the difference lies in how the final netlist
        simulates (its clock tree and the ECO's delay cells are the new
        parts); not analysed further
+
+``clocks`` and ``sdc``, ``constrained``, ``exceptions`` ran for 69 minutes
+each, the first time they finished on a routed database of this design.
+``sdc``, ``constrained`` and ``exceptions`` pass. ``clocks`` passes 13 of 16
+items: the port skew of ``clk`` at SS is 57.7 ps against 56 ps (60 of 975
+port registers beyond it, the earliest ``u_fill_unit/beat_register[287]`` at
+465.2 ps against a mean of 522.9 ps), and the clock slew at TT reaches
+73.7 ps against 60 ps on 17 of 25,561 register clock pins in the fill
+unit's buffer, in ``func`` and ``shift`` alike. Both come from ``r7``'s
+tree, which the ECO and the swaps left as it was.
+
+On ``r7v``, ``size``, ``equiv``, ``rtl``, ``structure`` and ``crossings``
+pass again, and ``gatesim`` fails the same single item as on ``r7e``.
 
 The project's own checks on ``r7e``'s final database: ``make check-scan``
 shifts all 16 chains (0 failures in 1,799 shift cycles), ``make check-vt``

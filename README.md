@@ -39,7 +39,9 @@ in `signoff/pending` with its cause:
   `r7e`'s final netlist against a bar of 340 (345 on the synthesized netlist, which `equiv`
   proves equal to it); not analysed yet.
 - `goals`: 1,648 descriptors per 1,000 cycles against 2,000.
-- `clocks`: not finished on `r7e` when these lines were written.
+- `clocks`: port skew of `clk` at SS 57.7 ps against 56 ps, and clock slew at TT up to 73.7 ps
+  against 60 ps on 17 register clock pins, from `r7`'s tree; `sdc`, `constrained` and
+  `exceptions` pass.
 - The hand-off views agree with sign-off in `func` and at their outputs, not yet at their
   inputs (`report_views`).
 
@@ -111,7 +113,7 @@ of the commit that carries this README.
 | Routing rules (`routing`) | one M2 spacing violation against the notch's obstruction; 5 of 6 items pass | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
 | Static IR drop at most 3% per rail | 1.43% (10.0 mV) at 147.4 mW on the workload (RAM power from estimated views), ideal supplies on the 37 M9 pins of each rail | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
 | Placement, grid, macros, power, corners, parasitics | pass; 138,105 cells, 20,632 um2, 37.3% of the core | `signoff run` of `r7e` (corners and parasitics also `r7v`) | `8ea5395` flow, RTL `5a3ee7c` | met |
-| Clocks, SDC, constraints, exceptions | not finished on `r5d50` (still running after an hour at the session's end); SDC, constraints and exceptions pass on `r3`'s placement | `signoff run` of `r5d50` in groups; `signoff run --early` of `r3` | `142e625` flow; `3e8195a` | open for `clocks`, in `signoff/pending` |
+| Clocks, SDC, constraints, exceptions | `clocks` 13 of 16 items: port skew of `clk` at SS 57.7 ps (limit 56), clock slew at TT 73.7 ps (limit 60) on 17 of 25,561 pins; `sdc`, `constrained`, `exceptions` pass | `signoff run` of `r7e` in groups (69 minutes each) | `8ea5395` flow, RTL `5a3ee7c` | open for `clocks`, in `signoff/pending` |
 | Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass; 128,552 cells counted | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
 | Netlist matches the RTL (`rtl`) | every register paired; 20 of 80,150 compare points rest on 20,000 random cycles | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
 | Bench on the netlists (`gatesim`) | 23 of 24 items; `test=queues` fails on the final netlist from all four starts (339 merged picks per 1,000 cycles on lane 1 against 340; 345 on the synthesized netlist) | `signoff run --only gatesim` of `r7e` | `8ea5395` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
