@@ -204,10 +204,21 @@ Sign-off then passed ``slack`` on ``r7v`` in both modes at every corner
      - +4.0 ps
 
 ``electrical`` on ``r7v`` reads as on ``r7e``, since no cell moved and the
-swapped cells drive no pin over the limits. The groups that read the GDS
-or the netlist (``drc``, ``routing``, ``lvs``, ``gatesim``, ``rtl``) were
-started on ``r7v`` after the figures above; where this record gives only
-``r7e``'s, they had not finished.
+swapped cells drive no pin over the limits.
+
+``r7v`` is nevertheless not a whole database. Its wire length and via count
+equal ``r7e``'s (1,444,635 um, 1,548,496 vias), yet sign-off's ``routing``
+check counts 55,142 violations on it against 1 on ``r7e`` (1,142 M2, 7,564
+M3, 2,336 M4 and 386 M5 corner spacing among them, many against VDD), and
+``lvs`` finds 15 wires, vias or pins of the database missing from the GDS,
+on M2 at register pins that no swap touched. ``r7v`` differs from ``r7e`` by
+the 59 swapped masters, written by ``flow/eco_vt.tcl`` from ``r7e``'s final
+database, and by a second pass of the flow's final report and GDS over that
+database. Which of these caused the damage was not found before the session
+ended, so ``r7e`` stays the best whole database, and the Vt swaps are
+proved on timing only. ``placement``, ``grid``, ``macros``, ``power``, ``ir``,
+``size``, ``equiv``, ``rtl``, ``structure`` and ``crossings`` pass on ``r7v``;
+``drc`` on ``r7v`` had not finished.
 
 6 Sign-off
 ==========
@@ -292,7 +303,9 @@ unit's buffer, in ``func`` and ``shift`` alike. Both come from ``r7``'s
 tree, which the ECO and the swaps left as it was.
 
 On ``r7v``, ``size``, ``equiv``, ``rtl``, ``structure`` and ``crossings``
-pass again, and ``gatesim`` fails the same single item as on ``r7e``.
+pass again, and ``gatesim`` fails the same single item as on ``r7e``. It
+fails the same way on ``r7``'s final netlist, before the ECO (``signoff run
+-D variant=r7 --only gatesim``), so the ECO's delay cells are not its cause.
 
 The project's own checks on ``r7e``'s final database: ``make check-scan``
 shifts all 16 chains (0 failures in 1,799 shift cycles), ``make check-vt``
