@@ -226,6 +226,7 @@ eco-vt:
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_synth.sdc $(RESULTS)/
 	cp $(ECO_DB) $(RESULTS)/6_eco_source.odb
 	cp $(ECO_SDC) $(RESULTS)/6_eco_source.sdc
+	cp $(dir $(ECO_DB))6_final.spef $(RESULTS)/6_eco_source.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt TDF_ECO_SETUP_MARGIN=3
 	$(ORFS) do-6_report do-gds
 

@@ -12,11 +12,12 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco_vt.spef
+# The source run's own SPEF, from its final report. Extracting here, in the
+# session that writes the database, left run r7v with wires that sign-off's
+# routing check and LVS rejected; the flow's final report, too, writes its
+# database before it extracts.
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_vt.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_source.spef
 }
 
 proc tdf_report {stage} {
