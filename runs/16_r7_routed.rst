@@ -214,11 +214,19 @@ M3, 2,336 M4 and 386 M5 corner spacing among them, many against VDD), and
 on M2 at register pins that no swap touched. ``r7v`` differs from ``r7e`` by
 the 59 swapped masters, written by ``flow/eco_vt.tcl`` from ``r7e``'s final
 database, and by a second pass of the flow's final report and GDS over that
-database. Which of these caused the damage was not found before the session
-ended, so ``r7e`` stays the best whole database, and the Vt swaps are
-proved on timing only. ``placement``, ``grid``, ``macros``, ``power``, ``ir``,
-``size``, ``equiv``, ``rtl``, ``structure`` and ``crossings`` pass on ``r7v``;
-``drc`` on ``r7v`` had not finished.
+database. ``drc`` on ``r7v`` shows the same: besides ``r7e``'s M7.W.2, 65,319
+markers of V1 enclosure by M2, 3,619 of M3 and 630 of M2 corner spacing, 24
+of V1 spacing and 6 of M4 spacing. ``placement``, ``grid``, ``macros``,
+``power``, ``ir``, ``size``, ``equiv``, ``rtl``, ``structure`` and
+``crossings`` pass on ``r7v``.
+
+Unlike the flow's final report, which writes its database before it
+extracts, ``flow/eco_vt.tcl`` extracted with OpenRCX in the session that
+then wrote the database, and the extractor's segmentation of the wires is
+the likely cause. The script now reads the source run's SPEF instead
+(``6c81278``), and run ``r7w`` repeats the swaps so; its sign-off follows
+below where it came in. Until then ``r7e`` stays the best whole database,
+and the Vt swaps are proved on timing only.
 
 6 Sign-off
 ==========
