@@ -61,6 +61,7 @@ r7      5a3ee7c, 4942f1b flow    route, 12 passes  -8.6      -24         -8.8   
 r7e     r7 + ECO, 8ea5395 flow   route, 12 passes  -         -           -          0        2     1,079 hold buffers, 1,444,634 um
 r7e     r7 + ECO, 8ea5395 flow   sign-off          -27.9     -112        +5.5 FF    0        1     5 slew pins, M7.W.2 216
 r7v     r7e + Vt swaps, 1d1f96f  sign-off          +8.4      0           +4.0 FF    0        55142 59 cells to SLVT, routing broken
+r7w     r7e + Vt swaps, 6c81278  sign-off          +8.4      0           +4.0 FF    0        -     59 cells to SLVT, LVS met
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:

@@ -11,7 +11,7 @@ the transmit scheduler.
 
 The picture is the final report's routing view of flow run `r7e`, the ECO stage's repair and
 routing of run `r7` (RTL `5a3ee7c`, flow of commit `8ea5395`; runs/16_r7_routed.rst); run
-`r7v` has the same cells in the same places and the same wires. The
+`r7w` has the same cells in the same places and the same wires. The
 L-shaped core has the scheduler's notch at the northeast (black). The sixteen pool banks
 stand in two columns along the notch's west side and in a row along its south side, with the
 context and link banks in the southwest, and the pink and blue wires on M5 to M7 cross over
@@ -21,25 +21,23 @@ is the placement of flow run `r3` (commit `bab551b`) at the same density.
 
 ## Status
 
-The design is not signed off. The best whole database is flow run `r7e`: the RTL of commit
-`5a3ee7c` (with the fix of review V6) routed as run `r7`, repaired by the ECO stage and routed
-again (runs/16_r7_routed.rst). Its sign-off meets hold in `func` and `shift` at SS, TT and FF
-(worst +5.5 ps at FF) and misses setup at SS by 27.9 ps on 8 endpoints. Run `r7v`, which swaps
-59 cells of those paths to SLVT without moving any, meets `slack` everywhere (setup +8.4 ps at
-SS, hold +4.0 ps at FF), the first run of this design to do so; but its `routing` and `lvs`
-checks fail where `r7e`'s pass, from a cause not yet found, so it is proved on timing only. The
-open items, each in `signoff/pending` with its cause:
+The design is not signed off. The best database is flow run `r7w`: the RTL of commit `5a3ee7c`
+(with the fix of review V6) routed as run `r7`, repaired by the ECO stage and routed again as
+run `r7e`, then given 59 threshold-voltage swaps that move no cell and change no wire
+(runs/16_r7_routed.rst). Its sign-off meets `slack` in `func` and `shift` at SS, TT and FF
+(setup +8.4 ps at SS, hold +4.0 ps at FF), the first run of this design to do so, and passes
+`lvs`, `placement` and `grid`; the checks that its swaps cannot change were run on `r7e`. Run
+`r7v` made the same swaps but extracted parasitics in the session that wrote its database, and
+its wires failed `routing`, `lvs` and `drc` by the thousand; `r7w` reads the source run's SPEF
+instead. The open items, each in `signoff/pending` with its cause:
 
-- `slack`: `r7e`'s setup miss at SS, met on `r7v`.
-- `routing`, `lvs`: on `r7v`, 55,142 checker violations and 15 database wires missing from the
-  GDS, with the same wires as `r7e`.
 - `electrical`: 5 pins over the slew limit at SS (worst 0.496 ns) and one cell 0.23 fF over its
   capacitance limit, all from the ECO's delay cells; the flow's fix (`f3e0890`) is not yet run.
-- `routing`: on `r7e`, one M2 wire 13 nm from the notch's routing obstruction, left by the
-  router on `r7` and again on `r7e`.
-- `drc`: rule M7.W.2 (M7 at most 640 nm wide), 216 markers in the sampled windows, at the grid's
-  via stacks from M2 to the M9 straps; the first DRC of a routed database of this design to
-  finish.
+- `routing`: one M2 wire 13 nm from the notch's routing obstruction, left by the router on `r7`
+  and again on `r7e` and so in `r7w`.
+- `drc`: on `r7e`, rule M7.W.2 (M7 at most 640 nm wide), 216 markers in the sampled windows, at
+  the grid's via stacks from M2 to the M9 straps; the first DRC of a routed database of this
+  design to finish. `r7w`'s DRC had not finished when the session ended.
 - `gatesim`: the bench run `test=queues` gives 339 merged picks per 1,000 cycles on lane 1 of
   the final netlist of `r7`, `r7e` and `r7v` against a bar of 340 (345 on the synthesized
   netlist, which `equiv` proves equal to it); not analysed yet.
@@ -52,7 +50,7 @@ open items, each in `signoff/pending` with its cause:
 
 The ECO stage costs a full detailed routing (1 h 27 min), since the router reroutes every
 net that has a global route; the routed setup then came out 20 ps worse than the repair's
-estimate, which the Vt swaps of `r7v` recovered. The figures below name their run and commit; the documents and
+estimate, which the Vt swaps of `r7w` recovered. The figures below name their run and commit; the documents and
 flow are those of the commit that carries this README.
 
 Flow run `r5d50` (RTL `62c30b7`, flow `142e625`) was the first run of the current RTL
@@ -111,9 +109,9 @@ of the commit that carries this README.
 | Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
 | Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | Detailed routing | `r7`: 2 violations after 12 passes (39,405 after the first), one M2 wire 13 nm from the notch's obstruction, 1 h 25 min at 12 threads, 43.0 GB; `r7e` (after the ECO, the whole block routed again): the same 2, 1 h 27 min, 41.5 GB; `r5d50`: none after 12 passes, 3 h 32 min | flow runs `r7`, `r7e`; `r5d50` | `8ea5395` flow, RTL `5a3ee7c`; `142e625`, RTL `62c30b7` | open: the wire at the notch (runs/16_r7_routed.rst, section 4) |
-| Timing after routing, every mode and corner (`slack`) | `r7e`: hold met everywhere (+5.5 ps at FF), setup at SS -27.9 ps (8 endpoints); `r7v`: setup at SS +8.4 ps, hold at FF +4.0 ps, met in `func` and `shift` at SS, TT and FF, but `r7v`'s routing and LVS checks fail; `r7` before repair: setup -8.6 ps, hold -8.8 ps | `signoff run` of `r7e`, `r7v`; ECO log of `r7e` | `1d1f96f` flow, RTL `5a3ee7c` | open on `r7e`, in `signoff/pending`; met on `r7v` |
+| Timing after routing, every mode and corner (`slack`) | `r7w`: setup at SS +8.4 ps, hold at FF +4.0 ps, met in `func` and `shift` at SS, TT and FF; `r7e`: hold met, setup at SS -27.9 ps (8 endpoints); `r7` before repair: setup -8.6 ps, hold -8.8 ps | `signoff run` of `r7w`, `r7e`; ECO log of `r7e` | `6c81278` flow, RTL `5a3ee7c` | met on `r7w` |
 | Slew, capacitance, port buffers (`electrical`) | `r7e` and `r7v`: 5 pins over 0.32 ns at SS (worst 0.496 ns), 1 at TT; one cell 0.23 fF over its capacitance limit; every port buffered; `r5d50`: 43 slew pins, 3 ports unbuffered | `signoff run` of `r7e`, `r7v` in groups | `1d1f96f` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
-| LVS | `r7e`: every pin and port on its net; `r7v`: 15 database wires missing from the GDS | `signoff run` of `r7e`, `r7v` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e`; open on `r7v`, in `signoff/pending` |
+| LVS | every pin and port on its net (`r7e`, `r7w`); `r7v`, which extracted in its writing session, had 15 database wires missing from the GDS | `signoff run` of `r7w`, `r7e`, `r7v` in groups | `6c81278` flow, RTL `5a3ee7c` | met on `r7w` |
 | DRC | rule M7.W.2 broken 216 times in 274 of 1,369 windows, at the grid's via stacks to M9; stock-broken rules not judged | `signoff run --only drc` of `r7e` (46 minutes) | `8ea5395` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
 | Routing rules (`routing`) | one M2 spacing violation against the notch's obstruction; 5 of 6 items pass | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
 | Static IR drop at most 3% per rail | 1.43% (10.0 mV) at 147.4 mW on the workload (RAM power from estimated views), ideal supplies on the 37 M9 pins of each rail | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
