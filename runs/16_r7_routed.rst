@@ -234,7 +234,8 @@ the likely cause. The script now reads the source run's SPEF instead
 - ``electrical`` reads as on ``r7e``;
 - ``routing`` finds only the one M2 wire at the notch (section 4), as on
   ``r7e``, with the same wire length and via count;
-- ``drc`` on ``r7w`` had not finished when the session ended.
+- ``drc`` finds the same 216 M7.W.2 markers as on ``r7e`` and nothing else
+  beyond what stock blocks break.
 
 ``r7w`` is therefore the best database: ``r7e``'s wires and checks with
 setup met.
