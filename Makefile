@@ -230,11 +230,36 @@ eco-vt:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt TDF_ECO_SETUP_MARGIN=3
 	$(ORFS) do-6_report do-gds
 
+# Grid, notch strip, slew and clock repair on a routed run, written as run
+# VARIANT, whose routing keeps every wire that the repair leaves alone
+.PHONY: eco-fix
+eco-fix:
+	@test "$(ECO_FROM)" != "$(VARIANT)" || { echo "eco-fix: VARIANT must differ from ECO_FROM"; exit 1; }
+	@test -f $(ECO_DB) || { echo "eco-fix: $(ECO_DB) is missing"; exit 1; }
+	@mkdir -p $(RESULTS)
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_synth.sdc $(RESULTS)/
+	cp $(ECO_DB) $(RESULTS)/6_eco_source.odb
+	cp $(ECO_SDC) $(RESULTS)/6_eco_source.sdc
+	cp $(dir $(ECO_DB))6_final.spef $(RESULTS)/6_eco_source.spef
+	rm -f $(RESULTS)/6_eco_access_pins.txt
+	python3 scripts/strip_nets.py $(dir $(ECO_DB))6_final.def --margin 1.08 > $(RESULTS)/6_eco_strip_nets.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix \
+		TDF_ECO_SETUP_MARGIN=0 TDF_ECO_HOLD_MARGIN=2
+	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=1
+
 # The ECO's routing, from the repaired database that the step above saved
+TDF_ECO_KEEP_WIRES ?= 0
 .PHONY: eco-route
 eco-route:
 	@test -f $(RESULTS)/6_eco_placed.odb || { echo "eco-route: $(RESULTS)/6_eco_placed.odb is missing"; exit 1; }
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	@for attempt in 1 2 3 4 5 6; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+			TDF_ECO_KEEP_WIRES=$(TDF_ECO_KEEP_WIRES) && break; \
+		pin=$$(grep -o 'Pin [^ ]* does not have access point' $(LOGS)/6_0_eco_route.log | tail -1 | cut -d' ' -f2); \
+		test -n "$$pin" -a $$attempt -lt 6 || exit 1; \
+		echo "eco-route: $$pin has no access point, its net is routed again"; \
+		echo "$$pin" >> $(RESULTS)/6_eco_access_pins.txt; \
+	done
 	$(ORFS) do-6_report do-gds
 
 # Everything from the sources, then the sign-off and the project's checks

@@ -11,17 +11,48 @@ set_propagated_clock [all_clocks]
 # The router routes every net that has a global route, and takes a wire that
 # is already there as an obstacle: with only the changed nets' wires
 # destroyed, its first pass on run r7e counted 3.2 million violations and
-# passed 45 GB. Every signal wire goes, and the global routes stay.
+# passed 45 GB. Either every signal wire goes and the global routes stay, or
+# (TDF_ECO_KEEP_WIRES) the kept wires lose their global routes, so that only
+# the nets without a wire are routed.
+set kept 0
 set destroyed 0
+
+# With wires kept, the router stopped (DRT-1231) on a pin of a net that the
+# repair did not touch and that had routed cleanly before. make routes such
+# a pin's net again on the next attempt.
+set access_pins $::env(RESULTS_DIR)/6_eco_access_pins.txt
+if {$::env(TDF_ECO_KEEP_WIRES) && [file exists $access_pins]} {
+    set channel [open $access_pins]
+    foreach pin [split [string trim [read $channel]] \n] {
+        set slash [string last / $pin]
+        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco_route: no instance for pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+            puts "eco_route: net [$net getName] of pin $pin routed again"
+        }
+    }
+    close $channel
+}
+
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire eq "NULL"} continue
+    if {$::env(TDF_ECO_KEEP_WIRES)} {
+        $net clearGuides
+        incr kept
+    } else {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-puts "eco_route: $destroyed wires destroyed"
+puts "eco_route: $kept wires kept, $destroyed wires destroyed"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1

@@ -200,3 +200,23 @@ proc tdf_place_macro {inst left bottom orient} {
     $inst setLocation [tdf_dbu $left] [tdf_dbu $bottom]
     $inst setPlacementStatus FIRM
 }
+
+# M1 and M2 keep-out over the strip between the core and the notch. The
+# router ran an M2 wire out of the core into this strip and left it 13 nm
+# from the notch's obstruction on runs r7 to r7w, where twelve passes did not
+# move it. M2 serves the cells' pins, and no pin lies in the strip. The
+# keep-out starts a site beyond the core, clear of the last row's rail,
+# which lies across the core's edge.
+proc tdf_notch_strip_keepout {block} {
+    set tech  [ord::get_db_tech]
+    set side  [tdf_side]
+    set half  [expr {$side / 2.0}]
+    set inner [expr {$half - $::tdf_margin + 0.054}]
+    foreach layer {M1 M2} {
+        set handle [$tech findLayer $layer]
+        odb::dbObstruction_create $block $handle \
+            [tdf_dbu $inner] [tdf_dbu $inner] [tdf_dbu $half] [tdf_dbu $side]
+        odb::dbObstruction_create $block $handle \
+            [tdf_dbu $inner] [tdf_dbu $inner] [tdf_dbu $side] [tdf_dbu $half]
+    }
+}

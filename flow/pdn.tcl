@@ -46,5 +46,5 @@ set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
               $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 define_pdn_grid -macro -cells $rams -name rams -voltage_domains CORE -halo $halo
 add_pdn_stripe -grid rams -layer M8 -width 0.8 -spacing 2.2 -pitch 6.0 -offset 1.5
-add_pdn_connect -grid rams -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid rams -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 5
 add_pdn_connect -grid rams -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -16,6 +16,8 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
         [tdf_dbu $half] [tdf_dbu $half] [tdf_dbu $side] [tdf_dbu $side]
 }
 odb::dbBlockage_create $block [tdf_dbu $half] [tdf_dbu $half] [tdf_dbu $side] [tdf_dbu $side]
+tdf_notch_strip_keepout $block
+
 
 tapcell \
     -distance 25 \
