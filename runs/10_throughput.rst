@@ -270,3 +270,177 @@ costs at least a few cycles in any design. Reaching 2,000 at this round trip
 therefore needs either the link banks to keep up and more reads in flight
 than 32 (within the requirements' 32 to 64), or a bench round trip below the
 covered one. Neither was done.
+
+9 Third attempt: end-of-packet flags in flops (not kept)
+========================================================
+
+The change below was built on branch ``throughput-third`` from ``bdf621f``
+and is not in the RTL, because its cells leave the outline fixed at RTL
+freeze (end of this section). The commits named here are on that branch.
+
+Section 8 found the R port held to the rate at which the four single-port
+link banks completed flag read-modify-writes. The wait table of the current
+RTL (``bdf621f``, ``scripts/throughput_waits.sh`` on the workload) shows the
+same::
+
+    PROBE link store over 5000 cycles: 2118 pops, 2123 flags writes, 2832 cycles with a flags write waiting, 2.46 banks busy per cycle
+    PROBE tracker, 537 reads retired: allocation to AR 1.0, AR to last beat 261.9, last beat to complete 17.8, complete to retired 1.8 cycles
+    PROBE chainer 0: 1994 walks sent, 1212 cycles with a walk refused by the link store, 3112 cycles with a chain walk out
+
+Each flags write took two bank accesses, 0.85 of the 2.46 accesses per
+cycle, and the walks of both lanes lost their banks to the same traffic.
+Two trials first checked whether the flags could stay in the banks. A copy
+that acknowledged each flags write at once and queued it, 64 deep, for the
+flags engine (walks read the flags from an ideal array) filled its queue to
+63 and gave 1,643, so the banks cannot carry two accesses a beat beside the
+pops and walks. A copy that also wrote whole blocks without a read, with the
+next pointer supplied by the tracker, sent descriptors of one queue as
+another's: a write acknowledged before it reaches the bank can land after
+its block has been freed and linked again. Neither copy was kept.
+
+The change therefore moves the end-of-packet flags out of the macros into
+flops beside each link bank, 256 rows of four bits per bank (commit
+``078fad6``). A flags write is a flop write, taken in every cycle after
+initialization, and ``flags_done`` follows two cycles later. The link words
+keep only the next pointer, so the next-pointer write becomes a plain write
+in the cycle it is taken, with no write-back register behind it. A walk
+reads the flags of its row in the cycle its bank reads the word. The flops
+are cleared row by row during the 256 initialization cycles. The ports keep
+the interface specification's rules, the limit of two beats in three cycles
+at the R port included.
+
+With the change the link banks carry 1.67 accesses per cycle and no flags
+write waits. A read now lives 257 cycles, and its last beat arrives before
+the covered round trip of 256 cycles, so the R port no longer holds the
+host's data back (worst read latency in the window 316 cycles before, 263
+after)::
+
+    PROBE link store over 5000 cycles: 2352 pops, 2355 flags writes, 0 cycles with a flags write waiting, 1.67 banks busy per cycle
+    PROBE tracker over 5000 cycles: 592 reads of 15.86 descriptors, 30.4 entries in flight on average (257 cycles each), no free entry in 399 cycles, allocation waiting 0, AR waiting 0
+    PROBE tracker, 592 reads retired: allocation to AR 1.0, AR to last beat 247.4, last beat to complete 6.9, complete to retired 1.1 cycles
+    PROBE chainer 0: 2274 walks sent, 857 cycles with a walk refused by the link store, 3301 cycles with a chain walk out
+    PROBE   chainer 0 service, next block walk waiting to be sent 1027     20.5%
+    PROBE   chainer 0 idle, front entry loading                364       7.3%
+    PROBE   chainer 0 idle, front entry head walk out          368       7.4%
+
+``READS_IN_FLIGHT`` stays at 32. The tracker has a free entry in 92% of the
+window, and its reads fetch 592 x 15.86 = 9,389 descriptors in 5,000 cycles
+(1.88 per cycle) while the lanes send 8,889 (1.78), so the pool fills during
+the window and the reads in flight do not bound the figure. Raising the
+count would not move the bound either, because the bench sets its round trip
+to 8 cycles for each entry. A read then lives about as long as the round trip
+at any count, which bounds the tracker at 2 x 15.86 / 16 = 1.98 descriptors
+per cycle with every entry busy.
+
+Placement of ``078fad6`` (flow run ``tp``, ``make synth floorplan place``
+with the flow of ``bdf621f``, then ``make timing``) put the new flag
+registers at the head of the setup report::
+
+    worst slack max -31.9
+    u_link_store/walk_flags[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1056.0 1087.9  -31.9 (VIOLATED)
+    u_read_tracker/m_axi_rready$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1056.0 1085.4  -29.3 (VIOLATED)
+
+The path ran from the chainer's walk queue through the walk hold's 10-bit
+block compare into the row select. Commit ``a46b35f`` chooses the row from
+the walk banks and the lane priority alone, and the lane without priority
+no longer takes a bank that the other lane asks for while that walk is held.
+Every bench run gives the same figures, cycle for cycle. Placed the same
+way, ``a46b35f`` gives the lines below. No path through the link store or
+the R port is among the 43 failing endpoints, and the worst one, in the
+context pipe, did not change in the RTL::
+
+    worst slack max -32.4
+    tns max -496.3
+    worst slack min 9.4
+    u_context_pipe/x2_snapshot[73]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1061.3 1093.7  -32.4 (VIOLATED)
+    u_fetch_scheduler/outstanding[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1061.1 1087.0  -25.9 (VIOLATED)
+
+Both placements lie within the 56 ps that placement is held to, as did
+``r7`` (-28.8 ps, TNS -0.83 ns).
+
+The results before and after are listed below. The workload, lanes and
+short-pick figures come from the bench (``+test=workload +seed=1`` to ``5``,
+``+test=lanes``, ``+test=misses``), and the wide workload is printed by each
+workload run. Cells are those of ``make synth`` at SS.
+
+.. list-table:: Flags in flops against ``bdf621f``
+   :header-rows: 1
+
+   * - Case
+     - ``bdf621f``
+     - ``a46b35f``
+   * - ``workload.sustained``, seed 1 (seeds 1 to 5, mean)
+     - 1,648 (1,650)
+     - 1,778 (1,780)
+   * - ``workload.wide``, seed 1 (seeds 1 to 5, mean)
+     - 1,246 (1,256)
+     - 1,245 (1,258)
+   * - ``lanes.one_queue_per_port``
+     - 931 and 926
+     - 946 and 943
+   * - ``misses.short_picks``
+     - 530 and 527
+     - 561 and 555
+   * - Link bank accesses per cycle
+     - 2.46
+     - 1.67
+   * - Read life, last beat to completion
+     - 283 cycles, 17.8
+     - 257 cycles, 6.9
+   * - Cells after synthesis (``link_store``)
+     - 128,576 (2,902)
+     - 154,623 (28,531)
+   * - Cell area at scan size, utilization of the L
+     - 18,933 um2, 47.9%
+     - 22,479 um2, 51.4%
+   * - Setup at placement, SS
+     - -28.8 ps (run ``r7``)
+     - -32.4 ps (run ``tp`` of ``a46b35f``)
+
+The workload gains 130 descriptors per 1,000 cycles, well beyond the spread
+of the seeds (1,622 to 1,673 before, 1,770 to 1,804 after), and does not
+reach 2,000. The lanes now bound it at about 0.89 descriptors per cycle each.
+A chainer waits for the walk of its next block in 19% to 21% of its cycles,
+and the link store refuses its walks in about 850 cycles of the 5,000, for
+pops (740 cycles over both lanes), the other lane's walk (486), appends (273)
+and next-pointer writes (205). A chainer is also idle between picks, loading
+a queue or waiting for its head walk, in about 15% of its cycles, and a lane
+load finds no cache entry free of pinned queues in 11% and 13% of the cycles.
+A trial on top of the change let a pop give its bank to a walk that would
+win it otherwise while more than eight blocks were ready. Walks refused by
+pops fell from 740 to 90 cycles, but the loading waits rose from 7.3% to
+10.2%, and the workload gave 1,776 over seeds 1 to 5, so it was not kept.
+The wide workload did not move, and its waits were not counted.
+
+The cost is large. The 4,096 flops with their write enables and four
+256-row read multiplexers make the link store 25,629 cells larger, a fifth
+of the block, and the cell area at scan size leaves the outline of RTL
+freeze at 51.4% utilization. ``check_floorplan.tcl`` on the floorplan of
+``a46b35f`` reports::
+
+    FAIL utilization: 51.4% of the L-shaped core before placement, target 48% +/- 1
+    FAIL macro_halo: rows and cells at least 2 um (x) and 2 um (y) from every RAM, inside: {u_link_store/g_bank\[0\].u_bank/u_macro_20} ...
+
+and nothing on the placed database. Holding 48% needs a side of about 382 um
+instead of 369.36 um, and even the 4,096 scan flops alone (about 1,500 um2)
+exceed the 1% of the core that the outline leaves. The cells in the halo are
+88 tie cells, 22 per link bank, for the write-data pins that are now
+constant, and placement moves them out. The change therefore cannot land on
+the frozen outline.
+
+On ``a46b35f`` the bench passes (``signoff run signoff/tdf.toml --only
+design,bench``: 16 of 16 items, ``bench_desc_per_kcycle=1778``),
+``+test=misses`` fails only on ``misses.short_picks`` as before, the
+short-pick probe gives 1,148 descriptors per 1,000 cycles for 3-descriptor
+picks and 224 descriptors in 188 cycles for 4-descriptor picks, as in
+section 5, and ``make check-review`` (with the probe
+bindings and the next-pointer lag moved to the new link store, commit
+``778914f``), ``make check-review-bad``, ``make check-reset-x``, ``make
+check-pool-latency`` and ``make model`` pass. The Murphi models hold the
+flags and next pointers as separate fields already, so they did not change. The ``flags_wait`` copy of
+``check-review-bad`` was dropped, since no flags write waits for a bank.
+This also leaves review finding V5 (a flags request with no bound) without
+a case to fail, as the request is now taken in every cycle. The change to
+the link store has not had the review that architecture changes get.
+Coverage, mutants, gate-level simulation, the clock tree and routing were
+not run.
