@@ -55,10 +55,25 @@ read_spef $spef
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The views are taken with an ideal edge at every input, because
-# write_timing_model counts the clock port's driver into every arc and a data
-# input's driver into its own, and a top adds its own drivers to the view's
-# pins. The sign-off drivers are set afterwards, for the figures.
+# In shift, test_mode holds every clock gate's SE at 1. OpenSTA then drops
+# the gate's unconditional CLK to GCLK arc, the only one with a rising edge,
+# since the condition of its other fall arc (ENA + !ENA * SE) is always
+# true, and leaves every register behind the gate untimed (scan_in[0] and
+# scan_out[13] among them). Sign-off reads the cells without that condition.
+# SE held at 0 on the gates' own pins gives the same arcs, because the
+# enable checks with and without their !SE condition hold equal tables.
+# It is set ahead of the SDC, whose reference registers are chosen from
+# every register's arrival.
+if {$mode eq "shift"} {
+    suppress_message STA 1521
+    set gate_test_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] \
+                            -filter "lib_pin_name == SE"]
+    set_case_analysis 0 $gate_test_pins
+}
+
+# The nominal model is written without input drivers, because
+# write_timing_model counts the clock port's driver into every arc. Its
+# values are replaced below from the session with the sign-off drivers.
 set ::env(SIGNOFF_MODE) $mode
 set ::env(TDF_VIEWS) 1
 set ::clock_tree_built 1
@@ -90,20 +105,38 @@ proc arrival {pin rf side clock} {
 }
 
 # ----------------------------------------------------------------------------
-# Reference clock arrival
+# Nominal model
 # ----------------------------------------------------------------------------
 
-# Port budgets count from the clock at the register that the SDC picks as
-# nearest the mean, late for setup and early for hold. A top that times the
-# view adds these arrivals to its input delays and takes them from its output
-# delays. They are given with an ideal edge at the pin, as the view's arcs
-# are, and with the BUFx2 that sign-off drives each clock port with, whose
-# slew lengthens the tree.
+set name tdf_${mode}_$corner
+write_timing_model -library_name $name -cell_name tdf $out/$name.nominal.lib
+set channel [open $out/$name.nominal.lib]
+set nominal [split [read $channel] \n]
+close $channel
+file delete $out/$name.nominal.lib
+
+# Reference registers, which the SDC picks as nearest the mean arrival
 find_timing_paths -path_delay min_max -group_path_count 1
 foreach clock {clk ring_clk} {
     set reference($clock) [lindex [at_mean_arrival $clock] end]
     foreach side {min max} arrival {early late} {
         set ideal($clock,$arrival) [arrival $reference($clock) rise $side $clock]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Session as sign-off times it
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The SDC picked its reference registers without drivers, sign-off with them
+foreach clock {clk ring_clk} {
+    set driven [lindex [at_mean_arrival $clock] end]
+    if {[get_full_name $driven] ne [get_full_name $reference($clock)]} {
+        error "write_views.tcl: $clock reference moves from [get_full_name $reference($clock)] to [get_full_name $driven] with the drivers"
     }
 }
 
@@ -127,34 +160,122 @@ foreach clock {clk ring_clk} {
     }
 }
 
+# The resets are bounded by set_max_delay, not by a clock edge, and keep the
+# model's nominal arcs
+set asynchronous {rst_n ring_rst_n}
+
+# Arrival at each port (an input's holds its input delay but not its
+# driver) and each input's slack
+foreach clock {clk ring_clk} {
+    foreach side {min max} {
+        set reference_arrival($clock,$side) [arrival $reference($clock) rise $side $clock]
+    }
+}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set port_name [get_full_name $port]
+    if {$port_name in $asynchronous} continue
+    foreach rf {rise fall} {
+        foreach side {max min} {
+            set at($port_name,$rf,$side) [arrivals [sta::get_port_pin $port] $rf $side]
+            set slack($port_name,$rf,$side) [get_property $port slack_${side}_$rf]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+set channel [open $out/$name.slack w]
+puts $channel "# [file tail $out/$name.slack] : tdf port slack in this session"
+puts $channel "# Written by scripts/write_views.tcl from $database, with the sign-off drivers."
+puts $channel "# Port, worst setup and worst hold slack in ps."
+foreach port [lsort -dictionary [lmap object [concat [all_inputs -no_clocks] [all_outputs]] {get_full_name $object}]] {
+    set object [get_ports $port]
+    puts $channel [format "%-24s %10s %10s" $port [get_property $object slack_max] [get_property $object slack_min]]
+}
+close $channel
+
+proc worst {delay args} {
+    set ends [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -endpoint_path_count 1 \
+                  -sort_by_slack]
+    if {![llength $ends]} { return "none" }
+    return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+
+foreach delay {max min} check {setup hold} {
+    puts [format "session %s %s %s: all %s, inputs %s, outputs %s" $mode $corner $check \
+              [worst $delay] [worst $delay -from $inputs] [worst $delay -to [all_outputs]]]
+}
+
+# ----------------------------------------------------------------------------
+# Chip driver at the view's pins
+# ----------------------------------------------------------------------------
+
+# A top times the BUFx2 into the view's lumped pin capacitance, where the
+# block's port nets have resistance behind it (pick_queue[8] at SS: 52 ps
+# lumped, 63 ps into its net). The lumped delay calculator gives the top's
+# figure, as the arrival at a port's first load less that at the port.
+# Timing is not valid for anything else after this.
+set_delay_calculator lumped_cap
+find_timing_paths -path_delay min_max -group_path_count 1
+foreach port [all_inputs] {
+    set port_name [get_full_name $port]
+    set pin [sta::get_port_pin $port]
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    set load ""
+    if {[$edges has_next]} { set load [[$edges next] to_pin] }
+    $edges finish
+    if {$load eq ""} continue
+    foreach rf {rise fall} {
+        foreach side {max min} {
+            set port_at [arrivals $pin $rf $side]
+            set load_at [arrivals $load $rf $side]
+            dict for {clock time} $port_at {
+                if {[dict exists $load_at $clock]} {
+                    set drive($port_name,$rf,$side,$clock) [expr {[dict get $load_at $clock] - $time}]
+                }
+            }
+        }
+    }
+}
+
+# Each clock's driver delay at its pin, for a rising edge
+foreach clock {clk ring_clk} {
+    foreach side {min max} arrival {early late} {
+        if {![info exists drive($clock,rise,$side,$clock)]} {
+            error "write_views.tcl: no $side driver delay at the $clock pin"
+        }
+        set pin_delay($clock,$side) $drive($clock,rise,$side,$clock)
+        set behind($clock,$arrival) [expr {$reference_arrival($clock,$side) - $pin_delay($clock,$side)}]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Timing views with OCV
 # ----------------------------------------------------------------------------
 
-set name tdf_${mode}_$corner
-write_timing_model -library_name $name -cell_name tdf $out/$name.nominal.lib
-set channel [open $out/$name.nominal.lib]
-set nominal [split [read $channel] \n]
-close $channel
-file delete $out/$name.nominal.lib
-find_timing_paths -path_delay min_max -group_path_count 1
-
-# write_timing_model leaves the derates out, so its arcs are nominal (on run
-# r3's global-route database, m_axi_rvalid's setup came out at -220.1 ps
-# against -177.5 ps with late data and an early clock). Its values are
-# replaced from this session, which has the sign-off derates and parasitics.
-# A setup arc is D - C + s with late data and an early clock and a hold arc
-# C + h - D with early data and a late clock, taken from the port's arrival A
-# and slack S as (E - u) - A - S and A - u - S. The top's own 5% derates apply
-# to the clock-to-output arcs as to any cell, so each table is moved to give
-# this session's arrival at the SDC's load, on top of the pin's own, through
-# that derate: late in the view for setup, early in the _min view for hold.
+# Every value is taken from the session with the sign-off drivers and
+# derates, counted from the clock edge at the clock pin, so that a top that
+# adds its own BUFx2 at each pin gets sign-off's slack. write_timing_model's
+# own values are nominal and assume an ideal edge at every input (on run
+# r3's global-route database m_axi_rvalid's setup came out at -220.1 ps
+# against -177.5 ps with late data and an early clock).
+#
+# An input's arrival at the view's pin, as the top sees it, is its arrival
+# at the port here less the clock pin's driver, plus the chip driver's
+# lumped delay. A setup arc is then (E - u) - A - S and a hold arc
+# A - u - S, from that arrival A and the port's slack S here. The driver's
+# slew through the port net stays in S, which an ideal edge left out: at SS
+# pick_queue[8]'s hold buffer sees 136 ps of slew behind the BUFx2 and 48 ps
+# from an ideal edge.
+#
+# The top's own 5% derates apply to the clock-to-output arcs as to any cell,
+# so each table is moved to give this session's arrival at the SDC's load,
+# less the clock pin's driver, on top of the pin's own load, through that
+# derate: late in the view for setup, early in the _min view for hold.
 set ocv(max) 1.05
 set ocv(min) 0.95
-
-# The resets are bounded by set_max_delay, not by a clock edge, and keep the
-# model's nominal arcs
-set asynchronous {rst_n ring_rst_n}
 
 proc interpolate {loads values load} {
     set last [expr {[llength $loads] - 2}]
@@ -190,20 +311,21 @@ foreach side {max min} suffix {"" _min} {
             set loads [split [string map {" " ""} $list] ,]
         } elseif {[regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head list tail] && $rf ne ""} {
             if {$kind in {setup hold} && $pin ni $asynchronous} {
-                set port [get_ports $pin]
                 set check [expr {$kind eq "setup" ? "max" : "min"}]
-                set at [arrival [sta::get_port_pin $port] $rf $check $related]
-                set slack [get_property $port slack_${check}_$rf]
+                if {![dict exists $at($pin,$rf,$check) $related] || ![info exists drive($pin,$rf,$check,$related)]} {
+                    error "write_views.tcl: no $related arrival at $pin"
+                }
+                set seen [expr {[dict get $at($pin,$rf,$check) $related] - $pin_delay($related,$check) \
+                                    + $drive($pin,$rf,$check,$related)}]
                 if {$kind eq "setup"} {
-                    set margin [expr {$capture($related) - $at - $slack}]
+                    set margin [expr {$capture($related) - $seen - $slack($pin,$rf,$check)}]
                 } else {
-                    set margin [expr {$at - $uncertainty($related) - $slack}]
+                    set margin [expr {$seen - $uncertainty($related) - $slack($pin,$rf,$check)}]
                 }
 
-                # OCV makes every check harder by a few percent of its paths
-                set shift [expr {$margin - $list}]
-                if {$shift < -0.5 || $shift > 100.0} {
-                    error "write_views.tcl: $pin $kind $rf moves from $list to $margin ps with OCV"
+                # OCV and the driver's slew move every check by tens of ps at most
+                if {abs($margin - $list) > 100.0} {
+                    error "write_views.tcl: $pin $kind $rf moves from $list to $margin ps"
                 }
                 set line [format "%s%.5f%s" $head $margin $tail]
                 incr checks
@@ -212,8 +334,11 @@ foreach side {max min} suffix {"" _min} {
                 set values [split $list ,]
                 set outside [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
                 set load [expr {$pin_load + $outside}]
-                set at [arrival [sta::get_port_pin $port] $rf $side $related]
-                set target [expr {$at / $ocv($side)}]
+                if {![dict exists $at($pin,$rf,$side) $related]} {
+                    error "write_views.tcl: no $related arrival at $pin"
+                }
+                set arrival [expr {[dict get $at($pin,$rf,$side) $related] - $pin_delay($related,$side)}]
+                set target [expr {$arrival / $ocv($side)}]
                 set shift [expr {$target - [interpolate $loads $values $load]}]
                 if {abs($shift) > 60.0} {
                     error "write_views.tcl: $pin $rf table moves by $shift ps"
@@ -232,32 +357,42 @@ foreach side {max min} suffix {"" _min} {
 }
 
 # ----------------------------------------------------------------------------
-# Session as sign-off times it
+# Reference clock arrival
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-if {$corner eq "slow"} {
-    write_sdc -no_timestamp -digits 4 $out/tdf_$mode.sdc
-}
-
+# Port budgets count from the clock at the reference register, late for
+# setup and early for hold. A top that times the view adds these arrivals
+# to its input delays and takes them from its output delays. They count
+# from the edge at the clock pin with the BUFx2 that sign-off drives it
+# with, whose slew lengthens the tree, and the ideal_ ones from an ideal edge.
 set channel [open $out/$name.clocks.tcl w]
 puts $channel "# $name.clocks.tcl : tdf reference clock arrival, $mode at $corner"
 puts $channel "# Written by scripts/write_views.tcl from $database."
 puts $channel "# Arrival in ps behind the clock pin at the register that the port budgets count"
-puts $channel "# from, with an ideal edge at the pin and with a BUFx2_ASAP7_75t_R driving it."
+puts $channel "# from, with a BUFx2_ASAP7_75t_R driving the pin and with an ideal edge there."
 foreach clock {clk ring_clk} {
     puts $channel [format "set tdf_clock_arrival(%s,pin)   {%s}" $clock [get_full_name $reference($clock)]]
     foreach arrival {early late} {
-        puts $channel [format "set tdf_clock_arrival(%s,%s) %.1f" $clock $arrival $ideal($clock,$arrival)]
+        puts $channel [format "set tdf_clock_arrival(%s,%s) %.1f" $clock $arrival $behind($clock,$arrival)]
     }
-    foreach side {min max} arrival {early late} {
-        puts $channel [format "set tdf_clock_arrival(%s,driven_%s) %.1f" $clock $arrival \
-                           [arrival $reference($clock) rise $side $clock]]
+    foreach arrival {early late} {
+        puts $channel [format "set tdf_clock_arrival(%s,ideal_%s) %.1f" $clock $arrival $ideal($clock,$arrival)]
     }
 }
 close $channel
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints
+# ----------------------------------------------------------------------------
+
+# As the slow session reads them, with the sign-off drivers and without the
+# clock gates' SE held for this session
+if {$corner eq "slow"} {
+    if {$mode eq "shift"} {
+        unset_case_analysis $gate_test_pins
+    }
+    write_sdc -no_timestamp -digits 4 $out/tdf_$mode.sdc
+}
 
 # ----------------------------------------------------------------------------
 # Layout views, once
@@ -265,30 +400,4 @@ close $channel
 
 if {$mode eq "func" && $corner eq "slow"} {
     source $root/scripts/write_abstract.tcl
-}
-
-# ----------------------------------------------------------------------------
-# Figures
-# ----------------------------------------------------------------------------
-
-set channel [open $out/$name.slack w]
-puts $channel "# [file tail $out/$name.slack] : tdf port slack in this session"
-puts $channel "# Written by scripts/write_views.tcl from $database, with the sign-off drivers."
-puts $channel "# Port, worst setup and worst hold slack in ps."
-foreach port [lsort -dictionary [lmap object [concat [all_inputs -no_clocks] [all_outputs]] {get_full_name $object}]] {
-    set object [get_ports $port]
-    puts $channel [format "%-24s %10s %10s" $port [get_property $object slack_max] [get_property $object slack_min]]
-}
-close $channel
-
-proc worst {delay args} {
-    set ends [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -endpoint_path_count 1 \
-                  -sort_by_slack]
-    if {![llength $ends]} { return "none" }
-    return [format %.1f [get_property [lindex $ends 0] slack]]
-}
-
-foreach delay {max min} check {setup hold} {
-    puts [format "session %s %s %s: all %s, inputs %s, outputs %s" $mode $corner $check \
-              [worst $delay] [worst $delay -from $inputs] [worst $delay -to [all_outputs]]]
 }
