@@ -42,26 +42,24 @@ register that the SDC picks as nearest the mean arrival. The chip must clock
 the neighbours' port registers at that time, which is the arrival at the
 block's clock pin plus the block's own latency behind it. That latency is in
 ``tdf_func_CORNER.clocks.tcl`` of the hand-off, late for setup and early for
-hold, with an ideal edge at the pin and with the sign-off driver. The figures
-below are those of flow run ``r7e``'s routed and extracted database at SS
-(``make handoff-views``, ``tdf_func_slow.clocks.tcl``); run ``r7v`` has the
-same clock tree and wires.
+hold. It is counted from the edge at the pin with the sign-off driver there,
+whose slew lengthens the tree, and also from an ideal edge. The figures below
+are those of flow run ``r7w``'s routed and extracted database at SS (``make
+handoff-views``, ``tdf_func_slow.clocks.tcl``), which has the clock tree and
+wires of ``r7e``.
 
 =========== =========== =========== ============== ==============
-Clock       Ideal early Ideal late  BUFx2 early    BUFx2 late
+Clock       BUFx2 early BUFx2 late  Ideal early    Ideal late
 =========== =========== =========== ============== ==============
-clk         476.1 ps    541.7 ps    488.8 ps       557.0 ps
-ring_clk    152.2 ps    176.4 ps    163.0 ps       189.6 ps
+clk         480.6 ps    547.0 ps    476.1 ps       541.7 ps
+ring_clk    156.4 ps    181.3 ps    152.2 ps       176.4 ps
 =========== =========== =========== ============== ==============
 
-On run ``r3``'s global-route database, with wires estimated from placement,
-they were 529.4, 603.2, 543.9 and 620.4 ps for ``clk`` and 158.3, 183.9,
-211.0 and 243.9 ps for ``ring_clk``.
-
-The slew of a ``BUFx2`` at ``ring_clk`` lengthens that tree by about 13 ps on
-``r7e`` (55 ps on ``r3``'s estimate), so a chip that drives the pin harder sees a shorter latency than the view's
-BUFx2 figures. The view's clock tree arcs (``min_clock_tree_path`` and
-``max_clock_tree_path``) are nominal, with an ideal edge at the pin.
+The BUFx2 figures leave out the driver's own delay to the pin, which the
+chip's timer adds itself. A chip that drives the pin harder sees up to 5.3 ps
+less latency than the BUFx2 figures. The view's clock tree arcs
+(``min_clock_tree_path`` and ``max_clock_tree_path``) are nominal, with an
+ideal edge at the pin.
 
 3 Resets
 ========
@@ -278,39 +276,22 @@ The timing views serve the chip as follows.
 - The setup and hold arcs of the inputs hold the block's 5% OCV already, and
   no derate touches them. The clock-to-output arcs are nominal, and the chip's
   own 5% cell derates must apply to the block instance as to any cell.
-- The chip times a port against its budget by adding the late reference
-  arrival of section 2 to its input delays and taking it from its output
-  delays for setup, and the early one for hold.
+- The chip times a port against its budget by adding the late BUFx2
+  reference arrival of section 2 to its input delays and taking it from its
+  output delays for setup, and the early one for hold.
+- Every arc counts from the edges at the pins, with a ``BUFx2_ASAP7_75t_R``
+  driving each input pin as sign-off drives it. The chip's timer adds that
+  driver's delay into the view's pin capacitance, and the input arcs allow
+  for it. They also hold the driver's slew through the block's port nets,
+  which a lumped pin load cannot show. A chip that drives an input with
+  another cell must therefore leave a margin for the difference in slew, or
+  time that input flat.
 - The reset pins keep the model's nominal arcs and must be bounded by the
   chip's own ``set_max_delay``.
 
 ``scripts/report_views.tcl`` times each view so, alone in a top with the
 block's SDC, and compares every port's worst slack with the session that
-wrote the view. On run ``r3``'s global-route database, with wires estimated
-from placement, the functional views agree with their sessions as below.
-
-====== =================== ================== ================== ===================
-Corner Check, ports        Through the view   Writing session    View minus session
-====== =================== ================== ================== ===================
-SS     setup, inputs       +6.9 ps            -0.3 ps            +4.5 to +20.6 ps
-SS     setup, outputs      +53.8 ps           +53.9 ps           -1.1 to 0.0 ps
-SS     hold, inputs        +25.8 ps           +27.1 ps           -12.4 to 0.0 ps
-SS     hold, outputs       +81.9 ps           +81.9 ps           0.0 to +0.8 ps
-FF     setup, inputs       +192.5 ps          +190.8 ps          -1.1 to +5.2 ps
-FF     setup, outputs      +133.7 ps          +133.7 ps          0.0 to +0.8 ps
-FF     hold, inputs        -39.2 ps           -38.9 ps           -3.4 to +1.9 ps
-FF     hold, outputs       +37.7 ps           +37.7 ps           -0.4 to 0.0 ps
-====== =================== ================== ================== ===================
-
-The outputs agree within about a picosecond. At the inputs the view takes
-the chip's driver into a lumped pin load, while the block's port nets have
-resistance behind it, and its arcs are taken with an ideal edge at the pin.
-At SS its input setup is therefore optimistic by up to 20.6 ps
-(``pick_queue[6]``, whose net runs to the notch) and its input hold
-pessimistic by up to 12.4 ps. At FF input hold can be optimistic by up to
-1.9 ps. A chip that closes the input ports on the view needs these margins.
-The hold misses at FF in this table belong to the unrouted database and its
-estimated wires.
+wrote the view. Section 10 gives the result.
 
 10 Agreement with sign-off
 ==========================
@@ -327,33 +308,76 @@ drivers, and +105.3 ps with no parasitics and no drivers. The script now
 reads its SPEF back, writes its figures with the sign-off drivers, and puts
 OCV into the views (section 9).
 
-Each view session prints its own worst setup and hold, as sign-off times
-them. On flow run ``r7e`` (routed and extracted), ``make handoff-views`` and
-sign-off (``signoff run --only slack``) read the same database as below.
+The views of run ``r7e`` still took each input arc with an ideal edge at
+the pin, while the chip adds its BUFx2 into the lumped pin capacitance. On
+``pick_queue[8]``, whose 14.9 fF net runs to the notch, the chip's timer gives
+that driver 52 ps where sign-off gives 63 ps into the net's resistance. The
+ideal edge also left out the driver's slew at the port's hold buffer (136 ps
+against 48 ps), which slows that buffer. The views were
+therefore up to 31.9 ps optimistic for input setup at SS and up to 12.9 ps
+pessimistic for input hold. The shift sessions missed every register behind
+a clock gate, since OpenSTA drops the gate's only rising arc while its SE is
+held at 1 (``scan_out[13]`` and ``scan_in[0]`` had no path), and differed
+from sign-off by up to 13.8 ps. Commit ``655f401`` takes every arc from the
+session with the sign-off drivers, takes the chip's driver delay from the
+lumped delay calculator, and holds the clock gates' SE at 0 in the shift
+sessions, which gives sign-off's arcs.
+
+The view sessions of commit ``655f401`` equal sign-off (``signoff run --only
+slack,electrical``) on flow run ``r7w`` in every mode and corner, as below.
 
 ====== ======= ====== ================== ===============
 Mode   Corner  Check  View session (ps)  Sign-off (ps)
 ====== ======= ====== ================== ===============
-func   SS      setup  -27.9              -27.899
+func   SS      setup  +8.4               +8.382
 func   SS      hold   +27.4              +27.374
 func   TT      setup  +150.3             +150.266
 func   TT      hold   +16.3              +16.270
 func   FF      setup  +218.1             +218.149
-func   FF      hold   +5.5               +5.504
-shift  SS      setup  +505.8             +514.606
+func   FF      hold   +4.0               +4.024
+shift  SS      setup  +514.6             +514.606
 shift  SS      hold   +27.4              +27.374
-shift  FF      setup  +748.2             +750.110
-shift  FF      hold   +7.6               +5.504
+shift  FF      setup  +750.1             +750.110
+shift  FF      hold   +4.0               +4.024
 ====== ======= ====== ================== ===============
 
-In ``func`` the sessions equal sign-off. In ``shift`` they differ by up to
-9 ps, in both directions; the cause was not looked into. Through the views,
-``report_views.tcl`` gives the outputs within 0.1 ps of their sessions at
-every corner, but the inputs as in section 9: setup up to 31.9 ps
-optimistic at SS (``pick_queue[8]``) and hold up to 12.9 ps pessimistic.
-The output views agree with sign-off; the input views do not yet, and are
-not fit to hand off until the chip's driver is modelled against the port
-nets' resistance. This stays open (``report_views`` in ``signoff/pending``).
+Through the views the worst port slacks on ``r7w`` compare with sign-off's
+as below. Each is the worst path from an input to a register or from a
+register to an output, with the resets left out.
+
+====== ======= ====== ======= ============== ================== ==================
+Mode   Corner  Check  Ports   Sign-off (ps)  Through view (ps)  View minus session
+====== ======= ====== ======= ============== ================== ==================
+func   SS      setup  inputs  +41.9          +40.9              -1.0 to -0.8
+func   SS      setup  outputs +36.6          +36.6              0.0
+func   SS      hold   inputs  +35.1          +34.6              -0.7 to +0.2
+func   SS      hold   outputs +88.1          +88.1              0.0
+func   TT      setup  inputs  +168.9         +168.3             -0.6
+func   TT      setup  outputs +150.3         +150.2             0.0
+func   TT      hold   inputs  +23.2          +22.9              -0.4 to 0.0
+func   TT      hold   outputs +58.4          +58.4              0.0
+func   FF      setup  inputs  +228.4         +227.9             -0.5 to -0.4
+func   FF      setup  outputs +218.1         +218.2             0.0
+func   FF      hold   inputs  +11.1          +10.8              -0.3 to +0.1
+func   FF      hold   outputs +40.6          +40.6              0.0
+shift  SS      setup  inputs  +7559.4        +7558.4            -1.0 to -0.8
+shift  SS      setup  outputs +7531.6        +7531.6            0.0
+shift  SS      hold   inputs  +35.1          +34.6              -0.7 to +0.2
+shift  SS      hold   outputs +88.1          +88.1              0.0
+shift  FF      setup  inputs  +7766.4        +7765.9            -0.5 to -0.4
+shift  FF      setup  outputs +7713.1        +7713.2            0.0
+shift  FF      hold   inputs  +11.1          +10.8              -0.3 to +0.1
+shift  FF      hold   outputs +40.6          +40.6              0.0
+====== ======= ====== ======= ============== ================== ==================
+
+The worst port and the worst figure are the same through the view as in
+sign-off in every row. The last column covers every port. The inputs read up
+to 1.0 ps pessimistic because the chip derates its own clock driver late at
+the launch and early at the capture, a spread that sign-off's figures
+already hold. The view's single pin capacitance against the rise and fall
+loads moves input hold by a few tenths of a picosecond more. No view is
+written in ``shift`` at TT, where sign-off reads +666.7 ps of setup and
++16.3 ps of hold.
 
 11 Hand-off views
 =================

@@ -342,3 +342,57 @@ every view. The sessions' worst setup and hold equal sign-off's in
 views the outputs agree with their sessions within 0.1 ps, and the inputs
 do not: setup up to 31.9 ps optimistic at SS and hold up to 12.9 ps
 pessimistic, as on ``r3`` (runs/09_views.rst).
+
+8 Hand-off views of r7w
+=======================
+
+On ``r7w`` the views of the unchanged scripts read as those of ``r7e``. At
+``pick_queue[8]``, whose 14.9 fF net runs to the notch, the session and
+sign-off read +185.2 ps of setup and +228.3 ps of hold, and the view +217.1
+and +215.4 ps. Two causes add up. The input arcs were taken with an ideal
+edge at the pin, so the BUFx2's slew through the port net (136 ps at the
+hold buffer ``hold32731``, 48 ps from the ideal edge) never reached the
+first cell. The chip's timer then adds the BUFx2 into the view's lumped pin
+capacitance, 52.2 ps, where sign-off gives 63.1 ps into the net's
+resistance::
+
+    sign-off:  14.87  124.03   63.09 1070.10 ^ pick_queue[8] (in)
+                      136.11    0.00 1070.10 ^ hold32731/A (HB4xp67_ASAP7_75t_R)
+    top:       14.87  110.24   52.16 1053.90 ^ pick_queue[8] (in)
+
+The shift sessions differed from sign-off by up to 13.8 ps for another
+reason. ``test_mode`` holds every clock gate's SE at 1, and OpenSTA then
+drops the gate's unconditional CLK to GCLK arc, its only rising one, since
+the condition of the other fall arc (``ENA + !ENA * SE``) is always true.
+Every register behind a gate went untimed: ``scan_out[13]`` and
+``scan_in[0]`` had no path in the session. Sign-off reads the cells without
+that condition.
+
+Commit ``655f401`` takes every arc from the session with the sign-off
+drivers, counted from the edges at the pins, and adds the chip driver's
+delay as the lumped delay calculator gives it. The shift sessions hold the
+clock gates' SE at 0 ahead of the SDC, which gives sign-off's arcs, since
+the gates' enable checks hold equal tables with and without their ``!SE``
+condition. ``make handoff-views`` on ``r7w`` then gave the figures below at
+SS, and the other corners agree as closely (doc/integration.rst, section 10).
+
+===== ================ ============= ================= ================
+Mode  Check, ports     Sign-off (ps) Before, view (ps) After, view (ps)
+===== ================ ============= ================= ================
+func  setup, inputs    +41.9         +46.6             +40.9
+func  hold, inputs     +35.1         +33.1             +34.6
+func  setup, outputs   +36.6         +36.6             +36.6
+func  hold, outputs    +88.1         +88.1             +88.1
+shift setup, all paths +514.6        +505.8 (session)  +514.6 (session)
+shift setup, inputs    +7559.4       +7561.1           +7558.4
+shift hold, inputs     +35.1         +45.5             +34.6
+shift setup, outputs   +7531.6       +8217.3           +7531.6
+shift hold, outputs    +88.1         +90.5             +88.1
+===== ================ ============= ================= ================
+
+Port by port, the inputs differed from their sessions by +4.5 to +31.9 ps
+for setup and -12.9 to +0.1 ps for hold before, and by -1.0 to -0.8 ps and
+-0.7 to +0.2 ps after. The rest is the chip's derate on its own clock driver
+and the view's single pin capacitance. Each of the five sessions took 2 to
+5 minutes at two threads. No view is written in ``shift`` at TT, and the
+views were not read in a chip.

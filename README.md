@@ -45,8 +45,6 @@ instead. The open items, each in `signoff/pending` with its cause:
 - `clocks`: port skew of `clk` at SS 57.7 ps against 56 ps, and clock slew at TT up to 73.7 ps
   against 60 ps on 17 register clock pins, from `r7`'s tree; `sdc`, `constrained` and
   `exceptions` pass.
-- The hand-off views agree with sign-off in `func` and at their outputs, not yet at their
-  inputs (`report_views`).
 
 The ECO stage costs a full detailed routing (1 h 27 min), since the router reroutes every
 net that has a global route; the routed setup then came out 20 ps worse than the repair's
@@ -125,7 +123,7 @@ of the commit that carries this README.
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
 | Scan shift through every chain | 16 chains shift (1,799 shift cycles) on the routed netlist | `make check-scan` on `r7e`'s final database | `8ea5395` flow, RTL `5a3ee7c` | met |
 | Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r7e`'s final database | `8ea5395` | met |
-| Hand-off views | `r7e`: each session's worst setup and hold equal sign-off's within 0.05 ps in `func` and 9 ps in `shift`; outputs within 0.1 ps through the views, inputs up to 31.9 ps optimistic (setup, SS) | `make handoff-views` on `r7e` | `8ea5395` | open (`report_views` in `signoff/pending`) |
+| Hand-off views | `r7w`: each session's worst setup and hold equal sign-off's in `func` and `shift` at every corner; through the views every port within 1.0 ps of its session, inputs and outputs (doc/integration.rst, section 10) | `make handoff-views` on `r7w` | `655f401` | met |
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8%; 37% of the core after routing | flow runs `p5`, `r1` | `82904db`, `b751090` | fixed at RTL freeze |
 | Synthesized cells (planned 128,000) | 128,903 | flow run `r5` | RTL `62c30b7` | within the planned size |
 
