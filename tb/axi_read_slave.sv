@@ -71,6 +71,11 @@ module axi_read_slave
   int          current      = -1;
   int          errors_sent  = 0;
 
+  // The channel process draws from stream, and retime_pending, which the
+  // test's process calls, from retime_stream
+  random_stream stream        = new(1, 3);
+  random_stream retime_stream = new(1, 4);
+
   logic        ar_seen_valid;
   logic [63:0] ar_seen_addr;
   logic [5:0]  ar_seen_id;
@@ -121,7 +126,7 @@ module axi_read_slave
   end
 
   function automatic int chance(input int percent);
-    return (($urandom % 100) < percent) ? 1 : 0;
+    return (int'(stream.draw() % 100) < percent) ? 1 : 0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -204,6 +209,7 @@ module axi_read_slave
     logic [15:0] index;
     logic [63:0] place_address;
     bit          inject;
+    int          failure;
     int          bad_beat;
 
     count = (int'(length) > 3) ? 4 : int'(length) + 1;
@@ -227,7 +233,7 @@ module axi_read_slave
     // Beats become due early enough for the last one to meet the deadline
     // when reads are interleaved.
     deadline[id] = cycle + longint'(round_trip);
-    due[id]      = deadline[id] - longint'(3 * count) - longint'($urandom % (jitter + 1));
+    due[id]      = deadline[id] - longint'(3 * count) - longint'(stream.draw() % (jitter + 1));
     held[id]     = 1'b0;
     if (queue >= 0 && queue == hold_queue && hold_count != 0 && hold_until > due[id]) begin
       due[id]      = hold_until;
@@ -254,12 +260,13 @@ module axi_read_slave
       end
     end
 
-    // Error injection
-    inject = 1'b0;
+    // Error injection, drawn for every read
+    inject  = 1'b0;
+    failure = int'(stream.draw() % 1000);
     if (queue >= 0 && queue == error_queue && error_count > 0) begin
       inject = 1'b1;
       error_count--;
-    end else if (queue >= 0 && ring_live[queue] && !expect_error[queue] && int'($urandom % 1000) < error_per_mille) begin
+    end else if (queue >= 0 && ring_live[queue] && !expect_error[queue] && failure < error_per_mille) begin
       inject = 1'b1;
     end
     if (inject) begin
@@ -268,7 +275,7 @@ module axi_read_slave
       end else if (error_beat >= 0 && error_beat < count) begin
         bad_beat = error_beat;
       end else begin
-        bad_beat = int'($urandom % count);
+        bad_beat = int'(stream.draw() % count);
       end
       response[id][bad_beat] = (errors_sent % 2 == 0) ? 2'b10 : 2'b11;
       errors_sent++;
@@ -306,13 +313,15 @@ module axi_read_slave
     int     best;
     int     start;
     int     id;
+    bit     stay;
     bit     wander;
-    if (current >= 0 && busy[current] && sent[current] < beats[current] && chance(switch_percent) == 0) begin
+    stay   = (chance(switch_percent) == 0);
+    wander = (chance(switch_percent) != 0);
+    start  = int'(stream.draw() % IDS);
+    if (current >= 0 && busy[current] && sent[current] < beats[current] && stay) begin
       return current;
     end
-    wander = (chance(switch_percent) != 0);
     best   = -1;
-    start  = int'($urandom % IDS);
     for (int step = 0; step < IDS; step++) begin
       id = (start + step) % IDS;
       if (busy[id] && sent[id] < beats[id] && due[id] <= cycle) begin
@@ -333,6 +342,7 @@ module axi_read_slave
 
   always @(posedge clk) begin
     int next;
+    int ready_draw;
 
     // AR payload stays put until the transfer
     if (ar_seen_valid && !core_in_reset && cycle > core_fall + 4 &&
@@ -391,7 +401,8 @@ module axi_read_slave
       taken_from  = valid_from;
       accept(araddr, arid, arlen);
     end
-    arready <= !near_shift() && (chance(ready_percent) != 0) && outputs_defined();
+    ready_draw = chance(ready_percent);
+    arready <= !near_shift() && (ready_draw != 0) && outputs_defined();
 
     // Next beat
     if (!rvalid || rready) begin
@@ -436,7 +447,7 @@ module axi_read_slave
   task automatic retime_pending(input longint first, input int spread);
     for (int id = 0; id < IDS; id++) begin
       if (busy[id]) begin
-        due[id]      = first + longint'($urandom % (spread + 1));
+        due[id]      = first + longint'(retime_stream.draw() % (spread + 1));
         deadline[id] = due[id];
         if (ordered[id] && owner[id] >= 0) begin
           order_left[owner[id]]--;

@@ -27,6 +27,8 @@ module lane_sink
   longint      taken         = 0;
   longint      last_taken    = 0;
 
+  random_stream stream = new(1, 5 + LANE);
+
   logic        held_valid;
   logic [127:0] held_desc;
   logic [9:0]  held_queue;
@@ -47,6 +49,8 @@ module lane_sink
   // ---------------------------------------------------------------------------
 
   always @(posedge clk) begin
+    int roll;
+    roll = int'(stream.draw() % 100);
     if (!core_in_reset && cycle > core_fall + 4) begin
       if (held_valid && (!valid || desc != held_desc || queue != held_queue || sop != held_sop || eop != held_eop)) begin
         fail($sformatf("lane%0d: valid or payload changed before the transfer (queue %0d index %0d)",
@@ -66,7 +70,7 @@ module lane_sink
     held_queue <= queue;
     held_sop   <= sop;
     held_eop   <= eop;
-    ready      <= !stopped && (ready_percent >= 100 || int'($urandom % 100) < ready_percent);
+    ready      <= !stopped && (ready_percent >= 100 || roll < ready_percent);
   end
 
 endmodule

@@ -57,6 +57,7 @@ module pick_driver
   longint      taken_port [2];
   longint      stall_since  = 0;
   bit          stall_told   = 1'b0;
+  random_stream stream       = new(1, 7);
 
   logic        held_valid;
   logic [9:0]  held_queue;
@@ -158,6 +159,8 @@ module pick_driver
   bit          pick_free = 1'b1;
 
   always @(posedge clk) begin
+    int roll;
+    roll = int'(stream.draw() % 100);
     if (!core_in_reset && cycle > core_fall + 4) begin
       if (held_valid && (!qstat_valid || qstat_queue != held_queue || qstat_ready_pkt != held_ready_pkt
                          || qstat_work != held_work)) begin
@@ -177,7 +180,7 @@ module pick_driver
     held_queue     <= qstat_queue;
     held_ready_pkt <= qstat_ready_pkt;
     held_work      <= qstat_work;
-    qstat_ready    <= (status_ready_percent >= 100) || (int'($urandom % 100) < status_ready_percent);
+    qstat_ready    <= (status_ready_percent >= 100) || (roll < status_ready_percent);
 
     if (pick_valid && pick_ready && !core_in_reset) begin
       trace(int'(pick_queue), $sformatf("pick of %0d packets on port %0d", int'(pick_packets) + 1, pick_port));

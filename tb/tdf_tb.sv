@@ -304,6 +304,11 @@ module tdf_tb;
   int  batch         [QUEUES];
   int  budget        [QUEUES];
 
+  // The traffic process draws from traffic_stream and the tests from
+  // test_stream
+  random_stream traffic_stream = new(1, 2);
+  random_stream test_stream    = new(1, 1);
+
   initial begin
     for (int queue = 0; queue < QUEUES; queue++) begin
       length_low[queue]  = 1;
@@ -319,7 +324,7 @@ module tdf_tb;
 
   function automatic int pick_length(input int queue, input int room);
     int length;
-    length = length_low[queue] + int'($urandom % (length_high[queue] - length_low[queue] + 1));
+    length = length_low[queue] + int'(traffic_stream.draw() % (length_high[queue] - length_low[queue] + 1));
     return (length > room) ? room : length;
   endfunction
 
@@ -3665,33 +3670,33 @@ module tdf_tb;
     int high;
     int action;
     watchdog = 80000;
-    u_memory.round_trip     = 40 + int'($urandom % 500);
-    u_memory.jitter         = int'($urandom % 60);
-    u_memory.ready_percent  = 60 + int'($urandom % 41);
-    u_memory.switch_percent = int'($urandom % 80);
-    u_lane0.ready_percent   = 50 + int'($urandom % 51);
-    u_lane1.ready_percent   = 50 + int'($urandom % 51);
-    u_doorbells.spacing     = 1 + int'($urandom % 6);
-    u_scheduler.status_ready_percent = 85 + int'($urandom % 16);
+    u_memory.round_trip     = 40 + int'(test_stream.draw() % 500);
+    u_memory.jitter         = int'(test_stream.draw() % 60);
+    u_memory.ready_percent  = 60 + int'(test_stream.draw() % 41);
+    u_memory.switch_percent = int'(test_stream.draw() % 80);
+    u_lane0.ready_percent   = 50 + int'(test_stream.draw() % 51);
+    u_lane1.ready_percent   = 50 + int'(test_stream.draw() % 51);
+    u_doorbells.spacing     = 1 + int'(test_stream.draw() % 6);
+    u_scheduler.status_ready_percent = 85 + int'(test_stream.draw() % 16);
     note($sformatf("round trip %0d, AR ready %0d%%, lanes ready %0d%% and %0d%%, doorbell spacing %0d",
                    u_memory.round_trip, u_memory.ready_percent, u_lane0.ready_percent, u_lane1.ready_percent,
                    u_doorbells.spacing));
 
     for (int place = 0; place < 24; place++) begin
-      queue    = (place * 37 + int'($urandom % 37)) % QUEUES;
+      queue    = (place * 37 + int'(test_stream.draw() % 37)) % QUEUES;
       while (ring_used[queue]) begin
         queue = (queue + 1) % QUEUES;
       end
       queues[place] = queue;
-      log2size = 4 + int'($urandom % 7);
-      queue_config(queue, log2size, int'($urandom % 16), 16'($urandom));
-      high = 1 + int'($urandom % 16);
+      log2size = 4 + int'(test_stream.draw() % 7);
+      queue_config(queue, log2size, int'(test_stream.draw() % 16), 16'(test_stream.draw()));
+      high = 1 + int'(test_stream.draw() % 16);
       if (high > host_room(queue)) begin
         high = host_room(queue);
       end
-      traffic(queue, 1 + int'($urandom % high), high, 64 + int'($urandom % 400), 200 + int'($urandom % 500));
-      batch[queue] = 16 + int'($urandom % 48);
-      case ($urandom % 3)
+      traffic(queue, 1 + int'(test_stream.draw() % high), high, 64 + int'(test_stream.draw() % 400), 200 + int'(test_stream.draw() % 500));
+      batch[queue] = 16 + int'(test_stream.draw() % 48);
+      case (test_stream.draw() % 3)
         0: u_scheduler.serve(queue, 0);
         1: u_scheduler.serve(queue, 1);
         default: begin
@@ -3705,8 +3710,8 @@ module tdf_tb;
 
     for (int round = 0; round < 10; round++) begin
       wait_cycles(1200);
-      queue  = queues[$urandom % 24];
-      action = int'($urandom % 5);
+      queue  = queues[test_stream.draw() % 24];
+      action = int'(test_stream.draw() % 5);
       case (action)
         0: begin
           if (ring_live[queue] && !expect_error[queue]) begin
@@ -3729,7 +3734,7 @@ module tdf_tb;
           u_scheduler.port_stopped[1] = 1'b0;
         end
         default: begin
-          u_memory.ready_percent = 20 + int'($urandom % 81);
+          u_memory.ready_percent = 20 + int'(test_stream.draw() % 81);
         end
       endcase
     end
@@ -3771,7 +3776,13 @@ module tdf_tb;
     if (!$value$plusargs("trace=%d", trace_queue)) begin
       trace_queue = -1;
     end
-    void'($urandom(seed));
+    test_stream.reseed(seed, 1);
+    traffic_stream.reseed(seed, 2);
+    u_memory.stream.reseed(seed, 3);
+    u_memory.retime_stream.reseed(seed, 4);
+    u_lane0.stream.reseed(seed, 5);
+    u_lane1.stream.reseed(seed, 6);
+    u_scheduler.stream.reseed(seed, 7);
     start_up();
     names = '{"workload", "lanes", "ordering", "errors", "pool", "tracker", "queues", "core_reset", "ring_reset",
               "registers", "random", "misses"};

@@ -242,6 +242,40 @@ package tdf_tb_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Random streams
+  // ---------------------------------------------------------------------------
+
+  // Every process that draws keeps its own stream. Verilator serves $urandom
+  // from one generator for all processes, so draws made at one edge would
+  // depend on the order in which it runs them, which changes from build to
+  // build. Draws are also kept out of && and || operands, which Verilator
+  // may evaluate in full. The state is a class member because Verilator
+  // 5.046 turns a module variable that only an inout argument updates into
+  // a local, which restarts the stream at every edge.
+  class random_stream;
+    longint unsigned state;
+
+    function new(input int seed, input int number);
+      reseed(seed, number);
+    endfunction
+
+    function void reseed(input int seed, input int number);
+      state = {32'(seed), 32'(number)};
+      void'(draw());
+    endfunction
+
+    function int unsigned draw();
+      longint unsigned mixed;
+      state = state + 64'h9E37_79B9_7F4A_7C15;
+      mixed = state;
+      mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+      mixed = mixed ^ (mixed >> 31);
+      return mixed[63:32];
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------------------
   // Descriptor contents
   // ---------------------------------------------------------------------------
 
