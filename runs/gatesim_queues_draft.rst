@@ -93,7 +93,7 @@ bench`` passes 16 of 16 items. The workload figure moves from 1,648 to
 
 The fix makes the figure repeatable, not safe. Over ``+seed`` 1 to 40 on the
 RTL the lower of the two lanes ranges from 332 to 370, and seeds 3, 4, 15,
-28 and 35 fall below 340. The widest gaps run from 42 to 123 cycles. The
+28 and 35 fall below 340. The widest gaps run from 21 to 123 cycles. The
 gap of lane 0 from cycle 42,622 to 42,706 on seed 1 is spent waiting for a
 host read of queue 600 issued at 42,631, so the picked packets are not all
 visible when their picks are served, which the rate of the interface
