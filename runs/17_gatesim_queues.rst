@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. gatesim_queues_draft.rst : test=queues on the r7w netlists
+.. 17_gatesim_queues.rst : test=queues on the r7w netlists
 .. ----------------------------------------------------------------------------
 
 ===========================================================
