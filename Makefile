@@ -245,16 +245,23 @@ eco-fix:
 	python3 scripts/strip_nets.py $(dir $(ECO_DB))6_final.def --margin 1.08 > $(RESULTS)/6_eco_strip_nets.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix \
 		TDF_ECO_SETUP_MARGIN=0 TDF_ECO_HOLD_MARGIN=2
-	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=1
+	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=1 ECO_ROUTE_END_ITERATION=2
 
-# The ECO's routing, from the repaired database that the step above saved
-TDF_ECO_KEEP_WIRES ?= 0
+# The ECO's routing, from the repaired database that the step above saved.
+# With the wires kept, every pass of the router takes about 23 minutes at
+# twelve threads, and on run r7y about 1,180 M1 and M2 spacing markers stayed
+# the same from pass to pass where no wire had changed; three passes leave
+# the final word to sign-off's own check of the routing.
+TDF_ECO_KEEP_WIRES      ?= 0
+ECO_ROUTE_END_ITERATION ?= $(DETAILED_ROUTE_END_ITERATION)
+DETAILED_ROUTE_END_ITERATION ?= 11
 .PHONY: eco-route
 eco-route:
 	@test -f $(RESULTS)/6_eco_placed.odb || { echo "eco-route: $(RESULTS)/6_eco_placed.odb is missing"; exit 1; }
 	@for attempt in 1 2 3 4 5 6; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
-			TDF_ECO_KEEP_WIRES=$(TDF_ECO_KEEP_WIRES) && break; \
+			TDF_ECO_KEEP_WIRES=$(TDF_ECO_KEEP_WIRES) \
+			DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) && break; \
 		pin=$$(grep -o 'Pin [^ ]* does not have access point' $(LOGS)/6_0_eco_route.log | tail -1 | cut -d' ' -f2); \
 		test -n "$$pin" -a $$attempt -lt 6 || exit 1; \
 		echo "eco-route: $$pin has no access point, its net is routed again"; \

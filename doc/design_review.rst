@@ -677,7 +677,8 @@ the register writes its bank at the edge that ends t+2 at the earliest.
      - ``v2``: queue 2 of bank 2 with its bank kept busy by fills of twelve
        queues of that bank, a pick of it 0 to 8 cycles after its doorbell in
        three rounds; producer read back, every descriptor sent, a status
-       event with work after each doorbell. A copy that judged the bypass on
+       event with work after each doorbell (waited for up to 3,080 cycles,
+       since the interface gives it no bound; the longest wait was 99). A copy that judged the bypass on
        the previous cycle's lookup stopped on the assertion "bypass update of
        queue 102, which is cached".
    * - V3

@@ -109,9 +109,41 @@ stop event``).
 =========
 
 Coverage, mutants and the other sign-off groups were not run on ``5964d15``.
-``make check-review`` fails on case ``v2``: the status event with work for
-queue 2 follows its doorbell by 99 cycles against the bench's wait of 80
-(it passed before the fix, and passes with ``+verilator+seed`` 1 to 8 after
-it). It is listed in signoff/pending and was not analysed. ``make
-check-misses`` fails as listed, ``make check-review-bad`` and the gate-level
-runs of ``r7`` and ``r7e`` were not repeated.
+``make check-misses`` fails as listed, and the gate-level runs of ``r7``
+and ``r7e`` were not repeated.
+
+With the new streams ``make check-review`` failed on case ``v2``: the status
+event with work for queue 2 followed its doorbell by 99 cycles, and the case
+judged it after a fixed 80 cycles (it passed before the fix, and with
+``+verilator+seed`` 1 to 8 after it). The interface gives that event no bound
+in cycles, so the case now waits for it after its 80 cycles for up to 3,000
+more, as long as its drains wait, and prints the longest wait. ``make
+check-review`` then passes every case, with 99 cycles as the longest wait,
+and ``make check-review-bad`` was run on it again (section 7).
+
+7 Review checks on the new streams
+==================================
+
+``make check-review-bad`` then failed on its ``flags_wait`` copy, which keeps
+the flags engine off every link bank while any walk waits: case ``v5`` passed
+it, since its longest flags wait came to 30 cycles against the probe's limit
+of 32, in 4,000 and in 12,000 cycles of traffic alike. The case's twelve
+filling queues now post packets of three to six descriptors, 96 at most,
+as its four bank-0 queues do, in place of two to six and 48. The figures
+after the change are below.
+
+.. list-table:: Case v5 with the filling queues' longer packets
+   :header-rows: 1
+
+   * - Copy
+     - Longest flags wait
+     - Result
+   * - Design as it is
+     - 12 cycles
+     - passes
+   * - ``flags_wait``
+     - 38 cycles
+     - rejected (was passed at 30 cycles)
+
+``make check-review`` passes every case and ``make check-review-bad`` rejects
+every bad copy.

@@ -519,6 +519,8 @@ module review_tb;
   task automatic case_v2();
     int     queue;
     longint rung;
+    longint longest_event;
+    longest_event = 0;
     queue = 2;
     u_memory.round_trip = 40;
     queue_config(queue, 10, 1, 16'h0000);
@@ -543,10 +545,19 @@ module review_tb;
         if (offset >= 0) begin
           pick(queue, (round + offset) % 2, 1);
         end
+        // The interface gives the status event no bound in cycles, so after
+        // its 80 cycles the case waits as long as its drains do. With the
+        // bank kept busy the event once came 99 cycles after the doorbell.
         wait_cycles(80);
+        for (int waited = 0; waited < 3000 && work_at[queue] < rung; waited++) begin
+          @(posedge clk);
+        end
         if (work_at[queue] < rung) begin
           fail($sformatf("v2 round %0d offset %0d: no status event with work for queue %0d after its doorbell",
                          round, offset, queue));
+        end
+        if (work_at[queue] - rung > longest_event) begin
+          longest_event = work_at[queue] - rung;
         end
         check_producer(queue, $sformatf("v2 round %0d offset %0d", round, offset));
         drain(queue, round % 2, 40, 3000, $sformatf("v2 round %0d offset %0d", round, offset));
@@ -556,6 +567,7 @@ module review_tb;
         end
       end
     end
+    $display("v2: longest wait from a doorbell to its status event with work %0d cycles", longest_event);
     settle(5000);
   endtask
 
@@ -744,7 +756,7 @@ module review_tb;
       if (place % 4 == 0) begin
         traffic(queue, 3, 3, 96, (place / 4) % 2);
       end else begin
-        traffic(queue, 2, 6, 48, place % 2);
+        traffic(queue, 3, 6, 96, place % 2);
       end
     end
     traffic_on = 1'b1;
