@@ -40,11 +40,26 @@ if {$::env(TDF_ECO_KEEP_WIRES) && [file exists $access_pins]} {
     close $channel
 }
 
+# Both pins that stopped it on run r7y were scan-enable pins of scan flops,
+# so every scan-enable net is routed again with the wires kept
+proc tdf_scan_enable_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SE" &&
+            [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    if {$::env(TDF_ECO_KEEP_WIRES)} {
+    if {$::env(TDF_ECO_KEEP_WIRES) && [tdf_scan_enable_net $net]} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    } elseif {$::env(TDF_ECO_KEEP_WIRES)} {
         $net clearGuides
         incr kept
     } else {

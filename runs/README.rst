@@ -62,6 +62,10 @@ r7e     r7 + ECO, 8ea5395 flow   route, 12 passes  -         -           -      
 r7e     r7 + ECO, 8ea5395 flow   sign-off          -27.9     -112        +5.5 FF    0        1     5 slew pins, M7.W.2 216
 r7v     r7e + Vt swaps, 1d1f96f  sign-off          +8.4      0           +4.0 FF    0        55142 59 cells to SLVT, routing broken
 r7w     r7e + Vt swaps, 6c81278  sign-off          +8.4      0           +4.0 FF    0        -     59 cells to SLVT, LVS met
+tp      a46b35f (branch)         detailed place    -32.4     -496        +9.4       -        -     154,623 cells, 51.4%
+r8      r7 netlist, 853152a flow floorplan         -         -           -          -        -     five-cut RAM stacks, M2 keep-out
+r7y     r7w + eco-fix, 853152a   ECO repair        +8.4      0           +4.0       -        -     37 cells, 140 nets to route
+r7y     r7w + eco-fix, 853152a   route, 1st pass   -         -           -          0        15241 733 scan-enable nets again
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:
@@ -106,6 +110,12 @@ Records:
   CI at 9.4 minutes.
 - ``16_r7_routed.rst``: run ``r7`` taken again from the sources and routed,
   the first run of the ECO stage on it (``r7e``), and its sign-off.
+- ``17_gatesim_queues.rst``: the gate-level miss of ``test=queues`` traced
+  to the bench's shared random stream, and the review cases on the new
+  streams.
+- ``18_r7y_eco.rst``: the ECO stage ``eco-fix`` on ``r7w`` (``r7y``): the
+  RAM grid's via stacks, the notch strip, slew and clock repair, and routing
+  with the untouched wires kept.
 
 The ``r7`` rows are the flow's own logs (tree and global route, both
 corners loaded) and ``make timing`` on the placed database; its route row's

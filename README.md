@@ -21,35 +21,38 @@ is the placement of flow run `r3` (commit `bab551b`) at the same density.
 
 ## Status
 
-The design is not signed off. The best database is flow run `r7w`: the RTL of commit `5a3ee7c`
-(with the fix of review V6) routed as run `r7`, repaired by the ECO stage and routed again as
-run `r7e`, then given 59 threshold-voltage swaps that move no cell and change no wire
-(runs/16_r7_routed.rst). Its sign-off meets `slack` in `func` and `shift` at SS, TT and FF
-(setup +8.4 ps at SS, hold +4.0 ps at FF), the first run of this design to do so, and passes
-`lvs`, `placement` and `grid`; the checks that its swaps cannot change were run on `r7e`. Run
-`r7v` made the same swaps but extracted parasitics in the session that wrote its database, and
-its wires failed `routing`, `lvs` and `drc` by the thousand; `r7w` reads the source run's SPEF
-instead. The open items, each in `signoff/pending` with its cause:
+The design is not signed off. The best database with a sign-off run is flow run `r7w`: the RTL of
+commit `5a3ee7c` (with the fix of review V6) routed as run `r7`, repaired by the ECO stage and
+routed again as run `r7e`, then given 59 threshold-voltage swaps that move no cell and change
+no wire (runs/16_r7_routed.rst). Its sign-off meets `slack` in `func` and `shift` at SS, TT and
+FF (setup +8.4 ps at SS, hold +4.0 ps at FF) and passes `lvs`, `placement` and `grid`; the
+checks that its swaps cannot change were run on `r7e`. With the bench of commit `a28dc3b` its
+netlists pass `gatesim` (24 of 24 items), and its hand-off views agree with sign-off within
+1.0 ps at every port (doc/integration.rst, section 10).
 
-- `electrical`: 5 pins over the slew limit at SS (worst 0.496 ns) and one cell 0.23 fF over its
-  capacitance limit, all from the ECO's delay cells; the flow's fix (`f3e0890`) is not yet run.
-- `routing`: one M2 wire 13 nm from the notch's routing obstruction, left by the router on `r7`
-  and again on `r7e` and so in `r7w`.
-- `drc`: on `r7e` and `r7w` alike, rule M7.W.2 (M7 at most 640 nm wide), 216 markers in the
-  sampled windows, at the grid's via stacks from M2 to the M9 straps; every other rule is clean
-  or broken by stock blocks too.
-- `gatesim`: the bench run `test=queues` gives 339 merged picks per 1,000 cycles on lane 1 of
-  the final netlist of `r7`, `r7e` and `r7v` against a bar of 340 (345 on the synthesized
-  netlist, which `equiv` proves equal to it); not analysed yet.
-- `goals`: 1,648 descriptors per 1,000 cycles against 2,000.
-- `clocks`: port skew of `clk` at SS 57.7 ps against 56 ps, and clock slew at TT up to 73.7 ps
-  against 60 ps on 17 register clock pins, from `r7`'s tree; `sdc`, `constrained` and
-  `exceptions` pass.
+Four classes stay open on `r7w`, each in `signoff/pending` with its cause: `electrical` (5
+pins over the slew limit at SS and one over its capacitance limit, from the ECO's delay
+cells), `routing` (one M2 wire 13 nm from the notch's obstruction), `drc` (rule M7.W.2, 216
+markers at the RAM grid's via stacks, whose M7 landing is 0.716 um wide) and `clocks` (port
+skew of `clk` at SS 57.7 ps against 56 ps, clock slew at TT 73.7 ps against 60 ps). The ECO
+stage `make eco-fix` repairs all four at their cause on `r7w`'s database, as run `r7y`
+(runs/18_r7y_eco.rst): the grid is built again with five cuts a row in those stacks (the
+floorplan of run `r8` from the sources has the same), an M2 keep-out closes the strip between
+the core and the notch, the slew pins are repaired on the source run's SPEF, three clock leaf
+nets are split and one tree buffer delays the fill unit's read-data registers. Its repair
+meets setup (+8.4 ps) and hold (+4.0 ps) in its own session. Routing with the untouched wires
+kept proved slow (about 23 minutes a pass) and stopped twice on pins without access points,
+and `r7y` was still being routed when this README was written, so none of its figures is
+signed off.
 
-The ECO stage costs a full detailed routing (1 h 27 min), since the router reroutes every
-net that has a global route; the routed setup then came out 20 ps worse than the repair's
-estimate, which the Vt swaps of `r7w` recovered. The figures below name their run and commit; the documents and
-flow are those of the commit that carries this README.
+The throughput goal stays open after three attempts at its cause (runs/10_throughput.rst,
+sections 3, 8 and 9): 1,642 descriptors per 1,000 cycles against 2,000 on the current bench.
+The third attempt, the end-of-packet flags in flops beside the link banks, reached 1,778 but
+added 25,600 cells, more than the outline fixed at RTL freeze holds, and stays on its branch.
+The gate-level miss of `test=queues` was a bench race (one `$urandom` stream shared by every
+bench process, dealt out in Verilator's process order); each drawing process now has its own
+stream (runs/17_gatesim_queues.rst). The figures below name their run and commit; the
+documents and flow are those of the commit that carries this README.
 
 Flow run `r5d50` (RTL `62c30b7`, flow `142e625`) was the first run of the current RTL
 routed to GDS (runs/14_r5d50_routed.rst). Its sign-off passed every check but `slack`,
@@ -60,8 +63,8 @@ since are listed in doc/plan.rst, section 8.1.
 
 Since the freeze the context pipe lets chainer walks go ahead of flag writes at the link banks and
 holds a missed misc operation in a stage of its own (X0), which took the workload from 1,521
-to 1,648 descriptors per 1,000 cycles (runs/10_throughput.rst). A second attempt did not move
-the figure and was not kept; the counters put the limit at the four link banks, whose flag
+to 1,648 descriptors per 1,000 cycles (runs/10_throughput.rst). The second and third attempts
+were not kept; the counters put the limit at the four link banks, whose flag
 writes let the read data port take only 1.66 descriptors per cycle. The change was reviewed
 from the requirements and the changed plan sections alone (doc/design_review.rst, section
 5). Of its twelve findings, V1 to V3 and V9 do not hold in the RTL and have cases that show
@@ -78,10 +81,9 @@ of DISABLE and read errors (O15), the clear race and status order (O17), a ring 
 a DISABLE waits for a held read (O16), the short-pick case with the specification's
 bar (O5, a listed miss under `make check-misses`), bounds that catch mutant 20 (O8; mutant 92
 of O7 still survives), the status FIFO's stall levels (O6), and a workload over 109 queues in
-every context bank (1,246). The interface gives every request collision an outcome
-(doc/interface.rst, section 15), and the hand-off views are written from their own extracted
-parasitics with sign-off's drivers and OCV (runs/09_views.rst), but no view of a routed
-database has been compared with sign-off.
+every context bank (1,240). The interface gives every request collision an outcome
+(doc/interface.rst, section 15), and the hand-off views of `r7w` agree with its sign-off
+(runs/16_r7_routed.rst, section 8).
 
 Flow run `r5`, the RTL of commit `62c30b7` placed at a density of 0.35, did not converge in
 global routing: the placer had moved the pool's read multiplexers west of the south leg, and
@@ -97,12 +99,12 @@ of the commit that carries this README.
 
 | Target | Measured | Run | Commit | State |
 |---|---|---|---|---|
-| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,648; 1,246 over 109 queues (`workload.wide`, a figure only) | bench `test=workload` | `5f0274f` | open, in `signoff/pending`; the link banks' flag writes hold the read data port at 1.66 descriptors per cycle (runs/10_throughput.rst, two attempts) |
+| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,642; 1,240 over 109 queues (`workload.wide`, a figure only); 1,778 with the flags in flops, not kept | `signoff run --only bench`; bench `test=workload` on branch `throughput-third` | `853152a`; `a46b35f` | open, in `signoff/pending` after three attempts (runs/10_throughput.rst, sections 3, 8 and 9) |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 931 and 926 | bench `test=lanes` | `c4babbe` | met |
-| Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 530 and 527 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | `5f0274f` | open, listed miss (review O5) |
-| Every bench run passes | 16 of 16 items, with the stop bounds of review O15, the clear race and status order of O17 and the ring reset during a waiting DISABLE of O16 | `signoff run --only lock,design,bench,coverage,mutants` and CI | `89ca1aa` | met |
-| Coverage of lines and branches, 90% | 99.68% and 99.56% | as above | `89ca1aa` | met, in CI |
-| Mutants caught, 26 of 30 and 14 of 20 | 30 of 30, 19 of 20; mutant 92 (review O7) survives, and no port-visible bound was found that separates it | as above | `89ca1aa` | met, in CI |
+| Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 526 and 527 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | `a28dc3b` | open, listed miss (review O5) |
+| Every bench run passes | 16 of 16 items, with the stop bounds of review O15, the clear race and status order of O17 and the ring reset during a waiting DISABLE of O16 | `signoff run --only lock,design,bench,coverage,mutants` | `853152a` | met |
+| Coverage of lines and branches, 90% | 99.41% and 99.29% (99.68% and 99.56% on `89ca1aa`, with the shared random stream) | as above | `853152a` | met, in CI |
+| Mutants caught, 26 of 30 and 14 of 20 | 30 of 30, 19 of 20; mutant 92 (review O7) survives, and no port-visible bound was found that separates it | as above | `853152a` | met, in CI |
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | `r7` (V6 fix): -28.8 ps, TNS -0.83 ns, met; earlier: -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r7`; `r5d50`, `r5` | `4942f1b` flow, RTL `5a3ee7c`; `142e625` flow, RTL `62c30b7` | met on `r7`; `r5d50` missed by 2 ps at 0.50 |
 | Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
 | Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
@@ -117,7 +119,7 @@ of the commit that carries this README.
 | Clocks, SDC, constraints, exceptions | `clocks` 13 of 16 items: port skew of `clk` at SS 57.7 ps (limit 56), clock slew at TT 73.7 ps (limit 60) on 17 of 25,561 pins; `sdc`, `constrained`, `exceptions` pass | `signoff run` of `r7e` in groups (69 minutes each) | `8ea5395` flow, RTL `5a3ee7c` | open for `clocks`, in `signoff/pending` |
 | Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass; 128,552 cells counted | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
 | Netlist matches the RTL (`rtl`) | every register paired; 20 of 80,150 compare points rest on 20,000 random cycles | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
-| Bench on the netlists (`gatesim`) | 23 of 24 items; `test=queues` fails on the final netlist from all four starts (339 merged picks per 1,000 cycles on lane 1 against 340; 345 on the synthesized netlist) | `signoff run --only gatesim` of `r7e` | `8ea5395` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
+| Bench on the netlists (`gatesim`) | 24 of 24 items with one random stream per bench process; with the shared `$urandom`, `test=queues` read 339 on the final netlist against a bar of 340 (runs/17_gatesim_queues.rst) | `signoff run --only gatesim` of `r7w` | `a28dc3b` | met on `r7w` |
 | Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
 | SLVT at most 28% of cells | 9.0% of 138,105 cells | `make check-vt` on `r7e`'s final database | `8ea5395` flow, RTL `5a3ee7c` | met |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
@@ -168,6 +170,7 @@ CI, and so does `make check-misses`, which fails on its listed miss.
 | `make signoff` | everything from the sources, then `signoff run` and the project's checks |
 | `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt`, `check-review` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
 | `make eco ECO_FROM=RUN VARIANT=NEW` | slew, setup and hold repair on a routed run's final database (`ECO_DB` may name its `5_route.odb`), then `make eco-route`: a detailed routing of the whole block from the updated global routes, fill, final report and GDS (flow/eco.tcl, flow/eco_route.tcl; run `r7e`) |
+| `make eco-fix ECO_FROM=RUN VARIANT=NEW` | the grid built again from flow/pdn.tcl, the notch strip closed on M2, slew repair on the source run's SPEF, the clock edits of run `r7y`, then `make eco-route TDF_ECO_KEEP_WIRES=1`, which routes only the changed nets, three passes (flow/eco_fix.tcl; runs/18_r7y_eco.rst) |
 | `make check-misses` | the bench cases that fail on the design (tb/README.rst, section 10); fails until they pass |
 | `make throughput-waits` | the wait counts of the context pipe, chainers, link banks and read tracker on the workload and on short-pick bursts |
 | `make cells` | synthesized cells per unit |
