@@ -47,7 +47,7 @@ foreach name [split [string trim [read $channel]] \n] {
     lappend strip_nets $net
 }
 close $channel
-puts "eco_fix: [llength $strip_nets] nets have M1 or M2 wiring in the notch strip"
+puts "eco_fix: [llength $strip_nets] nets have M1 or M2 wiring beyond the core at the notch"
 
 # ----------------------------------------------------------------------------
 # Placement and connections as routed

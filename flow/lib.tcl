@@ -201,22 +201,22 @@ proc tdf_place_macro {inst left bottom orient} {
     $inst setPlacementStatus FIRM
 }
 
-# M1 and M2 keep-out over the strip between the core and the notch. The
-# router ran an M2 wire out of the core into this strip and left it 13 nm
-# from the notch's obstruction on runs r7 to r7w, where twelve passes did not
-# move it. M2 serves the cells' pins, and no pin lies in the strip. The
-# keep-out starts a site beyond the core, clear of the last row's rail,
-# which lies across the core's edge.
+# M2 keep-out over the strip between the core and the notch. The router ran
+# an M2 wire out of the core into this strip and left it 13 nm from the
+# notch's obstruction on runs r7 to r7w, where twelve passes did not move it.
+# M2 serves the cells' pins, and no pin lies in the strip. The keep-out
+# starts a row height beyond the core. On M1 and M2 and a site beyond it,
+# where the last row's cells and rail lie 45 nm away across the core's edge,
+# the router's first two passes of run r7y kept 434 M1 and about 745 M2
+# spacing violations that neither pass reduced.
 proc tdf_notch_strip_keepout {block} {
     set tech  [ord::get_db_tech]
     set side  [tdf_side]
     set half  [expr {$side / 2.0}]
-    set inner [expr {$half - $::tdf_margin + 0.054}]
-    foreach layer {M1 M2} {
-        set handle [$tech findLayer $layer]
-        odb::dbObstruction_create $block $handle \
-            [tdf_dbu $inner] [tdf_dbu $inner] [tdf_dbu $half] [tdf_dbu $side]
-        odb::dbObstruction_create $block $handle \
-            [tdf_dbu $inner] [tdf_dbu $inner] [tdf_dbu $side] [tdf_dbu $half]
-    }
+    set inner [expr {$half - $::tdf_margin + 0.27}]
+    set handle [$tech findLayer M2]
+    odb::dbObstruction_create $block $handle \
+        [tdf_dbu $inner] [tdf_dbu $inner] [tdf_dbu $half] [tdf_dbu $side]
+    odb::dbObstruction_create $block $handle \
+        [tdf_dbu $inner] [tdf_dbu $inner] [tdf_dbu $side] [tdf_dbu $half]
 }

@@ -124,3 +124,24 @@ Both pins were scan-enable pins of scan flops on nets of the scan-enable
 tree, so ``flow/eco_route.tcl`` now routes every scan-enable net again when
 it keeps the wires (733 nets on ``r7y``). The cause of the missing access
 points was not found.
+
+With the scan-enable nets routed again the first pass counted 15,241
+violations and the second 2,123, of which 434 on M1 and 745 on M2 were the
+same Metal Spacing markers as before::
+
+    Metal Spacing      434    745      0     73      0      4      2      0
+    Recheck             23    403      0    246      0     29      0      0
+    Short                0     21      1     51      1      5      1      0
+
+4 Not run
+=========
+
+The third pass, the final report, the GDS and every sign-off group of
+``r7y`` were not run to their end in the session that built it, so none of
+the four classes is closed yet and ``r7w`` stays the best database with a
+sign-off run. A full run from the sources with the new grid and keep-out
+(``r8``) went as far as the floorplan. The cause of the constant M1 and M2
+markers and of the missing access points was not found; a routing of
+``r7y`` with every wire destroyed (the method of ``r7e``) would show whether
+they belong to the kept wires.
+

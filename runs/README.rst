@@ -65,7 +65,8 @@ r7w     r7e + Vt swaps, 6c81278  sign-off          +8.4      0           +4.0 FF
 tp      a46b35f (branch)         detailed place    -32.4     -496        +9.4       -        -     154,623 cells, 51.4%
 r8      r7 netlist, 853152a flow floorplan         -         -           -          -        -     five-cut RAM stacks, M2 keep-out
 r7y     r7w + eco-fix, 853152a   ECO repair        +8.4      0           +4.0       -        -     37 cells, 140 nets to route
-r7y     r7w + eco-fix, 853152a   route, 1st pass   -         -           -          0        15241 733 scan-enable nets again
+r7y     r7w + eco-fix, 2145db0   route, 1st pass   -         -           -          0        15241 733 scan-enable nets again
+r7y     r7w + eco-fix, 2145db0   route, 2nd pass   -         -           -          0        2123  1,179 constant M1/M2 markers
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:
