@@ -133,11 +133,14 @@ same Metal Spacing markers as before::
     Recheck             23    403      0    246      0     29      0      0
     Short                0     21      1     51      1      5      1      0
 
+The third pass left 1,563, with the same 434 and 740 markers on M1 and M2,
+and the routed database (``6_1_fill.odb``) was written.
+
 4 Not run
 =========
 
-The third pass, the final report, the GDS and every sign-off group of
-``r7y`` were not run to their end in the session that built it, so none of
+The final report, the GDS and every sign-off group of ``r7y`` were not run
+to their end in the session that built it, so none of
 the four classes is closed yet and ``r7w`` stays the best database with a
 sign-off run. A full run from the sources with the new grid and keep-out
 (``r8``) went as far as the floorplan. The cause of the constant M1 and M2

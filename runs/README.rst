@@ -67,6 +67,7 @@ r8      r7 netlist, 853152a flow floorplan         -         -           -      
 r7y     r7w + eco-fix, 853152a   ECO repair        +8.4      0           +4.0       -        -     37 cells, 140 nets to route
 r7y     r7w + eco-fix, 2145db0   route, 1st pass   -         -           -          0        15241 733 scan-enable nets again
 r7y     r7w + eco-fix, 2145db0   route, 2nd pass   -         -           -          0        2123  1,179 constant M1/M2 markers
+r7y     r7w + eco-fix, 2145db0   route, 3 passes   -         -           -          0        1563  final report not run
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:

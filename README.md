@@ -41,9 +41,10 @@ floorplan of run `r8` from the sources has the same), an M2 keep-out closes the 
 the core and the notch, the slew pins are repaired on the source run's SPEF, three clock leaf
 nets are split and one tree buffer delays the fill unit's read-data registers. Its repair
 meets setup (+8.4 ps) and hold (+4.0 ps) in its own session. Routing with the untouched wires
-kept proved slow (about 23 minutes a pass) and stopped twice on pins without access points,
-and `r7y` was still being routed when this README was written, so none of its figures is
-signed off.
+kept proved slow (about 23 minutes a pass) and stopped twice on pins without access points. Its three passes
+ended with 1,563 violations, 1,179 of them M1 and M2 spacing markers that stayed the same in
+every pass (runs/18_r7y_eco.rst); its final report, GDS and sign-off were not run, so none
+of its figures is signed off.
 
 The throughput goal stays open after three attempts at its cause (runs/10_throughput.rst,
 sections 3, 8 and 9): 1,642 descriptors per 1,000 cycles against 2,000 on the current bench.
@@ -154,9 +155,9 @@ with the project's placement and floorplan checks, `signoff run --early` on the 
 database, and the project's reset, pool latency, Vt and review checks with their failing bad
 inputs.
 The project's RTL checks (reset, pool latency, review probes) run as a third side beside
-the other two. `.ci/run` on a clean clone of commit `4db9422`, with an empty `HOME` and
-six threads, passed in 10.1 minutes (608 s) while sign-off runs of `r7e` and `r7v` shared the
-machine; on commit `049a819` it took 9.4 minutes at eight threads. Before that commit, runs
+the other two. `.ci/run` on a clean clone of commit `2145db0`, with no usable `HOME` and
+three threads, passed in 13.8 minutes (827 s) while the detailed routing of `r7y` held twelve
+cores; on commit `4db9422` at six threads it took 10.1 minutes (608 s); on commit `049a819` it took 9.4 minutes at eight threads. Before that commit, runs
 took 34 minutes and more. The scan
 shift check (`make check-scan`, five to nine minutes) needs a placed netlist and runs outside
 CI, and so does `make check-misses`, which fails on its listed miss.
