@@ -245,13 +245,12 @@ eco-fix:
 	python3 scripts/strip_nets.py $(dir $(ECO_DB))6_final.def --margin 1.08 > $(RESULTS)/6_eco_strip_nets.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix \
 		TDF_ECO_SETUP_MARGIN=0 TDF_ECO_HOLD_MARGIN=2
-	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=1 ECO_ROUTE_END_ITERATION=2
+	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=1 ECO_ROUTE_END_ITERATION=6
 
 # The ECO's routing, from the repaired database that the step above saved.
-# With the wires kept, every pass of the router takes about 23 minutes at
-# twelve threads, and on run r7y about 1,180 M1 and M2 spacing markers stayed
-# the same from pass to pass where no wire had changed; three passes leave
-# the final word to sign-off's own check of the routing.
+# With the wires kept, the router's first passes take about 20 minutes each
+# at twelve threads (38 to 42 GB); later passes work only where markers are.
+# The nets with a non-default rule are routed again (flow/eco_route.tcl).
 TDF_ECO_KEEP_WIRES      ?= 0
 ECO_ROUTE_END_ITERATION ?= $(DETAILED_ROUTE_END_ITERATION)
 DETAILED_ROUTE_END_ITERATION ?= 11

@@ -52,11 +52,19 @@ proc tdf_scan_enable_net {net} {
     return 0
 }
 
+# A kept wire loses its TAPER segments: the router writes every net back,
+# and on run r7y the routed database held 1,819 TAPER segments where the
+# repaired one held 5,051. The clock nets with a non-default rule (double
+# spacing) then break that spacing at each pin they reach by a default-width
+# taper, which gave 1,222 Metal Spacing markers against the M1 and M2 rails
+# that no pass could clear, since a kept wire has no guide to route by. So
+# every net with a non-default rule is routed again too.
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    if {$::env(TDF_ECO_KEEP_WIRES) && [tdf_scan_enable_net $net]} {
+    if {$::env(TDF_ECO_KEEP_WIRES) &&
+        ([tdf_scan_enable_net $net] || [$net getNonDefaultRule] ne "NULL")} {
         odb::dbWire_destroy $wire
         incr destroyed
     } elseif {$::env(TDF_ECO_KEEP_WIRES)} {

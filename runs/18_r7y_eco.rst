@@ -136,15 +136,45 @@ same Metal Spacing markers as before::
 The third pass left 1,563, with the same 434 and 740 markers on M1 and M2,
 and the routed database (``6_1_fill.odb``) was written.
 
-4 Not run
-=========
+4 Cause of the constant markers
+===============================
 
-The final report, the GDS and every sign-off group of ``r7y`` were not run
-to their end in the session that built it, so none of
-the four classes is closed yet and ``r7w`` stays the best database with a
-sign-off run. A full run from the sources with the new grid and keep-out
-(``r8``) went as far as the floorplan. The cause of the constant M1 and M2
-markers and of the missing access points was not found; a routing of
-``r7y`` with every wire destroyed (the method of ``r7e``) would show whether
-they belong to the kept wires.
+The markers of the third pass (``6_eco_drc.rpt``) were counted by their
+sources: 1,222 Metal Spacing markers, each between a signal net and VDD or
+VSS on M1 or M2, most with a clock root net (``clknet_0_*``) as the signal.
+Around the first of them, at (8.44, 149.55) um, the supply shapes of ``r7w``
+and ``r7y`` are the same, so the grid does not cause them. The wire of its
+net, ``clknet_0_u_chainer0/g_lane_entry[8].entry_clk``, is the same in the
+DEF of both runs except that every segment written ``TAPER`` in ``r7w`` has
+lost that keyword in ``r7y``, the via at (8.469, 149.535) um under the marker
+among them. Counted over the DEF:
 
+.. list-table:: TAPER segments in the DEF
+   :header-rows: 1
+
+   * - Database
+     - TAPER segments
+   * - ``r7w/6_final.odb``
+     - 5,057
+   * - ``r7y/6_eco_placed.odb`` (after the repair, before routing)
+     - 5,051
+   * - ``r7y/6_final.odb`` (after the kept-wire routing)
+     - 1,819
+
+The 353 nets with a non-default rule are the clock tree's root nets
+(``CTS_NDR_*``, double spacing). A taper lets such a net reach a pin at the
+default width and spacing; without the keyword the checker holds the pin
+segment to the double spacing against the rails beside it. The router writes
+every net back, and with the kept wires it drops their tapers; since a kept
+wire has no guide, no later pass could route it again, and the markers stayed.
+``flow/eco_route.tcl`` therefore routes every net with a non-default rule
+again when it keeps the wires (1,083 nets destroyed on ``r7y``: 733
+scan-enable nets and 350 more with a non-default rule), and ``make eco-fix``
+allows seven passes.
+
+5 Routing again
+===============
+
+``make eco-route VARIANT=r7y TDF_ECO_KEEP_WIRES=1 ECO_ROUTE_END_ITERATION=6
+THREADS=12`` routes the repaired database again with those nets destroyed;
+its outcome is added here when it ends.
