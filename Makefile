@@ -247,6 +247,24 @@ eco-fix:
 		TDF_ECO_SETUP_MARGIN=0 TDF_ECO_HOLD_MARGIN=2
 	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=1 ECO_ROUTE_END_ITERATION=6
 
+# The closing repair of a routed run from the sources, written as run
+# VARIANT: port buffers, the clock edits of run r7y, slew, setup, hold and
+# Vt swaps in one session (flow/eco_close.tcl), then routing with every
+# untouched wire kept
+.PHONY: eco-close
+eco-close:
+	@test "$(ECO_FROM)" != "$(VARIANT)" || { echo "eco-close: VARIANT must differ from ECO_FROM"; exit 1; }
+	@test -f $(ECO_DB) || { echo "eco-close: $(ECO_DB) is missing"; exit 1; }
+	@mkdir -p $(RESULTS)
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_synth.sdc $(RESULTS)/
+	cp $(ECO_DB) $(RESULTS)/6_eco_source.odb
+	cp $(ECO_SDC) $(RESULTS)/6_eco_source.sdc
+	cp $(dir $(ECO_DB))6_final.spef $(RESULTS)/6_eco_source.spef
+	rm -f $(RESULTS)/6_eco_access_pins.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=6_0_eco_close \
+		TDF_ECO_SETUP_MARGIN=5 TDF_ECO_HOLD_MARGIN=5
+	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=1 ECO_ROUTE_END_ITERATION=6
+
 # The ECO's routing, from the repaired database that the step above saved.
 # With the wires kept, the router's first passes take about 20 minutes each
 # at twelve threads (38 to 42 GB); later passes work only where markers are.
@@ -268,10 +286,16 @@ eco-route:
 	done
 	$(ORFS) do-6_report do-gds
 
-# Everything from the sources, then the sign-off and the project's checks
-signoff: handoff
-	signoff run signoff/tdf.toml -D variant=$(VARIANT) -j $(THREADS) --out build/signoff/tdf
-	$(MAKE) check-placed check-floorplan PLACED=$(FINAL)
+# Everything from the sources: the flow to its final database, the closing
+# repair on it as run $(VARIANT)_closed, the views of that run, the sign-off
+# and the project's checks on it
+CLOSED := $(VARIANT)_closed
+signoff:
+	$(MAKE) finish
+	$(MAKE) eco-close ECO_FROM=$(VARIANT) VARIANT=$(CLOSED)
+	$(MAKE) handoff-views VARIANT=$(CLOSED)
+	signoff run signoff/tdf.toml -D variant=$(CLOSED) -j $(THREADS) --out build/signoff/tdf
+	$(MAKE) check-placed check-floorplan PLACED=$(BUILD)/results/asap7/tdf/$(CLOSED)/6_final.odb
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_source.odb 6_eco_source.sdc
 source $::env(TDF_ROOT)/flow/layer_rc.tcl
+source $::env(TDF_ROOT)/flow/eco_lib.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -46,25 +47,8 @@ proc tdf_report {stage} {
 
 # Cells and connections as routed, so that only new and resized cells are
 # legalized and only the nets whose pins changed are rerouted
-proc tdf_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    return [lsort $pins]
-}
-
 remove_fillers
-set placed [dict create]
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set connected [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set connected [$net getName] [tdf_pins $net]
-    }
-}
+tdf_snapshot $block
 
 # The routing layers and capacities of the flow's global routing, stated
 # again rather than taken on trust from the database
@@ -72,39 +56,6 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-# An output port whose net also feeds logic, or is driven by anything but a
-# buffer or a tie cell, gets a buffer of its own beside its pin (the scan
-# chains' last registers drive their scan_out port and their own inverter)
-proc tdf_buffer_ports {block master} {
-    set core [$block getCoreArea]
-    set count 0
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "OUTPUT"} continue
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set iterms [$net getITerms]
-        if {[llength $iterms] == 1} {
-            set driver [[lindex $iterms 0] getInst]
-            # A tie cell's constant needs no buffer
-            if {[string match "BUF*" [[$driver getMaster] getName]] ||
-                [string match "TIE*" [[$driver getMaster] getName]]} continue
-        }
-        set buffer [odb::dbInst_create $block $master "eco_port_buffer_$count"]
-        set port_net [odb::dbNet_create $block "eco_port_net_$count"]
-        $bterm disconnect
-        $bterm connect $port_net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
-        set box [$bterm getBBox]
-        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        puts "eco: buffer eco_port_buffer_$count for port [$bterm getName] (net [$net getName])"
-        incr count
-    }
-    puts "eco: $count output ports buffered"
-}
 tdf_buffer_ports $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 
 # The timer reads the parasitics once the netlist edits above are made: with
@@ -122,51 +73,12 @@ repair_timing -setup -setup_margin $::env(TDF_ECO_SETUP_MARGIN) -verbose
 foreach cell [get_lib_cells */HB*] { unset_dont_use $cell }
 repair_timing -hold -hold_margin $::env(TDF_ECO_HOLD_MARGIN) -verbose
 
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] &&
-        [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        lappend changed $inst
-    }
-}
+set changed [tdf_legalize_changed $block]
 puts "eco: [llength $changed] cells added or resized"
 
-set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
 # The router keeps a net's old wire unless it is destroyed
-set moved [dict create]
-foreach inst $changed {
-    dict set moved [$inst getName] 1
-}
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set name [$net getName]
-    set stale [expr {![dict exists $connected $name] || [dict get $connected $name] ne [tdf_pins $net]}]
-    foreach iterm [$net getITerms] {
-        if {[dict exists $moved [[$iterm getInst] getName]]} { set stale 1 }
-    }
-    if {$stale} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "eco: $rerouted wires destroyed"
+lassign [tdf_destroy_stale $block $changed] stale destroyed
+puts "eco: $destroyed wires destroyed"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------

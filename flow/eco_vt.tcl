@@ -8,6 +8,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_source.odb 6_eco_source.sdc
 source $::env(TDF_ROOT)/flow/layer_rc.tcl
+source $::env(TDF_ROOT)/flow/eco_lib.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -41,40 +42,7 @@ foreach inst [$block getInsts] {
 # combinational cell on the data path of each endpoint below the margin goes
 # to its SLVT twin, round after round. Registers, clock buffers and the hold
 # delay cells keep their Vt.
-set margin [expr {$::env(TDF_ECO_SETUP_MARGIN) / 1000.0}]
-set db [ord::get_db]
-for {set round 1} {$round <= 8} {incr round} {
-    set report $::env(RESULTS_DIR)/6_eco_vt_paths.rpt
-    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max $margin -format full -digits 4 > $report
-    set channel [open $report]
-    set lines [split [read $channel] \n]
-    close $channel
-    set swaps 0
-    set paths 0
-    set launched 0
-    foreach line $lines {
-        if {[string match "Startpoint:*" $line]} {
-            set launched 0
-            incr paths
-        } elseif {!$launched && [regexp {/CLK \(} $line]} {
-            set launched 1
-        } elseif {[string match "*data arrival time*" $line]} {
-            set launched 2
-        } elseif {$launched == 1 && [regexp {[\^v] (\S+)/[A-Z0-9]+ \((\S+)_ASAP7_75t_(R|L)\)$} $line -> name base vt]} {
-            if {[regexp {^(SDF|DFF|ICG|HB|DHL|DLL)} $base]} continue
-            set inst [$block findInst $name]
-            set twin [$db findMaster ${base}_ASAP7_75t_SL]
-            if {$inst eq "NULL" || $twin eq "NULL"} continue
-            if {[[$inst getMaster] getName] ne "${base}_ASAP7_75t_SL"} {
-                $inst swapMaster $twin
-                incr swaps
-            }
-        }
-    }
-    puts "eco_vt: round $round, $paths paths below the margin, $swaps cells swapped"
-    if {$swaps == 0} break
-}
+tdf_vt_swap [expr {$::env(TDF_ECO_SETUP_MARGIN) / 1000.0}] $::env(RESULTS_DIR)/6_eco_vt_paths.rpt
 tdf_report after
 
 # Nothing but masters of the same size may have changed

@@ -176,5 +176,36 @@ allows seven passes.
 ===============
 
 ``make eco-route VARIANT=r7y TDF_ECO_KEEP_WIRES=1 ECO_ROUTE_END_ITERATION=6
-THREADS=12`` routes the repaired database again with those nets destroyed;
-its outcome is added here when it ends.
+THREADS=12`` routed the repaired database again with those nets destroyed
+(138,132 wires kept, 1,083 destroyed). Violations after each pass, from its
+log:
+
+===== ====== ===== ==== === === === ===
+Pass  0      1     2    3   4   5   6
+===== ====== ===== ==== === === === ===
+Count 15,866 1,112 339  32  17  16  12
+===== ====== ===== ==== === === === ===
+
+No marker on M1 was left after the first pass, where the kept-wire run of
+section 3 had 434. The first two passes took 22 and 25 minutes (42.4 GB at
+the peak), the last four under three minutes each. The 12 markers left lie
+in two places:
+
+- at the inner corner of the notch (x and y near 184.68 um), on four nets
+  that the repair had routed again because they had M2 wiring in the strip
+  (``net26950``, ``net27080``, ``u_fill_unit/net27622``,
+  ``u_pool_store/net24744``): with M2 closed in the strip, the router took
+  M3 and M4 there, and left an M4 wire on the track at y = 184.668 um whose
+  edge touches the notch's obstruction (Short and Metal Spacing against
+  ``obstruction``). ``net26950`` runs from a buffer at (184.52, 181.98) um,
+  whose output pin lies east of the notch's west edge, to a register at
+  (176.26, 255.96) um, so it must turn west under the notch's corner;
+- near (164, 138) um in the read tracker, between clock nets with the
+  non-default rule (``clknet_balance_155``, ``clknet_0_u_read_tracker/g_entry[18].entry_clock``,
+  ``clknet_3_3_0_u_read_tracker/g_entry[26].entry_clock``) and their
+  neighbours, and one Short between the scan-enable net ``net29853`` and VDD
+  on M3.
+
+The count was still falling, so run ``r7z`` routes the same repaired
+database (a copy of ``r7y/6_eco_placed.odb``) with twelve passes
+(``ECO_ROUTE_END_ITERATION=11``), the flow's own number.

@@ -1,0 +1,74 @@
+# ============================================================================
+# eco_close.tcl : the closing repair of a routed run from the sources
+# ============================================================================
+
+# One session for what the runs r7e, r7w and r7y repaired in three: port
+# buffers, the clock edits of run r7y, slew and capacitance, setup, hold and
+# setup again by Vt swaps, on the source run's own extracted parasitics.
+# The grid and the notch strip need no repair, since the floorplan builds
+# them (flow/pdn.tcl, flow/tapcell.tcl). flow/eco_route.tcl then routes the
+# changed nets with every other wire kept.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_source.odb 6_eco_source.sdc
+source $::env(TDF_ROOT)/flow/layer_rc.tcl
+source $::env(TDF_ROOT)/flow/lib.tcl
+source $::env(TDF_ROOT)/flow/eco_lib.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+proc tdf_report {stage} {
+    tdf_eco_report eco_close $stage
+}
+
+remove_fillers
+tdf_snapshot $block
+
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# An output port whose net also feeds logic, or is driven by anything but a
+# buffer or a tie cell, gets a buffer of its own beside its pin
+tdf_buffer_ports $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+
+# The source run's own SPEF, read once the ports are buffered
+tdf_read_source_spef
+tdf_report before
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+tdf_clock_edits
+tdf_report "clock edits"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+tdf_repair $::env(TDF_ECO_SETUP_MARGIN) $::env(TDF_ECO_HOLD_MARGIN)
+tdf_report "after repair"
+
+# Hold buffers lengthen setup paths; Vt swaps win it back without moving a
+# cell (flow/eco_vt.tcl, run r7w)
+set swaps [tdf_vt_swap [expr {$::env(TDF_ECO_SETUP_MARGIN) / 1000.0}] $::env(RESULTS_DIR)/6_eco_vt_paths.rpt]
+puts "eco_close: $swaps cells swapped to SLVT"
+tdf_report after
+
+# ----------------------------------------------------------------------------
+# Legalization and the wires to route again
+# ----------------------------------------------------------------------------
+
+set changed [tdf_legalize_changed $block]
+puts "eco_close: [llength $changed] cells added or resized"
+lassign [tdf_destroy_stale $block $changed] stale destroyed
+puts "eco_close: $stale nets to route, $destroyed wires destroyed"
+global_route -end_incremental
+
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco_placed.sdc
