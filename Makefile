@@ -245,7 +245,7 @@ eco-fix:
 	python3 scripts/strip_nets.py $(dir $(ECO_DB))6_final.def --margin 1.08 > $(RESULTS)/6_eco_strip_nets.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix \
 		TDF_ECO_SETUP_MARGIN=0 TDF_ECO_HOLD_MARGIN=2
-	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=1 ECO_ROUTE_END_ITERATION=6
+	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=1
 
 # The closing repair of a routed run from the sources, written as run
 # VARIANT: port buffers, the clock edits of run r7y, slew, setup, hold and
@@ -263,7 +263,7 @@ eco-close:
 	rm -f $(RESULTS)/6_eco_access_pins.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=6_0_eco_close \
 		TDF_ECO_SETUP_MARGIN=5 TDF_ECO_HOLD_MARGIN=5
-	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=1 ECO_ROUTE_END_ITERATION=6
+	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=1
 
 # The ECO's routing, from the repaired database that the step above saved.
 # With the wires kept, the router's first passes take about 20 minutes each

@@ -112,6 +112,7 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TDF_FLOW)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TDF_FLOW)/detail_route.tcl
 # The repair after global routing adds buffers without supply connections
 # (1,266 supply pins on run r3's global-route database)
 export POST_GLOBAL_ROUTE_TCL = $(TDF_FLOW)/supplies.tcl
@@ -149,3 +150,4 @@ $(TDF_RESULTS)/3_3_place_gp.odb: $(TDF_FLOW)/scan_stitch.tcl
 $(TDF_RESULTS)/3_5_place_dp.odb: $(TDF_FLOW)/supplies.tcl
 $(TDF_RESULTS)/4_1_cts.odb: $(TDF_FLOW)/clock_tree.tcl $(TDF_FLOW)/clock.tcl $(TDF_FLOW)/clock_balance.tcl
 $(TDF_RESULTS)/5_1_grt.odb: $(TDF_FLOW)/global_route.tcl
+$(TDF_RESULTS)/5_2_route.odb: $(TDF_FLOW)/detail_route.tcl $(TDF_FLOW)/eco_lib.tcl

@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_source.odb 6_eco_source.sdc
 source $::env(TDF_ROOT)/flow/layer_rc.tcl
+source $::env(TDF_ROOT)/flow/lib.tcl
 source $::env(TDF_ROOT)/flow/eco_lib.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -80,6 +81,7 @@ puts "eco: [llength $changed] cells added or resized"
 lassign [tdf_destroy_stale $block $changed] stale destroyed
 puts "eco: $destroyed wires destroyed"
 global_route -end_incremental
+tdf_route_unrouted $block
 
 # ----------------------------------------------------------------------------
 # Hand-over to the routing session

@@ -69,6 +69,7 @@ puts "eco_close: [llength $changed] cells added or resized"
 lassign [tdf_destroy_stale $block $changed] stale destroyed
 puts "eco_close: $stale nets to route, $destroyed wires destroyed"
 global_route -end_incremental
+tdf_route_unrouted $block
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_eco_placed.sdc

@@ -90,6 +90,7 @@ foreach net $strip_nets {
 lassign [tdf_destroy_stale $block $changed $strip_names] stale destroyed
 puts "eco_fix: $stale nets to route, $destroyed wires destroyed"
 global_route -end_incremental
+tdf_route_unrouted $block
 
 orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_eco_placed.sdc

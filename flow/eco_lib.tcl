@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_lib.tcl : procedures shared by the ECO stages on a routed database
+# eco_lib.tcl : procedures shared by the ECO stages and the detailed routing
 # ============================================================================
 
 # The pins of a net, sorted, as instance/pin names
@@ -316,4 +316,87 @@ proc tdf_destroy_stale {block changed {extra {}}} {
         }
     }
     return [list [dict size $stale] $destroyed]
+}
+
+# The nets to route (those without a wire) whose global routes enter the
+# notch
+proc tdf_notch_guide_nets {block} {
+    set half [tdf_dbu [expr {[tdf_side] / 2.0}]]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[$box xMax] > $half && [$box yMax] > $half} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+proc tdf_guide {net layer via_layer congested x0 y0 x1 y1} {
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+}
+
+# The global router leaks one gcell into the notch, although routing
+# obstructions cover it on every layer: on run r7 it routed 17 nets through
+# the gcell at the notch's inner corner (184.68 to 185.25 um in x and y),
+# and region adjustments of 1.0 over the notch changed none of them. The
+# detailed router follows the guides and left M3 and M4 wires on the notch's
+# edge (run r7y). So every guide of a net to route is clipped to the outside
+# of the notch: a box in the row west of the notch or the column south of it
+# ends at the notch's edge, and a box in the corner gcell is replaced, on its
+# own layer, by the three gcells beside the corner outside the notch (west,
+# south-west and south), which join the clipped row and column on the same
+# layers as before. Any other box inside the notch is an error.
+proc tdf_clip_notch_guides {block} {
+    set half [tdf_dbu [expr {[tdf_side] / 2.0}]]
+    set clipped 0
+    set nets 0
+    foreach net [tdf_notch_guide_nets $block] {
+        incr nets
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            if {$x1 <= $half || $y1 <= $half} continue
+            set layer [$guide getLayer]
+            set via_layer [$guide getViaLayer]
+            set congested [$guide isCongested]
+            set g [expr {$x1 - $x0}]
+            if {$x0 < $half && $y0 >= $half} {
+                tdf_guide $net $layer $via_layer $congested $x0 $y0 $half $y1
+            } elseif {$y0 < $half && $x0 >= $half} {
+                tdf_guide $net $layer $via_layer $congested $x0 $y0 $x1 $half
+            } elseif {$x0 < $half && $y0 < $half} {
+                tdf_guide $net $layer $via_layer $congested $x0 $y0 $half $y1
+                tdf_guide $net $layer $via_layer $congested $x0 $y0 $x1 $half
+            } elseif {$x0 == $half && $y0 == $half && $y1 - $y0 == $g} {
+                tdf_guide $net $layer $via_layer $congested [expr {$half - $g}] $half $half [expr {$half + $g}]
+                tdf_guide $net $layer $via_layer $congested [expr {$half - $g}] [expr {$half - $g}] $half $half
+                tdf_guide $net $layer $via_layer $congested $half [expr {$half - $g}] [expr {$half + $g}] $half
+            } else {
+                error "eco_lib: a guide of [$net getName] lies inside the notch at ($x0 $y0 $x1 $y1)"
+            }
+            odb::dbGuide_destroy $guide
+            incr clipped
+        }
+    }
+    puts "eco_lib: $clipped guides of $nets nets clipped to the outside of the notch"
+    set left [tdf_notch_guide_nets $block]
+    if {[llength $left] > 0} {
+        error "eco_lib: [llength $left] nets still have global routes in the notch, [[lindex $left 0] getName] first"
+    }
+}
+
+# Fresh global routes for every net to route, clipped to the outside of the
+# notch. The incremental global router routes only nets whose pins changed,
+# so a net whose wire was destroyed for another reason (the notch strip, a
+# taper, a scan-enable pin) kept the source run's global routes; a full
+# global_route routes every net without a wire and only those (74 nets with
+# their wires destroyed on run r7w's database gave "Routed nets: 74").
+proc tdf_route_unrouted {block} {
+    global_route -congestion_iterations 30 -verbose
+    tdf_clip_notch_guides $block
 }

@@ -77,6 +77,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco_route: $kept wires kept, $destroyed wires destroyed"
 
+# The nets routed again here get fresh global routes clear of the notch
+# (flow/eco_lib.tcl)
+source $::env(TDF_ROOT)/flow/lib.tcl
+source $::env(TDF_ROOT)/flow/eco_lib.tcl
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+tdf_route_unrouted [ord::get_db_block]
+
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
