@@ -206,6 +206,90 @@ in two places:
   neighbours, and one Short between the scan-enable net ``net29853`` and VDD
   on M3.
 
-The count was still falling, so run ``r7z`` routes the same repaired
-database (a copy of ``r7y/6_eco_placed.odb``) with twelve passes
-(``ECO_ROUTE_END_ITERATION=11``), the flow's own number.
+6 The guides at the notch
+=========================
+
+A routing of the same repaired database with twelve passes was started and
+stopped after five minutes, once the guides of the four nets at the notch
+were read: each ran through the gcell at the notch's inner corner (184.68 to
+185.25 um in x and y), which lies inside the notch and its routing
+obstructions. The global routes of run ``r7`` (``route.guide``) show the same
+for 17 nets, and no other gcell of the notch is used. The strip nets had
+kept those global routes, since the incremental global router of the repair
+routes only nets whose pins changed.
+
+Two ways to keep the global router out were tried in sessions on ``r7w``'s
+database with the 74 strip nets' wires destroyed:
+
+- ``set_global_routing_region_adjustment`` of 1.0 on M2 to M7 over the notch,
+  and then also over the 2 x 2 gcells around its corner: 6 of the 74 nets
+  still used the corner gcell, the same six both times;
+- disconnecting and connecting again a pin of such a net before
+  ``global_route -end_incremental``: the router reported "rerouting 0 nets".
+
+A full ``global_route`` on that database routed the 74 nets without a wire
+and only those, in seconds. The flow now gives every net to route fresh
+global routes that way and then clips its guides to the outside of the
+notch (``tdf_clip_notch_guides`` in ``flow/eco_lib.tcl``): a box in the row
+west of the notch or the column south of it ends at the notch's edge, and a
+box in the corner gcell is replaced on its own layer by the three gcells
+beside the corner outside the notch, so that the clipped row and column
+still meet. On the test database 18 guides of 6 nets were clipped and none
+was left in the notch. The flow's own detailed routing clips the same way
+(``flow/detail_route.tcl``, ``PRE_DETAIL_ROUTE_TCL``).
+
+Run ``r7z`` is ``make eco-fix`` on ``r7w`` again with these changes, at
+twelve threads: the repair session gave the same figures as ``r7y``'s (37
+cells changed, 140 nets to route, setup and hold met in its session), and 15
+guides of 5 nets were clipped there; the routing session routed 1,223 nets
+globally (the 140, the scan-enable nets and the nets with a non-default
+rule) and clipped 12 guides of 4 nets.
+
+7 Run r7z: routing and sign-off
+===============================
+
+The kept-wire routing of ``r7z`` (``flow/eco_route.tcl``, twelve threads)
+counted, pass by pass: 16,396, 1,624, 582, 72, 28, 26, 24, 21, 21, 6, 6
+and 3 violations, in about 75 minutes (the first two passes 19 and 21
+minutes, 42 GB at the peak). The three left: one M5 Metal Spacing between
+two clock nets with the non-default rule in the read tracker at (175.5,
+153.1) um, and an M4 wire of ``u_pool_store/net24816`` that ends at
+x = 184.637 um, inside the 1.08 um strip, 43 nm from the notch's
+obstruction at y = 193.5 um (counted twice). No marker was left at the
+notch's inner corner.
+
+``signoff run signoff/tdf.toml -D variant=r7z -j 8`` (one run of every
+check, 106 minutes, beside the scan check and a routing trial that the
+kernel stopped for memory) gave SIGNOFF FAIL, with these results:
+
+- ``slack``, ``corners``, ``parasitics``: pass; setup at SS +4.2 ps in
+  ``func`` (+514.6 ps in ``shift``), hold at FF +0.5 ps, at SS +26.9 ps;
+- ``electrical``: pass (every item); its pending row had to go;
+- ``clocks``: pass (every item, clock slew 57.3 ps against 60 ps, port skew
+  43.2 ps against 56 ps, skew 163.9 ps); its pending row had to go;
+- ``routing``: open, 5 of 6 items: the one M4 marker of
+  ``u_pool_store/net24816`` at (184.659, 193.500) um against the notch's
+  obstruction; sign-off's checker did not count the clock nets' M5 marker;
+- ``drc``: open: rule M7.W.2 is clean, but rule M5.W.3 (an M5 horizontal
+  width that is an even multiple of the minimum width) is broken 431 times
+  by the 0.48 um M5 landings of the RAM grid's new via stacks of five cuts;
+- ``lvs``, ``grid``, ``placement``, ``power``, ``ir`` (1.45%, 10.1 mV),
+  ``equiv``, ``rtl``, ``gatesim`` (24 of 24), ``mutants``, ``bench``,
+  ``coverage``, ``crossings``, ``sdc``, ``constrained``, ``exceptions``:
+  pass;
+- ``goals``: open (the throughput goal, listed);
+- ``record``: fail: the run's figures were not written to
+  ``runs/signoff.csv`` (``--record`` needs the slack and exception checks
+  again), listed in ``signoff/pending``.
+
+The project's checks on ``r7z/6_final.odb`` pass: ``make check-scan`` (16
+chains shift, 1,799 cycles, 3 minutes), ``make check-vt`` (SLVT 9.0% of
+138,137 cells), ``make check-placed`` in both modes and ``make
+check-floorplan`` (with run ``r8``'s floorplan, which has the same grid and
+keep-out).
+
+A routing of ``r7z``'s repaired database with every wire destroyed (run
+``r7r``, eight threads, fresh global routes for all 139,355 nets, 39 guides
+of 13 nets clipped) was started beside the sign-off with the lowest
+priority for the kernel's memory killer, and the kernel stopped it in its
+first pass. It was not run again.

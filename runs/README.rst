@@ -68,6 +68,11 @@ r7y     r7w + eco-fix, 853152a   ECO repair        +8.4      0           +4.0   
 r7y     r7w + eco-fix, 2145db0   route, 1st pass   -         -           -          0        15241 733 scan-enable nets again
 r7y     r7w + eco-fix, 2145db0   route, 2nd pass   -         -           -          0        2123  1,179 constant M1/M2 markers
 r7y     r7w + eco-fix, 2145db0   route, 3 passes   -         -           -          0        1563  final report not run
+r7y     r7w + eco-fix, f0e0461   route, 7 passes   -         -           -          0        12    NDR nets again; notch corner
+r8      r7 netlist, b5f3629 flow GRT              +0.1      -           +10.0      -        -     557 hold buffers at GRT
+r7c     r7 + eco-close, b5f3629  ECO repair        +5.1      0           +5.0       -        -     162 hold buffers, not routed
+r7z     r7w + eco-fix, b894c65   route, 12 passes  -         -           -          0        3     guides clipped at notch
+r7z     r7w + eco-fix, b894c65   sign-off          +4.2      0           +0.5       -        1     drc M5.W.3 431, record
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:
@@ -115,9 +120,12 @@ Records:
 - ``17_gatesim_queues.rst``: the gate-level miss of ``test=queues`` traced
   to the bench's shared random stream, and the review cases on the new
   streams.
-- ``18_r7y_eco.rst``: the ECO stage ``eco-fix`` on ``r7w`` (``r7y``): the
-  RAM grid's via stacks, the notch strip, slew and clock repair, and routing
-  with the untouched wires kept.
+- ``18_r7y_eco.rst``: the ECO stage ``eco-fix`` on ``r7w`` (``r7y``, then
+  ``r7z``): the RAM grid's via stacks, the notch strip, slew and clock
+  repair, routing with the untouched wires kept, the lost tapers, the guides
+  at the notch, and ``r7z``'s sign-off.
+- ``19_eco_close.rst``: the closing repair in one session (``make
+  eco-close``) on ``r7`` (``r7c``), not routed.
 
 The ``r7`` rows are the flow's own logs (tree and global route, both
 corners loaded) and ``make timing`` on the placed database; its route row's

@@ -7,44 +7,46 @@ two per-port transmit DMA engines on two descriptor lanes. It is one flat block,
 ASAP7 at 892.86 MHz (1.12 ns), with 24 SRAM macros and an L-shaped outline whose notch holds
 the transmit scheduler.
 
-![Routed tdf (flow run r7e), the final report's routing view](doc/images/tdf_routed.png)
+![Routed tdf (flow run r7z), the final report's routing view](doc/images/tdf_routed.png)
 
-The picture is the final report's routing view of flow run `r7e`, the ECO stage's repair and
-routing of run `r7` (RTL `5a3ee7c`, flow of commit `8ea5395`; runs/16_r7_routed.rst); run
-`r7w` has the same cells in the same places and the same wires. The
-L-shaped core has the scheduler's notch at the northeast (black). The sixteen pool banks
-stand in two columns along the notch's west side and in a row along its south side, with the
-context and link banks in the southwest, and the pink and blue wires on M5 to M7 cross over
-them. The cells (green) are packed around the inner corner and in the southwest at a
-density of 0.50, while the grey ends of both legs hold no logic. `doc/images/tdf_placed.png`
-is the placement of flow run `r3` (commit `bab551b`) at the same density.
+The picture is the final report's routing view of flow run `r7z`: the RTL of commit `5a3ee7c`
+routed as run `r7`, repaired and routed again as `r7e`, given Vt swaps as `r7w`, then repaired
+by `make eco-fix` (grid, notch strip, slew and clock edits) with its untouched wires kept, flow
+of commit `b894c65` (runs/18_r7y_eco.rst). The L-shaped core has the scheduler's notch at the
+northeast (black). The sixteen pool banks stand in two columns along the notch's west side
+and in a row along its south side, with the context and link banks in the southwest, and the
+pink and blue wires on M5 to M7 cross over them. The cells (green) are packed around the
+inner corner and in the southwest at a density of 0.50, while the grey ends of both legs hold
+no logic. `doc/images/tdf_placed.png` is the placement of flow run `r3` (commit `bab551b`) at
+the same density.
 
 ## Status
 
-The design is not signed off. The best database with a sign-off run is flow run `r7w`: the RTL of
-commit `5a3ee7c` (with the fix of review V6) routed as run `r7`, repaired by the ECO stage and
-routed again as run `r7e`, then given 59 threshold-voltage swaps that move no cell and change
-no wire (runs/16_r7_routed.rst). Its sign-off meets `slack` in `func` and `shift` at SS, TT and
-FF (setup +8.4 ps at SS, hold +4.0 ps at FF) and passes `lvs`, `placement` and `grid`; the
-checks that its swaps cannot change were run on `r7e`. With the bench of commit `a28dc3b` its
-netlists pass `gatesim` (24 of 24 items), and its hand-off views agree with sign-off within
-1.0 ps at every port (doc/integration.rst, section 10).
+The design is not signed off. The best database, with one sign-off run of every check, is
+flow run `r7z` (runs/18_r7y_eco.rst, section 7), whose verdict is SIGNOFF FAIL with these
+results:
 
-Four classes stay open on `r7w`, each in `signoff/pending` with its cause: `electrical` (5
-pins over the slew limit at SS and one over its capacitance limit, from the ECO's delay
-cells), `routing` (one M2 wire 13 nm from the notch's obstruction), `drc` (rule M7.W.2, 216
-markers at the RAM grid's via stacks, whose M7 landing is 0.716 um wide) and `clocks` (port
-skew of `clk` at SS 57.7 ps against 56 ps, clock slew at TT 73.7 ps against 60 ps). The ECO
-stage `make eco-fix` repairs all four at their cause on `r7w`'s database, as run `r7y`
-(runs/18_r7y_eco.rst): the grid is built again with five cuts a row in those stacks (the
-floorplan of run `r8` from the sources has the same), an M2 keep-out closes the strip between
-the core and the notch, the slew pins are repaired on the source run's SPEF, three clock leaf
-nets are split and one tree buffer delays the fill unit's read-data registers. Its repair
-meets setup (+8.4 ps) and hold (+4.0 ps) in its own session. Routing with the untouched wires
-kept proved slow (about 23 minutes a pass) and stopped twice on pins without access points. Its three passes
-ended with 1,563 violations, 1,179 of them M1 and M2 spacing markers that stayed the same in
-every pass (runs/18_r7y_eco.rst); its final report, GDS and sign-off were not run, so none
-of its figures is signed off.
+- met: `slack` in `func` and `shift` at SS, TT and FF (setup +4.2 ps at SS, hold +0.5 ps at
+  FF), `electrical` (every pin within its slew and capacitance limits, every port buffered),
+  `clocks` (clock slew 57.3 ps against 60 ps, port skew 43.2 ps against 56 ps), `lvs`, `grid`,
+  `placement`, `power`, `ir` (1.45%), `equiv`, `rtl`, `gatesim` (24 of 24), `mutants`,
+  `bench`, `coverage`, `crossings`, `sdc`, `constrained` and `exceptions`; the project's
+  scan, Vt, placement and floorplan checks pass on its final database;
+- open, in `signoff/pending` with cause and fix: `routing` (one M4 wire 43 nm from the
+  notch's obstruction in the strip between core and notch), `drc` (rule M5.W.3, 431 markers
+  at the 0.48 um M5 landings of the RAM grid's via stacks of five cuts, which cleared rule
+  M7.W.2), `record` (the run's figures were not written to `runs/signoff.csv`) and the
+  throughput goal.
+
+This run found and fixed two faults of the ECO routing with wires kept: the router drops the
+TAPER segments of kept wires, which left 1,222 spacing markers at the clock nets' pins (the
+nets with a non-default rule are now routed again), and the global router leaks one gcell
+into the notch, so guides are now clipped to the outside of the notch in the flow and the ECO
+stages. `make eco-close` (flow/eco_close.tcl) makes the repairs of `r7e`, `r7w` and `r7y` in
+one session, and `make signoff` runs it after the flow; on `r7`'s database it met setup
+(+5.1 ps) and hold (+5.0 ps) with 162 hold buffers, but its routing was not run
+(runs/19_eco_close.rst). Run `r8`, the flow from the sources with the new grid and keep-out,
+went through global routing.
 
 The throughput goal stays open after three attempts at its cause (runs/10_throughput.rst,
 sections 3, 8 and 9): 1,642 descriptors per 1,000 cycles against 2,000 on the current bench.
@@ -95,8 +97,9 @@ tree (689 hold buffers, 86 clock-wire repeaters) and global routing (no overflow
 +0.17 ps and hold +10.0 ps after repair) and detailed routing (no violation after 12 passes in
 3 h 32 min at 12 threads, 39,693 after the first; runs/14_r5d50_routed.rst).
 
-The figures below name the run and commit that made them. The documents and flow are those
-of the commit that carries this README.
+The figures below name the run and commit that made them; the `r7z` figures come from the
+flow of commit `b894c65` and its sign-off run. The documents and flow are those of the commit
+that carries this README.
 
 | Target | Measured | Run | Commit | State |
 |---|---|---|---|---|
@@ -109,24 +112,24 @@ of the commit that carries this README.
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | `r7` (V6 fix): -28.8 ps, TNS -0.83 ns, met; earlier: -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r7`; `r5d50`, `r5` | `4942f1b` flow, RTL `5a3ee7c`; `142e625` flow, RTL `62c30b7` | met on `r7`; `r5d50` missed by 2 ps at 0.50 |
 | Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
 | Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
-| Detailed routing | `r7`: 2 violations after 12 passes (39,405 after the first), one M2 wire 13 nm from the notch's obstruction, 1 h 25 min at 12 threads, 43.0 GB; `r7e` (after the ECO, the whole block routed again): the same 2, 1 h 27 min, 41.5 GB; `r5d50`: none after 12 passes, 3 h 32 min | flow runs `r7`, `r7e`; `r5d50` | `8ea5395` flow, RTL `5a3ee7c`; `142e625`, RTL `62c30b7` | open: the wire at the notch (runs/16_r7_routed.rst, section 4) |
-| Timing after routing, every mode and corner (`slack`) | `r7w`: setup at SS +8.4 ps, hold at FF +4.0 ps, met in `func` and `shift` at SS, TT and FF; `r7e`: hold met, setup at SS -27.9 ps (8 endpoints); `r7` before repair: setup -8.6 ps, hold -8.8 ps | `signoff run` of `r7w`, `r7e`; ECO log of `r7e` | `6c81278` flow, RTL `5a3ee7c` | met on `r7w` |
-| Slew, capacitance, port buffers (`electrical`) | `r7e` and `r7v`: 5 pins over 0.32 ns at SS (worst 0.496 ns), 1 at TT; one cell 0.23 fF over its capacitance limit; every port buffered; `r5d50`: 43 slew pins, 3 ports unbuffered | `signoff run` of `r7e`, `r7v` in groups | `1d1f96f` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
-| LVS | every pin and port on its net (`r7e`, `r7w`); `r7v`, which extracted in its writing session, had 15 database wires missing from the GDS | `signoff run` of `r7w`, `r7e`, `r7v` in groups | `6c81278` flow, RTL `5a3ee7c` | met on `r7w` |
-| DRC | rule M7.W.2 broken 216 times in 274 of 1,369 windows, at the grid's via stacks to M9; stock-broken rules not judged | `signoff run --only drc` of `r7e` and `r7w` (46 minutes each) | `8ea5395` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
-| Routing rules (`routing`) | one M2 spacing violation against the notch's obstruction; 5 of 6 items pass | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
-| Static IR drop at most 3% per rail | 1.43% (10.0 mV) at 147.4 mW on the workload (RAM power from estimated views), ideal supplies on the 37 M9 pins of each rail | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
-| Placement, grid, macros, power, corners, parasitics | pass; 138,105 cells, 20,632 um2, 37.3% of the core | `signoff run` of `r7e` (corners and parasitics also `r7v`) | `8ea5395` flow, RTL `5a3ee7c` | met |
-| Clocks, SDC, constraints, exceptions | `clocks` 13 of 16 items: port skew of `clk` at SS 57.7 ps (limit 56), clock slew at TT 73.7 ps (limit 60) on 17 of 25,561 pins; `sdc`, `constrained`, `exceptions` pass | `signoff run` of `r7e` in groups (69 minutes each) | `8ea5395` flow, RTL `5a3ee7c` | open for `clocks`, in `signoff/pending` |
-| Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass; 128,552 cells counted | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
-| Netlist matches the RTL (`rtl`) | every register paired; 20 of 80,150 compare points rest on 20,000 random cycles | `signoff run` of `r7e` in groups | `8ea5395` flow, RTL `5a3ee7c` | met on `r7e` |
-| Bench on the netlists (`gatesim`) | 24 of 24 items with one random stream per bench process; with the shared `$urandom`, `test=queues` read 339 on the final netlist against a bar of 340 (runs/17_gatesim_queues.rst) | `signoff run --only gatesim` of `r7w` | `a28dc3b` | met on `r7w` |
+| Detailed routing | `r7z` (kept-wire ECO routing): 3 violations after 12 passes (16,396 after the first), about 75 minutes at 12 threads, 42 GB; `r7`: 2 after 12 passes; `r5d50`: none after 12 passes | flow runs `r7z`, `r7`, `r5d50` | `b894c65` flow, RTL `5a3ee7c`; `8ea5395`; `142e625` | open: one wire at the notch (runs/18_r7y_eco.rst, section 7) |
+| Timing after routing, every mode and corner (`slack`) | `r7z`: setup at SS +4.2 ps, hold at FF +0.5 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7w`: +8.4 ps and +4.0 ps | `signoff run` of `r7z` (one run of every check); `r7w` | `b894c65` flow, RTL `5a3ee7c`; `6c81278` | met on `r7z` |
+| Slew, capacitance, port buffers (`electrical`) | `r7z`: every item passes; `r7e`: 5 pins over 0.32 ns at SS | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met on `r7z` |
+| LVS | every pin and port on its net, no wire missing from the GDS | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met on `r7z` |
+| DRC | rule M7.W.2 clean (216 on `r7w`); rule M5.W.3 broken 431 times at the 0.48 um M5 landings of the RAM grid's five-cut via stacks; stock-broken rules not judged | `signoff run` of `r7z` (one run of every check) (drc 46 minutes) | `b894c65` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
+| Routing rules (`routing`) | one M4 wire of `u_pool_store/net24816` 43 nm from the notch's obstruction; 5 of 6 items pass | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
+| Static IR drop at most 3% per rail | 1.45% (10.1 mV) at 147.5 mW on the workload (RAM power from estimated views), ideal supplies on the M9 pins of each rail | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met on `r7z` |
+| Placement, grid, macros, power, corners, parasitics | pass; 138,137 cells, 20,636 um2, 37.3% of the core | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met |
+| Clocks, SDC, constraints, exceptions | `clocks` every item: clock slew 57.3 ps (limit 60), port skew of `clk` 43.2 ps (limit 56); `sdc`, `constrained`, `exceptions` pass | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met on `r7z` |
+| Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass; 128,552 cells counted | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met on `r7z` |
+| Netlist matches the RTL (`rtl`) | every register paired | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met on `r7z` |
+| Bench on the netlists (`gatesim`) | 24 of 24 items | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met on `r7z` |
 | Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
-| SLVT at most 28% of cells | 9.0% of 138,105 cells | `make check-vt` on `r7e`'s final database | `8ea5395` flow, RTL `5a3ee7c` | met |
+| SLVT at most 28% of cells | 9.0% of 138,137 cells | `make check-vt` on `r7z`'s final database | `b894c65` flow, RTL `5a3ee7c` | met |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
-| Scan shift through every chain | 16 chains shift (1,799 shift cycles) on the routed netlist | `make check-scan` on `r7e`'s final database | `8ea5395` flow, RTL `5a3ee7c` | met |
-| Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r7e`'s final database | `8ea5395` | met |
-| Hand-off views | `r7w`: each session's worst setup and hold equal sign-off's in `func` and `shift` at every corner; through the views every port within 1.0 ps of its session, inputs and outputs (doc/integration.rst, section 10) | `make handoff-views` on `r7w` | `655f401` | met |
+| Scan shift through every chain | 16 chains shift (1,799 shift cycles) on the routed netlist | `make check-scan` on `r7z`'s final database | `b894c65` flow, RTL `5a3ee7c` | met |
+| Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r7z`'s final database (floorplan of `r8`) | `b894c65` flow, RTL `5a3ee7c` | met |
+| Hand-off views (not yet built from `r7z`) | `r7w`: each session's worst setup and hold equal sign-off's in `func` and `shift` at every corner; through the views every port within 1.0 ps of its session, inputs and outputs (doc/integration.rst, section 10) | `make handoff-views` on `r7w` | `655f401` | met |
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8%; 37% of the core after routing | flow runs `p5`, `r1` | `82904db`, `b751090` | fixed at RTL freeze |
 | Synthesized cells (planned 128,000) | 128,903 | flow run `r5` | RTL `62c30b7` | within the planned size |
 
