@@ -158,9 +158,10 @@ with the project's placement and floorplan checks, `signoff run --early` on the 
 database, and the project's reset, pool latency, Vt and review checks with their failing bad
 inputs.
 The project's RTL checks (reset, pool latency, review probes) run as a third side beside
-the other two. `.ci/run` on a clean clone of commit `2145db0`, with no usable `HOME` and
-three threads, passed in 13.8 minutes (827 s) while the detailed routing of `r7y` held twelve
-cores; on commit `4db9422` at six threads it took 10.1 minutes (608 s); on commit `049a819` it took 9.4 minutes at eight threads. Before that commit, runs
+the other two. `.ci/run` on a clean clone of commit `c4c18fa`, with no usable `HOME` and
+eight threads, passed in 9.8 minutes (586 s) beside a sign-off run of six jobs; on commit
+`2145db0` at three threads it took 13.8 minutes (827 s) while the detailed routing of `r7y`
+held twelve cores; on commit `4db9422` at six threads it took 10.1 minutes (608 s); on commit `049a819` it took 9.4 minutes at eight threads. Before that commit, runs
 took 34 minutes and more. The scan
 shift check (`make check-scan`, five to nine minutes) needs a placed netlist and runs outside
 CI, and so does `make check-misses`, which fails on its listed miss.
