@@ -273,6 +273,9 @@ kernel stopped for memory) gave SIGNOFF FAIL, with these results:
 - ``drc``: open: rule M7.W.2 is clean, but rule M5.W.3 (an M5 horizontal
   width that is an even multiple of the minimum width) is broken 431 times
   by the 0.48 um M5 landings of the RAM grid's new via stacks of five cuts;
+  the deck lists M5 horizontal edges of 48 to 480 nm in steps of 48 nm,
+  and five cuts at 0.114 um give 4 x 0.114 + 0.024 = 0.480 um, where four
+  cuts would give 0.366 um (not tried);
 - ``lvs``, ``grid``, ``placement``, ``power``, ``ir`` (1.45%, 10.1 mV),
   ``equiv``, ``rtl``, ``gatesim`` (24 of 24), ``mutants``, ``bench``,
   ``coverage``, ``crossings``, ``sdc``, ``constrained``, ``exceptions``:
