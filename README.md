@@ -35,8 +35,9 @@ results:
 - open, in `signoff/pending` with cause and fix: `routing` (one M4 wire 43 nm from the
   notch's obstruction in the strip between core and notch), `drc` (rule M5.W.3, 431 markers
   at the 0.48 um M5 landings of the RAM grid's via stacks of five cuts, which cleared rule
-  M7.W.2), `record` (the run's figures were not written to `runs/signoff.csv`) and the
-  throughput goal.
+  M7.W.2), and the throughput goal; `record` failed in that run because its figures were
+  not yet in `runs/signoff.csv`, which `signoff run --only slack,exceptions,constrained,sdc,record
+  --record` on `r7z` then wrote (72 minutes; slack, exceptions, constrained and sdc passed again).
 
 This run found and fixed two faults of the ECO routing with wires kept: the router drops the
 TAPER segments of kept wires, which left 1,222 spacing markers at the clock nets' pins (the
