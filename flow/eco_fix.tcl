@@ -19,10 +19,11 @@ proc tdf_report {stage} {
 # Grid
 # ----------------------------------------------------------------------------
 
-# Rebuilt from flow/pdn.tcl, whose RAM via stacks now stop at five cuts a
+# Rebuilt from flow/pdn.tcl, whose RAM via stacks now stop at four cuts a
 # row: at seven, their M7 landing was 0.716 um wide against the 0.64 um of
-# rule M7.W.2. The new stacks lie inside the old ones, so no signal wire
-# comes nearer to a supply shape.
+# rule M7.W.2, and at five their M5 landing of 0.480 um broke rule M5.W.3.
+# The new stacks lie inside the old ones, so no signal wire comes nearer to
+# a supply shape.
 pdngen -ripup
 source $::env(TDF_ROOT)/flow/pdn.tcl
 pdngen
@@ -42,7 +43,7 @@ foreach name [split [string trim [read $channel]] \n] {
     lappend strip_nets $net
 }
 close $channel
-puts "eco_fix: [llength $strip_nets] nets have M1 or M2 wiring beyond the core at the notch"
+puts "eco_fix: [llength $strip_nets] nets have wiring beyond the core at the notch"
 
 # ----------------------------------------------------------------------------
 # Placement and connections as routed

@@ -201,22 +201,87 @@ proc tdf_place_macro {inst left bottom orient} {
     $inst setPlacementStatus FIRM
 }
 
-# M2 keep-out over the strip between the core and the notch. The router ran
-# an M2 wire out of the core into this strip and left it 13 nm from the
-# notch's obstruction on runs r7 to r7w, where twelve passes did not move it.
-# M2 serves the cells' pins, and no pin lies in the strip. The keep-out
-# starts a row height beyond the core. On M1 and M2 and a site beyond it,
-# where the last row's cells and rail lie 45 nm away across the core's edge,
-# the router's first two passes of run r7y kept 434 M1 and about 745 M2
-# spacing violations that neither pass reduced.
+# Routing keep-out over the strip between the core and the notch. The
+# router ran an M2 wire out of the core into this strip and left it 13 nm
+# from the notch's obstruction on runs r7 to r7w, where twelve passes did not
+# move it; with M2 kept out, run r7z ran an M3 wire up the strip and left the
+# end of its M4 branch 43 nm short of the spacing to that obstruction. The
+# strip holds no cell pin, so M2 is kept out along its whole length, and M3
+# to M7 everywhere but across the ports that the top level abuts on the
+# notch's edges (31 on M5 along its south edge), which get a window of a
+# micron each side to reach them. The keep-out starts a row height beyond the
+# core. On M1 and M2 and a site beyond it, where the last row's cells and
+# rail lie 45 nm away across the core's edge, the router's first two passes
+# of run r7y kept 434 M1 and about 745 M2 spacing violations that neither
+# pass reduced.
 proc tdf_notch_strip_keepout {block} {
     set tech  [ord::get_db_tech]
-    set side  [tdf_side]
-    set half  [expr {$side / 2.0}]
-    set inner [expr {$half - $::tdf_margin + 0.27}]
-    set handle [$tech findLayer M2]
-    odb::dbObstruction_create $block $handle \
-        [tdf_dbu $inner] [tdf_dbu $inner] [tdf_dbu $half] [tdf_dbu $side]
-    odb::dbObstruction_create $block $handle \
-        [tdf_dbu $inner] [tdf_dbu $inner] [tdf_dbu $side] [tdf_dbu $half]
+    set half  [tdf_dbu [expr {[tdf_side] / 2.0}]]
+    set side  [tdf_dbu [tdf_side]]
+    set inner [expr {$half - [tdf_dbu $::tdf_margin] + [tdf_dbu 0.27]}]
+    set reach [tdf_dbu 1.0]
+    # Spans of the ports along each leg of the strip: x along the south
+    # edge of the notch, y along its west edge
+    set south {}
+    set west {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                set x0 [$box xMin]; set y0 [$box yMin]
+                set x1 [$box xMax]; set y1 [$box yMax]
+                if {$x1 <= $inner || $y1 <= $inner} continue
+                set layer [[$box getTechLayer] getName]
+                if {$layer eq "M2"} {
+                    error "lib: port [$term getName] lies on M2 in the notch strip"
+                }
+                if {$y1 <= $half} {
+                    lappend south [list [expr {$x0 - $reach}] [expr {$x1 + $reach}]]
+                } elseif {$x1 <= $half} {
+                    lappend west [list [expr {$y0 - $reach}] [expr {$y1 + $reach}]]
+                } else {
+                    error "lib: port [$term getName] lies inside the notch"
+                }
+            }
+        }
+    }
+    foreach name {M2 M3 M4 M5 M6 M7} {
+        set handle [$tech findLayer $name]
+        if {$name eq "M2"} {
+            set legs [list [list $inner $side {}] [list $inner $side {}]]
+        } else {
+            set legs [list [list $inner $side $west] [list $inner $side $south]]
+        }
+        lassign $legs west_leg south_leg
+        # West leg: x from inner to half, y along the leg
+        foreach span [tdf_spans_outside {*}$west_leg] {
+            lassign $span lo hi
+            odb::dbObstruction_create $block $handle $inner $lo $half $hi
+        }
+        # South leg: y from inner to half, x along the leg
+        foreach span [tdf_spans_outside {*}$south_leg] {
+            lassign $span lo hi
+            odb::dbObstruction_create $block $handle $lo $inner $hi $half
+        }
+    }
+    puts "lib: notch strip kept out of routing, [llength $south] port shapes on its south\
+          edge and [llength $west] on its west edge left open on M3 to M7"
+}
+
+# The parts of the interval lo..hi that no window covers
+proc tdf_spans_outside {lo hi windows} {
+    set spans {}
+    set at $lo
+    foreach window [lsort -integer -index 0 $windows] {
+        lassign $window w0 w1
+        if {$w0 > $at} {
+            lappend spans [list $at [expr {min($w0, $hi)}]]
+        }
+        set at [expr {max($at, $w1)}]
+        if {$at >= $hi} break
+    }
+    if {$at < $hi} {
+        lappend spans [list $at $hi]
+    }
+    return $spans
 }

@@ -46,5 +46,12 @@ set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
               $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 define_pdn_grid -macro -cells $rams -name rams -voltage_domains CORE -halo $halo
 add_pdn_stripe -grid rams -layer M8 -width 0.8 -spacing 2.2 -pitch 6.0 -offset 1.5
-add_pdn_connect -grid rams -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 5
+# The stacks from the RAMs' M4 straps to M9 take at most four cuts a row.
+# A stack of n cuts at a pitch of 0.114 um lands on M5 with (n - 1) x 0.114 +
+# 0.024 um and on M6 and M7 with (n - 1) x 0.114 + 0.032 um. Seven cuts broke
+# the 0.64 um maximum of M7 (rule M7.W.2, run r7e); five gave an M5 landing
+# of 0.480 um, an even multiple of M5's minimum width (rule M5.W.3, run r7z).
+# Four give 0.366 um on M4 and M5 and 0.374 um on M6 and M7: within every
+# maximum, and no multiple of 48 or 64 nm.
+add_pdn_connect -grid rams -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4
 add_pdn_connect -grid rams -layers {M8 M9} -cut_pitch {0.114 0.114}

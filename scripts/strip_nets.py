@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# strip_nets.py : nets with M1 or M2 wiring beside the notch
+# strip_nets.py : nets with wiring beside the notch
 # ============================================================================
 
-"""Lists the nets of a routed DEF whose M1 or M2 wires or vias reach the
-strip between the core and the notch, one name a line as the DEF writes it."""
+"""Lists the nets of a routed DEF whose wires or vias, on any layer, reach
+the strip between the core and the notch, one name a line as the DEF writes
+it. The strip is kept out of routing on M2 to M7 (flow/lib.tcl), so these
+nets are routed again."""
 
 import argparse
 import re
@@ -55,9 +57,9 @@ with open(arguments.def_file) as source:
             name = match.group(1)
             continue
         match = segment.search(line)
-        if not match or match.group(1) not in ("M1", "M2"):
+        if not match:
             continue
-        # A via is written on its bottom layer, so V1 and V2 count here
+        # A via is written on its bottom layer, so its cuts count here
         x = y = None
         for text_x, text_y in point.findall(match.group(2)):
             x = x if text_x == "*" else int(text_x)
