@@ -932,6 +932,19 @@ vias. The grid must hold the static IR drop to 3% per rail with 4.0 mW per
 ``fakeram7_256x128`` and 1.2 mW per ``fakeram7_256x32`` (84.8 mW for the
 macros, estimates).
 
+The stacks from the RAMs' M4 straps to the M9 straps take four cuts a row at
+a pitch of 0.114 um (``flow/pdn.tcl``), so that their landings are 0.366 um
+wide on M4 and M5 and 0.374 um on M6 and M7. Seven cuts broke the deck's
+maximum M7 width (rule M7.W.2, run ``r7e``) and five gave an M5 width that is
+an even multiple of the minimum (rule M5.W.3, run ``r7z``).
+
+The 1.08 um strip between the core's rows and the notch holds no cell. It is
+kept out of routing from a row height beyond the core, on M2 along its whole
+length and on M3 to M7 except across the notch pins, which keep a window one
+micron wider than their group on each side (``tdf_notch_strip_keepout`` in
+``flow/lib.tcl``). Without it the router ran wires along the strip and left
+them within the spacing of the notch's obstruction (runs ``r7`` to ``r7z``).
+
 8.5 Clock tree
 --------------
 
