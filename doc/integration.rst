@@ -323,51 +323,53 @@ session with the sign-off drivers, takes the chip's driver delay from the
 lumped delay calculator, and holds the clock gates' SE at 0 in the shift
 sessions, which gives sign-off's arcs.
 
-The view sessions of commit ``655f401`` equal sign-off (``signoff run --only
-slack,electrical``) on flow run ``r7w`` in every mode and corner, as below.
+The view sessions equal sign-off (``signoff run signoff/tdf.toml -D
+variant=r7n``, one run of every check) on flow run ``r7n`` in every mode and
+corner, as below. The views were written by ``make handoff-views`` on
+``r7n``'s final database with the scripts of commit ``c921dfa``.
 
 ====== ======= ====== ================== ===============
 Mode   Corner  Check  View session (ps)  Sign-off (ps)
 ====== ======= ====== ================== ===============
-func   SS      setup  +8.4               +8.382
-func   SS      hold   +27.4              +27.374
-func   TT      setup  +150.3             +150.266
-func   TT      hold   +16.3              +16.270
-func   FF      setup  +218.1             +218.149
-func   FF      hold   +4.0               +4.024
-shift  SS      setup  +514.6             +514.606
-shift  SS      hold   +27.4              +27.374
-shift  FF      setup  +750.1             +750.110
-shift  FF      hold   +4.0               +4.024
+func   SS      setup  +4.1               +4.134
+func   SS      hold   +26.9              +26.865
+func   TT      setup  +152.5             +152.487
+func   TT      hold   +15.5              +15.533
+func   FF      setup  +216.7             +216.742
+func   FF      hold   +0.4               +0.392
+shift  SS      setup  +515.0             +515.010
+shift  SS      hold   +26.9              +26.865
+shift  FF      setup  +752.1             +752.094
+shift  FF      hold   +0.4               +0.392
 ====== ======= ====== ================== ===============
 
-Through the views the worst port slacks on ``r7w`` compare with sign-off's
-as below. Each is the worst path from an input to a register or from a
-register to an output, with the resets left out.
+Through the views the worst port slacks on ``r7n`` compare with the view
+sessions' as below. Each is the worst path from an input to a register or
+from a register to an output, with the resets left out.
 
 ====== ======= ====== ======= ============== ================== ==================
-Mode   Corner  Check  Ports   Sign-off (ps)  Through view (ps)  View minus session
+Mode   Corner  Check  Ports   Session (ps)   Through view (ps)  View minus session
 ====== ======= ====== ======= ============== ================== ==================
-func   SS      setup  inputs  +41.9          +40.9              -1.0 to -0.8
-func   SS      setup  outputs +36.6          +36.6              0.0
-func   SS      hold   inputs  +35.1          +34.6              -0.7 to +0.2
-func   SS      hold   outputs +88.1          +88.1              0.0
-func   TT      setup  inputs  +168.9         +168.3             -0.6
-func   TT      setup  outputs +150.3         +150.2             0.0
-func   TT      hold   inputs  +23.2          +22.9              -0.4 to 0.0
-func   TT      hold   outputs +58.4          +58.4              0.0
-func   FF      setup  inputs  +228.4         +227.9             -0.5 to -0.4
-func   FF      setup  outputs +218.1         +218.2             0.0
-func   FF      hold   inputs  +11.1          +10.8              -0.3 to +0.1
-func   FF      hold   outputs +40.6          +40.6              0.0
-shift  SS      setup  inputs  +7559.4        +7558.4            -1.0 to -0.8
-shift  SS      setup  outputs +7531.6        +7531.6            0.0
-shift  SS      hold   inputs  +35.1          +34.6              -0.7 to +0.2
-shift  SS      hold   outputs +88.1          +88.1              0.0
-shift  FF      setup  inputs  +7766.4        +7765.9            -0.5 to -0.4
-shift  FF      setup  outputs +7713.1        +7713.2            0.0
-shift  FF      hold   inputs  +11.1          +10.8              -0.3 to +0.1
-shift  FF      hold   outputs +40.6          +40.6              0.0
+func   SS      setup  inputs  +39.4          +38.4              -1.0 to -0.9
+func   SS      setup  outputs +37.2          +37.3              0.0
+func   SS      hold   inputs  +35.7          +35.1              -0.6 to +0.2
+func   SS      hold   outputs +88.0          +88.0              0.0
+func   TT      setup  inputs  +170.5         +169.9             -0.7 to -0.5
+func   TT      setup  outputs +152.5         +152.5             0.0
+func   TT      hold   inputs  +18.4          +18.2              -0.4 to +0.1
+func   TT      hold   outputs +58.1          +58.1              0.0
+func   FF      setup  inputs  +233.3         +232.8             -0.5 to -0.4
+func   FF      setup  outputs +216.7         +216.7             0.0
+func   FF      hold   inputs  +7.8           +7.8               -0.3 to +0.1
+func   FF      hold   outputs +40.3          +40.3              0.0
+shift  SS      setup  inputs  +7557.2        +7556.2            -1.0 to -0.9
+shift  SS      setup  outputs +7532.2        +7532.3            0.0
+shift  SS      hold   inputs  +35.7          +35.1              -0.6 to +0.2
+shift  SS      hold   outputs +88.0          +88.0              0.0
+shift  FF      setup  inputs  +7767.9        +7767.5            -0.5 to -0.4
+shift  FF      setup  outputs +7711.7        +7711.7            0.0
+shift  FF      hold   inputs  +7.8           +7.8               -0.3 to +0.1
+shift  FF      hold   outputs +40.3          +40.3              0.0
 ====== ======= ====== ======= ============== ================== ==================
 
 The worst port and the worst figure are the same through the view as in
@@ -376,8 +378,8 @@ to 1.0 ps pessimistic because the chip derates its own clock driver late at
 the launch and early at the capture, a spread that sign-off's figures
 already hold. The view's single pin capacitance against the rise and fall
 loads moves input hold by a few tenths of a picosecond more. No view is
-written in ``shift`` at TT, where sign-off reads +666.7 ps of setup and
-+16.3 ps of hold.
+written in ``shift`` at TT, where sign-off reads +665.3 ps of setup and
++15.5 ps of hold on ``r7n``.
 
 11 Hand-off views
 =================

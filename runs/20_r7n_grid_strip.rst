@@ -63,3 +63,62 @@ added or resized, setup and hold met in its session. It had 271 nets to
 route (140 on ``r7z``: the strip now counts every layer) and destroyed 239
 wires, and the global router left no guide in the notch for the clipping
 to remove (15 guides of 5 nets on ``r7z``).
+
+4 Routing
+=========
+
+The kept-wire routing (``flow/eco_route.tcl``, twelve threads) counted, pass
+by pass: 19,484, 1,654, 605, 49, 15, 14, 13, 13, 3, 3, 3 and 3 violations,
+in about 95 minutes at up to 41 GB. The router's report
+(``6_eco_drc.rpt``) lists one marker: an M5 Metal Spacing between the clock
+root net ``clknet_0_u_read_tracker/g_entry[22].entry_clock`` and the signal
+net ``net26698`` at (174.888, 153.445) to (174.912, 153.587) um, where the
+clock net's non-default rule asks for double spacing. The same spot held
+``r7z``'s clock marker (section 7 of runs/18_r7y_eco.rst). Nothing was left
+at the notch or in the strip.
+
+5 Sign-off
+==========
+
+``signoff run signoff/tdf.toml -D variant=r7n -j 8 --out build/signoff/r7n``
+(one run of every check, 2 h 5 min, beside the hand-off views and the
+project's checks) gave ``SIGNOFF FAIL tdf (not signed off): 26 passed;
+failed: routing, drc; open: goals``. ``routing`` and ``drc`` failed only on
+their pending rows: "nothing fails under the pending row ... remove the row".
+Both rows were removed (commit ``a2048f4``). The results:
+
+- ``drc``: 3 of 4 items, the fourth being the pending row. No marker of a
+  judged rule on the 274 of 1,369 windows that the deck ran; M5.W.3 and
+  M7.W.2 are clean. 111,923 markers lie in 19 rules that stock blocks
+  break too, and are not judged (``GATE.ACTIVE.S.4`` first).
+- ``routing``: 6 of 7 items, the seventh being the pending row; no marker.
+  Sign-off notes that nets with a non-default rule were held to the LEF's
+  spacing, not to that rule's, so the router's one M5 marker of section 4,
+  which breaks only the clock net's double spacing, is not judged there. It
+  stays a known weakness of this database.
+- ``slack``: setup at SS +4.134 ps in ``func`` (+515.010 ps in ``shift``),
+  hold at FF +0.392 ps, at SS +26.865 ps; TT +152.487 and +15.533 ps.
+- ``clocks``: clock slew 57.95 ps against 60 ps at TT, port skew of ``clk``
+  43.2 ps against 56 ps at SS, skew 163.8 ps.
+- ``ir``: 1.50% (10.5 mV) on VSS at the link bank 0 RAM, 1.28% on VDD.
+- ``electrical``, ``lvs``, ``grid``, ``placement`` (138,137 cells,
+  20,636 um2, 37.3% of the core), ``power``, ``macros``, ``corners``,
+  ``parasitics``, ``equiv``, ``rtl``, ``gatesim`` (24 of 24), ``mutants``,
+  ``bench``, ``coverage``, ``crossings``, ``sdc``, ``constrained``,
+  ``exceptions``, ``structure``, ``size``, ``design``, ``lock``,
+  ``record``: pass.
+- ``goals``: open, the throughput goal, listed in ``signoff/pending``.
+
+The project's checks on ``r7n/6_final.odb`` pass: ``make check-vt`` (SLVT
+9.0% of 138,137 cells), ``make check-placed`` in both modes, ``make
+check-floorplan`` with run ``r9``'s floorplan (section 2) and ``make
+check-scan`` (16 chains shift, 1,799 cycles).
+
+``make handoff-views FINAL=.../r7n/6_final.odb VARIANT=r7n THREADS=4`` wrote
+every view; each session's worst setup and hold equal sign-off's in every
+mode and corner, and through the views every port lies within 1.0 ps of its
+session (doc/integration.rst, section 10).
+
+With the two rows gone, no check of ``r7n`` fails; the throughput goal is
+the one open item. A full sign-off run with the new pending file was not
+made in this session.

@@ -73,6 +73,9 @@ r8      r7 netlist, b5f3629 flow GRT              +0.1      -           +10.0   
 r7c     r7 + eco-close, b5f3629  ECO repair        +5.1      0           +5.0       -        -     162 hold buffers, not routed
 r7z     r7w + eco-fix, b894c65   route, 12 passes  -         -           -          0        3     guides clipped at notch
 r7z     r7w + eco-fix, b894c65   sign-off          +4.2      0           +0.5       -        1     drc M5.W.3 431, record
+r9      r8 netlist, c921dfa flow floorplan         -         -           -          -        -     four-cut RAM stacks, strip keep-out
+r7n     r7w + eco-fix, c921dfa   route, 12 passes  -         -           -          0        3     1 NDR clock spacing marker left
+r7n     r7w + eco-fix, c921dfa   sign-off          +4.1      0           +0.4       -        0     drc and routing clean, goal open
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:
@@ -126,6 +129,9 @@ Records:
   at the notch, and ``r7z``'s sign-off.
 - ``19_eco_close.rst``: the closing repair in one session (``make
   eco-close``) on ``r7`` (``r7c``), not routed.
+- ``20_r7n_grid_strip.rst``: four-cut RAM via stacks (rule M5.W.3) and the
+  notch strip kept out of routing on M2 to M7, run ``r7n`` routed and signed
+  off with only the throughput goal open.
 
 The ``r7`` rows are the flow's own logs (tree and global route, both
 corners loaded) and ``make timing`` on the placed database; its route row's

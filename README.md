@@ -7,12 +7,12 @@ two per-port transmit DMA engines on two descriptor lanes. It is one flat block,
 ASAP7 at 892.86 MHz (1.12 ns), with 24 SRAM macros and an L-shaped outline whose notch holds
 the transmit scheduler.
 
-![Routed tdf (flow run r7z), the final report's routing view](doc/images/tdf_routed.png)
+![Routed tdf (flow run r7n), the final report's routing view](doc/images/tdf_routed.png)
 
-The picture is the final report's routing view of flow run `r7z`: the RTL of commit `5a3ee7c`
+The picture is the final report's routing view of flow run `r7n`: the RTL of commit `5a3ee7c`
 routed as run `r7`, repaired and routed again as `r7e`, given Vt swaps as `r7w`, then repaired
-by `make eco-fix` (grid, notch strip, slew and clock edits) with its untouched wires kept, flow
-of commit `b894c65` (runs/18_r7y_eco.rst). The L-shaped core has the scheduler's notch at the
+by `make eco-fix` (grid of four-cut RAM stacks, notch strip kept out of routing, slew and clock
+edits) with its untouched wires kept, flow of commit `c921dfa` (runs/20_r7n_grid_strip.rst). The L-shaped core has the scheduler's notch at the
 northeast (black). The sixteen pool banks stand in two columns along the notch's west side
 and in a row along its south side, with the context and link banks in the southwest, and the
 pink and blue wires on M5 to M7 cross over them. The cells (green) are packed around the
@@ -22,31 +22,41 @@ the same density.
 
 ## Status
 
-The design is not signed off. The best database, with one sign-off run of every check, is
-flow run `r7z` (runs/18_r7y_eco.rst, section 7), whose verdict is SIGNOFF FAIL with these
-results:
+The design is not signed off: the throughput goal is open. The best database, with one
+sign-off run of every check, is flow run `r7n` (runs/20_r7n_grid_strip.rst). That run's
+verdict was `SIGNOFF FAIL tdf (not signed off): 26 passed; failed: routing, drc; open:
+goals`, where `routing` and `drc` failed only because their pending rows were still listed
+("nothing fails under the pending row: remove the row"); both rows were then removed
+(commit `a2048f4`). A full sign-off run with the new pending file has not been made. On
+`r7n`:
 
-- met: `slack` in `func` and `shift` at SS, TT and FF (setup +4.2 ps at SS, hold +0.5 ps at
-  FF), `electrical` (every pin within its slew and capacitance limits, every port buffered),
-  `clocks` (clock slew 57.3 ps against 60 ps, port skew 43.2 ps against 56 ps), `lvs`, `grid`,
-  `placement`, `power`, `ir` (1.45%), `equiv`, `rtl`, `gatesim` (24 of 24), `mutants`,
-  `bench`, `coverage`, `crossings`, `sdc`, `constrained` and `exceptions`; the project's
-  scan, Vt, placement and floorplan checks pass on its final database;
-- open, in `signoff/pending` with cause and fix: `routing` (one M4 wire 43 nm from the
-  notch's obstruction in the strip between core and notch), `drc` (rule M5.W.3, 431 markers
-  at the 0.48 um M5 landings of the RAM grid's via stacks of five cuts, which cleared rule
-  M7.W.2), and the throughput goal; `record` failed in that run because its figures were
-  not yet in `runs/signoff.csv`, which `signoff run --only slack,exceptions,constrained,sdc,record
-  --record` on `r7z` then wrote (72 minutes; slack, exceptions, constrained and sdc passed again).
+- met: `slack` in `func` and `shift` at SS, TT and FF (setup +4.1 ps at SS, hold +0.4 ps at
+  FF), `electrical`, `clocks` (clock slew 57.95 ps against 60 ps, port skew 43.2 ps against
+  56 ps), `drc` (no marker of a judged rule: M5.W.3 and M7.W.2 clean), `routing` (no
+  marker), `lvs`, `grid`, `placement`, `power`, `ir` (1.50%), `equiv`, `rtl`, `gatesim` (24
+  of 24), `mutants`, `bench`, `coverage`, `crossings`, `sdc`, `constrained`, `exceptions`
+  and `record`; the project's scan, Vt, placement and floorplan checks pass on its final
+  database, and the hand-off views built from it agree with sign-off;
+- open, in `signoff/pending`: the throughput goal (1,642 against 2,000) and the short-pick
+  miss of `make check-misses`;
+- a known weakness that sign-off does not judge: the detailed router left one M5 spacing
+  marker where a clock root net of the read tracker, whose non-default rule asks for double
+  spacing, passes a signal net at (174.9, 153.5) um; sign-off holds such nets to the LEF's
+  spacing, which is met.
 
-This run found and fixed two faults of the ECO routing with wires kept: the router drops the
+`drc` was fixed by via stacks of four cuts a row from the RAMs' M4 straps to M9 (0.366 um M5
+landings; five cuts gave 0.480 um, an even multiple of M5's minimum width, rule M5.W.3), and
+`routing` by keeping the strip between core and notch out of routing on M2 to M7, with
+windows at the notch's ports (`flow/pdn.tcl`, `flow/lib.tcl`).
+
+Run `r7z` before it (runs/18_r7y_eco.rst, section 7) found and fixed two faults of the ECO routing with wires kept: the router drops the
 TAPER segments of kept wires, which left 1,222 spacing markers at the clock nets' pins (the
 nets with a non-default rule are now routed again), and the global router leaks one gcell
 into the notch, so guides are now clipped to the outside of the notch in the flow and the ECO
 stages. `make eco-close` (flow/eco_close.tcl) makes the repairs of `r7e`, `r7w` and `r7y` in
 one session, and `make signoff` runs it after the flow; on `r7`'s database it met setup
 (+5.1 ps) and hold (+5.0 ps) with 162 hold buffers, but its routing was not run
-(runs/19_eco_close.rst). Run `r8`, the flow from the sources with the new grid and keep-out,
+(runs/19_eco_close.rst). Run `r8`, the flow from the sources with the grid and keep-out of `r7z`,
 went through global routing.
 
 The throughput goal stays open after three attempts at its cause (runs/10_throughput.rst,
@@ -98,8 +108,8 @@ tree (689 hold buffers, 86 clock-wire repeaters) and global routing (no overflow
 +0.17 ps and hold +10.0 ps after repair) and detailed routing (no violation after 12 passes in
 3 h 32 min at 12 threads, 39,693 after the first; runs/14_r5d50_routed.rst).
 
-The figures below name the run and commit that made them; the `r7z` figures come from the
-flow of commit `b894c65` and its sign-off run. The documents and flow are those of the commit
+The figures below name the run and commit that made them; the `r7n` figures come from the
+flow of commit `c921dfa` and its sign-off run. The documents and flow are those of the commit
 that carries this README.
 
 | Target | Measured | Run | Commit | State |
@@ -113,24 +123,24 @@ that carries this README.
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | `r7` (V6 fix): -28.8 ps, TNS -0.83 ns, met; earlier: -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r7`; `r5d50`, `r5` | `4942f1b` flow, RTL `5a3ee7c`; `142e625` flow, RTL `62c30b7` | met on `r7`; `r5d50` missed by 2 ps at 0.50 |
 | Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
 | Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
-| Detailed routing | `r7z` (kept-wire ECO routing): 3 violations after 12 passes (16,396 after the first), about 75 minutes at 12 threads, 42 GB; `r7`: 2 after 12 passes; `r5d50`: none after 12 passes | flow runs `r7z`, `r7`, `r5d50` | `b894c65` flow, RTL `5a3ee7c`; `8ea5395`; `142e625` | open: one wire at the notch (runs/18_r7y_eco.rst, section 7) |
-| Timing after routing, every mode and corner (`slack`) | `r7z`: setup at SS +4.2 ps, hold at FF +0.5 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7w`: +8.4 ps and +4.0 ps | `signoff run` of `r7z` (one run of every check); `r7w` | `b894c65` flow, RTL `5a3ee7c`; `6c81278` | met on `r7z` |
-| Slew, capacitance, port buffers (`electrical`) | `r7z`: every item passes; `r7e`: 5 pins over 0.32 ns at SS | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met on `r7z` |
-| LVS | every pin and port on its net, no wire missing from the GDS | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met on `r7z` |
-| DRC | rule M7.W.2 clean (216 on `r7w`); rule M5.W.3 broken 431 times at the 0.48 um M5 landings of the RAM grid's five-cut via stacks; stock-broken rules not judged | `signoff run` of `r7z` (one run of every check) (drc 46 minutes) | `b894c65` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
-| Routing rules (`routing`) | one M4 wire of `u_pool_store/net24816` 43 nm from the notch's obstruction; 5 of 6 items pass | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | open, in `signoff/pending` |
-| Static IR drop at most 3% per rail | 1.45% (10.1 mV) at 147.5 mW on the workload (RAM power from estimated views), ideal supplies on the M9 pins of each rail | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met on `r7z` |
-| Placement, grid, macros, power, corners, parasitics | pass; 138,137 cells, 20,636 um2, 37.3% of the core | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met |
-| Clocks, SDC, constraints, exceptions | `clocks` every item: clock slew 57.3 ps (limit 60), port skew of `clk` 43.2 ps (limit 56); `sdc`, `constrained`, `exceptions` pass | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met on `r7z` |
-| Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass; 128,552 cells counted | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met on `r7z` |
-| Netlist matches the RTL (`rtl`) | every register paired | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met on `r7z` |
-| Bench on the netlists (`gatesim`) | 24 of 24 items | `signoff run` of `r7z` (one run of every check) | `b894c65` flow, RTL `5a3ee7c` | met on `r7z` |
+| Detailed routing | `r7n` (kept-wire ECO routing): 3 violations after 12 passes (19,484 after the first), about 95 minutes at 12 threads, 41 GB; the router's report lists one M5 spacing marker between a clock root net (double-spacing rule) and a signal net; `r7z`: 3; `r7`: 2; `r5d50`: none after 12 passes | flow runs `r7n`, `r7z`, `r7`, `r5d50` | `c921dfa` flow, RTL `5a3ee7c`; `b894c65`; `8ea5395`; `142e625` | met under sign-off's rules; the non-default-rule marker is a listed weakness (runs/20_r7n_grid_strip.rst, section 4) |
+| Timing after routing, every mode and corner (`slack`) | `r7n`: setup at SS +4.1 ps, hold at FF +0.4 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7z`: +4.2 ps and +0.5 ps | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
+| Slew, capacitance, port buffers (`electrical`) | `r7n`: every item passes; `r7e`: 5 pins over 0.32 ns at SS | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
+| LVS | every pin and port on its net, no wire missing from the GDS | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
+| DRC | no marker of a judged rule on the deck's 274 windows: M5.W.3 clean with four-cut RAM stacks (431 on `r7z` with five), M7.W.2 clean (216 on `r7w` with seven); 111,923 markers in 19 rules that stock blocks break too, not judged | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` (the run failed only on its stale pending row, since removed) |
+| Routing rules (`routing`) | no marker (one M4 wire at the notch on `r7z`); nets with a non-default rule are held to the LEF's spacing | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` (the run failed only on its stale pending row, since removed) |
+| Static IR drop at most 3% per rail | 1.50% (10.5 mV) on VSS, 1.28% on VDD, at 147.5 mW on the workload (RAM power from estimated views), ideal supplies on the M9 pins of each rail | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
+| Placement, grid, macros, power, corners, parasitics | pass; 138,137 cells, 20,636 um2, 37.3% of the core | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met |
+| Clocks, SDC, constraints, exceptions | `clocks` every item: clock slew 57.95 ps (limit 60), port skew of `clk` 43.2 ps (limit 56); `sdc`, `constrained`, `exceptions` pass | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
+| Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass; 128,552 cells counted | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
+| Netlist matches the RTL (`rtl`) | every register paired | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
+| Bench on the netlists (`gatesim`) | 24 of 24 items | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
-| SLVT at most 28% of cells | 9.0% of 138,137 cells | `make check-vt` on `r7z`'s final database | `b894c65` flow, RTL `5a3ee7c` | met |
+| SLVT at most 28% of cells | 9.0% of 138,137 cells | `make check-vt` on `r7n`'s final database | `c921dfa` flow, RTL `5a3ee7c` | met |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
-| Scan shift through every chain | 16 chains shift (1,799 shift cycles) on the routed netlist | `make check-scan` on `r7z`'s final database | `b894c65` flow, RTL `5a3ee7c` | met |
-| Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r7z`'s final database (floorplan of `r8`) | `b894c65` flow, RTL `5a3ee7c` | met |
-| Hand-off views (not yet built from `r7z`) | `r7w`: each session's worst setup and hold equal sign-off's in `func` and `shift` at every corner; through the views every port within 1.0 ps of its session, inputs and outputs (doc/integration.rst, section 10) | `make handoff-views` on `r7w` | `655f401` | met |
+| Scan shift through every chain | 16 chains shift (1,799 shift cycles) on the routed netlist | `make check-scan` on `r7n`'s final database | `c921dfa` flow, RTL `5a3ee7c` | met |
+| Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r7n`'s final database (floorplan of run `r9`, this flow from `r8`'s synthesis) | `c921dfa` flow, RTL `5a3ee7c` | met |
+| Hand-off views | `r7n`: each session's worst setup and hold equal sign-off's in `func` and `shift` at every corner; through the views every port within 1.0 ps of its session, inputs and outputs (doc/integration.rst, section 10) | `make handoff-views` on `r7n` | `c921dfa` flow, RTL `5a3ee7c` | met |
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8%; 37% of the core after routing | flow runs `p5`, `r1` | `82904db`, `b751090` | fixed at RTL freeze |
 | Synthesized cells (planned 128,000) | 128,903 | flow run `r5` | RTL `62c30b7` | within the planned size |
 
