@@ -187,7 +187,7 @@ CI, and so does `make check-misses`, which fails on its listed miss.
 | `make signoff` | everything from the sources: the flow to its final database, `make eco-close` on it as run `$(VARIANT)_closed`, the views of that run, `signoff run` and the project's placement and floorplan checks on it |
 | `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt`, `check-review` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
 | `make eco ECO_FROM=RUN VARIANT=NEW` | slew, setup and hold repair on a routed run's final database (`ECO_DB` may name its `5_route.odb`), then `make eco-route`: a detailed routing of the whole block from the updated global routes, fill, final report and GDS (flow/eco.tcl, flow/eco_route.tcl; run `r7e`) |
-| `make eco-fix ECO_FROM=RUN VARIANT=NEW` | the grid built again from flow/pdn.tcl, the notch strip closed on M2, slew repair on the source run's SPEF, the clock edits of run `r7y`, then `make eco-route TDF_ECO_KEEP_WIRES=1`, which routes only the changed nets, the scan-enable nets and the nets with a non-default rule, with fresh global routes clipped to the outside of the notch (flow/eco_fix.tcl, flow/eco_route.tcl; runs/18_r7y_eco.rst) |
+| `make eco-fix ECO_FROM=RUN VARIANT=NEW` | the grid built again from flow/pdn.tcl, the notch strip kept out of routing on M2 to M7 (windows at the notch ports) and its nets routed again, slew repair on the source run's SPEF, the clock edits of run `r7y`, then `make eco-route TDF_ECO_KEEP_WIRES=1`, which routes only the changed nets, the scan-enable nets and the nets with a non-default rule, with fresh global routes clipped to the outside of the notch (flow/eco_fix.tcl, flow/eco_route.tcl; runs/18_r7y_eco.rst) |
 | `make eco-close ECO_FROM=RUN VARIANT=NEW` | the closing repair of a run from the sources in one session: port buffers, the clock edits of run `r7y`, slew, setup, hold and Vt swaps on the run's SPEF, then the same kept-wire routing (flow/eco_close.tcl) |
 | `make check-misses` | the bench cases that fail on the design (tb/README.rst, section 10); fails until they pass |
 | `make throughput-waits` | the wait counts of the context pipe, chainers, link banks and read tracker on the workload and on short-pick bursts |
