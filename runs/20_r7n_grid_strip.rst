@@ -119,6 +119,9 @@ every view; each session's worst setup and hold equal sign-off's in every
 mode and corner, and through the views every port lies within 1.0 ps of its
 session (doc/integration.rst, section 10).
 
-With the two rows gone, no check of ``r7n`` fails; the throughput goal is
-the one open item. A full sign-off run with the new pending file was not
-made in this session.
+A second run of every check with the two rows gone (``signoff run
+signoff/tdf.toml -D variant=r7n -j 8 --record --out build/signoff/r7n_full``,
+2 h 4 min) gave ``SIGNOFF OPEN tdf (not signed off): 27 passed; open:
+goals``, with the same figures (setup +4.134 ps, hold +0.392 ps, 147.5 mW),
+and wrote them to ``runs/signoff.csv``. ``drc`` passed 3 of 3 items and
+``routing`` 6 of 6. The throughput goal is the one open item.

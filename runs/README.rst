@@ -76,6 +76,7 @@ r7z     r7w + eco-fix, b894c65   sign-off          +4.2      0           +0.5   
 r9      r8 netlist, c921dfa flow floorplan         -         -           -          -        -     four-cut RAM stacks, strip keep-out
 r7n     r7w + eco-fix, c921dfa   route, 12 passes  -         -           -          0        3     1 NDR clock spacing marker left
 r7n     r7w + eco-fix, c921dfa   sign-off          +4.1      0           +0.4       -        0     drc and routing clean, goal open
+r7n     r7w + eco-fix, c921dfa   sign-off, 2nd     +4.1      0           +0.4       -        0     SIGNOFF OPEN, goal only
 ======= ======================== ================= ========= =========== ========== ======== ===== ========================
 
 Records:

@@ -22,13 +22,12 @@ the same density.
 
 ## Status
 
-The design is not signed off: the throughput goal is open. The best database, with one
-sign-off run of every check, is flow run `r7n` (runs/20_r7n_grid_strip.rst). That run's
-verdict was `SIGNOFF FAIL tdf (not signed off): 26 passed; failed: routing, drc; open:
-goals`, where `routing` and `drc` failed only because their pending rows were still listed
-("nothing fails under the pending row: remove the row"); both rows were then removed
-(commit `a2048f4`). A full sign-off run with the new pending file has not been made. On
-`r7n`:
+The design is not signed off: the throughput goal is open. The best database is flow run
+`r7n` (runs/20_r7n_grid_strip.rst). Its second sign-off run of every check, with the
+pending file of commit `a2048f4` (`signoff run signoff/tdf.toml -D variant=r7n -j 8
+--record`, 2 h 4 min), gave `SIGNOFF OPEN tdf (not signed off): 27 passed; open: goals`,
+and wrote its figures to `runs/signoff.csv`. Its first run, with the drc and routing rows
+still listed, had failed only on those rows. On `r7n`:
 
 - met: `slack` in `func` and `shift` at SS, TT and FF (setup +4.1 ps at SS, hold +0.4 ps at
   FF), `electrical`, `clocks` (clock slew 57.95 ps against 60 ps, port skew 43.2 ps against
@@ -36,7 +35,7 @@ goals`, where `routing` and `drc` failed only because their pending rows were st
   marker), `lvs`, `grid`, `placement`, `power`, `ir` (1.50%), `equiv`, `rtl`, `gatesim` (24
   of 24), `mutants`, `bench`, `coverage`, `crossings`, `sdc`, `constrained`, `exceptions`
   and `record`; the project's scan, Vt, placement and floorplan checks pass on its final
-  database, and the hand-off views built from it agree with sign-off;
+  database, and the hand-off views built from it agree with sign-off; `--release` was not run;
 - open, in `signoff/pending`: the throughput goal (1,642 against 2,000) and the short-pick
   miss of `make check-misses`;
 - a known weakness that sign-off does not judge: the detailed router left one M5 spacing
