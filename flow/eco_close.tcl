@@ -56,8 +56,17 @@ tdf_report "after repair"
 
 # Hold buffers lengthen setup paths; Vt swaps win it back without moving a
 # cell (flow/eco_vt.tcl, run r7w)
-set swaps [tdf_vt_swap [expr {$::env(TDF_ECO_SETUP_MARGIN) / 1000.0}] $::env(RESULTS_DIR)/6_eco_vt_paths.rpt]
+# The margin is in ps, the timer's unit here. Before commit 6d46f19 it was
+# divided by 1,000 as if the unit were ns, so that only paths below 0.005 ps
+# were swapped.
+set swaps [tdf_vt_swap $::env(TDF_ECO_SETUP_MARGIN) $::env(RESULTS_DIR)/6_eco_vt_paths.rpt]
 puts "eco_close: $swaps cells swapped to SLVT"
+tdf_report "after Vt swaps"
+
+# Hold endpoints that the repair left below the margin, and any that the
+# swaps made, get delay cells in front of their pins. The split nets lose
+# their extracted wire until routed, so the figures here read a few ps low.
+puts "eco_close: [tdf_hold_leftovers $::env(TDF_ECO_HOLD_MARGIN)] delay cells for hold left by repair"
 tdf_report after
 
 # ----------------------------------------------------------------------------

@@ -41,7 +41,9 @@ foreach inst [$block getInsts] {
 # segmentation fault on run r7v. The swaps are made here instead: every
 # combinational cell on the data path of each endpoint below the margin goes
 # to its SLVT twin, round after round. Registers, clock buffers and the hold
-# delay cells keep their Vt.
+# delay cells keep their Vt. The margin is divided by 1,000 as if the timer's
+# unit were ns; it is ps, so the stage swaps only paths below 0.003 ps. It is
+# kept so, since the stage is the record of run r7w.
 tdf_vt_swap [expr {$::env(TDF_ECO_SETUP_MARGIN) / 1000.0}] $::env(RESULTS_DIR)/6_eco_vt_paths.rpt
 tdf_report after
 
