@@ -13,6 +13,7 @@ load_design 6_eco_source.odb 6_eco_source.sdc
 source $::env(TDF_ROOT)/flow/layer_rc.tcl
 source $::env(TDF_ROOT)/flow/lib.tcl
 source $::env(TDF_ROOT)/flow/eco_lib.tcl
+source $::env(TDF_ROOT)/flow/eco_hold.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -56,9 +57,9 @@ tdf_report "after repair"
 
 # Hold buffers lengthen setup paths; Vt swaps win it back without moving a
 # cell (flow/eco_vt.tcl, run r7w)
-# The margin is in ps, the timer's unit here. Before commit 6d46f19 it was
-# divided by 1,000 as if the unit were ns, so that only paths below 0.005 ps
-# were swapped.
+# The margin is in ps, the timer's unit here, whatever flow/eco_lib.tcl's
+# comment on tdf_vt_swap says. Before commit 34b9d7b it was divided by 1,000
+# as if the unit were ns, so that only paths below 0.005 ps were swapped.
 set swaps [tdf_vt_swap $::env(TDF_ECO_SETUP_MARGIN) $::env(RESULTS_DIR)/6_eco_vt_paths.rpt]
 puts "eco_close: $swaps cells swapped to SLVT"
 tdf_report "after Vt swaps"

@@ -93,44 +93,6 @@ proc tdf_repair {setup_margin hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
-# Hold endpoints that repair_timing leaves below the margin (RSZ-0064) get
-# a delay cell in front of the pin, beside its cell, one round at a time
-# until the margin is met or four stand in front of one pin. On the flow's
-# run base of commit d8e70c2, chain 14's first register
-# (u_fetch_scheduler/holds[108]) stayed at -7.5 ps of hold at FF: its scan
-# input's port buffer drives a 21 fF wire straight to the SI pin, and
-# repair_timing -hold inserted nothing on it. Returns the cells inserted.
-proc tdf_hold_leftovers {hold_margin} {
-    set cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
-    set inserted 0
-    for {set round 1} {$round <= 4} {incr round} {
-        # Names first: the path ends are freed by the next timing query
-        set names {}
-        foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
-                              -endpoint_path_count 1 -slack_max $hold_margin] {
-            lappend names [get_full_name [get_property $path_end endpoint]]
-        }
-        if {[llength $names] == 0} break
-        foreach name $names {
-            set pin [get_pins $name]
-            set slack [get_property $pin slack_min]
-            set block [ord::get_db_block]
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            lassign [$inst getLocation] x y
-            set dbu [$block getDbUnitsPerMicron]
-            incr ::tdf_hold_eco_count
-            insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name hold_eco_$::tdf_hold_eco_count \
-                -net_name hold_eco_net_$::tdf_hold_eco_count
-            incr inserted
-            puts "eco_lib: hold round $round, $name at $slack ps, delay cell hold_eco_$::tdf_hold_eco_count"
-        }
-    }
-    return $inserted
-}
-set ::tdf_hold_eco_count 0
-
 # The database net of a pin given by its STA name
 proc tdf_db_net {pin} {
     return [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
@@ -245,8 +207,7 @@ proc tdf_clock_edits {} {
 }
 
 # Setup repair by Vt swaps: every combinational cell on the data path of each
-# endpoint below the margin (in the timer's unit, ps in this kit) goes to its
-# SLVT twin, round after round.
+# endpoint below the margin (ns) goes to its SLVT twin, round after round.
 # Registers, clock buffers and the hold delay cells keep their Vt. A twin has
 # the same outline and pins in this kit. Returns the number of swaps.
 proc tdf_vt_swap {margin report} {
