@@ -286,13 +286,21 @@ eco-route:
 	done
 	$(ORFS) do-6_report do-gds
 
+# The closing repair of run NAME as run NAME_closed. It is made again only
+# when the run's final database or a script of the repair is newer than the
+# closed run's GDS, its last output, so that a stopped `make signoff` goes on
+# from the views and the sign-off.
+ECO_CLOSE_SCRIPTS := flow/eco_close.tcl flow/eco_hold.tcl flow/eco_lib.tcl flow/eco_route.tcl
+$(BUILD)/results/asap7/tdf/%_closed/6_final.gds: $(BUILD)/results/asap7/tdf/%/6_final.odb $(ECO_CLOSE_SCRIPTS)
+	$(MAKE) eco-close ECO_FROM=$* VARIANT=$*_closed
+
 # Everything from the sources: the flow to its final database, the closing
 # repair on it as run $(VARIANT)_closed, the views of that run, the sign-off
 # and the project's checks on it
 CLOSED := $(VARIANT)_closed
 signoff:
 	$(MAKE) finish
-	$(MAKE) eco-close ECO_FROM=$(VARIANT) VARIANT=$(CLOSED)
+	$(MAKE) $(BUILD)/results/asap7/tdf/$(CLOSED)/6_final.gds
 	$(MAKE) handoff-views VARIANT=$(CLOSED)
 	signoff run signoff/tdf.toml -D variant=$(CLOSED) -j $(THREADS) --out build/signoff/tdf
 	$(MAKE) check-placed check-floorplan PLACED=$(BUILD)/results/asap7/tdf/$(CLOSED)/6_final.odb

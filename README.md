@@ -185,7 +185,7 @@ CI, and so does `make check-misses`, which fails on its listed miss.
 | `make orfs-do-STEP` | one step of the flow alone, from the saved database of the step before |
 | `make gds`, `make handoff` | the GDS, and the views for integration (doc/integration.rst, section 11): timing views at SS, TT and FF each from a session of its own, LEF, pin placement, netlist, SPEF and SDC |
 | `make handoff-views FINAL=PATH/6_final.odb` | the same views from an existing final database and its GDS, without rebuilding |
-| `make signoff` | everything from the sources: the flow to its final database, `make eco-close` on it as run `$(VARIANT)_closed`, the views of that run, `signoff run` and the project's placement and floorplan checks on it |
+| `make signoff` | everything from the sources: the flow to its final database, `make eco-close` on it as run `$(VARIANT)_closed` (made again only when the final database or a script of the repair is newer than that run's GDS, so that a stopped run goes on from the views), the views of that run, `signoff run` and the project's placement and floorplan checks on it |
 | `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt`, `check-review` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
 | `make eco ECO_FROM=RUN VARIANT=NEW` | slew, setup and hold repair on a routed run's final database (`ECO_DB` may name its `5_route.odb`), then `make eco-route`: a detailed routing of the whole block from the updated global routes, fill, final report and GDS (flow/eco.tcl, flow/eco_route.tcl; run `r7e`) |
 | `make eco-fix ECO_FROM=RUN VARIANT=NEW` | the grid built again from flow/pdn.tcl, the notch strip kept out of routing on M2 to M7 (windows at the notch ports) and its nets routed again, slew repair on the source run's SPEF, the clock edits of run `r7y`, then `make eco-route TDF_ECO_KEEP_WIRES=1`, which routes only the changed nets, the scan-enable nets and the nets with a non-default rule, with fresh global routes clipped to the outside of the notch (flow/eco_fix.tcl, flow/eco_route.tcl; runs/18_r7y_eco.rst) |
