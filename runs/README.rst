@@ -10,74 +10,77 @@ Each run that decided something has a record beside this table. Timing is
 setup and hold at SS (0.63 V, 100 C) with ideal clocks unless a tree was
 built. A dash means the figure does not exist at the stage reached.
 
-======= ======================== ================= ========= =========== ========== ======== ===== ========================
-Run     RTL                      Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow DRC   Area
-======= ======================== ================= ========= =========== ========== ======== ===== ========================
-snap    snapshot before 112248a  synthesis         -358      -80,965     -          -        -     130,732 cells, 64 reads
-base    112248a + 9e4b88b fix    detailed place    -83.8     -14,542     -12.1      -        -     S = 373.68 um, 48.0%
-bench   6be3afa                  RTL simulation    -         -           -          -        -     902 descriptors/kcycle
-ci      cd87b18                  global place      -107.6    -31,973     -9.4       -        -     122,779 cells, S = 367.20 um
-p1      3190896                  global route      -60.0     -2,372      not fixed  0        28,760 122,779 cells, S = 367.20 um
-p2      5035cc5                  detailed place    -155.4    -12,922     -10.0      -        -     125,898 cells, S = 368.28 um
-p3      1fe17d2                  detailed place    -133.7    -10,516     -8.6       -        -     127,252 cells, S = 369.36 um
-p4      82904db, ABC_AREA=1      detailed place    -646.7    -260,125    -8.5       -        -     135,324 cells, S = 369.36 um
-p5      82904db                  floorplan         -         -           -          -        -     127,385 cells, S = 369.36 um
-p7      a16c3c8                  detailed place    -95.1     -11,797     -6.9       -        -     127,569 cells, S = 369.36 um
-p7      a16c3c8, tree            route, 1st pass   -1.5      -3          -126.3 FF  0        52,130 131,540 cells after the tree
-p8      a16c3c8, 66d0ac4 scan    detailed place    -90.0     -11,833     -6.8       -        -     S = 369.36 um
-c1      77bc71a                  detailed place    -58.8     -1,146      -10.8      -        -     127,420 cells
-c2      f54d39b                  detailed place    -20.6     -453        -11.7      -        -     127,623 cells
-c3      d056cc4                  detailed place    -11.4     -423        -5.7       -        -     127,376 cells
-c4      281560e                  detailed place    +19.0     0           -4.4       -        -     126,908 cells
-p9      30c9ba0                  detailed place    +21.0     0           -4.4       -        -     126,908 cells, chains by gate
-p9      30c9ba0, tree, RAM taps  clock tree        -61.3     -90         -88.9 FF   -        -     4,439 hold misses at FF
-r1      281560e, b751090 flow    GDS, 1st pass     -124.6    -13,450     -108.5 FF  0        43,066 130,263 cells, 36.7%
-r2      281560e, d276ad3 flow    clock tree        -3.4      -3          none FF    -        -     balanced tree, hold repaired
-r3      fa03a1a, bab551b flow    detailed place    +15.3     0           +9.2       -        -     127,126 cells, pad 1 site
-r3      fa03a1a, bab551b flow    clock tree        -3.1      -3          +1.8 FF    -        -     balanced tree, hold repaired
-r3      fa03a1a, bab551b flow    global route      +0.1      0           +10.0      0        -     repaired at the global routes
-r3      fa03a1a, bab551b flow    route, 15 passes  -         -           -          0        26     stopped; RAM pins abutted
-r4      fa03a1a, b234368 flow    detailed place    -26.1     -477        +9.3       -        -     0.48 um between stacked RAMs
-bench2  82904db                  RTL simulation    -         -           -          -        -     1,521 descriptors/kcycle
-n0      8e7f372                  synthesis         -         -           -          -        -     127,126 cells
-n1      8e7f372, 65eaf33 flow    floorplan         -         -           -          -        -     127,790 cells, 47.8%
-bench3  c4babbe                  RTL simulation    -         -           -          -        -     1,634 descriptors/kcycle
-t1      c4babbe, b234368 flow    detailed place    -19.6     -238        +9.3       -        -     127,963 cells
-r4      fa03a1a, b234368 flow    clock tree        +0.05     0           +10.0      -        -     5,176 hold buffers
-r4      fa03a1a, b234368 flow    global route      +0.09     0           -3.4       0        -     stopped in its reroute
-bench4  5f0274f                  RTL simulation    -         -           -          -        -     1,648 descriptors/kcycle
-r5      62c30b7, 142e625 flow    detailed place    -54.4     -6,741      +9.3       -        -     128,903 cells, 0.35
-r5d50   62c30b7, 142e625 flow    detailed place    -58.0     -2,381      +9.3       -        -     r5 netlist at 0.50
-r5      62c30b7, 142e625 flow    clock tree        +0.09     0           +10.0      -        -     1,642 hold buffers
-r5      62c30b7, 142e625 flow    global route      -         -           -          18,171   -     stopped; 197 in one RAM gap
-r5d50   62c30b7, 142e625 flow    clock tree        +0.53     0           +10.0      -        -     689 hold buffers, 86 repeaters
-r5d50   62c30b7, 142e625 flow    global route      +0.17     0           +10.0      0        -     22.2%, repaired in 36 min
-r5d50   62c30b7, 142e625 flow    route, 12 passes  -         -           -          0        0     39,693 after the 1st pass
-r5d50   62c30b7, 142e625 flow    sign-off          -18.8     -275        -12.8 FF   0        -     43 slew pins at SS
-r7      5a3ee7c, 4942f1b flow    detailed place    -28.8     -834        +9.4       -        -     128,576 cells, V6 fix
-r7      5a3ee7c, 4942f1b flow    clock tree        +0.07     0           +10.0      -        -     492 hold buffers
-r7      5a3ee7c, 4942f1b flow    global route      +0.03     0           +10.0      0        -     22.1%, 136,911 cells
-r7      5a3ee7c, 4942f1b flow    route, 12 passes  -8.6      -24         -8.8       0        2     39,405 after the 1st pass
-r7e     r7 + ECO, 8ea5395 flow   route, 12 passes  -         -           -          0        2     1,079 hold buffers, 1,444,634 um
-r7e     r7 + ECO, 8ea5395 flow   sign-off          -27.9     -112        +5.5 FF    0        1     5 slew pins, M7.W.2 216
-r7v     r7e + Vt swaps, 1d1f96f  sign-off          +8.4      0           +4.0 FF    0        55142 59 cells to SLVT, routing broken
-r7w     r7e + Vt swaps, 6c81278  sign-off          +8.4      0           +4.0 FF    0        -     59 cells to SLVT, LVS met
-tp      a46b35f (branch)         detailed place    -32.4     -496        +9.4       -        -     154,623 cells, 51.4%
-r8      r7 netlist, 853152a flow floorplan         -         -           -          -        -     five-cut RAM stacks, M2 keep-out
-r7y     r7w + eco-fix, 853152a   ECO repair        +8.4      0           +4.0       -        -     37 cells, 140 nets to route
-r7y     r7w + eco-fix, 2145db0   route, 1st pass   -         -           -          0        15241 733 scan-enable nets again
-r7y     r7w + eco-fix, 2145db0   route, 2nd pass   -         -           -          0        2123  1,179 constant M1/M2 markers
-r7y     r7w + eco-fix, 2145db0   route, 3 passes   -         -           -          0        1563  final report not run
-r7y     r7w + eco-fix, f0e0461   route, 7 passes   -         -           -          0        12    NDR nets again; notch corner
-r8      r7 netlist, b5f3629 flow GRT              +0.1      -           +10.0      -        -     557 hold buffers at GRT
-r7c     r7 + eco-close, b5f3629  ECO repair        +5.1      0           +5.0       -        -     162 hold buffers, not routed
-r7z     r7w + eco-fix, b894c65   route, 12 passes  -         -           -          0        3     guides clipped at notch
-r7z     r7w + eco-fix, b894c65   sign-off          +4.2      0           +0.5       -        1     drc M5.W.3 431, record
-r9      r8 netlist, c921dfa flow floorplan         -         -           -          -        -     four-cut RAM stacks, strip keep-out
-r7n     r7w + eco-fix, c921dfa   route, 12 passes  -         -           -          0        3     1 NDR clock spacing marker left
-r7n     r7w + eco-fix, c921dfa   sign-off          +4.1      0           +0.4       -        0     drc and routing clean, goal open
-r7n     r7w + eco-fix, c921dfa   sign-off, 2nd     +4.1      0           +0.4       -        0     SIGNOFF OPEN, goal only
-======= ======================== ================= ========= =========== ========== ======== ===== ========================
+======= ======================== ================= ========= =========== ========== ======== ======== ========================
+Run     RTL                      Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow DRC      Area
+======= ======================== ================= ========= =========== ========== ======== ======== ========================
+snap    snapshot before 112248a  synthesis         -358      -80,965     -          -        -        130,732 cells, 64 reads
+base    112248a + 9e4b88b fix    detailed place    -83.8     -14,542     -12.1      -        -        S = 373.68 um, 48.0%
+bench   6be3afa                  RTL simulation    -         -           -          -        -        902 descriptors/kcycle
+ci      cd87b18                  global place      -107.6    -31,973     -9.4       -        -        122,779 cells, S = 367.20 um
+p1      3190896                  global route      -60.0     -2,372      not fixed  0        28,760   122,779 cells, S = 367.20 um
+p2      5035cc5                  detailed place    -155.4    -12,922     -10.0      -        -        125,898 cells, S = 368.28 um
+p3      1fe17d2                  detailed place    -133.7    -10,516     -8.6       -        -        127,252 cells, S = 369.36 um
+p4      82904db, ABC_AREA=1      detailed place    -646.7    -260,125    -8.5       -        -        135,324 cells, S = 369.36 um
+p5      82904db                  floorplan         -         -           -          -        -        127,385 cells, S = 369.36 um
+p7      a16c3c8                  detailed place    -95.1     -11,797     -6.9       -        -        127,569 cells, S = 369.36 um
+p7      a16c3c8, tree            route, 1st pass   -1.5      -3          -126.3 FF  0        52,130   131,540 cells after the tree
+p8      a16c3c8, 66d0ac4 scan    detailed place    -90.0     -11,833     -6.8       -        -        S = 369.36 um
+c1      77bc71a                  detailed place    -58.8     -1,146      -10.8      -        -        127,420 cells
+c2      f54d39b                  detailed place    -20.6     -453        -11.7      -        -        127,623 cells
+c3      d056cc4                  detailed place    -11.4     -423        -5.7       -        -        127,376 cells
+c4      281560e                  detailed place    +19.0     0           -4.4       -        -        126,908 cells
+p9      30c9ba0                  detailed place    +21.0     0           -4.4       -        -        126,908 cells, chains by gate
+p9      30c9ba0, tree, RAM taps  clock tree        -61.3     -90         -88.9 FF   -        -        4,439 hold misses at FF
+r1      281560e, b751090 flow    GDS, 1st pass     -124.6    -13,450     -108.5 FF  0        43,066   130,263 cells, 36.7%
+r2      281560e, d276ad3 flow    clock tree        -3.4      -3          none FF    -        -        balanced tree, hold repaired
+r3      fa03a1a, bab551b flow    detailed place    +15.3     0           +9.2       -        -        127,126 cells, pad 1 site
+r3      fa03a1a, bab551b flow    clock tree        -3.1      -3          +1.8 FF    -        -        balanced tree, hold repaired
+r3      fa03a1a, bab551b flow    global route      +0.1      0           +10.0      0        -        repaired at the global routes
+r3      fa03a1a, bab551b flow    route, 15 passes  -         -           -          0        26       stopped; RAM pins abutted
+r4      fa03a1a, b234368 flow    detailed place    -26.1     -477        +9.3       -        -        0.48 um between stacked RAMs
+bench2  82904db                  RTL simulation    -         -           -          -        -        1,521 descriptors/kcycle
+n0      8e7f372                  synthesis         -         -           -          -        -        127,126 cells
+n1      8e7f372, 65eaf33 flow    floorplan         -         -           -          -        -        127,790 cells, 47.8%
+bench3  c4babbe                  RTL simulation    -         -           -          -        -        1,634 descriptors/kcycle
+t1      c4babbe, b234368 flow    detailed place    -19.6     -238        +9.3       -        -        127,963 cells
+r4      fa03a1a, b234368 flow    clock tree        +0.05     0           +10.0      -        -        5,176 hold buffers
+r4      fa03a1a, b234368 flow    global route      +0.09     0           -3.4       0        -        stopped in its reroute
+bench4  5f0274f                  RTL simulation    -         -           -          -        -        1,648 descriptors/kcycle
+r5      62c30b7, 142e625 flow    detailed place    -54.4     -6,741      +9.3       -        -        128,903 cells, 0.35
+r5d50   62c30b7, 142e625 flow    detailed place    -58.0     -2,381      +9.3       -        -        r5 netlist at 0.50
+r5      62c30b7, 142e625 flow    clock tree        +0.09     0           +10.0      -        -        1,642 hold buffers
+r5      62c30b7, 142e625 flow    global route      -         -           -          18,171   -        stopped; 197 in one RAM gap
+r5d50   62c30b7, 142e625 flow    clock tree        +0.53     0           +10.0      -        -        689 hold buffers, 86 repeaters
+r5d50   62c30b7, 142e625 flow    global route      +0.17     0           +10.0      0        -        22.2%, repaired in 36 min
+r5d50   62c30b7, 142e625 flow    route, 12 passes  -         -           -          0        0        39,693 after the 1st pass
+r5d50   62c30b7, 142e625 flow    sign-off          -18.8     -275        -12.8 FF   0        -        43 slew pins at SS
+r7      5a3ee7c, 4942f1b flow    detailed place    -28.8     -834        +9.4       -        -        128,576 cells, V6 fix
+r7      5a3ee7c, 4942f1b flow    clock tree        +0.07     0           +10.0      -        -        492 hold buffers
+r7      5a3ee7c, 4942f1b flow    global route      +0.03     0           +10.0      0        -        22.1%, 136,911 cells
+r7      5a3ee7c, 4942f1b flow    route, 12 passes  -8.6      -24         -8.8       0        2        39,405 after the 1st pass
+r7e     r7 + ECO, 8ea5395 flow   route, 12 passes  -         -           -          0        2        1,079 hold buffers, 1,444,634 um
+r7e     r7 + ECO, 8ea5395 flow   sign-off          -27.9     -112        +5.5 FF    0        1        5 slew pins, M7.W.2 216
+r7v     r7e + Vt swaps, 1d1f96f  sign-off          +8.4      0           +4.0 FF    0        55142    59 cells to SLVT, routing broken
+r7w     r7e + Vt swaps, 6c81278  sign-off          +8.4      0           +4.0 FF    0        -        59 cells to SLVT, LVS met
+tp      a46b35f (branch)         detailed place    -32.4     -496        +9.4       -        -        154,623 cells, 51.4%
+r8      r7 netlist, 853152a flow floorplan         -         -           -          -        -        five-cut RAM stacks, M2 keep-out
+r7y     r7w + eco-fix, 853152a   ECO repair        +8.4      0           +4.0       -        -        37 cells, 140 nets to route
+r7y     r7w + eco-fix, 2145db0   route, 1st pass   -         -           -          0        15241    733 scan-enable nets again
+r7y     r7w + eco-fix, 2145db0   route, 2nd pass   -         -           -          0        2123     1,179 constant M1/M2 markers
+r7y     r7w + eco-fix, 2145db0   route, 3 passes   -         -           -          0        1563     final report not run
+r7y     r7w + eco-fix, f0e0461   route, 7 passes   -         -           -          0        12       NDR nets again; notch corner
+r8      r7 netlist, b5f3629 flow GRT               +0.1      -           +10.0      -        -        557 hold buffers at GRT
+r7c     r7 + eco-close, b5f3629  ECO repair        +5.1      0           +5.0       -        -        162 hold buffers, not routed
+r7z     r7w + eco-fix, b894c65   route, 12 passes  -         -           -          0        3        guides clipped at notch
+r7z     r7w + eco-fix, b894c65   sign-off          +4.2      0           +0.5       -        1        drc M5.W.3 431, record
+r9      r8 netlist, c921dfa flow floorplan         -         -           -          -        -        four-cut RAM stacks, strip keep-out
+r7n     r7w + eco-fix, c921dfa   route, 12 passes  -         -           -          0        3        1 NDR clock spacing marker left
+r7n     r7w + eco-fix, c921dfa   sign-off          +4.1      0           +0.4       -        0        drc and routing clean, goal open
+r7n     r7w + eco-fix, c921dfa   sign-off, 2nd     +4.1      0           +0.4       -        0        SIGNOFF OPEN, goal only
+base    5a3ee7c, d8e70c2 flow    global route      +0.07     0           +10.0      0        -        release run, 873 hold buffers
+base    5a3ee7c, d8e70c2 flow    detailed route    -         -           -          0        0        39,413 after the 1st pass
+closed  base + eco-close 69ad4ce ECO repair        +8.4      0           -7.5 FF    -        -        1 hold miss left; 5 delay cells
+======= ======================== ================= ========= =========== ========== ======== ======== ========================
 
 Records:
 
@@ -133,6 +136,10 @@ Records:
 - ``20_r7n_grid_strip.rst``: four-cut RAM via stacks (rule M5.W.3) and the
   notch strip kept out of routing on M2 to M7, run ``r7n`` routed and signed
   off with only the throughput goal open.
+- ``21_release.rst``: the release run, ``make signoff`` of a clean checkout:
+  the flow to its final database, the hold miss that the closing repair
+  left at scan chain 14's first register, the delay-cell step that takes
+  it, and how far the run went.
 
 The ``r7`` rows are the flow's own logs (tree and global route, both
 corners loaded) and ``make timing`` on the placed database; its route row's
