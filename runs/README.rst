@@ -80,6 +80,7 @@ r7n     r7w + eco-fix, c921dfa   sign-off, 2nd     +4.1      0           +0.4   
 base    5a3ee7c, d8e70c2 flow    global route      +0.07     0           +10.0      0        -        release run, 873 hold buffers
 base    5a3ee7c, d8e70c2 flow    detailed route    -         -           -          0        0        39,413 after the 1st pass
 closed  base + eco-close 69ad4ce ECO repair        +8.4      0           -7.5 FF    -        -        1 hold miss left; 5 delay cells
+closed  base + eco-close 69ad4ce route, kept wires  -         -           -          0        2        1 M2 short, 1 NDR spacing marker
 ======= ======================== ================= ========= =========== ========== ======== ======== ========================
 
 Records:

@@ -43,6 +43,19 @@ still listed, had failed only on those rows. On `r7n`:
   spacing, passes a signal net at (174.9, 153.5) um; sign-off holds such nets to the LEF's
   spacing, which is met.
 
+Release 1.0 is not tagged. Its run, `make signoff` at twelve threads on a clean clone with an
+empty build folder (runs/21_release.rst), went from the sources through detailed routing
+(no violation after the router's passes, 1 h 31 min) and the final report in 2 h 42 min.
+Its closing repair left one hold endpoint at -7.5 ps at FF, the first register of scan
+chain 14, which `repair_timing` did not buffer; `make eco-close` now puts delay cells in
+front of such pins (`flow/eco_hold.tcl`), and the repair ran again on the same routed
+database. Its routing with the untouched wires kept ended with two
+markers: an M3 spacing marker at a clock root net with the double-spacing rule, like
+`r7n`'s, and an M2 short between two signal nets, a real fault. The closed run's final report,
+views and sign-off were not read. A step that routes the reported nets again is still to be
+written into the closing repair; then the repair, the release's sign-off, `--release` and
+the tag are to run. Until then every figure here is `r7n`'s.
+
 `drc` was fixed by via stacks of four cuts a row from the RAMs' M4 straps to M9 (0.366 um M5
 landings; five cuts gave 0.480 um, an even multiple of M5's minimum width, rule M5.W.3), and
 `routing` by keeping the strip between core and notch out of routing on M2 to M7, with
