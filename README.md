@@ -181,9 +181,10 @@ with the project's placement and floorplan checks, `signoff run --early` on the 
 database, and the project's reset, pool latency, Vt and review checks with their failing bad
 inputs.
 The project's RTL checks (reset, pool latency, review probes) run as a third side beside
-the other two. `.ci/run` on a clean clone of commit `d8e70c2`, with no usable `HOME` and
-six threads, passed in 12.6 minutes (755 s) while the flow of a `make signoff` run at twelve
-threads synthesized and placed; on commit `143525f` at six threads it passed in 12.4 minutes
+the other two. `.ci/run` on a clean clone of commit `e133425`, with no usable `HOME` and
+six threads, passed in 11.0 minutes (659 s) while the final report of a `make signoff` run
+ran; on commit `d8e70c2` it passed in 12.6 minutes (755 s) while that run synthesized and
+placed; on commit `143525f` at six threads it passed in 12.4 minutes
 (744 s) beside a sign-off run of eight jobs; on commit
 `c4c18fa` at eight threads it took 9.8 minutes (586 s) beside a sign-off run of six jobs; on commit
 `2145db0` at three threads it took 13.8 minutes (827 s) while the detailed routing of `r7y`
