@@ -180,7 +180,9 @@ consumed index plus the ring size, that is when
 
 An accepted doorbell replaces the producer index. A doorbell outside that
 range leaves the producer index unchanged and sets the queue's error bit with
-cause 3 (section 13). A doorbell for a disabled queue is taken from the port
+cause 3 (section 13). A sent descriptor counts as consumed, for this range and
+for reuse of its ring slot, once the end-of-service status event of the pick
+that sent it has left the status port. A doorbell for a disabled queue is taken from the port
 and dropped without an error, also while a DISABLE of the queue waits
 (section 12.2). The doorbell port holds up to eight doorbells before
 ``db_ready`` falls.
@@ -204,7 +206,9 @@ found it with unfetched descriptors or its count is below 4 x lowwater
 (section 11.2). A fetch that only the low-water mark asks for also waits while
 256 or fewer blocks are free. A fetch that a pick asks for waits while fewer
 than 13 blocks are free, plus four for each fetch already chosen whose blocks
-have not yet been taken, unless its queue holds the escape reserve. At most
+have not yet been taken, unless its queue holds the escape reserve. A pick's
+request stays while the queue has descriptors left to fetch within its owned
+count, so one pick can fetch the whole backlog in several reads. At most
 two fetches are chosen and not yet taken at a time. The 13 blocks are the
 escape reserve of 8, four for one read, and the free-list tail, which
 ``FREE_BLOCKS`` counts but which is never allocated.
@@ -356,7 +360,9 @@ descriptor posted to an enabled queue is sent once its queue is picked after
 its packet has become visible, unless the queue is disabled or gets its error
 bit first. Packets of one queue can go to both lanes when that queue is
 picked for both ports, and each lane then carries its share in ring order.
-A lane that holds ``laneN_ready`` low stalls only its own port.
+A lane that holds ``laneN_ready`` low stalls only its own port while the
+scheduler keeps no more than four picks of that port waiting. Further picks
+fill that port's pick queue, and ``pick_ready`` then stays low for both ports.
 
 9 Queue status
 ==============
@@ -372,10 +378,16 @@ Cause of the event                             work         ready_pkt
 ============================================== ============ ==================
 accepted doorbell on an empty queue            as defined   0
 read completed without an error                as defined   end-of-packet flag
-                                                            among its slots
-end of a pick's service                        as defined   1 if a further
-                                                            complete packet
-                                                            was seen
+                                                            among its slots,
+                                                            0 while the queue
+                                                            is disabled or has
+                                                            its error bit;
+                                                            free if that
+                                                            packet was sent
+                                                            before the event
+end of a pick's service, one for every pick,   as defined   1 if a further
+also one that releases nothing or loads a                   complete packet
+disabled, erroring or unconfigured queue                    was seen
 error bit set                                  0            0
 DISABLE executed, CONFIG done, reclaim done    as defined   0
 ============================================== ============ ==================
@@ -385,7 +397,7 @@ the doorbell. Its event has work 0 when the doorbell leaves the producer
 index where it was or when the error bit is set. ``qstat_ready_pkt`` can be 1
 before the packet becomes visible while an older read of the queue is still
 in flight, and it can be 0 while a packet is visible after reads of one queue
-completed out of order. It is 1 only for a queue that held a complete packet
+completed out of order. Apart from that case, it is 1 only for a queue that held a complete packet
 when the event was made, a packet whose last descriptor lies below the
 producer index and had not been sent. A queue that holds only an open packet
 therefore reports 0 at the end of every service, whatever the state of the
@@ -484,6 +496,8 @@ Status Name      Cause
 
 11 Register map
 ===============
+
+Bits outside a register's fields are ignored on writes and read as 0.
 
 11.1 Global registers
 ---------------------
@@ -674,7 +688,9 @@ forgotten, picks and doorbells not yet executed are lost, and a lane can stop
 in the middle of a packet.
 
 ``db_ready``, ``pick_ready``, ``m_axi_rready`` and every valid output are low
-during the reset and the initialization. They stay low for at least 256 cycles
+during the reset and the initialization. The outputs are low from the third
+rising edge of ``clk`` after ``rst_n`` falls. A transfer in the cycles before
+is taken and then lost with the reset. They stay low for at least 256 cycles
 after the first rising edge of ``clk`` at which ``rst_n`` is high, and the
 ready outputs rise no later than 264 cycles after it. ``m_axi_arvalid``
 stays low for ``DRAIN_TIME`` cycles after that edge, and at least until the
@@ -701,7 +717,9 @@ reset with ``rst_n``.
 ``ring_clk`` running. A ring reset alone returns the ring node and its side of
 the bridge to idle and sets the ring-domain and queue access registers to
 their reset values, ``DRAIN_TIME`` included. Packets in the node are lost,
-and ``ring_out_valid`` stays low. A queue command or core-domain access that
+and ``ring_out_valid`` stays low. It is low from the third rising edge of
+``ring_clk`` after ``ring_rst_n`` falls, and a transfer in the cycles before
+is taken and then lost with the reset. A queue command or core-domain access that
 the node had passed to the core before the reset may still be executed, and
 its response is discarded. The core and its ports are not affected.
 
@@ -786,7 +804,9 @@ The outcomes of requests that meet on one queue are listed below.
        fetch of the queue can be chosen before the first read issues. It
        reads behind the first, so the queue's reads stay contiguous, never
        overlap and keep the count within 512, and a fetch that finds nothing
-       left issues no read.
+       left issues no read. A fetch reads what is left at its turn even when
+       an earlier fetch has raised the count to the low-water mark, so a
+       queue can end one read beyond its mark.
    * - Fetch and a pick's service of one queue
      - The order is free. A read issued during the service is released by
        that service only when it has completed before a merged pick reloads
