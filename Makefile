@@ -269,6 +269,8 @@ eco-close:
 # With the wires kept, the router's first passes take about 20 minutes each
 # at twelve threads (38 to 42 GB); later passes work only where markers are.
 # The nets with a non-default rule are routed again (flow/eco_route.tcl).
+# While the router's report lists markers, up to two more sessions route the
+# nets that it names again from their own global routes (flow/eco_clean.tcl).
 TDF_ECO_KEEP_WIRES      ?= 0
 ECO_ROUTE_END_ITERATION ?= $(DETAILED_ROUTE_END_ITERATION)
 DETAILED_ROUTE_END_ITERATION ?= 11
@@ -284,13 +286,20 @@ eco-route:
 		echo "eco-route: $$pin has no access point, its net is routed again"; \
 		echo "$$pin" >> $(RESULTS)/6_eco_access_pins.txt; \
 	done
+	@for round in 1 2; do \
+		test -f $(REPORTS)/6_eco_drc.rpt || { echo "eco-route: no router report"; exit 1; }; \
+		grep -q "violation type:" $(REPORTS)/6_eco_drc.rpt || break; \
+		echo "eco-route: markers left, round $$round routes their nets again"; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_0_eco_clean_$$round \
+			DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) || exit 1; \
+	done
 	$(ORFS) do-6_report do-gds
 
 # The closing repair of run NAME as run NAME_closed. It is made again only
 # when the run's final database or a script of the repair is newer than the
 # closed run's GDS, its last output, so that a stopped `make signoff` goes on
 # from the views and the sign-off.
-ECO_CLOSE_SCRIPTS := flow/eco_close.tcl flow/eco_hold.tcl flow/eco_lib.tcl flow/eco_route.tcl
+ECO_CLOSE_SCRIPTS := flow/eco_close.tcl flow/eco_hold.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_clean.tcl
 $(BUILD)/results/asap7/tdf/%_closed/6_final.gds: $(BUILD)/results/asap7/tdf/%/6_final.odb $(ECO_CLOSE_SCRIPTS)
 	$(MAKE) eco-close ECO_FROM=$* VARIANT=$*_closed
 
