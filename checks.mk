@@ -67,24 +67,26 @@ check-reset-x-bad:
 # Pool read latency
 # ----------------------------------------------------------------------------
 
+# The whole design, from the chainers' P0 request registers to the lane
+# ports, about a minute
 check-pool-latency:
-	scripts/check_pool_latency.sh $(CHECKS)/pool_latency/good rtl/pool_store.sv
+	scripts/check_pool_latency.sh $(CHECKS)/pool_latency/good
 
-# Group 3 with its P2 gather register bypassed must fail
+# Lane output registers loaded only from the FIFO, one cycle late, must fail
 check-pool-latency-bad:
 	@mkdir -p $(CHECKS)/pool_latency/bad
-	sed 's/assign p2_data\[GROUP\] = gathered;/assign p2_data[GROUP] = GROUP == 3 ? bank_data[source] : gathered;/' \
-		rtl/pool_store.sv > $(CHECKS)/pool_latency/bad/pool_store.sv
-	@! cmp -s rtl/pool_store.sv $(CHECKS)/pool_latency/bad/pool_store.sv || \
-		{ echo "FAIL pool_latency: the sed edit no longer matches rtl/pool_store.sv"; exit 1; }
-	@if scripts/check_pool_latency.sh $(CHECKS)/pool_latency/bad $(CHECKS)/pool_latency/bad/pool_store.sv \
+	sed 's/assign lane_next_valid = following_held | in_order;/assign lane_next_valid = following_held;/' \
+		rtl/chainer.sv > $(CHECKS)/pool_latency/bad/chainer.sv
+	@! cmp -s rtl/chainer.sv $(CHECKS)/pool_latency/bad/chainer.sv || \
+		{ echo "FAIL pool_latency: the sed edit no longer matches rtl/chainer.sv"; exit 1; }
+	@if scripts/check_pool_latency.sh $(CHECKS)/pool_latency/bad $(CHECKS)/pool_latency/bad/chainer.sv \
 		> $(CHECKS)/pool_latency/bad.log 2>&1; then \
-		echo "check_pool_latency passed a bypassed P2 register"; exit 1; \
+		echo "check_pool_latency passed lane outputs one cycle late"; exit 1; \
 	fi
-	@grep -q "^FAIL pool_latency/.*bank 1[2-5]" $(CHECKS)/pool_latency/bad.log || \
-		{ echo "check_pool_latency failed without naming a group 3 bank"; cat $(CHECKS)/pool_latency/bad.log; exit 1; }
-	@grep -h "^FAIL" $(CHECKS)/pool_latency/bad.log | head -6
-	@echo "bypassed P2 register rejected"
+	@grep -q "^FAIL pool_latency/.*6 cycles from P0 to lane[01]_desc" $(CHECKS)/pool_latency/bad.log || \
+		{ echo "check_pool_latency failed without a 6-cycle read"; cat $(CHECKS)/pool_latency/bad.log; exit 1; }
+	@grep -h "^pool_latency/.*by bank\|^FAIL pool_latency/[a-z0-9]*: [0-9]* errors" $(CHECKS)/pool_latency/bad.log
+	@echo "late lane output rejected"
 
 # ----------------------------------------------------------------------------
 # Threshold voltage mix

@@ -24,7 +24,7 @@ Target                   Input                                  Run time
 ======================== ====================================== ===========
 ``check-scan``           gate netlist (``NETLIST``)             6 min
 ``check-reset-x``        RTL files of the Makefile              15 s
-``check-pool-latency``   ``rtl/pool_store.sv``                  20 s
+``check-pool-latency``   ``tests/pool_latency_tb.sv`` with RTL  1 min
 ``check-vt``             database or DEF (``DATABASE``)         6 s
 ``check-misses``         RTL and bench files of ``design.json`` 4 min
 ``check-review``         ``tests/review_tb.sv`` with the RTL     2 min
@@ -140,47 +140,47 @@ comes from the last flop of a chain.
 ===================
 
 ``scripts/check_pool_latency.sh`` builds ``tests/pool_latency_tb.sv`` around
-``pool_store`` with Verilator. The testbench writes eight known rows into all
-16 banks and then acts as both chainers. A lane presents its oldest pending
-read and the next one, and removes whichever ``request_taken`` accepts. A
-read's slot is the cycle at which it would stand first at P0 in an unstalled
-stream, and its latency is the cycle of ``out_valid`` minus its slot. Every
-output must carry the word and tag of the next read in lane order.
+the whole ``tdf`` with Verilator, with the agents and scoreboard of the
+top-level testbench. The testbench follows every read from the chainer's P0
+request register (``request_valid``, ``request`` and ``request_taken`` of
+``u_chainer0`` and ``u_chainer1``) to the first cycle in which its descriptor
+stands at ``laneN_desc`` with ``laneN_valid``. Both lanes are always ready.
+Reads are told apart at P0 by their pool bank and row. Every descriptor at a
+port must carry the queue and flags of the next read in lane order.
+
+A read is uncontended when it is taken in the first cycle it stands at P0, as
+the lane's first candidate, and its predecessor does not hold it back. Every
+uncontended read must reach the port exactly 5 cycles after P0. Every other
+read must reach it 5 cycles after its take, or in the cycle after its
+predecessor if that is later. The figures are given per lane and bank.
 
 The RAM models in ``tests/models`` drive ``rd_out`` with the stored word only
 in the cycle after a read, and with unknown values otherwise. The reset run
 uses them as well, together with a behavioural ``ICGx1``. Verilator replaces unknown values with
 random ones, so a stage that captures the RAM in the wrong cycle returns a
-wrong word.
+wrong word, which the scoreboard rejects.
 
-The four tests are listed below with the latency that each expects.
+The three phases are listed below. Each must give 5 cycles on every bank of
+every lane that it drives, with at least one uncontended read per bank.
 
-=========== ========================================================= =======
-Test        Reads                                                     Latency
-=========== ========================================================= =======
-alone       one lane, one read at a time, every bank                  5
-pairs       both lanes in one cycle on different banks, every bank    5
-streams     both lanes back to back over all 16 banks                 5
-conflict    both lanes on one bank, each with a second read in        5 and 6
-            another group, every bank at both priority phases
-=========== ========================================================= =======
+====== ===================================================================
+Phase  Traffic
+====== ===================================================================
+lane0  eight queues of twelve packets of 1 to 16 descriptors on lane 0
+lane1  the same on lane 1
+both   four queues of packets of 16 on lane 0, picked 4 packets at a time,
+       and four queues of packets of 2 to 5 on lane 1, picked 2 at a time
+       at varying gaps, so that the lanes meet on one bank now and then
+====== ===================================================================
 
-In the conflict test the lane holding the priority keeps 5 cycles. The other
-lane reads its second descriptor first, its first one a cycle later, and P5
-puts them back in order. That lane then runs one cycle behind until it has
-an idle cycle, so its reads take 6 cycles from their slots. The testbench
-holds a lane to 5 cycles plus the number of cycles in which its due read was
-refused since its last idle cycle.
-
-``check-pool-latency-bad`` bypasses the P2 gather register of group 3 in a
-copy of ``rtl/pool_store.sv``. The control pipeline is shared by all groups,
-so the lane output still comes after 5 cycles but carries the word that the
-RAM held a cycle too early. The first lines seen are below.
+``check-pool-latency-bad`` loads the lane output register of a copy of
+``rtl/chainer.sv`` only from the lane FIFO, which adds one cycle. The check
+must fail with 6 cycles on the uncontended reads. Its summary lines are below.
 
 .. code-block:: text
 
-   FAIL pool_latency/alone: lane 0 bank 12 row 153, wrong descriptor or order (tag 12, read 12)
-   FAIL pool_latency/alone: lane 0 bank 13 row 190, wrong descriptor or order (tag 13, read 13)
+   pool_latency/lane0 lane 0, cycles from P0 to lane0_desc by bank 0 to 15: 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6 6 (816 reads)
+   FAIL pool_latency/lane0: 817 errors
 
 5 Vt mix
 ========

@@ -727,13 +727,19 @@ P4    edge                     between the inner corner and the west edge
 P5    lane output              west edge
 ===== ======================== =============================================
 
-A descriptor leaves at P5 exactly five cycles after P0, for every bank,
-without contention. Lane reads win over fill writes. When both lanes want one
-bank, the lane holding the priority, which alternates every cycle, reads it.
-The displaced lane reads its second candidate instead when that lies in
-another bank, and P5 has two slots to put the pair back in order. After such
-a step-around the lane runs one cycle behind until it has an idle cycle. Lane
-order is kept in every case.
+P5 is the chainer's lane output register, which drives ``laneN_desc`` and the
+other lane outputs. It is loaded from P4 through one 2:1 multiplexer, whose
+other input is the lane's output FIFO. Every descriptor also enters that FIFO
+and stays there until its transfer is seen, so a lane that holds
+``laneN_ready`` low is served from the FIFO. Without contention a descriptor
+stands at the lane port exactly five cycles after P0, for every bank.
+
+Lane reads win over fill writes. When both lanes want one bank, the lane
+holding the priority, which alternates every cycle, reads it. The displaced
+lane reads its second candidate instead when that lies in another bank. That
+descriptor reaches P4 one cycle ahead of its predecessor and is written into
+the FIFO one entry past it, so the lane still sends in order. After such a
+step-around the lane runs one cycle behind until it has an idle cycle.
 
 7 Scan
 ======
@@ -1026,7 +1032,8 @@ Item                Figure
 Cells               128,000 after synthesis (127,963 in flow run ``t1``)
 Throughput          2 descriptors per cycle sustained on the two lanes with
                     fills running
-Pool read           5 cycles, P0 to P5, for every bank, without contention
+Pool read           5 cycles, P0 to the lane port (P5), for every bank,
+                    without contention
 Fill bandwidth      0.67 beat (4 descriptors each) per cycle at the R port,
                     0.5 needed
 Free-list pop       1 block per cycle, 0.5 needed at full rate

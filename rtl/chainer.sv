@@ -45,6 +45,7 @@ module chainer
   output pool_request_t [1:0]   request,
   input  logic [1:0]            request_taken,
   input  logic                  out_valid,
+  input  logic                  out_early,
   input  logic [127:0]          out_descriptor,
   input  descriptor_tag_t       out_tag,
 
@@ -1412,9 +1413,12 @@ module chainer
   // Lane output
   // ===========================================================================
 
-  // Every descriptor from P5 enters the FIFO, and the one on the lane stays
+  // Every descriptor from P4 enters the FIFO, and the one on the lane stays
   // there until its transfer is seen through the registered ready. The ready
-  // input itself only enables the output register.
+  // input itself only enables the output register, which is P5 and takes the
+  // arriving descriptor straight from P4 when nothing is held ahead of it.
+  // An early descriptor is written one entry past its predecessor and is
+  // counted when the predecessor arrives, always in the next cycle.
   lane_entry_t [OUTPUT_DEPTH-1:0] lane_entries;
   logic [OUTPUT_WIDTH-1:0]        lane_head;
   logic [OUTPUT_WIDTH-1:0]        lane_write;
@@ -1426,6 +1430,10 @@ module chainer
   lane_entry_t                    arriving;
   lane_entry_t                    lane_next;
   logic                           lane_next_valid;
+  logic                           in_order;
+  logic                           early_held;
+  logic [OUTPUT_WIDTH-1:0]        write_place;
+  logic [OUTPUT_WIDTH-1:0]        write_after;
   logic                           ready_seen_q;
   logic                           valid_seen_q;
 
@@ -1441,8 +1449,12 @@ module chainer
                         : head_now + OUTPUT_WIDTH'(lane_valid);
   assign following_held = count_now > (OUTPUT_WIDTH+1)'(lane_valid);
 
+  assign in_order    = out_valid & ~out_early;
+  assign write_after = (lane_write == OUTPUT_WIDTH'(OUTPUT_DEPTH - 1)) ? '0 : lane_write + 1'b1;
+  assign write_place = out_early ? write_after : lane_write;
+
   assign lane_next       = following_held ? lane_entries[following] : arriving;
-  assign lane_next_valid = following_held | out_valid;
+  assign lane_next_valid = following_held | in_order;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1451,13 +1463,17 @@ module chainer
       lane_count   <= '0;
       ready_seen_q <= 1'b0;
       valid_seen_q <= 1'b0;
+      early_held   <= 1'b0;
     end else begin
       lane_head    <= head_now;
-      lane_count   <= count_now + (OUTPUT_WIDTH+1)'(out_valid);
+      lane_count   <= count_now + (OUTPUT_WIDTH+1)'(in_order) + (OUTPUT_WIDTH+1)'(early_held);
       ready_seen_q <= lane_ready;
       valid_seen_q <= lane_valid;
-      if (out_valid) begin
-        lane_write <= (lane_write == OUTPUT_WIDTH'(OUTPUT_DEPTH - 1)) ? '0 : lane_write + 1'b1;
+      early_held   <= out_valid & out_early;
+      if (in_order && early_held) begin
+        lane_write <= (write_after == OUTPUT_WIDTH'(OUTPUT_DEPTH - 1)) ? '0 : write_after + 1'b1;
+      end else if (in_order) begin
+        lane_write <= write_after;
       end
     end
   end
@@ -1468,7 +1484,7 @@ module chainer
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (out_valid & (lane_write == OUTPUT_WIDTH'(entry))),
+      .enable    (out_valid & (write_place == OUTPUT_WIDTH'(entry))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -1533,8 +1549,14 @@ module chainer
     if (!reset) begin
       assert (credits + CREDIT_WIDTH'(consumed) <= CREDIT_WIDTH'(OUTPUT_DEPTH))
         else $error("chainer %0d: credit count above the FIFO depth", LANE);
-      assert (!(out_valid && count_now == (OUTPUT_WIDTH+1)'(OUTPUT_DEPTH)))
-        else $error("chainer %0d: lane FIFO overrun", LANE);
+      if (out_valid) begin
+        assert (count_now + (OUTPUT_WIDTH+1)'(early_held) + (OUTPUT_WIDTH+1)'(out_early) < (OUTPUT_WIDTH+1)'(OUTPUT_DEPTH))
+          else $error("chainer %0d: lane FIFO overrun", LANE);
+      end
+      if (early_held) begin
+        assert (in_order)
+          else $error("chainer %0d: early descriptor without its predecessor", LANE);
+      end
       if (out_valid) begin
         assert (out_tag.eop == out_descriptor[96])
           else $error("chainer %0d: end of packet flag disagrees with the descriptor", LANE);

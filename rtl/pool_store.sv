@@ -21,8 +21,9 @@ module pool_store
   input  logic [15:0][127:0]       fill_data,
   output logic [15:0]              fill_accepted,
 
-  // P5 lane outputs
+  // P4 edge outputs to the lane output registers
   output logic [1:0]               out_valid,
+  output logic [1:0]               out_early,
   output logic [1:0][127:0]        out_descriptor,
   output descriptor_tag_t [1:0]    out_tag
 );
@@ -103,7 +104,7 @@ module pool_store
   end
 
   // ---------------------------------------------------------------------------
-  // Lane pipelines P1 to P5
+  // Lane pipelines P1 to P4
   // ---------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_pipe
@@ -186,106 +187,11 @@ module pool_store
       p4_data <= p3_data;
     end
 
-    // P5 lane output with one slot of reorder slack. A descriptor read ahead
-    // of its predecessor waits in its slot until the predecessor arrives,
-    // which is always the next cycle because the lane then holds priority.
-    logic [1:0]            slot_valid;
-    logic [1:0]            slot_waiting;
-    logic                  head;
-    logic [1:0][127:0]     slot_data;
-    descriptor_tag_t [1:0] slot_tag;
-    logic                  emit;
-    logic [1:0]            remain;
-    logic                  free_slot;
-    logic                  waiting_remains;
-
-    assign emit            = slot_valid[head] & ~slot_waiting[head];
-    assign remain[0]       = slot_valid[0] & ~(emit & ~head);
-    assign remain[1]       = slot_valid[1] & ~(emit & head);
-    assign free_slot       = remain[0];
-    assign waiting_remains = |(remain & slot_waiting);
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        slot_valid   <= 2'b00;
-        slot_waiting <= 2'b00;
-        head         <= 1'b0;
-      end else begin
-        if (p4_valid) begin
-          slot_valid              <= remain;
-          slot_valid[free_slot]   <= 1'b1;
-          slot_waiting            <= 2'b00;
-          slot_waiting[free_slot] <= p4_early;
-          if (waiting_remains | ~|remain) begin
-            head <= free_slot;
-          end else begin
-            head <= remain[1];
-          end
-        end else begin
-          slot_valid <= remain;
-          if (emit) begin
-            head <= ~head;
-          end
-        end
-      end
-    end
-
-    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-      logic            slot_clk;
-      logic [127:0]    held_data;
-      descriptor_tag_t held_tag;
-
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (p4_valid & (free_slot == slot)),
-        .scan_en   (scan_en),
-        .gated_clk (slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        held_data <= p4_data;
-        held_tag  <= p4_tag;
-      end
-
-      localparam int SLOT = slot;
-
-      assign slot_data[SLOT] = held_data;
-      assign slot_tag[SLOT]  = held_tag;
-    end
-
-    assign out_valid[lane]      = emit;
-    assign out_descriptor[lane] = slot_data[head];
-    assign out_tag[lane]        = slot_tag[head];
-
-    // Reorder and latency checks. A descriptor leaves no earlier than 5
-    // cycles after its read was taken, and no later than 7.
-    logic [6:0] taken_history;
-    logic [3:0] in_flight;
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        taken_history <= '0;
-        in_flight     <= '0;
-      end else begin
-        taken_history <= {taken_history[5:0], lane_read[lane]};
-        in_flight     <= in_flight + 4'(lane_read[lane]) - 4'(emit);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!reset) begin
-        assert (int'(in_flight) >= $countones(taken_history[3:0]) && int'(in_flight) <= $countones(taken_history))
-          else $error("pool_store lane %0d: descriptor outside the 5 to 7 cycle window", lane);
-        if (|(slot_valid & slot_waiting)) begin
-          assert (p4_valid && !p4_early)
-            else $error("pool_store lane %0d: early descriptor without its predecessor", lane);
-        end
-        if (p4_valid) begin
-          assert (!(remain[0] && remain[1]))
-            else $error("pool_store lane %0d: reorder slots overrun", lane);
-        end
-      end
-    end
+    // Edge outputs, where an early descriptor leads its predecessor by one cycle
+    assign out_valid[lane]      = p4_valid;
+    assign out_early[lane]      = p4_early;
+    assign out_descriptor[lane] = p4_data;
+    assign out_tag[lane]        = p4_tag;
 
   end
 

@@ -223,6 +223,7 @@ module tdf
   pool_request_t [1:0][1:0] pool_request;
   logic [1:0][1:0]     pool_request_taken;
   logic [1:0]          pool_out_valid;
+  logic [1:0]          pool_out_early;
   logic [1:0][127:0]   pool_out_descriptor;
   descriptor_tag_t [1:0] pool_out_tag;
 
@@ -526,6 +527,7 @@ module tdf
     .fill_data        (fill_data),
     .fill_accepted    (fill_accepted),
     .out_valid        (pool_out_valid),
+    .out_early        (pool_out_early),
     .out_descriptor   (pool_out_descriptor),
     .out_tag          (pool_out_tag)
   );
@@ -566,6 +568,7 @@ module tdf
     .request             (pool_request[0]),
     .request_taken       (pool_request_taken[0]),
     .out_valid           (pool_out_valid[0]),
+    .out_early           (pool_out_early[0]),
     .out_descriptor      (pool_out_descriptor[0]),
     .out_tag             (pool_out_tag[0]),
     .lane_valid          (lane0_valid),
@@ -608,6 +611,7 @@ module tdf
     .request             (pool_request[1]),
     .request_taken       (pool_request_taken[1]),
     .out_valid           (pool_out_valid[1]),
+    .out_early           (pool_out_early[1]),
     .out_descriptor      (pool_out_descriptor[1]),
     .out_tag             (pool_out_tag[1]),
     .lane_valid          (lane1_valid),

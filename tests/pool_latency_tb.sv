@@ -1,281 +1,663 @@
 // ============================================================================
-// pool_latency_tb.sv : pool read latency of every bank and lane
+// pool_latency_tb.sv : pool read latency at the lane ports
 // ============================================================================
 
 `timescale 1ns/1ps
 
+// The agents and the scoreboard are those of the top-level testbench. Each
+// read is followed from the chainer's P0 request register to the cycle in
+// which its descriptor first stands at the lane port.
 module pool_latency_tb;
 
-  import tdf_pkg::*;
+  import tdf_tb_pkg::*;
 
-  localparam int ROWS = 8;
+  localparam int CYCLES = 5;
+  localparam int PHASES = 3;
 
-  logic                     clk = 1'b0;
-  logic                     reset = 1'b1;
-  logic [1:0][1:0]          request_valid = '0;
-  pool_request_t [1:0][1:0] request = '0;
-  logic [1:0][1:0]          request_taken;
-  logic [15:0]              fill_write = '0;
-  logic [15:0][7:0]         fill_row = '0;
-  logic [15:0][127:0]       fill_data = '0;
-  logic [15:0]              fill_accepted;
-  logic [1:0]               out_valid;
-  logic [1:0][127:0]        out_descriptor;
-  descriptor_tag_t [1:0]    out_tag;
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
 
-  pool_store u_pool_store (
-    .clk            (clk),
-    .reset          (reset),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
-    .request_valid  (request_valid),
-    .request        (request),
-    .request_taken  (request_taken),
-    .fill_write     (fill_write),
-    .fill_row       (fill_row),
-    .fill_data      (fill_data),
-    .fill_accepted  (fill_accepted),
-    .out_valid      (out_valid),
-    .out_descriptor (out_descriptor),
-    .out_tag        (out_tag)
-  );
+  real   clk_period = 1.12;
+  logic  clk        = 1'b0;
+  logic  ring_clk   = 1'b0;
+  logic  rst_n      = 1'b0;
+  logic  ring_rst_n = 1'b0;
+  int    watchdog   = 200000;
 
-  always #0.56 clk = ~clk;
-
-  int cycle = 0;
-  always @(posedge clk) cycle <= cycle + 1;
-
-  function automatic logic [7:0] row_of(int index);
-    return 8'(index * 37 + 5);
-  endfunction
-
-  function automatic logic [127:0] word_of(int bank, logic [7:0] row);
-    return {8'(bank), row, 16'hA5C3, {3{32'(bank * 7919 + row * 104729)}}};
-  endfunction
-
-  // --------------------------------------------------------------------------
-  // Lane model
-  // --------------------------------------------------------------------------
-
-  // Each lane presents its oldest pending read and the one after it, as the
-  // chainer does. A read's slot is the cycle at which it would stand first
-  // at P0 in an unstalled stream, and latency is counted from that slot.
-  typedef struct {
-    int          bank;
-    logic [7:0]  row;
-    int          id;
-    int          order;
-    int          slot;
-    int          expected;
-  } read_t;
-
-  read_t pending [2][$];
-  read_t flight  [2][$];
-  int    behind  [2] = '{0, 0};
-  int    next_id = 0;
-  int    next_order [2] = '{0, 0};
-
-  string test_name;
-  int    reads;
-  int    errors;
-  int    latency_seen [2][16];
-
-  task automatic add_read(int lane, int bank, int index, int slot);
-    read_t entry;
-    entry.bank     = bank;
-    entry.row      = row_of(index);
-    entry.id       = next_id;
-    entry.order    = next_order[lane];
-    entry.slot     = slot;
-    entry.expected = 5;
-    next_id        = (next_id + 1) % 1024;
-    next_order[lane]++;
-    pending[lane].push_back(entry);
-  endtask
-
-  // Candidates for the coming cycle, set just after the rising edge
-  always @(posedge clk) begin
-    #0.1;
-    for (int lane = 0; lane < 2; lane++) begin
-      request_valid[lane] = '0;
-      for (int index = 0; index < 2; index++) begin
-        if (pending[lane].size() > index && pending[lane][index].slot <= cycle + index) begin
-          request_valid[lane][index]       = 1'b1;
-          request[lane][index].bank        = 4'(pending[lane][index].bank);
-          request[lane][index].row         = pending[lane][index].row;
-          request[lane][index].tag.queue   = 10'(pending[lane][index].id);
-          request[lane][index].tag.sop     = 1'b0;
-          request[lane][index].tag.eop     = 1'b0;
-        end
-      end
+  initial begin
+    forever begin
+      #(clk_period / 2.0) clk = ~clk;
     end
   end
 
-  // Takes and outputs, sampled late in the cycle
-  always @(negedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      read_t entry;
+  initial begin
+    #(1.37);
+    forever begin
+      #(2.0) ring_clk = ~ring_clk;
+    end
+  end
 
-      // A lane that waits once runs one cycle behind until it is idle
-      if (!request_valid[lane][0]) begin
-        behind[lane] = 0;
-      end else if (!request_taken[lane][0]) begin
-        behind[lane]++;
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      if (!core_in_reset) begin
+        core_fall <= cycle;
       end
-      // Reads leave in lane order, whichever was taken first
-      for (int index = 1; index >= 0; index--) begin
-        if (request_valid[lane][index] && request_taken[lane][index]) begin
+      core_in_reset <= 1'b1;
+      if (cycle > core_fall + 4) begin
+        reset_acted <= 1'b1;
+      end
+    end else if (core_in_reset) begin
+      core_in_reset <= 1'b0;
+      core_rise     <= cycle;
+    end
+    if (cycle == longint'(watchdog)) begin
+      abort($sformatf("pool_latency_tb: still running after %0d cycles", watchdog));
+    end
+  end
+
+  // ===========================================================================
+  // Design and agents
+  // ===========================================================================
+
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [63:0]  m_axi_araddr;
+  logic [5:0]   m_axi_arid;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [511:0] m_axi_rdata;
+  logic [5:0]   m_axi_rid;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         db_valid;
+  logic         db_ready;
+  logic [9:0]   db_queue;
+  logic [15:0]  db_producer;
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic         lane0_valid;
+  logic         lane0_ready;
+  logic [127:0] lane0_desc;
+  logic [9:0]   lane0_queue;
+  logic         lane0_sop;
+  logic         lane0_eop;
+  logic         lane1_valid;
+  logic         lane1_ready;
+  logic [127:0] lane1_desc;
+  logic [9:0]   lane1_queue;
+  logic         lane1_sop;
+  logic         lane1_eop;
+  logic         pick_valid;
+  logic         pick_ready;
+  logic [9:0]   pick_queue;
+  logic         pick_port;
+  logic [1:0]   pick_packets;
+  logic         qstat_valid;
+  logic         qstat_ready;
+  logic [9:0]   qstat_queue;
+  logic         qstat_ready_pkt;
+  logic         qstat_work;
+  logic [15:0]  scan_out;
+
+  tdf dut (
+    .clk             (clk),
+    .ring_clk        (ring_clk),
+    .rst_n           (rst_n),
+    .ring_rst_n      (ring_rst_n),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (16'h0000),
+    .scan_out        (scan_out),
+    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arready   (m_axi_arready),
+    .m_axi_araddr    (m_axi_araddr),
+    .m_axi_arid      (m_axi_arid),
+    .m_axi_arlen     (m_axi_arlen),
+    .m_axi_arsize    (m_axi_arsize),
+    .m_axi_arburst   (m_axi_arburst),
+    .m_axi_rvalid    (m_axi_rvalid),
+    .m_axi_rready    (m_axi_rready),
+    .m_axi_rdata     (m_axi_rdata),
+    .m_axi_rid       (m_axi_rid),
+    .m_axi_rresp     (m_axi_rresp),
+    .m_axi_rlast     (m_axi_rlast),
+    .db_valid        (db_valid),
+    .db_ready        (db_ready),
+    .db_queue        (db_queue),
+    .db_producer     (db_producer),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .lane0_valid     (lane0_valid),
+    .lane0_ready     (lane0_ready),
+    .lane0_desc      (lane0_desc),
+    .lane0_queue     (lane0_queue),
+    .lane0_sop       (lane0_sop),
+    .lane0_eop       (lane0_eop),
+    .lane1_valid     (lane1_valid),
+    .lane1_ready     (lane1_ready),
+    .lane1_desc      (lane1_desc),
+    .lane1_queue     (lane1_queue),
+    .lane1_sop       (lane1_sop),
+    .lane1_eop       (lane1_eop),
+    .pick_valid      (pick_valid),
+    .pick_ready      (pick_ready),
+    .pick_queue      (pick_queue),
+    .pick_port       (pick_port),
+    .pick_packets    (pick_packets),
+    .qstat_valid     (qstat_valid),
+    .qstat_ready     (qstat_ready),
+    .qstat_queue     (qstat_queue),
+    .qstat_ready_pkt (qstat_ready_pkt),
+    .qstat_work      (qstat_work)
+  );
+
+  axi_read_slave u_memory (
+    .clk     (clk),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arid    (m_axi_arid),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rid     (m_axi_rid),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast)
+  );
+
+  doorbell_driver u_doorbells (
+    .clk         (clk),
+    .db_valid    (db_valid),
+    .db_ready    (db_ready),
+    .db_queue    (db_queue),
+    .db_producer (db_producer)
+  );
+
+  pick_driver u_scheduler (
+    .clk             (clk),
+    .pick_valid      (pick_valid),
+    .pick_ready      (pick_ready),
+    .pick_queue      (pick_queue),
+    .pick_port       (pick_port),
+    .pick_packets    (pick_packets),
+    .qstat_valid     (qstat_valid),
+    .qstat_ready     (qstat_ready),
+    .qstat_queue     (qstat_queue),
+    .qstat_ready_pkt (qstat_ready_pkt),
+    .qstat_work      (qstat_work)
+  );
+
+  lane_sink #(.LANE(0)) u_lane0 (
+    .clk   (clk),
+    .valid (lane0_valid),
+    .ready (lane0_ready),
+    .desc  (lane0_desc),
+    .queue (lane0_queue),
+    .sop   (lane0_sop),
+    .eop   (lane0_eop)
+  );
+
+  lane_sink #(.LANE(1)) u_lane1 (
+    .clk   (clk),
+    .valid (lane1_valid),
+    .ready (lane1_ready),
+    .desc  (lane1_desc),
+    .queue (lane1_queue),
+    .sop   (lane1_sop),
+    .eop   (lane1_eop)
+  );
+
+  ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // ===========================================================================
+  // Register access and queue commands
+  // ===========================================================================
+
+  task automatic reg_write(input logic [15:0] address, input logic [15:0] value);
+    logic [3:0]  answer;
+    logic [15:0] data;
+    u_ring.access(RING_WRITE, address, value, answer, data);
+    if (answer != RING_WRITE_RSP) begin
+      fail($sformatf("ring write of %h to %h: answer %h, data %h", value, address, answer, data));
+    end
+  endtask
+
+  task automatic queue_config(input int queue, input int log2size, input int lowwater, input logic [15:0] start);
+    logic [63:0] base;
+    base = base_of(queue);
+    reg_write(REG_CFG_BASE0, base[27:12]);
+    reg_write(REG_CFG_BASE1, base[43:28]);
+    reg_write(REG_CFG_BASE2, base[59:44]);
+    reg_write(REG_CFG_BASE3, {12'h000, base[63:60]});
+    reg_write(REG_CFG_RING, {7'h00, 1'b1, 4'(lowwater), 4'(log2size)});
+    reg_write(REG_CFG_START, start);
+    reg_write(REG_QSEL, 16'(queue));
+    reg_write(REG_COMMAND, {13'h0, CMD_CONFIG});
+    host_configure(queue, log2size, lowwater, start);
+  endtask
+
+  // ===========================================================================
+  // Posting, picking and waiting
+  // ===========================================================================
+
+  task automatic post(input int queue, input int length);
+    host_write_packet(queue, length);
+    u_doorbells.push(queue, written[queue], 1'b0);
+  endtask
+
+  task automatic pick(input int queue, input int port, input int packets);
+    u_scheduler.push(queue, port, packets);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_doorbells();
+    while (!u_doorbells.idle()) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Picks a queue until every posted packet has left, every gap cycles and
+  // a step more that runs through 0 to 15, so that streams on the two lanes
+  // meet at every bank offset
+  task automatic drain(input int queue, input int port, input int packets, input int gap, input int step,
+                       input int limit, input string what);
+    int waited;
+    int turn;
+    waited = 0;
+    turn   = 0;
+    while (posted[queue] != written[queue] && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    while (packets_done[queue] < packets_posted[queue] && waited < limit) begin
+      pick(queue, port, packets);
+      wait_cycles(gap + (turn * step) % 16);
+      waited += gap + (turn * step) % 16;
+      turn++;
+    end
+    if (packets_done[queue] < packets_posted[queue]) begin
+      fail($sformatf("%s: queue %0d sent %0d of %0d packets in %0d cycles", what, queue,
+                     packets_done[queue], packets_posted[queue], limit));
+    end
+  endtask
+
+  // ===========================================================================
+  // Read probe
+  // ===========================================================================
+
+  logic [1:0][1:0]                   p0_valid;
+  tdf_pkg::pool_request_t [1:0][1:0] p0_request;
+  logic [1:0][1:0]                   p0_taken;
+  logic [1:0]                        port_valid;
+  logic [1:0]                        port_ready;
+  logic [1:0][9:0]                   port_queue;
+  logic [1:0]                        port_sop;
+  logic [1:0]                        port_eop;
+  logic [1:0]                        port_desc_eop;
+
+  assign p0_valid[0]   = dut.u_chainer0.request_valid;
+  assign p0_request[0] = dut.u_chainer0.request;
+  assign p0_taken[0]   = dut.u_chainer0.request_taken;
+  assign p0_valid[1]   = dut.u_chainer1.request_valid;
+  assign p0_request[1] = dut.u_chainer1.request;
+  assign p0_taken[1]   = dut.u_chainer1.request_taken;
+
+  assign port_valid    = {lane1_valid, lane0_valid};
+  assign port_ready    = {lane1_ready, lane0_ready};
+  assign port_queue    = {lane1_queue, lane0_queue};
+  assign port_sop      = {lane1_sop, lane0_sop};
+  assign port_eop      = {lane1_eop, lane0_eop};
+  assign port_desc_eop = {lane1_desc[96], lane0_desc[96]};
+
+  typedef struct {
+    int     order;
+    int     bank;
+    int     row;
+    int     queue;
+    bit     sop;
+    bit     eop;
+    bit     second;
+    longint stand;
+    longint taken;
+  } read_t;
+
+  read_t  standing       [2][$];
+  read_t  flight         [2][$];
+  int     next_sequence  [2] = '{0, 0};
+  longint last_predicted [2] = '{-100, -100};
+  bit     port_was_valid [2] = '{1'b0, 1'b0};
+  bit     port_was_ready [2] = '{1'b0, 1'b0};
+
+  bit     measuring   = 1'b0;
+  int     phase_index = 0;
+  string  phase_name  = "";
+  int     phase_errors;
+  int     failures    = 0;
+
+  // Uncontended reads by phase, lane and bank, and reads behind a conflict
+  int     free_count [PHASES][2][16];
+  int     free_low   [PHASES][2][16];
+  int     free_high  [PHASES][2][16];
+  int     held_count [PHASES][2];
+  int     held_most  [PHASES][2];
+  int     ahead      [PHASES][2];
+  int     together   [PHASES];
+  int     conflicts  [PHASES];
+
+  function automatic void latency_fail(input string text);
+    phase_errors++;
+    if (phase_errors <= 12) begin
+      $display("FAIL pool_latency/%0s: cycle %0d, %s", phase_name, cycle, text);
+    end
+  endfunction
+
+  // Reads are told apart by their pool slot, which no two reads of a lane
+  // in flight share
+  function automatic void p0_step(input int lane);
+    read_t now [$];
+    for (int index = 0; index < 2; index++) begin
+      if (p0_valid[lane][index]) begin
+        int    found;
+        read_t entry;
+        found = -1;
+        for (int place = 0; place < standing[lane].size(); place++) begin
+          if (standing[lane][place].bank == int'(p0_request[lane][index].bank)
+              && standing[lane][place].row == int'(p0_request[lane][index].row)) begin
+            found = place;
+          end
+        end
+        if (found >= 0) begin
+          entry = standing[lane][found];
+          standing[lane].delete(found);
+        end else begin
+          entry.order = next_sequence[lane];
+          entry.bank     = int'(p0_request[lane][index].bank);
+          entry.row      = int'(p0_request[lane][index].row);
+          entry.queue    = int'(p0_request[lane][index].tag.queue);
+          entry.sop      = p0_request[lane][index].tag.sop;
+          entry.eop      = p0_request[lane][index].tag.eop;
+          entry.stand    = cycle;
+          next_sequence[lane]++;
+        end
+        if (p0_taken[lane][index]) begin
           int position;
-          entry = pending[lane][index];
-          pending[lane].delete(index);
-          entry.expected = 5 + behind[lane];
+          entry.taken  = cycle;
+          entry.second = (index == 1);
           position = flight[lane].size();
-          while (position > 0 && flight[lane][position - 1].order > entry.order) position--;
+          while (position > 0 && flight[lane][position - 1].order > entry.order) begin
+            position--;
+          end
           flight[lane].insert(position, entry);
+        end else begin
+          now.push_back(entry);
         end
       end
+    end
+    if (standing[lane].size() != 0) begin
+      latency_fail($sformatf("lane %0d: read of bank %0d row %0d left P0 without being taken",
+                             lane, standing[lane][0].bank, standing[lane][0].row));
+    end
+    standing[lane] = now;
+  endfunction
 
-      if (out_valid[lane]) begin
-        if (flight[lane].size() == 0) begin
-          $display("FAIL pool_latency/%0s: lane %0d output with no read taken", test_name, lane);
-          errors++;
-        end else begin
-          int latency;
-          entry = flight[lane].pop_front();
-          latency = cycle - entry.slot;
-          latency_seen[lane][entry.bank] = latency;
-          reads++;
-          if (out_tag[lane].queue != 10'(entry.id) || out_descriptor[lane] !== word_of(entry.bank, entry.row)) begin
-            if (errors < 8)
-              $display("FAIL pool_latency/%0s: lane %0d bank %0d row %0d, wrong descriptor or order (tag %0d, read %0d)",
-                       test_name, lane, entry.bank, entry.row, out_tag[lane].queue, entry.id);
-            errors++;
-          end else if (latency != entry.expected) begin
-            if (errors < 8)
-              $display("FAIL pool_latency/%0s: lane %0d bank %0d, %0d cycles from P0 to P5, %0d expected",
-                       test_name, lane, entry.bank, latency, entry.expected);
-            errors++;
+  // A descriptor stands at the port in the first cycle of its valid. The
+  // lanes are always ready, so the model sends each one CYCLES after its
+  // take at P0, or the cycle after its predecessor if that is later.
+  function automatic void port_step(input int lane);
+    read_t  entry;
+    longint predicted;
+    int     latency;
+    bit     alone;
+    if (!port_ready[lane]) begin
+      latency_fail($sformatf("lane %0d not ready, the figures assume a ready lane", lane));
+    end
+    if (!port_valid[lane] || (port_was_valid[lane] && !port_was_ready[lane])) begin
+      return;
+    end
+    if (flight[lane].size() == 0) begin
+      latency_fail($sformatf("lane %0d: descriptor at the port with no read taken", lane));
+      return;
+    end
+    entry = flight[lane].pop_front();
+    if (int'(port_queue[lane]) != entry.queue || port_sop[lane] != entry.sop || port_eop[lane] != entry.eop
+        || port_desc_eop[lane] != entry.eop) begin
+      latency_fail($sformatf("lane %0d: queue %0d sop %0d eop %0d at the port, read of bank %0d was queue %0d sop %0d eop %0d",
+                             lane, port_queue[lane], port_sop[lane], port_eop[lane], entry.bank, entry.queue,
+                             entry.sop, entry.eop));
+    end
+    predicted = entry.taken + CYCLES;
+    alone     = entry.stand == entry.taken && !entry.second && predicted > last_predicted[lane];
+    if (predicted <= last_predicted[lane]) begin
+      predicted = last_predicted[lane] + 1;
+    end
+    last_predicted[lane] = predicted;
+    latency = int'(cycle - entry.stand);
+    if (alone) begin
+      if (free_count[phase_index][lane][entry.bank] == 0 || latency < free_low[phase_index][lane][entry.bank]) begin
+        free_low[phase_index][lane][entry.bank] = latency;
+      end
+      if (free_count[phase_index][lane][entry.bank] == 0 || latency > free_high[phase_index][lane][entry.bank]) begin
+        free_high[phase_index][lane][entry.bank] = latency;
+      end
+      free_count[phase_index][lane][entry.bank]++;
+      if (latency != CYCLES) begin
+        latency_fail($sformatf("lane %0d bank %0d: %0d cycles from P0 to lane%0d_desc without contention, %0d expected",
+                               lane, entry.bank, latency, lane, CYCLES));
+      end
+    end else begin
+      held_count[phase_index][lane]++;
+      if (entry.second) begin
+        ahead[phase_index][lane]++;
+      end
+      if (latency > held_most[phase_index][lane]) begin
+        held_most[phase_index][lane] = latency;
+      end
+      if (cycle != predicted) begin
+        latency_fail($sformatf("lane %0d bank %0d: read behind a conflict at the port %0d cycles after its take, %0d expected",
+                               lane, entry.bank, int'(cycle - entry.taken), int'(predicted - entry.taken)));
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (measuring && !core_in_reset) begin
+      if (p0_valid[0][0] && p0_valid[1][0]) begin
+        together[phase_index]++;
+        if (p0_request[0][0].bank == p0_request[1][0].bank) begin
+          conflicts[phase_index]++;
+        end
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        p0_step(lane);
+        port_step(lane);
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      port_was_valid[lane] = port_valid[lane];
+      port_was_ready[lane] = port_ready[lane];
+    end
+  end
+
+  // ===========================================================================
+  // Phases
+  // ===========================================================================
+
+  int lengths [12] = '{16, 5, 11, 3, 16, 1, 7, 9, 13, 2, 15, 4};
+
+  // Eight queues drained on lane 0, on lane 1 or on both. With both lanes,
+  // lane 0 streams packets of 16 while lane 1 sends short packets two per
+  // pick, so that the lanes now and then meet on one bank.
+  task automatic phase(input int index, input string name, input int first, input int lanes);
+    phase_index  = index;
+    phase_name   = name;
+    phase_errors = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        free_count[index][lane][bank] = 0;
+      end
+      held_count[index][lane] = 0;
+      ahead[index][lane]      = 0;
+      held_most[index][lane]  = 0;
+    end
+    together[index]  = 0;
+    conflicts[index] = 0;
+    for (int place = 0; place < 8; place++) begin
+      queue_config(first + place, 10, 15, 16'h0000);
+      if (lanes == 3 && place % 2 == 1) begin
+        for (int packet = 0; packet < 40; packet++) begin
+          post(first + place, 2 + packet % 4);
+        end
+      end else if (lanes == 3) begin
+        for (int packet = 0; packet < 28; packet++) begin
+          post(first + place, 16);
+        end
+      end else begin
+        for (int packet = 0; packet < 12; packet++) begin
+          post(first + place, lengths[(packet + place) % 12]);
+        end
+      end
+    end
+    wait_doorbells();
+    wait_cycles(600);
+
+    measuring = 1'b1;
+    fork
+      if (lanes != 2) begin
+        for (int place = 0; place < 8; place++) begin
+          if (lanes == 1 || place % 2 == 0) begin
+            drain(first + place, 0, 4, (lanes == 3) ? 72 : 24, 0, 8000, name);
           end
         end
       end
-    end
-  end
+      if (lanes != 1) begin
+        for (int place = 0; place < 8; place++) begin
+          if (lanes == 2 || place % 2 == 1) begin
+            drain(first + place, 1, (lanes == 3) ? 2 : 4, (lanes == 3) ? 12 : 24, (lanes == 3) ? 5 : 0, 8000, name);
+          end
+        end
+      end
+    join
+    wait_cycles(40);
+    measuring = 1'b0;
 
-  // --------------------------------------------------------------------------
-  // Tests
-  // --------------------------------------------------------------------------
-
-  int failures = 0;
-
-  task automatic start(string name);
-    test_name = name;
-    reads     = 0;
-    errors    = 0;
-    for (int lane = 0; lane < 2; lane++)
-      for (int bank = 0; bank < 16; bank++)
-        latency_seen[lane][bank] = -1;
-  endtask
-
-  task automatic finish(int expected_reads);
-    repeat (16) @(posedge clk);
     for (int lane = 0; lane < 2; lane++) begin
-      if (pending[lane].size() != 0 || flight[lane].size() != 0) begin
-        $display("FAIL pool_latency/%0s: lane %0d has %0d reads pending and %0d without output",
-                 test_name, lane, pending[lane].size(), flight[lane].size());
-        errors++;
-        pending[lane].delete();
+      if (standing[lane].size() != 0 || flight[lane].size() != 0) begin
+        latency_fail($sformatf("lane %0d: %0d reads at P0 and %0d taken without reaching the port",
+                               lane, standing[lane].size(), flight[lane].size()));
+        standing[lane].delete();
         flight[lane].delete();
       end
     end
-    if (reads != expected_reads) begin
-      $display("FAIL pool_latency/%0s: %0d outputs, %0d reads", test_name, reads, expected_reads);
-      errors++;
-    end
+    report(index, lanes);
+  endtask
+
+  // Figures by bank, and every bank of an active lane must have been read
+  // without contention at the same latency, within the limit
+  task automatic report(input int index, input int lanes);
+    int figure;
+    figure = -1;
     for (int lane = 0; lane < 2; lane++) begin
       string line;
-      line = "";
-      for (int bank = 0; bank < 16; bank++) line = {line, $sformatf(" %0d", latency_seen[lane][bank])};
-      $display("pool_latency/%0s lane %0d, cycles by bank 0 to 15:%0s", test_name, lane, line);
+      int    reads;
+      if ((lanes & (1 << lane)) == 0) begin
+        continue;
+      end
+      line  = "";
+      reads = 0;
+      for (int bank = 0; bank < 16; bank++) begin
+        if (free_count[index][lane][bank] == 0) begin
+          line = {line, " -"};
+          latency_fail($sformatf("lane %0d bank %0d read no descriptor without contention", lane, bank));
+          continue;
+        end
+        reads += free_count[index][lane][bank];
+        if (free_low[index][lane][bank] == free_high[index][lane][bank]) begin
+          line = {line, $sformatf(" %0d", free_low[index][lane][bank])};
+        end else begin
+          line = {line, $sformatf(" %0d-%0d", free_low[index][lane][bank], free_high[index][lane][bank])};
+        end
+        if (figure < 0) begin
+          figure = free_low[index][lane][bank];
+        end
+        if (free_low[index][lane][bank] != figure || free_high[index][lane][bank] != figure) begin
+          latency_fail($sformatf("lane %0d bank %0d: %0d to %0d cycles, unequal to the %0d of other banks",
+                                 lane, bank, free_low[index][lane][bank], free_high[index][lane][bank], figure));
+        end
+      end
+      $display("pool_latency/%0s lane %0d, cycles from P0 to lane%0d_desc by bank 0 to 15:%0s (%0d reads)",
+               phase_name, lane, lane, line, reads);
+      if (held_count[index][lane] > 0) begin
+        $display("pool_latency/%0s lane %0d, %0d reads behind a bank conflict (%0d read ahead of their predecessor), at most %0d cycles from P0",
+                 phase_name, lane, held_count[index][lane], ahead[index][lane], held_most[index][lane]);
+      end
     end
-    if (errors == 0) begin
-      $display("PASS pool_latency/%0s: %0d reads", test_name, reads);
+    if (lanes == 3) begin
+      $display("pool_latency/%0s: both lanes at P0 in %0d cycles, %0d of them on one bank",
+               phase_name, together[index], conflicts[index]);
+    end
+    if (figure > CYCLES) begin
+      latency_fail($sformatf("%0d cycles from P0 to the lane port, the limit is %0d", figure, CYCLES));
+    end
+    if (phase_errors == 0) begin
+      $display("PASS pool_latency/%0s: %0d cycles on every bank", phase_name, figure);
     end else begin
-      $display("FAIL pool_latency/%0s: %0d errors in %0d reads", test_name, errors, reads);
+      $display("FAIL pool_latency/%0s: %0d errors", phase_name, phase_errors);
       failures++;
     end
   endtask
 
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
   initial begin
-    repeat (4) @(posedge clk);
-    #0.1 reset = 1'b0;
-
-    // Every bank gets ROWS known words
-    for (int index = 0; index < ROWS; index++) begin
-      @(posedge clk);
-      #0.1;
-      fill_write = '1;
-      for (int bank = 0; bank < 16; bank++) begin
-        fill_row[bank]  = row_of(index);
-        fill_data[bank] = word_of(bank, row_of(index));
-      end
-      @(negedge clk);
-      if (fill_accepted != 16'hFFFF) begin
-        $display("FAIL pool_latency/fill: accepted %h with no lane read", fill_accepted);
-        failures++;
-      end
-    end
-    @(posedge clk);
-    #0.1 fill_write = '0;
-    repeat (2) @(posedge clk);
-
-    // One read at a time
-    start("alone");
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int bank = 0; bank < 16; bank++) begin
-        add_read(lane, bank, bank % ROWS, cycle + 1);
-        repeat (8) @(posedge clk);
-      end
-    end
-    finish(32);
-
-    // Both lanes at once on different banks
-    start("pairs");
-    for (int bank = 0; bank < 16; bank++) begin
-      add_read(0, bank, bank % ROWS, cycle + 1);
-      add_read(1, (bank + 5) % 16, (bank + 3) % ROWS, cycle + 1);
-      repeat (8) @(posedge clk);
-    end
-    finish(32);
-
-    // Back-to-back streams over every bank, never meeting
-    start("streams");
-    begin
-      int first;
-      first = cycle + 1;
-      for (int step = 0; step < 16; step++) begin
-        add_read(0, step, step % ROWS, first + step);
-        add_read(1, (step + 8) % 16, (step + 1) % ROWS, first + step);
-      end
-    end
+    logic [3:0]  answer;
+    logic [15:0] value;
+    host_clear();
+    u_doorbells.spacing = 4;
     repeat (24) @(posedge clk);
-    finish(32);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    do begin
+      u_ring.access(RING_READ, REG_STATUS, 16'h0000, answer, value);
+    end while (!(answer == RING_READ_RSP && value[0]));
 
-    // Both lanes on one bank, each with a second read in another group. The
-    // lane holding priority keeps 5 cycles, the other steps around and runs
-    // one cycle behind. Each bank is tried at both priority phases.
-    start("conflict");
-    for (int bank = 0; bank < 16; bank++) begin
-      for (int phase = 0; phase < 2; phase++) begin
-        add_read(0, bank, 0, cycle + 1);
-        add_read(1, bank, 1, cycle + 1);
-        add_read(0, (bank + 4) % 16, 2, cycle + 2);
-        add_read(1, (bank + 8) % 16, 3, cycle + 2);
-        repeat (9 + phase) @(posedge clk);
-      end
+    phase(0, "lane0", 40, 1);
+    phase(1, "lane1", 60, 2);
+    phase(2, "both", 80, 3);
+
+    wait_cycles(200);
+    $display("pool_latency: %0d failures, %0d scoreboard errors", failures, errors);
+    if (errors == 0 && failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors + failures);
     end
-    finish(128);
-
-    $display("pool_latency: %0d failures", failures);
     $finish;
   end
 
