@@ -147,7 +147,7 @@ that carries this README.
 | Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass; 128,552 cells counted | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | Netlist matches the RTL (`rtl`) | every register paired | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | Bench on the netlists (`gatesim`) | 24 of 24 items | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
-| Pool read five cycles, equal for every bank | 5 cycles on every bank and lane, 6 for the displaced lane of a bank conflict | `make check-pool-latency` | `82904db` | met |
+| Pool read five cycles, equal for every bank | 5 cycles from the P0 request register to `laneN_desc` on all 16 banks of both lanes without contention, in the whole design; at most 6 for reads behind a bank conflict | `make check-pool-latency` | `d58e57b` | met in the RTL, not yet laid out: `r7n` holds the earlier RTL, on which the same check gives 6 cycles |
 | SLVT at most 28% of cells | 9.0% of 138,137 cells | `make check-vt` on `r7n`'s final database | `c921dfa` flow, RTL `5a3ee7c` | met |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
 | Scan shift through every chain | 16 chains shift (1,799 shift cycles) on the routed netlist | `make check-scan` on `r7n`'s final database | `c921dfa` flow, RTL `5a3ee7c` | met |
