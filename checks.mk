@@ -6,7 +6,7 @@ CHECKS := $(CURDIR)/build/checks
 
 .PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad \
 	check-pool-latency check-pool-latency-bad check-vt check-vt-bad throughput-waits check-misses \
-	check-review check-review-bad
+	check-review check-review-bad check-reads-64
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -141,3 +141,12 @@ check-review:
 # six minutes
 check-review-bad:
 	scripts/check_review.sh $(CHECKS)/review bad
+
+# ----------------------------------------------------------------------------
+# Reads in flight at 64
+# ----------------------------------------------------------------------------
+
+# The bench's reads run with the design built at READS_IN_FLIGHT = 64, which
+# the sign-off does not build, about four minutes
+check-reads-64:
+	scripts/check_reads_64.sh $(CHECKS)/reads_64

@@ -25,7 +25,8 @@ module axi_read_slave
   output logic         rlast
 );
 
-  localparam int IDS = 64;
+  localparam int     IDS  = 64;
+  localparam longint HELD = 64'h7FFF_FFFF_FFFF;
 
   // ---------------------------------------------------------------------------
   // Settings
@@ -44,6 +45,9 @@ module axi_read_slave
   int          hold_queue      = -1;
   int          hold_count      = 0;
   longint      hold_until      = 0;
+
+  // The next hold_reads[q] reads of queue q wait until release_held(q)
+  int          hold_reads [QUEUES];
 
   // ---------------------------------------------------------------------------
   // Reads held by the slave
@@ -106,6 +110,7 @@ module axi_read_slave
     ar_seen_len   = '0;
     for (int queue = 0; queue < QUEUES; queue++) begin
       order_left[queue] = 0;
+      hold_reads[queue] = 0;
     end
     for (int id = 0; id < IDS; id++) begin
       busy[id]   = 1'b0;
@@ -242,6 +247,11 @@ module axi_read_slave
       if (hold_count > 0) begin
         hold_count--;
       end
+    end else if (queue >= 0 && hold_reads[queue] > 0) begin
+      due[id]      = HELD;
+      deadline[id] = HELD;
+      held[id]     = 1'b1;
+      hold_reads[queue]--;
     end
 
     // Contents as the host ring holds them now
@@ -458,6 +468,17 @@ module axi_read_slave
       end
     end
   endtask
+
+  // Held reads of a queue return from now on, each at its own beat rate
+  function automatic void release_held(input int queue);
+    hold_reads[queue] = 0;
+    for (int id = 0; id < IDS; id++) begin
+      if (busy[id] && held[id] && owner[id] == queue && due[id] == HELD) begin
+        due[id]      = cycle;
+        deadline[id] = cycle + longint'(3 * beats[id]);
+      end
+    end
+  endfunction
 
   function automatic int pending_reads();
     return in_flight;

@@ -104,7 +104,13 @@ module tdf_tb;
   logic         qstat_work;
   logic [15:0]  scan_out;
 
+  // The sign-off builds the design's default size. TDF_READS_IN_FLIGHT
+  // gives another one for the bench's own builds.
+`ifdef TDF_READS_IN_FLIGHT
+  tdf #(.READS_IN_FLIGHT(`TDF_READS_IN_FLIGHT)) dut (
+`else
   tdf dut (
+`endif
     .clk             (clk),
     .ring_clk        (ring_clk),
     .rst_n           (rst_n),
@@ -2818,6 +2824,476 @@ module tdf_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // services: status events and ready hints of pick services, short picks
+  // beside refill reads
+  // ---------------------------------------------------------------------------
+
+  task automatic test_services();
+    watchdog = 120000;
+    rotating_refills();
+    waiting_loads();
+    limit_hints();
+  endtask
+
+  // Picks of one 3-descriptor packet over four queues per port, a pick
+  // offered in every cycle that pick_ready allows, while the host keeps each
+  // queue up to 512 descriptors ahead and its refill reads run. Each round
+  // draws the host, lane and traffic values from its own seed.
+  localparam int REFILL_FIRST  = 20;
+  localparam int REFILL_ROUNDS = 4;
+  localparam int REFILL_WINDOW = 6000;
+
+  task automatic rotating_refills();
+    int total;
+    int lane0;
+    int lane1;
+    u_memory.round_trip = 60;
+    u_memory.jitter     = 4;
+    u_doorbells.spacing = 4;
+    for (int place = 0; place < 8; place++) begin
+      queue_config(REFILL_FIRST + place, 12, 15, 16'(place * 5000));
+      traffic(REFILL_FIRST + place, 3, 3, 512, -1);
+      feed(REFILL_FIRST + place, place % 2);
+    end
+    feed_packets = 1;
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+    feed_on = 1'b1;
+    wait_cycles(2000);
+    for (int round = 0; round < REFILL_ROUNDS; round++) begin
+      u_memory.stream.reseed(seed + 1000 * (round + 1), 3);
+      u_lane0.stream.reseed(seed + 1000 * (round + 1), 5);
+      u_lane1.stream.reseed(seed + 1000 * (round + 1), 6);
+      traffic_stream.reseed(seed + 1000 * (round + 1), 2);
+      intervals_clear();
+      interval_on = 1'b1;
+      measure(REFILL_WINDOW, total, lane0, lane1);
+      interval_on = 1'b0;
+      note($sformatf("rotating picks beside refills, round %0d: widest gap %0d and %0d cycles, lanes %0d and %0d descriptors per 1000 cycles",
+                     round, start_widest[0], start_widest[1], lane0, lane1));
+      if (start_widest[0] > ROTATING_GAP || start_widest[1] > ROTATING_GAP) begin
+        fail($sformatf("rotating 3-descriptor picks beside refill reads, round %0d: packet starts up to %0d and %0d cycles apart, expected %0d or less on each lane",
+                       round, start_widest[0], start_widest[1], ROTATING_GAP));
+      end
+    end
+    feed_on    = 1'b0;
+    feed_count = 0;
+    wait_cycles(100);
+    for (int place = 0; place < 8; place++) begin
+      u_scheduler.serve(REFILL_FIRST + place, place % 2);
+    end
+    u_scheduler.automatic_picks = 1'b1;
+    settle(10000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+  endtask
+
+  // Queue 10 picked on port 0 and on port 1, and queue 20 on port 1, in
+  // three consecutive cycles. The second pick waits for the first service of
+  // its queue and the third waits behind it. Every service ends with exactly
+  // one status event of its queue, and nothing else happens to either queue.
+  localparam int WAIT_FIRST  = 10;
+  localparam int WAIT_SECOND = 20;
+
+  task automatic waiting_loads();
+    int events_first;
+    int events_second;
+    int sent_first;
+    int sent_second;
+    u_memory.round_trip = 60;
+    u_memory.jitter     = 4;
+    if (ring_live[WAIT_SECOND]) begin
+      queue_disable(WAIT_SECOND);
+    end
+    queue_config(WAIT_FIRST, 10, 15, 16'h0000);
+    queue_config(WAIT_SECOND, 10, 15, 16'h2000);
+    for (int packet = 0; packet < 20; packet++) begin
+      host_write_packet(WAIT_FIRST, 2);
+      host_write_packet(WAIT_SECOND, 2);
+    end
+    u_doorbells.push(WAIT_FIRST, written[WAIT_FIRST], 1'b0);
+    u_doorbells.push(WAIT_SECOND, written[WAIT_SECOND], 1'b0);
+    wait_cycles(600);
+    for (int round = 0; round < 4; round++) begin
+      events_first  = status_count[WAIT_FIRST];
+      events_second = status_count[WAIT_SECOND];
+      sent_first    = packets_done[WAIT_FIRST];
+      sent_second   = packets_done[WAIT_SECOND];
+      @(negedge clk);
+      pick(WAIT_FIRST, 0, 1);
+      pick(WAIT_FIRST, 1, 1);
+      pick(WAIT_SECOND, 1, 1);
+      wait_cycles(600);
+      note($sformatf("waiting loads, round %0d: queue %0d sent %0d packets with %0d events, queue %0d sent %0d with %0d events",
+                     round, WAIT_FIRST, packets_done[WAIT_FIRST] - sent_first, status_count[WAIT_FIRST] - events_first,
+                     WAIT_SECOND, packets_done[WAIT_SECOND] - sent_second, status_count[WAIT_SECOND] - events_second));
+      if (packets_done[WAIT_FIRST] - sent_first != 2 || packets_done[WAIT_SECOND] - sent_second != 1) begin
+        fail($sformatf("waiting loads, round %0d: queues %0d and %0d sent %0d and %0d packets, expected 2 and 1",
+                       round, WAIT_FIRST, WAIT_SECOND, packets_done[WAIT_FIRST] - sent_first,
+                       packets_done[WAIT_SECOND] - sent_second));
+      end
+      if (status_count[WAIT_FIRST] - events_first != 2) begin
+        fail($sformatf("waiting loads, round %0d: queue %0d gave %0d status events for its two pick services, expected 2",
+                       round, WAIT_FIRST, status_count[WAIT_FIRST] - events_first));
+      end
+      if (status_count[WAIT_SECOND] - events_second != 1) begin
+        fail($sformatf("waiting loads, round %0d: queue %0d gave %0d status events for its one pick service, expected 1",
+                       round, WAIT_SECOND, status_count[WAIT_SECOND] - events_second));
+      end
+    end
+    drain_queue(WAIT_FIRST, 0, 40, 3000, "waiting loads");
+    drain_queue(WAIT_SECOND, 1, 40, 3000, "waiting loads");
+  endtask
+
+  // A pick stopped by its packet limit with two more complete packets
+  // visible, for packets of 1 to 8 descriptors and limits of 1 to 3. The
+  // end-of-service event must carry qstat_ready_pkt.
+  localparam int LIMIT_FIRST = 200;
+
+  task automatic limit_hints();
+    int queue;
+    int events;
+    int sent;
+    int waited;
+    int missing;
+    u_memory.round_trip = 60;
+    u_memory.jitter     = 4;
+    for (int length = 1; length <= 8; length++) begin
+      for (int limit = 1; limit <= 3; limit++) begin
+        queue = LIMIT_FIRST + 3 * (length - 1) + limit - 1;
+        queue_config(queue, 8, 15, 16'(queue * 40));
+        for (int packet = 0; packet < limit + 2; packet++) begin
+          host_write_packet(queue, length);
+        end
+        u_doorbells.push(queue, written[queue], 1'b0);
+      end
+    end
+    wait_cycles(500);
+    missing = 0;
+    for (int length = 1; length <= 8; length++) begin
+      for (int limit = 1; limit <= 3; limit++) begin
+        queue  = LIMIT_FIRST + 3 * (length - 1) + limit - 1;
+        events = status_count[queue];
+        sent   = packets_done[queue];
+        pick(queue, queue % 2, limit);
+        waited = 0;
+        while ((status_count[queue] == events || packets_done[queue] - sent < limit) && waited < 400) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(40);
+        if (packets_done[queue] - sent != limit) begin
+          fail($sformatf("limit hints: pick of %0d packets of %0d descriptors on queue %0d sent %0d packets",
+                         limit, length, queue, packets_done[queue] - sent));
+        end
+        if (status_count[queue] == events) begin
+          fail($sformatf("limit hints: no status event for the pick of queue %0d", queue));
+        end else if (!status_packet[queue]) begin
+          missing++;
+          fail($sformatf("limit hints: pick of %0d packets of %0d descriptors on queue %0d ended with qstat_ready_pkt 0 and %0d complete packets visible",
+                         limit, length, queue, packets_waiting(queue)));
+        end
+      end
+    end
+    note($sformatf("limit hints: %0d of 24 end-of-service events without qstat_ready_pkt", missing));
+    for (int place = 0; place < 24; place++) begin
+      drain_queue(LIMIT_FIRST + place, (LIMIT_FIRST + place) % 2, 40, 2000, "limit hints");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // sweep: rarely picked queues and the reserve holder while the pool is short
+  // ---------------------------------------------------------------------------
+
+  // Busy queues on port 0, each kept 300 descriptors ahead in packets of 8 to
+  // 16 and picked for one packet in about 30% of cycles, keep the pool below
+  // 72 free blocks.
+  localparam int BUSY_FIRST = 400;
+  localparam int BUSY_COUNT = 24;
+  localparam int POOL_SHORT = 72;
+
+  random_stream busy_stream = new(1, 8);
+  bit           busy_on     = 1'b0;
+
+  task automatic busy_picks();
+    int place;
+    int roll;
+    place = 0;
+    while (busy_on) begin
+      @(posedge clk);
+      roll = int'(busy_stream.draw() % 100);
+      if (roll < 30 && u_scheduler.filled == 0) begin
+        pick(BUSY_FIRST + place, 0, 1);
+        place = (place + 1) % BUSY_COUNT;
+      end
+    end
+  endtask
+
+  task automatic test_sweep();
+    int lowest;
+    watchdog = 150000;
+    u_memory.round_trip = 40;
+    u_memory.jitter     = 4;
+    for (int place = 0; place < BUSY_COUNT; place++) begin
+      queue_config(BUSY_FIRST + place, 9, 0, 16'(place * 700));
+      traffic(BUSY_FIRST + place, 8, 16, 300, -1);
+      batch[BUSY_FIRST + place] = 32;
+    end
+    traffic_on = 1'b1;
+    busy_on    = 1'b1;
+    fork
+      busy_picks();
+    join_none
+    lowest = 1024;
+    wait_free(POOL_SHORT - 1, 6000, lowest);
+    note($sformatf("busy queues: %0d free blocks", free_seen));
+    if (free_seen >= POOL_SHORT) begin
+      fail($sformatf("busy queues left %0d free blocks, so the sweep cases cannot run", free_seen));
+    end
+
+    rare_picks(700, 1500);
+    rare_picks(701, 3000);
+    holder_refetch(720);
+
+    busy_on = 1'b0;
+    wait_cycles(10);
+    for (int place = 0; place < BUSY_COUNT; place++) begin
+      u_scheduler.serve(BUSY_FIRST + place, 0);
+    end
+    u_scheduler.automatic_picks = 1'b1;
+    settle(30000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+  endtask
+
+  // Samples FREE_BLOCKS until count cycles have passed
+  task automatic sample_for(input int count, inout int highest);
+    longint deadline;
+    int     lowest;
+    deadline = cycle + longint'(count);
+    lowest   = 1024;
+    while (cycle < deadline) begin
+      sample_free(lowest);
+      if (free_seen > highest) begin
+        highest = free_seen;
+      end
+    end
+  endtask
+
+  // One packet of 4 descriptors on a queue picked on port 1 for one packet
+  // every gap cycles. It must be sent within four picks.
+  localparam int RARE_PICKS = 4;
+
+  task automatic rare_picks(input int queue, input int gap);
+    int highest;
+    int lowest;
+    int picks;
+    highest = 0;
+    lowest  = 1024;
+    queue_config(queue, 8, 0, 16'(queue * 16));
+    post(queue, 4);
+    picks = 0;
+    while (picks < RARE_PICKS && packets_done[queue] == 0) begin
+      pick(queue, 1, 1);
+      picks++;
+      sample_for(gap, highest);
+    end
+    note($sformatf("rare picks: queue %0d picked every %0d cycles, %0d picks, %0d of 1 packet sent, at most %0d free blocks",
+                   queue, gap, picks, packets_done[queue], highest));
+    if (highest >= POOL_SHORT) begin
+      fail($sformatf("rare picks of queue %0d: %0d free blocks, so the pool was not short", queue, highest));
+    end
+    if (packets_done[queue] == 0) begin
+      fail($sformatf("rare picks: queue %0d, picked every %0d cycles with the pool short, sent nothing in %0d picks",
+                     queue, gap, RARE_PICKS));
+    end
+    drain_queue(queue, 1, 40, 3000, "rare picks");
+  endtask
+
+  // Reads of one queue whose windows lie below the end of an earlier read
+  // of it since the mark, which only a rewind allows
+  int reread_queue   = -1;
+  int reread_reach   = 0;
+  int reread_count   = 0;
+  int reread_total   = 0;
+
+  always @(posedge clk) begin
+    int window;
+    if (m_axi_arvalid && m_axi_arready && reread_queue >= 0 && queue_of(m_axi_araddr) == reread_queue) begin
+      window = int'((m_axi_araddr - ring_base[reread_queue]) >> 6);
+      reread_total++;
+      if (window < reread_reach) begin
+        reread_count++;
+        trace(reread_queue, $sformatf("read again from window %0d, reads reached window %0d", window, reread_reach));
+      end
+      if (window + int'(m_axi_arlen) + 1 > reread_reach) begin
+        reread_reach = window + int'(m_axi_arlen) + 1;
+      end
+    end
+  end
+
+  // The queue gets 40 packets of 4 to 12 descriptors and two picks 2,000
+  // cycles apart, which find nothing visible and so leave it the reserve
+  // holder. No pick follows for 20,000 cycles, so once a reclaim has rewound
+  // it, only its low-water mark asks for a fetch, and with the pool short
+  // none may issue.
+  localparam int HOLDER_QUIET = 20000;
+
+  task automatic holder_refetch(input int queue);
+    int highest;
+    highest = 0;
+    queue_config(queue, 15, 6, 16'h0000);
+    for (int packet = 0; packet < 40; packet++) begin
+      host_write_packet(queue, 4 + int'(test_stream.draw() % 9));
+    end
+    u_doorbells.push(queue, written[queue], 1'b0);
+    wait_cycles(200);
+    pick(queue, 1, 1);
+    sample_for(2000, highest);
+    @(negedge clk);
+    reread_queue = queue;
+    reread_reach = 0;
+    reread_count = 0;
+    reread_total = 0;
+    pick(queue, 1, 1);
+    sample_for(HOLDER_QUIET, highest);
+    note($sformatf("reserve holder: queue %0d sent %0d packets, %0d reads after its second pick, %0d of them again over read windows, at most %0d free blocks",
+                   queue, packets_done[queue], reread_total, reread_count, highest));
+    if (highest > 256) begin
+      fail($sformatf("reserve holder %0d: %0d free blocks, so low-water fetches were allowed", queue, highest));
+    end
+    if (reread_count != 0) begin
+      fail($sformatf("reserve holder %0d: read again %0d times in %0d cycles without a pick, with at most %0d free blocks",
+                     queue, reread_count, HOLDER_QUIET, highest));
+    end
+    reread_queue = -1;
+    drain_queue(queue, 1, 40, 6000, "reserve holder");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reads: round trips near the covered one and held reads
+  // ---------------------------------------------------------------------------
+
+  task automatic test_reads();
+    watchdog = 150000;
+    note($sformatf("reads: %0d reads in flight", reads_limit));
+    deep_round_trip();
+    held_heads();
+  endtask
+
+  // Queue 200 on port 0 and queue 301 on port 1, each with picks of four
+  // 16-descriptor packets always waiting, at a first beat 40 cycles inside
+  // the covered round trip. Each lane must reach 900 descriptors per 1,000
+  // cycles.
+  localparam int DEEP_PORT0 = 200;
+  localparam int DEEP_PORT1 = 301;
+  localparam int DEEP_RATE  = 900;
+
+  task automatic deep_round_trip();
+    int total;
+    int lane0;
+    int lane1;
+    int first_beat;
+    first_beat = 8 * reads_limit - 40;
+    // The slave schedules the last beat at round_trip, and the first of four
+    // beats 12 cycles earlier
+    u_memory.round_trip = first_beat + 12;
+    u_memory.jitter     = 0;
+    queue_config(DEEP_PORT0, 12, 0, 16'h0000);
+    queue_config(DEEP_PORT1, 12, 0, 16'h6000);
+    traffic(DEEP_PORT0, 16, 16, 960, -1);
+    traffic(DEEP_PORT1, 16, 16, 960, -1);
+    batch[DEEP_PORT0] = 64;
+    batch[DEEP_PORT1] = 64;
+    feed(DEEP_PORT0, 0);
+    feed(DEEP_PORT1, 1);
+    feed_packets = 4;
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+    feed_on = 1'b1;
+    wait_delivered(6000, 20000);
+    measure(4000, total, lane0, lane1);
+    $display("FIGURE round_trip_lane0_desc_per_kcycle %0d", lane0);
+    $display("FIGURE round_trip_lane1_desc_per_kcycle %0d", lane1);
+    note($sformatf("one queue per port, first beat %0d cycles after AR: lane0 %0d, lane1 %0d descriptors per 1000 cycles",
+                   first_beat, lane0, lane1));
+    if (lane0 < DEEP_RATE || lane1 < DEEP_RATE) begin
+      fail($sformatf("one queue per port at a first beat %0d cycles after AR, %0d reads in flight: lane0 %0d, lane1 %0d per 1000 cycles, expected %0d or more each",
+                     first_beat, reads_limit, lane0, lane1, DEEP_RATE));
+    end
+    feed_on    = 1'b0;
+    feed_count = 0;
+    u_memory.round_trip = 60;
+    u_memory.jitter     = 4;
+    wait_cycles(100);
+    u_scheduler.serve(DEEP_PORT0, 0);
+    u_scheduler.serve(DEEP_PORT1, 1);
+    u_scheduler.automatic_picks = 1'b1;
+    settle(20000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
+  endtask
+
+  // One queue per 32 reads in flight posts 40 packets of 16 descriptors, is
+  // picked once, and has its first read held, so its later reads wait
+  // behind it. A queue of port 1 with four packets of 2 descriptors, picked
+  // twice, must then be fetched and send them while the reads are held.
+  localparam int HEAD_FIRST = 500;
+  localparam int HEAD_OTHER = 520;
+
+  task automatic held_heads();
+    int          holders;
+    logic [15:0] active;
+    longint      since;
+    holders = reads_limit / 32;
+    u_memory.round_trip = 100;
+    u_memory.jitter     = 8;
+    for (int place = 0; place < holders; place++) begin
+      queue_config(HEAD_FIRST + place, 10, 0, 16'(place * 2048));
+      for (int packet = 0; packet < 40; packet++) begin
+        host_write_packet(HEAD_FIRST + place, 16);
+      end
+      u_memory.hold_reads[HEAD_FIRST + place] = 1;
+      u_doorbells.push(HEAD_FIRST + place, written[HEAD_FIRST + place], 1'b0);
+    end
+    wait_cycles(100);
+    for (int place = 0; place < holders; place++) begin
+      pick(HEAD_FIRST + place, 0, 1);
+    end
+    wait_cycles(3000);
+    reg_read(REG_READS_ACTIVE, active);
+    note($sformatf("held heads: %0d queues with a held first read, %0d reads in flight", holders, active));
+
+    queue_config(HEAD_OTHER, 8, 0, 16'h0040);
+    for (int packet = 0; packet < 4; packet++) begin
+      host_write_packet(HEAD_OTHER, 2);
+    end
+    u_doorbells.push(HEAD_OTHER, written[HEAD_OTHER], 1'b0);
+    wait_cycles(100);
+    since = cycle;
+    pick(HEAD_OTHER, 1, 4);
+    wait_cycles(1000);
+    pick(HEAD_OTHER, 1, 4);
+    while (packets_done[HEAD_OTHER] < 4 && cycle < since + 5000) begin
+      @(posedge clk);
+    end
+    if (packets_done[HEAD_OTHER] < 4) begin
+      fail($sformatf("held heads: queue %0d, picked twice, sent %0d of 4 packets and was read %0d times in %0d cycles while %0d queues had a held read (%0d reads in flight)",
+                     HEAD_OTHER, packets_done[HEAD_OTHER], reads_of[HEAD_OTHER], cycle - since, holders, active));
+    end
+    for (int place = 0; place < holders; place++) begin
+      u_memory.release_held(HEAD_FIRST + place);
+    end
+    for (int place = 0; place < holders; place++) begin
+      drain_queue(HEAD_FIRST + place, 0, 100, 20000, "held heads");
+    end
+    drain_queue(HEAD_OTHER, 1, 40, 3000, "held heads");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // core_reset: reset in mid-traffic, stale responses, first cycle after reset
   // ---------------------------------------------------------------------------
 
@@ -3764,7 +4240,7 @@ module tdf_tb;
   // Each test runs in its own process, so that Verilator compiles them apart
   int    test_number   = 0;
   bit    test_finished = 1'b0;
-  string names [12];
+  string names [15];
 
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
@@ -3783,10 +4259,11 @@ module tdf_tb;
     u_lane0.stream.reseed(seed, 5);
     u_lane1.stream.reseed(seed, 6);
     u_scheduler.stream.reseed(seed, 7);
+    busy_stream.reseed(seed, 8);
     start_up();
     names = '{"workload", "lanes", "ordering", "errors", "pool", "tracker", "queues", "core_reset", "ring_reset",
-              "registers", "random", "misses"};
-    for (int index = 0; index < 12; index++) begin
+              "registers", "random", "misses", "services", "sweep", "reads"};
+    for (int index = 0; index < 15; index++) begin
       if (test == names[index]) begin
         test_number = index + 1;
       end
@@ -3866,6 +4343,24 @@ module tdf_tb;
   initial begin
     wait (test_number == 12);
     test_misses();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 13);
+    test_services();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 14);
+    test_sweep();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 15);
+    test_reads();
     test_finished = 1'b1;
   end
 

@@ -146,6 +146,7 @@ package tdf_tb_pkg;
   bit           status_work    [QUEUES];
   bit           status_packet  [QUEUES];
   longint       status_time    [QUEUES];
+  int           status_count   [QUEUES];
   longint       status_events  = 0;
   int           status_last    = 0;
   bit           hint_checked   = 1'b0;
@@ -452,6 +453,7 @@ package tdf_tb_pkg;
       status_work[queue]    = 1'b0;
       status_packet[queue]  = 1'b0;
       status_time[queue]    = 0;
+      status_count[queue]   = 0;
       reads_of[queue]       = 0;
       stop_clear(queue);
       for (int lane = 0; lane < 2; lane++) begin
@@ -678,6 +680,7 @@ package tdf_tb_pkg;
     status_work[queue]   = work;
     status_packet[queue] = ready_packet;
     status_time[queue]   = cycle;
+    status_count[queue]++;
     stop_status(queue, work);
     if (ready_packet && hint_checked && ring_used[queue] && packets_posted[queue] == 0) begin
       fail($sformatf("qstat: ready_pkt for queue %0d, which holds no complete packet", queue));
