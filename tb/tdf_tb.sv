@@ -2838,7 +2838,8 @@ module tdf_tb;
   // Picks of one 3-descriptor packet over four queues per port, a pick
   // offered in every cycle that pick_ready allows, while the host keeps each
   // queue up to 512 descriptors ahead and its refill reads run. Each round
-  // draws the host, lane and traffic values from its own seed.
+  // starts the queues afresh and draws the host, lane and traffic values
+  // from its own seed.
   localparam int REFILL_FIRST  = 20;
   localparam int REFILL_ROUNDS = 4;
   localparam int REFILL_WINDOW = 6000;
@@ -2850,21 +2851,24 @@ module tdf_tb;
     u_memory.round_trip = 60;
     u_memory.jitter     = 4;
     u_doorbells.spacing = 4;
-    for (int place = 0; place < 8; place++) begin
-      queue_config(REFILL_FIRST + place, 12, 15, 16'(place * 5000));
-      traffic(REFILL_FIRST + place, 3, 3, 512, -1);
-      feed(REFILL_FIRST + place, place % 2);
-    end
-    feed_packets = 1;
-    traffic_on = 1'b1;
-    wait_cycles(1000);
-    feed_on = 1'b1;
-    wait_cycles(2000);
     for (int round = 0; round < REFILL_ROUNDS; round++) begin
       u_memory.stream.reseed(seed + 1000 * (round + 1), 3);
       u_lane0.stream.reseed(seed + 1000 * (round + 1), 5);
       u_lane1.stream.reseed(seed + 1000 * (round + 1), 6);
       traffic_stream.reseed(seed + 1000 * (round + 1), 2);
+      for (int place = 0; place < 8; place++) begin
+        if (ring_live[REFILL_FIRST + place]) begin
+          queue_disable(REFILL_FIRST + place);
+        end
+        queue_config(REFILL_FIRST + place, 12, 15, 16'(place * 3000 + round * 700));
+        traffic(REFILL_FIRST + place, 3, 3, 512, -1);
+        feed(REFILL_FIRST + place, place % 2);
+      end
+      feed_packets = 1;
+      traffic_on = 1'b1;
+      wait_cycles(1000);
+      feed_on = 1'b1;
+      wait_cycles(1000);
       intervals_clear();
       interval_on = 1'b1;
       measure(REFILL_WINDOW, total, lane0, lane1);
@@ -2875,18 +2879,18 @@ module tdf_tb;
         fail($sformatf("rotating 3-descriptor picks beside refill reads, round %0d: packet starts up to %0d and %0d cycles apart, expected %0d or less on each lane",
                        round, start_widest[0], start_widest[1], ROTATING_GAP));
       end
+      feed_on    = 1'b0;
+      feed_count = 0;
+      wait_cycles(100);
+      for (int place = 0; place < 8; place++) begin
+        u_scheduler.serve(REFILL_FIRST + place, place % 2);
+      end
+      u_scheduler.automatic_picks = 1'b1;
+      settle(10000);
+      u_scheduler.automatic_picks = 1'b0;
+      u_scheduler.serve_none();
+      traffic_none();
     end
-    feed_on    = 1'b0;
-    feed_count = 0;
-    wait_cycles(100);
-    for (int place = 0; place < 8; place++) begin
-      u_scheduler.serve(REFILL_FIRST + place, place % 2);
-    end
-    u_scheduler.automatic_picks = 1'b1;
-    settle(10000);
-    u_scheduler.automatic_picks = 1'b0;
-    u_scheduler.serve_none();
-    traffic_none();
   endtask
 
   // Queue 10 picked on port 0 and on port 1, and queue 20 on port 1, in
@@ -3135,32 +3139,46 @@ module tdf_tb;
   end
 
   // The queue gets 40 packets of 4 to 12 descriptors and two picks 2,000
-  // cycles apart, which find nothing visible and so leave it the reserve
-  // holder. No pick follows for 20,000 cycles, so once a reclaim has rewound
-  // it, only its low-water mark asks for a fetch, and with the pool short
-  // none may issue.
+  // cycles apart. Its first read is held until after the second pick, so
+  // both picks release nothing and the queue holds the escape reserve. No
+  // pick follows for 20,000 cycles. Its reads are contiguous and no reclaim
+  // takes it while a pick's fetch is wanted, so a read of a window that has
+  // been read before follows a rewind, when only the low-water mark asks
+  // for a fetch, and with the pool short none may issue.
   localparam int HOLDER_QUIET = 20000;
 
   task automatic holder_refetch(input int queue);
     int highest;
+    int windows;
     highest = 0;
     queue_config(queue, 15, 6, 16'h0000);
     for (int packet = 0; packet < 40; packet++) begin
       host_write_packet(queue, 4 + int'(test_stream.draw() % 9));
     end
-    u_doorbells.push(queue, written[queue], 1'b0);
-    wait_cycles(200);
-    pick(queue, 1, 1);
-    sample_for(2000, highest);
+    windows = (int'(written[queue]) + 3) / 4;
+    u_memory.hold_reads[queue] = 1;
     @(negedge clk);
     reread_queue = queue;
     reread_reach = 0;
     reread_count = 0;
     reread_total = 0;
+    u_doorbells.push(queue, written[queue], 1'b0);
+    wait_cycles(50);
     pick(queue, 1, 1);
+    sample_for(2000, highest);
+    pick(queue, 1, 1);
+    sample_for(200, highest);
+    note($sformatf("reserve holder: queue %0d read %0d times up to window %0d of %0d before its first read returned, %0d packets sent",
+                   queue, reread_total, reread_reach, windows, packets_done[queue]));
+    if (packets_done[queue] != 0) begin
+      fail($sformatf("reserve holder %0d: the two picks sent %0d packets, so it does not hold the reserve",
+                     queue, packets_done[queue]));
+    end
+    reread_total = 0;
+    u_memory.release_held(queue);
     sample_for(HOLDER_QUIET, highest);
-    note($sformatf("reserve holder: queue %0d sent %0d packets, %0d reads after its second pick, %0d of them again over read windows, at most %0d free blocks",
-                   queue, packets_done[queue], reread_total, reread_count, highest));
+    note($sformatf("reserve holder: queue %0d read %0d times in %0d cycles without a pick, %0d of them over read windows, at most %0d free blocks",
+                   queue, reread_total, HOLDER_QUIET, reread_count, highest));
     if (highest > 256) begin
       fail($sformatf("reserve holder %0d: %0d free blocks, so low-water fetches were allowed", queue, highest));
     end
