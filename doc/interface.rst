@@ -202,19 +202,21 @@ A queue is fetched when it is enabled, its error bit is clear, it has
 unfetched descriptors (producer differs from fetch), and either a pick has
 found it with unfetched descriptors or its count is below 4 x lowwater
 (section 11.2). A fetch that only the low-water mark asks for also waits while
-256 or fewer blocks are free. A fetch that a pick asks for waits while fewer
-than 13 blocks are free, plus four for each fetch already chosen whose blocks
-have not yet been taken, unless its queue holds the escape reserve. At most
-two fetches are chosen and not yet taken at a time. The 13 blocks are the
-escape reserve of 8, four for one read, and the free-list tail, which
-``FREE_BLOCKS`` counts but which is never allocated.
+256 or fewer blocks are free, even for the queue that holds the escape
+reserve. A fetch that a pick asks for waits while fewer than 13 blocks are
+free, plus four for each fetch already chosen whose blocks have not yet been
+taken, unless its queue holds the escape reserve. At most two fetches are
+chosen and not yet taken at a time. The 13 blocks are the escape reserve of 8,
+four for one read, and the free-list tail, which ``FREE_BLOCKS`` counts but
+which is never allocated.
 
 A picked queue with unfetched descriptors whose pick released nothing takes
-the reserve when no other queue holds it, and may then fetch down to the last
-allocatable block. The reserve returns when its holder releases a packet,
-gets its error bit or is disabled. The order in which waiting queues are
-served and the cycle of issue are free. Each read requests n descriptors
-starting at the fetch index, where n is the smallest of the limits below.
+the reserve when no other queue holds it, and its pick fetches may then go
+down to the last allocatable block. The reserve returns when its holder
+releases a packet, gets its error bit or is disabled. The order in which
+waiting queues are served and the cycle of issue are free. Each read requests
+n descriptors starting at the fetch index, where n is the smallest of the
+limits below.
 
 ============================== ===============================================
 Limit                          Value

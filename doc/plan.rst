@@ -390,9 +390,10 @@ The reserve serves one queue at a time. A pick that releases nothing, because
 its packet is unfinished or its queue owns nothing, claims the reserve for its
 queue if the reserve is free and the queue has unfetched descriptors
 (producer differs from fetch). A queue with nothing posted would otherwise
-keep the reserve for good. The holder may then fetch below the reserve. The
-reserve is returned when the holder releases a packet, gets its error bit or
-is disabled. Before it is granted again, the old holder is reclaimed
+keep the reserve for good. The holder's pick fetches may then go below the
+reserve, and its low-water fetches wait above 256 free blocks as for any
+other queue. The reserve is returned when the holder releases a packet,
+gets its error bit or is disabled. Before it is granted again, the old holder is reclaimed
 (section 5.7) as soon as it has no read in flight and is not in service,
 which brings the free count back above the reserve.
 

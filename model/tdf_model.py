@@ -473,6 +473,8 @@ class Model:
             # a take of up to four blocks must leave the whole reserve
             return free >= self.reserve + MAX_READ_BLOCKS
         if queue in self.want_lowwater:
+            if queue == self.reserve_holder and "holder_lowwater" in self.broken:
+                return True
             if "lowwater_no_limit" in self.broken:
                 return free > 0
             return free > self.lowwater_free

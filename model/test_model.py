@@ -414,6 +414,22 @@ def m4_free_append(broken):
     bench.drain()
 
 
+def m6_holder_lowwater(broken):
+    bench = Bench(broken, queues=8, blocks=64)
+    bench.configure(1, log2size=6, lowwater=4)
+    bench.post(1, [4])
+    bench.model.pick(0, 1, 1)
+    bench.model.schedule()
+    bench.fabric.respond()
+    expect(bench.model.reserve_holder == 1, "queue 1 did not take the reserve")
+    bench.post(1, [4])
+    reads = bench.model.stats["reads"]
+    bench.model.schedule()
+    expect(bench.model.stats["reads"] == reads,
+           "reserve holder fetched on its low-water mark with %d blocks free" % bench.model.free_blocks())
+    bench.drain()
+
+
 # -----------------------------------------------------------------------------
 #  Runner
 # -----------------------------------------------------------------------------
@@ -441,6 +457,7 @@ CASES = [
     ("M2", "idle queue claims the reserve", m2_idle_claim, "claim_when_idle"),
     ("M3", "error entry freed before its last beat", m3_error_entry, "error_free_early"),
     ("M4", "free append behind a full ready FIFO", m4_free_append, "append_skips_ready"),
+    ("M6", "low-water request of the reserve holder", m6_holder_lowwater, "holder_lowwater"),
 ]
 
 

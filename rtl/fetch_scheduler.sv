@@ -258,7 +258,7 @@ module fetch_scheduler
     case (fetch_kind)
       KIND_PICK:     scan_word = pick_word;
       KIND_LOWWATER: scan_word = lowwater_word;
-      default:       scan_word = (pick_word | lowwater_word) & (32'd1 << holder[4:0]);
+      default:       scan_word = pick_word & (32'd1 << holder[4:0]);
     endcase
   end
 
