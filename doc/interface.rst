@@ -621,9 +621,14 @@ nor in a pick queue. A reclaim is done for two kinds of queue:
 - the last holder of the escape reserve, a pool share kept for one picked
   queue that could not complete a packet, once it has returned the reserve,
 - while fewer than 72 blocks are free, every queue that owns blocks, has no
-  fetch asked for by a pick, and has not been picked since the reclaim sweep
-  last passed its group of 32 queues (the sweep visits at most one group
-  every 16 cycles).
+  fetch asked for by a pick, does not hold the escape reserve, and has not
+  been picked since the reclaim sweep last passed its group of 32 queues (the
+  sweep visits at most one group every 16 cycles).
+
+The holder therefore keeps its blocks until a pick releases one of its
+packets. A queue picked less often than the sweep passes sends its packet at
+the first pick after the one that took the reserve, once its reads have
+completed, and only one queue at a time keeps its blocks this way.
 
 The rewound descriptors are fetched again later, which is why the host must
 leave them in place.

@@ -407,8 +407,16 @@ owns-blocks vector that mirrors count > 0. While fewer than 72 blocks are free
 word of 32 queues every 16 cycles, so a pass takes about 512 cycles. It reads
 a word, clears the word's picked-since-sweep bits and asks for a reclaim of
 every queue of the word that owns blocks, was not picked since the sweep last
-visited the word and has no fetch wanted by a pick. The owns-blocks vector is kept because without it every word would send about
-30 reclaim requests that miss in the context cache.
+visited the word, has no fetch wanted by a pick and does not hold the
+reserve. The owns-blocks vector is kept because without it every word would
+send about 30 reclaim requests that miss in the context cache.
+
+The holder is spared because a pick never waits for a read. A queue picked
+less often than once a pass would otherwise lose each read that its pick
+asked for before its next pick, and never send. The holder keeps its blocks
+until a pick releases one of its packets, and the return then reclaims it
+(section 5.6). One queue holds the reserve at a time, so the pool held by
+queues that are not picked grows by at most one queue's 512 descriptors.
 
 The context pipe performs a reclaim only when the queue is enabled, not in
 service, in no pick queue, has no read in flight and a count above 0.

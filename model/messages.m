@@ -13,10 +13,10 @@
 -- one step), reset and the drain time, the context cache (see
 -- context_pipe.m), pool bank contention and the lane output pipeline, and
 -- the latency between a fetch decision and its block take (the FIFO is
--- refilled at once).  The reclaim sweep may pick any queue outside service,
--- since the model has no notion of time between picks.  Indices are kept
--- relative to the block of the consumed index, so the data check compares the
--- queue and that relative position.
+-- refilled at once).  The reclaim sweep may pick any queue outside service
+-- other than the reserve holder, since the model has no notion of time
+-- between picks.  Indices are kept relative to the block of the consumed
+-- index, so the data check compares the queue and that relative position.
 
 -- -----------------------------------------------------------------------------
 --  Sizes and rule choices
@@ -701,7 +701,7 @@ ruleset q : Queue do
 
   rule "reclaim"
     RECLAIM_ON & free_blocks() < RECLAIM_LOW & context[q].count > 0 &
-    !in_service(q) & !in_flight(q)
+    !in_service(q) & !in_flight(q) & !is_queue(holder, q)
   ==>
   begin
     rewind(q);

@@ -809,6 +809,8 @@ class Model:
             return 0
         done = 0
         for queue in range(self.queues):
+            if queue == self.reserve_holder and "sweep_takes_holder" not in self.broken:
+                continue
             if self.context[queue].count and queue not in self.picked_recently and queue not in self.want_pick:
                 done += int(self.reclaim(queue))
         self._settle()

@@ -414,6 +414,19 @@ def m4_free_append(broken):
     bench.drain()
 
 
+def m5_slow_pick(broken):
+    bench = Bench(broken, queues=8, blocks=64, lowwater_free=1024)
+    bench.configure(0, log2size=10, lowwater=0)
+    bench.post(0, [4] * 200)
+    bench.configure(1, log2size=6, lowwater=0)
+    bench.post(1, [4])
+    for turn in range(12):
+        bench.round(pick={0, 1} if turn % 4 == 0 else {0}, packets=1)
+    delivered = bench.host.rings[1]["delivered"]
+    expect(delivered == 4, "queue picked every fourth round sent %d of 4 descriptors in 3 picks" % delivered)
+    bench.drain()
+
+
 def m6_holder_lowwater(broken):
     bench = Bench(broken, queues=8, blocks=64)
     bench.configure(1, log2size=6, lowwater=4)
@@ -457,6 +470,7 @@ CASES = [
     ("M2", "idle queue claims the reserve", m2_idle_claim, "claim_when_idle"),
     ("M3", "error entry freed before its last beat", m3_error_entry, "error_free_early"),
     ("M4", "free append behind a full ready FIFO", m4_free_append, "append_skips_ready"),
+    ("M5", "queue picked less often than the sweep", m5_slow_pick, "sweep_takes_holder"),
     ("M6", "low-water request of the reserve holder", m6_holder_lowwater, "holder_lowwater"),
 ]
 

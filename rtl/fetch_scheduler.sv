@@ -530,11 +530,17 @@ module fetch_scheduler
     end
   end
 
-  // Candidates own blocks, were not picked since the last visit and want no
-  // pick fetch
+  // Candidates own blocks, were not picked since the last visit, want no
+  // pick fetch and do not hold the reserve. The holder keeps its blocks until
+  // a pick releases a packet, because a pick never waits for its read.
+  logic [31:0] sweep_spared;
+
+  assign sweep_spared = {32{(reserve_state == RESERVE_HELD) & (holder[9:5] == sweep_word)}}
+                      & (32'd1 << holder[4:0]);
+
   always_ff @(posedge clk) begin
     if (sweep_reads) begin
-      sweep_candidates <= holds_word & ~picked_word & ~pick_word;
+      sweep_candidates <= holds_word & ~picked_word & ~pick_word & ~sweep_spared;
     end else if (sweep_reclaim && reclaim_ready) begin
       sweep_candidates[sweep_bit] <= 1'b0;
     end
