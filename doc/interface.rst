@@ -380,6 +380,14 @@ error bit set                                  0            0
 DISABLE executed, CONFIG done, reclaim done    as defined   0
 ============================================== ============ ==================
 
+Each pick's service ends once, with one event at its end. A pick that waits
+for its queue (section 8.1) makes no event until its own service ends. At the
+end of a service stopped by its packet limit, a further packet is seen when
+it is complete below the visible index of the service and ends within the 8
+descriptors after the last one released, unless a later pick of the port has
+been accepted; the lane then does not wait for the link words of the
+following blocks, and the bit can be 0.
+
 An empty queue is one whose producer index equals its consumed index before
 the doorbell. Its event has work 0 when the doorbell leaves the producer
 index where it was or when the error bit is set. ``qstat_ready_pkt`` can be 1

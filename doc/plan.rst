@@ -689,8 +689,18 @@ fill the eight cache entries with queues in service and deadlock.
 The loaded queues always form an unbroken run from the front of the lane's
 pick order. A load answered LOAD_RETRY holds back the loads behind it, and a
 queue answered OK behind a retried or unloaded pick is handed back with an
-empty release and loaded again later. Otherwise each lane can hold, for a
-later pick, the queue that the other lane's head pick waits for.
+empty release and loaded again later. The hand-back is marked in the release,
+and the context pipe makes no status event for it. Otherwise each lane can
+hold, for a later pick, the queue that the other lane's head pick waits for.
+
+The ``qstat_ready_pkt`` hint of a service stopped by its packet limit comes
+from the front link word after the last released end of packet and from the
+walked link words behind it (at most three words, at least 8 descriptors past
+that end). While no later pick of the lane has been accepted, the last
+packet waits for a chain walk in flight and for the cycle after its answer or
+after the start, so that those words are walked first. The wait also holds
+the pool reads of that packet, so it is not made when a later pick waits,
+and it costs no lane cycle in a stream of picks.
 
 An end-of-packet flag is trusted only for slots below the visible index at the
 walk, and a next pointer only when its block was not the queue's tail at the

@@ -605,6 +605,8 @@ module chainer
   logic       pop_front;
   logic       reaches_end;
   logic       ready_seen;
+  logic       hint_hold;
+  logic       chain_answered;
   logic       refresh;
   logic       resync;
 
@@ -674,7 +676,7 @@ module chainer
     if (service_busy) begin
       if (!service_ok) begin
         finish_wanted = 1'b1;
-      end else if (error_now || (scan_ready && eop_found && last_packet && segment_space)) begin
+      end else if (error_now || (scan_ready && eop_found && last_packet && segment_space && !hint_hold)) begin
         finish_wanted = 1'b1;
       end else if (ahead_zero && refresh_pending == 3'd0) begin
         finish_wanted = 1'b1;
@@ -702,15 +704,20 @@ module chainer
   assign reaches_end    = step & (eop_found ? (eop_slot == 2'd3) : range_full);
   assign pop_front      = (at_end | reaches_end) & (record_count >= 2'd2);
 
-  // A further complete packet in the rest of this block
-  always_comb begin
-    ready_seen = 1'b0;
-    for (int slot = 0; slot < 4; slot++) begin
-      if (2'(slot) > eop_slot && eop_hit[slot]) begin
-        ready_seen = 1'b1;
-      end
-    end
+  // A further complete packet: a second end of packet in range in the front
+  // block, or a trusted one in a walked link word behind it
+  logic [RECORDS-1:0] record_eop;
+  logic               front_more;
+  logic               behind_eop;
+
+  for (genvar index = 0; index < RECORDS; index++) begin : g_record_eop
+    assign record_eop[index] = |(records[index].eop & records[index].trusted);
   end
+
+  assign front_more = (eop_hit[0] & |eop_hit[3:1]) | (eop_hit[1] & |eop_hit[3:2]) | (eop_hit[2] & eop_hit[3]);
+  assign behind_eop = (record_count >= 2'd2) & record_eop[ring_add(record_read, 2'd1)]
+                    | (record_count == 2'd3) & record_eop[ring_add(record_read, 2'd2)];
+  assign ready_seen = front_more | behind_eop;
 
   // ===========================================================================
   // Release bookkeeping
@@ -764,6 +771,7 @@ module chainer
     finished.claim_reserve = (released == '0) & service_ok & ~error_now;
     finished.ready_packet  = step_commit & ready_seen;
     finished.keep_service  = merge;
+    finished.hand_back     = 1'b0;
   end
 
   // ===========================================================================
@@ -1057,6 +1065,13 @@ module chainer
   assign record_push    = chain_response & ~walk_tag_head.replace;
   assign record_replace = chain_response & walk_tag_head.replace;
 
+  // While no later pick waits, the last packet of a pick that sees no
+  // further packet waits for a chain walk in flight and for the cycle after
+  // its answer or after the start, in which the next walk is decided (longer
+  // while two walks wait), so that the release sees the link words up to the
+  // visible index
+  assign hint_hold = (chain_busy | chain_answered) & ~slot_valid[next_slot] & ~behind_eop & ~front_more;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_tag_read   <= '0;
@@ -1064,6 +1079,7 @@ module chainer
       walk_live       <= '0;
       walk_chain      <= '0;
       chain_busy      <= 1'b0;
+      chain_answered  <= 1'b0;
       restart_pending <= 1'b0;
     end else begin
       if (walk_response_valid) begin
@@ -1094,6 +1110,7 @@ module chainer
           end
         end
       end
+      chain_answered <= activate | (chain_response | chain_answered & ~walk_free) & ~(finish & ~merge);
       if (flush) begin
         chain_busy      <= 1'b0;
         restart_pending <= 1'b1;
@@ -1359,11 +1376,13 @@ module chainer
   assign release_write = ring_add(release_read, release_count);
   assign release_lag  = taken_total - release_next.target;
 
-  // Empty release of a queue loaded ahead of a retried pick
+  // Empty release of a queue loaded behind a retried or waiting load,
+  // marked so that it makes no status event
   always_comb begin
-    yielded          = '0;
-    yielded.queue    = entry_queue[yield_entry];
-    yielded.new_head = entry_loaded[yield_entry].head;
+    yielded           = '0;
+    yielded.queue     = entry_queue[yield_entry];
+    yielded.new_head  = entry_loaded[yield_entry].head;
+    yielded.hand_back = 1'b1;
   end
 
   // Blocks are freed only after every read of the pick has reached its bank

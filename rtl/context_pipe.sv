@@ -168,6 +168,7 @@ module context_pipe
     logic       claim_reserve;
     logic       ready_packet;
     logic       keep_service;
+    logic       hand_back;
   } release_kept_t;
 
   // Context fields that a misc op derives from in X1
@@ -1109,6 +1110,7 @@ module context_pipe
     assign w_request_kept.claim_reserve = w_op[l].request.claim_reserve;
     assign w_request_kept.ready_packet  = w_op[l].request.ready_packet;
     assign w_request_kept.keep_service  = w_op[l].request.keep_service;
+    assign w_request_kept.hand_back     = w_op[l].request.hand_back;
 
     always_ff @(posedge clk) begin
       if (w_advance[l]) begin
@@ -1202,7 +1204,7 @@ module context_pipe
         p2_claim               <= p1_release & p1_request.claim_reserve & p1_context.enable & ~p1_error_after
                                 & (p1_available != '0);
         p2_return              <= p1_release & ((p1_request.released != 7'd0) | p1_request.packet_error);
-        p2_status_needed       <= p1_release;
+        p2_status_needed       <= p1_release & ~p1_request.hand_back;
         p2_status.queue        <= p1_queue[l];
         p2_status.ready_packet <= p1_request.ready_packet & p1_work;
         p2_status.work         <= p1_work;

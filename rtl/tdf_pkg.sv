@@ -106,6 +106,7 @@ package tdf_pkg;
     logic       claim_reserve;
     logic       ready_packet;
     logic       keep_service;
+    logic       hand_back;
   } release_t;
 
   // ---------------------------------------------------------------------------
