@@ -189,7 +189,7 @@ handoff-inputs:
 # make handoff-views FINAL=/path/to/6_final.odb VARIANT=r4
 handoff-views: handoff-inputs views-slow views-typical views-fast views-shift-slow views-shift-fast
 	cp $(FINAL_GDS) $(HANDOFF)/tdf.gds
-	cp views/fakeram7_256x128.lef views/fakeram7_256x128_*.lib $(HANDOFF)/
+	cp views/fakeram7_256x128.lef views/fakeram7_256x128_*.lib views/fakeram7_256x32_*.lib $(HANDOFF)/
 	ls -l $(HANDOFF)
 
 handoff: finish

@@ -7,8 +7,9 @@ export DESIGN_NICKNAME = tdf
 export PLATFORM        = asap7
 
 TDF_FLOW = $(TDF_ROOT)/flow
-RAM_WIDE = $(TDF_ROOT)/views/fakeram7_256x128
-RAM_LINK = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+RAM_WIDE     = $(TDF_ROOT)/views/fakeram7_256x128
+RAM_LINK     = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+RAM_LINK_LIB = $(TDF_ROOT)/views/fakeram7_256x32
 
 # ----------------------------------------------------------------------------
 # Sources and views
@@ -18,7 +19,7 @@ export VERILOG_FILES   = $(TDF_RTL)
 export SDC_FILE        = $(TDF_FLOW)/tdf.sdc
 export TDF_SDC         = $(TDF_FLOW)/tdf.sdc
 export ADDITIONAL_LEFS = $(RAM_WIDE).lef $(RAM_LINK)
-export ADDITIONAL_LIBS = $(RAM_WIDE)_ss.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LIBS = $(RAM_WIDE)_ss.lib $(RAM_LINK_LIB)_ss.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -39,10 +40,9 @@ export SYNTH_CANONICALIZE_TCL  = $(TDF_FLOW)/synth_names.tcl
 # Corners
 # ----------------------------------------------------------------------------
 
-# The kit's 256x32 RAM has one typical view, which serves both corners
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_WIDE)_ss.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_WIDE)_ff.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_WIDE)_ss.lib $(RAM_LINK_LIB)_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_WIDE)_ff.lib $(RAM_LINK_LIB)_ff.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -67,10 +67,6 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The kit's 256x32 RAM has a typical view only, so its delays get 10%
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
-
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

@@ -16,7 +16,7 @@ foreach flavor {LVT RVT SLVT} {
     }
 }
 read_liberty $root/views/fakeram7_256x128_ss.lib
-read_liberty $kit/fakeram7_256x32.lib
+read_liberty $root/views/fakeram7_256x32_ss.lib
 read_db $::env(TDF_DATABASE)
 read_sdc $root/flow/tdf.sdc
 source $platform/setRC.tcl

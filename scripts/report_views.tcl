@@ -30,7 +30,7 @@ foreach flavor {LVT RVT SLVT} {
     }
 }
 read_liberty $root/views/fakeram7_256x128_$ram.lib
-read_liberty $kit/fakeram7_256x32.lib
+read_liberty $root/views/fakeram7_256x32_$ram.lib
 read_liberty -max $out/$name.lib
 read_liberty -min $out/${name}_min.lib
 

@@ -25,8 +25,11 @@ lef   = "views/fakeram7_256x128.lef"
 lib   = { slow = "views/fakeram7_256x128_ss.lib", typical = "views/fakeram7_256x128_tt.lib", fast = "views/fakeram7_256x128_ff.lib" }
 model = ["views/fakeram7_256x128.v"]
 
+# The kit's 256x32 RAM with its LEF and corner views scaled as for the 256x128
 [[macro]]
-name = "fakeram7_256x32"
+name  = "fakeram7_256x32"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib   = { slow = "views/fakeram7_256x32_ss.lib", typical = "views/fakeram7_256x32_tt.lib", fast = "views/fakeram7_256x32_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# gen_fakeram.py : fakeram7_256x128 abstract, Liberty and model
+# gen_fakeram.py : fakeram7 RAM abstracts, Liberty and models
 # ============================================================================
 
 import argparse
@@ -10,6 +10,15 @@ NAME = "fakeram7_256x128"
 DEPTH = 256
 WIDTH = 128
 ADDRESS_BITS = 8
+
+# The kit's 256x32 RAM keeps its LEF. Its Liberty is written here with the
+# corner timing below, and its pins, capacitances, area and power are the
+# kit view's.
+LINK_NAME = "fakeram7_256x32"
+LINK_WIDTH = 32
+LINK_AREA = 343.985
+LINK_CLOCK_ENERGY = 1.345
+LINK_LEAKAGE = 128.9
 
 # Outline in um. The 33.25 x 42.0 outline lets four banks stand as a 2 x 2
 # cluster of 80.5 x 84 um around one 14 um channel, so two clusters line one
@@ -29,9 +38,9 @@ STRAP_PITCH = 0.768
 STRAP_INSET = 0.048
 OBS_LAYERS = ["M1", "M2", "M3", "M4"]
 
-# Timing in ps and fF. The kit's fakeram figures are taken at TT and scaled
-# for SS and FF. None of them rests on characterisation, so every slack
-# through these pins is an estimate.
+# Timing in ps and fF, for both RAMs. The kit's fakeram figures are taken at
+# TT and scaled for SS and FF. None of them rests on characterisation, so
+# every slack through these pins is an estimate.
 CORNERS = {
     "ss": {"clock_to_output": 262.0, "setup": 60.0, "hold": 50.0,
            "voltage": 0.63, "temperature": 100.0, "process": 1.0},
@@ -140,18 +149,18 @@ def pair(values):
     return ", ".join(f"{value:.3f}" for value in values)
 
 
-def constraint(kind, value):
+def constraint(name, kind, value):
     table = f'"{pair((value, value))}", "{pair((value, value))}"'
     return [
         "        timing () {",
         "            related_pin : clk ;",
         f"            timing_type : {kind}_rising ;",
-        f"            rise_constraint ({NAME}_constraint) {{",
+        f"            rise_constraint ({name}_constraint) {{",
         f'                index_1 ("{pair(SLEW_INDEX)}") ;',
         f'                index_2 ("{pair(SLEW_INDEX)}") ;',
         f"                values ({table}) ;",
         "            }",
-        f"            fall_constraint ({NAME}_constraint) {{",
+        f"            fall_constraint ({name}_constraint) {{",
         f'                index_1 ("{pair(SLEW_INDEX)}") ;',
         f'                index_2 ("{pair(SLEW_INDEX)}") ;',
         f"                values ({table}) ;",
@@ -160,14 +169,14 @@ def constraint(kind, value):
     ]
 
 
-def input_power():
+def input_power(name):
     return [
         "        internal_power () {",
-        f"            rise_power ({NAME}_energy) {{",
+        f"            rise_power ({name}_energy) {{",
         f'                index_1 ("{pair(SLEW_INDEX)}") ;',
         f'                values ("{pair((PIN_ENERGY, PIN_ENERGY))}") ;',
         "            }",
-        f"            fall_power ({NAME}_energy) {{",
+        f"            fall_power ({name}_energy) {{",
         f'                index_1 ("{pair(SLEW_INDEX)}") ;',
         f'                values ("{pair((PIN_ENERGY, PIN_ENERGY))}") ;',
         "            }",
@@ -175,7 +184,7 @@ def input_power():
     ]
 
 
-def write_liberty(path, corner):
+def write_liberty(path, corner, name, width, area, clock_energy, leakage):
     figures = CORNERS[corner]
     condition = f"{corner}_{figures['voltage']:.2f}V_{figures['temperature']:.0f}C"
     delay = figures["clock_to_output"]
@@ -184,7 +193,7 @@ def write_liberty(path, corner):
     lines = [
         f"/* {GENERATED} */",
         f"/* Estimated {corner.upper()} figures, not characterised. */",
-        f"library ({NAME}_{corner}) {{",
+        f"library ({name}_{corner}) {{",
         "    technology (cmos) ;",
         "    delay_model : table_lookup ;",
         '    time_unit : "1ps" ;',
@@ -219,35 +228,35 @@ def write_liberty(path, corner):
         "    output_threshold_pct_rise : 50.0 ;",
         "    output_threshold_pct_fall : 50.0 ;",
         "",
-        f"    lu_table_template ({NAME}_delay) {{",
+        f"    lu_table_template ({name}_delay) {{",
         "        variable_1 : input_net_transition ;",
         "        variable_2 : total_output_net_capacitance ;",
         '        index_1 ("1000, 1001") ;',
         '        index_2 ("1000, 1001") ;',
         "    }",
-        f"    lu_table_template ({NAME}_slew) {{",
+        f"    lu_table_template ({name}_slew) {{",
         "        variable_1 : total_output_net_capacitance ;",
         '        index_1 ("1000, 1001") ;',
         "    }",
-        f"    lu_table_template ({NAME}_constraint) {{",
+        f"    lu_table_template ({name}_constraint) {{",
         "        variable_1 : related_pin_transition ;",
         "        variable_2 : constrained_pin_transition ;",
         '        index_1 ("1000, 1001") ;',
         '        index_2 ("1000, 1001") ;',
         "    }",
-        f"    power_lut_template ({NAME}_energy) {{",
+        f"    power_lut_template ({name}_energy) {{",
         "        variable_1 : input_transition_time ;",
         '        index_1 ("1000, 1001") ;',
         "    }",
-        f"    type ({NAME}_data) {{",
+        f"    type ({name}_data) {{",
         "        base_type : array ;",
         "        data_type : bit ;",
-        f"        bit_width : {WIDTH} ;",
-        f"        bit_from : {WIDTH - 1} ;",
+        f"        bit_width : {width} ;",
+        f"        bit_from : {width - 1} ;",
         "        bit_to : 0 ;",
         "        downto : true ;",
         "    }",
-        f"    type ({NAME}_address) {{",
+        f"    type ({name}_address) {{",
         "        base_type : array ;",
         "        data_type : bit ;",
         f"        bit_width : {ADDRESS_BITS} ;",
@@ -256,14 +265,14 @@ def write_liberty(path, corner):
         "        downto : true ;",
         "    }",
         "",
-        f"    cell ({NAME}) {{",
-        f"        area : {MACRO_WIDTH * MACRO_HEIGHT:.3f} ;",
+        f"    cell ({name}) {{",
+        f"        area : {area:.3f} ;",
         "        interface_timing : true ;",
-        f"        cell_leakage_power : {LEAKAGE:.1f} ;",
+        f"        cell_leakage_power : {leakage:.1f} ;",
         "        memory () {",
         "            type : ram ;",
         f"            address_width : {ADDRESS_BITS} ;",
-        f"            word_width : {WIDTH} ;",
+        f"            word_width : {width} ;",
         "        }",
         "",
         "        pin (clk) {",
@@ -272,19 +281,19 @@ def write_liberty(path, corner):
         "            clock : true ;",
         f"            min_period : {MIN_PERIOD:.1f} ;",
         "            internal_power () {",
-        f"                rise_power ({NAME}_energy) {{",
+        f"                rise_power ({name}_energy) {{",
         f'                    index_1 ("{pair(SLEW_INDEX)}") ;',
-        f'                    values ("{pair((CLOCK_ENERGY, CLOCK_ENERGY))}") ;',
+        f'                    values ("{pair((clock_energy, clock_energy))}") ;',
         "                }",
-        f"                fall_power ({NAME}_energy) {{",
+        f"                fall_power ({name}_energy) {{",
         f'                    index_1 ("{pair(SLEW_INDEX)}") ;',
-        f'                    values ("{pair((CLOCK_ENERGY, CLOCK_ENERGY))}") ;',
+        f'                    values ("{pair((clock_energy, clock_energy))}") ;',
         "                }",
         "            }",
         "        }",
         "",
         "        bus (rd_out) {",
-        f"            bus_type : {NAME}_data ;",
+        f"            bus_type : {name}_data ;",
         "            direction : output ;",
         f"            max_capacitance : {MAX_CAPACITANCE:.1f} ;",
         "            memory_read () {",
@@ -297,7 +306,7 @@ def write_liberty(path, corner):
     ]
     for arc in ("cell_rise", "cell_fall"):
         lines += [
-            f"                {arc} ({NAME}_delay) {{",
+            f"                {arc} ({name}_delay) {{",
             f'                    index_1 ("{pair(SLEW_INDEX)}") ;',
             f'                    index_2 ("{pair(LOAD_INDEX)}") ;',
             f"                    values ({delay_table}) ;",
@@ -305,7 +314,7 @@ def write_liberty(path, corner):
         ]
     for arc in ("rise_transition", "fall_transition"):
         lines += [
-            f"                {arc} ({NAME}_slew) {{",
+            f"                {arc} ({name}_slew) {{",
             f'                    index_1 ("{pair(LOAD_INDEX)}") ;',
             f'                    values ("{pair(SLEW_INDEX)}") ;',
             "                }",
@@ -315,8 +324,8 @@ def write_liberty(path, corner):
     inputs = [
         ("pin (we_in)", None, []),
         ("pin (ce_in)", None, []),
-        ("bus (addr_in)", f"{NAME}_address", []),
-        ("bus (wd_in)", f"{NAME}_data",
+        ("bus (addr_in)", f"{name}_address", []),
+        ("bus (wd_in)", f"{name}_data",
          ["            memory_write () {",
           "                address : addr_in ;",
           '                clocked_on : "clk" ;',
@@ -331,7 +340,7 @@ def write_liberty(path, corner):
             "            direction : input ;",
             f"            capacitance : {INPUT_CAPACITANCE:.1f} ;",
         ]
-        body = constraint("setup", figures["setup"]) + constraint("hold", figures["hold"]) + input_power()
+        body = constraint(name, "setup", figures["setup"]) + constraint(name, "hold", figures["hold"]) + input_power(name)
         lines += ["    " + line for line in body]
         lines += ["        }", ""]
 
@@ -379,15 +388,20 @@ endmodule
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description=f"Write the {NAME} views.")
+    parser = argparse.ArgumentParser(description="Write the fakeram7 RAM views.")
     parser.add_argument("--out", default="views", help="output folder")
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
 
     write_lef(os.path.join(options.out, f"{NAME}.lef"))
     for corner in CORNERS:
-        write_liberty(os.path.join(options.out, f"{NAME}_{corner}.lib"), corner)
+        write_liberty(os.path.join(options.out, f"{NAME}_{corner}.lib"), corner,
+                      NAME, WIDTH, MACRO_WIDTH * MACRO_HEIGHT, CLOCK_ENERGY, LEAKAGE)
     write_model(os.path.join(options.out, f"{NAME}.v"))
+
+    for corner in CORNERS:
+        write_liberty(os.path.join(options.out, f"{LINK_NAME}_{corner}.lib"), corner,
+                      LINK_NAME, LINK_WIDTH, LINK_AREA, LINK_CLOCK_ENERGY, LINK_LEAKAGE)
 
 
 if __name__ == "__main__":
