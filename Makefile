@@ -297,13 +297,45 @@ $(BUILD)/results/asap7/tdf/%_closed/6_final.gds: $(BUILD)/results/asap7/tdf/%/6_
 # Everything from the sources: the flow to its final database, the closing
 # repair on it as run $(VARIANT)_closed, the views of that run, the sign-off
 # and the project's checks on it
-CLOSED := $(VARIANT)_closed
+CLOSED        := $(VARIANT)_closed
+CLOSED_DB     := $(BUILD)/results/asap7/tdf/$(CLOSED)/6_final.odb
+SIGNOFF_LOG   := $(BUILD)/signoff_$(CLOSED).log
+SIGNOFF_STEPS := signoff-command signoff-placed signoff-scan signoff-vt signoff-reset-x signoff-pool-latency
+
+.PHONY: $(SIGNOFF_STEPS)
+
+# Every step runs even when one before it fails, and any failure fails the
+# target once the summary is printed
 signoff:
 	$(MAKE) finish
 	$(MAKE) $(BUILD)/results/asap7/tdf/$(CLOSED)/6_final.gds
 	$(MAKE) handoff-views VARIANT=$(CLOSED)
+	@set -o pipefail; $(MAKE) -k $(SIGNOFF_STEPS) 2>&1 | tee $(SIGNOFF_LOG); status=$$?; \
+		echo "make signoff on run $(CLOSED):"; \
+		grep -h "^SIGNOFF \|^FAIL\|^PASS slvt_share\|^scan_shift:\|^check_\|^make.*\*\*\*" $(SIGNOFF_LOG); \
+		exit $$status
+
+signoff-command:
 	signoff run signoff/tdf.toml -D variant=$(CLOSED) -j $(THREADS) --out build/signoff/tdf
-	$(MAKE) check-placed check-floorplan PLACED=$(BUILD)/results/asap7/tdf/$(CLOSED)/6_final.odb
+
+signoff-placed:
+	$(MAKE) check-placed check-floorplan PLACED=$(CLOSED_DB)
+
+# The netlist is written again from the closed run's final database, since
+# its name does not tell the runs apart
+signoff-scan:
+	rm -f $(CHECKS)/scan/$(basename $(notdir $(CLOSED_DB))).v
+	$(MAKE) check-scan PLACED=$(CLOSED_DB)
+
+signoff-vt:
+	$(MAKE) check-vt DATABASE=$(CLOSED_DB)
+
+# These two read the RTL, which the closed run was built from
+signoff-reset-x:
+	$(MAKE) check-reset-x
+
+signoff-pool-latency:
+	$(MAKE) check-pool-latency
 
 # ----------------------------------------------------------------------------
 # Continuous integration
