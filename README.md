@@ -136,7 +136,7 @@ that carries this README.
 | Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
 | Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
 | Detailed routing | `r7n` (kept-wire ECO routing): 3 violations after 12 passes (19,484 after the first), about 95 minutes at 12 threads, 41 GB; the router's report lists one M5 spacing marker between a clock root net (double-spacing rule) and a signal net; `r7z`: 3; `r7`: 2; `r5d50`: none after 12 passes | flow runs `r7n`, `r7z`, `r7`, `r5d50` | `c921dfa` flow, RTL `5a3ee7c`; `b894c65`; `8ea5395`; `142e625` | met under sign-off's rules; the non-default-rule marker is a listed weakness (runs/20_r7n_grid_strip.rst, section 4) |
-| Timing after routing, every mode and corner (`slack`) | `r7n`: setup at SS +4.1 ps, hold at FF +0.4 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7z`: +4.2 ps and +0.5 ps | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
+| Timing after routing, every mode and corner (`slack`) | `r7n`: setup at SS +4.1 ps, hold at FF +0.4 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7z`: +4.2 ps and +0.5 ps; both with the link RAMs on the kit's typical view derated by 10%, not on the corner views that the flow and sign-off now read | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | Slew, capacitance, port buffers (`electrical`) | `r7n`: every item passes; `r7e`: 5 pins over 0.32 ns at SS | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | LVS | every pin and port on its net, no wire missing from the GDS | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | DRC | no marker of a judged rule on the deck's 274 windows: M5.W.3 clean with four-cut RAM stacks (431 on `r7z` with five), M7.W.2 clean (216 on `r7w` with seven); 111,923 markers in 19 rules that stock blocks break too, not judged | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` (the run failed only on its stale pending row, since removed) |
@@ -148,9 +148,9 @@ that carries this README.
 | Netlist matches the RTL (`rtl`) | every register paired | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | Bench on the netlists (`gatesim`) | 24 of 24 items | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | Pool read five cycles, equal for every bank | 5 cycles from the P0 request register to `laneN_desc` on all 16 banks of both lanes without contention, in the whole design; at most 6 for reads behind a bank conflict | `make check-pool-latency` | `d58e57b` | met in the RTL, not yet laid out: `r7n` holds the earlier RTL, on which the same check gives 6 cycles |
-| SLVT at most 28% of cells | 9.0% of 138,137 cells | `make check-vt` on `r7n`'s final database | `c921dfa` flow, RTL `5a3ee7c` | met |
-| Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x` | `82904db` | met |
-| Scan shift through every chain | 16 chains shift (1,799 shift cycles) on the routed netlist | `make check-scan` on `r7n`'s final database | `c921dfa` flow, RTL `5a3ee7c` | met |
+| SLVT at most 28% of cells | 9.0% of 138,137 cells | `make check-vt` on `r7n`'s final database (`6_final.odb`); CI counts its own global-placement database, before the repairs that swap cells to SLVT, so its count is not this figure | `c921dfa` flow, RTL `5a3ee7c` | met |
+| Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x`, an Icarus simulation of the RTL | `82904db` | met |
+| Scan shift through every chain | 16 chains shift (1,799 shift cycles) | `make check-scan` on the netlist written from `r7n`'s final database (`6_final.odb`) | `c921dfa` flow, RTL `5a3ee7c` | met |
 | Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r7n`'s final database (floorplan of run `r9`, this flow from `r8`'s synthesis) | `c921dfa` flow, RTL `5a3ee7c` | met |
 | Hand-off views | `r7n`: each session's worst setup and hold equal sign-off's in `func` and `shift` at every corner; through the views every port within 1.0 ps of its session, inputs and outputs (doc/integration.rst, section 10) | `make handoff-views` on `r7n` | `c921dfa` flow, RTL `5a3ee7c` | met |
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8%; 37% of the core after routing | flow runs `p5`, `r1` | `82904db`, `b751090` | fixed at RTL freeze |
@@ -179,7 +179,7 @@ signoff/tdf.toml --only lock,design,bench,coverage,mutants`, and the flow throug
 placement (without the timing-driven passes, since the checks that follow judge no slack)
 with the project's placement and floorplan checks, `signoff run --early` on the placed
 database, and the project's reset, pool latency, Vt and review checks with their failing bad
-inputs.
+inputs. The Vt check there reads the global-placement database of CI's own flow run.
 The project's RTL checks (reset, pool latency, review probes) run as a third side beside
 the other two. `.ci/run` on a clean clone of commit `e133425`, with no usable `HOME` and
 six threads, passed in 11.0 minutes (659 s) while the final report of a `make signoff` run
@@ -199,7 +199,7 @@ CI, and so does `make check-misses`, which fails on its listed miss.
 | `make orfs-do-STEP` | one step of the flow alone, from the saved database of the step before |
 | `make gds`, `make handoff` | the GDS, and the views for integration (doc/integration.rst, section 11): timing views at SS, TT and FF each from a session of its own, LEF, pin placement, netlist, SPEF and SDC |
 | `make handoff-views FINAL=PATH/6_final.odb` | the same views from an existing final database and its GDS, without rebuilding |
-| `make signoff` | everything from the sources: the flow to its final database, `make eco-close` on it as run `$(VARIANT)_closed` (made again only when the final database or a script of the repair is newer than that run's GDS, so that a stopped run goes on from the views), the views of that run, `signoff run` and the project's placement and floorplan checks on it |
+| `make signoff` | everything from the sources: the flow to its final database, `make eco-close` on it as run `$(VARIANT)_closed` (made again only when the final database or a script of the repair is newer than that run's GDS, so that a stopped run goes on from the views), the views of that run, then `signoff run` and the project's checks: placement, floorplan and Vt on that run's final database, scan shift on the netlist written from it, and the reset and pool latency simulations of the RTL. Every step runs even after a failure, their summary lines are printed at the end (log in `build/flow/signoff_$(VARIANT)_closed.log`), and any failure fails the target |
 | `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt`, `check-review` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
 | `make eco ECO_FROM=RUN VARIANT=NEW` | slew, setup and hold repair on a routed run's final database (`ECO_DB` may name its `5_route.odb`), then `make eco-route`: a detailed routing of the whole block from the updated global routes, fill, final report and GDS (flow/eco.tcl, flow/eco_route.tcl; run `r7e`) |
 | `make eco-fix ECO_FROM=RUN VARIANT=NEW` | the grid built again from flow/pdn.tcl, the notch strip kept out of routing on M2 to M7 (windows at the notch ports) and its nets routed again, slew repair on the source run's SPEF, the clock edits of run `r7y`, then `make eco-route TDF_ECO_KEEP_WIRES=1`, which routes only the changed nets, the scan-enable nets and the nets with a non-default rule, with fresh global routes clipped to the outside of the notch (flow/eco_fix.tcl, flow/eco_route.tcl; runs/18_r7y_eco.rst) |
@@ -209,7 +209,7 @@ CI, and so does `make check-misses`, which fails on its listed miss.
 | `make cells` | synthesized cells per unit |
 | `make timing` | setup and hold at SS on the placed database |
 | `make model` | the reference model's self-test and both Murphi models (outside CI, about 4 minutes) |
-| `make views` | regenerates the `fakeram7_256x128` views |
+| `make views` | regenerates the `fakeram7_256x128` views and the `fakeram7_256x32` Liberty views |
 
 ## Contents
 
