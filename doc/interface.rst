@@ -166,8 +166,10 @@ visible       first descriptor not yet usable by a lane
 ============= ================================================================
 
 The count is the number of descriptors the queue owns in the pool and in
-flight, at most 512. The visible index is the start of the oldest read of the
-queue still in flight, or the fetch index when none is.
+flight. It never exceeds the owned limit of 8 x ``READS_IN_FLIGHT`` + 256
+descriptors (512 at 32 reads in flight, 768 at 64). The visible index is the
+start of the oldest read of the queue still in flight, or the fetch index
+when none is.
 
 6 Doorbells
 ===========
@@ -223,7 +225,7 @@ block window                   16 - fetch mod 4
 producer                       producer - fetch
 ring end                       2^k - fetch mod 2^k
 4 KB boundary                  256 - fetch mod 256
-owned count                    512 - count
+owned count                    owned limit - count
 ============================== ===============================================
 
 A read issues only when n is at least 1 and equals the smallest of the first
@@ -547,7 +549,7 @@ Address Name         Access Reset   Content
 0x0035  RB_PRODUCER  RO     0x0000  producer index
 0x0036  RB_FETCH     RO     0x0000  fetch index
 0x0037  RB_VISIBLE   RO     0x0000  visible index
-0x0038  RB_COUNT     RO     0x0000  [9:0] count, 0 to 512
+0x0038  RB_COUNT     RO     0x0000  [9:0] count, 0 to the owned limit
 0x0039  RB_HEAD      RO     0x0000  [9:0] head block
 0x003A  RB_TAIL      RO     0x0000  [9:0] tail block
 ======= ============ ====== ======= ======================================
@@ -785,7 +787,7 @@ The outcomes of requests that meet on one queue are listed below.
        its turn and drops each request that nothing is left for. A second
        fetch of the queue can be chosen before the first read issues. It
        reads behind the first, so the queue's reads stay contiguous, never
-       overlap and keep the count within 512, and a fetch that finds nothing
+       overlap and keep the count within the owned limit, and a fetch that finds nothing
        left issues no read.
    * - Fetch and a pick's service of one queue
      - The order is free. A read issued during the service is released by

@@ -32,7 +32,8 @@ Item                           Value
 Queues                         1,024, shared by both ports
 Pool                           4,096 descriptors in 1,024 blocks of four
 Reads in flight                ``READS_IN_FLIGHT`` = 32 (32 to 64 accepted)
-Descriptors per queue          at most 512 owned, in the pool or in flight
+Descriptors per queue          at most 8 x ``READS_IN_FLIGHT`` + 256 owned,
+                               in the pool or in flight (512 at 32)
 Throughput target              2 descriptors per cycle, one per lane
 Pool read latency              5 cycles for every bank
 Macros                         20 x ``fakeram7_256x128``, 4 x ``fakeram7_256x32``
@@ -206,7 +207,8 @@ Field      Bits       Content
 ========== ========== =====================================================
 producer   [15:0]     producer index
 fetch      [31:16]    fetch index
-count      [41:32]    descriptors owned in the pool and in flight, at most 512
+count      [41:32]    descriptors owned in the pool and in flight, at most
+                      the owned limit of section 9.1
 head       [51:42]    block holding the consumed index
 tail       [61:52]    last block of the queue's list
 lowwater   [65:62]    low-water mark in blocks
@@ -271,7 +273,7 @@ fetches, and when the pool rule of section 5.6 allows it.
 A second fetch of a queue is safe because the context pipe runs the misc
 operations of one queue one after the other. The second fetch reads the fetch
 index and count that the first one wrote, so it sizes its read behind the
-first and cannot take the count past 512. Its flag may be stale when the first
+first and cannot take the count past the owned limit. Its flag may be stale when the first
 fetch took every posted descriptor. The second fetch then finds nothing to
 read and only clears the flags. When ``FETCHES_PER_QUEUE`` is set below
 ``FETCHES_OUTSTANDING``, a queue at its limit is masked out of the scan word,
@@ -294,9 +296,10 @@ A read covers n descriptors from the fetch index, the smallest of:
 - producer - fetch,
 - the slots left to the ring end,
 - the slots left to the next 4 KB boundary (256 slots),
-- 512 - count.
+- the owned limit minus the count, where the owned limit is
+  8 x ``READS_IN_FLIGHT`` + 256 (section 9.1).
 
-The read issues when n is at least 1 and n is not cut by the 512 - count limit
+The read issues when n is at least 1 and n is not cut by the owned limit
 alone. A read that stops at the ring end or at a 4 KB boundary is as legal as
 one stopped by the producer index. A read touches at most four blocks, and
 its blocks are taken from the ready FIFO before its AR issues.
@@ -998,9 +1001,22 @@ built through the flow yet.
 A tracker entry covers at most 16 descriptors, and the lanes take two per
 cycle, so ``READS_IN_FLIGHT`` entries cover a host read round trip of
 16 x ``READS_IN_FLIGHT`` / 2 cycles, 8 cycles an entry. With
-``READS_IN_FLIGHT`` = 32 that is 256 cycles, against 512 at 64. A queue owns
-at most 512 descriptors, one lane's round trip at one descriptor per cycle.
-A 10-bit count holds it.
+``READS_IN_FLIGHT`` = 32 that is 256 cycles, against 512 at 64.
+
+One busy queue per port must reach the same round trip at one descriptor per
+cycle, so it needs 8 x ``READS_IN_FLIGHT`` descriptors in flight, half of the
+table. Its count also holds the descriptors that wait in the pool for their
+release. A service releases its descriptors only at its end, so up to 64 are
+held by the pick in service, and the next pick's 64 must already be visible
+when that service ends. A read adds up to 16 more, and the loop from a
+release through the context pipe to the next read takes a few tens of cycles
+at one descriptor each. These come to about 190 descriptors, and the owned
+limit is set with margin to
+
+   owned limit = 8 x ``READS_IN_FLIGHT`` + 256,
+
+which is 512 at 32 reads in flight and 768 at 64 (``max_owned`` in
+``rtl/tdf_pkg.sv``). A 10-bit count holds it at every accepted setting.
 
 9.2 Pool
 --------

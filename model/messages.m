@@ -8,7 +8,7 @@
 -- beats), a ready FIFO of two blocks, an escape reserve of three blocks.
 --
 -- Not modelled: doorbell acceptance, low-water fetches and the 256-block rule,
--- the ring end, 4 KB and 512-descriptor read limits, packets without an end flag, the
+-- the ring end, 4 KB and owned-count read limits, packets without an end flag, the
 -- register ring (a queue with its error bit set is disabled and restarted in
 -- one step), reset and the drain time, the context cache (see
 -- context_pipe.m), pool bank contention and the lane output pipeline, and

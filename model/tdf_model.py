@@ -13,11 +13,15 @@ import random
 MASK = 0xFFFF
 SLOTS_PER_BLOCK = 4
 MAX_READ = 16
-MAX_COUNT = 512
+OWNED_WAITING = 256
 PAGE_SLOTS = 256
 MAX_PACKET = 16
 MAX_READ_BLOCKS = 4
 READY_DEPTH = 16
+
+
+def max_owned(reads_in_flight):
+    return 8 * reads_in_flight + OWNED_WAITING
 
 Desc = collections.namedtuple("Desc", "queue seq eop")
 
@@ -228,7 +232,8 @@ class Model:
         self.cache = collections.OrderedDict()
         self.bank_reads = [0] * 4
         self.bank_writes = [0] * 4
-        self.max_count = 64 if "count_limit_64" in self.broken else MAX_COUNT
+        self.owned_limit = max_owned(self.reads_in_flight)
+        self.max_count = 64 if "count_limit_64" in self.broken else self.owned_limit
         self.stats = collections.Counter()
         self._pop_loop()
 
@@ -527,7 +532,7 @@ class Model:
 
         context.fetch = (context.fetch + count) & MASK
         context.count += count
-        if context.count > MAX_COUNT:
+        if context.count > self.owned_limit:
             raise ModelError("queue %d owns %d descriptors" % (queue, context.count))
         self.want_pick.discard(queue)
         self.want_lowwater.discard(queue)
@@ -851,7 +856,7 @@ class Model:
             raise ModelError("free list ends at %d, tail is %d" % (block, self.list_tail))
 
         for queue, context in enumerate(self.context):
-            if context.count > MAX_COUNT:
+            if context.count > self.owned_limit:
                 raise ModelError("queue %d owns %d descriptors" % (queue, context.count))
             total = context.blocks()
             block = context.head

@@ -5,7 +5,8 @@
 module context_pipe
   import tdf_pkg::*;
 #(
-  parameter int HELD = 8
+  parameter int HELD            = 8,
+  parameter int READS_IN_FLIGHT = 64
 ) (
   input  logic                   clk,
   input  logic                   reset,
@@ -107,6 +108,7 @@ module context_pipe
   // ---------------------------------------------------------------------------
 
   localparam int ENTRIES     = 8;
+  localparam int MAX_OWNED   = max_owned(READS_IN_FLIGHT);
   localparam int LANES       = 2;
   localparam int SLOTS       = 3;
   localparam int MISC        = 2;
@@ -2567,7 +2569,7 @@ module context_pipe
       for (int e = 0; e < ENTRIES; e++) begin
         if (entry_valid[e]) begin
           assert (entry_count[e] <= 10'(MAX_OWNED))
-            else $error("context_pipe: queue %0d owns more than 512 descriptors", entry_queue[e]);
+            else $error("context_pipe: queue %0d owns more than %0d descriptors", entry_queue[e], MAX_OWNED);
         end
         for (int f = e + 1; f < ENTRIES; f++) begin
           assert (!(entry_present[e] && entry_present[f] && entry_queue[e] == entry_queue[f]))

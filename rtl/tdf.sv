@@ -270,7 +270,8 @@ module tdf
   // ---------------------------------------------------------------------------
 
   context_pipe #(
-    .HELD (HELD)
+    .HELD            (HELD),
+    .READS_IN_FLIGHT (READS_IN_FLIGHT)
   ) u_context_pipe (
     .clk                     (clk),
     .reset                   (core_reset),

@@ -19,11 +19,17 @@ package tdf_pkg;
   localparam int INDEX_WIDTH     = 16;
   localparam int ENTRY_WIDTH     = 6;
   localparam int MAX_READ        = 16;
-  localparam int MAX_OWNED       = 512;
+  localparam int OWNED_WAITING   = 256;
   localparam int RESERVE_BLOCKS  = 8;
   localparam int LOWWATER_FLOOR  = 256;
   localparam int RECLAIM_LOW     = 72;
   localparam int SCAN_CHAINS     = 16;
+
+  // A queue owns the round trip that its tracker share covers at one
+  // descriptor per cycle, and the descriptors that wait in the pool
+  function automatic int max_owned (input int reads_in_flight);
+    return 8 * reads_in_flight + OWNED_WAITING;
+  endfunction
 
   typedef logic [QUEUE_WIDTH-1:0] queue_t;
   typedef logic [BLOCK_WIDTH-1:0] block_t;
