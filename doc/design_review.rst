@@ -315,20 +315,25 @@ The findings below have no fix yet. They stay listed with their cause.
      - Fix
      - Covered by
    * - O1
-     - moderate
-     - A read held back by the host keeps every later read of its queue from
-       retiring, because entries leave only from the head of their queue's
-       chain, and their entries stay allocated. Eight such queues can fill
-       the tracker and stop every fetch until the held reads return.
-     - None in the design. The interface now states what a held read stops
-       and what keeps flowing (section 7.4). With the first read of a queue
-       that posted 600 descriptors held for sixteen round trips, the queue
-       took 23 of the 32 IDs, and the eight other queues kept sending, but
-       their rate on both lanes fell from 820 to 875 descriptors per 512
-       cycles to about 306 as the IDs filled (bench run ``test=lanes``).
-       None stopped, so the case passes. Several held queues at once are
-       not tested.
-     - bench case ``lanes.held_read``
+     - serious
+     - A read held back by the host kept every later read of its queue in the
+       tracker, because entries left only from the head of their queue's
+       chain, and nothing bounded the entries of one queue but its owned
+       count. A queue with 40 packets of 16 descriptors posted and its first
+       read held took all 32 entries (two such queues all 64 at 64 reads in
+       flight), and a queue picked after that had no read issued in 5,000
+       cycles.
+     - A completed read behind the head of its chain leaves the tracker at
+       once and is unlinked, unless it is the tail, so a held queue keeps only
+       its held reads and its newest read (Assabet-TDF Specification, section
+       5.4). The pool then bounds the held queues (section 9.2 there), and the
+       Interface Specification, section 7.4, gives five at 32 reads in flight
+       and three at 64. In ``lanes.held_read`` the eight
+       other queues now keep 761 to 851 descriptors per 512 cycles on both
+       lanes while the read is held, where they fell to about 306 before. A
+       queue whose every read is held still keeps one entry per read, up to
+       its owned limit.
+     - bench case ``lanes.held_read`` (one held queue)
    * - O2
      - serious
      - The sustained workload reached 902 descriptors per 1,000 cycles at

@@ -123,10 +123,16 @@ when it ends may be dropped.
 ==============
 
 The fabric's read latency bounds the throughput. With 32 reads in flight the
-block covers a round trip of 256 cycles (Interface Specification, section
-16). A read that the fabric holds back far longer keeps every later read of
-its queue in the tracker, and a few such queues stop all fetches until the
-held reads return (Assabet-TDF Specification, section 11).
+block covers a round trip of 256 cycles, and 512 cycles at 64 (Interface
+Specification, section 16). A read that the fabric holds back far longer
+keeps its own ID and that of the newest read of its queue. The queue keeps
+its blocks up to the owned limit and sends nothing past the held read until
+it returns. The other queues go on as long as the held reads belong to at
+most five queues at 32 reads in flight, or three at 64, and these queues keep
+fewer than ``READS_IN_FLIGHT`` IDs (Interface Specification, section 7.4). A
+fabric that is slow for every read of a queue, for instance one whose ring
+lies in remote memory, holds an ID for each read of that queue, so such
+queues must stay few.
 
 5 Pins and abutment
 ===================

@@ -287,20 +287,29 @@ good responses.
 
 The host may hold back the data of any read for as long as it needs. A
 queue's descriptors become visible in ring order, so a held read keeps every
-later read of its queue from completing. While a read is held, the host can
-rely on the following.
+later read of its queue from becoming visible, though not from completing.
+While a read is held, the host can rely on the following.
 
 - Its queue sends every packet that ends before the first descriptor of the
   held read, and nothing after that until the last beat of the held read has
-  arrived. Later reads of the queue may still be issued.
-- Every other queue goes on being fetched and sending its packets. A held
-  read stops its own queue only.
-- Once the last beat of the held read has arrived, the later reads of its
-  queue complete in issue order, and the queue sends its packets again.
+  arrived. Later reads of the queue are still issued, up to the owned limit.
+- The held read keeps its own ID, and the newest read of its queue keeps
+  its ID until a newer one is issued or the held read has arrived. Every
+  other later read of the queue without an error leaves flight once its last
+  beat has arrived, and its descriptors wait in the pool.
+- Every other queue goes on being fetched and sending its packets, as long
+  as the held reads belong to at most five queues at 32 reads in flight, or
+  three at 64, and these queues keep fewer than ``READS_IN_FLIGHT`` IDs in
+  all, their held reads and one more each.
+- Once the last beat of the held read has arrived, the queue sends its
+  packets again.
 
-The later reads of the held read's queue keep their IDs while they wait, so
-the other queues share the remaining IDs, and the host read latency that
-they cover at full rate (section 16) falls by 8 cycles for every ID held.
+The number of queues follows from the pool. A queue at the owned limit holds
+at most 129 blocks at 32 reads in flight and 193 at 64, so five or three such
+queues leave more than 256 of the 1,023 allocatable blocks free, and the other
+queues are fetched under the rules of section 7.1 as if no read were held.
+Every held ID lowers the host read latency that the other queues cover at full
+rate (section 16) by 8 cycles.
 
 8 Picks and lanes
 =================

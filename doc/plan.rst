@@ -336,10 +336,16 @@ a freed block.
 A read is complete when the fill unit has reported every beat written into
 the pool (``fill_done``) and the link store has acknowledged every flag write
 (``flags_done``). The tracker keeps the reads of each queue in issue order as
-a chain of entries in flops (head, tail and next pointers), and an entry
-leaves the table only from the head of its queue's chain. Its descriptors
-therefore become visible when every older read of the queue has completed as
-well. Retirement takes two stages and retires one entry per cycle.
+a chain of entries in flops (head, tail and next pointers). A completed read
+that is neither the head nor the tail of its chain leaves the table at once,
+and the entry ahead of it takes over its next pointer. The tail stays until a
+newer read is linked behind it or it becomes the head, so that an allocation
+never links behind an entry that is leaving. A queue with a held read
+therefore keeps only its held reads and its newest read in the table. A read
+with an error leaves only as the head (section 5.8). The head is always the oldest read of the queue still in
+flight, so descriptors become visible when every older read of the queue has
+completed as well. Retirement takes two stages and retires one entry per
+cycle, a completed head ahead of any other entry.
 
 The visible index of a queue is the start of the read at the head of its
 chain, or the fetch index when the chain is empty. A visibility query is
@@ -1029,6 +1035,19 @@ reads in flight at 64 as well as at 32, so they can never take the blocks that
 picked queues need. The reclaim sweep starts below 72 free blocks. Idle queues
 hold no blocks.
 
+A queue at the owned limit holds at most (owned limit + 6) / 4 blocks,
+rounded down, because its head and tail blocks can each be three slots short.
+That is 129 blocks at 32 reads in flight and 193 at 64. Two busy queues, one
+per port, then hold at most 386 blocks at 64, well clear of the low-water
+floor. A queue whose read the host holds keeps its blocks and, when its pick
+released nothing, the escape reserve until the read returns. Five such queues
+at 32 (645 blocks) or three at 64 (579 blocks) still leave more than 256
+blocks free, so every fetch of the other queues passes the low-water floor
+without the reserve, and the sweep does not start. These are the numbers of
+held queues that the Interface Specification, section 7.4, gives. The tracker
+adds no tighter bound, because a held queue keeps only its held reads and its
+newest read in the table (section 5.4).
+
 10 Budgets
 ==========
 
@@ -1124,14 +1143,14 @@ Short picks over several    Open (review O5). ``misses.short_picks`` fails on
 queues                      the design and is a listed miss. The short-pick
                             bounds of the Interface Specification, section
                             16.1, are met.
-Held reads across queues    Open (review O1), no fix in the design. A read
-                            held by the host keeps every later read of its
-                            queue allocated, so eight held queues can fill the
-                            tracker and stop every fetch until the held reads
-                            return. The Interface Specification, section 7.4,
-                            states what a held read stops. ``lanes.held_read``
-                            passes with one held queue, and several held
-                            queues at once are not tested.
+Held reads across queues    Fixed (review O1). A held queue keeps only its held
+                            reads and its newest read in the tracker (5.4),
+                            and the other queues can rely on five held queues
+                            at 32 reads in flight and three at 64 (9.2). A
+                            queue whose every read is held still keeps one
+                            entry per read. ``lanes.held_read`` passes with
+                            one held queue, and no committed bench case holds
+                            several queues at once.
 Fill path rate              Estimate. The 0.565 beats per cycle of section 6.5
                             come from a simulation outside the repository, and
                             no committed test measures the fill path alone.

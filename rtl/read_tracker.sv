@@ -111,8 +111,10 @@ module read_tracker
   // ---------------------------------------------------------------------------
 
   // The reads of one queue form a chain from its head, the oldest, to its
-  // tail. Entries leave only from the head, so a completed read waits for
-  // the older ones and the head's start is always the visible index.
+  // tail. A completed read behind the head leaves at once and is unlinked,
+  // unless it is the tail, so a held read keeps its own entry and the
+  // newest one of its queue. The head's start is always the visible index,
+  // and a failed read leaves only as the head.
 
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_head;
@@ -158,6 +160,7 @@ module read_tracker
   logic [ENTRIES-1:0] allocate_select;
   logic [ENTRIES-1:0] link_match;
   logic [ENTRIES-1:0] release_select;
+  logic [ENTRIES-1:0] unlink_select;
   logic [ENTRIES-1:0] free_vector;
   logic               skid_valid;
 
@@ -486,7 +489,7 @@ module read_tracker
   end
 
   // ---------------------------------------------------------------------------
-  // Retirement, stage 1: choose a completed head
+  // Retirement, stage 1: choose a completed read
   // ---------------------------------------------------------------------------
 
   logic               retire_valid;
@@ -501,15 +504,25 @@ module read_tracker
     end
   end
 
-  // An errored read waits for retire_error_done between its two passes
+  // An errored read waits to become the head, and for retire_error_done
+  // between its two passes. A tail leaves only as the head, so that an
+  // allocation never links behind a read that is leaving. Heads go first,
+  // since only they make descriptors visible.
+  logic [ENTRIES-1:0]   behind_candidate;
+  logic [ENTRY_WIDTH:0] head_choice;
+  logic [ENTRY_WIDTH:0] behind_choice;
+
   assign retire_candidate = entry_valid & entry_head & complete & ~(entry_reported & ~entry_released) & ~retire_select;
+  assign behind_candidate = entry_valid & ~entry_head & ~entry_tail & complete & ~entry_error & ~retire_select;
+  assign head_choice      = lowest_set(64'(retire_candidate));
+  assign behind_choice    = lowest_set(64'(behind_candidate));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       retire_valid <= 1'b0;
       retire_index <= '0;
     end else if (!retire_valid || retire_fire) begin
-      {retire_valid, retire_index} <= lowest_set(64'(retire_candidate));
+      {retire_valid, retire_index} <= head_choice[ENTRY_WIDTH] ? head_choice : behind_choice;
     end
   end
 
@@ -518,6 +531,7 @@ module read_tracker
   // ---------------------------------------------------------------------------
 
   queue_t             retire_queue;
+  logic               retire_head;
   logic               retire_error;
   logic               retire_released;
   logic               retire_packet;
@@ -530,6 +544,7 @@ module read_tracker
 
   always_comb begin
     retire_queue    = '0;
+    retire_head     = 1'b0;
     retire_error    = 1'b0;
     retire_released = 1'b0;
     retire_packet   = 1'b0;
@@ -537,6 +552,7 @@ module read_tracker
     retire_next     = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       retire_queue    = retire_queue | (entry_queue[i] & {QUEUE_WIDTH{retire_select[i]}});
+      retire_head     = retire_head | (entry_head[i] & retire_select[i]);
       retire_error    = retire_error | (entry_error[i] & retire_select[i]);
       retire_released = retire_released | (entry_released[i] & retire_select[i]);
       retire_packet   = retire_packet | (entry_packet[i] & retire_select[i]);
@@ -554,7 +570,9 @@ module read_tracker
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       release_select[i]   = release_entry & retire_select[i];
-      successor_select[i] = release_entry & ~retire_tail & (retire_next == ENTRY_WIDTH'(i));
+      successor_select[i] = release_entry & retire_head & ~retire_tail & (retire_next == ENTRY_WIDTH'(i));
+      unlink_select[i]    = release_entry & ~retire_head & entry_valid[i] & ~entry_tail[i]
+                          & (entry_next[i] == retire_index);
     end
   end
 
@@ -615,6 +633,9 @@ module read_tracker
       end
       if (successor_select[i]) begin
         entry_head[i] <= 1'b1;
+      end
+      if (unlink_select[i]) begin
+        entry_next[i] <= retire_next;
       end
       if (allocation_fire && link_match[i]) begin
         entry_tail[i] <= 1'b0;
@@ -712,6 +733,10 @@ module read_tracker
       end
       if (visibility_query_valid) begin
         assert ((query_hit & (query_hit - 1'b1)) == '0);
+      end
+      if (release_entry && !retire_head) begin
+        assert (!retire_tail && unlink_select != '0 && (unlink_select & (unlink_select - 1'b1)) == '0)
+          else $error("read_tracker: entry %0d left from behind the head without one entry ahead of it", retire_index);
       end
     end
   end
