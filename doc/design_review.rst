@@ -48,8 +48,9 @@ that cover them.
      - With 64 descriptors per queue and a 512-cycle round trip, one queue
        delivers 0.125 descriptors per cycle, and two busy queues 0.25 against
        the required 2.
-     - A queue owns up to 512 descriptors (10-bit count), one lane's round
-       trip.
+     - A queue owns up to 8 x ``READS_IN_FLIGHT`` + 256 descriptors (10-bit
+       count), one lane's round trip and the descriptors that wait for their
+       release.
      - bench case ``lanes.one_queue_per_port`` (open, section 4),
        ``test_model.py`` R3
    * - R4
