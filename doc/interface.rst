@@ -166,8 +166,10 @@ visible       first descriptor not yet usable by a lane
 ============= ================================================================
 
 The count is the number of descriptors the queue owns in the pool and in
-flight, at most 512. The visible index is the start of the oldest read of the
-queue still in flight, or the fetch index when none is.
+flight. It never exceeds the owned limit of 8 x ``READS_IN_FLIGHT`` + 256
+descriptors (512 at 32 reads in flight, 768 at 64). The visible index is the
+start of the oldest read of the queue still in flight, or the fetch index
+when none is.
 
 6 Doorbells
 ===========
@@ -229,7 +231,7 @@ block window                   16 - fetch mod 4
 producer                       producer - fetch
 ring end                       2^k - fetch mod 2^k
 4 KB boundary                  256 - fetch mod 256
-owned count                    512 - count
+owned count                    owned limit - count
 ============================== ===============================================
 
 A read issues only when n is at least 1 and equals the smallest of the first
@@ -291,20 +293,29 @@ good responses.
 
 The host may hold back the data of any read for as long as it needs. A
 queue's descriptors become visible in ring order, so a held read keeps every
-later read of its queue from completing. While a read is held, the host can
-rely on the following.
+later read of its queue from becoming visible, though not from completing.
+While a read is held, the host can rely on the following.
 
 - Its queue sends every packet that ends before the first descriptor of the
   held read, and nothing after that until the last beat of the held read has
-  arrived. Later reads of the queue may still be issued.
-- Every other queue goes on being fetched and sending its packets. A held
-  read stops its own queue only.
-- Once the last beat of the held read has arrived, the later reads of its
-  queue complete in issue order, and the queue sends its packets again.
+  arrived. Later reads of the queue are still issued, up to the owned limit.
+- The held read keeps its own ID, and the newest read of its queue keeps
+  its ID until a newer one is issued or the held read has arrived. Every
+  other later read of the queue without an error leaves flight once its last
+  beat has arrived, and its descriptors wait in the pool.
+- Every other queue goes on being fetched and sending its packets, as long
+  as the held reads belong to at most five queues at 32 reads in flight, or
+  three at 64, and these queues keep fewer than ``READS_IN_FLIGHT`` IDs in
+  all, their held reads and one more each.
+- Once the last beat of the held read has arrived, the queue sends its
+  packets again.
 
-The later reads of the held read's queue keep their IDs while they wait, so
-the other queues share the remaining IDs, and the host read latency that
-they cover at full rate (section 16) falls by 8 cycles for every ID held.
+The number of queues follows from the pool. A queue at the owned limit holds
+at most 129 blocks at 32 reads in flight and 193 at 64, so five or three such
+queues leave more than 256 of the 1,023 allocatable blocks free, and the other
+queues are fetched under the rules of section 7.1 as if no read were held.
+Every held ID lowers the host read latency that the other queues cover at full
+rate (section 16) by 8 cycles.
 
 8 Picks and lanes
 =================
@@ -571,7 +582,7 @@ Address Name         Access Reset   Content
 0x0035  RB_PRODUCER  RO     0x0000  producer index
 0x0036  RB_FETCH     RO     0x0000  fetch index
 0x0037  RB_VISIBLE   RO     0x0000  visible index
-0x0038  RB_COUNT     RO     0x0000  [9:0] count, 0 to 512
+0x0038  RB_COUNT     RO     0x0000  [9:0] count, 0 to the owned limit
 0x0039  RB_HEAD      RO     0x0000  [9:0] head block
 0x003A  RB_TAIL      RO     0x0000  [9:0] tail block
 ======= ============ ====== ======= ======================================
@@ -818,10 +829,10 @@ The outcomes of requests that meet on one queue are listed below.
        its turn and drops each request that nothing is left for. A second
        fetch of the queue can be chosen before the first read issues. It
        reads behind the first, so the queue's reads stay contiguous, never
-       overlap and keep the count within 512, and a fetch that finds nothing
-       left issues no read. A fetch reads what is left at its turn even when
-       an earlier fetch has raised the count to the low-water mark, so a
-       queue can end one read beyond its mark.
+       overlap and keep the count within the owned limit, and a fetch that
+       finds nothing left issues no read. A fetch reads what is left at its
+       turn even when an earlier fetch has raised the count to the low-water
+       mark, so a queue can end one read beyond its mark.
    * - Fetch and a pick's service of one queue
      - The order is free. A read issued during the service is released by
        that service only when it has completed before a merged pick reloads

@@ -32,7 +32,8 @@ Item                           Value
 Queues                         1,024, shared by both ports
 Pool                           4,096 descriptors in 1,024 blocks of four
 Reads in flight                ``READS_IN_FLIGHT`` = 32 (32 to 64 accepted)
-Descriptors per queue          at most 512 owned, in the pool or in flight
+Descriptors per queue          at most 8 x ``READS_IN_FLIGHT`` + 256 owned,
+                               in the pool or in flight (512 at 32)
 Throughput target              2 descriptors per cycle, one per lane
 Pool read latency              5 cycles for every bank
 Macros                         20 x ``fakeram7_256x128``, 4 x ``fakeram7_256x32``
@@ -217,7 +218,8 @@ Field      Bits       Content
 ========== ========== =====================================================
 producer   [15:0]     producer index
 fetch      [31:16]    fetch index
-count      [41:32]    descriptors owned in the pool and in flight, at most 512
+count      [41:32]    descriptors owned in the pool and in flight, at most
+                      the owned limit of section 9.1
 head       [51:42]    block holding the consumed index
 tail       [61:52]    last block of the queue's list
 lowwater   [65:62]    low-water mark in blocks
@@ -282,7 +284,7 @@ fetches, and when the pool rule of section 5.6 allows it.
 A second fetch of a queue is safe because the context pipe runs the misc
 operations of one queue one after the other. The second fetch reads the fetch
 index and count that the first one wrote, so it sizes its read behind the
-first and cannot take the count past 512. Its flag may be stale when the first
+first and cannot take the count past the owned limit. Its flag may be stale when the first
 fetch took every posted descriptor. The second fetch then finds nothing to
 read and only clears the flags. When ``FETCHES_PER_QUEUE`` is set below
 ``FETCHES_OUTSTANDING``, a queue at its limit is masked out of the scan word,
@@ -305,9 +307,10 @@ A read covers n descriptors from the fetch index, the smallest of:
 - producer - fetch,
 - the slots left to the ring end,
 - the slots left to the next 4 KB boundary (256 slots),
-- 512 - count.
+- the owned limit minus the count, where the owned limit is
+  8 x ``READS_IN_FLIGHT`` + 256 (section 9.1).
 
-The read issues when n is at least 1 and n is not cut by the 512 - count limit
+The read issues when n is at least 1 and n is not cut by the owned limit
 alone. A read that stops at the ring end or at a 4 KB boundary is as legal as
 one stopped by the producer index. A read touches at most four blocks, and
 its blocks are taken from the ready FIFO before its AR issues.
@@ -344,10 +347,16 @@ a freed block.
 A read is complete when the fill unit has reported every beat written into
 the pool (``fill_done``) and the link store has acknowledged every flag write
 (``flags_done``). The tracker keeps the reads of each queue in issue order as
-a chain of entries in flops (head, tail and next pointers), and an entry
-leaves the table only from the head of its queue's chain. Its descriptors
-therefore become visible when every older read of the queue has completed as
-well. Retirement takes two stages and retires one entry per cycle.
+a chain of entries in flops (head, tail and next pointers). A completed read
+that is neither the head nor the tail of its chain leaves the table at once,
+and the entry ahead of it takes over its next pointer. The tail stays until a
+newer read is linked behind it or it becomes the head, so that an allocation
+never links behind an entry that is leaving. A queue with a held read
+therefore keeps only its held reads and its newest read in the table. A read
+with an error leaves only as the head (section 5.8). The head is always the oldest read of the queue still in
+flight, so descriptors become visible when every older read of the queue has
+completed as well. Retirement takes two stages and retires one entry per
+cycle, a completed head ahead of any other entry.
 
 The visible index of a queue is the start of the read at the head of its
 chain, or the fetch index when the chain is empty. A visibility query is
@@ -1034,9 +1043,22 @@ built through the flow yet.
 A tracker entry covers at most 16 descriptors, and the lanes take two per
 cycle, so ``READS_IN_FLIGHT`` entries cover a host read round trip of
 16 x ``READS_IN_FLIGHT`` / 2 cycles, 8 cycles an entry. With
-``READS_IN_FLIGHT`` = 32 that is 256 cycles, against 512 at 64. A queue owns
-at most 512 descriptors, one lane's round trip at one descriptor per cycle.
-A 10-bit count holds it.
+``READS_IN_FLIGHT`` = 32 that is 256 cycles, against 512 at 64.
+
+One busy queue per port must reach the same round trip at one descriptor per
+cycle, so it needs 8 x ``READS_IN_FLIGHT`` descriptors in flight, half of the
+table. Its count also holds the descriptors that wait in the pool for their
+release. A service releases its descriptors only at its end, so up to 64 are
+held by the pick in service, and the next pick's 64 must already be visible
+when that service ends. A read adds up to 16 more, and the loop from a
+release through the context pipe to the next read takes a few tens of cycles
+at one descriptor each. These come to about 190 descriptors, and the owned
+limit is set with margin to
+
+   owned limit = 8 x ``READS_IN_FLIGHT`` + 256,
+
+which is 512 at 32 reads in flight and 768 at 64 (``max_owned`` in
+``rtl/tdf_pkg.sv``). A 10-bit count holds it at every accepted setting.
 
 9.2 Pool
 --------
@@ -1048,6 +1070,19 @@ release. Low-water fetches stop at 256 free blocks, which covers a full set of
 reads in flight at 64 as well as at 32, so they can never take the blocks that
 picked queues need. The reclaim sweep starts below 72 free blocks. Idle queues
 hold no blocks.
+
+A queue at the owned limit holds at most (owned limit + 6) / 4 blocks,
+rounded down, because its head and tail blocks can each be three slots short.
+That is 129 blocks at 32 reads in flight and 193 at 64. Two busy queues, one
+per port, then hold at most 386 blocks at 64, well clear of the low-water
+floor. A queue whose read the host holds keeps its blocks and, when its pick
+released nothing, the escape reserve until the read returns. Five such queues
+at 32 (645 blocks) or three at 64 (579 blocks) still leave more than 256
+blocks free, so every fetch of the other queues passes the low-water floor
+without the reserve, and the sweep does not start. These are the numbers of
+held queues that the Interface Specification, section 7.4, gives. The tracker
+adds no tighter bound, because a held queue keeps only its held reads and its
+newest read in the table (section 5.4).
 
 10 Budgets
 ==========
@@ -1145,14 +1180,14 @@ Short picks over several    Open (review O5). ``misses.short_picks`` fails on
 queues                      the design and is a listed miss. The short-pick
                             bounds of the Interface Specification, section
                             16.1, are met.
-Held reads across queues    Open (review O1), no fix in the design. A read
-                            held by the host keeps every later read of its
-                            queue allocated, so eight held queues can fill the
-                            tracker and stop every fetch until the held reads
-                            return. The Interface Specification, section 7.4,
-                            states what a held read stops. ``lanes.held_read``
-                            passes with one held queue, and several held
-                            queues at once are not tested.
+Held reads across queues    Fixed (review O1). A held queue keeps only its held
+                            reads and its newest read in the tracker (5.4),
+                            and the other queues can rely on five held queues
+                            at 32 reads in flight and three at 64 (9.2). A
+                            queue whose every read is held still keeps one
+                            entry per read. ``lanes.held_read`` passes with
+                            one held queue, and no committed bench case holds
+                            several queues at once.
 Fill path rate              Estimate. The 0.565 beats per cycle of section 6.5
                             come from a simulation outside the repository, and
                             no committed test measures the fill path alone.
