@@ -577,14 +577,29 @@ Priority Requester
 ======== ====================================================================
 1        free-list pop
 2        pending write-backs of read-modify-writes
-3        free-chain append
-4        read-modify-write engine for next pointers
-5        read-modify-write engine for flags, on a bank that no chainer walk
+3        overdue chainer walk, for one grant
+4        free-chain append
+5        read-modify-write engine for next pointers
+6        read-modify-write engine for flags, on a bank that no chainer walk
          waits for
-6        head re-read
-7        chainer walks, alternating between the lanes, except the walk of a
-         block whose next-pointer request waits for the engine
+7        head re-read
+8        other chainer walks, alternating between the lanes
 ======== ====================================================================
+
+No walk of a block is granted while the next-pointer request at the link
+store input names that block (``walk_held``, below).
+
+A walk that has been refused in four cycles in a row (``WALK_PATIENCE``) is
+overdue in the next cycle and ranks third until it is granted. The count is
+cleared by each grant and by every cycle in which the walk is held. Two
+overdue walks alternate like the others, and a single overdue walk goes
+ahead of the other lane's walk. A pending write-back waits only for the pop,
+and no new read-modify-write starts on a bank that an overdue walk claims,
+so at most one write-back and one overdue walk of the other lane can go
+first. A walk is therefore granted by its seventh cycle of waiting, counted
+from its last held cycle and without the cycles in which the pop reads its
+bank. The pop is served in the cycle it is presented and stays outside this
+bound.
 
 A chainer's lane stalls while its walk waits, but a flags write only delays
 the completion of its read. The flags engine therefore leaves a bank that a
@@ -634,7 +649,7 @@ against the other requesters.
 
 The next-pointer engine goes ahead of the flags engine because a fetch waits
 for it in the context pipe, and it comes at most once per fetch. The pop is
-known only from a link bank's output. Priorities 2 to 7 are
+known only from a link bank's output. Priorities 2 to 8 are
 therefore settled as if no pop took place, and the pop then cancels the
 requests on its own bank and the new read of an engine whose write-back it
 holds up. A cancelled request is repeated in a later cycle. The macro output
@@ -644,6 +659,18 @@ write-back target is loaded on the pop decision. The next-pointer engine
 starts only with its write-back register empty, and the flags engine takes
 each request into one register and keeps a second copy while a pop holds its
 write-back.
+
+The overdue state is a flop per lane, set from the refusal count and cleared
+by the registered grant (``walk_response_valid``) rather than by the grant
+itself, so no pop decision reaches it. Its claim joins the busy term beside
+the write-backs and the append, one gate behind the flop and the walk's bank
+decode, and does not depend on the ``walk_held`` compare. A walk that
+becomes held while it is overdue therefore keeps its bank from the other
+requesters for one cycle, after which the cleared count releases the bank to
+the next-pointer engine. Each walk grant gains one select between the
+write-back busy term and the full busy term, which lies on the arbitration
+path from the request registers to the bank address and the ready outputs.
+The pop path is unchanged.
 
 6.4 Read tracker
 ----------------

@@ -131,6 +131,7 @@ module link_store
   flags_write_t     flags_kept;
   flags_write_t     flags_now;
   logic [BANKS-1:0] writeback_busy;
+  logic [BANKS-1:0] overdue_busy;
   logic [BANKS-1:0] upper_busy;
   logic [BANKS-1:0] middle_busy;
   logic [BANKS-1:0] lower_busy;
@@ -173,17 +174,26 @@ module link_store
   // Arbitration
   // ---------------------------------------------------------------------------
 
-  // Pop first, then pending write-backs, the append, the next-pointer read,
-  // the flags read, the re-read and the walks. A bank with a write-back
-  // pending takes no new read-modify-write, so every read of a word follows
-  // its last write.
+  // Pop first, then pending write-backs, an overdue walk, the append, the
+  // next-pointer read, the flags read, the re-read and the other walks. A
+  // bank with a write-back pending takes no new read-modify-write, so every
+  // read of a word follows its last write.
+  localparam int WALK_PATIENCE = 4;
+
+  logic             append_can;
   logic             reread_can;
   logic [1:0]       walk_can;
   logic             walk_turn;
+  logic             walk_lead;
   logic             walk_first;
   logic             walk_second;
   logic [BANKS-1:0] walk_wanted;
   logic [1:0]       walk_held;
+  logic [1:0][1:0]  walk_refusals;
+  logic [1:0][1:0]  walk_waited;
+  logic [1:0]       walk_late;
+  logic [1:0]       walk_overdue;
+  logic [1:0]       walk_clear;
 
   // The flags read leaves a bank that a chainer's walk waits for, because
   // the lane stalls without the link word while a flags write only delays a
@@ -203,12 +213,28 @@ module link_store
   assign walk_held[0] = next_write_valid & (next_write.block == walk_block[0]);
   assign walk_held[1] = next_write_valid & (next_write.block == walk_block[1]);
 
+  // Overdue walks. A walk refused WALK_PATIENCE cycles in a row goes ahead of
+  // everything but the pop and the write-backs for one grant. The count and
+  // the late flag are cleared by the registered grant, so that no pop
+  // decision reaches them.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      walk_waited[k]  = walk_response_valid[k] ? 2'd0 : walk_refusals[k];
+      walk_overdue[k] = walk_late[k] & ~walk_response_valid[k];
+    end
+  end
+
+  assign walk_lead = (walk_overdue[0] != walk_overdue[1]) ? walk_overdue[1] : walk_turn;
+
   always_comb begin
     for (int g = 0; g < BANKS; g++) begin
       writeback_busy[g] = (writeback_valid[NEXT] & (writeback_bank[NEXT] == 2'(g))) | (writeback_valid[FLAGS] & (writeback_bank[FLAGS] == 2'(g)));
-      upper_busy[g]     = writeback_busy[g] | (append_valid & (append_bank == 2'(g)));
+      overdue_busy[g]   = (walk_overdue[0] & (walk_bank[0] == 2'(g))) | (walk_overdue[1] & (walk_bank[1] == 2'(g)));
+      upper_busy[g]     = writeback_busy[g] | overdue_busy[g] | (append_valid & (append_bank == 2'(g)));
     end
   end
+
+  assign append_can = append_valid & ~writeback_busy[append_bank] & ~overdue_busy[append_bank];
 
   // Each engine takes a new word when its register is free or writing back.
   // The next pointer goes ahead of the flags, because a fetch waits for it in
@@ -239,25 +265,49 @@ module link_store
     end
   end
 
-  // Walk priority alternates every cycle
+  // Walk priority alternates every cycle. An overdue walk finds its own
+  // bank busy here and is granted beside this chain, from early terms only,
+  // so the late busy term passes no new gate before the final OR.
   assign walk_first  = walk_valid[walk_turn] & ~walk_held[walk_turn] & ~lower_busy[walk_bank[walk_turn]];
   assign walk_second = walk_valid[~walk_turn] & ~walk_held[~walk_turn] & ~lower_busy[walk_bank[~walk_turn]]
                      & ~(walk_first & (walk_bank[0] == walk_bank[1]));
-  assign walk_can[0] = walk_turn ? walk_second : walk_first;
-  assign walk_can[1] = walk_turn ? walk_first : walk_second;
 
-  assign append_ready     = init_done & append_valid & ~writeback_busy[append_bank] & ~pop_hit[append_bank];
+  // Overdue grants, one lane a bank, the lead as for two overdue walks
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      walk_clear[k] = walk_overdue[k] & ~walk_held[k] & ~writeback_busy[walk_bank[k]];
+    end
+  end
+
+  assign walk_can[0] = (walk_turn ? walk_second : walk_first)
+                     | (walk_clear[0] & ~(walk_clear[1] & walk_lead & (walk_bank[0] == walk_bank[1])));
+  assign walk_can[1] = (walk_turn ? walk_first : walk_second)
+                     | (walk_clear[1] & ~(walk_clear[0] & ~walk_lead & (walk_bank[0] == walk_bank[1])));
+
+  assign append_ready     = init_done & append_can & ~pop_hit[append_bank];
   assign next_write_ready = rmw_go[NEXT];
   assign flags_ready      = rmw_go[FLAGS];
   assign reread_ready     = init_done & reread_can & ~pop_hit[reread_bank];
   assign walk_ready[0]    = init_done & walk_can[0] & ~pop_hit[walk_bank[0]];
   assign walk_ready[1]    = init_done & walk_can[1] & ~pop_hit[walk_bank[1]];
 
+  // A held walk starts its count again, so that its claim lasts at most one
+  // cycle and never keeps the next-pointer engine from the request it waits for
   always_ff @(posedge clk) begin
     if (reset) begin
-      walk_turn <= 1'b0;
+      walk_turn     <= 1'b0;
+      walk_refusals <= '0;
+      walk_late     <= '0;
     end else begin
       walk_turn <= ~walk_turn;
+      for (int k = 0; k < 2; k++) begin
+        if (!walk_valid[k] || walk_held[k]) begin
+          walk_refusals[k] <= 2'd0;
+        end else if (walk_waited[k] != 2'(WALK_PATIENCE - 1)) begin
+          walk_refusals[k] <= walk_waited[k] + 2'd1;
+        end
+        walk_late[k] <= walk_valid[k] & ~walk_held[k] & (walk_waited[k] >= 2'(WALK_PATIENCE - 1));
+      end
     end
   end
 
@@ -281,7 +331,7 @@ module link_store
 
     assign writeback_here[NEXT]  = writeback_valid[NEXT] & (writeback_bank[NEXT] == 2'(g));
     assign writeback_here[FLAGS] = writeback_valid[FLAGS] & (writeback_bank[FLAGS] == 2'(g));
-    assign append_here           = append_valid & (append_bank == 2'(g)) & ~|writeback_here;
+    assign append_here           = append_can & (append_bank == 2'(g));
     assign rmw_here[NEXT]        = rmw_can[NEXT] & (rmw_bank[NEXT] == 2'(g));
     assign rmw_here[FLAGS]       = rmw_can[FLAGS] & (rmw_bank[FLAGS] == 2'(g));
     assign reread_here           = reread_can & (reread_bank == 2'(g));
