@@ -81,6 +81,11 @@ base    5a3ee7c, d8e70c2 flow    global route      +0.07     0           +10.0  
 base    5a3ee7c, d8e70c2 flow    detailed route    -         -           -          0        0        39,413 after the 1st pass
 closed  base + eco-close 69ad4ce ECO repair        +8.4      0           -7.5 FF    -        -        1 hold miss left; 5 delay cells
 closed  base + eco-close 69ad4ce route, kept wires  -         -           -          0        2        1 M2 short, 1 NDR spacing marker
+q2      85de884, RAM views       detailed place    -27.6     -61.1       +9.3       -        -        link RAM corner views
+q2o     85de884                  detailed place    -28.8     -834.3      +9.4       -        -        10% derate, as before
+q1      520cd1c                  detailed place    -14.6     -21.6       +9.4       -        -        mends without tracker
+r10     4ab83e0                  clock tree        +0.61     0           +10.0      -        -        665 hold buffers
+r10     4ab83e0                  global route      +0.05     0           -0.8       0        -        128,483 cells synthesized
 ======= ======================== ================= ========= =========== ========== ======== ======== ========================
 
 Records:
@@ -141,6 +146,8 @@ Records:
   the flow to its final database, the hold miss that the closing repair
   left at scan chain 14's first register, the delay-cell step that takes
   it, and how far the run went.
+- ``22_defect_mends.rst``: mends of the RTL after ``r7n`` with their bench
+  cases, the link RAMs' corner views at placement, and the layout ``r10``
 
 The ``r7`` rows are the flow's own logs (tree and global route, both
 corners loaded) and ``make timing`` on the placed database; its route row's

@@ -2802,7 +2802,7 @@ module tdf_tb;
     traffic_none();
   endtask
 
-  // Least rates of short picks, interface specification section 16.2
+  // Least rates of short picks, interface specification section 16.1
   localparam int MERGED_STARTS  = 340;
   localparam int ROTATING_GAP   = 27;
 

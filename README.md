@@ -22,6 +22,19 @@ the same density.
 
 ## Status
 
+The RTL of this commit is not laid out. Since `r7n`'s RTL (`5a3ee7c`) it has these mends,
+each with a bench case that failed before it and passes now (runs/22_defect_mends.rst): a
+queue handed back by a chainer makes no status event; `qstat_ready_pkt` at the end of a
+service stopped by its packet limit sees the link words already walked; the reclaim sweep
+leaves the escape reserve holder alone, so a queue picked at any interval sends while the
+pool is short; the holder's low-water fetch waits like any other; completed reads leave the
+read tracker from behind a held head, so a held read stops only its own queue; the owned
+limit is 8 x `READS_IN_FLIGHT` + 256 descriptors; a chainer walk refused four cycles in a row
+goes ahead at its link bank; and the lane output register is the fifth pool read stage.
+The link RAMs are now timed with generated SS, TT and FF views. Run `r10` is the layout of
+this RTL (commit `4ab83e0`) and is recorded in runs/22_defect_mends.rst; it was not
+repaired or signed off. Every figure below that names `r7n` is of the earlier RTL.
+
 The design is not signed off: the throughput goal is open. The best database is flow run
 `r7n` (runs/20_r7n_grid_strip.rst). Its second sign-off run of every check, with the
 pending file of commit `a2048f4` (`signoff run signoff/tdf.toml -D variant=r7n -j 8
@@ -129,6 +142,13 @@ that carries this README.
 | Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,642; 1,240 over 109 queues (`workload.wide`, a figure only); 1,778 with the flags in flops, not kept | `signoff run --only bench`; bench `test=workload` on branch `throughput-third` | `853152a`; `a46b35f` | open, in `signoff/pending` after three attempts (runs/10_throughput.rst, sections 3, 8 and 9) |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 931 and 926 | bench `test=lanes` | `c4babbe` | met |
 | Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 526 and 527 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | `a28dc3b` | open, listed miss (review O5) |
+| One status event per pick's service, none for a hand-back (interface 9) | one event per service in four rounds | bench `services.waiting_loads` | `4ab83e0` | met in the RTL, not laid out |
+| `qstat_ready_pkt` 1 at the end of a service stopped by its limit with a further packet visible | 24 of 24 (packet lengths 1 to 8, limits 1 to 3) | bench `services.limit_hints` | `4ab83e0` | met in the RTL, not laid out; an end of service with a later pick of its port waiting can still read 0 |
+| A queue picked at any interval sends while the pool is short (interface 12.3) | sent within four picks at 1,500 and 3,000 cycles | bench `sweep.rare_picks` | `4ab83e0` | met in the RTL, not laid out; it rests on the queue winning the escape reserve, which took up to seven picks in one of ten seeds of a probe |
+| No low-water read of the reserve holder while 256 or fewer blocks are free (interface 7.1) | no read in 20,000 cycles | bench `sweep.holder_refetch` | `4ab83e0` | met in the RTL, not laid out |
+| A held read stops only its own queue (interface 7.4) | the other queue sends with one held queue at 32 reads in flight and two at 64 | bench `reads.held_heads`, `make check-reads-64` | `4ab83e0` | met in the RTL, not laid out; a queue whose every read is held still takes an entry a read, so section 7.4's guarantee holds for queues that keep fewer than `READS_IN_FLIGHT` IDs |
+| One busy queue per port near the covered round trip, at 64 reads in flight (bench bar 900) | 999 and 1,000 | `make check-reads-64` (`reads.round_trip`) | `4ab83e0` | met in the RTL, not laid out |
+| Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 24 and 20 cycles; the 28 to 29 cycles seen elsewhere were not reproduced in the bench | bench `services.rotating_refills` | `4ab83e0` | met in the bench; a run of free-list pops in one link bank is outside the walk's bound and gave one 28-cycle gap in a probe |
 | Every bench run passes | 16 of 16 items, with the stop bounds of review O15, the clear race and status order of O17 and the ring reset during a waiting DISABLE of O16 | `signoff run --only lock,design,bench,coverage,mutants` | `853152a` | met |
 | Coverage of lines and branches, 90% | 99.41% and 99.29% (99.68% and 99.56% on `89ca1aa`, with the shared random stream) | as above | `853152a` | met, in CI |
 | Mutants caught, 26 of 30 and 14 of 20 | 30 of 30, 19 of 20; mutant 92 (review O7) survives, and no port-visible bound was found that separates it | as above | `853152a` | met, in CI |
@@ -202,9 +222,10 @@ CI, and so does `make check-misses`, which fails on its listed miss.
 | `make signoff` | everything from the sources: the flow to its final database, `make eco-close` on it as run `$(VARIANT)_closed` (made again only when the final database or a script of the repair is newer than that run's GDS, so that a stopped run goes on from the views), the views of that run, then `signoff run` and the project's checks: placement, floorplan and Vt on that run's final database, scan shift on the netlist written from it, and the reset and pool latency simulations of the RTL. Every step runs even after a failure, their summary lines are printed at the end (log in `build/flow/signoff_$(VARIANT)_closed.log`), and any failure fails the target |
 | `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt`, `check-review` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
 | `make eco ECO_FROM=RUN VARIANT=NEW` | slew, setup and hold repair on a routed run's final database (`ECO_DB` may name its `5_route.odb`), then `make eco-route`: a detailed routing of the whole block from the updated global routes, fill, final report and GDS (flow/eco.tcl, flow/eco_route.tcl; run `r7e`) |
-| `make eco-fix ECO_FROM=RUN VARIANT=NEW` | the grid built again from flow/pdn.tcl, the notch strip kept out of routing on M2 to M7 (windows at the notch ports) and its nets routed again, slew repair on the source run's SPEF, the clock edits of run `r7y`, then `make eco-route TDF_ECO_KEEP_WIRES=1`, which routes only the changed nets, the scan-enable nets and the nets with a non-default rule, with fresh global routes clipped to the outside of the notch (flow/eco_fix.tcl, flow/eco_route.tcl; runs/18_r7y_eco.rst) |
+| `make eco-fix ECO_FROM=RUN VARIANT=NEW` | the grid built again from flow/pdn.tcl, the notch strip kept out of routing on M2 to M7 (windows at the notch ports) and its nets routed again, slew repair on the source run's SPEF, the clock edits of run `r7y`, then `make eco-route TDF_ECO_KEEP_WIRES=1`, which routes only the changed nets, the scan-enable nets and the nets with a non-default rule, with fresh global routes clipped to the outside of the notch (flow/eco_fix.tcl, flow/eco_route.tcl; runs/18_r7y_eco.rst); while the router's report lists markers, up to two more sessions route the nets that it names again (flow/eco_clean.tcl, not yet run on a routed database) |
 | `make eco-close ECO_FROM=RUN VARIANT=NEW` | the closing repair of a run from the sources in one session: port buffers, the clock edits of run `r7y`, slew, setup, hold and Vt swaps on the run's SPEF, then the same kept-wire routing (flow/eco_close.tcl) |
 | `make check-misses` | the bench cases that fail on the design (tb/README.rst, section 10); fails until they pass |
+| `make check-reads-64` | the bench's `+test=reads` on the design built with 64 reads in flight (tb/README.rst, section 12), about 3 minutes |
 | `make throughput-waits` | the wait counts of the context pipe, chainers, link banks and read tracker on the workload and on short-pick bursts |
 | `make cells` | synthesized cells per unit |
 | `make timing` | setup and hold at SS on the placed database |
