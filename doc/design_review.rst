@@ -702,22 +702,27 @@ the register writes its bank at the edge that ends t+2 at the earliest.
        let go, all 768 descriptors sent. A copy that offered fetches on any
        free entry failed the tracker assertion at cycle 4,258.
    * - V4
-     - moderate, open
-     - A misc op can wait for ever behind lane heads of its queue. In the
-       RTL ``lane_head_holds`` has no age limit, so the misc slot has no
-       bound against lane traffic of its queue. The deadlock of the case
-       does not follow, because a chainer at the visible index with no
-       refresh pending ends its pick, its visible index comes from the
-       tracker through lane queries and not from the completion, a retried
-       load comes back only after its answer, and lane 1 waits while lane 0's
-       head is the same queue.
-     - None yet. The finding's age rule or a retry that does not count as a
-       lane head would give a bound.
+     - moderate, fixed
+     - A misc op can wait for ever behind lane heads of its queue. The RTL
+       had no age limit on ``lane_head_holds``. With merged picks of one queue per port every two cycles, a lane's op FIFO
+       is almost never empty, so a read completion waited 89 cycles at the
+       misc head and its fetch 71, the fetch scheduler and doorbells stalled
+       behind them, and the lanes fell to 355 and 335 descriptors per 1,000
+       cycles against the 340 of interface section 16.1.
+     - A misc op held by lane heads of its queue for four cycles in a row is
+       overdue and no longer waits for them. A lane head of its queue is
+       held only in the cycle the op passes, so a stalled W, a re-read or a
+       visibility grant that the op waits for still lets the lane go ahead.
+       A head that needs a re-read keeps its priority (plan section 6.1).
      - ``v4``: queue 9 picked on both ports on every cycle the pick port
        allowed, then held on lane 0 with packets of 8 to 16 while port 1
        picked it, round trip 20, 7,000 cycles. The misc op waited at most
-       12 cycles, 1,138 status events came at most 44 cycles apart. A copy
-       whose misc op waited for any lane op failed the 24-cycle limit.
+       9 cycles and was held by lane heads at most 6, and 1,102 status
+       events came at most 39 cycles apart. On a copy whose re-read heads also
+       yield, ``v2`` sends descriptors of queue 122 as queue 118. Bench run ``queues`` (case "merged picks, one queue per port,
+       1 descriptor") gives 421 to 436 descriptors per 1,000 cycles per lane
+       at seeds 1 to 6. A copy whose misc op waited for any lane op failed
+       the 24-cycle limit.
    * - V5
      - moderate, open
      - The flags request has no bound. In the RTL no walk waits for a flag:

@@ -548,6 +548,16 @@ misc       a head re-read is outstanding for the queue
 misc       its own X0 to X3 still hold the queue
 ========== ====================================================================
 
+A misc operation on a cached queue that lane heads have held for four cycles
+in a row is overdue and stops waiting for them. A lane head of that queue is
+then held, and takes no visibility query, in exactly the cycles in which the
+misc operation passes, and after that it waits for the operation in X1 to X3
+as usual. Holding it in other cycles could deadlock against a stalled W or a
+re-read that the misc operation waits for. A lane head that needs a head
+re-read keeps its priority, because its re-read could otherwise start in the
+cycle a fetch passes and read the old tail's next pointer before the fetch
+writes it.
+
 A miss, of a lane or of the misc slot, is also held back while a misc
 operation of its queue is in X0 to X3, or while the bypass write-back
 register holds the bank of its queue. A queue that is not cached therefore

@@ -828,6 +828,46 @@ module context_pipe
   end
 
   // ---------------------------------------------------------------------------
+  // Misc op overdue on lane heads
+  // ---------------------------------------------------------------------------
+
+  localparam int MISC_PATIENCE = 4;
+
+  logic [2:0]       misc_refusals;
+  logic             misc_overdue;
+  logic [LANES-1:0] misc_lane_match;
+  logic             misc_yield;
+  logic [LANES-1:0] misc_turn;
+  logic             misc_can_pass;
+  logic             misc_hit_pass;
+  logic             misc_need_vis;
+
+  always_ff @(posedge clk) begin
+    if (reset || misc_pass || !misc_head_valid || !lane_head_holds[MISC]) begin
+      misc_refusals <= '0;
+      misc_overdue  <= 1'b0;
+    end else if (misc_refusals != 3'(MISC_PATIENCE)) begin
+      misc_refusals <= misc_refusals + 3'd1;
+      misc_overdue  <= misc_refusals == 3'(MISC_PATIENCE - 1);
+    end
+  end
+
+  // A head that needs a re-read keeps its turn, because its re-read could
+  // start in the cycle a fetch passes and read the old tail's next pointer
+  // before the fetch writes it.
+  for (genvar l = 0; l < LANES; l++) begin : g_misc_match
+    assign misc_lane_match[l] = lane_head_valid[l] & (head_queue[l] == head_queue[MISC]);
+  end
+
+  assign misc_yield = misc_overdue & ~|(misc_lane_match & reread_need);
+
+  // A lane head of the overdue queue yields only in a cycle in which the
+  // misc op passes. Holding it longer would deadlock against a stalled W or
+  // a re-read that the misc op itself waits for. A held head also takes no
+  // visibility query, since its answer would go to the wrong stage.
+  assign misc_turn = misc_lane_match & {LANES{misc_yield}};
+
+  // ---------------------------------------------------------------------------
   // Visibility queries
   // ---------------------------------------------------------------------------
 
@@ -1027,8 +1067,8 @@ module context_pipe
     assign can_pass = (head_hit[l] | no_entry) & ~misc_holds[l] & ~w_holds[l] & ~lane_conflict & reread_ready_for[l]
                     & w_free[l];
 
-    assign vis_request[l] = can_pass & need_vis;
-    assign lane_pass[l]   = can_pass & (~need_vis | vis_grant[l]);
+    assign vis_request[l] = can_pass & need_vis & ~(misc_turn[l] & misc_can_pass & ~misc_need_vis);
+    assign lane_pass[l]   = can_pass & (~need_vis | vis_grant[l]) & ~(misc_turn[l] & misc_hit_pass);
 
     // W: read, modify and write the entry in one cycle
     assign w_context.fetch    = entry_fetch[w_entry[l]];
@@ -1386,9 +1426,6 @@ module context_pipe
   // Misc pipeline: L
   // ---------------------------------------------------------------------------
 
-  logic misc_need_vis;
-  logic misc_can_pass;
-  logic misc_hit_pass;
   logic misc_bypass_request;
   logic misc_bypass_pass;
   logic x0_open;
@@ -1408,8 +1445,9 @@ module context_pipe
   assign x0_open    = ~x0_valid | x0_advance;
 
   // An op on a cached queue goes from the lookup straight to X1, and only
-  // once X0 is empty, so that it never passes an older op.
-  assign misc_can_pass = head_hit[MISC] & ~misc_holds[MISC] & ~w_holds[MISC] & ~lane_head_holds[MISC]
+  // once X0 is empty, so that it never passes an older op. An overdue op
+  // stops waiting for lane heads of its queue, which yield to it instead.
+  assign misc_can_pass = head_hit[MISC] & ~misc_holds[MISC] & ~w_holds[MISC] & (~lane_head_holds[MISC] | misc_yield)
                        & ~reread_holds[MISC] & ~x0_valid & x1_open;
 
   // An op without a visibility query that misses reads the bank word and
