@@ -721,8 +721,9 @@ the register writes its bank at the edge that ends t+2 at the earliest.
        events came at most 39 cycles apart. On a copy whose re-read heads also
        yield, ``v2`` sends descriptors of queue 122 as queue 118. Bench run ``queues`` (case "merged picks, one queue per port,
        1 descriptor") gives 421 to 436 descriptors per 1,000 cycles per lane
-       at seeds 1 to 6. A copy whose misc op waited for any lane op failed
-       the 24-cycle limit.
+       at seeds 1 to 6. The copy ``lane_hold`` of ``make check-review-bad``,
+       whose misc op is held by any lane op, now meets the 24-cycle limit
+       (12 cycles at most), so that check no longer rejects it.
    * - V5
      - moderate, open
      - The flags request has no bound. In the RTL no walk waits for a flag:
