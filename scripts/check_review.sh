@@ -181,11 +181,13 @@ if want tracker_full; then
 fi
 
 # Misc lookup held by any lane op from the heads to P2, not only by a
-# head of its queue
+# head of its queue, and never overdue
 if want lane_hold; then
     mutate lane_hold rtl/context_pipe.sv \
         "assign lane_head_holds[s]   = (lane_head_valid[0] & (head_queue[0] == head_queue[s]))" \
-        "assign lane_head_holds[s]   = ((s == MISC) & (|lane_head_valid | |w_valid | |p1_valid | |p2_valid)) | (lane_head_valid[0] & (head_queue[0] == head_queue[s]))"
+        "assign lane_head_holds[s]   = ((s == MISC) & (|lane_head_valid | |w_valid | |p1_valid | |p2_valid)) | (lane_head_valid[0] & (head_queue[0] == head_queue[s]))" \
+        "assign misc_yield = misc_overdue & ~|(misc_lane_match & reread_need);" \
+        "assign misc_yield = 1'b0;"
     expect lane_hold "REVIEW ERROR.*held by lane heads" +case=v4 +lane_hold_limit=24
 fi
 
