@@ -703,8 +703,8 @@ the register writes its bank at the edge that ends t+2 at the earliest.
        free entry failed the tracker assertion at cycle 4,258.
    * - V4
      - moderate, fixed
-     - A misc op can wait for ever behind lane heads of its queue. The RTL
-       had no age limit on ``lane_head_holds``. With merged picks of one queue per port every two cycles, a lane's op FIFO
+     - A misc op can wait for ever behind lane heads of its queue, since
+       ``lane_head_holds`` has no age limit. With merged picks of one queue per port every two cycles, a lane's op FIFO
        is almost never empty, so a read completion waited 89 cycles at the
        misc head and its fetch 71, the fetch scheduler and doorbells stalled
        behind them, and the lanes fell to 355 and 335 descriptors per 1,000
@@ -721,9 +721,9 @@ the register writes its bank at the edge that ends t+2 at the earliest.
        events came at most 39 cycles apart. On a copy whose re-read heads also
        yield, ``v2`` sends descriptors of queue 122 as queue 118. Bench run ``queues`` (case "merged picks, one queue per port,
        1 descriptor") gives 421 to 436 descriptors per 1,000 cycles per lane
-       at seeds 1 to 6. The copy ``lane_hold`` of ``make check-review-bad``,
-       whose misc op is held by any lane op, now meets the 24-cycle limit
-       (12 cycles at most), so that check no longer rejects it.
+       at seeds 1 to 6. The copy ``lane_hold`` of ``make check-review-bad``
+       holds the misc op behind any lane op and never lets it become
+       overdue, and ``v4`` rejects it.
    * - V5
      - moderate, open
      - The flags request has no bound. In the RTL no walk waits for a flag:
