@@ -73,7 +73,13 @@ lanes against 340. Over seeds 1 to 6 lane 1 gives 335 to 363 on
 the cause of review finding V4: a read completion of the picked queue
 waited 89 cycles at the head of the context pipe's misc FIFO, and its fetch
 71 cycles, while the lane's op FIFO always held an op of that queue, and the
-lane ran out of visible descriptors.
+lane ran out of visible descriptors. The mend of commit ``e1b0b7c`` lets a
+misc op that lane heads of its queue have held four cycles in a row go
+ahead of them, holding a lane head only in the cycle the op passes; an
+earlier form that held the lane from the fourth cycle on hung four bench
+runs. With it ``test=queues`` gives 421 to 436 packets per 1,000 cycles per
+lane at seeds 1 to 6, and ``make check-misses`` 535 and 532. Run ``r10``
+below does not have this mend.
 
 2 Link RAM views at placement
 =============================

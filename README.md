@@ -30,10 +30,11 @@ leaves the escape reserve holder alone, so a queue picked at any interval sends 
 pool is short; the holder's low-water fetch waits like any other; completed reads leave the
 read tracker from behind a held head, so a held read stops only its own queue; the owned
 limit is 8 x `READS_IN_FLIGHT` + 256 descriptors; a chainer walk refused four cycles in a row
-goes ahead at its link bank; and the lane output register is the fifth pool read stage.
-The link RAMs are now timed with generated SS, TT and FF views. Run `r10` is the layout of
-this RTL (commit `4ab83e0`) and is recorded in runs/22_defect_mends.rst; it was not
-repaired or signed off. Every figure below that names `r7n` is of the earlier RTL.
+goes ahead at its link bank; the lane output register is the fifth pool read stage; and a
+misc operation that lane heads of its queue have held four cycles goes ahead of them (review
+V4). The link RAMs are now timed with generated SS, TT and FF views. Run `r10` is the layout
+of commit `4ab83e0`, this RTL without the V4 mend, and is recorded in
+runs/22_defect_mends.rst; it was not repaired or signed off. Every figure below that names `r7n` is of the earlier RTL.
 
 The design is not signed off: the throughput goal is open. The best database is flow run
 `r7n` (runs/20_r7n_grid_strip.rst). Its second sign-off run of every check, with the
@@ -149,6 +150,7 @@ that carries this README.
 | A held read stops only its own queue (interface 7.4) | the other queue sends with one held queue at 32 reads in flight and two at 64 | bench `reads.held_heads`, `make check-reads-64` | `4ab83e0` | met in the RTL, not laid out; a queue whose every read is held still takes an entry a read, so section 7.4's guarantee holds for queues that keep fewer than `READS_IN_FLIGHT` IDs |
 | One busy queue per port near the covered round trip, at 64 reads in flight (bench bar 900) | 999 and 1,000 | `make check-reads-64` (`reads.round_trip`) | `4ab83e0` | met in the RTL, not laid out |
 | Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 24 and 20 cycles; the 28 to 29 cycles seen elsewhere were not reproduced in the bench | bench `services.rotating_refills` | `4ab83e0` | met in the bench; a run of free-list pops in one link bank is outside the walk's bound and gave one 28-cycle gap in a probe |
+| Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | 421 to 436 at seeds 1 to 6 (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | `9586da2` | met in the RTL, not laid out |
 | Every bench run passes | 16 of 16 items, with the stop bounds of review O15, the clear race and status order of O17 and the ring reset during a waiting DISABLE of O16 | `signoff run --only lock,design,bench,coverage,mutants` | `853152a` | met |
 | Coverage of lines and branches, 90% | 99.41% and 99.29% (99.68% and 99.56% on `89ca1aa`, with the shared random stream) | as above | `853152a` | met, in CI |
 | Mutants caught, 26 of 30 and 14 of 20 | 30 of 30, 19 of 20; mutant 92 (review O7) survives, and no port-visible bound was found that separates it | as above | `853152a` | met, in CI |
