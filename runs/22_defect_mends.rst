@@ -7,7 +7,7 @@
 
 Each mend below has a bench case, written from the rule in the interface
 specification, that failed on the RTL of commit ``85de884`` and passes on
-commit ``4ab83e0``. The cases form the runs ``+test=services``,
+commit ``05825bc``. The cases form the runs ``+test=services``,
 ``+test=sweep`` and ``+test=reads``, which join the sign-off's runs with
 this series. The figures come from Verilator builds of ``tdf_tb`` as
 ``scripts/check_misses.sh`` builds it, at ``+period_ns=1.12``.
@@ -18,7 +18,7 @@ this series. The figures come from Verilator builds of ``tdf_tb`` as
 
    * - Case
      - On ``85de884``
-     - On ``4ab83e0``
+     - On ``05825bc``
    * - ``services.waiting_loads``
      - queue 20 gave two status events for its one service in each of four
        rounds, the first before its packet left lane 1
@@ -63,17 +63,17 @@ ahead of every requester but the pop and pending write-backs
 (``rtl/link_store.sv``); the reorder slots of ``rtl/pool_store.sv`` are gone
 and the chainer's lane output register is P5.
 
-Figures of other runs on ``4ab83e0``: ``test=workload`` 1,624 descriptors per
+Figures of other runs on ``05825bc``: ``test=workload`` 1,624 descriptors per
 1,000 cycles (1,642 on ``85de884``), ``make check-misses`` 533 and 533 on the
 short picks (526 and 527). ``test=queues`` fails at seed 1: merged
 1-descriptor picks reach 355 and 335 packets per 1,000 cycles on the two
 lanes against 340. Over seeds 1 to 6 lane 1 gives 335 to 363 on
-``4ab83e0``, and with the read tracker of ``85de884`` seed 3 gave 339 and
+``05825bc``, and with the read tracker of ``85de884`` seed 3 gave 339 and
 337, so the miss is older than the tracker change. A trace of seed 1 shows
 the cause of review finding V4: a read completion of the picked queue
 waited 89 cycles at the head of the context pipe's misc FIFO, and its fetch
 71 cycles, while the lane's op FIFO always held an op of that queue, and the
-lane ran out of visible descriptors. The mend of commit ``e1b0b7c`` lets a
+lane ran out of visible descriptors. The mend of commit ``7507f25`` lets a
 misc op that lane heads of its queue have held four cycles in a row go
 ahead of them, holding a lane head only in the cycle the op passes; an
 earlier form that held the lane from the fourth cycle on hung four bench
@@ -120,7 +120,7 @@ On the same placement the link RAMs' paths lose 34 ps at their outputs and
 10 ps at their inputs, and every one keeps at least +26.9 ps. The design's
 worst path passes no RAM.
 
-Placement of commit ``520cd1c`` (the mends of the chainer, sweep and pool
+Placement of commit ``9300fea`` (the mends of the chainer, sweep and pool
 read, without the tracker and link bank changes), run ``q1``: WNS -14.6 ps
 (``m_axi_rvalid`` to ``u_read_tracker/m_axi_rready``), TNS -21.6 ps, hold
 +9.4 ps.
@@ -128,7 +128,7 @@ read, without the tracker and link bank changes), run ``q1``: WNS -14.6 ps
 3 Run r10
 =========
 
-A clean clone of commit ``4ab83e0``, ``build/`` linked to an empty folder,
+A clean clone of commit ``05825bc``, ``build/`` linked to an empty folder,
 ``make finish THREADS=12``, started at 17:59 UTC. Bench simulations at
 three threads ran beside it.
 

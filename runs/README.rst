@@ -83,9 +83,9 @@ closed  base + eco-close 69ad4ce ECO repair        +8.4      0           -7.5 FF
 closed  base + eco-close 69ad4ce route, kept wires  -         -           -          0        2        1 M2 short, 1 NDR spacing marker
 q2      85de884, RAM views       detailed place    -27.6     -61.1       +9.3       -        -        link RAM corner views
 q2o     85de884                  detailed place    -28.8     -834.3      +9.4       -        -        10% derate, as before
-q1      520cd1c                  detailed place    -14.6     -21.6       +9.4       -        -        mends without tracker
-r10     4ab83e0                  clock tree        +0.61     0           +10.0      -        -        665 hold buffers
-r10     4ab83e0                  global route      +0.05     0           -0.8       0        -        128,483 cells synthesized
+q1      9300fea                  detailed place    -14.6     -21.6       +9.4       -        -        mends without tracker
+r10     05825bc                  clock tree        +0.61     0           +10.0      -        -        665 hold buffers
+r10     05825bc                  global route      +0.05     0           -0.8       0        -        128,483 cells synthesized
 ======= ======================== ================= ========= =========== ========== ======== ======== ========================
 
 Records:
