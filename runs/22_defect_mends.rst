@@ -78,8 +78,8 @@ misc op that lane heads of its queue have held four cycles in a row go
 ahead of them, holding a lane head only in the cycle the op passes; an
 earlier form that held the lane from the fourth cycle on hung four bench
 runs. With it ``test=queues`` gives 421 to 436 packets per 1,000 cycles per
-lane at seeds 1 to 6, and ``make check-misses`` 535 and 532. Run ``r10``
-below does not have this mend.
+lane at seeds 1 to 6, and ``make check-misses`` 535 and 532. ``test=workload``
+gives 1,607 with it. Run ``r10`` below does not have this mend.
 
 2 Link RAM views at placement
 =============================

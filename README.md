@@ -50,7 +50,7 @@ still listed, had failed only on those rows. On `r7n`:
   of 24), `mutants`, `bench`, `coverage`, `crossings`, `sdc`, `constrained`, `exceptions`
   and `record`; the project's scan, Vt, placement and floorplan checks pass on its final
   database, and the hand-off views built from it agree with sign-off; `--release` was not run;
-- open, in `signoff/pending`: the throughput goal (1,642 against 2,000) and the short-pick
+- open, in `signoff/pending`: the throughput goal (1,642 against 2,000 on `r7n`'s RTL, 1,607 on this one) and the short-pick
   miss of `make check-misses`;
 - a known weakness that sign-off does not judge: the detailed router left one M5 spacing
   marker where a clock root net of the read tracker, whose non-default rule asks for double
@@ -86,7 +86,7 @@ one session, and `make signoff` runs it after the flow; on `r7`'s database it me
 went through global routing.
 
 The throughput goal stays open after three attempts at its cause (runs/10_throughput.rst,
-sections 3, 8 and 9): 1,642 descriptors per 1,000 cycles against 2,000 on the current bench.
+sections 3, 8 and 9): 1,642 descriptors per 1,000 cycles against 2,000 before the mends of record 22 and 1,607 after them.
 The third attempt, the end-of-packet flags in flops beside the link banks, reached 1,778 but
 added 25,600 cells, more than the outline fixed at RTL freeze holds, and stays on its branch.
 The gate-level miss of `test=queues` was a bench race (one `$urandom` stream shared by every
@@ -140,9 +140,9 @@ that carries this README.
 
 | Target | Measured | Run | Commit | State |
 |---|---|---|---|---|
-| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,642; 1,240 over 109 queues (`workload.wide`, a figure only); 1,778 with the flags in flops, not kept | `signoff run --only bench`; bench `test=workload` on branch `throughput-third` | `853152a`; `a46b35f` | open, in `signoff/pending` after three attempts (runs/10_throughput.rst, sections 3, 8 and 9) |
+| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,607 on this RTL, 1,642 before the mends of runs/22_defect_mends.rst (commit `85de884`); 1,240 over 109 queues (`workload.wide`, a figure only); 1,778 with the flags in flops, not kept | `signoff run --only bench`; bench `test=workload` on branch `throughput-third` | `853152a`; `a46b35f` | open, in `signoff/pending` after three attempts (runs/10_throughput.rst, sections 3, 8 and 9) |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 931 and 926 | bench `test=lanes` | `c4babbe` | met |
-| Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 526 and 527 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | `a28dc3b` | open, listed miss (review O5) |
+| Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 535 and 532 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | this commit | open, listed miss (review O5) |
 | One status event per pick's service, none for a hand-back (interface 9) | one event per service in four rounds | bench `services.waiting_loads` | `05825bc` | met in the RTL, not laid out |
 | `qstat_ready_pkt` 1 at the end of a service stopped by its limit with a further packet visible | 24 of 24 (packet lengths 1 to 8, limits 1 to 3) | bench `services.limit_hints` | `05825bc` | met in the RTL, not laid out; an end of service with a later pick of its port waiting can still read 0 |
 | A queue picked at any interval sends while the pool is short (interface 12.3) | sent within four picks at 1,500 and 3,000 cycles | bench `sweep.rare_picks` | `05825bc` | met in the RTL, not laid out; it rests on the queue winning the escape reserve, which took up to seven picks in one of ten seeds of a probe |
