@@ -378,6 +378,7 @@ ci-layout:
 ci-rtl-checks:
 	$(MAKE) check-reset-x check-reset-x-bad check-pool-latency check-pool-latency-bad
 	$(MAKE) check-review check-review-bad
+	$(MAKE) check-runs
 
 # The project's own checks on the placed database
 ci-checks:

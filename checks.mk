@@ -6,7 +6,7 @@ CHECKS := $(CURDIR)/build/checks
 
 .PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad \
 	check-pool-latency check-pool-latency-bad check-vt check-vt-bad throughput-waits check-misses \
-	check-review check-review-bad check-reads-64
+	check-review check-review-bad check-reads-64 check-runs
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -145,10 +145,15 @@ check-review-bad:
 	scripts/check_review.sh $(CHECKS)/review bad
 
 # ----------------------------------------------------------------------------
-# Reads in flight at 64
+# Bench runs outside the sign-off's list
 # ----------------------------------------------------------------------------
 
 # The bench's reads run with the design built at READS_IN_FLIGHT = 64, which
 # the sign-off does not build, about four minutes
 check-reads-64:
-	scripts/check_reads_64.sh $(CHECKS)/reads_64
+	scripts/check_runs.sh $(CHECKS)/reads_64 64 reads
+
+# The runs services, sweep and reads at the default size. The sign-off takes
+# at most twelve bench runs, so these run here, about four minutes
+check-runs:
+	scripts/check_runs.sh $(CHECKS)/runs 32 services sweep reads

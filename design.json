@@ -71,9 +71,6 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=registers",
-      "+test=services",
-      "+test=sweep",
-      "+test=reads",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -9,10 +9,10 @@ Assabet-TDF Own Checks
 1 Design
 ========
 
-Seven checks cover targets that the sign-off command does not measure. Each
+Eight checks cover targets that the sign-off command does not measure. Each
 is a make target from ``checks.mk``, prints one PASS or FAIL line per rule and
 exits with status 1 on any FAIL, or when a tool, input file or verdict line is
-missing. Each of them but ``check-misses`` and ``check-reads-64`` has a twin target ending in ``-bad``
+missing. Each of them but ``check-misses``, ``check-runs`` and ``check-reads-64`` has a twin target ending in ``-bad``
 that runs it on a committed fault and passes only when the check fails on
 that fault. Scratch files go to ``build/checks``.
 
@@ -29,15 +29,18 @@ Target                   Input                                  Run time
 ``check-misses``         RTL and bench files of ``design.json`` 4 min
 ``check-review``         ``tests/review_tb.sv`` with the RTL     2 min
 ``check-reads-64``       RTL and bench at 64 reads in flight    3 min
+``check-runs``           RTL and bench files of ``design.json`` 3 min
 ======================== ====================================== ===========
 
 ``check-misses`` has no ``-bad`` twin: it runs the bench cases that fail on
 the design (``+test=misses``, tb/README.rst section 10) and fails until every
 one of them passes, so its failing state is the one seen today.
 
-``check-reads-64`` builds the bench with the design at 64 reads in flight
-and runs ``+test=reads`` (tb/README.rst, section 12). Its cases fail on the
-RTL of commit ``85de884`` (runs/22_defect_mends.rst, section 1).
+``check-runs`` runs ``+test=services``, ``+test=sweep`` and ``+test=reads``,
+which the sign-off cannot take since it allows twelve bench runs, and
+``check-reads-64`` runs ``+test=reads`` with the design built at 64 reads in
+flight (tb/README.rst, section 12). Their cases fail on the RTL of commit
+``85de884`` (runs/22_defect_mends.rst, section 1).
 
 ``NETLIST`` defaults to a netlist written from ``PLACED`` by
 ``scripts/write_netlist.tcl``, and ``DATABASE`` to the final database.

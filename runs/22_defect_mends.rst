@@ -8,8 +8,8 @@
 Each mend below has a bench case, written from the rule in the interface
 specification, that failed on the RTL of commit ``85de884`` and passes on
 commit ``05825bc``. The cases form the runs ``+test=services``,
-``+test=sweep`` and ``+test=reads``, which join the sign-off's runs with
-this series. The figures come from Verilator builds of ``tdf_tb`` as
+``+test=sweep`` and ``+test=reads``, which ``make check-runs`` builds and runs in CI, since
+the sign-off takes at most twelve bench runs. The figures come from Verilator builds of ``tdf_tb`` as
 ``scripts/check_misses.sh`` builds it, at ``+period_ns=1.12``.
 
 .. list-table::

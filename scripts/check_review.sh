@@ -200,13 +200,14 @@ if want flags_wait; then
 fi
 
 # Walks let onto a block whose next-pointer request waits, with the writes
-# held 24 cycles, so reads complete before them
+# held 24 cycles, so reads complete before them. The lane then sends a
+# descriptor never written, or one of another queue left in the block
 if want next_late; then
     next_lag 24
     mutate next_late rtl/link_store.sv "${without_walk_hold[@]}" "${lag_edits[@]}"
     expect next_late "REVIEW ERROR.*trusts its next pointer" +case=v6
-    grep -q "^ERROR.*lane[01] queue [0-9]*: .* was never written by the host" "$work/next_late/case.log" \
-        || fail "next_late: no lane sent a descriptor that the host never wrote"
+    grep -q "^ERROR.*lane[01] queue [0-9]*: .* was never written by the host\|^ERROR.*lane[01]: descriptor of queue [0-9]* index [0-9]* sent as queue" \
+        "$work/next_late/case.log" || fail "next_late: no lane sent a descriptor that the host never wrote to that queue"
 fi
 
 echo "check_review: every bad copy rejected"

@@ -1,21 +1,25 @@
 #!/bin/bash
 # ============================================================================
-# check_reads_64.sh : reads run of the bench at 64 reads in flight
+# check_runs.sh : bench runs outside the sign-off's list
 # ============================================================================
 
+# Usage: check_runs.sh WORK READS_IN_FLIGHT RUN...
 set -u -o pipefail
 
 work=$1
+reads=$2
+shift 2
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 fail() {
-    echo "FAIL reads_64: $*"
+    echo "FAIL runs: $*"
     exit 1
 }
 
 for tool in verilator python3; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
+[ $# -gt 0 ] || fail "no run named"
 mkdir -p "$work"
 
 # The sign-off's bench files, with the models of the clock gate and the RAMs
@@ -25,16 +29,23 @@ models="tests/models/icgx1.v tests/models/fakeram7_256x32.v views/fakeram7_256x1
 
 cd "$root"
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    +define+TDF_READS_IN_FLIGHT=64 \
+    +define+TDF_READS_IN_FLIGHT=$reads \
     --top-module tdf_tb --Mdir "$work/obj" -o tdf_tb $models $sources > "$work/verilate.log" 2>&1 \
     || { grep "%Error" "$work/verilate.log" | head -10; fail "testbench did not build"; }
 
-timeout 300 "$work/obj/tdf_tb" +test=reads +period_ns=1.12 > "$work/simulation.log" 2>&1
-status=$?
-grep "^FIGURE\|^ERROR\|^BENCH" "$work/simulation.log" | head -20
+failed=0
+for run in "$@"; do
+    timeout 300 "$work/obj/tdf_tb" +test=$run +period_ns=1.12 > "$work/$run.log" 2>&1
+    status=$?
+    grep "^FIGURE\|^ERROR\|^BENCH" "$work/$run.log" | head -20
 
-# PARAMS must give the size built, or the run checked the default
-grep -q "^NOTE .*reads: 64 reads in flight" "$work/simulation.log" || fail "PARAMS does not give 64 reads in flight"
-[ $status -eq 0 ] || fail "simulation ended with status $status"
-grep -q "^BENCH PASS" "$work/simulation.log" || fail "the reads run fails at 64 reads in flight"
-echo "check_reads_64: the reads run passes at 64 reads in flight"
+    # PARAMS must give the size built, or the run checked another one
+    if [ "$run" = reads ] && ! grep -q "^NOTE .*reads: $reads reads in flight" "$work/$run.log"; then
+        echo "FAIL runs: $run: PARAMS does not give $reads reads in flight"; failed=1
+    elif [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$work/$run.log"; then
+        echo "FAIL runs: $run fails at $reads reads in flight"; failed=1
+    else
+        echo "check_runs: $run passes at $reads reads in flight"
+    fi
+done
+exit $failed

@@ -143,13 +143,13 @@ that carries this README.
 | Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,607 on this RTL, 1,642 before the mends of runs/22_defect_mends.rst (commit `85de884`); 1,240 over 109 queues (`workload.wide`, a figure only); 1,778 with the flags in flops, not kept | `signoff run --only bench`; bench `test=workload` on branch `throughput-third` | `853152a`; `a46b35f` | open, in `signoff/pending` after three attempts (runs/10_throughput.rst, sections 3, 8 and 9) |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 931 and 926 | bench `test=lanes` | `c4babbe` | met |
 | Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 535 and 532 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | this commit | open, listed miss (review O5) |
-| One status event per pick's service, none for a hand-back (interface 9) | one event per service in four rounds | bench `services.waiting_loads` | `05825bc` | met in the RTL, not laid out |
-| `qstat_ready_pkt` 1 at the end of a service stopped by its limit with a further packet visible | 24 of 24 (packet lengths 1 to 8, limits 1 to 3) | bench `services.limit_hints` | `05825bc` | met in the RTL, not laid out; an end of service with a later pick of its port waiting can still read 0 |
-| A queue picked at any interval sends while the pool is short (interface 12.3) | sent within four picks at 1,500 and 3,000 cycles | bench `sweep.rare_picks` | `05825bc` | met in the RTL, not laid out; it rests on the queue winning the escape reserve, which took up to seven picks in one of ten seeds of a probe |
-| No low-water read of the reserve holder while 256 or fewer blocks are free (interface 7.1) | no read in 20,000 cycles | bench `sweep.holder_refetch` | `05825bc` | met in the RTL, not laid out |
-| A held read stops only its own queue (interface 7.4) | the other queue sends with one held queue at 32 reads in flight and two at 64 | bench `reads.held_heads`, `make check-reads-64` | `05825bc` | met in the RTL, not laid out; a queue whose every read is held still takes an entry a read, so section 7.4's guarantee holds for queues that keep fewer than `READS_IN_FLIGHT` IDs |
+| One status event per pick's service, none for a hand-back (interface 9) | one event per service in four rounds | `make check-runs`, case `services.waiting_loads` | `05825bc` | met in the RTL, not laid out |
+| `qstat_ready_pkt` 1 at the end of a service stopped by its limit with a further packet visible | 24 of 24 (packet lengths 1 to 8, limits 1 to 3) | `make check-runs`, case `services.limit_hints` | `05825bc` | met in the RTL, not laid out; an end of service with a later pick of its port waiting can still read 0 |
+| A queue picked at any interval sends while the pool is short (interface 12.3) | sent within four picks at 1,500 and 3,000 cycles | `make check-runs`, case `sweep.rare_picks` | `05825bc` | met in the RTL, not laid out; it rests on the queue winning the escape reserve, which took up to seven picks in one of ten seeds of a probe |
+| No low-water read of the reserve holder while 256 or fewer blocks are free (interface 7.1) | no read in 20,000 cycles | `make check-runs`, case `sweep.holder_refetch` | `05825bc` | met in the RTL, not laid out |
+| A held read stops only its own queue (interface 7.4) | the other queue sends with one held queue at 32 reads in flight and two at 64 | `make check-runs` and `make check-reads-64`, case `reads.held_heads` | `05825bc` | met in the RTL, not laid out; a queue whose every read is held still takes an entry a read, so section 7.4's guarantee holds for queues that keep fewer than `READS_IN_FLIGHT` IDs |
 | One busy queue per port near the covered round trip, at 64 reads in flight (bench bar 900) | 999 and 1,000 | `make check-reads-64` (`reads.round_trip`) | `05825bc` | met in the RTL, not laid out |
-| Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 24 and 20 cycles; the 28 to 29 cycles seen elsewhere were not reproduced in the bench | bench `services.rotating_refills` | `05825bc` | met in the bench; a run of free-list pops in one link bank is outside the walk's bound and gave one 28-cycle gap in a probe |
+| Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 24 and 20 cycles; the 28 to 29 cycles seen elsewhere were not reproduced in the bench | `make check-runs`, case `services.rotating_refills` | `05825bc` | met in the bench; a run of free-list pops in one link bank is outside the walk's bound and gave one 28-cycle gap in a probe |
 | Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | 421 to 436 at seeds 1 to 6 (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | `0d93171` | met in the RTL, not laid out |
 | Every bench run passes | 16 of 16 items, with the stop bounds of review O15, the clear race and status order of O17 and the ring reset during a waiting DISABLE of O16 | `signoff run --only lock,design,bench,coverage,mutants` | `853152a` | met |
 | Coverage of lines and branches, 90% | 99.41% and 99.29% (99.68% and 99.56% on `89ca1aa`, with the shared random stream) | as above | `853152a` | met, in CI |
@@ -227,6 +227,7 @@ CI, and so does `make check-misses`, which fails on its listed miss.
 | `make eco-fix ECO_FROM=RUN VARIANT=NEW` | the grid built again from flow/pdn.tcl, the notch strip kept out of routing on M2 to M7 (windows at the notch ports) and its nets routed again, slew repair on the source run's SPEF, the clock edits of run `r7y`, then `make eco-route TDF_ECO_KEEP_WIRES=1`, which routes only the changed nets, the scan-enable nets and the nets with a non-default rule, with fresh global routes clipped to the outside of the notch (flow/eco_fix.tcl, flow/eco_route.tcl; runs/18_r7y_eco.rst); while the router's report lists markers, up to two more sessions route the nets that it names again (flow/eco_clean.tcl, not yet run on a routed database) |
 | `make eco-close ECO_FROM=RUN VARIANT=NEW` | the closing repair of a run from the sources in one session: port buffers, the clock edits of run `r7y`, slew, setup, hold and Vt swaps on the run's SPEF, then the same kept-wire routing (flow/eco_close.tcl) |
 | `make check-misses` | the bench cases that fail on the design (tb/README.rst, section 10); fails until they pass |
+| `make check-runs` | the bench's runs `services`, `sweep` and `reads`, which the sign-off's limit of twelve bench runs leaves out; in CI, about 3 minutes |
 | `make check-reads-64` | the bench's `+test=reads` on the design built with 64 reads in flight (tb/README.rst, section 12), about 3 minutes |
 | `make throughput-waits` | the wait counts of the context pipe, chainers, link banks and read tracker on the workload and on short-pick bursts |
 | `make cells` | synthesized cells per unit |
