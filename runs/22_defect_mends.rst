@@ -123,7 +123,11 @@ worst path passes no RAM.
 Placement of commit ``9300fea`` (the mends of the chainer, sweep and pool
 read, without the tracker and link bank changes), run ``q1``: WNS -14.6 ps
 (``m_axi_rvalid`` to ``u_read_tracker/m_axi_rready``), TNS -21.6 ps, hold
-+9.4 ps.
++9.4 ps. Placement of commit ``131b0f4`` (every mend, V4 included), run
+``q3``: WNS -10.9 ps (``u_fetch_scheduler/reserve_holder[9]`` to
+``u_context_pipe/error_slots[0][5]``, the path that was second in ``q1``),
+TNS -163.9 ps, hold +9.3 ps. No path through the V4 terms of the context
+pipe's lane issue is among the worst.
 
 3 Run r10
 =========
@@ -142,7 +146,15 @@ clock tree         18.1 min   setup repaired to +0.61 ps, 665 hold buffers
 global routing     31.5 min   no overflow, 22.85%; setup repaired to
                               +0.054 ps; hold -0.785 ps at
                               ``u_fill_unit/g_leg[1].beat[499]/SI`` (RSZ-0064)
+detailed routing   101.0 min  41,143 violations at 10% of the first pass,
+                              4,113 after it, 2,786, then 7 and none after
+                              the sixth; 1,489,647 um of wire; peak 44.9 GB
+final report, GDS  8.5 min    473,505 instances with fill, 24 macros
 ================== ========== ================================================
+
+Simulation builds beside the routing were paused whenever less than 3 GB
+of memory was free, since the router's peak came within 2.7 GB of the
+machine's 47 GB.
 
 Hold repair at global routing stood for 950 iterations at -20.6 ps on
 ``u_chainer1/g_entry[0].loaded[40]/SI`` before it moved on, and left one
@@ -152,3 +164,16 @@ closing repair (``tdf_clock_edits`` in ``flow/eco_lib.tcl``) name sinks of
 ``r7``'s tree, which this tree does not share, so they must be derived
 again from this run's clock slew and port skew before ``make eco-close``
 runs on it.
+
+``doc/images/tdf_r10_routed.png`` is the final report's routing view of
+``r10`` (``final_routing.webp.png``), scaled to 550 pixels with ImageMagick
+(``convert -resize 550x550 -colors 256``). The pool's read wires on M5 to
+M7 cross the south leg and the inner corner as in ``r7n``.
+
+4 Not run
+=========
+
+The closing repair, the views, the sign-off and the project's checks on the
+final database of ``r10`` were not run, and ``r10`` lacks the V4 mend, so
+it is not the layout of the RTL that this record ends with. The link RAMs'
+timing after routing is therefore not known yet.

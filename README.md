@@ -34,7 +34,8 @@ goes ahead at its link bank; the lane output register is the fifth pool read sta
 misc operation that lane heads of its queue have held four cycles goes ahead of them (review
 V4). The link RAMs are now timed with generated SS, TT and FF views. Run `r10` is the layout
 of commit `05825bc`, this RTL without the V4 mend, and is recorded in
-runs/22_defect_mends.rst; it was not repaired or signed off. Every figure below that names `r7n` is of the earlier RTL.
+runs/22_defect_mends.rst; it routed with no violation left (1 h 41 min at twelve threads) and
+was not repaired or signed off. Its routing view is `doc/images/tdf_r10_routed.png`. Every figure below that names `r7n` is of the earlier RTL.
 
 The design is not signed off: the throughput goal is open. The best database is flow run
 `r7n` (runs/20_r7n_grid_strip.rst). Its second sign-off run of every check, with the
