@@ -170,10 +170,33 @@ runs on it.
 (``convert -resize 550x550 -colors 256``). The pool's read wires on M5 to
 M7 cross the south leg and the inner corner as in ``r7n``.
 
-4 Not run
+4 Sign-off timing of r10 before repair
+======================================
+
+``signoff run signoff/tdf.toml -D variant=base --only timing -j 8`` on the
+final database of ``r10``, before any closing repair, gave (its lines):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 728 s
+   FAIL  slack        33 of 36 items passed, 731 s
+     fail setup/func/SS: -0.03205 ns (at least 0), u_fetch_scheduler/fetch_state[0]$_SDFFE_PP0P_/QN
+          to u_fetch_scheduler/fetch_rest$_DFFE_PP_/D; 43 of 53118 endpoints miss, by 0.5544 ns in all
+     fail hold/func/FF: -0.006045 ns (at least 0), u_doorbell_intake/slots[4][3]$_DFFE_PP_/QN
+          to u_context_pipe/g_entry[4].head[4]$_DFFE_PP_/SI; 23 of 52877 endpoints miss
+   FAIL  electrical   7 of 13 items passed, 726 s
+     fail slew/func/SS: 15 pins over; worst u_fetch_scheduler/_43504_/A2 0.3262 ns (at most 0.32)
+   PASS  corners      11 of 11 items passed, 731 s
+
+The setup misses lie in the fetch scheduler and at the address of pool banks
+6 and 7. No link RAM path is among the worst at SS, so the corner views
+cost no endpoint here. These are the misses that the closing repair is for
+(port buffers, slew, setup and hold in one session, then Vt swaps and the
+delay-cell step). The clocks group had not reported when the session ended.
+
+5 Not run
 =========
 
-The closing repair, the views, the sign-off and the project's checks on the
-final database of ``r10`` were not run, and ``r10`` lacks the V4 mend, so
-it is not the layout of the RTL that this record ends with. The link RAMs'
-timing after routing is therefore not known yet.
+The closing repair, the views, the rest of the sign-off and the project's
+checks on the final database of ``r10`` were not run, and ``r10`` lacks the
+V4 mend, so it is not the layout of the RTL that this record ends with.

@@ -87,6 +87,7 @@ q1      9300fea                  detailed place    -14.6     -21.6       +9.4   
 r10     05825bc                  clock tree        +0.61     0           +10.0      -        -        665 hold buffers
 r10     05825bc                  global route      +0.05     0           -0.8       0        -        128,483 cells synthesized
 r10     05825bc                  detailed route    -         -           -          0        0        7 after 5th pass, 0 after 6th
+r10     05825bc                  sign-off timing   -32.1     -554.4      -6.0 FF    -        -        before repair; 15 slew pins
 q3      131b0f4                  detailed place    -10.9     -163.9      +9.3       -        -        every mend, V4 included
 ======= ======================== ================= ========= =========== ========== ======== ======== ========================
 

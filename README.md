@@ -35,7 +35,10 @@ misc operation that lane heads of its queue have held four cycles goes ahead of 
 V4). The link RAMs are now timed with generated SS, TT and FF views. Run `r10` is the layout
 of commit `05825bc`, this RTL without the V4 mend, and is recorded in
 runs/22_defect_mends.rst; it routed with no violation left (1 h 41 min at twelve threads) and
-was not repaired or signed off. Its routing view is `doc/images/tdf_r10_routed.png`. Every figure below that names `r7n` is of the earlier RTL.
+was not repaired or signed off. The sign-off's timing group on its final database, before repair,
+missed setup by 32.1 ps at SS (43 endpoints in the fetch scheduler and at pool banks 6 and 7), hold
+by 6.0 ps at FF (23 scan inputs) and slew on 15 pins, with no link RAM path among the worst.
+Its routing view is `doc/images/tdf_r10_routed.png`. Every figure below that names `r7n` is of the earlier RTL.
 
 The design is not signed off: the throughput goal is open. The best database is flow run
 `r7n` (runs/20_r7n_grid_strip.rst). Its second sign-off run of every check, with the
@@ -152,9 +155,9 @@ that carries this README.
 | One busy queue per port near the covered round trip, at 64 reads in flight (bench bar 900) | 999 and 1,000 | `make check-reads-64` (`reads.round_trip`) | `05825bc` | met in the RTL, not laid out |
 | Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 24 and 20 cycles; the 28 to 29 cycles seen elsewhere were not reproduced in the bench | `make check-runs`, case `services.rotating_refills` | `05825bc` | met in the bench; a run of free-list pops in one link bank is outside the walk's bound and gave one 28-cycle gap in a probe |
 | Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | 421 to 436 at seeds 1 to 6 (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | `0d93171` | met in the RTL, not laid out |
-| Every bench run passes | 16 of 16 items, with the stop bounds of review O15, the clear race and status order of O17 and the ring reset during a waiting DISABLE of O16 | `signoff run --only lock,design,bench,coverage,mutants` | `853152a` | met |
-| Coverage of lines and branches, 90% | 99.41% and 99.29% (99.68% and 99.56% on `89ca1aa`, with the shared random stream) | as above | `853152a` | met, in CI |
-| Mutants caught, 26 of 30 and 14 of 20 | 30 of 30, 19 of 20; mutant 92 (review O7) survives, and no port-visible bound was found that separates it | as above | `853152a` | met, in CI |
+| Every bench run passes | 16 of 16 items over the twelve sign-off runs; `make check-runs` passes `services`, `sweep` and `reads` | `signoff run --only lock,design,bench,coverage,mutants` in `.ci/run` | `2f35c08` | met |
+| Coverage of lines and branches, 90% | 99.49% and 99.38% | as above | `2f35c08` | met, in CI |
+| Mutants caught, 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 (30 of 30 on `853152a`); survivors 8 (`link_store` `reread_can` stuck at 1), 20 (`context_pipe` `w_advance[0]` in `w_holds`), 21 (`g_lane[1].p1_request[2]`) and 27 (`u_chainer0` walk tag) on this RTL need better tests; mutant 92 (review O7) survives as before | as above | `2f35c08` | met, in CI; the four new survivors are open |
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | `r7` (V6 fix): -28.8 ps, TNS -0.83 ns, met; earlier: -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r7`; `r5d50`, `r5` | `4942f1b` flow, RTL `5a3ee7c`; `142e625` flow, RTL `62c30b7` | met on `r7`; `r5d50` missed by 2 ps at 0.50 |
 | Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
 | Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
@@ -204,7 +207,7 @@ with the project's placement and floorplan checks, `signoff run --early` on the 
 database, and the project's reset, pool latency, Vt and review checks with their failing bad
 inputs. The Vt check there reads the global-placement database of CI's own flow run.
 The project's RTL checks (reset, pool latency, review probes) run as a third side beside
-the other two. `.ci/run` on a clean clone of commit `e133425`, with no usable `HOME` and
+the other two. `.ci/run` on a clean clone of commit `2f35c08` (the commits after it change only documents and records), with no usable `HOME` and six threads, passed in 11.9 minutes (715 s) while a sign-off timing run used eight jobs; on commit `e133425`, with no usable `HOME` and
 six threads, passed in 11.0 minutes (659 s) while the final report of a `make signoff` run
 ran; on commit `d8e70c2` it passed in 12.6 minutes (755 s) while that run synthesized and
 placed; on commit `143525f` at six threads it passed in 12.4 minutes
