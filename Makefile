@@ -248,7 +248,7 @@ eco-fix:
 	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=1
 
 # The closing repair of a routed run from the sources, written as run
-# VARIANT: port buffers, the clock edits of run r7y, slew, setup, hold and
+# VARIANT: port buffers, clock edits, slew, setup, hold and
 # Vt swaps in one session (flow/eco_close.tcl), then routing with every
 # untouched wire kept
 .PHONY: eco-close
@@ -299,7 +299,7 @@ eco-route:
 # when the run's final database or a script of the repair is newer than the
 # closed run's GDS, its last output, so that a stopped `make signoff` goes on
 # from the views and the sign-off.
-ECO_CLOSE_SCRIPTS := flow/eco_close.tcl flow/eco_hold.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_clean.tcl
+ECO_CLOSE_SCRIPTS := flow/eco_close.tcl flow/eco_hold.tcl flow/eco_clock.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_clean.tcl
 $(BUILD)/results/asap7/tdf/%_closed/6_final.gds: $(BUILD)/results/asap7/tdf/%/6_final.odb $(ECO_CLOSE_SCRIPTS)
 	$(MAKE) eco-close ECO_FROM=$* VARIANT=$*_closed
 

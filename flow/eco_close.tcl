@@ -3,8 +3,8 @@
 # ============================================================================
 
 # One session for what the runs r7e, r7w and r7y repaired in three: port
-# buffers, the clock edits of run r7y, slew and capacitance, setup, hold and
-# setup again by Vt swaps, on the source run's own extracted parasitics.
+# buffers, clock edits, slew and capacitance, setup, hold and setup again by
+# Vt swaps, on the source run's own extracted parasitics.
 # The grid and the notch strip need no repair, since the floorplan builds
 # them (flow/pdn.tcl, flow/tapcell.tcl). flow/eco_route.tcl then routes the
 # changed nets with every other wire kept.
@@ -14,6 +14,8 @@ source $::env(TDF_ROOT)/flow/layer_rc.tcl
 source $::env(TDF_ROOT)/flow/lib.tcl
 source $::env(TDF_ROOT)/flow/eco_lib.tcl
 source $::env(TDF_ROOT)/flow/eco_hold.tcl
+source $::env(TDF_ROOT)/flow/eco_clock.tcl
+source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -45,7 +47,10 @@ tdf_report before
 # Clock tree
 # ----------------------------------------------------------------------------
 
-tdf_clock_edits
+# The edits follow this run's own tree. The fixed list of run r7y
+# (tdf_clock_edits) names sinks of run r7's tree.
+puts "eco_close: [tdf_split_slow_leaves 58] clock leaves split"
+puts "eco_close: [tdf_scan_ends $block 16 16 20] scan chain ends moved"
 tdf_report "clock edits"
 
 # ----------------------------------------------------------------------------
