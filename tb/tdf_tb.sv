@@ -1171,6 +1171,7 @@ module tdf_tb;
                        limit, round % 2, packets_done[9] - earlier, expected));
       end
     end
+    limit_hints();
 
     // Status port stopped. Doorbells on twelve empty queues and two picks on
     // port 0 fill the status FIFO, so the release of queue 20 on port 1
@@ -1220,6 +1221,62 @@ module tdf_tb;
     status_levels();
     status_order();
     held_read();
+  endtask
+
+  // A pick stopped by its packet limit with two more complete packets
+  // visible, for packets of 1 to 8 descriptors and limits of 1 to 3. The
+  // end-of-service event must carry qstat_ready_pkt.
+  localparam int LIMIT_FIRST = 200;
+
+  task automatic limit_hints();
+    int queue;
+    int events;
+    int sent;
+    int waited;
+    int missing;
+    u_memory.round_trip = 60;
+    u_memory.jitter     = 4;
+    for (int length = 1; length <= 8; length++) begin
+      for (int limit = 1; limit <= 3; limit++) begin
+        queue = LIMIT_FIRST + 3 * (length - 1) + limit - 1;
+        queue_config(queue, 8, 15, 16'(queue * 40));
+        for (int packet = 0; packet < limit + 2; packet++) begin
+          host_write_packet(queue, length);
+        end
+        u_doorbells.push(queue, written[queue], 1'b0);
+      end
+    end
+    wait_cycles(500);
+    missing = 0;
+    for (int length = 1; length <= 8; length++) begin
+      for (int limit = 1; limit <= 3; limit++) begin
+        queue  = LIMIT_FIRST + 3 * (length - 1) + limit - 1;
+        events = status_count[queue];
+        sent   = packets_done[queue];
+        pick(queue, queue % 2, limit);
+        waited = 0;
+        while ((status_count[queue] == events || packets_done[queue] - sent < limit) && waited < 400) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(40);
+        if (packets_done[queue] - sent != limit) begin
+          fail($sformatf("limit hints: pick of %0d packets of %0d descriptors on queue %0d sent %0d packets",
+                         limit, length, queue, packets_done[queue] - sent));
+        end
+        if (status_count[queue] == events) begin
+          fail($sformatf("limit hints: no status event for the pick of queue %0d", queue));
+        end else if (!status_packet[queue]) begin
+          missing++;
+          fail($sformatf("limit hints: pick of %0d packets of %0d descriptors on queue %0d ended with qstat_ready_pkt 0 and %0d complete packets visible",
+                         limit, length, queue, packets_waiting(queue)));
+        end
+      end
+    end
+    note($sformatf("limit hints: %0d of 24 end-of-service events without qstat_ready_pkt", missing));
+    for (int place = 0; place < 24; place++) begin
+      drain_queue(LIMIT_FIRST + place, (LIMIT_FIRST + place) % 2, 40, 2000, "limit hints");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2824,15 +2881,14 @@ module tdf_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // services: status events and ready hints of pick services, short picks
-  // beside refill reads
+  // services: status events of waiting picks, short picks beside refill
+  // reads
   // ---------------------------------------------------------------------------
 
   task automatic test_services();
     watchdog = 120000;
     rotating_refills();
     waiting_loads();
-    limit_hints();
   endtask
 
   // Picks of one 3-descriptor packet over four queues per port, a pick
@@ -2948,62 +3004,6 @@ module tdf_tb;
     end
     drain_queue(WAIT_FIRST, 0, 40, 3000, "waiting loads");
     drain_queue(WAIT_SECOND, 1, 40, 3000, "waiting loads");
-  endtask
-
-  // A pick stopped by its packet limit with two more complete packets
-  // visible, for packets of 1 to 8 descriptors and limits of 1 to 3. The
-  // end-of-service event must carry qstat_ready_pkt.
-  localparam int LIMIT_FIRST = 200;
-
-  task automatic limit_hints();
-    int queue;
-    int events;
-    int sent;
-    int waited;
-    int missing;
-    u_memory.round_trip = 60;
-    u_memory.jitter     = 4;
-    for (int length = 1; length <= 8; length++) begin
-      for (int limit = 1; limit <= 3; limit++) begin
-        queue = LIMIT_FIRST + 3 * (length - 1) + limit - 1;
-        queue_config(queue, 8, 15, 16'(queue * 40));
-        for (int packet = 0; packet < limit + 2; packet++) begin
-          host_write_packet(queue, length);
-        end
-        u_doorbells.push(queue, written[queue], 1'b0);
-      end
-    end
-    wait_cycles(500);
-    missing = 0;
-    for (int length = 1; length <= 8; length++) begin
-      for (int limit = 1; limit <= 3; limit++) begin
-        queue  = LIMIT_FIRST + 3 * (length - 1) + limit - 1;
-        events = status_count[queue];
-        sent   = packets_done[queue];
-        pick(queue, queue % 2, limit);
-        waited = 0;
-        while ((status_count[queue] == events || packets_done[queue] - sent < limit) && waited < 400) begin
-          @(posedge clk);
-          waited++;
-        end
-        wait_cycles(40);
-        if (packets_done[queue] - sent != limit) begin
-          fail($sformatf("limit hints: pick of %0d packets of %0d descriptors on queue %0d sent %0d packets",
-                         limit, length, queue, packets_done[queue] - sent));
-        end
-        if (status_count[queue] == events) begin
-          fail($sformatf("limit hints: no status event for the pick of queue %0d", queue));
-        end else if (!status_packet[queue]) begin
-          missing++;
-          fail($sformatf("limit hints: pick of %0d packets of %0d descriptors on queue %0d ended with qstat_ready_pkt 0 and %0d complete packets visible",
-                         limit, length, queue, packets_waiting(queue)));
-        end
-      end
-    end
-    note($sformatf("limit hints: %0d of 24 end-of-service events without qstat_ready_pkt", missing));
-    for (int place = 0; place < 24; place++) begin
-      drain_queue(LIMIT_FIRST + place, (LIMIT_FIRST + place) % 2, 40, 2000, "limit hints");
-    end
   endtask
 
   // ---------------------------------------------------------------------------
