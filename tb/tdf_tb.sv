@@ -656,6 +656,8 @@ module tdf_tb;
   longint start_last  [2];
   int     start_gaps  [2];
   int     start_widest [2];
+  longint start_times [2][$];
+  longint interval_from;
 
   always @(posedge clk) begin
     bit taken [2];
@@ -670,6 +672,7 @@ module tdf_tb;
           end
         end
         start_last[lane] = cycle;
+        start_times[lane].push_back(cycle);
       end
     end
   end
@@ -679,7 +682,37 @@ module tdf_tb;
       start_last[lane]   = 0;
       start_gaps[lane]   = 0;
       start_widest[lane] = 0;
+      start_times[lane].delete();
     end
+    interval_from = cycle;
+  endfunction
+
+  // Fewest packet starts on a lane in any span of 1,000 cycles from the
+  // clear to now. The count changes only at a start, so the spans that
+  // begin at the clear or just after a start cover every minimum.
+  function automatic int least_starts(input int lane);
+    int     least;
+    int     count;
+    int     last;
+    longint begin_at;
+    longint now;
+    now   = cycle;
+    least = -1;
+    last  = 0;
+    for (int first = -1; first < start_times[lane].size(); first++) begin
+      begin_at = (first < 0) ? interval_from : start_times[lane][first] + 1;
+      if (begin_at + 1000 > now + 1) begin
+        break;
+      end
+      while (last < start_times[lane].size() && start_times[lane][last] < begin_at + 1000) begin
+        last++;
+      end
+      count = last - first - 1;
+      if (least < 0 || count < least) begin
+        least = count;
+      end
+    end
+    return least;
   endfunction
 
   // Fixed picks in turn over a list, kept ahead of the pick port
@@ -2816,10 +2849,13 @@ module tdf_tb;
   endtask
 
   // Back-to-back picks of one packet each, fed ahead of the pick port, with
-  // every packet visible. Gives the packet starts per 1,000 cycles and the
-  // widest gap between packet starts on each lane.
+  // every packet visible. Gives the packet starts per 1,000 cycles, the
+  // fewest starts in any 1,000 cycles and the widest gap between packet
+  // starts on each lane.
+  localparam int TIMING_WINDOW = 4000;
+
   task automatic pick_timing(input string what, input int first, input int count, input int length,
-                             output int rate0, output int rate1, output int widest0, output int widest1);
+                             output int rate [2], output int least [2], output int widest [2]);
     int total;
     int lane0;
     int lane1;
@@ -2838,14 +2874,15 @@ module tdf_tb;
     wait_cycles(1000);
     intervals_clear();
     interval_on = 1'b1;
-    measure(2000, total, lane0, lane1);
+    measure(TIMING_WINDOW, total, lane0, lane1);
     interval_on = 1'b0;
-    rate0   = int'((longint'(start_gaps[0]) * 1000 + 1000) / 2000);
-    rate1   = int'((longint'(start_gaps[1]) * 1000 + 1000) / 2000);
-    widest0 = start_widest[0];
-    widest1 = start_widest[1];
-    note($sformatf("%s: %0d and %0d picks per 1000 cycles, widest gap %0d and %0d cycles, lanes %0d and %0d descriptors per 1000 cycles",
-                   what, rate0, rate1, widest0, widest1, lane0, lane1));
+    for (int lane = 0; lane < 2; lane++) begin
+      rate[lane]   = int'((longint'(start_gaps[lane]) * 1000 + TIMING_WINDOW / 2) / TIMING_WINDOW);
+      least[lane]  = least_starts(lane);
+      widest[lane] = start_widest[lane];
+    end
+    note($sformatf("%s: %0d and %0d picks per 1000 cycles, fewest %0d and %0d in 1000 cycles, widest gap %0d and %0d cycles, lanes %0d and %0d descriptors per 1000 cycles",
+                   what, rate[0], rate[1], least[0], least[1], widest[0], widest[1], lane0, lane1));
     feed_on    = 1'b0;
     feed_count = 0;
     wait_cycles(100);
@@ -2859,24 +2896,25 @@ module tdf_tb;
     traffic_none();
   endtask
 
-  // Least rates of short picks, interface specification section 16.1
+  // Least rates of short picks, interface specification section 16.1. The
+  // rate of merged picks must hold in every 1,000 cycles of the window, not
+  // only on average, so that a service that stalls now and then is seen.
   localparam int MERGED_STARTS  = 340;
   localparam int ROTATING_GAP   = 27;
 
   task automatic pick_rates();
-    int rate0;
-    int rate1;
-    int widest0;
-    int widest1;
-    pick_timing("merged picks, one queue per port, 1 descriptor", 600, 2, 1, rate0, rate1, widest0, widest1);
-    if (rate0 < MERGED_STARTS || rate1 < MERGED_STARTS) begin
-      fail($sformatf("merged 1-descriptor picks: %0d and %0d packets per 1000 cycles, expected %0d or more on each lane",
-                     rate0, rate1, MERGED_STARTS));
+    int rate [2];
+    int least [2];
+    int widest [2];
+    pick_timing("merged picks, one queue per port, 1 descriptor", 600, 2, 1, rate, least, widest);
+    if (least[0] < MERGED_STARTS || least[1] < MERGED_STARTS) begin
+      fail($sformatf("merged 1-descriptor picks: %0d and %0d packets in the slowest 1000 cycles, expected %0d or more on each lane",
+                     least[0], least[1], MERGED_STARTS));
     end
-    pick_timing("rotating picks, four queues per port, 3 descriptors", 610, 8, 3, rate0, rate1, widest0, widest1);
-    if (widest0 > ROTATING_GAP || widest1 > ROTATING_GAP) begin
+    pick_timing("rotating picks, four queues per port, 3 descriptors", 610, 8, 3, rate, least, widest);
+    if (widest[0] > ROTATING_GAP || widest[1] > ROTATING_GAP) begin
       fail($sformatf("rotating 3-descriptor picks: packet starts up to %0d and %0d cycles apart, expected %0d or less on each lane",
-                     widest0, widest1, ROTATING_GAP));
+                     widest[0], widest[1], ROTATING_GAP));
     end
   endtask
 

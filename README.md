@@ -154,7 +154,7 @@ that carries this README.
 | A held read stops only its own queue (interface 7.4) | the other queue sends with one held queue at 32 reads in flight and two at 64 | `make check-runs` and `make check-reads-64`, case `reads.held_heads` | `05825bc` | met in the RTL, not laid out; a queue whose every read is held still takes an entry a read, so section 7.4's guarantee holds for queues that keep fewer than `READS_IN_FLIGHT` IDs |
 | One busy queue per port near the covered round trip, at 64 reads in flight (bench bar 900) | 999 and 1,000 | `make check-reads-64` (`reads.round_trip`) | `05825bc` | met in the RTL, not laid out |
 | Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 24 and 20 cycles; the 28 to 29 cycles seen elsewhere were not reproduced in the bench | `make check-runs`, case `services.rotating_refills` | `05825bc` | met in the bench; a run of free-list pops in one link bank is outside the walk's bound and gave one 28-cycle gap in a probe |
-| Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | 421 to 436 at seeds 1 to 6 (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | `0d93171` | met in the RTL, not laid out |
+| Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | fewest 414 to 420 in any 1,000 cycles of a 4,000-cycle window, 424 to 432 on average, at seeds 1 to 6 in the sign-off's netlist build; averages of 421 to 436 on `0d93171` (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | this commit; `0d93171` | met in the RTL, not laid out |
 | Every bench run passes | 16 of 16 items over the twelve sign-off runs; `make check-runs` passes `services`, `sweep` and `reads` | `signoff run --only lock,design,bench,coverage,mutants` in `.ci/run` | `2f35c08` | met |
 | Coverage of lines and branches, 90% | 99.49% and 99.38% | as above | `2f35c08` | met, in CI |
 | Mutants caught, 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 (30 of 30 on `853152a`); survivors 8 (`link_store` `reread_can` stuck at 1), 20 (`context_pipe` `w_advance[0]` in `w_holds`), 21 (`g_lane[1].p1_request[2]`) and 27 (`u_chainer0` walk tag) on this RTL need better tests; mutant 92 (review O7) survives as before | as above | `2f35c08` | met, in CI; the four new survivors are open |
