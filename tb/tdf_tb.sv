@@ -1129,13 +1129,29 @@ module tdf_tb;
   // lanes: one busy queue per port, one queue on both ports, pick limits
   // ---------------------------------------------------------------------------
 
+  // Every condition of the interface specification's full rate holds in
+  // the short-packet case, which must come within 4% of one descriptor per
+  // cycle on each lane
+  localparam int FULL_PORT0 = 130;
+  localparam int FULL_PORT1 = 131;
+  localparam int FULL_RATE  = 960;
+
   task automatic test_lanes();
     int     total;
     int     lane0;
     int     lane1;
     int     earlier;
     longint since;
-    watchdog = 80000;
+    watchdog = 100000;
+
+    // Short packets at full rate, one queue per port
+    one_queue_rate(FULL_PORT0, FULL_PORT1, 4, lane0, lane1);
+    note($sformatf("one queue per port, packets of 4 descriptors in picks of 4: lane0 %0d, lane1 %0d descriptors per 1000 cycles",
+                   lane0, lane1));
+    if (lane0 < FULL_RATE || lane1 < FULL_RATE) begin
+      fail($sformatf("one queue per port, packets of 4 descriptors in picks of 4: lane0 %0d, lane1 %0d per 1000 cycles, expected %0d or more each",
+                     lane0, lane1, FULL_RATE));
+    end
 
     // One busy queue per port at the covered round trip
     u_memory.round_trip = 8 * reads_limit;
@@ -3248,44 +3264,52 @@ module tdf_tb;
   localparam int DEEP_RATE  = 900;
 
   task automatic deep_round_trip();
-    int total;
     int lane0;
     int lane1;
+    one_queue_rate(DEEP_PORT0, DEEP_PORT1, 16, lane0, lane1);
+    $display("FIGURE round_trip_lane0_desc_per_kcycle %0d", lane0);
+    $display("FIGURE round_trip_lane1_desc_per_kcycle %0d", lane1);
+    note($sformatf("one queue per port, first beat %0d cycles after AR: lane0 %0d, lane1 %0d descriptors per 1000 cycles",
+                   8 * reads_limit - 40, lane0, lane1));
+    if (lane0 < DEEP_RATE || lane1 < DEEP_RATE) begin
+      fail($sformatf("one queue per port at a first beat %0d cycles after AR, %0d reads in flight: lane0 %0d, lane1 %0d per 1000 cycles, expected %0d or more each",
+                     8 * reads_limit - 40, reads_limit, lane0, lane1, DEEP_RATE));
+    end
+  endtask
+
+  // One queue per port, picks of four packets of the given length always
+  // waiting, a first beat 40 cycles inside the covered round trip and no
+  // jitter. Gives each lane's descriptors per 1,000 cycles over 4,000
+  // cycles, then sends what is left.
+  task automatic one_queue_rate(input int queue0, input int queue1, input int length, output int lane0, output int lane1);
+    int total;
     int first_beat;
     first_beat = 8 * reads_limit - 40;
     // The slave schedules the last beat at round_trip, and the first of four
     // beats 12 cycles earlier
     u_memory.round_trip = first_beat + 12;
     u_memory.jitter     = 0;
-    queue_config(DEEP_PORT0, 12, 0, 16'h0000);
-    queue_config(DEEP_PORT1, 12, 0, 16'h6000);
-    traffic(DEEP_PORT0, 16, 16, 960, -1);
-    traffic(DEEP_PORT1, 16, 16, 960, -1);
-    batch[DEEP_PORT0] = 64;
-    batch[DEEP_PORT1] = 64;
-    feed(DEEP_PORT0, 0);
-    feed(DEEP_PORT1, 1);
+    queue_config(queue0, 12, 0, 16'h0000);
+    queue_config(queue1, 12, 0, 16'h6000);
+    traffic(queue0, length, length, 960, -1);
+    traffic(queue1, length, length, 960, -1);
+    batch[queue0] = 64;
+    batch[queue1] = 64;
+    feed(queue0, 0);
+    feed(queue1, 1);
     feed_packets = 4;
     traffic_on = 1'b1;
     wait_cycles(1000);
     feed_on = 1'b1;
     wait_delivered(6000, 20000);
     measure(4000, total, lane0, lane1);
-    $display("FIGURE round_trip_lane0_desc_per_kcycle %0d", lane0);
-    $display("FIGURE round_trip_lane1_desc_per_kcycle %0d", lane1);
-    note($sformatf("one queue per port, first beat %0d cycles after AR: lane0 %0d, lane1 %0d descriptors per 1000 cycles",
-                   first_beat, lane0, lane1));
-    if (lane0 < DEEP_RATE || lane1 < DEEP_RATE) begin
-      fail($sformatf("one queue per port at a first beat %0d cycles after AR, %0d reads in flight: lane0 %0d, lane1 %0d per 1000 cycles, expected %0d or more each",
-                     first_beat, reads_limit, lane0, lane1, DEEP_RATE));
-    end
     feed_on    = 1'b0;
     feed_count = 0;
     u_memory.round_trip = 60;
     u_memory.jitter     = 4;
     wait_cycles(100);
-    u_scheduler.serve(DEEP_PORT0, 0);
-    u_scheduler.serve(DEEP_PORT1, 1);
+    u_scheduler.serve(queue0, 0);
+    u_scheduler.serve(queue1, 1);
     u_scheduler.automatic_picks = 1'b1;
     settle(20000);
     u_scheduler.automatic_picks = 1'b0;

@@ -146,6 +146,7 @@ that carries this README.
 |---|---|---|---|---|
 | Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,607 on this RTL, 1,642 before the mends of runs/22_defect_mends.rst (commit `85de884`); 1,240 over 109 queues (`workload.wide`, a figure only); 1,778 with the flags in flops, not kept | `signoff run --only bench`; bench `test=workload` on branch `throughput-third` | `853152a`; `a46b35f` | open, in `signoff/pending` after three attempts (runs/10_throughput.rst, sections 3, 8 and 9) |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 931 and 926 | bench `test=lanes` | `c4babbe` | met |
+| One queue per port under every condition of interface 16 (packets of 4 in picks of 4, first beat 40 cycles inside the covered round trip), one descriptor per cycle per lane (bench bar 960) | 992 to 1,000 at seeds 1 to 6 | bench `test=lanes`, case `lanes.full_rate` | this commit | met within the bench's 4% allowance, not laid out |
 | Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 535 and 532 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | this commit | open, listed miss (review O5) |
 | One status event per pick's service, none for a hand-back (interface 9) | one event per service in four rounds | `make check-runs`, case `services.waiting_loads` | `05825bc` | met in the RTL, not laid out |
 | `qstat_ready_pkt` 1 at the end of a service stopped by its limit with a further packet visible | 24 of 24 (packet lengths 1 to 8, limits 1 to 3) | bench `test=lanes`, case `lanes.limit_hints` (moved from `make check-runs`) | `05825bc` | met in the RTL, not laid out; an end of service with a later pick of its port waiting can still read 0 |
