@@ -427,7 +427,9 @@ The findings below have no fix yet. They stay listed with their cause.
        the mutant moved lane 1 from 249 to 246 packet starts per 1,000
        cycles and its widest gap from 22 to 24 cycles, and elsewhere less.
        The two builds of the design itself differ by as much, so a bound
-       between them would not be met with margin.
+       between them would not be met with margin. Four queues per port at
+       the conditions of the full rate do not separate them either
+       (tb/README.rst, section 13).
      - bench case ``queues.rotating_picks``, which failed on a copy of an
        earlier design with mutant 92 applied and passes on this one; mutant
        92 of the sign-off's draw, still listed as a survivor
@@ -438,10 +440,13 @@ The findings below have no fix yet. They stay listed with their cause.
        gave no bound below the full rate.
      - The interface now gives a least rate for merged picks (section
        16.1): with one queue per port and one 1-descriptor packet per pick,
-       340 packets per 1,000 cycles on each lane. The design gives 352 and
-       351, the mutant 319 and 318.
-     - bench case ``queues.merged_picks``, which fails on a copy of the
-       design with mutant 20 applied; the sign-off's mutant check now
+       340 packets per 1,000 cycles on each lane. The design gave 352 and
+       351, the mutant 319 and 318. After the V4 mend the mutant's average
+       of 352 and 353 passed that bar while it stalled the lanes for up to
+       93 cycles, so the bench now takes the fewest packet starts in any
+       1,000 cycles of a 4,000-cycle window: 416 and 414 on the design, 306
+       and 304 with the mutant.
+     - bench case ``queues.merged_picks``; the sign-off's mutant check
        catches mutant 20 in ``test=queues``
    * - O9
      - minor

@@ -124,7 +124,7 @@ register of `r5d50`'s final netlist. The bench has the held-read case (O1), the 
 of DISABLE and read errors (O15), the clear race and status order (O17), a ring reset while
 a DISABLE waits for a held read (O16), the short-pick case with the specification's
 bar (O5, a listed miss under `make check-misses`), bounds that catch mutant 20 (O8; mutant 92
-of O7 still survives), the status FIFO's stall levels (O6), and a workload over 109 queues in
+of O7 still survives), the ready hint at a packet limit and the full rate of short packets in the lanes run, the status FIFO's stall levels (O6), and a workload over 109 queues in
 every context bank (1,240). The interface gives every request collision an outcome
 (doc/interface.rst, section 15), and the hand-off views of `r7w` agree with its sign-off
 (runs/16_r7_routed.rst, section 8).
@@ -146,7 +146,7 @@ that carries this README.
 |---|---|---|---|---|
 | Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,607 on this RTL, 1,642 before the mends of runs/22_defect_mends.rst (commit `85de884`); 1,240 over 109 queues (`workload.wide`, a figure only); 1,778 with the flags in flops, not kept | `signoff run --only bench`; bench `test=workload` on branch `throughput-third` | `853152a`; `a46b35f` | open, in `signoff/pending` after three attempts (runs/10_throughput.rst, sections 3, 8 and 9) |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 931 and 926 | bench `test=lanes` | `c4babbe` | met |
-| One queue per port under every condition of interface 16 (packets of 4 in picks of 4, first beat 40 cycles inside the covered round trip), one descriptor per cycle per lane (bench bar 960) | 992 to 1,000 at seeds 1 to 6 | bench `test=lanes`, case `lanes.full_rate` | this commit | met within the bench's 4% allowance, not laid out |
+| One queue per port under every condition of interface 16 (packets of 4 in picks of 4, first beat 40 cycles inside the covered round trip), one descriptor per cycle per lane (bench bar 960) | 992 to 1,000 at seeds 1 to 6 | bench `test=lanes`, case `lanes.full_rate` | `1626094` | met within the bench's 4% allowance, not laid out |
 | Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 535 and 532 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | this commit | open, listed miss (review O5) |
 | One status event per pick's service, none for a hand-back (interface 9) | one event per service in four rounds | `make check-runs`, case `services.waiting_loads` | `05825bc` | met in the RTL, not laid out |
 | `qstat_ready_pkt` 1 at the end of a service stopped by its limit with a further packet visible | 24 of 24 (packet lengths 1 to 8, limits 1 to 3) | bench `test=lanes`, case `lanes.limit_hints` (moved from `make check-runs`) | `05825bc` | met in the RTL, not laid out; an end of service with a later pick of its port waiting can still read 0 |
@@ -155,10 +155,10 @@ that carries this README.
 | A held read stops only its own queue (interface 7.4) | the other queue sends with one held queue at 32 reads in flight and two at 64 | `make check-runs` and `make check-reads-64`, case `reads.held_heads` | `05825bc` | met in the RTL, not laid out; a queue whose every read is held still takes an entry a read, so section 7.4's guarantee holds for queues that keep fewer than `READS_IN_FLIGHT` IDs |
 | One busy queue per port near the covered round trip, at 64 reads in flight (bench bar 900) | 999 and 1,000 | `make check-reads-64` (`reads.round_trip`) | `05825bc` | met in the RTL, not laid out |
 | Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 24 and 20 cycles; the 28 to 29 cycles seen elsewhere were not reproduced in the bench | `make check-runs`, case `services.rotating_refills` | `05825bc` | met in the bench; a run of free-list pops in one link bank is outside the walk's bound and gave one 28-cycle gap in a probe |
-| Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | fewest 414 to 420 in any 1,000 cycles of a 4,000-cycle window, 424 to 432 on average, at seeds 1 to 6 in the sign-off's netlist build; averages of 421 to 436 on `0d93171` (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | this commit; `0d93171` | met in the RTL, not laid out |
-| Every bench run passes | 16 of 16 items over the twelve sign-off runs; `make check-runs` passes `services`, `sweep` and `reads` | `signoff run --only lock,design,bench,coverage,mutants` in `.ci/run` | `2f35c08` | met |
+| Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | fewest 414 to 420 in any 1,000 cycles of a 4,000-cycle window, 424 to 432 on average, at seeds 1 to 6 in the sign-off's netlist build; averages of 421 to 436 on `0d93171` (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | `935cece`; `0d93171` | met in the RTL, not laid out |
+| Every bench run passes | 16 of 16 items over the twelve sign-off runs; `make check-runs` passes `services`, `sweep` and `reads`, `make check-reads-64` passes | `signoff run --only bench,mutants -j 3`; `make check-runs`, `make check-reads-64` | `1626094` | met |
 | Coverage of lines and branches, 90% | 99.49% and 99.38% | as above | `2f35c08` | met, in CI |
-| Mutants caught, 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 (30 of 30 on `853152a`); survivors 8 (`link_store` `reread_can` stuck at 1), 20 (`context_pipe` `w_advance[0]` in `w_holds`), 21 (`g_lane[1].p1_request[2]`) and 27 (`u_chainer0` walk tag) on this RTL need better tests; mutant 92 (review O7) survives as before | as above | `2f35c08` | met, in CI; the four new survivors are open |
+| Mutants caught, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (26 of 30 and 19 of 20 on `bc30985`, 30 of 30 on `853152a`); survivors 8 (`link_store` `reread_can` stuck at 1) and 92 (review O7) change only the timing of link walks and pick starts, and stay within every bound of the interface (tb/README.rst, section 13) | `signoff run --only bench,mutants -j 3` | `1626094` | met; the two survivors have no port-visible bound that separates them |
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | `r7` (V6 fix): -28.8 ps, TNS -0.83 ns, met; earlier: -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r7`; `r5d50`, `r5` | `4942f1b` flow, RTL `5a3ee7c`; `142e625` flow, RTL `62c30b7` | met on `r7`; `r5d50` missed by 2 ps at 0.50 |
 | Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
 | Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
