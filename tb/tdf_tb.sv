@@ -656,6 +656,8 @@ module tdf_tb;
   longint start_last  [2];
   int     start_gaps  [2];
   int     start_widest [2];
+  longint start_times [2][$];
+  longint interval_from;
 
   always @(posedge clk) begin
     bit taken [2];
@@ -670,6 +672,7 @@ module tdf_tb;
           end
         end
         start_last[lane] = cycle;
+        start_times[lane].push_back(cycle);
       end
     end
   end
@@ -679,7 +682,37 @@ module tdf_tb;
       start_last[lane]   = 0;
       start_gaps[lane]   = 0;
       start_widest[lane] = 0;
+      start_times[lane].delete();
     end
+    interval_from = cycle;
+  endfunction
+
+  // Fewest packet starts on a lane in any span of 1,000 cycles from the
+  // clear to now. The count changes only at a start, so the spans that
+  // begin at the clear or just after a start cover every minimum.
+  function automatic int least_starts(input int lane);
+    int     least;
+    int     count;
+    int     last;
+    longint begin_at;
+    longint now;
+    now   = cycle;
+    least = -1;
+    last  = 0;
+    for (int first = -1; first < start_times[lane].size(); first++) begin
+      begin_at = (first < 0) ? interval_from : start_times[lane][first] + 1;
+      if (begin_at + 1000 > now + 1) begin
+        break;
+      end
+      while (last < start_times[lane].size() && start_times[lane][last] < begin_at + 1000) begin
+        last++;
+      end
+      count = last - first - 1;
+      if (least < 0 || count < least) begin
+        least = count;
+      end
+    end
+    return least;
   endfunction
 
   // Fixed picks in turn over a list, kept ahead of the pick port
@@ -1096,13 +1129,29 @@ module tdf_tb;
   // lanes: one busy queue per port, one queue on both ports, pick limits
   // ---------------------------------------------------------------------------
 
+  // Every condition of the interface specification's full rate holds in
+  // the short-packet case, which must come within 4% of one descriptor per
+  // cycle on each lane
+  localparam int FULL_PORT0 = 130;
+  localparam int FULL_PORT1 = 131;
+  localparam int FULL_RATE  = 960;
+
   task automatic test_lanes();
     int     total;
     int     lane0;
     int     lane1;
     int     earlier;
     longint since;
-    watchdog = 80000;
+    watchdog = 100000;
+
+    // Short packets at full rate, one queue per port
+    one_queue_rate(FULL_PORT0, FULL_PORT1, 4, lane0, lane1);
+    note($sformatf("one queue per port, packets of 4 descriptors in picks of 4: lane0 %0d, lane1 %0d descriptors per 1000 cycles",
+                   lane0, lane1));
+    if (lane0 < FULL_RATE || lane1 < FULL_RATE) begin
+      fail($sformatf("one queue per port, packets of 4 descriptors in picks of 4: lane0 %0d, lane1 %0d per 1000 cycles, expected %0d or more each",
+                     lane0, lane1, FULL_RATE));
+    end
 
     // One busy queue per port at the covered round trip
     u_memory.round_trip = 8 * reads_limit;
@@ -1171,6 +1220,7 @@ module tdf_tb;
                        limit, round % 2, packets_done[9] - earlier, expected));
       end
     end
+    limit_hints();
 
     // Status port stopped. Doorbells on twelve empty queues and two picks on
     // port 0 fill the status FIFO, so the release of queue 20 on port 1
@@ -1220,6 +1270,62 @@ module tdf_tb;
     status_levels();
     status_order();
     held_read();
+  endtask
+
+  // A pick stopped by its packet limit with two more complete packets
+  // visible, for packets of 1 to 8 descriptors and limits of 1 to 3. The
+  // end-of-service event must carry qstat_ready_pkt.
+  localparam int LIMIT_FIRST = 200;
+
+  task automatic limit_hints();
+    int queue;
+    int events;
+    int sent;
+    int waited;
+    int missing;
+    u_memory.round_trip = 60;
+    u_memory.jitter     = 4;
+    for (int length = 1; length <= 8; length++) begin
+      for (int limit = 1; limit <= 3; limit++) begin
+        queue = LIMIT_FIRST + 3 * (length - 1) + limit - 1;
+        queue_config(queue, 8, 15, 16'(queue * 40));
+        for (int packet = 0; packet < limit + 2; packet++) begin
+          host_write_packet(queue, length);
+        end
+        u_doorbells.push(queue, written[queue], 1'b0);
+      end
+    end
+    wait_cycles(500);
+    missing = 0;
+    for (int length = 1; length <= 8; length++) begin
+      for (int limit = 1; limit <= 3; limit++) begin
+        queue  = LIMIT_FIRST + 3 * (length - 1) + limit - 1;
+        events = status_count[queue];
+        sent   = packets_done[queue];
+        pick(queue, queue % 2, limit);
+        waited = 0;
+        while ((status_count[queue] == events || packets_done[queue] - sent < limit) && waited < 400) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(40);
+        if (packets_done[queue] - sent != limit) begin
+          fail($sformatf("limit hints: pick of %0d packets of %0d descriptors on queue %0d sent %0d packets",
+                         limit, length, queue, packets_done[queue] - sent));
+        end
+        if (status_count[queue] == events) begin
+          fail($sformatf("limit hints: no status event for the pick of queue %0d", queue));
+        end else if (!status_packet[queue]) begin
+          missing++;
+          fail($sformatf("limit hints: pick of %0d packets of %0d descriptors on queue %0d ended with qstat_ready_pkt 0 and %0d complete packets visible",
+                         limit, length, queue, packets_waiting(queue)));
+        end
+      end
+    end
+    note($sformatf("limit hints: %0d of 24 end-of-service events without qstat_ready_pkt", missing));
+    for (int place = 0; place < 24; place++) begin
+      drain_queue(LIMIT_FIRST + place, (LIMIT_FIRST + place) % 2, 40, 2000, "limit hints");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2759,10 +2865,13 @@ module tdf_tb;
   endtask
 
   // Back-to-back picks of one packet each, fed ahead of the pick port, with
-  // every packet visible. Gives the packet starts per 1,000 cycles and the
-  // widest gap between packet starts on each lane.
+  // every packet visible. Gives the packet starts per 1,000 cycles, the
+  // fewest starts in any 1,000 cycles and the widest gap between packet
+  // starts on each lane.
+  localparam int TIMING_WINDOW = 4000;
+
   task automatic pick_timing(input string what, input int first, input int count, input int length,
-                             output int rate0, output int rate1, output int widest0, output int widest1);
+                             output int rate [2], output int least [2], output int widest [2]);
     int total;
     int lane0;
     int lane1;
@@ -2781,14 +2890,15 @@ module tdf_tb;
     wait_cycles(1000);
     intervals_clear();
     interval_on = 1'b1;
-    measure(2000, total, lane0, lane1);
+    measure(TIMING_WINDOW, total, lane0, lane1);
     interval_on = 1'b0;
-    rate0   = int'((longint'(start_gaps[0]) * 1000 + 1000) / 2000);
-    rate1   = int'((longint'(start_gaps[1]) * 1000 + 1000) / 2000);
-    widest0 = start_widest[0];
-    widest1 = start_widest[1];
-    note($sformatf("%s: %0d and %0d picks per 1000 cycles, widest gap %0d and %0d cycles, lanes %0d and %0d descriptors per 1000 cycles",
-                   what, rate0, rate1, widest0, widest1, lane0, lane1));
+    for (int lane = 0; lane < 2; lane++) begin
+      rate[lane]   = int'((longint'(start_gaps[lane]) * 1000 + TIMING_WINDOW / 2) / TIMING_WINDOW);
+      least[lane]  = least_starts(lane);
+      widest[lane] = start_widest[lane];
+    end
+    note($sformatf("%s: %0d and %0d picks per 1000 cycles, fewest %0d and %0d in 1000 cycles, widest gap %0d and %0d cycles, lanes %0d and %0d descriptors per 1000 cycles",
+                   what, rate[0], rate[1], least[0], least[1], widest[0], widest[1], lane0, lane1));
     feed_on    = 1'b0;
     feed_count = 0;
     wait_cycles(100);
@@ -2802,37 +2912,37 @@ module tdf_tb;
     traffic_none();
   endtask
 
-  // Least rates of short picks, interface specification section 16.1
+  // Least rates of short picks, interface specification section 16.1. The
+  // rate of merged picks must hold in every 1,000 cycles of the window, not
+  // only on average, so that a service that stalls now and then is seen.
   localparam int MERGED_STARTS  = 340;
   localparam int ROTATING_GAP   = 27;
 
   task automatic pick_rates();
-    int rate0;
-    int rate1;
-    int widest0;
-    int widest1;
-    pick_timing("merged picks, one queue per port, 1 descriptor", 600, 2, 1, rate0, rate1, widest0, widest1);
-    if (rate0 < MERGED_STARTS || rate1 < MERGED_STARTS) begin
-      fail($sformatf("merged 1-descriptor picks: %0d and %0d packets per 1000 cycles, expected %0d or more on each lane",
-                     rate0, rate1, MERGED_STARTS));
+    int rate [2];
+    int least [2];
+    int widest [2];
+    pick_timing("merged picks, one queue per port, 1 descriptor", 600, 2, 1, rate, least, widest);
+    if (least[0] < MERGED_STARTS || least[1] < MERGED_STARTS) begin
+      fail($sformatf("merged 1-descriptor picks: %0d and %0d packets in the slowest 1000 cycles, expected %0d or more on each lane",
+                     least[0], least[1], MERGED_STARTS));
     end
-    pick_timing("rotating picks, four queues per port, 3 descriptors", 610, 8, 3, rate0, rate1, widest0, widest1);
-    if (widest0 > ROTATING_GAP || widest1 > ROTATING_GAP) begin
+    pick_timing("rotating picks, four queues per port, 3 descriptors", 610, 8, 3, rate, least, widest);
+    if (widest[0] > ROTATING_GAP || widest[1] > ROTATING_GAP) begin
       fail($sformatf("rotating 3-descriptor picks: packet starts up to %0d and %0d cycles apart, expected %0d or less on each lane",
-                     widest0, widest1, ROTATING_GAP));
+                     widest[0], widest[1], ROTATING_GAP));
     end
   endtask
 
   // ---------------------------------------------------------------------------
-  // services: status events and ready hints of pick services, short picks
-  // beside refill reads
+  // services: status events of waiting picks, short picks beside refill
+  // reads
   // ---------------------------------------------------------------------------
 
   task automatic test_services();
     watchdog = 120000;
     rotating_refills();
     waiting_loads();
-    limit_hints();
   endtask
 
   // Picks of one 3-descriptor packet over four queues per port, a pick
@@ -2948,62 +3058,6 @@ module tdf_tb;
     end
     drain_queue(WAIT_FIRST, 0, 40, 3000, "waiting loads");
     drain_queue(WAIT_SECOND, 1, 40, 3000, "waiting loads");
-  endtask
-
-  // A pick stopped by its packet limit with two more complete packets
-  // visible, for packets of 1 to 8 descriptors and limits of 1 to 3. The
-  // end-of-service event must carry qstat_ready_pkt.
-  localparam int LIMIT_FIRST = 200;
-
-  task automatic limit_hints();
-    int queue;
-    int events;
-    int sent;
-    int waited;
-    int missing;
-    u_memory.round_trip = 60;
-    u_memory.jitter     = 4;
-    for (int length = 1; length <= 8; length++) begin
-      for (int limit = 1; limit <= 3; limit++) begin
-        queue = LIMIT_FIRST + 3 * (length - 1) + limit - 1;
-        queue_config(queue, 8, 15, 16'(queue * 40));
-        for (int packet = 0; packet < limit + 2; packet++) begin
-          host_write_packet(queue, length);
-        end
-        u_doorbells.push(queue, written[queue], 1'b0);
-      end
-    end
-    wait_cycles(500);
-    missing = 0;
-    for (int length = 1; length <= 8; length++) begin
-      for (int limit = 1; limit <= 3; limit++) begin
-        queue  = LIMIT_FIRST + 3 * (length - 1) + limit - 1;
-        events = status_count[queue];
-        sent   = packets_done[queue];
-        pick(queue, queue % 2, limit);
-        waited = 0;
-        while ((status_count[queue] == events || packets_done[queue] - sent < limit) && waited < 400) begin
-          @(posedge clk);
-          waited++;
-        end
-        wait_cycles(40);
-        if (packets_done[queue] - sent != limit) begin
-          fail($sformatf("limit hints: pick of %0d packets of %0d descriptors on queue %0d sent %0d packets",
-                         limit, length, queue, packets_done[queue] - sent));
-        end
-        if (status_count[queue] == events) begin
-          fail($sformatf("limit hints: no status event for the pick of queue %0d", queue));
-        end else if (!status_packet[queue]) begin
-          missing++;
-          fail($sformatf("limit hints: pick of %0d packets of %0d descriptors on queue %0d ended with qstat_ready_pkt 0 and %0d complete packets visible",
-                         limit, length, queue, packets_waiting(queue)));
-        end
-      end
-    end
-    note($sformatf("limit hints: %0d of 24 end-of-service events without qstat_ready_pkt", missing));
-    for (int place = 0; place < 24; place++) begin
-      drain_queue(LIMIT_FIRST + place, (LIMIT_FIRST + place) % 2, 40, 2000, "limit hints");
-    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3210,44 +3264,52 @@ module tdf_tb;
   localparam int DEEP_RATE  = 900;
 
   task automatic deep_round_trip();
-    int total;
     int lane0;
     int lane1;
+    one_queue_rate(DEEP_PORT0, DEEP_PORT1, 16, lane0, lane1);
+    $display("FIGURE round_trip_lane0_desc_per_kcycle %0d", lane0);
+    $display("FIGURE round_trip_lane1_desc_per_kcycle %0d", lane1);
+    note($sformatf("one queue per port, first beat %0d cycles after AR: lane0 %0d, lane1 %0d descriptors per 1000 cycles",
+                   8 * reads_limit - 40, lane0, lane1));
+    if (lane0 < DEEP_RATE || lane1 < DEEP_RATE) begin
+      fail($sformatf("one queue per port at a first beat %0d cycles after AR, %0d reads in flight: lane0 %0d, lane1 %0d per 1000 cycles, expected %0d or more each",
+                     8 * reads_limit - 40, reads_limit, lane0, lane1, DEEP_RATE));
+    end
+  endtask
+
+  // One queue per port, picks of four packets of the given length always
+  // waiting, a first beat 40 cycles inside the covered round trip and no
+  // jitter. Gives each lane's descriptors per 1,000 cycles over 4,000
+  // cycles, then sends what is left.
+  task automatic one_queue_rate(input int queue0, input int queue1, input int length, output int lane0, output int lane1);
+    int total;
     int first_beat;
     first_beat = 8 * reads_limit - 40;
     // The slave schedules the last beat at round_trip, and the first of four
     // beats 12 cycles earlier
     u_memory.round_trip = first_beat + 12;
     u_memory.jitter     = 0;
-    queue_config(DEEP_PORT0, 12, 0, 16'h0000);
-    queue_config(DEEP_PORT1, 12, 0, 16'h6000);
-    traffic(DEEP_PORT0, 16, 16, 960, -1);
-    traffic(DEEP_PORT1, 16, 16, 960, -1);
-    batch[DEEP_PORT0] = 64;
-    batch[DEEP_PORT1] = 64;
-    feed(DEEP_PORT0, 0);
-    feed(DEEP_PORT1, 1);
+    queue_config(queue0, 12, 0, 16'h0000);
+    queue_config(queue1, 12, 0, 16'h6000);
+    traffic(queue0, length, length, 960, -1);
+    traffic(queue1, length, length, 960, -1);
+    batch[queue0] = 64;
+    batch[queue1] = 64;
+    feed(queue0, 0);
+    feed(queue1, 1);
     feed_packets = 4;
     traffic_on = 1'b1;
     wait_cycles(1000);
     feed_on = 1'b1;
     wait_delivered(6000, 20000);
     measure(4000, total, lane0, lane1);
-    $display("FIGURE round_trip_lane0_desc_per_kcycle %0d", lane0);
-    $display("FIGURE round_trip_lane1_desc_per_kcycle %0d", lane1);
-    note($sformatf("one queue per port, first beat %0d cycles after AR: lane0 %0d, lane1 %0d descriptors per 1000 cycles",
-                   first_beat, lane0, lane1));
-    if (lane0 < DEEP_RATE || lane1 < DEEP_RATE) begin
-      fail($sformatf("one queue per port at a first beat %0d cycles after AR, %0d reads in flight: lane0 %0d, lane1 %0d per 1000 cycles, expected %0d or more each",
-                     first_beat, reads_limit, lane0, lane1, DEEP_RATE));
-    end
     feed_on    = 1'b0;
     feed_count = 0;
     u_memory.round_trip = 60;
     u_memory.jitter     = 4;
     wait_cycles(100);
-    u_scheduler.serve(DEEP_PORT0, 0);
-    u_scheduler.serve(DEEP_PORT1, 1);
+    u_scheduler.serve(queue0, 0);
+    u_scheduler.serve(queue1, 1);
     u_scheduler.automatic_picks = 1'b1;
     settle(20000);
     u_scheduler.automatic_picks = 1'b0;
