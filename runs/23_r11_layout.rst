@@ -1,0 +1,123 @@
+=====================================================
+23 Run r11, the layout of every mend, and its repair
+=====================================================
+
+1 Why the run exists
+====================
+
+Run ``r10`` (record 22) laid out commit ``05825bc``, which lacks the mend
+of review finding V4. Run ``r11`` is ``make finish`` of a clean clone of
+commit ``bc30985``, whose RTL carries every mend of record 22, at twelve
+threads with ``build/`` linked to an empty folder. Its flow scripts equal
+``r10``'s.
+
+2 Clock edits from the run's own tree
+=====================================
+
+The closing repair's clock edits of run ``r7y`` named three leaf nets and
+a gate of run ``r7``'s tree, which no later tree has. Before repairing
+``r11``, sign-off's ``clocks`` group was run on ``r10``'s final database
+(``signoff run signoff/tdf.toml --only clocks -D variant=base -j 4``,
+40 min):
+
+.. list-table:: Sign-off clocks group on r10 before repair
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+   * - clock slew at TT
+     - 59.77 ps, ``u_context_pipe/g_entry[1].word[97]``
+     - 60 ps
+   * - port skew of ``clk`` at SS
+     - 124.0 ps, ``u_context_pipe/g_entry[0].word[90]``, 4 of 973 port
+       registers over
+     - 56 ps
+   * - port skew of ``clk`` at TT and FF
+     - 95.1 ps and 79.7 ps, 2 of 973 over
+     - 56 ps
+
+A session on the same database and SPEF listed the port registers by
+their paths to and from the ports (scan enable and test mode left out,
+since case analysis holds them). The four over the window are the first
+registers of scan chains 0 to 3, which the stitching took from the context
+pipe's gated entry branches (+66.3 to +124.0 ps at SS against a mean of
+535.2 ps). The functional port registers lie from -42.0 ps (the fill
+unit's read-data registers) to +45.7 ps (``arrival_valid``). The slew
+at SS of the worst clock pin is 64.0 ps in the repair session and in
+sign-off alike.
+
+``flow/eco_clock.tcl`` makes both edits from the session's own timing:
+
+- a clock leaf with a register clock pin above 58 ps at SS is split
+  (``tdf_split_leaf``), about 4 ps under the limit at TT;
+- a chain whose first or last register lies further from its clock's mean
+  than the sign-off window less 16 ps hands that end to a register of the
+  same chain within 20 ps of the mean, the nearest to the port. The three
+  SI pins involved move, and the buffers that fed only the old links are
+  removed. Hold repair then buffers the new links.
+
+On ``r10``'s database the session split one leaf (18 sinks, 9 moved) and
+moved six chain ends: the first registers of chains 0 to 3 and 11 and the
+last of chain 10. Every chain end then lay within 40 ps of the mean, and
+each chain kept its length (1,634 or 1,635 registers, 503 in chain 15).
+
+3 The flow
+==========
+
+The flow's own logs give these stages (run ``r11``, twelve threads):
+
+================== ========== ================================================
+Stage              Elapsed    Result
+================== ========== ================================================
+synthesis          3.7 min    128,670 cells
+global placement   7.5 min    density 0.50
+detailed placement 1.6 min
+clock tree         17.3 min   setup +0.42 ps, 688 hold buffers to +10.0 ps
+global routing     43.3 min   no overflow, 22.90%; setup +0.042 ps, hold
+                              +6.7 ps with 35 more hold buffers (RSZ-0064 at
+                              the 10 ps margin), 138,217 cells
+detailed routing   98.3 min   41,313 violations after the first pass, 5,003,
+                              3,430, 111, then none; 1,500,210 um of wire;
+                              peak 44.3 GB
+final report, GDS  9.6 min
+================== ========== ================================================
+
+The whole flow took 3 h 5 min (11,107 s in the flow's elapsed-time summary,
+with the global routing's hold repair standing near +2 ps for several hundred
+iterations before it stopped at +6.7 ps).
+
+4 The closing repair
+====================
+
+``make build/flow/results/asap7/tdf/base_closed/6_final.gds THREADS=14``
+(the closing repair of ``make signoff``) read ``r11``'s own SPEF. Its session
+(``6_0_eco_close.log`` of run ``base_closed``) gave:
+
+.. list-table:: Run r11's repair session, SS setup and FF hold
+   :header-rows: 1
+
+   * - Point
+     - Setup (ps)
+     - Hold (ps)
+     - Endpoints below zero
+   * - Before (``r11`` as routed)
+     - -10.6
+     - -7.0
+     - 16 setup, 16 hold
+   * - After the clock edits
+     - -10.6
+     - -26.5
+     - 16 setup, 22 hold
+   * - After repair
+     - +5.2
+     - +5.0
+     - none
+
+The clock edits split two leaves of the context pipe's entry words (64.9 ps
+and 60.2 ps at SS) and moved five chain ends: the first registers of
+chains 0 to 2 (+60.6 to +62.8 ps, entry words again) and the last of
+chains 5 and 12 (+55.6 ps and +40.9 ps). ``repair_design`` put 29 buffers on
+27 nets and hold repair inserted 133 hold buffers. No Vt swap and no delay
+cell was needed. 167 cells were added or resized, and 351 nets were left to
+route with the untouched wires kept.
