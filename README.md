@@ -157,8 +157,8 @@ that carries this README.
 | Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 24 and 20 cycles; the 28 to 29 cycles seen elsewhere were not reproduced in the bench | `make check-runs`, case `services.rotating_refills` | `05825bc` | met in the bench; a run of free-list pops in one link bank is outside the walk's bound and gave one 28-cycle gap in a probe |
 | Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | fewest 414 to 420 in any 1,000 cycles of a 4,000-cycle window, 424 to 432 on average, at seeds 1 to 6 in the sign-off's netlist build; averages of 421 to 436 on `0d93171` (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | `935cece`; `0d93171` | met in the RTL, not laid out |
 | Every bench run passes | 16 of 16 items over the twelve sign-off runs; `make check-runs` passes `services`, `sweep` and `reads`, `make check-reads-64` passes | `signoff run --only bench,mutants -j 3`; `make check-runs`, `make check-reads-64` | `1626094` | met |
-| Coverage of lines and branches, 90% | 99.49% and 99.38% | as above | `2f35c08` | met, in CI |
-| Mutants caught, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (26 of 30 and 19 of 20 on `bc30985`, 30 of 30 on `853152a`); survivors 8 (`link_store` `reread_can` stuck at 1) and 92 (review O7) change only the timing of link walks and pick starts, and stay within every bound of the interface (tb/README.rst, section 13) | `signoff run --only bench,mutants -j 3` | `1626094` | met; the two survivors have no port-visible bound that separates them |
+| Coverage of lines and branches, 90% | 99.49% and 99.38% | `signoff run --only lock,design,bench,coverage,mutants` in `.ci/run` | `2192f29` | met, in CI |
+| Mutants caught, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (26 of 30 and 19 of 20 on `bc30985`, 30 of 30 on `853152a`); survivors 8 (`link_store` `reread_can` stuck at 1) and 92 (review O7) change only the timing of link walks and pick starts, and stay within every bound of the interface (tb/README.rst, section 13) | `signoff run --only bench,mutants -j 3`; the same counts in `.ci/run` | `1626094`; `2192f29` | met; the two survivors have no port-visible bound that separates them |
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | `r7` (V6 fix): -28.8 ps, TNS -0.83 ns, met; earlier: -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r7`; `r5d50`, `r5` | `4942f1b` flow, RTL `5a3ee7c`; `142e625` flow, RTL `62c30b7` | met on `r7`; `r5d50` missed by 2 ps at 0.50 |
 | Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
 | Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
@@ -208,7 +208,7 @@ with the project's placement and floorplan checks, `signoff run --early` on the 
 database, and the project's reset, pool latency, Vt and review checks with their failing bad
 inputs. The Vt check there reads the global-placement database of CI's own flow run.
 The project's RTL checks (reset, pool latency, review probes) run as a third side beside
-the other two. `.ci/run` on a clean clone of commit `2f35c08` (the commits after it change only documents and records), with no usable `HOME` and six threads, passed in 11.9 minutes (715 s) while a sign-off timing run used eight jobs; on commit `e133425`, with no usable `HOME` and
+the other two. `.ci/run` on a clean clone of commit `2192f29` (the commits after it change only documents and records), with no usable `HOME` and six threads, passed in 12.3 minutes (740 s) beside the closing repair's session of run `r11`; on commit `2f35c08` it passed in 11.9 minutes (715 s) while a sign-off timing run used eight jobs; on commit `e133425`, with no usable `HOME` and
 six threads, passed in 11.0 minutes (659 s) while the final report of a `make signoff` run
 ran; on commit `d8e70c2` it passed in 12.6 minutes (755 s) while that run synthesized and
 placed; on commit `143525f` at six threads it passed in 12.4 minutes
@@ -230,7 +230,7 @@ CI, and so does `make check-misses`, which fails on its listed miss.
 | `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt`, `check-review` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
 | `make eco ECO_FROM=RUN VARIANT=NEW` | slew, setup and hold repair on a routed run's final database (`ECO_DB` may name its `5_route.odb`), then `make eco-route`: a detailed routing of the whole block from the updated global routes, fill, final report and GDS (flow/eco.tcl, flow/eco_route.tcl; run `r7e`) |
 | `make eco-fix ECO_FROM=RUN VARIANT=NEW` | the grid built again from flow/pdn.tcl, the notch strip kept out of routing on M2 to M7 (windows at the notch ports) and its nets routed again, slew repair on the source run's SPEF, the clock edits of run `r7y`, then `make eco-route TDF_ECO_KEEP_WIRES=1`, which routes only the changed nets, the scan-enable nets and the nets with a non-default rule, with fresh global routes clipped to the outside of the notch (flow/eco_fix.tcl, flow/eco_route.tcl; runs/18_r7y_eco.rst); while the router's report lists markers, up to two more sessions route the nets that it names again (flow/eco_clean.tcl, not yet run on a routed database) |
-| `make eco-close ECO_FROM=RUN VARIANT=NEW` | the closing repair of a run from the sources in one session: port buffers, the clock edits of run `r7y`, slew, setup, hold and Vt swaps on the run's SPEF, then the same kept-wire routing (flow/eco_close.tcl) |
+| `make eco-close ECO_FROM=RUN VARIANT=NEW` | the closing repair of a run from the sources in one session: port buffers, clock edits measured on the run's own tree (leaves split where a clock pin's slew passes 58 ps at SS, scan chain ends outside the port window handed to a register near the mean; flow/eco_clock.tcl), slew, setup, hold and Vt swaps on the run's SPEF, then the same kept-wire routing (flow/eco_close.tcl) |
 | `make check-misses` | the bench cases that fail on the design (tb/README.rst, section 10); fails until they pass |
 | `make check-runs` | the bench's runs `services`, `sweep` and `reads`, which the sign-off's limit of twelve bench runs leaves out; in CI, about 3 minutes |
 | `make check-reads-64` | the bench's `+test=reads` on the design built with 64 reads in flight (tb/README.rst, section 12), about 3 minutes |
