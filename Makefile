@@ -260,7 +260,7 @@ eco-close:
 	cp $(ECO_DB) $(RESULTS)/6_eco_source.odb
 	cp $(ECO_SDC) $(RESULTS)/6_eco_source.sdc
 	cp $(dir $(ECO_DB))6_final.spef $(RESULTS)/6_eco_source.spef
-	rm -f $(RESULTS)/6_eco_access_pins.txt
+	rm -f $(RESULTS)/6_eco_access_pins.txt $(RESULTS)/6_eco_clean_pins.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=6_0_eco_close \
 		TDF_ECO_SETUP_MARGIN=5 TDF_ECO_HOLD_MARGIN=5
 	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=1
@@ -286,12 +286,25 @@ eco-route:
 		echo "eco-route: $$pin has no access point, its net is routed again"; \
 		echo "$$pin" >> $(RESULTS)/6_eco_access_pins.txt; \
 	done
+	$(MAKE) eco-clean
+
+# A round that stops with DRT-1231 (run r11's first round, on the SE pin of
+# an untouched register) is run again with that pin's net routed again too,
+# as eco-route does
+.PHONY: eco-clean
+eco-clean:
 	@for round in 1 2; do \
-		test -f $(REPORTS)/6_eco_drc.rpt || { echo "eco-route: no router report"; exit 1; }; \
+		test -f $(REPORTS)/6_eco_drc.rpt || { echo "eco-clean: no router report"; exit 1; }; \
 		grep -q "violation type:" $(REPORTS)/6_eco_drc.rpt || break; \
-		echo "eco-route: markers left, round $$round routes their nets again"; \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_0_eco_clean_$$round \
-			DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) || exit 1; \
+		echo "eco-clean: markers left, round $$round routes their nets again"; \
+		for attempt in 1 2 3 4; do \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_0_eco_clean_$$round \
+				DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) && break; \
+			pin=$$(grep -o 'Pin [^ ]* does not have access point' $(LOGS)/6_0_eco_clean_$$round.log | tail -1 | cut -d' ' -f2); \
+			test -n "$$pin" -a $$attempt -lt 4 || exit 1; \
+			echo "eco-clean: $$pin has no access point, its net is routed again"; \
+			echo "$$pin" >> $(RESULTS)/6_eco_clean_pins.txt; \
+		done; \
 	done
 	$(ORFS) do-6_report do-gds
 

@@ -35,6 +35,22 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 remove_fillers
 
+# Nets of pins that stopped an earlier attempt with DRT-1231
+set access_pins $::env(RESULTS_DIR)/6_eco_clean_pins.txt
+if {[file exists $access_pins]} {
+    set channel [open $access_pins]
+    foreach pin [split [string trim [read $channel]] \n] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco_clean: no instance for pin $pin"
+        }
+        lappend names [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName]
+    }
+    close $channel
+    set names [lsort -unique $names]
+}
+
 # The named nets lose their wires and get global routes, every other wire
 # stays without a guide, as in the first routing
 set destroyed 0
