@@ -121,3 +121,27 @@ chains 5 and 12 (+55.6 ps and +40.9 ps). ``repair_design`` put 29 buffers on
 27 nets and hold repair inserted 133 hold buffers. No Vt swap and no delay
 cell was needed. 167 cells were added or resized, and 351 nets were left to
 route with the untouched wires kept.
+The session took 7 minutes.
+
+5 Routing of the repair
+=======================
+
+The kept-wire routing (``flow/eco_route.tcl``, fourteen threads, 138,108
+wires kept and 1,072 destroyed) counted 17,743, 1,425, 574, 35, 17, 17 and
+then 2 violations in each of its last six passes, in 79 minutes at up to
+42.9 GB. Its report (``6_eco_drc.rpt``) lists:
+
+- Metal Spacing on M4 at (34.153, 107.832) um between the clock root net
+  ``clknet_0_u_context_pipe/g_entry[3].word_clk``, which has the tree's
+  double-spacing rule, and the signal net ``u_context_pipe/net28611``, the
+  kind of marker that ``r7n`` and the release run left;
+- Short on M2 at (7.510, 141.516) um between ``u_context_pipe/net29594`` and
+  ``clknet_eco_1``, the leaf that the first clock split made. A short is a
+  real fault.
+
+The first round of ``flow/eco_clean.tcl`` on its first run on a routed
+database stopped in its first pass with DRT-1231 on
+``u_register_ring/u_bridge/register_request[56]/SE``, a pin of a net it had
+not touched, as ``eco-route`` had stopped on the release run. ``make
+eco-clean`` now runs such a round again with that pin's net routed again
+too (commit ``04db19b``), and was started on the same database.

@@ -89,6 +89,11 @@ r10     05825bc                  global route      +0.05     0           -0.8   
 r10     05825bc                  detailed route    -         -           -          0        0        7 after 5th pass, 0 after 6th
 r10     05825bc                  sign-off timing   -32.1     -554.4      -6.0 FF    -        -        before repair; 15 slew pins
 q3      131b0f4                  detailed place    -10.9     -163.9      +9.3       -        -        every mend, V4 included
+r11     bc30985                  clock tree        +0.42     0           +10.0      -        -        688 hold buffers
+r11     bc30985                  global route      +0.04     0           +6.7       0        -        22.90%, 138,217 cells
+r11     bc30985                  detailed route    -         -           -          0        0        41,313 after the 1st pass
+r11c    r11 + eco-close 2192f29  ECO repair        +5.2      0           +5.0       -        -        133 hold buffers, 5 chain ends
+r11c    r11 + eco-close 2192f29  route, kept wires -         -           -          0        2        1 M2 short, 1 NDR spacing
 ======= ======================== ================= ========= =========== ========== ======== ======== ========================
 
 Records:
@@ -151,6 +156,9 @@ Records:
   it, and how far the run went.
 - ``22_defect_mends.rst``: mends of the RTL after ``r7n`` with their bench
   cases, the link RAMs' corner views at placement, and the layout ``r10``
+- ``23_r11_layout.rst``: run ``r11``, the layout of every mend, the clock
+  edits measured on the run's own tree, and its closing repair ``r11c``
+  (run ``base_closed`` of its build folder).
 
 The ``r7`` rows are the flow's own logs (tree and global route, both
 corners loaded) and ``make timing`` on the placed database; its route row's

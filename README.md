@@ -22,23 +22,33 @@ the same density.
 
 ## Status
 
-The RTL of this commit is not laid out. Since `r7n`'s RTL (`5a3ee7c`) it has these mends,
-each with a bench case that failed before it and passes now (runs/22_defect_mends.rst): a
-queue handed back by a chainer makes no status event; `qstat_ready_pkt` at the end of a
-service stopped by its packet limit sees the link words already walked; the reclaim sweep
-leaves the escape reserve holder alone, so a queue picked at any interval sends while the
-pool is short; the holder's low-water fetch waits like any other; completed reads leave the
-read tracker from behind a held head, so a held read stops only its own queue; the owned
-limit is 8 x `READS_IN_FLIGHT` + 256 descriptors; a chainer walk refused four cycles in a row
-goes ahead at its link bank; the lane output register is the fifth pool read stage; and a
-misc operation that lane heads of its queue have held four cycles goes ahead of them (review
-V4). The link RAMs are now timed with generated SS, TT and FF views. Run `r10` is the layout
-of commit `05825bc`, this RTL without the V4 mend, and is recorded in
-runs/22_defect_mends.rst; it routed with no violation left (1 h 41 min at twelve threads) and
-was not repaired or signed off. The sign-off's timing group on its final database, before repair,
-missed setup by 32.1 ps at SS (43 endpoints in the fetch scheduler and at pool banks 6 and 7), hold
-by 6.0 ps at FF (23 scan inputs) and slew on 15 pins, with no link RAM path among the worst.
-Its routing view is `doc/images/tdf_r10_routed.png`. Every figure below that names `r7n` is of the earlier RTL.
+The RTL of this commit carries these mends since `r7n`'s RTL (`5a3ee7c`), each with a bench
+case that failed before it and passes now (runs/22_defect_mends.rst): a queue handed back by
+a chainer makes no status event; `qstat_ready_pkt` at the end of a service stopped by its
+packet limit sees the link words already walked; the reclaim sweep leaves the escape reserve
+holder alone, so a queue picked at any interval sends while the pool is short; the holder's
+low-water fetch waits like any other; completed reads leave the read tracker from behind a
+held head, so a held read stops only its own queue; the owned limit is 8 x
+`READS_IN_FLIGHT` + 256 descriptors; a chainer walk refused four cycles in a row goes ahead at
+its link bank; the lane output register is the fifth pool read stage; and a misc operation
+that lane heads of its queue have held four cycles goes ahead of them (review V4). The link
+RAMs are timed with generated SS, TT and FF views.
+
+Run `r11` is the layout of this RTL (runs/23_r11_layout.rst): `make finish` of a clean clone
+of commit `bc30985`, whose RTL and flow stages equal this commit's, at twelve threads. It
+routed with no violation after five passes, in 3 h 5 min from the sources. Its closing
+repair, with the clock edits now measured on the run's own tree (`flow/eco_clock.tcl`: two
+leaves split, five scan chain ends moved into the port window), met setup (+5.2 ps at SS) and
+hold (+5.0 ps at FF) in its session with 133 hold buffers. The kept-wire routing of the
+repair ended with two markers, an M4 spacing at a clock root net with the double-spacing
+rule and an M2 short between a signal net and a new clock leaf, and the first clean round
+(`make eco-clean`) stopped with DRT-1231 on an untouched pin; ECO_CLEAN_RESULT
+`signoff run` has not been run on `r11` or its repair, so no sign-off figure of this RTL
+exists yet. Its routing view before repair is `doc/images/tdf_r11_routed.png`. Run `r10`
+(record 22, commit `05825bc`, this RTL without the V4 mend) missed setup by 32.1 ps at SS,
+hold by 6.0 ps at FF and slew on 15 pins in sign-off's timing group before repair, and port
+skew by 124 ps at the first registers of four scan chains, which the new clock edits move.
+Every figure below that names `r7n` is of the earlier RTL.
 
 The design is not signed off: the throughput goal is open. The best database is flow run
 `r7n` (runs/20_r7n_grid_strip.rst). Its second sign-off run of every check, with the
@@ -146,23 +156,23 @@ that carries this README.
 |---|---|---|---|---|
 | Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,607 on this RTL, 1,642 before the mends of runs/22_defect_mends.rst (commit `85de884`); 1,240 over 109 queues (`workload.wide`, a figure only); 1,778 with the flags in flops, not kept | `signoff run --only bench`; bench `test=workload` on branch `throughput-third` | `853152a`; `a46b35f` | open, in `signoff/pending` after three attempts (runs/10_throughput.rst, sections 3, 8 and 9) |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 931 and 926 | bench `test=lanes` | `c4babbe` | met |
-| One queue per port under every condition of interface 16 (packets of 4 in picks of 4, first beat 40 cycles inside the covered round trip), one descriptor per cycle per lane (bench bar 960) | 992 to 1,000 at seeds 1 to 6 | bench `test=lanes`, case `lanes.full_rate` | `1626094` | met within the bench's 4% allowance, not laid out |
+| One queue per port under every condition of interface 16 (packets of 4 in picks of 4, first beat 40 cycles inside the covered round trip), one descriptor per cycle per lane (bench bar 960) | 992 to 1,000 at seeds 1 to 6 | bench `test=lanes`, case `lanes.full_rate` | `1626094` | met within the bench's 4% allowance; laid out as `r11`, not signed off |
 | Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 535 and 532 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | this commit | open, listed miss (review O5) |
-| One status event per pick's service, none for a hand-back (interface 9) | one event per service in four rounds | `make check-runs`, case `services.waiting_loads` | `05825bc` | met in the RTL, not laid out |
-| `qstat_ready_pkt` 1 at the end of a service stopped by its limit with a further packet visible | 24 of 24 (packet lengths 1 to 8, limits 1 to 3) | bench `test=lanes`, case `lanes.limit_hints` (moved from `make check-runs`) | `05825bc` | met in the RTL, not laid out; an end of service with a later pick of its port waiting can still read 0 |
-| A queue picked at any interval sends while the pool is short (interface 12.3) | sent within four picks at 1,500 and 3,000 cycles | `make check-runs`, case `sweep.rare_picks` | `05825bc` | met in the RTL, not laid out; it rests on the queue winning the escape reserve, which took up to seven picks in one of ten seeds of a probe |
-| No low-water read of the reserve holder while 256 or fewer blocks are free (interface 7.1) | no read in 20,000 cycles | `make check-runs`, case `sweep.holder_refetch` | `05825bc` | met in the RTL, not laid out |
-| A held read stops only its own queue (interface 7.4) | the other queue sends with one held queue at 32 reads in flight and two at 64 | `make check-runs` and `make check-reads-64`, case `reads.held_heads` | `05825bc` | met in the RTL, not laid out; a queue whose every read is held still takes an entry a read, so section 7.4's guarantee holds for queues that keep fewer than `READS_IN_FLIGHT` IDs |
-| One busy queue per port near the covered round trip, at 64 reads in flight (bench bar 900) | 999 and 1,000 | `make check-reads-64` (`reads.round_trip`) | `05825bc` | met in the RTL, not laid out |
+| One status event per pick's service, none for a hand-back (interface 9) | one event per service in four rounds | `make check-runs`, case `services.waiting_loads` | `05825bc` | met in the RTL; laid out as `r11`, not signed off |
+| `qstat_ready_pkt` 1 at the end of a service stopped by its limit with a further packet visible | 24 of 24 (packet lengths 1 to 8, limits 1 to 3) | bench `test=lanes`, case `lanes.limit_hints` (moved from `make check-runs`) | `05825bc` | met in the RTL; laid out as `r11`, not signed off; an end of service with a later pick of its port waiting can still read 0 |
+| A queue picked at any interval sends while the pool is short (interface 12.3) | sent within four picks at 1,500 and 3,000 cycles | `make check-runs`, case `sweep.rare_picks` | `05825bc` | met in the RTL; laid out as `r11`, not signed off; it rests on the queue winning the escape reserve, which took up to seven picks in one of ten seeds of a probe |
+| No low-water read of the reserve holder while 256 or fewer blocks are free (interface 7.1) | no read in 20,000 cycles | `make check-runs`, case `sweep.holder_refetch` | `05825bc` | met in the RTL; laid out as `r11`, not signed off |
+| A held read stops only its own queue (interface 7.4) | the other queue sends with one held queue at 32 reads in flight and two at 64 | `make check-runs` and `make check-reads-64`, case `reads.held_heads` | `05825bc` | met in the RTL; laid out as `r11`, not signed off; a queue whose every read is held still takes an entry a read, so section 7.4's guarantee holds for queues that keep fewer than `READS_IN_FLIGHT` IDs |
+| One busy queue per port near the covered round trip, at 64 reads in flight (bench bar 900) | 999 and 1,000 | `make check-reads-64` (`reads.round_trip`) | `05825bc` | met in the RTL; laid out as `r11`, not signed off |
 | Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 24 and 20 cycles; the 28 to 29 cycles seen elsewhere were not reproduced in the bench | `make check-runs`, case `services.rotating_refills` | `05825bc` | met in the bench; a run of free-list pops in one link bank is outside the walk's bound and gave one 28-cycle gap in a probe |
-| Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | fewest 414 to 420 in any 1,000 cycles of a 4,000-cycle window, 424 to 432 on average, at seeds 1 to 6 in the sign-off's netlist build; averages of 421 to 436 on `0d93171` (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | `935cece`; `0d93171` | met in the RTL, not laid out |
+| Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | fewest 414 to 420 in any 1,000 cycles of a 4,000-cycle window, 424 to 432 on average, at seeds 1 to 6 in the sign-off's netlist build; averages of 421 to 436 on `0d93171` (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | `935cece`; `0d93171` | met in the RTL; laid out as `r11`, not signed off |
 | Every bench run passes | 16 of 16 items over the twelve sign-off runs; `make check-runs` passes `services`, `sweep` and `reads`, `make check-reads-64` passes | `signoff run --only bench,mutants -j 3`; `make check-runs`, `make check-reads-64` | `1626094` | met |
 | Coverage of lines and branches, 90% | 99.49% and 99.38% | `signoff run --only lock,design,bench,coverage,mutants` in `.ci/run` | `2192f29` | met, in CI |
 | Mutants caught, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (26 of 30 and 19 of 20 on `bc30985`, 30 of 30 on `853152a`); survivors 8 (`link_store` `reread_can` stuck at 1) and 92 (review O7) change only the timing of link walks and pick starts, and stay within every bound of the interface (tb/README.rst, section 13) | `signoff run --only bench,mutants -j 3`; the same counts in `.ci/run` | `1626094`; `2192f29` | met; the two survivors have no port-visible bound that separates them |
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | `r7` (V6 fix): -28.8 ps, TNS -0.83 ns, met; earlier: -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r7`; `r5d50`, `r5` | `4942f1b` flow, RTL `5a3ee7c`; `142e625` flow, RTL `62c30b7` | met on `r7`; `r5d50` missed by 2 ps at 0.50 |
-| Setup and hold after the tree (placement parasitics) | `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r4`, `r5`, `r5d50` (the flow's own logs) | `b234368`, `142e625` | met before routing |
-| Global routing | `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r5d50`, `r5` | `142e625` flow, RTL `62c30b7` | met on `r5d50` |
-| Detailed routing | `r7n` (kept-wire ECO routing): 3 violations after 12 passes (19,484 after the first), about 95 minutes at 12 threads, 41 GB; the router's report lists one M5 spacing marker between a clock root net (double-spacing rule) and a signal net; `r7z`: 3; `r7`: 2; `r5d50`: none after 12 passes | flow runs `r7n`, `r7z`, `r7`, `r5d50` | `c921dfa` flow, RTL `5a3ee7c`; `b894c65`; `8ea5395`; `142e625` | met under sign-off's rules; the non-default-rule marker is a listed weakness (runs/20_r7n_grid_strip.rst, section 4) |
+| Setup and hold after the tree (placement parasitics) | `r11`: setup +0.42 ps, hold +10.0 ps with 688 hold buffers; `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r11`, `r4`, `r5`, `r5d50` (the flow's own logs) | `bc30985`; `b234368`, `142e625` | met before routing |
+| Global routing | `r11`: no overflow, 22.90%, setup +0.042 ps, hold +6.7 ps (RSZ-0064 at the 10 ps margin) in 43 minutes; `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r11`, `r5d50`, `r5` | `bc30985`; `142e625` flow, RTL `62c30b7` | met on `r11` and `r5d50` |
+| Detailed routing | `r11`: no violation after 5 passes (41,313 after the first), 98 minutes at 12 threads, 44.3 GB; its closing repair's kept-wire routing: 2 markers after 12 passes (17,743 after the first), one an M2 short, see Status; `r7n` (kept-wire ECO routing): 3 violations after 12 passes (19,484 after the first), about 95 minutes at 12 threads, 41 GB; the router's report lists one M5 spacing marker between a clock root net (double-spacing rule) and a signal net; `r7z`: 3; `r7`: 2; `r5d50`: none after 12 passes | flow runs `r11` and its repair, `r7n`, `r7z`, `r7`, `r5d50` | `bc30985`, repair `2192f29`; `c921dfa` flow, RTL `5a3ee7c`; `b894c65`; `8ea5395`; `142e625` | open on `r11`'s repair (the short); on `r7n` met under sign-off's rules; the non-default-rule marker is a listed weakness (runs/20_r7n_grid_strip.rst, section 4) |
 | Timing after routing, every mode and corner (`slack`) | `r7n`: setup at SS +4.1 ps, hold at FF +0.4 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7z`: +4.2 ps and +0.5 ps; both with the link RAMs on the kit's typical view derated by 10%, not on the corner views that the flow and sign-off now read | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | Slew, capacitance, port buffers (`electrical`) | `r7n`: every item passes; `r7e`: 5 pins over 0.32 ns at SS | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | LVS | every pin and port on its net, no wire missing from the GDS | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
@@ -174,7 +184,7 @@ that carries this README.
 | Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass; 128,552 cells counted | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | Netlist matches the RTL (`rtl`) | every register paired | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | Bench on the netlists (`gatesim`) | 24 of 24 items | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
-| Pool read five cycles, equal for every bank | 5 cycles from the P0 request register to `laneN_desc` on all 16 banks of both lanes without contention, in the whole design; at most 6 for reads behind a bank conflict | `make check-pool-latency` | `d58e57b` | met in the RTL, not yet laid out: `r7n` holds the earlier RTL, on which the same check gives 6 cycles |
+| Pool read five cycles, equal for every bank | 5 cycles from the P0 request register to `laneN_desc` on all 16 banks of both lanes without contention, in the whole design; at most 6 for reads behind a bank conflict | `make check-pool-latency` | `d58e57b` | met in the RTL; laid out as `r11` and not simulated on its netlist; `r7n` holds the earlier RTL, on which the same check gives 6 cycles |
 | SLVT at most 28% of cells | 9.0% of 138,137 cells | `make check-vt` on `r7n`'s final database (`6_final.odb`); CI counts its own global-placement database, before the repairs that swap cells to SLVT, so its count is not this figure | `c921dfa` flow, RTL `5a3ee7c` | met |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x`, an Icarus simulation of the RTL | `82904db` | met |
 | Scan shift through every chain | 16 chains shift (1,799 shift cycles) | `make check-scan` on the netlist written from `r7n`'s final database (`6_final.odb`) | `c921dfa` flow, RTL `5a3ee7c` | met |
