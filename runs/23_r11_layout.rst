@@ -145,3 +145,32 @@ database stopped in its first pass with DRT-1231 on
 not touched, as ``eco-route`` had stopped on the release run. ``make
 eco-clean`` now runs such a round again with that pin's net routed again
 too (commit ``04db19b``), and was started on the same database.
+
+Its first pass counted 1,292 violations, since the nets it routes again
+include the scan-enable net of that pin, and its second pass was still at
+30% after ten minutes when it was stopped, so that the session's last hour
+could go to the checks below. The report and GDS were then made from the
+kept-wire routing's database as it stood (``make orfs-do-6_report
+orfs-do-gds VARIANT=base_closed``), with its two markers.
+
+6 Checks on the repaired database
+=================================
+
+The project's checks, run on ``base_closed/6_1_fill.odb`` (the kept-wire
+routing's output, whose cells and connections the clean round would not
+change):
+
+.. list-table:: Project checks on run r11's repair
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-scan``
+     - the trace finds 16 chains (1,634 or 1,635 registers, 503 in chain 15);
+       every chain shifts, 1,763 shift cycles
+   * - ``make check-vt``
+     - SLVT 9.4% of 138,368 standard cells (limit 28%)
+   * - ``make check-placed check-floorplan``
+     - no failure in mode ``flow`` or ``func``, no floorplan failure
+
+So the scan chain ends that the repair moved keep every chain whole.

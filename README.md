@@ -42,9 +42,12 @@ leaves split, five scan chain ends moved into the port window), met setup (+5.2 
 hold (+5.0 ps at FF) in its session with 133 hold buffers. The kept-wire routing of the
 repair ended with two markers, an M4 spacing at a clock root net with the double-spacing
 rule and an M2 short between a signal net and a new clock leaf, and the first clean round
-(`make eco-clean`) stopped with DRT-1231 on an untouched pin; ECO_CLEAN_RESULT
-`signoff run` has not been run on `r11` or its repair, so no sign-off figure of this RTL
-exists yet. Its routing view before repair is `doc/images/tdf_r11_routed.png`. Run `r10`
+(`make eco-clean`) stopped with DRT-1231 on an untouched pin. `make eco-clean` now runs such a
+round again with that pin's net routed again; its second attempt was stopped in its second
+pass for lack of session time, so the short is still in the repaired database. On that
+database the project's scan shift (16 chains, 1,763 shift cycles), Vt (9.4% SLVT),
+placement and floorplan checks pass. SIGNOFF_TIMING_RESULT
+A whole `signoff run` has not been run on `r11` or its repair. Its routing view before repair is `doc/images/tdf_r11_routed.png`. Run `r10`
 (record 22, commit `05825bc`, this RTL without the V4 mend) missed setup by 32.1 ps at SS,
 hold by 6.0 ps at FF and slew on 15 pins in sign-off's timing group before repair, and port
 skew by 124 ps at the first registers of four scan chains, which the new clock edits move.
@@ -185,10 +188,10 @@ that carries this README.
 | Netlist matches the RTL (`rtl`) | every register paired | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | Bench on the netlists (`gatesim`) | 24 of 24 items | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | Pool read five cycles, equal for every bank | 5 cycles from the P0 request register to `laneN_desc` on all 16 banks of both lanes without contention, in the whole design; at most 6 for reads behind a bank conflict | `make check-pool-latency` | `d58e57b` | met in the RTL; laid out as `r11` and not simulated on its netlist; `r7n` holds the earlier RTL, on which the same check gives 6 cycles |
-| SLVT at most 28% of cells | 9.0% of 138,137 cells | `make check-vt` on `r7n`'s final database (`6_final.odb`); CI counts its own global-placement database, before the repairs that swap cells to SLVT, so its count is not this figure | `c921dfa` flow, RTL `5a3ee7c` | met |
+| SLVT at most 28% of cells | `r11`'s repair: 9.4% of 138,368 cells; `r7n`: 9.0% of 138,137 cells | `make check-vt` on the repaired database of `r11` (`base_closed/6_1_fill.odb`) and on `r7n`'s final database (`6_final.odb`); CI counts its own global-placement database, before the repairs that swap cells to SLVT, so its count is not this figure | repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | met on both |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x`, an Icarus simulation of the RTL | `82904db` | met |
-| Scan shift through every chain | 16 chains shift (1,799 shift cycles) | `make check-scan` on the netlist written from `r7n`'s final database (`6_final.odb`) | `c921dfa` flow, RTL `5a3ee7c` | met |
-| Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r7n`'s final database (floorplan of run `r9`, this flow from `r8`'s synthesis) | `c921dfa` flow, RTL `5a3ee7c` | met |
+| Scan shift through every chain | `r11`'s repair, chain ends moved: 16 chains shift (1,763 shift cycles); `r7n`: 16 chains shift (1,799) | `make check-scan` on the netlists written from `r11`'s `base_closed/6_1_fill.odb` and `r7n`'s `6_final.odb` | repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | met on both |
+| Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r11`'s repaired database and on `r7n`'s final database (floorplan of run `r9`, this flow from `r8`'s synthesis) | repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | met on both |
 | Hand-off views | `r7n`: each session's worst setup and hold equal sign-off's in `func` and `shift` at every corner; through the views every port within 1.0 ps of its session, inputs and outputs (doc/integration.rst, section 10) | `make handoff-views` on `r7n` | `c921dfa` flow, RTL `5a3ee7c` | met |
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8%; 37% of the core after routing | flow runs `p5`, `r1` | `82904db`, `b751090` | fixed at RTL freeze |
 | Synthesized cells (planned 128,000) | 128,903 | flow run `r5` | RTL `62c30b7` | within the planned size |
