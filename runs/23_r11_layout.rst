@@ -174,3 +174,36 @@ change):
      - no failure in mode ``flow`` or ``func``, no floorplan failure
 
 So the scan chain ends that the repair moved keep every chain whole.
+
+7 Sign-off timing of the repair
+===============================
+
+``signoff run signoff/tdf.toml --only timing,clocks -D variant=base_closed
+-j 12`` on the final database of section 5 (two markers, one a short):
+
+.. list-table:: Sign-off timing group before and after the closing repair
+   :header-rows: 1
+
+   * - Item
+     - ``r10`` before repair
+     - ``r11`` after repair
+   * - setup, ``func`` at SS
+     - -32.1 ps, 43 endpoints
+     - -12.7 ps, 6 endpoints (``fetch_state`` to ``lowwater_pointer``)
+   * - hold at FF, ``func`` and ``shift``
+     - -6.0 ps, 23 endpoints
+     - -8.5 ps, 109 endpoints (fill unit ``beat`` to ``data``)
+   * - slew at SS
+     - 15 pins over 0.32 ns
+     - 9 pins, worst 356.5 ps at ``u_fill_unit/beat_register[446]/SI``
+       (the scan input of chain 12's moved last register) and 337.2 ps in
+       the read tracker
+
+``parasitics`` and ``corners`` pass. The repair session had read +5.2 ps
+and +5.0 ps on the source run's SPEF: the nets that the repair split or
+moved had no extracted wire in that session, and the freshly extracted
+layout puts 13 to 18 ps back on both sides. The next repair must be made
+from an extraction of the repaired layout itself, a second round of the
+closing repair on this database, with the new scan links and the read
+tracker's long nets given buffers. The ``clocks`` group had not finished
+when the session's time ran out.

@@ -46,7 +46,11 @@ rule and an M2 short between a signal net and a new clock leaf, and the first cl
 round again with that pin's net routed again; its second attempt was stopped in its second
 pass for lack of session time, so the short is still in the repaired database. On that
 database the project's scan shift (16 chains, 1,763 shift cycles), Vt (9.4% SLVT),
-placement and floorplan checks pass. SIGNOFF_TIMING_RESULT
+placement and floorplan checks pass. Sign-off's timing group on it (`signoff run --only
+timing,clocks`) misses setup by 12.7 ps at SS (6 endpoints), hold by 8.5 ps at FF (109
+endpoints) and slew on 9 pins, against +5.2 ps and +5.0 ps in the repair's session, whose
+split and moved nets had no extracted wire; a second repair round from the repaired
+layout's own extraction is the next step (runs/23_r11_layout.rst, section 7).
 A whole `signoff run` has not been run on `r11` or its repair. Its routing view before repair is `doc/images/tdf_r11_routed.png`. Run `r10`
 (record 22, commit `05825bc`, this RTL without the V4 mend) missed setup by 32.1 ps at SS,
 hold by 6.0 ps at FF and slew on 15 pins in sign-off's timing group before repair, and port
@@ -176,7 +180,7 @@ that carries this README.
 | Setup and hold after the tree (placement parasitics) | `r11`: setup +0.42 ps, hold +10.0 ps with 688 hold buffers; `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r11`, `r4`, `r5`, `r5d50` (the flow's own logs) | `bc30985`; `b234368`, `142e625` | met before routing |
 | Global routing | `r11`: no overflow, 22.90%, setup +0.042 ps, hold +6.7 ps (RSZ-0064 at the 10 ps margin) in 43 minutes; `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r11`, `r5d50`, `r5` | `bc30985`; `142e625` flow, RTL `62c30b7` | met on `r11` and `r5d50` |
 | Detailed routing | `r11`: no violation after 5 passes (41,313 after the first), 98 minutes at 12 threads, 44.3 GB; its closing repair's kept-wire routing: 2 markers after 12 passes (17,743 after the first), one an M2 short, see Status; `r7n` (kept-wire ECO routing): 3 violations after 12 passes (19,484 after the first), about 95 minutes at 12 threads, 41 GB; the router's report lists one M5 spacing marker between a clock root net (double-spacing rule) and a signal net; `r7z`: 3; `r7`: 2; `r5d50`: none after 12 passes | flow runs `r11` and its repair, `r7n`, `r7z`, `r7`, `r5d50` | `bc30985`, repair `2192f29`; `c921dfa` flow, RTL `5a3ee7c`; `b894c65`; `8ea5395`; `142e625` | open on `r11`'s repair (the short); on `r7n` met under sign-off's rules; the non-default-rule marker is a listed weakness (runs/20_r7n_grid_strip.rst, section 4) |
-| Timing after routing, every mode and corner (`slack`) | `r7n`: setup at SS +4.1 ps, hold at FF +0.4 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7z`: +4.2 ps and +0.5 ps; both with the link RAMs on the kit's typical view derated by 10%, not on the corner views that the flow and sign-off now read | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
+| Timing after routing, every mode and corner (`slack`) | `r11`'s repair (two markers left): setup -12.7 ps at SS (6 endpoints), hold -8.5 ps at FF (109), slew 9 pins over 0.32 ns, open; `r7n`: setup at SS +4.1 ps, hold at FF +0.4 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7z`: +4.2 ps and +0.5 ps; both with the link RAMs on the kit's typical view derated by 10%, not on the corner views that the flow and sign-off now read | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | Slew, capacitance, port buffers (`electrical`) | `r7n`: every item passes; `r7e`: 5 pins over 0.32 ns at SS | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | LVS | every pin and port on its net, no wire missing from the GDS | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | DRC | no marker of a judged rule on the deck's 274 windows: M5.W.3 clean with four-cut RAM stacks (431 on `r7z` with five), M7.W.2 clean (216 on `r7w` with seven); 111,923 markers in 19 rules that stock blocks break too, not judged | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` (the run failed only on its stale pending row, since removed) |
@@ -242,8 +246,9 @@ CI, and so does `make check-misses`, which fails on its listed miss.
 | `make signoff` | everything from the sources: the flow to its final database, `make eco-close` on it as run `$(VARIANT)_closed` (made again only when the final database or a script of the repair is newer than that run's GDS, so that a stopped run goes on from the views), the views of that run, then `signoff run` and the project's checks: placement, floorplan and Vt on that run's final database, scan shift on the netlist written from it, and the reset and pool latency simulations of the RTL. Every step runs even after a failure, their summary lines are printed at the end (log in `build/flow/signoff_$(VARIANT)_closed.log`), and any failure fails the target |
 | `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt`, `check-review` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
 | `make eco ECO_FROM=RUN VARIANT=NEW` | slew, setup and hold repair on a routed run's final database (`ECO_DB` may name its `5_route.odb`), then `make eco-route`: a detailed routing of the whole block from the updated global routes, fill, final report and GDS (flow/eco.tcl, flow/eco_route.tcl; run `r7e`) |
-| `make eco-fix ECO_FROM=RUN VARIANT=NEW` | the grid built again from flow/pdn.tcl, the notch strip kept out of routing on M2 to M7 (windows at the notch ports) and its nets routed again, slew repair on the source run's SPEF, the clock edits of run `r7y`, then `make eco-route TDF_ECO_KEEP_WIRES=1`, which routes only the changed nets, the scan-enable nets and the nets with a non-default rule, with fresh global routes clipped to the outside of the notch (flow/eco_fix.tcl, flow/eco_route.tcl; runs/18_r7y_eco.rst); while the router's report lists markers, up to two more sessions route the nets that it names again (flow/eco_clean.tcl, not yet run on a routed database) |
+| `make eco-fix ECO_FROM=RUN VARIANT=NEW` | the grid built again from flow/pdn.tcl, the notch strip kept out of routing on M2 to M7 (windows at the notch ports) and its nets routed again, slew repair on the source run's SPEF, the clock edits of run `r7y`, then `make eco-route TDF_ECO_KEEP_WIRES=1`, which routes only the changed nets, the scan-enable nets and the nets with a non-default rule, with fresh global routes clipped to the outside of the notch (flow/eco_fix.tcl, flow/eco_route.tcl; runs/18_r7y_eco.rst); while the router's report lists markers, up to two more sessions route the nets that it names again (`make eco-clean`) |
 | `make eco-close ECO_FROM=RUN VARIANT=NEW` | the closing repair of a run from the sources in one session: port buffers, clock edits measured on the run's own tree (leaves split where a clock pin's slew passes 58 ps at SS, scan chain ends outside the port window handed to a register near the mean; flow/eco_clock.tcl), slew, setup, hold and Vt swaps on the run's SPEF, then the same kept-wire routing (flow/eco_close.tcl) |
+| `make eco-clean VARIANT=RUN` | on an ECO run's routed database, while the router's report lists markers, up to two sessions route the nets that it names again (flow/eco_clean.tcl), each run again with the net of a pin that stops it with DRT-1231, then the final report and GDS; on `r11`'s repair its first attempt stopped with DRT-1231 and its second was stopped in its second pass, so no round has yet ended |
 | `make check-misses` | the bench cases that fail on the design (tb/README.rst, section 10); fails until they pass |
 | `make check-runs` | the bench's runs `services`, `sweep` and `reads`, which the sign-off's limit of twelve bench runs leaves out; in CI, about 3 minutes |
 | `make check-reads-64` | the bench's `+test=reads` on the design built with 64 reads in flight (tb/README.rst, section 12), about 3 minutes |
