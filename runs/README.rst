@@ -94,6 +94,7 @@ r11     bc30985                  global route      +0.04     0           +6.7   
 r11     bc30985                  detailed route    -         -           -          0        0        41,313 after the 1st pass
 r11c    r11 + eco-close 2192f29  ECO repair        +5.2      0           +5.0       -        -        133 hold buffers, 5 chain ends
 r11c    r11 + eco-close 2192f29  route, kept wires -         -           -          0        2        1 M2 short, 1 NDR spacing
+r11c    r11 + eco-close 2192f29  sign-off timing   -12.7     -48.7       -8.5 FF    -        -        9 slew pins; clocks unfinished
 ======= ======================== ================= ========= =========== ========== ======== ======== ========================
 
 Records:

@@ -180,7 +180,7 @@ that carries this README.
 | Setup and hold after the tree (placement parasitics) | `r11`: setup +0.42 ps, hold +10.0 ps with 688 hold buffers; `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r11`, `r4`, `r5`, `r5d50` (the flow's own logs) | `bc30985`; `b234368`, `142e625` | met before routing |
 | Global routing | `r11`: no overflow, 22.90%, setup +0.042 ps, hold +6.7 ps (RSZ-0064 at the 10 ps margin) in 43 minutes; `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r11`, `r5d50`, `r5` | `bc30985`; `142e625` flow, RTL `62c30b7` | met on `r11` and `r5d50` |
 | Detailed routing | `r11`: no violation after 5 passes (41,313 after the first), 98 minutes at 12 threads, 44.3 GB; its closing repair's kept-wire routing: 2 markers after 12 passes (17,743 after the first), one an M2 short, see Status; `r7n` (kept-wire ECO routing): 3 violations after 12 passes (19,484 after the first), about 95 minutes at 12 threads, 41 GB; the router's report lists one M5 spacing marker between a clock root net (double-spacing rule) and a signal net; `r7z`: 3; `r7`: 2; `r5d50`: none after 12 passes | flow runs `r11` and its repair, `r7n`, `r7z`, `r7`, `r5d50` | `bc30985`, repair `2192f29`; `c921dfa` flow, RTL `5a3ee7c`; `b894c65`; `8ea5395`; `142e625` | open on `r11`'s repair (the short); on `r7n` met under sign-off's rules; the non-default-rule marker is a listed weakness (runs/20_r7n_grid_strip.rst, section 4) |
-| Timing after routing, every mode and corner (`slack`) | `r11`'s repair (two markers left): setup -12.7 ps at SS (6 endpoints), hold -8.5 ps at FF (109), slew 9 pins over 0.32 ns, open; `r7n`: setup at SS +4.1 ps, hold at FF +0.4 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7z`: +4.2 ps and +0.5 ps; both with the link RAMs on the kit's typical view derated by 10%, not on the corner views that the flow and sign-off now read | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
+| Timing after routing, every mode and corner (`slack`) | `r11`'s repair (two markers left): setup -12.7 ps at SS (6 endpoints), hold -8.5 ps at FF (109), slew 9 pins over 0.32 ns, open; `r7n`: setup at SS +4.1 ps, hold at FF +0.4 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7z`: +4.2 ps and +0.5 ps; both with the link RAMs on the kit's typical view derated by 10%, not on the corner views that the flow and sign-off now read | `signoff run --only timing,clocks` of `r11`'s repair; `signoff run` of `r7n` (one run of every check) | repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | open on `r11`'s repair; met on `r7n` |
 | Slew, capacitance, port buffers (`electrical`) | `r7n`: every item passes; `r7e`: 5 pins over 0.32 ns at SS | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | LVS | every pin and port on its net, no wire missing from the GDS | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | DRC | no marker of a judged rule on the deck's 274 windows: M5.W.3 clean with four-cut RAM stacks (431 on `r7z` with five), M7.W.2 clean (216 on `r7w` with seven); 111,923 markers in 19 rules that stock blocks break too, not judged | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` (the run failed only on its stale pending row, since removed) |
