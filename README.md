@@ -225,7 +225,7 @@ with the project's placement and floorplan checks, `signoff run --early` on the 
 database, and the project's reset, pool latency, Vt and review checks with their failing bad
 inputs. The Vt check there reads the global-placement database of CI's own flow run.
 The project's RTL checks (reset, pool latency, review probes) run as a third side beside
-the other two. `.ci/run` on a clean clone of commit `2192f29` (the commits after it change only documents and records), with no usable `HOME` and six threads, passed in 12.3 minutes (740 s) beside the closing repair's session of run `r11`; on commit `2f35c08` it passed in 11.9 minutes (715 s) while a sign-off timing run used eight jobs; on commit `e133425`, with no usable `HOME` and
+the other two. `.ci/run` on a clean clone of commit `1b03c7c` (the commits after it change only documents), with no usable `HOME` and six threads, passed in 13.2 minutes (790 s) beside a sign-off clocks run; on commit `2192f29` it passed in 12.3 minutes (740 s) beside the closing repair's session of run `r11`; on commit `2f35c08` it passed in 11.9 minutes (715 s) while a sign-off timing run used eight jobs; on commit `e133425`, with no usable `HOME` and
 six threads, passed in 11.0 minutes (659 s) while the final report of a `make signoff` run
 ran; on commit `d8e70c2` it passed in 12.6 minutes (755 s) while that run synthesized and
 placed; on commit `143525f` at six threads it passed in 12.4 minutes
