@@ -436,7 +436,7 @@ less often than once a pass would otherwise lose each read that its pick
 asked for before its next pick, and never send. The holder keeps its blocks
 until a pick releases one of its packets, and the return then reclaims it
 (section 5.6). One queue holds the reserve at a time, so the pool held by
-queues that are not picked grows by at most one queue's 512 descriptors.
+queues that are not picked grows by at most one queue's owned limit.
 
 The context pipe performs a reclaim only when the queue is enabled, not in
 service, in no pick queue, has no read in flight and a count above 0.
