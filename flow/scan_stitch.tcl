@@ -60,6 +60,21 @@ proc tdf_chain_order {insts count} {
         }
         set order [concat {*}[dict values $groups]]
 
+        # Ungated registers start and end the chain. On run r11 the chain
+        # ends on gated branches were clocked 55 to 63 ps after the mean of
+        # all registers, which broke the port skew at the scan ports, and the
+        # ungated registers that the closing repair moved them to lay within
+        # 20 ps of it.
+        if {[dict exists $groups free] && [llength [dict get $groups free]] >= 2} {
+            set free [dict get $groups free]
+            set half [expr {[llength $free] / 2}]
+            set order [lrange $free 0 [expr {$half - 1}]]
+            dict for {group members} $groups {
+                if {$group ne "free"} { lappend order {*}$members }
+            }
+            lappend order {*}[lrange $free $half end]
+        }
+
         # A chain must not end on a synchronizer's first stage
         set tail [llength $order]
         while {$tail > 0 && [string match *stage1* [[lindex $order [expr {$tail - 1}]] getName]]} {
