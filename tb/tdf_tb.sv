@@ -3253,6 +3253,7 @@ module tdf_tb;
     note($sformatf("reads: %0d reads in flight", reads_limit));
     deep_round_trip();
     held_heads();
+    held_queue();
   endtask
 
   // Queue 200 on port 0 and queue 301 on port 1, each with picks of four
@@ -3371,6 +3372,65 @@ module tdf_tb;
       drain_queue(HEAD_FIRST + place, 0, 100, 20000, "held heads");
     end
     drain_queue(HEAD_OTHER, 1, 40, 3000, "held heads");
+  endtask
+
+  // Queue 540 posts 40 packets of 16 descriptors, is picked once, and the
+  // host holds the data of every read of it. Queue 541 of port 1 then posts
+  // four packets of 2 descriptors and is picked twice, 500 cycles apart. It
+  // must be fetched and send all four while the reads of 540 stay held.
+  localparam int HOLD_QUEUE = 540;
+  localparam int HOLD_OTHER = 541;
+  localparam int HOLD_LIMIT = 5000;
+
+  task automatic held_queue();
+    logic [15:0] active;
+    int          held;
+    longint      since;
+    u_memory.round_trip = 100;
+    u_memory.jitter     = 8;
+    queue_config(HOLD_QUEUE, 10, 0, 16'h0100);
+    for (int packet = 0; packet < 40; packet++) begin
+      host_write_packet(HOLD_QUEUE, 16);
+    end
+
+    // Each read carries at least one descriptor, so this holds every read
+    u_memory.hold_reads[HOLD_QUEUE] = 40 * 16;
+    u_doorbells.push(HOLD_QUEUE, written[HOLD_QUEUE], 1'b0);
+    wait_cycles(100);
+    pick(HOLD_QUEUE, 0, 1);
+    wait_cycles(3000);
+    reg_read(REG_READS_ACTIVE, active);
+    held = u_memory.held_reads(HOLD_QUEUE);
+    note($sformatf("held queue: queue %0d has %0d reads held, %0d of %0d reads in flight",
+                   HOLD_QUEUE, held, active, reads_limit));
+
+    queue_config(HOLD_OTHER, 8, 0, 16'h0080);
+    for (int packet = 0; packet < 4; packet++) begin
+      host_write_packet(HOLD_OTHER, 2);
+    end
+    u_doorbells.push(HOLD_OTHER, written[HOLD_OTHER], 1'b0);
+    wait_cycles(100);
+    since = cycle;
+    pick(HOLD_OTHER, 1, 4);
+    wait_cycles(500);
+    pick(HOLD_OTHER, 1, 4);
+    while (packets_done[HOLD_OTHER] < 4 && cycle < since + HOLD_LIMIT) begin
+      @(posedge clk);
+    end
+    note($sformatf("held queue: queue %0d sent %0d of 4 packets, read %0d times, in %0d cycles from its first pick",
+                   HOLD_OTHER, packets_done[HOLD_OTHER], reads_of[HOLD_OTHER], cycle - since));
+    if (packets_done[HOLD_OTHER] < 4) begin
+      fail($sformatf("held queue: queue %0d, picked twice, sent %0d of 4 packets and was read %0d times in %0d cycles while the host held every read of queue %0d (%0d reads held, %0d of %0d in flight)",
+                     HOLD_OTHER, packets_done[HOLD_OTHER], reads_of[HOLD_OTHER], HOLD_LIMIT, HOLD_QUEUE,
+                     held, active, reads_limit));
+    end
+    if (packets_done[HOLD_QUEUE] != 0) begin
+      fail($sformatf("held queue: queue %0d sent %0d packets with its first read held", HOLD_QUEUE, packets_done[HOLD_QUEUE]));
+    end
+
+    u_memory.release_held(HOLD_QUEUE);
+    drain_queue(HOLD_QUEUE, 0, 100, 20000, "held queue");
+    drain_queue(HOLD_OTHER, 1, 40, 3000, "held queue");
   endtask
 
   // ---------------------------------------------------------------------------
