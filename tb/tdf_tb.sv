@@ -2940,7 +2940,7 @@ module tdf_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_services();
-    watchdog = 120000;
+    watchdog = 400000;
     rotating_refills();
     waiting_loads();
   endtask
@@ -2951,16 +2951,18 @@ module tdf_tb;
   // starts the queues afresh and draws the host, lane and traffic values
   // from its own seed.
   localparam int REFILL_FIRST  = 20;
-  localparam int REFILL_ROUNDS = 4;
+  localparam int REFILL_ROUNDS = 24;
   localparam int REFILL_WINDOW = 6000;
 
   task automatic rotating_refills();
     int total;
     int lane0;
     int lane1;
+    int widest [2];
     u_memory.round_trip = 60;
     u_memory.jitter     = 4;
     u_doorbells.spacing = 4;
+    widest = '{0, 0};
     for (int round = 0; round < REFILL_ROUNDS; round++) begin
       u_memory.stream.reseed(seed + 1000 * (round + 1), 3);
       u_lane0.stream.reseed(seed + 1000 * (round + 1), 5);
@@ -2989,6 +2991,11 @@ module tdf_tb;
         fail($sformatf("rotating 3-descriptor picks beside refill reads, round %0d: packet starts up to %0d and %0d cycles apart, expected %0d or less on each lane",
                        round, start_widest[0], start_widest[1], ROTATING_GAP));
       end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (start_widest[lane] > widest[lane]) begin
+          widest[lane] = start_widest[lane];
+        end
+      end
       feed_on    = 1'b0;
       feed_count = 0;
       wait_cycles(100);
@@ -3001,6 +3008,8 @@ module tdf_tb;
       u_scheduler.serve_none();
       traffic_none();
     end
+    $display("FIGURE rotating_refills_lane0_widest_gap %0d", widest[0]);
+    $display("FIGURE rotating_refills_lane1_widest_gap %0d", widest[1]);
   endtask
 
   // Queue 10 picked on port 0 and on port 1, and queue 20 on port 1, in
