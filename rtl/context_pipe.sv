@@ -52,6 +52,8 @@ module context_pipe
   output logic                   allocation_valid,
   input  logic                   allocation_ready,
   output allocation_t            allocation,
+  input  logic                   full_valid,
+  input  queue_t                 full_queue,
   output logic                   visibility_query_valid,
   output queue_t                 visibility_query_queue,
   input  logic                   visibility_valid,
@@ -1713,13 +1715,27 @@ module context_pipe
   assign x3_lane_busy = (p1_valid[0] & (p1_queue[0] == x3_op.queue)) | (p2_valid[0] & (p2_queue[0] == x3_op.queue))
                       | (p1_valid[1] & (p1_queue[1] == x3_op.queue)) | (p2_valid[1] & (p2_queue[1] == x3_op.queue));
 
+  // The tracker flags a full queue two cycles after the allocation that
+  // filled it, and the flag is taken here a cycle later. That is in time for
+  // the next fetch of the queue, which passes the lookup only as this one
+  // leaves X3.
+  logic x3_full;
+
+  always_ff @(posedge clk) begin
+    if (x3_free) begin
+      x3_full <= full_valid & (full_queue == x2_op.queue);
+    end else begin
+      x3_full <= full_valid & (full_queue == x3_op.queue);
+    end
+  end
+
   // Fetch issue: blocks taken and read allocated in the first X3 cycle, once
   // the previous fetch's allocation and next-pointer write have been taken
   logic x3_channels_free;
 
   assign x3_channels_free = ~allocation_valid & ~next_write_valid;
   assign x3_issue   = x3_valid & (x3_op.kind == MISC_FETCH) & (x3_phase == FETCH_ISSUE) & x3_readable
-                    & x3_channels_free;
+                    & x3_channels_free & ~x3_full;
   assign take_valid = x3_issue & (x3_new_blocks != 3'd0);
   assign take_count = x3_new_blocks;
 
@@ -1874,7 +1890,11 @@ module context_pipe
       end
 
       MISC_FETCH: begin
-        if (x3_readable) begin
+        // A full queue keeps its flags, since the fetch scheduler holds it
+        // back until one of its reads leaves the tracker
+        if (x3_readable && x3_full && x3_phase == FETCH_ISSUE) begin
+          x3_ready = 1'b1;
+        end else if (x3_readable) begin
           x3_ready           = (x3_phase == FETCH_FINISH) & (~allocation_valid | allocation_ready);
           x3_writes          = 1'b1;
           x3_after.fetch     = after_fetch;

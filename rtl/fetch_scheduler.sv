@@ -21,6 +21,8 @@ module fetch_scheduler
   input  logic [10:0]     free_blocks,
   input  logic [3:0]      ready_count,
   input  logic [6:0]      free_entries,
+  input  logic            full_valid,
+  input  queue_t          full_queue,
 
   output logic            fetch_valid,
   input  logic            fetch_ready,
@@ -232,6 +234,8 @@ module fetch_scheduler
   logic                   lowwater_turn;
   logic [31:0]            scan_word;
   logic [31:0]            scan_blocked;
+  logic [31:0]            scan_full;
+  logic                   scan_full_only;
   queue_t                 scan_pointer;
   logic                   scan_same_word;
   logic [31:0]            scan_candidates;
@@ -349,12 +353,19 @@ module fetch_scheduler
   // Scan and offer
   // ---------------------------------------------------------------------------
 
+  // A queue at its tracker entry limit keeps its flags and is masked out of
+  // the scan until one of its reads leaves. A pick scan that finds only that
+  // queue counts as a pick turn, or its pick flag would keep every low-water
+  // fetch waiting.
+  assign scan_full      = {32{full_valid & (full_queue[9:5] == fetch_word)}} & (32'd1 << full_queue[4:0]);
+  assign scan_full_only = (fetch_kind == KIND_PICK) & ~scan_found & ((scan_word & scan_full) != '0);
+
   // In the pointer's own word only the bits at or after the pointer are
   // taken. When none is left the pointer moves on to the next word, so the
   // bits below it wait for their turn.
   assign scan_same_word  = (fetch_kind != KIND_HOLDER) & (fetch_word == scan_pointer[9:5]);
   assign scan_candidates = (scan_same_word ? scan_word & ({32{1'b1}} << scan_pointer[4:0]) : scan_word)
-                         & ~scan_blocked;
+                         & ~scan_blocked & ~scan_full;
   assign scan_bit        = lowest(scan_candidates);
   assign scan_found      = scan_candidates != '0;
   assign scan_passed     = (fetch_kind != KIND_HOLDER) & ~scan_found;
@@ -457,6 +468,8 @@ module fetch_scheduler
       end else if (fetch_kind == KIND_LOWWATER) begin
         pick_streak <= '0;
       end
+    end else if (fetch_state == FETCH_SCAN && scan_full_only && !lowwater_turn) begin
+      pick_streak <= pick_streak + STREAK_WIDTH'(1);
     end
   end
 

@@ -20,6 +20,8 @@ module read_tracker
   input  allocation_t   allocation,
   output logic [6:0]    free_entries,
   output logic [6:0]    reads_in_flight,
+  output logic          full_valid,
+  output queue_t        full_queue,
 
   // Visible-index search, answered two cycles after the query
   input  logic          visibility_query_valid,
@@ -78,6 +80,11 @@ module read_tracker
   localparam int SPAN        = 1 << ENTRY_WIDTH;
   localparam int FLAGS_DEPTH = 8;
   localparam int FLAGS_WIDTH = $clog2(FLAGS_DEPTH);
+  localparam int QUEUE_LIMIT = max_queue_entries(READS_IN_FLIGHT);
+
+  if (2 * QUEUE_LIMIT <= ENTRIES || QUEUE_LIMIT >= ENTRIES) begin : g_limit_check
+    $error("read_tracker: a queue limit of %0d entries needs to lie above half of %0d", QUEUE_LIMIT, ENTRIES);
+  end
 
   // ---------------------------------------------------------------------------
   // Lowest set bit, as a tree
@@ -95,6 +102,20 @@ module read_tracker
       end
     end
     return {found[0], index[0]};
+  endfunction
+
+  // Set bits, added as a tree
+  function automatic logic [ENTRY_WIDTH:0] count_set (input logic [63:0] vector);
+    logic [63:0][ENTRY_WIDTH:0] sum;
+    for (int i = 0; i < 64; i++) begin
+      sum[i] = (ENTRY_WIDTH + 1)'(vector[i]);
+    end
+    for (int level = 0; level < ENTRY_WIDTH; level++) begin
+      for (int node = 0; node < (32 >> level); node++) begin
+        sum[node] = sum[2*node] + sum[2*node+1];
+      end
+    end
+    return sum[0];
   endfunction
 
   function automatic logic [ENTRY_WIDTH-1:0] one_hot_index (input logic [SPAN-1:0] vector);
@@ -158,6 +179,7 @@ module read_tracker
   logic               allocation_head;
   logic [3:0]         allocation_last;
   logic [ENTRIES-1:0] allocate_select;
+  logic [ENTRIES-1:0] queue_match;
   logic [ENTRIES-1:0] link_match;
   logic [ENTRIES-1:0] release_select;
   logic [ENTRIES-1:0] unlink_select;
@@ -170,7 +192,8 @@ module read_tracker
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       allocate_select[i] = allocation_fire & (allocate_index == ENTRY_WIDTH'(i));
-      link_match[i]      = entry_valid[i] & entry_tail[i] & ~release_select[i] & (entry_queue[i] == allocation.queue);
+      queue_match[i]     = entry_valid[i] & (entry_queue[i] == allocation.queue);
+      link_match[i]      = queue_match[i] & entry_tail[i] & ~release_select[i];
     end
   end
 
@@ -203,6 +226,49 @@ module read_tracker
   assign draining        = ~drained;
   assign reads_in_flight = in_flight;
   assign free_entries    = drained ? 7'(ENTRIES) - in_flight : 7'd0;
+
+  // ---------------------------------------------------------------------------
+  // Entries per queue
+  // ---------------------------------------------------------------------------
+
+  // The entries of a new read's queue are counted in the cycle after its
+  // allocation. A queue that has reached QUEUE_LIMIT stays full until one of
+  // its entries leaves. While one queue is full no other can reach the
+  // limit, so no count is taken then.
+  logic [ENTRIES-1:0]   count_members;
+  queue_t               count_queue;
+  logic                 count_valid;
+  logic [ENTRY_WIDTH:0] count_entries;
+  logic                 count_leaving;
+  logic                 count_full;
+  logic [ENTRIES-1:0]   full_members;
+  logic                 full_leaving;
+
+  assign count_entries = count_set(64'(count_members));
+  assign count_leaving = |(count_members & release_select);
+  assign count_full    = count_valid & (count_entries == (ENTRY_WIDTH + 1)'(QUEUE_LIMIT)) & ~count_leaving;
+  assign full_leaving  = |(full_members & release_select);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_valid <= 1'b0;
+      full_valid  <= 1'b0;
+    end else begin
+      count_valid <= allocation_fire & ~full_valid;
+      full_valid  <= count_full | (full_valid & ~full_leaving);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocation_fire && !full_valid) begin
+      count_members <= (queue_match & ~release_select) | allocate_select;
+      count_queue   <= allocation.queue;
+    end
+    if (count_full) begin
+      full_members <= count_members;
+      full_queue   <= count_queue;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Entry payload, clocked only when allocated
@@ -733,6 +799,14 @@ module read_tracker
       end
       if (visibility_query_valid) begin
         assert ((query_hit & (query_hit - 1'b1)) == '0);
+      end
+      if (allocation_fire) begin
+        assert ($countones(queue_match) < QUEUE_LIMIT)
+          else $error("read_tracker: queue %0d takes more than %0d entries", allocation.queue, QUEUE_LIMIT);
+      end
+      if (count_valid) begin
+        assert (count_entries <= (ENTRY_WIDTH + 1)'(QUEUE_LIMIT) && !(count_full && full_valid && !full_leaving))
+          else $error("read_tracker: queue %0d counted at %0d entries", count_queue, count_entries);
       end
       if (release_entry && !retire_head) begin
         assert (!retire_tail && unlink_select != '0 && (unlink_select & (unlink_select - 1'b1)) == '0)

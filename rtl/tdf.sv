@@ -158,6 +158,8 @@ module tdf
   allocation_t         allocation;
   logic [6:0]          free_entries;
   logic [6:0]          reads_in_flight;
+  logic                full_valid;
+  queue_t              full_queue;
   logic                draining;
   logic                visibility_query_valid;
   queue_t              visibility_query_queue;
@@ -310,6 +312,8 @@ module tdf
     .allocation_valid        (allocation_valid),
     .allocation_ready        (allocation_ready),
     .allocation              (allocation),
+    .full_valid              (full_valid),
+    .full_queue              (full_queue),
     .visibility_query_valid  (visibility_query_valid),
     .visibility_query_queue  (visibility_query_queue),
     .visibility_valid        (visibility_valid),
@@ -367,6 +371,8 @@ module tdf
     .free_blocks          (free_blocks),
     .ready_count          (ready_count),
     .free_entries         (free_entries),
+    .full_valid           (full_valid),
+    .full_queue           (full_queue),
     .fetch_valid          (fetch_valid),
     .fetch_ready          (fetch_ready),
     .fetch_queue          (fetch_queue),
@@ -454,6 +460,8 @@ module tdf
     .allocation              (allocation),
     .free_entries            (free_entries),
     .reads_in_flight         (reads_in_flight),
+    .full_valid              (full_valid),
+    .full_queue              (full_queue),
     .draining                (draining),
     .visibility_query_valid  (visibility_query_valid),
     .visibility_query_queue  (visibility_query_queue),

@@ -31,6 +31,12 @@ package tdf_pkg;
     return 8 * reads_in_flight + OWNED_WAITING;
   endfunction
 
+  // Tracker entries one queue may hold. Above half of the table, so that
+  // only one queue at a time can be at the limit.
+  function automatic int max_queue_entries (input int reads_in_flight);
+    return 3 * reads_in_flight / 4;
+  endfunction
+
   typedef logic [QUEUE_WIDTH-1:0] queue_t;
   typedef logic [BLOCK_WIDTH-1:0] block_t;
   typedef logic [INDEX_WIDTH-1:0] index_t;
