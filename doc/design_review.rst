@@ -323,18 +323,22 @@ The findings below have no fix yet. They stay listed with their cause.
        count. A queue with 40 packets of 16 descriptors posted and its first
        read held took all 32 entries (two such queues all 64 at 64 reads in
        flight), and a queue picked after that had no read issued in 5,000
-       cycles.
-     - A completed read behind the head of its chain leaves the tracker at
-       once and is unlinked, unless it is the tail, so a held queue keeps only
-       its held reads and its newest read (Assabet-TDF Specification, section
-       5.4). The pool then bounds the held queues (section 9.2 there), and the
-       Interface Specification, section 7.4, gives five at 32 reads in flight
-       and three at 64. In ``lanes.held_read`` the eight
-       other queues now keep 761 to 851 descriptors per 512 cycles on both
-       lanes while the read is held, where they fell to about 306 before. A
-       queue whose every read is held still keeps one entry per read, up to
-       its owned limit.
-     - bench case ``lanes.held_read`` (one held queue)
+       cycles. With only the first cause removed, the same queue with every
+       read held still took all 32 entries at 32 reads in flight.
+     - Fixed. A completed read behind the head of its chain leaves the
+       tracker at once and is unlinked, unless it is the tail, so a held
+       queue keeps only its held reads and its newest read (Assabet-TDF
+       Specification, section 5.4). A queue holds at most 3/4 x
+       ``READS_IN_FLIGHT`` entries (section 9.1 there), so a queue whose
+       every read is held stops at 24 reads at 32 reads in flight and 48 at
+       64, and the other queues go on with the rest. The pool bounds several
+       held queues (section 9.2 there), five at 32 and three at 64, which
+       must also keep fewer than ``READS_IN_FLIGHT`` entries in all
+       (Interface Specification, section 7.4). In ``lanes.held_read`` the
+       eight other queues keep 761 to 851 descriptors per 512 cycles on both
+       lanes while the read is held, where they fell to about 306 before.
+     - bench cases ``lanes.held_read`` and ``reads.held_heads`` (first reads
+       held); no committed bench case holds every read of a queue
    * - O2
      - serious
      - The sustained workload reached 902 descriptors per 1,000 cycles at

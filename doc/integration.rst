@@ -127,12 +127,15 @@ block covers a round trip of 256 cycles, and 512 cycles at 64 (Interface
 Specification, section 16). A read that the fabric holds back far longer
 keeps its own ID and that of the newest read of its queue. The queue keeps
 its blocks up to the owned limit and sends nothing past the held read until
-it returns. The other queues go on as long as the held reads belong to at
-most five queues at 32 reads in flight, or three at 64, and these queues keep
-fewer than ``READS_IN_FLIGHT`` IDs (Interface Specification, section 7.4). A
-fabric that is slow for every read of a queue, for instance one whose ring
-lies in remote memory, holds an ID for each read of that queue, so such
-queues must stay few.
+it returns. A fabric that is slow for every read of a queue, for instance
+one whose ring lies in remote memory, holds an ID for each read of that
+queue, up to 24 of the 32 IDs or 48 of 64. The other queues then go on with
+the rest, which cover a round trip of 64 cycles at 32 reads in flight and 128
+at 64. With held reads in several queues they go on as long as the held reads
+belong to at most five queues at 32 reads in flight, or three at 64, and these
+queues keep fewer than ``READS_IN_FLIGHT`` IDs in all (Interface
+Specification, section 7.4). Two queues whose every read is slow can
+therefore take every ID between them.
 
 5 Pins and abutment
 ===================

@@ -242,6 +242,10 @@ Successive reads of a queue are contiguous in the ring. The only exceptions
 follow a rewind of the fetch index by a disable or a reclaim
 (section 12.3).
 
+A queue has at most 3/4 x ``READS_IN_FLIGHT`` reads in flight (24 at 32,
+48 at 64). A read beyond that waits until one of the queue's reads leaves
+flight, and then issues without a new pick or doorbell.
+
 7.2 Read address channel
 ------------------------
 
@@ -298,15 +302,21 @@ While a read is held, the host can rely on the following.
 
 - Its queue sends every packet that ends before the first descriptor of the
   held read, and nothing after that until the last beat of the held read has
-  arrived. Later reads of the queue are still issued, up to the owned limit.
+  arrived. Later reads of the queue are still issued, up to the owned limit
+  and the queue's limit of reads in flight (section 7.1).
 - The held read keeps its own ID, and the newest read of its queue keeps
   its ID until a newer one is issued or the held read has arrived. Every
   other later read of the queue without an error leaves flight once its last
   beat has arrived, and its descriptors wait in the pool.
-- Every other queue goes on being fetched and sending its packets, as long
-  as the held reads belong to at most five queues at 32 reads in flight, or
+- Every other queue goes on being fetched and sending its packets, whatever
+  the host does with the reads of one queue, since that queue keeps at most
+  three quarters of the IDs (section 7.1).
+- With held reads in several queues, every other queue goes on as long as
+  the held reads belong to at most five queues at 32 reads in flight, or
   three at 64, and these queues keep fewer than ``READS_IN_FLIGHT`` IDs in
-  all, their held reads and one more each.
+  all. Each keeps its held reads and one more, or up to the limit of
+  section 7.1 when all of its reads are held, so two such queues can take
+  every ID.
 - Once the last beat of the held read has arrived, the queue sends its
   packets again.
 
@@ -315,7 +325,8 @@ at most 129 blocks at 32 reads in flight and 193 at 64, so five or three such
 queues leave more than 256 of the 1,023 allocatable blocks free, and the other
 queues are fetched under the rules of section 7.1 as if no read were held.
 Every held ID lowers the host read latency that the other queues cover at full
-rate (section 16) by 8 cycles.
+rate (section 16) by 8 cycles, so one queue whose every read is held leaves
+them 64 cycles at 32 reads in flight and 128 at 64.
 
 8 Picks and lanes
 =================

@@ -34,6 +34,7 @@ Pool                           4,096 descriptors in 1,024 blocks of four
 Reads in flight                ``READS_IN_FLIGHT`` = 32 (32 to 64 accepted)
 Descriptors per queue          at most 8 x ``READS_IN_FLIGHT`` + 256 owned,
                                in the pool or in flight (512 at 32)
+Tracker entries per queue      at most 3/4 x ``READS_IN_FLIGHT`` (24 at 32)
 Throughput target              2 descriptors per cycle, one per lane
 Pool read latency              5 cycles for every bank
 Macros                         20 x ``fakeram7_256x128``, 4 x ``fakeram7_256x32``
@@ -288,7 +289,9 @@ first and cannot take the count past the owned limit. Its flag may be stale when
 fetch took every posted descriptor. The second fetch then finds nothing to
 read and only clears the flags. When ``FETCHES_PER_QUEUE`` is set below
 ``FETCHES_OUTSTANDING``, a queue at its limit is masked out of the scan word,
-so the scan moves on to the next flagged queue.
+so the scan moves on to the next flagged queue. The queue that is full in the
+tracker is masked in the same way and keeps its flags, so that it is fetched
+again as soon as one of its entries leaves.
 
 The round-robin pointer of each kind moves to the queue after the one taken.
 When no other candidate is left in that 32-queue word, it moves straight to
@@ -299,7 +302,9 @@ Pick fetches go ahead of low-water fetches, but after each pick fetch
 (``LOWWATER_SHARE`` = 1) a waiting low-water fetch takes the next turn when
 the pool rule allows it. Without that turn a steady flow of pick flags keeps
 every low-water fetch waiting, so queues that are not being picked never
-prefetch.
+prefetch. A pick scan that finds only the full queue counts as a pick fetch
+for this turn, since that queue's pick flag can stay set for as long as the
+host holds its reads.
 
 A read covers n descriptors from the fetch index, the smallest of:
 
@@ -310,10 +315,11 @@ A read covers n descriptors from the fetch index, the smallest of:
 - the owned limit minus the count, where the owned limit is
   8 x ``READS_IN_FLIGHT`` + 256 (section 9.1).
 
-The read issues when n is at least 1 and n is not cut by the owned limit
-alone. A read that stops at the ring end or at a 4 KB boundary is as legal as
-one stopped by the producer index. A read touches at most four blocks, and
-its blocks are taken from the ready FIFO before its AR issues.
+The read issues when n is at least 1, n is not cut by the owned limit
+alone, and the queue is not full in the tracker (section 5.4). A read that
+stops at the ring end or at a 4 KB boundary is as legal as one stopped by the
+producer index. A read touches at most four blocks, and its blocks are taken
+from the ready FIFO before its AR issues.
 
 5.3 Allocation and link words
 -----------------------------
@@ -357,6 +363,19 @@ with an error leaves only as the head (section 5.8). The head is always the olde
 flight, so descriptors become visible when every older read of the queue has
 completed as well. Retirement takes two stages and retires one entry per
 cycle, a completed head ahead of any other entry.
+
+No queue holds more entries than the queue entry limit (section 9.1). In the
+cycle after each allocation the tracker counts the entries of the read's
+queue, from a register loaded with the queue's match vector at the
+allocation, and a queue that has reached the limit is full until one of its
+entries leaves. The limit lies above half of the table, so one queue at most
+is full, and while it is no other queue can reach the limit and no count is
+taken. The full flag reaches X3 three cycles after the allocation. The next
+fetch of the same queue cannot be there earlier, because a misc lookup waits
+while X1 to X3 hold its queue, so the count never overshoots. A fetch of the
+full queue leaves X3 without a read and with its queue's scheduler flags
+unchanged, and the fetch scheduler masks the full queue out of its scan
+(section 5.2).
 
 The visible index of a queue is the start of the read at the head of its
 chain, or the fetch index when the chain is empty. A visibility query is
@@ -1097,6 +1116,25 @@ limit is set with margin to
 which is 512 at 32 reads in flight and 768 at 64 (``max_owned`` in
 ``rtl/tdf_pkg.sv``). A 10-bit count holds it at every accepted setting.
 
+The busy queue of a port needs half of the table only when its reads carry
+16 descriptors. Its reads are shorter where the fetch index is not a multiple
+of four, at the ring end and at 4 KB boundaries, and where the producer index
+stops them. One queue may therefore hold more than half of the entries, but
+not all of them, or a host that holds every read of one queue stops every
+other queue. The limit is set to
+
+   queue entry limit = 3/4 x ``READS_IN_FLIGHT``,
+
+which is 24 at 32 reads in flight and 48 at 64 (``max_queue_entries``). The
+busy queue keeps its round trip as long as its reads average 10.7
+descriptors (8 x ``READS_IN_FLIGHT`` descriptors in 3/4 x ``READS_IN_FLIGHT``
+reads). The other
+queues keep a quarter of the table whatever the host does with the reads of
+one queue, which covers 64 cycles at 32 reads in flight and 128 at 64 at full
+rate. At 64 the limit equals the 48 reads of 16 descriptors that the owned
+limit allows. A limit above half of the table also lets the tracker keep a
+single full flag (section 5.4).
+
 9.2 Pool
 --------
 
@@ -1117,9 +1155,10 @@ released nothing, the escape reserve until the read returns. Five such queues
 at 32 (645 blocks) or three at 64 (579 blocks) still leave more than 256
 blocks free, so every fetch of the other queues passes the low-water floor
 without the reserve, and the sweep does not start. These are the numbers of
-held queues that the Interface Specification, section 7.4, gives. The tracker
-adds no tighter bound, because a held queue keeps only its held reads and its
-newest read in the table (section 5.4).
+held queues that the Interface Specification, section 7.4, gives. In the
+tracker a held queue keeps only its held reads and its newest read, or up to
+the queue entry limit when all of its reads are held (sections 5.4 and 9.1),
+so these queues must also keep fewer than ``READS_IN_FLIGHT`` entries in all.
 
 10 Budgets
 ==========
@@ -1219,12 +1258,14 @@ queues                      the design and is a listed miss. The short-pick
                             16.1, are met.
 Held reads across queues    Fixed (review O1). A held queue keeps only its held
                             reads and its newest read in the tracker (5.4),
-                            and the other queues can rely on five held queues
-                            at 32 reads in flight and three at 64 (9.2). A
-                            queue whose every read is held still keeps one
-                            entry per read. ``lanes.held_read`` passes with
-                            one held queue, and no committed bench case holds
-                            several queues at once.
+                            and a queue whose every read is held keeps at most
+                            3/4 of the entries (9.1), so one queue never stops
+                            the others. Several held queues are bounded by
+                            the pool (9.2) and by the entries they keep in
+                            all. ``lanes.held_read`` and ``reads.held_heads``
+                            pass (a first read held in one queue at 32 reads
+                            in flight and in two at 64). No committed bench
+                            case holds every read of a queue.
 Fill path rate              Estimate. The 0.565 beats per cycle of section 6.5
                             come from a simulation outside the repository, and
                             no committed test measures the fill path alone.
