@@ -23,6 +23,10 @@ READY_DEPTH = 16
 def max_owned(reads_in_flight):
     return 8 * reads_in_flight + OWNED_WAITING
 
+
+def max_queue_entries(reads_in_flight):
+    return 3 * reads_in_flight // 4
+
 Desc = collections.namedtuple("Desc", "queue seq eop")
 
 
@@ -233,6 +237,7 @@ class Model:
         self.bank_reads = [0] * 4
         self.bank_writes = [0] * 4
         self.owned_limit = max_owned(self.reads_in_flight)
+        self.queue_entry_limit = max_queue_entries(self.reads_in_flight)
         self.max_count = 64 if "count_limit_64" in self.broken else self.owned_limit
         self.stats = collections.Counter()
         self._pop_loop()
@@ -493,6 +498,9 @@ class Model:
         tracker_full = len(self.entries) >= self.reads_in_flight
         if tracker_full and "tracker_no_limit" not in self.broken:
             return None
+        queue_entries = sum(1 for entry in self.entries.values() if entry.queue == queue)
+        if queue_entries >= self.queue_entry_limit and "queue_entries_no_limit" not in self.broken:
+            return None
         if len(self.ready) < MAX_READ_BLOCKS or not self.pool_allows(queue):
             return None
         if not context.enable or context.error:
@@ -529,6 +537,8 @@ class Model:
             raise ModelError("read of queue %d at %#x crosses a 4 KB boundary" % (queue, address))
         if ident >= self.reads_in_flight:
             raise ModelError("read tracker overflow, ARID %d" % ident)
+        if queue_entries >= self.queue_entry_limit:
+            raise ModelError("queue %d holds %d reads, beyond its %d" % (queue, queue_entries + 1, self.queue_entry_limit))
         self.entries[ident] = entry
         self.ar_requests.append((ident, address, len(read_blocks)))
 

@@ -262,6 +262,22 @@ def r12_tracker_size(broken):
 #  Second review cases
 # -----------------------------------------------------------------------------
 
+def r13_held_queue(broken):
+    bench = Bench(broken, queues=8, reads_in_flight=32, lowwater_free=0)
+    bench.configure(0, log2size=10, lowwater=0)
+    bench.post(0, [16] * 40)
+    bench.model.pick(0, 0, 1)
+    bench.model.schedule()
+    held = len(bench.model.entries)
+    expect(held == 24, "queue 0 holds %d of 32 reads" % held)
+    bench.configure(1, log2size=8, lowwater=0)
+    bench.post(1, [2] * 4)
+    bench.model.pick(1, 1, 4)
+    bench.model.schedule()
+    expect(len(bench.model.entries) == held + 1, "queue 1 got no read beside queue 0's %d" % held)
+    bench.drain()
+
+
 def s1_page_boundary(broken):
     bench = Bench(broken, queues=4, lowwater_free=0)
     bench.configure(0, log2size=10, start=250)
@@ -461,6 +477,7 @@ CASES = [
     ("R10", "backward doorbell", r10_backward_doorbell, "doorbell_size_only"),
     ("R11", "reserve holder gets an error", r11_reserve_error, "reserve_kept_on_error"),
     ("R12", "32 reads in flight", r12_tracker_size, "tracker_no_limit"),
+    ("R13", "a queue whose every read is held", r13_held_queue, "queue_entries_no_limit"),
     ("S1", "4 KB boundary, 1,024-entry ring", s1_page_boundary, "no_4k_limit"),
     ("S2", "fetch during a pick, head re-read", s2_head_reread, "trust_chainer_next"),
     ("S3", "pool held by unfinished packets", s3_reserve_deadlock, "no_reserve"),
