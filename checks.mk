@@ -154,6 +154,10 @@ check-reads-64:
 	scripts/check_runs.sh $(CHECKS)/reads_64 64 reads
 
 # The runs services, sweep and reads at the default size. The sign-off takes
-# at most twelve bench runs, so these run here, about four minutes
+# at most twelve bench runs, so these run here, about five minutes. Section
+# 16.1 of the interface bounds the gap between packet starts at every seed,
+# and 24 rounds at one seed did not show every gap that the RTL had, so the
+# services run goes over seeds 1 to 8.
 check-runs:
-	scripts/check_runs.sh $(CHECKS)/runs 32 services sweep reads
+	scripts/check_runs.sh $(CHECKS)/runs 32 services services:2 services:3 services:4 \
+		services:5 services:6 services:7 services:8 sweep reads

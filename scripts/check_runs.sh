@@ -3,7 +3,7 @@
 # check_runs.sh : bench runs outside the sign-off's list
 # ============================================================================
 
-# Usage: check_runs.sh WORK READS_IN_FLIGHT RUN...
+# Usage: check_runs.sh WORK READS_IN_FLIGHT RUN[:SEED]...
 set -u -o pipefail
 
 work=$1
@@ -34,18 +34,22 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
     || { grep "%Error" "$work/verilate.log" | head -10; fail "testbench did not build"; }
 
 failed=0
-for run in "$@"; do
-    timeout 300 "$work/obj/tdf_tb" +test=$run +period_ns=1.12 > "$work/$run.log" 2>&1
+for spec in "$@"; do
+    run=${spec%%:*}
+    seed=1
+    [ "$spec" = "$run" ] || seed=${spec#*:}
+    timeout 300 "$work/obj/tdf_tb" +test=$run +seed=$seed +period_ns=1.12 > "$work/$run.$seed.log" 2>&1
     status=$?
-    grep "^FIGURE\|^ERROR\|^BENCH" "$work/$run.log" | head -20
+    log="$work/$run.$seed.log"
+    grep "^FIGURE\|^ERROR\|^BENCH" "$log" | head -20
 
     # PARAMS must give the size built, or the run checked another one
-    if [ "$run" = reads ] && ! grep -q "^NOTE .*reads: $reads reads in flight" "$work/$run.log"; then
+    if [ "$run" = reads ] && ! grep -q "^NOTE .*reads: $reads reads in flight" "$log"; then
         echo "FAIL runs: $run: PARAMS does not give $reads reads in flight"; failed=1
-    elif [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$work/$run.log"; then
-        echo "FAIL runs: $run fails at $reads reads in flight"; failed=1
+    elif [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$log"; then
+        echo "FAIL runs: $run fails at $reads reads in flight, seed $seed"; failed=1
     else
-        echo "check_runs: $run passes at $reads reads in flight"
+        echo "check_runs: $run passes at $reads reads in flight, seed $seed"
     fi
 done
 exit $failed
