@@ -28,6 +28,7 @@ module block_allocator
   output block_t        pop_block,
   input  logic          pop_next_valid,
   input  block_t        pop_next,
+  input  logic          pop_hold,
   output logic          append_valid,
   input  logic          append_ready,
   output next_write_t   append
@@ -59,7 +60,7 @@ module block_allocator
   // freed chain and every run of popped blocks stays linked in order. One
   // free block therefore always stays in the list.
   assign ready_room = ~ready_fill[4];
-  assign pop_valid  = link_init_done & ready_room & (list_count > 11'd1);
+  assign pop_valid  = link_init_done & ready_room & (list_count > 11'd1) & ~pop_hold;
   assign pop_block  = head_now;
 
   // The append grant follows a link bank's output through the pop, so the

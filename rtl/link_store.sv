@@ -15,6 +15,7 @@ module link_store
   input  block_t       pop_block,
   output logic         pop_next_valid,
   output block_t       pop_next,
+  output logic         pop_hold,
 
   // Free-chain append, a plain write
   input  logic         append_valid,
@@ -214,15 +215,32 @@ module link_store
   assign walk_held[1] = next_write_valid & (next_write.block == walk_block[1]);
 
   // Overdue walks. A walk refused WALK_PATIENCE cycles in a row goes ahead of
-  // everything but the pop and the write-backs for one grant. The count and
-  // the late flag are cleared by the registered grant, so that no pop
-  // decision reaches them.
+  // everything but the write-backs for one grant. The count and the late
+  // flag are cleared by the registered grant, so that no pop decision
+  // reaches them. A chainer can withdraw a walk that it no longer needs, so
+  // the late flag counts only while a walk is presented.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       walk_waited[k]  = walk_response_valid[k] ? 2'd0 : walk_refusals[k];
-      walk_overdue[k] = walk_late[k] & ~walk_response_valid[k];
+      walk_overdue[k] = walk_late[k] & walk_valid[k] & ~walk_response_valid[k];
     end
   end
+
+  // The allocator pops nothing while a walk is overdue, or held for a second
+  // cycle. Without this a run of pops of one bank refuses a walk, or the
+  // next-pointer request that holds it, for as long as the ready FIFO
+  // refills. The term comes from flops alone, so it stays off the pop loop.
+  logic [1:0] walk_was_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_was_held <= '0;
+    end else begin
+      walk_was_held <= walk_valid & walk_held;
+    end
+  end
+
+  assign pop_hold = |walk_overdue | |(walk_was_held & walk_valid);
 
   assign walk_lead = (walk_overdue[0] != walk_overdue[1]) ? walk_overdue[1] : walk_turn;
 

@@ -184,6 +184,7 @@ module tdf
   logic                pop_valid;
   block_t              pop_block;
   logic                pop_next_valid;
+  logic                pop_hold;
   block_t              pop_next;
   logic                append_valid;
   logic                append_ready;
@@ -401,6 +402,7 @@ module tdf
     .pop_block      (pop_block),
     .pop_next_valid (pop_next_valid),
     .pop_next       (pop_next),
+    .pop_hold       (pop_hold),
     .append_valid   (append_valid),
     .append_ready   (append_ready),
     .append         (append)
@@ -415,6 +417,7 @@ module tdf
     .pop_block             (pop_block),
     .pop_next_valid        (pop_next_valid),
     .pop_next              (pop_next),
+    .pop_hold              (pop_hold),
     .append_valid          (append_valid),
     .append_ready          (append_ready),
     .append                (append),
