@@ -925,6 +925,8 @@ module chainer
   logic [1:0]          walk_send;
   logic                walk_wanted;
   logic                walk_free;
+  logic                walk_skip;
+  logic                start_joins;
   logic                chain_busy;
   logic                restart_pending;
   block_t              restart_block;
@@ -970,23 +972,36 @@ module chainer
                            & ~walk_tag_head.replace & (record_count == 2'd1)
                            & (arriving_distance > 6'd4) & walk_tag_head.next_trusted;
 
+  // Prefetches go in pick order. Only the oldest entry that is not ready
+  // walks, so no walk of a later pick waits on the port ahead of one that
+  // the next service needs.
+  logic  walk_open;
+  ring_t walk_open_entry;
+
   always_comb begin
     prefetch_found  = 1'b0;
     prefetch_entry  = entry_read;
     prefetch_second = 1'b0;
-    for (int offset = ENTRIES - 1; offset >= 0; offset--) begin
-      if (2'(offset) < entry_count && !entry_behind[ring_add(entry_read, 2'(offset))]
-          && (entry_state[ring_add(entry_read, 2'(offset))] == ENTRY_WALK_HEAD
-              || entry_state[ring_add(entry_read, 2'(offset))] == ENTRY_WALK_NEXT)) begin
-        prefetch_found  = 1'b1;
-        prefetch_entry  = ring_add(entry_read, 2'(offset));
-        prefetch_second = entry_state[ring_add(entry_read, 2'(offset))] == ENTRY_WALK_NEXT;
+    walk_open       = 1'b0;
+    walk_open_entry = entry_read;
+    for (int offset = 0; offset < ENTRIES; offset++) begin
+      if (2'(offset) < entry_count && !walk_open
+          && entry_state[ring_add(entry_read, 2'(offset))] != ENTRY_READY) begin
+        walk_open       = 1'b1;
+        walk_open_entry = ring_add(entry_read, 2'(offset));
       end
+    end
+    if (walk_open && !entry_behind[walk_open_entry]
+        && (entry_state[walk_open_entry] == ENTRY_WALK_HEAD || entry_state[walk_open_entry] == ENTRY_WALK_NEXT)) begin
+      prefetch_found  = 1'b1;
+      prefetch_entry  = walk_open_entry;
+      prefetch_second = entry_state[walk_open_entry] == ENTRY_WALK_NEXT;
     end
   end
 
   // Head walk straight from a load answer
-  assign direct_found = response_has_data & |(entry_match & ~entry_behind) & ~prefetch_found;
+  assign direct_found = response_has_data & |(entry_match & ~entry_behind) & ~prefetch_found
+                      & entry_match[walk_open_entry];
   assign direct_entry = entry_match[2] ? 2'd2 : entry_match[1] ? 2'd1 : 2'd0;
 
   always_comb begin
@@ -1037,6 +1052,7 @@ module chainer
   assign walk_push     = walk_wanted & walk_free;
   assign prefetch_push = walk_push & ~walk_tag_next.chain & prefetch_found;
   assign direct_push   = walk_push & ~walk_tag_next.chain & ~prefetch_found;
+  assign start_joins   = activate & prefetch_push & (prefetch_entry == entry_read);
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_fill
     assign head_fill[entry]   = walk_response_valid & walk_tag_head.live & ~walk_tag_head.chain
@@ -1050,12 +1066,15 @@ module chainer
       walk_waiting <= '0;
       walk_send    <= '0;
     end else begin
-      walk_waiting <= walk_waiting + 2'(walk_push) - 2'(walk_valid & walk_ready);
-      walk_send    <= walk_send + 2'(walk_valid & walk_ready);
+      walk_waiting <= walk_waiting + 2'(walk_push) - 2'(walk_valid & walk_ready) - 2'(walk_skip);
+      walk_send    <= walk_send + 2'(walk_valid & walk_ready) + 2'(walk_skip);
     end
   end
 
-  assign walk_valid = walk_waiting != 2'd0;
+  // A request dropped while it waits is withdrawn, one a cycle, so that the
+  // walks behind it reach the link store without its wait
+  assign walk_valid = (walk_waiting != 2'd0) & walk_live[walk_send];
+  assign walk_skip  = (walk_waiting != 2'd0) & ~walk_live[walk_send];
   assign walk_block = walk_tags[walk_send].block;
 
   logic record_push;
@@ -1083,16 +1102,14 @@ module chainer
       chain_answered  <= 1'b0;
       restart_pending <= 1'b0;
     end else begin
-      if (walk_response_valid) begin
-        walk_tag_read <= walk_tag_read + 2'd1;
-      end
-      walk_tag_count <= walk_tag_count + 2'(walk_push) - 2'(walk_response_valid);
-      // A walk of the starting pick can still wait in the request register
-      // when its entry is freed, so its answer is dropped rather than written
-      // into a reused entry
+      // The tag of a withdrawn request follows the one answered in the same
+      // cycle, since every answer comes in the cycle after its grant
+      walk_tag_read  <= walk_tag_read + 2'(walk_response_valid) + 2'(walk_skip);
+      walk_tag_count <= walk_tag_count + 2'(walk_push) - 2'(walk_response_valid) - 2'(walk_skip);
+      // A second walk decided as its pick starts joins the new chain
       if (walk_push) begin
-        walk_live[walk_tag_write]  <= ~(activate & ~walk_tag_next.chain & (walk_tag_next.entry == entry_read));
-        walk_chain[walk_tag_write] <= walk_tag_next.chain;
+        walk_live[walk_tag_write]  <= 1'b1;
+        walk_chain[walk_tag_write] <= walk_tag_next.chain | start_joins;
       end
       // Chain walks in flight belong to a dropped chain, and the second walk
       // of a starting pick joins the new one
@@ -1116,7 +1133,7 @@ module chainer
         chain_busy      <= 1'b0;
         restart_pending <= 1'b1;
       end else if (activate) begin
-        chain_busy      <= start_waits_second;
+        chain_busy      <= start_waits_second | start_joins;
         restart_pending <= 1'b0;
       end else if (finish && !merge) begin
         chain_busy      <= 1'b0;
