@@ -614,6 +614,39 @@ The findings below have no fix yet. They stay listed with their cause.
        and 3.2); a copy of the design whose fetch ignores the error bit
        fails the AR check, and one whose loads ignore the error bit fails
        the pick check before the 96-cycle allowance runs out
+   * - O19
+     - moderate
+     - Short picks over four queues per port (interface section 16.1, one
+       3-descriptor packet per pick, rings of 4,096 with a low-water mark
+       of 15, host latency 60, refill reads running) gave 29 cycles between
+       packet starts on lane 0 in 6 of 24 seeds of a probe outside the
+       bench. A pick could start in the cycle in which the walk of its
+       second block was decided. That walk was dropped, the service decided
+       it again behind it, and the two waited on the port one after the
+       other. The first was refused seven cycles
+       by a next-pointer read-modify-write, four pops of its bank in a row,
+       a write-back and the other lane's overdue walk. The walk bound of
+       plan section 6.3 left the pops out, and nothing bounded a service
+       from its start to its first pool read.
+     - A second walk decided as its pick starts joins the new chain,
+       requests dropped while they wait are withdrawn from the port, and
+       prefetch walks go in pick order. The link store stops the pops while
+       a walk is overdue or held (``pop_hold``). Plan section 6.8 bounds a
+       service from its start to its first pool read at 13 cycles (18 with
+       a held walk), pops and the other lane's walks included, and the gap
+       between packet starts of these picks at 27 cycles while the next
+       pick's context arrives within two cycles of the previous service's
+       end and at most one of its walks is held. That arrival is not
+       bounded. In a probe of the case over 24 seeds about one start in ten
+       had its context later (one in six before the change), by up to 20
+       cycles more, and loads took up to 32 cycles in the context pipe.
+     - ``make check-runs``, case ``services.rotating_refills``: widest gaps
+       of 18 and 24 cycles over its four rounds. The probe (a copy of the
+       bench with internal counts, not kept) found at most 12 cycles from
+       a start to its first pool read, against 17 before the change, and
+       widest gaps of 18 and 24 cycles, against 23 and 24. The 29 cycles
+       were not reproduced in the bench before the change either, so no
+       committed case fails without it
 
 5 Review of the throughput change
 =================================

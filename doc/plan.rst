@@ -581,10 +581,11 @@ to its query.
 ----------------------
 
 The allocator pops one block per cycle while its ready FIFO (16 entries) has
-room. Each pop reads the link word at the free-list head, and the loop runs
-through the SRAM output, a 4:1 bank multiplexer and the SRAM address of the
-next read. The four link banks and the loop logic sit within 40 um of each
-other. Because the free list and the queue lists share next pointers, a run of
+room and the link store does not assert ``pop_hold`` (section 6.3). Each pop
+reads the link word at the free-list head, and the loop runs through the
+SRAM output, a 4:1 bank multiplexer and the SRAM address of the next read.
+The four link banks and the loop logic sit within 40 um of each other.
+Because the free list and the queue lists share next pointers, a run of
 popped blocks is already linked in order.
 
 The fetch scheduler starts a second fetch only when eight blocks are ready,
@@ -632,13 +633,27 @@ A walk that has been refused in four cycles in a row (``WALK_PATIENCE``) is
 overdue in the next cycle and ranks third until it is granted. The count is
 cleared by each grant and by every cycle in which the walk is held. Two
 overdue walks alternate like the others, and a single overdue walk goes
-ahead of the other lane's walk. A pending write-back waits only for the pop,
-and no new read-modify-write starts on a bank that an overdue walk claims,
-so at most one write-back and one overdue walk of the other lane can go
-first. A walk is therefore granted by its seventh cycle of waiting, counted
-from its last held cycle and without the cycles in which the pop reads its
-bank. The pop is served in the cycle it is presented and stays outside this
-bound.
+ahead of the other lane's walk. The pop is served in the cycle it is
+presented, so the link store stops it instead: while a walk is overdue,
+``pop_hold`` is asserted and the allocator pops nothing. A bank has at most
+one pending write-back, which waits only for the pop, and no new
+read-modify-write starts on a bank that an overdue walk claims. At most one
+write-back and one overdue walk of the other lane can therefore go first,
+and a walk is refused in at most six cycles and granted by its seventh
+cycle of waiting, pops included, counted from its last held cycle.
+
+A held walk waits for the next-pointer engine to take the request that
+names its block. From the second held cycle on, ``pop_hold`` also stops the
+pops. The engine then waits at most for the write-back of its previous
+request, a flags write-back of that bank, the other lane's overdue walk and
+one append, all of which go by the fourth cycle, so it takes the request by
+the fifth held cycle. The walk is then refused by the engine's write-back,
+which goes in the next cycle because the pops are still held. A held walk
+is therefore granted by the twelfth cycle from its first held cycle.
+
+The pops lost to ``pop_hold`` are at most three for an overdue walk and five
+for a held one, against a pop rate of one per cycle where 0.5 is needed at
+full rate (section 10).
 
 A chainer's lane stalls while its walk waits, but a flags write only delays
 the completion of its read. The flags engine therefore leaves a bank that a
@@ -701,7 +716,10 @@ write-back.
 
 The overdue state is a flop per lane, set from the refusal count and cleared
 by the registered grant (``walk_response_valid``) rather than by the grant
-itself, so no pop decision reaches it. Its claim joins the busy term beside
+itself, so no pop decision reaches it. ``pop_hold`` comes from these flops,
+a flop per lane of the held state and the chainers' request registers, and
+enters only the allocator's ``pop_valid``, which is early beside the
+macro output on the pop loop. Its claim joins the busy term beside
 the write-backs and the append, one gate behind the flop and the walk's bank
 decode, and does not depend on the ``walk_held`` compare. A walk that
 becomes held while it is overdue therefore keeps its bank from the other
@@ -783,6 +801,17 @@ walk arrives while only the front link word is held, the walk of the block
 after it is decided in that cycle, with its block number taken from the
 answer, so the list is walked at one block every two cycles instead of three.
 
+A request whose answer would be dropped (a chain walk of a service that has
+ended or restarted its chain, or a walk of an entry that has been freed) is
+withdrawn from the link store port in the cycle after it is dropped, one
+request per cycle. Every answer comes in the cycle after its grant, so the
+withdrawn tag is always the one behind the tag being answered. Prefetch
+walks go in pick order. Only the oldest entry that is not ready walks, so a
+walk of a later pick never waits on the port ahead of one that the next
+service needs. A pick may start while the walk of its second block waits,
+or in the cycle that walk is decided, and the walk then becomes the first
+chain walk of the service.
+
 Each merged pick waits for one refreshed context. At most seven refreshes
 are outstanding, and a merge waits at that limit.
 
@@ -816,6 +845,75 @@ lane reads its second candidate instead when that lies in another bank. That
 descriptor reaches P4 one cycle ahead of its predecessor and is written into
 the FIFO one entry past it, so the lane still sends in order. After such a
 step-around the lane runs one cycle behind until it has an idle cycle.
+
+6.8 Service timing
+------------------
+
+A service starts in the cycle in which the previous service of its lane
+finishes, or later if its entry is not yet ready, that is, while its context
+or its head link word is still on its way. Its first pool read is issued one
+cycle after its first packet is committed, once the reads of the previous
+service have been issued. When that packet ends in the head block, the read
+can be issued two cycles after the start, and when it ends in a second
+block whose link word came with the entry, four cycles after it. The steps
+for a packet that ends in a second block still to be walked are listed
+below. The walk is the service's first chain walk (section 6.6), s
+is the start cycle, d the number of withdrawn requests ahead of the walk on
+the port, and r the number of cycles in which the link store refuses it.
+
+================ ==========================================================
+Cycle            Step
+================ ==========================================================
+s                start, with the second walk waiting or decided
+s + 1            head block taken up to its end, without a commit
+s + 1 + d        walk presented to the link store
+s + 1 + d + r    walk granted
+s + 2 + d + r    link word answered and queued as a record
+s + 3 + d + r    front record moves to the second block
+s + 4 + d + r    end of packet found, packet committed, service finished
+s + 5 + d + r    first pool read issued
+================ ==========================================================
+
+At most two requests wait on the port, so d is at most 2, and r is at most
+6, or 11 for a held walk (section 6.3). The first pool read is therefore
+issued at most 13 cycles after the start, or 18 with a held walk, with the
+pops and the other lane's walks included. This holds for a first packet
+that lies in the first two blocks and is visible when its context is
+loaded. A packet that becomes visible only after the load is walked again
+after a refresh and is not bounded here.
+
+Packet starts on a lane are as far apart as the first pool reads of their
+services, plus one cycle when the other lane displaces the read (section
+6.7). For the short picks of the Interface Specification, section 16.1, let
+service A finish in cycle f. Its first pool read is issued in f + 1 or
+later, and the next service B can start in f.
+
+- If B's entry is ready by f, its first read follows at most 13 cycles
+  after f (18 with a held walk), and the packet starts are at most 13
+  cycles apart (18).
+- Otherwise B's head walk is still outstanding. The only requests that can
+  stand ahead of it are A's chain walks, which are dropped in f, and
+  requests dropped earlier. All of them are withdrawn by f + 2. If B's context has been answered by f + 2, the head
+  walk is decided by then, presented by f + 3 and granted by f + 3 + r1.
+  B starts two cycles after that grant, with nothing left ahead of its
+  second walk (d = 0), so its first read is issued by f + 10 + r1 + r2.
+  The packet starts are then at most 10 + r1 + r2 cycles apart, 22 with
+  six refusals for each walk.
+
+When B's context has been answered by f + 2 and at most one of its two
+walks is held, the packet starts of these picks are therefore at most 27
+cycles apart, the bound of section 16.1. Both walks are held only when two
+fetches of B's queue append one behind the other while the walks wait, and
+that case is not bounded by 27 cycles.
+
+The time by which the context arrives is not derived here. B's entry is
+allocated only when one of the three entries is free and no older pick of
+its queue is unreleased, its load is accepted only while fewer than four
+queues of the lane are loaded and not released (section 6.6), and the load
+then passes a lane slot of the context pipe, which also carries the
+releases (section 6.1). A later context adds its delay beyond f + 2 to the
+gap. The bench case ``services.rotating_refills`` checks the gap at
+the lane, and review O19 gives how often the context came late.
 
 7 Scan
 ======
@@ -1216,7 +1314,11 @@ Sustained throughput        Open (review O2). 1,634 against 2,000, bounded by
 Short picks over several    Open (review O5). ``misses.short_picks`` fails on
 queues                      the design and is a listed miss. The short-pick
                             bounds of the Interface Specification, section
-                            16.1, are met.
+                            16.1, are met in the bench. For four queues in
+                            turn, section 6.8 derives the 27 cycles only
+                            while the next pick's context arrives in time,
+                            which the context pipe does not bound (review
+                            O19).
 Held reads across queues    Fixed (review O1). A held queue keeps only its held
                             reads and its newest read in the tracker (5.4),
                             and the other queues can rely on five held queues
