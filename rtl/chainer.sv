@@ -925,7 +925,9 @@ module chainer
   logic [1:0]          walk_send;
   logic                walk_wanted;
   logic                walk_free;
-  logic                walk_skip;
+  logic                walk_dead;
+  logic                walk_leave;
+  logic                walk_dropped;
   logic                start_joins;
   logic                chain_busy;
   logic                restart_pending;
@@ -1065,16 +1067,21 @@ module chainer
     if (reset) begin
       walk_waiting <= '0;
       walk_send    <= '0;
+      walk_dropped <= 1'b0;
     end else begin
-      walk_waiting <= walk_waiting + 2'(walk_push) - 2'(walk_valid & walk_ready) - 2'(walk_skip);
-      walk_send    <= walk_send + 2'(walk_valid & walk_ready) + 2'(walk_skip);
+      walk_waiting <= walk_leave ? walk_waiting + 2'(walk_push) - 2'd1 : walk_waiting + 2'(walk_push);
+      walk_send    <= walk_send + 2'(walk_leave);
+      walk_dropped <= walk_dead & ~walk_ready;
     end
   end
 
-  // A request dropped while it waits is withdrawn, one a cycle, so that the
-  // walks behind it reach the link store without its wait
-  assign walk_valid = (walk_waiting != 2'd0) & walk_live[walk_send];
-  assign walk_skip  = (walk_waiting != 2'd0) & ~walk_live[walk_send];
+  // A request dropped while it waits leaves the port in its next cycle,
+  // granted or not, so that the walks behind it do not wait for its grant.
+  // It stays presented in that cycle, because walk_valid feeds the link
+  // store's arbitration and must stay a register term.
+  assign walk_valid = walk_waiting != 2'd0;
+  assign walk_dead  = walk_valid & ~walk_live[walk_send];
+  assign walk_leave = walk_valid & (walk_ready | ~walk_live[walk_send]);
   assign walk_block = walk_tags[walk_send].block;
 
   logic record_push;
@@ -1102,10 +1109,10 @@ module chainer
       chain_answered  <= 1'b0;
       restart_pending <= 1'b0;
     end else begin
-      // The tag of a withdrawn request follows the one answered in the same
-      // cycle, since every answer comes in the cycle after its grant
-      walk_tag_read  <= walk_tag_read + 2'(walk_response_valid) + 2'(walk_skip);
-      walk_tag_count <= walk_tag_count + 2'(walk_push) - 2'(walk_response_valid) - 2'(walk_skip);
+      // A withdrawn tag leaves the queue one cycle after it leaves the port,
+      // as an answered one does, so the two never leave in the same cycle
+      walk_tag_read  <= walk_tag_read + 2'(walk_response_valid | walk_dropped);
+      walk_tag_count <= walk_tag_count + 2'(walk_push) - 2'(walk_response_valid | walk_dropped);
       // A second walk decided as its pick starts joins the new chain
       if (walk_push) begin
         walk_live[walk_tag_write]  <= 1'b1;

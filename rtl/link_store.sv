@@ -218,7 +218,8 @@ module link_store
   // everything but the write-backs for one grant. The count and the late
   // flag are cleared by the registered grant, so that no pop decision
   // reaches them. A chainer can withdraw a walk that it no longer needs, so
-  // the late flag counts only while a walk is presented.
+  // the late flag counts only while a walk is presented, and a walk that
+  // follows a withdrawn one keeps its count.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       walk_waited[k]  = walk_response_valid[k] ? 2'd0 : walk_refusals[k];
@@ -229,7 +230,8 @@ module link_store
   // The allocator pops nothing while a walk is overdue, or held for a second
   // cycle. Without this a run of pops of one bank refuses a walk, or the
   // next-pointer request that holds it, for as long as the ready FIFO
-  // refills. The term comes from flops alone, so it stays off the pop loop.
+  // refills. The term comes from flops alone, so it stays off the pop loop,
+  // and a withdrawn walk can hold the pops for one more cycle.
   logic [1:0] walk_was_held;
 
   always_ff @(posedge clk) begin
@@ -240,7 +242,7 @@ module link_store
     end
   end
 
-  assign pop_hold = |walk_overdue | |(walk_was_held & walk_valid);
+  assign pop_hold = |(walk_late & ~walk_response_valid) | |walk_was_held;
 
   assign walk_lead = (walk_overdue[0] != walk_overdue[1]) ? walk_overdue[1] : walk_turn;
 
