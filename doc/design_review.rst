@@ -638,13 +638,13 @@ The findings below have no fix yet. They stay listed with their cause.
        pick's context arrives within two cycles of the previous service's
        end and at most one of its walks is held. That arrival is not
        bounded. In a probe of the case over 24 seeds about one start in ten
-       had its context later (one in six before the change), by up to 20
-       cycles more, and loads took up to 32 cycles in the context pipe.
+       had its context later (one in six before the change), by up to 15
+       cycles more, and loads took up to 30 cycles in the context pipe.
      - ``make check-runs``, case ``services.rotating_refills``: widest gaps
-       of 18 and 24 cycles over its four rounds. The probe (a copy of the
-       bench with internal counts, not kept) found at most 12 cycles from
+       of 19 and 20 cycles over its four rounds. The probe (a copy of the
+       bench with internal counts, not kept) found at most 11 cycles from
        a start to its first pool read, against 17 before the change, and
-       widest gaps of 18 and 24 cycles, against 23 and 24. The 29 cycles
+       widest gaps of 19 and 21 cycles, against 23 and 24. The 29 cycles
        were not reproduced in the bench before the change either, so no
        committed case fails without it
 

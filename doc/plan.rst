@@ -716,18 +716,18 @@ write-back.
 
 The overdue state is a flop per lane, set from the refusal count and cleared
 by the registered grant (``walk_response_valid``) rather than by the grant
-itself, so no pop decision reaches it. ``pop_hold`` comes from these flops,
-a flop per lane of the held state and the chainers' request registers, and
-enters only the allocator's ``pop_valid``, which is early beside the
-macro output on the pop loop. Its claim joins the busy term beside
-the write-backs and the append, one gate behind the flop and the walk's bank
-decode, and does not depend on the ``walk_held`` compare. A walk that
-becomes held while it is overdue therefore keeps its bank from the other
-requesters for one cycle, after which the cleared count releases the bank to
-the next-pointer engine. Each walk grant gains one select between the
+itself, so no pop decision reaches it. ``pop_hold`` comes from these flops
+and a flop per lane of the held state, two gates deep, and enters only the
+allocator's ``pop_valid``, which is early beside the macro output on the
+pop loop. The overdue claim joins the busy term beside the write-backs and
+the append, one gate behind the flop, the walk's bank decode and its valid,
+and does not depend on the ``walk_held`` compare. A walk that becomes held
+while it is overdue therefore keeps its bank from the other requesters for
+one cycle, after which the cleared count releases the bank to the
+next-pointer engine. Each walk grant gains one select between the
 write-back busy term and the full busy term, which lies on the arbitration
 path from the request registers to the bank address and the ready outputs.
-The pop path is unchanged.
+The path from the macro output through the pop loop is unchanged.
 
 6.4 Read tracker
 ----------------
@@ -802,10 +802,12 @@ after it is decided in that cycle, with its block number taken from the
 answer, so the list is walked at one block every two cycles instead of three.
 
 A request whose answer would be dropped (a chain walk of a service that has
-ended or restarted its chain, or a walk of an entry that has been freed) is
-withdrawn from the link store port in the cycle after it is dropped, one
-request per cycle. Every answer comes in the cycle after its grant, so the
-withdrawn tag is always the one behind the tag being answered. Prefetch
+ended or restarted its chain, or a walk of an entry that has been freed)
+leaves the link store port in the cycle after it is dropped, granted or
+not, one request per cycle. Its tag leaves the tag queue one cycle later,
+as the tag of an answered request does, because every answer comes in the
+cycle after its grant. The link store still sees the dropped request in
+that one cycle, so that ``walk_valid`` stays a register term. Prefetch
 walks go in pick order. Only the oldest entry that is not ready walks, so a
 walk of a later pick never waits on the port ahead of one that the next
 service needs. A pick may start while the walk of its second block waits,
@@ -857,9 +859,9 @@ service have been issued. When that packet ends in the head block, the read
 can be issued two cycles after the start, and when it ends in a second
 block whose link word came with the entry, four cycles after it. The steps
 for a packet that ends in a second block still to be walked are listed
-below. The walk is the service's first chain walk (section 6.6), s
-is the start cycle, d the number of withdrawn requests ahead of the walk on
-the port, and r the number of cycles in which the link store refuses it.
+below. The walk is the service's first chain walk (section 6.6), s is the
+start cycle, d the number of withdrawn requests ahead of the walk on the
+port, and r the number of cycles in which the link store refuses it.
 
 ================ ==========================================================
 Cycle            Step
@@ -893,8 +895,9 @@ later, and the next service B can start in f.
   cycles apart (18).
 - Otherwise B's head walk is still outstanding. The only requests that can
   stand ahead of it are A's chain walks, which are dropped in f, and
-  requests dropped earlier. All of them are withdrawn by f + 2. If B's context has been answered by f + 2, the head
-  walk is decided by then, presented by f + 3 and granted by f + 3 + r1.
+  requests dropped earlier. All of them are withdrawn by f + 2. If B's
+  context has been answered by f + 2, the head walk is decided by then,
+  presented by f + 3 and granted by f + 3 + r1.
   B starts two cycles after that grant, with nothing left ahead of its
   second walk (d = 0), so its first read is issued by f + 10 + r1 + r2.
   The packet starts are then at most 10 + r1 + r2 cycles apart, 22 with
@@ -912,8 +915,8 @@ its queue is unreleased, its load is accepted only while fewer than four
 queues of the lane are loaded and not released (section 6.6), and the load
 then passes a lane slot of the context pipe, which also carries the
 releases (section 6.1). A later context adds its delay beyond f + 2 to the
-gap. The bench case ``services.rotating_refills`` checks the gap at
-the lane, and review O19 gives how often the context came late.
+gap. The bench case ``services.rotating_refills`` checks the gap at the
+lane, and review O19 gives how often the context came late.
 
 7 Scan
 ======

@@ -171,7 +171,7 @@ that carries this README.
 | No low-water read of the reserve holder while 256 or fewer blocks are free (interface 7.1) | no read in 20,000 cycles | `make check-runs`, case `sweep.holder_refetch` | `05825bc` | met in the RTL; laid out as `r11`, not signed off |
 | A held read stops only its own queue (interface 7.4) | the other queue sends with one held queue at 32 reads in flight and two at 64 | `make check-runs` and `make check-reads-64`, case `reads.held_heads` | `05825bc` | met in the RTL; laid out as `r11`, not signed off; a queue whose every read is held still takes an entry a read, so section 7.4's guarantee holds for queues that keep fewer than `READS_IN_FLIGHT` IDs |
 | One busy queue per port near the covered round trip, at 64 reads in flight (bench bar 900) | 999 and 1,000 | `make check-reads-64` (`reads.round_trip`) | `05825bc` | met in the RTL; laid out as `r11`, not signed off |
-| Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 18 and 24 cycles; by plan section 6.8 a service issues its first pool read within 13 cycles of its start (18 with a held walk), and the 27 cycles follow while the next pick's context arrives within two cycles of the previous service's end | `make check-runs`, case `services.rotating_refills` | this commit | met in the bench, not laid out; the context came later in about one start in ten of a 24-seed probe, and that wait has no derived bound (review O19) |
+| Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 19 and 20 cycles; by plan section 6.8 a service issues its first pool read within 13 cycles of its start (18 with a held walk), and the 27 cycles follow while the next pick's context arrives within two cycles of the previous service's end and at most one of its walks is held | `make check-runs`, case `services.rotating_refills` | this commit | met in the bench, not laid out; the context came later in about one start in ten of a 24-seed probe, and that wait has no derived bound (review O19) |
 | Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | fewest 414 to 420 in any 1,000 cycles of a 4,000-cycle window, 424 to 432 on average, at seeds 1 to 6 in the sign-off's netlist build; averages of 421 to 436 on `0d93171` (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | `935cece`; `0d93171` | met in the RTL; laid out as `r11`, not signed off |
 | Every bench run passes | 16 of 16 items over the twelve sign-off runs; `make check-runs` passes `services`, `sweep` and `reads`, `make check-reads-64` passes | `signoff run --only bench,mutants -j 3`; `make check-runs`, `make check-reads-64` | `1626094` | met |
 | Coverage of lines and branches, 90% | 99.49% and 99.38% | `signoff run --only lock,design,bench,coverage,mutants` in `.ci/run` | `2192f29` | met, in CI |
