@@ -228,7 +228,7 @@ only because the taps and fillers are left out, as shown below.
 second access to one context bank in a cycle, a fetch allocated while every
 tracker entry is in flight, a chainer walk that reads the next pointer of a
 block whose next-pointer write is still pending, a misc op held in the lookup
-beyond the bench's limits, and a flags request that waits more than 32
+beyond the bench's limits, and a flags request that waits more than 24
 cycles for its link bank. Each case also passes on a copy whose next-pointer
 writes lag 24 cycles (``next_lag24``), where the walk hold must act.
 ``check-review-bad`` builds six copies of the design in the build folder,

@@ -661,10 +661,11 @@ no fetch allocation while every tracker entry is in flight, no chainer walk
 that trusts the next pointer of a block whose next-pointer write is still
 pending, and a limit on how long a misc op waits in the lookup, on how long
 it is held there by lane heads of its queue (24 cycles) and on how long a
-flags request waits for its link bank (32 cycles). The two limits are the
-bench's, not the plan's. They were set at about twice the largest waits of
-the first runs (12 and 16 cycles), and later cases came close to them (13
-cycles of lane hold in ``v2``, 30 cycles of flags wait in ``v6_run``).
+flags request waits for its link bank (24 cycles). The two limits are the
+bench's, not the plan's. They were set at about twice the largest waits on
+the design, 12 cycles of lane hold in the first runs and 13 cycles of flags
+wait in ``v5``, and the lane hold later came close to its limit (13 cycles
+in ``v2``). ``v6_run`` runs without the flags limit.
 ``make check-review`` runs the seven cases in about a minute, and ``make
 check-review-bad`` builds six copies of the design in the build folder, each
 breaking one rule, and requires each to fail its check. Both were run and
@@ -774,9 +775,9 @@ the register writes its bank at the edge that ends t+2 at the earliest.
      - None yet.
      - ``v5``: queues whose blocks all lie in link bank 0 sent as
        3-descriptor packets on both lanes while twelve other queues fill.
-       The flags request waited at most 16 cycles (14 in ``v2``, 30 in
+       The flags request waited at most 13 cycles (9 in ``v2``, 14 in
        ``v6_run``). A copy whose flags engine left every bank while any walk
-       waited failed the 32-cycle limit at cycle 10,157.
+       waited failed the 24-cycle limit at cycle 10,093.
    * - V6
      - serious, fixed in ``5a3ee7c``
      - A walk reads a next pointer while its update is pending. The RTL had

@@ -55,8 +55,8 @@ cases() {
     run "$dir" v2 +case=v2 +misc_age_limit=64 || failed=1
     run "$dir" v3 +case=v3 +misc_age_limit=64 || failed=1
     run "$dir" v4 +case=v4 +misc_age_limit=64 +lane_hold_limit=24 || failed=1
-    run "$dir" v5 +case=v5 +flags_age_limit=32 || failed=1
-    run "$dir" v6 +case=v6 +flags_age_limit=32 || failed=1
+    run "$dir" v5 +case=v5 +flags_age_limit=24 || failed=1
+    run "$dir" v6 +case=v6 +flags_age_limit=24 || failed=1
     run "$dir" v6_run +case=v6_run || failed=1
     return $failed
 }
@@ -196,7 +196,7 @@ if want flags_wait; then
     mutate flags_wait rtl/link_store.sv \
         "& ~walk_wanted[rmw_bank[FLAGS]]" \
         "& ~|walk_valid"
-    expect flags_wait "REVIEW ERROR.*flags write request" +case=v5 +flags_age_limit=32
+    expect flags_wait "REVIEW ERROR.*flags write request" +case=v5 +flags_age_limit=24
 fi
 
 # Walks let onto a block whose next-pointer request waits, with the writes
