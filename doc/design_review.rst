@@ -618,6 +618,39 @@ The findings below have no fix yet. They stay listed with their cause.
        and 3.2); a copy of the design whose fetch ignores the error bit
        fails the AR check, and one whose loads ignore the error bit fails
        the pick check before the 96-cycle allowance runs out
+   * - O19
+     - moderate
+     - Short picks over four queues per port (interface section 16.1, one
+       3-descriptor packet per pick, rings of 4,096 with a low-water mark
+       of 15, host latency 60, refill reads running) gave 29 cycles between
+       packet starts on lane 0 in 6 of 24 seeds of a probe outside the
+       bench. A pick could start in the cycle in which the walk of its
+       second block was decided. That walk was dropped, the service decided
+       it again behind it, and the two waited on the port one after the
+       other. The first was refused seven cycles
+       by a next-pointer read-modify-write, four pops of its bank in a row,
+       a write-back and the other lane's overdue walk. The walk bound of
+       plan section 6.3 left the pops out, and nothing bounded a service
+       from its start to its first pool read.
+     - A second walk decided as its pick starts joins the new chain,
+       requests dropped while they wait are withdrawn from the port, and
+       prefetch walks go in pick order. The link store stops the pops while
+       a walk is overdue or held (``pop_hold``). Plan section 6.8 bounds a
+       service from its start to its first pool read at 13 cycles (18 with
+       a held walk), pops and the other lane's walks included, and the gap
+       between packet starts of these picks at 27 cycles while the next
+       pick's context arrives within two cycles of the previous service's
+       end and at most one of its walks is held. That arrival is not
+       bounded. In a probe of the case over 24 seeds about one start in ten
+       had its context later (one in six before the change), by up to 15
+       cycles more, and loads took up to 30 cycles in the context pipe.
+     - ``make check-runs``, case ``services.rotating_refills``: widest gaps
+       of 19 and 20 cycles over its four rounds. The probe (a copy of the
+       bench with internal counts, not kept) found at most 11 cycles from
+       a start to its first pool read, against 17 before the change, and
+       widest gaps of 19 and 21 cycles, against 23 and 24. The 29 cycles
+       were not reproduced in the bench before the change either, so no
+       committed case fails without it
 
 5 Review of the throughput change
 =================================
@@ -632,10 +665,11 @@ no fetch allocation while every tracker entry is in flight, no chainer walk
 that trusts the next pointer of a block whose next-pointer write is still
 pending, and a limit on how long a misc op waits in the lookup, on how long
 it is held there by lane heads of its queue (24 cycles) and on how long a
-flags request waits for its link bank (32 cycles). The two limits are the
-bench's, not the plan's. They were set at about twice the largest waits of
-the first runs (12 and 16 cycles), and later cases came close to them (13
-cycles of lane hold in ``v2``, 30 cycles of flags wait in ``v6_run``).
+flags request waits for its link bank (24 cycles). The two limits are the
+bench's, not the plan's. They were set at about twice the largest waits on
+the design, 12 cycles of lane hold in the first runs and 13 cycles of flags
+wait in ``v5``, and the lane hold later came close to its limit (13 cycles
+in ``v2``). ``v6_run`` runs without the flags limit.
 ``make check-review`` runs the seven cases in about a minute, and ``make
 check-review-bad`` builds six copies of the design in the build folder, each
 breaking one rule, and requires each to fail its check. Both were run and
@@ -745,9 +779,9 @@ the register writes its bank at the edge that ends t+2 at the earliest.
      - None yet.
      - ``v5``: queues whose blocks all lie in link bank 0 sent as
        3-descriptor packets on both lanes while twelve other queues fill.
-       The flags request waited at most 16 cycles (14 in ``v2``, 30 in
+       The flags request waited at most 13 cycles (9 in ``v2``, 14 in
        ``v6_run``). A copy whose flags engine left every bank while any walk
-       waited failed the 32-cycle limit at cycle 10,157.
+       waited failed the 24-cycle limit at cycle 10,093.
    * - V6
      - serious, fixed in ``5a3ee7c``
      - A walk reads a next pointer while its update is pending. The RTL had
