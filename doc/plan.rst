@@ -1350,8 +1350,9 @@ stand in ``signoff/pending``.
 =========================== ====================================================
 Item                        State
 =========================== ====================================================
-Sustained throughput        Open (review O2). 1,634 against 2,000, bounded by
-                            the tracker at about 1,750 (above). Listed in
+Sustained throughput        Open (review O2). 1,697 against 2,000 in the
+                            bench's workload run, bounded by the tracker at
+                            about 1,750 (above). Listed in
                             ``signoff/pending``.
 Short picks over several    Open (review O5). ``misses.short_picks`` fails on
 queues                      the design and is a listed miss. The short-pick
@@ -1369,19 +1370,21 @@ Held reads across queues    Fixed (review O1). A held queue keeps only its held
                             the pool (9.2) and by the entries they keep in
                             all. ``lanes.held_read`` and ``reads.held_heads``
                             pass (a first read held in one queue at 32 reads
-                            in flight and in two at 64). No committed bench
-                            case holds every read of a queue.
+                            in flight and in two at 64), and so does
+                            ``reads.held_queue``, which holds every read of
+                            one queue at 32 and at 64.
 Fill path rate              Estimate. The 0.565 beats per cycle of section 6.5
                             come from a simulation outside the repository, and
                             no committed test measures the fill path alone.
-Routed layout               Open. Run ``r5d50`` (RTL ``62c30b7``, density
-                            0.50, the clock-wire repeaters of section 8.5)
-                            routed with no violation. Its sign-off misses
-                            setup by 18.8 ps and hold by 12.8 ps and has 43
-                            slew misses at SS, with no repair after
-                            detailed routing yet (runs/14_r5d50_routed.rst).
+Routed layout               Open. Run ``r7n`` (an earlier RTL) passed every
+                            sign-off check but the throughput goal. The
+                            current RTL has not been routed yet, and run
+                            ``r11``, of the RTL before the per-queue entry
+                            limit and the walk-port rules, routed clean but
+                            was not signed off.
 Register pairing            Closed. Sign-off's ``rtl`` pairs every register
-                            of the final netlist of run ``r5d50``.
-Hand-off views              Open. No view of a routed database has been
-                            compared with sign-off's timing.
+                            of the final netlist of run ``r7n``.
+Hand-off views              Closed for ``r7n``. Its views give the worst
+                            setup and hold of sign-off in every mode and
+                            corner (Integration Notes, section 10).
 =========================== ====================================================
