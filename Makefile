@@ -202,7 +202,8 @@ ECO_SOURCE := $(BUILD)/results/asap7/tdf/$(ECO_FROM)
 # (the same wires before the final report) so that the repair need not wait
 # for the source run's own finish
 ECO_DB     ?= $(ECO_SOURCE)/6_final.odb
-ECO_SDC    ?= $(ECO_SOURCE)/6_final.sdc
+# A repaired run's final report writes no 6_final.sdc: its routed SDC serves
+ECO_SDC    ?= $(firstword $(wildcard $(ECO_SOURCE)/6_final.sdc) $(ECO_SOURCE)/6_1_fill.sdc)
 
 .PHONY: eco
 eco:
@@ -308,18 +309,25 @@ eco-clean:
 	done
 	$(ORFS) do-6_report do-gds
 
-# The closing repair of run NAME as run NAME_closed. It is made again only
-# when the run's final database or a script of the repair is newer than the
-# closed run's GDS, its last output, so that a stopped `make signoff` goes on
-# from the views and the sign-off.
+# The closing repair of run NAME in two rounds, as runs NAME_closed and
+# NAME_closed2. The first round reads the source run's SPEF, in which the
+# nets that it splits, moves or buffers have no extracted wire, and on run
+# r11 it met +5.2 ps in its session and missed setup by 12.7 ps and hold by
+# 8.5 ps at sign-off. The second reads the first round's own extraction and
+# repairs what that shows. A round is made again only when its source's
+# final database or a script of the repair is newer than the round's GDS,
+# its last output, so that a stopped `make signoff` goes on from the views
+# and the sign-off.
 ECO_CLOSE_SCRIPTS := flow/eco_close.tcl flow/eco_hold.tcl flow/eco_clock.tcl flow/eco_lib.tcl flow/eco_route.tcl flow/eco_clean.tcl
 $(BUILD)/results/asap7/tdf/%_closed/6_final.gds: $(BUILD)/results/asap7/tdf/%/6_final.odb $(ECO_CLOSE_SCRIPTS)
 	$(MAKE) eco-close ECO_FROM=$* VARIANT=$*_closed
+$(BUILD)/results/asap7/tdf/%_closed2/6_final.gds: $(BUILD)/results/asap7/tdf/%_closed/6_final.gds $(ECO_CLOSE_SCRIPTS)
+	$(MAKE) eco-close ECO_FROM=$*_closed VARIANT=$*_closed2
 
 # Everything from the sources: the flow to its final database, the closing
-# repair on it as run $(VARIANT)_closed, the views of that run, the sign-off
+# repair on it as run $(VARIANT)_closed2, the views of that run, the sign-off
 # and the project's checks on it
-CLOSED        := $(VARIANT)_closed
+CLOSED        := $(VARIANT)_closed2
 CLOSED_DB     := $(BUILD)/results/asap7/tdf/$(CLOSED)/6_final.odb
 SIGNOFF_LOG   := $(BUILD)/signoff_$(CLOSED).log
 SIGNOFF_STEPS := signoff-command signoff-placed signoff-scan signoff-vt signoff-reset-x signoff-pool-latency

@@ -59,6 +59,7 @@ tdf_report "clock edits"
 
 tdf_repair $::env(TDF_ECO_SETUP_MARGIN) $::env(TDF_ECO_HOLD_MARGIN)
 tdf_report "after repair"
+puts "eco_close: [tdf_slew_leftovers $::env(RESULTS_DIR)/6_eco_slew.rpt] buffers for slew left by repair"
 
 # Hold buffers lengthen setup paths; Vt swaps win it back without moving a
 # cell (flow/eco_vt.tcl, run r7w)
