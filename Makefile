@@ -323,6 +323,7 @@ $(BUILD)/results/asap7/tdf/%_closed/6_final.gds: $(BUILD)/results/asap7/tdf/%/6_
 	$(MAKE) eco-close ECO_FROM=$* VARIANT=$*_closed
 $(BUILD)/results/asap7/tdf/%_closed2/6_final.gds: $(BUILD)/results/asap7/tdf/%_closed/6_final.gds $(ECO_CLOSE_SCRIPTS)
 	$(MAKE) eco-close ECO_FROM=$*_closed VARIANT=$*_closed2
+.PRECIOUS: $(BUILD)/results/asap7/tdf/%_closed/6_final.gds
 
 # Everything from the sources: the flow to its final database, the closing
 # repair on it as run $(VARIANT)_closed2, the views of that run, the sign-off
