@@ -207,3 +207,64 @@ from an extraction of the repaired layout itself, a second round of the
 closing repair on this database, with the new scan links and the read
 tracker's long nets given buffers. The ``clocks`` group had not finished
 when the session's time ran out.
+
+8 Second round of the repair
+============================
+
+The second round, run ``r11c2``, repaired the first round's layout from its
+own extraction: ``make eco-close ECO_FROM=base_closed VARIANT=base_closed2
+THREADS=8`` (flow of ``2a5c227``), with the first round's routed SDC
+(``6_1_fill.sdc``), since that round's final report wrote no
+``6_final.sdc``. Its session read the same misses as sign-off:
+
+.. code-block:: text
+
+   eco_close: before, 6 setup and 109 hold endpoints
+   eco_close: 0 clock leaves split
+   eco_close: 0 scan chain ends moved
+   eco_close: after repair, 0 setup and 0 hold endpoints
+   eco_close: 215 cells added or resized
+   eco_close: 442 nets to route, 230 wires destroyed
+
+The kept-wire routing took 1 h 30 min at eight threads (peak 41.0 GB) and
+left two M2 shorts: the one of section 5 at (7.510, 141.516) um, and one
+between ``fill_data[1530]`` and ``u_fill_unit/_2213_`` at (262.183,
+183.510) um. The clean round stopped again with DRT-1231 on the same scan
+enable pin, and its second attempt, at 746 violations halfway through its
+first pass after 15 minutes, was stopped so that sign-off's timing group
+could run before the next layout's detailed routing needed the memory. The
+report and GDS were made from the kept-wire database with its two shorts.
+
+``signoff run signoff/tdf.toml --only timing -D variant=base_closed2 -j 3``
+(8 minutes):
+
+.. list-table:: Sign-off timing group after each round of the repair
+   :header-rows: 1
+
+   * - Item
+     - ``r11c``, first round
+     - ``r11c2``, second round
+   * - ``slack``, setup and hold in ``func`` and ``shift`` at SS, TT and FF
+     - setup -12.7 ps at SS, hold -8.5 ps at FF
+     - 36 of 36 items pass
+   * - ``electrical``, slew
+     - 9 pins at SS
+     - 6 pins at SS, 4 at TT and FF; worst 337.1 ps at
+       ``u_read_tracker/_22546_/A`` (limit 320 ps)
+   * - ``parasitics``, ``corners``
+     - pass
+     - pass
+
+The slew misses are those that the first round already had, less the
+ones on its new scan links. ``repair_design`` in the repair session judges
+slew on wire-load models (EST-0027), since the resizer does not use the
+SPEF that the session reads, and it found 4 misses where sign-off has 6.
+The worst net is a BUFx10 whose 18 loads lie in two groups 55 um apart,
+with a wire delay of 112.5 ps to the far group. ``flow/eco_hold.tcl`` now
+gives each net with a load pin over the limit a buffer for the loads
+within 20 um of those pins (``tdf_slew_leftovers``), and ``make signoff``
+runs the closing repair in two rounds. A session of the new step on
+``r11c2``'s layout (``base_closed3``, session only, not routed) put 2
+buffers on the two nets (4 of 18 and 2 of 3 loads), with 16 cells changed
+and 34 nets to route. Whether they clear the limit after routing was not
+checked.

@@ -95,6 +95,9 @@ r11     bc30985                  detailed route    -         -           -      
 r11c    r11 + eco-close 2192f29  ECO repair        +5.2      0           +5.0       -        -        133 hold buffers, 5 chain ends
 r11c    r11 + eco-close 2192f29  route, kept wires -         -           -          0        2        1 M2 short, 1 NDR spacing
 r11c    r11 + eco-close 2192f29  sign-off timing   -12.7     -48.7       -8.5 FF    -        -        9 slew pins; clocks unfinished
+r11c2   r11c + eco-close 2a5c227 ECO repair        +5.1      0           +5.0       -        -        207 hold buffers, 215 cells
+r11c2   r11c + eco-close 2a5c227 route, kept wires -         -           -          0        2        2 M2 shorts
+r11c2   r11c + eco-close 2a5c227 sign-off timing   met       0           met        -        -        6 slew pins at SS (337.1 ps)
 ======= ======================== ================= ========= =========== ========== ======== ======== ========================
 
 Records:
