@@ -98,6 +98,8 @@ r11c    r11 + eco-close 2192f29  sign-off timing   -12.7     -48.7       -8.5 FF
 r11c2   r11c + eco-close 2a5c227 ECO repair        +5.1      0           +5.0       -        -        207 hold buffers, 215 cells
 r11c2   r11c + eco-close 2a5c227 route, kept wires -         -           -          0        2        2 M2 shorts
 r11c2   r11c + eco-close 2a5c227 sign-off timing   met       0           met        -        -        6 slew pins at SS (337.1 ps)
+r12     a22443c                  clock tree        +0.28     0           +10.0      -        -        2,661 hold buffers
+r12     a22443c                  global route      +0.13     0           +10.0      0        -        22.37%, 137,800 cells
 ======= ======================== ================= ========= =========== ========== ======== ======== ========================
 
 Records:
@@ -160,9 +162,13 @@ Records:
   it, and how far the run went.
 - ``22_defect_mends.rst``: mends of the RTL after ``r7n`` with their bench
   cases, the link RAMs' corner views at placement, and the layout ``r10``
-- ``23_r11_layout.rst``: run ``r11``, the layout of every mend, the clock
-  edits measured on the run's own tree, and its closing repair ``r11c``
-  (run ``base_closed`` of its build folder).
+- ``23_r11_layout.rst``: run ``r11``, the layout of record 22's mends, the
+  clock edits measured on the run's own tree, and its closing repair in two
+  rounds, ``r11c`` and ``r11c2`` (runs ``base_closed`` and
+  ``base_closed2`` of its build folder).
+- ``24_r12_layout.rst``: the per-queue tracker entry limit and the walk-port
+  rules with their bench cases, scan chain ends on ungated registers, and
+  run ``r12``, their layout.
 
 The ``r7`` rows are the flow's own logs (tree and global route, both
 corners loaded) and ``make timing`` on the placed database; its route row's

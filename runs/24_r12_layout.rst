@@ -1,0 +1,128 @@
+=====================================================
+24 Two more mends, and run r12, their layout
+=====================================================
+
+1 The mends
+===========
+
+Two mends of record 22 left their failure in cases of the same cause.
+
+A queue whose every read the host held took one tracker entry a read up
+to its owned limit, so at 32 reads in flight it took all 32 IDs and every
+other queue stopped. A queue now holds at most 3/4 of ``READS_IN_FLIGHT``
+entries (24 at 32, 48 at 64), above half of the table so that only one
+queue can be at the limit at a time, and a fetch of that queue waits like
+one held by its owned count (plan 5.4 and 9.1). The bench case
+``reads.held_queue`` holds every read of queue 540 and picks queue 541
+twice, 500 cycles apart:
+
+.. code-block:: text
+
+   before, 32 reads in flight:
+   ERROR cycle 26413: held queue: queue 541, picked twice, sent 0 of 4 packets and was read 0 times
+         in 5000 cycles while the host held every read of queue 540 (32 reads held, 32 of 32 in flight)
+
+After the mend queue 540 stops at 24 reads and queue 541 sends its four
+packets within 528 cycles of its first pick, at 32 and at 64 reads in
+flight (``make check-runs``, ``make check-reads-64``).
+
+Short picks over four queues per port left a 29-cycle gap between packet
+starts in some seeds, against the 27 cycles of interface section 16.1. A
+service could find its lane's walk port taken by a walk issued for the
+pick's load that it would not use, and a run of free-list pops of one link
+bank could hold a walk without bound. Walks that the service will not use
+now leave the port, a second walk decided in the cycle its pick starts
+joins the new chain, and the allocator pops nothing while a walk is overdue
+or held for a second cycle (plan 6.3, 6.6 and 6.8, review O19). The
+services run of ``make check-runs`` now goes over seeds 1 to 8, each of 24
+rounds on fresh queues:
+
+.. list-table:: Widest gap between packet starts, services run
+   :header-rows: 1
+
+   * - RTL
+     - Seeds 1 to 8, lanes 0 and 1
+   * - entry limit alone (``6d2c291``)
+     - seed 3 fails, 17 and 30 cycles in round 20; the others pass
+   * - both mends (``a22443c``)
+     - 19 to 23 and 20 to 26 cycles, every seed passes
+
+The derivation in plan 6.8 bounds a service's start to its first pool read
+at 13 cycles (18 with a held walk) and gives the 27 cycles only while the
+next pick's context arrives within two cycles of the previous service's end,
+which the context pipe does not bound (review O19).
+
+Other figures of the bench on ``a22443c``, against record 22's RTL:
+
+.. list-table:: Bench figures before and after the two mends
+   :header-rows: 1
+
+   * - Figure
+     - ``2a5c227``
+     - ``a22443c``
+   * - workload, descriptors per 1,000 cycles
+     - 1,607
+     - 1,697
+   * - wide workload
+     - 1,241
+     - 1,259
+   * - short picks (listed miss), lanes 0 and 1
+     - 535 and 532
+     - 527 and 525
+   * - cells after synthesis
+     - 128,670
+     - 129,484
+
+CI of ``a22443c`` on a clean clone at three threads passed in 13.0 minutes:
+bench 16 of 16, mutants 30 of 30 and 19 of 20 caught (survivor 92, review O7; mutant 8
+is now caught by ``test=lanes``).
+
+2 Scan chain ends on ungated registers
+======================================
+
+On ``r11`` the closing repair moved five scan chain ends into sign-off's
+port skew window, and the moved last register of chain 12 then had a
+356.5 ps slew on its new scan link (record 23, section 7). The ends lay on
+gated branches. ``flow/scan_stitch.tcl`` now starts and ends each chain on
+ungated registers, half of its strip's ungated registers at each end. The
+offsets of the chain ends from the mean clock arrival at SS were measured
+at the tree stage, with wires estimated from placement:
+
+.. list-table:: Chain ends outside the window less 16 ps (40 ps) at the tree stage
+   :header-rows: 1
+
+   * - Netlist and stitching
+     - Ends outside
+     - Worst end
+   * - ``r11``, stitching of ``bc30985``
+     - 6 of 32
+     - +77.6 ps (head of chain 0, a context-pipe entry word)
+   * - ``r11``'s netlist, new stitching (placement and tree again)
+     - 0 of 32
+     - -25.0 ps
+   * - ``r12``
+     - 0 of 32
+     - +30.5 ps (head of chain 2)
+
+3 Run r12
+=========
+
+Run ``r12`` is ``make finish`` of a clean clone of ``a22443c`` at twelve
+threads:
+
+.. list-table:: Run r12 by stage
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - synthesis
+     - 129,484 cells, 3.0 min
+   * - global placement
+     - 7.5 min
+   * - clock tree
+     - setup +0.28 ps after repair, 2,661 hold buffers, 13.8 min
+   * - global route
+     - no overflow, 22.37% usage; setup -31.6 ps before repair (989
+       endpoints, the worst at a context-pipe entry's clock gate enable),
+       +0.13 ps after it; hold +10.0 ps with 1,172 hold buffers; 137,800
+       cells; 35.8 min

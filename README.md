@@ -23,38 +23,42 @@ the same density.
 ## Status
 
 The RTL of this commit carries these mends since `r7n`'s RTL (`5a3ee7c`), each with a bench
-case that failed before it and passes now (runs/22_defect_mends.rst): a queue handed back by
-a chainer makes no status event; `qstat_ready_pkt` at the end of a service stopped by its
-packet limit sees the link words already walked; the reclaim sweep leaves the escape reserve
-holder alone, so a queue picked at any interval sends while the pool is short; the holder's
-low-water fetch waits like any other; completed reads leave the read tracker from behind a
-held head, so a held read stops only its own queue; the owned limit is 8 x
-`READS_IN_FLIGHT` + 256 descriptors; a chainer walk refused four cycles in a row goes ahead at
-its link bank; the lane output register is the fifth pool read stage; and a misc operation
-that lane heads of its queue have held four cycles goes ahead of them (review V4). The link
-RAMs are timed with generated SS, TT and FF views.
+case that failed before it and passes now (runs/22_defect_mends.rst and
+runs/24_r12_layout.rst): a queue handed back by a chainer makes no status event;
+`qstat_ready_pkt` at the end of a service stopped by its packet limit sees the link words
+already walked; the reclaim sweep leaves the escape reserve holder alone, so a queue picked
+at any interval sends while the pool is short; the holder's low-water fetch waits like any
+other; completed reads leave the read tracker from behind a held head, and a queue holds at
+most 3/4 of `READS_IN_FLIGHT` tracker entries, so a queue whose reads are held, every one of
+them or some, stops only itself; the owned limit is 8 x `READS_IN_FLIGHT` + 256
+descriptors; a chainer walk refused four cycles in a row goes ahead at its link bank, walks
+that a service will not use leave the lane's walk port, and the free list pops nothing while
+a walk is overdue or held; the lane output register is the fifth pool read stage; and a misc
+operation that lane heads of its queue have held four cycles goes ahead of them (review V4).
+The link RAMs are timed with generated SS, TT and FF views.
 
-Run `r11` is the layout of this RTL (runs/23_r11_layout.rst): `make finish` of a clean clone
-of commit `bc30985`, whose RTL and flow stages equal this commit's, at twelve threads. It
-routed with no violation after five passes, in 3 h 5 min from the sources. Its closing
-repair, with the clock edits now measured on the run's own tree (`flow/eco_clock.tcl`: two
-leaves split, five scan chain ends moved into the port window), met setup (+5.2 ps at SS) and
-hold (+5.0 ps at FF) in its session with 133 hold buffers. The kept-wire routing of the
-repair ended with two markers, an M4 spacing at a clock root net with the double-spacing
-rule and an M2 short between a signal net and a new clock leaf, and the first clean round
-(`make eco-clean`) stopped with DRT-1231 on an untouched pin. `make eco-clean` now runs such a
-round again with that pin's net routed again; its second attempt was stopped in its second
-pass for lack of session time, so the short is still in the repaired database. On that
-database the project's scan shift (16 chains, 1,763 shift cycles), Vt (9.4% SLVT),
-placement and floorplan checks pass. Sign-off's timing group on it (`signoff run --only
-timing,clocks`) misses setup by 12.7 ps at SS (6 endpoints), hold by 8.5 ps at FF (109
-endpoints) and slew on 9 pins, against +5.2 ps and +5.0 ps in the repair's session, whose
-split and moved nets had no extracted wire; a second repair round from the repaired
-layout's own extraction is the next step (runs/23_r11_layout.rst, section 7).
-A whole `signoff run` has not been run on `r11` or its repair. Its routing view before repair is `doc/images/tdf_r11_routed.png`. Run `r10`
-(record 22, commit `05825bc`, this RTL without the V4 mend) missed setup by 32.1 ps at SS,
-hold by 6.0 ps at FF and slew on 15 pins in sign-off's timing group before repair, and port
-skew by 124 ps at the first registers of four scan chains, which the new clock edits move.
+Run `r12` is the layout of this RTL (runs/24_r12_layout.rst): `make finish` of a clean clone
+of commit `a22443c`, whose RTL and flow stages equal this commit's, at twelve threads.
+It went through the tree (setup +0.28 ps) and global routing (no overflow, 22.37% usage, setup +0.13 ps after repair) and was in detailed routing when this commit was made. Its closing repair and sign-off have not been run: `make signoff` on its
+final database runs both repair rounds, the views, the sign-off and the project's checks.
+The scan stitching now starts and ends every chain on ungated registers, and on `r12`'s
+tree every chain end lies within 31 ps of the mean clock arrival at SS, inside sign-off's
+56 ps port window, where `r11` had six ends 45 to 78 ps late.
+
+Run `r11` (runs/23_r11_layout.rst) laid out the RTL before the per-queue entry limit and the
+walk-port rules. It routed with no violation, and two rounds of its closing repair were
+routed with their untouched wires kept. After the first round (`r11c`, from the source
+run's SPEF) sign-off's timing group missed setup by 12.7 ps at SS and hold by 8.5 ps at FF,
+on nets that the round had split, moved or buffered and that had no extracted wire in its
+session. The second round (`r11c2`), from the first round's own extraction, met setup and
+hold in `func` and `shift` at SS, TT and FF at sign-off (`signoff run --only timing`), and
+left slew over 0.32 ns on 6 pins at SS, which `repair_design` had judged on wire-load
+models, and two M2 shorts from its kept-wire routing that the clean round did not reach (it
+stops with DRT-1231 on an untouched scan enable pin, and its second attempt was stopped).
+`make signoff` now runs the closing repair in these two rounds, and the repair buffers the
+far loads of each net with a slew miss (`flow/eco_hold.tcl`); on `r11c2`'s layout that step
+put two buffers in a session that was not routed. A whole `signoff run` has not been run on
+`r11` or its repairs. Its routing view before repair is `doc/images/tdf_r11_routed.png`.
 Every figure below that names `r7n` is of the earlier RTL.
 
 The design is not signed off: the throughput goal is open. The best database is flow run
@@ -161,26 +165,26 @@ that carries this README.
 
 | Target | Measured | Run | Commit | State |
 |---|---|---|---|---|
-| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,607 on this RTL, 1,642 before the mends of runs/22_defect_mends.rst (commit `85de884`); 1,240 over 109 queues (`workload.wide`, a figure only); 1,778 with the flags in flops, not kept | `signoff run --only bench`; bench `test=workload` on branch `throughput-third` | `853152a`; `a46b35f` | open, in `signoff/pending` after three attempts (runs/10_throughput.rst, sections 3, 8 and 9) |
-| One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 931 and 926 | bench `test=lanes` | `c4babbe` | met |
-| One queue per port under every condition of interface 16 (packets of 4 in picks of 4, first beat 40 cycles inside the covered round trip), one descriptor per cycle per lane (bench bar 960) | 992 to 1,000 at seeds 1 to 6 | bench `test=lanes`, case `lanes.full_rate` | `1626094` | met within the bench's 4% allowance; laid out as `r11`, not signed off |
-| Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 535 and 532 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | this commit | open, listed miss (review O5) |
-| One status event per pick's service, none for a hand-back (interface 9) | one event per service in four rounds | `make check-runs`, case `services.waiting_loads` | `05825bc` | met in the RTL; laid out as `r11`, not signed off |
-| `qstat_ready_pkt` 1 at the end of a service stopped by its limit with a further packet visible | 24 of 24 (packet lengths 1 to 8, limits 1 to 3) | bench `test=lanes`, case `lanes.limit_hints` (moved from `make check-runs`) | `05825bc` | met in the RTL; laid out as `r11`, not signed off; an end of service with a later pick of its port waiting can still read 0 |
-| A queue picked at any interval sends while the pool is short (interface 12.3) | sent within four picks at 1,500 and 3,000 cycles | `make check-runs`, case `sweep.rare_picks` | `05825bc` | met in the RTL; laid out as `r11`, not signed off; it rests on the queue winning the escape reserve, which took up to seven picks in one of ten seeds of a probe |
-| No low-water read of the reserve holder while 256 or fewer blocks are free (interface 7.1) | no read in 20,000 cycles | `make check-runs`, case `sweep.holder_refetch` | `05825bc` | met in the RTL; laid out as `r11`, not signed off |
-| A held read stops only its own queue (interface 7.4) | the other queue sends with one held queue at 32 reads in flight and two at 64; a queue whose every read is held stops at 24 of 32 IDs, and at 48 of 64 with reads of 4 descriptors, and a queue picked after it sends its 4 packets within 528 cycles | `make check-runs` and `make check-reads-64`, case `reads.held_heads`; the every-read case in a probe outside the bench at 32 and 64 reads in flight | `this commit` | met in the RTL, not laid out; no committed bench case holds every read of a queue, and two such queues can still take every ID (section 7.4) |
-| One busy queue per port near the covered round trip, at 64 reads in flight (bench bar 900) | 999 and 1,000 | `make check-reads-64` (`reads.round_trip`) | `05825bc` | met in the RTL; laid out as `r11`, not signed off |
-| Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 19 and 20 cycles; by plan section 6.8 a service issues its first pool read within 13 cycles of its start (18 with a held walk), and the 27 cycles follow while the next pick's context arrives within two cycles of the previous service's end and at most one of its walks is held | `make check-runs`, case `services.rotating_refills` | this commit | met in the bench, not laid out; the context came later in about one start in ten of a 24-seed probe, and that wait has no derived bound (review O19) |
-| Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | fewest 414 to 420 in any 1,000 cycles of a 4,000-cycle window, 424 to 432 on average, at seeds 1 to 6 in the sign-off's netlist build; averages of 421 to 436 on `0d93171` (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | `935cece`; `0d93171` | met in the RTL; laid out as `r11`, not signed off |
-| Every bench run passes | 16 of 16 items over the twelve sign-off runs; `make check-runs` passes `services`, `sweep` and `reads`, `make check-reads-64` passes | `signoff run --only bench,mutants -j 3`; `make check-runs`, `make check-reads-64` | `1626094` | met |
-| Coverage of lines and branches, 90% | 99.49% and 99.38% | `signoff run --only lock,design,bench,coverage,mutants` in `.ci/run` | `2192f29` | met, in CI |
-| Mutants caught, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (26 of 30 and 19 of 20 on `bc30985`, 30 of 30 on `853152a`); survivors 8 (`link_store` `reread_can` stuck at 1) and 92 (review O7) change only the timing of link walks and pick starts, and stay within every bound of the interface (tb/README.rst, section 13) | `signoff run --only bench,mutants -j 3`; the same counts in `.ci/run` | `1626094`; `2192f29` | met; the two survivors have no port-visible bound that separates them |
+| Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,697 on this RTL; 1,607 before the mends of runs/24_r12_layout.rst (`2a5c227`) and 1,642 before those of runs/22_defect_mends.rst (`85de884`); 1,259 over 109 queues (`workload.wide`, a figure only); 1,778 with the flags in flops, not kept | bench `test=workload` in the build of `make check-runs`; bench `test=workload` on branch `throughput-third` | `a22443c`; `a46b35f` | open, in `signoff/pending` |
+| One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 923 to 935 at seeds 1 to 6 | bench `test=lanes` | `a22443c` | met |
+| One queue per port under every condition of interface 16 (packets of 4 in picks of 4, first beat 40 cycles inside the covered round trip), one descriptor per cycle per lane (bench bar 960) | 993 to 1,000 at seeds 1 to 6 | bench `test=lanes`, case `lanes.full_rate` | `a22443c` | met within the bench's 4% allowance; in layout as `r12`, not signed off |
+| Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 527 and 525 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | `a22443c` | open, listed miss (review O5) |
+| One status event per pick's service, none for a hand-back (interface 9) | one event per service in four rounds | `make check-runs`, case `services.waiting_loads` | `a22443c` | met in the RTL; in layout as `r12`, not signed off |
+| `qstat_ready_pkt` 1 at the end of a service stopped by its limit with a further packet visible | 24 of 24 (packet lengths 1 to 8, limits 1 to 3) | bench `test=lanes`, case `lanes.limit_hints` (moved from `make check-runs`) | `a22443c` | met in the RTL; in layout as `r12`, not signed off; an end of service with a later pick of its port waiting can still read 0 |
+| A queue picked at any interval sends while the pool is short (interface 12.3) | sent within four picks at 1,500 and 3,000 cycles | `make check-runs`, case `sweep.rare_picks` | `a22443c` | met in the RTL; in layout as `r12`, not signed off; it rests on the queue winning the escape reserve, which took up to seven picks in one of ten seeds of a probe |
+| No low-water read of the reserve holder while 256 or fewer blocks are free (interface 7.1) | no read in 20,000 cycles | `make check-runs`, case `sweep.holder_refetch` | `a22443c` | met in the RTL; in layout as `r12`, not signed off |
+| A held read stops only its own queue (interface 7.4) | the other queue sends with one held queue at 32 reads in flight and two at 64; a queue whose every read is held stops at 24 of 32 IDs (40 of 64 at 64, where its 640 descriptors end it), and a queue picked after it sends its 4 packets within 528 cycles | `make check-runs` and `make check-reads-64`, cases `reads.held_heads` and `reads.held_queue` | `a22443c` | met in the RTL; in layout as `r12`, not signed off; two queues whose every read is held can still take every ID between them (interface 7.4) |
+| One busy queue per port near the covered round trip, at 64 reads in flight (bench bar 900) | 999 and 1,000 | `make check-reads-64` (`reads.round_trip`) | `a22443c` | met in the RTL; in layout as `r12`, not signed off |
+| Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 19 to 23 and 20 to 26 cycles on the two lanes at seeds 1 to 8, 24 rounds each (30 cycles at seed 3 before the walk-port mend); by plan section 6.8 a service issues its first pool read within 13 cycles of its start (18 with a held walk), and the 27 cycles follow while the next pick's context arrives within two cycles of the previous service's end and at most one of its walks is held | `make check-runs`, case `services.rotating_refills` at seeds 1 to 8 | `a22443c` | met in the bench; in layout as `r12`, not signed off; the context came later in about one start in ten of a 24-seed probe, and that wait has no derived bound (review O19) |
+| Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | fewest 414 to 420 in any 1,000 cycles of a 4,000-cycle window, 424 to 432 on average, at seeds 1 to 6 in the sign-off's netlist build; averages of 421 to 436 on `0d93171` (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | `935cece`; `0d93171` | met in the RTL; in layout as `r12`, not signed off |
+| Every bench run passes | 16 of 16 items over the twelve sign-off runs; `make check-runs` passes `services` at seeds 1 to 8, `sweep` and `reads`, `make check-reads-64` passes | `signoff run --only lock,design,bench,coverage,mutants -j 3` in `.ci/run`; `make check-runs`, `make check-reads-64` | `a22443c` | met |
+| Coverage of lines and branches, 90% | 99.15% and 99.04%; the sign-off's runs do not reach the tracker's full-queue flag or the refusal of a full queue's fetch in X3, which only `reads.held_queue` of `make check-runs` exercises, and whether it reaches the refusal was not measured | `signoff run --only lock,design,bench,coverage,mutants` in `.ci/run` | `a22443c` | met, in CI |
+| Mutants caught, 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (29 of 30 and 19 of 20 on `2192f29`, 26 of 30 and 19 of 20 on `bc30985`); mutant 8 (`link_store` `reread_can` stuck at 1) is now caught by `test=lanes`; survivor 92 (review O7) changes only the timing of pick starts and stays within every bound of the interface (tb/README.rst, section 13) | `signoff run --only lock,design,bench,coverage,mutants -j 3` in `.ci/run` | `a22443c` | met; the survivor has no port-visible bound that separates it |
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | `r7` (V6 fix): -28.8 ps, TNS -0.83 ns, met; earlier: -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r7`; `r5d50`, `r5` | `4942f1b` flow, RTL `5a3ee7c`; `142e625` flow, RTL `62c30b7` | met on `r7`; `r5d50` missed by 2 ps at 0.50 |
-| Setup and hold after the tree (placement parasitics) | `r11`: setup +0.42 ps, hold +10.0 ps with 688 hold buffers; `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r11`, `r4`, `r5`, `r5d50` (the flow's own logs) | `bc30985`; `b234368`, `142e625` | met before routing |
-| Global routing | `r11`: no overflow, 22.90%, setup +0.042 ps, hold +6.7 ps (RSZ-0064 at the 10 ps margin) in 43 minutes; `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r11`, `r5d50`, `r5` | `bc30985`; `142e625` flow, RTL `62c30b7` | met on `r11` and `r5d50` |
+| Setup and hold after the tree (placement parasitics) | `r12`: setup +0.28 ps, hold +10.0 ps with 2,661 hold buffers; `r11`: setup +0.42 ps, hold +10.0 ps with 688 hold buffers; `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r12`, `r11`, `r4`, `r5`, `r5d50` (the flow's own logs) | `a22443c`; `bc30985`; `b234368`, `142e625` | met before routing |
+| Global routing | `r12`: no overflow, 22.37%, setup +0.13 ps after repairing 989 endpoints (-31.6 ps before), hold +10.0 ps with 1,172 hold buffers, in 36 minutes; `r11`: no overflow, 22.90%, setup +0.042 ps, hold +6.7 ps (RSZ-0064 at the 10 ps margin) in 43 minutes; `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r12`, `r11`, `r5d50`, `r5` | `a22443c`; `bc30985`; `142e625` flow, RTL `62c30b7` | met on `r11` and `r5d50` |
 | Detailed routing | `r11`: no violation after 5 passes (41,313 after the first), 98 minutes at 12 threads, 44.3 GB; its closing repair's kept-wire routing: 2 markers after 12 passes (17,743 after the first), one an M2 short, see Status; `r7n` (kept-wire ECO routing): 3 violations after 12 passes (19,484 after the first), about 95 minutes at 12 threads, 41 GB; the router's report lists one M5 spacing marker between a clock root net (double-spacing rule) and a signal net; `r7z`: 3; `r7`: 2; `r5d50`: none after 12 passes | flow runs `r11` and its repair, `r7n`, `r7z`, `r7`, `r5d50` | `bc30985`, repair `2192f29`; `c921dfa` flow, RTL `5a3ee7c`; `b894c65`; `8ea5395`; `142e625` | open on `r11`'s repair (the short); on `r7n` met under sign-off's rules; the non-default-rule marker is a listed weakness (runs/20_r7n_grid_strip.rst, section 4) |
-| Timing after routing, every mode and corner (`slack`) | `r11`'s repair (two markers left): setup -12.7 ps at SS (6 endpoints), hold -8.5 ps at FF (109), slew 9 pins over 0.32 ns, open; `r7n`: setup at SS +4.1 ps, hold at FF +0.4 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7z`: +4.2 ps and +0.5 ps; both with the link RAMs on the kit's typical view derated by 10%, not on the corner views that the flow and sign-off now read | `signoff run --only timing,clocks` of `r11`'s repair; `signoff run` of `r7n` (one run of every check) | repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | open on `r11`'s repair; met on `r7n` |
+| Timing after routing, every mode and corner (`slack`) | `r11c2`, the second repair round of `r11` (RTL before the two mends of runs/24_r12_layout.rst): setup and hold met in `func` and `shift` at SS, TT and FF, slew over 0.32 ns on 6 pins at SS (`electrical`), open; `r11c`, its first round: setup -12.7 ps at SS (6 endpoints), hold -8.5 ps at FF (109), slew 9 pins; `r7n`: setup at SS +4.1 ps, hold at FF +0.4 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7z`: +4.2 ps and +0.5 ps; both with the link RAMs on the kit's typical view derated by 10%, not on the corner views that the flow and sign-off now read | `signoff run --only timing,clocks` of `r11`'s repair; `signoff run` of `r7n` (one run of every check) | repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | open on `r11`'s repair; met on `r7n` |
 | Slew, capacitance, port buffers (`electrical`) | `r7n`: every item passes; `r7e`: 5 pins over 0.32 ns at SS | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | LVS | every pin and port on its net, no wire missing from the GDS | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | DRC | no marker of a judged rule on the deck's 274 windows: M5.W.3 clean with four-cut RAM stacks (431 on `r7z` with five), M7.W.2 clean (216 on `r7w` with seven); 111,923 markers in 19 rules that stock blocks break too, not judged | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` (the run failed only on its stale pending row, since removed) |
@@ -191,14 +195,14 @@ that carries this README.
 | Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass; 128,552 cells counted | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | Netlist matches the RTL (`rtl`) | every register paired | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | Bench on the netlists (`gatesim`) | 24 of 24 items | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
-| Pool read five cycles, equal for every bank | 5 cycles from the P0 request register to `laneN_desc` on all 16 banks of both lanes without contention, in the whole design; at most 6 for reads behind a bank conflict | `make check-pool-latency` | `d58e57b` | met in the RTL; laid out as `r11` and not simulated on its netlist; `r7n` holds the earlier RTL, on which the same check gives 6 cycles |
+| Pool read five cycles, equal for every bank | 5 cycles from the P0 request register to `laneN_desc` on all 16 banks of both lanes without contention, in the whole design; at most 6 for reads behind a bank conflict | `make check-pool-latency` in `.ci/run` | `a22443c` | met in the RTL; in layout as `r12` and not simulated on its netlist; `r7n` holds the earlier RTL, on which the same check gives 6 cycles |
 | SLVT at most 28% of cells | `r11`'s repair: 9.4% of 138,368 cells; `r7n`: 9.0% of 138,137 cells | `make check-vt` on the repaired database of `r11` (`base_closed/6_1_fill.odb`) and on `r7n`'s final database (`6_final.odb`); CI counts its own global-placement database, before the repairs that swap cells to SLVT, so its count is not this figure | repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | met on both |
-| Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x`, an Icarus simulation of the RTL | `82904db` | met |
+| Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x`, an Icarus simulation of the RTL, in `.ci/run` | `a22443c` | met |
 | Scan shift through every chain | `r11`'s repair, chain ends moved: 16 chains shift (1,763 shift cycles); `r7n`: 16 chains shift (1,799) | `make check-scan` on the netlists written from `r11`'s `base_closed/6_1_fill.odb` and `r7n`'s `6_final.odb` | repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | met on both |
 | Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r11`'s repaired database and on `r7n`'s final database (floorplan of run `r9`, this flow from `r8`'s synthesis) | repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | met on both |
 | Hand-off views | `r7n`: each session's worst setup and hold equal sign-off's in `func` and `shift` at every corner; through the views every port within 1.0 ps of its session, inputs and outputs (doc/integration.rst, section 10) | `make handoff-views` on `r7n` | `c921dfa` flow, RTL `5a3ee7c` | met |
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8%; 37% of the core after routing | flow runs `p5`, `r1` | `82904db`, `b751090` | fixed at RTL freeze |
-| Synthesized cells (planned 128,000) | 128,903 | flow run `r5` | RTL `62c30b7` | within the planned size |
+| Synthesized cells (planned 128,000) | 129,484 (`r12`); 128,670 (`r11`); 128,903 (`r5`) | flow runs `r12`, `r11`, `r5` | `a22443c`; `bc30985`; `62c30b7` | 1.2% above the planned size, an estimate; the outline fixed at RTL freeze holds it (22.37% routing usage at global route) |
 
 The specification's planned size is 128,000 cells, the count at RTL freeze: no setting of
 `READS_IN_FLIGHT` reaches the requirements' estimate of about 48,000. The outline fixed at
@@ -225,7 +229,7 @@ with the project's placement and floorplan checks, `signoff run --early` on the 
 database, and the project's reset, pool latency, Vt and review checks with their failing bad
 inputs. The Vt check there reads the global-placement database of CI's own flow run.
 The project's RTL checks (reset, pool latency, review probes) run as a third side beside
-the other two. `.ci/run` on a clean clone of commit `1b03c7c` (the commits after it change only documents), with no usable `HOME` and six threads, passed in 13.2 minutes (790 s) beside a sign-off clocks run; on commit `2192f29` it passed in 12.3 minutes (740 s) beside the closing repair's session of run `r11`; on commit `2f35c08` it passed in 11.9 minutes (715 s) while a sign-off timing run used eight jobs; on commit `e133425`, with no usable `HOME` and
+the other two. `.ci/run` on a clean clone of commit `a22443c`, with no usable `HOME` and three threads, passed in 13.0 minutes (780 s) beside the flow of run `r12`; on commit `1b03c7c` (the commits after it change only documents), with no usable `HOME` and six threads, passed in 13.2 minutes (790 s) beside a sign-off clocks run; on commit `2192f29` it passed in 12.3 minutes (740 s) beside the closing repair's session of run `r11`; on commit `2f35c08` it passed in 11.9 minutes (715 s) while a sign-off timing run used eight jobs; on commit `e133425`, with no usable `HOME` and
 six threads, passed in 11.0 minutes (659 s) while the final report of a `make signoff` run
 ran; on commit `d8e70c2` it passed in 12.6 minutes (755 s) while that run synthesized and
 placed; on commit `143525f` at six threads it passed in 12.4 minutes
@@ -243,7 +247,7 @@ CI, and so does `make check-misses`, which fails on its listed miss.
 | `make orfs-do-STEP` | one step of the flow alone, from the saved database of the step before |
 | `make gds`, `make handoff` | the GDS, and the views for integration (doc/integration.rst, section 11): timing views at SS, TT and FF each from a session of its own, LEF, pin placement, netlist, SPEF and SDC |
 | `make handoff-views FINAL=PATH/6_final.odb` | the same views from an existing final database and its GDS, without rebuilding |
-| `make signoff` | everything from the sources: the flow to its final database, `make eco-close` on it as run `$(VARIANT)_closed` (made again only when the final database or a script of the repair is newer than that run's GDS, so that a stopped run goes on from the views), the views of that run, then `signoff run` and the project's checks: placement, floorplan and Vt on that run's final database, scan shift on the netlist written from it, and the reset and pool latency simulations of the RTL. Every step runs even after a failure, their summary lines are printed at the end (log in `build/flow/signoff_$(VARIANT)_closed.log`), and any failure fails the target |
+| `make signoff` | everything from the sources: the flow to its final database, the closing repair in two rounds, `make eco-close` on it as run `$(VARIANT)_closed` and on that run as `$(VARIANT)_closed2`, from the first round's own extraction (each made again only when its source's final database or a script of the repair is newer than the round's GDS, so that a stopped run goes on from the views), the views of the second round, then `signoff run` and the project's checks: placement, floorplan and Vt on its final database, scan shift on the netlist written from it, and the reset and pool latency simulations of the RTL. Every step runs even after a failure, their summary lines are printed at the end (log in `build/flow/signoff_$(VARIANT)_closed.log`), and any failure fails the target |
 | `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt`, `check-review` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
 | `make eco ECO_FROM=RUN VARIANT=NEW` | slew, setup and hold repair on a routed run's final database (`ECO_DB` may name its `5_route.odb`), then `make eco-route`: a detailed routing of the whole block from the updated global routes, fill, final report and GDS (flow/eco.tcl, flow/eco_route.tcl; run `r7e`) |
 | `make eco-fix ECO_FROM=RUN VARIANT=NEW` | the grid built again from flow/pdn.tcl, the notch strip kept out of routing on M2 to M7 (windows at the notch ports) and its nets routed again, slew repair on the source run's SPEF, the clock edits of run `r7y`, then `make eco-route TDF_ECO_KEEP_WIRES=1`, which routes only the changed nets, the scan-enable nets and the nets with a non-default rule, with fresh global routes clipped to the outside of the notch (flow/eco_fix.tcl, flow/eco_route.tcl; runs/18_r7y_eco.rst); while the router's report lists markers, up to two more sessions route the nets that it names again (`make eco-clean`) |
