@@ -108,7 +108,7 @@ at the tree stage, with wires estimated from placement:
 =========
 
 Run ``r12`` is ``make finish`` of a clean clone of ``a22443c`` at twelve
-threads:
+threads, with ``build/`` linked to an empty folder:
 
 .. list-table:: Run r12 by stage
    :header-rows: 1
@@ -126,3 +126,25 @@ threads:
        endpoints, the worst at a context-pipe entry's clock gate enable),
        +0.13 ps after it; hold +10.0 ps with 1,172 hold buffers; 137,800
        cells; 35.8 min
+   * - detailed route
+     - 40,502 violations after the first pass, then 4,944, 3,166, 76, 4, 3,
+       3 and none after the eighth; 1,464,642 um of wire; no antenna
+       violation; 91.7 min, peak 44.3 GB
+   * - final report, GDS
+     - 10.3 min
+
+The whole flow took 2 h 47 min (10,042 s in the flow's elapsed-time
+summary). The global routing's setup repair started at -31.6 ps, with 989
+endpoints below zero. The worst endpoint was the enable of a context-pipe
+entry's clock gate (``u_context_pipe/g_entry[6].u_state_gate``); its path
+was not read. The repair reached +0.13 ps, and the extracted timing is for
+the closing repair to read. The routing view of the final report is
+``doc/images/tdf_r12_routed.png``.
+
+4 Not run
+=========
+
+The closing repair of ``r12``, its sign-off, the hand-off views, and the
+project's scan, Vt, placement and floorplan checks on its database were not
+run. ``make signoff`` in the run's build folder does all of them from its
+final database.

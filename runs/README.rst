@@ -100,6 +100,7 @@ r11c2   r11c + eco-close 2a5c227 route, kept wires -         -           -      
 r11c2   r11c + eco-close 2a5c227 sign-off timing   met       0           met        -        -        6 slew pins at SS (337.1 ps)
 r12     a22443c                  clock tree        +0.28     0           +10.0      -        -        2,661 hold buffers
 r12     a22443c                  global route      +0.13     0           +10.0      0        -        22.37%, 137,800 cells
+r12     a22443c                  detailed route    -         -           -          0        0        40,502 after the 1st pass
 ======= ======================== ================= ========= =========== ========== ======== ======== ========================
 
 Records:

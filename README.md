@@ -39,8 +39,12 @@ The link RAMs are timed with generated SS, TT and FF views.
 
 Run `r12` is the layout of this RTL (runs/24_r12_layout.rst): `make finish` of a clean clone
 of commit `a22443c`, whose RTL and flow stages equal this commit's, at twelve threads.
-It went through the tree (setup +0.28 ps) and global routing (no overflow, 22.37% usage, setup +0.13 ps after repair) and was in detailed routing when this commit was made. Its closing repair and sign-off have not been run: `make signoff` on its
-final database runs both repair rounds, the views, the sign-off and the project's checks.
+It went through the tree (setup +0.28 ps), global routing (no overflow, 22.37% usage,
+setup +0.13 ps and hold +10.0 ps after repair) and detailed routing (no violation after
+eight passes, 92 minutes, 44.3 GB), in 2 h 47 min from the sources. Its routing view is
+`doc/images/tdf_r12_routed.png`. Its closing repair and sign-off have not been run:
+`make signoff` on its final database runs both repair rounds, the views, the sign-off and
+the project's checks.
 The scan stitching now starts and ends every chain on ungated registers, and on `r12`'s
 tree every chain end lies within 31 ps of the mean clock arrival at SS, inside sign-off's
 56 ps port window, where `r11` had six ends 45 to 78 ps late.
@@ -183,7 +187,7 @@ that carries this README.
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | `r7` (V6 fix): -28.8 ps, TNS -0.83 ns, met; earlier: -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r7`; `r5d50`, `r5` | `4942f1b` flow, RTL `5a3ee7c`; `142e625` flow, RTL `62c30b7` | met on `r7`; `r5d50` missed by 2 ps at 0.50 |
 | Setup and hold after the tree (placement parasitics) | `r12`: setup +0.28 ps, hold +10.0 ps with 2,661 hold buffers; `r11`: setup +0.42 ps, hold +10.0 ps with 688 hold buffers; `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r12`, `r11`, `r4`, `r5`, `r5d50` (the flow's own logs) | `a22443c`; `bc30985`; `b234368`, `142e625` | met before routing |
 | Global routing | `r12`: no overflow, 22.37%, setup +0.13 ps after repairing 989 endpoints (-31.6 ps before), hold +10.0 ps with 1,172 hold buffers, in 36 minutes; `r11`: no overflow, 22.90%, setup +0.042 ps, hold +6.7 ps (RSZ-0064 at the 10 ps margin) in 43 minutes; `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r12`, `r11`, `r5d50`, `r5` | `a22443c`; `bc30985`; `142e625` flow, RTL `62c30b7` | met on `r11` and `r5d50` |
-| Detailed routing | `r11`: no violation after 5 passes (41,313 after the first), 98 minutes at 12 threads, 44.3 GB; its closing repair's kept-wire routing: 2 markers after 12 passes (17,743 after the first), one an M2 short, see Status; `r7n` (kept-wire ECO routing): 3 violations after 12 passes (19,484 after the first), about 95 minutes at 12 threads, 41 GB; the router's report lists one M5 spacing marker between a clock root net (double-spacing rule) and a signal net; `r7z`: 3; `r7`: 2; `r5d50`: none after 12 passes | flow runs `r11` and its repair, `r7n`, `r7z`, `r7`, `r5d50` | `bc30985`, repair `2192f29`; `c921dfa` flow, RTL `5a3ee7c`; `b894c65`; `8ea5395`; `142e625` | open on `r11`'s repair (the short); on `r7n` met under sign-off's rules; the non-default-rule marker is a listed weakness (runs/20_r7n_grid_strip.rst, section 4) |
+| Detailed routing | `r12`: no violation after 8 passes (40,502 after the first), 92 minutes at 12 threads, 44.3 GB; `r11`: no violation after 5 passes (41,313 after the first), 98 minutes at 12 threads, 44.3 GB; its closing repair's kept-wire routing: 2 markers after 12 passes (17,743 after the first), one an M2 short, see Status; `r7n` (kept-wire ECO routing): 3 violations after 12 passes (19,484 after the first), about 95 minutes at 12 threads, 41 GB; the router's report lists one M5 spacing marker between a clock root net (double-spacing rule) and a signal net; `r7z`: 3; `r7`: 2; `r5d50`: none after 12 passes | flow runs `r12`, `r11` and its repair, `r7n`, `r7z`, `r7`, `r5d50` | `a22443c`; `bc30985`, repair `2192f29`; `c921dfa` flow, RTL `5a3ee7c`; `b894c65`; `8ea5395`; `142e625` | met on `r12` before its repair; open on `r11`'s repairs (the shorts); on `r7n` met under sign-off's rules; the non-default-rule marker is a listed weakness (runs/20_r7n_grid_strip.rst, section 4) |
 | Timing after routing, every mode and corner (`slack`) | `r11c2`, the second repair round of `r11` (RTL before the two mends of runs/24_r12_layout.rst): setup and hold met in `func` and `shift` at SS, TT and FF, slew over 0.32 ns on 6 pins at SS (`electrical`), open; `r11c`, its first round: setup -12.7 ps at SS (6 endpoints), hold -8.5 ps at FF (109), slew 9 pins; `r7n`: setup at SS +4.1 ps, hold at FF +0.4 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7z`: +4.2 ps and +0.5 ps; both with the link RAMs on the kit's typical view derated by 10%, not on the corner views that the flow and sign-off now read | `signoff run --only timing,clocks` of `r11`'s repair; `signoff run` of `r7n` (one run of every check) | repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | open on `r11`'s repair; met on `r7n` |
 | Slew, capacitance, port buffers (`electrical`) | `r7n`: every item passes; `r7e`: 5 pins over 0.32 ns at SS | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
 | LVS | every pin and port on its net, no wire missing from the GDS | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
