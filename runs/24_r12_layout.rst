@@ -141,7 +141,31 @@ was not read. The repair reached +0.13 ps, and the extracted timing is for
 the closing repair to read. The routing view of the final report is
 ``doc/images/tdf_r12_routed.png``.
 
-4 Not run
+4 A session of the closing repair
+=================================
+
+The first round's session alone was run on ``r12``'s final database and
+SPEF (``flow/eco_close.tcl`` into a scratch variant, six threads, flow of
+``23710f7``), to read the layout before repair. Its routing was not run.
+
+.. code-block:: text
+
+   eco_close: before, 8 setup and 53 hold endpoints      (setup -11.8 ps, hold -8.4 ps)
+   eco_close: 2 clock leaves split
+   eco_close: 0 scan chain ends moved
+   eco_close: after repair, 0 setup and 0 hold endpoints
+   eco_close: 2 buffers for slew left by repair
+   eco_close: 3 delay cells for hold left by repair
+   eco_close: 297 cells added or resized
+   eco_close: 588 nets to route, 293 wires destroyed
+
+Before repair 92 pins were over the 320 ps slew limit at SS, the worst
+428.9 ps at loads of one fetch-scheduler net. ``repair_design`` put 21
+buffers on 19 nets, and the new step buffered the two nets whose misses it
+left. No scan chain end lay outside the port window, so the stitching of
+section 2 needed no move.
+
+5 Not run
 =========
 
 The closing repair of ``r12``, its sign-off, the hand-off views, and the

@@ -42,7 +42,10 @@ of commit `a22443c`, whose RTL and flow stages equal this commit's, at twelve th
 It went through the tree (setup +0.28 ps), global routing (no overflow, 22.37% usage,
 setup +0.13 ps and hold +10.0 ps after repair) and detailed routing (no violation after
 eight passes, 92 minutes, 44.3 GB), in 2 h 47 min from the sources. Its routing view is
-`doc/images/tdf_r12_routed.png`. Its closing repair and sign-off have not been run:
+`doc/images/tdf_r12_routed.png`. A session of the first repair round on its database, not
+routed, read setup -11.8 ps and hold -8.4 ps at 8 and 53 endpoints and 92 slew pins before
+repair and none after it, with no scan chain end to move (runs/24_r12_layout.rst,
+section 4). Its closing repair and sign-off have not been run:
 `make signoff` on its final database runs both repair rounds, the views, the sign-off and
 the project's checks.
 The scan stitching now starts and ends every chain on ungated registers, and on `r12`'s
@@ -233,7 +236,7 @@ with the project's placement and floorplan checks, `signoff run --early` on the 
 database, and the project's reset, pool latency, Vt and review checks with their failing bad
 inputs. The Vt check there reads the global-placement database of CI's own flow run.
 The project's RTL checks (reset, pool latency, review probes) run as a third side beside
-the other two. `.ci/run` on a clean clone of commit `a22443c`, with no usable `HOME` and three threads, passed in 13.0 minutes (780 s) beside the flow of run `r12`; on commit `1b03c7c` (the commits after it change only documents), with no usable `HOME` and six threads, passed in 13.2 minutes (790 s) beside a sign-off clocks run; on commit `2192f29` it passed in 12.3 minutes (740 s) beside the closing repair's session of run `r11`; on commit `2f35c08` it passed in 11.9 minutes (715 s) while a sign-off timing run used eight jobs; on commit `e133425`, with no usable `HOME` and
+the other two. `.ci/run` on a clean clone of commit `5aac3c2` (the commits after it change only documents and the layout picture), with no usable `HOME` and six threads, passed in 14.6 minutes (876 s) beside the final report of run `r12`; on commit `a22443c`, with no usable `HOME` and three threads, passed in 13.0 minutes (780 s) beside the flow of run `r12`; on commit `1b03c7c` (the commits after it change only documents), with no usable `HOME` and six threads, passed in 13.2 minutes (790 s) beside a sign-off clocks run; on commit `2192f29` it passed in 12.3 minutes (740 s) beside the closing repair's session of run `r11`; on commit `2f35c08` it passed in 11.9 minutes (715 s) while a sign-off timing run used eight jobs; on commit `e133425`, with no usable `HOME` and
 six threads, passed in 11.0 minutes (659 s) while the final report of a `make signoff` run
 ran; on commit `d8e70c2` it passed in 12.6 minutes (755 s) while that run synthesized and
 placed; on commit `143525f` at six threads it passed in 12.4 minutes
