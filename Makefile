@@ -250,8 +250,13 @@ eco-fix:
 
 # The closing repair of a routed run from the sources, written as run
 # VARIANT: port buffers, clock edits, slew, setup, hold and
-# Vt swaps in one session (flow/eco_close.tcl), then routing with every
-# untouched wire kept
+# Vt swaps in one session (flow/eco_close.tcl), then routing of every signal
+# net again from the global routes. With the untouched wires kept, the
+# routing of run r12's first round stopped with DRT-1231 in its third pass,
+# about 50 minutes in, on a pin of a net that the repair had not touched
+# (an SI pin, then on the next attempt a D pin of another register), so that
+# each attempt cost a whole routing; the routing from the global routes,
+# as in the flow, did not stop so on r12.
 .PHONY: eco-close
 eco-close:
 	@test "$(ECO_FROM)" != "$(VARIANT)" || { echo "eco-close: VARIANT must differ from ECO_FROM"; exit 1; }
@@ -264,7 +269,7 @@ eco-close:
 	rm -f $(RESULTS)/6_eco_access_pins.txt $(RESULTS)/6_eco_clean_pins.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=6_0_eco_close \
 		TDF_ECO_SETUP_MARGIN=5 TDF_ECO_HOLD_MARGIN=5
-	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=1
+	$(MAKE) eco-route
 
 # The ECO's routing, from the repaired database that the step above saved.
 # With the wires kept, the router's first passes take about 20 minutes each
