@@ -251,12 +251,15 @@ eco-fix:
 # The closing repair of a routed run from the sources, written as run
 # VARIANT: port buffers, clock edits, slew, setup, hold and
 # Vt swaps in one session (flow/eco_close.tcl), then routing of every signal
-# net again from the global routes. With the untouched wires kept, the
-# routing of run r12's first round stopped with DRT-1231 in its third pass,
-# about 50 minutes in, on a pin of a net that the repair had not touched
-# (an SI pin, then on the next attempt a D pin of another register), so that
-# each attempt cost a whole routing; the routing from the global routes,
-# as in the flow, did not stop so on r12.
+# net again from the global routes (ECO_CLOSE_KEEP_WIRES = 0) or with the
+# untouched wires kept (1). Kept, the routing of run r12's first round
+# stopped with DRT-1231 in its third pass, about 50 minutes in, on a pin of
+# a net that the repair had not touched (an SI pin, then on the next attempt
+# a D pin of another register), so that each attempt cost a whole routing.
+# From the global routes it did not stop, but the clock nets are routed
+# again too, and sign-off then read setup -44.1 ps at SS and hold -8.7 ps
+# at FF where the repair session had left none (runs/24_r12_layout.rst).
+ECO_CLOSE_KEEP_WIRES ?= 0
 .PHONY: eco-close
 eco-close:
 	@test "$(ECO_FROM)" != "$(VARIANT)" || { echo "eco-close: VARIANT must differ from ECO_FROM"; exit 1; }
@@ -269,7 +272,7 @@ eco-close:
 	rm -f $(RESULTS)/6_eco_access_pins.txt $(RESULTS)/6_eco_clean_pins.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=6_0_eco_close \
 		TDF_ECO_SETUP_MARGIN=5 TDF_ECO_HOLD_MARGIN=5
-	$(MAKE) eco-route
+	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=$(ECO_CLOSE_KEEP_WIRES)
 
 # The ECO's routing, from the repaired database that the step above saved.
 # With the wires kept, the router's first passes take about 20 minutes each

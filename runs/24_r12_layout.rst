@@ -165,10 +165,108 @@ buffers on 19 nets, and the new step buffered the two nets whose misses it
 left. No scan chain end lay outside the port window, so the stitching of
 section 2 needed no move.
 
-5 Not run
+5 The first round of the closing repair (``r12c``)
+===================================================
+
+``make signoff THREADS=12`` was started in the run's build folder with the
+flow of ``8812fc9`` (the stages of ``a22443c``). Its repair session gave
+the figures of section 4 again, line for line. Its routing with the
+untouched wires kept (137,637 kept, 1,058 routed again: the changed nets,
+the scan-enable nets and the nets with a non-default rule) counted 16,195
+violations after its first pass (24 minutes, 42.2 GB) and 1,616 after its
+second (25 minutes), and stopped at the start of its third with DRT-1231 on
+``u_context_pipe/error_slots[2][6]/SI``, a pin of a net that the repair had
+not touched. The second attempt, with that net routed again too, stopped at
+the same point on ``u_context_pipe/x3_snapshot[92]/D``, another untouched
+register. Each attempt
+cost about 50 minutes, so the third was stopped in its first pass and the
+round's routing was made from the global routes with every signal wire
+destroyed (``make eco-route VARIANT=base_closed``), as in the flow's own
+detailed routing of ``r11`` and ``r12``, which did not stop so. ``make
+eco-close`` now routes that way (commit ``fd3ad2c``).
+
+That routing (twelve threads) counted 40,534, 5,065, 3,019, 82, 4, 4 and 0
+violations after its seven passes, in 1 h 40 min at up to 45.5 GB, with
+1,466,347 um of wire (1,464,642 um on ``r12``). The final report and the
+GDS followed in eight minutes, and ``make signoff`` then went on to the
+second round. This round's run is ``r12c`` (``base_closed``).
+
+6 Sign-off of ``r12c`` and the project's checks on it
+=====================================================
+
+``signoff run signoff/tdf.toml -D variant=base_closed -j 12 --record`` was
+run in the build folder (its first run, without ``--record``, was stopped
+once it was clear that ``record`` would compare with ``r7n``'s figures).
+By this record's commit, about 70 minutes into the run, its checks stood so:
+``size``, ``structure``, ``design``, ``bench`` (16 of 16), ``equiv``,
+``coverage``, ``crossings``, ``gatesim`` (24 of 24), ``mutants``, ``rtl``,
+``parasitics``, ``corners``, ``placement``, ``grid``, ``drc`` (3 of 3),
+``power``, ``lvs`` (7 of 7), ``ir``, ``exceptions``, ``constrained``,
+``sdc`` and ``macros`` passed; ``lock`` was N/A, since the build folder's
+clone has no copy of the specification's lock beside it (``signoff run
+--only lock`` in the working tree passes), and ``frozen``, ``rebuilt`` and
+``antenna`` were N/A as on every run. ``slack`` failed 3 of 36 items and
+``clocks`` 1 of 16: the port skew of ``clk`` at SS was 62.3 ps against
+56 ps, at one of 975 port registers (``u_fill_unit/beat_valid``, 580.1 ps
+against a mean of 517.8 ps). ``routing``, ``electrical``, ``levels``,
+``goals``, ``faults`` and ``record`` had not reported; the run's verdict is
+not known here. ``electrical`` reads the slew limit that the timing reports
+below break.
+
+.. list-table:: Sign-off of ``r12c``, timing group
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Worst hold
+     - Slew over 320 ps
+   * - ``func`` SS
+     - -44.1 ps, 5 endpoints
+     - +20.4 ps
+     - 45 pins, worst 362.9 ps (``u_link_store/_5195_/A1``)
+   * - ``func`` TT
+     - +111.6 ps
+     - +7.6 ps
+     - 24 pins
+   * - ``func`` FF
+     - +175.4 ps
+     - -8.7 ps
+     - 32 pins
+   * - ``shift`` SS, TT, FF
+     - +518.1, +669.2, +754.3 ps
+     - as in ``func``
+     - as in ``func``
+
+The setup misses are all in the fetch scheduler: ``sweep_candidates[6]``
+at -44.1 ps and four ``lowwater_pointer`` bits at -16.5 to -18.6 ps. The
+worst path passes an OR3x1 that drives 20.2 fF on one load at 241 ps of
+slew (159 ps of delay). The hold misses at FF are on scan links and
+fill-unit data registers; an own session at FF (the views' extraction,
+sign-off's drivers) counted 26 endpoints below zero in ``func``. On the
+worst, ``want_pick[735]/SI``, that session's timing of ``r12`` and of
+``r12c`` (each with the flow's own extraction) puts the launch clock 11.7
+ps earlier and the capture clock 13.8 ps later after the round: the round's
+routing routed the clock nets again too. On the fill-unit path the source
+register's output and the inverter after it were 10 ps faster after the
+round. A second round from this round's extraction is the next step; it
+was not run.
+
+The project's checks on ``base_closed/6_final.odb`` (``make -k
+signoff-placed signoff-scan signoff-vt signoff-reset-x signoff-pool-latency
+CLOSED=base_closed THREADS=3``) all passed: placement and floorplan rules
+with no failure, 16 chains shift (1,769 shift cycles), SLVT 8.8% of 138,095
+cells, every control output known from cycle 8, five-cycle pool reads on
+every bank. ``make handoff-views VARIANT=base_closed`` wrote the slow and
+typical views and stopped at the fast one: there its check that the
+``ring_clk`` reference register stays the same with sign-off's input drivers
+found another register nearest the mean arrival
+(``u_register_ring/drain_register[15]`` for
+``u_register_ring/u_acknowledge_sync/q``), and its session read hold -8.7
+ps, the miss above.
+
+7 Not run
 =========
 
-The closing repair of ``r12``, its sign-off, the hand-off views, and the
-project's scan, Vt, placement and floorplan checks on its database were not
-run. ``make signoff`` in the run's build folder does all of them from its
-final database.
+The second round of the closing repair, its sign-off, and the hand-off
+views of a closed database were not run. ``make signoff`` in the run's
+build folder goes on from ``r12c`` with the second round.

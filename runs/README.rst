@@ -101,6 +101,9 @@ r11c2   r11c + eco-close 2a5c227 sign-off timing   met       0           met    
 r12     a22443c                  clock tree        +0.28     0           +10.0      -        -        2,661 hold buffers
 r12     a22443c                  global route      +0.13     0           +10.0      0        -        22.37%, 137,800 cells
 r12     a22443c                  detailed route    -         -           -          0        0        40,502 after the 1st pass
+r12c    r12 + eco-close 8812fc9  ECO repair        +6.0      0           +5.0       -        -        297 cells, 588 nets
+r12c    r12 + eco-close fd3ad2c  route, global     -         -           -          0        0        every wire again, 1 h 40 min
+r12c    r12 + eco-close fd3ad2c  sign-off timing   -44.1     -           -8.7 FF    -        -        45 slew pins at SS
 ======= ======================== ================= ========= =========== ========== ======== ======== ========================
 
 Records:
@@ -168,8 +171,9 @@ Records:
   rounds, ``r11c`` and ``r11c2`` (runs ``base_closed`` and
   ``base_closed2`` of its build folder).
 - ``24_r12_layout.rst``: the per-queue tracker entry limit and the walk-port
-  rules with their bench cases, scan chain ends on ungated registers, and
-  run ``r12``, their layout.
+  rules with their bench cases, scan chain ends on ungated registers, run
+  ``r12``, their layout, and ``r12c``, the first round of its closing
+  repair, routed from the global routes, with its sign-off.
 
 The ``r7`` rows are the flow's own logs (tree and global route, both
 corners loaded) and ``make timing`` on the placed database; its route row's
