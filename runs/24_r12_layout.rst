@@ -197,21 +197,22 @@ second round. This round's run is ``r12c`` (``base_closed``).
 ``signoff run signoff/tdf.toml -D variant=base_closed -j 12 --record`` was
 run in the build folder (its first run, without ``--record``, was stopped
 once it was clear that ``record`` would compare with ``r7n``'s figures).
-By this record's commit, about 70 minutes into the run, its checks stood so:
-``size``, ``structure``, ``design``, ``bench`` (16 of 16), ``equiv``,
-``coverage``, ``crossings``, ``gatesim`` (24 of 24), ``mutants``, ``rtl``,
+The run took 70 minutes and ended ``SIGNOFF FAIL tdf (not signed off): 23
+passed; failed: slack, clocks, electrical; open: goals; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults, record``. ``size``,
+``structure``, ``design``, ``bench`` (16 of 16), ``equiv``, ``coverage``,
+``crossings``, ``gatesim`` (24 of 24), ``mutants``, ``rtl``,
 ``parasitics``, ``corners``, ``placement``, ``grid``, ``drc`` (3 of 3),
-``power``, ``lvs`` (7 of 7), ``ir``, ``exceptions``, ``constrained``,
-``sdc`` and ``macros`` passed; ``lock`` was N/A, since the build folder's
-clone has no copy of the specification's lock beside it (``signoff run
---only lock`` in the working tree passes), and ``frozen``, ``rebuilt`` and
-``antenna`` were N/A as on every run. ``slack`` failed 3 of 36 items and
-``clocks`` 1 of 16: the port skew of ``clk`` at SS was 62.3 ps against
-56 ps, at one of 975 port registers (``u_fill_unit/beat_valid``, 580.1 ps
-against a mean of 517.8 ps). ``routing``, ``electrical``, ``levels``,
-``goals``, ``faults`` and ``record`` had not reported; the run's verdict is
-not known here. ``electrical`` reads the slew limit that the timing reports
-below break.
+``power``, ``lvs`` (7 of 7), ``ir`` (1.08% on VSS, 1.36% on VDD),
+``exceptions``, ``constrained``, ``sdc``, ``macros`` and ``routing`` (6 of
+6) passed. ``lock`` was N/A, since the build folder's clone has no copy of
+the specification's lock beside it (``signoff run --only lock`` in the
+working tree passes); ``record`` wrote its 16 figures to
+``runs/signoff.csv``, which now holds this run's figures. ``slack`` failed 3
+of 36 items, ``electrical`` 6 of 13 (the slew limit, below), and ``clocks``
+1 of 16: the port skew of ``clk`` at SS was 62.3 ps against 56 ps, at one
+of 975 port registers (``u_fill_unit/beat_valid``, 580.1 ps against a mean
+of 517.8 ps). ``goals`` is open on the throughput figure alone, as listed.
 
 .. list-table:: Sign-off of ``r12c``, timing group
    :header-rows: 1
