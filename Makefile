@@ -252,14 +252,17 @@ eco-fix:
 # VARIANT: port buffers, clock edits, slew, setup, hold and
 # Vt swaps in one session (flow/eco_close.tcl), then routing of every signal
 # net again from the global routes (ECO_CLOSE_KEEP_WIRES = 0) or with the
-# untouched wires kept (1). Kept, the routing of run r12's first round
+# untouched wires kept (1), or of every signal net by the global routes
+# that the database holds (2). Kept, the routing of run r12's first round
 # stopped with DRT-1231 in its third pass, about 50 minutes in, on a pin of
 # a net that the repair had not touched (an SI pin, then on the next attempt
 # a D pin of another register), so that each attempt cost a whole routing.
-# From the global routes it did not stop, but the clock nets are routed
-# again too, and sign-off then read setup -44.1 ps at SS and hold -8.7 ps
-# at FF where the repair session had left none (runs/24_r12_layout.rst).
-ECO_CLOSE_KEEP_WIRES ?= 0
+# With fresh global routes (0, run r12c) it did not stop, but every net was
+# routed anew, clock nets too, and sign-off then read setup -44.1 ps at SS,
+# hold -8.7 ps at FF and 45 slew misses where the repair session had left
+# none (runs/24_r12_layout.rst). The source run's global routes (2) keep
+# each untouched net on its own course, and the margins are 10 ps.
+ECO_CLOSE_KEEP_WIRES ?= 2
 .PHONY: eco-close
 eco-close:
 	@test "$(ECO_FROM)" != "$(VARIANT)" || { echo "eco-close: VARIANT must differ from ECO_FROM"; exit 1; }
@@ -271,7 +274,7 @@ eco-close:
 	cp $(dir $(ECO_DB))6_final.spef $(RESULTS)/6_eco_source.spef
 	rm -f $(RESULTS)/6_eco_access_pins.txt $(RESULTS)/6_eco_clean_pins.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=6_0_eco_close \
-		TDF_ECO_SETUP_MARGIN=5 TDF_ECO_HOLD_MARGIN=5
+		TDF_ECO_SETUP_MARGIN=10 TDF_ECO_HOLD_MARGIN=10
 	$(MAKE) eco-route TDF_ECO_KEEP_WIRES=$(ECO_CLOSE_KEEP_WIRES)
 
 # The ECO's routing, from the repaired database that the step above saved.
@@ -280,7 +283,7 @@ eco-close:
 # The nets with a non-default rule are routed again (flow/eco_route.tcl).
 # While the router's report lists markers, up to two more sessions route the
 # nets that it names again from their own global routes (flow/eco_clean.tcl).
-TDF_ECO_KEEP_WIRES      ?= 0
+TDF_ECO_KEEP_WIRES      ?= 2
 ECO_ROUTE_END_ITERATION ?= $(DETAILED_ROUTE_END_ITERATION)
 DETAILED_ROUTE_END_ITERATION ?= 11
 .PHONY: eco-route

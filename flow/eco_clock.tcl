@@ -259,3 +259,127 @@ proc tdf_scan_ends {block chains margin near} {
     }
     return $moved
 }
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every port register within its clock's window of the mean
+# arrival at the slow corner. On run r12c, u_fill_unit/beat_valid (fed by
+# m_axi_rvalid) arrived 62.3 ps after the mean against a window of 56 ps:
+# its leaf hangs on two repeaters that the flow's repair put into a long
+# tree wire. A port register further from the mean than the window less
+# margin (ps) moves to the nearest leaf net behind the same clock gate (or
+# the same port) whose registers arrive within near (ps) of the mean on
+# average. Here a port register is one that an input port reaches, or that
+# reaches an output port, through logic alone; the clock ports, scan_en and
+# test_mode are left out, since they reach every register. Returns the
+# number of registers moved.
+
+# The instance name of the clock gate (or the port name) at the root of a
+# clock net, past buffers and inverters
+proc tdf_clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "eco_clock: clock net [$net getName] has no driver" }
+        if {![string match {BUF*} [[$driver getMaster] getName]] &&
+            ![string match {INV*} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "eco_clock: no root for clock net [$net getName]"
+}
+
+# Leaf nets: clock nets driven by a buffer that reach register clock pins.
+# Each gets its root, its driver's place and its registers' mean offset (ps).
+proc tdf_leaf_nets {block} {
+    set leaves [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sum 0.0
+        set count 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [dict exists $::tdf_latency [$inst getName]]} {
+                set sum [expr {$sum + [tdf_offset $inst]}]
+                incr count
+            }
+        }
+        if {$driver eq "" || $count == 0 || ![string match {BUF*} [[$driver getMaster] getName]]} continue
+        dict set leaves [$net getName] [list [tdf_clock_root $net] [$driver getLocation] [expr {$sum / $count}]]
+    }
+    return $leaves
+}
+
+proc tdf_port_registers {} {
+    set skip [list scan_en test_mode]
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend skip [get_full_name $source] }
+    }
+    # Database names, which keep the escapes of bus brackets
+    set names [dict create]
+    foreach port [all_inputs] {
+        if {[get_full_name $port] in $skip} continue
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            dict set names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+        }
+    }
+    foreach port [all_outputs] {
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+            if {[get_property $pin is_port]} continue
+            dict set names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+        }
+    }
+    return [dict keys $names]
+}
+
+proc tdf_port_register_leaves {block margin near} {
+    tdf_latencies
+    set leaves [tdf_leaf_nets $block]
+    set moved 0
+    set count 0
+    foreach name [tdf_port_registers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![dict exists $::tdf_latency $name]} continue
+        incr count
+        set clock [lindex [dict get $::tdf_latency $name] 0]
+        set offset [tdf_offset $inst]
+        if {abs($offset) <= [tdf_port_window $clock] - $margin} continue
+        set pin [$inst findITerm CLK]
+        set net [$pin getNet]
+        set root [tdf_clock_root $net]
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 0
+        dict for {leaf entry} $leaves {
+            lassign $entry leaf_root place mean
+            if {$leaf_root ne $root || $leaf eq [$net getName] || abs($mean) > $near} continue
+            lassign $place leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "eco_clock: port register $name at [format %+.1f $offset] ps, no leaf behind $root within $near ps of the mean"
+            continue
+        }
+        $pin disconnect
+        $pin connect [$block findNet $best]
+        puts "eco_clock: port register $name at [format %+.1f $offset] ps moves from [$net getName] to $best ([format %+.1f [lindex [dict get $leaves $best] 2]] ps, [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um away)"
+        incr moved
+    }
+    puts "eco_clock: $count port registers, $moved moved"
+    return $moved
+}

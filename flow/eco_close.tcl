@@ -7,7 +7,7 @@
 # Vt swaps, on the source run's own extracted parasitics.
 # The grid and the notch strip need no repair, since the floorplan builds
 # them (flow/pdn.tcl, flow/tapcell.tcl). flow/eco_route.tcl then routes the
-# changed nets with every other wire kept.
+# changed nets (Makefile, ECO_CLOSE_KEEP_WIRES).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_source.odb 6_eco_source.sdc
 source $::env(TDF_ROOT)/flow/layer_rc.tcl
@@ -51,6 +51,7 @@ tdf_report before
 # (tdf_clock_edits) names sinks of run r7's tree.
 puts "eco_close: [tdf_split_slow_leaves 58] clock leaves split"
 puts "eco_close: [tdf_scan_ends $block 16 16 20] scan chain ends moved"
+puts "eco_close: [tdf_port_register_leaves $block 10 15] port registers moved to other leaves"
 tdf_report "clock edits"
 
 # ----------------------------------------------------------------------------
@@ -59,7 +60,12 @@ tdf_report "clock edits"
 
 tdf_repair $::env(TDF_ECO_SETUP_MARGIN) $::env(TDF_ECO_HOLD_MARGIN)
 tdf_report "after repair"
+# Routed again, nets come out a little longer or shorter: on run r12c 45
+# load pins at SS went over the 320 ps limit that the repair session had
+# left clear. The leftovers are judged against 300 ps here.
+set_max_transition 300 [current_design]
 puts "eco_close: [tdf_slew_leftovers $::env(RESULTS_DIR)/6_eco_slew.rpt] buffers for slew left by repair"
+set_max_transition 320 [current_design]
 
 # Hold buffers lengthen setup paths; Vt swaps win it back without moving a
 # cell (flow/eco_vt.tcl, run r7w)

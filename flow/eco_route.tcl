@@ -11,9 +11,19 @@ set_propagated_clock [all_clocks]
 # The router routes every net that has a global route, and takes a wire that
 # is already there as an obstacle: with only the changed nets' wires
 # destroyed, its first pass on run r7e counted 3.2 million violations and
-# passed 45 GB. Either every signal wire goes and the global routes stay, or
-# (TDF_ECO_KEEP_WIRES) the kept wires lose their global routes, so that only
-# the nets without a wire are routed.
+# passed 45 GB. So TDF_ECO_KEEP_WIRES chooses one of three ways:
+#   0  every signal wire goes, and every signal net gets a fresh global route
+#      (run r12c: the clock nets came out 12 to 14 ps apart from the source
+#      run's, and some data nets 20 to 55% longer in capacitance);
+#   1  the kept wires lose their global routes, so that only the nets
+#      without a wire are routed (stopped twice with DRT-1231 on run r12);
+#   2  every signal wire goes, and every net keeps the global route that the
+#      database holds: the source run's for the nets that the repair left
+#      alone, the repair session's for the ones it changed.
+set mode $::env(TDF_ECO_KEEP_WIRES)
+if {$mode ni {0 1 2}} {
+    error "eco_route: TDF_ECO_KEEP_WIRES is $mode, not 0, 1 or 2"
+}
 set kept 0
 set destroyed 0
 
@@ -21,7 +31,7 @@ set destroyed 0
 # repair did not touch and that had routed cleanly before. make routes such
 # a pin's net again on the next attempt.
 set access_pins $::env(RESULTS_DIR)/6_eco_access_pins.txt
-if {$::env(TDF_ECO_KEEP_WIRES) && [file exists $access_pins]} {
+if {$mode == 1 && [file exists $access_pins]} {
     set channel [open $access_pins]
     foreach pin [split [string trim [read $channel]] \n] {
         set slash [string last / $pin]
@@ -63,11 +73,11 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    if {$::env(TDF_ECO_KEEP_WIRES) &&
+    if {$mode == 1 &&
         ([tdf_scan_enable_net $net] || [$net getNonDefaultRule] ne "NULL")} {
         odb::dbWire_destroy $wire
         incr destroyed
-    } elseif {$::env(TDF_ECO_KEEP_WIRES)} {
+    } elseif {$mode == 1} {
         $net clearGuides
         incr kept
     } else {
@@ -83,7 +93,21 @@ source $::env(TDF_ROOT)/flow/lib.tcl
 source $::env(TDF_ROOT)/flow/eco_lib.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-tdf_route_unrouted [ord::get_db_block]
+if {$mode == 2} {
+    # A net to route without a global route would be left open
+    set missing {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[llength [$net getGuides]] == 0} { lappend missing [$net getName] }
+    }
+    if {[llength $missing] > 0} {
+        error "eco_route: [llength $missing] nets to route have no global route, [lindex $missing 0] first"
+    }
+    tdf_clip_notch_guides [ord::get_db_block]
+} else {
+    tdf_route_unrouted [ord::get_db_block]
+}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
