@@ -132,11 +132,22 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# The SDC picked its reference registers without drivers, sign-off with them
+# The SDC picked its reference registers without drivers, sign-off with them.
+# Where the two picks differ (ring_clk at the fast corner of run r12c), the
+# view counts its port budgets from the SDC's register, so both registers
+# must arrive within TDF_REFERENCE_GAP ps (1 ps unless set) of each other
+# under the drivers, early and late.
+set reference_gap [expr {[info exists ::env(TDF_REFERENCE_GAP)] ? $::env(TDF_REFERENCE_GAP) : 1.0}]
 foreach clock {clk ring_clk} {
     set driven [lindex [at_mean_arrival $clock] end]
-    if {[get_full_name $driven] ne [get_full_name $reference($clock)]} {
-        error "write_views.tcl: $clock reference moves from [get_full_name $reference($clock)] to [get_full_name $driven] with the drivers"
+    if {[get_full_name $driven] eq [get_full_name $reference($clock)]} continue
+    foreach side {min max} {
+        set gap [expr {abs([arrival $driven rise $side $clock] - [arrival $reference($clock) rise $side $clock])}]
+        puts [format "write_views: %s reference %s, sign-off's %s, %s arrivals %.2f ps apart" \
+                  $clock [get_full_name $reference($clock)] [get_full_name $driven] $side $gap]
+        if {$gap > $reference_gap} {
+            error "write_views.tcl: $clock reference moves from [get_full_name $reference($clock)] to [get_full_name $driven] with the drivers, [format %.2f $gap] ps apart ($side), more than $reference_gap ps"
+        }
     }
 }
 
