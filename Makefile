@@ -231,6 +231,22 @@ eco-vt:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt TDF_ECO_SETUP_MARGIN=3
 	$(ORFS) do-6_report do-gds
 
+# The last round of the closing repair: Vt swaps alone on a routed round,
+# from its own extraction (flow/eco_swap.tcl), written as run VARIANT. No
+# wire is routed again; only the final report and the GDS are written anew.
+.PHONY: eco-swap
+eco-swap:
+	@test "$(ECO_FROM)" != "$(VARIANT)" || { echo "eco-swap: VARIANT must differ from ECO_FROM"; exit 1; }
+	@test -f $(ECO_DB) || { echo "eco-swap: $(ECO_DB) is missing"; exit 1; }
+	@mkdir -p $(RESULTS)
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_synth.sdc $(RESULTS)/
+	cp $(ECO_DB) $(RESULTS)/6_eco_source.odb
+	cp $(ECO_SDC) $(RESULTS)/6_eco_source.sdc
+	cp $(dir $(ECO_DB))6_final.spef $(RESULTS)/6_eco_source.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap \
+		TDF_ECO_SETUP_MARGIN=10 TDF_ECO_HOLD_MARGIN=5
+	$(ORFS) do-6_report do-gds
+
 # Grid, notch strip, slew and clock repair on a routed run, written as run
 # VARIANT, whose routing keeps every wire that the repair leaves alone
 .PHONY: eco-fix
@@ -320,12 +336,15 @@ eco-clean:
 	done
 	$(ORFS) do-6_report do-gds
 
-# The closing repair of run NAME in two rounds, as runs NAME_closed and
-# NAME_closed2. The first round reads the source run's SPEF, in which the
+# The closing repair of run NAME in three rounds, as runs NAME_closed,
+# NAME_closed2 and NAME_closed2_swapped. The first round reads the source run's SPEF, in which the
 # nets that it splits, moves or buffers have no extracted wire, and on run
 # r11 it met +5.2 ps in its session and missed setup by 12.7 ps and hold by
 # 8.5 ps at sign-off. The second reads the first round's own extraction and
-# repairs what that shows. A round is made again only when its source's
+# repairs what that shows. The third, NAME_closed2_swapped, swaps Vt alone
+# on the second round's own extraction, with no wire routed again (on run
+# r12c2 the second round's routing left setup 13 ps short at SS where its
+# session had left 12 ps over). A round is made again only when its source's
 # final database or a script of the repair is newer than the round's GDS,
 # its last output, so that a stopped `make signoff` goes on from the views
 # and the sign-off.
@@ -334,12 +353,14 @@ $(BUILD)/results/asap7/tdf/%_closed/6_final.gds: $(BUILD)/results/asap7/tdf/%/6_
 	$(MAKE) eco-close ECO_FROM=$* VARIANT=$*_closed
 $(BUILD)/results/asap7/tdf/%_closed2/6_final.gds: $(BUILD)/results/asap7/tdf/%_closed/6_final.gds $(ECO_CLOSE_SCRIPTS)
 	$(MAKE) eco-close ECO_FROM=$*_closed VARIANT=$*_closed2
-.PRECIOUS: $(BUILD)/results/asap7/tdf/%_closed/6_final.gds
+$(BUILD)/results/asap7/tdf/%_closed2_swapped/6_final.gds: $(BUILD)/results/asap7/tdf/%_closed2/6_final.gds flow/eco_swap.tcl flow/eco_lib.tcl
+	$(MAKE) eco-swap ECO_FROM=$*_closed2 VARIANT=$*_closed2_swapped
+.PRECIOUS: $(BUILD)/results/asap7/tdf/%_closed/6_final.gds $(BUILD)/results/asap7/tdf/%_closed2/6_final.gds
 
 # Everything from the sources: the flow to its final database, the closing
-# repair on it as run $(VARIANT)_closed2, the views of that run, the sign-off
+# repair on it as run $(VARIANT)_closed2_swapped, the views of that run, the sign-off
 # and the project's checks on it
-CLOSED        := $(VARIANT)_closed2
+CLOSED        := $(VARIANT)_closed2_swapped
 CLOSED_DB     := $(BUILD)/results/asap7/tdf/$(CLOSED)/6_final.odb
 SIGNOFF_LOG   := $(BUILD)/signoff_$(CLOSED).log
 SIGNOFF_STEPS := signoff-command signoff-placed signoff-scan signoff-vt signoff-reset-x signoff-pool-latency
