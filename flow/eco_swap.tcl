@@ -8,7 +8,8 @@
 # this kit, so no cell moves and no wire is routed again, and the timing
 # that this session reads is the layout's. A routed round cannot promise
 # that: on run r12c2 the second round's routing left setup at -13.0 ps at SS
-# on ten fetch-scheduler endpoints where its session had left +12.4 ps.
+# on eleven endpoints, the ten worst in the fetch scheduler, where its
+# session had left +12.4 ps.
 # A swapped cell that puts a hold endpoint below the hold margin goes back
 # to its old master.
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -265,9 +265,185 @@ found another register nearest the mean arrival
 ``u_register_ring/u_acknowledge_sync/q``), and its session read hold -8.7
 ps, the miss above.
 
-7 Not run
-=========
+7 Why ``r12c`` missed, as far as it was read
+=============================================
 
-The second round of the closing repair, its sign-off, and the hand-off
-views of a closed database were not run. ``make signoff`` in the run's
-build folder goes on from ``r12c`` with the second round.
+In ``r12c``'s routing stage every signal wire was destroyed and then
+``tdf_route_unrouted`` (``flow/eco_lib.tcl``) ran a full ``global_route``,
+which routes every net without a wire: every signal net got a fresh global
+route, not only those that the repair had changed, and the clock nets got
+new courses too. Five of the seven nets of the slew misses read 20 to 55%
+more capacitance in ``r12c``'s SPEF than in ``r12``'s, and one 3% less
+(``net28155`` 21.0 to 32.5
+fF, ``u_fetch_scheduler/_25914_`` 18.8 to 27.6 fF, ``u_read_tracker/_09385_``
+22.1 to 28.1 fF, ``u_fetch_scheduler/_23965_`` 13.3 to 19.8 fF, the last the
+net after the OR3x1 of the worst setup path). On two of them the driver's
+output slew at SS is 95 and 102 ps while the far loads read 363 and 323 ps,
+and the worst load reads 341 ps at FF against 363 ps at SS: these misses
+lie in the wires, which no change of Vt mends. The worst setup path
+(``sweep_candidates[6]``, -44.1 ps) runs through five RVT cells, the last an
+OR3x1 of 151.5 ps on that net.
+
+The port register over its window, ``u_fill_unit/beat_valid`` (fed by
+``m_axi_rvalid``, 62.3 ps after the mean at SS), hangs on
+``clknet_leaf_456_clk_regs``, whose leaf buffer sits behind two repeaters
+that the flow's repair put into a long tree wire (``max_length31393`` and
+``wire31392``, 42 ps together).
+
+These figures come from own sessions on ``r12c``'s final database with
+sign-off's SS parasitics and Liberty files, which gave sign-off's worst
+setup (-44.1 ps) and port skew (62.3 ps against a mean of 517.8 ps) again,
+and from the flow's SPEF of ``r12`` and ``r12c``.
+
+8 The second round (``r12c2``)
+==============================
+
+Commit ``0552048`` changed the closing repair:
+
+- ``ECO_CLOSE_KEEP_WIRES = 2``: every signal wire is destroyed and every net
+  is routed by the global route that the database holds, the source run's
+  for the nets that the repair left alone and the repair session's for the
+  ones it changed; the stage fails if a net to route has none.
+- Margins of 10 ps for setup and hold (5 ps before); the slew leftovers are
+  judged against 300 ps.
+- A port register further from the mean arrival at SS than its window less
+  10 ps moves to the nearest leaf net behind the same clock gate whose
+  registers arrive within 15 ps of the mean (``tdf_port_register_leaves``,
+  ``flow/eco_clock.tcl``). On ``r12c`` it finds 1,013 port registers, where
+  sign-off counts 975 and 36 (its own count includes two more).
+
+``make eco-close ECO_FROM=base_closed VARIANT=base_closed2 THREADS=12`` in
+the build folder's clone, at ``0552048``: the session read ``r12c``'s own
+extraction and counted 18 setup and 26 hold endpoints below zero, as
+sign-off had. It moved ``u_fill_unit/beat_valid`` to
+``clknet_leaf_467_clk_regs`` (registers at +5.5 ps on average, 34.3 um
+away); ``repair_design`` found 35 slew misses (34 buffers, one cell
+resized), setup repair resized 10 cells (8 of them Vt), hold repair found
+600 endpoints below 10 ps and inserted 560 delay cells, and one net got a
+slew buffer at 300 ps. It ended at setup +12.4 ps and hold +10.0 ps with 598
+cells added or resized and 1,198 nets to route. The routing destroyed
+138,659 wires and clipped no guide; it counted 40,417, 4,693, 3,235, 88, 7,
+7 and 0 violations after its seven passes, in 1 h 27 min at up to 42.5 GB,
+with 1,464,997 um of wire. The round took 1 h 46 min with the final report
+and the GDS. Its run is ``r12c2`` (``base_closed2``).
+
+Own sessions on ``r12c2`` (the flow's SPEF, sign-off's Liberty files and
+input drivers) read setup -13.0 ps at SS, the ten worst endpoints all
+``u_fetch_scheduler/lowwater_pointer`` bits, hold +8.3 ps at FF, no slew
+miss at SS or FF, and the port registers within 25.5 ps of the mean at SS
+(``u_fill_unit/beat_register[96]``). The lowwater paths ran through an RVT
+OA21x2 of 150.8 ps on a long wire from a BUFx10. So routing by the kept
+global routes spread the nets' delays less than ``r12c``'s fresh ones did,
+but still by more than the 10 ps margin on these paths.
+
+``signoff run signoff/tdf.toml -D variant=base_closed2 -j 12 --record``
+ran 52 minutes and was stopped in its ``routing`` check, the last one still
+running, to free memory for the sign-off of ``r12c3`` (a routing tile of an
+earlier start of that run, beside this one, had been killed for memory).
+By then ``size``, ``structure``, ``design``, ``bench`` (16 of 16),
+``equiv``, ``coverage``, ``lvs`` (7 of 7), ``grid``, ``mutants``,
+``gatesim`` (24 of 24), ``power``, ``placement``, ``crossings``, ``rtl``,
+``macros``, ``electrical`` (13 of 13), ``parasitics``, ``corners``, ``ir``,
+``drc`` (3 of 3), ``exceptions``, ``constrained``, ``clocks`` (16 of 16) and
+``sdc`` had passed, and ``slack`` had failed 1 of 36 items: setup at SS in
+``func``, -12.986 ps from ``u_fetch_scheduler/fetch_state[0]`` to
+``lowwater_pointer[3]``, 11 of 53,308 endpoints, 88.5 ps in all, as the own
+session had read. ``routing``, ``record`` and ``goals`` did not end, and no
+figure of this run was recorded.
+
+9 The third round, by Vt swaps alone (``r12c3``)
+================================================
+
+Commit ``43fe349`` added a third round (``flow/eco_swap.tcl``, ``make
+eco-swap``, run ``NAME_closed2_swapped``): it reads the second round's own
+extraction and swaps every RVT and LVT logic cell on each path below 10 ps
+of setup to its SLVT twin (``tdf_vt_swap``), and sends a swapped cell back
+to its old master where a hold path through it falls below 5 ps. A twin has
+the same outline and pins, so nothing moves and no wire is routed again,
+and the round's timing is its session's. ``make signoff`` now signs off
+that round.
+
+``make eco-swap ECO_FROM=base_closed2 VARIANT=base_closed2_swapped
+THREADS=3``: the session read setup -13.0 ps (11 endpoints below zero) and
+hold +8.3 ps, as the own sessions had; one round of swaps changed 32 cells (fetch
+scheduler and context pipe: 21 RVT logic cells and 11 LVT buffers) and
+left setup +12.7 ps and hold +8.3 ps; no cell went back. The final report
+and the GDS took 16 minutes. Its run is ``r12c3``
+(``base_closed2_swapped``); its routing view is
+``doc/images/tdf_r12c3_routed.png``.
+
+``signoff run signoff/tdf.toml -D variant=base_closed2_swapped -j 12
+--record`` (70 minutes, alone on the machine; a first start at six threads
+beside ``r12c2``'s run lost a ``routing`` tile to the kernel's memory
+killer and was stopped) ended::
+
+    SIGNOFF OPEN tdf (not signed off): 26 passed; open: goals; not
+    applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every check that ran passed but ``goals``, open on the throughput figure
+alone (1,697 against 2,000, listed in ``signoff/pending``). ``lock`` was
+N/A, since the build folder's clone has no copy of the specification's lock
+beside it; ``record`` wrote the run's 16 figures to ``runs/signoff.csv``.
+From the run's report:
+
+- ``slack``, 36 of 36: worst setup +12.7 ps at SS (``u_chainer1``,
+  ``entry_read[0]`` to ``g_walk_tag[3].stored[1]``), +125.6 ps at TT,
+  +184.8 ps at FF; worst hold +25.5 ps at SS, +14.2 ps at TT, +8.3 ps at FF
+  (``u_fetch_scheduler/holds[866]`` to ``want_lowwater[863]/SI``); the same
+  in ``shift`` but setup (+517.8, +668.4, +754.3 ps).
+- ``electrical``, 13 of 13: no pin over 0.32 ns; worst 302.8 ps at SS,
+  289.0 ps at TT, 297.2 ps at FF.
+- ``clocks``, 16 of 16: clock slew 51.2 ps at TT (at most 60), port skew of
+  ``clk`` 25.5 ps at SS (at most 56; ``u_fill_unit/beat_register[96]``),
+  of ``ring_clk`` 9.1 ps.
+- ``lvs`` (7 of 7), ``drc`` (no marker of a judged rule on 258 rules of the
+  deck; 110,440 markers in 20 rules that stock blocks break too),
+  ``routing`` (6 of 6), ``ir`` (1.09% on VSS, 1.35% on VDD), ``power``
+  (138.1 mW on the workload at TT), ``gatesim`` (24 of 24), ``bench`` (16 of
+  16), ``mutants``, ``coverage``, ``equiv``, ``rtl``, ``crossings``,
+  ``placement``, ``grid``, ``macros``, ``corners``, ``parasitics``,
+  ``sdc``, ``constrained``, ``exceptions``, ``size``, ``structure`` and
+  ``design`` passed.
+- 138,690 placed cells, 20,531 um2 of cells (37.3% of the core), 1,464,998
+  um of wire, 129,460 cells after synthesis.
+
+The project's checks on ``base_closed2_swapped/6_final.odb`` (``make -k
+signoff-placed signoff-scan signoff-vt signoff-reset-x signoff-pool-latency
+CLOSED=base_closed2_swapped THREADS=2``) all passed: placement and
+floorplan rules with no failure in the flow and functional modes, 16 chains
+shift (1,769 shift cycles), SLVT 8.8% of 138,690 cells (limit 28%), every
+control output known from cycle 8, five-cycle pool reads on every bank and
+lane.
+
+10 Hand-off views
+=================
+
+Commit ``29e3809`` changed one check of ``scripts/write_views.tcl``: where
+sign-off's input drivers pick another register nearest the mean arrival
+than the SDC's, the two registers must now arrive within
+``TDF_REFERENCE_GAP`` (1 ps) of each other, early and late, where the
+check failed outright before. On ``r12c``'s fast corner, where it had
+stopped the views, ``ring_clk``'s two registers lie 0.16 ps apart (min) and
+the views are written; the same session with ``TDF_REFERENCE_GAP=0``
+fails.
+
+``make handoff-views VARIANT=base_closed2_swapped THREADS=3`` wrote every
+view of ``r12c3`` (sessions at SS, TT and FF in ``func`` and at SS and FF in
+``shift``; no reference register moved). Each session's worst setup and
+hold equal sign-off's (``func``: +12.7/+25.5 ps at SS, +125.6/+14.2 ps at
+TT, +184.8/+8.3 ps at FF). Through the views every input lies within -2.3 to
++0.2 ps of its session, the view on the pessimistic side but for
+``m_axi_rdata`` hold (+0.1 and +0.2 ps), and every output within 0.05 ps.
+The -2.3 ps are setup at SS at ``ring_in_valid`` and ``scan_in[15]``, the
+ports of ``ring_clk``.
+
+11 Not run
+==========
+
+``--release`` and the tag were not run. The sign-off of ``r12c2`` did not
+finish its ``routing`` check (section 8). ``make signoff`` was not run from
+the sources with this commit's repair: ``r12c`` was made with the repair of
+``fd3ad2c``, ``r12c2`` with that of ``0552048`` and ``r12c3`` with that of
+``43fe349``, so a run from the sources makes its first round with the kept
+global routes and the 10 ps margins, and its figures will differ from
+these.

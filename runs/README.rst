@@ -104,6 +104,11 @@ r12     a22443c                  detailed route    -         -           -      
 r12c    r12 + eco-close 8812fc9  ECO repair        +6.0      0           +5.0       -        -        297 cells, 588 nets
 r12c    r12 + eco-close fd3ad2c  route, global     -         -           -          0        0        every wire again, 1 h 40 min
 r12c    r12 + eco-close fd3ad2c  sign-off timing   -44.1     -           -8.7 FF    -        -        45 slew pins at SS
+r12c2   r12c + eco-close 0552048 ECO repair        +12.4     0           +10.0      -        -        598 cells, 1,198 nets
+r12c2   r12c + eco-close 0552048 route, guides     -         -           -          0        0        kept global routes, 1 h 27 min
+r12c2   r12c + eco-close 0552048 sign-off timing   -13.0     -88.5       +8.3 FF    -        -        stopped in routing; no slew miss
+r12c3   r12c2 + eco-swap 43fe349 Vt swaps          +12.7     0           +8.3       -        -        32 cells to SLVT, no wire
+r12c3   r12c2 + eco-swap 43fe349 sign-off          +12.7     0           +8.3 FF    -        0        SIGNOFF OPEN, goal only
 ======= ======================== ================= ========= =========== ========== ======== ======== ========================
 
 Records:
@@ -172,8 +177,10 @@ Records:
   ``base_closed2`` of its build folder).
 - ``24_r12_layout.rst``: the per-queue tracker entry limit and the walk-port
   rules with their bench cases, scan chain ends on ungated registers, run
-  ``r12``, their layout, and ``r12c``, the first round of its closing
-  repair, routed from the global routes, with its sign-off.
+  ``r12``, their layout, and the three rounds of its closing repair:
+  ``r12c`` routed on fresh global routes, ``r12c2`` routed by the kept
+  global routes, and ``r12c3``, Vt swaps alone, with their sign-off runs and
+  the hand-off views.
 
 The ``r7`` rows are the flow's own logs (tree and global route, both
 corners loaded) and ``make timing`` on the placed database; its route row's

@@ -7,12 +7,12 @@ two per-port transmit DMA engines on two descriptor lanes. It is one flat block,
 ASAP7 at 892.86 MHz (1.12 ns), with 24 SRAM macros and an L-shaped outline whose notch holds
 the transmit scheduler.
 
-![Routed tdf (flow run r7n), the final report's routing view](doc/images/tdf_routed.png)
+![Routed tdf (run r12c3), the final report's routing view](doc/images/tdf_r12c3_routed.png)
 
-The picture is the final report's routing view of flow run `r7n`: the RTL of commit `5a3ee7c`
-routed as run `r7`, repaired and routed again as `r7e`, given Vt swaps as `r7w`, then repaired
-by `make eco-fix` (grid of four-cut RAM stacks, notch strip kept out of routing, slew and clock
-edits) with its untouched wires kept, flow of commit `c921dfa` (runs/20_r7n_grid_strip.rst). The L-shaped core has the scheduler's notch at the
+The picture is the final report's routing view of run `r12c3`: the RTL of commit `a22443c`
+routed as run `r12`, then repaired in three rounds, two routed and one of Vt swaps alone
+(runs/24_r12_layout.rst). `doc/images/tdf_routed.png` is the same view of the earlier run
+`r7n`, on the RTL before the mends. The L-shaped core has the scheduler's notch at the
 northeast (black). The sixteen pool banks stand in two columns along the notch's west side
 and in a row along its south side, with the context and link banks in the southwest, and the
 pink and blue wires on M5 to M7 cross over them. The cells (green) are packed around the
@@ -45,21 +45,27 @@ eight passes, 92 minutes, 44.3 GB), in 2 h 47 min from the sources. Its routing 
 `doc/images/tdf_r12_routed.png`.
 
 Run `r12c` is the first round of its closing repair (runs/24_r12_layout.rst, sections 5
-and 6). The repair session left no endpoint below its 5 ps margins (297 cells added or
-resized). Its routing with the untouched wires kept stopped twice with DRT-1231, about 50
-minutes into each attempt, on pins of registers that the repair had not touched, so the
-round was routed again from the global routes with every signal wire destroyed (no
-violation after seven passes, 1 h 40 min, 45.5 GB). That routing also routed the clock
-nets again, and sign-off (`signoff run ... -D variant=base_closed --record`) read setup
--44.1 ps at SS (5 endpoints in the fetch scheduler), hold -8.7 ps at FF in `func` and
-`shift`, 45 pins over the 320 ps slew limit at SS, and a `clk` port skew of 62.3 ps against
-56 ps at one register. The run (70 minutes at twelve threads) ended `SIGNOFF FAIL tdf
-(not signed off): 23 passed; failed: slack, clocks, electrical; open: goals`: `lvs`, `drc`,
-`routing`, `ir`, `gatesim`, `bench`, `equiv`, `rtl` and the other checks passed, and
-`runs/signoff.csv` now holds its figures. The project's scan, Vt, placement, floorplan, reset and
-pool-latency checks pass on its database. The second round, from this round's own
-extraction, has not been run; `make signoff` in the run's build folder goes on with it
-(`ECO_CLOSE_KEEP_WIRES` chooses how its routing treats the untouched wires).
+to 7). Its routing with the untouched wires kept stopped twice with DRT-1231, so it was
+routed again with every signal net on a fresh global route, and sign-off read setup -44.1 ps
+at SS, hold -8.7 ps at FF, 45 slew misses and a `clk` port skew of 62.3 ps against 56 ps:
+the fresh global routes had lengthened data nets (20 to 55% more capacitance on the slew
+misses' nets) and moved the clock nets. The second round, `r12c2` (section 8, repair of
+commit `0552048`), read `r12c`'s own extraction, moved the late port register to a leaf near
+the mean, repaired at 10 ps margins (560 delay cells) and routed every signal net by the
+global routes that the database held (no violation after seven passes, 1 h 27 min, 42.5 GB).
+Its sign-off run (stopped before its `routing` check ended) passed `electrical`, `clocks`,
+`lvs`, `drc`, `ir` and the rest it reached, and failed `slack`: setup -13.0 ps at SS on 11
+endpoints (the ten worst the fetch scheduler's `lowwater_pointer` bits), the figure that an own
+session on its extraction had read. The third round,
+`r12c3` (section 9, `flow/eco_swap.tcl` of commit `43fe349`), swapped 32 cells on those paths
+to SLVT with no cell moved and no wire routed again, and its session read setup +12.7 ps and
+hold +8.3 ps. Its sign-off run (`signoff run signoff/tdf.toml -D variant=base_closed2_swapped
+-j 12 --record`, 70 minutes) ended `SIGNOFF OPEN tdf (not signed off): 26 passed; open:
+goals`: every check passed but the throughput goal, which is listed in `signoff/pending`
+(section 9), and `runs/signoff.csv` now holds its figures. The project's placement,
+floorplan, scan, Vt, reset and pool-latency checks pass on its database, and its hand-off
+views agree with their sessions (section 10). Its routing view is
+`doc/images/tdf_r12c3_routed.png`.
 The scan stitching now starts and ends every chain on ungated registers, and on `r12`'s
 tree every chain end lies within 31 ps of the mean clock arrival at SS, inside sign-off's
 56 ps port window, where `r11` had six ends 45 to 78 ps late.
@@ -80,11 +86,12 @@ put two buffers in a session that was not routed. A whole `signoff run` has not 
 `r11` or its repairs. Its routing view before repair is `doc/images/tdf_r11_routed.png`.
 Every figure below that names `r7n` is of the earlier RTL.
 
-The design is not signed off: the throughput goal is open. The best database is flow run
-`r7n` (runs/20_r7n_grid_strip.rst). Its second sign-off run of every check, with the
+The design is not signed off: the throughput goal is open. The best database is run
+`r12c3`, the third round of `r12`'s closing repair (above), on this RTL. Before it, the best
+was flow run `r7n` (runs/20_r7n_grid_strip.rst), on the RTL before the mends. Its second sign-off run of every check, with the
 pending file of commit `a2048f4` (`signoff run signoff/tdf.toml -D variant=r7n -j 8
 --record`, 2 h 4 min), gave `SIGNOFF OPEN tdf (not signed off): 27 passed; open: goals`,
-and wrote its figures to `runs/signoff.csv` (since replaced by `r12c`'s). Its first run, with the drc and routing rows
+and wrote its figures to `runs/signoff.csv` (since replaced by `r12c3`'s). Its first run, with the drc and routing rows
 still listed, had failed only on those rows. On `r7n`:
 
 - met: `slack` in `func` and `shift` at SS, TT and FF (setup +4.1 ps at SS, hold +0.4 ps at
@@ -178,48 +185,50 @@ tree (689 hold buffers, 86 clock-wire repeaters) and global routing (no overflow
 +0.17 ps and hold +10.0 ps after repair) and detailed routing (no violation after 12 passes in
 3 h 32 min at 12 threads, 39,693 after the first; runs/14_r5d50_routed.rst).
 
-The figures below name the run and commit that made them; the `r7n` figures come from the
-flow of commit `c921dfa` and its sign-off run. The documents and flow are those of the commit
+The figures below name the run and commit that made them; the `r12c3` figures come from run
+`r12` (flow and RTL of commit `a22443c`), the closing-repair rounds of commits `fd3ad2c`,
+`0552048` and `43fe349` on it, and its sign-off run; the `r7n` figures come from the flow of
+commit `c921dfa` and its sign-off run. The documents and flow are those of the commit
 that carries this README.
 
 | Target | Measured | Run | Commit | State |
 |---|---|---|---|---|
 | Two descriptors per cycle sustained (`bench_desc_per_kcycle` at least 2,000) | 1,697 on this RTL; 1,607 before the mends of runs/24_r12_layout.rst (`2a5c227`) and 1,642 before those of runs/22_defect_mends.rst (`85de884`); 1,259 over 109 queues (`workload.wide`, a figure only); 1,778 with the flags in flops, not kept | bench `test=workload` in the build of `make check-runs`; bench `test=workload` on branch `throughput-third` | `a22443c`; `a46b35f` | open, in `signoff/pending` |
 | One busy queue per port, about one descriptor per cycle per lane (bench bar 900) | 923 to 935 at seeds 1 to 6 | bench `test=lanes` | `a22443c` | met |
-| One queue per port under every condition of interface 16 (packets of 4 in picks of 4, first beat 40 cycles inside the covered round trip), one descriptor per cycle per lane (bench bar 960) | 993 to 1,000 at seeds 1 to 6 | bench `test=lanes`, case `lanes.full_rate` | `a22443c` | met within the bench's 4% allowance; in layout as `r12c`, whose sign-off fails `slack`, `clocks` and `electrical` |
+| One queue per port under every condition of interface 16 (packets of 4 in picks of 4, first beat 40 cycles inside the covered round trip), one descriptor per cycle per lane (bench bar 960) | 993 to 1,000 at seeds 1 to 6 | bench `test=lanes`, case `lanes.full_rate` | `a22443c` | met within the bench's 4% allowance; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal |
 | Short picks, one descriptor per cycle per lane for picks of two or more (interface) | 527 and 525 per 1,000 cycles (one 3-descriptor packet over four queues per port) | bench `test=misses` (`make check-misses`) | `a22443c` | open, listed miss (review O5) |
-| One status event per pick's service, none for a hand-back (interface 9) | one event per service in four rounds | `make check-runs`, case `services.waiting_loads` | `a22443c` | met in the RTL; in layout as `r12c`, whose sign-off fails `slack`, `clocks` and `electrical` |
-| `qstat_ready_pkt` 1 at the end of a service stopped by its limit with a further packet visible | 24 of 24 (packet lengths 1 to 8, limits 1 to 3) | bench `test=lanes`, case `lanes.limit_hints` (moved from `make check-runs`) | `a22443c` | met in the RTL; in layout as `r12c`, whose sign-off fails `slack`, `clocks` and `electrical`; an end of service with a later pick of its port waiting can still read 0 |
-| A queue picked at any interval sends while the pool is short (interface 12.3) | sent within four picks at 1,500 and 3,000 cycles | `make check-runs`, case `sweep.rare_picks` | `a22443c` | met in the RTL; in layout as `r12c`, whose sign-off fails `slack`, `clocks` and `electrical`; it rests on the queue winning the escape reserve, which took up to seven picks in one of ten seeds of a probe |
-| No low-water read of the reserve holder while 256 or fewer blocks are free (interface 7.1) | no read in 20,000 cycles | `make check-runs`, case `sweep.holder_refetch` | `a22443c` | met in the RTL; in layout as `r12c`, whose sign-off fails `slack`, `clocks` and `electrical` |
-| A held read stops only its own queue (interface 7.4) | the other queue sends with one held queue at 32 reads in flight and two at 64; a queue whose every read is held stops at 24 of 32 IDs (40 of 64 at 64, where its 640 descriptors end it), and a queue picked after it sends its 4 packets within 528 cycles | `make check-runs` and `make check-reads-64`, cases `reads.held_heads` and `reads.held_queue` | `a22443c` | met in the RTL; in layout as `r12c`, whose sign-off fails `slack`, `clocks` and `electrical`; two queues whose every read is held can still take every ID between them (interface 7.4) |
-| One busy queue per port near the covered round trip, at 64 reads in flight (bench bar 900) | 999 and 1,000 | `make check-reads-64` (`reads.round_trip`) | `a22443c` | met in the RTL; in layout as `r12c`, whose sign-off fails `slack`, `clocks` and `electrical` |
-| Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 19 to 23 and 20 to 26 cycles on the two lanes at seeds 1 to 8, 24 rounds each (30 cycles at seed 3 before the walk-port mend); by plan section 6.8 a service issues its first pool read within 13 cycles of its start (18 with a held walk), and the 27 cycles follow while the next pick's context arrives within two cycles of the previous service's end and at most one of its walks is held | `make check-runs`, case `services.rotating_refills` at seeds 1 to 8 | `a22443c` | met in the bench; in layout as `r12c`, whose sign-off fails `slack`, `clocks` and `electrical`; the context came later in about one start in ten of a 24-seed probe, and that wait has no derived bound (review O19) |
-| Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | fewest 414 to 420 in any 1,000 cycles of a 4,000-cycle window, 424 to 432 on average, at seeds 1 to 6 in the sign-off's netlist build; averages of 421 to 436 on `0d93171` (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | `935cece`; `0d93171` | met in the RTL; in layout as `r12c`, whose sign-off fails `slack`, `clocks` and `electrical` |
+| One status event per pick's service, none for a hand-back (interface 9) | one event per service in four rounds | `make check-runs`, case `services.waiting_loads` | `a22443c` | met in the RTL; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal |
+| `qstat_ready_pkt` 1 at the end of a service stopped by its limit with a further packet visible | 24 of 24 (packet lengths 1 to 8, limits 1 to 3) | bench `test=lanes`, case `lanes.limit_hints` (moved from `make check-runs`) | `a22443c` | met in the RTL; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal; an end of service with a later pick of its port waiting can still read 0 |
+| A queue picked at any interval sends while the pool is short (interface 12.3) | sent within four picks at 1,500 and 3,000 cycles | `make check-runs`, case `sweep.rare_picks` | `a22443c` | met in the RTL; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal; it rests on the queue winning the escape reserve, which took up to seven picks in one of ten seeds of a probe |
+| No low-water read of the reserve holder while 256 or fewer blocks are free (interface 7.1) | no read in 20,000 cycles | `make check-runs`, case `sweep.holder_refetch` | `a22443c` | met in the RTL; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal |
+| A held read stops only its own queue (interface 7.4) | the other queue sends with one held queue at 32 reads in flight and two at 64; a queue whose every read is held stops at 24 of 32 IDs (40 of 64 at 64, where its 640 descriptors end it), and a queue picked after it sends its 4 packets within 528 cycles | `make check-runs` and `make check-reads-64`, cases `reads.held_heads` and `reads.held_queue` | `a22443c` | met in the RTL; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal; two queues whose every read is held can still take every ID between them (interface 7.4) |
+| One busy queue per port near the covered round trip, at 64 reads in flight (bench bar 900) | 999 and 1,000 | `make check-reads-64` (`reads.round_trip`) | `a22443c` | met in the RTL; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal |
+| Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 19 to 23 and 20 to 26 cycles on the two lanes at seeds 1 to 8, 24 rounds each (30 cycles at seed 3 before the walk-port mend); by plan section 6.8 a service issues its first pool read within 13 cycles of its start (18 with a held walk), and the 27 cycles follow while the next pick's context arrives within two cycles of the previous service's end and at most one of its walks is held | `make check-runs`, case `services.rotating_refills` at seeds 1 to 8 | `a22443c` | met in the bench; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal; the context came later in about one start in ten of a 24-seed probe, and that wait has no derived bound (review O19) |
+| Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | fewest 414 to 420 in any 1,000 cycles of a 4,000-cycle window, 424 to 432 on average, at seeds 1 to 6 in the sign-off's netlist build; averages of 421 to 436 on `0d93171` (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | `935cece`; `0d93171` | met in the RTL; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal |
 | Every bench run passes | 16 of 16 items over the twelve sign-off runs; `make check-runs` passes `services` at seeds 1 to 8, `sweep` and `reads`, `make check-reads-64` passes | `signoff run --only lock,design,bench,coverage,mutants -j 3` in `.ci/run`; `make check-runs`, `make check-reads-64` | `a22443c` | met |
 | Coverage of lines and branches, 90% | 99.15% and 99.04%; the sign-off's runs do not reach the tracker's full-queue flag or the refusal of a full queue's fetch in X3, which only `make check-runs` exercises: in a line-coverage build of the bench at 32 reads in flight (RTL of `a22443c`), its `reads` run at seed 1 took the refusal branch twice | `signoff run --only lock,design,bench,coverage,mutants` in `.ci/run` | `a22443c` | met, in CI |
 | Mutants caught, 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (29 of 30 and 19 of 20 on `2192f29`, 26 of 30 and 19 of 20 on `bc30985`); mutant 8 (`link_store` `reread_can` stuck at 1) is now caught by `test=lanes`; survivor 92 (review O7) changes only the timing of pick starts and stays within every bound of the interface (tb/README.rst, section 13) | `signoff run --only lock,design,bench,coverage,mutants -j 3` in `.ci/run` | `a22443c` | met; the survivor has no port-visible bound that separates it |
 | Placed setup at SS within 5% of 1.12 ns (better than -56 ps) | `r7` (V6 fix): -28.8 ps, TNS -0.83 ns, met; earlier: -58.0 ps, TNS -2.38 ns at density 0.50 (the run being routed); -54.4 ps, TNS -6.74 ns at 0.35, which did not route | flow runs `r7`; `r5d50`, `r5` | `4942f1b` flow, RTL `5a3ee7c`; `142e625` flow, RTL `62c30b7` | met on `r7`; `r5d50` missed by 2 ps at 0.50 |
 | Setup and hold after the tree (placement parasitics) | `r12`: setup +0.28 ps, hold +10.0 ps with 2,661 hold buffers; `r11`: setup +0.42 ps, hold +10.0 ps with 688 hold buffers; `r4`: setup +0.05 ps, hold +10.0 ps with 5,176 hold buffers; `r5`: setup +0.09 ps, hold +10.0 ps with 1,642; `r5d50`: setup +0.53 ps, hold +10.0 ps with 689 | flow runs `r12`, `r11`, `r4`, `r5`, `r5d50` (the flow's own logs) | `a22443c`; `bc30985`; `b234368`, `142e625` | met before routing |
 | Global routing | `r12`: no overflow, 22.37%, setup +0.13 ps after repairing 989 endpoints (-31.6 ps before), hold +10.0 ps with 1,172 hold buffers, in 36 minutes; `r11`: no overflow, 22.90%, setup +0.042 ps, hold +6.7 ps (RSZ-0064 at the 10 ps margin) in 43 minutes; `r5d50`: no overflow, 22.2%, setup repaired on 1,061 endpoints to +0.17 ps, hold on 647 to +10.0 ps in 21 minutes; `r5` (density 0.35): 18,171 tracks of overflow after 30 iterations, stopped | flow runs `r12`, `r11`, `r5d50`, `r5` | `a22443c`; `bc30985`; `142e625` flow, RTL `62c30b7` | met on `r11` and `r5d50` |
-| Detailed routing | `r12c` (repair round routed from the global routes): no violation after 7 passes (40,534 after the first), 1 h 40 min at 12 threads, 45.5 GB; the kept-wire routing before it stopped twice with DRT-1231; `r12`: no violation after 8 passes (40,502 after the first), 92 minutes at 12 threads, 44.3 GB; `r11`: no violation after 5 passes (41,313 after the first), 98 minutes at 12 threads, 44.3 GB; its closing repair's kept-wire routing: 2 markers after 12 passes (17,743 after the first), one an M2 short, see Status; `r7n` (kept-wire ECO routing): 3 violations after 12 passes (19,484 after the first), about 95 minutes at 12 threads, 41 GB; the router's report lists one M5 spacing marker between a clock root net (double-spacing rule) and a signal net; `r7z`: 3; `r7`: 2; `r5d50`: none after 12 passes | flow runs `r12` and its repair, `r11` and its repair, `r7n`, `r7z`, `r7`, `r5d50` | `a22443c`, repair `fd3ad2c`; `bc30985`, repair `2192f29`; `c921dfa` flow, RTL `5a3ee7c`; `b894c65`; `8ea5395`; `142e625` | met on `r12` and `r12c`; open on `r11`'s repairs (the shorts); on `r7n` met under sign-off's rules; the non-default-rule marker is a listed weakness (runs/20_r7n_grid_strip.rst, section 4) |
-| Timing after routing, every mode and corner (`slack`) | `r12c`, the first repair round of `r12` (this RTL), routed from the global routes: setup -44.1 ps at SS (5 endpoints), hold -8.7 ps at FF in `func` and `shift`, other corners met, 45 slew pins at SS (worst 362.9 ps); `r11c2`, the second repair round of `r11` (RTL before the two mends of runs/24_r12_layout.rst): setup and hold met in `func` and `shift` at SS, TT and FF, slew over 0.32 ns on 6 pins at SS (`electrical`), open; `r11c`, its first round: setup -12.7 ps at SS (6 endpoints), hold -8.5 ps at FF (109), slew 9 pins; `r7n`: setup at SS +4.1 ps, hold at FF +0.4 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7z`: +4.2 ps and +0.5 ps; both with the link RAMs on the kit's typical view derated by 10%, not on the corner views that the flow and sign-off now read | `signoff run -D variant=base_closed --record` of `r12c`; `signoff run --only timing,clocks` of `r11`'s repair; `signoff run` of `r7n` (one run of every check) | repair `fd3ad2c`, RTL `a22443c`; repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | open on `r12c` and `r11`'s repair; met on `r7n` |
-| Slew, capacitance, port buffers (`electrical`) | `r12c`: 45 pins over 0.32 ns at SS (worst 362.9 ps at `u_link_store/_5195_/A1`), 24 at TT, 32 at FF, fails; `r7n`: every item passes; `r7e`: 5 pins over 0.32 ns at SS | `signoff run -D variant=base_closed --record` of `r12c`; `signoff run` of `r7n` (one run of every check) | repair `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | open on `r12c`; met on `r7n` |
-| LVS | every pin and port on its net, no wire missing from the GDS | `signoff run -D variant=base_closed --record` of `r12c` (its checks named here passed); `signoff run` of `r7n` (one run of every check) | repair `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | passed on `r12c`; met on `r7n` |
-| DRC | no marker of a judged rule on the deck's 274 windows: M5.W.3 clean with four-cut RAM stacks (431 on `r7z` with five), M7.W.2 clean (216 on `r7w` with seven); 111,923 markers in 19 rules that stock blocks break too, not judged | `signoff run -D variant=base_closed --record` of `r12c` (its checks named here passed); `signoff run` of `r7n` (one run of every check) | repair `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | passed on `r12c`; met on `r7n` (the run failed only on its stale pending row, since removed) |
-| Routing rules (`routing`) | no marker (one M4 wire at the notch on `r7z`); nets with a non-default rule are held to the LEF's spacing | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` (the run failed only on its stale pending row, since removed) |
-| Static IR drop at most 3% per rail | `r12c`: 1.08% (7.6 mV) on VSS, 1.36% on VDD; `r7n`: 1.50% (10.5 mV) on VSS, 1.28% on VDD, at 147.5 mW on the workload (RAM power from estimated views), ideal supplies on the M9 pins of each rail | `signoff run -D variant=base_closed --record` of `r12c` (its checks named here passed); `signoff run` of `r7n` (one run of every check) | repair `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | passed on `r12c`; met on `r7n` |
-| Placement, grid, macros, power, corners, parasitics | pass; 138,137 cells, 20,636 um2, 37.3% of the core | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met |
-| Clocks, SDC, constraints, exceptions | `r12c`: `clocks` fails on the port skew of `clk` at SS, 62.3 ps at one of 975 port registers (limit 56 ps); `sdc`, `constrained`, `exceptions` pass; `r7n`: `clocks` every item: clock slew 57.95 ps (limit 60), port skew of `clk` 43.2 ps (limit 56); `sdc`, `constrained`, `exceptions` pass | `signoff run -D variant=base_closed --record` of `r12c`; `signoff run` of `r7n` (one run of every check) | repair `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | open on `r12c`; met on `r7n` |
-| Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass; 128,552 cells counted | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
-| Netlist matches the RTL (`rtl`) | every register paired | `signoff run` of `r7n` (one run of every check) | `c921dfa` flow, RTL `5a3ee7c` | met on `r7n` |
-| Bench on the netlists (`gatesim`) | 24 of 24 items | `signoff run -D variant=base_closed --record` of `r12c` (its checks named here passed); `signoff run` of `r7n` (one run of every check) | repair `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | passed on `r12c`; met on `r7n` |
-| Pool read five cycles, equal for every bank | 5 cycles from the P0 request register to `laneN_desc` on all 16 banks of both lanes without contention, in the whole design; at most 6 for reads behind a bank conflict | `make check-pool-latency` in `.ci/run` | `a22443c` | met in the RTL; in layout as `r12` and not simulated on its netlist; `r7n` holds the earlier RTL, on which the same check gives 6 cycles |
-| SLVT at most 28% of cells | `r12c`: 8.8% of 138,095 cells; `r11`'s repair: 9.4% of 138,368 cells; `r7n`: 9.0% of 138,137 cells | `make check-vt` on `r12c`'s final database, on the repaired database of `r11` (`base_closed/6_1_fill.odb`) and on `r7n`'s final database (`6_final.odb`); CI counts its own global-placement database, before the repairs that swap cells to SLVT, so its count is not this figure | repair `fd3ad2c`, RTL `a22443c`; repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | met on all three |
+| Detailed routing | `r12c2` (second repair round, routed by the kept global routes; `r12c3` routes nothing again): no violation after 7 passes (40,417 after the first), 1 h 27 min at 12 threads, 42.5 GB, and sign-off's `routing` passes on `r12c3`; `r12c` (first round, routed on fresh global routes): no violation after 7 passes (40,534 after the first), 1 h 40 min at 12 threads, 45.5 GB; the kept-wire routing before it stopped twice with DRT-1231; `r12`: no violation after 8 passes (40,502 after the first), 92 minutes at 12 threads, 44.3 GB; `r11`: no violation after 5 passes (41,313 after the first), 98 minutes at 12 threads, 44.3 GB; its closing repair's kept-wire routing: 2 markers after 12 passes (17,743 after the first), one an M2 short, see Status; `r7n` (kept-wire ECO routing): 3 violations after 12 passes (19,484 after the first), about 95 minutes at 12 threads, 41 GB; the router's report lists one M5 spacing marker between a clock root net (double-spacing rule) and a signal net; `r7z`: 3; `r7`: 2; `r5d50`: none after 12 passes | flow runs `r12` and its repair rounds, `r11` and its repair, `r7n`, `r7z`, `r7`, `r5d50` | `a22443c`, repairs `0552048` and `fd3ad2c`; `bc30985`, repair `2192f29`; `c921dfa` flow, RTL `5a3ee7c`; `b894c65`; `8ea5395`; `142e625` | met on `r12`, `r12c`, `r12c2` and `r12c3`; open on `r11`'s repairs (the shorts); on `r7n` met under sign-off's rules; the non-default-rule marker is a listed weakness (runs/20_r7n_grid_strip.rst, section 4) |
+| Timing after routing, every mode and corner (`slack`) | `r12c3`, the third repair round of `r12` (this RTL), Vt swaps alone: setup +12.7 ps at SS, +125.6 at TT, +184.8 at FF, hold +25.5, +14.2 and +8.3 ps, met in `func` and `shift` at every corner; `r12c2`, the second round: setup -13.0 ps at SS (11 endpoints), hold met; `r12c`, the first round, routed on fresh global routes: setup -44.1 ps at SS (5 endpoints), hold -8.7 ps at FF in `func` and `shift`, other corners met, 45 slew pins at SS (worst 362.9 ps); `r11c2`, the second repair round of `r11` (RTL before the two mends of runs/24_r12_layout.rst): setup and hold met in `func` and `shift` at SS, TT and FF, slew over 0.32 ns on 6 pins at SS (`electrical`), open; `r11c`, its first round: setup -12.7 ps at SS (6 endpoints), hold -8.5 ps at FF (109), slew 9 pins; `r7n`: setup at SS +4.1 ps, hold at FF +0.4 ps (at SS +26.9 ps), met in `func` and `shift` at SS, TT and FF; `r7z`: +4.2 ps and +0.5 ps; both with the link RAMs on the kit's typical view derated by 10%, not on the corner views that the flow and sign-off now read | `signoff run -D variant=base_closed2_swapped --record` of `r12c3`; `signoff run -D variant=base_closed2` of `r12c2` (stopped in `routing`, after `slack`); `signoff run -D variant=base_closed --record` of `r12c`; `signoff run --only timing,clocks` of `r11`'s repair; `signoff run` of `r7n` (one run of every check) | repair `43fe349` on `0552048` and `fd3ad2c`, RTL `a22443c`; repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | met on `r12c3` and `r7n`; missed on `r12c2`, `r12c` and `r11`'s repair |
+| Slew, capacitance, port buffers (`electrical`) | `r12c3`: every item passes, worst slew 302.8 ps at SS (limit 320); `r12c2`: every item passes; `r12c`: 45 pins over 0.32 ns at SS (worst 362.9 ps at `u_link_store/_5195_/A1`), 24 at TT, 32 at FF, fails; `r7n`: every item passes; `r7e`: 5 pins over 0.32 ns at SS | `signoff run -D variant=base_closed2_swapped --record` of `r12c3`; `signoff run -D variant=base_closed --record` of `r12c`; `signoff run` of `r7n` (one run of every check) | repair `43fe349` on `0552048` and `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | met on `r12c3` and `r7n`; missed on `r12c` |
+| LVS | every pin and port on its net, no wire missing from the GDS | `signoff run -D variant=base_closed2_swapped --record` of `r12c3`; `signoff run -D variant=base_closed --record` of `r12c` (its checks named here passed); `signoff run` of `r7n` (one run of every check) | repair `43fe349` on `0552048` and `fd3ad2c`, RTL `a22443c`; repair `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | met on `r12c3`; passed on `r12c`; met on `r7n` |
+| DRC | no marker of a judged rule on the deck's 274 windows: M5.W.3 clean with four-cut RAM stacks (431 on `r7z` with five), M7.W.2 clean (216 on `r7w` with seven); 111,923 markers in 19 rules that stock blocks break too, not judged | `signoff run -D variant=base_closed2_swapped --record` of `r12c3`; `signoff run -D variant=base_closed --record` of `r12c` (its checks named here passed); `signoff run` of `r7n` (one run of every check) | repair `43fe349` on `0552048` and `fd3ad2c`, RTL `a22443c`; repair `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | met on `r12c3`; passed on `r12c`; met on `r7n` (the run failed only on its stale pending row, since removed) |
+| Routing rules (`routing`) | no marker (one M4 wire at the notch on `r7z`); nets with a non-default rule are held to the LEF's spacing | `signoff run -D variant=base_closed2_swapped --record` of `r12c3`; `signoff run` of `r7n` (one run of every check) | repair `43fe349` on `0552048` and `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | met on `r12c3`; met on `r7n` (the run failed only on its stale pending row, since removed) |
+| Static IR drop at most 3% per rail | `r12c3`: 1.09% (7.6 mV) on VSS, 1.35% (9.5 mV) on VDD, at 138.1 mW on the workload; `r12c`: 1.08% (7.6 mV) on VSS, 1.36% on VDD; `r7n`: 1.50% (10.5 mV) on VSS, 1.28% on VDD, at 147.5 mW on the workload (RAM power from estimated views), ideal supplies on the M9 pins of each rail | `signoff run -D variant=base_closed2_swapped --record` of `r12c3`; `signoff run -D variant=base_closed --record` of `r12c` (its checks named here passed); `signoff run` of `r7n` (one run of every check) | repair `43fe349` on `0552048` and `fd3ad2c`, RTL `a22443c`; repair `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | met on `r12c3`; passed on `r12c`; met on `r7n` |
+| Placement, grid, macros, power, corners, parasitics | pass; `r12c3`: 138,690 cells, 20,531 um2, 37.3% of the core, 138.1 mW on the workload at TT; `r7n`: 138,137 cells, 20,636 um2 | `signoff run -D variant=base_closed2_swapped --record` of `r12c3`; `signoff run` of `r7n` (one run of every check) | repair `43fe349` on `0552048` and `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | met |
+| Clocks, SDC, constraints, exceptions | `r12c3`: every item passes, clock slew 51.2 ps at TT (limit 60), port skew of `clk` 25.5 ps at SS (limit 56); `r12c`: `clocks` fails on the port skew of `clk` at SS, 62.3 ps at one of 975 port registers (limit 56 ps); `sdc`, `constrained`, `exceptions` pass; `r7n`: `clocks` every item: clock slew 57.95 ps (limit 60), port skew of `clk` 43.2 ps (limit 56); `sdc`, `constrained`, `exceptions` pass | `signoff run -D variant=base_closed2_swapped --record` of `r12c3`; `signoff run -D variant=base_closed --record` of `r12c`; `signoff run` of `r7n` (one run of every check) | repair `43fe349` on `0552048` and `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | met on `r12c3` and `r7n`; missed on `r12c` |
+| Netlist equals the synthesized one (`equiv`), structure, crossings, size | pass; 129,460 cells counted on `r12c3`, 128,552 on `r7n` | `signoff run -D variant=base_closed2_swapped --record` of `r12c3`; `signoff run` of `r7n` (one run of every check) | repair `43fe349` on `0552048` and `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | met on `r12c3` and `r7n` |
+| Netlist matches the RTL (`rtl`) | every register paired | `signoff run -D variant=base_closed2_swapped --record` of `r12c3`; `signoff run` of `r7n` (one run of every check) | repair `43fe349` on `0552048` and `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | met on `r12c3` and `r7n` |
+| Bench on the netlists (`gatesim`) | 24 of 24 items | `signoff run -D variant=base_closed2_swapped --record` of `r12c3`; `signoff run -D variant=base_closed --record` of `r12c` (its checks named here passed); `signoff run` of `r7n` (one run of every check) | repair `43fe349` on `0552048` and `fd3ad2c`, RTL `a22443c`; repair `fd3ad2c`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | met on `r12c3`; passed on `r12c`; met on `r7n` |
+| Pool read five cycles, equal for every bank | 5 cycles from the P0 request register to `laneN_desc` on all 16 banks of both lanes without contention, in the whole design; at most 6 for reads behind a bank conflict | `make check-pool-latency` in `.ci/run` | `a22443c` | met in the RTL; in layout as `r12c3` and not simulated on its netlist; `r7n` holds the earlier RTL, on which the same check gives 6 cycles |
+| SLVT at most 28% of cells | `r12c3`: 8.8% of 138,690 cells; `r12c`: 8.8% of 138,095 cells; `r11`'s repair: 9.4% of 138,368 cells; `r7n`: 9.0% of 138,137 cells | `make check-vt` on `r12c3`'s and `r12c`'s final databases, on the repaired database of `r11` (`base_closed/6_1_fill.odb`) and on `r7n`'s final database (`6_final.odb`); CI counts its own global-placement database, before the repairs that swap cells to SLVT, so its count is not this figure | repair `fd3ad2c`, RTL `a22443c`; repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | met on all three |
 | Control outputs known after reset (four-state) | every valid and ready output from the eighth clock edge | `make check-reset-x`, an Icarus simulation of the RTL, in `.ci/run` | `a22443c` | met |
-| Scan shift through every chain | `r12c`: 16 chains shift (1,769 shift cycles); `r11`'s repair, chain ends moved: 16 chains shift (1,763 shift cycles); `r7n`: 16 chains shift (1,799) | `make check-scan` on the netlists written from `r12c`'s `base_closed/6_final.odb`, `r11`'s `base_closed/6_1_fill.odb` and `r7n`'s `6_final.odb` | repair `fd3ad2c`, RTL `a22443c`; repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | met on all three |
-| Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r12c`'s and `r11`'s repaired databases and on `r7n`'s final database (floorplan of run `r9`, this flow from `r8`'s synthesis) | repair `fd3ad2c`, RTL `a22443c`; repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | met on all three |
-| Hand-off views | `r7n`: each session's worst setup and hold equal sign-off's in `func` and `shift` at every corner; through the views every port within 1.0 ps of its session, inputs and outputs (doc/integration.rst, section 10) | `make handoff-views` on `r7n` | `c921dfa` flow, RTL `5a3ee7c` | met |
+| Scan shift through every chain | `r12c3` and `r12c`: 16 chains shift (1,769 shift cycles); `r11`'s repair, chain ends moved: 16 chains shift (1,763 shift cycles); `r7n`: 16 chains shift (1,799) | `make check-scan` on the netlists written from `r12c3`'s `base_closed2_swapped/6_final.odb`, `r12c`'s `base_closed/6_final.odb`, `r11`'s `base_closed/6_1_fill.odb` and `r7n`'s `6_final.odb` | repair `fd3ad2c`, RTL `a22443c`; repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | met on all three |
+| Floorplan rules (pins, macros, keep-outs, utilization) | no failure | `make check-floorplan check-placed` on `r12c3`'s, `r12c`'s and `r11`'s repaired databases and on `r7n`'s final database (floorplan of run `r9`, this flow from `r8`'s synthesis) | repair `fd3ad2c`, RTL `a22443c`; repair `04db19b`, RTL `bc30985`; `c921dfa` flow, RTL `5a3ee7c` | met on all three |
+| Hand-off views | `r12c3`: each session's worst setup and hold equal sign-off's in `func` and `shift` at every corner; through the views every input within -2.3 to +0.2 ps of its session (the -2.3 ps at the `ring_clk` ports' setup at SS) and every output within 0.05 ps; `r7n`: every port within 1.0 ps (doc/integration.rst, section 10) | `make handoff-views` on `r12c3` (views check of `29e3809`) and on `r7n` | repair `43fe349`, RTL `a22443c`; `c921dfa` flow, RTL `5a3ee7c` | met on `r12c3` and `r7n`; `r12c3`'s inputs read up to 2.3 ps pessimistic against 1.0 ps on `r7n`, and the table of doc/integration.rst, section 10, is still `r7n`'s |
 | Outline from 48% utilization over the L | S = 369.36 um, 47.8%; 37% of the core after routing | flow runs `p5`, `r1` | `82904db`, `b751090` | fixed at RTL freeze |
 | Synthesized cells (planned 128,000) | 129,484 (`r12`); 128,670 (`r11`); 128,903 (`r5`) | flow runs `r12`, `r11`, `r5` | `a22443c`; `bc30985`; `62c30b7` | 1.2% above the planned size, an estimate; the outline fixed at RTL freeze holds it (22.37% routing usage at global route) |
 
