@@ -48,8 +48,8 @@ Run `r12c` is the first round of its closing repair (runs/24_r12_layout.rst, sec
 to 7). Its routing with the untouched wires kept stopped twice with DRT-1231, so it was
 routed again with every signal net on a fresh global route, and sign-off read setup -44.1 ps
 at SS, hold -8.7 ps at FF, 45 slew misses and a `clk` port skew of 62.3 ps against 56 ps:
-the fresh global routes had lengthened data nets (20 to 55% more capacitance on the slew
-misses' nets) and moved the clock nets. The second round, `r12c2` (section 8, repair of
+the fresh global routes had lengthened data nets (20 to 55% more capacitance on five of the
+seven nets of the slew misses) and moved the clock nets. The second round, `r12c2` (section 8, repair of
 commit `0552048`), read `r12c`'s own extraction, moved the late port register to a leaf near
 the mean, repaired at 10 ps margins (560 delay cells) and routed every signal net by the
 global routes that the database held (no violation after seven passes, 1 h 27 min, 42.5 GB).
@@ -64,8 +64,11 @@ hold +8.3 ps. Its sign-off run (`signoff run signoff/tdf.toml -D variant=base_cl
 goals`: every check passed but the throughput goal, which is listed in `signoff/pending`
 (section 9), and `runs/signoff.csv` now holds its figures. The project's placement,
 floorplan, scan, Vt, reset and pool-latency checks pass on its database, and its hand-off
-views agree with their sessions (section 10). Its routing view is
-`doc/images/tdf_r12c3_routed.png`.
+views agree with their sessions within 2.3 ps, on the pessimistic side (section 10). Its
+routing view is `doc/images/tdf_r12c3_routed.png`. `make signoff` now runs these three
+rounds after the flow (`$(VARIANT)_closed`, `_closed2`, `_closed2_swapped`); it has not been
+run from the sources with them, and such a run's first round, routed by the kept global
+routes at 10 ps margins, would not repeat `r12c`'s figures.
 The scan stitching now starts and ends every chain on ungated registers, and on `r12`'s
 tree every chain end lies within 31 ps of the mean clock arrival at SS, inside sign-off's
 56 ps port window, where `r11` had six ends 45 to 78 ps late.
