@@ -338,7 +338,8 @@ The findings below have no fix yet. They stay listed with their cause.
        eight other queues keep 761 to 851 descriptors per 512 cycles on both
        lanes while the read is held, where they fell to about 306 before.
      - bench cases ``lanes.held_read`` and ``reads.held_heads`` (first reads
-       held); no committed bench case holds every read of a queue
+       held), ``reads.held_queue`` and ``reads.queue_limit`` (every read of
+       a queue held)
    * - O2
      - serious
      - The sustained workload reached 902 descriptors per 1,000 cycles at

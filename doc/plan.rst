@@ -1372,7 +1372,10 @@ Held reads across queues    Fixed (review O1). A held queue keeps only its held
                             pass (a first read held in one queue at 32 reads
                             in flight and in two at 64), and so does
                             ``reads.held_queue``, which holds every read of
-                            one queue at 32 and at 64.
+                            one queue at 32 and at 64. ``reads.queue_limit``
+                            checks that such a queue is back at its limit of
+                            24 (48 at 64) after each of 360 pairs of returns
+                            of its oldest reads.
 Fill path rate              Estimate. The 0.565 beats per cycle of section 6.5
                             come from a simulation outside the repository, and
                             no committed test measures the fill path alone.

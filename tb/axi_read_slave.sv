@@ -480,8 +480,37 @@ module axi_read_slave
     end
   endfunction
 
+  // The oldest held read of a queue returns from cycle from on. Gives its
+  // ID, or -1 when the queue has no held read left.
+  function automatic int release_oldest_held(input int queue, input longint from);
+    int oldest;
+    oldest = -1;
+    for (int id = 0; id < IDS; id++) begin
+      if (busy[id] && held[id] && owner[id] == queue && due[id] == HELD && (oldest < 0 || issued[id] < issued[oldest])) begin
+        oldest = id;
+      end
+    end
+    if (oldest >= 0) begin
+      due[oldest]      = from;
+      deadline[oldest] = from + longint'(3 * beats[oldest]);
+    end
+    return oldest;
+  endfunction
+
   function automatic int pending_reads();
     return in_flight;
+  endfunction
+
+  // Reads of a queue whose last beat has not yet arrived
+  function automatic int queue_reads(input int queue);
+    int total;
+    total = 0;
+    for (int id = 0; id < IDS; id++) begin
+      if (busy[id] && owner[id] == queue) begin
+        total++;
+      end
+    end
+    return total;
   endfunction
 
   function automatic int held_reads(input int queue);

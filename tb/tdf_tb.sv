@@ -3263,6 +3263,7 @@ module tdf_tb;
     deep_round_trip();
     held_heads();
     held_queue();
+    queue_limit();
   endtask
 
   // Queue 200 on port 0 and queue 301 on port 1, each with picks of four
@@ -3440,6 +3441,98 @@ module tdf_tb;
     u_memory.release_held(HOLD_QUEUE);
     drain_queue(HOLD_QUEUE, 0, 100, 20000, "held queue");
     drain_queue(HOLD_OTHER, 1, 40, 3000, "held queue");
+  endtask
+
+  // Queue 560 keeps far more descriptors posted than its limit of reads in
+  // flight can carry, with picks standing on port 0, and the host holds
+  // every read of it. Once the queue is at its limit, the host returns its
+  // two oldest reads with their data due 1 to LIMIT_GAPS cycles apart, one
+  // pair per gap, in LIMIT_PASSES passes. The queue must be back at its
+  // limit LIMIT_SETTLE cycles after each pair.
+  //
+  // Each pair starts after a random delay of 0 to 15 cycles. Without it
+  // every pass meets the standing picks at the same phase and repeats the
+  // timing of the one before. The gaps reach 72 cycles because at 64 reads
+  // in flight the owned limit (48 reads of 16) binds as well, so a read is
+  // issued again only once a returned packet has been sent.
+  localparam int LIMIT_QUEUE  = 560;
+  localparam int LIMIT_GAPS   = 72;
+  localparam int LIMIT_PASSES = 5;
+  localparam int LIMIT_SETTLE = 200;
+
+  task automatic queue_limit();
+    int     limit;
+    int     count;
+    int     first;
+    int     second;
+    int     fewest;
+    int     most;
+    int     slowest;
+    longint since;
+    longint due;
+    limit = reads_limit * 3 / 4;
+    u_memory.round_trip = 100;
+    u_memory.jitter     = 8;
+    queue_config(LIMIT_QUEUE, 12, 0, 16'h0200);
+    traffic(LIMIT_QUEUE, 16, 16, 960, -1);
+    batch[LIMIT_QUEUE] = 64;
+
+    // Every read stays held until the case returns it
+    u_memory.hold_reads[LIMIT_QUEUE] = 1_000_000;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    pick(LIMIT_QUEUE, 0, 4);
+    u_scheduler.serve(LIMIT_QUEUE, 0);
+    u_scheduler.automatic_picks = 1'b1;
+
+    // Up to the limit
+    since = cycle;
+    while (u_memory.queue_reads(LIMIT_QUEUE) < limit && cycle < since + 3000) begin
+      @(posedge clk);
+    end
+    wait_cycles(LIMIT_SETTLE);
+    count = u_memory.queue_reads(LIMIT_QUEUE);
+    note($sformatf("queue limit: queue %0d has %0d reads in flight, all held, %0d cycles after its first pick",
+                   LIMIT_QUEUE, count, cycle - since));
+    if (count != limit) begin
+      fail($sformatf("queue limit: queue %0d has %0d reads in flight with every read held and %0d descriptors posted ahead, expected its limit of %0d",
+                     LIMIT_QUEUE, count, int'(16'(posted[LIMIT_QUEUE] - delivered[LIMIT_QUEUE])), limit));
+    end
+
+    // Pairs of returns
+    fewest  = count;
+    most    = count;
+    slowest = 0;
+    since   = cycle;
+    for (int pass = 0; pass < LIMIT_PASSES; pass++) begin
+      for (int gap = 1; gap <= LIMIT_GAPS; gap++) begin
+        wait_cycles(int'(test_stream.draw() % 16));
+        due    = cycle + 2 + longint'(gap);
+        first  = u_memory.release_oldest_held(LIMIT_QUEUE, cycle + 2);
+        second = u_memory.release_oldest_held(LIMIT_QUEUE, due);
+        while (cycle < due + LIMIT_SETTLE) begin
+          @(posedge clk);
+          if (u_memory.queue_reads(LIMIT_QUEUE) != limit && cycle > due + longint'(slowest)) begin
+            slowest = int'(cycle - due);
+          end
+        end
+        count  = u_memory.queue_reads(LIMIT_QUEUE);
+        fewest = (count < fewest) ? count : fewest;
+        most   = (count > most) ? count : most;
+        if (count != limit) begin
+          fail($sformatf("queue limit: queue %0d has %0d reads in flight %0d cycles after the host returned its two oldest reads (IDs %0d and %0d) with their data due %0d cycles apart, expected its limit of %0d",
+                         LIMIT_QUEUE, count, LIMIT_SETTLE, first, second, gap, limit));
+        end
+      end
+    end
+    note($sformatf("queue limit: queue %0d had %0d to %0d reads in flight after %0d pairs of returns 1 to %0d cycles apart, limit %0d, in %0d cycles; below the limit at most %0d cycles after the second return was due",
+                   LIMIT_QUEUE, fewest, most, LIMIT_PASSES * LIMIT_GAPS, LIMIT_GAPS, limit, cycle - since, slowest));
+
+    u_memory.release_held(LIMIT_QUEUE);
+    settle(20000);
+    u_scheduler.automatic_picks = 1'b0;
+    u_scheduler.serve_none();
+    traffic_none();
   endtask
 
   // ---------------------------------------------------------------------------
