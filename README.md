@@ -205,6 +205,7 @@ that carries this README.
 | A queue picked at any interval sends while the pool is short (interface 12.3) | sent within four picks at 1,500 and 3,000 cycles | `make check-runs`, case `sweep.rare_picks` | `a22443c` | met in the RTL; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal; it rests on the queue winning the escape reserve, which took up to seven picks in one of ten seeds of a probe |
 | No low-water read of the reserve holder while 256 or fewer blocks are free (interface 7.1) | no read in 20,000 cycles | `make check-runs`, case `sweep.holder_refetch` | `a22443c` | met in the RTL; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal |
 | A held read stops only its own queue (interface 7.4) | the other queue sends with one held queue at 32 reads in flight and two at 64; a queue whose every read is held stops at 24 of 32 IDs (40 of 64 at 64, where its 640 descriptors end it), and a queue picked after it sends its 4 packets within 528 cycles | `make check-runs` and `make check-reads-64`, cases `reads.held_heads` and `reads.held_queue` | `a22443c` | met in the RTL; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal; two queues whose every read is held can still take every ID between them (interface 7.4) |
+| A queue issues reads up to its limit of 3/4 x `READS_IN_FLIGHT` and no further (interface 7.1 and 7.4) | with every read of one queue held, 24 in flight at 32 reads in flight and 48 at 64 after each of 360 pairs of returns of its oldest reads, due 1 to 72 cycles apart, back at the limit at most 37 cycles (106 at 64) after the second return was due, seeds 1 to 5; a copy of the design without `count_leaving` in `rtl/read_tracker.sv` is reported with 23 of 24 six times at seed 1 (47 of 48 twice at 64) | `make check-runs` and `make check-reads-64`, case `reads.queue_limit` | bench of `ef5f3ae` on the RTL of `a22443c` | met in the RTL; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal; `make ci` runs the case at 32 reads in flight only |
 | One busy queue per port near the covered round trip, at 64 reads in flight (bench bar 900) | 999 and 1,000 | `make check-reads-64` (`reads.round_trip`) | `a22443c` | met in the RTL; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal |
 | Four queues in turn, a packet started at least every 27 cycles (interface 16.1) | widest gap 19 to 23 and 20 to 26 cycles on the two lanes at seeds 1 to 8, 24 rounds each (30 cycles at seed 3 before the walk-port mend); by plan section 6.8 a service issues its first pool read within 13 cycles of its start (18 with a held walk), and the 27 cycles follow while the next pick's context arrives within two cycles of the previous service's end and at most one of its walks is held | `make check-runs`, case `services.rotating_refills` at seeds 1 to 8 | `a22443c` | met in the bench; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal; the context came later in about one start in ten of a 24-seed probe, and that wait has no derived bound (review O19) |
 | Merged picks of one queue, one 1-descriptor packet per pick, at least 340 packets per 1,000 cycles per lane (interface 16.1) | fewest 414 to 420 in any 1,000 cycles of a 4,000-cycle window, 424 to 432 on average, at seeds 1 to 6 in the sign-off's netlist build; averages of 421 to 436 on `0d93171` (335 to 363 without the V4 mend) | bench `test=queues` with `+seed=1` to `6` | `935cece`; `0d93171` | met in the RTL; in layout as `r12c3`, whose sign-off passes every check but the open throughput goal |
