@@ -332,63 +332,50 @@ session with the sign-off drivers, takes the chip's driver delay from the
 lumped delay calculator, and holds the clock gates' SE at 0 in the shift
 sessions, which gives sign-off's arcs.
 
-The view sessions equal sign-off (``signoff run signoff/tdf.toml -D
-variant=r7n``, one run of every check) on flow run ``r7n`` in every mode and
-corner, as below. The views were written by ``make handoff-views`` on
-``r7n``'s final database with the scripts of commit ``c921dfa``.
+The views delivered are those of run ``r12c3``, the third round of the
+closing repair of flow run ``r12`` on the current RTL. They were written by
+``make handoff-views`` on its final database, with the view scripts as
+commit ``29e3809`` left them, and each view session equals sign-off
+(``signoff run signoff/tdf.toml -D variant=base_closed2_swapped``, one run
+of every check) in every mode and corner, as below.
 
-====== ======= ====== ================== ===============
-Mode   Corner  Check  View session (ps)  Sign-off (ps)
-====== ======= ====== ================== ===============
-func   SS      setup  +4.1               +4.134
-func   SS      hold   +26.9              +26.865
-func   TT      setup  +152.5             +152.487
-func   TT      hold   +15.5              +15.533
-func   FF      setup  +216.7             +216.742
-func   FF      hold   +0.4               +0.392
-shift  SS      setup  +515.0             +515.010
-shift  SS      hold   +26.9              +26.865
-shift  FF      setup  +752.1             +752.094
-shift  FF      hold   +0.4               +0.392
-====== ======= ====== ================== ===============
+====== ======= ============== ==============
+Mode   Corner  Setup (ps)     Hold (ps)
+====== ======= ============== ==============
+func   SS      +12.7          +25.5
+func   TT      +125.6         +14.2
+func   FF      +184.8         +8.3
+shift  SS      +517.8         +25.5
+shift  FF      +754.3         +8.3
+====== ======= ============== ==============
 
-Through the views the worst port slacks on ``r7n`` compare with the view
-sessions' as below. Each is the worst path from an input to a register or
-from a register to an output, with the resets left out.
+Through the views the worst port slacks on ``r12c3`` compare with the view
+sessions' as below. Each port is timed from an input to a register or from
+a register to an output, with the resets left out, in every mode and
+corner of the table above.
 
-====== ======= ====== ======= ============== ================== ==================
-Mode   Corner  Check  Ports   Session (ps)   Through view (ps)  View minus session
-====== ======= ====== ======= ============== ================== ==================
-func   SS      setup  inputs  +39.4          +38.4              -1.0 to -0.9
-func   SS      setup  outputs +37.2          +37.3              0.0
-func   SS      hold   inputs  +35.7          +35.1              -0.6 to +0.2
-func   SS      hold   outputs +88.0          +88.0              0.0
-func   TT      setup  inputs  +170.5         +169.9             -0.7 to -0.5
-func   TT      setup  outputs +152.5         +152.5             0.0
-func   TT      hold   inputs  +18.4          +18.2              -0.4 to +0.1
-func   TT      hold   outputs +58.1          +58.1              0.0
-func   FF      setup  inputs  +233.3         +232.8             -0.5 to -0.4
-func   FF      setup  outputs +216.7         +216.7             0.0
-func   FF      hold   inputs  +7.8           +7.8               -0.3 to +0.1
-func   FF      hold   outputs +40.3          +40.3              0.0
-shift  SS      setup  inputs  +7557.2        +7556.2            -1.0 to -0.9
-shift  SS      setup  outputs +7532.2        +7532.3            0.0
-shift  SS      hold   inputs  +35.7          +35.1              -0.6 to +0.2
-shift  SS      hold   outputs +88.0          +88.0              0.0
-shift  FF      setup  inputs  +7767.9        +7767.5            -0.5 to -0.4
-shift  FF      setup  outputs +7711.7        +7711.7            0.0
-shift  FF      hold   inputs  +7.8           +7.8               -0.3 to +0.1
-shift  FF      hold   outputs +40.3          +40.3              0.0
-====== ======= ====== ======= ============== ================== ==================
+======= ====== ================== ==========================================
+Ports   Check  View minus session Where
+======= ====== ================== ==========================================
+inputs  setup  -2.3 ps to 0       worst at SS on ``ring_in_valid`` and
+                                  ``scan_in[15]``, the ports of ``ring_clk``
+inputs  hold   -2.3 ps to +0.2 ps ``m_axi_rdata`` alone above zero, at +0.1
+                                  and +0.2 ps; no hold figure lies below
+                                  -2.3 ps
+outputs setup  within 0.05 ps     every output
+outputs hold   within 0.05 ps     every output
+======= ====== ================== ==========================================
 
-The worst port and the worst figure are the same through the view as in
-sign-off in every row. The last column covers every port. The inputs read up
-to 1.0 ps pessimistic because the chip derates its own clock driver late at
-the launch and early at the capture, a spread that sign-off's figures
-already hold. The view's single pin capacitance against the rise and fall
-loads moves input hold by a few tenths of a picosecond more. No view is
-written in ``shift`` at TT, where sign-off reads +665.3 ps of setup and
-+15.5 ps of hold on ``r7n``.
+A negative difference is a view more pessimistic than its session, and so
+than sign-off. The input arcs lean that way because the chip derates its
+own clock driver late at the launch and early at the capture, a spread
+that sign-off's figures already hold; how much of the 2.3 ps at the
+``ring_clk`` ports that accounts for was not measured. The view's single
+pin capacitance for the rise and fall loads moves input hold by a few
+tenths of a picosecond either way, and ``m_axi_rdata`` hold reads up to
+0.2 ps optimistic through the view, so a chip should keep 0.2 ps of hold
+margin at those pins. No view is written in ``shift`` at TT, where
+sign-off reads +668.4 ps of setup and +14.2 ps of hold on ``r12c3``.
 
 11 Hand-off views
 =================

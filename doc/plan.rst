@@ -1379,15 +1379,17 @@ Held reads across queues    Fixed (review O1). A held queue keeps only its held
 Fill path rate              Estimate. The 0.565 beats per cycle of section 6.5
                             come from a simulation outside the repository, and
                             no committed test measures the fill path alone.
-Routed layout               Open. Run ``r7n`` (an earlier RTL) passed every
-                            sign-off check but the throughput goal. The
-                            current RTL has not been routed yet, and run
-                            ``r11``, of the RTL before the per-queue entry
-                            limit and the walk-port rules, routed clean but
-                            was not signed off.
+Routed layout               Closed for ``r12c3``, the current RTL (``a22443c``)
+                            routed and repaired in three rounds
+                            (runs/24_r12_layout.rst). Its sign-off passes
+                            every check but the throughput goal, which is
+                            listed in ``signoff/pending``.
 Register pairing            Closed. Sign-off's ``rtl`` pairs every register
-                            of the final netlist of run ``r7n``.
-Hand-off views              Closed for ``r7n``. Its views give the worst
+                            of the final netlist of run ``r12c3``.
+Hand-off views              Closed for ``r12c3``. Its views give the worst
                             setup and hold of sign-off in every mode and
-                            corner (Integration Notes, section 10).
+                            corner, and the ports through them lie within
+                            -2.3 to +0.2 ps of their sessions on inputs and
+                            within 0.05 ps on outputs (runs/24_r12_layout.rst,
+                            section 10; Integration Notes, section 10).
 =========================== ====================================================

@@ -279,7 +279,7 @@ CI, and so does `make check-misses`, which fails on its listed miss.
 | `make orfs-do-STEP` | one step of the flow alone, from the saved database of the step before |
 | `make gds`, `make handoff` | the GDS, and the views for integration (doc/integration.rst, section 11): timing views at SS, TT and FF each from a session of its own, LEF, pin placement, netlist, SPEF and SDC |
 | `make handoff-views FINAL=PATH/6_final.odb` | the same views from an existing final database and its GDS, without rebuilding |
-| `make signoff` | everything from the sources: the flow to its final database, the closing repair in two rounds, `make eco-close` on it as run `$(VARIANT)_closed` and on that run as `$(VARIANT)_closed2`, from the first round's own extraction (each made again only when its source's final database or a script of the repair is newer than the round's GDS, so that a stopped run goes on from the views), the views of the second round, then `signoff run` and the project's checks: placement, floorplan and Vt on its final database, scan shift on the netlist written from it, and the reset and pool latency simulations of the RTL. Every step runs even after a failure, their summary lines are printed at the end (log in `build/flow/signoff_$(VARIANT)_closed.log`), and any failure fails the target |
+| `make signoff` | everything from the sources: the flow to its final database, the closing repair in three rounds (`make eco-close` on it as run `$(VARIANT)_closed`, `make eco-close` on that run as `$(VARIANT)_closed2` from the first round's own extraction, and `make eco-swap` on the second round as `$(VARIANT)_closed2_swapped`, Vt swaps alone from the second round's own extraction; each round is made again only when its source's final database or a script of its repair is newer than the round's GDS, so that a stopped run goes on from the views), the views of the third round, then `signoff run` on the third round and the project's checks: placement, floorplan and Vt on its final database, scan shift on the netlist written from it, and the reset and pool latency simulations of the RTL. Every step runs even after a failure, their summary lines are printed at the end (log in `build/flow/signoff_$(VARIANT)_closed2_swapped.log`), and any failure fails the target |
 | `make check-scan`, `check-reset-x`, `check-pool-latency`, `check-vt`, `check-review` | the project's own checks (doc/checks.rst), each with a `-bad` twin |
 | `make eco ECO_FROM=RUN VARIANT=NEW` | slew, setup and hold repair on a routed run's final database (`ECO_DB` may name its `5_route.odb`), then `make eco-route`: a detailed routing of the whole block from the updated global routes, fill, final report and GDS (flow/eco.tcl, flow/eco_route.tcl; run `r7e`) |
 | `make eco-fix ECO_FROM=RUN VARIANT=NEW` | the grid built again from flow/pdn.tcl, the notch strip kept out of routing on M2 to M7 (windows at the notch ports) and its nets routed again, slew repair on the source run's SPEF, the clock edits of run `r7y`, then `make eco-route TDF_ECO_KEEP_WIRES=1`, which routes only the changed nets, the scan-enable nets and the nets with a non-default rule, with fresh global routes clipped to the outside of the notch (flow/eco_fix.tcl, flow/eco_route.tcl; runs/18_r7y_eco.rst); while the router's report lists markers, up to two more sessions route the nets that it names again (`make eco-clean`) |
